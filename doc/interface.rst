@@ -138,12 +138,19 @@ Sequencer to engines
     halves have swapped and its noise sums are latched.
 
 Accumulator banks to detector
-  The detector presents ``partial_address``; each bank's finished half
-  returns 288 bits ``PARTIAL_READ_LATENCY`` cycles later, counted at the
-  detector's ports (two register stages in ``pucch_top`` and two in the
-  bank). Antenna a occupies bits 72a + 71 to 72a: E in [71:48], C_I in
-  [47:24] and C_Q in [23:0]. The latched noise sums (48 bits per antenna) and
-  noise count (16 bits per link) stay stable from ``slot_done`` to the next
+  The detector presents ``partial_address`` with ``partial_component`` (0
+  for E, 1 for C_I, 2 for C_Q). Each chain returns that component of its
+  four antennas, 96 bits with antenna a in bits 24a + 23 to 24a,
+  ``PARTIAL_READ_LATENCY`` cycles later, counted at the detector's ports
+  (one register stage each way in the chain's part of ``pucch_top`` and two
+  in the bank). In the bank antenna a occupies bits 72a + 71 to 72a of a
+  288-bit word: E in [71:48], C_I in [47:24] and C_Q in [23:0]. The chains
+  pick the component so that only 96 bits per chain cross the device.
+
+  The noise sums are read the same way: the detector presents
+  ``noise_position`` and each chain returns the 48-bit sum of its antenna at
+  that position two cycles later. The latched noise sums and the noise count
+  (16 bits per link) stay stable from ``slot_done`` to the next
   ``slot_done``.
 
 Sequencer to detector

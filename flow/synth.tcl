@@ -9,8 +9,8 @@ file mkdir $out_dir
 set cells_bb [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 yosys read_slang --empty-blackboxes -v $cells_bb -F $filelist --top $top
 
-# registers named local_* are per-chain copies that must not be merged
-yosys setattr -set keep 1 w:*.local_* %ci1
+# registers named local_* are per-unit copies that must not be merged
+yosys setattr -set keep 1 w:*.local_* w:local_* %u %ci1
 
 set synth_opts ""
 if {[info exists ::env(SYNTH_OPTS)]} {

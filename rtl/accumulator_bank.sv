@@ -122,6 +122,14 @@ module accumulator_bank #(
   always_ff @(posedge dp_clk)
     if (partial_clearing && partial_write_valid)
       $error("partial written while the bank clears after reset");
+
+  // the block rams give undefined data when one address is read and written at once
+  always_ff @(posedge dp_clk) begin
+    if (acc_read_valid && acc_write_valid && acc_read_address == acc_write_address)
+      $error("accumulator address %0d read and written in one cycle", acc_read_address);
+    if (partial_read_valid && partial_write_valid && partial_read_address == partial_write_address)
+      $error("partial address %0d read and written in one cycle", partial_read_address);
+  end
 `endif
 
 endmodule

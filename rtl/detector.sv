@@ -25,11 +25,13 @@ module detector
   input  logic [7:0][23:0]     page_beta,
   input  logic [15:0]          page_q_min,
 
-  // accumulator banks
-  input  logic [15:0][47:0]    noise_sum,
+  // accumulator banks, one antenna sum and one component per link
+  output logic [1:0]           noise_position,
+  input  logic [3:0][47:0]     noise_sum,
   input  logic [3:0][15:0]     noise_count,
   output logic [8:0]           partial_address,
-  input  logic [3:0][287:0]    partial_data,
+  output logic [1:0]           partial_component,
+  input  logic [3:0][95:0]     partial_data,
 
   // events between slots
   input  logic                 event_valid,
@@ -198,6 +200,7 @@ module detector
     .dp_rst         (dp_rst),
     .start          (weight_start),
     .fresh          (fresh_links),
+    .noise_position (noise_position),
     .noise_count    (noise_count),
     .noise_sum      (noise_sum),
     .done           (weight_done),
@@ -319,6 +322,7 @@ module detector
   logic       product_issue;
 
   assign partial_address = product_index[8:0];
+  assign partial_component = product_phase;
   assign page_address = product_index[8:0];
   assign product_issue = (phase == PRODUCT);
 
@@ -340,19 +344,14 @@ module detector
   logic signed [12:0]        operand_high [ANTENNAS];
   logic signed [12:0]        operand_low [ANTENNAS];
 
-  logic [72*ANTENNAS-1:0] partial_words;
+  logic [24*ANTENNAS-1:0] partial_words;
   assign partial_words = partial_data;
 
+  // the chains pick the component, so only the sign extension depends on the phase
   always_ff @(posedge dp_clk) begin
     for (int a = 0; a < ANTENNAS; a++) begin
-      logic [71:0] antenna_word;
       logic [23:0] component;
-      antenna_word = partial_words[72 * a +: 72];
-      case (data_phase[DATA_DELAY-1])
-        2'd0:    component = antenna_word[71:48];
-        2'd1:    component = antenna_word[47:24];
-        default: component = antenna_word[23:0];
-      endcase
+      component = partial_words[24 * a +: 24];
       operand_high[a] <= {(data_phase[DATA_DELAY-1] != 2'd0) && component[23], component[23:12]};
       operand_low[a] <= {1'b0, component[11:0]};
     end

@@ -104,11 +104,13 @@ module pucch_top
 
   logic [LINKS-1:0][191:0]      noise_sum_link;
   logic [LINKS-1:0][15:0]       noise_count_link;
-  logic [15:0][47:0]            noise_sum;
-  logic [3:0][15:0]             noise_count;
+  logic [LINKS-1:0][47:0]       noise_sum;
+  logic [LINKS-1:0][15:0]       noise_count;
+  logic [1:0]                   noise_position;
 
-  logic [8:0]                   partial_address, partial_address_q;
-  logic [LINKS-1:0][287:0]      partial_data_bank, partial_data;
+  logic [8:0]                   partial_address;
+  logic [1:0]                   partial_component;
+  logic [LINKS-1:0][95:0]       partial_data;
 
   // the broadcast crosses the device, so it is registered twice on the way
   always_ff @(posedge dp_clk) begin
@@ -122,14 +124,6 @@ module pucch_top
       slot_start_pipe[0]    <= 1'b0;
       slot_end_pipe[0]      <= 1'b0;
     end
-  end
-
-  // partial read bus, one register each way in the middle of the device
-  always_ff @(posedge dp_clk) begin
-    partial_address_q <= partial_address;
-    partial_data      <= partial_data_bank;
-    noise_sum         <= noise_sum_link;
-    noise_count       <= noise_count_link;
   end
 
   for (genvar link = 0; link < LINKS; link++) begin : chain
@@ -146,6 +140,7 @@ module pucch_top
     logic         partial_read_valid, partial_write_valid, partial_swap;
     logic [8:0]   partial_read_address, partial_write_address;
     logic [287:0] partial_read_word, partial_write_word;
+    logic [287:0] bank_partial;
 
     // Every chain takes its own registered copy of the broadcast, the
     // settings and the reset. The synthesis script keeps the local_*
@@ -158,6 +153,8 @@ module pucch_top
     logic [5:0]   local_n_rb;
     logic [15:0]  local_symbol_period, local_watch_window;
     logic [15:0]  local_stall_limit, local_frame_timeout;
+    logic [8:0]   local_partial_address;
+    logic [1:0]   local_component, local_noise_position;
     frame_event_t chain_frame_event;
 
     always_ff @(posedge dp_clk) begin
@@ -175,6 +172,26 @@ module pucch_top
       if (dp_rst) begin
         frame_event[link].valid <= 1'b0;
       end
+    end
+
+    // The detector reads one component of every antenna and one antenna's
+    // noise sum at a time. Picking them here keeps the buses that cross the
+    // device at 96 and 48 bits per chain.
+    logic [1:0][1:0] component_delay;
+
+    always_ff @(posedge dp_clk) begin
+      local_partial_address <= partial_address;
+      local_component       <= partial_component;
+      local_noise_position  <= noise_position;
+      component_delay       <= {component_delay[0], local_component};
+      for (int j = 0; j < LINK_ANTENNAS; j++)
+        case (component_delay[1])
+          2'd0:    partial_data[link][24*j +: 24] <= bank_partial[72*j + 48 +: 24];
+          2'd1:    partial_data[link][24*j +: 24] <= bank_partial[72*j + 24 +: 24];
+          default: partial_data[link][24*j +: 24] <= bank_partial[72*j +: 24];
+        endcase
+      noise_sum[link]   <= noise_sum_link[link][48*local_noise_position +: 48];
+      noise_count[link] <= noise_count_link[link];
     end
 
     link_receiver #(.LINK(link)) receiver (
@@ -262,8 +279,8 @@ module pucch_top
       .partial_write_word,
       .partial_swap,
       .partial_clearing (),
-      .partial_address  (partial_address_q),
-      .partial_data     (partial_data_bank[link])
+      .partial_address  (local_partial_address),
+      .partial_data     (bank_partial)
     );
   end
 
@@ -349,9 +366,18 @@ module pucch_top
     .link_missing        (link_missing_count)
   );
 
+  // the sequencer and the detector take registered copies of the reset, as
+  // the chains do, so that no single reset net spans the device
+  logic local_sequencer_rst, local_detector_rst;
+
+  always_ff @(posedge dp_clk) begin
+    local_sequencer_rst <= dp_rst;
+    local_detector_rst  <= dp_rst;
+  end
+
   slot_sequencer sequencer (
     .clk                 (dp_clk),
-    .rst                 (dp_rst),
+    .rst                 (local_sequencer_rst),
     .enable,
     .n_rb,
     .symbol_period,
@@ -408,7 +434,7 @@ module pucch_top
 
   detector detector (
     .dp_clk,
-    .dp_rst,
+    .dp_rst              (local_detector_rst),
     .detect_start,
     .detect_slot,
     .detect_valid,
@@ -423,9 +449,11 @@ module pucch_top
     .page_resource_count (page_count),
     .page_beta,
     .page_q_min,
+    .noise_position,
     .noise_sum,
     .noise_count,
     .partial_address,
+    .partial_component,
     .partial_data,
     .event_valid,
     .event_data,

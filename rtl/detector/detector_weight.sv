@@ -6,8 +6,9 @@ module detector_weight
 
   input  logic                 start,
   input  logic [3:0]           fresh,
+  output logic [1:0]           noise_position,
   input  logic [3:0][15:0]     noise_count,
-  input  logic [15:0][47:0]    noise_sum,
+  input  logic [3:0][47:0]     noise_sum,
 
   output logic                 done,
   output logic                 write_valid,
@@ -17,6 +18,7 @@ module detector_weight
 );
 
   localparam int LANES = 4;
+  localparam int NOISE_LATENCY = 2;
 
 
   // issue order is link-minor, so that the four lanes start one cycle apart
@@ -47,6 +49,22 @@ module detector_weight
     end
   end
 
+  // each chain returns the sum of the antenna at noise_position two cycles later
+  logic [NOISE_LATENCY-1:0]      fetch_valid;
+  logic [NOISE_LATENCY-1:0][1:0] fetch_link;
+  logic [NOISE_LATENCY-1:0][1:0] fetch_position;
+
+  assign noise_position = issue_position;
+
+  always_ff @(posedge dp_clk) begin
+    if (dp_rst)
+      fetch_valid <= '0;
+    else
+      fetch_valid <= {fetch_valid[NOISE_LATENCY-2:0], issue};
+    fetch_link <= {fetch_link[NOISE_LATENCY-2:0], issue_link};
+    fetch_position <= {fetch_position[NOISE_LATENCY-2:0], issue_position};
+  end
+
   // normalization, one antenna per cycle
   logic        select_valid;
   logic [1:0]  select_lane;
@@ -68,10 +86,10 @@ module detector_weight
   logic [5:0]  measure_shift;
 
   always_ff @(posedge dp_clk) begin
-    select_lane <= issue_link;
-    select_antenna <= {issue_link, issue_position};
-    select_count <= noise_count[issue_link];
-    select_sum <= noise_sum[{issue_link, issue_position}];
+    select_lane <= fetch_link[NOISE_LATENCY-1];
+    select_antenna <= {fetch_link[NOISE_LATENCY-1], fetch_position[NOISE_LATENCY-1]};
+    select_count <= noise_count[fetch_link[NOISE_LATENCY-1]];
+    select_sum <= noise_sum[fetch_link[NOISE_LATENCY-1]];
 
     limit_lane <= select_lane;
     limit_antenna <= select_antenna;
@@ -91,7 +109,7 @@ module detector_weight
       limit_valid <= 1'b0;
       measure_valid <= 1'b0;
     end else begin
-      select_valid <= issue;
+      select_valid <= fetch_valid[NOISE_LATENCY-1];
       limit_valid <= select_valid;
       measure_valid <= limit_valid;
     end
@@ -174,7 +192,7 @@ module detector_weight
       done <= 1'b0;
     end else begin
       write_valid <= |finish;
-      done <= running && issue_index[4] && !select_valid && !limit_valid && !measure_valid
+      done <= running && issue_index[4] && fetch_valid == '0 && !select_valid && !limit_valid && !measure_valid
               && lane_reserved == '0 && !write_valid && !done && !start;
     end
   end

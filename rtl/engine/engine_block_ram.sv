@@ -12,7 +12,10 @@ module engine_block_ram #(
   output logic [WIDTH-1:0]      read_data
 );
 
-  logic [WIDTH-1:0] memory [1 << DEPTH_LOG2];
+  // a read of the address written in the same cycle returns undefined data; the
+  // banks never do it, and without the attribute synthesis adds a bypass around
+  // every block
+  (* no_rw_check *) logic [WIDTH-1:0] memory [1 << DEPTH_LOG2];
 
   always_ff @(posedge clk) begin
     if (write_enable)

@@ -62,10 +62,12 @@ module tb_detector;
   logic [9:0]          page_resource_count;
   logic [7:0][23:0]    page_beta;
   logic [15:0]         page_q_min;
-  logic [15:0][47:0]   noise_sum;
+  logic [1:0]          noise_position;
+  logic [3:0][47:0]    noise_sum;
   logic [3:0][15:0]    noise_count;
   logic [8:0]          partial_address;
-  logic [3:0][287:0]   partial_data;
+  logic [1:0]          partial_component;
+  logic [3:0][95:0]    partial_data;
   logic                event_valid = 1'b0;
   logic [63:0]         event_data = '0;
   logic                event_ready;
@@ -89,22 +91,44 @@ module tb_detector;
   assign page_resource_count = control.resource_count;
   assign page_beta = control.beta;
   assign page_q_min = control.q_min;
-  assign noise_sum = control.sum;
   assign noise_count = control.count;
 
-  // page and partial read ports with their latencies
+  // page and partial read ports with their latencies; the chains return one
+  // component of each antenna and the noise sum of one antenna per link
   logic [PAGE_READ_LATENCY-2:0][8:0]    page_delay;
   logic [PARTIAL_READ_LATENCY-2:0][8:0] partial_delay;
+  logic [PARTIAL_READ_LATENCY-2:0][1:0] component_delay;
+  logic [1:0]                           position_delay;
 
   always @(posedge dp_clk) begin
+    logic [1151:0] word;
+    logic [383:0]  picked;
+    logic [191:0]  sums;
+    logic [767:0]  all_sums;
     page_delay[0] <= page_address;
     for (int i = 1; i < PAGE_READ_LATENCY - 1; i++)
       page_delay[i] <= page_delay[i-1];
     partial_delay[0] <= partial_address;
-    for (int i = 1; i < PARTIAL_READ_LATENCY - 1; i++)
+    component_delay[0] <= partial_component;
+    for (int i = 1; i < PARTIAL_READ_LATENCY - 1; i++) begin
       partial_delay[i] <= partial_delay[i-1];
+      component_delay[i] <= component_delay[i-1];
+    end
     page_entry <= pages[base + int'(page_delay[PAGE_READ_LATENCY-2])];
-    partial_data <= partials[base + int'(partial_delay[PARTIAL_READ_LATENCY-2])];
+    word = partials[base + int'(partial_delay[PARTIAL_READ_LATENCY-2])];
+    for (int a = 0; a < 16; a++)
+      case (component_delay[PARTIAL_READ_LATENCY-2])
+        2'd0:    picked[24*a +: 24] = word[72*a + 48 +: 24];
+        2'd1:    picked[24*a +: 24] = word[72*a + 24 +: 24];
+        2'd2:    picked[24*a +: 24] = word[72*a +: 24];
+        default: picked[24*a +: 24] = 'x;
+      endcase
+    partial_data <= picked;
+    position_delay <= noise_position;
+    all_sums = control.sum;
+    for (int k = 0; k < 4; k++)
+      sums[48*k +: 48] = all_sums[48*(4*k + int'(position_delay)) +: 48];
+    noise_sum <= sums;
   end
 
   logic detect_busy_seen = 1'b0;

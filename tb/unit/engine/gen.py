@@ -38,7 +38,10 @@ CASES = {
                     extremes=0.0, per_element_sequence=False, prefill=True, fold_storm=True, bubbles=0),
     # contract violation: one address updated twice within the read-modify-write
     "hazard": dict(slots=1, n_rb=2, resources=4, element_gap=0.0, update_gap=0.0, extra=(0, 0),
-                   extremes=0.0, per_element_sequence=False, prefill=True, hazard=True),
+                   extremes=0.0, per_element_sequence=False, prefill=True, hazard=2),
+    # contract violation: the repeated update reads the address in the cycle of its write-back
+    "collision": dict(slots=1, n_rb=2, resources=4, element_gap=0.0, update_gap=0.0, extra=(0, 0),
+                      extremes=0.0, per_element_sequence=False, prefill=True, hazard=3),
 }
 
 
@@ -262,7 +265,7 @@ class Generator:
                 plan[(s, rb)] = burst + plan[(s, rb)]
         if config.get("hazard"):
             key = min(plan)
-            plan[key].insert(1, dict(plan[key][0], repeat=True))
+            plan[key].insert(1, dict(plan[key][0], repeat=config["hazard"]))
         return plan
 
     # element data of one RB and symbol
@@ -373,8 +376,8 @@ class Generator:
                     tu = max(update_cursor, last_element + self.tap_latency + rng.randint(*config["extra"]))
                     for u in updates:
                         if u.get("repeat"):
-                            tu = last_address[u["address"]] + 2
-                        tu = max(tu, last_address[u["address"]] + (2 if u.get("repeat") else self.hazard_window))
+                            tu = last_address[u["address"]] + u["repeat"]
+                        tu = max(tu, last_address[u["address"]] + (u.get("repeat") or self.hazard_window))
                         self.cycles[tu]["update"] = update_word(u)
                         last_address[u["address"]] = tu
                         word, partial = self.engine.update(u["half"], u["address"], u["tap"], u["cover"],

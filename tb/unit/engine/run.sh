@@ -46,7 +46,7 @@ refused_run() {
   shift 2
   directory=$build/cases/$name
   if python3 "$here/gen.py" "$@" "$directory" > "$build/cases/$name.gen.log" 2>&1; then
-    if "$simulator" +case="$directory" > "$directory/simulation.log" 2>&1; then
+    if "$simulator" +case="$directory" $simulator_options > "$directory/simulation.log" 2>&1; then
       failed=$((failed + 1))
       echo "$name: ran clean, expected a failure"
     elif grep -q "$message" "$directory/simulation.log"; then
@@ -79,7 +79,12 @@ for name in smoke worst page_change full_hopping; do
   fi
 done
 
+simulator_options=
 refused_run hazard "accumulator hazard" hazard --seed "$seed"
+# the hazard check fires in the same cycle, so the run must go on to a second error
+simulator_options=+verilator+error+limit+2
+refused_run collision "read and written in one cycle" collision --seed "$seed"
+simulator_options=
 refused_run bubbles "fold words overwritten" bubbles --seed "$seed"
 refused_run corrupt ", 5 failed$" random --corrupt --seed "$seed"
 
