@@ -328,9 +328,12 @@ The rules that the unit testbench checks are:
 * outside resets, words are read in order, each exactly once.
 
 While either side is busy with a flush, ``wr_level`` and ``rd_level`` read 0.
-``rd_data`` comes straight from the DP16KD output latch, which has 4.85 ns of
-clock-to-output delay in the timing model, so a reader at 125 MHz should
-register it before any logic.
+``wr_ready`` is registered and falls when the memory holds DEPTH − 1 words, or
+DEPTH after writes on consecutive cycles, so the level subtraction stays out of
+the writer's enable path. The read side has two registers behind the memory,
+so the DP16KD output latch, with 4.85 ns of clock-to-output delay in the
+timing model, feeds only a register, and ``rd_level`` counts up to DEPTH + 2
+words.
 
 Simulation
 ~~~~~~~~~~

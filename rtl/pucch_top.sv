@@ -467,12 +467,21 @@ module pucch_top
 
   // host port
 
+  // registered reset copies beside the host port, as for the other units
+  logic local_host_eth_rst, local_host_dp_rst;
+
+  always_ff @(posedge eth_clk)
+    local_host_eth_rst <= eth_rst;
+
+  always_ff @(posedge dp_clk)
+    local_host_dp_rst <= dp_rst;
+
   host_port host_port (
     .eth_clk,
-    .eth_rst,
+    .eth_rst             (local_host_eth_rst),
     .eth_txc_clk,
     .dp_clk,
-    .dp_rst,
+    .dp_rst              (local_host_dp_rst),
     .eth_rxc,
     .eth_rx_ctl,
     .eth_rxd,

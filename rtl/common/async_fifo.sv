@@ -64,20 +64,24 @@ module async_fifo #(
   logic [PTR-1:0] rd_gray_in_wr;
   logic [PTR-1:0] rd_ptr_in_wr;
   logic [PTR-1:0] wr_count;
+  logic wr_room;
   logic wr_accept;
   logic [PTR-1:0] rd_ptr;
   logic [PTR-1:0] rd_gray;
   logic [PTR-1:0] wr_gray_in_rd;
   logic [PTR-1:0] wr_ptr_in_rd;
   logic [PTR-1:0] rd_count;
+  logic stage_valid;
+  logic [WIDTH-1:0] stage_data;
   logic out_valid;
+  logic advance;
   logic fetch;
 
   // registers start from zero at configuration
   initial begin
     {wr_reset_flag, wr_flush_req, wr_flush_wait, wr_flush_pending, wr_flush_ack} = '0;
     {rd_reset_flag, rd_flush_req, rd_flush_wait, rd_flush_pending, rd_flush_ack} = '0;
-    {wr_ptr, wr_gray, rd_ptr, rd_gray, out_valid} = '0;
+    {wr_ptr, wr_gray, wr_room, rd_ptr, rd_gray, stage_valid, out_valid} = '0;
   end
 
   sync_bits #(.WIDTH(3)) u_rd_flags_sync (
@@ -153,10 +157,17 @@ module async_fifo #(
     rd_ptr_in_wr <= from_gray(rd_gray_in_wr);
   end
 
+  // The room flag is registered and keeps one word in hand, because the
+  // write of the cycle it is computed in is not counted yet. The subtraction
+  // then stays out of the writer's enable path.
   assign wr_count = wr_ptr - rd_ptr_in_wr;
-  assign wr_ready = !wr_busy && wr_count != DEPTH;
+  assign wr_ready = !wr_busy && wr_room;
   assign wr_level = wr_busy ? '0 : wr_count;
   assign wr_accept = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk) begin
+    wr_room <= wr_count < DEPTH - 1'b1;
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_busy && (rd_req_in_wr || rd_ack_in_wr)) begin
@@ -173,7 +184,9 @@ module async_fifo #(
       memory[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
-  // read pointer and first-word-fall-through output register
+  // read pointer and first-word-fall-through output, two registers deep so
+  // that the block RAM output, with its long clock-to-output delay, only
+  // feeds a register
 
   sync_bits #(.WIDTH(PTR)) u_wr_ptr_sync (
     .clk(rd_clk),
@@ -187,9 +200,10 @@ module async_fifo #(
   end
 
   assign rd_count = wr_ptr_in_rd - rd_ptr;
-  assign fetch = !rd_busy && rd_count != '0 && (!out_valid || rd_ready);
+  assign advance = stage_valid && (!out_valid || rd_ready);
+  assign fetch = !rd_busy && rd_count != '0 && (!stage_valid || advance);
   assign rd_valid = out_valid && !rd_busy;
-  assign rd_level = rd_busy ? '0 : rd_count + PTR'(out_valid);
+  assign rd_level = rd_busy ? '0 : rd_count + PTR'(stage_valid) + PTR'(out_valid);
 
   always_ff @(posedge rd_clk) begin
     if (rd_busy && (wr_req_in_rd || wr_ack_in_rd)) begin
@@ -202,16 +216,25 @@ module async_fifo #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_busy)
+    if (rd_busy) begin
+      stage_valid <= 1'b0;
       out_valid <= 1'b0;
-    else if (fetch)
-      out_valid <= 1'b1;
-    else if (rd_ready)
-      out_valid <= 1'b0;
+    end else begin
+      if (fetch)
+        stage_valid <= 1'b1;
+      else if (advance)
+        stage_valid <= 1'b0;
+      if (advance)
+        out_valid <= 1'b1;
+      else if (rd_ready)
+        out_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge rd_clk) begin
     if (fetch)
-      rd_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
+      stage_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
+    if (advance)
+      rd_data <= stage_data;
   end
 endmodule
