@@ -12,8 +12,10 @@ SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 JOBS ?= 6
 UNITS := common ecp5 engine link sequencer detector host capture
+# mem_clk is left out while the capture controller is not connected, because
+# no register of the design runs on it yet
 CLOCKS := --clock dp_clk=75 --clock eth_clk=125 --clock eth_txc_clk=125 \
-  --clock mem_clk=100 --clock eth_rxc=125 \
+  --clock eth_rxc=125 \
   $(foreach k,0 1 2 3,--clock chain[$(k)].receiver.link_clk=125)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins \
@@ -74,10 +76,11 @@ PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins
-	$(STAGE) --stamp $(PNR_DIR).stamp --in flow/pnr.sh --in $(LPF) \
+	$(STAGE) --stamp $(PNR_DIR).stamp --in flow/pnr.sh --in flow/floorplan.py --in $(LPF) \
 	  --in $(NETLIST) --tool 'nextpnr-ecp5 --version' --tool 'ecppack --version' \
 	  --out $(PNR_DIR)/report.json --out $(PNR_DIR)/$(TOP).bit -- \
-	  bash flow/pnr.sh --json $(NETLIST) --lpf $(LPF) --seed $(SEED) $(PNR_FLAGS) \
+	  bash flow/pnr.sh --json $(NETLIST) --lpf $(LPF) --floorplan flow/floorplan.py \
+	    --seed $(SEED) $(PNR_FLAGS) \
 	    --out $(PNR_DIR) --bit $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) flow/report.py --report $(PNR_DIR)/report.json $(REPORT_FLAGS) \
 	  --log $(PNR_DIR)/nextpnr.log --stat $(SYNTH_DIR)/stat.json --top $(TOP) \

@@ -9,8 +9,8 @@ root = pathlib.Path(__file__).resolve().parent.parent
 
 # the implementation chain is the longest, so it starts first
 stages = [
-    # the design does not route yet, so CI stops after synthesis and the pin check
-    ("implementation", ["make", "--no-print-directory", "synth", "pins"]),
+    # timing is recorded, not enforced, until every clock closes
+    ("implementation", ["make", "--no-print-directory", "pack", "TIMING=record"]),
     ("top", ["make", "--no-print-directory", "top"]),
     ("lint", ["make", "--no-print-directory", "lint"]),
     ("model", ["make", "--no-print-directory", "model-test"]),

@@ -1,28 +1,85 @@
-# nextpnr-ecp5 --pre-place script: keep each receive chain on the side of its links
+# nextpnr-ecp5 --pre-place script: fixed sites for every block RAM and multiplier
+#
+# Chains 0 and 1 take the left half, next to their links' pins, and chains 2
+# and 3 the right half. The lower chain of each side has its multipliers in
+# row 58 and its banks in row 70, the upper one in rows 10 and 22. The
+# detector's multipliers sit in the middle of row 34, and the sequencer and
+# detector memories in the middle of row 46, between the four chains. The
+# logic is then placed freely around these sites.
 
-regions = {
-    "left": (2, 2, 62, 93),
-    "right": (64, 2, 124, 93),
-}
-chains = {
-    "chain[0].": "left",
-    "chain[1].": "left",
-    "chain[2].": "right",
-    "chain[3].": "right",
-}
+EBR_ROWS = (22, 46, 70, 82)
+MULT_ROWS = (10, 34, 58)
+PER_SIDE = 26
 
-for name, (x0, y0, x1, y1) in regions.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+sites = {"DP16KD": {}, "MULT18X18D": {}}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in sites:
+        loc = ctx.getBelLocation(bel)
+        sites[kind].setdefault(loc.y, []).append((loc.x, str(bel)))
 
-counts = {name: 0 for name in regions}
-for cell_name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "IDDRX2F", "DELAYF", "ECLKSYNCB", "CLKDIVF",
-                     "TRELLIS_ECLKBUF", "IOLOGIC", "SIOLOGIC"):
-        continue
-    for prefix, region in chains.items():
-        if cell_name.startswith(prefix):
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
-            break
 
-print("floorplan:", ", ".join(f"{name} {count} cells" for name, count in counts.items()))
+def side(kind, row, which):
+    # sites of one half of a row, from the device edge inwards
+    found = sorted(sites[kind].get(row, []), key=lambda site: site[0])
+    if len(found) != 2 * PER_SIDE:
+        raise RuntimeError(f"floorplan: {kind} row {row} has {len(found)} sites, expected {2 * PER_SIDE}")
+    half = found[:PER_SIDE] if which == "left" else found[PER_SIDE:][::-1]
+    return [bel for _, bel in half]
+
+
+def centre(kind, row, inner):
+    # the inner sites of both halves, left to right
+    left = side(kind, row, "left")[PER_SIDE - inner:]
+    right = side(kind, row, "right")[PER_SIDE - inner:][::-1]
+    return left + right
+
+
+plan = []
+for chain, which, lower in ((0, "left", True), (1, "left", False), (2, "right", True), (3, "right", False)):
+    prefix = f"chain[{chain}]."
+    if lower:
+        plan += [
+            (prefix + "receiver.", "DP16KD", side("DP16KD", 70, which)[0:2]),
+            (prefix + "bank.", "DP16KD", side("DP16KD", 70, which)[2:26]),
+            (prefix + "buffer.", "DP16KD", side("DP16KD", 82, which)[0:12]),
+            (prefix + "engine.", "MULT18X18D", side("MULT18X18D", 58, which)[0:24]),
+        ]
+    else:
+        plan += [
+            (prefix + "receiver.", "DP16KD", side("DP16KD", 46, which)[0:2]),
+            (prefix + "buffer.", "DP16KD", side("DP16KD", 46, which)[2:14]),
+            (prefix + "bank.", "DP16KD", side("DP16KD", 22, which)[0:24]),
+            (prefix + "engine.", "MULT18X18D", side("MULT18X18D", 10, which)[0:24]),
+        ]
+
+middle = centre("DP16KD", 46, 12)
+plan += [
+    ("host_port.", "DP16KD", centre("DP16KD", 22, 2)),
+    ("detector.", "DP16KD", middle[10:14]),
+    ("sequencer.", "DP16KD", middle[0:10] + middle[14:17]),
+    ("detector.", "MULT18X18D", centre("MULT18X18D", 34, 16)),
+]
+
+# every block RAM and multiplier must fall in exactly one group with a site each
+kinds = {}
+for name, cell in ctx.cells:
+    if cell.type in sites:
+        kinds[name] = cell.type
+
+claimed = set()
+placed = 0
+for prefix, kind, bels in plan:
+    cells = sorted(name for name in kinds if kinds[name] == kind and name.startswith(prefix))
+    if len(cells) > len(bels):
+        raise RuntimeError(f"floorplan: {len(cells)} {kind} cells under {prefix} for {len(bels)} sites")
+    for name, bel in zip(cells, bels):
+        ctx.cells[name].setAttr("BEL", bel)
+        claimed.add(name)
+        placed += 1
+
+left_over = sorted(name for name in kinds if name not in claimed)
+if left_over:
+    raise RuntimeError(f"floorplan: no site planned for {len(left_over)} cells, first {left_over[0]}")
+
+print(f"floorplan: {placed} block RAM and multiplier cells on fixed sites")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: flow/pnr.sh --json NETLIST --out DIR [--lpf FILE] [--seed N] [--freq MHZ]
-#                    [--out-of-context] [--bit FILE] [--allow-timing-fail]
+#                    [--floorplan SCRIPT] [--out-of-context] [--bit FILE] [--allow-timing-fail]
 set -euo pipefail
 
 seed=1
@@ -9,6 +9,7 @@ freq=""
 ooc=0
 bit=""
 allow_fail=0
+floorplan=""
 json=""
 out=""
 while [ $# -gt 0 ]; do
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
     --freq) freq=$2; shift 2 ;;
     --out-of-context) ooc=1; shift ;;
     --bit) bit=$2; shift 2 ;;
+    --floorplan) floorplan=$2; shift 2 ;;
     --allow-timing-fail) allow_fail=1; shift ;;
     *) echo "pnr.sh: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -35,11 +37,12 @@ fi
 mkdir -p "$out"
 
 # place and route
-args=(-q --85k --package CABGA554 --speed 7 --placer static --seed "$seed"
+args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --seed "$seed"
       --json "$json" --write "$out/routed.json"
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log")
 if [ -n "$lpf" ]; then args+=(--lpf "$lpf"); fi
 if [ -n "$freq" ]; then args+=(--freq "$freq"); fi
+if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
 # only the CI pack asks for this, and its report then says that timing was recorded, not met
 if [ "$allow_fail" = 1 ]; then args+=(--timing-allow-fail); fi
 # out-of-context runs give timing only, no configuration

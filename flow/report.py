@@ -55,7 +55,17 @@ def section(data, key, what, summary):
     return data[key]
 
 
-def report_timing(report, required, summary):
+def clocks_without_paths(path):
+    # clocks that nextpnr found no register-to-register path in, such as a
+    # clock that drives only output registers
+    try:
+        text = Path(path).read_text(errors="replace")
+    except FileNotFoundError:
+        return set()
+    return {clock_name(name) for name in re.findall(r"^Info: Clock '(.*)' has no interior paths$", text, re.M)}
+
+
+def report_timing(report, required, no_paths, summary):
     fmax = section(report, "fmax", "nextpnr report", summary)
     if fmax is None:
         return
@@ -78,7 +88,9 @@ def report_timing(report, required, summary):
         if achieved < target:
             summary.timing.append(f"clock {name} reaches {achieved:.2f} MHz of {target:.2f} MHz")
     for name, target in required.items():
-        if name not in seen:
+        if name not in seen and name in no_paths:
+            summary.add(f"{name:30s} no register-to-register path to time")
+        elif name not in seen:
             summary.fault(f"required clock {name} has no timing result")
         elif abs(seen[name] - target) > 0.001 * target:
             summary.fault(f"clock {name} is constrained to {seen[name]:.3f} MHz, expected {target:.3f} MHz")
@@ -176,8 +188,9 @@ def main():
             parser.error(f"--clock {item}: expected NET=MHZ")
 
     report = load_json(args.report, "nextpnr report", summary)
+    no_paths = clocks_without_paths(args.log) if args.log else set()
     if report is not None:
-        report_timing(report, required, summary)
+        report_timing(report, required, no_paths, summary)
         report_utilization(report, summary)
     if args.stat:
         report_synthesis(args.stat, args.top, summary)

@@ -119,6 +119,16 @@ def test_report_fails_on_missing_clock(tmp_path):
     assert "required clock eth_clk has no timing result" in result.stdout
 
 
+def test_report_lists_clock_without_paths(tmp_path):
+    log = "Info: Clock '$glbnet$eth_txc_clk' has no interior paths\n" + GOOD_LOG
+    result = run_report(tmp_path, good_report(), log, "--clock", "eth_txc_clk=125")
+    assert result.returncode == 0, result.stdout
+    assert "eth_txc_clk                    no register-to-register path to time" in result.stdout
+    other = run_report(tmp_path, good_report(), log, "--clock", "mem_clk=100")
+    assert other.returncode == 1
+    assert "required clock mem_clk has no timing result" in other.stdout
+
+
 def test_report_fails_on_hold_violation(tmp_path):
     log = "Info: 2 Hold/min time violations (showing 10 worst paths):\n" + GOOD_LOG
     result = run_report(tmp_path, good_report(), log)
