@@ -277,6 +277,16 @@ PLL lock falls      asserted at once, then as above
 A request resets its own domain only. Its pulse may come from any domain,
 because it sets the reset synchronizer of the domain asynchronously.
 
+Inside ``pucch_top`` the units do not share one reset net. ``dp_rst`` passes
+through two register stages to each unit: a copy per chain and one for the
+centre, then a copy beside each unit (receiver, alignment buffer, engine and
+bank of every chain, sequencer, detector and the ``dp_clk`` side of the host
+port). Every unit therefore enters and leaves reset two ``dp_clk`` cycles
+after ``dp_rst``, in the same cycle as the others. The register file takes
+``dp_rst`` directly. The host port's ``eth_clk`` side takes one registered
+copy of ``eth_rst``. The copies are named ``local_*``, and the synthesis
+script keeps them from being merged.
+
 Clock crossings
 ---------------
 

@@ -174,6 +174,16 @@ module pucch_top
       end
     end
 
+    // the chain's reset copy fans out once more, to a copy beside each unit
+    logic local_receiver_rst, local_buffer_rst, local_engine_rst, local_bank_rst;
+
+    always_ff @(posedge dp_clk) begin
+      local_receiver_rst <= local_rst;
+      local_buffer_rst   <= local_rst;
+      local_engine_rst   <= local_rst;
+      local_bank_rst     <= local_rst;
+    end
+
     // The detector reads one component of every antenna and one antenna's
     // noise sum at a time. Picking them here keeps the buses that cross the
     // device at 96 and 48 bits per chain.
@@ -196,7 +206,7 @@ module pucch_top
 
     link_receiver #(.LINK(link)) receiver (
       .dp_clk,
-      .dp_rst       (local_rst),
+      .dp_rst       (local_receiver_rst),
       .link_restart (link_restart[link] | link_rst_req[link]),
       .n_rb         (local_n_rb),
       .clk_p        (link_clk_pins[link]),
@@ -210,7 +220,7 @@ module pucch_top
 
     alignment_buffer buffer (
       .dp_clk,
-      .dp_rst          (local_rst),
+      .dp_rst          (local_buffer_rst),
       .link_locked     (link_locked[link]),
       .frame_valid,
       .frame_word,
@@ -231,7 +241,7 @@ module pucch_top
 
     correlation_engine #(.LINK(link)) engine (
       .dp_clk,
-      .dp_rst           (local_rst),
+      .dp_rst           (local_engine_rst),
       .element          (local_element),
       .update           (local_update),
       .slot_start       (local_slot_start),
@@ -262,7 +272,7 @@ module pucch_top
 
     accumulator_bank bank (
       .dp_clk,
-      .dp_rst           (local_rst),
+      .dp_rst           (local_bank_rst),
       .acc_read_valid,
       .acc_read_address,
       .acc_read_reference,
@@ -366,13 +376,16 @@ module pucch_top
     .link_missing        (link_missing_count)
   );
 
-  // the sequencer and the detector take registered copies of the reset, as
-  // the chains do, so that no single reset net spans the device
-  logic local_sequencer_rst, local_detector_rst;
+  // The sequencer, the detector and the host port take registered copies of
+  // the reset through two stages, as the chains' units do, so that no single
+  // reset net spans the device and every unit leaves reset in the same cycle.
+  logic local_central_rst, local_sequencer_rst, local_detector_rst, local_host_dp_rst;
 
   always_ff @(posedge dp_clk) begin
-    local_sequencer_rst <= dp_rst;
-    local_detector_rst  <= dp_rst;
+    local_central_rst   <= dp_rst;
+    local_sequencer_rst <= local_central_rst;
+    local_detector_rst  <= local_central_rst;
+    local_host_dp_rst   <= local_central_rst;
   end
 
   slot_sequencer sequencer (
@@ -467,14 +480,11 @@ module pucch_top
 
   // host port
 
-  // registered reset copies beside the host port, as for the other units
-  logic local_host_eth_rst, local_host_dp_rst;
+  // a registered copy of the eth_clk reset beside the host port
+  logic local_host_eth_rst;
 
   always_ff @(posedge eth_clk)
     local_host_eth_rst <= eth_rst;
-
-  always_ff @(posedge dp_clk)
-    local_host_dp_rst <= dp_rst;
 
   host_port host_port (
     .eth_clk,
