@@ -37,12 +37,13 @@ module alignment_buffer (
 
   // store, synchronous read plus an output register
   logic [31:0] store [WORDS];
+  logic [35:0] word;
   logic [31:0] read_word;
   logic write_enable;
   logic [12:0] write_address;
 
   always_ff @(posedge dp_clk) begin
-    if (write_enable) store[write_address] <= frame_word[31:0];
+    if (write_enable) store[write_address] <= word[31:0];
   end
 
   always_ff @(posedge dp_clk) begin
@@ -60,18 +61,26 @@ module alignment_buffer (
     else return {slot, symbol + 4'd1};
   endfunction
 
-  // words
+  // words, registered on arrival so that the FIFO output feeds no logic
   logic take;
   frame_word_kind_t kind;
   logic [15:0] header_slot;
   logic [3:0] header_symbol;
 
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) take <= 1'b0;
+    else take <= frame_valid && frame_ready;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    word <= frame_word;
+  end
+
   logic [1:0] unused_zero;
-  assign unused_zero = frame_word[33:32];
-  assign take = frame_valid && frame_ready;
-  assign kind = frame_word_kind_t'(frame_word[35:34]);
-  assign header_slot = frame_word[31:16];
-  assign header_symbol = frame_word[15:12];
+  assign unused_zero = word[33:32];
+  assign kind = frame_word_kind_t'(word[35:34]);
+  assign header_slot = word[31:16];
+  assign header_symbol = word[15:12];
 
   state_t state;
   logic [15:0] frame_slot;

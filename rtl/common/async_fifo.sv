@@ -71,6 +71,10 @@ module async_fifo #(
   logic [PTR-1:0] wr_gray_in_rd;
   logic [PTR-1:0] wr_ptr_in_rd;
   logic [PTR-1:0] rd_count;
+  logic rd_many;
+  logic rd_one;
+  logic fetched;
+  logic rd_available;
   logic stage_valid;
   logic [WIDTH-1:0] stage_data;
   logic out_valid;
@@ -81,7 +85,7 @@ module async_fifo #(
   initial begin
     {wr_reset_flag, wr_flush_req, wr_flush_wait, wr_flush_pending, wr_flush_ack} = '0;
     {rd_reset_flag, rd_flush_req, rd_flush_wait, rd_flush_pending, rd_flush_ack} = '0;
-    {wr_ptr, wr_gray, wr_room, rd_ptr, rd_gray, stage_valid, out_valid} = '0;
+    {wr_ptr, wr_gray, wr_room, rd_ptr, rd_gray, rd_many, rd_one, fetched, stage_valid, out_valid} = '0;
   end
 
   sync_bits #(.WIDTH(3)) u_rd_flags_sync (
@@ -199,9 +203,18 @@ module async_fifo #(
     wr_ptr_in_rd <= from_gray(wr_gray_in_rd);
   end
 
+  // The count is registered as well. A word counted a cycle ago is still
+  // there unless that cycle fetched one, and the write pointer only grows.
   assign rd_count = wr_ptr_in_rd - rd_ptr;
+  assign rd_available = rd_many || (rd_one && !fetched);
   assign advance = stage_valid && (!out_valid || rd_ready);
-  assign fetch = !rd_busy && rd_count != '0 && (!stage_valid || advance);
+  assign fetch = !rd_busy && rd_available && (!stage_valid || advance);
+
+  always_ff @(posedge rd_clk) begin
+    rd_many <= !rd_busy && rd_count > PTR'(1);
+    rd_one <= !rd_busy && rd_count == PTR'(1);
+    fetched <= fetch;
+  end
   assign rd_valid = out_valid && !rd_busy;
   assign rd_level = rd_busy ? '0 : rd_count + PTR'(stage_valid) + PTR'(out_valid);
 
