@@ -243,3 +243,31 @@ Implementation runs
        and reaches CLKDIV1.
      - Full-device run that promotes ECLK0 and ECLK1 in banks 6 and 3; the
        pin check holds the plan.
+   * - P-2
+     - Synthesis merged the identical control registers of the four chains,
+       so one control path drove all of them across the device and routing
+       never converged.
+     - serious
+     - Every chain takes registered copies of the broadcast, settings and
+       reset, named ``local_*``, which the synthesis script keeps.
+     - Every full-device run since; the CI implementation stage routes the
+       design.
+   * - P-3
+     - The device congested (router2 settled at 16,000 to 21,000 overused
+       wires), and on the narrowed netlist the static placer never
+       legalised the block RAMs.
+     - serious
+     - Each chain picks the component and antenna that the detector reads,
+       the bank memories lose their read-first bypass (``no_rw_check``, with
+       an assertion that no address is read and written in one cycle), and
+       every DP16KD and MULT18X18D has a fixed site (``flow/floorplan.py``).
+     - CI places, routes and packs the design at every landing; the engine
+       testbench case ``collision`` shows the assertion firing.
+   * - P-4
+     - No clock meets its target in the full device; the worst paths are
+       routing-dominated (up to 17 of 19 ns).
+     - serious
+     - Open. So far: registered FIFO write room and read output, a reset
+       copy beside every unit, a registered input to the alignment buffer.
+     - CI records the shortfall (``TIMING=record``); ``make pnr`` with the
+       release setting fails until every clock is met.

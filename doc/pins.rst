@@ -328,19 +328,21 @@ The rules that the unit testbench checks are:
 
 * ``wr_ready`` is low in every ``wr_clk`` cycle in which ``wr_rst`` is high,
   and ``rd_valid`` in every ``rd_clk`` cycle in which ``rd_rst`` is high;
-* ``wr_ready`` is low from one ``rd_clk`` cycle plus three ``wr_clk`` cycles
+* ``wr_ready`` is low from one ``rd_clk`` cycle plus four ``wr_clk`` cycles
   after ``rd_rst`` rises until the flush is over, and ``rd_valid`` from one
-  ``wr_clk`` cycle plus three ``rd_clk`` cycles after ``wr_rst`` rises;
+  ``wr_clk`` cycle plus four ``rd_clk`` cycles after ``wr_rst`` rises;
 * a word accepted in that window is lost with the others;
 * no word accepted before a read reset is read after the reset starts, and no
   word accepted before a write reset is read later than one ``wr_clk`` cycle
-  plus three ``rd_clk`` cycles after it starts;
+  plus four ``rd_clk`` cycles after it starts;
 * outside resets, words are read in order, each exactly once.
 
 While either side is busy with a flush, ``wr_level`` and ``rd_level`` read 0.
 ``wr_ready`` is registered and falls when the memory holds DEPTH − 1 words, or
 DEPTH after writes on consecutive cycles, so the level subtraction stays out of
-the writer's enable path. The read side has two registers behind the memory,
+the writer's enable path. Each side's own reset closes it through an
+asynchronous reset, and the flush handshake closes it one cycle after the
+flag arrives, so that the long reset nets of the units reach no enable logic. The read side has two registers behind the memory,
 so the DP16KD output latch, with 4.85 ns of clock-to-output delay in the
 timing model, feeds only a register, and ``rd_level`` counts up to DEPTH + 2
 words.

@@ -46,6 +46,7 @@ module async_fifo #(
   logic rd_req_in_wr;
   logic rd_ack_in_wr;
   logic wr_busy;
+  logic wr_open;
 
   // read side flags
   logic rd_reset_flag;
@@ -57,6 +58,7 @@ module async_fifo #(
   logic wr_req_in_rd;
   logic wr_ack_in_rd;
   logic rd_busy;
+  logic rd_open;
 
   // pointers
   logic [PTR-1:0] wr_ptr;
@@ -125,6 +127,14 @@ module async_fifo #(
   assign wr_busy = wr_rst || wr_flush_req || wr_flush_wait || wr_flush_pending || wr_flush_ack ||
                    rd_reset_in_wr || rd_req_in_wr || rd_ack_in_wr;
 
+  // The write side opens a cycle after it stops being busy and closes at
+  // once on its own reset. The reset net of a unit is long, so it reaches
+  // this flop's asynchronous reset only, not the writer's enable logic.
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_open <= 1'b0;
+    else wr_open <= !wr_busy;
+  end
+
   // read side flush control
   always_ff @(posedge rd_clk) begin
     rd_reset_flag <= rd_rst || rd_flush_pending || rd_flush_req;
@@ -148,6 +158,11 @@ module async_fifo #(
   assign rd_busy = rd_rst || rd_flush_req || rd_flush_wait || rd_flush_pending || rd_flush_ack ||
                    wr_reset_in_rd || wr_req_in_rd || wr_ack_in_rd;
 
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) rd_open <= 1'b0;
+    else rd_open <= !rd_busy;
+  end
+
   // write pointer
 
   sync_bits #(.WIDTH(PTR)) u_rd_ptr_sync (
@@ -165,7 +180,7 @@ module async_fifo #(
   // write of the cycle it is computed in is not counted yet. The subtraction
   // then stays out of the writer's enable path.
   assign wr_count = wr_ptr - rd_ptr_in_wr;
-  assign wr_ready = !wr_busy && wr_room;
+  assign wr_ready = wr_open && wr_room;
   assign wr_level = wr_busy ? '0 : wr_count;
   assign wr_accept = wr_valid && wr_ready;
 
@@ -208,14 +223,14 @@ module async_fifo #(
   assign rd_count = wr_ptr_in_rd - rd_ptr;
   assign rd_available = rd_many || (rd_one && !fetched);
   assign advance = stage_valid && (!out_valid || rd_ready);
-  assign fetch = !rd_busy && rd_available && (!stage_valid || advance);
+  assign fetch = rd_open && rd_available && (!stage_valid || advance);
 
   always_ff @(posedge rd_clk) begin
     rd_many <= !rd_busy && rd_count > PTR'(1);
     rd_one <= !rd_busy && rd_count == PTR'(1);
     fetched <= fetch;
   end
-  assign rd_valid = out_valid && !rd_busy;
+  assign rd_valid = out_valid && rd_open;
   assign rd_level = rd_busy ? '0 : rd_count + PTR'(stage_valid) + PTR'(out_valid);
 
   always_ff @(posedge rd_clk) begin

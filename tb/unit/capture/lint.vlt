@@ -12,3 +12,7 @@ lint_off -rule UNUSEDSIGNAL -file "*capture_registers.sv" -match "*wdata*"
 
 // bits 33:32 of a frame word carry nothing
 lint_off -rule UNUSEDSIGNAL -file "*capture_lane.sv" -match "*chosen*"
+
+// the crossing FIFOs close on their resets asynchronously, the other flops take
+// the same released resets synchronously
+lint_off -rule SYNCASYNCNET -file "*capture_controller.sv"

@@ -47,8 +47,8 @@ module fifo_harness #(
   // worst-case crossing delays for the reset rules
   localparam real WR_MAX = 1.05 * WR_PERIOD;
   localparam real RD_MAX = 1.05 * RD_PERIOD;
-  localparam real STOP_WRITES = RD_MAX + 3.0 * WR_MAX + 0.1;
-  localparam real STOP_READS = WR_MAX + 3.0 * RD_MAX + 0.1;
+  localparam real STOP_WRITES = RD_MAX + 4.0 * WR_MAX + 0.1;
+  localparam real STOP_READS = WR_MAX + 4.0 * RD_MAX + 0.1;
 
   logic wr_rst = 1'b1;
   logic rd_rst = 1'b1;

@@ -965,6 +965,8 @@ module tb_host_port;
     #1 eth_rst = 1'b1;
     wait_dp(4);
     check(eth_in_reset === 1'b1, "eth_in_reset follows the eth_clk reset");
+    // the FIFO's write side closes one cycle after the flush flag arrives
+    wait_dp(1);
     check(record_ready === 1'b0, "record FIFO refuses while eth_clk is in reset");
     check(eth_phy_rst_n === 1'b0, "PHY reset with the eth_clk reset");
     push_slot(16'd500, 8'hFF, 8'h00, 20, records);
