@@ -200,7 +200,6 @@ module correlation_engine
   logic signed [19:0] root_product_i, root_product_q;
   logic signed [18:0] root_i, root_q;
   logic [1:0]         root_operand_group;
-  logic [1:0]         root_group;
 
   always_comb begin
     root_operand_group = 2'd0;
@@ -210,14 +209,6 @@ module correlation_engine
       root_operand_group = 2'd2;
     if (phase[4])
       root_operand_group = 2'd3;
-
-    root_group = 2'd0;
-    if (phase[5])
-      root_group = 2'd1;
-    if (phase[6])
-      root_group = 2'd2;
-    if (phase[7])
-      root_group = 2'd3;
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -236,17 +227,25 @@ module correlation_engine
     root_q <= 19'(root_product_q[19:1] + 19'(root_product_q[0]));
   end
 
-  // B1 = base + jP, B2 = base - jP
+  // B1 = base + jP, B2 = base - jP; the group's base is picked a cycle ahead
+  // so that the adders start from registers
   logic signed [19:0] b1_i [4], b1_q [4];
   logic signed [19:0] b2_i [4], b2_q [4];
+  logic [3:0]         pick_group;
+  logic signed [19:0] pick_base_i, pick_base_q;
 
-  always_ff @(posedge dp_clk)
-    if (|phase[7:4]) begin
-      b1_i[root_group] <= base_i[root_group] - 20'(root_q);
-      b1_q[root_group] <= base_q[root_group] + 20'(root_i);
-      b2_i[root_group] <= base_i[root_group] + 20'(root_q);
-      b2_q[root_group] <= base_q[root_group] - 20'(root_i);
-    end
+  always_ff @(posedge dp_clk) begin
+    pick_group <= phase[6:3];
+    pick_base_i <= phase[3] ? base_i[0] : phase[4] ? base_i[1] : phase[5] ? base_i[2] : base_i[3];
+    pick_base_q <= phase[3] ? base_q[0] : phase[4] ? base_q[1] : phase[5] ? base_q[2] : base_q[3];
+    for (int g = 0; g < 4; g++)
+      if (pick_group[g]) begin
+        b1_i[g] <= pick_base_i - 20'(root_q);
+        b1_q[g] <= pick_base_q + 20'(root_i);
+        b2_i[g] <= pick_base_i + 20'(root_q);
+        b2_q[g] <= pick_base_q - 20'(root_i);
+      end
+  end
 
   // stage 2, 4-point transforms as two radix-2 steps, one output tap per cycle
   logic signed [19:0] butterfly_in_i [4], butterfly_in_q [4];
