@@ -37,7 +37,7 @@ fi
 mkdir -p "$out"
 
 # place and route
-args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --seed "$seed"
+args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --tmg-ripup --seed "$seed"
       --json "$json" --write "$out/routed.json"
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log")
 if [ -n "$lpf" ]; then args+=(--lpf "$lpf"); fi

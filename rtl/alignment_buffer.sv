@@ -101,9 +101,13 @@ module alignment_buffer (
   logic early;
   logic late;
 
-  assign expected_elements = {n_rb, 5'd0} + {1'b0, n_rb, 4'd0};
-  assign early_limit = {1'b0, symbol_period} - {1'b0, watch_window};
-  assign late_limit = {1'b0, symbol_period} + {1'b0, watch_window};
+  // the limits come from settings, so they are registered
+  always_ff @(posedge dp_clk) begin
+    expected_elements <= {n_rb, 5'd0} + {1'b0, n_rb, 4'd0};
+    early_limit <= {1'b0, symbol_period} - {1'b0, watch_window};
+    late_limit <= {1'b0, symbol_period} + {1'b0, watch_window};
+  end
+
   assign early = watching && !early_limit[16] && ({1'b0, since_header} < early_limit);
   assign late = watching && ({1'b0, since_header} > late_limit);
 

@@ -85,12 +85,17 @@ module link_framer #(
   always_comb
     for (int l = 0; l < 5; l++) half[l] = sw[79 - 16 * l -: 16];
 
-  // header checks
+  // header checks; n_rb is a setting, so the values derived from it are registered
   logic header_ok;
   logic [11:0] header_halves;
-  assign header_ok = (sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK)) && (sw[49:44] == n_rb)
-                     && (n_rb != '0);
-  assign header_halves = {n_rb, 6'd0} + {1'b0, n_rb, 5'd0};
+  logic n_rb_set;
+
+  always_ff @(posedge link_clk) begin
+    header_halves <= {n_rb, 6'd0} + {1'b0, n_rb, 5'd0};
+    n_rb_set <= (n_rb != '0);
+  end
+
+  assign header_ok = (sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK)) && (sw[49:44] == n_rb) && n_rb_set;
 
   frame_state_t state;
   logic [11:0] remaining;
