@@ -72,7 +72,7 @@ pins:
 # the report lists the shortfall; TIMING=enforce is the release setting
 TIMING ?= enforce
 PNR_DIR = $(BUILD)/top/pnr-$(TIMING)-$(SEED)
-PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
+PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,--timing-ripup)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins

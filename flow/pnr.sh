@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: flow/pnr.sh --json NETLIST --out DIR [--lpf FILE] [--seed N] [--freq MHZ]
 #                    [--floorplan SCRIPT] [--out-of-context] [--bit FILE] [--allow-timing-fail]
+#                    [--timing-ripup]
 set -euo pipefail
 
 seed=1
@@ -10,6 +11,7 @@ ooc=0
 bit=""
 allow_fail=0
 floorplan=""
+timing_ripup=0
 json=""
 out=""
 while [ $# -gt 0 ]; do
@@ -22,6 +24,7 @@ while [ $# -gt 0 ]; do
     --out-of-context) ooc=1; shift ;;
     --bit) bit=$2; shift 2 ;;
     --floorplan) floorplan=$2; shift 2 ;;
+    --timing-ripup) timing_ripup=1; shift ;;
     --allow-timing-fail) allow_fail=1; shift ;;
     *) echo "pnr.sh: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -37,12 +40,16 @@ fi
 mkdir -p "$out"
 
 # place and route
-args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --tmg-ripup --seed "$seed"
+args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --seed "$seed"
       --json "$json" --write "$out/routed.json"
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log")
 if [ -n "$lpf" ]; then args+=(--lpf "$lpf"); fi
 if [ -n "$freq" ]; then args+=(--freq "$freq"); fi
 if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
+# Timing-driven rip-up routes failing arcs again until none is left, and
+# router2 gives up at its 1,000th iteration, so it suits runs that must meet
+# timing and not runs that record a shortfall.
+if [ "$timing_ripup" = 1 ]; then args+=(--tmg-ripup); fi
 # only the CI pack asks for this, and its report then says that timing was recorded, not met
 if [ "$allow_fail" = 1 ]; then args+=(--timing-allow-fail); fi
 # out-of-context runs give timing only, no configuration
