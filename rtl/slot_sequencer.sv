@@ -113,6 +113,7 @@ module slot_sequencer
   logic [8:0] commit_read_address;
 
   logic table_busy;
+  logic shadow_write;
   logic table_stage;
   logic table_checked;
   logic table_access;
@@ -198,6 +199,7 @@ module slot_sequencer
       table_refuse <= 1'b0;
       table_done <= 1'b0;
       table_refused <= 1'b0;
+      shadow_write <= 1'b0;
       table_rdata <= '0;
       table_is_write <= 1'b0;
       table_request_space <= '0;
@@ -217,6 +219,7 @@ module slot_sequencer
       clearing <= 1'b1;
     end else begin
       table_done <= 1'b0;
+      shadow_write <= 1'b0;
       if (clearing) begin
         table_request_index <= table_request_index + 10'd1;
         if (table_request_index == '1)
@@ -238,11 +241,13 @@ module slot_sequencer
         // refusal decided a cycle ahead of the access, off the memory enables
         table_checked <= 1'b1;
         table_refuse <= table_reject;
+        // the header write strobe is registered here, off the shadow enables
+        shadow_write <= table_request_space == SPACE_HEADER && table_is_write && !table_reject;
       end else if (!table_stage) begin
         table_stage <= 1'b1;
         table_refused <= table_refuse;
         header_rdata <= header_words[table_request_index[4:0]];
-        if (table_request_space == SPACE_HEADER && table_is_write && !table_refuse) begin
+        if (shadow_write) begin
           case (table_request_index[4:0])
             5'd0: begin
               shadow_slot <= table_request_wdata[15:0];

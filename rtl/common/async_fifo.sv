@@ -22,11 +22,12 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // each bit is the parity of the Gray bits above it, taken as its own
+  // reduction so that synthesis builds a tree rather than a chain
   function automatic logic [PTR-1:0] from_gray(logic [PTR-1:0] gray);
     logic [PTR-1:0] value;
-    value[PTR-1] = gray[PTR-1];
-    for (int i = PTR - 2; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < PTR; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 
