@@ -267,7 +267,11 @@ Implementation runs
      - No clock meets its target in the full device; the worst paths are
        routing-dominated (up to 17 of 19 ns).
      - serious
-     - Open. So far: registered FIFO write room and read output, a reset
-       copy beside every unit, a registered input to the alignment buffer.
+     - Open. So far: registered FIFO write room, output and word count, a
+       reset copy beside every unit, asynchronously closed FIFO sides,
+       registered buffer input, watchdog limits, IDFT base, header length
+       and header write strobe, and router2's timing-driven rip-up for the
+       release runs. ``eth_clk`` and ``eth_rxc`` are met; ``dp_clk`` reaches
+       74.0 MHz of 75.
      - CI records the shortfall (``TIMING=record``); ``make pnr`` with the
        release setting fails until every clock is met.

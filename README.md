@@ -41,8 +41,8 @@ when the content of its inputs changes.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | lint, model tests, unit testbenches, top-level CI cases, synthesis of the whole design, pin check, planted faults (place and route and pack are left out until the design routes) |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; `TIMING=record` lets a run with unmet timing pack and lists the shortfall) |
+| `make ci` | lint, model tests, unit testbenches, top-level CI cases, synthesis, pin check, place, route and pack of the whole design with timing recorded (`make pack TIMING=record`), crossing check on the routed netlist, planted faults |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; the default `TIMING=enforce` fails on any unmet clock and routes with timing-driven rip-up; `TIMING=record` packs with unmet timing and lists the shortfall) |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `make full` | the full-size top-level case in Verilator |
 | `make coverage`, `make netlist`, `make fourstate` | line coverage, netlist smoke test, four-state run |
@@ -52,34 +52,40 @@ when the content of its inputs changes.
 
 ## Status
 
-The whole design is written and simulates bit-exactly against the model, but
-it does not yet place and route on the device, so no clock is met and no
-bitstream is packed.
+The whole design is written, simulates bit-exactly against the model, and
+places, routes and packs on the device. `dp_clk` and the link clocks do not
+meet their targets yet: the best routed run reaches 74.0 MHz on `dp_clk`
+against 75.
 
-The CI figures come from a clean clone of commit `4ebce69` (`.ci/run`, 13
-stages passed, 0 failed, 9 minutes). The full-size, coverage, netlist and four-state
-figures come from commit `764b18c`, whose RTL differs from `482d98d` only in
-moving two detector functions into a package. The place-and-route figures
-come from the netlist of commit `f582898`, whose RTL differs from `764b18c`
-only in the reset of the SDRAM clock forwarder. The statistics and the
-protocol models come from the run records named in each row.
+The CI figures come from a clean clone of commit `dec8fad` (`.ci/run`, 13
+stages passed, 0 failed, 28 minutes while three other place-and-route runs
+shared the machine). The netlist and four-state figures come from the same
+commit, the full-size and coverage figures from `08ccd3c`, whose RTL differs
+from `dec8fad` in the sequencer's header write strobe and the FIFOs' Gray
+conversion. The place-and-route figures name their netlist's commit in
+`runs/pnr-full-2026-12-20-timing.md`. The statistics and the protocol
+models come from the run records named in each row.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Bit-exact model, pytest | 29 passed | `make model-test` |
+| Bit-exact model and flow tools, pytest | 90 passed (34 of the model, 56 of the flow scripts) | `make model-test` |
 | DTX false alarm at 1%, 16 and 12 antennas, with and without hopping, −45 to −25 dBFS | 0.947% to 1.051% (limit 0.7% to 1.3%) | `runs/stats-2026-12-20.md` |
 | Minimum noise count | Q_min = 216 per link per slot, worst case 1.208% at that count | `runs/stats-2026-12-20.md` |
 | One antenna 20 dB noisier | 1.024% and 1.006% | `runs/stats-2026-12-20.md` |
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
-| Unit testbenches | engine 162,723, link 1,034,927, sequencer 380, detector 1,839, host 311, capture 164 checks, 0 failed | `make unit` |
+| Unit testbenches | engine 162,724, link 1,032,240, sequencer 380, detector 1,839, host 311, capture 164 checks, 0 failed | `make unit` |
 | Top-level CI cases (stalls, CRC errors, link drop and rejoin, domain resets, latency, DR-2, DR-3, DR-7, DR-8, a `dp_clk` reset) | 10 cases, 153 passed, 0 failed | `make top` |
-| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact; latency 75.6, 75.6 and 86.5 µs (limit 150 µs) | `make full` |
-| Line coverage of the RTL by the CI cases | 93.5% (target 90%) | `make coverage` |
+| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.8, 75.8 and 86.8 µs (limit 150 µs) | `make full` |
+| Line coverage of the RTL by the CI cases | 94.3% (target 90%) | `make coverage` |
 | Netlist smoke case | 8 passed, 0 failed, records equal to the RTL run | `make netlist` |
 | Four-state run after reset | 90,000 samples, no unknown control output | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins | `make pins` |
+| Full-device place, route and pack | routes with router2 in 83 to 130 iterations on every netlist since `ad1e214`; bitstream packed | `make pack`, `runs/pnr-full-2026-12-20-routed.md` |
+| `eth_clk` and `eth_rxc` in the full device | 125.30 and 177.30 MHz of 125 (netlist `08ccd3c`, seed 3, timing-driven rip-up) | `runs/pnr-full-2026-12-20-timing.md` |
+| Crossing check on the routed netlist | 67 passed, 0 failed | `make pnr` |
+| Hold | no violation reported by nextpnr in any routed run; nextpnr-ecp5 checks hold only within a clock domain and without clock network delay | `runs/pnr-full-2026-12-20-timing.md` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 127, sequencer 110.7, register file 161, detector 116.7, capture 140.7 (`mem_clk`) | `runs/ooc-*.md` |
@@ -88,24 +94,40 @@ protocol models come from the run records named in each row.
 
 | Item | State and reason |
 |---|---|
-| Full-device place and route | Not routed. The first runs had one engine control path driving all four chains (merged registers) and never converged; that is fixed (`runs/pnr-full-2026-12-20-merged.md`). With the fix, the design still congests: router1 stalls with 259k of 288k arcs left, and router2 settles at 16,000 to 21,000 overused wires on two placements (`runs/pnr-full-2026-12-20.md`). |
-| Every clock met | Not met. Post-placement estimates: `dp_clk` 55.3 MHz of 75, `eth_clk` 103.3 of 125, link clocks 93.9 to 116.4 of 125 (`runs/pnr-full-2026-12-20.md`). |
-| CI packs the bitstream | Not done, because the design does not route; CI synthesizes the whole design and checks its pins. |
-| Size | 55,800 LUT equivalents (LUT4 plus two per CCU2C and per distributed RAM) against the estimate of 45,500; 173 DP16KD of 208; 128 MULT18X18D of 156. Engines and banks take 28,300, link receivers 7,700, sequencer 5,500 (estimate 2,500). |
-| Link receiver with its FIFO out of context | 154 to 164 MHz against 165 (`runs/ooc-link-2026-12-20.md`) |
-| Host port `eth_clk` out of context | 158.96 MHz against 165; block RAM reads without the output register (`runs/ooc-host-2026-12-20.md`) |
-| Capture controller | Built and unit-tested, not connected in the top level; SDRAM pins idle |
+| Every clock met | Not met. Best routed run (netlist `08ccd3c`, seed 3, router2 with timing-driven rip-up): `dp_clk` 74.01 MHz of 75, link clocks 122.68 to 127.42 of 125 (two of four met), `eth_clk` and `eth_rxc` met. The CI run of `dec8fad` (seed 1, no rip-up): `dp_clk` 68.30, `eth_clk` 116.44, link clocks 106.47 to 136.91, `eth_rxc` 180.67. Paths are routing-dominated; `runs/pnr-full-2026-12-20-timing.md` lists each cause and fix. |
+| Release runs | `make seeds` (timing enforced, timing-driven rip-up) is not run; with rip-up, router2 goes on while any arc fails slack and gives up at its 1,000th iteration, which three seeds of netlist `19944ce` and two of `dec8fad` were heading for when stopped. |
+| Size | 53,700 LUT equivalents (36,545 LUT4, 8,131 CCU2C and 448 distributed RAMs, each of the last two counted as two LUTs) and 51,284 flip-flops at commit `08ccd3c`, against the estimate of 45,500 LUTs; 71% of the device's logic cells after packing; 173 DP16KD of 208; 128 MULT18X18D of 156. |
+| Link receiver with its FIFO out of context | 154 to 164 MHz against 165 (`runs/ooc-link-2026-12-20.md`), before the FIFO changes of this round, which were not timed out of context |
+| Host port `eth_clk` out of context | 158.96 MHz against 165 (`runs/ooc-host-2026-12-20.md`), before the FIFO changes of this round |
+| Capture controller | Built and unit-tested, not connected in the top level; SDRAM pins idle, so `mem_clk` has no register and is not in the timing report |
 | Flash update and golden-image fallback | Not built; the rules are in the specification |
-| Crossing check on the routed design | Written and tested (`flow/cdc_check.py`), not yet run on a routed full design |
-| Seeds 2 to 4, hold | Not run, since seed 1 does not route; nextpnr-ecp5 reports hold only within a clock domain and without clock network delay |
-| CI time | Aims at 20 minutes; a clean clone took 9 minutes, without place and route |
+| CI time | Aims at 20 minutes; a clean clone took 28 minutes with other runs on the machine and 24 minutes before, most of it place and route |
 
 ### Known issues
 
-- The design is 23% above the LUT estimate, and the device congests at that
-  size. The largest departures are the engines' shared multiplier operand
-  selection, the banks' 288-bit half selection and clear, the link receivers'
-  lanes and CRC, and the sequencer.
+- `dp_clk` and two of the four link clocks miss their targets in the full
+  device (see Open). The units meet a third above their clocks alone, so
+  the loss is routing: up to 17 of 19 ns in the worst paths before this
+  round's fixes, 10 of 13.5 ns after them. The framer's CRC, 20 bits a
+  cycle through about five levels of XOR, is among the worst link clock
+  paths and is not yet split.
+- The design is 18% above the LUT estimate, at 71% of the logic cells, and
+  the static placer's density target of 70% leaves no slack. The largest
+  departures are the engines' shared multiplier operand selection and
+  adders, the link receivers' lanes and CRC, and the sequencer.
+- The block RAM and multiplier sites are fixed by `flow/floorplan.py`
+  because the static placer never legalised the block RAMs on its own
+  (overlap stuck at 18.5%). The plan's floorplan, with chains in the outer
+  thirds, cannot hold two chains' 72 DP16KD per side, so each chain takes a
+  quarter of the device.
+- router2's timing-driven rip-up (`--tmg-ripup`) is marked experimental in
+  nextpnr 0.11.1 and gives up at its 1,000th iteration when arcs keep
+  failing slack, so CI routes without it.
+- The heap placer with the same fixed sites did not route (router2 climbed
+  back to 17,526 overused wires).
+- The crossing FIFOs lose one more cycle of words at a flush than before
+  (their open flag follows the flush flags a cycle late), and they signal
+  full one word early unless written on consecutive cycles.
 - MDIO access to the PHY is not implemented; MDC is held low.
 - The RGMII receive side assumes that the PHY delays its receive clock.
 - The top-level case `top_ci_dp_reset` first failed one of its 27 checks:
@@ -129,3 +151,5 @@ protocol models come from the run records named in each row.
   yosys reports as a loop through an asynchronous reset.
 - Verilator 5.046 loses changes in the DELAYF model when the delay is longer
   than the gap between changes; taps above about 80 are distorted at 500 Mb/s.
+- The frame event register in `pucch_top` clears on `dp_rst` rather than on
+  its chain's reset copy, which is harmless but inconsistent with the rest.

@@ -24,6 +24,7 @@ Targets: `dp_clk` 75, `eth_clk` 125, link clocks 125, `eth_rxc` 125.
 | `08ccd3c` | IDFT base picked a cycle ahead, watchdog limits and header length registered | 1 | 62.90 | 97.61 | 119.52, 134.05, 116.21, 113.65 | 151.63 |
 | | | 3 | 68.73 | 116.70 | 110.80, 107.47, 132.28, 124.56 | 185.12 |
 | | the same placement, router2 with `--tmg-ripup` | 3 | 74.01 | 125.30 | 126.49, 122.73, 122.68, 127.42 | 177.30 |
+| `dec8fad` | header write strobe registered, Gray conversion as a tree (the CI run of this commit gave the same figures) | 1 | 68.30 | 116.44 | 117.12, 106.47, 124.10, 136.91 | 180.67 |
 
 ## Causes and fixes
 
@@ -89,7 +90,11 @@ CRC, 20 bits a cycle (8.15 ns on link clock 1). The first two are fixed in
 the next commit: the write strobe is registered in the step before, and
 each binary bit is its own XOR reduction. The CRC is left as it is.
 
-{V9_SECTION}
+On `dec8fad` the run without rip-up (seed 1, the same as the CI run of
+that commit) improved `dp_clk` by 5.4 MHz over seed 1 of `08ccd3c`. Two
+runs with the rip-up (seeds 1 and 3) were still alternating between 2 and 6
+overused wires with 63 to 128 arcs failing slack at iteration 245 and were
+stopped, so this netlist has no rip-up figure yet.
 
 ## Other runs
 
