@@ -109,21 +109,22 @@ module link_framer #(
   logic crc_on;
   logic crc_now;
   logic crc_late;
-  logic [19:0] chunk;
+  logic [31:0] chunk_term;
   logic crc_match;
   logic checking;
 
-  // CRC over header and payload, 20 bits a cycle from a registered chunk, so each
-  // step lands one cycle after its phase
+  // CRC over header and payload, 20 bits a cycle, each step one cycle after its
+  // phase. The step is linear, so the data's share of it is computed and
+  // registered with the chunk, and the loop through crc keeps only its own share.
   assign crc_match = (sw[79:48] == ~crc);
   assign crc_now = (phase == 2'd0) ? (state == F_HEADER || state == F_PAYLOAD) : crc_on;
 
   always_ff @(posedge link_clk) begin
     case (phase)
-      2'd0: chunk <= sw[79:60];
-      2'd1: chunk <= sw[59:40];
-      2'd2: chunk <= sw[39:20];
-      default: chunk <= sw[19:0];
+      2'd0: chunk_term <= crc_step('0, sw[79:60]);
+      2'd1: chunk_term <= crc_step('0, sw[59:40]);
+      2'd2: chunk_term <= crc_step('0, sw[39:20]);
+      default: chunk_term <= crc_step('0, sw[19:0]);
     endcase
   end
 
@@ -134,7 +135,7 @@ module link_framer #(
 
   always_ff @(posedge link_clk) begin
     if (sw_new && state == F_IDLE) crc <= '1;
-    else if (crc_late) crc <= crc_step(crc, chunk);
+    else if (crc_late) crc <= crc_step(crc, '0) ^ chunk_term;
   end
 
   // write sources, chosen one cycle ahead
