@@ -119,13 +119,18 @@ module link_framer #(
   assign crc_match = (sw[79:48] == ~crc);
   assign crc_now = (phase == 2'd0) ? (state == F_HEADER || state == F_PAYLOAD) : crc_on;
 
-  always_ff @(posedge link_clk) begin
+  logic [19:0] chunk;
+
+  always_comb
     case (phase)
-      2'd0: chunk_term <= crc_step('0, sw[79:60]);
-      2'd1: chunk_term <= crc_step('0, sw[59:40]);
-      2'd2: chunk_term <= crc_step('0, sw[39:20]);
-      default: chunk_term <= crc_step('0, sw[19:0]);
+      2'd0: chunk = sw[79:60];
+      2'd1: chunk = sw[59:40];
+      2'd2: chunk = sw[39:20];
+      default: chunk = sw[19:0];
     endcase
+
+  always_ff @(posedge link_clk) begin
+    chunk_term <= crc_step('0, chunk);
   end
 
   always_ff @(posedge link_clk or posedge link_rst) begin
