@@ -44,9 +44,20 @@ module host_port
 
   assign eth_rx_clk = eth_rxc;
 
+  // Each reset that crosses to the other domain leaves through a flop of its
+  // own, so that the placer keeps it beside the synchronizer it feeds and the
+  // crossing stays within its bound.
+  logic local_crossing_eth_rst, local_crossing_dp_rst;
+
+  always_ff @(posedge eth_clk)
+    local_crossing_eth_rst <= eth_rst;
+
+  always_ff @(posedge dp_clk)
+    local_crossing_dp_rst <= dp_rst;
+
   reset_sync receive_reset (.clk(eth_rx_clk), .rst_async_in(eth_rst), .rst_out(eth_rx_rst));
-  reset_sync dp_reset_seen (.clk(eth_clk), .rst_async_in(dp_rst), .rst_out(dp_in_reset));
-  reset_sync eth_reset_seen (.clk(dp_clk), .rst_async_in(eth_rst), .rst_out(eth_in_reset));
+  reset_sync dp_reset_seen (.clk(eth_clk), .rst_async_in(local_crossing_dp_rst), .rst_out(dp_in_reset));
+  reset_sync eth_reset_seen (.clk(dp_clk), .rst_async_in(local_crossing_eth_rst), .rst_out(eth_in_reset));
 
   // PHY management, MDIO left idle
   assign eth_mdc = 1'b0;
