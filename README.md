@@ -57,12 +57,13 @@ places, routes and packs on the device. `dp_clk` and the link clocks do not
 meet their targets yet: the best routed run reaches 74.0 MHz on `dp_clk`
 against 75.
 
-The CI figures come from a clean clone of commit `dec8fad` (`.ci/run`, 13
-stages passed, 0 failed, 28 minutes while three other place-and-route runs
-shared the machine). The netlist and four-state figures come from the same
-commit, the full-size and coverage figures from `08ccd3c`, whose RTL differs
-from `dec8fad` in the sequencer's header write strobe and the FIFOs' Gray
-conversion. The place-and-route figures name their netlist's commit in
+The CI figures come from a clean clone of commit `9465367` (`.ci/run`, 13
+stages passed, 0 failed, 29 minutes with the machine to itself). The
+netlist and four-state figures come from commit `dec8fad`, whose RTL
+differs from `9465367` in the framer's CRC step and the host port's
+crossing reset flops. The full-size and coverage figures come from
+`08ccd3c`, whose RTL differs further in the sequencer's header write strobe
+and the FIFOs' Gray conversion. The place-and-route figures name their netlist's commit in
 `runs/pnr-full-2026-12-20-timing.md`. The statistics and the protocol
 models come from the run records named in each row.
 
@@ -84,7 +85,7 @@ models come from the run records named in each row.
 | Pin and bank plan against the Trellis database | pass, 129 pins | `make pins` |
 | Full-device place, route and pack | routes with router2 in 83 to 130 iterations on every netlist since `ad1e214`; bitstream packed | `make pack`, `runs/pnr-full-2026-12-20-routed.md` |
 | `eth_clk` and `eth_rxc` in the full device | 125.30 and 177.30 MHz of 125 (netlist `08ccd3c`, seed 3, timing-driven rip-up) | `runs/pnr-full-2026-12-20-timing.md` |
-| Crossing check on the routed netlist | 67 passed, 0 failed | `make pnr` |
+| Crossing check on the routed netlist | 67 passed, 0 failed (it failed once, on `79060db`, and the cause is fixed) | `make pnr` |
 | Hold | no violation reported by nextpnr in any routed run; nextpnr-ecp5 checks hold only within a clock domain and without clock network delay | `runs/pnr-full-2026-12-20-timing.md` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
@@ -94,24 +95,24 @@ models come from the run records named in each row.
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met. Best routed run (netlist `08ccd3c`, seed 3, router2 with timing-driven rip-up): `dp_clk` 74.01 MHz of 75, link clocks 122.68 to 127.42 of 125 (two of four met), `eth_clk` and `eth_rxc` met. The CI run of `dec8fad` (seed 1, no rip-up): `dp_clk` 68.30, `eth_clk` 116.44, link clocks 106.47 to 136.91, `eth_rxc` 180.67. Paths are routing-dominated; `runs/pnr-full-2026-12-20-timing.md` lists each cause and fix. |
-| Release runs | `make seeds` (timing enforced, timing-driven rip-up) is not run; with rip-up, router2 goes on while any arc fails slack and gives up at its 1,000th iteration, which three seeds of netlist `19944ce` and two of `dec8fad` were heading for when stopped. |
-| Size | 53,700 LUT equivalents (36,545 LUT4, 8,131 CCU2C and 448 distributed RAMs, each of the last two counted as two LUTs) and 51,284 flip-flops at commit `08ccd3c`, against the estimate of 45,500 LUTs; 71% of the device's logic cells after packing; 173 DP16KD of 208; 128 MULT18X18D of 156. |
+| Every clock met | Not met. Best routed run (netlist `08ccd3c`, seed 3, router2 with timing-driven rip-up): `dp_clk` 74.01 MHz of 75, link clocks 122.68 to 127.42 of 125 (two of four met), `eth_clk` and `eth_rxc` met. The CI run of `9465367` (seed 1, no rip-up): `dp_clk` 63.19, `eth_clk` 86.14, link clocks 78.12 to 111.42, `eth_rxc` 182.22; single seeds vary widely between netlists (`eth_clk` 116.44 on `dec8fad`, 74.13 on `79060db`). Paths are routing-dominated; `runs/pnr-full-2026-12-20-timing.md` lists each cause and fix. |
+| Release runs | `make seeds` (timing enforced, timing-driven rip-up) is not run; with rip-up, router2 goes on while any arc fails slack and gives up at its 1,000th iteration, which three seeds of netlist `19944ce` and four of `dec8fad` were heading for when stopped; netlist `9465367` has no rip-up run. |
+| Size | 54,000 LUT equivalents (36,876 LUT4, 8,125 CCU2C and 448 distributed RAMs, each of the last two counted as two LUTs) and 51,335 flip-flops at commit `9465367`, against the estimate of 45,500 LUTs; 71% of the device's logic cells after packing; 173 DP16KD of 208; 128 MULT18X18D of 156. |
 | Link receiver with its FIFO out of context | 154 to 164 MHz against 165 (`runs/ooc-link-2026-12-20.md`), before the FIFO changes of this round, which were not timed out of context |
 | Host port `eth_clk` out of context | 158.96 MHz against 165 (`runs/ooc-host-2026-12-20.md`), before the FIFO changes of this round |
 | Capture controller | Built and unit-tested, not connected in the top level; SDRAM pins idle, so `mem_clk` has no register and is not in the timing report |
 | Flash update and golden-image fallback | Not built; the rules are in the specification |
-| CI time | Aims at 20 minutes; a clean clone took 28 minutes with other runs on the machine and 24 minutes before, most of it place and route |
+| CI time | Aims at 20 minutes; a clean clone of `9465367` took 29 minutes, of which the implementation stage (synthesis, place, route, pack and reports) took 29 and ran beside the others |
 
 ### Known issues
 
 - `dp_clk` and two of the four link clocks miss their targets in the full
   device (see Open). The units meet a third above their clocks alone, so
   the loss is routing: up to 17 of 19 ns in the worst paths before this
-  round's fixes, 10 of 13.5 ns after them. The framer's CRC, 20 bits a
-  cycle through about five levels of XOR, is among the worst link clock
-  paths and is not yet split.
-- The design is 18% above the LUT estimate, at 71% of the logic cells, and
+  round's fixes, 10 of 13.5 ns after them. The framer's CRC loop now keeps
+  only the CRC's own share of each 20-bit step, which has not yet been
+  timed with the rip-up.
+- The design is 19% above the LUT estimate, at 71% of the logic cells, and
   the static placer's density target of 70% leaves no slack. The largest
   departures are the engines' shared multiplier operand selection and
   adders, the link receivers' lanes and CRC, and the sequencer.

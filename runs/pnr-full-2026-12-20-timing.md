@@ -25,6 +25,8 @@ Targets: `dp_clk` 75, `eth_clk` 125, link clocks 125, `eth_rxc` 125.
 | | | 3 | 68.73 | 116.70 | 110.80, 107.47, 132.28, 124.56 | 185.12 |
 | | the same placement, router2 with `--tmg-ripup` | 3 | 74.01 | 125.30 | 126.49, 122.73, 122.68, 127.42 | 177.30 |
 | `dec8fad` | header write strobe registered, Gray conversion as a tree (the CI run of this commit gave the same figures) | 1 | 68.30 | 116.44 | 117.12, 106.47, 124.10, 136.91 | 180.67 |
+| `79060db` | data share of the CRC step registered with the chunk (CI run) | 1 | 67.24 | 74.13 | 106.69, 84.30, 92.05, 93.71 | 180.57 |
+| `9465367` | a flop of its own for each reset leaving the host port (CI run) | 1 | 63.19 | 86.14 | 90.77, 111.42, 78.12, 106.66 | 182.22 |
 
 ## Causes and fixes
 
@@ -103,3 +105,20 @@ placed at a wirelength of 551k, but router2 first fell to 975 overused
 wires at iteration 31 and then climbed again to 17,526 at iteration 64, so
 it was stopped. The static placer routed in 87 to 105 iterations on every
 netlist above.
+
+On `79060db` the CI run failed its crossing check: the `dp_clk`
+synchronizer of the `eth_clk` reset took its input from the host port's
+reset copy, which the placer had put between the host port and the
+detector, 10.88 ns from the synchronizer against the 8 ns bound of the
+specification's table. The same copy also drove the host port's logic, so
+its place was a compromise. In `9465367` each reset that leaves the host
+port does so through a flop that feeds only the other domain's
+synchronizer.
+
+The figures of one seed move a lot between netlists that differ in a few
+hundred LUTs: seed 1 gave `eth_clk` 116.44 MHz on `dec8fad` and 74.13 MHz
+on `79060db`. A single seed per round shows where the worst path is, not
+whether a round gained or lost in general. The CI run of `9465367` passed
+its crossing check (67 passed, 0 failed) and routed in 119 iterations
+(563 s), after 478 s of placement refinement.
+
