@@ -96,7 +96,10 @@ On `dec8fad` the run without rip-up (seed 1, the same as the CI run of
 that commit) improved `dp_clk` by 5.4 MHz over seed 1 of `08ccd3c`. Two
 runs with the rip-up (seeds 1 and 3) were still alternating between 2 and 6
 overused wires with 63 to 128 arcs failing slack at iteration 245 and were
-stopped, so this netlist has no rip-up figure yet.
+stopped, and two more (seeds 2 and 4) were stopped at iterations 404 and
+451 in the same state, so this netlist has no rip-up figure. A rip-up run
+of `79060db` (seed 3) was stopped during routing when that netlist failed
+its crossing check.
 
 ## Other runs
 
