@@ -342,10 +342,10 @@ While either side is busy with a flush, ``wr_level`` and ``rd_level`` read 0.
 DEPTH after writes on consecutive cycles, so the level subtraction stays out of
 the writer's enable path. Each side's own reset closes it through an
 asynchronous reset, and the flush handshake closes it one cycle after the
-flag arrives, so that the long reset nets of the units reach no enable logic. The read side has two registers behind the memory,
-so the DP16KD output latch, with 4.85 ns of clock-to-output delay in the
-timing model, feeds only a register, and ``rd_level`` counts up to DEPTH + 2
-words.
+flag arrives, so that the long reset nets of the units reach no enable logic.
+The read side has two registers behind the memory, so the DP16KD output
+latch, with 4.85 ns of clock-to-output delay in the timing model, feeds only a
+register, and ``rd_level`` counts up to DEPTH + 2 words.
 
 Simulation
 ~~~~~~~~~~
