@@ -19,7 +19,7 @@ CLOCKS := --clock dp_clk=75 --clock eth_clk=125 --clock eth_txc_clk=125 \
   $(foreach k,0 1 2 3,--clock chain[$(k)].receiver.link_clk=125)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins \
-  pnr pack mutants model stats full coverage netlist fourstate seeds release \
+  pnr pack packed mutants model stats full coverage netlist fourstate seeds release \
   ooc clean
 
 # continuous integration: every check that fits the time of one landing
@@ -92,6 +92,17 @@ pnr: synth pins
 
 pack: pnr
 	test -s $(PNR_DIR)/$(TOP).bit
+
+# continuous integration packs the design for the device without placing it
+PACKED_DIR = $(BUILD)/top/packed
+
+packed: synth pins
+	$(STAGE) --stamp $(PACKED_DIR).stamp --in flow/pnr.sh --in $(LPF) --in $(NETLIST) \
+	  --tool 'nextpnr-ecp5 --version' --out $(PACKED_DIR)/report.json -- \
+	  bash flow/pnr.sh --json $(NETLIST) --lpf $(LPF) --pack-only --out $(PACKED_DIR)
+	$(PYTHON) flow/report.py --packed --report $(PACKED_DIR)/report.json \
+	  --log $(PACKED_DIR)/nextpnr.log --stat $(SYNTH_DIR)/stat.json --top $(TOP) \
+	  --summary $(PACKED_DIR)/summary.txt
 
 seeds:
 	$(MAKE) --no-print-directory synth pins

@@ -9,8 +9,8 @@ root = pathlib.Path(__file__).resolve().parent.parent
 
 # the implementation chain is the longest, so it starts first
 stages = [
-    # timing is recorded, not enforced, until every clock closes
-    ("implementation", ["make", "--no-print-directory", "pack", "TIMING=record"]),
+    # place and route take longer than a landing allows, so they run in make pnr and make seeds
+    ("implementation", ["make", "--no-print-directory", "packed"]),
     ("top", ["make", "--no-print-directory", "top"]),
     ("lint", ["make", "--no-print-directory", "lint"]),
     ("model", ["make", "--no-print-directory", "model-test"]),

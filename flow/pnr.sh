@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: flow/pnr.sh --json NETLIST --out DIR [--lpf FILE] [--seed N] [--freq MHZ]
 #                    [--floorplan SCRIPT] [--out-of-context] [--bit FILE] [--allow-timing-fail]
-#                    [--timing-ripup]
+#                    [--timing-ripup] [--pack-only]
 set -euo pipefail
 
 seed=1
@@ -12,6 +12,7 @@ bit=""
 allow_fail=0
 floorplan=""
 timing_ripup=0
+pack_only=0
 json=""
 out=""
 while [ $# -gt 0 ]; do
@@ -25,6 +26,7 @@ while [ $# -gt 0 ]; do
     --bit) bit=$2; shift 2 ;;
     --floorplan) floorplan=$2; shift 2 ;;
     --timing-ripup) timing_ripup=1; shift ;;
+    --pack-only) pack_only=1; shift ;;
     --allow-timing-fail) allow_fail=1; shift ;;
     *) echo "pnr.sh: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -38,6 +40,17 @@ if [ "$ooc" = 0 ] && [ -z "$lpf" ]; then
   exit 2
 fi
 mkdir -p "$out"
+
+# pack only: the pins, I/O types and cell counts are checked, nothing is placed
+if [ "$pack_only" = 1 ]; then
+  if ! nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --json "$json" --lpf "$lpf" --pack-only \
+      --report "$out/report.json" --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1; then
+    echo "pnr.sh: nextpnr-ecp5 failed to pack, see $out/nextpnr.log" >&2
+    tail -n 5 "$out/nextpnr.stdout" >&2
+    exit 1
+  fi
+  exit 0
+fi
 
 # place and route
 args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --seed "$seed"

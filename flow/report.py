@@ -108,6 +108,8 @@ def report_utilization(report, summary):
             summary.fault(f"utilization has no figure for {kind}")
             continue
         summary.add(f"{kind:15s} {entry['used']:6d} {entry['available']:10d}")
+        if entry["used"] > entry["available"]:
+            summary.fault(f"{kind} uses {entry['used']} of {entry['available']}")
 
 
 def report_synthesis(path, top, summary):
@@ -133,7 +135,7 @@ def report_synthesis(path, top, summary):
         summary.add(f"{kind:15s} {cells.get(kind, 0):6d}")
 
 
-def report_log(path, waivers, summary):
+def report_log(path, waivers, summary, packed=False):
     try:
         lines = Path(path).read_text(errors="replace").splitlines()
     except FileNotFoundError:
@@ -160,7 +162,8 @@ def report_log(path, waivers, summary):
                 summary.add(f"waived  {kind}: {text}")
             else:
                 summary.fault(f"{kind}: {text}")
-    summary.add(f"Hold (min delay) violations reported by nextpnr: {hold_lines}")
+    if not packed:
+        summary.add(f"Hold (min delay) violations reported by nextpnr: {hold_lines}")
 
 
 def main():
@@ -174,6 +177,8 @@ def main():
     parser.add_argument("--waive", action="append", default=[], metavar="TEXT",
                         help="accept a log fault containing TEXT, listed as waived")
     parser.add_argument("--summary", help="also write the summary to this file")
+    parser.add_argument("--packed", action="store_true",
+                        help="the run stopped after packing (--pack-only), so it has no timing to report")
     parser.add_argument("--timing-recorded", action="store_true",
                         help="list unmet timing without failing (the run used --timing-allow-fail)")
     args = parser.parse_args()
@@ -190,21 +195,26 @@ def main():
     report = load_json(args.report, "nextpnr report", summary)
     no_paths = clocks_without_paths(args.log) if args.log else set()
     if report is not None:
-        report_timing(report, required, no_paths, summary)
+        if args.packed:
+            if required:
+                parser.error("--packed takes no --clock, because a packed design has no timing")
+            summary.add("Packed only: no placement, routing or timing")
+        else:
+            report_timing(report, required, no_paths, summary)
         report_utilization(report, summary)
     if args.stat:
         report_synthesis(args.stat, args.top, summary)
     if args.log:
-        report_log(args.log, args.waive, summary)
+        report_log(args.log, args.waive, summary, args.packed)
 
     summary.add("")
-    if summary.timing:
+    if not args.packed and summary.timing:
         summary.add(f"TIMING: NOT MET ({len(summary.timing)} items)")
         for item in summary.timing:
             summary.add(f"  {item}")
         if not args.timing_recorded:
             summary.faults.extend(summary.timing)
-    else:
+    elif not args.packed:
         summary.add("TIMING: MET")
     if summary.faults:
         summary.add(f"RESULT: FAIL ({len(summary.faults)} faults)")

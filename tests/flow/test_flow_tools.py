@@ -157,3 +157,41 @@ def test_report_fails_on_missing_report(tmp_path):
                             capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert "is missing" in result.stdout
+
+
+PACKED_LOG = "Info: Device utilisation:\nInfo: Program finished normally.\n"
+
+
+def test_report_packed_passes(tmp_path):
+    result = run_report(tmp_path, {"critical_paths": [], "fmax": {}, "utilization": UTILIZATION},
+                        PACKED_LOG, "--packed")
+    assert result.returncode == 0, result.stdout
+    assert "Packed only" in result.stdout
+    assert "TIMING" not in result.stdout
+
+
+def test_report_packed_fails_when_over_full(tmp_path):
+    utilization = dict(UTILIZATION)
+    utilization["DP16KD"] = {"used": 209, "available": 208}
+    result = run_report(tmp_path, {"fmax": {}, "utilization": utilization}, PACKED_LOG, "--packed")
+    assert result.returncode == 1
+    assert "DP16KD uses 209 of 208" in result.stdout
+
+
+def test_report_packed_needs_utilization(tmp_path):
+    result = run_report(tmp_path, {"fmax": {}}, PACKED_LOG, "--packed")
+    assert result.returncode == 1
+    assert "no 'utilization' section" in result.stdout
+
+
+def test_report_packed_fails_on_pack_error(tmp_path):
+    log = "ERROR: IO 'sdram_dq[0]' is unconstrained in LPF\n"
+    result = run_report(tmp_path, {"fmax": {}, "utilization": UTILIZATION}, log, "--packed")
+    assert result.returncode == 1
+    assert "unconstrained" in result.stdout
+
+
+def test_report_packed_refuses_clocks(tmp_path):
+    result = run_report(tmp_path, {"fmax": {}, "utilization": UTILIZATION}, PACKED_LOG,
+                        "--packed", "--clock", "dp_clk=75")
+    assert result.returncode == 2
