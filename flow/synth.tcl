@@ -7,7 +7,12 @@ file mkdir $out_dir
 
 # primitives come from the installed yosys as black boxes
 set cells_bb [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-yosys read_slang --empty-blackboxes -v $cells_bb -F $filelist --top $top
+# SYNTH_PARAMS sets top-level parameters, such as the image role of a flash image
+set synth_params ""
+if {[info exists ::env(SYNTH_PARAMS)]} {
+  set synth_params $::env(SYNTH_PARAMS)
+}
+yosys read_slang --empty-blackboxes -v $cells_bb -F $filelist --top $top {*}$synth_params
 
 # registers named local_* are per-unit copies that must not be merged
 yosys setattr -set keep 1 w:*.local_* w:local_* %u %ci1

@@ -1,0 +1,269 @@
+Flash port and boot logic
+=========================
+
+Design
+------
+
+``flash_port`` (``rtl/flash/``) connects the host to the 128 Mbit SPI NOR
+flash that holds the configuration images, and takes the boot decision of the
+golden image after configuration. The host reaches it through the common block
+port at 0x50000 on ``dp_clk``. The flash side runs on ``ref_clk`` (25 MHz)
+with its own reset ``flash_rst``, so it works before the PLLs lock and is not
+disturbed by a reset of the data path.
+
+The unit has three parts:
+
+* ``flash_port`` holds the block port, the address decode and the crossing
+  between ``dp_clk`` and ``ref_clk``.
+* ``flash_control`` runs the commands and the boot decision, builds the SPI
+  transfers and holds the 256-byte page buffer in one DP16KD.
+* ``flash_spi`` shifts bytes in SPI mode 0 at 12.5 MHz (``ref_clk``/2).
+
+The SPI clock leaves through the configuration clock pin by way of the
+USRMCLK primitive, and ``flash_cs_n``, ``flash_mosi`` and ``flash_miso`` are
+ordinary user pins. Both images are built from the same RTL, and the
+parameter ``IMAGE_ROLE`` tells the port which one it is.
+
+Ports and parameters
+--------------------
+
+======================  ====  =========  ============================================
+Port                    Dir   Clock      Use
+======================  ====  =========  ============================================
+``dp_clk``              in               block port clock
+``dp_rst``              in    dp_clk     block port reset
+``reg_*``               both  dp_clk     common block port, 16-bit offsets
+``ref_clk``             in               flash side clock, 25 MHz
+``flash_rst``           in    ref_clk    flash side reset, asserted asynchronously and
+                                         released on ``ref_clk``
+``config_rst``          in    ref_clk    tied low in the device, see Simulation
+``flash_cs_n``          out   ref_clk    flash chip select
+``flash_mosi``          out   ref_clk    flash data in
+``flash_miso``          in    ref_clk    flash data out, registered at the pin
+``reconfig_n``          out   ref_clk    to PROGRAMN, open drain in the LPF
+======================  ====  =========  ============================================
+
+================  ========  ==================================================
+Parameter         Default   Meaning
+================  ========  ==================================================
+``IMAGE_ROLE``    0         0 golden image, 1 upgrade image
+``TIMEOUT_BITS``  27        a wait for the flash ends after 2^TIMEOUT_BITS
+                            ``ref_clk`` cycles (5.4 s)
+================  ========  ==================================================
+
+Flash layout
+------------
+
+The flash has 64 KB sectors and 256-byte pages.
+
+=====================  =====================  ====================================
+Addresses              Contents               Written by the port
+=====================  =====================  ====================================
+0x000000 to 0x3FFFFF   golden image           never
+0x400000 to 0x7FFFFF   upgrade image          ERASE SECTOR and PROGRAM PAGE while
+                                              an update is open
+0x800000 to 0xFEFFFF   unused                 never
+0xFF0000 to 0xFFFFFF   boot record sector     OPEN UPDATE, MARK INSTALLED,
+                                              CONFIRM and the boot decision
+=====================  =====================  ====================================
+
+The golden image is packed with next boot address 0x400000 and the upgrade
+with next boot address 0, so a ``reconfig_n`` pulse from the golden image
+loads the upgrade and one from the upgrade loads the golden image. An
+uncompressed bitstream of the LFE5U-85F is 1,930,043 bytes, which fills 30 of
+the 64 sectors of its region.
+
+Boot record
+-----------
+
+The record is the first 4 bytes of the last sector (0xFF0000). Byte 0 is the
+state and bytes 1 to 3 are the magic. Each step only clears bits, so it is
+written by a page program without an erase.
+
+=======  ==============  =============  =================
+Byte 0   Bytes 1 to 3    State          FLASH_STATUS[1:0]
+=======  ==============  =============  =================
+0xFF     0xFF 0xFF 0xFF  no upgrade     0
+0x7F     0x50 0x55 0x43  installed      1
+0x3F     0x50 0x55 0x43  trial started  2
+0x1F     0x50 0x55 0x43  confirmed      3
+=======  ==============  =============  =================
+
+Every other combination is invalid. An invalid record sets FLASH_STATUS[2],
+shows state 0 and is treated as no upgrade.
+
+Boot decision
+-------------
+
+After every release of ``flash_rst`` the port reads the flash status until
+the write-in-progress bit is clear and then reads the record. In the golden
+role, and only at the first record read that completes after configuration,
+it then acts as the "Flash and fallback" section of the specification
+requires.
+
+==============  ==============================================================
+Record          Golden image after configuration
+==============  ==============================================================
+no upgrade      stays
+invalid         stays
+installed       programs 0x3F, waits for the flash, reads the record back and
+                pulses ``reconfig_n`` if it now reads "trial started"
+trial started   stays and sets FLASH_STATUS[3]
+confirmed       pulses ``reconfig_n``
+==============  ==============================================================
+
+If the read-back record is not "trial started", the golden image stays and
+FLASH_STATUS shows the record as read back. A pulse holds ``reconfig_n`` low
+for 32 ``ref_clk`` cycles (1.28 µs). The upgrade role only reads the record.
+FLASH_STATUS[8] is set when the decision is finished and the port is idle.
+Later resets of the port read the record again and update FLASH_STATUS[2:0]
+but never act. FLASH_STATUS[3] and [8] are kept until the next configuration.
+
+Registers
+---------
+
+Offsets are from 0x50000. An offset that is not listed, and a write to
+FLASH_STATUS, get status ADDRESS. A read of FLASH_COMMAND returns zero.
+
+============  ================  ====  =====  =====================================
+Offset        Name              Type  Reset  Contents
+============  ================  ====  =====  =====================================
+0x000         FLASH_STATUS      RO           see below
+0x004         FLASH_ADDRESS     RW    0      [23:0] flash byte address
+0x008         FLASH_COMMAND     WO           [3:0] command, run on write
+0x100 + 4n    FLASH_BUFFER[n]   RW           page buffer bytes 4n to 4n + 3,
+                                             byte 4n + i in bits [8i+7:8i],
+                                             n < 64
+============  ================  ====  =====  =====================================
+
+=====  ============================================================
+Bit    FLASH_STATUS
+=====  ============================================================
+1:0    record state read at the last reset (or read back by the
+       boot decision)
+2      record invalid
+3      failed trial, the golden image found "trial started"
+4      image role
+5      busy, a command or the boot decision is running
+6      update open
+7      the last command was refused
+8      boot decision done
+9      the last wait for the flash timed out
+=====  ============================================================
+
+=====  ===============  ==========================================================
+Code   Command          Accepted when the port is idle and
+=====  ===============  ==========================================================
+1      READ PAGE        always, reads page FLASH_ADDRESS[23:8] into the buffer
+2      ERASE SECTOR     the update is open and FLASH_ADDRESS is in the upgrade
+                        region, erases sector FLASH_ADDRESS[23:16]
+3      PROGRAM PAGE     as ERASE SECTOR, programs the buffer into page
+                        FLASH_ADDRESS[23:8]
+4      OPEN UPDATE      always, erases the boot record sector and opens the
+                        update
+5      MARK INSTALLED   the update is open, programs the record to "installed"
+                        and closes the update
+6      CONFIRM          the role is upgrade and the record is "trial started",
+                        programs 0x1F
+7      RECONFIGURE      always, pulses ``reconfig_n``
+=====  ===============  ==========================================================
+
+Any other code is refused. A refused command does nothing, gets status
+REFUSED and sets FLASH_STATUS[7]. An accepted command gets OK at once, clears
+FLASH_STATUS[7] and [9] and runs while FLASH_STATUS[5] is set. The record
+state that CONFIRM checks is the one last read or written by the port. A
+buffer access while busy is refused. FLASH_ADDRESS can be written while busy,
+because a command takes its address when it is accepted.
+
+Every erase and program is a WRITE ENABLE (0x06), the SECTOR ERASE (0xD8) or
+PAGE PROGRAM (0x02), and then READ STATUS (0x05) until bit 0 is clear. Reads
+use READ (0x03). A page is always transferred whole from its first byte.
+
+Updating the upgrade image
+--------------------------
+
+The host updates the upgrade region from either image:
+
+1. OPEN UPDATE.
+2. ERASE SECTOR for each of the 64 sectors from 0x400000, or for as many as
+   the new image needs.
+3. For each page of the image, write the 64 FLASH_BUFFER words, set
+   FLASH_ADDRESS and PROGRAM PAGE. READ PAGE and buffer reads can check it.
+4. MARK INSTALLED.
+
+The new image runs on trial after the next power-up or RECONFIGURE of the
+golden image, and becomes permanent when the upgrade receives CONFIRM. An
+update that stops before MARK INSTALLED leaves the record erased, which means
+no upgrade.
+
+Timing
+------
+
+A byte takes 20 ``ref_clk`` cycles (0.8 µs), and the chip select stays high
+for at least 4 cycles between commands. READ PAGE takes 208 µs, and PROGRAM
+PAGE takes a 208 µs transfer plus the program time of the flash. A register
+access takes about 0.36 µs and a buffer access about 0.55 µs, most of it in
+the crossing.
+
+``flash_mosi`` changes with the falling edge of the SPI clock and is sampled
+by the flash 40 ns later. ``flash_miso`` is registered at the ``ref_clk``
+edge that raises the SPI clock, 40 ns after the flop that lowered it. The
+path from that flop through USRMCLK and the configuration clock pin, the
+output valid time of the flash (8 ns or less in common parts) and the way
+back through the data pin must therefore stay below 40 ns. Out of context the
+route to the USRMCLK site is 5.1 to 5.6 ns, which leaves more than 15 ns for
+the pads and the board.
+
+Resets and the crossing
+-----------------------
+
+A request is held in ``dp_clk`` registers and announced by a toggle. The
+``ref_clk`` side takes it a cycle after the toggle arrives through its two
+flops, and answers with its own toggle after the response data. Every bit
+crosses through a ``sync_bits`` instance (``u_request_sync``,
+``u_request_toggle_sync``, ``u_response_sync``, ``u_acknowledge_sync``), and
+the data leave at least a cycle before their toggle. ``flash_rst`` reaches
+``dp_clk`` through ``u_flash_reset_sync``.
+
+A request accepted while ``u_flash_reset_sync`` shows the reset gets REFUSED
+at once. Because of the two flops this lasts until two to three ``dp_clk``
+cycles after ``flash_rst`` is released. A request that reaches ``ref_clk``
+while ``flash_rst`` is asserted is also answered REFUSED. The toggles are
+never reset, so a reset of either side neither loses nor repeats a request,
+and ``reg_ready`` stays low after ``dp_rst`` until an answer still in flight
+has arrived.
+
+A reset of the port stops the command in progress at once and releases
+``flash_cs_n`` and ``reconfig_n``. The flash finishes an erase or program it
+has already started, and the port waits for it before it reads the record. The
+reset closes the update, clears FLASH_ADDRESS and FLASH_STATUS[7] and [9], and
+leaves the contents of the buffer undefined, so the host must fill it again
+before it programs a page.
+
+A flash that stays busy, or a missing flash whose data line is pulled high,
+ends the wait after 5.4 s with FLASH_STATUS[9] set. The boot decision then
+stays in the golden image, and the update is not opened or closed by the
+command that timed out.
+
+Simulation
+----------
+
+``config_rst`` stands for a new configuration of the device. It sets the
+decision as pending and clears FLASH_STATUS[3] and [8], the flags that
+otherwise only configuration sets. The top level ties it low, because the
+initial values of these flops do the same at configuration. A testbench that
+loads an image again asserts it together with ``flash_rst``. ``TIMEOUT_BITS``
+can be lowered to reach the timeout in a short run.
+
+Images
+------
+
+``flow/flash_image.sh --golden G --upgrade U --out FILE`` packs each
+``nextpnr-ecp5 --textcfg`` configuration with ``ecppack`` (next boot address
+0x400000 for the golden, 0 for the upgrade), or takes bitstreams as they are.
+``ecpmulti`` places the golden image at 0 and the upgrade at 0x400000, each
+behind 256 bytes of 0xFF, and sets each image's next boot address to the
+other. The script fills the rest of the 16 MB with 0xFF, so the boot record
+sector is erased, and checks that each region starts with a bitstream
+preamble and that the golden image leaves the last sector of its region
+free. ``make flash-image`` builds both images and the file.

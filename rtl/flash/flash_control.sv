@@ -1,0 +1,578 @@
+module flash_control #(
+  parameter int IMAGE_ROLE = 0,
+  parameter int TIMEOUT_BITS = 27
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        config_rst,
+
+  // register requests, held until the response
+  input  logic        request_valid,
+  input  logic        request_write,
+  input  logic [1:0]  request_select,
+  input  logic [5:0]  request_index,
+  input  logic [31:0] request_wdata,
+  output logic        response_done,
+  output logic        response_refused,
+  output logic [31:0] response_rdata,
+
+  // byte engine
+  output logic        spi_send,
+  output logic [7:0]  spi_byte,
+  input  logic        spi_done,
+  input  logic [7:0]  spi_received,
+
+  output logic        flash_cs_n,
+  output logic        reconfig_n
+);
+  localparam logic [1:0] SELECT_STATUS = 2'd0;
+  localparam logic [1:0] SELECT_ADDRESS = 2'd1;
+  localparam logic [1:0] SELECT_COMMAND = 2'd2;
+  localparam logic [1:0] SELECT_BUFFER = 2'd3;
+
+  localparam logic [7:0] OPCODE_READ = 8'h03;
+  localparam logic [7:0] OPCODE_WRITE_ENABLE = 8'h06;
+  localparam logic [7:0] OPCODE_READ_STATUS = 8'h05;
+  localparam logic [7:0] OPCODE_SECTOR_ERASE = 8'hD8;
+  localparam logic [7:0] OPCODE_PAGE_PROGRAM = 8'h02;
+
+  localparam logic [23:0] RECORD_ADDRESS = 24'hFF0000;
+  localparam logic [23:0] RECORD_MAGIC = 24'h505543;
+  localparam logic [7:0] RECORD_INSTALLED = 8'h7F;
+  localparam logic [7:0] RECORD_TRIAL = 8'h3F;
+  localparam logic [7:0] RECORD_CONFIRMED = 8'h1F;
+
+  localparam logic [1:0] STATE_NONE = 2'd0;
+  localparam logic [1:0] STATE_INSTALLED = 2'd1;
+  localparam logic [1:0] STATE_TRIAL = 2'd2;
+  localparam logic [1:0] STATE_CONFIRMED = 2'd3;
+
+  localparam int PULSE_CYCLES = 32;
+  localparam int GAP_CYCLES = 4;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    POLL,
+    READ,
+    WRITE_ENABLE,
+    WRITE,
+    DECIDE,
+    PULSE
+  } state_t;
+
+  typedef enum logic [3:0] {
+    OP_BOOT,
+    OP_TRIAL,
+    OP_VERIFY,
+    OP_READ_PAGE,
+    OP_ERASE,
+    OP_PROGRAM,
+    OP_OPEN,
+    OP_MARK,
+    OP_CONFIRM,
+    OP_RECONFIGURE
+  } operation_t;
+
+  typedef enum logic [2:0] {
+    T_IDLE,
+    T_SELECT,
+    T_LOAD,
+    T_SEND,
+    T_WAIT,
+    T_DESELECT
+  } transfer_t;
+
+  typedef enum logic [1:0] {
+    SOURCE_NONE,
+    SOURCE_BUFFER,
+    SOURCE_PATTERN
+  } source_t;
+
+  typedef enum logic [1:0] {
+    SINK_NONE,
+    SINK_STATUS,
+    SINK_RECORD,
+    SINK_BUFFER
+  } sink_t;
+
+  // a record is {invalid, state}
+  function automatic logic [2:0] decode_record(logic [31:0] record);
+    if (record == 32'hFFFF_FFFF)
+      return {1'b0, STATE_NONE};
+    if (record[23:0] != RECORD_MAGIC)
+      return {1'b1, STATE_NONE};
+    case (record[31:24])
+      RECORD_INSTALLED: return {1'b0, STATE_INSTALLED};
+      RECORD_TRIAL: return {1'b0, STATE_TRIAL};
+      RECORD_CONFIRMED: return {1'b0, STATE_CONFIRMED};
+      default: return {1'b1, STATE_NONE};
+    endcase
+  endfunction
+
+  state_t state;
+  operation_t operation;
+  logic [23:0] address;
+  logic [15:0] command_page;
+  logic [31:0] pattern;
+  logic update_open;
+  logic command_refused;
+  logic timed_out;
+  logic [1:0] shown_state;
+  logic shown_invalid;
+  logic [1:0] current_state;
+  logic current_invalid;
+  logic [31:0] record;
+  logic write_in_progress;
+  logic [TIMEOUT_BITS:0] wait_count;
+  logic [5:0] pulse_count;
+  logic busy;
+  logic [2:0] decoded;
+
+  // kept from configuration, not cleared by rst
+  logic decision_pending;
+  logic failed_trial;
+  logic decision_done;
+
+  initial begin
+    decision_pending = 1'b1;
+    failed_trial = 1'b0;
+    decision_done = 1'b0;
+  end
+
+  assign busy = state != IDLE;
+  assign decoded = decode_record(record);
+
+  // transfer parameters of the current step
+  logic [7:0] step_opcode;
+  logic step_addressed;
+  logic [23:0] step_address;
+  logic [8:0] step_length;
+  source_t step_source;
+  sink_t step_sink;
+
+  always_comb begin
+    step_opcode = OPCODE_READ_STATUS;
+    step_addressed = 1'b0;
+    step_address = RECORD_ADDRESS;
+    step_length = 9'd1;
+    step_source = SOURCE_NONE;
+    step_sink = SINK_STATUS;
+    case (state)
+      READ: begin
+        step_opcode = OPCODE_READ;
+        step_addressed = 1'b1;
+        if (operation == OP_READ_PAGE) begin
+          step_address = {command_page, 8'h00};
+          step_length = 9'd256;
+          step_sink = SINK_BUFFER;
+        end else begin
+          step_length = 9'd4;
+          step_sink = SINK_RECORD;
+        end
+      end
+      WRITE_ENABLE: begin
+        step_opcode = OPCODE_WRITE_ENABLE;
+        step_length = 9'd0;
+        step_sink = SINK_NONE;
+      end
+      WRITE: begin
+        step_addressed = 1'b1;
+        step_sink = SINK_NONE;
+        case (operation)
+          OP_ERASE: begin
+            step_opcode = OPCODE_SECTOR_ERASE;
+            step_address = {command_page[15:8], 16'h0000};
+            step_length = 9'd0;
+          end
+          OP_OPEN: begin
+            step_opcode = OPCODE_SECTOR_ERASE;
+            step_length = 9'd0;
+          end
+          OP_PROGRAM: begin
+            step_opcode = OPCODE_PAGE_PROGRAM;
+            step_address = {command_page, 8'h00};
+            step_length = 9'd256;
+            step_source = SOURCE_BUFFER;
+          end
+          OP_MARK: begin
+            step_opcode = OPCODE_PAGE_PROGRAM;
+            step_length = 9'd4;
+            step_source = SOURCE_PATTERN;
+          end
+          default: begin
+            step_opcode = OPCODE_PAGE_PROGRAM;
+            step_length = 9'd1;
+            step_source = SOURCE_PATTERN;
+          end
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  // transfers
+  transfer_t transfer;
+  logic transfer_start;
+  logic transfer_done;
+  logic [8:0] position;
+  logic [8:0] last_position;
+  logic [2:0] header_bytes;
+  logic [23:0] address_shift;
+  logic [7:0] data_index;
+  source_t source;
+  sink_t sink;
+  logic [1:0] gap_count;
+  logic [7:0] buffer_rdata;
+  logic in_data;
+
+  assign in_data = position >= 9'(header_bytes);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      transfer <= T_IDLE;
+      transfer_done <= 1'b0;
+      flash_cs_n <= 1'b1;
+      position <= '0;
+      last_position <= '0;
+      header_bytes <= 3'd1;
+      address_shift <= '0;
+      data_index <= '0;
+      source <= SOURCE_NONE;
+      sink <= SINK_NONE;
+      gap_count <= '0;
+      pattern <= '0;
+      record <= '0;
+      write_in_progress <= 1'b0;
+      spi_send <= 1'b0;
+      spi_byte <= '0;
+    end else begin
+      transfer_done <= 1'b0;
+      spi_send <= 1'b0;
+      case (transfer)
+        T_IDLE: begin
+          if (transfer_start) begin
+            position <= '0;
+            header_bytes <= step_addressed ? 3'd4 : 3'd1;
+            last_position <= (step_addressed ? 9'd3 : 9'd0) + step_length;
+            address_shift <= step_address;
+            data_index <= '0;
+            source <= step_source;
+            sink <= step_sink;
+            case (operation)
+              OP_MARK: pattern <= {RECORD_INSTALLED, RECORD_MAGIC};
+              OP_CONFIRM: pattern <= {RECORD_CONFIRMED, 24'hFFFFFF};
+              default: pattern <= {RECORD_TRIAL, 24'hFFFFFF};
+            endcase
+            transfer <= T_SELECT;
+          end
+        end
+
+        T_SELECT: begin
+          flash_cs_n <= 1'b0;
+          transfer <= T_LOAD;
+        end
+
+        // one cycle for the buffer read
+        T_LOAD: transfer <= T_SEND;
+
+        T_SEND: begin
+          spi_send <= 1'b1;
+          if (position == '0)
+            spi_byte <= step_opcode;
+          else if (!in_data) begin
+            spi_byte <= address_shift[23:16];
+            address_shift <= {address_shift[15:0], 8'h00};
+          end else if (source == SOURCE_BUFFER)
+            spi_byte <= buffer_rdata;
+          else if (source == SOURCE_PATTERN) begin
+            spi_byte <= pattern[31:24];
+            pattern <= {pattern[23:0], 8'hFF};
+          end else
+            spi_byte <= 8'h00;
+          transfer <= T_WAIT;
+        end
+
+        T_WAIT: begin
+          if (spi_done) begin
+            if (in_data) begin
+              data_index <= data_index + 8'd1;
+              if (sink == SINK_STATUS)
+                write_in_progress <= spi_received[0];
+              if (sink == SINK_RECORD)
+                record <= {record[23:0], spi_received};
+            end
+            position <= position + 9'd1;
+            if (position == last_position)
+              transfer <= T_DESELECT;
+            else
+              transfer <= T_LOAD;
+          end
+        end
+
+        T_DESELECT: begin
+          flash_cs_n <= 1'b1;
+          gap_count <= gap_count + 2'd1;
+          if (gap_count == 2'(GAP_CYCLES - 1)) begin
+            transfer_done <= 1'b1;
+            transfer <= T_IDLE;
+          end
+        end
+
+        default: transfer <= T_IDLE;
+      endcase
+    end
+  end
+
+  // page buffer, owned by the register side while idle
+  logic [7:0] buffer [256];
+  logic [7:0] buffer_address;
+  logic buffer_write;
+  logic [7:0] buffer_wdata;
+  logic [2:0] access_step;
+  logic access_active;
+
+  always_comb begin
+    if (busy) begin
+      buffer_address = data_index;
+      buffer_write = transfer == T_WAIT && spi_done && in_data && sink == SINK_BUFFER;
+      buffer_wdata = spi_received;
+    end else begin
+      buffer_address = {request_index, access_step[1:0]};
+      buffer_write = access_active && request_write && !access_step[2];
+      buffer_wdata = request_wdata[8 * access_step[1:0] +: 8];
+    end
+  end
+
+  // Writes go through a register so that the block RAM gets a write port
+  // and a read port on the same clock. As one shared port its second
+  // output would be left without a clock.
+  logic write_pending;
+  logic [7:0] write_address;
+  logic [7:0] write_data;
+
+  always_ff @(posedge clk) begin
+    write_pending <= buffer_write;
+    write_address <= buffer_address;
+    write_data <= buffer_wdata;
+    if (write_pending)
+      buffer[write_address] <= write_data;
+    buffer_rdata <= buffer[buffer_address];
+  end
+
+  // commands
+  logic [3:0] command_code;
+  logic command_allowed;
+  logic command_start;
+  logic upgrade_region;
+
+  assign command_code = request_wdata[3:0];
+  assign upgrade_region = address[23:22] == 2'b01;
+
+  always_comb begin
+    case (command_code)
+      4'd1, 4'd4, 4'd7: command_allowed = 1'b1;
+      4'd2, 4'd3: command_allowed = upgrade_region && update_open;
+      4'd5: command_allowed = update_open;
+      4'd6: command_allowed = IMAGE_ROLE == 1 && !current_invalid && current_state == STATE_TRIAL;
+      default: command_allowed = 1'b0;
+    endcase
+    if (busy)
+      command_allowed = 1'b0;
+  end
+
+  assign command_start = request_valid && request_write && request_select == SELECT_COMMAND &&
+                         command_allowed;
+
+  // register side
+  logic [31:0] status_word;
+  logic [1:0] read_lane;
+
+  assign read_lane = access_step[1:0] - 2'd1;
+
+  assign status_word = {22'd0, timed_out, decision_done, command_refused, update_open, busy,
+                        IMAGE_ROLE == 1, failed_trial, shown_invalid, shown_state};
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      response_done <= 1'b0;
+      response_refused <= 1'b0;
+      response_rdata <= '0;
+      access_active <= 1'b0;
+      access_step <= '0;
+      address <= '0;
+      command_refused <= 1'b0;
+    end else begin
+      response_done <= 1'b0;
+      if (request_valid) begin
+        response_refused <= 1'b0;
+        response_rdata <= '0;
+        case (request_select)
+          SELECT_STATUS: begin
+            response_rdata <= status_word;
+            response_done <= 1'b1;
+          end
+          SELECT_ADDRESS: begin
+            if (request_write)
+              address <= request_wdata[23:0];
+            else
+              response_rdata <= {8'd0, address};
+            response_done <= 1'b1;
+          end
+          SELECT_COMMAND: begin
+            if (request_write) begin
+              command_refused <= !command_allowed;
+              response_refused <= !command_allowed;
+            end
+            response_done <= 1'b1;
+          end
+          SELECT_BUFFER: begin
+            if (busy) begin
+              response_refused <= 1'b1;
+              response_done <= 1'b1;
+            end else begin
+              access_active <= 1'b1;
+              access_step <= '0;
+            end
+          end
+        endcase
+      end else if (access_active) begin
+        access_step <= access_step + 3'd1;
+        if (access_step != '0)
+          response_rdata[8 * read_lane +: 8] <= buffer_rdata;
+        if (access_step == 3'd4 || (request_write && access_step == 3'd3)) begin
+          access_active <= 1'b0;
+          response_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // sequencer
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state <= POLL;
+      operation <= OP_BOOT;
+      command_page <= '0;
+      update_open <= 1'b0;
+      timed_out <= 1'b0;
+      shown_state <= STATE_NONE;
+      shown_invalid <= 1'b0;
+      current_state <= STATE_NONE;
+      current_invalid <= 1'b0;
+      wait_count <= '0;
+      pulse_count <= '0;
+      transfer_start <= 1'b0;
+      reconfig_n <= 1'b1;
+    end else begin
+      transfer_start <= 1'b0;
+      wait_count <= state == POLL ? wait_count + 1'b1 : '0;
+      pulse_count <= state == PULSE ? pulse_count + 6'd1 : '0;
+
+      case (state)
+        IDLE: begin
+          if (command_start) begin
+            timed_out <= 1'b0;
+            command_page <= address[23:8];
+            case (command_code)
+              4'd1: begin operation <= OP_READ_PAGE; state <= READ; end
+              4'd2: begin operation <= OP_ERASE; state <= WRITE_ENABLE; end
+              4'd3: begin operation <= OP_PROGRAM; state <= WRITE_ENABLE; end
+              4'd4: begin operation <= OP_OPEN; state <= WRITE_ENABLE; end
+              4'd5: begin operation <= OP_MARK; state <= WRITE_ENABLE; end
+              4'd6: begin operation <= OP_CONFIRM; state <= WRITE_ENABLE; end
+              default: begin operation <= OP_RECONFIGURE; state <= PULSE; end
+            endcase
+          end
+        end
+
+        POLL, READ, WRITE_ENABLE, WRITE: begin
+          if (transfer == T_IDLE && !transfer_start && !transfer_done)
+            transfer_start <= 1'b1;
+          if (transfer_done) begin
+            case (state)
+              POLL: begin
+                if (write_in_progress && !wait_count[TIMEOUT_BITS]) begin
+                  transfer_start <= 1'b1;
+                end else if (write_in_progress) begin
+                  timed_out <= 1'b1;
+                  state <= IDLE;
+                end else begin
+                  state <= IDLE;
+                  case (operation)
+                    OP_BOOT: state <= READ;
+                    OP_TRIAL: begin operation <= OP_VERIFY; state <= READ; end
+                    OP_OPEN: begin
+                      update_open <= 1'b1;
+                      current_state <= STATE_NONE;
+                      current_invalid <= 1'b0;
+                    end
+                    OP_MARK: begin
+                      update_open <= 1'b0;
+                      current_state <= STATE_INSTALLED;
+                      current_invalid <= 1'b0;
+                    end
+                    OP_CONFIRM: current_state <= STATE_CONFIRMED;
+                    default: ;
+                  endcase
+                end
+              end
+              READ: begin
+                if (operation == OP_READ_PAGE)
+                  state <= IDLE;
+                else
+                  state <= DECIDE;
+              end
+              WRITE_ENABLE: state <= WRITE;
+              default: state <= POLL;
+            endcase
+          end
+        end
+
+        DECIDE: begin
+          shown_state <= decoded[1:0];
+          shown_invalid <= decoded[2];
+          current_state <= decoded[1:0];
+          current_invalid <= decoded[2];
+          state <= IDLE;
+          if (operation == OP_BOOT && decision_pending && IMAGE_ROLE == 0 && !decoded[2]) begin
+            if (decoded[1:0] == STATE_INSTALLED) begin
+              operation <= OP_TRIAL;
+              state <= WRITE_ENABLE;
+            end
+            if (decoded[1:0] == STATE_CONFIRMED)
+              state <= PULSE;
+          end
+          if (operation == OP_VERIFY && !decoded[2] && decoded[1:0] == STATE_TRIAL)
+            state <= PULSE;
+        end
+
+        PULSE: begin
+          reconfig_n <= pulse_count == 6'(PULSE_CYCLES);
+          if (pulse_count == 6'(PULSE_CYCLES))
+            state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // power-up decision, once per configuration
+  always_ff @(posedge clk) begin
+    if (config_rst) begin
+      decision_pending <= 1'b1;
+      failed_trial <= 1'b0;
+      decision_done <= 1'b0;
+    end else if (!rst) begin
+      if (state == DECIDE && operation == OP_BOOT)
+        decision_pending <= 1'b0;
+      if (state == POLL && operation == OP_BOOT && transfer_done && write_in_progress && wait_count[TIMEOUT_BITS])
+        decision_pending <= 1'b0;
+      if (state == DECIDE && operation == OP_BOOT && decision_pending && IMAGE_ROLE == 0 &&
+          !decoded[2] && decoded[1:0] == STATE_TRIAL)
+        failed_trial <= 1'b1;
+      if (state == IDLE && !decision_pending)
+        decision_done <= 1'b1;
+    end
+  end
+endmodule

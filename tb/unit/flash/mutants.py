@@ -1,0 +1,131 @@
+"""Builds broken copies of the flash port and of the two models, and requires
+the flash unit test to fail on every one. A mutant whose text is no longer in
+its file counts as a failure, so a stale list cannot pass.
+Usage: python3 tb/unit/flash/mutants.py [build directory] [name...]"""
+
+import os
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+
+CONTROL = "rtl/flash/flash_control.sv"
+PORT = "rtl/flash/flash_port.sv"
+FLASH = "tb/models/spi_flash.sv"
+CONFIG = "tb/models/fpga_config.sv"
+
+# (name, bench, [(file, text, replacement)]), every occurrence replaced
+MUTANTS = [
+    # region and update rules
+    ("boot sector writable", "tb_flash", [(CONTROL,
+     "assign upgrade_region = address[23:22] == 2'b01;", "assign upgrade_region = address[23:22] != 2'b00;")]),
+    ("golden region writable", "tb_flash", [(CONTROL,
+     "assign upgrade_region = address[23:22] == 2'b01;", "assign upgrade_region = address[23] == 1'b0;")]),
+    ("erase with the update closed", "tb_flash", [(CONTROL,
+     "4'd2, 4'd3: command_allowed = upgrade_region && update_open;", "4'd2, 4'd3: command_allowed = upgrade_region;")]),
+    ("mark with the update closed", "tb_flash", [(CONTROL,
+     "4'd5: command_allowed = update_open;", "4'd5: command_allowed = 1'b1;")]),
+    ("confirm in any record state", "tb_flash", [(CONTROL,
+     "4'd6: command_allowed = IMAGE_ROLE == 1 && !current_invalid && current_state == STATE_TRIAL;",
+     "4'd6: command_allowed = IMAGE_ROLE == 1;")]),
+    ("confirm in the golden role", "tb_flash", [(CONTROL,
+     "4'd6: command_allowed = IMAGE_ROLE == 1 && !current_invalid && current_state == STATE_TRIAL;",
+     "4'd6: command_allowed = !current_invalid && current_state == STATE_TRIAL;")]),
+    ("commands taken while busy", "tb_flash", [(CONTROL,
+     "    if (busy)\n      command_allowed = 1'b0;", "    if (1'b0)\n      command_allowed = 1'b0;")]),
+    ("buffer open while busy", "tb_flash", [(CONTROL,
+     "            if (busy) begin\n              response_refused <= 1'b1;",
+     "            if (1'b0) begin\n              response_refused <= 1'b1;")]),
+    # decision
+    ("trial start not written", "tb_flash", [(CONTROL,
+     "              operation <= OP_TRIAL;\n              state <= WRITE_ENABLE;",
+     "              operation <= OP_TRIAL;\n              state <= PULSE;")]),
+    ("failed trial tried again", "tb_flash", [(CONTROL,
+     "            if (decoded[1:0] == STATE_CONFIRMED)\n              state <= PULSE;",
+     "            if (decoded[1:0] == STATE_CONFIRMED || decoded[1:0] == STATE_TRIAL)\n              state <= PULSE;")]),
+    ("magic ignored", "tb_flash", [(CONTROL,
+     "    if (record[23:0] != RECORD_MAGIC)\n      return {1'b1, STATE_NONE};", "")]),
+    ("decision after every reset", "tb_flash", [(CONTROL,
+     "      if (state == DECIDE && operation == OP_BOOT)\n        decision_pending <= 1'b0;", "")]),
+    ("pulse of 31 cycles", "tb_flash", [(CONTROL,
+     "localparam int PULSE_CYCLES = 32;", "localparam int PULSE_CYCLES = 31;")]),
+    # flash access
+    ("update kept through a reset", "tb_flash", [(CONTROL,
+     "      command_page <= '0;\n      update_open <= 1'b0;", "      command_page <= '0;")]),
+    ("record read before the flash is idle", "tb_flash", [(CONTROL,
+     "    if (rst) begin\n      state <= POLL;", "    if (rst) begin\n      state <= READ;")]),
+    ("page program one byte short", "tb_flash", [(CONTROL,
+     "            step_address = {command_page, 8'h00};\n            step_length = 9'd256;\n            step_source = SOURCE_BUFFER;",
+     "            step_address = {command_page, 8'h00};\n            step_length = 9'd255;\n            step_source = SOURCE_BUFFER;")]),
+    ("erase of the next sector", "tb_flash", [(CONTROL,
+     "step_address = {command_page[15:8], 16'h0000};", "step_address = {command_page[15:8] + 8'd1, 16'h0000};")]),
+    # register side
+    ("no refusal in reset", "tb_flash", [
+        (PORT, "end else if (flash_in_reset) begin", "end else if (1'b0) begin"),
+        (PORT, "        if (flash_rst) begin\n          response_refused <= 1'b1;",
+         "        if (1'b0) begin\n          response_refused <= 1'b1;")]),
+    # models, caught by their own bench
+    ("latch kept after a program", "tb_flash_models", [(FLASH,
+     "    busy = 1'b0;\n    write_enable = 1'b0;\n  endfunction", "    busy = 1'b0;\n  endfunction")]),
+    ("commands taken while busy by the flash", "tb_flash_models", [(FLASH,
+     "if (busy && value != READ_STATUS)", "if (1'b0)")]),
+    ("program sets bits", "tb_flash_models", [(FLASH,
+     "memory[(operation_base + i) % SIZE] &= operation_data[i];",
+     "memory[(operation_base + i) % SIZE] = operation_data[i];")]),
+    ("no fallback", "tb_flash_models", [(CONFIG, "      if (base != 0) begin", "      if (1'b0) begin")]),
+    ("checksum ignored", "tb_flash_models", [(CONFIG,
+     "if (~crc == {header[12], header[13], header[14], header[15]}) begin", "if (1'b1) begin")]),
+]
+
+COPIED = ["rtl", "sim", "tb/models", "tb/unit/flash"]
+
+
+def run(build, index, mutant):
+    name, bench, edits = mutant
+    work = build / f"m{index:02d}"
+    if work.exists():
+        shutil.rmtree(work)
+    for part in COPIED:
+        shutil.copytree(ROOT / part, work / "src" / part)
+    for path, text, replacement in edits:
+        target = work / "src" / path
+        source = target.read_text()
+        if text not in source:
+            return name, None, f"text not found in {path}"
+        target.write_text(source.replace(text, replacement))
+    result = subprocess.run(["bash", str(work / "src/tb/unit/flash/run.sh"), bench],
+                            env={"PATH": os.environ["PATH"], "SOURCE": str(work / "src"),
+                                 "BUILD": str(work / "build"), "JOBS": "2"},
+                            capture_output=True, text=True, timeout=3600)
+    lines = [line for line in result.stdout.splitlines() if line.startswith(("FAIL", "ERROR"))]
+    return name, result.returncode != 0, lines[:3]
+
+
+def main():
+    build = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build/flash/mutants"
+    wanted = sys.argv[2:]
+    build.mkdir(parents=True, exist_ok=True)
+    chosen = [(i, m) for i, m in enumerate(MUTANTS) if not wanted or m[0] in wanted]
+    killed = 0
+    missed = 0
+    # two builds at a time, each compiling on two cores
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        for name, failed, detail in pool.map(lambda item: run(build, *item), chosen):
+            if failed:
+                killed += 1
+                print(f"killed    {name}")
+                for line in detail:
+                    print(f"          {line[:150]}")
+            else:
+                missed += 1
+                print(f"MISSED    {name}: {detail if failed is None else 'the test passed'}")
+    print(f"{killed} passed, {missed} failed")
+    return 0 if missed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
