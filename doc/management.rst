@@ -1,0 +1,186 @@
+PHY management
+==============
+
+``phy_management`` (``rtl/management/phy_management.sv``) controls the
+Ethernet PHY of the host port. It contains an MDIO master for clause 22
+frames, the PHY reset output and the setting of the RGMII receive delay. It
+runs on ``dp_clk`` and presents its registers at 0x60000 through the common
+block port.
+
+Ports
+-----
+
+=======================  ===  ==========================================
+Port                     Dir  Use
+=======================  ===  ==========================================
+``dp_clk``, ``dp_rst``   in   clock and reset of the block
+``reg_*``                     common block port, offsets from 0x60000
+``eth_mdc``              out  MDC pin, ``dp_clk`` / 32
+``eth_mdio``             io   MDIO pin, pulled up on the board
+``eth_phy_rst_n``        out  PHY reset pin, low active
+``rx_fpga_delay``        out  ``PHY_CONTROL`` [1] to the host port
+``rx_delay_loadn``       out  LOADN of every receive DELAYF
+``rx_delay_move``        out  MOVE of every receive DELAYF
+=======================  ===  ==========================================
+
+The parameter ``PHY_RESET_CYCLES`` (default 750,000, which is 10 ms at
+75 MHz) sets the length of the PHY reset pulse in ``dp_clk`` cycles. It must
+be at least 1.
+
+Registers
+---------
+
+======  ================  ====  =====  =====================================
+Offset  Name              Type  Reset  Contents
+======  ================  ====  =====  =====================================
+0x00    ``MDIO_COMMAND``  WO           [15:0] write data, [20:16] register,
+                                       [25:21] PHY address, [26] 1 write,
+                                       0 read
+0x04    ``MDIO_STATUS``   RO    0      [15:0] data of the last read,
+                                       [16] busy, [17] the last read saw
+                                       no PHY
+0x08    ``PHY_CONTROL``   RW    0      [0] PHY reset, [1] receive delay in
+                                       the FPGA, [14:8] receive delay taps
+======  ================  ====  =====  =====================================
+
+A read of ``MDIO_COMMAND`` returns zero. A write to ``MDIO_STATUS`` and any
+access to another offset get status ADDRESS. A write to ``MDIO_COMMAND`` gets
+REFUSED while a frame runs or while the PHY is held in reset, and nothing is
+sent. Writing 1 to ``PHY_CONTROL`` [0] pulls ``eth_phy_rst_n`` low for
+``PHY_RESET_CYCLES`` cycles, and the bit reads 1 until the pulse ends. A
+write during a pulse starts it again.
+
+MDIO
+----
+
+An accepted command sends one frame of 64 bits: 32 ones of preamble, start
+01, operation (10 read, 01 write), PHY address, register, turnaround and 16
+data bits, most significant bit first. ``MDIO_STATUS`` [16] is set from the
+response to the command until 2,048 ``dp_clk`` cycles (27.3 µs) later, when
+MDC has fallen after the last bit.
+
+=========================================  ===================================
+Item                                       Value
+=========================================  ===================================
+MDC period, high and low time              32, 16 and 16 ``dp_clk`` cycles
+                                           (427 ns, 2.34 MHz)
+MDIO change by the master                  8 cycles (107 ns) after MDC rises
+MDIO setup to the rising edge of MDC       24 cycles, 16 for the first bit
+Read data and turnaround taken             at the ``dp_clk`` edge that raises
+                                           MDC
+MDIO released                              idle, and from the turnaround of a
+                                           read to its end
+MDC between frames                         low
+=========================================  ===================================
+
+The PHY drives its bits up to 300 ns after a rising edge of MDC, so its data
+are settled for more than 120 ns before the master takes them and the input
+has no synchronizer. The master does not drive MDIO high during the
+turnaround of a read, so the board pull-up holds it high until the PHY pulls
+it low in the second bit. A read that finds MDIO still high there sets
+``MDIO_STATUS`` [17]. Its data bits are whatever the line carried, 0xFFFF
+when no PHY answers. A write leaves [15:0] and [17] unchanged.
+
+Reset and configuration
+-----------------------
+
+After configuration ``eth_phy_rst_n`` is low for ``PHY_RESET_CYCLES``
+cycles, and ``PHY_CONTROL`` holds 0. These registers, the reset counter and
+the delay stepping take their values from the configuration only and ignore
+``dp_rst``. A reset of the register domain therefore neither pulses the PHY
+reset nor changes the receive setting, which would drop the host link. The
+MDIO master does reset. ``dp_rst`` stops a frame at once with MDC low and
+MDIO released, and clears ``MDIO_STATUS``. If MDC is high at that moment,
+its high time is cut short.
+
+A PHY that was cut off inside a read frame by ``dp_rst`` still drives its
+remaining bits on the next MDC edges, which fall into the preamble of the
+next frame. That frame may be lost or read as no PHY, so the host repeats the
+first command after such a reset. A PHY reset pulse does not stop a running
+frame either. The frame goes on and its result is not valid.
+
+Receive delay
+-------------
+
+Every RGMII receive input (``eth_rx_ctl``, ``eth_rxd[3:0]``) passes through a
+DELAYF before its IDDRX1F in ``host_rgmii_rx``. The DELAYF add 0 to 127 taps
+of about 25 ps each (0 to 3.2 ns) to the data. ``eth_rxc`` has no delay
+element. ``PHY_CONTROL`` [14:8] gives the taps for all five inputs and
+``PHY_CONTROL`` [1] selects how the two nibbles of a byte are paired.
+
+======  ===========================  ================================
+[1]     First nibble taken on        Second nibble taken on
+======  ===========================  ================================
+0       rising edge of ``eth_rxc``   following falling edge
+1       falling edge                 next rising edge
+======  ===========================  ================================
+
+Setting 0 (the default) suits a PHY that delays RXC by about 2 ns, so that
+each edge falls in the middle of its nibble. Setting 1 suits an edge-aligned
+RXC with the data delayed by the taps, because the nibble launched at a
+rising edge then spans the next falling edge. RX_CTL follows the same
+pairing, with RX_DV in the first nibble and RX_DV xor RX_ER in the second.
+``PHY_CONTROL`` [1] reaches ``eth_rxc`` through a two-flop synchronizer
+(``fpga_delay_sync``).
+
+A write to ``PHY_CONTROL`` that changes [14:8] restarts the stepping of the
+DELAYF from tap 0. LOADN is held low for 4 cycles, then MOVE rises once per
+tap, high for 2 cycles and low for 2, with ``DIRECTION`` low. Setting 127 taps
+takes 511 cycles (6.8 µs) up to the last MOVE. A write with the same taps
+leaves the delay untouched. LOADN and MOVE leave flops on ``dp_clk`` and reach
+the DELAYF without a clock.
+
+Frames that arrive while [1] or [14:8] change may be lost. A setting at
+which the receiver cannot read frames cuts the host off. Because the bits
+survive ``dp_rst``, only a new configuration of the device brings back the
+default, so the default must suit the PHY as it comes out of reset.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The windows below are taken at the FPGA pins and rest on assumed figures,
+marked (a), until the PHY and the board are fixed:
+
+* PHY with internal RXC delay: data valid from 1.2 ns before to 1.2 ns after
+  each RXC edge at the PHY pins (a).
+* Edge-aligned PHY: data change within 0.5 ns of the RXC edge that launches
+  them (a), and the shortest half period of RXC is 3.6 ns (45% duty cycle,
+  a).
+* Board skew between RXC and any data line: ±0.1 ns (a).
+* IDDRX1F setup and hold at the input cell: 0.5 ns each (a).
+* Δ, the delay of ``eth_rxc`` from its pin (PCLKT0_0) through the primary
+  clock network to the input cells, less the delay of a data pin to its
+  DELAYF at tap 0 (a, not known; the simulation models have Δ = 0).
+* Tap size 25 ps (a, uncalibrated and varying with voltage and temperature).
+
+With d the delay of the taps, the data seen at the input cell move by d − Δ
+relative to the sampling edge. Each mode has a window for d − Δ in which both
+setup and hold are met.
+
+=====================  ===============  ===============  ============
+Setting                Data window      d − Δ allowed    Taps for
+                       at the pins                       Δ = 0
+=====================  ===============  ===============  ============
+[1] = 0, RXC delayed   −1.1 to +1.1 ns  −0.6 to +0.6 ns  0 to 24,
+                                                         0 nominal
+[1] = 1, edge-aligned  −3.0 to −0.6 ns  +1.1 to +2.5 ns  44 to 100,
+                                                         72 nominal
+=====================  ===============  ===============  ============
+
+The data window is given relative to the sampling edge at the pins.
+For setting 1 the window is that of the nibble launched half a period before
+the sampling edge, from 0.6 ns after its launching edge to 0.6 ns before the
+next edge. Setup needs d − Δ ≤ 3.6 − 0.6 − 0.5 = 2.5 ns, and hold needs
+d − Δ ≥ 0.6 + 0.5 = 1.1 ns. For setting 0 both limits are 1.1 − 0.5 = 0.6 ns.
+The margin at the nominal tap is 0.6 ns with the internal PHY delay and
+0.7 ns with an edge-aligned PHY.
+
+Δ moves both windows up. Setting 1 runs out of taps once Δ exceeds
+3.175 − 1.1 = 2.1 ns. An edge-aligned RXC is then taken with setting 0
+instead, which needs d − Δ between −2.5 and −1.1 ns, that is Δ between 1.1
+and 2.5 ns at tap 0.
+
+Until Δ is known, the taps are found on the board. From a working setting
+the host steps the taps one way and reads ``RX_FRAMES`` and ``RX_DROPPED``
+after each step until the replies stop. After a new configuration it steps
+the other way, and the middle of the taps that worked is kept.

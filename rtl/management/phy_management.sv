@@ -1,0 +1,246 @@
+module phy_management
+  import pucch_pkg::*;
+#(
+  parameter int PHY_RESET_CYCLES = 750_000
+) (
+  input  logic        dp_clk,
+  input  logic        dp_rst,
+
+  input  logic        reg_valid,
+  output logic        reg_ready,
+  input  logic        reg_write,
+  input  logic [15:0] reg_address,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_response_valid,
+  output logic [7:0]  reg_status,
+  output logic [31:0] reg_rdata,
+
+  output logic        eth_mdc,
+  inout  wire         eth_mdio,
+  output logic        eth_phy_rst_n,
+
+  output logic        rx_fpga_delay,
+  output logic        rx_delay_loadn,
+  output logic        rx_delay_move
+);
+  localparam int RESET_BITS = $clog2(PHY_RESET_CYCLES + 1);
+
+  localparam logic [15:0] MDIO_COMMAND = 16'h0000;
+  localparam logic [15:0] MDIO_STATUS = 16'h0004;
+  localparam logic [15:0] PHY_CONTROL = 16'h0008;
+
+  // MDC phase of the dp_clk cycle before the rising and the falling edge
+  localparam logic [4:0] RISE_PHASE = 5'd23;
+  localparam logic [4:0] FALL_PHASE = 5'd7;
+  localparam logic [4:0] START_PHASE = 5'd8;
+
+  localparam logic [6:0] FRAME_BITS = 7'd64;
+  localparam logic [6:0] TURNAROUND_BIT = 7'd46;
+  localparam logic [6:0] DATA_BIT = 7'd48;
+
+  initial
+    if (PHY_RESET_CYCLES < 1)
+      $fatal(1, "phy_management needs PHY_RESET_CYCLES of at least 1");
+
+  // request decode
+  logic accept;
+  logic command_write;
+  logic control_write;
+  logic mdio_busy;
+  logic phy_in_reset;
+  logic [4:0] unused_wdata;
+
+  assign unused_wdata = reg_wdata[31:27];
+
+  assign reg_ready = !dp_rst && !reg_response_valid;
+  assign accept = reg_valid && reg_ready;
+  assign command_write = accept && reg_write && reg_address == MDIO_COMMAND
+                         && !mdio_busy && !phy_in_reset;
+  assign control_write = accept && reg_write && reg_address == PHY_CONTROL;
+
+  // PHY reset, control bits and delay taps
+  // These keep their state through a dp_clk reset and start from their
+  // initial values at configuration only, so that the host link survives a
+  // reset of the register domain.
+  logic [RESET_BITS-1:0] reset_count;
+  logic [6:0]            rx_delay_taps;
+
+  initial begin
+    reset_count = RESET_BITS'(PHY_RESET_CYCLES);
+    eth_phy_rst_n = 1'b0;
+    rx_fpga_delay = 1'b0;
+    rx_delay_taps = '0;
+  end
+
+  assign phy_in_reset = reset_count != '0;
+
+  always_ff @(posedge dp_clk) begin
+    if (control_write && reg_wdata[0]) begin
+      reset_count <= RESET_BITS'(PHY_RESET_CYCLES);
+      eth_phy_rst_n <= 1'b0;
+    end else if (phy_in_reset) begin
+      reset_count <= reset_count - 1'b1;
+      if (reset_count == RESET_BITS'(1)) eth_phy_rst_n <= 1'b1;
+    end
+
+    if (control_write) begin
+      rx_fpga_delay <= reg_wdata[1];
+      rx_delay_taps <= reg_wdata[14:8];
+    end
+  end
+
+  // delay stepping
+  // MOVE and LOADN reach the DELAYF without a clock, so both leave flops to
+  // avoid a glitch stepping the delay.
+  typedef enum logic [1:0] {
+    STEP_IDLE,
+    STEP_LOAD,
+    STEP_MOVE
+  } step_state_t;
+
+  step_state_t step_state;
+  logic [1:0]  step_phase;
+  logic [6:0]  steps_left;
+
+  initial begin
+    step_state = STEP_IDLE;
+    step_phase = '0;
+    steps_left = '0;
+    rx_delay_loadn = 1'b1;
+    rx_delay_move = 1'b0;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    step_phase <= step_phase + 1'b1;
+
+    case (step_state)
+      STEP_LOAD: begin
+        rx_delay_loadn <= step_phase == 2'd3;
+        if (step_phase == 2'd3) begin
+          steps_left <= rx_delay_taps;
+          if (rx_delay_taps == '0) step_state <= STEP_IDLE;
+          else step_state <= STEP_MOVE;
+        end
+      end
+
+      STEP_MOVE: begin
+        rx_delay_move <= step_phase == 2'd1 || step_phase == 2'd2;
+        if (step_phase == 2'd3) begin
+          steps_left <= steps_left - 1'b1;
+          if (steps_left == 7'd1) step_state <= STEP_IDLE;
+        end
+      end
+
+      default: ;
+    endcase
+
+    // a write that changes the taps starts over from tap zero
+    if (control_write && reg_wdata[14:8] != rx_delay_taps) begin
+      step_state <= STEP_LOAD;
+      step_phase <= '0;
+      rx_delay_loadn <= 1'b0;
+      rx_delay_move <= 1'b0;
+    end
+  end
+
+  // MDIO frame
+  logic                               mdc;
+  logic                               mdio_drive;
+  logic                               mdio_out;
+  logic                               mdio_in;
+  logic [4:0]                         phase;
+  logic [6:0]                         bit_index;
+  logic [6:0]                         next_bit;
+  logic                               frame_write;
+  logic [31:0]                        frame;
+  logic [15:0]                        read_shift;
+  logic                               turnaround_high;
+  logic [15:0]                        read_data;
+  logic                               no_phy;
+
+  assign eth_mdc = mdc;
+  assign eth_mdio = mdio_drive ? mdio_out : 1'bz;
+  assign mdio_in = eth_mdio;
+  assign next_bit = bit_index + 1'b1;
+
+  // MDIO changes 8 dp_clk cycles after the rising edge of MDC and is read at
+  // the dp_clk edge that raises MDC. The PHY holds its bit from 300 ns after
+  // the previous rising edge, so the input needs no synchronizer.
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      mdio_busy <= 1'b0;
+      mdc <= 1'b0;
+      mdio_drive <= 1'b0;
+      mdio_out <= 1'b1;
+      phase <= '0;
+      bit_index <= '0;
+      frame_write <= 1'b0;
+      frame <= '0;
+      read_shift <= '0;
+      turnaround_high <= 1'b0;
+      read_data <= '0;
+      no_phy <= 1'b0;
+    end else if (command_write) begin
+      mdio_busy <= 1'b1;
+      mdc <= 1'b0;
+      mdio_drive <= 1'b1;
+      mdio_out <= 1'b1;
+      phase <= START_PHASE;
+      bit_index <= '0;
+      frame_write <= reg_wdata[26];
+      frame <= {2'b01, reg_wdata[26] ? 2'b01 : 2'b10, reg_wdata[25:16],
+                reg_wdata[26] ? 2'b10 : 2'b11, reg_wdata[15:0]};
+    end else if (mdio_busy) begin
+      phase <= phase + 1'b1;
+
+      if (phase == RISE_PHASE) begin
+        mdc <= 1'b1;
+        if (!frame_write && bit_index == TURNAROUND_BIT + 7'd1) turnaround_high <= mdio_in;
+        if (!frame_write && bit_index >= DATA_BIT) read_shift <= {read_shift[14:0], mdio_in};
+      end
+
+      if (phase == FALL_PHASE) begin
+        mdc <= 1'b0;
+        if (bit_index == FRAME_BITS) begin
+          mdio_busy <= 1'b0;
+          if (!frame_write) begin
+            read_data <= read_shift;
+            no_phy <= turnaround_high;
+          end
+        end
+      end
+
+      if (phase == 5'd31) begin
+        bit_index <= next_bit;
+        mdio_out <= (next_bit < 7'd32) ? 1'b1 : frame[~next_bit[4:0]];
+        mdio_drive <= next_bit < (frame_write ? FRAME_BITS : TURNAROUND_BIT);
+      end
+    end
+  end
+
+  // response
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      reg_response_valid <= 1'b0;
+      reg_status <= STATUS_OK;
+      reg_rdata <= '0;
+    end else begin
+      reg_response_valid <= accept;
+      if (accept) begin
+        reg_status <= STATUS_OK;
+        reg_rdata <= '0;
+        case (reg_address)
+          MDIO_COMMAND:
+            if (reg_write && !command_write) reg_status <= STATUS_REFUSED;
+          MDIO_STATUS:
+            if (reg_write) reg_status <= STATUS_ADDRESS;
+            else reg_rdata <= {14'd0, no_phy, mdio_busy, read_data};
+          PHY_CONTROL:
+            if (!reg_write) reg_rdata <= {17'd0, rx_delay_taps, 6'd0, rx_fpga_delay, phy_in_reset};
+          default:
+            reg_status <= STATUS_ADDRESS;
+        endcase
+      end
+    end
+  end
+endmodule

@@ -1,0 +1,186 @@
+"""Runs the management benches on deliberately broken copies of the block and of
+the PHY model, and requires every copy to fail. Prints what each copy tripped,
+the checks of the benches that no copy tripped, then N passed, M failed."""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+
+RTL = "rtl/management/phy_management.sv"
+MODEL = "tb/models/mdio_phy.sv"
+MODEL_BENCH = "tb/unit/management/tb_mdio_phy.sv"
+BENCH = "tb/unit/management/tb_management.sv"
+SOURCES = ["rtl/pucch_pkg.sv", "sim/ecp5/delayf.sv", MODEL, MODEL_BENCH, BENCH]
+
+# (name, file, text, replacement), or lists of texts and replacements
+MUTANTS = [
+    # frame and timing
+    ("MDC high for 4 cycles", RTL, "localparam logic [4:0] FALL_PHASE = 5'd7;",
+     "localparam logic [4:0] FALL_PHASE = 5'd27;"),
+    ("MDIO changes with the rising edge of MDC", RTL,
+     "      if (phase == 5'd31) begin\n        bit_index <= next_bit;",
+     "      if (phase == RISE_PHASE) begin\n        bit_index <= next_bit;"),
+    ("preamble of 31 ones", RTL, "(next_bit < 7'd32) ? 1'b1", "(next_bit < 7'd31) ? 1'b1"),
+    ("read turnaround driven", RTL, "(frame_write ? FRAME_BITS : TURNAROUND_BIT)",
+     "(frame_write ? FRAME_BITS : TURNAROUND_BIT + 7'd1)"),
+    ("write turnaround 11", RTL, "reg_wdata[26] ? 2'b10 : 2'b11", "reg_wdata[26] ? 2'b11 : 2'b11"),
+    ("opcodes swapped", RTL, "reg_wdata[26] ? 2'b01 : 2'b10", "reg_wdata[26] ? 2'b10 : 2'b01"),
+    ("PHY address and register swapped", RTL, "reg_wdata[25:16],", "reg_wdata[20:16], reg_wdata[25:21],"),
+    ("read data bytes swapped", RTL, "read_data <= read_shift;",
+     "read_data <= {read_shift[7:0], read_shift[15:8]};"),
+    ("absent flag from the first turnaround bit", RTL,
+     "bit_index == TURNAROUND_BIT + 7'd1) turnaround_high", "bit_index == TURNAROUND_BIT) turnaround_high"),
+    # refusals and the PHY reset
+    ("command taken while busy", RTL, "&& !mdio_busy && !phy_in_reset;", "&& !phy_in_reset;"),
+    ("command taken during the PHY reset", RTL, "&& !mdio_busy && !phy_in_reset;", "&& !mdio_busy;"),
+    ("PHY reset one cycle short", RTL, "if (reset_count == RESET_BITS'(1)) eth_phy_rst_n <= 1'b1;",
+     "if (reset_count == RESET_BITS'(2)) eth_phy_rst_n <= 1'b1;"),
+    ("no pulse from PHY_CONTROL", RTL,
+     "      reset_count <= RESET_BITS'(PHY_RESET_CYCLES);\n      eth_phy_rst_n <= 1'b0;\n    end else if",
+     "      reset_count <= RESET_BITS'(PHY_RESET_CYCLES);\n    end else if"),
+    ("busy never cleared", RTL, "          mdio_busy <= 1'b0;\n          if (!frame_write) begin",
+     "          if (!frame_write) begin"),
+    ("receive delay mode from bit 2", RTL, "rx_fpga_delay <= reg_wdata[1];", "rx_fpga_delay <= reg_wdata[2];"),
+    ("reset bit not self-clearing", RTL, "rx_fpga_delay, phy_in_reset};", "rx_fpga_delay, 1'b1};"),
+    ("PHY reset pulsed by a dp_clk reset", RTL,
+     "    if (control_write && reg_wdata[0]) begin\n      reset_count",
+     "    if (control_write && reg_wdata[0] || dp_rst) begin\n      reset_count"),
+    # dp_clk reset
+    ("status kept through a dp_clk reset", RTL, "      read_data <= '0;\n      no_phy <= 1'b0;\n", ""),
+    ("MDC kept through a dp_clk reset", RTL,
+     "      mdc <= 1'b0;\n      mdio_drive <= 1'b0;\n      mdio_out <= 1'b1;\n      phase <= '0;",
+     "      mdio_drive <= 1'b0;\n      mdio_out <= 1'b1;\n      phase <= '0;"),
+    ("MDIO driven through a dp_clk reset", RTL,
+     "      mdio_drive <= 1'b0;\n      mdio_out <= 1'b1;\n      phase <= '0;",
+     "      mdio_out <= 1'b1;\n      phase <= '0;"),
+    ("control cleared by a dp_clk reset", RTL,
+     "    if (control_write) begin\n      rx_fpga_delay <= reg_wdata[1];",
+     "    if (dp_rst) begin\n      rx_fpga_delay <= 1'b0;\n      rx_delay_taps <= '0;\n"
+     "    end else if (control_write) begin\n      rx_fpga_delay <= reg_wdata[1];"),
+    # registers and delay steps
+    ("unlisted offsets reach the command", RTL, "reg_write && reg_address == MDIO_COMMAND",
+     "reg_write && reg_address[7:0] == MDIO_COMMAND[7:0]"),
+    ("taps not read back", RTL, "{17'd0, rx_delay_taps, 6'd0,", "{17'd0, 7'd0, 6'd0,"),
+    ("no response to PHY_CONTROL writes", RTL, "reg_response_valid <= accept;",
+     "reg_response_valid <= accept && !control_write;"),
+    ("MOVE twice per step", RTL, "step_phase == 2'd1 || step_phase == 2'd2;",
+     "step_phase == 2'd1 || step_phase == 2'd3;"),
+    ("steps stopped by a dp_clk reset", RTL, "    case (step_state)\n      STEP_LOAD: begin",
+     "    if (dp_rst) step_state <= STEP_IDLE;\n    else case (step_state)\n      STEP_LOAD: begin"),
+    ("steps without LOADN", RTL,
+     ["      rx_delay_loadn <= 1'b0;\n      rx_delay_move <= 1'b0;", "rx_delay_loadn <= step_phase == 2'd3;"],
+     ["      rx_delay_move <= 1'b0;", "rx_delay_loadn <= 1'b1;"]),
+    ("busy bit not reported", RTL, "{14'd0, no_phy, mdio_busy, read_data}", "{14'd0, no_phy, 1'b0, read_data}"),
+    ("MDIO driven after a write", RTL, "(frame_write ? FRAME_BITS : TURNAROUND_BIT)",
+     "(frame_write ? FRAME_BITS + 7'd1 : TURNAROUND_BIT)"),
+    ("no power-up pulse", RTL, "    eth_phy_rst_n = 1'b0;\n", "    eth_phy_rst_n = 1'b1;\n"),
+    ("delay in the FPGA at power-up", RTL, "    rx_fpga_delay = 1'b0;\n", "    rx_fpga_delay = 1'b1;\n"),
+    ("unlisted offsets answered", RTL, "          default:\n            reg_status <= STATUS_ADDRESS;", "          default: ;"),
+    ("PHY reset by every control write", RTL, "if (control_write && reg_wdata[0]) begin",
+     "if (control_write) begin"),
+    # the model's own checks
+    ("model takes 31 ones", MODEL, "end else if (ones < 32) begin", "end else if (ones < 31) begin"),
+    ("model period limit 300 ns", MODEL, "parameter real PERIOD_MIN_NS = 400.0,",
+     "parameter real PERIOD_MIN_NS = 300.0,"),
+    ("model pulse limit 100 ns", MODEL, "parameter real PULSE_MIN_NS = 160.0,",
+     "parameter real PULSE_MIN_NS = 100.0,"),
+    ("model setup not checked", MODEL, "parameter real SETUP_NS = 10.0,", "parameter real SETUP_NS = 0.0,"),
+    ("model hold not checked", MODEL, "parameter real HOLD_NS = 10.0,", "parameter real HOLD_NS = 0.0,"),
+    ("model reset length not checked", MODEL, "if (last_reset_ns < RESET_MIN_NS)", "if (last_reset_ns < 0.0)"),
+    ("model read turnaround not checked", MODEL,
+     "        end else if (field_bits == 0) begin\n          if (!pulled_high())",
+     "        end else if (field_bits == 0) begin\n          if (1'b0)"),
+    ("model drive not checked", MODEL, "else if (!strongly_driven())", "else if (1'b0)"),
+    ("model read-only bits writable", MODEL,
+     "register[index] = register[index] & read_only(index) | data & ~read_only(index);",
+     "register[index] = data;"),
+    ("model sends bit 15 as 0", MODEL, "if (own) present(data[15]);", "if (own) present(1'b0);"),
+    ("model answers every address", MODEL, "own = phy == ADDRESS;", "own = 1'b1;"),
+    ("model setup limit 300 ns", MODEL, "parameter real SETUP_NS = 10.0,", "parameter real SETUP_NS = 300.0,"),
+    ("model total not counted", MODEL, "    errors[kind]++;\n    violations++;", "    errors[kind]++;"),
+    ("model frames taken in reset", MODEL, "    if (in_reset) begin\n      if (value === 1'b0",
+     "    if (1'b0) begin\n      if (value === 1'b0"),
+]
+
+
+def mutant(work, source, index, name, path, text, replacement):
+    directory = work / f"mutant{index:02d}"
+    shutil.rmtree(directory, ignore_errors=True)
+    blocks = [str(path.relative_to(source)) for path in (source / "rtl/management").glob("*.sv")]
+    for item in SOURCES + blocks:
+        target = directory / item
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(source / item, target)
+    target = directory / path
+    content = target.read_text()
+    texts = text if isinstance(text, list) else [text]
+    replacements = replacement if isinstance(replacement, list) else [replacement]
+    for old, new in zip(texts, replacements):
+        if content.count(old) != 1:
+            return False, name, [f"pattern found {content.count(old)} times"]
+        content = content.replace(old, new)
+    target.write_text(content)
+    log = directory / "run.log"
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(["sh", str(HERE / "run.sh"), str(directory / "build"), str(directory)],
+                                    stdout=handle, stderr=subprocess.STDOUT, timeout=1800).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+    report = log.read_text(errors="replace")
+    tripped = sorted(set(re.findall(r"^[a-z0-9-]+: FAIL [0-9.]+ ns: (.{1,60})", report, re.M)))
+    tripped += sorted(set(re.findall(r"^[a-z0-9-]+: mdio_phy [0-9]+ at [0-9.]+ ns: (.{1,60})", report, re.M)))
+    if "no summary line" in report:
+        return False, name, ["did not build or run, see " + str(log)]
+    if status == 0:
+        return False, name, ["ran clean"]
+    return True, name, tripped
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("work")
+    parser.add_argument("names", nargs="*", help="run only the copies whose names contain one of these")
+    parser.add_argument("--source", default=str(ROOT), help="tree to copy the sources from")
+    arguments = parser.parse_intermixed_args()
+    work = Path(arguments.work).resolve()
+    source = Path(arguments.source).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    chosen = [(index, item) for index, item in enumerate(MUTANTS)
+              if not arguments.names or any(part in item[0] for part in arguments.names)]
+
+    with ThreadPoolExecutor(max_workers=4) as pool:
+        results = list(pool.map(lambda pair: mutant(work, source, pair[0], *pair[1]), chosen))
+    passed = failed = 0
+    for ok, name, tripped in results:
+        if ok:
+            passed += 1
+            print(f"caught  {name}: " + "; ".join(item.strip() for item in tripped[:4]))
+        else:
+            failed += 1
+            print(f"MISSED  {name}: " + "; ".join(tripped))
+
+    # checks of the benches that no copy tripped are listed, not counted
+    reports = "".join(path.read_text(errors="replace")
+                      for path in work.glob("mutant*/build/*/simulation.log"))
+    failures = [line for line in reports.splitlines() if line.startswith("FAIL")]
+    for bench in (BENCH, MODEL_BENCH):
+        text = (source / bench).read_text()
+        for match in re.finditer(r'\bcheck\((.*?),\s*(?:\$sformatf\()?"([^"]*)"', text, re.S):
+            parts = re.split(r"%[0-9.]*[a-z]", match.group(2))
+            pattern = re.compile(".*?".join(re.escape(part) for part in parts))
+            if not any(pattern.search(line) for line in failures):
+                print(f"never tripped in {Path(bench).name}: \"{match.group(2)}\"")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

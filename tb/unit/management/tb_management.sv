@@ -1,0 +1,642 @@
+module tb_management #(
+  parameter real OUTPUT_DELAY_NS = 300.0
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+  import pucch_pkg::*;
+
+  localparam int RESET_CYCLES = 300;
+  localparam int START_CYCLES = 20;
+  localparam real DP_PERIOD = 1000.0 / 75.0;
+  localparam logic [4:0] OWN = 5'd13;
+  localparam logic [4:0] OTHER = 5'd22;
+
+  // register offsets
+  localparam logic [15:0] MDIO_COMMAND = 16'h00;
+  localparam logic [15:0] MDIO_STATUS = 16'h04;
+  localparam logic [15:0] PHY_CONTROL = 16'h08;
+
+  // dp_clk cycles of one frame
+  localparam int FRAME_CYCLES = 64 * 32;
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(bit ok, string message);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s", $realtime, message);
+    end
+  endfunction
+
+  // protocol failures of an access, which count no pass
+  function automatic void protocol(bit ok, string message);
+    if (!ok) begin
+      failed++;
+      $display("FAIL %0t: %s", $realtime, message);
+    end
+  endfunction
+
+  // configuration ends at time zero and dp_clk rises a full period later
+  logic dp_clk = 1'b1;
+  logic dp_rst = 1'b1;
+  bit   running = 1'b1;
+
+  initial forever #(DP_PERIOD / 2.0) dp_clk = running ? !dp_clk : dp_clk;
+
+  longint cycles = 0;
+  always @(posedge dp_clk) cycles <= cycles + 1;
+
+  // register bus
+  logic        reg_valid = 1'b0;
+  logic        reg_ready;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_address = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_response_valid;
+  logic [7:0]  reg_status;
+  logic [31:0] reg_rdata;
+
+  // pins and board
+  wire  eth_mdc;
+  wire  eth_mdio;
+  wire  eth_phy_rst_n;
+  logic rx_fpga_delay;
+  logic rx_delay_loadn;
+  logic rx_delay_move;
+
+  pullup (eth_mdio);
+
+  phy_management #(
+    .PHY_RESET_CYCLES(RESET_CYCLES)
+  ) dut (
+    .dp_clk,
+    .dp_rst,
+    .reg_valid,
+    .reg_ready,
+    .reg_write,
+    .reg_address,
+    .reg_wdata,
+    .reg_response_valid,
+    .reg_status,
+    .reg_rdata,
+    .eth_mdc,
+    .eth_mdio,
+    .eth_phy_rst_n,
+    .rx_fpga_delay,
+    .rx_delay_loadn,
+    .rx_delay_move
+  );
+
+  mdio_phy #(
+    .ADDRESS(OWN),
+    .OUTPUT_DELAY_NS(OUTPUT_DELAY_NS),
+    .RESET_MIN_NS(RESET_CYCLES * DP_PERIOD - 0.01)
+  ) phy (
+    .mdc(eth_mdc),
+    .mdio(eth_mdio),
+    .phy_rst_n(eth_phy_rst_n)
+  );
+
+  // one receive delay line as the host port steps it
+  DELAYF #(
+    .DEL_MODE("USER_DEFINED"),
+    .DEL_VALUE(0)
+  ) delay (
+    .A(1'b0),
+    .LOADN(rx_delay_loadn),
+    .MOVE(rx_delay_move),
+    .DIRECTION(1'b0),
+    .Z(),
+    .CFLAG()
+  );
+
+  function automatic bit mdio_released();
+    return $sformatf("%v", eth_mdio) == "Pu1";
+  endfunction
+
+  // one response for every accepted request
+  int accepted = 0;
+  int responses = 0;
+  int extra_responses = 0;
+
+  always @(posedge dp_clk) begin
+    if (reg_valid && reg_ready) accepted++;
+    if (reg_response_valid) begin
+      responses++;
+      if (responses > accepted) extra_responses++;
+    end
+  end
+
+  // MDC of dp_clk / 32 within a frame, counted from each command
+  logic   mdc_before = 1'b0;
+  longint last_rise = 0;
+  int     mdc_rises = 0;
+  int     frame_rises = 0;
+  int     mdc_period_errors = 0;
+
+  always @(posedge dp_clk) begin
+    if (eth_mdc === 1'b1 && mdc_before !== 1'b1) begin
+      mdc_rises++;
+      if (frame_rises > 0 && cycles - last_rise != 32) begin
+        mdc_period_errors++;
+        $display("FAIL %0t: MDC period of %0d dp_clk cycles", $realtime, cycles - last_rise);
+      end
+      frame_rises++;
+      last_rise = cycles;
+    end
+    mdc_before = eth_mdc;
+  end
+
+  // PHY reset pulses in dp_clk cycles
+  int pulse_cycles = 0;
+  int last_pulse = 0;
+  int pulses = 0;
+  logic reset_before = 1'b0;
+
+  always @(posedge dp_clk) begin
+    if (eth_phy_rst_n !== 1'b1) begin
+      pulse_cycles++;
+    end else if (reset_before !== 1'b1) begin
+      last_pulse = pulse_cycles;
+      pulses++;
+      pulse_cycles = 0;
+    end
+    reset_before = eth_phy_rst_n;
+  end
+
+  // delay stepping: LOADN first, then MOVE pulses at least 4 cycles apart
+  longint last_move = -100;
+  int     moves = 0;
+  int     loads = 0;
+  int     move_errors = 0;
+  logic   move_before = 1'b0;
+  logic   load_before = 1'b1;
+
+  always @(posedge dp_clk) begin
+    if (rx_delay_move === 1'b1 && move_before !== 1'b1) begin
+      moves++;
+      if (cycles - last_move < 4) begin
+        move_errors++;
+        $display("FAIL %0t: MOVE %0d cycles after the last one", $realtime, cycles - last_move);
+      end
+      last_move = cycles;
+    end
+    if (rx_delay_loadn === 1'b0 && load_before !== 1'b0) loads++;
+    move_before = rx_delay_move;
+    load_before = rx_delay_loadn;
+  end
+
+  // register access
+  // Inputs change at the falling edge of dp_clk, so a request whose ready
+  // is high there is taken at the next rising edge.
+  bit taken_first;
+
+  task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [7:0] status, output logic [31:0] value,
+                        input bit release_reset = 1'b0);
+    int waited = 0;
+    @(negedge dp_clk);
+    if (release_reset) dp_rst = 1'b0;
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_address = address;
+    reg_wdata = data;
+    #1;
+    while (!reg_ready && waited < 1000) begin
+      @(negedge dp_clk);
+      #1;
+      waited++;
+    end
+    taken_first = waited == 0;
+    @(posedge dp_clk);
+    if (write && address == MDIO_COMMAND) frame_rises = 0;
+    @(negedge dp_clk);
+    reg_valid = 1'b0;
+    waited = 0;
+    while (!reg_response_valid && waited < 1000) begin
+      @(negedge dp_clk);
+      waited++;
+    end
+    status = reg_response_valid ? reg_status : 8'hFF;
+    value = reg_rdata;
+    protocol(reg_response_valid === 1'b1, $sformatf("no response at %h", address));
+    @(negedge dp_clk);
+    protocol(reg_response_valid === 1'b0, $sformatf("response to %h longer than one cycle", address));
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data, logic [7:0] expected,
+                                string what);
+    logic [7:0]  status;
+    logic [31:0] value;
+    access(1'b1, address, data, status, value);
+    check(status == expected, $sformatf("%s: write %h status %0d, expected %0d", what, address,
+                                        status, expected));
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value, input string what);
+    logic [7:0] status;
+    access(1'b0, address, 32'd0, status, value);
+    protocol(status == STATUS_OK, $sformatf("%s: read %h status %0d", what, address, status));
+  endtask
+
+  function automatic logic [31:0] command(bit write, logic [4:0] address, logic [4:0] index,
+                                          logic [15:0] data);
+    return {5'd0, write, address, index, data};
+  endfunction
+
+  // polls MDIO_STATUS until the frame ends
+  task automatic wait_idle(output logic [31:0] word, input string what);
+    longint limit = cycles + FRAME_CYCLES + 400;
+    read_register(MDIO_STATUS, word, what);
+    while (word[16] && cycles < limit) begin
+      repeat (20) @(posedge dp_clk);
+      read_register(MDIO_STATUS, word, what);
+    end
+    check(!word[16], $sformatf("%s: still busy", what));
+
+    // the PHY may hold its last bit for 300 ns after the rising edge of MDC
+    #400;
+    check(mdio_released(), $sformatf("%s: MDIO %v after the frame", what, eth_mdio));
+  endtask
+
+  int frames_before;
+
+  function automatic int frames();
+    return phy.reads + phy.writes + phy.foreign;
+  endfunction
+
+  task automatic mdio_write(logic [4:0] address, logic [4:0] index, logic [15:0] data, string what);
+    logic [31:0] word;
+    frames_before = frames();
+    write_register(MDIO_COMMAND, command(1'b1, address, index, data), STATUS_OK, what);
+    read_register(MDIO_STATUS, word, what);
+    check(word[16], $sformatf("%s: not busy after the command", what));
+    wait_idle(word, what);
+    check(frames() == frames_before + 1, $sformatf("%s: %0d frames seen", what, frames() - frames_before));
+    check(phy.last_write && phy.last_phy == address && phy.last_register == index,
+          $sformatf("%s: frame seen as %s of %0d.%0d", what, phy.last_write ? "write" : "read",
+                    phy.last_phy, phy.last_register));
+    if (address == OWN)
+      check(phy.last_data === data, $sformatf("%s: PHY received %h", what, phy.last_data));
+  endtask
+
+  task automatic mdio_read(logic [4:0] address, logic [4:0] index, output logic [31:0] word,
+                           input string what);
+    frames_before = frames();
+    write_register(MDIO_COMMAND, command(1'b0, address, index, 16'h0000), STATUS_OK, what);
+    wait_idle(word, what);
+    check(frames() == frames_before + 1, $sformatf("%s: %0d frames seen", what, frames() - frames_before));
+    check(!phy.last_write && phy.last_phy == address && phy.last_register == index,
+          $sformatf("%s: frame seen as %s of %0d.%0d", what, phy.last_write ? "write" : "read",
+                    phy.last_phy, phy.last_register));
+  endtask
+
+  task automatic read_own(logic [4:0] index, string what);
+    logic [31:0] word;
+    mdio_read(OWN, index, word, what);
+    check(word[15:0] === phy.register[index] && !word[17],
+          $sformatf("%s: MDIO_STATUS %h, register %0d holds %h", what, word, index, phy.register[index]));
+  endtask
+
+  task automatic wait_steps();
+    repeat (4 * 128 + 40) @(posedge dp_clk);
+  endtask
+
+  // power-up
+  task automatic test_power_up();
+    logic [31:0] word;
+    longint start;
+
+    check(eth_phy_rst_n === 1'b0, "PHY held in reset after configuration");
+    check(eth_mdc === 1'b0, "MDC low during the power-up reset");
+    check(mdio_released(), "MDIO released during the power-up reset");
+
+    write_register(MDIO_COMMAND, command(1'b0, OWN, 5'd2, 16'h0), STATUS_REFUSED,
+                   "read command during the power-up reset");
+    write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'h1234), STATUS_REFUSED,
+                   "write command during the power-up reset");
+    read_register(MDIO_STATUS, word, "status during the power-up reset");
+    check(word == 32'd0, $sformatf("MDIO_STATUS %h during the power-up reset", word));
+    read_register(PHY_CONTROL, word, "control during the power-up reset");
+    check(word[14:8] == 7'd0 && !word[1], $sformatf("PHY_CONTROL %h at power-up", word));
+    check(eth_phy_rst_n === 1'b0, "PHY still in reset after the first accesses");
+
+    start = cycles;
+    while (eth_phy_rst_n !== 1'b1 && cycles < start + 2 * RESET_CYCLES) @(posedge dp_clk);
+    @(posedge dp_clk);
+    check(pulses == 1, $sformatf("%0d power-up pulses", pulses));
+    check(last_pulse >= RESET_CYCLES && last_pulse <= RESET_CYCLES + START_CYCLES + 2,
+          $sformatf("power-up pulse of %0d cycles, %0d to %0d expected", last_pulse, RESET_CYCLES,
+                    RESET_CYCLES + START_CYCLES + 2));
+    check(phy.reset_pulses == 1, "PHY saw one reset pulse");
+    $display("power-up pulse: %0d dp_clk cycles, %0.1f ns at the PHY", last_pulse, phy.last_reset_ns);
+
+    read_register(PHY_CONTROL, word, "control after the power-up reset");
+    check(word[0] == 1'b0, $sformatf("PHY_CONTROL %h after the power-up reset", word));
+    read_own(5'd2, "first read after the power-up reset");
+  endtask
+
+  // read and write through the register block
+  task automatic test_read_write();
+    logic [4:0]  indices [8] = '{5'd4, 5'd16, 5'd31, 5'd20, 5'd9, 5'd17, 5'd0, 5'd1};
+    logic [15:0] values [8] = '{16'h0DE1, 16'hA5A5, 16'hFFFF, 16'h0000, 16'h5A5A, 16'h8001, 16'h3100,
+                                16'h0000};
+    logic [15:0] expected;
+
+    read_own(5'd3, "identifier");
+    check(phy.reads == 2 && phy.writes == 0, "reads counted by the PHY");
+    for (int i = 0; i < 8; i++) begin
+      expected = phy.register[indices[i]] & phy.read_only(indices[i]) |
+                 values[i] & ~phy.read_only(indices[i]);
+      mdio_write(OWN, indices[i], values[i], $sformatf("write %h to %0d", values[i], indices[i]));
+      check(phy.register[indices[i]] === expected,
+            $sformatf("register %0d holds %h, %h expected", indices[i], phy.register[indices[i]], expected));
+      read_own(indices[i], $sformatf("read back %0d", indices[i]));
+    end
+    for (int i = 0; i < 32; i += 5) read_own(5'(i), $sformatf("register %0d", i));
+  endtask
+
+  // read of an absent PHY
+  task automatic test_absent();
+    logic [31:0] word;
+    logic [4:0]  absent [3] = '{5'd0, OTHER, 5'd31};
+    logic [15:0] kept;
+    int          reads;
+
+    read_own(5'd3, "read before the absent PHY");
+    foreach (absent[i]) begin
+      reads = phy.reads;
+      mdio_read(absent[i], 5'd1, word, $sformatf("read of absent PHY %0d", absent[i]));
+      check(word[17], $sformatf("absent PHY %0d: MDIO_STATUS %h without bit 17", absent[i], word));
+      check(phy.reads == reads, "absent PHY: the model answered");
+    end
+    read_own(5'd3, "read after the absent PHY");
+
+    kept = phy.register[20];
+    mdio_write(OTHER, 5'd20, ~kept, "write to an absent PHY");
+    check(phy.register[20] === kept, "write to an absent PHY changed the model");
+  endtask
+
+  // commands while busy
+  task automatic test_busy();
+    logic [31:0] word;
+    logic [31:0] control;
+    int          started;
+
+    read_register(PHY_CONTROL, control, "control before the busy case");
+    started = frames();
+    write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'h1357), STATUS_OK, "command");
+    write_register(MDIO_COMMAND, command(1'b0, OWN, 5'd2, 16'h0), STATUS_REFUSED, "read while busy");
+    write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'hFFFF), STATUS_REFUSED, "write while busy");
+    read_register(MDIO_STATUS, word, "status while busy");
+    check(word[16], $sformatf("MDIO_STATUS %h while busy", word));
+    write_register(PHY_CONTROL, control & 32'h0000_7F02, STATUS_OK, "control while busy");
+    repeat (FRAME_CYCLES / 2) @(posedge dp_clk);
+    write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'hFFFF), STATUS_REFUSED,
+                   "write in the middle of a frame");
+    wait_idle(word, "frame with refused commands");
+    check(frames() == started + 1, $sformatf("%0d frames for one accepted command", frames() - started));
+    check(phy.register[20] === 16'h1357, $sformatf("register 20 holds %h, 1357 expected", phy.register[20]));
+    read_own(5'd20, "read after the refused commands");
+  endtask
+
+  // PHY_CONTROL fields and the delay taps
+  task automatic set_control(logic [31:0] value, string what);
+    logic [31:0] word;
+    write_register(PHY_CONTROL, value, STATUS_OK, what);
+    read_register(PHY_CONTROL, word, what);
+    check(word[14:8] == value[14:8] && word[1] == value[1],
+          $sformatf("%s: PHY_CONTROL reads %h after a write of %h", what, word, value));
+    check(rx_fpga_delay === value[1], $sformatf("%s: receive delay mode %b", what, rx_fpga_delay));
+    wait_steps();
+    check(delay.tap == int'(value[14:8]), $sformatf("%s: DELAYF at tap %0d, %0d expected", what, delay.tap,
+                                                    value[14:8]));
+  endtask
+
+  task automatic test_control();
+    int pulses_before = pulses;
+    int loads_before = loads;
+    int moves_before = moves;
+
+    set_control(32'h0000_7F02, "all taps, delay in the FPGA");
+    check(moves - moves_before == 127, $sformatf("%0d MOVE pulses for 127 taps", moves - moves_before));
+    check(loads > loads_before, "LOADN before the steps");
+    set_control(32'h0000_0000, "no taps, delay in the PHY");
+    set_control(32'h0000_2A00, "42 taps, delay in the PHY");
+    set_control(32'h0000_0502, "5 taps, delay in the FPGA");
+    set_control(32'hFFFF_80FC, "bits outside the fields");
+    check(pulses == pulses_before && eth_phy_rst_n === 1'b1, "control writes with bit 0 clear reset the PHY");
+
+    // a dp_clk reset halfway through the steps
+    write_register(PHY_CONTROL, 32'h0000_7F00, STATUS_OK, "taps before a dp_clk reset");
+    repeat (4 * 60) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    repeat (8) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b0;
+    wait_steps();
+    check(delay.tap == 127, $sformatf("DELAYF at tap %0d after a dp_clk reset during the steps", delay.tap));
+    set_control(32'h0000_0000, "no taps after the dp_clk reset");
+  endtask
+
+  // offsets that are not listed
+  task automatic test_unlisted();
+    logic [15:0] offsets [10] = '{16'h000C, 16'h0010, 16'h0040, 16'h0100, 16'h0104, 16'h0108, 16'h8000,
+                                  16'hFFFC, 16'h0002, 16'h000A};
+    logic [31:0] control;
+    logic [31:0] word;
+    logic [7:0]  status;
+    int          started = frames();
+    int          pulses_before = pulses;
+
+    read_register(PHY_CONTROL, control, "control before the unlisted offsets");
+    foreach (offsets[i]) begin
+      access(1'b0, offsets[i], 32'd0, status, word);
+      check(status == STATUS_ADDRESS, $sformatf("read of %h: status %0d", offsets[i], status));
+      access(1'b1, offsets[i], command(1'b1, OWN, 5'd21, 16'hDEAD) | 32'h0000_0001, status, word);
+      check(status == STATUS_ADDRESS, $sformatf("write to %h: status %0d", offsets[i], status));
+    end
+    read_register(MDIO_STATUS, word, "status after the unlisted offsets");
+    check(!word[16], "a write to an unlisted offset started a frame");
+    read_register(PHY_CONTROL, word, "control after the unlisted offsets");
+    check(word[14:0] == control[14:0], $sformatf("PHY_CONTROL %h after the unlisted offsets, %h before",
+                                                 word, control));
+    repeat (FRAME_CYCLES) @(posedge dp_clk);
+    check(frames() == started, "frames sent for unlisted offsets");
+    check(pulses == pulses_before && eth_phy_rst_n === 1'b1, "PHY reset by a write to an unlisted offset");
+  endtask
+
+  // software PHY reset
+  task automatic test_phy_reset();
+    logic [31:0] control;
+    logic [31:0] word;
+    int          pulses_before = pulses;
+    int          phy_pulses = phy.reset_pulses;
+    longint      start;
+
+    mdio_write(OWN, 5'd20, 16'h2468, "write before the PHY reset");
+    read_register(PHY_CONTROL, control, "control before the PHY reset");
+    write_register(PHY_CONTROL, control & 32'h0000_7F02 | 32'd1, STATUS_OK, "PHY reset");
+    check(eth_phy_rst_n === 1'b0, "PHY reset pulse started");
+    read_register(PHY_CONTROL, word, "control during the PHY reset");
+    check(word[0] && word[14:0] == (control[14:0] | 15'd1),
+          $sformatf("PHY_CONTROL %h during the PHY reset, %h before", word, control));
+    write_register(MDIO_COMMAND, command(1'b0, OWN, 5'd2, 16'h0), STATUS_REFUSED, "read during the PHY reset");
+    write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'h1111), STATUS_REFUSED,
+                   "write during the PHY reset");
+    read_register(MDIO_STATUS, word, "status during the PHY reset");
+    check(!word[16], $sformatf("MDIO_STATUS %h during the PHY reset", word));
+
+    start = cycles;
+    while (eth_phy_rst_n !== 1'b1 && cycles < start + 2 * RESET_CYCLES) @(posedge dp_clk);
+    @(posedge dp_clk);
+    check(pulses == pulses_before + 1, $sformatf("%0d pulses for one PHY reset", pulses - pulses_before));
+    check(last_pulse == RESET_CYCLES,
+          $sformatf("PHY reset pulse of %0d cycles, %0d expected", last_pulse, RESET_CYCLES));
+    check(phy.reset_pulses == phy_pulses + 1, "PHY saw the reset pulse");
+    $display("PHY_CONTROL reset pulse: %0d dp_clk cycles", last_pulse);
+
+    read_register(PHY_CONTROL, word, "control after the PHY reset");
+    check(!word[0] && word[14:0] == (control[14:0] & 15'h7F02),
+          $sformatf("PHY_CONTROL %h after the PHY reset", word));
+    check(phy.register[20] === phy.reset_value(20), "PHY registers back at their reset values");
+    read_own(5'd20, "read after the PHY reset");
+  endtask
+
+  // dp_clk reset in the middle of a frame
+  int expected_violations = 0;
+
+  task automatic abort_frame(bit write, int edges, bit mdc_high, string what);
+    int     rises;
+    int     clock_errors = phy.count(phy.CLOCK);
+    longint limit;
+
+    write_register(MDIO_COMMAND, command(write, OWN, 5'd21, 16'hBEEF), STATUS_OK, what);
+    rises = mdc_rises;
+    limit = cycles + FRAME_CYCLES;
+    while (mdc_rises < rises + edges && cycles < limit) @(posedge dp_clk);
+    if (!mdc_high)
+      while (eth_mdc !== 1'b0 && cycles < limit) @(posedge dp_clk);
+    repeat (3) @(posedge dp_clk);
+    check(!mdio_released() && eth_mdc === mdc_high, $sformatf("%s: frame not in progress", what));
+
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    phy.abandon_frame();
+    repeat (8) begin
+      @(posedge dp_clk);
+      #1;
+      protocol(eth_mdc === 1'b0 && mdio_released(), $sformatf("%s: MDC %b, MDIO %v in reset", what,
+                                                             eth_mdc, eth_mdio));
+    end
+    check(eth_mdc === 1'b0 && mdio_released(), $sformatf("%s: MDC low and MDIO released in reset", what));
+
+    // MDC cut short by the reset is the one violation the PHY must see
+    if (mdc_high) begin
+      check(phy.count(phy.CLOCK) == clock_errors + 1,
+            $sformatf("%s: %0d short MDC pulses at the PHY", what, phy.count(phy.CLOCK) - clock_errors));
+      expected_violations += phy.count(phy.CLOCK) - clock_errors;
+    end
+  endtask
+
+  task automatic test_dp_reset();
+    logic [31:0] word;
+    logic [31:0] control;
+    logic [7:0]  status;
+    int          phy_pulses;
+    int          pulses_before;
+    int          loads_before;
+    int          rises;
+
+    set_control(32'h0000_5502, "taps before the dp_clk reset");
+
+    // status holds data and the absent flag
+    mdio_read(5'd0, 5'd3, word, "absent PHY before the dp_clk reset");
+    check(word[17], "absent flag before the dp_clk reset");
+    phy_pulses = phy.reset_pulses;
+    pulses_before = pulses;
+    loads_before = loads;
+
+    abort_frame(1'b0, 43, 1'b0, "read aborted in the register address");
+    access(1'b0, MDIO_STATUS, 32'd0, status, word, 1'b1);
+    check(status == STATUS_OK && word == 32'd0,
+          $sformatf("status read in the first cycle after the reset: %0d, %h", status, word));
+    if (taken_first) $display("first access after the reset taken at the first edge");
+    else $display("first access after the reset taken at a later edge");
+    rises = mdc_rises;
+    repeat (FRAME_CYCLES / 4) begin
+      @(posedge dp_clk);
+      if (eth_mdc !== 1'b0 || !mdio_released()) break;
+    end
+    check(mdc_rises == rises && eth_mdc === 1'b0 && mdio_released(), "MDC and MDIO idle after the reset");
+    read_register(PHY_CONTROL, control, "control after the dp_clk reset");
+    check(control[14:8] == 7'h55 && control[1] && !control[0],
+          $sformatf("PHY_CONTROL %h after the dp_clk reset, 5502 expected", control));
+    check(rx_fpga_delay === 1'b1 && delay.tap == 'h55 && loads == loads_before,
+          "receive delay kept through the dp_clk reset");
+    read_own(5'd3, "read after the aborted read");
+
+    abort_frame(1'b1, 52, 1'b0, "write aborted in the data");
+    access(1'b1, MDIO_COMMAND, command(1'b1, OWN, 5'd21, 16'h0F0F), status, word, 1'b1);
+    check(status == STATUS_OK, $sformatf("command in the first cycle after the reset: status %0d", status));
+    if (taken_first) $display("first access after the reset taken at the first edge");
+    else $display("first access after the reset taken at a later edge");
+    wait_idle(word, "command in the first cycle after the reset");
+    check(phy.last_write && phy.last_data === 16'h0F0F && phy.register[21] === 16'h0F0F,
+          $sformatf("command after the reset wrote %h, register 21 holds %h", phy.last_data, phy.register[21]));
+    read_register(PHY_CONTROL, control, "control after the second dp_clk reset");
+    check(control[14:8] == 7'h55 && control[1], $sformatf("PHY_CONTROL %h after the second reset", control));
+
+    $display("expected at the PHY: one short MDC pulse from the next reset");
+    abort_frame(1'b0, 20, 1'b1, "read aborted in the preamble with MDC high");
+    access(1'b0, PHY_CONTROL, 32'd0, status, control, 1'b1);
+    check(status == STATUS_OK && control[14:8] == 7'h55 && control[1],
+          $sformatf("control read in the first cycle after the third reset: %0d, %h", status, control));
+    read_own(5'd2, "read after the third reset");
+
+    check(eth_phy_rst_n === 1'b1 && pulses == pulses_before && phy.reset_pulses == phy_pulses,
+          "no PHY reset pulse from a dp_clk reset");
+    check(loads == loads_before && delay.tap == 'h55, "delay taps kept through both resets");
+  endtask
+
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    repeat (START_CYCLES) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b0;
+    repeat (4) @(posedge dp_clk);
+
+    test_power_up();
+    test_read_write();
+    test_absent();
+    test_busy();
+    test_control();
+    test_unlisted();
+    test_phy_reset();
+    test_dp_reset();
+
+    repeat (100) @(posedge dp_clk);
+    check(phy.violations == expected_violations,
+          $sformatf("%0d violations at the PHY, %0d expected", phy.violations, expected_violations));
+    check(accepted == responses && extra_responses == 0,
+          $sformatf("%0d requests accepted, %0d responses", accepted, responses));
+    check(mdc_period_errors == 0, "MDC period of 32 dp_clk cycles");
+    check(move_errors == 0, "MOVE pulses at least 4 cycles apart");
+    $display("frames: %0d reads, %0d writes, %0d to absent PHYs; %0d MDC edges", phy.reads, phy.writes,
+             phy.foreign, mdc_rises);
+    $display("%0d passed, %0d failed", passed, failed);
+    running = 1'b0;
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+endmodule
