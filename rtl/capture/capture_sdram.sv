@@ -3,7 +3,7 @@ module capture_sdram #(
   parameter int CAS_LATENCY = 3,
   parameter int CAPTURE_DELAY = 1,
   parameter int POWER_UP_CYCLES = 20000,
-  parameter int REFRESH_DUE = 700,
+  parameter int REFRESH_DUE = 680,
   parameter int INIT_REFRESHES = 8,
   parameter int T_RCD = 2,
   parameter int T_RP = 2,

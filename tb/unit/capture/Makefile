@@ -8,10 +8,11 @@ RTL := $(ROOT)/rtl/pucch_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/comm
                    capture_registers.sv capture_stream.sv capture_sdram.sv) \
        $(SOURCE)/rtl/capture_controller.sv
 BENCH := $(SOURCE)/tb/unit/capture/sdram_model.sv $(SOURCE)/tb/unit/capture/tb_capture.sv
+RULES := $(SOURCE)/tb/unit/capture/sdram_model.sv $(SOURCE)/tb/unit/capture/tb_sdram_rules.sv
 VERILATE := verilator --cc --exe --build --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
 FREQ ?= 133
 
-.PHONY: all test lint ooc mutants clean
+.PHONY: all test full lint ooc mutants clean
 
 all: lint test
 
@@ -30,8 +31,27 @@ $(BUILD)/wrap/Vtb_capture: $(RTL) $(BENCH) $(HERE)/main.cpp $(HERE)/lint.vlt
 	$(VERILATE) -GROW_BITS=4 -GWRAP_ONLY=1 --Mdir $(BUILD)/wrap/obj -o ../Vtb_capture $(HERE)/lint.vlt $(RTL) \
 	  $(BENCH) $(HERE)/main.cpp --top-module tb_capture > $(BUILD)/wrap/build.log 2>&1 || (tail -20 $(BUILD)/wrap/build.log; exit 1)
 
-test: $(BUILD)/full/Vtb_capture $(BUILD)/wrap/Vtb_capture
+# self-test of the model, every rule broken once
+$(BUILD)/rules/Vtb_sdram_rules: $(RULES)
+	mkdir -p $(BUILD)/rules
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --Mdir $(BUILD)/rules/obj \
+	  -o ../Vtb_sdram_rules $(RULES) --top-module tb_sdram_rules > $(BUILD)/rules/build.log 2>&1 || (tail -20 $(BUILD)/rules/build.log; exit 1)
+
+test: $(BUILD)/rules/Vtb_sdram_rules $(BUILD)/full/Vtb_capture $(BUILD)/wrap/Vtb_capture
 	$(HERE)/run.sh $(BUILD)
+
+# outside continuous integration: 623 slots at the full rate through the
+# whole ring, about 320 ms of simulated time
+$(BUILD)/full_size/Vtb_capture: $(RTL) $(BENCH) $(HERE)/main.cpp $(HERE)/lint.vlt
+	mkdir -p $(BUILD)/full_size
+	$(VERILATE) -GFULL_SIZE=1 --Mdir $(BUILD)/full_size/obj -o ../Vtb_capture $(HERE)/lint.vlt $(RTL) \
+	  $(BENCH) $(HERE)/main.cpp --top-module tb_capture > $(BUILD)/full_size/build.log 2>&1 || (tail -20 $(BUILD)/full_size/build.log; exit 1)
+
+full: $(BUILD)/full_size/Vtb_capture
+	cd $(BUILD)/full_size && begun=$$(date +%s) && \
+	  { timeout 1800 ./Vtb_capture > simulation.log 2>&1; status=$$?; } ; \
+	  grep -E '^(FAIL|ERROR|full size:|sdram:|[0-9]+ passed, [0-9]+ failed$$)' simulation.log; \
+	  echo "simulation took $$(( $$(date +%s) - begun )) s, exit status $$status"; exit $$status
 
 ooc:
 	mkdir -p $(BUILD)/ooc
@@ -45,4 +65,4 @@ mutants: $(BUILD)/full/Vtb_capture
 	python3 $(HERE)/mutants.py $(BUILD)/mutants
 
 clean:
-	rm -rf $(BUILD)/full $(BUILD)/wrap $(BUILD)/ooc $(BUILD)/mutants
+	rm -rf $(BUILD)/full $(BUILD)/wrap $(BUILD)/rules $(BUILD)/full_size $(BUILD)/ooc $(BUILD)/mutants

@@ -30,7 +30,7 @@ MUTANTS = [
     ("tRP one cycle", SDRAM, "parameter int T_RP = 2,", "parameter int T_RP = 1,"),
     ("write recovery left out", SDRAM, "parameter int T_WR = 2,", "parameter int T_WR = 0,"),
     ("tRFC five cycles", SDRAM, "parameter int T_RFC = 7,", "parameter int T_RFC = 5,"),
-    ("refresh every 8 us", SDRAM, "parameter int REFRESH_DUE = 700,", "parameter int REFRESH_DUE = 800,"),
+    ("refresh every 8 us", SDRAM, "parameter int REFRESH_DUE = 680,", "parameter int REFRESH_DUE = 800,"),
     ("two initial refreshes", SDRAM, "parameter int INIT_REFRESHES = 8,", "parameter int INIT_REFRESHES = 1,"),
     ("power-up wait 90 us", TOP, "parameter int POWER_UP_CYCLES = 20000", "parameter int POWER_UP_CYCLES = 9000"),
     ("burst length 4", SDRAM, "3'(CAS_LATENCY), 4'b0011};", "3'(CAS_LATENCY), 4'b0010};"),
@@ -47,6 +47,9 @@ MUTANTS = [
     ("burst stop for precharge", SDRAM, "localparam logic [3:0] CMD_PRECHARGE = 4'b0010;",
      "localparam logic [3:0] CMD_PRECHARGE = 4'b0110;"),
     ("full wait after every reset", SDRAM, "powered <= 1'b1;", "powered <= 1'b0;"),
+    ("activate left out", SDRAM, "      cmd_q <= CMD_ACTIVE;", "      cmd_q <= CMD_NOP;"),
+    ("no auto precharge", SDRAM, "addr_q <= {2'b00, 1'b1, 1'b0, open_block[7:2], 3'b000};",
+     "addr_q <= {2'b00, 1'b0, 1'b0, open_block[7:2], 3'b000};"),
     # ring, trigger and counters
     ("data bit flipped", STREAM, "assign beat_data = head_data[31:0];",
      "assign beat_data = head_data[31:0] ^ 32'h0000_0100;"),
@@ -140,6 +143,8 @@ MUTANTS += [
      "    repeat (2) @(posedge dp_clk);\n"),
     ("bench: request late after the dp_clk reset", BENCH, "    dp_released = $realtime;\n",
      "    dp_released = $realtime;\n    repeat (2) @(posedge dp_clk);\n"),
+    ("bench: clock pin 4 ns early", BENCH, "assign #(OUT_DELAY) sdram_clk = !mem_clk;",
+     "assign #(OUT_DELAY - 4.0) sdram_clk = !mem_clk;"),
     ("bench: no slot wrap in the stimulus", BENCH, "int  slot_first = 65534;", "int  slot_first = 100;"),
     ("bench: 36 RBs sent", BENCH, "    n_rb_sent = 40;", "    n_rb_sent = 36;"),
     ("bench: saturation input too slow", BENCH, "    frame_period = 1;\n    gap_percent = 0;\n    dp_half = 2.0;",
@@ -148,7 +153,7 @@ MUTANTS += [
 ]
 
 SOURCES = [SDRAM, STREAM, MERGE, REGISTERS, BRIDGE, LANE, TOP, MODEL,
-           "rtl/capture/capture_fifo.sv", "tb/unit/capture/tb_capture.sv"]
+           "rtl/capture/capture_fifo.sv", "tb/unit/capture/tb_capture.sv", "tb/unit/capture/tb_sdram_rules.sv"]
 
 
 def mutant(work, index, name, path, text, replacement):

@@ -12,14 +12,18 @@ module sdram_model #(
   parameter real T_RRD = 14.0,
   parameter real T_WR = 14.0,
   parameter real T_RFC = 70.0,
-  parameter real T_REFI = 7800.0,
+  // the controller promises 7.2 us, tighter than the part's 64 ms / 8,192
+  parameter real T_REFI = 7200.0,
   parameter real T_CK_CL2 = 10.0,
   parameter real T_CK_CL3 = 7.0,
   parameter real T_AC_CL2 = 6.0,
   parameter real T_AC_CL3 = 5.5,
   parameter real T_OH = 2.5,
   parameter real T_LZ = 1.0,
-  parameter real T_HZ = 5.5
+  parameter real T_HZ = 5.5,
+  parameter real T_IS = 1.5,
+  parameter real T_IH = 0.8,
+  parameter int  PRINT_LIMIT = 20
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -40,12 +44,16 @@ module sdram_model #(
 
   localparam int WORDS = 4 << (ROW_BITS + COLUMN_BITS);
   localparam real SLACK = 0.001;
+  localparam real NEVER = 1.0e18;
 
   typedef enum int {
     RULE_POWER_UP,
     RULE_INIT_ORDER,
+    RULE_UNINITIALIZED,
     RULE_CKE,
     RULE_COMMAND,
+    RULE_ACTIVATE_OPEN,
+    RULE_CLOSED_ACCESS,
     RULE_BANK_STATE,
     RULE_TRCD,
     RULE_TRP,
@@ -62,14 +70,16 @@ module sdram_model #(
     RULE_BURST_CUT,
     RULE_WRITE_DATA,
     RULE_CONTENTION,
+    RULE_SETUP_HOLD,
     RULE_COUNT
   } rule_t;
 
   string rule_name [RULE_COUNT] = '{
-    "power-up wait", "initialization order", "CKE dropped", "illegal command", "bank state",
+    "power-up wait", "initialization order", "command before initialization", "CKE dropped",
+    "illegal command", "activate of an open bank", "access to a closed bank", "bank state",
     "tRCD", "tRP", "tRAS", "tRAS max", "tRC", "tRRD", "tWR and tDAL", "tRFC", "tMRD",
     "refresh interval", "mode register", "clock period for CAS latency", "burst cut",
-    "write data not driven", "data bus contention"
+    "write data not driven", "data bus contention", "input setup and hold"
   };
 
   int violations = 0;
@@ -78,13 +88,18 @@ module sdram_model #(
 
   logic [31:0] memory [WORDS];
 
-  // bank state
+  // bank state; idle_time is NEVER while an auto precharge waits for its burst
   logic       bank_active [4];
   logic [ROW_BITS-1:0] bank_row [4];
   real        act_time [4];
   real        idle_time [4];
+  logic       auto_closing [4];
+  logic       write_closing [4];
+  logic       ras_max_flagged [4];
   real        last_write_time [4];
   real        last_act_any;
+  real        last_rise;
+  real        last_input_change;
 
   // device state
   real        first_edge;
@@ -99,8 +114,9 @@ module sdram_model #(
   int         init_refreshes;
   logic       initialized;
   logic       cke_high;
+  logic       cke_dropped;
+  logic       clock_short;
   int         cas_latency;
-  logic       mode_valid;
   int         refreshes;
   real        refresh_gap_max;
   int         activates;
@@ -122,7 +138,8 @@ module sdram_model #(
   int         data_count;
   logic [31:0] data_now;
 
-  initial begin
+  // a self-test runs one case after another on the same device
+  function automatic void restart();
     for (int r = 0; r < RULE_COUNT; r++) begin
       rule_violations[r] = 0;
       rule_checks[r] = 0;
@@ -131,9 +148,14 @@ module sdram_model #(
       bank_active[b] = 1'b0;
       act_time[b] = -1.0e9;
       idle_time[b] = 0.0;
+      auto_closing[b] = 1'b0;
+      write_closing[b] = 1'b0;
+      ras_max_flagged[b] = 1'b0;
       last_write_time[b] = -1.0e9;
     end
     last_act_any = -1.0e9;
+    last_rise = -1.0e9;
+    last_input_change = -1.0e9;
     first_edge = -1.0;
     last_edge = -1.0;
     period = 0.0;
@@ -146,8 +168,9 @@ module sdram_model #(
     init_refreshes = 0;
     initialized = 1'b0;
     cke_high = 1'b0;
+    cke_dropped = 1'b0;
+    clock_short = 1'b0;
     cas_latency = 3;
-    mode_valid = 1'b0;
     burst_left = 0;
     drive_count = 0;
     data_count = 0;
@@ -157,15 +180,20 @@ module sdram_model #(
     activates = 0;
     writes = 0;
     reads = 0;
-  end
+    violations = 0;
+  endfunction
+
+  initial restart();
 
   function automatic void check(rule_t rule, logic ok, string message);
     rule_checks[rule]++;
     if (!ok) begin
       rule_violations[rule]++;
       violations++;
-      if (rule_violations[rule] <= 5)
+      if (rule_violations[rule] <= PRINT_LIMIT)
         $display("ERROR sdram %0t: %s: %s", $realtime, rule_name[rule], message);
+      if (rule_violations[rule] == PRINT_LIMIT)
+        $display("ERROR sdram %0t: %s: further violations are counted only", $realtime, rule_name[rule]);
     end
   endfunction
 
@@ -196,9 +224,30 @@ module sdram_model #(
       $display("sdram rule %-30s checked %0d, violated %0d", rule_name[r], rule_checks[r], rule_violations[r]);
   endfunction
 
-  // a bank whose auto precharge has finished is idle again
-  function automatic logic bank_busy(int bank, real now);
-    return bank_active[bank] || now + SLACK < idle_time[bank];
+  // an activate, refresh or mode set needs the bank precharged
+  function automatic void check_idle(int bank, real now, rule_t open_rule, string what);
+    check(open_rule, !bank_active[bank], $sformatf("%s with bank %0d open", what, bank));
+    if (!bank_active[bank]) begin
+      if (write_closing[bank])
+        check(RULE_TWR, now + SLACK >= idle_time[bank],
+              $sformatf("%s inside tDAL of bank %0d", what, bank));
+      else
+        check(RULE_TRP, now + SLACK >= idle_time[bank],
+              $sformatf("%s inside tRP of bank %0d", what, bank));
+    end
+  endfunction
+
+  // the auto precharge of a burst starts tWR after its last write beat, or
+  // with the edge after its last read beat
+  function automatic void close_burst(real now, logic cut);
+    automatic real start;
+    if (burst_write)
+      start = now + T_WR;
+    else
+      start = cut ? now : now + period;
+    check(RULE_TRAS, start + SLACK >= burst_act_time + T_RAS,
+          $sformatf("auto precharge of bank %0d before tRAS", burst_bank));
+    idle_time[burst_bank] = start + T_RP;
   endfunction
 
   task automatic drive_beat(real start, real stop, logic [31:0] value);
@@ -228,6 +277,11 @@ module sdram_model #(
     automatic int bank = int'(ba);
     automatic int left_before;
 
+    // the first edge may come with the pins leaving X
+    if (first_edge >= 0.0)
+      check(RULE_SETUP_HOLD, now - last_input_change + SLACK >= T_IS,
+            $sformatf("inputs changed %0.2f ns before the clock edge", now - last_input_change));
+    last_rise = now;
     if (first_edge < 0.0)
       first_edge = now;
     if (last_edge >= 0.0)
@@ -249,31 +303,28 @@ module sdram_model #(
       end
       burst_beat++;
       burst_left--;
-      if (burst_left == 0 && burst_auto) begin
-        automatic real start;
-        if (burst_write)
-          start = now + T_WR;
-        else
-          start = now + period;
-        check(RULE_TRAS, start + SLACK >= burst_act_time + T_RAS, "auto precharge before tRAS");
-        bank_active[burst_bank] = 1'b0;
-        idle_time[burst_bank] = start + T_RP;
-      end
+      if (burst_left == 0 && burst_auto)
+        close_burst(now, 1'b0);
     end
 
     // the controller uses neither power-down nor clock suspend
     if (cke !== 1'b1) begin
-      check(RULE_CKE, !cke_high, "clock enable low after it was raised");
+      check(RULE_CKE, !cke_high || cke_dropped, "clock enable low after it was raised");
+      cke_dropped = cke_high;
     end else begin
       cke_high = 1'b1;
-      // refresh interval, once per late refresh
+      cke_dropped = 1'b0;
+
+      // refresh interval and tRAS max, once for each late refresh or long activation
       if (initialized && last_refresh >= 0.0 && now - last_refresh > T_REFI + SLACK && !refresh_late) begin
         refresh_late = 1'b1;
         check(RULE_REFRESH_INTERVAL, 1'b0, $sformatf("%0.1f ns since the last refresh", now - last_refresh));
       end
       for (int b = 0; b < 4; b++)
-        if (bank_active[b] && now - act_time[b] > T_RAS_MAX)
-          check(RULE_TRAS_MAX, 1'b0, $sformatf("bank %0d open too long", b));
+        if (bank_active[b] && !ras_max_flagged[b] && now - act_time[b] > T_RAS_MAX + SLACK) begin
+          ras_max_flagged[b] = 1'b1;
+          check(RULE_TRAS_MAX, 1'b0, $sformatf("bank %0d open for %0.1f ns", b, now - act_time[b]));
+        end
 
       if (command[3] == 1'b0 && command != 4'b0111) begin
         check(RULE_POWER_UP, now - first_edge + SLACK >= T_POWER_UP, "command before the power-up wait");
@@ -283,33 +334,42 @@ module sdram_model #(
         case (command)
           4'b0011: begin
             activates++;
-            check(RULE_INIT_ORDER, initialized, "activate before initialization");
-            check(RULE_BANK_STATE, !bank_active[bank], "activate of an open bank");
-            check(RULE_TRP, now + SLACK >= idle_time[bank], "activate inside tRP");
-            check(RULE_TRC, now - act_time[bank] + SLACK >= T_RC, "activate inside tRC");
+            check(RULE_UNINITIALIZED, initialized, "activate before the mode register is set");
+            check_idle(bank, now, RULE_ACTIVATE_OPEN, "activate");
+            check(RULE_TRC, now - act_time[bank] + SLACK >= T_RC,
+                  $sformatf("activate of bank %0d inside tRC", bank));
             check(RULE_TRRD, now - last_act_any + SLACK >= T_RRD, "activate inside tRRD");
-            check(RULE_TWR, now + SLACK >= last_write_time[bank] + T_WR + T_RP, "activate inside tDAL after a write");
             bank_active[bank] = 1'b1;
             bank_row[bank] = addr[ROW_BITS-1:0];
             act_time[bank] = now;
             last_act_any = now;
+            auto_closing[bank] = 1'b0;
+            write_closing[bank] = 1'b0;
+            ras_max_flagged[bank] = 1'b0;
           end
 
           4'b0101, 4'b0100: begin
             automatic logic is_write = command[0] == 1'b0;
-            check(RULE_BANK_STATE, bank_active[bank], "read or write to a closed bank");
-            check(RULE_TRCD, now - act_time[bank] + SLACK >= T_RCD, "read or write inside tRCD");
+            check(RULE_UNINITIALIZED, initialized, "read or write before the mode register is set");
+            check(RULE_CLOSED_ACCESS, bank_active[bank], $sformatf("read or write to closed bank %0d", bank));
+            if (bank_active[bank])
+              check(RULE_TRCD, now - act_time[bank] + SLACK >= T_RCD, "read or write inside tRCD");
             check(RULE_BURST_CUT, left_before == 0, "burst cut by a new read or write");
-            check(RULE_INIT_ORDER, mode_valid, "access without a valid mode");
+            if (left_before > 0 && burst_auto)
+              close_burst(now, 1'b1);
             if (is_write) writes++; else reads++;
             burst_write = is_write;
-            burst_left = 8;
-            burst_beat = 0;
             burst_bank = bank;
             burst_row = int'(bank_row[bank]);
             burst_column = int'(addr[COLUMN_BITS-1:0]);
             burst_auto = addr[10];
             burst_act_time = act_time[bank];
+            if (addr[10]) begin
+              bank_active[bank] = 1'b0;
+              auto_closing[bank] = 1'b1;
+              write_closing[bank] = is_write;
+              idle_time[bank] = NEVER;
+            end
             if (!is_write) begin
               automatic real tac = cas_latency == 2 ? T_AC_CL2 : T_AC_CL3;
               automatic real first = now + real'(cas_latency - 1) * period;
@@ -326,7 +386,7 @@ module sdram_model #(
                 drive_window(first + T_LZ, first + 8.0 * period + T_HZ);
               join_none
             end
-            // the beat on the command edge is taken above on the next edge
+            // the beat on the command edge is taken here, the others on the next edges
             if (is_write) begin
               check(RULE_WRITE_DATA, dqm == 4'hF || dq_in_driven, "unmasked beat with the data pins released");
               for (int b = 0; b < 4; b++)
@@ -341,12 +401,15 @@ module sdram_model #(
           4'b0010: begin
             for (int b = 0; b < 4; b++) begin
               if (addr[10] || b == bank) begin
-                check(RULE_BANK_STATE, bank_active[b] || now + SLACK >= idle_time[b],
-                      "precharge during an auto precharge");
+                check(RULE_BANK_STATE, !(auto_closing[b] && now + SLACK < idle_time[b]),
+                      $sformatf("precharge of bank %0d during its auto precharge", b));
                 if (bank_active[b]) begin
-                  check(RULE_TRAS, now - act_time[b] + SLACK >= T_RAS, "precharge inside tRAS");
-                  check(RULE_TWR, now - last_write_time[b] + SLACK >= T_WR, "precharge inside tWR");
+                  check(RULE_TRAS, now - act_time[b] + SLACK >= T_RAS,
+                        $sformatf("precharge of bank %0d inside tRAS", b));
+                  check(RULE_TWR, now - last_write_time[b] + SLACK >= T_WR,
+                        $sformatf("precharge of bank %0d inside tWR", b));
                   bank_active[b] = 1'b0;
+                  write_closing[b] = 1'b0;
                   idle_time[b] = now + T_RP;
                 end
               end
@@ -357,13 +420,11 @@ module sdram_model #(
 
           4'b0001: begin
             refreshes++;
-            for (int b = 0; b < 4; b++) begin
-              check(RULE_BANK_STATE, !bank_active[b], "refresh with an open bank");
-              check(RULE_TRP, now + SLACK >= idle_time[b], "refresh inside tRP");
-            end
+            for (int b = 0; b < 4; b++)
+              check_idle(b, now, RULE_BANK_STATE, "refresh");
             if (initialized && last_refresh >= 0.0) begin
-              check(RULE_REFRESH_INTERVAL, now - last_refresh <= T_REFI + SLACK,
-                    $sformatf("%0.1f ns between refreshes", now - last_refresh));
+              // a late refresh was counted on the edge where it became late
+              rule_checks[RULE_REFRESH_INTERVAL]++;
               if (now - last_refresh > refresh_gap_max)
                 refresh_gap_max = now - last_refresh;
             end
@@ -376,12 +437,11 @@ module sdram_model #(
 
           4'b0000: begin
             for (int b = 0; b < 4; b++)
-              check(RULE_BANK_STATE, !bank_busy(b, now), "mode register set with a bank busy");
+              check_idle(b, now, RULE_BANK_STATE, "mode register set");
             check(RULE_MODE, addr[2:0] == 3'b011 && addr[3] == 1'b0 && addr[12:7] == '0 &&
                   (addr[6:4] == 3'd2 || addr[6:4] == 3'd3),
                   $sformatf("mode word %h is not burst 8, sequential, CAS latency 2 or 3", addr));
             cas_latency = int'(addr[6:4]);
-            mode_valid = 1'b1;
             mode_edge = edge_count;
             if (!initialized) begin
               check(RULE_INIT_ORDER, precharged && init_refreshes >= INIT_REFRESHES,
@@ -395,14 +455,38 @@ module sdram_model #(
         endcase
       end
 
-      if (initialized && period > 0.0)
-        check(RULE_CLOCK, period + SLACK >= (cas_latency == 2 ? T_CK_CL2 : T_CK_CL3),
-              $sformatf("%0.2f ns clock", period));
+      // once for each stretch of short clocks
+      if (initialized && period > 0.0) begin
+        automatic logic short_now = period + SLACK < (cas_latency == 2 ? T_CK_CL2 : T_CK_CL3);
+        check(RULE_CLOCK, !short_now || clock_short,
+              $sformatf("%0.2f ns clock at CAS latency %0d", period, cas_latency));
+        clock_short = short_now;
+      end
     end
   end
+
+  // pins that change together count once; write data only while driven
+  function automatic void input_changed();
+    if ($realtime != last_input_change) begin
+      check(RULE_SETUP_HOLD, $realtime - last_rise + SLACK >= T_IH,
+            $sformatf("inputs changed %0.2f ns after the clock edge", $realtime - last_rise));
+      last_input_change = $realtime;
+    end
+  endfunction
+
+  always @(cke or cs_n or ras_n or cas_n or we_n or ba or addr or dqm)
+    input_changed();
+
+  always @(dq_in)
+    if (dq_in_driven)
+      input_changed();
 
   // the controller must never drive while the device does
   always @(dq_oe or dq_in_driven)
     if (dq_oe && dq_in_driven)
       check(RULE_CONTENTION, 1'b0, "both ends drive the data pins");
+
+  final
+    if (violations != 0)
+      $display("ERROR sdram: %0d timing violations in all", violations);
 endmodule

@@ -1,6 +1,7 @@
 module tb_capture #(
   parameter int ROW_BITS = 12,
-  parameter int WRAP_ONLY = 0
+  parameter int WRAP_ONLY = 0,
+  parameter int FULL_SIZE = 0
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -207,6 +208,7 @@ module tb_capture #(
 
   int  slot_first = 65534;
   int  frame_period = 2679;
+  real symbol_time = 0.0;
   int  gap_percent = 3;
   int  n_rb_sent = 40;
   int  link_delay [LINKS];
@@ -256,16 +258,24 @@ module tb_capture #(
   // each link sends the same symbols, late by its own delay
   task automatic run_link(int link, int first_sequence);
     longint start;
+    realtime begun;
     int serial = first_sequence;
     repeat (link_delay[link]) @(posedge dp_clk);
     start = dp_cycles;
+    begun = $realtime;
     while (links_run) begin
       if (link_on[link] && !(serial >= silent_from[link] && serial < silent_to[link]))
         send_frame(link, serial % SEQUENCE);
-      while (dp_cycles < start + longint'(frame_period) && links_run)
-        @(posedge dp_clk);
-      start = start + longint'(frame_period);
-      if (dp_cycles > start) start = dp_cycles;
+      // with a symbol time the frames keep to their own time grid, whatever dp_clk does
+      if (symbol_time > 0.0) begin
+        while ($realtime < begun + real'(serial - first_sequence + 1) * symbol_time && links_run)
+          @(posedge dp_clk);
+      end else begin
+        while (dp_cycles < start + longint'(frame_period) && links_run)
+          @(posedge dp_clk);
+        start = start + longint'(frame_period);
+        if (dp_cycles > start) start = dp_cycles;
+      end
       serial++;
     end
     links_active--;
@@ -302,6 +312,7 @@ module tb_capture #(
       silent_to[l] = -1;
     end
     frame_period = 2679;
+    symbol_time = 0.0;
     gap_percent = 3;
     n_rb_sent = 40;
   endfunction
@@ -937,9 +948,168 @@ module tb_capture #(
     readout(wp, 50, "readout from the oldest word");
   endtask
 
+  // the word the links' frames put at this offset of the record of a serial
+  function automatic logic [31:0] expected_word(int serial, int offset);
+    int slot = (serial / 14) % 65536;
+    int symbol = serial % 14;
+    if (offset == 960)
+      return {16'(slot), 4'(symbol), 6'd40, 2'd0, 2'd0, 2'b00};
+    if (offset % 2 == 0)
+      return element_value(link_a, slot, symbol, 4 * (offset / 2) + index_a);
+    return element_value(link_b, slot, symbol, 4 * (offset / 2) + index_b);
+  endfunction
+
+  // records through the register port against what the links sent
+  task automatic read_records(int address, int serial, int count, string what);
+    logic [31:0] value;
+    int words = 961 * count;
+    int errors = 0;
+    realtime begun = $realtime;
+    write_register(READ_ADDRESS, 32'(address), STATUS_OK, what);
+    for (int i = 0; i < words; i++) begin
+      logic [31:0] expected = expected_word(wrap_sequence(serial + i / 961), i % 961);
+      read_register(READ_DATA + 16'(4 * (i % 256)), value);
+      if (value != expected) begin
+        errors++;
+        if (errors <= 3)
+          $display("full size: %s word %0d at %0d reads %h, sent %h", what, i, wrap(address + i), value,
+                   expected);
+      end
+    end
+    $display("full size: %s, %0d words from %0d to %0d read in %.2f ms, %0d differ", what, words, address,
+             wrap(address + words - 1), ($realtime - begun) / 1.0e6, errors);
+    check(errors == 0, $sformatf("%s: %0d of %0d words read back differ", what, errors, words));
+  endtask
+
+  // 623 slots of two antennas at 28,000 symbols/s, recorded until the ring
+  // has wrapped, then the oldest and newest whole slots read back
+  task automatic test_full_size();
+    localparam int SLOTS = 623;
+    localparam int RECORD = 961;
+    localparam int POST = 100;
+    int first_serial = next_sequence;
+    int last_serial = first_serial + (SLOTS + 1) * 14 - 1;
+    int trigger_serial = wrap_sequence(last_serial);
+    int wp, tp, tag, written, missing, damaged;
+    int kept_first, straddle;
+    bit wrapped;
+    logic [31:0] value, state_word;
+    longint beats_first, edges_first, refreshes_first, activates_first;
+    longint beats_last, edges_last, refreshes_last, activates_last;
+    int pointer = 0, pointer_before = -1, pointer_after = -1;
+    bit wrap_before = 1'b0, wrap_after = 1'b0;
+    realtime time_before, time_after, limit;
+    real load, refresh_share, activate_share;
+
+    $display("full size: %0d slots of 14 symbols at 28,000 symbols/s, 40 RBs, slots %0d to %0d", SLOTS + 1,
+             first_serial / 14, (last_serial / 14) % 65536);
+    default_links();
+    symbol_time = 1.0e9 / 28000.0;
+    link_delay[0] = 400;
+    link_delay[1] = 0;
+    link_delay[2] = 1100;
+    link_delay[3] = 2000;
+    select(1, 2, 2, 1);
+    write_register(POST_TRIGGER, 32'(POST), STATUS_OK, "post count");
+    write_register(TRIGGER_MATCH, 32'h0100_0000 | 32'((trigger_serial % 14) << 16) |
+                   32'(trigger_serial / 14), STATUS_OK, "trigger on the last symbol");
+    write_register(CONTROL, 32'h1, STATUS_OK, "arm");
+    repeat (50) @(posedge dp_clk);
+    start_links();
+    repeat (2 * 2679) @(posedge dp_clk);
+    beats_first = write_beats;
+    edges_first = device_edges;
+    refreshes_first = device.refreshes;
+    activates_first = device.activates;
+
+    // poll the pointer, closely near the end of the ring
+    limit = $realtime + real'(SLOTS + 3) * 500000.0;
+    state_word = 32'd1;
+    while (state_of(state_word) != S_DONE && $realtime < limit) begin
+      if (pointer > RING - 40000 || wrap_before)
+        repeat (750) @(posedge dp_clk);
+      else
+        repeat (37500) @(posedge dp_clk);
+      read_register(WRITE_POINTER, value);
+      read_register(STATE, state_word);
+      if (state_of(state_word) == S_RECORDING) begin
+        beats_last = write_beats;
+        edges_last = device_edges;
+        refreshes_last = device.refreshes;
+        activates_last = device.activates;
+      end
+      if (!state_word[4]) begin
+        pointer_before = int'(value);
+        time_before = $realtime;
+        wrap_before = pointer_before > RING - 40000;
+      end else if (pointer_after < 0) begin
+        pointer_after = int'(value);
+        time_after = $realtime;
+        wrap_after = 1'b1;
+      end
+      pointer = int'(value);
+    end
+    check(state_of(state_word) == S_DONE, "full size: capture done at the last symbol");
+    stop_links();
+
+    load = real'(beats_last - beats_first) / real'(edges_last - edges_first);
+    refresh_share = 7.0 * real'(refreshes_last - refreshes_first) / real'(edges_last - edges_first);
+    activate_share = real'(activates_last - activates_first) / real'(edges_last - edges_first);
+    $display("full size: %0d words in %0d memory cycles while recording, %.2f%% of the cycles carry a word",
+             beats_last - beats_first, edges_last - edges_first, 100.0 * load);
+    $display("full size: %0d refreshes, %.2f%% of the cycles inside tRFC, %0d activates (%.2f%% of the cycles)",
+             refreshes_last - refreshes_first, 100.0 * refresh_share, activates_last - activates_first,
+             100.0 * activate_share);
+    $display("full size: crossing FIFO at most %0d words, lanes at most %0d, longest refresh gap %.1f ns",
+             word_level_max, lane_level_max, device.refresh_gap_max);
+    check(load > 0.265 && load < 0.273, $sformatf("full size: bus load %.4f", load));
+
+    $display("full size: WRITE_POINTER %0d at %.3f ms before the wrap, %0d at %.3f ms after it",
+             pointer_before, time_before / 1.0e6, pointer_after, time_after / 1.0e6);
+    check(wrap_before && wrap_after && pointer_after < pointer_before && pointer_after < 40000,
+          "full size: WRITE_POINTER wraps once, with the wrapped flag");
+
+    summary(wp, tp, tag, written, missing, damaged, wrapped);
+    $display("full size: %0d records written, WRITE_POINTER %0d, LAST_TAG %0d, TRIGGER_POINTER %0d",
+             written, wp, tag, tp);
+    check(written == (SLOTS + 1) * 14 && missing == 0 && damaged == 0,
+          $sformatf("full size: %0d records, %0d missing, %0d damaged", written, missing, damaged));
+    check(wrapped && tp == tag && wp == wrap(longint'(written) * RECORD + POST),
+          $sformatf("full size: pointers after %0d records", written));
+
+    // every kept record through the model's array
+    parse(tag, wp, wrapped, 1'b1);
+    kept_first = (longint'(written) * RECORD + POST - RING + RECORD - 1) / RECORD;
+    check(parse_errors == 0, $sformatf("full size: %0d errors in the records", parse_errors));
+    check(records.size() == written - kept_first && records[0].serial == wrap_sequence(first_serial + kept_first),
+          $sformatf("full size: %0d records kept, the oldest of serial %0d", records.size(),
+                    records.size() > 0 ? records[0].serial : -1));
+    $display("full size: %0d whole records kept, from slot %0d symbol %0d to slot %0d symbol %0d",
+             records.size(), records[0].serial / 14, records[0].serial % 14,
+             records[records.size() - 1].serial / 14, records[records.size() - 1].serial % 14);
+
+    // the record across the end of the ring
+    straddle = -1;
+    foreach (records[i])
+      if (wrap(records[i].address - RECORD + 1) > records[i].address)
+        straddle = i;
+    check(straddle >= 0 && records[straddle].serial == wrap_sequence(first_serial + RING / RECORD),
+          "full size: the record across the end of the ring");
+    if (straddle >= 0)
+      $display("full size: slot %0d symbol %0d runs from word %0d to word %0d, its tag at %0d",
+               records[straddle].serial / 14, records[straddle].serial % 14,
+               wrap(records[straddle].address - RECORD + 1), records[straddle].address,
+               records[straddle].address);
+
+    // oldest and newest whole slots through the register port
+    read_records(wrap(longint'(14) * RECORD), wrap_sequence(first_serial + 14), 14, "first whole slot");
+    read_records(wrap(longint'(SLOTS) * 14 * RECORD), wrap_sequence(first_serial + SLOTS * 14), 14,
+                 "last slot");
+  endtask
+
   initial begin
     int violations;
-    next_sequence = slot_first * 14 + 10;
+    next_sequence = FULL_SIZE != 0 ? 65400 * 14 : slot_first * 14 + 10;
     default_links();
     for (int l = 0; l < LINKS; l++) begin
       link_valid[l] = 1'b0;
@@ -960,8 +1130,10 @@ module tb_capture #(
     wait_ready(400, "power-up");
     check($realtime > 200000.0, "power-up wait of 200 us");
 
-    test_registers();
-    if (WRAP_ONLY == 0) begin
+    if (FULL_SIZE != 0) begin
+      test_full_size();
+    end else if (WRAP_ONLY == 0) begin
+      test_registers();
       test_register_trigger();
       test_frame_triggers();
       test_missing_partner();
@@ -969,6 +1141,7 @@ module tb_capture #(
       test_bandwidth();
       test_saturation();
     end else begin
+      test_registers();
       test_wrap();
     end
 
@@ -985,7 +1158,7 @@ module tb_capture #(
 
   // a stuck run ends here
   initial begin
-    #(WRAP_ONLY != 0 ? 400ms : 60ms);
+    #(WRAP_ONLY != 0 || FULL_SIZE != 0 ? 400ms : 60ms);
     $display("time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     tb_report(failed + 1);
