@@ -11,7 +11,7 @@ SEEDS ?= 1 2 3 4
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 JOBS ?= 6
-UNITS := common ecp5 engine link sequencer detector host capture
+UNITS := common ecp5 engine link sequencer detector host capture management flash
 # mem_clk is left out while the capture controller is not connected, because
 # no register of the design runs on it yet
 CLOCKS := --clock dp_clk=75 --clock eth_clk=125 --clock eth_txc_clk=125 \
@@ -19,7 +19,7 @@ CLOCKS := --clock dp_clk=75 --clock eth_clk=125 --clock eth_txc_clk=125 \
   $(foreach k,0 1 2 3,--clock chain[$(k)].receiver.link_clk=125)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins \
-  pnr pack packed mutants model stats full coverage netlist fourstate seeds release \
+  pnr pack packed flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
   ooc clean
 
 # continuous integration: every check that fits the time of one landing
@@ -41,7 +41,7 @@ model-test:
 
 unit: $(addprefix unit-,$(UNITS))
 
-unit-common unit-ecp5:
+unit-common unit-ecp5 unit-management unit-flash:
 	bash tb/unit/$(subst unit-,,$@)/run.sh
 
 unit-engine unit-link unit-sequencer unit-detector unit-host unit-capture:
@@ -114,6 +114,29 @@ seed-%:
 mutants:
 	$(PYTHON) flow/mutants.py run
 
+# flash image: the golden image (IMAGE_ROLE 0) and the upgrade (IMAGE_ROLE 1),
+# each routed with timing enforced, packed with its boot address into one file
+FLASH_DIR := $(BUILD)/top/flash
+
+flash-synth-%:
+	mkdir -p $(FLASH_DIR)/synth-$*
+	TOP=$(TOP) FILELIST=rtl/files.f OUT_DIR=$(FLASH_DIR)/synth-$* SYNTH_PARAMS="-G IMAGE_ROLE=$*" \
+	$(STAGE) --stamp $(FLASH_DIR)/synth-$*.stamp --in flow/synth.tcl --in-filelist rtl/files.f \
+	  --env TOP --env FILELIST --env OUT_DIR --env SYNTH_OPTS --env SYNTH_PARAMS --tool 'yosys -V' \
+	  --out $(FLASH_DIR)/synth-$*/$(TOP).json -- \
+	  yosys -q -l $(FLASH_DIR)/synth-$*/yosys.log -c flow/synth.tcl
+
+flash-pnr-%: flash-synth-% pins
+	$(STAGE) --stamp $(FLASH_DIR)/pnr-$*.stamp --in flow/pnr.sh --in flow/floorplan.py --in $(LPF) \
+	  --in $(FLASH_DIR)/synth-$*/$(TOP).json --tool 'nextpnr-ecp5 --version' \
+	  --out $(FLASH_DIR)/pnr-$*/pnr.config -- \
+	  bash flow/pnr.sh --json $(FLASH_DIR)/synth-$*/$(TOP).json --lpf $(LPF) \
+	    --floorplan flow/floorplan.py --seed $(SEED) --timing-ripup --out $(FLASH_DIR)/pnr-$*
+
+flash-image: flash-pnr-0 flash-pnr-1
+	bash flow/flash_image.sh --golden $(FLASH_DIR)/pnr-0/pnr.config \
+	  --upgrade $(FLASH_DIR)/pnr-1/pnr.config --out $(FLASH_DIR)/$(TOP)_flash.bin
+
 # outside continuous integration
 
 model:
@@ -124,6 +147,10 @@ stats:
 
 full:
 	$(PYTHON) tb/top/run.py top_full_nohop top_full_hop top_full_worst
+
+# 623 slots of two antennas at the full rate into the full-size memory model
+capture-full:
+	$(MAKE) --no-print-directory -C tb/unit/capture full
 
 coverage:
 	$(PYTHON) tb/top/run.py --coverage
@@ -138,7 +165,7 @@ ooc:
 	$(MAKE) --no-print-directory -C tb/unit/engine ooc
 	$(MAKE) --no-print-directory -C tb/unit/link timing
 
-release: ci seeds full coverage netlist fourstate model stats ooc
+release: ci seeds full capture-full flash-image coverage netlist fourstate model stats ooc
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,10 +2,9 @@ Capture controller
 ==================
 
 The capture controller records two chosen antennas into the 256 Mbit SDR
-SDRAM for field diagnosis. It is built and tested as a unit
-(``rtl/capture_controller.sv``, ``tb/unit/capture/``) and is not yet connected
-in ``pucch_top``, whose SDRAM pins stay idle until it is. Its registers will
-sit at 0x40000 once the register file routes that block to it.
+SDRAM for field diagnosis (``rtl/capture_controller.sv``). It is instantiated
+in ``pucch_top`` as ``capture``, beside the top banks that carry the SDRAM
+pins, and its registers are the block at 0x40000 of the register file.
 
 Records
 ~~~~~~~
@@ -73,6 +72,55 @@ output register. This holds when the output delay of the clock pin plus the
 input delay of a data pin is at least 2.5 ns plus the hold time of the input
 register and at most 9.5 ns less its setup time (tAC 5.5 ns, tOH 2.5 ns).
 
+Top-level connection
+~~~~~~~~~~~~~~~~~~~~
+
+The controller takes from each chain the frame word that the alignment
+buffer accepts (``frame_valid`` and ``frame_ready`` both high). The word is
+registered in the chain's part of ``pucch_top`` and again beside the
+controller, because the chains sit in the four quarters of the device. Its
+``dp_clk`` side takes ``local_capture_rst``, two stages from ``dp_rst`` like
+every other unit, and its ``mem_clk`` side takes ``mem_rst`` from
+``clock_reset``.
+
+Every SDRAM output leaves through an I/O register on ``mem_clk``, and the
+data pins return through one. The controller's own output flops then feed
+these registers from the fabric.
+
+======================================  =====================================
+Pins                                    I/O cell
+======================================  =====================================
+``sdram_clk``                           ODDRX1F on ``mem_clk_pin``, D0 high,
+                                        D1 low
+``sdram_cke``, ``cs_n``, ``ras_n``,     ODDRX1F on ``mem_clk``, D0 = D1
+``cas_n``, ``we_n``, ``ba``,
+``addr``, ``dqm``, ``dq`` (out)
+``sdram_dq`` (in)                       IDDRX1F on ``mem_clk``, Q0 used
+``sdram_dq`` (output enable)            one flop per pin in the fabric
+======================================  =====================================
+
+The output register adds one ``mem_clk`` cycle to every command and write
+beat alike, so their relation at the pins is unchanged. IDDRX1F retimes the
+word it takes on the rising edge, so Q0 follows one cycle after the capture
+edge. Read data therefore reach the controller three cycles later than with
+its own flops at the pins, and ``pucch_top`` sets ``CAPTURE_DELAY`` to 4. The
+capture edge itself is still CL + 1 cycles after the command leaves its output
+register.
+
+nextpnr-ecp5 0.11 packs a flop into the tristate register of the I/O logic
+only when the flop drives the T input of an instantiated I/O buffer directly.
+For an inferred tristate it places a LUT inverter between the enable and T,
+so the enable flops stay in the fabric. The output enable turns on with the
+first write beat, which the device samples 9.5 ns after the launch edge. With
+tIS of 1.5 ns the pin must drive by 8.0 ns, so the enable path may take 3.5 ns
+more than the data's 4.5 ns through their I/O register and the trace. The
+top-level testbench delays the enable by exactly that much. nextpnr does not
+time this path, because the flow sets no output constraints.
+
+``CAPTURE_ROW_BITS`` of ``pucch_top`` (default 12) sets the row bits and so
+the ring of 2^(CAPTURE_ROW_BITS + 11) words. The top-level testbench builds
+with 1, a ring of 4,096 words (``tb/top/run.py --capture-row-bits``).
+
 
 
 Capture registers
@@ -112,17 +160,6 @@ what was written. A trigger outside recording does nothing. Every address of
 the ``READ_DATA`` window returns the next word, so a burst read of up to 256
 words returns consecutive words. A reset of ``mem_clk`` returns every register
 to its reset value and the state to idle.
-
-Rows for "Where requests meet":
-
-==================================================  ===========================================
-Capture readout or setup while recording            REFUSED, not executed
-Capture register access while ``mem_clk`` is in     REFUSED, not executed
-reset
-==================================================  ===========================================
-
-Unit interface, alignment buffers to capture controller: for each link the
-36-bit frame word and a valid bit, in the cycle the buffer takes the word.
 
 Rows for the clock crossings table in specification.rst:
 

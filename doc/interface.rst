@@ -26,7 +26,8 @@ Address     Name                    Type  Reset       Contents
 0x00024     ``LINK_ENABLE``         RW    0xF         [3:0] links allowed in the active set
 0x00028     ``LOSS_COUNT``          RW    4           bad or missing frames in a row for loss
 0x0002C     ``DOMAIN_RESET``        WO                [0] ``dp_clk``, [1] ``eth_clk``, [2]
-                                                      ``mem_clk``, [7:4] ``link_clk[k]``
+                                                      ``mem_clk``, [3] flash port
+                                                      (``ref_clk``), [7:4] ``link_clk[k]``
 0x00030     ``COMMIT``              WO                page id; the response carries the outcome
 0x00034     ``COMMIT_STATUS``       RO    0           [31:16] slot, [15:8] page id low byte,
                                                       [7:0] status of the last commit
@@ -41,7 +42,8 @@ Address     Name                    Type  Reset       Contents
 
 Counters wrap. ``DOMAIN_RESET`` resets the named domains for 16 cycles of
 their own clock. A write that resets ``dp_clk`` gets its response before the
-reset starts.
+reset starts. Bit 3 resets only the flash port, whose reset ``flash_rst`` runs
+on ``ref_clk``.
 
 Tables
 ------
@@ -58,6 +60,25 @@ Address                     Type  Contents
 ==========================  ====  =============================================
 
 Word formats are in the specification, section Tables.
+
+Blocks
+------
+
+Three blocks of 64 KB each decode their own registers. The register file
+passes every request in their range to the block with the offset inside it
+and returns the block's response as it is, so a block answers ADDRESS for an
+offset it does not hold.
+
+==================  ==================  ============================================
+Range               Block               Registers
+==================  ==================  ============================================
+0x40000-0x4FFFF     capture             ``doc/capture.rst``, ``mem_clk`` domain
+0x50000-0x5FFFF     flash port          ``doc/flash.rst``, ``ref_clk`` domain
+0x60000-0x6FFFF     PHY management      ``doc/management.rst``
+==================  ==================  ============================================
+
+A block gets status REFUSED while its own domain is in reset, as well as while
+``dp_clk`` is.
 
 Host port registers
 -------------------
@@ -98,6 +119,9 @@ Request repeated with the last sequence number      stored response resent, not 
 Request after an ``eth_clk`` reset, before a        RESET, not executed
 resynchronize
 ``N_RB`` written while processing is enabled        REFUSED
+Capture readout or setup while recording            REFUSED, not executed
+Capture register access while ``mem_clk`` is in     REFUSED, not executed
+reset
 ==================================================  ===========================================
 
 Unit interfaces
@@ -153,6 +177,11 @@ Accumulator banks to detector
   (16 bits per link) stay stable from ``slot_done`` to the next
   ``slot_done``.
 
+Alignment buffers to capture controller
+  For each link the 36-bit frame word and a valid bit, in the cycle the
+  buffer takes the word, registered twice on the way (``chain_tap_*`` in the
+  chain, ``capture_tap_*`` beside the controller).
+
 Sequencer to detector
   With ``detect_start``, the slot number, the links valid for the slot and
   the detecting page. The detector reads resource entries of that page at
@@ -172,3 +201,11 @@ Register bus
   ``write``, 32-bit ``address`` and ``wdata``) and takes one response per
   request (``valid``, 8-bit ``status``, 32-bit ``rdata``). One request is
   outstanding at a time.
+
+Register file to blocks
+  Each block has its own ``reg_valid`` and ``reg_ready`` on ``dp_clk`` and
+  shares ``reg_write``, the 16-bit offset ``reg_address`` and ``reg_wdata``.
+  A request is taken in a cycle with both high. The block answers it with
+  exactly one ``reg_response_valid`` pulse carrying ``reg_status`` and
+  ``reg_rdata``, in that cycle or later. One request is outstanding at a
+  time.

@@ -159,29 +159,83 @@ Command, address and data must come from I/O registers (``syn_useioff`` on
 the flip-flops, which nextpnr packs into the IOLOGIC), so that they leave with
 the same delay as the clock.
 
+Timing budget
+~~~~~~~~~~~~~
+
+The controller runs the SDRAM at 100 MHz with CAS latency 3 and bursts of 8
+with auto precharge. Its counts are set for the part figures below, which are
+those of a typical 256 Mbit x32 part rated for a 7 ns clock at CAS latency 3.
+They are assumed, marked (a), until the part is chosen, and the SDRAM model
+(``tb/unit/capture/sdram_model.sv``) takes them as its defaults and flags
+every command that breaks one. Figures are in ns unless a unit is given.
+
+============  ===============  =====================  ======
+Figure        Part (a)         Controller             Margin
+============  ===============  =====================  ======
+tCK at CL 3   7.0 minimum      10                     3.0
+tRCD          20               2 cycles               0
+tRP           20               2 cycles               0
+tRAS          42 to 100,000    at least 100           58
+tRC           70               7 cycles               0
+tRRD          14               2 cycles               6
+tWR           14               2 cycles               6
+tRFC          70               7 cycles               0
+tMRD          2 cycles         2 cycles               0
+tAC at CL 3   5.5 maximum      see the read window
+tOH           2.5 minimum      see the read window
+tIS, tIH      1.5, 0.8         see the command window
+============  ===============  =====================  ======
+
+Every activate carries one burst, so a bank is open for at least 100 ns when
+it is read (precharge with the edge after the last beat) and 104 ns when it is
+written (precharge tWR after the last beat), and never near tRAS max. The
+write recovery before an auto precharge is counted as 2 cycles in the bank
+timer, and the next activate of the bank follows tWR + tRP (tDAL) after the
+last beat. At CAS latency 2 the part would need tCK of at least 10 ns and
+gives tAC of 6.0 ns.
+
+The following figures do not depend on the part. They are set by the SDRAM
+standard for a 256 Mbit device or by the controller, which the model checks
+in the same way.
+
+==================  ==========================================================
+Rule                Figure
+==================  ==========================================================
+Refresh             8,192 refreshes in 64 ms, so no gap over 7.8 µs. The
+                    controller's own limit of 7.2 µs is the one checked.
+Power-up            200 µs with CKE high and no command, more than the 100 µs
+                    that parts ask
+Initialization      precharge all, 8 refreshes, then the mode register, and
+                    no other command before it
+Mode register       burst length 8, sequential, programmed write bursts,
+                    CAS latency 3 (0x033)
+==================  ==========================================================
+
 ``sdram_clk`` is an ODDRX1F with D0 high and D1 low on ``mem_clk_pin``, which
 is 180° from ``mem_clk``. Because the clock leaves through the same kind of
 output cell as the data, the output delay cancels and the SDRAM samples a
 command half a cycle (5 ns) after it leaves. The read data of that edge return
-in the next ``mem_clk`` cycle. The budget below uses assumed figures, marked
-(a), until the SDRAM part and the board are fixed: tAC 6.0 ns, tOH 2.7 ns, tIS
-1.5 ns, tIH 0.8 ns (a, SDRAM at CL 2 or 3), 0.5 ns of board delay each way
-(a), 4 ns clock-to-pin of an ECP5 output register and ±0.5 ns between two
-output pins (a), and 0.5 ns setup and 0.8 ns hold of an input register (a).
+in the next ``mem_clk`` cycle. The I/O windows below take the part figures of
+the first table and these assumed figures for the board and the I/O cells:
+0.5 ns of board delay each way (a), 4 ns clock-to-pin of an ECP5 output
+register and ±0.5 ns between two output pins (a), and 0.5 ns setup and 0.8 ns
+hold of an input register (a).
 
 ====================  ==================================  ======  ======
 Path                  Window (ns after the launch edge)   Setup   Hold
 ====================  ==================================  ======  ======
 Command and write     clock at 5 ± 0.5                    3.0     3.7
-Read, capture at 20   data valid 16.0 to 22.7             3.5     1.9
+Read, capture at 20   data valid 15.5 to 22.5             4.0     1.7
 ====================  ==================================  ======  ======
 
-The read window runs from 5 + 4 + 0.5 + 6.0 + 0.5 = 16.0 ns to 15 + 4 + 0.5 +
-2.7 + 0.5 = 22.7 ns. With the clock 90° early instead, commands get 5.5 ns of
-setup and 1.2 ns of hold and reads 1.0 ns and 5.2 ns. With it 90° late the
-read data change 0.2 ns after the capture edge. 180° gives the largest
-smallest margin, which is why it is used. ``mem_clk_pin`` is a separate PLL output so that its phase can be moved
-in eighths of a VCO period (156 ps) without touching ``mem_clk``.
+The read window runs from 5 + 4 + 0.5 + 5.5 + 0.5 = 15.5 ns to 15 + 4 + 0.5 +
+2.5 + 0.5 = 22.5 ns. With the clock a quarter cycle later (270°), commands get
+5.5 ns of setup and 1.2 ns of hold and reads 1.5 ns and 4.2 ns. With it a
+quarter cycle earlier (90°), the read data change at the capture edge itself,
+0.8 ns inside the hold time of the input register. 180° gives the largest
+smallest margin, which is why it is used. ``mem_clk_pin`` is a separate PLL
+output so that its phase can be moved in eighths of a VCO period (156 ps)
+without touching ``mem_clk``.
 
 Management, status and flash
 ----------------------------

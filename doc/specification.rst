@@ -863,7 +863,14 @@ image at address 0. The flash port never writes the golden region. An update
 erases the upgrade region and the boot record, writes the image, and marks it
 installed last, so an interrupted update is never tried.
 
-The flash port and the fallback logic are not built yet.
+The flash port (``rtl/flash/flash_port.sv``, described in ``doc/flash.rst``)
+carries out these rules. It erases and programs the upgrade region only while
+an update is open, and it writes the boot record only to open an update, to
+mark it installed, to start a trial and to confirm it. The golden image reads
+"trial started" back before it pulses ``reconfig_n``, so a record that cannot
+be written never starts an unmarked trial. The decision is taken once per
+configuration. A later reset of the flash port reads the record again for its
+status but never acts on it.
 
 Clock domains and resets
 ------------------------
@@ -888,6 +895,11 @@ Domain reset       Effect
                    resynchronize, records produced meanwhile are counted and
                    dropped.
 ``mem_clk``        A capture is aborted.
+flash port         The flash port (``ref_clk``) stops its command, though
+                   the flash finishes an erase or program it has begun. The
+                   update is closed, the page buffer must be filled again
+                   and the boot record is read again for its status only.
+                   Flash register requests are refused until the reset ends.
 =================  ==========================================================
 
 Clock crossings
@@ -907,8 +919,17 @@ From                  To                Signals and method           Bound
 ``eth_rx_clk``        ``eth_clk``       received bytes, async FIFO   8 ns
 ``eth_clk``           ``eth_rx_clk``    receive reset, reset         none
                                         synchronizer
+``dp_clk``            ``eth_rx_clk``    receive nibble pairing, 2    8 ns
+                                        flops; delay taps, held
 ``dp_clk``            ``mem_clk``       capture elements, FIFO       10 ns
 ``mem_clk``           ``eth_clk``       capture readout, FIFO        8 ns
+``dp_clk``            ``ref_clk``       flash requests, toggle and   13.33 ns
+                                        held data, 2 flops
+``ref_clk``           ``dp_clk``        flash responses, toggle and  13.33 ns
+                                        held data, 2 flops
+``ref_clk``           ``dp_clk``        flash port reset, 2 flops    13.33 ns
+``dp_clk``            ``ref_clk``       flash reset request, reset   none
+                                        synchronizer
 ``ref_clk``           all               resets, reset synchronizers  none
 ====================  ================  ===========================  ==========
 

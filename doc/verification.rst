@@ -701,6 +701,391 @@ Case                      Contents
 ``top_ci_dp_reset``       ``dp_clk`` reset in mid-traffic, configuration
                           again, 12 slots without pages, then a page with no
                           noise tap, whose records must be undecided
+``top_ci_capture``        capture of link 1 antenna 2 and link 3 antenna 0
+                          (links 1.3 µs apart), register trigger, readout of
+                          3,072 words, every word compared with the link
+                          frames
+``top_ci_capture_wrap``   ring wrap, tag trigger on slot 802 symbol 5, setup,
+                          arm and readout while recording (REFUSED, nothing
+                          changed), the whole ring read back and compared
+``top_ci_capture_reset``  ``mem_clk`` reset alone in mid-capture, a capture
+                          read right behind it, every register back at its
+                          reset value, then a new capture read back
+``top_ci_capture_read``   readout of 1,024 words in four bursts, two per
+                          slot after its commit, so that the results of the
+                          slot leave during a burst; 12 users in 4 RBs,
+                          16 µs symbols, latency limit 150 µs
 ``top_full_*``            full size (40 RBs, 256 users with two resources),
                           run outside CI
 ========================  ===================================================
+
+Capture controller unit
+-----------------------
+
+``make unit-capture`` builds three simulations in Verilator and prints
+``N passed, M failed`` over all three. The controller drives
+``tb/unit/capture/sdram_model.sv`` through board delays of 4.0 ns out and
+1.5 ns in, with the device clock half a cycle after ``mem_clk``. The bench
+reads the stored words through the model's array and through ``READ_DATA``,
+and compares both with the elements that its link senders put into the
+frames. Every timing violation at the memory fails the run.
+
+=============  ================================================================
+Run            Contents
+=============  ================================================================
+``rules``      self-test of the SDRAM model, below
+``full``       whole memory: registers, register trigger with skewed links
+               across the slot wrap at 65,536, header and damaged-frame
+               triggers, a silent link, ``mem_clk`` and ``dp_clk`` resets, 44
+               symbols at the full rate (bus load 26 % to 28 %), and writes
+               faster than the memory takes them (efficiency above 95 %)
+``wrap``       ring of 32,768 words (``ROW_BITS`` = 4): recording across the
+               end of the ring and readout from the oldest word
+``full_size``  outside CI, ``make -C tb/unit/capture full``, described below
+=============  ================================================================
+
+SDRAM model
+~~~~~~~~~~~
+
+The model is a 256 Mbit x32 SDR SDRAM of 4 banks with 4,096 rows of 512
+columns. It takes bursts of 8 and returns read data after the CAS latency of
+its mode register, valid from tAC after one clock edge to tOH after the next,
+and drives a junk word outside that window. Its timing parameters default to
+the assumed part figures of the budget in ``doc/pins.rst``. Each violation is
+counted by rule and printed with its time and rule, and the bench fails on any
+count but zero. A lasting condition (CKE low, a short clock, a late refresh, a
+long activation) counts once.
+
+==================================  ============================================
+Rule                                Flagged when
+==================================  ============================================
+power-up wait                       a command within 100 µs of the first clock
+initialization order                a mode register set before precharge all and
+                                    8 refreshes
+command before initialization       an activate, read or write before the mode
+                                    register is set
+CKE dropped                         CKE low after it was raised
+illegal command                     burst terminate, or any other command the
+                                    controller never issues
+activate of an open bank            an activate of an active bank
+access to a closed bank             a read or write to a bank that is not
+                                    active, which covers a closed row because
+                                    reads and writes carry no row
+bank state                          a refresh or mode register set with a bank
+                                    active, or a precharge of a bank during its
+                                    auto precharge
+tRCD, tRP, tRAS, tRC, tRRD, tRFC    shorter than the part figure, tRP also
+                                    before a refresh or mode register set
+tRAS max                            a bank active for more than 100 µs
+tWR and tDAL                        a precharge within tWR of the last write
+                                    beat, or a command to the bank within
+                                    tWR + tRP of the last beat of a write with
+                                    auto precharge
+tMRD                                a command within 2 cycles of a mode
+                                    register set
+refresh interval                    more than 7.2 µs without a refresh once
+                                    the device is initialized
+mode register                       a mode other than burst 8, sequential,
+                                    programmed write bursts, CAS latency 2 or 3
+clock period for CAS latency        a clock shorter than tCK at the CAS latency
+                                    set
+burst cut                           a read or write before the last beat of the
+                                    previous burst
+write data not driven               an unmasked write beat with the data pins
+                                    released
+data bus contention                 both ends driving the data pins
+input setup and hold                a command, address, mask or driven data pin
+                                    changing less than tIS before or tIH after
+                                    a clock edge
+==================================  ============================================
+
+``tb_sdram_rules.sv`` runs the cases one after another on one model, which it
+restarts before each case. Case 0 breaks no rule. It writes bursts to the four
+banks in the order the controller uses, and reads them back at CAS latency 3
+and, after a mode register set, at CAS latency 2, which shows that the latency
+is taken from the mode register. It must end with no violation, all 32 beats
+correct and every rule checked at least once, apart from tRAS max, illegal
+command, CKE dropped and contention, which only a fault reaches. Each of the
+28 other cases breaks one rule exactly once, and the model must report that
+rule once and nothing else. tRP, bank state, tWR and tDAL, and input setup and
+hold have two cases each. The tRC case and the clock case run at 7.5 ns,
+because at 10 ns tRC follows from tRAS and tRP and CAS latency 2 is legal. The
+tRAS max case runs on a second model with the limit lowered to 2 µs, so that
+no refresh falls due while the bank is open. Every rule of the model must be
+the expected rule of some case.
+
+Full-size run
+~~~~~~~~~~~~~
+
+``make -C tb/unit/capture full`` runs outside CI on the whole memory for
+about 320 ms of simulated time. The four links send frames of 40 RBs on a grid
+of 1/28,000 s, with skews of 0, 400, 1,100 and 2,000 ``dp_clk`` cycles, from
+slot 65,400 across the slot wrap. Antenna A is link 1 antenna 2 and antenna B
+is link 2 antenna 1. The capture is armed before the first frame and triggers
+on the tag of symbol 13 of the 624th slot, with 100 words after it. By then
+the ring has wrapped, so it keeps the last 6 symbols of the first slot and 623
+whole slots. The run requires:
+
+* a bus load of 26.5 % to 27.3 % while recording,
+* one wrap of ``WRITE_POINTER``, seen by polling, with the wrapped flag,
+* 8,736 records with none missing or damaged, and pointers that match them,
+* every kept record correct in the model's array, with the 8,730th record
+  across the end of the ring,
+* the oldest whole slot and the last slot, which crosses the end of the ring,
+  read through ``READ_DATA`` and equal word by word to the frames sent,
+* no timing violation at the memory.
+
+It prints the share of memory cycles that carry a word, the share inside tRFC
+and the activates, the pointer before and after the wrap, and the record
+across the end of the ring.
+
+PHY management unit
+-------------------
+
+``tb/unit/management/run.sh`` tests ``phy_management`` against the PHY model
+``tb/models/mdio_phy.sv`` and prints ``N passed, M failed``. It runs in Icarus,
+because the model tells a released MDIO line from a driven one by the strength
+of the net, which a two-state simulator does not keep. The block runs with
+``PHY_RESET_CYCLES`` = 300 and the PHY at address 13, once with a PHY that
+answers at the rising edge of MDC and once with one that answers 300 ns after
+it, the two limits of IEEE 802.3 clause 22.
+
+The model is a clause 22 slave with 32 registers, reset values and read-only
+bits. It answers only its own address, and it pulls MDIO low for a zero and
+releases it for a one, so a master that drives during a read shows as a strong
+level or a conflict. Every violation is counted, and the bench allows none
+except the short MDC pulse that it provokes itself with a reset.
+
+==============================  ================================================
+Rule                            Limit
+==============================  ================================================
+Preamble                        at least 32 ones before the start bits
+Start and opcode                01, then 10 (read) or 01 (write)
+Bits from the master            driven strongly to 0 or 1, from the start bits
+                                to the register address and through the
+                                turnaround (10) and data of a write
+Turnaround and data of a read   released by the master
+MDC                             period at least 400 ns, high and low at least
+                                160 ns
+MDIO                            stable from 10 ns before to 10 ns after each
+                                rising edge of MDC that samples a master bit
+PHY reset                       low for at least ``PHY_RESET_CYCLES`` dp_clk
+                                cycles, no frame while it is low
+==============================  ================================================
+
+``tb_mdio_phy.sv`` drives the model from a master in the bench, first with
+correct frames and timing at the limits, then with one fault per frame, and
+requires exactly the expected rule to fire. The cases of the block are:
+
+=====================  =========================================================
+Case                   Contents
+=====================  =========================================================
+Power-up               ``eth_phy_rst_n`` low from configuration for 300 to 322
+                       cycles (``dp_rst`` lasts 20), commands REFUSED until it
+                       rises, ``PHY_CONTROL`` at its reset value
+Read and write         writes to eight registers checked in the model (PHY
+                       address, register, data, read-only bits) and read back
+                       through ``MDIO_STATUS``, MDC period of exactly 32 cycles
+Absent PHY             reads of addresses 0, 22 and 31 set ``MDIO_STATUS[17]``,
+                       a read of the PHY clears it, a write to an absent
+                       address changes nothing
+Busy                   commands during a frame are REFUSED and send nothing,
+                       ``PHY_CONTROL`` stays writable
+``PHY_CONTROL``        mode and taps read back, the ``DELAYF`` model reaches
+                       the tap count after ``LOADN``, ``MOVE`` pulses at least 4
+                       cycles apart
+Unlisted offsets       reads and writes of ten offsets, among them 0x02, 0x100,
+                       0x108 and 0xFFFC, answer ADDRESS and change nothing
+PHY reset              ``PHY_CONTROL[0]`` gives a pulse of 300 cycles and reads
+                       1 meanwhile, commands are REFUSED, and the PHY
+                       registers return to their reset values
+``dp_clk`` reset       resets during a read, a write and a preamble bit with MDC
+                       high: MDC low and MDIO released in reset,
+                       ``MDIO_STATUS`` cleared, ``PHY_CONTROL[1]`` and
+                       ``[14:8]`` and the taps kept, no PHY reset, and a read
+                       of ``MDIO_STATUS``, a command and a read of
+                       ``PHY_CONTROL`` in the first cycle after the reset
+=====================  =========================================================
+
+Every accepted request must get exactly one response of one cycle. A clause 22
+PHY cannot tell that a frame was abandoned, so the bench clears the model's
+frame state together with the ``dp_clk`` reset. A PHY on the board has no such
+reset and reads the next preamble as the rest of the aborted frame.
+
+``python3 tb/unit/management/mutants.py <work directory>`` runs the benches on
+broken copies of the block and of the model, and every copy must fail. It also
+lists the checks of the benches that no copy trips.
+
+Flash port unit
+---------------
+
+``bash tb/unit/flash/run.sh`` lints the two models and ``flash_port``, builds
+two simulations in Verilator and prints ``N passed, M failed`` over all of
+them. Outputs go to ``build/flash``, or to ``$BUILD`` when it is set. The
+simulations define ``SYNC_JITTER``, and ``dp_clk`` runs 100 ppm slow against
+three times ``ref_clk``, so the phase between the two clocks drifts through a
+run.
+
+The bench ``tb_flash.sv`` holds two ``flash_port`` instances, one with
+``IMAGE_ROLE`` = 0 (golden) and one with ``IMAGE_ROLE`` = 1 (upgrade), which
+share one flash model through the configuration model. The configuration
+model plays the configuration logic and the pin ring of the device. Only the
+loaded image is live. The other is held in configuration with ``config_rst``,
+``flash_rst`` and ``dp_rst`` asserted, and its pins are released. The loaded
+image's resets are released at a ``ref_clk`` edge, ``dp_rst`` two ``dp_clk``
+edges later. A ``DOMAIN_RESET`` of the flash port is modelled as ``flash_rst``
+alone for 16 ``ref_clk`` cycles, or longer where a case needs more accesses
+inside it. The SPI clock is taken from the ``USRMCLK`` model of the live
+image.
+
+Configuration model
+~~~~~~~~~~~~~~~~~~~
+
+``tb/models/fpga_config.sv`` loads the image at address 0 at power-up. When
+the live image releases ``reconfig_n`` after a low pulse, it loads the image
+at the live image's next boot address. An image that fails its check is
+replaced by the one at 0, and with no valid image at 0 the device stays
+unconfigured. The model reads the flash itself over SPI at 12.5 MHz, starting
+2 µs after power-up or the pulse. It measures every pulse, and the bench
+requires 32 ``ref_clk`` cycles (1,280 ns).
+
+An image in the simulation is a header and a body:
+
+======  ====  ===============================================================
+Offset  Size  Contents
+======  ====  ===============================================================
+0       4     magic 0x50 0x49 0x4D 0x47
+4       1     role, 0 golden or 1 upgrade
+5       3     next boot address, big-endian
+8       2     body length, 1 to 4,096 bytes, big-endian
+10      2     zero
+12      4     CRC-32 (IEEE 802.3) of the body, big-endian
+16            body
+======  ====  ===============================================================
+
+An image fails its check if the magic, the role, the length or the CRC is
+wrong. The golden image has a body of 300 bytes and next boot address
+0x400000. The upgrade has 700 bytes and next boot address 0. The golden is
+placed in the flash model directly, and the upgrade is written through the
+port.
+
+Note that reconfiguration starts at the rising edge of ``reconfig_n``, so the
+image that pulses stays live during the pulse. A device resets its logic
+while PROGRAMN is low. Flops that ``config_rst`` does not reach keep their
+state across a reconfiguration in the bench, where the device would load
+their initial values.
+
+SPI flash model
+~~~~~~~~~~~~~~~
+
+``tb/models/spi_flash.sv`` is a 16 MB SPI NOR flash in mode 0 with 64 KB
+sectors and 256-byte pages. It takes READ (0x03), WRITE ENABLE (0x06), READ
+STATUS (0x05, bit 0 write in progress, bit 1 write enable latch), SECTOR
+ERASE (0xD8) and PAGE PROGRAM (0x02). A program only clears bits, and the
+write enable latch is cleared when an erase or a program ends. An erase or a
+program executes at the rising edge of CS_N, and a transfer that ends inside
+a byte is dropped. ``load`` and ``dump`` read and write a region as a
+``$readmemh`` file, and ``peek`` and ``poke`` give the bench direct access.
+
+==============  ==========  =================================================
+Parameter       Bench       Meaning
+==============  ==========  =================================================
+``SIZE``        16 MB       bytes, addresses wrap at the end
+``ERASE_NS``    20,000      sector erase time
+``PROGRAM_NS``  4,000       page program time
+``OUTPUT_NS``   7           MISO valid after the falling SCK edge
+==============  ==========  =================================================
+
+The model counts an error, and the bench fails, for:
+
+* a program or an erase without the write enable latch set,
+* any command but READ STATUS while an erase or a program runs,
+* a page program whose data run past the end of the page,
+* an unknown command,
+* SCK high when CS_N falls,
+* MOSI changed at two or more rising SCK edges while CS_N is high, which is
+  data clocked into a deselected device (one change is taken as MOSI going
+  to its idle level),
+* WRITE ENABLE with more bytes, an erase with other than four bytes, and a
+  program without data.
+
+The command that caused an error is not executed. When power is lost during
+an erase, every byte of the sector takes a random value. During a program
+only a random part of the bits to be cleared are cleared.
+
+The bench also requires every SCK edge to follow the last by at least 40 ns.
+
+Cases
+~~~~~
+
+``tb_flash_models.sv`` checks the models alone: the status bits, busy
+times, erase and program, bit clearing, address wrap, each error above once,
+a transfer cut inside a byte, power lost during an erase, load and dump, and
+the configuration model with a valid golden image, an erased, a corrupted and
+a wrong-role upgrade, fallback, power loss and a bad golden image. The cases
+of ``tb_flash.sv`` are:
+
+===========================  ==================================================
+Case                         Contents
+===========================  ==================================================
+Install and confirm          OPEN UPDATE, 64 sector erases, the upgrade
+                             programmed and read back and MARK INSTALLED, then
+                             a power cycle after which the golden writes 0x3F
+                             and pulses and the upgrade is in trial, CONFIRM,
+                             and a power cycle after which the golden pulses
+                             within 50 µs without writing, then RECONFIGURE in
+                             the upgrade, which leads through the golden back
+                             to the upgrade
+Unconfirmed upgrade          no CONFIRM and two power cycles, after which the
+                             golden stays and shows the failed trial, and
+                             CONFIRM is REFUSED in the golden role
+Upgrade failing its check    one body bit changed, so the device falls back to
+                             the golden, which shows the failed trial, also
+                             after a power cycle
+Interrupted update           power lost after OPEN UPDATE, in an erase, in a
+                             program and before MARK INSTALLED, over an earlier
+                             failed upgrade, after which the golden stays and
+                             shows no upgrade and the upgrade region is never
+                             loaded
+Writes outside the region    PROGRAM PAGE and ERASE SECTOR at 13 addresses in
+                             the golden region, the boot sector and above the
+                             upgrade region, REFUSED with the update open, no
+                             erase or program at the flash and every sector
+                             unchanged, commands 2, 3 and 5 REFUSED with the
+                             update closed, the first and last page and
+                             sector of the region accepted
+``flash_rst`` in a write     ``flash_rst`` for 200 cycles while the flash
+                             erases and while it programs, with accesses
+                             REFUSED in reset, the write finished by the
+                             flash, no command to it while busy, the update
+                             closed and ``FLASH_ADDRESS`` back to 0
+Access after ``flash_rst``   a read of ``FLASH_STATUS`` or a write of
+                             ``FLASH_ADDRESS`` presented 0 to 5 ``dp_clk``
+                             cycles after the release, answered REFUSED, or
+                             OK with the written value kept
+``DOMAIN_RESET``             record set to installed, confirmed and trial
+                             started, then a reset: the golden shows the state
+                             and neither writes nor pulses
+Busy                         a command during the power-up decision, codes 0
+                             to 15 during READ PAGE and 1 to 7 during an
+                             erase, and buffer reads and writes, all REFUSED,
+                             with the buffer unchanged and ``FLASH_STATUS[7]``
+                             kept until the next accepted command
+CONFIRM                      REFUSED in the golden role and in the upgrade
+                             with the record installed, erased, invalid or
+                             confirmed, accepted in trial
+Register bus                 every register REFUSED in reset, ten unlisted
+                             offsets answered ADDRESS, ``FLASH_ADDRESS`` and
+                             the buffer read back, READ PAGE in the boot
+                             sector and of the last page
+Invalid record               five invalid records, with which the golden
+                             shows invalid, stays and writes nothing
+===========================  ==================================================
+
+Every accepted request must get exactly one response of one cycle. An
+unlisted offset in reset may answer REFUSED or ADDRESS, because the interface
+gives both rules.
+
+``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 23
+broken copies of the port and of the models, two at a time on two cores
+each, and every copy must fail.

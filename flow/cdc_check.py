@@ -59,6 +59,9 @@ HELD = [
     ("held, capture selection",
      r"(?P<k>.*\.)?(antenna_a|antenna_b|trigger_match)_mem(\[\d+\])?",
      [r"(?P<k>.*\.)?(antenna_a|antenna_b|trigger_match)(\[\d+\])?"]),
+    ("held, receive delay",
+     r"(.*\.)?rx_delay_(loadn|move)",
+     [r"(eth_rx_ctl|eth_rxd\[\d\])\$tr_io\$IOL\.(LOADN|MOVE)"]),
 ]
 
 JUSTIFICATION = {
@@ -68,6 +71,7 @@ JUSTIFICATION = {
     "held, edge clock stop": "ECLKSYNCB resynchronizes STOP and acts on the second falling ECLKI edge",
     "held, capture selection": "the selection is steady while the capture is live and is taken after live_dp",
     "held, pin only": "the flop drives device pins only, so a late settle reaches no logic",
+    "held, receive delay": "LOADN and MOVE act on the delay line without a clock; frames that arrive while the taps change may be lost",
 }
 
 CLOCK_BUFFERS = {"DCCA": ("CLKO", "CLKI"), "TRELLIS_ECLKBUF": ("ECLKO", "ECLKI"),
@@ -753,7 +757,8 @@ class Checker:
     def measure(self, row):
         if not row.synchronized:
             return
-        if row.source not in UNBOUNDED_SOURCES:
+        # ref_clk launches only resets, except for the flash port's responses
+        if row.source not in UNBOUNDED_SOURCES or row.method != "reset sync":
             row.bound = min(period_of(row.source), period_of(row.target))
         windows = []
         for cell_name, port in row.endpoints:

@@ -22,6 +22,8 @@ stages = [
     ("unit-capture", ["make", "--no-print-directory", "unit-capture"]),
     ("unit-common", ["make", "--no-print-directory", "unit-common"]),
     ("unit-ecp5", ["make", "--no-print-directory", "unit-ecp5"]),
+    ("unit-management", ["make", "--no-print-directory", "unit-management"]),
+    ("unit-flash", ["make", "--no-print-directory", "unit-flash"]),
     ("faults", ["make", "--no-print-directory", "mutants"]),
 ]
 

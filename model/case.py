@@ -7,7 +7,7 @@ import sys
 
 import numpy as np
 
-from . import channel, frames, threshold
+from . import capture, channel, frames, threshold
 from .fixed import Engine, DetectorState, detect
 from .page import HARQ, SR, LINKS, LINK_ANTENNAS, ANTENNAS, SYMBOLS, Page, Resource, symbol_plan, validate
 from .sequences import Bank, base_sequences, default_bank
@@ -46,11 +46,41 @@ DEFAULTS = {
     "rejoin_slots": 10,
     "link_enable": 15,
     "loss_count": 4,
+    "capture": None,
 }
 
 
 class CaseError(ValueError):
     pass
+
+
+def add_capture(lines, steps):
+    """Capture setup before GO, the readout last, and each other step in the slot it names, either
+    right after the host sees the slot or after it has committed the next page."""
+    result = []
+    placed = set()
+    pending = []
+    for line in lines:
+        fields = line.split()
+        if line == "GO" and "setup" not in placed:
+            result += steps["setup"]
+            placed.add("setup")
+        if fields[:1] == ["WAITSLOT"]:
+            result += pending
+            pending = []
+        result.append(line)
+        if fields[:1] == ["WAITSLOT"]:
+            slot = int(fields[1])
+            if slot in steps["at"] and ("at", slot) not in placed:
+                result += steps["at"][slot]
+                placed.add(("at", slot))
+            if slot in steps["after"] and slot not in placed:
+                pending = steps["after"][slot]
+                placed.add(slot)
+    missing = (set(steps["after"]) - placed) | {s for s in steps["at"] if ("at", s) not in placed}
+    if missing:
+        raise CaseError(f"capture steps after slots {sorted(missing)}, which the host never waits for")
+    return result + pending + steps["end"]
 
 
 def load_config(path):
@@ -435,7 +465,7 @@ def reset_mask(reset):
     return int(str(reset["mask"]), 0)
 
 
-def host_script(config, registers, banks, slots, pages, period_ns, timing, bank_writes):
+def host_script(config, registers, banks, slots, pages, period_ns, timing, bank_writes, capture_steps=None):
     lines = ["# configuration"] + configuration(config, registers, banks)
 
     slot_ns = SYMBOLS * period_ns
@@ -485,6 +515,8 @@ def host_script(config, registers, banks, slots, pages, period_ns, timing, bank_
     for i in range(last, min(len(slots), last + 2)):
         lines.append(f"WAITSLOT {slots[i]}")
     lines.append(f"WAITNS {math.ceil(slot_ns)}")
+    if capture_steps:
+        lines = add_capture(lines, capture_steps)
     return "\n".join(lines) + "\n"
 
 
@@ -512,6 +544,15 @@ def generate(config, out_dir):
                 raise CaseError("only an eth_clk reset can follow a commit")
             if following not in case_slots or {after, following} & unpaged:
                 raise CaseError(f"a reset after the commit for slot {following} needs pages in {after} and {following}")
+
+    capture_config = None
+    capture_steps = None
+    if config["capture"] is not None:
+        try:
+            capture_config = capture.settings(config["capture"])
+            capture_steps = capture.plan(capture_config, slots)
+        except capture.CaptureError as error:
+            raise CaseError(str(error)) from None
 
     banks = [default_bank(0), default_bank(1)]
     betas = threshold.beta_table(config["page"]["false_alarm"])
@@ -608,7 +649,7 @@ def generate(config, out_dir):
         frames.write_link(os.path.join(out_dir, f"link{link}.txt"), link, start, period_ns, ppm,
                           link_frames[link], stops[link])
     with open(os.path.join(out_dir, "host.txt"), "w") as handle:
-        handle.write(host_script(config, registers, banks, slots, pages, period_ns, timing, writes))
+        handle.write(host_script(config, registers, banks, slots, pages, period_ns, timing, writes, capture_steps))
 
     expected = {
         "format": 1,
@@ -625,6 +666,8 @@ def generate(config, out_dir):
         "loss_links": loss_links,
         "slots": slot_entries,
     }
+    if capture_config is not None:
+        expected["capture"] = capture_config
     with open(os.path.join(out_dir, "expected.json"), "w") as handle:
         json.dump(expected, handle, indent=1)
     return expected

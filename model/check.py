@@ -3,7 +3,7 @@ import json
 import os
 import sys
 
-from . import frames
+from . import capture, frames
 from .fixed import Engine, DetectorState, detect, decode_record, FLAG_NO_PAGE, FLAG_NO_LINK, FLAG_HELD
 from .page import LINKS, Page, symbol_plan
 from .sequences import Bank
@@ -30,6 +30,7 @@ def parse_observed(path):
     events = []
     responses = []
     latencies = []
+    ring = None
     errors = []
     ended = False
     current = None
@@ -67,6 +68,8 @@ def parse_observed(path):
                                   "values": [int(v, 16) for v in fields[3:]], "line": number})
             elif key == "LAT" and len(fields) == 3:
                 latencies.append((int(fields[1]), int(fields[2])))
+            elif key == "RING" and len(fields) == 2:
+                ring = int(fields[1])
             elif key == "END" and len(fields) == 1:
                 ended = True
             else:
@@ -76,7 +79,7 @@ def parse_observed(path):
     if not ended:
         errors.append(f"{path}: no END line")
     return {"slots": slots, "order": order, "events": events, "responses": responses,
-            "latencies": latencies, "errors": errors}
+            "latencies": latencies, "ring": ring, "errors": errors}
 
 
 def script_expectations(path):
@@ -91,14 +94,17 @@ def script_expectations(path):
             if key == "W":
                 expected.append(("W", int(fields[3]) if len(fields) > 3 else 0, None, number))
             elif key == "R":
-                expected.append(("R", 0, None if fields[2] == "*" else int(fields[2], 16), number))
+                expected.append(("R", int(fields[3]) if len(fields) > 3 else 0,
+                                 None if fields[2] == "*" else int(fields[2], 16), number))
             elif key == "B":
                 expected.append(("B", 0, None, number))
+            elif key == "RB":
+                expected.append(("RB", int(fields[3]) if len(fields) > 3 else 0, None, number))
             elif key == "C":
                 expected.append(("C", int(fields[2]), None, number))
             elif key in ("RESYNC", "DOMAIN_RESET"):
                 expected.append((key, 0, None, number))
-            elif key not in ("GO", "WAITSLOT", "WAITNS"):
+            elif key not in ("GO", "WAITSLOT", "WAITNS", "POLL"):
                 raise InputError(f"{path}:{number}: unknown command {key}")
     return expected
 
@@ -284,8 +290,10 @@ class Checker:
         for event in observed["events"]:
             code = event["code"]
             startup = not ahead(event["slot"], (first_case - 1) % 65536)
+            # a run that goes on after the links have sent their last frame sees them lost
+            silent = code == EVENT_LOST and ahead(event["slot"], last)
             if code in (EVENT_LOST, EVENT_REJOINED):
-                if event["link"] >= LINKS or not (startup or loss_links >> event["link"] & 1):
+                if event["link"] >= LINKS or not (startup or silent or loss_links >> event["link"] & 1):
                     problems.append(f"line {event['line']}: link {event['link']} lost or rejoined without a fault")
             elif code == EVENT_DISCARDED:
                 if not eth_resets:
@@ -309,6 +317,13 @@ class Checker:
                 shown = f"{got['values'][0]:x}" if got["values"] else "nothing"
                 problems.append(f"host.txt:{number} R: read {shown}, expected {value:x}")
         self.result("responses", problems)
+
+        if expected.get("capture"):
+            try:
+                for name, found in capture.check(self.case_dir, expected, responses, observed["ring"]):
+                    self.result(name, found)
+            except capture.CaptureError as error:
+                self.result("capture", [str(error)])
 
         limit = expected.get("latency_limit_ns")
         if limit is not None:

@@ -10,9 +10,11 @@ module clock_reset (
   output logic dp_rst,
   output logic eth_rst,
   output logic mem_rst,
+  output logic flash_rst,
   input  logic dp_rst_req,
   input  logic eth_rst_req,
-  input  logic mem_rst_req
+  input  logic mem_rst_req,
+  input  logic flash_rst_req
 );
   localparam int RESET_CYCLES = 16;
 
@@ -165,4 +167,34 @@ module clock_reset (
   end
 
   assign {mem_rst, eth_rst, dp_rst} = domain_reset;
+
+  // The flash port runs on ref_clk, which needs no PLL, so its reset is held
+  // only from configuration and by its request.
+  logic flash_hold;
+  logic [4:0] flash_count;
+  logic flash_reset_q;
+
+  initial begin
+    flash_count = '0;
+    flash_reset_q = 1'b1;
+  end
+
+  reset_sync u_flash_hold_sync (
+    .clk(ref_clk),
+    .rst_async_in(flash_rst_req),
+    .rst_out(flash_hold)
+  );
+
+  always_ff @(posedge ref_clk or posedge flash_hold) begin
+    if (flash_hold) begin
+      flash_count <= '0;
+      flash_reset_q <= 1'b1;
+    end else if (flash_count != 5'(RESET_CYCLES - 1)) begin
+      flash_count <= flash_count + 5'd1;
+    end else begin
+      flash_reset_q <= 1'b0;
+    end
+  end
+
+  assign flash_rst = flash_reset_q;
 endmodule

@@ -32,8 +32,20 @@ sequencer/sequencer_ram_fifo.sv
 sequencer/sequencer_scan.sv
 sequencer/sequencer_simple_ram.sv
 sequencer/sequencer_small_fifo.sv
+flash/flash_spi.sv
+flash/flash_control.sv
+flash/flash_port.sv
+capture/capture_fifo.sv
+capture/capture_lane.sv
+capture/capture_merge.sv
+capture/capture_bridge.sv
+capture/capture_registers.sv
+capture/capture_stream.sv
+capture/capture_sdram.sv
 accumulator_bank.sv
 alignment_buffer.sv
+capture_controller.sv
+management/phy_management.sv
 clock_reset.sv
 correlation_engine.sv
 detector.sv

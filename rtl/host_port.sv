@@ -14,9 +14,10 @@ module host_port
   output logic         eth_txc,
   output logic         eth_tx_ctl,
   output logic [3:0]   eth_txd,
-  output logic         eth_mdc,
-  inout  wire          eth_mdio,
-  output logic         eth_phy_rst_n,
+
+  input  logic         rx_fpga_delay,
+  input  logic         rx_delay_loadn,
+  input  logic         rx_delay_move,
 
   output logic         reg_valid,
   input  logic         reg_ready,
@@ -55,17 +56,29 @@ module host_port
   always_ff @(posedge dp_clk)
     local_crossing_dp_rst <= dp_rst;
 
+  // A copy of the eth_clk reset beside each unit, so that no single reset net
+  // spans the port. Every copy has the same delay, so the units leave reset
+  // together.
+  logic local_receive_rst, local_parser_rst, local_engine_rst, local_command_rst;
+  logic local_response_rst, local_record_rst, local_framer_rst, local_reply_rst;
+  logic local_arbiter_rst, local_mac_rst;
+
+  always_ff @(posedge eth_clk) begin
+    local_receive_rst  <= eth_rst;
+    local_parser_rst   <= eth_rst;
+    local_engine_rst   <= eth_rst;
+    local_command_rst  <= eth_rst;
+    local_response_rst <= eth_rst;
+    local_record_rst   <= eth_rst;
+    local_framer_rst   <= eth_rst;
+    local_reply_rst    <= eth_rst;
+    local_arbiter_rst  <= eth_rst;
+    local_mac_rst      <= eth_rst;
+  end
+
   reset_sync receive_reset (.clk(eth_rx_clk), .rst_async_in(eth_rst), .rst_out(eth_rx_rst));
   reset_sync dp_reset_seen (.clk(eth_clk), .rst_async_in(local_crossing_dp_rst), .rst_out(dp_in_reset));
   reset_sync eth_reset_seen (.clk(dp_clk), .rst_async_in(local_crossing_eth_rst), .rst_out(eth_in_reset));
-
-  // PHY management, MDIO left idle
-  assign eth_mdc = 1'b0;
-  assign eth_mdio = 1'bz;
-
-  always_ff @(posedge eth_clk or posedge eth_rst)
-    if (eth_rst) eth_phy_rst_n <= 1'b0;
-    else eth_phy_rst_n <= 1'b1;
 
   // receive
   logic       rx_valid;
@@ -79,6 +92,7 @@ module host_port
 
   host_rgmii_rx rgmii_rx (
     .clk(eth_rx_clk), .rx_ctl(eth_rx_ctl), .rxd(eth_rxd),
+    .fpga_delay(rx_fpga_delay), .delay_loadn(rx_delay_loadn), .delay_move(rx_delay_move),
     .rx_valid, .rx_error, .rx_data
   );
 
@@ -90,7 +104,7 @@ module host_port
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(RECEIVE_DEPTH_LOG2)) receive_fifo (
     .wr_clk(eth_rx_clk), .wr_rst(eth_rx_rst), .wr_valid(rx_word_valid), .wr_data(rx_word),
     .wr_ready(rx_word_ready), .wr_level(),
-    .rd_clk(eth_clk), .rd_rst(eth_rst), .rd_valid(rx_fifo_valid), .rd_data(rx_fifo_data),
+    .rd_clk(eth_clk), .rd_rst(local_receive_rst), .rd_valid(rx_fifo_valid), .rd_data(rx_fifo_data),
     .rd_ready(1'b1), .rd_level()
   );
 
@@ -112,7 +126,7 @@ module host_port
   logic [47:0] destination_mac;
 
   host_parser parser (
-    .clk(eth_clk), .rst(eth_rst), .own_mac,
+    .clk(eth_clk), .rst(local_parser_rst), .own_mac,
     .fifo_valid(rx_fifo_valid), .fifo_data(rx_fifo_data),
     .request_valid, .request_type, .request_seq, .request_address, .request_count,
     .request_length, .request_source, .request_done,
@@ -137,7 +151,7 @@ module host_port
   logic [31:0] value_data;
 
   host_request_engine engine (
-    .clk(eth_clk), .rst(eth_rst),
+    .clk(eth_clk), .rst(local_engine_rst),
     .request_valid, .request_type, .request_seq, .request_address, .request_count,
     .request_length, .request_source, .request_done, .buffer_address, .buffer_data,
     .frame_accepted, .frame_dropped, .frame_sent, .own_mac, .destination_mac,
@@ -151,7 +165,7 @@ module host_port
   logic [64:0] command_word;
 
   async_fifo #(.WIDTH(65), .DEPTH_LOG2(BUS_DEPTH_LOG2)) command_fifo (
-    .wr_clk(eth_clk), .wr_rst(eth_rst), .wr_valid(command_valid), .wr_data(command_data),
+    .wr_clk(eth_clk), .wr_rst(local_command_rst), .wr_valid(command_valid), .wr_data(command_data),
     .wr_ready(command_ready), .wr_level(),
     .rd_clk(dp_clk), .rd_rst(dp_rst), .rd_valid(reg_valid), .rd_data(command_word),
     .rd_ready(reg_ready), .rd_level()
@@ -162,7 +176,7 @@ module host_port
   async_fifo #(.WIDTH(40), .DEPTH_LOG2(BUS_DEPTH_LOG2)) response_fifo (
     .wr_clk(dp_clk), .wr_rst(dp_rst), .wr_valid(reg_response_valid),
     .wr_data({reg_response_status, reg_response_rdata}), .wr_ready(), .wr_level(),
-    .rd_clk(eth_clk), .rd_rst(eth_rst), .rd_valid(response_valid), .rd_data(response_data),
+    .rd_clk(eth_clk), .rd_rst(local_response_rst), .rd_valid(response_valid), .rd_data(response_data),
     .rd_ready(response_ready), .rd_level()
   );
 
@@ -175,7 +189,7 @@ module host_port
   async_fifo #(.WIDTH(66), .DEPTH_LOG2(RECORD_DEPTH_LOG2)) record_fifo (
     .wr_clk(dp_clk), .wr_rst(dp_rst), .wr_valid(record_valid), .wr_data(record_word),
     .wr_ready(record_ready), .wr_level(),
-    .rd_clk(eth_clk), .rd_rst(eth_rst), .rd_valid(record_fifo_valid),
+    .rd_clk(eth_clk), .rd_rst(local_record_rst), .rd_valid(record_fifo_valid),
     .rd_data(record_fifo_data), .rd_ready(record_fifo_ready), .rd_level(record_level)
   );
 
@@ -199,7 +213,7 @@ module host_port
   logic [7:0] tx_data;
 
   host_result_framer #(.LEVEL_BITS(RECORD_DEPTH_LOG2 + 1)) framer (
-    .clk(eth_clk), .rst(eth_rst),
+    .clk(eth_clk), .rst(local_framer_rst),
     .record_valid(record_fifo_valid), .record_data(record_fifo_data),
     .record_level, .record_ready(record_fifo_ready),
     .request(result_request), .start(result_start), .next(result_next),
@@ -207,7 +221,7 @@ module host_port
   );
 
   host_reply_source reply (
-    .clk(eth_clk), .rst(eth_rst), .send(reply_send), .status(reply_status), .seq(reply_seq),
+    .clk(eth_clk), .rst(local_reply_rst), .send(reply_send), .status(reply_status), .seq(reply_seq),
     .address(reply_address), .count(reply_count), .values(reply_values), .busy(reply_busy),
     .value_write, .value_address, .value_data,
     .request(reply_request), .start(reply_start), .next(reply_next),
@@ -215,14 +229,14 @@ module host_port
   );
 
   host_tx_arbiter arbiter (
-    .clk(eth_clk), .rst(eth_rst), .result_request, .reply_request,
+    .clk(eth_clk), .rst(local_arbiter_rst), .result_request, .reply_request,
     .frame_valid, .frame_accept, .result_start, .reply_start,
     .result_data, .result_last, .result_next, .reply_data, .reply_last, .reply_next,
     .payload_data, .payload_last, .payload_next
   );
 
   host_mac_tx mac_tx (
-    .clk(eth_clk), .rst(eth_rst), .own_mac, .destination_mac,
+    .clk(eth_clk), .rst(local_mac_rst), .own_mac, .destination_mac,
     .frame_valid, .frame_accept, .payload_data, .payload_last, .payload_next,
     .tx_valid, .tx_data, .frame_sent
   );

@@ -7,13 +7,16 @@ lint_off -rule UNUSEDPARAM -file "*rtl/sequencer/sequencer_pkg.sv"
 // the simulation models of the ECP5 primitives carry a timescale, the RTL does not
 lint_off -rule TIMESCALEMOD
 
-// the flash port is not built yet, so its data input is not read
-lint_off -rule UNUSEDSIGNAL -file "*rtl/pucch_top.sv" -match "*flash_miso*"
+// the SDRAM is single data rate, so the falling-edge output of each IDDRX1F is open
+lint_off -rule PINCONNECTEMPTY -file "*rtl/pucch_top.sv" -match "*'Q1'*"
 
-// the capture controller is not connected yet, so mem_clk only clocks the SDRAM
-// clock pin and its reset has no user
-lint_off -rule UNUSEDSIGNAL -file "*rtl/pucch_top.sv" -match "*'mem_clk'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/pucch_top.sv" -match "*'mem_rst'*"
+// the capture controller leaves the level outputs of some FIFOs open
+lint_off -rule PINCONNECTEMPTY -file "*rtl/capture*"
+
+// capture request bits that no register holds, and frame word bits 33:32, which carry nothing
+lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/capture_registers.sv" -match "*request_data*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/capture_registers.sv" -match "*wdata*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/capture_lane.sv" -match "*chosen*"
 
 // status outputs of units that the top level has no use for yet
 lint_off -rule UNUSEDSIGNAL -file "*rtl/pucch_top.sv" -match "*'buffer_valid'*"

@@ -79,6 +79,12 @@ package pucch_pkg;
     logic [63:0]  data;
   } result_word_t;
 
+  // blocks behind the register file, 64 KB each from 0x40000
+  localparam int BLOCKS = 3;
+  localparam int BLOCK_CAPTURE = 0;
+  localparam int BLOCK_FLASH = 1;
+  localparam int BLOCK_MANAGEMENT = 2;
+
   // register bus status codes
   localparam logic [7:0] STATUS_OK      = 8'd0;
   localparam logic [7:0] STATUS_RESET   = 8'd1;

@@ -1,6 +1,13 @@
 module pucch_top
   import pucch_pkg::*;
-(
+#(
+  // 12 row bits is the 256 Mbit part; simulation may use a smaller ring
+  parameter int CAPTURE_ROW_BITS = 12,
+  // 10 ms at 75 MHz; simulation may use a shorter pulse
+  parameter int PHY_RESET_CYCLES = 750_000,
+  // 0 golden image, 1 upgrade image
+  parameter int IMAGE_ROLE = 0
+) (
   input  logic        ref_clk,
 
   input  logic        link0_clk_p,
@@ -45,8 +52,8 @@ module pucch_top
 
   logic dp_clk, eth_clk, eth_txc_clk, mem_clk, mem_clk_pin;
   logic pll_a_lock, pll_b_lock;
-  logic dp_rst, eth_rst, mem_rst;
-  logic dp_rst_req, eth_rst_req, mem_rst_req;
+  logic dp_rst, eth_rst, mem_rst, flash_rst;
+  logic dp_rst_req, eth_rst_req, mem_rst_req, flash_rst_req;
 
   clock_reset clock_reset (
     .ref_clk,
@@ -60,9 +67,11 @@ module pucch_top
     .dp_rst,
     .eth_rst,
     .mem_rst,
+    .flash_rst,
     .dp_rst_req,
     .eth_rst_req,
-    .mem_rst_req
+    .mem_rst_req,
+    .flash_rst_req
   );
 
   // registers and tables
@@ -111,6 +120,9 @@ module pucch_top
   logic [8:0]                   partial_address;
   logic [1:0]                   partial_component;
   logic [LINKS-1:0][95:0]       partial_data;
+
+  logic [LINKS-1:0]             chain_tap_valid;
+  logic [LINKS-1:0][35:0]       chain_tap_word;
 
   // the broadcast crosses the device, so it is registered twice on the way
   always_ff @(posedge dp_clk) begin
@@ -202,6 +214,12 @@ module pucch_top
         endcase
       noise_sum[link]   <= noise_sum_link[link][48*local_noise_position +: 48];
       noise_count[link] <= noise_count_link[link];
+    end
+
+    // capture tap: the word the buffer takes, registered before it leaves the chain
+    always_ff @(posedge dp_clk) begin
+      chain_tap_valid[link] <= frame_valid && frame_ready && !local_buffer_rst;
+      chain_tap_word[link]  <= frame_word;
     end
 
     link_receiver #(.LINK(link)) receiver (
@@ -328,6 +346,13 @@ module pucch_top
   logic                  event_valid, event_ready;
   logic [63:0]           event_data;
 
+  logic [BLOCKS-1:0]        block_valid, block_ready, block_response_valid;
+  logic                     block_write;
+  logic [15:0]              block_address;
+  logic [31:0]              block_wdata;
+  logic [BLOCKS-1:0][7:0]   block_status;
+  logic [BLOCKS-1:0][31:0]  block_rdata;
+
   register_file register_file (
     .clk                 (dp_clk),
     .rst                 (dp_rst),
@@ -351,7 +376,16 @@ module pucch_top
     .dp_rst_req,
     .eth_rst_req,
     .mem_rst_req,
+    .flash_rst_req,
     .link_rst_req,
+    .block_valid,
+    .block_ready,
+    .block_write,
+    .block_address,
+    .block_wdata,
+    .block_response_valid,
+    .block_status,
+    .block_rdata,
     .table_valid,
     .table_write,
     .table_space,
@@ -380,12 +414,15 @@ module pucch_top
   // the reset through two stages, as the chains' units do, so that no single
   // reset net spans the device and every unit leaves reset in the same cycle.
   logic local_central_rst, local_sequencer_rst, local_detector_rst, local_host_dp_rst;
+  logic local_capture_rst, local_blocks_rst;
 
   always_ff @(posedge dp_clk) begin
     local_central_rst   <= dp_rst;
     local_sequencer_rst <= local_central_rst;
     local_detector_rst  <= local_central_rst;
     local_host_dp_rst   <= local_central_rst;
+    local_capture_rst   <= local_central_rst;
+    local_blocks_rst    <= local_central_rst;
   end
 
   slot_sequencer sequencer (
@@ -486,6 +523,8 @@ module pucch_top
   always_ff @(posedge eth_clk)
     local_host_eth_rst <= eth_rst;
 
+  logic rx_fpga_delay, rx_delay_loadn, rx_delay_move;
+
   host_port host_port (
     .eth_clk,
     .eth_rst             (local_host_eth_rst),
@@ -498,9 +537,9 @@ module pucch_top
     .eth_txc,
     .eth_tx_ctl,
     .eth_txd,
-    .eth_mdc,
-    .eth_mdio,
-    .eth_phy_rst_n,
+    .rx_fpga_delay,
+    .rx_delay_loadn,
+    .rx_delay_move,
     .reg_valid,
     .reg_ready,
     .reg_write,
@@ -515,7 +554,60 @@ module pucch_top
     .eth_in_reset
   );
 
-  // capture memory, not built: pins idle
+  // capture memory
+
+  logic [LINKS-1:0]       capture_tap_valid;
+  logic [LINKS-1:0][35:0] capture_tap_word;
+
+  // the chains sit in the four quarters, so the taps are registered again here
+  always_ff @(posedge dp_clk) begin
+    capture_tap_valid <= chain_tap_valid;
+    capture_tap_word  <= chain_tap_word;
+    if (local_capture_rst)
+      capture_tap_valid <= '0;
+  end
+
+  logic        memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n;
+  logic [1:0]  memory_ba;
+  logic [12:0] memory_addr;
+  logic [3:0]  memory_dqm;
+  logic [31:0] memory_dq_out, memory_dq_oe, memory_dq_in;
+
+  // The I/O registers below add a cycle on the way out and two on the way
+  // in (IDDRX1F retimes Q0), so the controller takes read data three cycles
+  // later than with its own registers at the pins.
+  capture_controller #(
+    .ROW_BITS      (CAPTURE_ROW_BITS),
+    .CAPTURE_DELAY (4)
+  ) capture (
+    .dp_clk,
+    .dp_rst             (local_capture_rst),
+    .tap_valid          (capture_tap_valid),
+    .tap_word           (capture_tap_word),
+    .reg_valid          (block_valid[BLOCK_CAPTURE]),
+    .reg_ready          (block_ready[BLOCK_CAPTURE]),
+    .reg_write          (block_write),
+    .reg_address        (block_address),
+    .reg_wdata          (block_wdata),
+    .reg_response_valid (block_response_valid[BLOCK_CAPTURE]),
+    .reg_status         (block_status[BLOCK_CAPTURE]),
+    .reg_rdata          (block_rdata[BLOCK_CAPTURE]),
+    .mem_clk,
+    .mem_rst,
+    .sdram_cke          (memory_cke),
+    .sdram_cs_n         (memory_cs_n),
+    .sdram_ras_n        (memory_ras_n),
+    .sdram_cas_n        (memory_cas_n),
+    .sdram_we_n         (memory_we_n),
+    .sdram_ba           (memory_ba),
+    .sdram_addr         (memory_addr),
+    .sdram_dqm          (memory_dqm),
+    .sdram_dq_out       (memory_dq_out),
+    .sdram_dq_oe        (memory_dq_oe),
+    .sdram_dq_in        (memory_dq_in)
+  );
+
+  // SDRAM pins
 
   ODDRX1F sdram_clock (
     .SCLK (mem_clk_pin),
@@ -525,21 +617,81 @@ module pucch_top
     .Q    (sdram_clk)
   );
 
-  assign sdram_cke   = 1'b0;
-  assign sdram_cs_n  = 1'b1;
-  assign sdram_ras_n = 1'b1;
-  assign sdram_cas_n = 1'b1;
-  assign sdram_we_n  = 1'b1;
-  assign sdram_ba    = '0;
-  assign sdram_addr  = '0;
-  assign sdram_dqm   = '1;
-  assign sdram_dq    = 'z;
+  logic [23:0] control_out, control_pin;
 
-  // flash and fallback, not built: flash deselected, no reconfiguration
+  assign control_out = {memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n,
+                        memory_ba, memory_addr, memory_dqm};
+  assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+          sdram_ba, sdram_addr, sdram_dqm} = control_pin;
 
-  assign flash_cs_n = 1'b1;
-  assign flash_mosi = 1'b0;
-  assign reconfig_n = 1'b1;
+  for (genvar i = 0; i < 24; i++) begin : control_ddr
+    ODDRX1F output_ddr (.SCLK(mem_clk), .RST(1'b0), .D0(control_out[i]), .D1(control_out[i]), .Q(control_pin[i]));
+  end
+
+  // nextpnr puts a LUT between an inferred tristate enable and the pin's T
+  // input, so the enable flop stays in the fabric beside the pin and is kept
+  // apart per pin
+  for (genvar i = 0; i < 32; i++) begin : data_pin
+    logic data_out;
+    (* keep *) logic drive;
+
+    initial drive = 1'b0;
+
+    always_ff @(posedge mem_clk)
+      drive <= memory_dq_oe[i];
+
+    ODDRX1F output_ddr (.SCLK(mem_clk), .RST(1'b0), .D0(memory_dq_out[i]), .D1(memory_dq_out[i]), .Q(data_out));
+    IDDRX1F input_ddr (.D(sdram_dq[i]), .SCLK(mem_clk), .RST(1'b0), .Q0(memory_dq_in[i]), .Q1());
+
+    assign sdram_dq[i] = drive ? data_out : 1'bz;
+  end
+
+  // flash port and boot decision
+
+  flash_port #(
+    .IMAGE_ROLE (IMAGE_ROLE)
+  ) flash (
+    .dp_clk,
+    .dp_rst             (local_blocks_rst),
+    .reg_valid          (block_valid[BLOCK_FLASH]),
+    .reg_ready          (block_ready[BLOCK_FLASH]),
+    .reg_write          (block_write),
+    .reg_address        (block_address),
+    .reg_wdata          (block_wdata),
+    .reg_response_valid (block_response_valid[BLOCK_FLASH]),
+    .reg_status         (block_status[BLOCK_FLASH]),
+    .reg_rdata          (block_rdata[BLOCK_FLASH]),
+    .ref_clk,
+    .flash_rst,
+    .config_rst         (1'b0),
+    .flash_cs_n,
+    .flash_mosi,
+    .flash_miso,
+    .reconfig_n
+  );
+
+  // PHY management
+
+  phy_management #(
+    .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
+  ) management (
+    .dp_clk,
+    .dp_rst             (local_blocks_rst),
+    .reg_valid          (block_valid[BLOCK_MANAGEMENT]),
+    .reg_ready          (block_ready[BLOCK_MANAGEMENT]),
+    .reg_write          (block_write),
+    .reg_address        (block_address),
+    .reg_wdata          (block_wdata),
+    .reg_response_valid (block_response_valid[BLOCK_MANAGEMENT]),
+    .reg_status         (block_status[BLOCK_MANAGEMENT]),
+    .reg_rdata          (block_rdata[BLOCK_MANAGEMENT]),
+    .eth_mdc,
+    .eth_mdio,
+    .eth_phy_rst_n,
+    .rx_fpga_delay,
+    .rx_delay_loadn,
+    .rx_delay_move
+  );
 
   // status lights
 

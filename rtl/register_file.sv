@@ -26,7 +26,17 @@ module register_file
   output logic                     dp_rst_req,
   output logic                     eth_rst_req,
   output logic                     mem_rst_req,
+  output logic                     flash_rst_req,
   output logic [LINKS-1:0]         link_rst_req,
+
+  output logic [BLOCKS-1:0]        block_valid,
+  input  logic [BLOCKS-1:0]        block_ready,
+  output logic                     block_write,
+  output logic [15:0]              block_address,
+  output logic [31:0]              block_wdata,
+  input  logic [BLOCKS-1:0]        block_response_valid,
+  input  logic [BLOCKS-1:0][7:0]   block_status,
+  input  logic [BLOCKS-1:0][31:0]  block_rdata,
 
   output logic                     table_valid,
   output logic                     table_write,
@@ -66,7 +76,9 @@ module register_file
     WAIT_TABLE,
     WAIT_COMMIT,
     RESPOND,
-    RESET_WAIT
+    RESET_WAIT,
+    FORWARD,
+    WAIT_BLOCK
   } state_t;
 
   state_t state;
@@ -76,14 +88,23 @@ module register_file
   logic [7:0] status;
   logic [31:0] rdata;
   logic [6:0] reset_count;
-  logic [2:0] reset_domains;
+  logic [3:0] reset_domains;
+  logic [1:0] block;
   logic [LINKS-1:0] reset_links;
 
   // address decode
   logic is_control;
   logic is_table;
+  logic is_block;
   logic [1:0] space;
   logic [9:0] index;
+  logic [1:0] block_index;
+
+  // the blocks decode their own 64 KB, alignment included
+  always_comb begin
+    is_block = address[31:16] >= 16'h0004 && address[31:16] < 16'(4 + BLOCKS);
+    block_index = 2'(address[31:16] - 16'h0004);
+  end
 
   always_comb begin
     is_control = 1'b0;
@@ -156,6 +177,10 @@ module register_file
 
   assign req_ready = state == IDLE;
 
+  assign block_write = write;
+  assign block_address = address[15:0];
+  assign block_wdata = wdata;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state <= IDLE;
@@ -179,7 +204,10 @@ module register_file
       dp_rst_req <= 1'b0;
       eth_rst_req <= 1'b0;
       mem_rst_req <= 1'b0;
+      flash_rst_req <= 1'b0;
       link_rst_req <= '0;
+      block_valid <= '0;
+      block <= '0;
       table_valid <= 1'b0;
       table_write <= 1'b0;
       table_space <= '0;
@@ -196,6 +224,7 @@ module register_file
       commit_valid <= 1'b0;
       eth_rst_req <= 1'b0;
       mem_rst_req <= 1'b0;
+      flash_rst_req <= 1'b0;
       link_rst_req <= '0;
 
       case (state)
@@ -212,7 +241,11 @@ module register_file
           status <= STATUS_OK;
           rdata <= '0;
           state <= RESPOND;
-          if (is_table) begin
+          if (is_block) begin
+            block <= block_index;
+            block_valid[block_index] <= 1'b1;
+            state <= FORWARD;
+          end else if (is_table) begin
             table_valid <= 1'b1;
             table_write <= write;
             table_space <= space;
@@ -242,7 +275,7 @@ module register_file
               5'h09: link_enable <= wdata[3:0];
               5'h0A: loss_count <= wdata[7:0];
               5'h0B: begin
-                reset_domains <= wdata[2:0];
+                reset_domains <= wdata[3:0];
                 reset_links <= wdata[7:4];
               end
               default: begin
@@ -269,6 +302,27 @@ module register_file
           end
         end
 
+        // a block may answer in the cycle it takes the request
+        FORWARD: begin
+          if (block_ready[block]) begin
+            block_valid <= '0;
+            state <= WAIT_BLOCK;
+          end
+          if (block_ready[block] && block_response_valid[block]) begin
+            status <= block_status[block];
+            rdata <= block_rdata[block];
+            state <= RESPOND;
+          end
+        end
+
+        WAIT_BLOCK: begin
+          if (block_response_valid[block]) begin
+            status <= block_status[block];
+            rdata <= block_rdata[block];
+            state <= RESPOND;
+          end
+        end
+
         RESPOND: begin
           rsp_valid <= 1'b1;
           rsp_status <= status;
@@ -277,6 +331,7 @@ module register_file
           if (write && is_control && address[6:2] == 5'h0B && status == STATUS_OK) begin
             eth_rst_req <= reset_domains[1];
             mem_rst_req <= reset_domains[2];
+            flash_rst_req <= reset_domains[3];
             link_rst_req <= reset_links;
             if (reset_domains[0]) begin
               reset_count <= '0;

@@ -23,6 +23,7 @@ module rgmii_host
   localparam logic [7:0] TYPE_WRITE = 8'h01;
   localparam logic [7:0] TYPE_READ = 8'h02;
   localparam logic [7:0] TYPE_BURST_WRITE = 8'h03;
+  localparam logic [7:0] TYPE_BURST_READ = 8'h04;
   localparam logic [7:0] TYPE_RESYNC = 8'h05;
   localparam logic [7:0] TYPE_RESPONSE = 8'h81;
   localparam logic [7:0] TYPE_RESULT = 8'h90;
@@ -35,6 +36,7 @@ module rgmii_host
   localparam logic [31:0] ADDRESS_SLOT_STATUS = 32'h38;
   localparam logic [31:0] ADDRESS_LINK_STATUS = 32'h40;
   localparam logic [31:0] ID_VALUE = 32'h50554343;
+  localparam logic [31:0] ADDRESS_CAPTURE_STATE = 32'h40004;
 
   localparam int STATUS_OK = 0;
   localparam int STATUS_RESET = 1;
@@ -303,8 +305,8 @@ module rgmii_host
       if (last_element.exists(slot)) begin
         automatic longint latency = longint'(last_byte - last_element[slot]);
         $fdisplay(observed, "LAT %0d %0d", slot, latency);
-        $display("host: slot %0d, %0d records in %0d frames, latency %0.2f us", slot, slot_next_index[slot],
-                 slot_frames[slot], real'(latency) / 1000.0);
+        $display("host: slot %0d, %0d records in %0d frames, latency %0.2f us, at %0.1f us", slot,
+                 slot_next_index[slot], slot_frames[slot], real'(latency) / 1000.0, $realtime / 1000.0);
       end else begin
         $display("host: slot %0d, %0d records in %0d frames, no link delivered it", slot,
                  slot_next_index[slot], slot_frames[slot]);
@@ -538,12 +540,13 @@ module rgmii_host
       request.duplicate = pick_duplicate();
       execute(request, response, arrived);
     end else if (name == "R") begin
-      fields(words, 3, 3);
+      fields(words, 3, 4);
       request = new_request(name, TYPE_READ, 32'(number(words[1], 16)));
       if (words[2] != "*") begin
         request.check_value = 1'b1;
         request.value = 32'(number(words[2], 16));
       end
+      if (words.size() > 3) request.status = int'(number(words[3], 10));
       request.listed = 1'b1;
       request.duplicate = pick_duplicate();
       execute(request, response, arrived);
@@ -562,6 +565,29 @@ module rgmii_host
       request.listed = 1'b1;
       request.duplicate = pick_duplicate();
       execute(request, response, arrived);
+    end else if (name == "RB") begin
+      automatic int count;
+      fields(words, 3, 4);
+      count = int'(number(words[2], 10));
+      if (count < 1 || count > 256)
+        $fatal(1, "%s:%0d: burst read of %0d words", script_path, script_line, count);
+      request = new_request(name, TYPE_BURST_READ, 32'(number(words[1], 16)));
+      request.reads = count;
+      put16(request.packet, 16'(count));
+      put16(request.packet, 16'h0000);
+      if (words.size() > 3) request.status = int'(number(words[3], 10));
+      request.listed = 1'b1;
+      request.duplicate = pick_duplicate();
+      begin
+        automatic real started = $realtime;
+        execute(request, response, arrived);
+        $display("host: line %0d, burst read of %0d words from %0.1f to %0.1f us", script_line, count,
+                 started / 1000.0, $realtime / 1000.0);
+      end
+    end else if (name == "POLL") begin
+      fields(words, 5, 5);
+      poll(32'(number(words[1], 16)), 32'(number(words[2], 16)), 32'(number(words[3], 16)),
+           1000.0 * real'(number(words[4], 10)));
     end else if (name == "C") begin
       fields(words, 3, 3);
       request = new_request(name, TYPE_WRITE, ADDRESS_COMMIT);
@@ -576,8 +602,8 @@ module rgmii_host
       request.listed = 1'b1;
       execute(request, response, arrived);
     end else if (name == "DOMAIN_RESET") begin
-      fields(words, 2, 2);
-      domain_reset(32'(number(words[1], 16)));
+      fields(words, 2, 3);
+      domain_reset(32'(number(words[1], 16)), words.size() > 2 ? 32'(number(words[2], 16)) : ADDRESS_ID);
     end else if (name == "WAITNS") begin
       fields(words, 2, 2);
       #(real'(number(words[1], 10)));
@@ -596,7 +622,7 @@ module rgmii_host
   // port as soon after the reset as the wire allows. A reset of eth_clk
   // drops packets in flight, so both are sent again on time-out with their
   // own sequence numbers, which the port then answers with RESET.
-  task automatic domain_reset(logic [31:0] mask);
+  task automatic domain_reset(logic [31:0] mask, logic [31:0] probe_address);
     request_t request;
     request_t probe;
     byte unsigned response[$];
@@ -610,9 +636,9 @@ module rgmii_host
     request.status = ANY;
     request.retries = 3;
     request.timeout_ns = 20_000.0;
-    probe = new_request("probe", TYPE_READ, ADDRESS_ID);
+    probe = new_request("probe", TYPE_READ, probe_address);
     probe.status = ANY;
-    probe.check_value = 1'b1;
+    probe.check_value = probe_address == ADDRESS_ID;
     probe.value = ID_VALUE;
     probe.retries = 3;
     probe.timeout_ns = 20_000.0;
@@ -637,7 +663,7 @@ module rgmii_host
         check_response(request, response);
       end else if (int'(get16(response, 2)) == probe.seq && !probed) begin
         probed = 1'b1;
-        check_probe(mask, response);
+        check_probe(mask, probe_address, response);
       end else
         fail($sformatf("host: line %0d, unexpected response with sequence %0d", script_line,
                        get16(response, 2)));
@@ -647,18 +673,44 @@ module rgmii_host
     if (!probed) begin
       execute(probe, response, probed);
       if (probed)
-        check_probe(mask, response);
+        check_probe(mask, probe_address, response);
     end
   endtask
 
-  function automatic void check_probe(logic [31:0] mask, const ref byte unsigned response[$]);
+  // A capture probe that executes must find the capture stopped by the reset.
+  function automatic void check_probe(logic [31:0] mask, logic [31:0] address,
+                                      const ref byte unsigned response[$]);
     int status = int'(response[1]);
     if (!(status inside {STATUS_OK, STATUS_REFUSED}) && !(mask[1] && status == STATUS_RESET))
       fail($sformatf("host: line %0d, read after DOMAIN_RESET %0x got status %0d", script_line, mask, status));
-    else if (status == STATUS_OK && get32(response, 12) != ID_VALUE)
+    else if (status == STATUS_OK && address == ADDRESS_ID && get32(response, 12) != ID_VALUE)
       fail($sformatf("host: line %0d, read after DOMAIN_RESET returned ID %08x", script_line,
                      get32(response, 12)));
+    else if (status == STATUS_OK && address == ADDRESS_CAPTURE_STATE && get32(response, 12) & 32'h3)
+      fail($sformatf("host: line %0d, CAPTURE_STATE %08x after DOMAIN_RESET", script_line,
+                     get32(response, 12)));
+    if (address != ADDRESS_ID)
+      $display("host: line %0d, probe of %05x after DOMAIN_RESET %0x: status %0d", script_line, address, mask,
+               status);
   endfunction
+
+  // The polls are not listed, so the checker sees only the reads that follow.
+  task automatic poll(logic [31:0] address, logic [31:0] mask, logic [31:0] value, real timeout_ns);
+    int status;
+    logic [31:0] read;
+    automatic real limit = $realtime + timeout_ns;
+    forever begin
+      read_register(address, status, read);
+      if (status == STATUS_OK && (read & mask) == value)
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("host: line %0d, %05x reads %08x (status %0d), not %08x under mask %08x by %0.1f us",
+                       script_line, address, read, status, value, mask, $realtime / 1000.0));
+        break;
+      end
+      #(poll_ns);
+    end
+  endtask
 
   task automatic read_register(logic [31:0] address, output int status, output logic [31:0] value);
     request_t request = new_request("poll", TYPE_READ, address);
@@ -742,6 +794,7 @@ module rgmii_host
     observed = $fopen(observed_path, "w");
     if (observed == 0)
       $fatal(1, "host: cannot write %s", observed_path);
+    $fdisplay(observed, "RING %0d", capture_ring_words);
     script_path = {case_dir, "/host.txt"};
     fd = $fopen(script_path, "r");
     if (fd == 0)

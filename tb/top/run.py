@@ -17,8 +17,9 @@ CASES = ROOT / "tests" / "cases"
 CASE_BUILD = ROOT / "build" / "cases"
 SUMMARY = re.compile(r"^\s*(\d+) passed, (\d+) failed\s*$", re.M)
 
-TB_FILES = ["tb_top_pkg.sv", "link_tx.sv", "rgmii_host.sv", "tb_top.sv"]
+TB_FILES = ["tb_top_pkg.sv", "link_tx.sv", "rgmii_host.sv", "capture_board.sv", "tb_top.sv"]
 STREAM_CHECKER = ROOT / "tb" / "unit" / "sequencer" / "stream_checker.sv"
+SDRAM_MODEL = ROOT / "tb" / "unit" / "capture" / "sdram_model.sv"
 
 # ports that tb_top declares itself: name -> (direction, width)
 FIXED_PORTS = {"ref_clk": ("input", 1)}
@@ -167,8 +168,13 @@ def verilator_build(name, sources, args, extra=()):
                "-Mdir", obj, "-o", "Vtb_top", f"-I{TB}", f"-I{generated}", "-CFLAGS", "-O1"]
     command += list(extra)
     command += [f"+define+{define}" for define in args.define]
+    # the netlist is synthesized with the full-size memory
+    row_bits = 12 if name == "netlist" else args.capture_row_bits
+    command += [f"-GCAPTURE_ROW_BITS={row_bits}"]
+    if not SDRAM_MODEL.is_file():
+        raise Failure(f"no SDRAM model at {SDRAM_MODEL}")
     checker = [] if name == "netlist" else [str(STREAM_CHECKER)]
-    command += [str(source) for source in sources] + checker + [str(TB / f) for f in TB_FILES]
+    command += [str(source) for source in sources] + checker + [str(SDRAM_MODEL)] + [str(TB / f) for f in TB_FILES]
     log = BUILD / f"build_{name}.log"
     result = run(command, log=log)
     require(result, f"Verilator build ({name})", log)
@@ -419,6 +425,7 @@ def icarus_run(rtl_files, ports, args):
 
 
 def main():
+    global BUILD, CASE_BUILD
     parser = argparse.ArgumentParser(description="top-level testbench of pucch_top")
     parser.add_argument("cases", nargs="*", help="case names in tests/cases (default: the CI cases)")
     parser.add_argument("--coverage", action="store_true", help="line coverage of the RTL")
@@ -438,7 +445,14 @@ def main():
     parser.add_argument("--timeout-us", type=int, default=20000, help="simulated time limit per case")
     parser.add_argument("--wall-timeout", type=int, default=7200, help="wall-clock limit per run, seconds")
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
+    parser.add_argument("--build", type=Path, default=BUILD,
+                        help="build folder; generated cases go to its cases/ unless it is the default")
+    parser.add_argument("--capture-row-bits", type=int, default=1,
+                        help="SDRAM row bits of the simulated ring; 12 is the 256 Mbit part")
     args = parser.parse_args()
+    if args.build.resolve() != BUILD.resolve():
+        BUILD = args.build.resolve()
+        CASE_BUILD = BUILD / "cases"
     args.model_root = args.model_root.resolve()
     args.cases_dir = args.cases_dir.resolve()
     rtl_dirs = [Path(d).resolve() for d in (args.rtl or [ROOT / "rtl"])]

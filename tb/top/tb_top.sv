@@ -1,4 +1,6 @@
-module tb_top;
+module tb_top #(
+  parameter int CAPTURE_ROW_BITS = 12
+);
   import tb_top_pkg::*;
   timeunit 1ns;
   timeprecision 1ps;
@@ -29,7 +31,35 @@ module tb_top;
     forever #(half) ref_clk = !ref_clk;
   end
 
+`ifdef NETLIST
   pucch_top dut (.*);
+`else
+  pucch_top #(.CAPTURE_ROW_BITS(CAPTURE_ROW_BITS)) dut (.*);
+`endif
+
+  initial capture_ring_words = 1 << (CAPTURE_ROW_BITS + 11);
+
+  // The netlist has no stable name for the data drive flops, and no case run
+  // on it writes to the memory, so a write there fails the data rule.
+`ifdef NETLIST
+  wire memory_drive = 1'b0;
+`else
+  wire memory_drive = dut.data_pin[0].drive;
+`endif
+
+  capture_board #(.ROW_BITS(CAPTURE_ROW_BITS)) board (
+    .sdram_clk,
+    .sdram_cke,
+    .sdram_cs_n,
+    .sdram_ras_n,
+    .sdram_cas_n,
+    .sdram_we_n,
+    .sdram_ba,
+    .sdram_addr,
+    .sdram_dqm,
+    .sdram_dq,
+    .controller_drive (memory_drive)
+  );
 
   link_tx #(.LINK(0), .LANE_SKEW_UI('{0.0, 0.2, 0.4, 0.65, 0.8}), .DRIFT_PPM(20.0),
             .DRIFT_PERIOD_US(180.0), .PHASE_NS(0.37))
@@ -71,6 +101,22 @@ module tb_top;
 
   always @(stream_elements)
     stream_checked = stream_elements;
+
+  // the 32 data pins turn on and off together
+  always @(posedge dut.mem_clk)
+    if (dut.memory_dq_oe != '0 && dut.memory_dq_oe != '1)
+      fail($sformatf("capture: data drive split across the pins (%08x)", dut.memory_dq_oe));
+
+  // where a capture request lands after a mem_clk reset, as seen by the bridge
+  realtime memory_released = -1.0;
+  always @(negedge dut.capture.u_bridge.mem_in_reset)
+    memory_released = $realtime;
+  always @(posedge dut.dp_clk)
+    if (dut.block_valid[0] && dut.block_ready[0] && memory_released >= 0.0) begin
+      $display("capture: request taken %0d dp_clk cycles after the bridge saw mem_clk leave reset",
+               $rtoi(($realtime - memory_released) / 13.333));
+      memory_released = -1.0;
+    end
 `endif
 
   initial begin

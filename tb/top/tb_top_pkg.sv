@@ -16,6 +16,9 @@ package tb_top_pkg;
   int errors;
   int stream_checked = -1;
 
+  // words in the capture ring of the build
+  int capture_ring_words;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR %0t: %s", $realtime, message);

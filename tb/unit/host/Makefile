@@ -7,7 +7,7 @@ COMMON := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/common/sync_bits.sv \
 RTL := $(ROOT)/rtl/pucch_pkg.sv $(ROOT)/rtl/host/host_pkg.sv \
        $(filter-out %host_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/host/*.sv))) \
        $(ROOT)/rtl/host_port.sv $(COMMON)
-MODELS := $(ROOT)/sim/ecp5/iddrx1f.sv $(ROOT)/sim/ecp5/oddrx1f.sv
+MODELS := $(ROOT)/sim/ecp5/iddrx1f.sv $(ROOT)/sim/ecp5/oddrx1f.sv $(ROOT)/sim/ecp5/delayf.sv
 BENCH := rgmii_host.sv register_target.sv tb_host_port.sv
 
 .PHONY: all test lint ooc ooc-fabric clean
@@ -19,7 +19,7 @@ lint:
 
 $(OUT)/sim/Vtb_host_port: $(RTL) $(MODELS) $(BENCH) main.cpp
 	mkdir -p $(OUT)
-	verilator --cc --exe --build --timing -j 8 --timescale 1ns/1ps \
+	verilator --cc --exe --build --timing -j 4 --timescale 1ns/1ps \
 	  -Mdir $(OUT)/sim -o Vtb_host_port --top-module tb_host_port \
 	  lint.vlt $(RTL) $(MODELS) $(BENCH) $(abspath main.cpp) > $(OUT)/build.log 2>&1 \
 	  || (tail -40 $(OUT)/build.log; exit 1)

@@ -31,3 +31,19 @@ module ODDRX1F (
 
   assign Q = SCLK ? first : second;
 endmodule
+
+// the delay line sits in the input cell, which an out-of-context run does not have
+module DELAYF #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  logic A,
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
+);
+  assign Z = A;
+  assign CFLAG = 1'b0;
+endmodule

@@ -54,9 +54,6 @@ module tb_host_port;
   wire          eth_txc;
   wire          eth_tx_ctl;
   wire [3:0]    eth_txd;
-  wire          eth_mdc;
-  wire          eth_mdio;
-  wire          eth_phy_rst_n;
   wire          reg_valid;
   wire          reg_ready;
   wire          reg_write;
@@ -70,12 +67,10 @@ module tb_host_port;
   wire          record_ready;
   wire          eth_in_reset;
 
-  pullup (eth_mdio);
-
   host_port dut (
     .eth_clk, .eth_rst, .eth_txc_clk, .dp_clk, .dp_rst,
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
-    .eth_mdc, .eth_mdio, .eth_phy_rst_n,
+    .rx_fpga_delay(1'b0), .rx_delay_loadn(1'b1), .rx_delay_move(1'b0),
     .reg_valid, .reg_ready, .reg_write, .reg_address, .reg_wdata,
     .reg_response_valid, .reg_response_status, .reg_response_rdata,
     .record_valid, .record_word, .record_ready, .eth_in_reset
@@ -479,8 +474,6 @@ module tb_host_port;
     int attempts = target.attempts;
     int number;
 
-    check(eth_phy_rst_n === 1'b0, "PHY held in reset while eth_clk is in reset");
-    check(eth_mdc === 1'b0 && eth_mdio === 1'b1, "MDC low and MDIO released");
     check(eth_in_reset === 1'b1, "eth_in_reset seen on dp_clk");
 
     @(posedge dp_clk);
@@ -488,7 +481,6 @@ module tb_host_port;
     @(posedge eth_clk);
     #1 eth_rst = 1'b0;
     wait_eth(20);
-    check(eth_phy_rst_n === 1'b1, "PHY released after the eth_clk reset");
     check(eth_in_reset === 1'b0, "eth_in_reset released");
 
     // nothing runs before a resynchronize
@@ -968,7 +960,6 @@ module tb_host_port;
     // the FIFO's write side closes one cycle after the flush flag arrives
     wait_dp(1);
     check(record_ready === 1'b0, "record FIFO refuses while eth_clk is in reset");
-    check(eth_phy_rst_n === 1'b0, "PHY reset with the eth_clk reset");
     push_slot(16'd500, 8'hFF, 8'h00, 20, records);
     wait_eth(64);
     check(detector_words.size() == 0 && records_dropped == dropped_before + 21,
