@@ -12,10 +12,8 @@ SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 JOBS ?= 6
 UNITS := common ecp5 engine link sequencer detector host capture management flash
-# mem_clk is left out while the capture controller is not connected, because
-# no register of the design runs on it yet
 CLOCKS := --clock dp_clk=75 --clock eth_clk=125 --clock eth_txc_clk=125 \
-  --clock eth_rxc=125 \
+  --clock eth_rxc=125 --clock mem_clk=100 \
   $(foreach k,0 1 2 3,--clock chain[$(k)].receiver.link_clk=125)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins \
@@ -86,7 +84,7 @@ pnr: synth pins
 	  --log $(PNR_DIR)/nextpnr.log --stat $(SYNTH_DIR)/stat.json --top $(TOP) \
 	  $(CLOCKS) --summary $(PNR_DIR)/summary.txt
 	set -o pipefail; $(PYTHON) flow/cdc_check.py --routed $(PNR_DIR)/routed.json \
-	  --report $(PNR_DIR)/report.json --spec doc/specification.rst | tee $(PNR_DIR)/cdc.txt
+	  --report $(PNR_DIR)/report.json --spec doc/specification.rst --every-row | tee $(PNR_DIR)/cdc.txt
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png \
 	  --by unit > /dev/null
 

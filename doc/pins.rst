@@ -155,9 +155,14 @@ Signals                                  Bank  Pins, lowest bit first
 =======================================  ====  ================================
 
 Outputs use ``DRIVE=8`` and ``SLEWRATE=FAST``, and the data bus has no pull.
-Command, address and data must come from I/O registers (``syn_useioff`` on
-the flip-flops, which nextpnr packs into the IOLOGIC), so that they leave with
-the same delay as the clock.
+Command, address, mask and write data leave through an ODDRX1F on
+``mem_clk`` with both data inputs tied together, and read data enter through
+an IDDRX1F on ``mem_clk``, of which only the rising-edge output is used. They
+therefore leave and arrive with the same delay as the clock pin, which is an
+ODDRX1F too. The output enable of each data pin is a fabric flip-flop:
+nextpnr-ecp5 packs a flip-flop into the tristate register only when it drives
+the T input of an instantiated ``BB`` directly, and the inferred tristate
+puts an inverter between them.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -226,7 +231,14 @@ Path                  Window (ns after the launch edge)   Setup   Hold
 ====================  ==================================  ======  ======
 Command and write     clock at 5 ± 0.5                    3.0     3.7
 Read, capture at 20   data valid 15.5 to 22.5             4.0     1.7
+Data output enable    pin driven by 8.0                   3.5
 ====================  ==================================  ======  ======
+
+The output enable of a data pin must have the pin driven tIS before the edge
+at 9.5 ns that samples the first write beat. Its fabric flip-flop and route
+may therefore take 3.5 ns more than the 4.5 ns of the data path. nextpnr does
+not time this path, and the top-level testbench delays the enable by the
+full 3.5 ns.
 
 The read window runs from 5 + 4 + 0.5 + 5.5 + 0.5 = 15.5 ns to 15 + 4 + 0.5 +
 2.5 + 0.5 = 22.5 ns. With the clock a quarter cycle later (270°), commands get
@@ -330,6 +342,11 @@ PLL lock falls      asserted at once, then as above
 
 A request resets its own domain only. Its pulse may come from any domain,
 because it sets the reset synchronizer of the domain asynchronously.
+
+The flash port has a reset of its own, ``flash_rst`` on ``ref_clk``. It is
+asserted from configuration without waiting for a PLL, because ``ref_clk``
+comes from the pin, and by ``DOMAIN_RESET`` bit 3. It is released on
+``ref_clk`` 16 cycles after the request's synchronizer releases.
 
 Inside ``pucch_top`` the units do not share one reset net. ``dp_rst`` passes
 through two register stages to each unit: a copy per chain and one for the

@@ -831,9 +831,8 @@ memory gives at 100 MHz and 70% efficiency. A slot takes
 slots. Writes use bank-interleaved bursts and a refresh every 7.8 µs.
 Readout while recording is refused. A reset of ``mem_clk`` aborts a capture.
 
-The capture controller is not built yet. Until it is, the SDRAM pins are
-driven to their idle levels (clock enable low, chip select high) and the data
-pins are not driven.
+The capture controller, its registers and its memory layout are described
+in ``doc/capture.rst``.
 
 Flash and fallback
 ------------------
@@ -922,7 +921,14 @@ From                  To                Signals and method           Bound
 ``dp_clk``            ``eth_rx_clk``    receive nibble pairing, 2    8 ns
                                         flops; delay taps, held
 ``dp_clk``            ``mem_clk``       capture elements, FIFO       10 ns
-``mem_clk``           ``eth_clk``       capture readout, FIFO        8 ns
+``dp_clk``            ``mem_clk``       capture register requests    10 ns
+                                        and responses, async FIFOs
+``mem_clk``           ``dp_clk``        recording flag and reset,    10 ns
+                                        2 flops
+``mem_clk``           ``dp_clk``        antenna selection and        10 ns
+                                        trigger match, steady while
+                                        recording, taken after the
+                                        synchronized flag
 ``dp_clk``            ``ref_clk``       flash requests, toggle and   13.33 ns
                                         held data, 2 flops
 ``ref_clk``           ``dp_clk``        flash responses, toggle and  13.33 ns

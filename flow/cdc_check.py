@@ -895,6 +895,8 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist written by nextpnr --write")
     parser.add_argument("--report", required=True, help="nextpnr --report with --detailed-timing-report")
     parser.add_argument("--spec", default=str(SPEC), help="specification with the Clock crossings table")
+    parser.add_argument("--every-row", action="store_true",
+                        help="fail on a row of the table that matches no crossing of the design")
     args = parser.parse_args()
 
     try:
@@ -939,8 +941,10 @@ def main():
             print(f"  FAIL    {source} -> {target}  not in the specification: {', '.join(unlisted)}")
         else:
             print(f"  listed  {source} -> {target}")
+    # for the whole design a row that matches no crossing is stale or the search missed it
+    verdict = "FAIL   " if args.every_row else "warning"
     for source, target, method, _ in unused:
-        print(f"  warning {source} -> {target}  ({method}) is listed but was not found")
+        print(f"  {verdict} {source} -> {target}  ({method}) is listed but was not found")
     for problem in spec_problems + clock_problems:
         print(f"  FAIL    {problem}")
 
@@ -949,6 +953,8 @@ def main():
         print(f"{checker.design.pins} inputs sampled from device pins are I/O timing, not checked here")
     passed = sum(1 for row in rows if row.passed)
     failed = len(rows) - passed + len(spec_problems) + len(clock_problems)
+    if args.every_row:
+        failed += len(unused)
     if not rows:
         print("no clock domain crossing found, so the check has not run")
         failed += 1

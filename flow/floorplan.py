@@ -3,9 +3,10 @@
 # Chains 0 and 1 take the left half, next to their links' pins, and chains 2
 # and 3 the right half. The lower chain of each side has its multipliers in
 # row 58 and its banks in row 70, the upper one in rows 10 and 22. The
-# detector's multipliers sit in the middle of row 34, and the sequencer and
-# detector memories in the middle of row 46, between the four chains. The
-# logic is then placed freely around these sites.
+# detector's multipliers sit in the middle of row 34, and the sequencer,
+# detector and capture memories in the middle of row 46, between the four
+# chains. The flash port's page buffer takes a free site of row 82. The logic
+# is then placed freely around these sites.
 
 EBR_ROWS = (22, 46, 70, 82)
 MULT_ROWS = (10, 34, 58)
@@ -58,6 +59,8 @@ plan += [
     ("host_port.", "DP16KD", centre("DP16KD", 22, 2)),
     ("detector.", "DP16KD", middle[10:14]),
     ("sequencer.", "DP16KD", middle[0:10] + middle[14:17]),
+    ("capture.", "DP16KD", middle[17:24]),
+    ("flash.", "DP16KD", side("DP16KD", 82, "left")[12:14]),
     ("detector.", "MULT18X18D", centre("MULT18X18D", 34, 16)),
 ]
 

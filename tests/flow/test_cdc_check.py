@@ -113,9 +113,10 @@ class Design:
         return routed, path
 
 
-def run(routed, report, spec):
+def run(routed, report, spec, *extra):
     result = subprocess.run(
-        [sys.executable, str(CHECKER), "--routed", str(routed), "--report", str(report), "--spec", str(spec)],
+        [sys.executable, str(CHECKER), "--routed", str(routed), "--report", str(report), "--spec", str(spec),
+         *extra],
         capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -255,6 +256,16 @@ def test_unlisted_pair_fails_and_unused_row_warns(tmp_path):
     assert code == 1
     assert "FAIL    eth_clk -> dp_clk  not in the specification: rx.level_sync" in output
     assert "warning dp_clk -> eth_clk  (records, async FIFO) is listed but was not found" in output
+
+
+def test_unused_row_fails_with_every_row(tmp_path):
+    routed, report = clean_design().write(tmp_path)
+    extra = SPEC_ROWS + [("``mem_clk``", "``eth_clk``", "capture readout, FIFO", "8 ns")]
+    code, output = run(routed, report, write_spec(tmp_path / "spec.rst", extra))
+    assert code == 0, output
+    code, output = run(routed, report, write_spec(tmp_path / "spec.rst", extra), "--every-row")
+    assert code == 1
+    assert "FAIL    mem_clk -> eth_clk  (capture readout, FIFO) is listed but was not found" in output
 
 
 def test_wrong_bound_in_spec_fails(tmp_path):
