@@ -85,7 +85,7 @@ pnr: synth pins
 	  $(CLOCKS) --summary $(PNR_DIR)/summary.txt
 	set -o pipefail; $(PYTHON) flow/cdc_check.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --spec doc/specification.rst --every-row | tee $(PNR_DIR)/cdc.txt
-	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png \
+	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend \
 	  --by unit > /dev/null
 
 pack: pnr
