@@ -35,21 +35,19 @@ module alignment_buffer (
     DISCARD
   } state_t;
 
-  // store, synchronous read plus an output register
-  logic [31:0] store [WORDS];
+  // store, read through the block output register
   logic [35:0] word;
-  logic [31:0] read_word;
   logic write_enable;
   logic [12:0] write_address;
 
-  always_ff @(posedge dp_clk) begin
-    if (write_enable) store[write_address] <= word[31:0];
-  end
-
-  always_ff @(posedge dp_clk) begin
-    read_word <= store[buffer_address];
-    buffer_data <= read_word;
-  end
+  ebr_registered_ram #(.WIDTH(32), .DEPTH(WORDS)) store (
+    .clk(dp_clk),
+    .write_enable,
+    .write_address,
+    .write_data(word[31:0]),
+    .read_address(buffer_address),
+    .read_data(buffer_data)
+  );
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) frame_ready <= 1'b0;
@@ -242,7 +240,6 @@ module alignment_buffer (
   logic [2:0] queue_count;
   frame_event_t first_event;
   frame_event_t second_event;
-  logic [2:0] pushes;
 
   always_comb begin
     first_event.valid = 1'b1;
@@ -256,12 +253,44 @@ module alignment_buffer (
     second_event.symbol = next_symbol;
     second_event.buffer_slot = write_slot;
     if (!frame_push) first_event = second_event;
-    pushes = 3'(frame_push) + 3'(missing_push);
+  end
+
+  // The frame decision is registered before it reaches the queue, because
+  // the FIFO side of the buffer and the queue are placed apart. Events and
+  // counts follow a cycle later.
+  logic push_first;
+  logic push_second;
+  logic count_bad;
+  logic count_missing;
+  frame_event_t staged_first;
+  frame_event_t staged_second;
+  logic [2:0] pushes;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      push_first <= 1'b0;
+      push_second <= 1'b0;
+      count_bad <= 1'b0;
+      count_missing <= 1'b0;
+    end else begin
+      push_first <= frame_push || missing_push;
+      push_second <= frame_push && missing_push;
+      count_bad <= (frame_push && frame_push_kind == FRAME_BAD)
+                   || (take && kind == WORD_END_BAD && state == IDLE && !watching);
+      count_missing <= missing_push;
+    end
   end
 
   always_ff @(posedge dp_clk) begin
-    if (frame_push || missing_push) queue[queue_tail] <= first_event;
-    if (frame_push && missing_push) queue[queue_tail + 2'd1] <= second_event;
+    staged_first <= first_event;
+    staged_second <= second_event;
+  end
+
+  assign pushes = 3'(push_first) + 3'(push_second);
+
+  always_ff @(posedge dp_clk) begin
+    if (push_first) queue[queue_tail] <= staged_first;
+    if (push_second) queue[queue_tail + 2'd1] <= staged_second;
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
@@ -281,9 +310,8 @@ module alignment_buffer (
       queue_tail <= queue_tail + pushes[1:0];
       queue_count <= queue_count + pushes - 3'(queue_count != '0);
 
-      if (frame_push && frame_push_kind == FRAME_BAD) bad_count <= bad_count + 1'b1;
-      else if (take && kind == WORD_END_BAD && state == IDLE && !watching) bad_count <= bad_count + 1'b1;
-      if (missing_push) missing_count <= missing_count + 1'b1;
+      if (count_bad) bad_count <= bad_count + 1'b1;
+      if (count_missing) missing_count <= missing_count + 1'b1;
     end
   end
 

@@ -472,10 +472,6 @@ module detector
 
   // outcome tables by user, one for each resource type, with a valid bit that the
   // report pass clears behind itself
-  outcome_t   ack_table [USERS];
-  outcome_t   sr_table [USERS];
-  outcome_t   ack_read;
-  outcome_t   sr_read;
   outcome_t   ack_hold;
   outcome_t   sr_hold;
   logic [7:0] report_user;
@@ -494,23 +490,26 @@ module detector
     table_read_user = (phase == REPORT) ? report_user : operand_meta.user;
   end
 
-  always_ff @(posedge dp_clk) begin
-    if (table_clear || (write_valid && !write_is_sr))
-      ack_table[table_write_user] <= table_write_data;
-    ack_read <= ack_table[table_read_user];
-  end
+  // The tables are read through the block output registers. A lookup meets
+  // the write of its own user only within the three resources that the recent
+  // list below covers, so the undefined word of such a read is never used.
+  ebr_registered_ram #(.WIDTH($bits(outcome_t)), .DEPTH(USERS)) ack_table (
+    .clk(dp_clk),
+    .write_enable(table_clear || (write_valid && !write_is_sr)),
+    .write_address(table_write_user),
+    .write_data(table_write_data),
+    .read_address(table_read_user),
+    .read_data(ack_hold)
+  );
 
-  always_ff @(posedge dp_clk) begin
-    if (table_clear || (write_valid && write_is_sr))
-      sr_table[table_write_user] <= table_write_data;
-    sr_read <= sr_table[table_read_user];
-  end
-
-  // block ram output goes straight into a register
-  always_ff @(posedge dp_clk) begin
-    ack_hold <= ack_read;
-    sr_hold <= sr_read;
-  end
+  ebr_registered_ram #(.WIDTH($bits(outcome_t)), .DEPTH(USERS)) sr_table (
+    .clk(dp_clk),
+    .write_enable(table_clear || (write_valid && write_is_sr)),
+    .write_address(table_write_user),
+    .write_data(table_write_data),
+    .read_address(table_read_user),
+    .read_data(sr_hold)
+  );
 
   // distinct users of the page, from the tables and the three resources before,
   // whose writes are still in flight when the next lookup reads (the write comes 11

@@ -2,6 +2,8 @@ pucch_pkg.sv
 host/host_pkg.sv
 sequencer/sequencer_pkg.sv
 common/async_fifo.sv
+common/ebr_primitive.sv
+common/ebr_registered_ram.sv
 common/pulse_sync.sv
 common/reset_sync.sv
 common/sync_bits.sv

@@ -600,14 +600,24 @@ module slot_sequencer
   assign target_next_slot = target_slot + 16'd1;
   assign target_after_next_slot = target_slot + 16'd2;
 
+  // the link states come from the chains' quarters of the device, so they are
+  // registered here before any logic
+  logic [LINKS-1:0][1:0] link_state_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      link_state_q <= '0;
+    else
+      link_state_q <= link_state;
+
   for (genvar link = 0; link < LINKS; link++) begin : links
-    assign locked[link] = link_state[link] == 2'd2;
+    assign locked[link] = link_state_q[link] == 2'd2;
 
     sequencer_link monitor (
       .clk,
       .rst,
       .frame_event(frame_event[link]),
-      .state(link_state[link]),
+      .state(link_state_q[link]),
       .silence_limit,
       .loss_count,
       .active(active[link]),
@@ -695,6 +705,10 @@ module slot_sequencer
   logic drop_event_pending;
   logic [15:0] drop_event_slot;
   logic [15:0] drop_event_id;
+  logic skip_event_pending;
+  logic [15:0] skip_event_slot;
+  logic [15:0] skip_event_id;
+  logic skip_event_taken;
   logic [LINKS-1:0] lost_event_pending;
   logic [LINKS-1:0] rejoin_event_pending;
   logic drop_event_taken;
@@ -748,10 +762,14 @@ module slot_sequencer
   // a claim waits while a commit decides, so the late check sees every claim
   assign claim_block = commit_active && commit_finished;
 
-  // the detector raises detect_busy a cycle after detect_start, so two cycles are skipped after each
+  // The detector raises detect_busy a cycle after detect_start, and the flag
+  // is registered here because the detector is placed apart, so three cycles
+  // are skipped after each start.
+  logic detect_busy_q;
   logic detect_start_d;
+  logic detect_start_d2;
   logic detector_free;
-  assign detector_free = !detect_busy && !detect_start && !detect_start_d;
+  assign detector_free = !detect_busy_q && !detect_start && !detect_start_d && !detect_start_d2;
 
   always_comb begin
     if (target_symbol != 4'd0)
@@ -799,6 +817,31 @@ module slot_sequencer
     rejoin_slot = full_slot[rejoin_link];
   end
 
+  // slot jump: an active link announces symbol 0 of a slot past the one that comes next
+  logic [15:0] expected_slot;
+  logic jump_found;
+  logic [15:0] jump_found_slot;
+  logic jump_seen;
+  logic [15:0] jump_slot;
+  logic jump_go;
+
+  always_comb begin
+    expected_slot = (target_symbol == 4'd0) ? target_slot : target_next_slot;
+    jump_found = 1'b0;
+    jump_found_slot = frame_event[0].slot;
+    for (int link = LINKS - 1; link >= 0; link--)
+      if (frame_event[link].valid && frame_event[link].kind == FRAME_GOOD && frame_event[link].symbol == 4'd0
+          && active[link] && slot_before(expected_slot, frame_event[link].slot)) begin
+        jump_found = 1'b1;
+        jump_found_slot = frame_event[link].slot;
+      end
+  end
+
+  // The prepared symbol 0 is given up only after the slot before has closed,
+  // because the flush also empties the issue queues.
+  assign jump_go = mode == RUN && hold == 2'd0 && target_symbol == 4'd0 && jump_seen && !closing && enable
+                   && !claim_block && !go && !stop_slot;
+
   // claim of a slot: its page goes to the scan and an older page is dropped
   always_comb begin
     claim_now = 1'b0;
@@ -812,8 +855,13 @@ module slot_sequencer
         end
       end
       RUN: begin
-        if (go && target_symbol == 4'd13)
+        if (go && target_symbol == 4'd13) begin
           claim_now = 1'b1;
+        end else if (jump_go) begin
+          claim_now = 1'b1;
+          claim_slot = jump_slot;
+          claim_use = 1'b0;
+        end
       end
       NO_LINK: begin
         if (enable && !closing && !claim_block) begin
@@ -894,6 +942,8 @@ module slot_sequencer
       buffer_valid <= '0;
       detect_start <= 1'b0;
       detect_start_d <= 1'b0;
+      detect_start_d2 <= 1'b0;
+      detect_busy_q <= 1'b0;
       link_rejoined <= '0;
       detect_slot <= '0;
       detect_valid <= '0;
@@ -903,6 +953,11 @@ module slot_sequencer
       drop_event_pending <= 1'b0;
       drop_event_slot <= '0;
       drop_event_id <= '0;
+      skip_event_pending <= 1'b0;
+      skip_event_slot <= '0;
+      skip_event_id <= '0;
+      jump_seen <= 1'b0;
+      jump_slot <= '0;
       lost_event_pending <= '0;
       rejoin_event_pending <= '0;
       link_losses <= '0;
@@ -910,6 +965,8 @@ module slot_sequencer
     end else begin
       detect_start <= 1'b0;
       detect_start_d <= detect_start;
+      detect_start_d2 <= detect_start_d;
+      detect_busy_q <= detect_busy;
       link_rejoined <= '0;
 
       if (hold != 2'd0)
@@ -927,6 +984,15 @@ module slot_sequencer
 
       if (drop_event_taken)
         drop_event_pending <= 1'b0;
+      if (skip_event_taken)
+        skip_event_pending <= 1'b0;
+
+      if (mode != RUN || jump_go || (go && target_symbol == 4'd0)) begin
+        jump_seen <= 1'b0;
+      end else if (jump_found && !jump_seen) begin
+        jump_seen <= 1'b1;
+        jump_slot <= jump_found_slot;
+      end
       lost_event_pending <= lost_event_pending & ~lost_event_taken;
       rejoin_event_pending <= rejoin_event_pending & ~rejoin_event_taken;
 
@@ -1099,6 +1165,19 @@ module slot_sequencer
               detect_no_link <= 1'b1;
               detect_valid_page <= 1'b0;
             end
+          end else if (jump_go) begin
+            // the skipped slot loses its page, and the claim drops a pending page of the new one
+            if (scan_valid) begin
+              skip_event_pending <= 1'b1;
+              skip_event_slot <= scan_header.slot;
+              skip_event_id <= scan_header.page_id;
+            end
+            scan_valid <= 1'b0;
+            scan_pending <= 1'b0;
+            target_slot <= jump_slot;
+            hold <= 2'd2;
+            first_seen <= 1'b0;
+            wait_count <= '0;
           end
         end
 
@@ -1137,8 +1216,8 @@ module slot_sequencer
     end
   end
 
-  assign link_advance = go && target_symbol == 4'd13;
-  assign link_restart_slot = claim_now && claim_use && mode != RUN;
+  assign link_advance = (go && target_symbol == 4'd13) || (jump_go && jump_slot == target_next_slot);
+  assign link_restart_slot = (claim_now && claim_use && mode != RUN) || (jump_go && jump_slot != target_next_slot);
   assign mark_invalid = go ? (valid_links & ~completed) : '0;
   assign symbol_start_request = go && has_page;
   assign slot_start_request = symbol_start_request && target_symbol == 4'd0;
@@ -1147,7 +1226,7 @@ module slot_sequencer
     if (rst)
       queue_flush <= 1'b0;
     else
-      queue_flush <= stop_slot;
+      queue_flush <= stop_slot || jump_go;
   end
   assign active_set = active;
   assign slot_valid = active & ~invalid;
@@ -1243,6 +1322,7 @@ module slot_sequencer
     event_push_data = '0;
     late_event_taken = 1'b0;
     drop_event_taken = 1'b0;
+    skip_event_taken = 1'b0;
     lost_event_taken = '0;
     rejoin_event_taken = '0;
     if (event_space_q >= 5'd2) begin
@@ -1254,6 +1334,10 @@ module slot_sequencer
         event_push = 1'b1;
         drop_event_taken = 1'b1;
         event_push_data = {8'd1, 8'd0, drop_event_slot, 16'd0, drop_event_id};
+      end else if (skip_event_pending) begin
+        event_push = 1'b1;
+        skip_event_taken = 1'b1;
+        event_push_data = {8'd1, 8'd0, skip_event_slot, 16'd0, skip_event_id};
       end else begin
         for (int link = LINKS - 1; link >= 0; link--)
           if (rejoin_event_pending[link]) begin

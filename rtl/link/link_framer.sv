@@ -89,13 +89,15 @@ module link_framer #(
   logic header_ok;
   logic [11:0] header_halves;
   logic n_rb_set;
+  logic [5:0] n_rb_local;
 
   always_ff @(posedge link_clk) begin
     header_halves <= {n_rb, 6'd0} + {1'b0, n_rb, 5'd0};
     n_rb_set <= (n_rb != '0);
+    n_rb_local <= n_rb;
   end
 
-  assign header_ok = (sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK)) && (sw[49:44] == n_rb) && n_rb_set;
+  assign header_ok = (sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK)) && (sw[49:44] == n_rb_local) && n_rb_set;
 
   frame_state_t state;
   logic [11:0] remaining;
@@ -119,17 +121,17 @@ module link_framer #(
   assign crc_match = (sw[79:48] == ~crc);
   assign crc_now = (phase == 2'd0) ? (state == F_HEADER || state == F_PAYLOAD) : crc_on;
 
+  // the chunk of the coming phase is picked a cycle ahead, so that the
+  // data's share starts from a register and not from the chunk multiplexer
   logic [19:0] chunk;
 
-  always_comb
-    case (phase)
-      2'd0: chunk = sw[79:60];
-      2'd1: chunk = sw[59:40];
-      2'd2: chunk = sw[39:20];
-      default: chunk = sw[19:0];
-    endcase
-
   always_ff @(posedge link_clk) begin
+    case (phase)
+      2'd3: chunk <= lane_words[79:60];
+      2'd0: chunk <= sw[59:40];
+      2'd1: chunk <= sw[39:20];
+      default: chunk <= sw[19:0];
+    endcase
     chunk_term <= crc_step('0, chunk);
   end
 
@@ -160,7 +162,8 @@ module link_framer #(
   logic end_good;
   logic [15:0] held_half;
   logic [31:0] source_data;
-  logic refused;
+  logic fifo_room;
+  logic blocked;
   logic end_sent;
 
   always_comb begin
@@ -174,26 +177,36 @@ module link_framer #(
     endcase
   end
 
-  assign refused = fifo_valid && !fifo_ready;
-  assign end_sent = fifo_valid && fifo_ready && fifo_data[35];
+  // The FIFO keeps three words in hand, so fifo_ready allows a word two
+  // cycles later. It is copied into a register here and the word is then
+  // registered against the copy, which keeps the wire from the FIFO's write
+  // side out of the word enables. A word is never refused for room, and a
+  // flush that closes the FIFO shows as no room.
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) fifo_room <= 1'b0;
+    else fifo_room <= fifo_ready;
+  end
+
+  assign blocked = source != SOURCE_NONE && frame_open && !fifo_room;
+  assign end_sent = fifo_valid && fifo_data[35];
 
   always_ff @(posedge link_clk) begin
     if (phase == 2'd1 && source == SOURCE_01) held_half <= half[4];
   end
 
-  // a refused write cuts the frame, and one failed end word reports it once there is room
+  // a word without room cuts the frame, and one failed end word reports it once there is room
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst) begin
       fifo_valid <= 1'b0;
       fifo_data <= '0;
     end else begin
       fifo_valid <= 1'b0;
-      if (source != SOURCE_NONE && frame_open && !refused) begin
+      if (source != SOURCE_NONE && frame_open && fifo_room) begin
         fifo_valid <= 1'b1;
         if (source == SOURCE_END) fifo_data <= {end_good ? WORD_END_GOOD : WORD_END_BAD, 34'd0};
         else if (source == SOURCE_HEADER) fifo_data <= {WORD_HEADER, 2'd0, source_data};
         else fifo_data <= {WORD_ELEMENT, 2'd0, source_data};
-      end else if ((end_pending || refused) && !end_sent) begin
+      end else if (end_pending && !end_sent && fifo_room) begin
         fifo_valid <= 1'b1;
         fifo_data <= {WORD_END_BAD, 34'd0};
       end
@@ -217,7 +230,7 @@ module link_framer #(
       source <= SOURCE_NONE;
       for (int k = 0; k < 2; k++) source_next[k] <= SOURCE_NONE;
     end else begin
-      if (refused || (frame_open && !active)) begin
+      if (blocked || (frame_open && !active)) begin
         frame_open <= 1'b0;
         end_pending <= 1'b1;
       end else if (end_sent) begin

@@ -1,7 +1,8 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE := $(ROOT)/tb/unit/detector
 BUILD := $(ROOT)/build/detector
-RTL := $(ROOT)/rtl/pucch_pkg.sv $(ROOT)/rtl/detector/detector_pkg.sv $(ROOT)/rtl/detector/detector_weight.sv $(ROOT)/rtl/detector.sv
+RTL := $(ROOT)/rtl/pucch_pkg.sv $(ROOT)/rtl/common/ebr_primitive.sv $(ROOT)/rtl/common/ebr_registered_ram.sv \
+       $(ROOT)/rtl/detector/detector_pkg.sv $(ROOT)/rtl/detector/detector_weight.sv $(ROOT)/rtl/detector.sv
 SEED ?= 1
 FREQ ?= 100
 CASE := $(BUILD)/case-$(SEED)

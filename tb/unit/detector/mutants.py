@@ -54,7 +54,8 @@ MUTANTS = [
      "shift_overflow ? '1 : shift_value;\n        2'd1", "shift_value;\n        2'd1"),
 ]
 
-RTL = ["rtl/pucch_pkg.sv", "rtl/detector/detector_pkg.sv", "rtl/detector/detector_weight.sv", "rtl/detector.sv"]
+RTL = ["rtl/pucch_pkg.sv", "rtl/common/ebr_primitive.sv", "rtl/common/ebr_registered_ram.sv",
+       "rtl/detector/detector_pkg.sv", "rtl/detector/detector_weight.sv", "rtl/detector.sv"]
 
 
 def run(command, log):

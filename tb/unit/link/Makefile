@@ -11,7 +11,8 @@ WAIVERS := $(HERE)/lint.vlt $(wildcard $(COMMON_DIR)/waiver.vlt)
 ECP5 := $(addprefix $(ROOT)/sim/ecp5/,iddrx2f.sv delayf.sv eclksyncb.sv clkdivf.sv)
 PKG := $(ROOT)/rtl/pucch_pkg.sv
 LINK_RTL := $(PKG) $(wildcard $(ROOT)/rtl/link/*.sv) $(ROOT)/rtl/link_receiver.sv
-BUFFER_RTL := $(PKG) $(ROOT)/rtl/alignment_buffer.sv
+EBR := $(ROOT)/rtl/common/ebr_primitive.sv $(ROOT)/rtl/common/ebr_registered_ram.sv
+BUFFER_RTL := $(PKG) $(EBR) $(ROOT)/rtl/alignment_buffer.sv
 CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-ZERODLY -j 8
@@ -61,7 +62,7 @@ $(BUILD)/vl_buffer/sim: $(BUFFER_RTL) $(HERE)/tb_alignment_buffer.sv
 $(BUILD)/vl_link/sim: $(LINK_RTL) $(BUFFER_RTL) $(COMMON) $(ECP5) $(HERE)/tb_link_receiver.sv
 	@mkdir -p $(BUILD)/vl_link
 	$(VERILATOR) --top-module tb_link_receiver -Mdir $(BUILD)/vl_link/obj -o ../sim \
-	  $(LINK_RTL) $(ROOT)/rtl/alignment_buffer.sv $(COMMON) $(ECP5) $(HERE)/tb_link_receiver.sv \
+	  $(LINK_RTL) $(EBR) $(ROOT)/rtl/alignment_buffer.sv $(COMMON) $(ECP5) $(HERE)/tb_link_receiver.sv \
 	  > $(BUILD)/vl_link/build.log 2>&1 || (tail -20 $(BUILD)/vl_link/build.log; exit 1)
 
 $(BUILD)/iv/buffer.vvp: $(BUFFER_RTL) $(HERE)/tb_alignment_buffer.sv
