@@ -48,7 +48,10 @@ access to another offset get status ADDRESS. A write to ``MDIO_COMMAND`` gets
 REFUSED while a frame runs or while the PHY is held in reset, and nothing is
 sent. Writing 1 to ``PHY_CONTROL`` [0] pulls ``eth_phy_rst_n`` low for
 ``PHY_RESET_CYCLES`` cycles, and the bit reads 1 until the pulse ends. A
-write during a pulse starts it again.
+write during a pulse starts it again. A write while a frame runs holds the
+pulse back until the frame has ended, so a pulse never falls inside a frame.
+The bit reads 1 from the write on, and commands are REFUSED while the pulse
+waits as well.
 
 MDIO
 ----
@@ -88,16 +91,26 @@ After configuration ``eth_phy_rst_n`` is low for ``PHY_RESET_CYCLES``
 cycles, and ``PHY_CONTROL`` holds 0. These registers, the reset counter and
 the delay stepping take their values from the configuration only and ignore
 ``dp_rst``. A reset of the register domain therefore neither pulses the PHY
-reset nor changes the receive setting, which would drop the host link. The
-MDIO master does reset. ``dp_rst`` stops a frame at once with MDC low and
-MDIO released, and clears ``MDIO_STATUS``. If MDC is high at that moment,
-its high time is cut short.
+reset nor changes the receive setting, which would drop the host link.
 
-A PHY that was cut off inside a read frame by ``dp_rst`` still drives its
-remaining bits on the next MDC edges, which fall into the preamble of the
-next frame. That frame may be lost or read as no PHY, so the host repeats the
-first command after such a reset. A PHY reset pulse does not stop a running
-frame either. The frame goes on and its result is not valid.
+The MDIO frame engine and the MDC divider are also set by the configuration
+only, and ``dp_rst`` never cuts a frame. A clause 22 PHY cannot tell that a
+master gave up, so it would take the ones of the next preamble as the missing
+bits of a write. A write of 0x1140 to register 0 cut after its first data bit
+would then write 0x7FFF, which powers the PHY down and isolates it, and the
+host could no longer reach the device.
+
+A frame that is running when ``dp_rst`` is asserted goes on to its end with
+the normal MDC and MDIO timing. The reset takes effect on ``MDIO_STATUS``
+when MDC has fallen after the last bit, within one frame time of the reset:
+
+* [16] reads 1 until then, and commands get REFUSED.
+* [15:0] and [17] keep their previous values until then and are cleared at
+  the end of the frame. The result of the frame is dropped, because its
+  request lost its response with the reset.
+
+Without a running frame ``dp_rst`` clears ``MDIO_STATUS`` at once. The host
+waits for [16] to read 0 before its first command after a reset.
 
 Receive delay
 -------------

@@ -63,22 +63,30 @@ module phy_management
   // initial values at configuration only, so that the host link survives a
   // reset of the register domain.
   logic [RESET_BITS-1:0] reset_count;
+  logic                  reset_pending;
+  logic                  pulse_running;
   logic [6:0]            rx_delay_taps;
 
   initial begin
     reset_count = RESET_BITS'(PHY_RESET_CYCLES);
+    reset_pending = 1'b0;
     eth_phy_rst_n = 1'b0;
     rx_fpga_delay = 1'b0;
     rx_delay_taps = '0;
   end
 
-  assign phy_in_reset = reset_count != '0;
+  assign pulse_running = reset_count != '0;
+  assign phy_in_reset = pulse_running || reset_pending;
 
+  // a pulse asked for during a frame waits for the frame to end
   always_ff @(posedge dp_clk) begin
-    if (control_write && reg_wdata[0]) begin
+    if (control_write && reg_wdata[0] && mdio_busy) begin
+      reset_pending <= 1'b1;
+    end else if (control_write && reg_wdata[0] || reset_pending && !mdio_busy) begin
+      reset_pending <= 1'b0;
       reset_count <= RESET_BITS'(PHY_RESET_CYCLES);
       eth_phy_rst_n <= 1'b0;
-    end else if (phy_in_reset) begin
+    end else if (pulse_running) begin
       reset_count <= reset_count - 1'b1;
       if (reset_count == RESET_BITS'(1)) eth_phy_rst_n <= 1'b1;
     end
@@ -157,30 +165,37 @@ module phy_management
   logic                               turnaround_high;
   logic [15:0]                        read_data;
   logic                               no_phy;
+  logic                               drop_result;
 
   assign eth_mdc = mdc;
   assign eth_mdio = mdio_drive ? mdio_out : 1'bz;
   assign mdio_in = eth_mdio;
   assign next_bit = bit_index + 1'b1;
 
+  initial begin
+    mdio_busy = 1'b0;
+    mdc = 1'b0;
+    mdio_drive = 1'b0;
+    mdio_out = 1'b1;
+    phase = '0;
+    bit_index = '0;
+    frame_write = 1'b0;
+    frame = '0;
+    read_shift = '0;
+    turnaround_high = 1'b0;
+    read_data = '0;
+    no_phy = 1'b0;
+    drop_result = 1'b0;
+  end
+
   // MDIO changes 8 dp_clk cycles after the rising edge of MDC and is read at
   // the dp_clk edge that raises MDC. The PHY holds its bit from 300 ns after
   // the previous rising edge, so the input needs no synchronizer.
-  always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) begin
-      mdio_busy <= 1'b0;
-      mdc <= 1'b0;
-      mdio_drive <= 1'b0;
-      mdio_out <= 1'b1;
-      phase <= '0;
-      bit_index <= '0;
-      frame_write <= 1'b0;
-      frame <= '0;
-      read_shift <= '0;
-      turnaround_high <= 1'b0;
-      read_data <= '0;
-      no_phy <= 1'b0;
-    end else if (command_write) begin
+  // dp_rst never stops a frame, because a PHY left inside a write would take
+  // the next preamble as its missing data bits. Only the status takes the
+  // reset, once the frame is over.
+  always_ff @(posedge dp_clk) begin
+    if (command_write) begin
       mdio_busy <= 1'b1;
       mdc <= 1'b0;
       mdio_drive <= 1'b1;
@@ -190,8 +205,10 @@ module phy_management
       frame_write <= reg_wdata[26];
       frame <= {2'b01, reg_wdata[26] ? 2'b01 : 2'b10, reg_wdata[25:16],
                 reg_wdata[26] ? 2'b10 : 2'b11, reg_wdata[15:0]};
+      drop_result <= 1'b0;
     end else if (mdio_busy) begin
       phase <= phase + 1'b1;
+      if (dp_rst) drop_result <= 1'b1;
 
       if (phase == RISE_PHASE) begin
         mdc <= 1'b1;
@@ -203,7 +220,10 @@ module phy_management
         mdc <= 1'b0;
         if (bit_index == FRAME_BITS) begin
           mdio_busy <= 1'b0;
-          if (!frame_write) begin
+          if (drop_result || dp_rst) begin
+            read_data <= '0;
+            no_phy <= 1'b0;
+          end else if (!frame_write) begin
             read_data <= read_shift;
             no_phy <= turnaround_high;
           end
@@ -215,6 +235,9 @@ module phy_management
         mdio_out <= (next_bit < 7'd32) ? 1'b1 : frame[~next_bit[4:0]];
         mdio_drive <= next_bit < (frame_write ? FRAME_BITS : TURNAROUND_BIT);
       end
+    end else if (dp_rst) begin
+      read_data <= '0;
+      no_phy <= 1'b0;
     end
   end
 

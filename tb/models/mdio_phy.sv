@@ -137,13 +137,6 @@ module mdio_phy #(
     pull_low = 1'b0;
   endfunction
 
-  // A clause 22 slave cannot see that the master gave up a frame, so a
-  // testbench that aborts one calls this to start again from the preamble.
-  task automatic abandon_frame();
-    drop_frame();
-    lost = 1'b0;
-  endtask
-
   // Each bit is scheduled with the epoch of its frame and a serial number,
   // so a dropped frame cancels its pending bits and equal requests still
   // trigger.

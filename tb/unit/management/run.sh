@@ -35,7 +35,7 @@ run() {
   if [ "$top" = tb_mdio_phy ]; then
     grep -E '^(FAIL|time-out)' "$log" | sed "s/^/$name: /"
   else
-    grep -E '^(FAIL|mdio_phy|expected at the PHY:|time-out|power-up pulse:|frames:)' "$log" | sed "s/^/$name: /"
+    grep -E '^(FAIL|mdio_phy|time-out|power-up pulse:|frames:)' "$log" | sed "s/^/$name: /"
   fi
   if [ -n "$summary" ]; then
     set -- $summary

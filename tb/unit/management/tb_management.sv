@@ -136,6 +136,8 @@ module tb_management #(
   int     mdc_rises = 0;
   int     frame_rises = 0;
   int     mdc_period_errors = 0;
+  longint last_fall = 0;
+  int     rises_in_reset = 0;
 
   always @(posedge dp_clk) begin
     if (eth_mdc === 1'b1 && mdc_before !== 1'b1) begin
@@ -144,8 +146,14 @@ module tb_management #(
         mdc_period_errors++;
         $display("FAIL %0t: MDC period of %0d dp_clk cycles", $realtime, cycles - last_rise);
       end
+      if (eth_phy_rst_n !== 1'b1) begin
+        rises_in_reset++;
+        $display("FAIL %0t: MDC rises while the PHY is held in reset", $realtime);
+      end
       frame_rises++;
       last_rise = cycles;
+    end else if (eth_mdc === 1'b0 && mdc_before === 1'b1) begin
+      last_fall = cycles;
     end
     mdc_before = eth_mdc;
   end
@@ -154,10 +162,12 @@ module tb_management #(
   int pulse_cycles = 0;
   int last_pulse = 0;
   int pulses = 0;
+  longint pulse_start = 0;
   logic reset_before = 1'b0;
 
   always @(posedge dp_clk) begin
     if (eth_phy_rst_n !== 1'b1) begin
+      if (reset_before === 1'b1) pulse_start = cycles;
       pulse_cycles++;
     end else if (reset_before !== 1'b1) begin
       last_pulse = pulse_cycles;
@@ -212,7 +222,6 @@ module tb_management #(
     end
     taken_first = waited == 0;
     @(posedge dp_clk);
-    if (write && address == MDIO_COMMAND) frame_rises = 0;
     @(negedge dp_clk);
     reg_valid = 1'b0;
     waited = 0;
@@ -222,6 +231,10 @@ module tb_management #(
     end
     status = reg_response_valid ? reg_status : 8'hFF;
     value = reg_rdata;
+
+    // the first MDC rise of a frame comes 16 cycles after the command
+    if (write && address == MDIO_COMMAND && status == STATUS_OK) frame_rises = 0;
+
     protocol(reg_response_valid === 1'b1, $sformatf("no response at %h", address));
     @(negedge dp_clk);
     protocol(reg_response_valid === 1'b0, $sformatf("response to %h longer than one cycle", address));
@@ -262,6 +275,19 @@ module tb_management #(
     check(mdio_released(), $sformatf("%s: MDIO %v after the frame", what, eth_mdio));
   endtask
 
+  // MDC rises of an undisturbed frame, taken from the first one
+  int frame_edges = 0;
+
+  function automatic void check_edges(string what);
+    if (frame_edges == 0) begin
+      frame_edges = frame_rises;
+      check(frame_edges >= 64, $sformatf("%s: %0d MDC rises in the first frame", what, frame_edges));
+    end else begin
+      check(frame_rises == frame_edges, $sformatf("%s: %0d MDC rises in the frame, %0d in the first", what,
+                                                  frame_rises, frame_edges));
+    end
+  endfunction
+
   int frames_before;
 
   function automatic int frames();
@@ -275,6 +301,7 @@ module tb_management #(
     read_register(MDIO_STATUS, word, what);
     check(word[16], $sformatf("%s: not busy after the command", what));
     wait_idle(word, what);
+    check_edges(what);
     check(frames() == frames_before + 1, $sformatf("%s: %0d frames seen", what, frames() - frames_before));
     check(phy.last_write && phy.last_phy == address && phy.last_register == index,
           $sformatf("%s: frame seen as %s of %0d.%0d", what, phy.last_write ? "write" : "read",
@@ -288,6 +315,7 @@ module tb_management #(
     frames_before = frames();
     write_register(MDIO_COMMAND, command(1'b0, address, index, 16'h0000), STATUS_OK, what);
     wait_idle(word, what);
+    check_edges(what);
     check(frames() == frames_before + 1, $sformatf("%s: %0d frames seen", what, frames() - frames_before));
     check(!phy.last_write && phy.last_phy == address && phy.last_register == index,
           $sformatf("%s: frame seen as %s of %0d.%0d", what, phy.last_write ? "write" : "read",
@@ -398,6 +426,7 @@ module tb_management #(
     write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'hFFFF), STATUS_REFUSED,
                    "write in the middle of a frame");
     wait_idle(word, "frame with refused commands");
+    check_edges("frame with refused commands");
     check(frames() == started + 1, $sformatf("%0d frames for one accepted command", frames() - started));
     check(phy.register[20] === 16'h1357, $sformatf("register 20 holds %h, 1357 expected", phy.register[20]));
     read_own(5'd20, "read after the refused commands");
@@ -507,100 +536,231 @@ module tb_management #(
     read_own(5'd20, "read after the PHY reset");
   endtask
 
+  // PHY reset asked for during a frame
+  // The pulse must wait until the last MDC edge of the frame, and it is
+  // allowed to start up to two MDC periods later.
+  task automatic check_late_pulse(int pulses_before, int phy_pulses, string what);
+    longint limit = cycles + FRAME_CYCLES + 2 * RESET_CYCLES;
+
+    while ((pulses == pulses_before || eth_phy_rst_n !== 1'b1) && cycles < limit) @(posedge dp_clk);
+    @(posedge dp_clk);
+    check(pulses == pulses_before + 1, $sformatf("%s: %0d PHY reset pulses", what, pulses - pulses_before));
+    check(last_pulse == RESET_CYCLES, $sformatf("%s: pulse of %0d cycles, %0d expected", what, last_pulse,
+                                                RESET_CYCLES));
+    check(pulse_start > last_fall && pulse_start <= last_fall + 64,
+          $sformatf("%s: pulse started %0d cycles after the last MDC fall", what, pulse_start - last_fall));
+    check(phy.reset_pulses == phy_pulses + 1, $sformatf("%s: PHY saw no reset pulse", what));
+  endtask
+
+  task automatic test_phy_reset_in_frame();
+    logic [31:0] control;
+    logic [31:0] word;
+    int          started = frames();
+    int          writes = phy.writes;
+    int          pulses_before = pulses;
+    int          phy_pulses = phy.reset_pulses;
+    string       what = "PHY reset during a write";
+
+    read_register(PHY_CONTROL, control, what);
+    write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'h7531), STATUS_OK, what);
+    repeat (FRAME_CYCLES / 3) @(posedge dp_clk);
+    write_register(PHY_CONTROL, control & 32'h0000_7F02 | 32'd1, STATUS_OK, what);
+    check(eth_phy_rst_n === 1'b1, $sformatf("%s: pulse started inside the frame", what));
+    write_register(MDIO_COMMAND, command(1'b0, OWN, 5'd2, 16'h0), STATUS_REFUSED, what);
+    check_late_pulse(pulses_before, phy_pulses, what);
+    check(frames() == started + 1 && phy.writes == writes + 1 && phy.last_data === 16'h7531,
+          $sformatf("%s: %0d frames, PHY received %h", what, frames() - started, phy.last_data));
+    check_edges(what);
+    read_register(PHY_CONTROL, word, what);
+    check(!word[0] && word[14:0] == (control[14:0] & 15'h7F02),
+          $sformatf("%s: PHY_CONTROL %h after the pulse, %h before", what, word, control));
+    read_own(5'd20, "read after the PHY reset during a write");
+  endtask
+
   // dp_clk reset in the middle of a frame
-  int expected_violations = 0;
+  logic [31:0] kept_control;
+  int          kept_loads;
 
-  task automatic abort_frame(bit write, int edges, bit mdc_high, string what);
-    int     rises;
-    int     clock_errors = phy.count(phy.CLOCK);
-    longint limit;
+  function automatic void check_kept(logic [31:0] control, string what);
+    check(control[14:0] == (kept_control[14:0] & 15'h7F02) && rx_fpga_delay === kept_control[1],
+          $sformatf("%s: PHY_CONTROL %h, %h before", what, control, kept_control));
+    check(delay.tap == int'(kept_control[14:8]) && loads == kept_loads,
+          $sformatf("%s: DELAYF at tap %0d, %0d LOADN pulses", what, delay.tap, loads - kept_loads));
+  endfunction
 
-    write_register(MDIO_COMMAND, command(write, OWN, 5'd21, 16'hBEEF), STATUS_OK, what);
-    rises = mdc_rises;
+  // reset after a number of MDC rises, past the end of the frame if long
+  task automatic reset_in_frame(bit write, logic [4:0] address, logic [4:0] index, logic [15:0] data,
+                                int edges, bit mdc_high, bit long_reset, bit phy_reset, string what);
+    logic [31:0] word;
+    logic [31:0] control;
+    logic [7:0]  status;
+    logic [15:0] expected;
+    int          started;
+    int          violations = phy.violations;
+    int          pulses_before = pulses;
+    int          phy_pulses = phy.reset_pulses;
+    longint      limit;
+
+    // status of an absent PHY, which the reset must clear
+    mdio_read(OTHER, 5'd1, word, $sformatf("%s: status before", what));
+    check(word[17] && word[15:0] == 16'hFFFF, $sformatf("%s: MDIO_STATUS %h before the reset", what, word));
+    started = frames();
+
+    expected = phy.register[index] & phy.read_only(index) | data & ~phy.read_only(index);
+    write_register(MDIO_COMMAND, command(write, address, index, data), STATUS_OK, what);
     limit = cycles + FRAME_CYCLES;
-    while (mdc_rises < rises + edges && cycles < limit) @(posedge dp_clk);
+    while (frame_rises < edges && cycles < limit) @(posedge dp_clk);
     if (!mdc_high)
       while (eth_mdc !== 1'b0 && cycles < limit) @(posedge dp_clk);
     repeat (3) @(posedge dp_clk);
-    check(!mdio_released() && eth_mdc === mdc_high, $sformatf("%s: frame not in progress", what));
+    check(frame_rises == edges && eth_mdc === mdc_high,
+          $sformatf("%s: %0d MDC rises and MDC %b at the reset", what, frame_rises, eth_mdc));
 
     @(negedge dp_clk);
     dp_rst = 1'b1;
-    phy.abandon_frame();
-    repeat (8) begin
-      @(posedge dp_clk);
-      #1;
-      protocol(eth_mdc === 1'b0 && mdio_released(), $sformatf("%s: MDC %b, MDIO %v in reset", what,
-                                                             eth_mdc, eth_mdio));
-    end
-    check(eth_mdc === 1'b0 && mdio_released(), $sformatf("%s: MDC low and MDIO released in reset", what));
+    repeat (long_reset ? FRAME_CYCLES / 2 : 8) @(posedge dp_clk);
 
-    // MDC cut short by the reset is the one violation the PHY must see
-    if (mdc_high) begin
-      check(phy.count(phy.CLOCK) == clock_errors + 1,
-            $sformatf("%s: %0d short MDC pulses at the PHY", what, phy.count(phy.CLOCK) - clock_errors));
-      expected_violations += phy.count(phy.CLOCK) - clock_errors;
+    // finish of the frame
+    if (long_reset) begin
+      check(frames() == started + 1 && eth_mdc === 1'b0 && mdio_released(),
+            $sformatf("%s: frame not over within the reset", what));
+      access(1'b0, MDIO_STATUS, 32'd0, status, word, 1'b1);
+      check(status == STATUS_OK && word == 32'd0,
+            $sformatf("%s: status in the first cycle after the reset %0d, %h", what, status, word));
+    end else begin
+      access(1'b0, MDIO_STATUS, 32'd0, status, word, 1'b1);
+      check(status == STATUS_OK && word[16],
+            $sformatf("%s: status in the first cycle after the reset %0d, %h", what, status, word));
+      write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, 16'hFFFF), STATUS_REFUSED,
+                     $sformatf("%s: command while the frame finishes", what));
+      read_register(PHY_CONTROL, control, what);
+      check_kept(control, $sformatf("%s: while the frame finishes", what));
+      if (phy_reset) begin
+        write_register(PHY_CONTROL, control & 32'h0000_7F02 | 32'd1, STATUS_OK, what);
+        check(eth_phy_rst_n === 1'b1, $sformatf("%s: pulse started inside the frame", what));
+      end
+      limit = cycles + FRAME_CYCLES;
+      do read_register(MDIO_STATUS, word, what);
+      while (word[16] && cycles < limit);
+      check(word == 32'd0, $sformatf("%s: MDIO_STATUS %h after the frame", what, word));
     end
+
+    // frame at the PHY
+    // A command can be taken as soon as busy falls, so MDIO must be free by
+    // then and not only 400 ns later as in wait_idle.
+    check(eth_mdc === 1'b0 && mdio_released(), $sformatf("%s: MDC %b, MDIO %v after the frame", what, eth_mdc,
+                                                         eth_mdio));
+    check(frames() == started + 1, $sformatf("%s: %0d frames seen", what, frames() - started));
+    check(phy.last_write == write && phy.last_phy == address && phy.last_register == index,
+          $sformatf("%s: frame seen as %s of %0d.%0d", what, phy.last_write ? "write" : "read",
+                    phy.last_phy, phy.last_register));
+    if (write && address == OWN)
+      check(phy.last_data === data && (phy_reset || phy.register[index] === expected),
+            $sformatf("%s: PHY received %h, register %0d holds %h", what, phy.last_data, index,
+                      phy.register[index]));
+    check(frame_rises == frame_edges, $sformatf("%s: %0d MDC rises in the frame, %0d expected", what,
+                                                frame_rises, frame_edges));
+    check(phy.violations == violations, $sformatf("%s: %0d violations at the PHY", what,
+                                                  phy.violations - violations));
+
+    // next command right after the frame
+    if (phy_reset) begin
+      check_late_pulse(pulses_before, phy_pulses, what);
+    end else begin
+      check(pulses == pulses_before && eth_phy_rst_n === 1'b1 && phy.reset_pulses == phy_pulses,
+            $sformatf("%s: PHY reset pulsed", what));
+      started = frames();
+      write_register(MDIO_COMMAND, command(1'b1, OWN, 5'd20, ~data), STATUS_OK,
+                     $sformatf("%s: command right after the frame", what));
+      wait_idle(word, what);
+      check_edges(what);
+      check(frames() == started + 1 && phy.last_write && phy.last_data === ~data &&
+            phy.register[20] === ~data,
+            $sformatf("%s: next command wrote %h, register 20 holds %h", what, phy.last_data,
+                      phy.register[20]));
+    end
+    read_register(PHY_CONTROL, control, what);
+    check_kept(control, $sformatf("%s: after the frame", what));
   endtask
 
   task automatic test_dp_reset();
     logic [31:0] word;
-    logic [31:0] control;
     logic [7:0]  status;
-    int          phy_pulses;
-    int          pulses_before;
-    int          loads_before;
     int          rises;
 
     set_control(32'h0000_5502, "taps before the dp_clk reset");
+    read_register(PHY_CONTROL, kept_control, "control before the dp_clk resets");
+    kept_loads = loads;
 
-    // status holds data and the absent flag
-    mdio_read(5'd0, 5'd3, word, "absent PHY before the dp_clk reset");
-    check(word[17], "absent flag before the dp_clk reset");
-    phy_pulses = phy.reset_pulses;
-    pulses_before = pulses;
-    loads_before = loads;
-
-    abort_frame(1'b0, 43, 1'b0, "read aborted in the register address");
+    // reset with no frame
+    read_own(5'd3, "read before an idle dp_clk reset");
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    repeat (8) begin
+      @(posedge dp_clk);
+      #1;
+      protocol(eth_mdc === 1'b0 && mdio_released(), $sformatf("idle reset: MDC %b, MDIO %v in reset", eth_mdc,
+                                                             eth_mdio));
+    end
+    check(eth_mdc === 1'b0 && mdio_released(), "idle reset: MDC low and MDIO released in reset");
     access(1'b0, MDIO_STATUS, 32'd0, status, word, 1'b1);
     check(status == STATUS_OK && word == 32'd0,
           $sformatf("status read in the first cycle after the reset: %0d, %h", status, word));
     if (taken_first) $display("first access after the reset taken at the first edge");
     else $display("first access after the reset taken at a later edge");
+    frames_before = frames();
     rises = mdc_rises;
-    repeat (FRAME_CYCLES / 4) begin
-      @(posedge dp_clk);
-      if (eth_mdc !== 1'b0 || !mdio_released()) break;
-    end
-    check(mdc_rises == rises && eth_mdc === 1'b0 && mdio_released(), "MDC and MDIO idle after the reset");
-    read_register(PHY_CONTROL, control, "control after the dp_clk reset");
-    check(control[14:8] == 7'h55 && control[1] && !control[0],
-          $sformatf("PHY_CONTROL %h after the dp_clk reset, 5502 expected", control));
-    check(rx_fpga_delay === 1'b1 && delay.tap == 'h55 && loads == loads_before,
-          "receive delay kept through the dp_clk reset");
-    read_own(5'd3, "read after the aborted read");
+    repeat (FRAME_CYCLES / 4) @(posedge dp_clk);
+    check(mdc_rises == rises && frames() == frames_before && eth_mdc === 1'b0 && mdio_released(),
+          "MDC and MDIO idle after the reset");
 
-    abort_frame(1'b1, 52, 1'b0, "write aborted in the data");
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    repeat (8) @(posedge dp_clk);
+    frames_before = frames();
     access(1'b1, MDIO_COMMAND, command(1'b1, OWN, 5'd21, 16'h0F0F), status, word, 1'b1);
     check(status == STATUS_OK, $sformatf("command in the first cycle after the reset: status %0d", status));
-    if (taken_first) $display("first access after the reset taken at the first edge");
-    else $display("first access after the reset taken at a later edge");
     wait_idle(word, "command in the first cycle after the reset");
-    check(phy.last_write && phy.last_data === 16'h0F0F && phy.register[21] === 16'h0F0F,
+    check(frames() == frames_before + 1 && phy.last_write && phy.last_data === 16'h0F0F &&
+          phy.register[21] === 16'h0F0F,
           $sformatf("command after the reset wrote %h, register 21 holds %h", phy.last_data, phy.register[21]));
-    read_register(PHY_CONTROL, control, "control after the second dp_clk reset");
-    check(control[14:8] == 7'h55 && control[1], $sformatf("PHY_CONTROL %h after the second reset", control));
 
-    $display("expected at the PHY: one short MDC pulse from the next reset");
-    abort_frame(1'b0, 20, 1'b1, "read aborted in the preamble with MDC high");
-    access(1'b0, PHY_CONTROL, 32'd0, status, control, 1'b1);
-    check(status == STATUS_OK && control[14:8] == 7'h55 && control[1],
-          $sformatf("control read in the first cycle after the third reset: %0d, %h", status, control));
-    read_own(5'd2, "read after the third reset");
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    repeat (8) @(posedge dp_clk);
+    access(1'b0, PHY_CONTROL, 32'd0, status, word, 1'b1);
+    check(status == STATUS_OK, $sformatf("control read in the first cycle after the reset: %0d", status));
+    check_kept(word, "control read in the first cycle after the reset");
 
-    check(eth_phy_rst_n === 1'b1 && pulses == pulses_before && phy.reset_pulses == phy_pulses,
-          "no PHY reset pulse from a dp_clk reset");
-    check(loads == loads_before && delay.tap == 'h55, "delay taps kept through both resets");
+    // writes cut at each field
+    mdio_write(OWN, 5'd0, 16'h3100, "register 0 before the reset cases");
+    reset_in_frame(1'b1, OWN, 5'd0, 16'h1140, 49, 1'b0, 1'b0, 1'b0, "write reset after its first data bit");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'h1357, 10, 1'b0, 1'b0, 1'b0, "write reset in the preamble");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'hC3A5, 20, 1'b1, 1'b0, 1'b0,
+                   "write reset in the preamble with MDC high");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'h0001, 38, 1'b0, 1'b0, 1'b0, "write reset in the PHY address");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'h8000, 43, 1'b1, 1'b0, 1'b0,
+                   "write reset in the register address with MDC high");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'h2D4B, 47, 1'b0, 1'b0, 1'b0, "write reset in the turnaround");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'hE817, 58, 1'b1, 1'b0, 1'b0, "write reset in the data with MDC high");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'h6B9C, 60, 1'b0, 1'b1, 1'b0, "write reset past the end of the frame");
+    reset_in_frame(1'b1, OTHER, 5'd20, 16'h0000, 52, 1'b0, 1'b0, 1'b0,
+                   "write to an absent PHY reset in the data");
+    reset_in_frame(1'b1, OWN, 5'd20, 16'h4242, 30, 1'b0, 1'b0, 1'b1, "write reset with a PHY reset request");
+
+    // reads cut at each field, whose result must not reach MDIO_STATUS
+    reset_in_frame(1'b0, OWN, 5'd3, 16'h0000, 5, 1'b0, 1'b0, 1'b0, "read reset in the preamble");
+    reset_in_frame(1'b0, OWN, 5'd3, 16'h0000, 40, 1'b1, 1'b0, 1'b0,
+                   "read reset in the PHY address with MDC high");
+    reset_in_frame(1'b0, OWN, 5'd3, 16'h0000, 44, 1'b0, 1'b0, 1'b0, "read reset in the register address");
+    reset_in_frame(1'b0, OWN, 5'd3, 16'h0000, 47, 1'b1, 1'b0, 1'b0,
+                   "read reset in the turnaround with MDC high");
+    reset_in_frame(1'b0, OTHER, 5'd3, 16'h0000, 48, 1'b0, 1'b0, 1'b0,
+                   "read of an absent PHY reset in the turnaround");
+    reset_in_frame(1'b0, OWN, 5'd3, 16'h0000, 55, 1'b0, 1'b0, 1'b0, "read reset in the data");
+    reset_in_frame(1'b0, OWN, 5'd2, 16'h0000, 62, 1'b0, 1'b0, 1'b1, "read reset with a PHY reset request");
+    reset_in_frame(1'b0, OWN, 5'd3, 16'h0000, 63, 1'b1, 1'b1, 1'b0, "read reset past the end of the frame");
+    read_own(5'd2, "read after the dp_clk resets");
   endtask
 
   initial begin
@@ -617,11 +777,12 @@ module tb_management #(
     test_control();
     test_unlisted();
     test_phy_reset();
+    test_phy_reset_in_frame();
     test_dp_reset();
 
     repeat (100) @(posedge dp_clk);
-    check(phy.violations == expected_violations,
-          $sformatf("%0d violations at the PHY, %0d expected", phy.violations, expected_violations));
+    check(phy.violations == 0, $sformatf("%0d violations at the PHY", phy.violations));
+    check(rises_in_reset == 0, $sformatf("%0d MDC rises while the PHY is held in reset", rises_in_reset));
     check(accepted == responses && extra_responses == 0,
           $sformatf("%0d requests accepted, %0d responses", accepted, responses));
     check(mdc_period_errors == 0, "MDC period of 32 dp_clk cycles");

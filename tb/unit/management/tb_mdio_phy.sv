@@ -338,6 +338,19 @@ module tb_mdio_phy #(
     check(phy.register[20] === 16'h7777, "frames at the timing limits written");
     nominal_timing();
 
+    // A write cut after its first data bit takes 15 ones of the next
+    // preamble as its data, and the next frame is lost to a short preamble.
+    snapshot();
+    build(32, 1'b1, OWN, 5'd0, 16'h1140);
+    bit_count = preamble + DATA_BIT + 1;
+    run_frame();
+    check(phy.register[0] === 16'h1140, "register 0 changed by a cut write");
+    write_frame(OWN, 5'd20, 16'h0F0F);
+    expect_only(phy.PREAMBLE, "frame after a cut write");
+    check(phy.register[0] === 16'h7FC0 && phy.last_register == 5'd0 && phy.last_data === 16'h7FFF,
+          $sformatf("cut write of 1140: register 0 holds %h, %h written", phy.register[0], phy.last_data));
+    check(phy.register[20] === 16'h7777, "frame after a cut write taken");
+
     // reset
     snapshot();
     phy_rst_n = 1'b0;
