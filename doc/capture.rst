@@ -34,9 +34,17 @@ header says) or 3 missing. Elements that did not arrive are written as zero.
 The frames of the two links are paired by slot and symbol. A frame whose
 partner has not begun after 2,900 ``dp_clk`` cycles (1.08 symbol periods), or
 whose lane is nearly full, is recorded alone with its partner missing. Each
-lane holds 512 words, so frames of 40 RBs pair for link skews up to about 0.95
-symbol periods. Until the first pair after arming, an older frame without a
-partner is dropped.
+lane holds 1,024 words, more than two frames of one antenna at 40 RBs, so
+frames pair for any link skew up to the 2,900-cycle limit, which covers the
+one symbol of skew that the links may have.
+
+Until the first pair after arming, a frame without a partner that began
+within 2,900 ``dp_clk`` cycles after arming took effect can be dropped,
+because it may be the late half of a pair that began before arming. Frames
+that began later follow the rule above from the start. With one link down at
+arming, the records therefore hold the other antenna alone, one per symbol,
+each is counted in ``PARTNER_MISSING``, and a trigger on a tag that is not
+good fires on the first of them.
 
 Ring and trigger
 ~~~~~~~~~~~~~~~~
@@ -156,16 +164,27 @@ Writes to ``ANTENNA_A``, ``ANTENNA_B``, ``TRIGGER_MATCH``, ``POST_TRIGGER`` and
 ``READ_ADDRESS``, reads of ``READ_DATA`` and an arm are REFUSED while the state
 is recording or triggered. An arm is also REFUSED until the memory is ready.
 Arming clears the pointers and counters. An abort stops the capture and keeps
-what was written. A trigger outside recording does nothing. Every address of
-the ``READ_DATA`` window returns the next word, so a burst read of up to 256
-words returns consecutive words. A reset of ``mem_clk`` returns every register
-to its reset value and the state to idle.
+what was written, and the state returns to idle. A trigger outside recording
+does nothing. Every address of the ``READ_DATA`` window returns the next word,
+so a burst read of up to 256 words returns consecutive words. A reset of
+``mem_clk`` returns every register to its reset value and the state to idle.
+
+A reset of ``dp_clk`` while the state is recording or triggered stops the
+capture as an abort does, except that the state becomes done.
+``WRITE_POINTER``, ``TRIGGER_POINTER``, ``LAST_TAG`` and the counters keep
+their values, and nothing written after the reset began is counted as a
+record. Words of the record that was cut by the reset can lie after
+``LAST_TAG`` and belong to no record. The ``mem_clk`` side learns of the reset
+through a two-flop synchronizer, and the lanes take no frames until it has
+stopped the capture.
 
 Rows for the clock crossings table in specification.rst:
 
 ====================  ================  ===========================  ==========
 ``dp_clk``            ``mem_clk``       capture register requests    10 ns
                                         and responses, async FIFOs
+``dp_clk``            ``mem_clk``       capture abort on dp_clk      10 ns
+                                        reset, 2 flops
 ``mem_clk``           ``dp_clk``        recording flag and reset,    10 ns
                                         2 flops
 ``mem_clk``           ``dp_clk``        antenna selection and        10 ns

@@ -254,6 +254,14 @@ gap (0.31 periods), that is from 2.31 periods. The margin is 0.07 periods
 ends at most 2.24 periods after its completion as well, because the start of
 every symbol is held to the same 1.05-period limit.
 
+An engine whose link has no good frame for the symbol (the link is invalid
+for the slot or not in the active set) still reads its buffer, and its data is
+not used. It is given the buffer slot of the link's last frame that ended,
+good or failed. A frame in progress at the symbol start began less than 0.69
+periods before it, and the link writes that buffer slot again two headers
+later, at least 1.31 periods after the start. The read takes at most 1.19
+periods, so no engine reads a buffer slot while its link writes it.
+
 Frame watchdog
 ~~~~~~~~~~~~~~
 
@@ -303,6 +311,12 @@ cycles (default 2,812, 1.05 periods) after the first link completed it. Every
 link that is still valid and has not completed (n, s) then becomes invalid for
 slot n. The sequencer does not wait for an invalid link. The first symbol after
 a reset is symbol 0 of the first slot that the links announce.
+
+When an active link delivers symbol 0 of a slot later than the one the
+sequencer is about to start, the links have skipped slots. Once the slot
+before has closed, the sequencer gives up the symbol 0 it prepared, takes the
+announced slot and starts it by the same rule. The page of the skipped slot
+and a pending page for the announced slot are dropped (`Commit`_).
 
 Symbol processing
 ~~~~~~~~~~~~~~~~~
@@ -923,6 +937,8 @@ From                  To                Signals and method           Bound
 ``dp_clk``            ``mem_clk``       capture elements, FIFO       10 ns
 ``dp_clk``            ``mem_clk``       capture register requests    10 ns
                                         and responses, async FIFOs
+``dp_clk``            ``mem_clk``       capture abort on ``dp_clk``  10 ns
+                                        reset, 2 flops
 ``mem_clk``           ``dp_clk``        recording flag and reset,    10 ns
                                         2 flops
 ``mem_clk``           ``dp_clk``        antenna selection and        10 ns

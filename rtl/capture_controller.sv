@@ -40,8 +40,9 @@ module capture_controller
 );
   localparam int PW = ROW_BITS + 11;
   localparam int BLOCK_BITS = ROW_BITS + 8;
-  localparam int LANE_LOG2 = 9;
+  localparam int LANE_LOG2 = 10;
   localparam int FIFO_LOG2 = 9;
+  localparam int PARTNER_WAIT = 2900;
 
   // selection, held in mem_clk registers that stay steady while live
   logic [3:0]  antenna_a_mem, antenna_b_mem;
@@ -56,15 +57,28 @@ module capture_controller
   logic [3:0]  antenna_a, antenna_b;
   logic [21:0] trigger_match;
 
+  // The flag is kept out of dp_rst, so that it still shows a live capture
+  // after a dp_clk reset and the abort below waits for the mem_clk side.
   sync_bits u_live_sync (
     .clk(dp_clk),
-    .rst(dp_rst),
+    .rst(1'b0),
     .d(recording),
     .q(live_dp)
   );
 
+  // A dp_clk reset aborts a live capture. The lanes stay off until the
+  // mem_clk side has stopped, so no record begun after the reset is written.
+  logic reset_abort;
+
   always_ff @(posedge dp_clk) begin
-    if (dp_rst || !live_dp) begin
+    if (dp_rst)
+      reset_abort <= 1'b1;
+    else if (!live_dp)
+      reset_abort <= 1'b0;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    if (dp_rst || !live_dp || reset_abort) begin
       selection_taken <= 1'b0;
       enable <= 1'b0;
     end else begin
@@ -78,15 +92,31 @@ module capture_controller
     end
   end
 
+  // frames begun in the first PARTNER_WAIT cycles may be dropped unpaired
+  localparam int WINDOW_BITS = $clog2(PARTNER_WAIT + 1);
+
+  logic [WINDOW_BITS-1:0] since_enable;
+  logic                   window;
+
+  assign window = since_enable != WINDOW_BITS'(PARTNER_WAIT);
+
+  always_ff @(posedge dp_clk) begin
+    if (!enable)
+      since_enable <= '0;
+    else if (window)
+      since_enable <= since_enable + 1'b1;
+  end
+
   // antenna lanes
   logic                 a_valid, a_ready, b_valid, b_ready;
-  logic [33:0]          a_data, b_data;
+  logic [34:0]          a_data, b_data;
   logic [LANE_LOG2:0]   a_level, b_level;
 
   capture_lane #(.DEPTH_LOG2(LANE_LOG2)) u_lane_a (
     .dp_clk,
     .dp_rst,
     .enable,
+    .window,
     .link(antenna_a[3:2]),
     .antenna(antenna_a[1:0]),
     .tap_valid,
@@ -101,6 +131,7 @@ module capture_controller
     .dp_clk,
     .dp_rst,
     .enable,
+    .window,
     .link(antenna_b[3:2]),
     .antenna(antenna_b[1:0]),
     .tap_valid,
@@ -115,7 +146,10 @@ module capture_controller
   logic        merge_valid, merge_ready;
   logic [34:0] merge_data;
 
-  capture_merge #(.LANE_LOG2(LANE_LOG2)) u_merge (
+  capture_merge #(
+    .LANE_LOG2(LANE_LOG2),
+    .PARTNER_WAIT(PARTNER_WAIT)
+  ) u_merge (
     .dp_clk,
     .dp_rst,
     .enable,
@@ -184,6 +218,15 @@ module capture_controller
     .mem_response_data(response_data)
   );
 
+  logic reset_abort_mem;
+
+  sync_bits u_abort_sync (
+    .clk(mem_clk),
+    .rst(mem_rst),
+    .d(reset_abort),
+    .q(reset_abort_mem)
+  );
+
   // mem_clk registers
   logic          arm, abort, trigger, read_restart;
   logic [PW-1:0] post_count, read_address;
@@ -246,6 +289,7 @@ module capture_controller
     .mem_rst,
     .arm,
     .abort,
+    .dp_abort(reset_abort_mem),
     .trigger,
     .post_count,
     .read_restart,

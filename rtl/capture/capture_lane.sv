@@ -6,15 +6,17 @@ module capture_lane
   input  logic                      dp_clk,
   input  logic                      dp_rst,
   input  logic                      enable,
+  input  logic                      window,
   input  logic [1:0]                link,
   input  logic [1:0]                antenna,
 
   input  logic [LINKS-1:0]          tap_valid,
   input  logic [LINKS-1:0][35:0]    tap_word,
 
-  // lane items: [33:32] frame word kind, [31:0] element or header
+  // lane items: [34] pushed in the window, [33:32] frame word kind,
+  // [31:0] element or header
   output logic                      item_valid,
-  output logic [33:0]               item_data,
+  output logic [34:0]               item_data,
   input  logic                      item_ready,
   output logic [DEPTH_LOG2:0]       level
 );
@@ -23,7 +25,7 @@ module capture_lane
   logic        in_frame;
   logic [1:0]  element_phase;
   logic        push;
-  logic [33:0] push_data;
+  logic [34:0] push_data;
   logic        fifo_ready;
 
   // chosen link
@@ -40,7 +42,7 @@ module capture_lane
   // frame parse and antenna pick
   always_comb begin
     push = 1'b0;
-    push_data = in_word;
+    push_data = {window, in_word};
     if (in_valid) begin
       case (frame_word_kind_t'(in_word[33:32]))
         WORD_HEADER:   push = 1'b1;
@@ -74,7 +76,7 @@ module capture_lane
   end
 
   capture_fifo #(
-    .WIDTH(34),
+    .WIDTH(35),
     .DEPTH_LOG2(DEPTH_LOG2)
   ) u_fifo (
     .clk(dp_clk),

@@ -15,12 +15,12 @@ module capture_merge
   input  logic                 damage_enable,
 
   input  logic                 a_valid,
-  input  logic [33:0]          a_data,
+  input  logic [34:0]          a_data,
   output logic                 a_ready,
   input  logic [LANE_LOG2:0]   a_level,
 
   input  logic                 b_valid,
-  input  logic [33:0]          b_data,
+  input  logic [34:0]          b_data,
   output logic                 b_ready,
   input  logic [LANE_LOG2:0]   b_level,
 
@@ -82,10 +82,14 @@ module capture_merge
     full_b <= b_level >= LONE_LEVEL;
   end
 
-  // Until the first pair, an older frame without a partner is only the first
-  // frame of a link that was caught later than the other, and is dropped.
+  // Before the first pair, an older frame without a partner that began in the
+  // window after arming may be the late half of a pair begun before it, and is
+  // dropped. Any other is recorded alone.
   logic paired;
+  logic older_early;
   logic start, start_a, start_b, drop_a, drop_b;
+
+  assign older_early = a_older_q ? a_data[34] : b_data[34];
 
   always_comb begin
     start = 1'b0;
@@ -94,7 +98,7 @@ module capture_merge
     drop_a = 1'b0;
     drop_b = 1'b0;
     if (state == S_DECIDE) begin
-      if (same_key_q || paired) begin
+      if (same_key_q || paired || !older_early) begin
         start = 1'b1;
         start_a = same_key_q || a_older_q;
         start_b = same_key_q || !a_older_q;

@@ -13,6 +13,7 @@ module capture_stream #(
   // register commands
   input  logic                  arm,
   input  logic                  abort,
+  input  logic                  dp_abort,
   input  logic                  trigger,
   input  logic [PW-1:0]         post_count,
   input  logic                  read_restart,
@@ -141,6 +142,8 @@ module capture_stream #(
       damaged_count <= '0;
     end else if (abort && live) begin
       state <= IDLE;
+    end else if (dp_abort && live) begin
+      state <= DONE;
     end else begin
       if (live && head_valid && word_start)
         synced <= 1'b1;

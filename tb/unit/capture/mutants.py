@@ -150,6 +150,21 @@ MUTANTS += [
     ("bench: saturation input too slow", BENCH, "    frame_period = 1;\n    gap_percent = 0;\n    dp_half = 2.0;",
      "    frame_period = 1;\n    gap_percent = 0;\n    dp_half = 4.0;"),
     ("ready reported as one", REGISTERS, "state_word = {23'd0, memory_ready,", "state_word = {23'd0, 1'b1,"),
+    # unpartnered frames after the arming window, and a dp_clk reset while live
+    ("older lone frame dropped after the window", MERGE, "if (same_key_q || paired || !older_early) begin",
+     "if (same_key_q || paired) begin"),
+    ("lone frame of A dropped before a pair", MERGE,
+     "      if (head_a && !b_valid && (timer == 12'(PARTNER_WAIT) || full_a)) begin\n        start = 1'b1;\n"
+     "        start_a = 1'b1;",
+     "      if (head_a && !b_valid && (timer == 12'(PARTNER_WAIT) || full_a)) begin\n        start = paired;\n"
+     "        start_a = paired;\n        drop_a = !paired;"),
+    ("trigger pointer moved by a dp_clk reset", STREAM,
+     "    end else if (dp_abort && live) begin\n      state <= DONE;",
+     "    end else if (dp_abort && live) begin\n      state <= DONE;\n      trigger_pointer <= stream_pointer;"),
+    ("capture kept through a dp_clk reset", STREAM, "end else if (dp_abort && live) begin",
+     "end else if (1'b0) begin"),
+    ("dp_clk reset rearms", STREAM, "    end else if (arm) begin\n      state <= RECORDING;",
+     "    end else if (arm || (dp_abort && live)) begin\n      state <= RECORDING;"),
 ]
 
 SOURCES = [SDRAM, STREAM, MERGE, REGISTERS, BRIDGE, LANE, TOP, MODEL,

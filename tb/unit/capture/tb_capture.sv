@@ -33,6 +33,7 @@ module tb_capture #(
 
   localparam int S_IDLE = 0;
   localparam int S_RECORDING = 1;
+  localparam int S_TRIGGERED = 2;
   localparam int S_DONE = 3;
 
   localparam int GOOD = 0;
@@ -220,6 +221,11 @@ module tb_capture #(
   bit  links_run = 1'b0;
   int  links_active = 0;
 
+  // header cycle of every frame by serial and link, and the frame in progress
+  longint frame_begun [int];
+  int     sending_serial [LINKS];
+  int     sending_element [LINKS];
+
   function automatic logic [31:0] element_value(int link, int slot, int symbol, int element);
     logic [31:0] x;
     x = 32'(slot) * 32'h9E3779B1 + 32'(symbol) * 32'h7F4A7C15 + 32'(element) * 32'h2545F491 +
@@ -236,6 +242,8 @@ module tb_capture #(
     int symbol = serial % 14;
     int elements = 48 * n_rb_sent;
     bit cut = serial == bad_sequence[link] && cut_at[link] >= 0;
+    frame_begun[serial * LINKS + link] = dp_cycles;
+    sending_serial[link] = serial;
     link_valid[link] <= 1'b1;
     link_word[link] <= {2'd1, 2'd0, 16'(slot), 4'(symbol), 2'(link), 6'(n_rb_sent), 4'd0};
     @(posedge dp_clk);
@@ -247,8 +255,10 @@ module tb_capture #(
       end
       link_valid[link] <= 1'b1;
       link_word[link] <= {2'd0, 2'd0, element_value(link, slot, symbol, e)};
+      sending_element[link] = e;
       @(posedge dp_clk);
     end
+    sending_element[link] = -1;
     link_valid[link] <= 1'b1;
     link_word[link] <= {(serial == bad_sequence[link]) ? 2'd3 : 2'd2, 34'd0};
     @(posedge dp_clk);
@@ -839,6 +849,164 @@ module tb_capture #(
     check(value == 32'h21, $sformatf("ANTENNA_A %h after the first access", value));
   endtask
 
+  // a record of antenna A alone, word by word
+  function automatic logic [31:0] lone_word(int serial, int offset);
+    int slot = (serial / 14) % 65536;
+    int symbol = serial % 14;
+    if (offset == 960)
+      return {16'(slot), 4'(symbol), 6'd40, 2'd0, 2'd3, 2'b00};
+    if (offset % 2 == 1)
+      return 32'd0;
+    return element_value(link_a, slot, symbol, 4 * (offset / 2) + index_a);
+  endfunction
+
+  // Antenna B's link sends nothing for the first 10 symbols. A is recorded
+  // alone once the window after the arm has passed, and the frames of A that
+  // wait in its lane when B returns are recorded alone too, not dropped.
+  task automatic test_link_down();
+    localparam int WINDOW = 2900;
+    localparam int SILENT = 10;
+    localparam int POST = 961 * 16 + 300;
+    int wp, tp, tag, written, missing, damaged;
+    bit wrapped;
+    longint armed;
+    int first, serial, due, errors, lone;
+    logic [31:0] value;
+    $display("capture with antenna B's link down");
+    default_links();
+    link_delay[3] = 800;
+    first = next_sequence;
+    silent_from[3] = first;
+    silent_to[3] = first + SILENT;
+    select(1, 3, 3, 1);
+    write_register(TRIGGER_MATCH, 32'h0200_0000, STATUS_OK, "trigger on a tag that is not good");
+    write_register(POST_TRIGGER, 32'(POST), STATUS_OK, "post count");
+    start_links();
+    repeat (1500) @(posedge dp_clk);
+    write_register(CONTROL, 32'h1, STATUS_OK, "arm");
+    armed = dp_cycles;
+    wait_state(S_DONE, 2000, "link down");
+    stop_links();
+
+    // The arm reaches the lanes within a few cycles of its response, so the window
+    // is stretched by 64 cycles to avoid flagging a frame that may be dropped.
+    serial = first;
+    while (frame_begun.exists(serial * LINKS + 1) && frame_begun[serial * LINKS + 1] <= armed + WINDOW + 64)
+      serial = wrap_sequence(serial + 1);
+    due = serial;
+
+    summary(wp, tp, tag, written, missing, damaged, wrapped);
+    parse(tag, wp, wrapped, 1'b1);
+    check(parse_errors == 0 && written > 0 && records.size() == written,
+          $sformatf("link down: %0d errors in %0d of %0d records", parse_errors, records.size(), written));
+    lone = 0;
+    errors = 0;
+    foreach (records[i]) begin
+      bit silent = wrap_sequence(records[i].serial - first) < SILENT;
+      if (silent) lone++;
+      if (records[i].status_a != GOOD || records[i].status_b != (silent ? ABSENT : GOOD)) errors++;
+    end
+    check(records.size() > 0 && errors == 0, $sformatf("link down: %0d records with a wrong status", errors));
+    check(written == 17 && lone >= SILENT - 3 && missing == lone && damaged == 0,
+          $sformatf("link down: RECORDS %0d, PARTNER_MISSING %0d for %0d lone records, DAMAGED %0d", written,
+                    missing, lone, damaged));
+    check(records.size() > 0 && records[0].address == tp && tp == 960 && wrap(wp - tp - 1) == POST,
+          $sformatf("link down: trigger pointer %0d, write pointer %0d", tp, wp));
+    check(records.size() > 0 && wrap_sequence(records[0].serial - first) <= wrap_sequence(due - first),
+          $sformatf("link down: first record of serial %0d, due by %0d",
+                    records.size() > 0 ? records[0].serial : -1, due));
+
+    // the first record through the register port
+    errors = 0;
+    if (records.size() > 0) begin
+      write_register(READ_ADDRESS, 32'd0, STATUS_OK, "read address");
+      for (int i = 0; i < 961; i++) begin
+        read_register(READ_DATA + 16'(4 * (i % 256)), value);
+        if (value != lone_word(records[0].serial, i)) errors++;
+      end
+    end
+    check(records.size() > 0 && errors == 0,
+          $sformatf("link down: %0d of 961 words of the first record read back differ", errors));
+  endtask
+
+  // a dp_clk reset while the later link is halfway through its frame, so in
+  // the middle of a record
+  task automatic reset_in_record(int link, output int cut_serial);
+    while (!(sending_element[link] >= 900 && sending_element[link] < 1000)) @(posedge dp_clk);
+    cut_serial = sending_serial[link];
+    @(posedge dp_clk);
+    dp_rst <= 1'b1;
+    repeat (16) @(posedge dp_clk);
+    dp_rst <= 1'b0;
+  endtask
+
+  task automatic check_stopped(string what, int cut_serial, int records_before, int trigger_before);
+    int wp, tp, tag, written, missing, damaged;
+    int wp_later, tp_later, tag_later, written_later, missing_later, damaged_later;
+    bit wrapped, wrapped_later;
+    logic [31:0] value;
+    read_register(STATE, value);
+    check(state_of(value) == S_DONE, $sformatf("%s: state %0d after the dp_clk reset", what, state_of(value)));
+    summary(wp, tp, tag, written, missing, damaged, wrapped);
+    $display("%s: %0d records, %0d words after LAST_TAG", what, written, wp - tag - 1);
+    check(written >= records_before && written > 0 && tag > 0 && wp > tag,
+          $sformatf("%s: RECORDS %0d (%0d before), LAST_TAG %0d, WRITE_POINTER %0d after the reset", what,
+                    written, records_before, tag, wp));
+    if (trigger_before >= 0)
+      check(tp == trigger_before, $sformatf("%s: TRIGGER_POINTER %0d, %0d before the reset", what, tp,
+                                            trigger_before));
+
+    // the links go on sending, and nothing more may be counted
+    symbols(3);
+    summary(wp_later, tp_later, tag_later, written_later, missing_later, damaged_later, wrapped_later);
+    check(wp_later == wp && tp_later == tp && tag_later == tag && written_later == written &&
+          missing_later == missing && damaged_later == damaged && wrapped_later == wrapped,
+          $sformatf("%s: RECORDS %0d then %0d, WRITE_POINTER %0d then %0d after the reset", what, written,
+                    written_later, wp, wp_later));
+
+    parse(tag, wp, wrapped, 1'b1);
+    check(parse_errors == 0 && records.size() == written && missing == 0 && damaged == 0,
+          $sformatf("%s: %0d errors in %0d of %0d records", what, parse_errors, records.size(), written));
+    check(records.size() > 0 && records[records.size() - 1].serial == wrap_sequence(cut_serial - 1),
+          $sformatf("%s: last record of serial %0d, the reset cut %0d", what,
+                    records.size() > 0 ? records[records.size() - 1].serial : -1, cut_serial));
+  endtask
+
+  // a dp_clk reset in mid-record stops the capture as an abort does
+  task automatic test_reset_in_record();
+    int wp, tp, tag, written, missing, damaged;
+    bit wrapped;
+    int cut_serial;
+    logic [31:0] value;
+    $display("dp_clk reset while recording");
+    default_links();
+    link_delay[2] = 800;
+    select(0, 1, 2, 2);
+    write_register(TRIGGER_MATCH, 32'd0, STATUS_OK, "no frame trigger");
+    write_register(POST_TRIGGER, 32'd1000, STATUS_OK, "post count");
+    write_register(CONTROL, 32'h1, STATUS_OK, "arm");
+    start_links();
+    symbols(5);
+    summary(wp, tp, tag, written, missing, damaged, wrapped);
+    reset_in_record(2, cut_serial);
+    check_stopped("reset while recording", cut_serial, written, -1);
+    stop_links();
+
+    $display("dp_clk reset while triggered");
+    write_register(POST_TRIGGER, 32'd500000, STATUS_OK, "post count");
+    write_register(CONTROL, 32'h1, STATUS_OK, "arm after the reset");
+    start_links();
+    symbols(3);
+    write_register(CONTROL, 32'h2, STATUS_OK, "trigger");
+    symbols(2);
+    read_register(STATE, value);
+    check(state_of(value) == S_TRIGGERED, $sformatf("triggered before the reset: state %0d", state_of(value)));
+    summary(wp, tp, tag, written, missing, damaged, wrapped);
+    reset_in_record(2, cut_serial);
+    check_stopped("reset while triggered", cut_serial, written, tp);
+    stop_links();
+  endtask
+
   // two antennas at the full rate for three slots
   task automatic test_bandwidth();
     int wp, tp, tag, written, missing, damaged;
@@ -1137,7 +1305,9 @@ module tb_capture #(
       test_register_trigger();
       test_frame_triggers();
       test_missing_partner();
+      test_link_down();
       test_resets();
+      test_reset_in_record();
       test_bandwidth();
       test_saturation();
     end else begin
