@@ -188,7 +188,7 @@ tRFC          70               7 cycles               0
 tMRD          2 cycles         2 cycles               0
 tAC at CL 3   5.5 maximum      see the read window
 tOH           2.5 minimum      see the read window
-tIS, tIH      1.5, 0.8         see the command window
+tIS, tIH      1.5, 0.8         see command window
 ============  ===============  =====================  ======
 
 Every activate carries one burst, so a bank is open for at least 100 ns when
