@@ -186,7 +186,7 @@ module host_port
   logic [RECORD_DEPTH_LOG2:0]   record_level;
   logic                         record_fifo_ready;
 
-  async_fifo #(.WIDTH(66), .DEPTH_LOG2(RECORD_DEPTH_LOG2)) record_fifo (
+  async_fifo #(.WIDTH(66), .DEPTH_LOG2(RECORD_DEPTH_LOG2), .BLOCK_OUTPUT_REGISTER(1'b1)) record_fifo (
     .wr_clk(dp_clk), .wr_rst(dp_rst), .wr_valid(record_valid), .wr_data(record_word),
     .wr_ready(record_ready), .wr_level(),
     .rd_clk(eth_clk), .rd_rst(local_record_rst), .rd_valid(record_fifo_valid),

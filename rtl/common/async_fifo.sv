@@ -1,6 +1,8 @@
 module async_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter int WORDS_IN_HAND = 1,
+  parameter bit BLOCK_OUTPUT_REGISTER = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -30,8 +32,6 @@ module async_fifo #(
       value[i] = ^(gray >> i);
     return value;
   endfunction
-
-  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
 
   // A reset of either side flushes both through a request and acknowledge
   // handshake. Each side zeroes its pointer only while the far side is known
@@ -68,6 +68,7 @@ module async_fifo #(
   logic [PTR-1:0] rd_ptr_in_wr;
   logic [PTR-1:0] wr_count;
   logic wr_room;
+  logic wr_room_ahead;
   logic wr_accept;
   logic [PTR-1:0] rd_ptr;
   logic [PTR-1:0] rd_gray;
@@ -79,7 +80,6 @@ module async_fifo #(
   logic fetched;
   logic rd_available;
   logic stage_valid;
-  logic [WIDTH-1:0] stage_data;
   logic out_valid;
   logic advance;
   logic fetch;
@@ -88,7 +88,7 @@ module async_fifo #(
   initial begin
     {wr_reset_flag, wr_flush_req, wr_flush_wait, wr_flush_pending, wr_flush_ack} = '0;
     {rd_reset_flag, rd_flush_req, rd_flush_wait, rd_flush_pending, rd_flush_ack} = '0;
-    {wr_ptr, wr_gray, wr_room, rd_ptr, rd_gray, rd_many, rd_one, fetched, stage_valid, out_valid} = '0;
+    {wr_ptr, wr_gray, wr_room, wr_room_ahead, rd_ptr, rd_gray, rd_many, rd_one, fetched, stage_valid, out_valid} = '0;
   end
 
   sync_bits #(.WIDTH(3)) u_rd_flags_sync (
@@ -181,13 +181,19 @@ module async_fifo #(
   // write of the cycle it is computed in is not counted yet. The subtraction
   // then stays out of the writer's enable path.
   assign wr_count = wr_ptr - rd_ptr_in_wr;
-  assign wr_ready = wr_open && wr_room;
   assign wr_level = wr_busy ? '0 : wr_count;
-  assign wr_accept = wr_valid && wr_ready;
+  assign wr_accept = wr_valid && wr_open && wr_room;
 
   always_ff @(posedge wr_clk) begin
     wr_room <= wr_count < DEPTH - 1'b1;
+    wr_room_ahead <= wr_count < DEPTH - PTR'(WORDS_IN_HAND);
   end
+
+  // With more words in hand, wr_ready high in a cycle allows a word
+  // WORDS_IN_HAND - 1 cycles later whatever wr_ready is then, so a writer can
+  // register its valid against it. A word that arrives while a flush closes
+  // the FIFO is dropped, and the writer learns of it from wr_ready alone.
+  assign wr_ready = wr_open && (WORDS_IN_HAND > 1 ? wr_room_ahead : wr_room);
 
   always_ff @(posedge wr_clk) begin
     if (wr_busy && (rd_req_in_wr || rd_ack_in_wr)) begin
@@ -197,11 +203,6 @@ module async_fifo #(
       wr_ptr <= wr_ptr + 1'b1;
       wr_gray <= to_gray(wr_ptr + 1'b1);
     end
-  end
-
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept)
-      memory[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
   // read pointer and first-word-fall-through output, two registers deep so
@@ -260,10 +261,45 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk) begin
-    if (fetch)
-      stage_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
-    if (advance)
-      rd_data <= stage_data;
+  // The block RAM's own output register can take the place of rd_data. It
+  // loads its address stage on every advance too, which is harmless because
+  // the stage is empty after an advance without a fetch.
+  if (BLOCK_OUTPUT_REGISTER) begin : gen_block_output
+    ebr_registered_ram #(
+      .WIDTH         (WIDTH),
+      .DEPTH         (2 ** DEPTH_LOG2),
+      .OWN_READ_CLOCK(1'b1)
+    ) block_memory (
+      .clk          (wr_clk),
+      .write_enable (wr_accept),
+      .write_address(wr_ptr[DEPTH_LOG2-1:0]),
+      .write_data   (wr_data),
+      .read_clk     (rd_clk),
+      .read_enable  (fetch),
+      .output_enable(advance),
+      .read_address (rd_ptr[DEPTH_LOG2-1:0]),
+      .read_data    (rd_data)
+    );
+  end else begin : gen_fabric_output
+    logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+    logic [WIDTH-1:0] stage_data;
+
+    always_ff @(posedge wr_clk)
+      if (wr_accept)
+        memory[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+
+    always_ff @(posedge rd_clk) begin
+      if (fetch)
+        stage_data <= memory[rd_ptr[DEPTH_LOG2-1:0]];
+      if (advance)
+        rd_data <= stage_data;
+    end
   end
+
+`ifndef SYNTHESIS
+  // with more words in hand a word may follow a low wr_ready, but never meet a full memory
+  always @(posedge wr_clk)
+    if (WORDS_IN_HAND > 1 && wr_valid && wr_open && !wr_room)
+      $error("async_fifo: word written without room");
+`endif
 endmodule

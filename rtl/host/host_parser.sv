@@ -118,15 +118,19 @@ module host_parser
   assign word_complete = is_payload && payload_length[1:0] == 2'd3;
   assign word_value = {partial, data};
 
-  // request buffer, read with two cycles of latency
-  (* no_rw_check *) logic [31:0] buffer [512];
-  logic [31:0] buffer_read;
-
-  always_ff @(posedge clk) begin
-    if (word_complete && storing) buffer[payload_length[10:2]] <= word_value;
-    buffer_read <= buffer[buffer_address];
-    buffer_data <= buffer_read;
-  end
+  // request buffer, read with two cycles of latency through the block's own
+  // output register
+  ebr_registered_ram #(
+    .WIDTH(32),
+    .DEPTH(512)
+  ) buffer (
+    .clk          (clk),
+    .write_enable (word_complete && storing),
+    .write_address(payload_length[10:2]),
+    .write_data   (word_value),
+    .read_address (buffer_address),
+    .read_data    (buffer_data)
+  );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -19,19 +19,25 @@ module host_reply_source
   output logic [7:0]  data,
   output logic        last
 );
-  (* no_rw_check *) logic [31:0] value_memory [256];
   logic [7:0]  read_address;
-  logic [31:0] read_data;
   logic [31:0] read_near;
   logic [31:0] read_word;
 
-  // two plain registers behind the block RAM, whose clock-to-output fills most of the cycle
-  always_ff @(posedge clk) begin
-    if (value_write) value_memory[value_address] <= value_data;
-    read_data <= value_memory[read_address];
-    read_near <= read_data;
+  // the block's output register and one plain register behind it
+  ebr_registered_ram #(
+    .WIDTH(32),
+    .DEPTH(256)
+  ) value_memory (
+    .clk          (clk),
+    .write_enable (value_write),
+    .write_address(value_address),
+    .write_data   (value_data),
+    .read_address (read_address),
+    .read_data    (read_near)
+  );
+
+  always_ff @(posedge clk)
     read_word <= read_near;
-  end
 
   logic        pending;
   logic        streaming;

@@ -78,14 +78,24 @@ module host_request_engine
   logic [31:0] rx_dropped;
   logic [31:0] tx_frames;
 
-  // request checks, registered in CHECK
+  // Request checks, registered in CHECK. The request is held from the cycle
+  // request_valid rises, so the burst checks can take a stage of their own in
+  // IDLE and the case over the type a second one in CHECK.
   logic burst_fits;
+  logic burst_data_fits;
   logic well_formed;
   logic repeated;
   logic is_resync;
   logic is_burst;
 
-  assign burst_fits = request_count != 16'd0 && request_count <= 16'(MAX_BURST);
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      burst_fits <= 1'b0;
+      burst_data_fits <= 1'b0;
+    end else begin
+      burst_fits <= request_count != 16'd0 && request_count <= 16'(MAX_BURST);
+      burst_data_fits <= request_length >= 11'd12 + {request_count[8:0], 2'b00};
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -97,8 +107,7 @@ module host_request_engine
       case (request_type)
         TYPE_WRITE:       well_formed <= request_length >= 11'd12;
         TYPE_READ:        well_formed <= request_length >= 11'd8;
-        TYPE_BURST_WRITE: well_formed <= burst_fits
-                                         && request_length >= 11'd12 + {request_count[8:0], 2'b00};
+        TYPE_BURST_WRITE: well_formed <= burst_fits && burst_data_fits;
         TYPE_BURST_READ:  well_formed <= burst_fits && request_length >= 11'd12;
         TYPE_RESYNC:      well_formed <= request_length >= 11'd4;
         default:          well_formed <= 1'b0;

@@ -4,7 +4,9 @@ module fifo_harness #(
   parameter real RD_PERIOD = 13.333,
   parameter int WORDS = 20000,
   parameter int WRITE_PERCENT = 70,
-  parameter int READ_PERCENT = 70
+  parameter int READ_PERCENT = 70,
+  parameter int IN_HAND = 1,
+  parameter bit BLOCK_OUTPUT = 1'b0
 ) (
   output logic done,
   output int errors,
@@ -50,6 +52,9 @@ module fifo_harness #(
   localparam real STOP_WRITES = RD_MAX + 4.0 * WR_MAX + 0.1;
   localparam real STOP_READS = WR_MAX + 4.0 * RD_MAX + 0.1;
 
+  // a writer that acts on wr_ready late may still send words into a closed FIFO
+  localparam real LOSE_WRITES = STOP_WRITES + real'(IN_HAND - 1) * WR_MAX;
+
   logic wr_rst = 1'b1;
   logic rd_rst = 1'b1;
   logic wr_valid = 1'b0;
@@ -61,7 +66,9 @@ module fifo_harness #(
   logic rd_ready = 1'b0;
   logic [DEPTH_LOG2:0] rd_level;
 
-  async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+  async_fifo #(
+    .WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .WORDS_IN_HAND(IN_HAND), .BLOCK_OUTPUT_REGISTER(BLOCK_OUTPUT)
+  ) dut (
     .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_data(wr_data),
     .wr_ready(wr_ready), .wr_level(wr_level),
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_data(rd_data),
@@ -102,26 +109,37 @@ module fifo_harness #(
     return 1'b0;
   endfunction
 
-  // writer
+  // Writer. With more words in hand it registers its valid against wr_ready
+  // seen IN_HAND - 1 cycles before the word, and every word it sends counts
+  // as taken.
   real accept_time [WORDS];
   int next_word = 0;
   bit writer_active = 1'b0;
+  logic [2:0] ready_seen = '0;
+  bit permitted;
 
   always @(posedge wr_clk) begin
     if (wr_rst && wr_ready) fail("wr_ready high during wr_rst");
     if (rd_rst_since >= 0.0 && $realtime - rd_rst_since > STOP_WRITES && wr_ready)
       fail("wr_ready high while rd_rst is held");
     if (wr_level > DEPTH) fail($sformatf("wr_level %0d above depth", wr_level));
-    if (wr_valid && wr_ready) begin
+    if (wr_valid && (wr_ready || IN_HAND > 1)) begin
       accept_time[next_word] = $realtime;
       next_word++;
     end
-    if (writer_active && next_word < WORDS && (wr_valid && !wr_ready || $urandom_range(99) < WRITE_PERCENT)) begin
+    permitted = IN_HAND == 2 ? wr_ready : ready_seen[IN_HAND > 2 ? IN_HAND - 3 : 0];
+    if (IN_HAND == 1 && writer_active && next_word < WORDS &&
+        (wr_valid && !wr_ready || $urandom_range(99) < WRITE_PERCENT)) begin
+      wr_valid <= 1'b1;
+      wr_data <= WIDTH'(next_word) | {4'hA, 32'h0};
+    end else if (IN_HAND > 1 && writer_active && next_word < WORDS && permitted &&
+                 $urandom_range(99) < WRITE_PERCENT) begin
       wr_valid <= 1'b1;
       wr_data <= WIDTH'(next_word) | {4'hA, 32'h0};
     end else begin
       wr_valid <= 1'b0;
     end
+    ready_seen <= {ready_seen[1:0], wr_ready};
   end
 
   // reader
@@ -144,7 +162,7 @@ module fifo_harness #(
         fail($sformatf("word %0d read again or out of order, expected %0d", word, expected));
       end else begin
         for (int k = expected; k < word; k++) begin
-          if (!reset_between(accept_time[k] - STOP_WRITES, $realtime, 1'b1, 1'b1)) begin
+          if (!reset_between(accept_time[k] - LOSE_WRITES, $realtime, 1'b1, 1'b1)) begin
             fail($sformatf("word %0d lost without a reset", k));
             break;
           end
@@ -165,7 +183,7 @@ module fifo_harness #(
   end
 
   always @(posedge wr_clk)
-    if (wr_level >= DEPTH - 1 && !wr_ready) saw_full = 1'b1;
+    if (wr_level >= DEPTH - IN_HAND && !wr_ready) saw_full = 1'b1;
 
   // resets of each side, alone and together, in mid-traffic
   // resets change just after a clock edge, as from a reset_sync
@@ -250,10 +268,10 @@ module tb_async_fifo;
   timeunit 1ns;
   timeprecision 1ps;
 
-  logic done_a, done_b, done_c;
-  int errors_a, errors_b, errors_c;
-  int received_a, received_b, received_c;
-  int lost_a, lost_b, lost_c;
+  logic done_a, done_b, done_c, done_d, done_e, done_f;
+  int errors_a, errors_b, errors_c, errors_d, errors_e, errors_f;
+  int received_a, received_b, received_c, received_d, received_e, received_f;
+  int lost_a, lost_b, lost_c, lost_d, lost_e, lost_f;
 
   fifo_harness #(.DEPTH_LOG2(4), .WR_PERIOD(8.0), .RD_PERIOD(13.333), .WORDS(20000)) fast_writer (
     .done(done_a), .errors(errors_a), .received(received_a), .lost(lost_a));
@@ -263,13 +281,25 @@ module tb_async_fifo;
   fifo_harness #(.DEPTH_LOG2(5), .WR_PERIOD(4.0), .RD_PERIOD(10.1), .WORDS(10000),
                  .WRITE_PERCENT(30), .READ_PERCENT(95)) wide_ratio (
     .done(done_c), .errors(errors_c), .received(received_c), .lost(lost_c));
+  fifo_harness #(.DEPTH_LOG2(4), .WR_PERIOD(8.0), .RD_PERIOD(13.333), .WORDS(20000),
+                 .WRITE_PERCENT(90), .IN_HAND(2)) registered_writer (
+    .done(done_d), .errors(errors_d), .received(received_d), .lost(lost_d));
+  fifo_harness #(.DEPTH_LOG2(5), .WR_PERIOD(8.0), .RD_PERIOD(13.333), .WORDS(20000),
+                 .WRITE_PERCENT(90), .IN_HAND(3)) copied_ready (
+    .done(done_e), .errors(errors_e), .received(received_e), .lost(lost_e));
+  fifo_harness #(.DEPTH_LOG2(9), .WR_PERIOD(13.333), .RD_PERIOD(8.0), .WORDS(20000),
+                 .WRITE_PERCENT(90), .READ_PERCENT(60), .BLOCK_OUTPUT(1'b1)) block_output (
+    .done(done_f), .errors(errors_f), .received(received_f), .lost(lost_f));
 
   initial begin
-    wait (done_a && done_b && done_c);
+    wait (done_a && done_b && done_c && done_d && done_e && done_f);
     $display("fast_writer: %0d received, %0d lost in resets, %0d errors", received_a, lost_a, errors_a);
     $display("fast_reader: %0d received, %0d lost in resets, %0d errors", received_b, lost_b, errors_b);
     $display("wide_ratio: %0d received, %0d lost in resets, %0d errors", received_c, lost_c, errors_c);
-    if (errors_a + errors_b + errors_c == 0)
+    $display("registered_writer: %0d received, %0d lost in resets, %0d errors", received_d, lost_d, errors_d);
+    $display("copied_ready: %0d received, %0d lost in resets, %0d errors", received_e, lost_e, errors_e);
+    $display("block_output: %0d received, %0d lost in resets, %0d errors", received_f, lost_f, errors_f);
+    if (errors_a + errors_b + errors_c + errors_d + errors_e + errors_f == 0)
       $display("PASS tb_async_fifo");
     else
       $fatal(1, "FAIL tb_async_fifo");

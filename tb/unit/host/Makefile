@@ -2,7 +2,8 @@ ROOT := $(abspath ../../..)
 OUT := $(ROOT)/build/host
 
 COMMON := $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/common/sync_bits.sv \
-          $(ROOT)/rtl/common/reset_sync.sv
+          $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/common/ebr_primitive.sv \
+          $(ROOT)/rtl/common/ebr_registered_ram.sv
 
 RTL := $(ROOT)/rtl/pucch_pkg.sv $(ROOT)/rtl/host/host_pkg.sv \
        $(filter-out %host_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/host/*.sv))) \

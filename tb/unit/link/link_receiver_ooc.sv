@@ -55,7 +55,7 @@ module link_receiver_ooc #(
     .fifo_ready (fifo_ready)
   );
 
-  async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) crossing (
+  async_fifo #(.WIDTH(36), .DEPTH_LOG2(10), .WORDS_IN_HAND(3)) crossing (
     .wr_clk  (link_clk),
     .wr_rst  (link_rst),
     .wr_valid(fifo_valid),
