@@ -3,8 +3,10 @@ Design review
 
 Each case below is a concrete failing case worked through the plan and the
 requirements. The first set came before design work, a second set followed,
-the model checking of the host request protocol and the page pipeline added
-two, and the first full-device runs one. Every case has the test or run that
+a third covered the capture connection, the flash port and the PHY
+management once they were written, the model checking of the host request
+protocol and the page pipeline added two, and the full-device runs the
+implementation cases. Every case has the test or run that
 covers it, or says that it is not covered yet. The state of each test is in
 the README's status tables.
 
@@ -76,8 +78,11 @@ First review
        over to the upgrade under a trial record, so the fallback no longer
        depends on the upgrade working. The flash port never writes the golden
        region.
-     - Not built yet; flash model testbench and multiboot image layout check
-       in the test plan.
+     - Flash port unit testbench; top-level cases ``top_ci_flash_install``,
+       ``top_ci_flash_interrupted`` (power lost at each step of an update)
+       and ``top_ci_flash_refused`` (writes to the golden region refused,
+       flash unchanged), each booting the golden and upgrade builds from a
+       flash file.
    * - DR-7
      - A sequence and cover swap named no slot, so a request just after a
        boundary was applied a slot late with no error.
@@ -181,7 +186,11 @@ Second review
        trial in flash and reconfigures into the upgrade; after an
        unconfirmed trial it stays in control. The confirmation is stored in
        flash (specification, Flash and fallback).
-     - Not built yet; flash model testbench cases in the test plan.
+     - Flash port unit testbench; top-level cases ``top_ci_flash_install``
+       (trial and confirmation), ``top_ci_flash_unconfirmed`` (unconfirmed
+       trial, upgrade failing its check), ``top_ci_flash_interrupted`` and
+       ``top_ci_flash_resets`` (``eth_clk`` reset during a page program,
+       flash port reset during an erase).
    * - R2-5
      - One noise estimate per link: one antenna 20 dB noisier raises the
        link's N0 by 25.75 times, the false-alarm rate to about 4% and
@@ -190,6 +199,100 @@ Second review
      - Noise sums, partials and weights per antenna; 48 EBR more and 32
        detector multipliers.
      - Statistics run with one antenna 20 dB noisier; detector unit test.
+
+Review of the capture connection, flash port and PHY management
+---------------------------------------------------------------
+
+These parts were reviewed from their documents alone once they were written,
+in the same way as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The boot record says "confirmed" and the upgrade region later fails
+       its check. The golden image reads "confirmed" at every configuration
+       and pulses ``reconfig_n``, the load fails and falls back to the
+       golden image, which pulses again, without end. An upgrade that hangs
+       after loading likewise returns at every power cycle.
+     - serious
+     - Open. Proposed: launch and alive marks in the boot record sector, the
+       golden image clearing a launch mark before each pulse and staying in
+       control when the previous launch has no alive mark.
+     - Not covered; listed in the README's known issues.
+   * - R3-2
+     - A ``dp_clk`` reset cuts an MDIO write of 0x1140 to PHY register 0
+       after its first data bit. The PHY takes the ones of the next
+       preamble as the missing bits and writes 0x7FFF, which powers it down
+       and isolates it, and the host can no longer reach the device.
+     - serious
+     - A ``dp_clk`` reset never cuts an MDIO frame. The frame ends with its
+       normal timing, its result is dropped and commands are refused until
+       it ends.
+     - PHY management unit testbench, ``dp_clk`` resets in every field of a
+       write and a read frame, with the PHY model checking every frame.
+   * - R3-3
+     - The default receive setting (the PHY delays ``eth_rxc``, no FPGA
+       delay) holds only if the unknown delay of ``eth_rxc`` from its pin to
+       the input registers, relative to the data, is within ±0.6 ns. Beyond
+       that no request passes its FCS check, in the golden image too.
+     - serious
+     - Open. Proposed: take the delay from the routed design, make the
+       reset value of ``PHY_CONTROL`` a build parameter checked by the flow,
+       and step through a fixed list of settings when no frame has passed
+       its FCS check for a second.
+     - Not covered; listed in the README's known issues.
+   * - R3-4
+     - A search for the receive delay taps cuts the host off when it leaves
+       the working window, and the setting survives a ``dp_clk`` reset, so
+       each search needs a reconfiguration; in an unconfirmed upgrade this
+       records a failed trial.
+     - moderate
+     - Open. Proposed: a changed setting falls back after 100 ms unless a
+       second write arrives through it.
+     - Not covered; listed in the README's known issues.
+   * - R3-5
+     - With one chosen link down at arming, the rule that unpartnered frames
+       are dropped until the first pair drops every frame of the other
+       antenna, so nothing is recorded.
+     - moderate
+     - Unpartnered frames are dropped only within 2,900 ``dp_clk`` cycles of
+       arming; after that they are recorded alone with the partner missing.
+     - Capture unit testbench, case with antenna B's link silent.
+   * - R3-6
+     - Lanes of 512 words pair 40-RB frames for skews up to about 0.95 symbol
+       periods, below the one symbol that the links may have. Between the
+       two every frame is recorded alone and the ring holds 311 slots.
+     - moderate
+     - Lanes of 1,024 words (two more block RAMs), so the 2,900-cycle limit
+       decides.
+     - Capture unit testbench at the full rate with skewed links.
+   * - R3-7
+     - A ``dp_clk`` reset while recording has no stated outcome. A record cut
+       by it and followed by later records leaves a record without its tag
+       in the ring, which breaks the walk back from ``LAST_TAG``.
+     - moderate
+     - A ``dp_clk`` reset while recording or triggered ends the capture:
+       the state becomes done and the pointers and counters keep their
+       values.
+     - Capture unit testbench, ``dp_clk`` reset in the middle of a record
+       while recording and while triggered, with the walk back checked.
+   * - R3-8
+     - A ``mem_clk`` reset after a capture clears ``WRITE_POINTER``,
+       ``TRIGGER_POINTER`` and ``LAST_TAG``, so the records kept in the
+       SDRAM can no longer be found.
+     - minor
+     - None. The specification's reset rule returns every capture register
+       to its reset value; the host reads the pointers before it resets the
+       domain.
+     - Capture unit testbench and ``top_ci_capture_reset`` (registers at
+       their reset values after the reset).
 
 Model checking
 --------------
@@ -209,9 +312,10 @@ Model checking
        slot n + 1.
      - moderate
      - Such a page is dropped with an event.
-     - Page pipeline model. The RTL takes the page of a slot only when its
-       slot number matches the claimed slot; no RTL test of a slot jump is
-       written yet.
+     - Page pipeline model; top-level case ``top_ci_slot_jump`` (links jump
+       from slot 1202 to 1204 with the page for 1204 pending), which fails:
+       the RTL loses every link at the jump and drops the later pages as
+       well.
    * - M-2
      - The partial halves swapped while the detector still read the previous
        slot.

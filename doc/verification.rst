@@ -140,7 +140,13 @@ Field                  Default         Meaning
 ``start_ns``           2,000           start of link 0 after ``GO``
 ``faults``             none            list of faults, below
 ``resets``             none            list of ``{after_slot, mask,
-                                       commit}``
+                                       commit, probe}``, ``probe`` the
+                                       address read after the reset
+``slot_jumps``         none            slots that the links skip, so that the
+                                       slot before is followed by the one
+                                       after
+``capture``            none            a capture of two antennas, its
+                                       settings and steps (``model/capture.py``)
 ``bank_writes``        none            list of ``{slot, bank}``, a sequence
                                        word written right after the commit
                                        of the page for that slot
@@ -246,7 +252,7 @@ Command                          Action
 ===============================  =============================================
 ``W addr value [status]``        register write, expected status (decimal,
                                  default 0)
-``R addr value``                 register read; ``*`` in place of the value
+``R addr value [status]``        register read; ``*`` in place of the value
                                  accepts any value
 ``B addr count v1 v2 ...``       burst write of ``count`` (decimal, at most
                                  256) words, expected status 0
@@ -256,8 +262,16 @@ Command                          Action
 ``WAITSLOT slot``                polls ``SLOT_STATUS`` until (SLOT_STATUS[15:0]
                                  − slot) mod 65,536 < 32,768 (slot decimal)
 ``WAITNS ns``                    idle time (decimal)
+``RB addr n [status [v...]]``    burst read of ``n`` (decimal, at most 256)
+                                 words, the values checked when given
+``POLL addr mask value us``      reads until the value read, masked, equals
+                                 ``value``, for at most ``us`` (decimal)
 ``RESYNC``                       resynchronize request
-``DOMAIN_RESET mask``            write of ``DOMAIN_RESET``
+``DOMAIN_RESET mask [addr]``     write of ``DOMAIN_RESET``, then a read of
+                                 ``addr`` (default ``ID``)
+``FLASHBUSY us``                 waits until the flash model has begun an
+                                 erase or a program, for at most ``us``
+``POWEROFF``                     cuts the power of the flash and ends the run
 ===============================  =============================================
 
 The script writes the control registers, reads back ``ID`` and ``N_RB``,
@@ -571,6 +585,11 @@ File                   Contents
 ``tb_xcheck.sv``       four-state check of the outputs in Icarus
 ``dp16kd.sv``,         models of the block RAM and multiplier for the
 ``mult18x18d.sv``      netlist, which the installed cell library leaves out
+``capture_board.sv``   the SDRAM model behind the board delays of the budget
+``spi_flash.sv``       SPI flash model (``tb/models``), loaded from and dumped
+                       to a flash file for each boot
+``mdio_phy_top.sv``    clause 22 PHY model for Verilator (``tb/models``), with
+                       the MDIO line resolved from the drive enables
 ``run.py``             case generation, builds, runs and checks
 =====================  ======================================================
 
@@ -615,8 +634,11 @@ and waits until every enabled link reports locked. A link locks only after
 it has deskewed on a start word, so the lock cannot come before ``GO``.
 
 ``WAITSLOT`` reads ``SLOT_STATUS`` every 2 µs. ``DOMAIN_RESET`` sends a read
-of ``ID`` right behind the write, which must be answered OK, REFUSED or, for
-an ``eth_clk`` reset, RESET. When a reset of ``eth_clk`` drops a response,
+of ``ID``, or of the address given after the mask, as soon as the write is
+answered, or 5 µs after it when an ``eth_clk`` reset has lost the answer. The
+read must be answered OK, REFUSED or, after an ``eth_clk`` reset, RESET, and a
+read left unanswered for 20 µs fails the run except after an ``eth_clk``
+reset. When a reset of ``eth_clk`` drops a response,
 the request is sent again with its own sequence number. The polls, the read
 after a reset and the initial ``RESYNC`` are not listed as ``RESP`` lines.
 
@@ -670,54 +692,145 @@ output is sampled every 4 ns from 40 µs to 60 µs after the start and must be
 Test cases of the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-========================  ===================================================
-Case                      Contents
-========================  ===================================================
-``top_smoke``             one paged slot, also the netlist smoke case
-``top_ci_traffic``        hopping and non-hopping resources, shifts 2 and 10
-                          with one user present and one DTX, nonzero n_cs,
-                          alternating banks, links skewed and offset in
-                          ppm, slots across the wrap at 65,536
-``top_ci_faults``         CRC errors, a frame not sent, two CRC errors in a
-                          row, a link cut off and rejoined
-``top_ci_resets``         ``mem_clk``, ``eth_clk`` and ``link_clk[1]`` reset
-                          in mid-traffic
-``top_ci_latency``        a link whose clock stops during symbol 13, one
-                          link lagging, latency limit 150 µs
-``top_ci_dr2_stale``      a first page of 512 resources in 2 RBs, so every
-                          accumulator address is written, then pages of 6
-                          to 24 resources that differ from slot to slot
-``top_ci_dr3_no_noise``   shifts 0, 3, 6 and 9 of length 14 in every RB
-                          (guard 1, no noise tap) in the first slot, whose
-                          records are undecided, and again after two slots
-                          with noise taps, where the records carry the held
-                          flag
-``top_ci_dr7_bank``       banks 0, 0, 0, 1, 1, 1 by page, writes to the
-                          banks in use (REFUSED) and to the other bank
-                          (accepted), which the next page uses
-``top_ci_dr8_eth_reset``  ``eth_clk`` reset right after a commit, which is
-                          repeated after the resynchronize and must return
-                          its first status
-``top_ci_dp_reset``       ``dp_clk`` reset in mid-traffic, configuration
-                          again, 12 slots without pages, then a page with no
-                          noise tap, whose records must be undecided
-``top_ci_capture``        capture of link 1 antenna 2 and link 3 antenna 0
-                          (links 1.3 µs apart), register trigger, readout of
-                          3,072 words, every word compared with the link
-                          frames
-``top_ci_capture_wrap``   ring wrap, tag trigger on slot 802 symbol 5, setup,
-                          arm and readout while recording (REFUSED, nothing
-                          changed), the whole ring read back and compared
-``top_ci_capture_reset``  ``mem_clk`` reset alone in mid-capture, a capture
-                          read right behind it, every register back at its
-                          reset value, then a new capture read back
-``top_ci_capture_read``   readout of 1,024 words in four bursts, two per
-                          slot after its commit, so that the results of the
-                          slot leave during a burst; 12 users in 4 RBs,
-                          16 µs symbols, latency limit 150 µs
-``top_full_*``            full size (40 RBs, 256 users with two resources),
-                          run outside CI
-========================  ===================================================
+==============================  ===================================================
+Case                            Contents
+==============================  ===================================================
+``top_smoke``                   one paged slot, also the netlist smoke case
+``top_ci_traffic``              hopping and non-hopping resources, shifts 2 and 10
+                                with one user present and one DTX, nonzero n_cs,
+                                alternating banks, links skewed and offset in
+                                ppm, slots across the wrap at 65,536
+``top_ci_faults``               CRC errors, a frame not sent, two CRC errors in a
+                                row, a link cut off and rejoined
+``top_ci_resets``               ``mem_clk``, ``eth_clk`` and ``link_clk[1]`` reset
+                                in mid-traffic
+``top_ci_latency``              a link whose clock stops during symbol 13, one
+                                link lagging, latency limit 150 µs
+``top_ci_dr2_stale``            a first page of 512 resources in 2 RBs, so every
+                                accumulator address is written, then pages of 6
+                                to 24 resources that differ from slot to slot
+``top_ci_dr3_no_noise``         shifts 0, 3, 6 and 9 of length 14 in every RB
+                                (guard 1, no noise tap) in the first slot, whose
+                                records are undecided, and again after two slots
+                                with noise taps, where the records carry the held
+                                flag
+``top_ci_dr7_bank``             banks 0, 0, 0, 1, 1, 1 by page, writes to the
+                                banks in use (REFUSED) and to the other bank
+                                (accepted), which the next page uses
+``top_ci_dr8_eth_reset``        ``eth_clk`` reset right after a commit, which is
+                                repeated after the resynchronize and must return
+                                its first status
+``top_ci_dp_reset``             ``dp_clk`` reset in mid-traffic, configuration
+                                again, 12 slots without pages, then a page with no
+                                noise tap, whose records must be undecided
+``top_ci_capture``              capture of link 1 antenna 2 and link 3 antenna 0
+                                (links 1.3 µs apart), register trigger, readout of
+                                3,072 words, every word compared with the link
+                                frames
+``top_ci_capture_wrap``         ring wrap, tag trigger on slot 802 symbol 5, setup,
+                                arm and readout while recording (REFUSED, nothing
+                                changed), the whole ring read back and compared
+``top_ci_capture_reset``        ``mem_clk`` reset alone in mid-capture, a capture
+                                read right behind it, every register back at its
+                                reset value, then a new capture read back
+``top_ci_capture_read``         readout of 1,024 words in four bursts, two per
+                                slot after its commit, so that the results of the
+                                slot leave during a burst; 12 users in 4 RBs,
+                                16 µs symbols, latency limit 150 µs
+``top_ci_domain_resets``        ``link_clk[0]`` and ``link_clk[2]`` reset alone in
+                                mid-traffic, each link back within 14 slots, and
+                                the flash port reset alone with a read of
+                                ``FLASH_STATUS`` behind it
+``top_ci_link3_reset``          ``link_clk[3]`` reset alone in mid-traffic, with
+                                link 3 starting 750 ns after link 0
+``top_ci_slot_jump``            links announcing slot 1204 after 1202 while the
+                                page for 1204 is pending: the page dropped with one
+                                event (code 1, its page id), slot 1204 reported
+                                without records, slot 1203 at most as a header
+                                without records, slots 1205 and 1206 compared with
+                                the model
+``top_ci_mdio``                 PHY model at address 1: power-up pulse of
+                                ``eth_phy_rst_n`` (``PHY_RESET_CYCLES`` to 32 more
+                                cycles), clause 22 write and read back, a read of a
+                                read-only register, a command REFUSED during a
+                                frame, a read and a write of absent address 7,
+                                ``PHY_CONTROL`` [14:8] written and read back with
+                                the host link still working
+``top_ci_flash_install``        upgrade of two pages installed over the host port
+                                (OPEN UPDATE, erase, program, READ PAGE check,
+                                MARK INSTALLED), then power-ups: the golden writes
+                                "trial started" and pulses, the upgrade is
+                                confirmed, the golden pulses within 50 µs without
+                                a write, the upgrade shows "confirmed"
+``top_ci_flash_unconfirmed``    an installed upgrade never confirmed, after which
+                                the golden stays, shows the failed trial and
+                                refuses CONFIRM, and an upgrade with one body bit
+                                changed, from which the device falls back to the
+                                golden
+``top_ci_flash_interrupted``    power lost after OPEN UPDATE, during an erase,
+                                during a program and before MARK INSTALLED, over an
+                                earlier upgrade with a failed trial, then a
+                                power-up in which the golden shows no upgrade and
+                                stays
+``top_ci_flash_refused``        ERASE SECTOR and PROGRAM PAGE in the golden region,
+                                the boot record sector and above the upgrade
+                                region REFUSED with the update open, commands 2, 3
+                                and 5 REFUSED with it closed, one erase (the OPEN
+                                UPDATE) and no program at the flash
+``top_ci_flash_resets``         ``eth_clk`` reset during PROGRAM PAGE, after which
+                                the host resynchronizes, finds the port busy and
+                                reads the page back, and a flash port reset during
+                                an erase, which the flash finishes, with the update
+                                closed, ``FLASH_ADDRESS`` at 0 and PROGRAM PAGE
+                                REFUSED after it
+``top_full_*``                  full size (40 RBs, 256 users with two resources),
+                                run outside CI
+==============================  ===================================================
+
+The ``top_ci_flash_*`` and ``top_ci_mdio`` cases are boot cases, generated
+by ``python3 -m model.boot``. Each boot is one run of ``tb_top`` that starts
+from a flash file and ends with a dump of the flash, when the host script
+ends (a power cycle), when the script cuts the power (``POWEROFF``) or when
+``reconfig_n`` rises after a pulse. The runner plays the configuration logic:
+a power-up loads the image at address 0, a pulse loads the image at the next
+boot address of the live image, and an image that fails its check is
+replaced by the one at 0. It runs the build of the loaded image's role
+(``IMAGE_ROLE`` 0 or 1) and checks the role, the way the run ended, the boot
+record, the upgrade region, the erases and programs seen by the flash model,
+and that nothing outside the upgrade region and the boot record changed. The
+flash model (``tb/models/spi_flash.sv``) takes its clock from the
+``USRMCLK`` model of the device, and every protocol error it counts, a
+``reconfig_n`` pulse other than 32 ``ref_clk`` cycles and SCK edges closer
+than 40 ns fail the run. The PHY model (``tb/models/mdio_phy_top.sv``) is
+the unit model with the line resolved in the testbench from the drive
+enables of the master and the PHY and the pull-up, because Verilator keeps
+no signal strengths. Both models are present in every RTL run.
+
+A request cannot reach a domain in the first cycle after its reset at the
+top level. The host port holds one request and drops a frame that arrives
+while it executes another (counted in ``RX_DROPPED``), so the host agent
+sends its read only when the answer to the ``DOMAIN_RESET`` write is in,
+about 1.5 µs after the write, when every reset but that of ``eth_clk`` has
+ended. A read that gets no answer within 20 µs fails the run, except after a
+reset of ``eth_clk``. The testbench prints where the request lands for the
+flash port and for ``mem_clk``. The first cycle is covered by the unit
+testbenches:
+
+==================  ==========================================================
+Domain              Unit case
+==================  ==========================================================
+``dp_clk``          host port, ``dp_clk`` reset sweep (a command enters the
+                    command FIFO in its first cycle after the reset), and
+                    PHY management, ``dp_clk`` reset
+``eth_clk``         host port, ``eth_clk`` reset sweep (a frame enters the
+                    receive FIFO in its first cycle after the reset)
+``mem_clk``         capture, access at the first ``dp_clk`` edge after the
+                    release
+flash port          flash port, access 0 to 5 ``dp_clk`` cycles after the
+                    release of ``flash_rst``
+``link_clk[k]``     none needed, because no register is in that domain and
+                    the link retrains and rejoins after its reset
+==================  ==========================================================
 
 Capture controller unit
 -----------------------
@@ -736,13 +849,59 @@ Run            Contents
 ``rules``      self-test of the SDRAM model, below
 ``full``       whole memory: registers, register trigger with skewed links
                across the slot wrap at 65,536, header and damaged-frame
-               triggers, a silent link, ``mem_clk`` and ``dp_clk`` resets, 44
-               symbols at the full rate (bus load 26 % to 28 %), and writes
-               faster than the memory takes them (efficiency above 95 %)
+               triggers, a silent link, antenna B's link down at arming,
+               ``mem_clk`` and ``dp_clk`` resets, a ``dp_clk`` reset in
+               mid-record while recording and while triggered, 44 symbols at
+               the full rate (bus load 26 % to 28 %), and writes faster than
+               the memory takes them (efficiency above 95 %)
 ``wrap``       ring of 32,768 words (``ROW_BITS`` = 4): recording across the
                end of the ring and readout from the oldest word
 ``full_size``  outside CI, ``make -C tb/unit/capture full``, described below
 =============  ================================================================
+
+Link down at arming
+~~~~~~~~~~~~~~~~~~~
+
+Antenna A is link 1 antenna 3 and antenna B is link 3 antenna 1. Link 3 sends
+nothing for the first 10 symbols and then returns 800 cycles behind link 1.
+The capture is armed 1,500 cycles into a frame, with trigger [25] enabled and
+``POST_TRIGGER`` at 15,676, so it ends with 17 records. A frame of A that may
+be dropped began within 2,964 cycles of the arm's response, which is the
+2,900-cycle window plus 64 cycles for the arm to reach the lanes. The run
+requires:
+
+* the trigger word at the tag of the first record (word 960),
+* one record for every symbol, with no gap, from the first frame of A that
+  began after the window at the latest,
+* every word in the model's array as sent, with B's elements zero where it
+  is missing,
+* B missing in exactly the records of the silent symbols, at least 7 of them,
+  with ``PARTNER_MISSING`` equal to their number and ``DAMAGED`` zero,
+* the first record read through ``READ_DATA`` equal word by word to A's
+  elements, zeros and a tag of status 0 and 3.
+
+When link 3 returns, the frames of A still waiting in its lane are older
+than B's first frame. They began long after the window, so they must be
+recorded alone and not dropped.
+
+``dp_clk`` reset in mid-record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Antenna A is link 0 antenna 1 and antenna B is link 2 antenna 2, 800 cycles
+behind. The reset lasts 16 ``dp_clk`` cycles and starts when link 2 is
+between elements 900 and 1,000 of its 1,920, so a record is half written. It
+comes once while recording and once while triggered with 500,000 words still
+to be written. After the release the run requires:
+
+* the state done,
+* ``RECORDS``, ``LAST_TAG`` and ``WRITE_POINTER`` kept, with at least the
+  records counted before the reset, and ``TRIGGER_POINTER`` as read before
+  the reset when triggered,
+* every register unchanged three symbols later, while the links go on
+  sending,
+* a walk back from ``LAST_TAG`` that finds exactly ``RECORDS`` whole and
+  correct records from word 0, the last of them the symbol before the one
+  cut by the reset.
 
 SDRAM model
 ~~~~~~~~~~~
@@ -853,8 +1012,7 @@ it, the two limits of IEEE 802.3 clause 22.
 The model is a clause 22 slave with 32 registers, reset values and read-only
 bits. It answers only its own address, and it pulls MDIO low for a zero and
 releases it for a one, so a master that drives during a read shows as a strong
-level or a conflict. Every violation is counted, and the bench allows none
-except the short MDC pulse that it provokes itself with a reset.
+level or a conflict. Every violation is counted, and the bench allows none.
 
 ==============================  ================================================
 Rule                            Limit
@@ -875,7 +1033,11 @@ PHY reset                       low for at least ``PHY_RESET_CYCLES`` dp_clk
 
 ``tb_mdio_phy.sv`` drives the model from a master in the bench, first with
 correct frames and timing at the limits, then with one fault per frame, and
-requires exactly the expected rule to fire. The cases of the block are:
+requires exactly the expected rule to fire. One fault is a write of 0x1140 to
+register 0 that stops after its first data bit. The model then takes 15 ones
+of the next preamble as the rest of the data, writes 0x7FFF and loses the next
+frame to a short preamble, as a PHY on the board does. The cases of the block
+are:
 
 =====================  =========================================================
 Case                   Contents
@@ -899,18 +1061,40 @@ Unlisted offsets       reads and writes of ten offsets, among them 0x02, 0x100,
 PHY reset              ``PHY_CONTROL[0]`` gives a pulse of 300 cycles and reads
                        1 meanwhile, commands are REFUSED, and the PHY
                        registers return to their reset values
-``dp_clk`` reset       resets during a read, a write and a preamble bit with MDC
-                       high: MDC low and MDIO released in reset,
-                       ``MDIO_STATUS`` cleared, ``PHY_CONTROL[1]`` and
-                       ``[14:8]`` and the taps kept, no PHY reset, and a read
-                       of ``MDIO_STATUS``, a command and a read of
-                       ``PHY_CONTROL`` in the first cycle after the reset
+PHY reset in a frame   ``PHY_CONTROL[0]`` written during a write frame, which
+                       the PHY receives whole before the pulse starts
+Idle ``dp_clk`` reset  MDC low and MDIO released in reset, ``MDIO_STATUS``
+                       cleared, and a read of ``MDIO_STATUS``, a command and a
+                       read of ``PHY_CONTROL`` in the first cycle after it
+``dp_clk`` reset in a  resets of 8 cycles in the preamble, PHY address,
+frame                  register address, turnaround and data of writes and
+                       reads, some with MDC high, to the PHY and to an absent
+                       address, and resets that last past the end of the
+                       frame
 =====================  =========================================================
 
-Every accepted request must get exactly one response of one cycle. A clause 22
-PHY cannot tell that a frame was abandoned, so the bench clears the model's
-frame state together with the ``dp_clk`` reset. A PHY on the board has no such
-reset and reads the next preamble as the rest of the aborted frame.
+Every accepted request must get exactly one response of one cycle. Every
+frame must have as many MDC rises as the first frame of the run, all 32 cycles
+apart, and MDC must never rise while ``eth_phy_rst_n`` is low.
+
+A ``dp_clk`` reset never cuts a frame, so the model keeps its frame state
+through it and a cut frame shows at the PHY as wrong data and a protocol
+violation. Before each reset in a frame, a read of an absent PHY leaves
+0x2FFFF in ``MDIO_STATUS``. The bench then requires:
+
+* the PHY to receive exactly the frame that was started (operation, PHY
+  address, register and, for a write, the data in the register), with no
+  violation,
+* ``MDIO_STATUS[16]`` set in the first cycle after the reset, and a command
+  REFUSED while the frame finishes,
+* ``MDIO_STATUS`` to read 0 once the frame is over, so the result of a cut
+  read is dropped,
+* MDC low and MDIO released as soon as busy falls, and a command taken by the
+  next access,
+* ``PHY_CONTROL[1]`` and ``[14:8]`` and the ``DELAYF`` taps kept, with no new
+  ``LOADN``, and no PHY reset pulse,
+* a PHY reset requested while the frame finishes to give its full pulse,
+  starting after the last MDC fall of the frame and at most 64 cycles later.
 
 ``python3 tb/unit/management/mutants.py <work directory>`` runs the benches on
 broken copies of the block and of the model, and every copy must fail. It also

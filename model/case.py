@@ -42,6 +42,7 @@ DEFAULTS = {
     "resets": [],
     "bank_writes": [],
     "unpaged_slots": [],
+    "slot_jumps": [],
     "latency_limit_ns": None,
     "rejoin_slots": 10,
     "link_enable": 15,
@@ -472,6 +473,7 @@ def host_script(config, registers, banks, slots, pages, period_ns, timing, bank_
     lead = config["lead_slots"]
     paged = [(i, page) for i, page in enumerate(pages) if page is not None]
     resets = {r["after_slot"] % 65536: reset_mask(r) for r in config["resets"] if not r.get("commit")}
+    probes = {r["after_slot"] % 65536: int(str(r["probe"]), 0) for r in config["resets"] if "probe" in r}
     commit_resets = {(r["after_slot"] + 1) % 65536: reset_mask(r) for r in config["resets"] if r.get("commit")}
     started = False
     for order, (index, page) in enumerate(paged):
@@ -501,7 +503,8 @@ def host_script(config, registers, banks, slots, pages, period_ns, timing, bank_
             lines.append(f"WAITSLOT {slots[i]}")
             if slots[i] in resets:
                 mask = resets[slots[i]]
-                lines.append(f"DOMAIN_RESET {mask:x}")
+                probe = f" {probes[slots[i]]:x}" if slots[i] in probes else ""
+                lines.append(f"DOMAIN_RESET {mask:x}{probe}")
                 if mask & 0x2:
                     lines.append("RESYNC")
                 if mask & 0x1:
@@ -526,9 +529,16 @@ def generate(config, out_dir):
     lead = config["lead_slots"]
     first = config["first_slot"] % 65536
     total = lead + config["slots"] + config["trail_slots"]
-    slots = [(first - lead + i) % 65536 for i in range(total)]
+    # after a jump slot n the links announce n + 2
+    jumps = {s % 65536 for s in config["slot_jumps"]}
+    slots = [(first - lead) % 65536]
+    while len(slots) < total:
+        slots.append((slots[-1] + (2 if slots[-1] in jumps else 1)) % 65536)
     case_slots = slots[lead:lead + config["slots"]]
     unpaged = {s % 65536 for s in config["unpaged_slots"]}
+    for jump in jumps:
+        if jump not in case_slots[:-1]:
+            raise CaseError(f"slot jump after slot {jump}, which is not a case slot followed by another")
     for reset in config["resets"]:
         mask = reset_mask(reset)
         after = reset["after_slot"] % 65536
@@ -576,11 +586,23 @@ def generate(config, out_dir):
             base = bases[(page_id - 1) % len(bases)]
             pages[i] = make_page(config, slot, page_id, base, rng, betas, int(bank))
 
+    # A page for n + 2 is committed during slot n and is pending at the jump, so it is
+    # dropped with an event, because symbol 0 was prepared for slot n + 1.
+    dropped = {}
+    for jump in jumps:
+        index = slots.index((jump + 2) % 65536)
+        if pages[index] is not None:
+            dropped[slots[index]] = pages[index].page_id
+
     period_ns = symbol_period(config, [p for p in pages if p is not None])
     writes = plan_bank_writes(config, slots, pages, banks)
     timing = link_timing(config)
     flags, stops = fault_flags(config, slots, timing, period_ns)
     rules, loss_links = link_rules(config, slots, flags)
+    # the sequencer may start the slot after a jump late, so its links may be invalid
+    for jump in jumps:
+        index = slots.index((jump + 2) % 65536)
+        rules[index] = "".join("E" if rule == "V" else rule for rule in rules[index])
     registers = frames.registers(n_rb, period_ns, config["link_enable"], config["loss_count"])
 
     dp_resets = [r["after_slot"] % 65536 for r in config["resets"] if reset_mask(r) & 0x1]
@@ -624,7 +646,10 @@ def generate(config, out_dir):
                 link_frames[link].append((slot, s, n_rb, flags.get((link, i * SYMBOLS + s), 0), words))
         valid = sum(1 << k for k in range(LINKS) if rules[i][k] in "VE")
         entry = {"slot": slot, "kind": "lead" if i < lead else ("case" if slot in case_slots else "trail"),
-                 "rules": rules[i], "paged": page is not None}
+                 "rules": rules[i], "paged": page is not None and slot not in dropped}
+        if slot in dropped:
+            entry["dropped_page"] = dropped[slot]
+            page = None
         for key, members in (("absent", silent), ("optional", optional), ("required", required)):
             if slot in members:
                 entry[key] = True
@@ -664,6 +689,8 @@ def generate(config, out_dir):
         "dp_resets": dp_resets,
         "bank_writes": writes,
         "loss_links": loss_links,
+        "drop_events": [{"slot": s, "page_id": p} for s, p in sorted(dropped.items())],
+        "skipped_slots": sorted((j + 1) % 65536 for j in jumps),
         "slots": slot_entries,
     }
     if capture_config is not None:

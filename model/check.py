@@ -278,7 +278,11 @@ class Checker:
             if slot in known:
                 continue
             seen = observed["slots"][slot]
-            if not ahead(slot, last) and not ahead(entries[0]["slot"], slot):
+            if slot in expected.get("skipped_slots", []):
+                # a slot the links jumped over may carry only its header
+                if seen["count"] or not seen["flags"] & FLAG_NO_PAGE:
+                    problems.append(f"slot {slot}, which the links skipped, has records or no no-page flag")
+            elif not ahead(slot, last) and not ahead(entries[0]["slot"], slot):
                 problems.append(f"slot {slot}: not a slot of the case")
             elif seen["count"] or not seen["flags"] & FLAG_NO_PAGE:
                 problems.append(f"slot {slot} outside the case has records or no no-page flag")
@@ -287,6 +291,7 @@ class Checker:
         problems = []
         loss_links = expected.get("loss_links", 0)
         first_case = next(e["slot"] for e in entries if e["kind"] == "case")
+        drops = {(d["slot"], d["page_id"]): 0 for d in expected.get("drop_events", [])}
         for event in observed["events"]:
             code = event["code"]
             startup = not ahead(event["slot"], (first_case - 1) % 65536)
@@ -298,9 +303,14 @@ class Checker:
             elif code == EVENT_DISCARDED:
                 if not eth_resets:
                     problems.append(f"line {event['line']}: results discarded without an eth_clk reset")
+            elif code == EVENT_LATE and (event["slot"], event["argument"]) in drops and event["link"] == 0:
+                drops[(event["slot"], event["argument"])] += 1
             else:
                 problems.append(f"line {event['line']}: unexpected event code {code} "
                                 f"(link {event['link']}, slot {event['slot']}, argument {event['argument']:x})")
+        for (slot, page_id), count in drops.items():
+            if count != 1:
+                problems.append(f"{count} drop events for page {page_id:x} of slot {slot}, expected one")
         self.result("events", problems)
 
         problems = []

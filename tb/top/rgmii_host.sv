@@ -121,7 +121,7 @@ module rgmii_host
     @(tx_empty);
   endtask
 
-  // receive from the device, low nibble on the rising and high nibble on the falling edge of eth_txc
+  // receive from the device, low nibble on the rising and high nibble on the falling edge of TXC
   byte unsigned rx_data[$];
   realtime rx_time[$];
   logic [3:0] low_nibble;
@@ -130,12 +130,19 @@ module rgmii_host
   realtime frame_end;
   int frames_received;
 
-  always @(posedge eth_txc) begin
+  // TXC leaves the device edge-aligned with the data, and the PHY delays it
+  // by 2 ns before it samples
+  logic phy_txc = 1'b0;
+
+  always @(eth_txc)
+    phy_txc <= #2.0 eth_txc;
+
+  always @(posedge phy_txc) begin
     low_nibble <= eth_txd;
     rise_ctl <= eth_tx_ctl;
   end
 
-  always @(negedge eth_txc) begin
+  always @(negedge phy_txc) begin
     automatic bit enable = rise_ctl;
     automatic bit error = rise_ctl ^ eth_tx_ctl;
     if (error)
@@ -567,10 +574,11 @@ module rgmii_host
       execute(request, response, arrived);
     end else if (name == "RB") begin
       automatic int count;
-      fields(words, 3, 4);
+      fields(words, 3, 260);
       count = int'(number(words[2], 10));
-      if (count < 1 || count > 256)
-        $fatal(1, "%s:%0d: burst read of %0d words", script_path, script_line, count);
+      if (count < 1 || count > 256 || (words.size() > 4 && words.size() != 4 + count))
+        $fatal(1, "%s:%0d: burst read of %0d words with %0d values", script_path, script_line, count,
+               words.size() > 4 ? words.size() - 4 : 0);
       request = new_request(name, TYPE_BURST_READ, 32'(number(words[1], 16)));
       request.reads = count;
       put16(request.packet, 16'(count));
@@ -584,6 +592,11 @@ module rgmii_host
         $display("host: line %0d, burst read of %0d words from %0.1f to %0.1f us", script_line, count,
                  started / 1000.0, $realtime / 1000.0);
       end
+      if (arrived && words.size() > 4 && response.size() >= 12 + 4 * count)
+        for (int i = 0; i < count; i++)
+          if (get32(response, 12 + 4 * i) != 32'(number(words[4 + i], 16)))
+            fail($sformatf("host: line %0d, word %0d of the burst read is %08x, expected %s", script_line, i,
+                           get32(response, 12 + 4 * i), words[4 + i]));
     end else if (name == "POLL") begin
       fields(words, 5, 5);
       poll(32'(number(words[1], 16)), 32'(number(words[2], 16)), 32'(number(words[3], 16)),
@@ -613,21 +626,45 @@ module rgmii_host
     end else if (name == "GO") begin
       fields(words, 1, 1);
       release_links();
+    end else if (name == "FLASHBUSY") begin
+      // waits until the flash has begun an erase or a program
+      automatic real limit;
+      fields(words, 2, 2);
+      limit = $realtime + 1000.0 * real'(number(words[1], 10));
+      while (!flash_busy && $realtime < limit)
+        #10;
+      if (!flash_busy)
+        fail($sformatf("host: line %0d, the flash did not start a write", script_line));
+      else
+        $display("host: line %0d, flash busy at %0.3f us", script_line, $realtime / 1000.0);
+    end else if (name == "POWEROFF") begin
+      fields(words, 1, 1);
+      $display("host: power off at %0.3f us", $realtime / 1000.0);
+      flash_power_lost = 1'b1;
+      stop_reason = "poweroff";
+      #1;
+      stop_requested = 1'b1;
+      wait (1'b0);
     end else begin
       $fatal(1, "%s:%0d: unknown command '%s'", script_path, script_line, name);
     end
   endtask
 
-  // A read of ID goes right behind the reset write, so that it reaches the
-  // port as soon after the reset as the wire allows. A reset of eth_clk
-  // drops packets in flight, so both are sent again on time-out with their
-  // own sequence numbers, which the port then answers with RESET.
+  // The port holds one request and drops a frame that arrives while it
+  // executes another, so the read of ID leaves as soon as the answer to the
+  // reset write is in, or after 5 us when a reset of eth_clk has lost that
+  // answer. This is as close behind the reset as the port takes a request.
+  // A reset of eth_clk drops packets in flight, so both are sent again on
+  // time-out with their own sequence numbers, which the port then answers
+  // with RESET.
   task automatic domain_reset(logic [31:0] mask, logic [31:0] probe_address);
     request_t request;
     request_t probe;
     byte unsigned response[$];
     bit written = 1'b0;
     bit probed = 1'b0;
+    bit probe_sent = 1'b0;
+    real sent;
     real limit;
 
     request = new_request("DOMAIN_RESET", TYPE_WRITE, ADDRESS_DOMAIN_RESET);
@@ -650,9 +687,14 @@ module rgmii_host
     end
 
     send_frame(request.packet);
-    send_frame(probe.packet);
+    sent = $realtime;
     limit = $realtime + 20_000.0;
     while ($realtime < limit && !(written && probed)) begin
+      if (!probe_sent && (written || $realtime - sent > 5_000.0)) begin
+        send_frame(probe.packet);
+        probe_sent = 1'b1;
+        continue;
+      end
       if (response_data.size() == 0) begin
         #20;
         continue;
@@ -671,6 +713,12 @@ module rgmii_host
     if (!written)
       execute(request, response, written);
     if (!probed) begin
+      if (mask[1])
+        $display("host: line %0d, no answer to the read behind DOMAIN_RESET %0x within 20 us, sent again",
+                 script_line, mask);
+      else
+        fail($sformatf("host: line %0d, no answer to the read behind DOMAIN_RESET %0x within 20 us", script_line,
+                       mask));
       execute(probe, response, probed);
       if (probed)
         check_probe(mask, probe_address, response);
@@ -819,6 +867,8 @@ module rgmii_host
     end
     $fclose(fd);
     $display("host: script done at %0.1f us", $realtime / 1000.0);
+    if (stop_requested)
+      wait (1'b0);
 
     // the last slot sent must be reported before the run ends
     begin
@@ -827,15 +877,26 @@ module rgmii_host
              || !slot_done.exists(last_slot_sent) || !slot_done[last_slot_sent]))
         #1000;
     end
-    if (stream_checked == 0)
+    if (go && stream_checked == 0)
       fail("the stream checker saw no element");
     if (stream_checked > 0)
       $display("host: the stream checker saw %0d elements", stream_checked);
+    if (!stop_requested) begin
+      stop_reason = "script";
+      stop_requested = 1'b1;
+    end
+  end
+
+  // the end of the script, a reconfiguration or a power loss ends the run
+  initial begin
+    wait (stop_requested);
+    #1;
+    $fdisplay(observed, "# stopped by %s at %0.3f us", stop_reason, $realtime / 1000.0);
     $fdisplay(observed, "# %0d testbench errors", errors);
     $fdisplay(observed, "END");
     $fclose(observed);
-    $display("host: %0d frames received, %0d slots reported, %0d errors", frames_received, slots_reported,
-             errors);
+    $display("host: %0d frames received, %0d slots reported, %0d errors, stopped by %s", frames_received,
+             slots_reported, errors, stop_reason);
     if (errors > 0)
       $fatal(1, "testbench found %0d errors", errors);
     $finish;

@@ -20,6 +20,7 @@ SUMMARY = re.compile(r"^\s*(\d+) passed, (\d+) failed\s*$", re.M)
 TB_FILES = ["tb_top_pkg.sv", "link_tx.sv", "rgmii_host.sv", "capture_board.sv", "tb_top.sv"]
 STREAM_CHECKER = ROOT / "tb" / "unit" / "sequencer" / "stream_checker.sv"
 SDRAM_MODEL = ROOT / "tb" / "unit" / "capture" / "sdram_model.sv"
+BENCH_MODELS = [ROOT / "tb" / "models" / "spi_flash.sv", ROOT / "tb" / "models" / "mdio_phy_top.sv"]
 
 # ports that tb_top declares itself: name -> (direction, width)
 FIXED_PORTS = {"ref_clk": ("input", 1)}
@@ -157,24 +158,26 @@ def primitive_models():
     return models
 
 
-def verilator_build(name, sources, args, extra=()):
+def verilator_build(name, sources, args, extra=(), jobs=None):
     obj = BUILD / f"obj_{name}"
     generated = BUILD / f"gen_{name}"
     if obj.exists():
         shutil.rmtree(obj)
     obj.mkdir(parents=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ns/1ps", "-j", str(args.jobs), "--top-module", "tb_top",
+               "--timescale", "1ns/1ps", "-j", str(jobs or args.jobs), "--top-module", "tb_top",
                "-Mdir", obj, "-o", "Vtb_top", f"-I{TB}", f"-I{generated}", "-CFLAGS", "-O1"]
     command += list(extra)
     command += [f"+define+{define}" for define in args.define]
     # the netlist is synthesized with the full-size memory
     row_bits = 12 if name == "netlist" else args.capture_row_bits
     command += [f"-GCAPTURE_ROW_BITS={row_bits}"]
-    if not SDRAM_MODEL.is_file():
-        raise Failure(f"no SDRAM model at {SDRAM_MODEL}")
+    for model in [SDRAM_MODEL] + BENCH_MODELS:
+        if not model.is_file():
+            raise Failure(f"no bench model at {model}")
     checker = [] if name == "netlist" else [str(STREAM_CHECKER)]
-    command += [str(source) for source in sources] + checker + [str(SDRAM_MODEL)] + [str(TB / f) for f in TB_FILES]
+    command += [str(source) for source in sources] + checker + [str(m) for m in [SDRAM_MODEL] + BENCH_MODELS]
+    command += [str(TB / f) for f in TB_FILES]
     log = BUILD / f"build_{name}.log"
     result = run(command, log=log)
     require(result, f"Verilator build ({name})", log)
@@ -266,6 +269,95 @@ def run_case(binary, case, variant, args, plusargs=()):
     if observed.is_file():
         for _, slot, value in latency_lines(observed):
             print(f"  [{case}] slot {slot} latency {float(value) / 1000:.2f} us")
+    return passed, failed
+
+
+def is_boot_case(case, args):
+    try:
+        return "chains" in json.loads((args.cases_dir / f"{case}.json").read_text())
+    except (OSError, ValueError):
+        return False
+
+
+def boot_model(args):
+    if str(args.model_root) not in sys.path:
+        sys.path.insert(0, str(args.model_root))
+    import model.boot
+    return model.boot
+
+
+def run_boot_case(binaries, case, variant, args):
+    """Each boot is one run from a flash file to a flash dump. The runner plays the configuration
+    logic: power-up loads the image at 0, a reconfig_n pulse the next boot address of the live
+    image, and an image that fails its check is replaced by the one at 0."""
+    boot = boot_model(args)
+    source = args.cases_dir / f"{case}.json"
+    target = CASE_BUILD / case
+    if target.exists():
+        shutil.rmtree(target)
+    log = BUILD / "run" / case / "case.log"
+    log.parent.mkdir(parents=True, exist_ok=True)
+    result = run([sys.executable, "-m", "model.boot", source, target], log=log, cwd=args.model_root,
+                 env=model_env(args))
+    require(result, f"boot case generation for {case}", log)
+    expected = json.loads((target / "expected.json").read_text())
+    upgrade = bytes.fromhex(expected["upgrade"])
+    passed = failed = 0
+    for number, chain in enumerate(expected["chains"]):
+        flash_file = Path(chain["initial"])
+        next_base = 0
+        for index, entry in enumerate(chain["boots"]):
+            label = f"{chain['name']} boot {index}"
+            before = boot.read_flash(flash_file)
+            loaded = boot.load_image(before, next_base)
+            if loaded is None:
+                print(f"  [{case}] {label}: no valid image to load, the device stays unconfigured")
+                failed += 1
+                break
+            run_dir = BUILD / "run" / case / variant / f"chain{number}" / f"boot{index}"
+            run_dir.mkdir(parents=True, exist_ok=True)
+            observed, dump, report_path = run_dir / "observed.txt", run_dir / "flash.hex", run_dir / "boot.txt"
+            for stale in (observed, dump, report_path):
+                if stale.exists():
+                    stale.unlink()
+            command = [binaries[loaded[1]], f"+case_dir={entry['directory']}", f"+observed={observed}",
+                       f"+timeout_us={expected['timeout_us']}", f"+flash_load={flash_file}",
+                       f"+flash_dump={dump}", f"+boot_report={report_path}", "+drain_us=0"] + list(args.plusarg)
+            if args.coverage:
+                command.append(f"+verilator+coverage+file+{run_dir / 'coverage.dat'}")
+            result = run(command, log=run_dir / "sim.log", cwd=run_dir, timeout=args.wall_timeout)
+            for line in result.stdout.splitlines():
+                if line.startswith(("ERROR", "flash: request", "phy:")) or "%Error" in line or "%Fatal" in line:
+                    print(f"  [{case}] {label}: {line}")
+            problems = []
+            ended = None
+            if result.returncode != 0:
+                problems.append(f"simulation exited with {result.returncode} (log {run_dir / 'sim.log'})")
+            if not observed.is_file() or not observed.read_text().rstrip().endswith("END"):
+                problems.append("the host wrote no END")
+            if not dump.is_file() or not report_path.is_file():
+                problems.append("no flash dump or boot report")
+            else:
+                try:
+                    report = boot.read_report(report_path)
+                    ended = report["STOP"][0]
+                    after = boot.read_flash(dump)
+                    problems += boot.check_boot(entry, loaded, before, after, report, upgrade,
+                                                expected["phy_reset_cycles"])
+                except (boot.BootError, ValueError) as error:
+                    problems.append(str(error))
+            role = "golden" if loaded[1] == 0 else "upgrade"
+            fell_back = ", after a fallback" if loaded[3] else ""
+            if problems:
+                failed += 1
+                print(f"  [{case}] {label} ({role} at {loaded[0]:06x}{fell_back}): FAILED")
+                for problem in problems[:8]:
+                    print(f"  [{case}]   {problem}")
+                break
+            passed += 1
+            print(f"  [{case}] {label} ({role} at {loaded[0]:06x}{fell_back}): ended by {ended}, ok")
+            flash_file = dump
+            next_base = loaded[2] if ended == "reconfig" else 0
     return passed, failed
 
 
@@ -402,7 +494,8 @@ def icarus_run(rtl_files, ports, args):
                   f"write_verilog -noattr {elaborated}")
         result = run(["yosys", "-q", "-l", directory / "yosys.log", "-p", script], log=directory / "yosys.out")
         require(result, "yosys elaboration", directory / "yosys.log")
-        sources = [elaborated]
+        # the RTL places DP16KD directly under SYNTHESIS, which read_slang defines
+        sources = [elaborated, TB / "dp16kd.sv"]
     image = directory / "tb_xcheck.vvp"
     command = ["iverilog", "-g2012", "-o", image, "-s", "tb_xcheck", f"-I{generated}",
                f"-DSETTLE_US={args.settle_us}", f"-DRUN_US={args.xcheck_us}"]
@@ -473,7 +566,18 @@ def main():
             variant = "coverage" if args.coverage else "rtl"
             extra = ["--coverage-line"] if args.coverage else []
             port_includes(ports, BUILD / f"gen_{variant}")
-            binary = verilator_build(variant, rtl_files + primitive_models(), args, extra + ["+define+SYNC_JITTER"])
+            boot_cases = [case for case in cases if is_boot_case(case, args)]
+            builds = {0: (variant, [])}
+            if boot_cases:
+                builds[1] = (f"{variant}_upgrade", ["-GIMAGE_ROLE=1"])
+                port_includes(ports, BUILD / f"gen_{variant}_upgrade")
+            jobs = max(1, args.jobs // len(builds))
+            with concurrent.futures.ThreadPoolExecutor(max_workers=len(builds)) as pool:
+                started = {role: pool.submit(verilator_build, name, rtl_files + primitive_models(), args,
+                                             extra + ["+define+SYNC_JITTER"] + more, jobs)
+                           for role, (name, more) in builds.items()}
+                binaries = {role: future.result() for role, future in started.items()}
+            binary = binaries[0]
             if hazard_check_compiled(variant):
                 passed += 1
             else:
@@ -483,7 +587,8 @@ def main():
                 plusargs[case] = [f"+verilator+coverage+file+{BUILD / 'run' / case / variant / 'coverage.dat'}"] \
                     if args.coverage else []
             with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-                futures = {case: pool.submit(run_case, binary, case, variant, args, plusargs[case]) for case in cases}
+                futures = {case: pool.submit(run_boot_case, binaries, case, variant, args) if case in boot_cases
+                           else pool.submit(run_case, binary, case, variant, args, plusargs[case]) for case in cases}
                 for case, future in futures.items():
                     try:
                         p, f = future.result()
@@ -492,8 +597,14 @@ def main():
                         p, f = 0, 1
                     passed, failed = passed + p, failed + f
             if args.coverage:
-                data = [str(BUILD / "run" / case / variant / "coverage.dat") for case in cases]
+                data = [str(BUILD / "run" / case / variant / "coverage.dat") for case in cases
+                        if case not in boot_cases]
                 missing = [d for d in data if not Path(d).is_file()]
+                for case in boot_cases:
+                    found = sorted(str(f) for f in (BUILD / "run" / case / variant).glob("chain*/boot*/coverage.dat"))
+                    if not found:
+                        missing.append(str(BUILD / "run" / case / variant))
+                    data += found
                 if missing:
                     raise Failure(f"no coverage data from {', '.join(missing)}")
                 percent = coverage_report(data, rtl_dirs)

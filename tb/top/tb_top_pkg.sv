@@ -19,6 +19,12 @@ package tb_top_pkg;
   // words in the capture ring of the build
   int capture_ring_words;
 
+  // end of a boot: a reconfiguration pulse or a power loss stops the host
+  bit stop_requested;
+  string stop_reason = "";
+  bit flash_power_lost;
+  bit flash_busy;
+
   function automatic void fail(string message);
     errors++;
     $display("ERROR %0t: %s", $realtime, message);
