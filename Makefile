@@ -12,9 +12,12 @@ SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 JOBS ?= 6
 UNITS := common ecp5 engine link sequencer detector host capture management flash
-CLOCKS := --clock dp_clk=75 --clock eth_clk=125 --clock eth_txc_clk=125 \
+CLOCKS := --clock dp_clk=75 --clock eth_clk=125 \
   --clock eth_rxc=125 --clock mem_clk=100 \
   $(foreach k,0 1 2 3,--clock chain[$(k)].receiver.link_clk=125)
+# the eight clocks that the RTL puts on global buffers
+GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clock \
+  $(foreach k,0 1 2 3,--global chain[$(k)].receiver.link_clk)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins \
   pnr pack packed flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
@@ -82,7 +85,7 @@ pnr: synth pins
 	    --out $(PNR_DIR) --bit $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) flow/report.py --report $(PNR_DIR)/report.json $(REPORT_FLAGS) \
 	  --log $(PNR_DIR)/nextpnr.log --stat $(SYNTH_DIR)/stat.json --top $(TOP) \
-	  $(CLOCKS) --summary $(PNR_DIR)/summary.txt
+	  $(CLOCKS) $(GLOBALS) --summary $(PNR_DIR)/summary.txt
 	set -o pipefail; $(PYTHON) flow/cdc_check.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --spec doc/specification.rst --every-row | tee $(PNR_DIR)/cdc.txt
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend \

@@ -6,12 +6,10 @@ LOCATE COMP "ref_clk" SITE "C2";
 IOBUF PORT "ref_clk" IO_TYPE=LVCMOS25 PULLMODE=NONE;
 FREQUENCY PORT "ref_clk" 25.000000 MHz;
 
-# PLL outputs (nextpnr derives these from ref_clk as well)
+# PLL outputs after their global buffers (nextpnr derives these from ref_clk as well)
 FREQUENCY NET "dp_clk" 75.000000 MHz;
 FREQUENCY NET "eth_clk" 125.000000 MHz;
-FREQUENCY NET "eth_txc_clk" 125.000000 MHz;
 FREQUENCY NET "mem_clk" 100.000000 MHz;
-FREQUENCY NET "mem_clk_pin" 100.000000 MHz;
 
 # the two links of a side share one bank, because only the two edge clocks
 # of one bank reach both CLKDIVF of the side in nextpnr-ecp5

@@ -74,7 +74,7 @@ Two antennas at the full rate are 26.9 M words/s, 26.9% of the memory cycles.
 When words arrive faster than the memory takes them, 98.3% of the cycles carry
 a word. Readout over the register port runs at about 5.8 M words/s.
 
-The SDRAM clock pin is ``mem_clk_pin``, half a cycle after ``mem_clk``. Read
+The SDRAM clock pin rises half a cycle after ``mem_clk``. Read
 data is taken by the input register CL + 1 cycles after the command leaves its
 output register. This holds when the output delay of the clock pin plus the
 input delay of a data pin is at least 2.5 ns plus the hold time of the input
@@ -98,8 +98,8 @@ these registers from the fabric.
 ======================================  =====================================
 Pins                                    I/O cell
 ======================================  =====================================
-``sdram_clk``                           ODDRX1F on ``mem_clk_pin``, D0 high,
-                                        D1 low
+``sdram_clk``                           ODDRX1F on ``mem_clk``, D0 low,
+                                        D1 high
 ``sdram_cke``, ``cs_n``, ``ras_n``,     ODDRX1F on ``mem_clk``, D0 = D1
 ``cas_n``, ``we_n``, ``ba``,
 ``addr``, ``dqm``, ``dq`` (out)

@@ -128,11 +128,13 @@ Signal                 Bank  Pins                 Notes
 =====================  ====  ===================  ===================
 
 Transmit data leave through ODDRX1F on ``eth_clk``, and ``eth_txc`` is an
-ODDRX1F with D0 high and D1 low on ``eth_txc_clk``, which lags ``eth_clk`` by
-90° (2 ns). The PHY therefore sees the clock edge in the middle of each data
-bit and needs no transmit delay of its own. Receive data are taken by
-IDDRX1F on ``eth_rxc``, so the PHY must delay its receive clock (RGMII with
-internal delay, an assumption on the PHY that the board must confirm).
+ODDRX1F with D0 high and D1 low on ``eth_clk`` too, so the clock leaves
+edge-aligned with the data and the PHY must add its 2 ns transmit delay
+(RGMII with internal delay, an assumption on the PHY that the board must
+confirm or the host must set over MDIO). A separate 90° clock would need a
+ninth global clock, which the design does not have (see Clocks). Receive
+data are taken by IDDRX1F on ``eth_rxc``; where the receive delay comes from
+is the setting of ``PHY_CONTROL`` in ``doc/management.rst``.
 
 SDRAM
 -----
@@ -216,8 +218,8 @@ Mode register       burst length 8, sequential, programmed write bursts,
                     CAS latency 3 (0x033)
 ==================  ==========================================================
 
-``sdram_clk`` is an ODDRX1F with D0 high and D1 low on ``mem_clk_pin``, which
-is 180° from ``mem_clk``. Because the clock leaves through the same kind of
+``sdram_clk`` is an ODDRX1F with D0 low and D1 high on ``mem_clk``, so it
+rises half a cycle after ``mem_clk`` (180°). Because the clock leaves through the same kind of
 output cell as the data, the output delay cancels and the SDRAM samples a
 command half a cycle (5 ns) after it leaves. The read data of that edge return
 in the next ``mem_clk`` cycle. The I/O windows below take the part figures of
@@ -245,9 +247,9 @@ The read window runs from 5 + 4 + 0.5 + 5.5 + 0.5 = 15.5 ns to 15 + 4 + 0.5 +
 5.5 ns of setup and 1.2 ns of hold and reads 1.5 ns and 4.2 ns. With it a
 quarter cycle earlier (90°), the read data change at the capture edge itself,
 0.8 ns inside the hold time of the input register. 180° gives the largest
-smallest margin, which is why it is used. ``mem_clk_pin`` is a separate PLL
-output so that its phase can be moved in eighths of a VCO period (156 ps)
-without touching ``mem_clk``.
+smallest margin, which is why it is used. The inverted output register gives
+exactly 180° without a clock of its own, at the cost of the finer phase steps
+that a separate PLL output would allow.
 
 Management, status and flash
 ----------------------------
@@ -275,13 +277,25 @@ Clock net                       Frequency  Source                           LPF 
 ``ref_clk``                     25 MHz     oscillator, C2                   PORT
 ``dp_clk``                      75 MHz     PLL A CLKOP                      NET
 ``eth_clk``                     125 MHz    PLL A CLKOS                      NET
-``eth_txc_clk``                 125 MHz    PLL A CLKOS2, +90°               NET
 ``mem_clk``                     100 MHz    PLL B CLKOP                      NET
-``mem_clk_pin``                 100 MHz    PLL B CLKOS, 180°                NET
 ``eth_rxc``                     125 MHz    PHY, PCLKT0_0                    PORT
 ``linkK_clk_p``                 250 MHz    link K, PCLKT pin                PORT
 ``chain[K].receiver.link_clk``  125 MHz    CLKDIVF ÷2 of the edge clock     NET
 ==============================  =========  ===============================  =================
+
+The eight clocks other than ``ref_clk`` each enter the global network
+through a DCCA placed in the RTL (``dp_clk``, ``eth_clk`` and ``mem_clk`` in
+``clock_reset``, ``eth_rx_clock`` in ``pucch_top``, each ``link_clk`` in its
+link receiver), and the flow runs nextpnr-ecp5 with
+``--no-promote-globals``. nextpnr-ecp5 lets a clock that also drives block
+RAM or multiplier clock pins use only 8 of the 16 global networks, and a
+clock that needs only register clock pins takes the lowest free network
+whether or not the others need it. With automatic promotion of every clock,
+more than 8 clocks were promoted and the largest one, ``dp_clk``, was left
+off the globals and not routed at all. ``ref_clk`` clocks only the reset
+counters and the flash port at 25 MHz and is routed as an ordinary net.
+``flow/report.py --global`` fails a run whose log does not show each of the
+eight clocks routed on a global network.
 
 nextpnr-ecp5 derives a frequency for every PLL output from the ``ref_clk``
 constraint and the dividers, and for every ECLKSYNCB, ECLKBRIDGECS and CLKDIVF
@@ -300,17 +314,17 @@ PLL settings
 ===  ========  =========  =======  ==========================================
 PLL  CLKI_DIV  CLKFB_DIV  VCO      Outputs (DIV, CPHASE, FPHASE)
 ===  ========  =========  =======  ==========================================
-A    1         3          750 MHz  CLKOP 10, 9, 0; CLKOS 6, 5, 0; CLKOS2 6, 6, 4
-B    1         4          800 MHz  CLKOP 8, 7, 0; CLKOS 8, 11, 0
+A    1         3          750 MHz  CLKOP 10, 9, 0; CLKOS 6, 5, 0
+B    1         4          800 MHz  CLKOP 8, 7, 0
 ===  ========  =========  =======  ==========================================
 
 Feedback is from CLKOP, so the VCO runs at 25 MHz × CLKFB_DIV × CLKOP_DIV.
 750 MHz is the only VCO frequency in the 400 to 800 MHz range that is a common
-multiple of 75 and 125 MHz. PLL B runs at 800 MHz, where 180° is four whole
-VCO periods. A phase is counted in VCO periods from CPHASE = DIV − 1 (zero
-phase), plus FPHASE eighths, so CLKOS2 of PLL A leads by 1.5 periods (2 ns,
-90° of 125 MHz) and CLKOS of PLL B by 4 periods (5 ns). The simulation model
-``sim/ecp5/ehxplll.sv`` uses the same convention.
+multiple of 75 and 125 MHz. PLL B runs at 800 MHz. A phase is counted in VCO
+periods from CPHASE = DIV − 1 (zero phase), plus FPHASE eighths. The
+simulation model ``sim/ecp5/ehxplll.sv`` uses the same convention. The
+shifted outputs that once drove ``eth_txc`` and the SDRAM clock pin were
+removed with the ninth and tenth global clocks (see Clocks).
 
 ``ecppll`` was run for both PLLs and its settings were not taken.
 ``ecppll -i 25 -o 75 --clkout1 125 --clkout2 125 --phase2 90`` chooses a
@@ -417,6 +431,14 @@ flag arrives, so that the long reset nets of the units reach no enable logic.
 The read side has two registers behind the memory, so the DP16KD output
 latch, with 4.85 ns of clock-to-output delay in the timing model, feeds only a
 register, and ``rd_level`` counts up to DEPTH + 2 words.
+
+With ``WORDS_IN_HAND`` above one, ``wr_ready`` falls at DEPTH −
+``WORDS_IN_HAND`` words, and a high ``wr_ready`` allows a word
+``WORDS_IN_HAND`` − 1 cycles later. The link receiver uses three, and its
+framer registers its words against a copy of ``wr_ready``. With
+``BLOCK_OUTPUT_REGISTER`` the DP16KD output register (0.84 ns clock to output)
+takes the place of the first fabric register, as in the host port's record
+FIFO.
 
 Simulation
 ~~~~~~~~~~

@@ -13,13 +13,11 @@ SPEC = ROOT / "doc" / "specification.rst"
 # specification names them
 CLOCKS = [
     (r"ref_clk", "ref_clk"),
-    (r"dp_clk", "dp_clk"),
-    (r"eth_clk", "eth_clk"),
-    (r"eth_txc_clk", "eth_txc"),
+    (r"(clock_reset\.)?dp_clk(_pll)?", "dp_clk"),
+    (r"(clock_reset\.)?eth_clk(_pll)?", "eth_clk"),
     (r"eth_rxc", "eth_rx_clk"),
-    (r"mem_clk", "mem_clk"),
-    (r"mem_clk_pin", "mem_clk_pin"),
-    (r"chain\[(\d)\]\.receiver\.link_clk", r"link_clk[\1]"),
+    (r"(clock_reset\.)?mem_clk(_pll)?", "mem_clk"),
+    (r"chain\[(\d)\]\.receiver\.link_(clk|divided)", r"link_clk[\1]"),
     (r"link(\d)_clk_p", r"link_eclk[\1]"),
 ]
 
@@ -27,10 +25,8 @@ FREQUENCY_MHZ = {
     "ref_clk": 25.0,
     "dp_clk": 75.0,
     "eth_clk": 125.0,
-    "eth_txc": 125.0,
     "eth_rx_clk": 125.0,
     "mem_clk": 100.0,
-    "mem_clk_pin": 100.0,
     "link_clk": 125.0,
     "link_eclk": 250.0,
 }

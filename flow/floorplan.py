@@ -2,10 +2,11 @@
 #
 # Chains 0 and 1 take the left half, next to their links' pins, and chains 2
 # and 3 the right half. The lower chain of each side has its multipliers in
-# row 58 and its banks in row 70, the upper one in rows 10 and 22. The
+# row 58, its banks in row 70 and its receiver FIFO and alignment buffer side
+# by side in row 82; the upper one has them in rows 10, 22 and 46. The
 # detector's multipliers sit in the middle of row 34, and the sequencer,
 # detector and capture memories in the middle of row 46, between the four
-# chains. The flash port's page buffer takes a free site of row 82. The logic
+# chains. The flash port's page buffer takes a free site of row 70. The logic
 # is then placed freely around these sites.
 
 EBR_ROWS = (22, 46, 70, 82)
@@ -41,9 +42,9 @@ for chain, which, lower in ((0, "left", True), (1, "left", False), (2, "right", 
     prefix = f"chain[{chain}]."
     if lower:
         plan += [
-            (prefix + "receiver.", "DP16KD", side("DP16KD", 70, which)[0:2]),
+            (prefix + "receiver.", "DP16KD", side("DP16KD", 82, which)[0:2]),
+            (prefix + "buffer.", "DP16KD", side("DP16KD", 82, which)[2:14]),
             (prefix + "bank.", "DP16KD", side("DP16KD", 70, which)[2:26]),
-            (prefix + "buffer.", "DP16KD", side("DP16KD", 82, which)[0:12]),
             (prefix + "engine.", "MULT18X18D", side("MULT18X18D", 58, which)[0:24]),
         ]
     else:
@@ -60,7 +61,7 @@ plan += [
     ("detector.", "DP16KD", middle[10:14]),
     ("sequencer.", "DP16KD", middle[0:10] + middle[14:17]),
     ("capture.", "DP16KD", middle[17:24]),
-    ("flash.", "DP16KD", side("DP16KD", 82, "left")[12:14]),
+    ("flash.", "DP16KD", side("DP16KD", 70, "left")[0:2]),
     ("detector.", "MULT18X18D", centre("MULT18X18D", 34, 16)),
 ]
 

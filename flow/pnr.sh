@@ -53,7 +53,11 @@ if [ "$pack_only" = 1 ]; then
 fi
 
 # place and route
+# The RTL places a DCCA on each of its 8 clocks. nextpnr-ecp5 gives fabric
+# access to 8 of the 16 globals, and when it promoted more clocks than that
+# it left the largest one unrouted, so it promotes none here.
 args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --seed "$seed"
+      --no-promote-globals
       --json "$json" --write "$out/routed.json"
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log")
 if [ -n "$lpf" ]; then args+=(--lpf "$lpf"); fi

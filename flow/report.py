@@ -96,6 +96,24 @@ def report_timing(report, required, no_paths, summary):
             summary.fault(f"clock {name} is constrained to {seen[name]:.3f} MHz, expected {target:.3f} MHz")
 
 
+def report_globals(path, required, summary):
+    # a clock left off the global network is routed as an ordinary net or,
+    # for a global net, not at all
+    try:
+        text = Path(path).read_text(errors="replace")
+    except FileNotFoundError:
+        summary.fault(f"nextpnr log {path} is missing")
+        return
+    routed = {clock_name(name): int(index)
+              for name, index in re.findall(r"^Info:\s+routing clock net (\S+) using global (\d+)$", text, re.M)}
+    summary.add("")
+    for name in sorted(required):
+        if name in routed:
+            summary.add(f"{name:30s} global {routed[name]}")
+        else:
+            summary.fault(f"clock {name} is not routed on a global network")
+
+
 def report_utilization(report, summary):
     used = section(report, "utilization", "nextpnr report", summary)
     if used is None:
@@ -177,6 +195,8 @@ def main():
     parser.add_argument("--waive", action="append", default=[], metavar="TEXT",
                         help="accept a log fault containing TEXT, listed as waived")
     parser.add_argument("--summary", help="also write the summary to this file")
+    parser.add_argument("--global", dest="globals", action="append", default=[], metavar="NET",
+                        help="a clock that the log must show routed on a global network")
     parser.add_argument("--packed", action="store_true",
                         help="the run stopped after packing (--pack-only), so it has no timing to report")
     parser.add_argument("--timing-recorded", action="store_true",
@@ -202,6 +222,10 @@ def main():
         else:
             report_timing(report, required, no_paths, summary)
         report_utilization(report, summary)
+    if args.globals:
+        if not args.log:
+            parser.error("--global needs --log")
+        report_globals(args.log, args.globals, summary)
     if args.stat:
         report_synthesis(args.stat, args.top, summary)
     if args.log:

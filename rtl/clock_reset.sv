@@ -2,9 +2,7 @@ module clock_reset (
   input  logic ref_clk,
   output logic dp_clk,
   output logic eth_clk,
-  output logic eth_txc_clk,
   output logic mem_clk,
-  output logic mem_clk_pin,
   output logic pll_a_lock,
   output logic pll_b_lock,
   output logic dp_rst,
@@ -18,14 +16,14 @@ module clock_reset (
 );
   localparam int RESET_CYCLES = 16;
 
-  logic [3:0] pll_a_unused;
-  logic [4:0] pll_b_unused;
+  logic [4:0] pll_a_unused;
+  logic [5:0] pll_b_unused;
+  logic dp_clk_pll, eth_clk_pll, mem_clk_pll;
 
-  // PLL A: 25 MHz x 30 = 750 MHz VCO, /10 dp_clk, /6 eth_clk, /6 + 1.5 VCO cycles eth_txc_clk
+  // PLL A: 25 MHz x 30 = 750 MHz VCO, /10 dp_clk, /6 eth_clk
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "75" *)
   (* FREQUENCY_PIN_CLKOS = "125" *)
-  (* FREQUENCY_PIN_CLKOS2 = "125" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"),
     .INTFB_WAKE("DISABLED"),
@@ -45,14 +43,10 @@ module clock_reset (
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV(6),
     .CLKOS_CPHASE(5),
-    .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"),
-    .CLKOS2_DIV(6),
-    .CLKOS2_CPHASE(6),
-    .CLKOS2_FPHASE(4)
+    .CLKOS_FPHASE(0)
   ) u_pll_a (
     .CLKI(ref_clk),
-    .CLKFB(dp_clk),
+    .CLKFB(dp_clk_pll),
     .PHASESEL1(1'b0),
     .PHASESEL0(1'b0),
     .PHASEDIR(1'b0),
@@ -65,9 +59,9 @@ module clock_reset (
     .ENCLKOS(1'b0),
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
-    .CLKOP(dp_clk),
-    .CLKOS(eth_clk),
-    .CLKOS2(eth_txc_clk),
+    .CLKOP(dp_clk_pll),
+    .CLKOS(eth_clk_pll),
+    .CLKOS2(pll_a_unused[4]),
     .CLKOS3(pll_a_unused[0]),
     .LOCK(pll_a_lock),
     .INTLOCK(pll_a_unused[1]),
@@ -75,10 +69,9 @@ module clock_reset (
     .CLKINTFB(pll_a_unused[3])
   );
 
-  // PLL B: 25 MHz x 32 = 800 MHz VCO, /8 mem_clk, /8 + 4 VCO cycles (180 deg) mem_clk_pin
+  // PLL B: 25 MHz x 32 = 800 MHz VCO, /8 mem_clk
   (* FREQUENCY_PIN_CLKI = "25" *)
   (* FREQUENCY_PIN_CLKOP = "100" *)
-  (* FREQUENCY_PIN_CLKOS = "100" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"),
     .INTFB_WAKE("DISABLED"),
@@ -94,14 +87,10 @@ module clock_reset (
     .CLKOP_ENABLE("ENABLED"),
     .CLKOP_DIV(8),
     .CLKOP_CPHASE(7),
-    .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"),
-    .CLKOS_DIV(8),
-    .CLKOS_CPHASE(11),
-    .CLKOS_FPHASE(0)
+    .CLKOP_FPHASE(0)
   ) u_pll_b (
     .CLKI(ref_clk),
-    .CLKFB(mem_clk),
+    .CLKFB(mem_clk_pll),
     .PHASESEL1(1'b0),
     .PHASESEL0(1'b0),
     .PHASEDIR(1'b0),
@@ -114,8 +103,8 @@ module clock_reset (
     .ENCLKOS(1'b0),
     .ENCLKOS2(1'b0),
     .ENCLKOS3(1'b0),
-    .CLKOP(mem_clk),
-    .CLKOS(mem_clk_pin),
+    .CLKOP(mem_clk_pll),
+    .CLKOS(pll_b_unused[5]),
     .CLKOS2(pll_b_unused[0]),
     .CLKOS3(pll_b_unused[1]),
     .LOCK(pll_b_lock),
@@ -123,6 +112,14 @@ module clock_reset (
     .REFCLK(pll_b_unused[3]),
     .CLKINTFB(pll_b_unused[4])
   );
+
+  // Each clock enters the global network through a DCCA of its own. The flow
+  // places no global buffer by itself, because nextpnr-ecp5 gives fabric
+  // access to 8 of the 16 globals and left the largest clock off them when
+  // it promoted more than 8.
+  DCCA dp_clock_buffer (.CLKI(dp_clk_pll), .CE(1'b1), .CLKO(dp_clk));
+  DCCA eth_clock_buffer (.CLKI(eth_clk_pll), .CE(1'b1), .CLKO(eth_clk));
+  DCCA mem_clock_buffer (.CLKI(mem_clk_pll), .CE(1'b1), .CLKO(mem_clk));
 
   // domain resets
   logic [2:0] domain_clock;

@@ -19,6 +19,7 @@ module link_receiver #(
   output logic [1:0]  state
 );
   logic link_eclk;
+  logic link_divided;
   logic link_clk;
   logic link_rst;
   logic eclk_stop;
@@ -38,8 +39,11 @@ module link_receiver #(
     .CLKI   (link_eclk),
     .RST    (gear_rst),
     .ALIGNWD(1'b0),
-    .CDIVX  (link_clk)
+    .CDIVX  (link_divided)
   );
+
+  // a global of its own, because the flow promotes no clock by itself
+  DCCA clock_buffer (.CLKI(link_divided), .CE(1'b1), .CLKO(link_clk));
 
   reset_sync link_reset (
     .clk         (link_clk),
@@ -123,8 +127,9 @@ module link_receiver #(
   );
 
   async_fifo #(
-    .WIDTH     (36),
-    .DEPTH_LOG2(10)
+    .WIDTH        (36),
+    .DEPTH_LOG2   (10),
+    .WORDS_IN_HAND(3)
   ) crossing (
     .wr_clk  (link_clk),
     .wr_rst  (link_rst),

@@ -50,7 +50,7 @@ module pucch_top
 
   // clocks and resets
 
-  logic dp_clk, eth_clk, eth_txc_clk, mem_clk, mem_clk_pin;
+  logic dp_clk, eth_clk, mem_clk;
   logic pll_a_lock, pll_b_lock;
   logic dp_rst, eth_rst, mem_rst, flash_rst;
   logic dp_rst_req, eth_rst_req, mem_rst_req, flash_rst_req;
@@ -59,9 +59,7 @@ module pucch_top
     .ref_clk,
     .dp_clk,
     .eth_clk,
-    .eth_txc_clk,
     .mem_clk,
-    .mem_clk_pin,
     .pll_a_lock,
     .pll_b_lock,
     .dp_rst,
@@ -525,13 +523,19 @@ module pucch_top
 
   logic rx_fpga_delay, rx_delay_loadn, rx_delay_move;
 
+  // The receive clock takes a global of its own. TXC leaves edge-aligned with
+  // the data from an eth_clk output register, and the PHY adds the 2 ns.
+  logic eth_rx_clock;
+
+  DCCA eth_rx_clock_buffer (.CLKI(eth_rxc), .CE(1'b1), .CLKO(eth_rx_clock));
+
   host_port host_port (
     .eth_clk,
     .eth_rst             (local_host_eth_rst),
-    .eth_txc_clk,
+    .eth_txc_clk         (eth_clk),
     .dp_clk,
     .dp_rst              (local_host_dp_rst),
-    .eth_rxc,
+    .eth_rxc             (eth_rx_clock),
     .eth_rx_ctl,
     .eth_rxd,
     .eth_txc,
@@ -609,11 +613,12 @@ module pucch_top
 
   // SDRAM pins
 
+  // low in the first half of the cycle, so the SDRAM clock is 180 degrees from mem_clk
   ODDRX1F sdram_clock (
-    .SCLK (mem_clk_pin),
+    .SCLK (mem_clk),
     .RST  (1'b0),
-    .D0   (1'b1),
-    .D1   (1'b0),
+    .D0   (1'b0),
+    .D1   (1'b1),
     .Q    (sdram_clk)
   );
 

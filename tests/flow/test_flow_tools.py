@@ -195,3 +195,19 @@ def test_report_packed_refuses_clocks(tmp_path):
     result = run_report(tmp_path, {"fmax": {}, "utilization": UTILIZATION}, PACKED_LOG,
                         "--packed", "--clock", "dp_clk=75")
     assert result.returncode == 2
+
+
+GLOBAL_LOG = ("Info:     routing clock net $glbnet$eth_clk using global 1\n"
+              "Info:     routing clock net dp_clk using global 0\n") + GOOD_LOG
+
+
+def test_report_passes_with_clock_on_global(tmp_path):
+    result = run_report(tmp_path, good_report(), GLOBAL_LOG, "--global", "dp_clk", "--global", "eth_clk")
+    assert result.returncode == 0, result.stdout
+    assert "global 0" in result.stdout
+
+
+def test_report_fails_on_clock_off_the_globals(tmp_path):
+    result = run_report(tmp_path, good_report(), GLOBAL_LOG, "--global", "mem_clk")
+    assert result.returncode == 1
+    assert "clock mem_clk is not routed on a global network" in result.stdout

@@ -7,15 +7,15 @@ module tb_clock_reset;
   logic dp_rst_req = 1'b0;
   logic eth_rst_req = 1'b0;
   logic mem_rst_req = 1'b0;
-  wire dp_clk, eth_clk, eth_txc_clk, mem_clk, mem_clk_pin;
+  wire dp_clk, eth_clk, mem_clk;
   wire pll_a_lock, pll_b_lock;
   wire dp_rst, eth_rst, mem_rst;
 
   initial forever #20 ref_clk = !ref_clk;
 
   clock_reset dut (
-    .ref_clk(ref_clk), .dp_clk(dp_clk), .eth_clk(eth_clk), .eth_txc_clk(eth_txc_clk),
-    .mem_clk(mem_clk), .mem_clk_pin(mem_clk_pin), .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
+    .ref_clk(ref_clk), .dp_clk(dp_clk), .eth_clk(eth_clk),
+    .mem_clk(mem_clk), .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
     .dp_rst(dp_rst), .eth_rst(eth_rst), .mem_rst(mem_rst),
     .dp_rst_req(dp_rst_req), .eth_rst_req(eth_rst_req), .mem_rst_req(mem_rst_req)
   );
@@ -45,10 +45,10 @@ module tb_clock_reset;
                     eth_resets, mem_resets, dp, eth, mem));
   endtask
 
-  realtime last_rise [5];
-  realtime period [5];
-  wire [4:0] clocks = {mem_clk_pin, mem_clk, eth_txc_clk, eth_clk, dp_clk};
-  for (genvar k = 0; k < 5; k++) begin : measure
+  realtime last_rise [3];
+  realtime period [3];
+  wire [2:0] clocks = {mem_clk, eth_clk, dp_clk};
+  for (genvar k = 0; k < 3; k++) begin : measure
     always @(posedge clocks[k]) begin
       period[k] = $realtime - last_rise[k];
       last_rise[k] = $realtime;
@@ -125,16 +125,7 @@ module tb_clock_reset;
     // frequencies and phases
     check(near(period[0], 13.3333), $sformatf("dp_clk period %f", period[0]));
     check(near(period[1], 8.0), $sformatf("eth_clk period %f", period[1]));
-    check(near(period[2], 8.0), $sformatf("eth_txc_clk period %f", period[2]));
-    check(near(period[3], 10.0), $sformatf("mem_clk period %f", period[3]));
-    check(near(period[4], 10.0), $sformatf("mem_clk_pin period %f", period[4]));
-    @(posedge eth_clk);
-    #0.5;
-    check(near(last_rise[2] - last_rise[1] + (last_rise[2] < last_rise[1] ? 8.0 : 0.0), 2.0) ||
-          near(last_rise[1] - last_rise[2], 6.0), "eth_txc_clk is not 90 degrees after eth_clk");
-    @(posedge mem_clk);
-    #0.5;
-    check(near(last_rise[3] - last_rise[4], 5.0), "mem_clk_pin is not 180 degrees from mem_clk");
+    check(near(period[2], 10.0), $sformatf("mem_clk period %f", period[2]));
 
     // one request resets its own domain only, a pulse of one eth_clk cycle
     dp_resets = 0;

@@ -8,7 +8,7 @@ COMMON_DIR := $(if $(wildcard $(ROOT)/rtl/common/async_fifo.sv),$(ROOT)/rtl/comm
 COMMON := $(foreach name,$(COMMON_NAMES),$(COMMON_DIR)/$(name).sv)
 WAIVERS := $(HERE)/lint.vlt $(wildcard $(COMMON_DIR)/waiver.vlt)
 
-ECP5 := $(addprefix $(ROOT)/sim/ecp5/,iddrx2f.sv delayf.sv eclksyncb.sv clkdivf.sv)
+ECP5 := $(addprefix $(ROOT)/sim/ecp5/,iddrx2f.sv delayf.sv eclksyncb.sv clkdivf.sv dcca.sv)
 PKG := $(ROOT)/rtl/pucch_pkg.sv
 LINK_RTL := $(PKG) $(wildcard $(ROOT)/rtl/link/*.sv) $(ROOT)/rtl/link_receiver.sv
 EBR := $(ROOT)/rtl/common/ebr_primitive.sv $(ROOT)/rtl/common/ebr_registered_ram.sv
