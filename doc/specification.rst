@@ -257,10 +257,12 @@ every symbol is held to the same 1.05-period limit.
 An engine whose link has no good frame for the symbol (the link is invalid
 for the slot or not in the active set) still reads its buffer, and its data is
 not used. It is given the buffer slot of the link's last frame that ended,
-good or failed. A frame in progress at the symbol start began less than 0.69
-periods before it, and the link writes that buffer slot again two headers
-later, at least 1.31 periods after the start. The read takes at most 1.19
-periods, so no engine reads a buffer slot while its link writes it.
+good or failed. A frame in progress at the symbol start began at most
+``FRAME_TIMEOUT`` (0.73 periods) before it, and the link writes that buffer
+slot again two headers later, at least 2 × (``SYMBOL_PERIOD`` −
+``WATCH_WINDOW``) (1.94 periods) after that frame began, which is at least
+1.21 periods after the start. The read takes at most 1.19 periods and ends
+before that write.
 
 Frame watchdog
 ~~~~~~~~~~~~~~

@@ -588,6 +588,7 @@ module slot_sequencer
   logic [LINKS-1:0] invalid;
   logic [LINKS-1:0] completed;
   logic [LINKS-1:0][1:0] link_buffer;
+  logic [LINKS-1:0][1:0] link_written;
   logic [15:0] target_next_slot;
   logic [15:0] target_after_next_slot;
   logic [LINKS-1:0] full_valid;
@@ -632,6 +633,7 @@ module slot_sequencer
       .target_symbol,
       .completed(completed[link]),
       .buffer_slot(link_buffer[link]),
+      .written_slot(link_written[link]),
       .full_valid(full_valid[link]),
       .full_slot(full_slot[link]),
       .lost(lost[link])
@@ -780,10 +782,11 @@ module slot_sequencer
       candidates = (active & link_enable) | joiners;
     valid_links = candidates & ~invalid;
     now_valid = valid_links & completed;
-    now_slots = '0;
+    // An engine without data for the symbol still reads its buffer. It is
+    // given the slot of the last frame that ended, which the link writes again
+    // only two frames later, so no engine reads a slot while it is written.
     for (int link = 0; link < LINKS; link++)
-      if (now_valid[link])
-        now_slots[2*link +: 2] = link_buffer[link];
+      now_slots[2*link +: 2] = now_valid[link] ? link_buffer[link] : link_written[link];
     has_page = (target_symbol == 4'd0) ? scan_valid : current_valid;
 
     // symbol start rule, paced by the symbol period once no valid link is left in the slot
@@ -986,15 +989,16 @@ module slot_sequencer
         drop_event_pending <= 1'b0;
       if (skip_event_taken)
         skip_event_pending <= 1'b0;
+      lost_event_pending <= lost_event_pending & ~lost_event_taken;
+      rejoin_event_pending <= rejoin_event_pending & ~rejoin_event_taken;
 
+      // the first slot announced past the expected one, until it is taken or the links go on
       if (mode != RUN || jump_go || (go && target_symbol == 4'd0)) begin
         jump_seen <= 1'b0;
       end else if (jump_found && !jump_seen) begin
         jump_seen <= 1'b1;
         jump_slot <= jump_found_slot;
       end
-      lost_event_pending <= lost_event_pending & ~lost_event_taken;
-      rejoin_event_pending <= rejoin_event_pending & ~rejoin_event_taken;
 
       for (int link = 0; link < LINKS; link++)
         if (lost[link]) begin

@@ -24,6 +24,7 @@ module sequencer_link
   input  logic [3:0]   target_symbol,
   output logic         completed,
   output logic [1:0]   buffer_slot,
+  output logic [1:0]   written_slot,
 
   output logic         full_valid,
   output logic [15:0]  full_slot,
@@ -97,6 +98,14 @@ module sequencer_link
           bad_run <= bad_run + 1'b1;
       end
     end
+  end
+
+  // buffer slot of the last frame that ended, good or failed
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      written_slot <= 2'd2;
+    else if (frame_event.valid && frame_event.kind != FRAME_MISSING)
+      written_slot <= frame_event.buffer_slot;
   end
 
   // recent good frames

@@ -244,6 +244,19 @@ module tb_sequencer;
     end
   end
 
+  // an engine reading the buffer slot that its link is writing
+  int clashes = 0;
+  always @(posedge clk) begin
+    if (!rst && element.valid)
+      for (int link = 0; link < 4; link++)
+        if (writing[link] && element.buffer_slots[2*link +: 2] == writing_slot[link]) begin
+          if (clashes < 5)
+            $display("  [%0d] link %0d: buffer slot %0d issued while the link writes it", cycle, link,
+                     writing_slot[link]);
+          clashes++;
+        end
+  end
+
   // symbol starts seen inside the sequencer
   typedef struct {
     longint cycle;
@@ -336,7 +349,9 @@ module tb_sequencer;
       link_event[link] = '0;
       restarts[link] = 0;
       rejoined[link] = 0;
+      written_log[link].delete();
     end
+    writing = '0;
     repeat (5) @(negedge clk);
     rst = 1'b0;
     // tables are swept for 1,024 cycles after a reset
@@ -451,8 +466,21 @@ module tb_sequencer;
   int link_offset [4] = '{0, 5, 10, 15};
   int silent_from [4] = '{-1, -1, -1, -1};
   int silent_until [4] = '{-1, -1, -1, -1};
+  // the links announce slot n + 2 after slot jump_after = n
+  int jump_after = -1;
   int link_generation = 0;
   longint links_begin = 0;
+
+  // A frame is written into its buffer slot during the last 69% of the period
+  // before it completes, as a 40-RB frame is. The slot of every frame that
+  // ended is logged, because an engine without data reads the last one.
+  logic [3:0] writing = '0;
+  logic [1:0] writing_slot [4] = '{2'd0, 2'd0, 2'd0, 2'd0};
+  typedef struct {
+    longint cycle;
+    int slot;
+  } written_t;
+  written_t written_log [4][$];
 
   task automatic link_frames(input int link, input int first_slot, input int frames, input int period,
                              input longint begin_cycle, input int generation);
@@ -462,18 +490,33 @@ module tb_sequencer;
       int slot;
       int symbol;
       slot = first_slot + frame / 14;
+      if (jump_after >= 0 && slot > jump_after)
+        slot++;
       symbol = frame % 14;
       fate = fault[link].exists(frame) ? fault[link][frame] : GOOD;
       if (silent_from[link] >= 0 && frame >= silent_from[link] && (silent_until[link] < 0 || frame < silent_until[link]))
         fate = SILENT;
       due = begin_cycle + longint'(frame) * period + link_offset[link]
             + (extra_delay[link].exists(frame) ? extra_delay[link][frame] : 0);
+      if (fate == GOOD || fate == BAD) begin
+        longint write_from;
+        write_from = due - longint'(period) * 69 / 100;
+        while (cycle < write_from && generation == link_generation)
+          @(negedge clk);
+        if (generation != link_generation)
+          return;
+        writing[link] = 1'b1;
+        writing_slot[link] = 2'(buffer_counter[link]);
+      end
       while (cycle < due && generation == link_generation)
         @(negedge clk);
       if (generation != link_generation)
         return;
       if (fate == SILENT)
         continue;
+      writing[link] = 1'b0;
+      if (fate != MISSING)
+        written_log[link].push_back('{cycle, buffer_counter[link]});
       link_event[link].valid = 1'b1;
       link_event[link].slot = 16'(slot);
       link_event[link].symbol = 4'(symbol);
@@ -511,6 +554,7 @@ module tb_sequencer;
       silent_until[link] = -1;
       link_offset[link] = 5 * link;
     end
+    jump_after = -1;
   endtask
 
   task automatic wait_detection(input int slot, input longint limit);
@@ -561,10 +605,20 @@ module tb_sequencer;
     end
     for (int symbol = 0; symbol < 14; symbol++) begin
       logic [7:0] slots;
-      slots = '0;
-      for (int link = 0; link < 4; link++)
+      longint started;
+      started = -1;
+      foreach (starts[index])
+        if (starts[index].slot == slot && starts[index].symbol == symbol)
+          started = starts[index].cycle;
+      // a link without data gets the slot of its last frame that ended before the start
+      for (int link = 0; link < 4; link++) begin
+        slots[2*link +: 2] = 2'd2;
+        foreach (written_log[link][index])
+          if (written_log[link][index].cycle < started)
+            slots[2*link +: 2] = 2'(written_log[link][index].slot);
         if (symbol_links[symbol][link] && frame_buffer[link].exists(slot * 14 + symbol))
           slots[2*link +: 2] = 2'(frame_buffer[link][slot * 14 + symbol]);
+      end
       for (int rb = 0; rb < rbs; rb++)
         for (int index = 0; index < 48; index++) begin
           logic [31:0] value;

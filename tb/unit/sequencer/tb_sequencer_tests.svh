@@ -361,6 +361,31 @@
     run_stream("narrow", '{"narrow_1", "narrow_2"}, 600);
   endtask
 
+  // two RBs without resources in bank 1, whose sequences are written here
+  task automatic empty_page(output page_case_t page);
+    page.n_rb = 2;
+    page.count = 0;
+    page.bank = 1;
+    page.total_updates = 0;
+    for (int word = 0; word < 25; word++)
+      page.header[word] = 32'd0;
+    page.header[1] = 32'd1 << 16;
+    for (int symbol = 0; symbol < 14; symbol++) begin
+      page.header[11 + symbol] = 32'(symbol % 12) | (32'(symbol) << 8) | (32'd31 << 16);
+      for (int rb = 0; rb < 2; rb++) begin
+        page.sequence_index[symbol][rb] = symbol;
+        page.mask[symbol][rb] = 12'hFFF;
+        page.rb_updates[symbol][rb] = 0;
+        page.first_update[symbol][rb] = 0;
+      end
+    end
+    for (int bank = 0; bank < 2; bank++)
+      for (int index = 0; index < 384; index++)
+        sequence_bank[bank][index] = 32'(index * 7919 + bank);
+    for (int index = 0; index < 384; index++)
+      write_quiet(32'h21000 + 4 * index, sequence_bank[1][index]);
+  endtask
+
   // validity, symbol start, loss, rejoin and the slot timer with four skewed links
   task automatic test_links();
     localparam int PERIOD = 400;
@@ -397,27 +422,7 @@
       expected_masks[5] = 4'hF;
 
     // a page without resources for slot 103, to see buffer slots and default RBs
-    page.n_rb = 2;
-    page.count = 0;
-    page.bank = 1;
-    page.total_updates = 0;
-    for (int word = 0; word < 25; word++)
-      page.header[word] = 32'd0;
-    page.header[1] = 32'd1 << 16;
-    for (int symbol = 0; symbol < 14; symbol++) begin
-      page.header[11 + symbol] = 32'(symbol % 12) | (32'(symbol) << 8) | (32'd31 << 16);
-      for (int rb = 0; rb < 2; rb++) begin
-        page.sequence_index[symbol][rb] = symbol;
-        page.mask[symbol][rb] = 12'hFFF;
-        page.rb_updates[symbol][rb] = 0;
-        page.first_update[symbol][rb] = 0;
-      end
-    end
-    for (int bank = 0; bank < 2; bank++)
-      for (int index = 0; index < 384; index++)
-        sequence_bank[bank][index] = 32'(index * 7919 + bank);
-    for (int index = 0; index < 384; index++)
-      write_quiet(32'h21000 + 4 * index, sequence_bank[1][index]);
+    empty_page(page);
     write_page(page, FIRST + 3, 33);
     commit_expect(16'd33, 8'd0, "page for slot 103");
     write_quiet(32'h08, 32'd1);
@@ -578,6 +583,152 @@
     check(detections.size() == position && dut.mode == 2'd0, "no slot after processing is disabled");
   endtask
 
+  // The links announce slot 104 right after 102 while the page for 104 is
+  // pending. With skipped_page the page for 103 has been taken for its scan.
+  task automatic test_slot_jump(input bit skipped_page);
+    localparam int PERIOD = 400;
+    localparam int FIRST = 100;
+    page_case_t page;
+    int position;
+    int drops [2];
+    int other_events;
+    longint deadline;
+
+    restart_checker();
+    clear_links();
+    set_links_locked();
+    link_offset = '{0, 25, 45, 15};
+    configure(2, PERIOD, 440);
+    empty_page(page);
+    for (int symbol = 0; symbol < 14; symbol++)
+      symbol_links[symbol] = 4'hF;
+    jump_after = FIRST + 2;
+    write_quiet(32'h08, 32'd1);
+    start_links(FIRST, 14 * 9, PERIOD, 50);
+
+    deadline = cycle + 14 * PERIOD * 4;
+    while (!(dut.slot_number == 16'(FIRST + 2) && dut.started) && cycle < deadline)
+      @(negedge clk);
+    check(dut.slot_number == 16'(FIRST + 2), "slot 102 started");
+    if (skipped_page) begin
+      write_page(page, FIRST + 3, 43);
+      commit_expect(16'd43, 8'd0, "page for slot 103");
+      write_page(page, FIRST + 4, 41);
+      deadline = cycle + 14 * PERIOD;
+      while (!(dut.claimed_valid && dut.claimed_slot == 16'(FIRST + 3)) && cycle < deadline)
+        @(negedge clk);
+      repeat (3) @(negedge clk);
+      check(!dut.pending_valid && dut.scan_valid, "page for slot 103 taken for its scan");
+    end else begin
+      write_page(page, FIRST + 4, 41);
+    end
+    commit_expect(16'd41, 8'd0, "page for slot 104 before the jump");
+
+    // the page for 105 needs the buffer that the dropped page held
+    deadline = cycle + 14 * PERIOD * 3;
+    while (!(dut.slot_number == 16'(FIRST + 4) && dut.started) && cycle < deadline)
+      @(negedge clk);
+    check(dut.slot_number == 16'(FIRST + 4), $sformatf("slot 104 started, sequencer in slot %0d", dut.slot_number));
+    write_page(page, FIRST + 5, 42);
+    commit_expect(16'd42, 8'd0, "page for slot 105 after the jump");
+
+    wait_detection(FIRST + 5, 14 * PERIOD * 3);
+    compare_slot(page, FIRST + 5, "slot 105 after the jump");
+    wait_detection(FIRST + 6, 14 * PERIOD * 2);
+    expect_no_stream("slots without a page around the jump");
+
+    position = find_detection(FIRST + 3);
+    if (position >= 0)
+      check(detections[position].no_page, "slot 103, which the links skipped, reported without a page");
+    position = find_detection(FIRST + 4);
+    check(position >= 0 && detections[position].no_page,
+          "slot 104 reported, without its dropped page");
+    position = find_detection(FIRST + 5);
+    check(position >= 0 && detections[position].valid == 4'hF && !detections[position].no_page
+          && !detections[position].no_link, "slot 105 detected with its page and every link");
+
+    drops = '{0, 0};
+    other_events = 0;
+    foreach (events[index]) begin
+      if (events[index][63:56] == 8'd1 && events[index][47:32] == 16'(FIRST + 4) && events[index][31:0] == 32'd41)
+        drops[0]++;
+      else if (events[index][63:56] == 8'd1 && events[index][47:32] == 16'(FIRST + 3) && events[index][31:0] == 32'd43)
+        drops[1]++;
+      else begin
+        other_events++;
+        $display("  event %h", events[index]);
+      end
+    end
+    check(drops[0] == 1, $sformatf("%0d drop events for the page of slot 104", drops[0]));
+    check(drops[1] == int'(skipped_page), $sformatf("%0d drop events for the page of slot 103", drops[1]));
+    check(other_events == 0, $sformatf("%0d other events around the jump", other_events));
+    check(restarts[0] == 0 && restarts[1] == 0 && restarts[2] == 0 && restarts[3] == 0,
+          $sformatf("restarts %0d %0d %0d %0d", restarts[0], restarts[1], restarts[2], restarts[3]));
+    write_quiet(32'h08, 32'd0);
+  endtask
+
+  // link 3, the latest link, is lost and rejoins while every slot has a page
+  task automatic test_rejoin_reads();
+    localparam int PERIOD = 400;
+    localparam int FIRST = 300;
+    page_case_t page;
+    int position;
+    int clashes_before;
+    int lost_events;
+    int rejoin_events;
+    longint deadline;
+    logic [3:0] expected_masks [5];
+
+    restart_checker();
+    clear_links();
+    set_links_locked();
+    link_offset = '{0, 25, 45, 60};
+    configure(2, PERIOD, 440);
+    empty_page(page);
+    clashes_before = clashes;
+
+    // silent from symbol 4 of slot 301 to the end of 302; slot 303 is clean, so it rejoins in 304
+    silent_from[3] = 14 + 4;
+    silent_until[3] = 14 * 3;
+    expected_masks = '{4'hF, 4'h7, 4'h7, 4'h7, 4'hF};
+
+    write_page(page, FIRST, 60);
+    commit_expect(16'd60, 8'd0, "page for slot 300");
+    write_quiet(32'h08, 32'd1);
+    start_links(FIRST, 14 * 7, PERIOD, 50);
+
+    for (int index = 0; index < 5; index++) begin
+      deadline = cycle + 14 * PERIOD * 3;
+      while (!(dut.slot_number == 16'(FIRST + index) && dut.started) && cycle < deadline)
+        @(negedge clk);
+      write_page(page, FIRST + index + 1, 61 + index);
+      commit_expect(16'(61 + index), 8'd0, $sformatf("page for slot %0d", FIRST + index + 1));
+      wait_detection(FIRST + index, 14 * PERIOD * 2);
+      for (int symbol = 0; symbol < 14; symbol++)
+        symbol_links[symbol] = (index == 1 && symbol < 4) ? 4'hF : expected_masks[index];
+      compare_slot(page, FIRST + index, $sformatf("slot %0d, link 3 lost and rejoining", FIRST + index));
+      position = find_detection(FIRST + index);
+      if (position >= 0)
+        check(detections[position].valid == expected_masks[index] && !detections[position].no_page,
+              $sformatf("slot %0d: valid links %h, %h expected", FIRST + index, detections[position].valid,
+                        expected_masks[index]));
+    end
+
+    lost_events = 0;
+    rejoin_events = 0;
+    foreach (events[index]) begin
+      if (events[index][63:56] == 8'd2 && events[index][55:48] == 8'd3)
+        lost_events++;
+      if (events[index][63:56] == 8'd3 && events[index][55:48] == 8'd3 && events[index][47:32] == 16'(FIRST + 4))
+        rejoin_events++;
+    end
+    check(lost_events == 1 && rejoin_events == 1,
+          $sformatf("link 3: %0d lost and %0d rejoined events", lost_events, rejoin_events));
+    check(clashes == clashes_before, $sformatf("%0d buffer slots issued while their link wrote them",
+                                               clashes - clashes_before));
+    write_quiet(32'h08, 32'd0);
+  endtask
+
   // DOMAIN_RESET: the dp_clk request follows the response
   task automatic test_domain_reset();
     longint response_cycle;
@@ -642,11 +793,15 @@
     test_tables();
     test_commit();
     test_links();
+    test_slot_jump(1'b0);
+    test_slot_jump(1'b1);
+    test_rejoin_reads();
     test_streams();
     test_domain_reset();
     contract_total += checker_errors;
     check(contract_total == 0, $sformatf("stream contract checker: %0d violations in all", contract_total));
     check(busy_starts == 0, $sformatf("%0d detect_start pulses while the detector was busy", busy_starts));
+    check(clashes == 0, $sformatf("%0d buffer slots issued while their link wrote them, in all", clashes));
     $display("spread load: symbol cycles %0d .. %0d", spread_cycles.min()[0], spread_cycles.max()[0]);
     $display("worst case: symbol cycles %0d .. %0d", worst_cycles.min()[0], worst_cycles.max()[0]);
     $display("longest commit: %0d cycles", longest_commit);
