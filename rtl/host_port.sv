@@ -49,6 +49,10 @@ module host_port
   // own, so that the placer keeps it beside the synchronizer it feeds and the
   // crossing stays within its bound.
   logic local_crossing_eth_rst, local_crossing_dp_rst;
+  initial begin
+    local_crossing_eth_rst = 1'b1;
+    local_crossing_dp_rst = 1'b1;
+  end
 
   always_ff @(posedge eth_clk)
     local_crossing_eth_rst <= eth_rst;
@@ -59,9 +63,26 @@ module host_port
   // A copy of the eth_clk reset beside each unit, so that no single reset net
   // spans the port. Every copy has the same delay, so the units leave reset
   // together.
-  logic local_receive_rst, local_parser_rst, local_engine_rst, local_command_rst;
-  logic local_response_rst, local_record_rst, local_framer_rst, local_reply_rst;
-  logic local_arbiter_rst, local_mac_rst;
+  logic local_receive_rst, local_parser_rst, local_engine_rst;
+  initial begin
+    local_receive_rst = 1'b1;
+    local_parser_rst = 1'b1;
+    local_engine_rst = 1'b1;
+  end
+  logic local_command_rst, local_response_rst, local_record_rst;
+  initial begin
+    local_command_rst = 1'b1;
+    local_response_rst = 1'b1;
+    local_record_rst = 1'b1;
+  end
+  logic local_framer_rst, local_reply_rst, local_arbiter_rst;
+  initial begin
+    local_framer_rst = 1'b1;
+    local_reply_rst = 1'b1;
+    local_arbiter_rst = 1'b1;
+  end
+  logic local_mac_rst;
+  initial local_mac_rst = 1'b1;
 
   always_ff @(posedge eth_clk) begin
     local_receive_rst  <= eth_rst;

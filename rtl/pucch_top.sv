@@ -155,8 +155,11 @@ module pucch_top
     // Every chain takes its own registered copy of the broadcast, the
     // settings and the reset. The synthesis script keeps the local_*
     // registers, because merged copies would let one control path drive
-    // all four chains across the device.
-    logic         local_rst;
+    // all four chains across the device. Every reset copy starts asserted at
+    // configuration, as the domain resets do, so that no unit sees an unknown
+    // reset in its first cycle.
+    logic local_rst;
+    initial local_rst = 1'b1;
     element_cmd_t local_element;
     update_cmd_t  local_update;
     logic         local_slot_start, local_slot_end;
@@ -185,7 +188,16 @@ module pucch_top
     end
 
     // the chain's reset copy fans out once more, to a copy beside each unit
-    logic local_receiver_rst, local_buffer_rst, local_engine_rst, local_bank_rst;
+    logic local_receiver_rst, local_buffer_rst;
+    initial begin
+      local_receiver_rst = 1'b1;
+      local_buffer_rst = 1'b1;
+    end
+    logic local_engine_rst, local_bank_rst;
+    initial begin
+      local_engine_rst = 1'b1;
+      local_bank_rst = 1'b1;
+    end
 
     always_ff @(posedge dp_clk) begin
       local_receiver_rst <= local_rst;
@@ -411,8 +423,21 @@ module pucch_top
   // The sequencer, the detector and the host port take registered copies of
   // the reset through two stages, as the chains' units do, so that no single
   // reset net spans the device and every unit leaves reset in the same cycle.
-  logic local_central_rst, local_sequencer_rst, local_detector_rst, local_host_dp_rst;
+  logic local_central_rst, local_sequencer_rst;
+  initial begin
+    local_central_rst = 1'b1;
+    local_sequencer_rst = 1'b1;
+  end
+  logic local_detector_rst, local_host_dp_rst;
+  initial begin
+    local_detector_rst = 1'b1;
+    local_host_dp_rst = 1'b1;
+  end
   logic local_capture_rst, local_blocks_rst;
+  initial begin
+    local_capture_rst = 1'b1;
+    local_blocks_rst = 1'b1;
+  end
 
   always_ff @(posedge dp_clk) begin
     local_central_rst   <= dp_rst;
@@ -517,6 +542,7 @@ module pucch_top
 
   // a registered copy of the eth_clk reset beside the host port
   logic local_host_eth_rst;
+  initial local_host_eth_rst = 1'b1;
 
   always_ff @(posedge eth_clk)
     local_host_eth_rst <= eth_rst;

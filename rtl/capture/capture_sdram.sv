@@ -92,6 +92,14 @@ module capture_sdram #(
   logic [WAIT_BITS-1:0] init_wait;
   logic [3:0] init_count;
 
+  // the power-up wait starts at configuration, so that ready is known from
+  // the first edge even before mem_rst has been seen
+  initial begin
+    init_state = I_POWER;
+    init_wait = WAIT_BITS'(POWER_UP_CYCLES);
+    init_count = '0;
+  end
+
   // bank and bus timers, in cycles left
   logic [3:0] bank_wait [4];
   logic [1:0] act_wait;
