@@ -312,10 +312,12 @@ Model checking
        slot n + 1.
      - moderate
      - Such a page is dropped with an event.
-     - Page pipeline model; top-level case ``top_ci_slot_jump`` (links jump
-       from slot 1202 to 1204 with the page for 1204 pending), which fails:
-       the RTL loses every link at the jump and drops the later pages as
-       well.
+     - Page pipeline model; sequencer unit cases of a jump with and without
+       a page taken for the skipped slot; top-level case ``top_ci_slot_jump``
+       (links jump from slot 1202 to 1204 with the page for 1204 pending).
+       That case first stopped the sequencer, which waited for a slot no
+       link would send; the sequencer now follows a jump announced by a good
+       symbol-0 frame.
    * - M-2
      - The partial halves swapped while the detector still read the previous
        slot.
@@ -374,8 +376,23 @@ Implementation runs
      - Open. So far: registered FIFO write room, output and word count, a
        reset copy beside every unit, asynchronously closed FIFO sides,
        registered buffer input, watchdog limits, IDFT base, header length
-       and header write strobe, and router2's timing-driven rip-up for the
-       release runs. ``eth_clk`` and ``eth_rxc`` are met; ``dp_clk`` reaches
-       74.0 MHz of 75.
-     - CI records the shortfall (``TIMING=record``); ``make pnr`` with the
-       release setting fails until every clock is met.
+       and header write strobe, block RAM output registers in the buffer,
+       detector, host port and record FIFO, registered sequencer inputs and
+       framer CRC chunk. The figures of every run so far were taken with
+       ``dp_clk`` unrouted (P-5).
+     - ``make pnr`` with the release setting fails until every clock is
+       met; CI packs the design only.
+   * - P-5
+     - nextpnr-ecp5 lets 8 of its 16 globals feed clocks that reach block
+       RAM or multiplier pins. The design promoted 9, then 11 clocks, and
+       ``dp_clk`` (with ``eth_clk`` and ``mem_clk`` once every unit was in)
+       was left off the globals and not routed at all; its timing was that
+       of an ideal clock and the bitstreams had no datapath clock.
+     - serious
+     - Partly fixed. The 90° transmit clock and the shifted SDRAM clock
+       became output registers, and the RTL puts a DCCA on each of the eight
+       remaining logic clocks. The flash port's ``ref_clk`` is a ninth, so
+       one clock is still left out; moving the flash port onto one of the
+       eight is the open step.
+     - ``flow/report.py --global`` in ``make pnr`` fails a run whose log does
+       not show every clock on a global; ``runs/pnr-full-2026-12-21-globals.md``.

@@ -464,7 +464,7 @@ def netlist_build(rtl_files, args):
         raise Failure(f"no ECP5 cell models at {cells}")
     # The block RAM in cells_sim.v is an empty black box, so the own model is
     # read first and the later declaration must be the one Verilator drops.
-    models = [TB / "dp16kd.sv", TB / "mult18x18d.sv"]
+    models = [TB / "dp16kd.sv", TB / "mult18x18d.sv", TB / "tbuf.sv"]
     binary = verilator_build("netlist", [netlist] + models + [cells] + primitive_models(), args,
                              extra=[f"-I{Path(datdir) / 'ecp5'}", "+define+NETLIST"])
     log = (BUILD / "build_netlist.log").read_text()

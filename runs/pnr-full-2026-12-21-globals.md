@@ -1,0 +1,72 @@
+# Full device with every unit, and the clocks that never reached a global
+
+The first full-device runs with the capture controller, flash port and PHY
+management connected were made on snapshots of the tree between `b7fb6b8`
+and `59444d2` (the latter with the block RAM output registers), with the
+settings of `flow/pnr.sh` and `--timing-allow-fail`, seeds 1 to 4 side by
+side. None of them finished: router2 reached 600 to 2,300 overused wires by
+iteration 30 and then climbed again (9,223 at iteration 79 on seed 1, 29,429
+at iteration 61 on an earlier seed 2), and they were stopped.
+
+Reading the logs for the cause showed a fault that is older than these
+units. nextpnr-ecp5 promotes every clock to a DCCA, but only 8 of the 16
+global networks can feed a clock that also reaches block RAM or multiplier
+clock pins, and a clock that reaches only register clock pins takes the
+lowest free network even when it is one of those 8. The design had 9 clocks
+before this round and 11 after it, and nextpnr routes the largest ones last:
+
+```
+Info:     routing clock net $glbnet$mem_clk_pin using global 0
+Info:     routing clock net $glbnet$eth_txc_clk using global 1
+Info:     routing clock net $glbnet$eth_rxc$TRELLIS_IO_IN using global 2
+Info:     routing clock net $glbnet$ref_clk$TRELLIS_IO_IN using global 3
+Info:     routing clock net $glbnet$chain[3].receiver.link_clk using global 4
+...
+Info:     routing clock net $glbnet$chain[2].receiver.link_clk using global 7
+```
+
+`dp_clk`, and in this round `eth_clk` and `mem_clk` too, were skipped. A
+promoted net is marked global, so router2 does not route it either: the
+routed netlist of every earlier full-device run has no routing for
+`$glbnet$dp_clk` (its `ROUTING` attribute is empty), nextpnr timed `dp_clk`
+as an ideal clock, and the bitstreams packed from those runs had no
+datapath clock. The figures for `dp_clk` in `runs/pnr-full-2026-12-20-*.md`,
+`runs/pnr-full-2026-12-21-regions.md` and the causes record are therefore
+figures of an ideal clock, and the "routes and packs" of the earlier README
+did not hold for the datapath. No check looked at it. `flow/report.py
+--global`, now part of `make pnr`, fails when the log does not show a clock
+routed on a global network; on the regions run it reports `clock dp_clk is
+not routed on a global network`.
+
+## Fixes tried
+
+| Attempt | Change | Result |
+|---|---|---|
+| 1 | 90° transmit clock and 180° SDRAM clock replaced by output registers on `eth_clk` (TXC edge-aligned, delayed by the PHY) and on `mem_clk` (inverted), so that 9 clocks remain | not enough alone: `ref_clk` clocks the flash port and still takes a global |
+| 2 | a DCCA in the RTL for each of the 8 clocks other than `ref_clk`, and `--no-promote-globals` | every clock routed on a global (`dp_clk` on global 6), but router2 then stopped at once on all 4 seeds: `ERROR: Failed to route arc 0.0 of net 'chain[3].receiver.link_clk', from X0/Y0/G_CLKO_RDCC10 to X124/Y66/CLK2_SLICE` (and the same for `eth_clk`, `mem_clk`) |
+| 2a | the same on a design of one DCCA and eight flip-flops | the same error, so nextpnr-ecp5 0.11 does not route a net from a DCCA of the netlist when promotion is off |
+| 3 | the DCCAs of attempt 2 with promotion on | on the small design nextpnr marks the DCCA's net global without adding a buffer and routes it; on the full design it also promoted `ref_clk`, which took global 0, and `chain[3].receiver.link_clk` was left off the globals (seed 1, netlist of `1a8cb67` with the changes of attempts 1 and 2) |
+
+```
+Info:     routing clock net $glbnet$ref_clk$TRELLIS_IO_IN using global 0
+Info:     routing clock net chain[1].receiver.link_clk using global 1
+...
+Info:     routing clock net dp_clk using global 7
+```
+
+Nine clocks reach logic: the eight with DCCAs and `ref_clk`, which clocks
+the flash port (583 flip-flops and its page buffer) and the reset counters.
+nextpnr-ecp5 0.11 cannot put nine such clocks on globals, and in the order it
+routes them one is always left out. The fix that remains is to clock the
+flash port from one of the eight (for example `dp_clk`, with the SPI clock
+divided to keep 12.5 MHz) so that `ref_clk` drives only the PLL inputs and
+is not promoted. It changes the flash port's clocking, crossings and tests
+and was not done in this round.
+
+The flow is left with the DCCAs of attempt 2 and `--no-promote-globals`,
+which stops in router2, because attempt 3 gives a bitstream with one link
+clock unrouted. `make pnr` therefore fails, as it should until the flash
+port moves. No placement picture is kept: the failing runs wrote no routed
+netlist. The utilization after packing (netlist of `1a8cb67` with the
+changes above) was 63,150 of 83,640 logic cells (75%), 54,148 flip-flops,
+180 of 208 DP16KD, 128 of 156 MULT18X18D and 8 DCCA.
