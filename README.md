@@ -16,7 +16,9 @@ and SR, reports SINR and sends one 8-byte record per user over RGMII.
 | `doc/pins.rst` | pin and bank plan, clock and reset plan |
 | `doc/verification.rst` | test cases, file formats, model bounds, statistics method |
 | `doc/design_review.rst` | review cases, fixes and the tests that cover them |
-| `doc/capture.rst` | the capture controller, built as a unit and not yet connected |
+| `doc/capture.rst` | the SDRAM capture controller, its registers and memory layout |
+| `doc/flash.rst` | the flash port, boot record, golden-image decision and flash image |
+| `doc/management.rst` | MDIO master, PHY reset and the RGMII receive delay setting |
 | `runs/` | records of the runs that decided something |
 
 ## Layout
@@ -25,6 +27,7 @@ and SR, reports SINR and sends one 8-byte record per user over RGMII.
 |---|---|
 | `rtl/` | SystemVerilog of `pucch_top` and its units (`files.f` lists them in order) |
 | `sim/ecp5/` | behavioural models of the ECP5 primitives used, for simulation only |
+| `tb/models/` | SPI flash, configuration and PHY models shared by the testbenches |
 | `model/` | bit-exact Python model, case generator, checker and statistics |
 | `murphi/` | Murphi models of the host request protocol and the page pipeline |
 | `tb/unit/`, `tb/top/` | unit testbenches and the top-level testbench |
@@ -34,123 +37,154 @@ and SR, reports SINR and sends one 8-byte record per user over RGMII.
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls after installing pytest.
-It needs yosys with `read_slang`, Verilator 5, Icarus Verilog, nextpnr-ecp5
-and ecppack on the path. `build/` holds every generated file; a stage reruns
-when the content of its inputs changes.
+The test command is `make ci`, which `.ci/run` calls after installing
+pytest, NumPy and docutils. It needs yosys with `read_slang`, Verilator 5,
+Icarus Verilog, nextpnr-ecp5 and ecppack on the path. `build/` holds every
+generated file; a stage reruns when the content of its inputs changes.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | lint, model tests, unit testbenches, top-level CI cases, synthesis, pin check, place, route and pack of the whole design with timing recorded (`make pack TIMING=record`), crossing check on the routed netlist, planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; the default `TIMING=enforce` fails on any unmet clock and routes with timing-driven rip-up; `TIMING=record` packs with unmet timing and lists the shortfall) |
+| `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; the default `TIMING=enforce` fails on any unmet clock and routes with timing-driven rip-up; `TIMING=record` packs with unmet timing and lists the shortfall); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
-| `make full` | the full-size top-level case in Verilator |
+| `make full` | the full-size top-level cases in Verilator |
+| `make capture-full` | 623 slots of two antennas at the full rate into the full-size SDRAM model |
+| `make flash-image` | golden and upgrade images, routed and packed with their boot addresses into one flash file |
 | `make coverage`, `make netlist`, `make fourstate` | line coverage, netlist smoke test, four-state run |
 | `make model` | Murphi models and their planted faults (needs the Debian package rumur) |
 | `make stats` | detection statistics of the model |
 | `make release` | every result above from a clean checkout |
 
+CI does not place or route: a full-device run takes longer than a landing
+allows, so the routed timing, the crossing check on routed delays and the
+bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
+`make release`).
+
 ## Status
 
-The whole design is written, simulates bit-exactly against the model, and
-places, routes and packs on the device. `dp_clk` and the link clocks do not
-meet their targets yet: the best routed run reaches 74.0 MHz on `dp_clk`
-against 75.
+The whole design, with the capture controller, flash port and PHY management
+connected, is written and simulates bit-exactly against the model at the
+top level. It is not yet closed on the device: the routed runs of every
+earlier round left `dp_clk` off the global network (described below), and no
+routed run of this round has every clock on a global and a finished route.
 
-The CI figures come from a clean clone of commit `9465367` (`.ci/run`, 13
-stages passed, 0 failed, 29 minutes with the machine to itself). The
-netlist and four-state figures come from commit `dec8fad`, whose RTL
-differs from `9465367` in the framer's CRC step and the host port's
-crossing reset flops. The full-size and coverage figures come from
-`08ccd3c`, whose RTL differs further in the sequencer's header write strobe
-and the FIFOs' Gray conversion. The place-and-route figures name their netlist's commit in
-`runs/pnr-full-2026-12-20-timing.md`. The statistics and the protocol
-models come from the run records named in each row.
+The CI figures come from a clean clone of commit `206b5ac` (`.ci/run`,
+15 stages passed, 0 failed, 16 minutes with an empty home folder). The
+coverage and full-size figures come from commit `080939c`,
+whose RTL differs from `206b5ac` only in the starting values of the reset
+copies and of the SDRAM power-up state; the netlist figure comes from
+`080939c` with the tristate model of `206b5ac`, and the four-state figure
+from `2b1961a`. Out-of-context figures name their run record. The statistics
+and the protocol models come from the run records named in each row; the
+RTL has changed since, the model has not.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Bit-exact model and flow tools, pytest | 90 passed (34 of the model, 56 of the flow scripts) | `make model-test` |
+| Bit-exact model and flow tools, pytest | 108 passed (model, flow scripts, and a parse of every document) | `make model-test` |
 | DTX false alarm at 1%, 16 and 12 antennas, with and without hopping, −45 to −25 dBFS | 0.947% to 1.051% (limit 0.7% to 1.3%) | `runs/stats-2026-12-20.md` |
 | Minimum noise count | Q_min = 216 per link per slot, worst case 1.208% at that count | `runs/stats-2026-12-20.md` |
 | One antenna 20 dB noisier | 1.024% and 1.006% | `runs/stats-2026-12-20.md` |
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
-| Unit testbenches | engine 162,724, link 1,032,240, sequencer 380, detector 1,839, host 311, capture 164 checks, 0 failed | `make unit` |
-| Top-level CI cases (stalls, CRC errors, link drop and rejoin, domain resets, latency, DR-2, DR-3, DR-7, DR-8, a `dp_clk` reset) | 10 cases, 153 passed, 0 failed | `make top` |
-| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.8, 75.8 and 86.8 µs (limit 150 µs) | `make full` |
-| Line coverage of the RTL by the CI cases | 94.3% (target 90%) | `make coverage` |
-| Netlist smoke case | 8 passed, 0 failed, records equal to the RTL run | `make netlist` |
-| Four-state run after reset | 90,000 samples, no unknown control output | `make fourstate` |
-| Pin and bank plan against the Trellis database | pass, 129 pins | `make pins` |
-| Full-device place, route and pack | routes with router2 in 83 to 130 iterations on every netlist since `ad1e214`; bitstream packed | `make pack`, `runs/pnr-full-2026-12-20-routed.md` |
-| `eth_clk` and `eth_rxc` in the full device | 125.30 and 177.30 MHz of 125 (netlist `08ccd3c`, seed 3, timing-driven rip-up) | `runs/pnr-full-2026-12-20-timing.md` |
-| Crossing check on the routed netlist | 67 passed, 0 failed (it failed once, on `79060db`, and the cause is fixed) | `make pnr` |
-| Hold | no violation reported by nextpnr in any routed run; nextpnr-ecp5 checks hold only within a clock domain and without clock network delay | `runs/pnr-full-2026-12-20-timing.md` |
+| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 13,795, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed | `make unit` |
+| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed | `make top` |
+| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.81, 75.82 and 86.76 µs (limit 150 µs) | `make full` |
+| Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
+| Line coverage of the RTL by the CI cases | 94.4% (4,706 of 4,986 lines; target 90%), 304 passed | `make coverage` |
+| Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
+| Four-state run after reset | 90,000 samples, no unknown control output (commit `2b1961a`, after the reset copies were given their starting value; it failed before with 45,000 unknown samples) | `make fourstate` |
+| Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
+| Packing for the device | packs; 63,288 of 83,640 logic cells (76%), 54,032 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D | `make packed` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 127, sequencer 110.7, register file 161, detector 116.7, capture 140.7 (`mem_clk`) | `runs/ooc-*.md` |
+| CI time | 16 minutes on a clean clone of `206b5ac` (aim 20); the top-level cases take 16 and run beside the other stages | `.ci/run` |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 105.9 to 111.5, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 111.9 on `ref_clk`, PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met. Best routed run (netlist `08ccd3c`, seed 3, router2 with timing-driven rip-up): `dp_clk` 74.01 MHz of 75, link clocks 122.68 to 127.42 of 125 (two of four met), `eth_clk` and `eth_rxc` met. The CI run of `9465367` (seed 1, no rip-up): `dp_clk` 63.19, `eth_clk` 86.14, link clocks 78.12 to 111.42, `eth_rxc` 182.22; single seeds vary widely between netlists (`eth_clk` 116.44 on `dec8fad`, 74.13 on `79060db`). Paths are routing-dominated; `runs/pnr-full-2026-12-20-timing.md` lists each cause and fix. |
-| Release runs | `make seeds` (timing enforced, timing-driven rip-up) is not run; with rip-up, router2 goes on while any arc fails slack and gives up at its 1,000th iteration, which three seeds of netlist `19944ce` and four of `dec8fad` were heading for when stopped; netlist `9465367` has no rip-up run. |
-| Size | 54,000 LUT equivalents (36,876 LUT4, 8,125 CCU2C and 448 distributed RAMs, each of the last two counted as two LUTs) and 51,335 flip-flops at commit `9465367`, against the estimate of 45,500 LUTs; 71% of the device's logic cells after packing; 173 DP16KD of 208; 128 MULT18X18D of 156. |
-| Link receiver with its FIFO out of context | 154 to 164 MHz against 165 (`runs/ooc-link-2026-12-20.md`), before the FIFO changes of this round, which were not timed out of context |
-| Host port `eth_clk` out of context | 158.96 MHz against 165 (`runs/ooc-host-2026-12-20.md`), before the FIFO changes of this round |
-| Capture controller | Built and unit-tested, not connected in the top level; SDRAM pins idle, so `mem_clk` has no register and is not in the timing report |
-| Flash update and golden-image fallback | Not built; the rules are in the specification |
-| CI time | Aims at 20 minutes; a clean clone of `9465367` took 29 minutes, of which the implementation stage (synthesis, place, route, pack and reports) took 29 and ran beside the others |
+| Every clock on a global network | Not met. nextpnr-ecp5 0.11 lets only 8 of its 16 globals feed a clock that also reaches block RAM or multiplier pins, and the design has 9 clocks that reach logic (`dp_clk`, `eth_clk`, `mem_clk`, four link clocks, the receive clock and `ref_clk`, which clocks the flash port). Automatic promotion left `dp_clk` unrouted in every earlier routed run; DCCAs in the RTL with promotion off put all eight on globals but router2 does not route a net from a netlist DCCA; with those DCCAs and promotion on, `ref_clk` was promoted as a ninth clock, took a global first, and one link clock was left off. The remaining fix is to move the flash port off `ref_clk`. `runs/pnr-full-2026-12-21-globals.md` |
+| Every clock met | Not met and, after the finding above, not measured: every `dp_clk` figure of the earlier runs was that of an ideal clock. Those runs gave 74.01 MHz at best (netlist `08ccd3c`) and 74.64 on seed 1 after the block RAM output registers (`runs/pnr-full-2026-12-21-causes.md`); link clocks 112.7 to 123.1, `eth_clk` 113.1. |
+| Full device with every unit routed | Not achieved. The runs with every unit in (`b7fb6b8` to `59444d2`) were stopped when router2 diverged; with the clocks on their own DCCAs router2 stopped at once; with those DCCAs and promotion on, the route fell to 783 overused wires and climbed again, so the design at 76% of the logic cells is also congested (`runs/pnr-full-2026-12-21-globals.md`) |
+| Release runs, bitstream, flash image, crossing check on routed delays | Not run on this design, because no full-device run finished; they ran on the earlier netlists, whose bitstreams lacked `dp_clk` |
+| Size | 57,400 LUT equivalents (39,339 LUT4, 8,548 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 26% over the estimate, and 54,032 flip-flops at commit `080939c` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
+| Short-format upgrade | Not started |
 
 ### Known issues
 
-- `dp_clk` and two of the four link clocks miss their targets in the full
-  device (see Open). The units meet a third above their clocks alone, so
-  the loss is routing: up to 17 of 19 ns in the worst paths before this
-  round's fixes, 10 of 13.5 ns after them. The framer's CRC loop now keeps
-  only the CRC's own share of each 20-bit step, which has not yet been
-  timed with the rip-up.
-- The design is 19% above the LUT estimate, at 71% of the logic cells, and
-  the static placer's density target of 70% leaves no slack. The largest
-  departures are the engines' shared multiplier operand selection and
-  adders, the link receivers' lanes and CRC, and the sequencer.
-- The block RAM and multiplier sites are fixed by `flow/floorplan.py`
-  because the static placer never legalised the block RAMs on its own
-  (overlap stuck at 18.5%). The plan's floorplan, with chains in the outer
-  thirds, cannot hold two chains' 72 DP16KD per side, so each chain takes a
-  quarter of the device.
-- router2's timing-driven rip-up (`--tmg-ripup`) is marked experimental in
-  nextpnr 0.11.1 and gives up at its 1,000th iteration when arcs keep
-  failing slack, so CI routes without it.
-- The heap placer with the same fixed sites did not route (router2 climbed
-  back to 17,526 overused wires).
-- The crossing FIFOs lose one more cycle of words at a flush than before
-  (their open flag follows the flush flags a cycle late), and they signal
-  full one word early unless written on consecutive cycles.
-- MDIO access to the PHY is not implemented; MDC is held low.
-- The RGMII receive side assumes that the PHY delays its receive clock.
-- The top-level case `top_ci_dp_reset` first failed one of its 27 checks:
-  after a `dp_clk` reset the device sent a result header with the no-page
-  flag for a slot before the first page was committed, where the
-  specification's reset table said that no result is produced. Its record
-  rule gives every slot without a page its header, so the contradiction is
-  settled in favour of that rule: no records until a page is committed, and
-  headers of unpaged slots may come. The case now checks that rule (17
-  checks pass) and is in the CI list.
-- No RTL test drives a jump of the slot number (review case M-1); the page
-  model covers it.
-- A request cannot reach the port in the first cycle after a domain reset
-  ends from the pins, because a packet takes longer than the reset; the unit
-  testbenches of the host port and capture controller cover that cycle.
-- Icarus does not read the RTL directly (named assignment patterns, an
-  unpacked array parameter, enum ternaries); the four-state run uses the
-  netlist that yosys elaborates, in which `'z` reads as `'x`, so `eth_mdio`
-  and `sdram_dq` are left out of that check.
+- Review case R3-1 is open: a confirmed upgrade that later fails to load
+  makes the golden image reload it at every configuration, without end, and
+  an upgrade that hangs after loading returns at every power cycle.
+- Review cases R3-3 and R3-4 are open: the default receive setting works
+  only if the delay of `eth_rxc` from its pin, relative to the data, is
+  within ±0.6 ns, which has not been measured, and a search for the receive
+  delay taps cuts the host off and needs a reconfiguration. A bad
+  `PHY_CONTROL` receive setting locks the host out until reconfiguration,
+  because the setting survives a `dp_clk` reset.
+- TXC now leaves edge-aligned with the data, so the PHY must add its 2 ns
+  transmit delay; this is an assumption on the PHY, like the receive delay.
+  The SDRAM clock comes from an inverted `mem_clk` output register, so its
+  phase can no longer be moved in steps.
+- `ref_clk` is routed as an ordinary net in the runs that put the other
+  clocks on DCCAs; nextpnr-ecp5 checks hold only within a clock domain and
+  without clock network delay, so hold inside the flash port's domain is
+  not shown.
+- The SDRAM data output enables are fabric flip-flops (nextpnr-ecp5 packs a
+  flop into the tristate register only for an instantiated `BB`), and their
+  3.5 ns allowance in the budget is not timed by nextpnr. The read latency
+  (`CAPTURE_DELAY` of 4) rests on the IDDRX1F model of `sim/ecp5`.
+- The capture's refresh timer starts when the memory becomes ready, so with
+  the interval at 680 cycles the longest gap is 7.07 µs against the
+  controller's own 7.2 µs. CI uses a ring of 4,096 words, and the top-level
+  capture check covers clean frames only. After a `mem_clk` reset the
+  pointers are cleared, so records left in the SDRAM cannot be found (review
+  case R3-8, by the specification's reset rule). The 2,900-cycle wait for a
+  lone frame starts when the frame reaches the front of its lane, so with one
+  link down its records come about two symbols late.
+- The flash port never clears the flash's block-protect bits and sends no
+  wake-up command, so a protected flash fails every program except the
+  trial mark's read-back. A missing or stuck flash keeps the port busy for
+  5.4 s; that time-out (`FLASH_STATUS[9]`) is not exercised by any test, and
+  neither is a `DOMAIN_RESET` during the golden image's power-up decision.
+  The SPI read timing rests on the 40 ns half period, because nextpnr has no
+  delay figures for the USRMCLK pad. `ecpmulti` writes each image
+  uncompressed (about 1.93 MB); its `--golden` option is not used because it
+  would write into the boot record sector. The flash model erases in 20 µs
+  and programs in 4 µs, far faster than a real part.
+- A frame of MDIO that a `dp_clk` reset meets now runs to its end, so the
+  first command after the reset can wait up to 27.3 µs; if `dp_clk` stops
+  with a lost PLL lock, MDC and MDIO stop where they are.
+- The link receiver's FIFO keeps three words in hand, so a frame is cut up
+  to two words earlier when it fills, and words sent in the two cycles after
+  a flush closes the FIFO are dropped.
+- A slot jump is seen only from a good symbol-0 frame of an active link; a
+  jump across the wrap of the slot number is not tested. A link without data
+  reads the buffer slot of its last ended frame, with a margin of about 60
+  cycles in the worst combination of a cut-off frame, early headers and a
+  3,198-cycle symbol.
+- The host port meets 165 MHz on `eth_clk` out of context by 0.09 ns on seed
+  1; its slowest path is now the record FIFO's read count.
+- The engine and bank pair does not finish out of context with the static
+  placer (block RAM overlap stuck at 33%), so `make -C tb/unit/engine ooc`
+  hangs; the engine and bank figures are older.
+- The top-level cases cannot place a request in the first cycle after a
+  domain reset ends, because a request takes longer than the reset to come
+  over Ethernet; the unit testbenches of the host port, capture controller,
+  flash port and PHY management cover that cycle (`doc/verification.rst`).
+- Icarus does not read the RTL directly; the four-state run uses the netlist
+  that yosys elaborates, in which `'z` reads as `'x`, so the inout pins are
+  left out of that check. The netlist run has no flash or PHY model, because
+  the netlist keeps no names to probe them by.
+- The Verilator variant of the PHY model (`tb/models/mdio_phy_top.sv`)
+  repeats about 200 lines of the Icarus model (`tb/models/mdio_phy.sv`),
+  because the two simulators see a released MDIO line differently, so a fix
+  to one must be made in both. The block register ports of the capture,
+  flash and management units repeat one declaration pattern.
 - The `dp_clk` reset request of the register file resets its own flop, which
   yosys reports as a loop through an asynchronous reset.
 - Verilator 5.046 loses changes in the DELAYF model when the delay is longer
   than the gap between changes; taps above about 80 are distorted at 500 Mb/s.
 - The frame event register in `pucch_top` clears on `dp_rst` rather than on
-  its chain's reset copy, which is harmless but inconsistent with the rest.
+  its chain's reset copy.

@@ -54,6 +54,14 @@ Info:     routing clock net chain[1].receiver.link_clk using global 1
 Info:     routing clock net dp_clk using global 7
 ```
 
+The route of that run, the first with `dp_clk`, `eth_clk` and `mem_clk` on
+globals, fell to 783 overused wires at iteration 47 and then climbed again
+(5,823 at iteration 66), as the runs without the globals had done, and was
+stopped. So the divergence of the runs with every unit is not caused by the
+clocks alone; with 76% of the logic cells in use it is congestion, whose
+location was not measured (a heat map run was started and stopped for lack
+of time).
+
 Nine clocks reach logic: the eight with DCCAs and `ref_clk`, which clocks
 the flash port (583 flip-flops and its page buffer) and the reset counters.
 nextpnr-ecp5 0.11 cannot put nine such clocks on globals, and in the order it
