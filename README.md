@@ -99,7 +99,7 @@ RTL has changed since, the model has not.
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
 | CI time | 16 minutes on a clean clone of `206b5ac` (aim 20); the top-level cases take 16 and run beside the other stages | `.ci/run` |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 105.9 to 111.5, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 111.9 on `ref_clk`, PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 103.8 to 106.2, register file 146.4 to 160.6, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 111.9 on `ref_clk`, PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
 
 ### Open
 
