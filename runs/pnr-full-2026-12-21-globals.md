@@ -58,9 +58,29 @@ The route of that run, the first with `dp_clk`, `eth_clk` and `mem_clk` on
 globals, fell to 783 overused wires at iteration 47 and then climbed again
 (5,823 at iteration 66), as the runs without the globals had done, and was
 stopped. So the divergence of the runs with every unit is not caused by the
-clocks alone; with 76% of the logic cells in use it is congestion, whose
-location was not measured (a heat map run was started and stopped for lack
-of time).
+clocks alone; with 76% of the logic cells in use it is congestion.
+
+A second run of the same netlist and seed with `--router2-heatmap` repeated
+the same course (585 overused wires at iteration 40, 867 at 50) and showed
+where it is. At iteration 47, 1,252 of the 1,566 overused wire counts
+belonged to nets of chain 0, against 20 to 49 for each other chain, in the
+inner part of the lower left quarter, between its multipliers (row 58) and
+its bank (row 70). The most congested nets are the bank's write address and
+data, its output word, the engine's fold stages and the chain's bank reset
+copy:
+
+```
+(11, 'chain[0].local_bank_rst_TRELLIS_FF_LSR_Q[0]'), (7, 'chain[0].bank.reference_q[0]'),
+(7, 'chain[0].bank.gen_half[0].half_memory.write_address[4]'), (6, 'chain[0].engine.product[1][134]')
+```
+
+Chain 2, its mirror on the right, is not congested. One difference in the
+floorplan is that the flash port's page buffer takes two sites of row 70
+beside chain 0's bank, which pulls the flash port's logic into that area;
+other differences (pin positions, the placer's spread) were not examined.
+Moving the flash buffer out of the chains' rows is the cheap first step,
+and it was not tried. The run was stopped before it wrote a routed netlist,
+so it has no placement picture.
 
 Nine clocks reach logic: the eight with DCCAs and `ref_clk`, which clocks
 the flash port (583 flip-flops and its page buffer) and the reset counters.
