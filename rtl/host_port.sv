@@ -63,26 +63,22 @@ module host_port
   // A copy of the eth_clk reset beside each unit, so that no single reset net
   // spans the port. Every copy has the same delay, so the units leave reset
   // together.
-  logic local_receive_rst, local_parser_rst, local_engine_rst;
+  logic local_receive_rst, local_parser_rst, local_engine_rst, local_command_rst;
+  logic local_response_rst, local_record_rst, local_framer_rst, local_reply_rst;
+  logic local_arbiter_rst, local_mac_rst;
+
   initial begin
-    local_receive_rst = 1'b1;
-    local_parser_rst = 1'b1;
-    local_engine_rst = 1'b1;
-  end
-  logic local_command_rst, local_response_rst, local_record_rst;
-  initial begin
-    local_command_rst = 1'b1;
+    local_receive_rst  = 1'b1;
+    local_parser_rst   = 1'b1;
+    local_engine_rst   = 1'b1;
+    local_command_rst  = 1'b1;
     local_response_rst = 1'b1;
-    local_record_rst = 1'b1;
+    local_record_rst   = 1'b1;
+    local_framer_rst   = 1'b1;
+    local_reply_rst    = 1'b1;
+    local_arbiter_rst  = 1'b1;
+    local_mac_rst      = 1'b1;
   end
-  logic local_framer_rst, local_reply_rst, local_arbiter_rst;
-  initial begin
-    local_framer_rst = 1'b1;
-    local_reply_rst = 1'b1;
-    local_arbiter_rst = 1'b1;
-  end
-  logic local_mac_rst;
-  initial local_mac_rst = 1'b1;
 
   always_ff @(posedge eth_clk) begin
     local_receive_rst  <= eth_rst;

@@ -188,15 +188,13 @@ module pucch_top
     end
 
     // the chain's reset copy fans out once more, to a copy beside each unit
-    logic local_receiver_rst, local_buffer_rst;
+    logic local_receiver_rst, local_buffer_rst, local_engine_rst, local_bank_rst;
+
     initial begin
       local_receiver_rst = 1'b1;
-      local_buffer_rst = 1'b1;
-    end
-    logic local_engine_rst, local_bank_rst;
-    initial begin
-      local_engine_rst = 1'b1;
-      local_bank_rst = 1'b1;
+      local_buffer_rst   = 1'b1;
+      local_engine_rst   = 1'b1;
+      local_bank_rst     = 1'b1;
     end
 
     always_ff @(posedge dp_clk) begin
@@ -423,20 +421,16 @@ module pucch_top
   // The sequencer, the detector and the host port take registered copies of
   // the reset through two stages, as the chains' units do, so that no single
   // reset net spans the device and every unit leaves reset in the same cycle.
-  logic local_central_rst, local_sequencer_rst;
-  initial begin
-    local_central_rst = 1'b1;
-    local_sequencer_rst = 1'b1;
-  end
-  logic local_detector_rst, local_host_dp_rst;
-  initial begin
-    local_detector_rst = 1'b1;
-    local_host_dp_rst = 1'b1;
-  end
+  logic local_central_rst, local_sequencer_rst, local_detector_rst, local_host_dp_rst;
   logic local_capture_rst, local_blocks_rst;
+
   initial begin
-    local_capture_rst = 1'b1;
-    local_blocks_rst = 1'b1;
+    local_central_rst   = 1'b1;
+    local_sequencer_rst = 1'b1;
+    local_detector_rst  = 1'b1;
+    local_host_dp_rst   = 1'b1;
+    local_capture_rst   = 1'b1;
+    local_blocks_rst    = 1'b1;
   end
 
   always_ff @(posedge dp_clk) begin

@@ -80,21 +80,18 @@ module capture_sdram #(
 
   // The first initialization runs at configuration. After a reset of mem_clk
   // the device is still powered and keeps its mode, so the long wait is
-  // skipped, and CKE stays high to avoid clock suspend in a cut burst.
+  // skipped, and CKE stays high to avoid clock suspend in a cut burst. The
+  // power-up wait starts at configuration too, so that ready is known from
+  // the first edge even before mem_rst has been seen.
   logic powered;
   logic cke;
-  initial begin
-    powered = 1'b0;
-    cke = 1'b0;
-  end
-
   init_state_t init_state;
   logic [WAIT_BITS-1:0] init_wait;
   logic [3:0] init_count;
 
-  // the power-up wait starts at configuration, so that ready is known from
-  // the first edge even before mem_rst has been seen
   initial begin
+    powered = 1'b0;
+    cke = 1'b0;
     init_state = I_POWER;
     init_wait = WAIT_BITS'(POWER_UP_CYCLES);
     init_count = '0;
