@@ -74,7 +74,10 @@ coverage and full-size figures come from commit `080939c`,
 whose RTL differs from `206b5ac` only in the starting values of the reset
 copies and of the SDRAM power-up state; the netlist figure comes from
 `080939c` with the tristate model of `206b5ac`, and the four-state figure
-from `2b1961a`. Out-of-context figures name their run record. The statistics
+from `2b1961a`. Commit `01e661e` regroups the starting values of the reset
+copies without changing them; lint, the host and capture unit testbenches,
+the four-state run and three top-level cases were rerun on it, the full CI
+was not. Out-of-context figures name their run record. The statistics
 and the protocol models come from the run records named in each row; the
 RTL has changed since, the model has not.
 
