@@ -389,10 +389,11 @@ Implementation runs
        was left off the globals and not routed at all; its timing was that
        of an ideal clock and the bitstreams had no datapath clock.
      - serious
-     - Partly fixed. The 90° transmit clock and the shifted SDRAM clock
-       became output registers, and the RTL puts a DCCA on each of the eight
-       remaining logic clocks. The flash port's ``ref_clk`` is a ninth, so
-       one clock is still left out; moving the flash port onto one of the
-       eight is the open step.
+     - Fixed. The 90° transmit clock and the shifted SDRAM clock became
+       output registers, the RTL puts a DCCA on each of the eight remaining
+       logic clocks, and the flash port moved from ``ref_clk`` to
+       ``dp_clk``, so ``ref_clk`` feeds only the PLLs. With promotion on,
+       nextpnr-ecp5 promotes exactly the eight DCCA outputs and routes each
+       on a global.
      - ``flow/report.py --global`` in ``make pnr`` fails a run whose log does
        not show every clock on a global; ``runs/pnr-full-2026-12-21-globals.md``.

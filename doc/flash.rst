@@ -7,17 +7,19 @@ Design
 ``flash_port`` (``rtl/flash/``) connects the host to the 128 Mbit SPI NOR
 flash that holds the configuration images, and takes the boot decision of the
 golden image after configuration. The host reaches it through the common block
-port at 0x50000 on ``dp_clk``. The flash side runs on ``ref_clk`` (25 MHz)
-with its own reset ``flash_rst``, so it works before the PLLs lock and is not
-disturbed by a reset of the data path.
+port at 0x50000 on ``dp_clk``. The flash side runs on ``dp_clk`` as well,
+with a reset of its own (``flash_rst``), so a reset of the data path does not
+disturb a flash command. An earlier plan clocked it from ``ref_clk``, which
+made a ninth logic clock, one more than nextpnr-ecp5 can put on the global
+network (see the clock section of the pin and clock plan).
 
 The unit has three parts:
 
-* ``flash_port`` holds the block port, the address decode and the crossing
-  between ``dp_clk`` and ``ref_clk``.
+* ``flash_port`` holds the block port, the address decode and the handshake
+  between the register side and the flash side.
 * ``flash_control`` runs the commands and the boot decision, builds the SPI
   transfers and holds the 256-byte page buffer in one DP16KD.
-* ``flash_spi`` shifts bytes in SPI mode 0 at 12.5 MHz (``ref_clk``/2).
+* ``flash_spi`` shifts bytes in SPI mode 0 at 12.5 MHz (``dp_clk``/6).
 
 The SPI clock leaves through the configuration clock pin by way of the
 USRMCLK primitive, and ``flash_cs_n``, ``flash_mosi`` and ``flash_miso`` are
@@ -33,23 +35,29 @@ Port                    Dir   Clock      Use
 ``dp_clk``              in               block port clock
 ``dp_rst``              in    dp_clk     block port reset
 ``reg_*``               both  dp_clk     common block port, 16-bit offsets
-``ref_clk``             in               flash side clock, 25 MHz
-``flash_rst``           in    ref_clk    flash side reset, asserted asynchronously and
-                                         released on ``ref_clk``
-``config_rst``          in    ref_clk    tied low in the device, see Simulation
-``flash_cs_n``          out   ref_clk    flash chip select
-``flash_mosi``          out   ref_clk    flash data in
-``flash_miso``          in    ref_clk    flash data out, registered at the pin
-``reconfig_n``          out   ref_clk    to PROGRAMN, open drain in the LPF
+``flash_clk``           in               flash side clock, ``dp_clk`` in the device
+``flash_rst``           in    flash_clk  flash side reset, asserted asynchronously and
+                                         released on ``flash_clk``
+``config_rst``          in    flash_clk  tied low in the device, see Simulation
+``flash_cs_n``          out   flash_clk  flash chip select
+``flash_mosi``          out   flash_clk  flash data in
+``flash_miso``          in    flash_clk  flash data out, registered at the pin
+``reconfig_n``          out   flash_clk  to PROGRAMN, open drain in the LPF
 ======================  ====  =========  ============================================
 
-================  ========  ==================================================
-Parameter         Default   Meaning
-================  ========  ==================================================
-``IMAGE_ROLE``    0         0 golden image, 1 upgrade image
-``TIMEOUT_BITS``  27        a wait for the flash ends after 2^TIMEOUT_BITS
-                            ``ref_clk`` cycles (5.4 s)
-================  ========  ==================================================
+===================  ========  ===============================================
+Parameter            Default   Meaning
+===================  ========  ===============================================
+``IMAGE_ROLE``       0         0 golden image, 1 upgrade image
+``SCK_HALF_CYCLES``  3         ``flash_clk`` cycles per half period of the SPI
+                               clock (12.5 MHz)
+``PULSE_CYCLES``     96        ``reconfig_n`` low time (1.28 µs)
+``GAP_CYCLES``       12        chip select high between commands (160 ns)
+``TIMEOUT_BITS``     29        a wait for the flash ends after
+                               2^TIMEOUT_BITS cycles (7.2 s)
+===================  ========  ===============================================
+
+The defaults are the device's figures for a 75 MHz ``flash_clk``.
 
 Flash layout
 ------------
@@ -114,7 +122,7 @@ confirmed       pulses ``reconfig_n``
 
 If the read-back record is not "trial started", the golden image stays and
 FLASH_STATUS shows the record as read back. A pulse holds ``reconfig_n`` low
-for 32 ``ref_clk`` cycles (1.28 µs). The upgrade role only reads the record.
+for ``PULSE_CYCLES`` (1.28 µs). The upgrade role only reads the record.
 FLASH_STATUS[8] is set when the decision is finished and the port is idle.
 Later resets of the port read the record again and update FLASH_STATUS[2:0]
 but never act. FLASH_STATUS[3] and [8] are kept until the next configuration.
@@ -199,49 +207,58 @@ no upgrade.
 Timing
 ------
 
-A byte takes 20 ``ref_clk`` cycles (0.8 µs), and the chip select stays high
-for at least 4 cycles between commands. READ PAGE takes 208 µs, and PROGRAM
-PAGE takes a 208 µs transfer plus the program time of the flash. A register
-access takes about 0.36 µs and a buffer access about 0.55 µs, most of it in
-the crossing.
+A byte takes 52 cycles (693 ns), 16 half periods of 3 cycles and 4 of the
+control, and the chip select stays high for at least ``GAP_CYCLES`` between
+commands. READ PAGE, a transfer of 260 bytes, takes 13,529 cycles (180 µs),
+and PROGRAM PAGE takes the same plus the program time of the flash. A
+register access takes 13 cycles (173 ns) and a buffer access 17 or 18.
 
 ``flash_mosi`` changes with the falling edge of the SPI clock and is sampled
-by the flash 40 ns later. ``flash_miso`` is registered at the ``ref_clk``
-edge that raises the SPI clock, 40 ns after the flop that lowered it. The
-path from that flop through USRMCLK and the configuration clock pin, the
-output valid time of the flash (8 ns or less in common parts) and the way
-back through the data pin must therefore stay below 40 ns. Out of context the
-route to the USRMCLK site is 5.1 to 5.6 ns, which leaves more than 15 ns for
-the pads and the board.
+by the flash 40 ns later. ``flash_miso`` is registered every cycle, and the
+bit is shifted in at the cycle that lowers the SPI clock, from the sample
+taken one cycle before, 66.7 ns after the flop that lowered the clock for
+the previous bit. The path from that flop through USRMCLK and the
+configuration clock pin, the output valid time of the flash (8 ns or less in
+common parts) and the way back through the data pin must stay below that,
+less the input flop's setup. Out of context the route to the USRMCLK site was
+5.1 to 5.6 ns when the port ran on ``ref_clk``, which leaves ample room for
+the pads and the board. The data from the flash changes no earlier than the
+next falling edge, 13.3 ns after the sample, plus the clock's path to the pin.
 
-Resets and the crossing
------------------------
+Resets and the handshake
+------------------------
 
-A request is held in ``dp_clk`` registers and announced by a toggle. The
-``ref_clk`` side takes it a cycle after the toggle arrives through its two
-flops, and answers with its own toggle after the response data. Every bit
-crosses through a ``sync_bits`` instance (``u_request_sync``,
+A request is held in registers of the register side and announced by a
+toggle. The flash side takes it a cycle after the toggle arrives through its
+two flops, and answers with its own toggle after the response data. Each
+direction passes through a ``sync_bits`` instance (``u_request_sync``,
 ``u_request_toggle_sync``, ``u_response_sync``, ``u_acknowledge_sync``), and
-the data leave at least a cycle before their toggle. ``flash_rst`` reaches
-``dp_clk`` through ``u_flash_reset_sync``.
+the data leave at least a cycle before their toggle. In the device both sides
+run on ``dp_clk``, so these flops are a pipeline and not a clock crossing,
+and the handshake stays because the two sides have separate resets and are
+placed apart (the flash side near the configuration pins). ``flash_rst``
+reaches the register side through ``u_flash_reset_sync``. The unit testbench
+also runs the flash side on a clock of its own, so the same RTL stays correct
+across a true crossing.
 
 A request accepted while ``u_flash_reset_sync`` shows the reset gets REFUSED
 at once. Because of the two flops this lasts until two to three ``dp_clk``
-cycles after ``flash_rst`` is released. A request that reaches ``ref_clk``
+cycles after ``flash_rst`` is released. A request that reaches the flash side
 while ``flash_rst`` is asserted is also answered REFUSED. The toggles are
 never reset, so a reset of either side neither loses nor repeats a request,
 and ``reg_ready`` stays low after ``dp_rst`` until an answer still in flight
 has arrived.
 
-A reset of the port stops the command in progress at once and releases
-``flash_cs_n`` and ``reconfig_n``. The flash finishes an erase or program it
-has already started, and the port waits for it before it reads the record. The
-reset closes the update, clears FLASH_ADDRESS and FLASH_STATUS[7] and [9], and
-leaves the contents of the buffer undefined, so the host must fill it again
-before it programs a page.
+``flash_rst`` is asserted while PLL A is out of lock and for 16 cycles after
+a request through DOMAIN_RESET bit 3. A reset of the port stops the command
+in progress at once and releases ``flash_cs_n`` and ``reconfig_n``. The flash
+finishes an erase or program it has already started, and the port waits for
+it before it reads the record. The reset closes the update, clears
+FLASH_ADDRESS and FLASH_STATUS[7] and [9], and leaves the contents of the
+buffer undefined, so the host must fill it again before it programs a page.
 
 A flash that stays busy, or a missing flash whose data line is pulled high,
-ends the wait after 5.4 s with FLASH_STATUS[9] set. The boot decision then
+ends the wait after 7.2 s with FLASH_STATUS[9] set. The boot decision then
 stays in the golden image, and the update is not opened or closed by the
 command that timed out.
 

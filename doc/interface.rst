@@ -27,7 +27,7 @@ Address     Name                    Type  Reset       Contents
 0x00028     ``LOSS_COUNT``          RW    4           bad or missing frames in a row for loss
 0x0002C     ``DOMAIN_RESET``        WO                [0] ``dp_clk``, [1] ``eth_clk``, [2]
                                                       ``mem_clk``, [3] flash port
-                                                      (``ref_clk``), [7:4] ``link_clk[k]``
+                                                      (``flash_rst``), [7:4] ``link_clk[k]``
 0x00030     ``COMMIT``              WO                page id; the response carries the outcome
 0x00034     ``COMMIT_STATUS``       RO    0           [31:16] slot, [15:8] page id low byte,
                                                       [7:0] status of the last commit
@@ -43,7 +43,7 @@ Address     Name                    Type  Reset       Contents
 Counters wrap. ``DOMAIN_RESET`` resets the named domains for 16 cycles of
 their own clock. A write that resets ``dp_clk`` gets its response before the
 reset starts. Bit 3 resets only the flash port, whose reset ``flash_rst`` runs
-on ``ref_clk``.
+on ``dp_clk`` apart from ``dp_rst``.
 
 Tables
 ------
@@ -73,7 +73,7 @@ offset it does not hold.
 Range               Block               Registers
 ==================  ==================  ============================================
 0x40000-0x4FFFF     capture             ``doc/capture.rst``, ``mem_clk`` domain
-0x50000-0x5FFFF     flash port          ``doc/flash.rst``, ``ref_clk`` domain
+0x50000-0x5FFFF     flash port          ``doc/flash.rst``, ``dp_clk``, own reset
 0x60000-0x6FFFF     PHY management      ``doc/management.rst``
 ==================  ==================  ============================================
 

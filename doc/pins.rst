@@ -286,16 +286,17 @@ Clock net                       Frequency  Source                           LPF 
 The eight clocks other than ``ref_clk`` each enter the global network
 through a DCCA placed in the RTL (``dp_clk``, ``eth_clk`` and ``mem_clk`` in
 ``clock_reset``, ``eth_rx_clock`` in ``pucch_top``, each ``link_clk`` in its
-link receiver), and the flow runs nextpnr-ecp5 with
-``--no-promote-globals``. nextpnr-ecp5 lets a clock that also drives block
-RAM or multiplier clock pins use only 8 of the 16 global networks, and a
-clock that needs only register clock pins takes the lowest free network
-whether or not the others need it. With automatic promotion of every clock,
-more than 8 clocks were promoted and the largest one, ``dp_clk``, was left
-off the globals and not routed at all. ``ref_clk`` clocks only the reset
-counters and the flash port at 25 MHz and is routed as an ordinary net.
-``flow/report.py --global`` fails a run whose log does not show each of the
-eight clocks routed on a global network.
+link receiver). nextpnr-ecp5 lets a clock that also drives block RAM or
+multiplier clock pins use only 8 of the 16 global networks, and a clock that
+needs only register clock pins takes the lowest free network whether or not
+the others need it. When more than 8 clocks reached logic, the largest one,
+``dp_clk``, was left off the globals and not routed at all. ``ref_clk``
+therefore feeds only the two PLLs, and the flash port, which once ran on it,
+runs on ``dp_clk``. With ``--no-promote-globals`` router2 does not route a
+net driven by a DCCA of the netlist, so automatic promotion stays on. It
+marks the eight DCCA outputs global without adding buffers, and promotes
+nothing else. ``flow/report.py --global`` fails a run whose log does not
+show each of the eight clocks routed on a global network.
 
 nextpnr-ecp5 derives a frequency for every PLL output from the ``ref_clk``
 constraint and the dividers, and for every ECLKSYNCB, ECLKBRIDGECS and CLKDIVF
@@ -357,10 +358,11 @@ PLL lock falls      asserted at once, then as above
 A request resets its own domain only. Its pulse may come from any domain,
 because it sets the reset synchronizer of the domain asynchronously.
 
-The flash port has a reset of its own, ``flash_rst`` on ``ref_clk``. It is
-asserted from configuration without waiting for a PLL, because ``ref_clk``
-comes from the pin, and by ``DOMAIN_RESET`` bit 3. It is released on
-``ref_clk`` 16 cycles after the request's synchronizer releases.
+The flash port has a reset of its own, ``flash_rst`` on ``dp_clk``. It is
+asserted from configuration and while PLL A is out of lock, like ``dp_rst``,
+and by ``DOMAIN_RESET`` bit 3 alone. It is released 16 cycles after the
+synchronizer of its hold releases. A ``dp_clk`` reset does not assert it, so
+a flash command runs on through a reset of the data path.
 
 Inside ``pucch_top`` the units do not share one reset net. ``dp_rst`` passes
 through two register stages to each unit: a copy per chain and one for the

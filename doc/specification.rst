@@ -45,7 +45,7 @@ Clock              Frequency    Source
 ``ref_clk``        25 MHz       oscillator on ULC_GPLL0T_IN
 ``dp_clk``         75 MHz       PLL A
 ``eth_clk``        125 MHz      PLL A
-``eth_txc``        125 MHz      PLL A, 90°, RGMII TXC pin only
+``eth_txc``        125 MHz      ``eth_clk`` through an output register, edge-aligned
 ``eth_rx_clk``     125 MHz      PHY RXC on a PCLK pin
 ``mem_clk``        100 MHz      PLL B
 ``link_eclk[k]``   250 MHz      forwarded link clock on a PCLKT pin, ECLKSYNCB
@@ -910,7 +910,8 @@ Domain reset       Effect
                    resynchronize, records produced meanwhile are counted and
                    dropped.
 ``mem_clk``        A capture is aborted.
-flash port         The flash port (``ref_clk``) stops its command, though
+flash port         The flash port (on ``dp_clk`` with a reset of its own,
+                   ``flash_rst``) stops its command, though
                    the flash finishes an erase or program it has begun. The
                    update is closed, the page buffer must be filled again
                    and the boot record is read again for its status only.
@@ -947,13 +948,6 @@ From                  To                Signals and method           Bound
                                         trigger match, steady while
                                         recording, taken after the
                                         synchronized flag
-``dp_clk``            ``ref_clk``       flash requests, toggle and   13.33 ns
-                                        held data, 2 flops
-``ref_clk``           ``dp_clk``        flash responses, toggle and  13.33 ns
-                                        held data, 2 flops
-``ref_clk``           ``dp_clk``        flash port reset, 2 flops    13.33 ns
-``dp_clk``            ``ref_clk``       flash reset request, reset   none
-                                        synchronizer
 ``ref_clk``           all               resets, reset synchronizers  none
 ====================  ================  ===========================  ==========
 

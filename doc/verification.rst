@@ -800,8 +800,8 @@ record, the upgrade region, the erases and programs seen by the flash model,
 and that nothing outside the upgrade region and the boot record changed. The
 flash model (``tb/models/spi_flash.sv``) takes its clock from the
 ``USRMCLK`` model of the device, and every protocol error it counts, a
-``reconfig_n`` pulse other than 32 ``ref_clk`` cycles and SCK edges closer
-than 40 ns fail the run. The PHY model (``tb/models/mdio_phy_top.sv``) is
+``reconfig_n`` pulse other than 1.28 µs (96 ``dp_clk`` cycles) and SCK
+edges closer than 40 ns fail the run. The PHY model (``tb/models/mdio_phy_top.sv``) is
 the unit model with the line resolved in the testbench from the drive
 enables of the master and the PHY and the pull-up, because Verilator keeps
 no signal strengths. Both models are present in every RTL run.
@@ -1104,11 +1104,15 @@ Flash port unit
 ---------------
 
 ``bash tb/unit/flash/run.sh`` lints the two models and ``flash_port``, builds
-two simulations in Verilator and prints ``N passed, M failed`` over all of
+three simulations in Verilator and prints ``N passed, M failed`` over all of
 them. Outputs go to ``build/flash``, or to ``$BUILD`` when it is set. The
-simulations define ``SYNC_JITTER``, and ``dp_clk`` runs 100 ppm slow against
-three times ``ref_clk``, so the phase between the two clocks drifts through a
-run.
+simulations define ``SYNC_JITTER``. ``tb_flash`` is the device configuration:
+``flash_clk`` is ``dp_clk`` (13.334 ns) and the port has its default
+parameters. ``tb_flash_separate`` builds the same bench with
+``SEPARATE_FLASH_CLOCK``, which gives the flash side a 25 MHz clock of its own
+that drifts against ``dp_clk`` by 50 ppm, with ``SCK_HALF_CYCLES`` = 1,
+``PULSE_CYCLES`` = 32 and ``GAP_CYCLES`` = 4, so the handshake is also run
+across a true crossing.
 
 The bench ``tb_flash.sv`` holds two ``flash_port`` instances, one with
 ``IMAGE_ROLE`` = 0 (golden) and one with ``IMAGE_ROLE`` = 1 (upgrade), which
@@ -1116,10 +1120,10 @@ share one flash model through the configuration model. The configuration
 model plays the configuration logic and the pin ring of the device. Only the
 loaded image is live. The other is held in configuration with ``config_rst``,
 ``flash_rst`` and ``dp_rst`` asserted, and its pins are released. The loaded
-image's resets are released at a ``ref_clk`` edge, ``dp_rst`` two ``dp_clk``
-edges later. A ``DOMAIN_RESET`` of the flash port is modelled as ``flash_rst``
-alone for 16 ``ref_clk`` cycles, or longer where a case needs more accesses
-inside it. The SPI clock is taken from the ``USRMCLK`` model of the live
+image's resets are released at a ``flash_clk`` edge, ``dp_rst`` two
+``dp_clk`` edges later. A ``DOMAIN_RESET`` of the flash port is modelled as
+``flash_rst`` alone for 16 ``flash_clk`` cycles, or longer where a case needs
+more accesses inside it. The SPI clock is taken from the ``USRMCLK`` model of the live
 image.
 
 Configuration model
@@ -1131,7 +1135,7 @@ at the live image's next boot address. An image that fails its check is
 replaced by the one at 0, and with no valid image at 0 the device stays
 unconfigured. The model reads the flash itself over SPI at 12.5 MHz, starting
 2 µs after power-up or the pulse. It measures every pulse, and the bench
-requires 32 ``ref_clk`` cycles (1,280 ns).
+requires 1,280 ns ± 1 ns in both configurations.
 
 An image in the simulation is a header and a body:
 
@@ -1197,7 +1201,9 @@ The command that caused an error is not executed. When power is lost during
 an erase, every byte of the sector takes a random value. During a program
 only a random part of the bits to be cleared are cleared.
 
-The bench also requires every SCK edge to follow the last by at least 40 ns.
+The bench also requires every SCK edge to follow the last by at least 40 ns,
+except a high phase cut short by ``flash_rst``, which stops the SPI clock at
+once, and the chip select of each port to stay high for at least 160 ns.
 
 Cases
 ~~~~~
@@ -1238,8 +1244,9 @@ Writes outside the region    PROGRAM PAGE and ERASE SECTOR at 13 addresses in
                              unchanged, commands 2, 3 and 5 REFUSED with the
                              update closed, the first and last page and
                              sector of the region accepted
-``flash_rst`` in a write     ``flash_rst`` for 200 cycles while the flash
-                             erases and while it programs, with accesses
+``flash_rst`` in a write     ``flash_rst`` for 8 µs from the third SCK rise of
+                             an erase and of a program command, which must
+                             cut a byte, with accesses
                              REFUSED in reset, the write finished by the
                              flash, no command to it while busy, the update
                              closed and ``FLASH_ADDRESS`` back to 0
@@ -1264,12 +1271,21 @@ Register bus                 every register REFUSED in reset, ten unlisted
                              sector and of the last page
 Invalid record               five invalid records, with which the golden
                              shows invalid, stays and writes nothing
+Timing                       register read, buffer write and read, every SPI
+                             byte and READ PAGE timed against bounds derived
+                             from the RTL, exact cycle counts in the device
+                             configuration
 ===========================  ==================================================
+
+The device configuration gives a register read of 13 ``dp_clk`` cycles
+(173.3 ns), a buffer write of 17 and a buffer read of 18, an SPI byte of 52
+cycles (693.4 ns) and a READ PAGE of 13,529 cycles (180.4 µs) from the
+command's response to the end of busy.
 
 Every accepted request must get exactly one response of one cycle. An
 unlisted offset in reset may answer REFUSED or ADDRESS, because the interface
 gives both rules.
 
-``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 23
+``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 24
 broken copies of the port and of the models, two at a time on two cores
 each, and every copy must fail.

@@ -753,7 +753,7 @@ class Checker:
     def measure(self, row):
         if not row.synchronized:
             return
-        # ref_clk launches only resets, except for the flash port's responses
+        # ref_clk stands for PLL lock, which launches only resets
         if row.source not in UNBOUNDED_SOURCES or row.method != "reset sync":
             row.bound = min(period_of(row.source), period_of(row.target))
         windows = []

@@ -53,11 +53,12 @@ if [ "$pack_only" = 1 ]; then
 fi
 
 # place and route
-# The RTL places a DCCA on each of its 8 clocks. nextpnr-ecp5 gives fabric
-# access to 8 of the 16 globals, and when it promoted more clocks than that
-# it left the largest one unrouted, so it promotes none here.
+# The RTL places a DCCA on each of its 8 clocks, and ref_clk feeds only the
+# PLLs. nextpnr-ecp5 gives fabric access to 8 of the 16 globals and left the
+# largest clock unrouted when it promoted more than that; with promotion off
+# router2 does not route a net from a DCCA of the netlist, so promotion stays
+# on and report.py --global checks that every clock reached a global.
 args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --seed "$seed"
-      --no-promote-globals
       --json "$json" --write "$out/routed.json"
       --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log")
 if [ -n "$lpf" ]; then args+=(--lpf "$lpf"); fi

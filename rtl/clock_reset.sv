@@ -165,8 +165,10 @@ module clock_reset (
 
   assign {mem_rst, eth_rst, dp_rst} = domain_reset;
 
-  // The flash port runs on ref_clk, which needs no PLL, so its reset is held
-  // only from configuration and by its request.
+  // The flash port runs on dp_clk with a reset of its own, held while PLL A
+  // is out of lock and by its request, so a dp_clk reset leaves a flash
+  // command running. ref_clk feeds only the two PLLs, which keeps the logic
+  // clocks to the eight that the global network can carry.
   logic flash_hold;
   logic [4:0] flash_count;
   logic flash_reset_q;
@@ -177,12 +179,12 @@ module clock_reset (
   end
 
   reset_sync u_flash_hold_sync (
-    .clk(ref_clk),
-    .rst_async_in(flash_rst_req),
+    .clk(dp_clk),
+    .rst_async_in(!pll_a_lock || flash_rst_req),
     .rst_out(flash_hold)
   );
 
-  always_ff @(posedge ref_clk or posedge flash_hold) begin
+  always_ff @(posedge dp_clk or posedge flash_hold) begin
     if (flash_hold) begin
       flash_count <= '0;
       flash_reset_q <= 1'b1;

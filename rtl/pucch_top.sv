@@ -686,7 +686,7 @@ module pucch_top
     .reg_response_valid (block_response_valid[BLOCK_FLASH]),
     .reg_status         (block_status[BLOCK_FLASH]),
     .reg_rdata          (block_rdata[BLOCK_FLASH]),
-    .ref_clk,
+    .flash_clk          (dp_clk),
     .flash_rst,
     .config_rst         (1'b0),
     .flash_cs_n,

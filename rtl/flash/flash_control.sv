@@ -1,6 +1,10 @@
 module flash_control #(
   parameter int IMAGE_ROLE = 0,
-  parameter int TIMEOUT_BITS = 27
+  // 2**TIMEOUT_BITS clk cycles for a write still in progress at power-up
+  parameter int TIMEOUT_BITS = 29,
+  // reconfig_n low time and chip-select high time between commands, in clk cycles
+  parameter int PULSE_CYCLES = 96,
+  parameter int GAP_CYCLES = 12
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -47,8 +51,6 @@ module flash_control #(
   localparam logic [1:0] STATE_TRIAL = 2'd2;
   localparam logic [1:0] STATE_CONFIRMED = 2'd3;
 
-  localparam int PULSE_CYCLES = 32;
-  localparam int GAP_CYCLES = 4;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -124,7 +126,7 @@ module flash_control #(
   logic [31:0] record;
   logic write_in_progress;
   logic [TIMEOUT_BITS:0] wait_count;
-  logic [5:0] pulse_count;
+  logic [7:0] pulse_count;
   logic busy;
   logic [2:0] decoded;
 
@@ -221,7 +223,7 @@ module flash_control #(
   logic [7:0] data_index;
   source_t source;
   sink_t sink;
-  logic [1:0] gap_count;
+  logic [3:0] gap_count;
   logic [7:0] buffer_rdata;
   logic in_data;
 
@@ -311,8 +313,9 @@ module flash_control #(
 
         T_DESELECT: begin
           flash_cs_n <= 1'b1;
-          gap_count <= gap_count + 2'd1;
-          if (gap_count == 2'(GAP_CYCLES - 1)) begin
+          gap_count <= gap_count + 4'd1;
+          if (gap_count == 4'(GAP_CYCLES - 1)) begin
+            gap_count <= '0;
             transfer_done <= 1'b1;
             transfer <= T_IDLE;
           end
@@ -466,7 +469,7 @@ module flash_control #(
     end else begin
       transfer_start <= 1'b0;
       wait_count <= state == POLL ? wait_count + 1'b1 : '0;
-      pulse_count <= state == PULSE ? pulse_count + 6'd1 : '0;
+      pulse_count <= state == PULSE ? pulse_count + 8'd1 : '0;
 
       case (state)
         IDLE: begin
@@ -547,8 +550,8 @@ module flash_control #(
         end
 
         PULSE: begin
-          reconfig_n <= pulse_count == 6'(PULSE_CYCLES);
-          if (pulse_count == 6'(PULSE_CYCLES))
+          reconfig_n <= pulse_count == 8'(PULSE_CYCLES);
+          if (pulse_count == 8'(PULSE_CYCLES))
             state <= IDLE;
         end
 

@@ -2,7 +2,12 @@ module flash_port
   import pucch_pkg::*;
 #(
   parameter int IMAGE_ROLE = 0,
-  parameter int TIMEOUT_BITS = 27
+  // Figures for a 75 MHz flash_clk: SCK at 12.5 MHz, a 1.28 us reconfig_n
+  // pulse, 160 ns between commands and a 7.2 s limit on an unfinished write.
+  parameter int SCK_HALF_CYCLES = 3,
+  parameter int PULSE_CYCLES = 96,
+  parameter int GAP_CYCLES = 12,
+  parameter int TIMEOUT_BITS = 29
 ) (
   input  logic        dp_clk,
   input  logic        dp_rst,
@@ -17,7 +22,8 @@ module flash_port
   output logic [7:0]  reg_status,
   output logic [31:0] reg_rdata,
 
-  input  logic        ref_clk,
+  // the flash side's clock, dp_clk in the device, with a reset of its own
+  input  logic        flash_clk,
   input  logic        flash_rst,
   input  logic        config_rst,
 
@@ -29,7 +35,9 @@ module flash_port
   localparam int REQUEST_BITS = 41;
   localparam int RESPONSE_BITS = 33;
 
-  // The toggles and the ref_clk side of the handshake are never reset, so
+  // The two sides have separate resets and sit apart (the flash side near the
+  // configuration pins), so they keep a toggle handshake even on one clock.
+  // The toggles and the flash side of the handshake are never reset, so
   // a reset on either side cannot fake or lose a request. A request that
   // arrives while flash_rst is asserted is answered REFUSED.
   logic request_toggle;
@@ -92,7 +100,7 @@ module flash_port
 
   assign reg_ready = dp_state == D_IDLE && acknowledge_dp == request_toggle && !dp_rst;
 
-  // The request is not reset, because the ref_clk side may be reading it
+  // The request is not reset, because the flash side may be reading it
   // when dp_rst arrives. Its data leave a cycle ahead of the toggle.
   always_ff @(posedge dp_clk) begin
     if (dp_state == D_IDLE && reg_valid && reg_ready) begin
@@ -147,17 +155,17 @@ module flash_port
     end
   end
 
-  // ref_clk side
+  // flash side of the handshake
   typedef enum logic [1:0] {
-    R_IDLE,
-    R_SETTLE,
-    R_WAIT,
-    R_ACKNOWLEDGE
-  } ref_state_t;
+    F_IDLE,
+    F_SETTLE,
+    F_WAIT,
+    F_ACKNOWLEDGE
+  } flash_state_t;
 
-  ref_state_t ref_state;
-  logic request_ref;
-  logic [REQUEST_BITS-1:0] request_data_ref;
+  flash_state_t flash_state;
+  logic request_flash;
+  logic [REQUEST_BITS-1:0] request_data_flash;
   logic control_valid;
   logic control_done;
   logic control_refused;
@@ -166,24 +174,24 @@ module flash_port
   logic [31:0] response_rdata;
 
   initial begin
-    ref_state = R_IDLE;
+    flash_state = F_IDLE;
     control_valid = 1'b0;
     response_refused = 1'b0;
     response_rdata = '0;
   end
 
   sync_bits u_request_toggle_sync (
-    .clk(ref_clk),
+    .clk(flash_clk),
     .rst(1'b0),
     .d(request_toggle),
-    .q(request_ref)
+    .q(request_flash)
   );
 
   sync_bits #(.WIDTH(REQUEST_BITS)) u_request_sync (
-    .clk(ref_clk),
+    .clk(flash_clk),
     .rst(1'b0),
     .d({request_write, request_select, request_index, request_wdata}),
-    .q(request_data_ref)
+    .q(request_data_flash)
   );
 
   sync_bits #(.WIDTH(RESPONSE_BITS)) u_response_sync (
@@ -194,40 +202,40 @@ module flash_port
   );
 
   // the request data are taken a cycle after the toggle, when they have settled
-  always_ff @(posedge ref_clk) begin
+  always_ff @(posedge flash_clk) begin
     control_valid <= 1'b0;
-    case (ref_state)
-      R_IDLE: begin
-        if (request_ref != acknowledge_toggle)
-          ref_state <= R_SETTLE;
+    case (flash_state)
+      F_IDLE: begin
+        if (request_flash != acknowledge_toggle)
+          flash_state <= F_SETTLE;
       end
 
-      R_SETTLE: begin
+      F_SETTLE: begin
         if (flash_rst) begin
           response_refused <= 1'b1;
           response_rdata <= '0;
-          ref_state <= R_ACKNOWLEDGE;
+          flash_state <= F_ACKNOWLEDGE;
         end else begin
           control_valid <= 1'b1;
-          ref_state <= R_WAIT;
+          flash_state <= F_WAIT;
         end
       end
 
-      R_WAIT: begin
+      F_WAIT: begin
         if (flash_rst) begin
           response_refused <= 1'b1;
           response_rdata <= '0;
-          ref_state <= R_ACKNOWLEDGE;
+          flash_state <= F_ACKNOWLEDGE;
         end else if (control_done) begin
           response_refused <= control_refused;
           response_rdata <= control_rdata;
-          ref_state <= R_ACKNOWLEDGE;
+          flash_state <= F_ACKNOWLEDGE;
         end
       end
 
       default: begin
         acknowledge_toggle <= !acknowledge_toggle;
-        ref_state <= R_IDLE;
+        flash_state <= F_IDLE;
       end
     endcase
   end
@@ -241,16 +249,18 @@ module flash_port
 
   flash_control #(
     .IMAGE_ROLE(IMAGE_ROLE),
-    .TIMEOUT_BITS(TIMEOUT_BITS)
+    .TIMEOUT_BITS(TIMEOUT_BITS),
+    .PULSE_CYCLES(PULSE_CYCLES),
+    .GAP_CYCLES(GAP_CYCLES)
   ) u_control (
-    .clk(ref_clk),
+    .clk(flash_clk),
     .rst(flash_rst),
     .config_rst,
     .request_valid(control_valid),
-    .request_write(request_data_ref[40]),
-    .request_select(request_data_ref[39:38]),
-    .request_index(request_data_ref[37:32]),
-    .request_wdata(request_data_ref[31:0]),
+    .request_write(request_data_flash[40]),
+    .request_select(request_data_flash[39:38]),
+    .request_index(request_data_flash[37:32]),
+    .request_wdata(request_data_flash[31:0]),
     .response_done(control_done),
     .response_refused(control_refused),
     .response_rdata(control_rdata),
@@ -262,8 +272,10 @@ module flash_port
     .reconfig_n
   );
 
-  flash_spi u_spi (
-    .clk(ref_clk),
+  flash_spi #(
+    .HALF_CYCLES(SCK_HALF_CYCLES)
+  ) u_spi (
+    .clk(flash_clk),
     .rst(flash_rst),
     .send(spi_send),
     .send_byte(spi_byte),

@@ -1,4 +1,7 @@
-module flash_spi (
+module flash_spi #(
+  // clk cycles per half period of the SPI clock
+  parameter int HALF_CYCLES = 3
+) (
   input  logic       clk,
   input  logic       rst,
 
@@ -13,21 +16,23 @@ module flash_spi (
 );
   logic active;
   logic [3:0] half;
+  logic [3:0] tick;
   logic [7:0] shift;
   logic miso_q;
 
-  // The input flop samples the pin at the edge that raises the clock, half
-  // a period after the flash changed its output, and the bit is shifted in
-  // on the next edge.
+  // The input flop samples the pin every cycle. The bit is shifted in at the
+  // step that lowers the clock, from the sample taken a cycle before it,
+  // which is at least half a period after the flash changed its output.
   always_ff @(posedge clk) begin
     miso_q <= spi_miso;
   end
 
-  // mode 0, two clk cycles per bit
+  // mode 0, 2 * HALF_CYCLES clk cycles per bit
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       active <= 1'b0;
       half <= '0;
+      tick <= '0;
       shift <= '0;
       spi_clock <= 1'b0;
       spi_mosi <= 1'b0;
@@ -38,10 +43,14 @@ module flash_spi (
         if (send) begin
           active <= 1'b1;
           half <= '0;
+          tick <= '0;
           shift <= send_byte;
           spi_mosi <= send_byte[7];
         end
+      end else if (tick != 4'(HALF_CYCLES - 1)) begin
+        tick <= tick + 4'd1;
       end else begin
+        tick <= '0;
         half <= half + 4'd1;
         if (!half[0]) begin
           spi_clock <= 1'b1;

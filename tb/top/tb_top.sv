@@ -177,7 +177,7 @@ module tb_top #(
     end else if (reconfig_n === 1'b1 && reconfig_fell >= 0.0 && !stop_requested) begin
       reconfig_pulse = $realtime - reconfig_fell;
       if (reconfig_pulse < 1279.0 || reconfig_pulse > 1281.0)
-        fail($sformatf("reconfig_n low for %0.1f ns, not 32 ref_clk cycles", reconfig_pulse));
+        fail($sformatf("reconfig_n low for %0.1f ns, not 96 dp_clk cycles", reconfig_pulse));
       wait (!flash_device.busy);
       stop_reason = "reconfig";
       stop_requested = 1'b1;

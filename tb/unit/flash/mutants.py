@@ -51,8 +51,10 @@ MUTANTS = [
      "    if (record[23:0] != RECORD_MAGIC)\n      return {1'b1, STATE_NONE};", "")]),
     ("decision after every reset", "tb_flash", [(CONTROL,
      "      if (state == DECIDE && operation == OP_BOOT)\n        decision_pending <= 1'b0;", "")]),
-    ("pulse of 31 cycles", "tb_flash", [(CONTROL,
-     "localparam int PULSE_CYCLES = 32;", "localparam int PULSE_CYCLES = 31;")]),
+    ("pulse one cycle short", "tb_flash", [(PORT,
+     "  parameter int PULSE_CYCLES = 96,", "  parameter int PULSE_CYCLES = 95,")]),
+    ("gap counter never cleared", "tb_flash", [(CONTROL,
+     "            gap_count <= '0;\n            transfer_done <= 1'b1;", "            transfer_done <= 1'b1;")]),
     # flash access
     ("update kept through a reset", "tb_flash", [(CONTROL,
      "      command_page <= '0;\n      update_open <= 1'b0;", "      command_page <= '0;")]),

@@ -15,7 +15,7 @@ rtl=("$root/rtl/pucch_pkg.sv" "$root"/rtl/common/*.sv "$root"/rtl/flash/*.sv "$r
 if [ $# -gt 0 ]; then
   benches=("$@")
 else
-  benches=(lint tb_flash_models tb_flash)
+  benches=(lint tb_flash_models tb_flash tb_flash_separate)
 fi
 
 fail() {
@@ -45,25 +45,28 @@ lint() {
   fi
 }
 
+# simulate NAME TOP "DEFINES" SOURCE...
 simulate() {
-  local top=$1; shift
-  local dir=$build/$top
+  local name=$1 top=$2 defines=$3; shift 3
+  local dir=$build/$name
+  local macros=(+define+SYNC_JITTER)
+  for macro in $defines; do macros+=("+define+$macro"); done
   rm -rf "$dir"
   mkdir -p "$dir"
   if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY -j "${JOBS:-4}" \
-       +define+SYNC_JITTER --top-module "$top" -Mdir "$dir/obj" -o sim "$@" > "$dir/build.log" 2>&1; then
-    fail "$top: build" "$dir/build.log"
+       "${macros[@]}" --top-module "$top" -Mdir "$dir/obj" -o sim "$@" > "$dir/build.log" 2>&1; then
+    fail "$name: build" "$dir/build.log"
     return
   fi
 
   local start=$SECONDS
   (cd "$dir" && timeout 3600 ./obj/sim > run.log 2>&1)
   local status=$?
-  grep -E '^(FAIL|ERROR)' "$dir/run.log" | head -n 40
+  grep -E '^(FAIL|ERROR|TIME)' "$dir/run.log" | head -n 40
   local summary
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/run.log" | tail -n 1)
   if [ -z "$summary" ]; then
-    fail "$top: no summary line (exit $status)" "$dir/run.log"
+    fail "$name: no summary line (exit $status)" "$dir/run.log"
     return
   fi
   set -- $summary
@@ -71,9 +74,9 @@ simulate() {
   failed=$((failed + $3))
   # a run that ends badly with nothing counted still fails
   if [ "$status" -ne 0 ] && [ "$3" -eq 0 ]; then
-    fail "$top: exit $status" "$dir/run.log"
+    fail "$name: exit $status" "$dir/run.log"
   fi
-  echo "$top: $summary in $((SECONDS - start)) s"
+  echo "$name: $summary in $((SECONDS - start)) s"
 }
 
 for bench in "${benches[@]}"; do
@@ -81,12 +84,15 @@ for bench in "${benches[@]}"; do
     lint)
       lint ;;
     tb_flash_models)
-      simulate tb_flash_models "$here/flash_image_pkg.sv" "${models[@]}" "$here/tb_flash_models.sv" ;;
-    tb_flash)
+      simulate tb_flash_models tb_flash_models "" "$here/flash_image_pkg.sv" "${models[@]}" "$here/tb_flash_models.sv" ;;
+    # the device's clocking, then flash_clk apart from dp_clk
+    tb_flash|tb_flash_separate)
+      defines=""
+      [ "$bench" = tb_flash_separate ] && defines=SEPARATE_FLASH_CLOCK
       if [ -f "$root/rtl/flash/flash_port.sv" ]; then
-        simulate tb_flash "${rtl[@]}" "$here/flash_image_pkg.sv" "${models[@]}" "$here/tb_flash.sv"
+        simulate "$bench" tb_flash "$defines" "${rtl[@]}" "$here/flash_image_pkg.sv" "${models[@]}" "$here/tb_flash.sv"
       else
-        fail "tb_flash: rtl/flash/flash_port.sv missing"
+        fail "$bench: rtl/flash/flash_port.sv missing"
       fi ;;
     *)
       fail "unknown bench $bench" ;;

@@ -41,7 +41,11 @@ module tb_flash;
   localparam int SECTOR = 65536;
   localparam int PAGE = 256;
 
-  localparam real PULSE_NS = 32 * 40.0;
+  // reconfig_n low time and the shortest SCK half period and chip select
+  // high time at the pins, the same in both clock configurations
+  localparam real PULSE_NS = 1280.0;
+  localparam real SCK_HALF_NS = 40.0;
+  localparam real GAP_NS = 160.0;
 
   int passed = 0;
   int failed = 0;
@@ -67,15 +71,45 @@ module tb_flash;
     end
   endfunction
 
-  // clocks, dp_clk 100 ppm slow so that the phase to ref_clk drifts
-  logic ref_clk = 1'b0;
+  // clocks, dp_clk at 75 MHz to the nearest picosecond of its half period
+  localparam real DP_NS = 13.334;
   logic dp_clk = 1'b0;
 
-  initial forever #20.0 ref_clk = !ref_clk;
   initial begin
     #3.1;
-    forever #6.66733 dp_clk = !dp_clk;
+    forever #(DP_NS / 2.0) dp_clk = !dp_clk;
   end
+
+`ifdef SEPARATE_FLASH_CLOCK
+  // The flash side runs on 25 MHz of its own. Three dp_clk periods are 2 ps
+  // longer than one flash_clk period, so the phase between them drifts and
+  // the handshake is taken across a real crossing.
+  localparam real FLASH_NS = 40.0;
+  localparam int SCK_HALF_CYCLES = 1;
+  localparam int PULSE_CYCLES = 32;
+  localparam int GAP_CYCLES = 4;
+  logic flash_clk = 1'b0;
+
+  initial forever #(FLASH_NS / 2.0) flash_clk = !flash_clk;
+`else
+  // the device: the flash side on dp_clk with the default parameters
+  localparam real FLASH_NS = DP_NS;
+  localparam int SCK_HALF_CYCLES = 3;
+  localparam int PULSE_CYCLES = 96;
+  localparam int GAP_CYCLES = 12;
+  wire flash_clk = dp_clk;
+`endif
+
+  // the device build leaves the port's timing parameters at their defaults
+`ifdef SEPARATE_FLASH_CLOCK
+  `define FLASH_TIMING .SCK_HALF_CYCLES(SCK_HALF_CYCLES), .PULSE_CYCLES(PULSE_CYCLES), .GAP_CYCLES(GAP_CYCLES),
+`else
+  `define FLASH_TIMING
+`endif
+
+  function automatic int flash_cycles(real ns);
+    return int'($ceil(ns / FLASH_NS));
+  endfunction
 
   // board
   logic power = 1'b0;
@@ -139,6 +173,7 @@ module tb_flash;
   end
 
   flash_port #(
+    `FLASH_TIMING
     .IMAGE_ROLE(0)
   ) golden (
     .dp_clk,
@@ -151,7 +186,7 @@ module tb_flash;
     .reg_response_valid(reg_response_valid[GOLDEN]),
     .reg_status(reg_status[GOLDEN]),
     .reg_rdata(reg_rdata[GOLDEN]),
-    .ref_clk,
+    .flash_clk,
     .flash_rst(flash_rst[GOLDEN]),
     .config_rst(held[GOLDEN]),
     .flash_cs_n(cs_n[GOLDEN]),
@@ -161,6 +196,7 @@ module tb_flash;
   );
 
   flash_port #(
+    `FLASH_TIMING
     .IMAGE_ROLE(1)
   ) upgrade (
     .dp_clk,
@@ -173,7 +209,7 @@ module tb_flash;
     .reg_response_valid(reg_response_valid[UPGRADE]),
     .reg_status(reg_status[UPGRADE]),
     .reg_rdata(reg_rdata[UPGRADE]),
-    .ref_clk,
+    .flash_clk,
     .flash_rst(flash_rst[UPGRADE]),
     .config_rst(held[UPGRADE]),
     .flash_cs_n(cs_n[UPGRADE]),
@@ -182,13 +218,16 @@ module tb_flash;
     .reconfig_n(reconfig_n[UPGRADE])
   );
 
+  `undef FLASH_TIMING
+
   // MCLK has no port, so it is taken from the USRMCLK model
   assign sck[GOLDEN] = golden.u_mclk.mclk_pin;
   assign sck[UPGRADE] = upgrade.u_mclk.mclk_pin;
 
+  // an image leaves configuration at an edge of its flash side clock
   fpga_config config_model (
     .power,
-    .ref_clk,
+    .ref_clk(flash_clk),
     .golden_sck(sck[GOLDEN]),
     .golden_cs_n(cs_n[GOLDEN]),
     .golden_mosi(mosi[GOLDEN]),
@@ -205,16 +244,41 @@ module tb_flash;
     .upgrade_held
   );
 
-  // SCK at most ref_clk/2, every reconfig_n pulse 32 ref_clk cycles
+  // SCK half period, chip select high time of each port, reconfig_n pulse
   int  pin_errors = 0;
   real sck_edge_at = 0.0;
+  real deselected_at [2] = '{0.0, 0.0};
+  real shortest_gap = 1.0e9;
+
+  // A reset of the live port ends SCK's high phase at once, and with more
+  // than one cycle per half period that phase is then short. Such an edge
+  // is counted, not flagged.
+  int  sck_cut = 0;
 
   always @(bus_sck) begin
-    if (power && $realtime - sck_edge_at < 39.9) begin
-      pin_errors++;
-      $display("ERROR %0t: SCK edge %0.1f ns after the last", $realtime, $realtime - sck_edge_at);
+    if (power && $realtime - sck_edge_at < SCK_HALF_NS - 0.01) begin
+      if (!bus_sck && config_model.live_role >= 0 && flash_rst[config_model.live_role]) begin
+        sck_cut++;
+      end else begin
+        pin_errors++;
+        $display("ERROR %0t: SCK edge %0.1f ns after the last", $realtime, $realtime - sck_edge_at);
+      end
     end
     sck_edge_at = $realtime;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : gaps
+    always @(posedge cs_n[i])
+      deselected_at[i] = $realtime;
+
+    always @(negedge cs_n[i]) begin
+      if ($realtime - deselected_at[i] < GAP_NS - 0.01) begin
+        pin_errors++;
+        $display("ERROR %0t: chip select of image %0d high for %0.1f ns", $realtime, i, $realtime - deselected_at[i]);
+      end
+      if ($realtime - deselected_at[i] < shortest_gap)
+        shortest_gap = $realtime - deselected_at[i];
+    end
   end
 
   always @(config_model.pulses)
@@ -228,6 +292,8 @@ module tb_flash;
   int          responses [2] = '{0, 0};
   logic [7:0]  response_status [2];
   logic [31:0] response_data [2];
+  real         accepted_at [2];
+  real         answered_at [2];
   int          bus_errors = 0;
 
   // counted once at the end, so that every access is not a check of its own
@@ -238,10 +304,13 @@ module tb_flash;
 
   always @(posedge dp_clk)
     for (int i = 0; i < 2; i++) begin
-      if (reg_valid[i] && reg_ready[i])
+      if (reg_valid[i] && reg_ready[i]) begin
         accepted[i]++;
+        accepted_at[i] = $realtime;
+      end
       if (reg_response_valid[i]) begin
         responses[i]++;
+        answered_at[i] = $realtime;
         response_status[i] = reg_status[i];
         response_data[i] = reg_rdata[i];
         if (responses[i] > accepted[i])
@@ -783,9 +852,9 @@ module tb_flash;
 
   // a reset of the flash port while the flash is busy with an erase or a program
   task automatic reset_flash_port(int cycles);
-    @(posedge ref_clk);
+    @(posedge flash_clk);
     domain_reset[live] <= 1'b1;
-    repeat (cycles) @(posedge ref_clk);
+    repeat (cycles) @(posedge flash_clk);
     domain_reset[live] <= 1'b0;
   endtask
 
@@ -809,6 +878,7 @@ module tb_flash;
     int errors = flash.errors;
     real start;
     bit was_busy;
+    int aborted;
     logic [31:0] value;
     begin_case({"flash_rst during ", what});
 
@@ -819,15 +889,21 @@ module tb_flash;
       #100;
     check(flash.busy, $sformatf("%s never started in the flash", what));
     #(code == ERASE_SECTOR ? ERASE_NS / 4.0 : PROGRAM_NS / 4.0);
+
+    // the reset cuts a status read three bits into its first byte
+    @(negedge cs_n[live]);
+    repeat (3) @(posedge sck[live]);
     was_busy = flash.busy;
+    aborted = flash.aborted;
     fork
-      reset_and_settle(200);
+      reset_and_settle(flash_cycles(8000.0));
       begin
-        repeat (30) @(posedge ref_clk);
+        repeat (flash_cycles(1200.0)) @(posedge flash_clk);
         refused_in_reset(what);
       end
     join
     check(was_busy, "flash finished before the reset");
+    check(flash.aborted == aborted + 1, "the reset did not cut a transfer inside a byte");
     wait_decision(1.0e6, word, 1'b0);
     check(!word[OPEN], "update still open after the reset");
     check(word[1:0] == NO_UPGRADE, $sformatf("status %03h after the reset", word));
@@ -1051,9 +1127,9 @@ module tb_flash;
 
     // every register in reset
     fork
-      reset_and_settle(300);
+      reset_and_settle(flash_cycles(12000.0));
       begin
-        repeat (10) @(posedge ref_clk);
+        repeat (flash_cycles(400.0)) @(posedge flash_clk);
         access(live, 1'b0, FLASH_STATUS, 32'd0, status, value);
         check(status == STATUS_REFUSED, $sformatf("FLASH_STATUS in reset status %0d", status));
         access(live, 1'b0, FLASH_ADDRESS, 32'd0, status, value);
@@ -1129,6 +1205,133 @@ module tb_flash;
     check_flash_errors(errors);
   endtask
 
+  // byte, page and access times
+
+  // Bounds from the RTL, in flash_clk cycles unless marked.
+  // A byte: 16 half periods of flash_spi, its done flag, T_WAIT, T_LOAD and
+  // T_SEND, so P = 16 * SCK_HALF_CYCLES + 4 from one byte to the next.
+  // READ PAGE: taken by the control at v, first T_SEND at v + 5, the last of
+  // 260 bytes at v + 5 + 259 * P, T_DESELECT 16 * SCK_HALF_CYCLES + 2 later,
+  // and busy clear one cycle after a deselect of G cycles. The OK toggle
+  // leaves at v + 2 and is sampled W + 4 dp_clk cycles later.
+  // An access: a dp_clk cycle to the request toggle, W, 6 cycles through the
+  // second stage, F_IDLE, F_SETTLE, the control, F_WAIT and F_ACKNOWLEDGE,
+  // then W + 4 dp_clk cycles, and 5 more for a buffer read or 4 for a write.
+  // W is the wait for a synchronizer's first stage, a cycle on one clock and
+  // up to two of the receiving clock across the crossing.
+  // G is GAP_CYCLES.
+  localparam int BYTE_CYCLES = 16 * SCK_HALF_CYCLES + 4;
+  localparam int PAGE_CYCLES = 6 + 259 * BYTE_CYCLES + 16 * SCK_HALF_CYCLES;
+
+  function automatic real access_low(int extra);
+`ifdef SEPARATE_FLASH_CLOCK
+    return 5 * DP_NS + (6 + extra) * FLASH_NS;
+`else
+    return (13 + extra) * DP_NS;
+`endif
+  endfunction
+
+  function automatic real access_high(int extra);
+`ifdef SEPARATE_FLASH_CLOCK
+    return 7 * DP_NS + (8 + extra) * FLASH_NS;
+`else
+    return (13 + extra) * DP_NS;
+`endif
+  endfunction
+
+  function automatic real page_low();
+`ifdef SEPARATE_FLASH_CLOCK
+    return (PAGE_CYCLES + GAP_CYCLES) * FLASH_NS - 6 * DP_NS;
+`else
+    return (PAGE_CYCLES + GAP_CYCLES - 5) * DP_NS;
+`endif
+  endfunction
+
+  function automatic real page_high();
+`ifdef SEPARATE_FLASH_CLOCK
+    return (PAGE_CYCLES + GAP_CYCLES) * FLASH_NS - 4 * DP_NS;
+`else
+    return (PAGE_CYCLES + GAP_CYCLES - 5) * DP_NS;
+`endif
+  endfunction
+
+  // first SCK rise of each byte on the bus
+  bit  timing_bytes = 1'b0;
+  int  sck_rises = 0;
+  int  timed_bytes = 0;
+  real byte_started_at = 0.0;
+  real shortest_byte = 0.0;
+  real longest_byte = 0.0;
+  real idle_at [2] = '{0.0, 0.0};
+
+  always @(negedge bus_cs_n)
+    sck_rises = 0;
+
+  always @(posedge bus_sck)
+    if (bus_cs_n === 1'b0) begin
+      if (sck_rises % 8 == 0) begin
+        if (timing_bytes && sck_rises > 0) begin
+          if (timed_bytes == 0 || $realtime - byte_started_at < shortest_byte)
+            shortest_byte = $realtime - byte_started_at;
+          if (timed_bytes == 0 || $realtime - byte_started_at > longest_byte)
+            longest_byte = $realtime - byte_started_at;
+          timed_bytes++;
+        end
+        byte_started_at = $realtime;
+      end
+      sck_rises++;
+    end
+
+  always @(negedge golden.u_control.busy) idle_at[GOLDEN] = $realtime;
+  always @(negedge upgrade.u_control.busy) idle_at[UPGRADE] = $realtime;
+
+  task automatic check_time(string what, real took, real low, real high);
+    $display("TIME %-24s %10.1f ns %9.2f dp_clk cycles, bound %0.1f to %0.1f ns", what, took, took / DP_NS,
+             low, high);
+    check(took > low - 0.01 && took < high + 0.01,
+          $sformatf("%s took %0.2f ns, outside %0.2f to %0.2f ns", what, took, low, high));
+  endtask
+
+  task automatic case_timing();
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [7:0] status;
+    bytes_t page = {};
+    real ok_at;
+    begin_case("timing");
+`ifdef SEPARATE_FLASH_CLOCK
+    $display("TIME flash_clk %0.3f ns apart from dp_clk %0.3f ns", FLASH_NS, DP_NS);
+`else
+    $display("TIME flash_clk on dp_clk %0.3f ns", DP_NS);
+`endif
+
+    fresh_flash();
+    boot_golden(word);
+
+    access(live, 1'b0, FLASH_STATUS, 32'd0, status, word);
+    check(status == STATUS_OK && word[DONE], $sformatf("FLASH_STATUS %03h status %0d", word, status));
+    check_time("register read", answered_at[live] - accepted_at[live], access_low(0), access_high(0));
+    access(live, 1'b1, FLASH_BUFFER + 16'h24, 32'hA5C3_0F96, status, value);
+    check(status == STATUS_OK, $sformatf("buffer write status %0d", status));
+    check_time("buffer write", answered_at[live] - accepted_at[live], access_low(4), access_high(4));
+    access(live, 1'b0, FLASH_BUFFER + 16'h24, 32'd0, status, value);
+    check(status == STATUS_OK && value == 32'hA5C3_0F96, $sformatf("buffer read %08h status %0d", value, status));
+    check_time("buffer read", answered_at[live] - accepted_at[live], access_low(5), access_high(5));
+
+    set_address(GOLDEN_BASE + PAGE);
+    timed_bytes = 0;
+    timing_bytes = 1'b1;
+    write_register(FLASH_COMMAND, READ_PAGE, STATUS_OK, "READ PAGE");
+    ok_at = answered_at[live];
+    wait_idle(1.0e6, word);
+    timing_bytes = 1'b0;
+    check(timed_bytes == 259, $sformatf("%0d bytes timed in READ PAGE, expected 259", timed_bytes));
+    check_time("SCK byte, shortest", shortest_byte, BYTE_CYCLES * FLASH_NS, BYTE_CYCLES * FLASH_NS);
+    check_time("SCK byte, longest", longest_byte, BYTE_CYCLES * FLASH_NS, BYTE_CYCLES * FLASH_NS);
+    check_time("READ PAGE, OK to idle", idle_at[live] - ok_at, page_low(), page_high());
+    read_buffer(page);
+    check(same_bytes(page, flash_bytes(GOLDEN_BASE + PAGE, PAGE)), "timed READ PAGE");
+  endtask
 
   initial begin
     #200.0e6;
@@ -1152,10 +1355,13 @@ module tb_flash;
     case_busy();
     case_registers();
     case_invalid_records();
+    case_timing();
 
     begin_case("whole run");
     check(bus_errors == 0, $sformatf("%0d register bus errors", bus_errors));
-    check(pin_errors == 0, $sformatf("%0d SCK or reconfig_n errors", pin_errors));
+    check(pin_errors == 0, $sformatf("%0d SCK, chip select or reconfig_n errors", pin_errors));
+    $display("TIME %-24s %10.1f ns", "chip select high, least", shortest_gap);
+    $display("SCK high phases cut by a reset: %0d", sck_cut);
     check(flash.errors == 0, $sformatf("%0d flash protocol errors", flash.errors));
     $display("flash: %0d erases, %0d programs, %0d reads, %0d transfers cut, %0d loads, %0d fallbacks",
              flash.erases, flash.programs, flash.reads, flash.aborted, config_model.loads, config_model.fallbacks);
