@@ -801,7 +801,10 @@ and that nothing outside the upgrade region and the boot record changed. The
 flash model (``tb/models/spi_flash.sv``) takes its clock from the
 ``USRMCLK`` model of the device, and every protocol error it counts, a
 ``reconfig_n`` pulse other than 1.28 µs (96 ``dp_clk`` cycles) and SCK
-edges closer than 40 ns fail the run. The PHY model (``tb/models/mdio_phy_top.sv``) is
+edges closer than 40 ns fail the run, except a falling edge while the
+flash port is in reset: the reset ends a high phase at once, and the run
+prints each such cut phase. That exception was added after the flash port
+reset case failed once on a phase of 26.7 ns. The PHY model (``tb/models/mdio_phy_top.sv``) is
 the unit model with the line resolved in the testbench from the drive
 enables of the master and the PHY and the pull-up, because Verilator keeps
 no signal strengths. Both models are present in every RTL run.

@@ -107,10 +107,19 @@ module tb_top #(
     if (flash_device.errors > 0)
       fail($sformatf("flash model: %0d protocol errors", flash_device.errors));
 
+  // A flash port reset ends SCK's high phase at once (the port's flops are
+  // reset asynchronously), so that one short phase is counted, not flagged,
+  // as in the unit testbench; every other edge keeps the 40 ns half period.
   realtime sck_edge_at = -1.0e9;
+  int sck_cut = 0;
   always @(flash_sck) begin
-    if (flash_power && $realtime - sck_edge_at < 39.9)
-      fail($sformatf("flash: SCK edges %0.1f ns apart", $realtime - sck_edge_at));
+    if (flash_power && $realtime - sck_edge_at < 39.9) begin
+      if (!flash_sck && dut.flash.flash_rst) begin
+        sck_cut++;
+        $display("flash: SCK high phase cut to %0.1f ns by a flash port reset", $realtime - sck_edge_at);
+      end else
+        fail($sformatf("flash: SCK edges %0.1f ns apart", $realtime - sck_edge_at));
+    end
     sck_edge_at = $realtime;
   end
 
