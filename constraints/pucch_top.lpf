@@ -91,6 +91,8 @@ IOBUF PORT "eth_rxd[1]" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 IOBUF PORT "eth_rxd[2]" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 IOBUF PORT "eth_rxd[3]" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 FREQUENCY PORT "eth_rxc" 125.000000 MHz;
+# the receive clock reaches its logic through a DCCA, whose output nextpnr does not constrain from the port
+FREQUENCY NET "eth_rx_clock" 125.000000 MHz;
 
 # RGMII transmit, bank 1, clocked by eth_clk with eth_txc from eth_txc_clk
 LOCATE COMP "eth_txc" SITE "E13";

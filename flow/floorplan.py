@@ -3,11 +3,18 @@
 # Chains 0 and 1 take the left half, next to their links' pins, and chains 2
 # and 3 the right half. The lower chain of each side has its multipliers in
 # row 58, its banks in row 70 and its receiver FIFO and alignment buffer side
-# by side in row 82; the upper one has them in rows 10, 22 and 46. The
-# detector's multipliers sit in the middle of row 34, and the sequencer,
-# detector and capture memories in the middle of row 46, between the four
-# chains. The flash port's page buffer takes a free site of row 70. The logic
-# is then placed freely around these sites.
+# by side in row 82; the upper one has them in rows 10, 22 and 46. Links 0
+# and 2 enter in rows 47 to 56 and links 1 and 3 mostly in rows 71 to 74, so
+# chains 0 and 2 are the upper ones and 1 and 3 the lower ones. With the
+# opposite choice each link crossed the other chain's area, and router2 never
+# got below about 1,200 overused wires. The
+# detector's multipliers sit in the middle of row 34, and the capture,
+# sequencer and detector memories in the middle of row 46, between the four
+# chains, the sequencer's mostly left of the centre and the capture's right
+# of it. Moving the sequencer's right to even out the logic of the two
+# halves made the route worse, not better. The flash port's page buffer
+# takes two free sites of row 82 on the left, near the configuration pins.
+# The logic is then placed freely around these sites.
 
 EBR_ROWS = (22, 46, 70, 82)
 MULT_ROWS = (10, 34, 58)
@@ -38,7 +45,7 @@ def centre(kind, row, inner):
 
 
 plan = []
-for chain, which, lower in ((0, "left", True), (1, "left", False), (2, "right", True), (3, "right", False)):
+for chain, which, lower in ((0, "left", False), (1, "left", True), (2, "right", False), (3, "right", True)):
     prefix = f"chain[{chain}]."
     if lower:
         plan += [
@@ -61,7 +68,7 @@ plan += [
     ("detector.", "DP16KD", middle[10:14]),
     ("sequencer.", "DP16KD", middle[0:10] + middle[14:17]),
     ("capture.", "DP16KD", middle[17:24]),
-    ("flash.", "DP16KD", side("DP16KD", 70, "left")[0:2]),
+    ("flash.", "DP16KD", side("DP16KD", 82, "left")[14:16]),
     ("detector.", "MULT18X18D", centre("MULT18X18D", 34, 16)),
 ]
 

@@ -58,28 +58,50 @@ fi
 # largest clock unrouted when it promoted more than that; with promotion off
 # router2 does not route a net from a DCCA of the netlist, so promotion stays
 # on and report.py --global checks that every clock reached a global.
-args=(-q --85k --package CABGA554 --speed 7 --placer static --router router2 --seed "$seed"
-      --json "$json" --write "$out/routed.json"
-      --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log")
-if [ -n "$lpf" ]; then args+=(--lpf "$lpf"); fi
-if [ -n "$freq" ]; then args+=(--freq "$freq"); fi
-if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
+common=(-q --85k --package CABGA554 --speed 7 --router router2 --seed "$seed")
+if [ -n "$lpf" ]; then common+=(--lpf "$lpf"); fi
+if [ -n "$freq" ]; then common+=(--freq "$freq"); fi
 # Timing-driven rip-up routes failing arcs again until none is left, and
 # router2 gives up at its 1,000th iteration, so it suits runs that must meet
 # timing and not runs that record a shortfall.
-if [ "$timing_ripup" = 1 ]; then args+=(--tmg-ripup); fi
+if [ "$timing_ripup" = 1 ]; then common+=(--tmg-ripup); fi
 # only the CI pack asks for this, and its report then says that timing was recorded, not met
-if [ "$allow_fail" = 1 ]; then args+=(--timing-allow-fail); fi
-# out-of-context runs give timing only, no configuration
+if [ "$allow_fail" = 1 ]; then common+=(--timing-allow-fail); fi
+
+run_nextpnr() {
+  # $1: log name; the rest: arguments after the common ones
+  local log=$1
+  shift
+  if ! nextpnr-ecp5 "${common[@]}" "$@" --log "$out/$log.log" > "$out/$log.stdout" 2>&1; then
+    echo "pnr.sh: nextpnr-ecp5 failed, see $out/$log.log" >&2
+    tail -n 5 "$out/$log.stdout" >&2
+    exit 1
+  fi
+}
+
 if [ "$ooc" = 1 ]; then
-  args+=(--out-of-context)
+  # out-of-context runs give timing only, no configuration, in one run
+  args=(--placer static --json "$json" --write "$out/routed.json"
+        --report "$out/report.json" --detailed-timing-report --out-of-context)
+  if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
+  run_nextpnr nextpnr "${args[@]}"
 else
-  args+=(--textcfg "$out/pnr.config")
-fi
-if ! nextpnr-ecp5 "${args[@]}" > "$out/nextpnr.stdout" 2>&1; then
-  echo "pnr.sh: nextpnr-ecp5 failed, see $out/nextpnr.log" >&2
-  tail -n 5 "$out/nextpnr.stdout" >&2
-  exit 1
+  # A full-device run places, writes the placed design and routes it in a
+  # second run. Routed in the same run as its placement, the design with
+  # every unit diverged in router2 on every seed tried; the same placement
+  # loaded again (no packing, no placement) and routed converged
+  # (runs/pnr-full-2026-12-21-congestion.md). The settings stored in the
+  # placed design, the router among them, override the command line, so
+  # both runs get the same ones.
+  args=(--placer static --json "$json" --no-route --write "$out/placed.json")
+  if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
+  run_nextpnr place "${args[@]}"
+  run_nextpnr nextpnr --json "$out/placed.json" --no-pack --no-place --write "$out/routed.json" \
+    --report "$out/report.json" --detailed-timing-report --textcfg "$out/pnr.config"
+  if ! grep -q "Running router2" "$out/nextpnr.log"; then
+    echo "pnr.sh: the routing run did not use router2, see $out/nextpnr.log" >&2
+    exit 1
+  fi
 fi
 
 # bitstream

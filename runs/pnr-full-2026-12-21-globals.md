@@ -98,3 +98,41 @@ port moves. No placement picture is kept: the failing runs wrote no routed
 netlist. The utilization after packing (netlist of `1a8cb67` with the
 changes above) was 63,150 of 83,640 logic cells (75%), 54,148 flip-flops,
 180 of 208 DP16KD, 128 of 156 MULT18X18D and 8 DCCA.
+
+## Flash port on dp_clk (attempt 4)
+
+The flash side of the flash port moved from `ref_clk` to `dp_clk` with an SPI
+clock divider, so `ref_clk` drives only the two PLLs' CLKI pins and the
+design has eight logic clocks, each behind its DCCA. `--no-promote-globals`
+was dropped from `flow/pnr.sh`. The page buffer of the flash port also moved
+from row 70 to two free sites of row 82, out of the rows between chain 0's
+multipliers and banks. Working tree of `62a5b20` with those changes, seeds 1
+and 2, with and without `--tmg-ripup`:
+
+```
+Info: Promoting globals...
+Info:     promoting clock net chain[1].receiver.link_clk to global network
+...
+Info:     promoting clock net eth_rx_clock to global network
+Info: Routing globals...
+Info:     routing clock net chain[1].receiver.link_clk using global 0
+Info:     routing clock net chain[3].receiver.link_clk using global 1
+Info:     routing clock net chain[0].receiver.link_clk using global 2
+Info:     routing clock net chain[2].receiver.link_clk using global 3
+Info:     routing clock net mem_clk using global 4
+Info:     routing clock net eth_clk using global 5
+Info:     routing clock net dp_clk using global 6
+Info:     routing clock net eth_rx_clock using global 7
+```
+
+Exactly the eight DCCA outputs were promoted and each took a global, so the
+clock fault is fixed. The route still diverged on both seeds, as before:
+
+| Iteration | 10 | 20 | 25 | 29 | 35 | 40 | 45 | 50 |
+|---|---|---|---|---|---|---|---|---|
+| seed 1, overused wires | 7,274 | 2,099 | 1,506 | 1,427 | 1,626 | 2,301 | 3,473 | |
+| seed 2, overused wires | 6,576 | 1,796 | 1,340 | 1,186 | 1,358 | 1,975 | 3,358 | 5,775 |
+
+The runs with `--tmg-ripup` followed the same course (2,407 and 2,255
+overused wires at iterations 39 and 41) and all four were stopped. Moving the
+flash buffer did not change the course, so the congestion has another cause.
