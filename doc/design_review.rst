@@ -356,19 +356,24 @@ Implementation runs
      - serious
      - Every chain takes registered copies of the broadcast, settings and
        reset, named ``local_*``, which the synthesis script keeps.
-     - Every full-device run since; the CI implementation stage routes the
-       design.
+     - Every full-device run since; ``make pnr`` routes the design and CI
+       packs it.
    * - P-3
      - The device congested (router2 settled at 16,000 to 21,000 overused
        wires), and on the narrowed netlist the static placer never
-       legalised the block RAMs.
+       legalised the block RAMs. With every unit in, router2 fell to a few
+       dozen overused wires and then diverged on every seed.
      - serious
      - Each chain picks the component and antenna that the detector reads,
        the bank memories lose their read-first bypass (``no_rw_check``, with
        an assertion that no address is read and written in one cycle), and
-       every DP16KD and MULT18X18D has a fixed site (``flow/floorplan.py``).
-     - CI places, routes and packs the design at every landing; the engine
-       testbench case ``collision`` shows the assertion firing.
+       every DP16KD and MULT18X18D has a fixed site (``flow/floorplan.py``),
+       each chain on the side and in the rows of its link's pins. A
+       full-device run routes the written placement in a second run of
+       nextpnr-ecp5, which converged where the single run did not.
+     - ``make pnr`` and ``make seeds`` place, route and pack the design
+       (``runs/pnr-full-2026-12-21-congestion.md``); the engine testbench
+       case ``collision`` shows the assertion firing.
    * - P-4
      - No clock meets its target in the full device; the worst paths are
        routing-dominated (up to 17 of 19 ns).
@@ -397,3 +402,13 @@ Implementation runs
        on a global.
      - ``flow/report.py --global`` in ``make pnr`` fails a run whose log does
        not show every clock on a global; ``runs/pnr-full-2026-12-21-globals.md``.
+   * - P-6
+     - The receive clock after its DCCA (``eth_rx_clock``) had no
+       constraint, because nextpnr-ecp5 derives none through a DCCA fed
+       from a pin, so its logic was timed at the 12 MHz default.
+     - moderate
+     - Fixed. The LPF constrains that net to 125 MHz, and the crossing
+       check maps it to the ``eth_rx_clk`` domain.
+     - ``flow/report.py`` fails a run in which any clock's constraint
+       differs from its target; it caught this one on the first routed
+       run (``runs/pnr-full-2026-12-21-congestion.md``).

@@ -279,6 +279,7 @@ Clock net                       Frequency  Source                           LPF 
 ``eth_clk``                     125 MHz    PLL A CLKOS                      NET
 ``mem_clk``                     100 MHz    PLL B CLKOP                      NET
 ``eth_rxc``                     125 MHz    PHY, PCLKT0_0                    PORT
+``eth_rx_clock``                125 MHz    DCCA of ``eth_rxc``              NET
 ``linkK_clk_p``                 250 MHz    link K, PCLKT pin                PORT
 ``chain[K].receiver.link_clk``  125 MHz    CLKDIVF ÷2 of the edge clock     NET
 ==============================  =========  ===============================  =================
@@ -302,7 +303,10 @@ nextpnr-ecp5 derives a frequency for every PLL output from the ``ref_clk``
 constraint and the dividers, and for every ECLKSYNCB, ECLKBRIDGECS and CLKDIVF
 output from the link clock ports. The derived values equal the NET
 constraints, so the NET lines only guard the dividers: a mismatch gives the
-warning ``Overriding derived constraint``. The derivation carries no phase,
+warning ``Overriding derived constraint``. It derives nothing through a
+DCCA whose input is a pin: ``eth_rx_clock``, the receive clock after its
+DCCA, was timed at the 12 MHz default until it got a NET line of its own,
+which ``flow/report.py`` caught on the first routed run. The derivation carries no phase,
 and paths between two PLL outputs are timed as unrelated domains. A FREQUENCY
 NET on a net that does not exist only gives a warning, so the net names above
 must match the top level (``chain[K].receiver`` is the link receiver of link

@@ -15,7 +15,7 @@ CLOCKS = [
     (r"ref_clk", "ref_clk"),
     (r"(clock_reset\.)?dp_clk(_pll)?", "dp_clk"),
     (r"(clock_reset\.)?eth_clk(_pll)?", "eth_clk"),
-    (r"eth_rxc", "eth_rx_clk"),
+    (r"eth_rxc|eth_rx_clock", "eth_rx_clk"),
     (r"(clock_reset\.)?mem_clk(_pll)?", "mem_clk"),
     (r"chain\[(\d)\]\.receiver\.link_(clk|divided)", r"link_clk[\1]"),
     (r"link(\d)_clk_p", r"link_eclk[\1]"),

@@ -67,6 +67,61 @@ mirror, is clean in both. So the cause is the position, not the chain.
 | R2 | as R1 | 2 | router2 | 1,588 (30) | 1,772 at 34, stopped |
 
 router1 is not a way out: it rips up almost as much as it routes in the
-congested area. A placed netlist of nextpnr-ecp5 0.11 cannot be loaded again
-to try another router without placing it anew (`Assertion failure: bel !=
-BelId()` in the packer), so each trial is a full run.
+congested area. A placed netlist of nextpnr-ecp5 0.11 loaded again fails in
+the packer (`Assertion failure: bel != BelId()`), but with `--no-pack
+--no-place` it loads and routes; the settings stored in it (the router
+among them) then override the command line.
+
+## Place, then route in a second run
+
+Runs P1 to P4 placed floorplan B with the static placer (seeds 1 to 4,
+`--no-route --write placed.json`), and each placement was routed in a
+second run (`--no-pack --no-place`) in two ways: router2 as in the flow
+(timing-driven, "td"), and router2 with `timing_driven` set to 0 in the
+stored settings ("nt"), to test whether the timing weighting caused the
+divergence. In the router2 source of nextpnr, an arc's congestion cost is
+scaled by max(0.05, 1 − criticality²), so an arc on a failing path pays a
+twentieth of the congestion cost of other arcs. Runs N1 and N2 placed and
+routed in one run with `--no-tmdriv` (placement and routing without timing).
+
+| Run | Placement | Route | Lowest overused wires (iteration) | Outcome |
+|---|---|---|---|---|
+| P1 td | B, seed 1 | router2 | 0 (121) | routed in 660 s |
+| P2 td | B, seed 2 | router2 | 0 (68) | routed in 559 s |
+| P1 nt | B, seed 1 | router2 without timing | 1,006 (30) | 2,411 at 43, stopped |
+| P2 nt | B, seed 2 | router2 without timing | 629 (31) | 2,301 at 51, stopped |
+| P3 nt | B, seed 3 | router2 without timing | 1,328 (29) | 2,798 at 41, stopped |
+| P4 nt | B, seed 4 | router2 without timing | 955 (26) | 2,236 at 45, stopped |
+| N1 | B, seed 1, `--no-tmdriv` | router2 without timing | 4,997 (19) | 19,299 at 35, stopped |
+| N2 | B, seed 2, `--no-tmdriv` | router2 without timing | 5,080 (18) | 20,010 at 35, stopped |
+
+The timing weighting is not the cause: without it every route was worse.
+The timing-driven route of the written placement converged on both seeds,
+where B1 and B2, on the same floorplan and seeds in one run, did not. The
+placer is seeded the same way in both; whether the placements are
+identical was not checked. The route certainly differs in the random
+numbers router2 draws from the context, whose state after a reload is not
+the state after placement. If that alone separates a route that converges
+from one that diverges, the design at 76% of the logic cells is close to
+the edge of what router2 resolves; it is recorded as a known issue, not as
+a cure. `flow/pnr.sh` now places and routes a
+full-device run in two runs of nextpnr-ecp5 with the same settings, and
+checks that the second used router2.
+
+The runs P1 and P2 still had the receive clock after its DCCA
+(`eth_rx_clock`) at nextpnr's 12 MHz default, which `flow/report.py`
+reported as a fault; the LPF now constrains that net to 125 MHz and
+`flow/cdc_check.py` maps it to the `eth_rx_clk` domain. Their clocks:
+
+| Clock (MHz) | Target | P1 td | P2 td |
+|---|---|---|---|
+| `dp_clk` | 75 | 68.96 | 64.51 |
+| `eth_clk` | 125 | 118.11 | 104.34 |
+| `mem_clk` | 100 | 85.04 | 96.72 |
+| link clock 0 | 125 | 106.71 | 121.95 |
+| link clock 1 | 125 | 120.86 | 107.83 |
+| link clock 2 | 125 | 109.61 | 118.86 |
+| link clock 3 | 125 | 116.40 | 100.63 |
+| `eth_rx_clock` | 125 | 173.46 | 179.69 |
+| hold violations | | 0 | 0 |
+
