@@ -13,13 +13,13 @@ export SYNTH_OPTS
 JOBS ?= 6
 UNITS := common ecp5 engine link sequencer detector host capture management flash
 CLOCKS := --clock dp_clk=75 --clock eth_clk=125 \
-  --clock eth_rxc=125 --clock mem_clk=100 \
+  --clock eth_rx_clock=125 --clock mem_clk=100 \
   $(foreach k,0 1 2 3,--clock chain[$(k)].receiver.link_clk=125)
 # the eight clocks that the RTL puts on global buffers
 GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clock \
   $(foreach k,0 1 2 3,--global chain[$(k)].receiver.link_clk)
 
-.PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins \
+.PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins paths \
   pnr pack packed flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
   ooc clean
 
@@ -90,6 +90,14 @@ pnr: synth pins
 	  --report $(PNR_DIR)/report.json --spec doc/specification.rst --every-row | tee $(PNR_DIR)/cdc.txt
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend \
 	  --by unit > /dev/null
+
+# the worst paths of every clock grouped by unit, from the routed delays
+paths: pnr
+	nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --json $(PNR_DIR)/routed.json \
+	  --no-pack --no-place --no-route --lpf $(LPF) --timing-allow-fail \
+	  --sdf $(PNR_DIR)/routed.sdf --log $(PNR_DIR)/sdf.log > /dev/null
+	$(PYTHON) flow/paths.py --sdf $(PNR_DIR)/routed.sdf --routed $(PNR_DIR)/routed.json \
+	  --log $(PNR_DIR)/nextpnr.log --report $(PNR_DIR)/report.json $(CLOCKS) > $(PNR_DIR)/paths.md
 
 pack: pnr
 	test -s $(PNR_DIR)/$(TOP).bit
