@@ -383,10 +383,14 @@ Implementation runs
        registered buffer input, watchdog limits, IDFT base, header length
        and header write strobe, block RAM output registers in the buffer,
        detector, host port and record FIFO, registered sequencer inputs and
-       framer CRC chunk. The figures of every run so far were taken with
-       ``dp_clk`` unrouted (P-5).
+       framer CRC chunk. The figures of the runs before P-5 was fixed were
+       taken with ``dp_clk`` unrouted. With every clock on a global,
+       ``dp_clk`` reaches 61 to 66 MHz on four seeds, limited by the
+       sequencer, the top-level paths into chain 0's buffer and the bank
+       block RAM outputs.
      - ``make pnr`` with the release setting fails until every clock is
-       met; CI packs the design only.
+       met; CI packs the design only; ``make paths`` groups the failing
+       paths (``runs/pnr-full-2026-12-21-routed.md``).
    * - P-5
      - nextpnr-ecp5 lets 8 of its 16 globals feed clocks that reach block
        RAM or multiplier pins. The design promoted 9, then 11 clocks, and

@@ -47,6 +47,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
 | `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; the default `TIMING=enforce` fails on any unmet clock and routes with timing-driven rip-up; `TIMING=record` packs with unmet timing and lists the shortfall); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
+| `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
 | `make full` | the full-size top-level cases in Verilator |
 | `make capture-full` | 623 slots of two antennas at the full rate into the full-size SDRAM model |
 | `make flash-image` | golden and upgrade images, routed and packed with their boot addresses into one flash file |
@@ -64,12 +65,16 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
-top level. It is not yet closed on the device: the routed runs of every
-earlier round left `dp_clk` off the global network (described below), and no
-routed run of this round has every clock on a global and a finished route.
+top level. The full device with every unit places, routes and packs on four
+seeds with every clock on a global network, but only the receive clock meets
+its target on every seed; `dp_clk` reaches 61 to 66 MHz of 75.
 
-The CI figures come from a clean clone of commit `206b5ac` (`.ci/run`,
-15 stages passed, 0 failed, 16 minutes with an empty home folder). The
+The CI figures come from a clean clone of commit `361ef9d` (`.ci/run`,
+15 stages passed, 0 failed, 27 minutes with an empty home folder while four
+place-and-route runs shared the machine; 16 minutes alone on `206b5ac`). The
+full-device figures come from `make seeds TIMING=record` on the flow of
+`522e81f` and the netlist of the RTL of `be1fb57`, which later commits
+leave unchanged (`runs/pnr-full-2026-12-21-routed.md`). The
 coverage and full-size figures come from commit `080939c`,
 whose RTL differs from `206b5ac` only in the starting values of the reset
 copies and of the SDRAM power-up state; the netlist figure comes from
@@ -98,25 +103,37 @@ RTL has changed since, the model has not.
 | Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
 | Four-state run after reset | 90,000 samples, no unknown control output (commit `2b1961a`, after the reset copies were given their starting value; it failed before with 45,000 unknown samples) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
-| Packing for the device | packs; 63,288 of 83,640 logic cells (76%), 54,032 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D | `make packed` |
+| Packing for the device | packs; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `361ef9d`) | `make packed` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| CI time | 16 minutes on a clean clone of `206b5ac` (aim 20); the top-level cases take 16 and run beside the other stages | `.ci/run` |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 103.8 to 106.2, register file 146.4 to 160.6, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 111.9 on `ref_clk`, PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
+| CI time | 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27 minutes on `361ef9d` beside four place-and-route runs; the top-level cases take most of it and run beside the other stages | `.ci/run` |
+| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 137 iterations) and packed; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation | `runs/pnr-full-2026-12-21-routed.md` |
+| Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
+| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 103.8 to 106.2, register file 146.4 to 160.6, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Every clock on a global network | Not met. nextpnr-ecp5 0.11 lets only 8 of its 16 globals feed a clock that also reaches block RAM or multiplier pins, and the design has 9 clocks that reach logic (`dp_clk`, `eth_clk`, `mem_clk`, four link clocks, the receive clock and `ref_clk`, which clocks the flash port). Automatic promotion left `dp_clk` unrouted in every earlier routed run; DCCAs in the RTL with promotion off put all eight on globals but router2 does not route a net from a netlist DCCA; with those DCCAs and promotion on, `ref_clk` was promoted as a ninth clock, took a global first, and one link clock was left off. The remaining fix is to move the flash port off `ref_clk`. `runs/pnr-full-2026-12-21-globals.md` |
-| Every clock met | Not met and, after the finding above, not measured: every `dp_clk` figure of the earlier runs was that of an ideal clock. Those runs gave 74.01 MHz at best (netlist `08ccd3c`) and 74.64 on seed 1 after the block RAM output registers (`runs/pnr-full-2026-12-21-causes.md`); link clocks 112.7 to 123.1, `eth_clk` 113.1. |
-| Full device with every unit routed | Not achieved. The runs with every unit in (`b7fb6b8` to `59444d2`) were stopped when router2 diverged; with the clocks on their own DCCAs router2 stopped at once; with those DCCAs and promotion on, the route fell to 783 overused wires and climbed again, so the design at 76% of the logic cells is also congested (`runs/pnr-full-2026-12-21-globals.md`) |
-| Release runs, bitstream, flash image, crossing check on routed delays | Not run on this design, because no full-device run finished; they ran on the earlier netlists, whose bitstreams lacked `dp_clk` |
-| Size | 57,400 LUT equivalents (39,339 LUT4, 8,548 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 26% over the estimate, and 54,032 flip-flops at commit `080939c` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
+| Every clock met | Not met on any seed. Seeds 1 to 4: `dp_clk` 65.64, 65.18, 61.19, 63.48 MHz (75 needed); `eth_clk` 110.56, 116.31, 133.60, 121.30 (125); `mem_clk` 91.27, 96.30, 83.21, 97.11 (100); link clocks 94.95 to 127.24 (125); `eth_rx_clock` 153.23 to 183.39 (125, met). The failing paths are chains of six to nine decisions behind wires that cross a chain or the middle of the device, 78 to 87% of their delay in routing, worst in the sequencer, the top-level paths into chain 0's alignment buffer and the block RAM outputs of the banks (`runs/pnr-full-2026-12-21-routed.md`). |
+| Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
+| Size | 57,445 LUT equivalents (39,389 LUT4, 8,557 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 26% over the estimate, and 54,039 flip-flops at commit `be1fb57` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
 ### Known issues
 
+- The full-device route converges only when the placed design is written
+  out and routed in a second run of nextpnr-ecp5; routed in the run that
+  placed it, router2 diverged on every seed of the same floorplan. The
+  cause is not known, and the route may diverge again after a change to the
+  netlist or the floorplan. router2 without its timing weighting diverged
+  too (`runs/pnr-full-2026-12-21-congestion.md`).
+- `make pnr` with the default `TIMING=enforce` adds timing-driven rip-up,
+  which none of the four routed seeds used; whether router2 then still
+  converges is not known.
+- The bitstreams of the routed seeds were packed and never loaded into a
+  device.
 - Review case R3-1 is open: a confirmed upgrade that later fails to load
   makes the golden image reload it at every configuration, without end, and
   an upgrade that hangs after loading returns at every power cycle.
@@ -130,10 +147,6 @@ RTL has changed since, the model has not.
   transmit delay; this is an assumption on the PHY, like the receive delay.
   The SDRAM clock comes from an inverted `mem_clk` output register, so its
   phase can no longer be moved in steps.
-- `ref_clk` is routed as an ordinary net in the runs that put the other
-  clocks on DCCAs; nextpnr-ecp5 checks hold only within a clock domain and
-  without clock network delay, so hold inside the flash port's domain is
-  not shown.
 - The SDRAM data output enables are fabric flip-flops (nextpnr-ecp5 packs a
   flop into the tristate register only for an instantiated `BB`), and their
   3.5 ns allowance in the budget is not timed by nextpnr. The read latency
@@ -149,10 +162,12 @@ RTL has changed since, the model has not.
 - The flash port never clears the flash's block-protect bits and sends no
   wake-up command, so a protected flash fails every program except the
   trial mark's read-back. A missing or stuck flash keeps the port busy for
-  5.4 s; that time-out (`FLASH_STATUS[9]`) is not exercised by any test, and
+  7.2 s; that time-out (`FLASH_STATUS[9]`) is not exercised by any test, and
   neither is a `DOMAIN_RESET` during the golden image's power-up decision.
-  The SPI read timing rests on the 40 ns half period, because nextpnr has no
-  delay figures for the USRMCLK pad. `ecpmulti` writes each image
+  The SPI read timing rests on the 66.7 ns from the clock flop to the
+  sample, because nextpnr has no delay figures for the USRMCLK pad. A flash
+  port reset that falls inside a high phase of the SPI clock cuts it to 13.3
+  or 26.7 ns; the unit and top-level benches allow that one case. `ecpmulti` writes each image
   uncompressed (about 1.93 MB); its `--golden` option is not used because it
   would write into the boot record sector. The flash model erases in 20 µs
   and programs in 4 µs, far faster than a real part.

@@ -88,6 +88,8 @@ routed in one run with `--no-tmdriv` (placement and routing without timing).
 |---|---|---|---|---|
 | P1 td | B, seed 1 | router2 | 0 (121) | routed in 660 s |
 | P2 td | B, seed 2 | router2 | 0 (68) | routed in 559 s |
+| P3 td | B, seed 3 | router2 | 0 (126) | routed in 877 s |
+| P4 td | B, seed 4 | router2 | 0 (114) | routed in 800 s |
 | P1 nt | B, seed 1 | router2 without timing | 1,006 (30) | 2,411 at 43, stopped |
 | P2 nt | B, seed 2 | router2 without timing | 629 (31) | 2,301 at 51, stopped |
 | P3 nt | B, seed 3 | router2 without timing | 1,328 (29) | 2,798 at 41, stopped |
@@ -96,8 +98,8 @@ routed in one run with `--no-tmdriv` (placement and routing without timing).
 | N2 | B, seed 2, `--no-tmdriv` | router2 without timing | 5,080 (18) | 20,010 at 35, stopped |
 
 The timing weighting is not the cause: without it every route was worse.
-The timing-driven route of the written placement converged on both seeds,
-where B1 and B2, on the same floorplan and seeds in one run, did not. The
+The timing-driven route of the written placement converged on all four
+seeds, where B1 to B4, on the same floorplan and seeds in one run, did not. The
 placer is seeded the same way in both; whether the placements are
 identical was not checked. The route certainly differs in the random
 numbers router2 draws from the context, whose state after a reload is not
@@ -124,4 +126,8 @@ reported as a fault; the LPF now constrains that net to 125 MHz and
 | link clock 3 | 125 | 116.40 | 100.63 |
 | `eth_rx_clock` | 125 | 173.46 | 179.69 |
 | hold violations | | 0 | 0 |
+
+With the constraint in place, `make seeds` on the committed flow routed all
+four seeds in 88 to 137 iterations; their figures are in
+`pnr-full-2026-12-21-routed.md`.
 

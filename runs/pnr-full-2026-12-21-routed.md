@@ -1,0 +1,92 @@
+# Full device with every unit, routed on four seeds
+
+`make seeds TIMING=record` on the flow of `522e81f` (place, write the placed
+design, route it in a second run; chains beside their links' pins; the
+receive clock after its DCCA constrained) and the netlist of the RTL of
+`be1fb57`, which later commits leave unchanged. Every seed placed, routed,
+packed with `ecppack` and passed the crossing check. These are the first
+full-device runs with every unit in and every clock on a global network, so
+they are also the first whose `dp_clk` figures include its clock tree.
+
+## Result
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `dp_clk` | 75 | 65.64 | 65.18 | 61.19 | 63.48 |
+| `eth_clk` | 125 | 110.56 | 116.31 | 133.60 | 121.30 |
+| `mem_clk` | 100 | 91.27 | 96.30 | 83.21 | 97.11 |
+| link clock 0 | 125 | 108.97 | 119.95 | 106.87 | 122.14 |
+| link clock 1 | 125 | 127.24 | 94.95 | 111.45 | 114.65 |
+| link clock 2 | 125 | 96.02 | 97.90 | 99.30 | 113.70 |
+| link clock 3 | 125 | 121.12 | 106.08 | 123.70 | 113.74 |
+| `eth_rx_clock` | 125 | 153.23 | 180.28 | 181.52 | 183.39 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| router2 iterations | | 103 | 88 | 98 | 137 |
+| crossing check (passed, failed) | | 96, 0 | 96, 0 | 96, 0 | 96, 0 |
+
+Utilization is the same on every seed: 63,360 of 83,640 logic cells (76%),
+54,039 flip-flops, 471 distributed RAMs, 180 of 208 DP16KD, 128 of 156
+MULT18X18D, 2 of 4 PLLs, 105 I/O, 8 DCCAs. The eight logic clocks are on
+globals 0 to 7 (`eth_rx_clock` 0, `mem_clk` 1, `eth_clk` 2, `dp_clk` 3, link
+clock k on 7 − k). With four runs side by side and other work on the
+machine, placement took about 24 minutes and routing 9 to 11 minutes per
+seed.
+
+Before, the last complete per-clock figures of the full device were those of
+`runs/pnr-full-2026-12-21-causes.md` (netlist `78b7273`, fewer units, and
+`dp_clk` without its clock tree because it was left off the globals):
+
+| Clock (MHz) | Before, seed 1 | Before, seed 3 | Now, best of four | Now, worst of four |
+|---|---|---|---|---|
+| `dp_clk` | 63.19 | 67.06 | 65.64 | 61.19 |
+| `eth_clk` | 86.14 | 121.80 | 133.60 | 110.56 |
+| link clocks | 78.12 to 111.42 | 92.25 to 97.94 | 127.24 | 94.95 |
+| `eth_rx_clock` | 182.22 | 166.42 | 183.39 | 153.23 |
+
+## Where the paths fail
+
+`make paths` (new) read the routed delays back from nextpnr's SDF and
+grouped the worst 600 endpoints of each clock by launch and capture unit.
+Its worst path equals nextpnr's on every clock and seed to 0.001 ns.
+`dp_clk`, worst groups per seed (worst slack in ns, routing share, logic
+levels):
+
+| Launch, capture | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| sequencer, sequencer | -1.09, 84%, 3-8 | -2.01, 84%, 3-9 | -3.01, 87%, 3-8 | -2.42, 87%, 4-9 |
+| top level, top level | -1.90, 79%, 6 | -1.75, 78%, 6 | -1.85, 80%, 6 | -2.28, 79%, 6 |
+| top level, chain 0 buffer | -1.90, 80%, 5-8 | -1.16, 78%, 5-8 | -2.10, 79%, 6-8 | -1.96, 78%, 5-7 |
+| sequencer, chain 1 receiver | | -0.70, 85%, 7-8 | -2.35, 82%, 7 | -0.63, 84%, 8 |
+| sequencer, detector | | | -1.86, 87%, 6-7 | |
+| register file, sequencer | -1.06, 78%, 6-8 | -0.21, 81%, 6-7 | | |
+| a bank's block RAM to its register | -0.96, 89%, 1 | -0.25, 61%, 1 | -2.05, 67%, 1 | |
+| chain 1 engine, chain 1 engine | -0.91, 81%, 1-3 | -0.43, 70%, 1-3 | | |
+
+The sequencer's own paths (from `has_page` to `target_slot`,
+`scan_request_guard` and `queue_flush`) fail on every seed by up to 3 ns,
+with six to nine levels of logic and 84 to 87% of the delay in routing: its
+13 memories span 13 block RAM sites of the middle row, and its logic spreads
+around them. The top-level paths into chain 0's alignment buffer start at a
+top-level register placed at the bottom centre of the device (row 91) and
+end at the buffer's write address at the upper left. Each of these is a chain of
+decisions behind a long wire, the cause recorded in the earlier round, now
+with a real clock tree. `eth_clk` fails only inside the host port (command
+FIFO write side and request engine word address, up to 1.05 ns), `mem_clk`
+only inside the capture controller (register address decode into the read
+data and post-trigger count, and the SDRAM beat into the word FIFO, up to
+2.02 ns), and every link clock only inside its receiver (framer
+`sw` and `link_rst` into the lane word synchronizers and the FIFO, up to
+2.42 ns).
+
+## Not done
+
+`make flash-image` routes with timing enforced, so it fails while timing is
+unmet and was not run. The bitstreams were packed and not loaded into a
+device. No timing fix was tried in this round; the groups above are the
+causes that the next one has to take.
+
+The placement picture is seed 1 (`pnr-full-2026-12-21-routed-placement.png`,
+row 0 at the top): chain 0 light blue (upper left), chain 1 red (lower
+left), chain 2 purple (upper right), chain 3 pink (lower right), sequencer
+yellow between the left chains, detector dark mauve and capture mauve in the
+middle, host port dark blue at the top centre.
