@@ -14,7 +14,13 @@
 # of it. Moving the sequencer's right to even out the logic of the two
 # halves made the route worse, not better. The flash port's page buffer
 # takes two free sites of row 82 on the left, near the configuration pins.
-# The logic is then placed freely around these sites.
+#
+# The logic is placed freely around these sites, except the alignment
+# buffers and the sequencer. Unconstrained, the buffers of the upper chains
+# settled in the bottom third of the device, 40 rows from their memories,
+# and the sequencer spread over 55 rows, and their paths were the worst of
+# dp_clk. Each of them now has a box around its memories that leaves the
+# placer about three times its area.
 
 EBR_ROWS = (22, 46, 70, 82)
 MULT_ROWS = (10, 34, 58)
@@ -94,3 +100,26 @@ if left_over:
     raise RuntimeError(f"floorplan: no site planned for {len(left_over)} cells, first {left_over[0]}")
 
 print(f"floorplan: {placed} block RAM and multiplier cells on fixed sites")
+
+# boxes: first column, first row, last column, last row
+boxes = {
+    "chain[0].buffer.": (0, 30, 55, 58),
+    "chain[2].buffer.": (70, 30, 125, 58),
+    "chain[1].buffer.": (0, 74, 60, 94),
+    "chain[3].buffer.": (66, 74, 125, 94),
+    "sequencer.": (18, 38, 80, 78),
+}
+boxed = {prefix: 0 for prefix in boxes}
+for prefix, (x0, y0, x1, y1) in boxes.items():
+    ctx.createRectangularRegion(prefix, x0, y0, x1, y1)
+for name, cell in ctx.cells:
+    if cell.type in sites:
+        continue
+    for prefix in boxes:
+        if name.startswith(prefix):
+            ctx.constrainCellToRegion(name, prefix)
+            boxed[prefix] += 1
+empty = [prefix for prefix, count in boxed.items() if count == 0]
+if empty:
+    raise RuntimeError(f"floorplan: no cell under {empty[0]} for its box")
+print("floorplan: " + ", ".join(f"{count} cells in the box of {prefix[:-1]}" for prefix, count in boxed.items()))
