@@ -69,22 +69,17 @@ top level. The full device with every unit places, routes and packs on four
 seeds with every clock on a global network, but only the receive clock meets
 its target on every seed; `dp_clk` reaches 61 to 66 MHz of 75.
 
-The CI figures come from a clean clone of commit `361ef9d` (`.ci/run`,
-15 stages passed, 0 failed, 27 minutes with an empty home folder while four
-place-and-route runs shared the machine; 16 minutes alone on `206b5ac`). The
-full-device figures come from `make seeds TIMING=record` on the flow of
-`522e81f` and the netlist of the RTL of `be1fb57`, which later commits
-leave unchanged (`runs/pnr-full-2026-12-21-routed.md`). The
-coverage and full-size figures come from commit `080939c`,
-whose RTL differs from `206b5ac` only in the starting values of the reset
-copies and of the SDRAM power-up state; the netlist figure comes from
-`080939c` with the tristate model of `206b5ac`, and the four-state figure
-from `2b1961a`. Commit `01e661e` regroups the starting values of the reset
-copies without changing them; lint, the host and capture unit testbenches,
-the four-state run and three top-level cases were rerun on it, the full CI
-was not. Out-of-context figures name their run record. The statistics
-and the protocol models come from the run records named in each row; the
-RTL has changed since, the model has not.
+The CI figures come from a clean clone of commit `8fa74c0` (`.ci/run`,
+15 stages passed, 0 failed, 38 minutes with an empty home folder while the
+coverage, netlist and full-size runs and two place-and-route runs shared
+the machine; `206b5ac` took 16 minutes with the machine to itself). The
+coverage, full-size, netlist and four-state figures were rerun on clean
+clones of `8fa74c0`. The full-device figures come from `make seeds
+TIMING=record` on the netlist of the RTL of `be1fb57`, which later commits
+leave unchanged, first with the flow of `522e81f` and then with the boxes of
+`644cb8c` (`runs/pnr-full-2026-12-21-routed.md`). Out-of-context figures
+name their run record. The statistics and the protocol models come from the
+run records named in each row; the RTL has changed since, the model has not.
 
 ### Met
 
@@ -97,16 +92,16 @@ RTL has changed since, the model has not.
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
 | Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 13,795, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed | `make unit` |
 | Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed | `make top` |
-| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.81, 75.82 and 86.76 µs (limit 150 µs) | `make full` |
+| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.86, 75.82 and 86.77 µs (limit 150 µs) | `make full` |
 | Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
-| Line coverage of the RTL by the CI cases | 94.4% (4,706 of 4,986 lines; target 90%), 304 passed | `make coverage` |
+| Line coverage of the RTL by the CI cases | 94.4% (4,743 of 5,023 lines; target 90%), 304 passed | `make coverage` |
 | Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
-| Four-state run after reset | 90,000 samples, no unknown control output (commit `2b1961a`, after the reset copies were given their starting value; it failed before with 45,000 unknown samples) | `make fourstate` |
+| Four-state run after reset | 90,000 samples, no unknown control output (it failed once, before the reset copies were given their starting value, with 45,000 unknown samples) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
 | Packing for the device | packs; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `361ef9d`) | `make packed` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| CI time | 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27 minutes on `361ef9d` beside four place-and-route runs; the top-level cases take most of it and run beside the other stages | `.ci/run` |
+| CI time | 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27 and 38 minutes on `361ef9d` and `8fa74c0` with other runs on the machine; the top-level cases take most of it and run beside the other stages | `.ci/run` |
 | Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 137 iterations) and packed; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation | `runs/pnr-full-2026-12-21-routed.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
 | Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |

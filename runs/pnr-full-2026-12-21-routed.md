@@ -78,6 +78,40 @@ data and post-trigger count, and the SDRAM beat into the word FIFO, up to
 `sw` and `link_rst` into the lane word synchronizers and the FIFO, up to
 2.42 ns).
 
+## Boxes for the buffers and the sequencer
+
+The placement of the four seeds showed two units far from their memories.
+The alignment buffers of the upper chains (0 and 2) had their logic in the
+bottom third of the device (median row 87 and 81), about 40 rows below
+their block RAMs in row 46, and the sequencer's logic spread over rows 35
+to 90 and columns 21 to 72 (5th to 95th percentile of the cells of seed 3).
+`644cb8c` gives each buffer and the sequencer a box around its memories with
+about three times its area (`flow/floorplan.py`). `make seeds` on the same
+netlist:
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `dp_clk` | 75 | 68.27 | 64.26 | 69.18 | |
+| `eth_clk` | 125 | 123.09 | 123.76 | 128.88 | |
+| `mem_clk` | 100 | 106.48 | 106.03 | 96.54 | |
+| link clock 0 | 125 | 114.93 | 106.48 | 126.42 | |
+| link clock 1 | 125 | 114.14 | 139.14 | 130.84 | |
+| link clock 2 | 125 | 109.45 | 114.72 | 108.06 | |
+| link clock 3 | 125 | 133.89 | 124.10 | 122.74 | |
+| `eth_rx_clock` | 125 | 178.19 | 178.92 | 175.47 | |
+| hold violations | 0 | 0 | 0 | 0 | |
+| router2 iterations | | 92 | 137 | 124 | fell to 7 overused wires at 140, rose to 2,756 at 227, stopped |
+| crossing check (passed, failed) | | 96, 0 | 96, 0 | 96, 0 | |
+
+`dp_clk` gained 2.6 MHz on seed 1 and 8.0 on seed 3 and lost 0.9 on seed
+2; `mem_clk` met its target on two seeds and `eth_clk` on one. Seed 4 did
+not finish, so the route's sensitivity noted in
+`pnr-full-2026-12-21-congestion.md` remains. The worst `dp_clk` groups are
+now the register file's settings into the sequencer (-1.28 and -1.12 ns on
+seeds 1 and 3, five to eight levels, 74 to 78% routing), the sequencer's own
+paths on seed 2 (-2.23 ns), the engines' operand selects (1 to 3 levels, 82
+to 85% routing) and single block RAM outputs of the banks (-0.6 to -1.3 ns).
+
 ## Not done
 
 `make flash-image` routes with timing enforced, so it fails while timing is
