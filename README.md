@@ -67,7 +67,7 @@ The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
 top level. The full device with every unit places, routes and packs on four
 seeds with every clock on a global network, but only the receive clock meets
-its target on every seed; `dp_clk` reaches 61 to 66 MHz of 75.
+its target on every seed; `dp_clk` reaches 64 to 69 MHz of 75.
 
 The CI figures come from a clean clone of commit `8fa74c0` (`.ci/run`,
 15 stages passed, 0 failed, 38 minutes with an empty home folder while the
@@ -102,7 +102,7 @@ run records named in each row; the RTL has changed since, the model has not.
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
 | CI time | 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27 and 38 minutes on `361ef9d` and `8fa74c0` with other runs on the machine; the top-level cases take most of it and run beside the other stages | `.ci/run` |
-| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 137 iterations) and packed; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation | `runs/pnr-full-2026-12-21-routed.md` |
+| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 137 iterations) and packed with the flow of `522e81f`; with the boxes of `644cb8c` seeds 1 to 3 routed and seed 4 diverged; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation | `runs/pnr-full-2026-12-21-routed.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
 | Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 103.8 to 106.2, register file 146.4 to 160.6, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
@@ -111,7 +111,7 @@ run records named in each row; the RTL has changed since, the model has not.
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met on any seed. Seeds 1 to 4: `dp_clk` 65.64, 65.18, 61.19, 63.48 MHz (75 needed); `eth_clk` 110.56, 116.31, 133.60, 121.30 (125); `mem_clk` 91.27, 96.30, 83.21, 97.11 (100); link clocks 94.95 to 127.24 (125); `eth_rx_clock` 153.23 to 183.39 (125, met). The failing paths are chains of six to nine decisions behind wires that cross a chain or the middle of the device, 78 to 87% of their delay in routing, worst in the sequencer, the top-level paths into chain 0's alignment buffer and the block RAM outputs of the banks (`runs/pnr-full-2026-12-21-routed.md`). |
+| Every clock met | Not met on any seed. With the boxes of `644cb8c`, seeds 1 to 3: `dp_clk` 68.27, 64.26, 69.18 MHz (75 needed); `eth_clk` 123.09, 123.76, 128.88 (125); `mem_clk` 106.48, 106.03, 96.54 (100); link clocks 106.48 to 139.14 (125); `eth_rx_clock` 175.47 to 178.92 (125, met); seed 4 did not route. Without the boxes (`522e81f`), seeds 1 to 4 gave `dp_clk` 61.19 to 65.64. The failing paths are chains of four to nine decisions behind long wires, 74 to 90% of their delay in routing: the register file's settings into the sequencer, the sequencer's own paths, the engines' operand selects and single block RAM outputs of the banks (`runs/pnr-full-2026-12-21-routed.md`). |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
 | Size | 57,445 LUT equivalents (39,389 LUT4, 8,557 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 26% over the estimate, and 54,039 flip-flops at commit `be1fb57` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
