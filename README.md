@@ -121,9 +121,10 @@ run records named in each row; the RTL has changed since, the model has not.
 - The full-device route converges only when the placed design is written
   out and routed in a second run of nextpnr-ecp5; routed in the run that
   placed it, router2 diverged on every seed of the same floorplan. The
-  cause is not known, and the route may diverge again after a change to the
-  netlist or the floorplan. router2 without its timing weighting diverged
-  too (`runs/pnr-full-2026-12-21-congestion.md`).
+  cause is not known, and the route still diverges on some seeds: with the
+  boxes of `644cb8c`, seed 4 fell to 7 overused wires and then climbed.
+  router2 without its timing weighting diverged too
+  (`runs/pnr-full-2026-12-21-congestion.md`).
 - `make pnr` with the default `TIMING=enforce` adds timing-driven rip-up,
   which none of the four routed seeds used; whether router2 then still
   converges is not known.
