@@ -510,9 +510,37 @@ module correlation_engine
   logic signed [36:0] sum_b [4];
   multiply_mode_t     mode_product;
 
+  // Each antenna's operand registers take their selects from copies of
+  // u1.valid and fold_second beside them, because one select drove 576
+  // flops spread over the chain's multiplier row.
+  // Single-bit registers named local_* are kept apart by the synthesis script.
+  logic [3:0] cover_select, cross_select;
+
+  for (genvar a = 0; a < 4; a++) begin : gen_select
+    logic local_cover, local_cross;
+
+    always_ff @(posedge dp_clk or posedge dp_rst)
+      if (dp_rst) begin
+        local_cover <= 1'b0;
+        local_cross <= 1'b0;
+      end else begin
+        local_cover <= update.valid;
+        local_cross <= fold_go;
+      end
+
+    assign cover_select[a] = local_cover;
+    assign cross_select[a] = local_cross;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge dp_clk)
+    assert (cover_select == {4{u1.valid}} && cross_select == {4{fold_second}})
+    else $error("engine: operand select copies differ from u1.valid and fold_second");
+`endif
+
   always_ff @(posedge dp_clk) begin
     for (int a = 0; a < 4; a++)
-      if (u1.valid) begin
+      if (cover_select[a]) begin
         operand_a[4*a]   <= tap_word[a][35:18];
         operand_b[4*a]   <= 18'($signed(u1.cover_i));
         operand_a[4*a+1] <= tap_word[a][17:0];
@@ -521,7 +549,7 @@ module correlation_engine
         operand_b[4*a+2] <= 18'($signed(u1.cover_i));
         operand_a[4*a+3] <= tap_word[a][35:18];
         operand_b[4*a+3] <= 18'($signed(u1.cover_q));
-      end else if (fold_second) begin
+      end else if (cross_select[a]) begin
         operand_a[4*a]   <= fold_h_i[a];
         operand_b[4*a]   <= fold_d_i[a];
         operand_a[4*a+1] <= fold_h_q[a];

@@ -442,14 +442,29 @@ module pucch_top
     local_blocks_rst    <= local_central_rst;
   end
 
+  // The sequencer compares its timers with the settings through several
+  // levels of logic, so it takes copies registered beside it, as each chain
+  // does. A setting reaches them one cycle after the register file, in the
+  // same cycle as the chains' copies.
+  logic [5:0]       local_sequencer_n_rb;
+  logic [15:0]      local_sequencer_symbol_period, local_sequencer_wait_limit;
+  logic [LINKS-1:0] local_sequencer_link_enable;
+
+  always_ff @(posedge dp_clk) begin
+    local_sequencer_n_rb          <= n_rb;
+    local_sequencer_symbol_period <= symbol_period;
+    local_sequencer_wait_limit    <= wait_limit;
+    local_sequencer_link_enable   <= link_enable;
+  end
+
   slot_sequencer sequencer (
     .clk                 (dp_clk),
     .rst                 (local_sequencer_rst),
     .enable,
-    .n_rb,
-    .symbol_period,
-    .wait_limit,
-    .link_enable,
+    .n_rb                (local_sequencer_n_rb),
+    .symbol_period       (local_sequencer_symbol_period),
+    .wait_limit          (local_sequencer_wait_limit),
+    .link_enable         (local_sequencer_link_enable),
     .loss_count,
     .table_valid,
     .table_write,
