@@ -67,19 +67,18 @@ The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
 top level. The full device with every unit places, routes and packs on four
 seeds with every clock on a global network, but only the receive clock meets
-its target on every seed; `dp_clk` reaches 64 to 69 MHz of 75.
+its target on every seed; `dp_clk` reaches 60 to 72 MHz of 75.
 
-The CI figures come from a clean clone of commit `8fa74c0` (`.ci/run`,
-15 stages passed, 0 failed, 38 minutes with an empty home folder while the
-coverage, netlist and full-size runs and two place-and-route runs shared
-the machine; `206b5ac` took 16 minutes with the machine to itself). The
-coverage, full-size, netlist and four-state figures were rerun on clean
-clones of `8fa74c0`. The full-device figures come from `make seeds
-TIMING=record` on the netlist of the RTL of `be1fb57`, which later commits
-leave unchanged, first with the flow of `522e81f` and then with the boxes of
-`644cb8c` (`runs/pnr-full-2026-12-21-routed.md`). Out-of-context figures
-name their run record. The statistics and the protocol models come from the
-run records named in each row; the RTL has changed since, the model has not.
+The CI figures come from a clean clone of commit `5e54a3a` (`.ci/run`),
+and the line coverage and four-state figures from clean clones of the same
+commit. The full-size and netlist figures come from clean clones of
+`8fa74c0`, whose RTL lacks only the engine's select copies and the
+sequencer's setting copies of `5e54a3a`. The full-device figures come from
+`make seeds TIMING=record` on `5e54a3a`; the earlier rounds on the netlist
+of `be1fb57` are in `runs/pnr-full-2026-12-21-routed.md`. Out-of-context
+figures name their run record. The statistics and the protocol models come
+from the run records named in each row; the RTL has changed since, the
+model has not.
 
 ### Met
 
@@ -102,22 +101,31 @@ run records named in each row; the RTL has changed since, the model has not.
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
 | CI time | 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27 and 38 minutes on `361ef9d` and `8fa74c0` with other runs on the machine; the top-level cases take most of it and run beside the other stages | `.ci/run` |
-| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 137 iterations) and packed with the flow of `522e81f`; with the boxes of `644cb8c` seeds 1 to 3 routed and seed 4 diverged; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation | `runs/pnr-full-2026-12-21-routed.md` |
+| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 69 to 117 iterations) and packed on `5e54a3a`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` routed four seeds and `644cb8c` three of four | `runs/pnr-full-2026-12-21-routed.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
-| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
+| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `5e54a3a`, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 103.8 to 106.2, register file 146.4 to 160.6, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met on any seed. With the boxes of `644cb8c`, seeds 1 to 3: `dp_clk` 68.27, 64.26, 69.18 MHz (75 needed); `eth_clk` 123.09, 123.76, 128.88 (125); `mem_clk` 106.48, 106.03, 96.54 (100); link clocks 106.48 to 139.14 (125); `eth_rx_clock` 175.47 to 178.92 (125, met); seed 4 did not route. Without the boxes (`522e81f`), seeds 1 to 4 gave `dp_clk` 61.19 to 65.64. The failing paths are chains of four to nine decisions behind long wires, 74 to 90% of their delay in routing: the register file's settings into the sequencer, the sequencer's own paths, the engines' operand selects and single block RAM outputs of the banks (`runs/pnr-full-2026-12-21-routed.md`). |
+| Every clock met | Not met on any seed, after three rounds aimed at the failing paths (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings). Seeds 1 to 4 of `5e54a3a`: `dp_clk` 64.80, 72.18, 60.44, 65.33 MHz (75 needed); `eth_clk` 119.18, 119.05, 108.46, 122.10 (125); `mem_clk` 102.41, 106.85, 84.11, 97.03 (100); link clocks 94.84 to 127.80 (125); `eth_rx_clock` 158.63 to 177.49 (125, met). The failing paths are chains of three to nine decisions behind long wires, 75 to 85% of their delay in routing, led on every seed by the sequencer's own logic; the seed-to-seed spread is larger than the gain of any round (`runs/pnr-full-2026-12-21-routed.md`). |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
-| Size | 57,445 LUT equivalents (39,389 LUT4, 8,557 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 26% over the estimate, and 54,039 flip-flops at commit `be1fb57` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
+| Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
 ### Known issues
 
+- No clock but the receive clock meets its target on every seed. Three
+  rounds aimed at the failing paths missed: best figures `dp_clk` 72.18 MHz
+  of 75, `eth_clk` 133.60 of 125 on one seed and 108.46 at worst, `mem_clk`
+  106.85 of 100 on one seed and 83.21 at worst, link clocks 94.84 to 139.14
+  of 125. `dp_clk` is limited by the sequencer's decision logic, three to
+  nine levels behind wires that span its box, and by the spread of the
+  route from seed to seed (`runs/pnr-full-2026-12-21-routed.md`). The
+  sequencer's setting copies sit in the top level, outside its box, and on
+  one seed were placed beside the register file.
 - The full-device route converges only when the placed design is written
   out and routed in a second run of nextpnr-ecp5; routed in the run that
   placed it, router2 diverged on every seed of the same floorplan. The

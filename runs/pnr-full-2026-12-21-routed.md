@@ -3,7 +3,8 @@
 `make seeds TIMING=record` on the flow of `522e81f` (place, write the placed
 design, route it in a second run; chains beside their links' pins; the
 receive clock after its DCCA constrained) and the netlist of the RTL of
-`be1fb57`, which later commits leave unchanged. Every seed placed, routed,
+`be1fb57`, which the commits up to `644cb8c` leave unchanged; the last
+round below is on the RTL of `5e54a3a`. Every seed placed, routed,
 packed with `ecppack` and passed the crossing check. These are the first
 full-device runs with every unit in and every clock on a global network, so
 they are also the first whose `dp_clk` figures include its clock tree.
@@ -112,15 +113,69 @@ seeds 1 and 3, five to eight levels, 74 to 78% routing), the sequencer's own
 paths on seed 2 (-2.23 ns), the engines' operand selects (1 to 3 levels, 82
 to 85% routing) and single block RAM outputs of the banks (-0.6 to -1.3 ns).
 
+## Local copies of the engine selects and the sequencer settings
+
+`5e54a3a` gives each antenna of an engine its own registered copies of the
+two operand selects, which had each driven 576 flops across the chain's
+multiplier row, and registers the sequencer's settings (`n_rb`,
+`symbol_period`, `wait_limit`, `link_enable`) in the top level before the
+sequencer. The engine copies equal the originals cycle by cycle (an
+assertion checks it); the settings reach the sequencer one cycle later. The
+engine testbench (162,724 checks) and the top-level cases (303 checks)
+passed. `make seeds` with the boxes of `644cb8c`:
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `dp_clk` | 75 | 64.80 | 72.18 | 60.44 | 65.33 |
+| `eth_clk` | 125 | 119.18 | 119.05 | 108.46 | 122.10 |
+| `mem_clk` | 100 | 102.41 | 106.85 | 84.11 | 97.03 |
+| link clock 0 | 125 | 107.74 | 115.53 | 112.98 | 116.67 |
+| link clock 1 | 125 | 119.75 | 109.55 | 119.60 | 117.90 |
+| link clock 2 | 125 | 122.37 | 126.07 | 110.19 | 127.80 |
+| link clock 3 | 125 | 111.28 | 95.88 | 94.84 | 100.69 |
+| `eth_rx_clock` | 125 | 158.63 | 177.49 | 168.10 | 174.55 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| router2 iterations | | 69 | 107 | 117 | 112 |
+| crossing check (passed, failed) | | 96, 0 | 96, 0 | 96, 0 | 96, 0 |
+
+All four seeds routed. The register file no longer leads any seed's
+`dp_clk` list except through the new top-level copies on seed 3 (-2.14 ns),
+where they were placed beside the register file rather than the sequencer,
+because they are outside its box. What is left is the sequencer's own
+logic (-0.52 to -2.10 ns, three to nine levels, 84% routing, every seed),
+its paths into chain 1's receiver (-1.08 to -1.16 ns), chain 1's engine on
+seed 1 (-1.35 ns) and one bank block RAM output on seed 3 (-3.21 ns, one
+level). The seed-to-seed spread of `dp_clk` (60.44 to 72.18 MHz) is larger
+than any change of this round.
+
+## Summary of the rounds
+
+| Clock (MHz) | Target | Chains by their pins (`522e81f`), seeds 1 to 4 | Boxes (`644cb8c`), seeds 1 to 3 | Copies (`5e54a3a`), seeds 1 to 4 |
+|---|---|---|---|---|
+| `dp_clk` | 75 | 61.19 to 65.64 | 64.26 to 69.18 | 60.44 to 72.18 |
+| `eth_clk` | 125 | 110.56 to 133.60 | 123.09 to 128.88 | 108.46 to 122.10 |
+| `mem_clk` | 100 | 83.21 to 97.11 | 96.54 to 106.48 | 84.11 to 106.85 |
+| link clocks | 125 | 94.95 to 127.24 | 106.48 to 139.14 | 94.84 to 127.80 |
+| `eth_rx_clock` | 125 | 153.23 to 183.39 | 175.47 to 178.92 | 158.63 to 177.49 |
+
+`dp_clk` misses 75 MHz on every seed of three rounds, each aimed at the
+paths that led the round before. Its best figure is 72.18 MHz (seed 2 of
+`5e54a3a`). What limits it is the sequencer's decision logic, which still
+spans its box with three to nine levels behind long wires, and the spread
+of the route from seed to seed.
+
 ## Not done
 
 `make flash-image` routes with timing enforced, so it fails while timing is
 unmet and was not run. The bitstreams were packed and not loaded into a
-device. No timing fix was tried in this round; the groups above are the
-causes that the next one has to take.
+device. The netlist smoke case, the full-size cases and the out-of-context
+runs were not repeated on the RTL of `5e54a3a`.
 
-The placement picture is seed 1 (`pnr-full-2026-12-21-routed-placement.png`,
-row 0 at the top): chain 0 light blue (upper left), chain 1 red (lower
-left), chain 2 purple (upper right), chain 3 pink (lower right), sequencer
-yellow between the left chains, detector dark mauve and capture mauve in the
-middle, host port dark blue at the top centre.
+The placement pictures are seed 1 of `522e81f`
+(`pnr-full-2026-12-21-routed-placement.png`) and seed 1 of `5e54a3a`, the
+final run (`pnr-full-2026-12-21-copies-placement.png`), row 0 at the top:
+chain 0 light blue (upper left), chain 1 red (lower left), chain 2 purple
+(upper right), chain 3 pink (lower right), detector dark mauve and capture
+mauve in the middle, host port dark blue at the top centre, sequencer
+yellow, spread between the left chains in the first and inside its box in
+the second.
