@@ -384,10 +384,10 @@ Implementation runs
        and header write strobe, block RAM output registers in the buffer,
        detector, host port and record FIFO, registered sequencer inputs and
        framer CRC chunk. The figures of the runs before P-5 was fixed were
-       taken with ``dp_clk`` unrouted. With every clock on a global,
-       ``dp_clk`` reaches 61 to 66 MHz on four seeds, limited by the
-       sequencer, the top-level paths into chain 0's buffer and the bank
-       block RAM outputs.
+       taken with ``dp_clk`` unrouted. With every clock on a global, boxes
+       for the alignment buffers and the sequencer, and local copies of the
+       engine selects and the sequencer settings, ``dp_clk`` reaches 60 to
+       72 MHz on four seeds, limited by the sequencer's own logic.
      - ``make pnr`` with the release setting fails until every clock is
        met; CI packs the design only; ``make paths`` groups the failing
        paths (``runs/pnr-full-2026-12-21-routed.md``).
