@@ -101,25 +101,28 @@ if left_over:
 
 print(f"floorplan: {placed} block RAM and multiplier cells on fixed sites")
 
-# boxes: first column, first row, last column, last row
+# boxes: first column, first row, last column, last row, and the name
+# prefixes of the cells they hold; the sequencer's setting copies live in
+# the top level
 boxes = {
-    "chain[0].buffer.": (0, 30, 55, 58),
-    "chain[2].buffer.": (70, 30, 125, 58),
-    "chain[1].buffer.": (0, 74, 60, 94),
-    "chain[3].buffer.": (66, 74, 125, 94),
-    "sequencer.": (18, 38, 80, 78),
+    "chain[0].buffer": ((0, 30, 55, 58), ("chain[0].buffer.",)),
+    "chain[2].buffer": ((70, 30, 125, 58), ("chain[2].buffer.",)),
+    "chain[1].buffer": ((0, 74, 60, 94), ("chain[1].buffer.",)),
+    "chain[3].buffer": ((66, 74, 125, 94), ("chain[3].buffer.",)),
+    "sequencer": ((18, 38, 80, 78), ("sequencer.", "local_sequencer_")),
 }
-boxed = {prefix: 0 for prefix in boxes}
-for prefix, (x0, y0, x1, y1) in boxes.items():
-    ctx.createRectangularRegion(prefix, x0, y0, x1, y1)
+boxed = {prefix: 0 for _, prefixes in boxes.values() for prefix in prefixes}
+for region, ((x0, y0, x1, y1), _) in boxes.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
 for name, cell in ctx.cells:
     if cell.type in sites:
         continue
-    for prefix in boxes:
-        if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, prefix)
-            boxed[prefix] += 1
+    for region, (_, prefixes) in boxes.items():
+        for prefix in prefixes:
+            if name.startswith(prefix):
+                ctx.constrainCellToRegion(name, region)
+                boxed[prefix] += 1
 empty = [prefix for prefix, count in boxed.items() if count == 0]
 if empty:
     raise RuntimeError(f"floorplan: no cell under {empty[0]} for its box")
-print("floorplan: " + ", ".join(f"{count} cells in the box of {prefix[:-1]}" for prefix, count in boxed.items()))
+print("floorplan: " + ", ".join(f"{count} cells under {prefix}" for prefix, count in boxed.items()))
