@@ -70,10 +70,12 @@ pins:
 	set -o pipefail; $(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $(BUILD)/top/ports.json | tee $(BUILD)/top/pins.txt
 
 # TIMING=record places, routes and packs even where timing is not met, and
-# the report lists the shortfall; TIMING=enforce is the release setting
+# the report lists the shortfall; TIMING=enforce is the release setting. Both
+# route without timing-driven rip-up, which ran to router2's iteration limit
+# on a design that misses timing, so the release route is the one recorded.
 TIMING ?= enforce
 PNR_DIR = $(BUILD)/top/pnr-$(TIMING)-$(SEED)
-PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,--timing-ripup)
+PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins
@@ -140,7 +142,7 @@ flash-pnr-%: flash-synth-% pins
 	  --in $(FLASH_DIR)/synth-$*/$(TOP).json --tool 'nextpnr-ecp5 --version' \
 	  --out $(FLASH_DIR)/pnr-$*/pnr.config -- \
 	  bash flow/pnr.sh --json $(FLASH_DIR)/synth-$*/$(TOP).json --lpf $(LPF) \
-	    --floorplan flow/floorplan.py --seed $(SEED) --timing-ripup --out $(FLASH_DIR)/pnr-$*
+	    --floorplan flow/floorplan.py --seed $(SEED) --out $(FLASH_DIR)/pnr-$*
 
 flash-image: flash-pnr-0 flash-pnr-1
 	bash flow/flash_image.sh --golden $(FLASH_DIR)/pnr-0/pnr.config \

@@ -45,7 +45,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; the default `TIMING=enforce` fails on any unmet clock and routes with timing-driven rip-up; `TIMING=record` packs with unmet timing and lists the shortfall); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; the default `TIMING=enforce` fails on any unmet clock; `TIMING=record` packs with unmet timing and lists the shortfall; both route the same way, without timing-driven rip-up); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
 | `make full` | the full-size top-level cases in Verilator |
@@ -133,9 +133,13 @@ model has not.
   boxes of `644cb8c`, seed 4 fell to 7 overused wires and then climbed.
   router2 without its timing weighting diverged too
   (`runs/pnr-full-2026-12-21-congestion.md`).
-- `make pnr` with the default `TIMING=enforce` adds timing-driven rip-up,
-  which none of the four routed seeds used; whether router2 then still
-  converges is not known.
+- The release flow no longer uses router2's timing-driven rip-up
+  (`--tmg-ripup`). On earlier netlists it raised `dp_clk` by 5 to 11 MHz
+  on one placement but did not always end
+  (`runs/pnr-full-2026-12-20-timing.md`). On seed 2 of `5e54a3a` it was
+  still at 12 to 17 overused wires and 39 to 53 arcs failing slack after
+  170 iterations and was stopped (`runs/pnr-full-2026-12-21-routed.md`),
+  so it cannot be the release route while timing is missed.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
 - Review case R3-1 is open: a confirmed upgrade that later fails to load

@@ -148,6 +148,18 @@ seed 1 (-1.35 ns) and one bank block RAM output on seed 3 (-3.21 ns, one
 level). The seed-to-seed spread of `dp_clk` (60.44 to 72.18 MHz) is larger
 than any change of this round.
 
+Timing-driven rip-up (`--tmg-ripup`) was tried on the placements of this
+round. Seed 2 came down to 12 to 17 overused wires by iteration 80 but kept
+39 to 53 arcs that failed slack, and router2 routes until none is left or it
+gives up at its 1,000th iteration; it was stopped at iteration 170. Seeds
+1, 3 and 4 were stopped at iteration 8 to free the machine. The release
+setting (`TIMING=enforce`) now routes as the recorded runs do, without the
+rip-up, and fails on unmet timing.
+
+```
+Info:     iter=160 wires=1358996 overused=17 overuse=17 tmgfail=39 archfail=NA
+```
+
 ## Summary of the rounds
 
 | Clock (MHz) | Target | Chains by their pins (`522e81f`), seeds 1 to 4 | Boxes (`644cb8c`), seeds 1 to 3 | Copies (`5e54a3a`), seeds 1 to 4 |
