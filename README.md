@@ -69,9 +69,13 @@ top level. The full device with every unit places, routes and packs on four
 seeds with every clock on a global network, but only the receive clock meets
 its target on every seed; `dp_clk` reaches 60 to 72 MHz of 75.
 
-The CI figures come from a clean clone of commit `5e54a3a` (`.ci/run`),
-and the line coverage and four-state figures from clean clones of the same
-commit. The full-size and netlist figures come from clean clones of
+The CI figures come from a clean clone of commit `5e54a3a` (`.ci/run`,
+15 stages passed, 0 failed, 42 minutes with an empty home folder while
+coverage, four-state and four place-and-route runs shared the machine;
+`206b5ac` took 16 minutes with the machine to itself), and the line
+coverage and four-state figures from clean clones of the same commit. Later
+commits change the floorplan, the release route setting and documents, not
+the RTL or the CI stages. The full-size and netlist figures come from clean clones of
 `8fa74c0`, whose RTL lacks only the engine's select copies and the
 sequencer's setting copies of `5e54a3a`. The full-device figures come from
 `make seeds TIMING=record` on `5e54a3a`; the earlier rounds on the netlist
@@ -93,14 +97,13 @@ model has not.
 | Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed | `make top` |
 | Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.86, 75.82 and 86.77 µs (limit 150 µs) | `make full` |
 | Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
-| Line coverage of the RTL by the CI cases | 94.4% (4,743 of 5,023 lines; target 90%), 304 passed | `make coverage` |
+| Line coverage of the RTL by the CI cases | 94.4% (4,755 of 5,035 lines; target 90%), 304 passed | `make coverage` |
 | Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
 | Four-state run after reset | 90,000 samples, no unknown control output (it failed once, before the reset copies were given their starting value, with 45,000 unknown samples) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
-| Packing for the device | packs; 63,360 of 83,640 logic cells (76%), 54,039 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `361ef9d`) | `make packed` |
+| Packing for the device | packs; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `5e54a3a`) | `make packed` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| CI time | 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27 and 38 minutes on `361ef9d` and `8fa74c0` with other runs on the machine; the top-level cases take most of it and run beside the other stages | `.ci/run` |
 | Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 69 to 117 iterations) and packed on `5e54a3a`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` routed four seeds and `644cb8c` three of four | `runs/pnr-full-2026-12-21-routed.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
 | Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `5e54a3a`, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
@@ -111,6 +114,7 @@ model has not.
 | Item | State and reason |
 |---|---|
 | Every clock met | Not met on any seed, after three rounds aimed at the failing paths (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings). Seeds 1 to 4 of `5e54a3a`: `dp_clk` 64.80, 72.18, 60.44, 65.33 MHz (75 needed); `eth_clk` 119.18, 119.05, 108.46, 122.10 (125); `mem_clk` 102.41, 106.85, 84.11, 97.03 (100); link clocks 94.84 to 127.80 (125); `eth_rx_clock` 158.63 to 177.49 (125, met). The failing paths are chains of three to nine decisions behind long wires, 75 to 85% of their delay in routing, led on every seed by the sequencer's own logic; the seed-to-seed spread is larger than the gain of any round (`runs/pnr-full-2026-12-21-routed.md`). |
+| CI time within the 20-minute aim | Not measured on the present tree: 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27, 38 and 42 minutes on `361ef9d`, `8fa74c0` and `5e54a3a` with other runs on the machine, so the time of the present tree alone is not measured; the top-level cases take most of it and run beside the other stages | `.ci/run` |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
 | Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
