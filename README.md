@@ -114,7 +114,7 @@ model has not.
 | Item | State and reason |
 |---|---|
 | Every clock met | Not met on any seed, after three rounds aimed at the failing paths (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings). Seeds 1 to 4 of `5e54a3a`: `dp_clk` 64.80, 72.18, 60.44, 65.33 MHz (75 needed); `eth_clk` 119.18, 119.05, 108.46, 122.10 (125); `mem_clk` 102.41, 106.85, 84.11, 97.03 (100); link clocks 94.84 to 127.80 (125); `eth_rx_clock` 158.63 to 177.49 (125, met). The failing paths are chains of three to nine decisions behind long wires, 75 to 85% of their delay in routing, led on every seed by the sequencer's own logic; the seed-to-seed spread is larger than the gain of any round (`runs/pnr-full-2026-12-21-routed.md`). |
-| CI time within the 20-minute aim | Not measured on the present tree: 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27, 38 and 42 minutes on `361ef9d`, `8fa74c0` and `5e54a3a` with other runs on the machine, so the time of the present tree alone is not measured; the top-level cases take most of it and run beside the other stages | `.ci/run` |
+| CI time within the 20-minute aim | Not measured on the present tree: 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27, 38 and 42 minutes on `361ef9d`, `8fa74c0` and `5e54a3a` with other runs on the machine, so the time of the present tree alone is not measured; the top-level cases take most of it and run beside the other stages (`.ci/run`) |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
 | Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
