@@ -66,8 +66,9 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
 top level. The full device with every unit places, routes and packs on four
-seeds with every clock on a global network, but only the receive clock meets
-its target on every seed; `dp_clk` reaches 60 to 72 MHz of 75.
+seeds with every clock on a global network. `mem_clk` and the receive clock
+meet their targets on every seed; `dp_clk` reaches 63.5 to 71 MHz of 75, and
+`eth_clk` and the link clocks meet theirs on some seeds only.
 
 The CI figures come from a clean clone of commit `5e54a3a` (`.ci/run`,
 15 stages passed, 0 failed, 42 minutes with an empty home folder while
@@ -78,8 +79,9 @@ commits change the floorplan, the release route setting and documents, not
 the RTL or the CI stages. The full-size and netlist figures come from clean clones of
 `8fa74c0`, whose RTL lacks only the engine's select copies and the
 sequencer's setting copies of `5e54a3a`. The full-device figures come from
-`make seeds TIMING=record` on `5e54a3a`; the earlier rounds on the netlist
-of `be1fb57` are in `runs/pnr-full-2026-12-21-routed.md`. Out-of-context
+`make seeds TIMING=record` on the floorplan of `ab96013` and the netlist of
+`5e54a3a`, the RTL of the present tree; the earlier rounds are in
+`runs/pnr-full-2026-12-21-routed.md`. Out-of-context
 figures name their run record. The statistics and the protocol models come
 from the run records named in each row; the RTL has changed since, the
 model has not.
@@ -104,16 +106,17 @@ model has not.
 | Packing for the device | packs; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `5e54a3a`) | `make packed` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 69 to 117 iterations) and packed on `5e54a3a`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` routed four seeds and `644cb8c` three of four | `runs/pnr-full-2026-12-21-routed.md` |
+| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 128 iterations) and packed with the floorplan of `ab96013`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` and `5e54a3a` routed four seeds and `644cb8c` three of four |
+| `mem_clk` at 100 MHz on the full device | 102.95, 101.86, 101.73, 103.44 MHz on seeds 1 to 4 (`ab96013`) | `runs/pnr-full-2026-12-21-routed.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
-| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `5e54a3a`, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
+| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `ab96013`, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 103.8 to 106.2, register file 146.4 to 160.6, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met on any seed, after three rounds aimed at the failing paths (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings). Seeds 1 to 4 of `5e54a3a`: `dp_clk` 64.80, 72.18, 60.44, 65.33 MHz (75 needed); `eth_clk` 119.18, 119.05, 108.46, 122.10 (125); `mem_clk` 102.41, 106.85, 84.11, 97.03 (100); link clocks 94.84 to 127.80 (125); `eth_rx_clock` 158.63 to 177.49 (125, met). The failing paths are chains of three to nine decisions behind long wires, 75 to 85% of their delay in routing, led on every seed by the sequencer's own logic; the seed-to-seed spread is larger than the gain of any round (`runs/pnr-full-2026-12-21-routed.md`). |
+| Every clock met | Not met on any seed, after four rounds aimed at the failing paths (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings, those copies in the sequencer's box). Seeds 1 to 4 of `ab96013`: `dp_clk` 70.41, 64.54, 70.95, 63.51 MHz (75 needed); `eth_clk` 100.47, 121.09, 101.26, 120.74 (125); link clocks 97.14 to 142.51 (125), each of the four met on one to three seeds; `mem_clk` and `eth_rx_clock` met on all four. The failing paths are chains of three to nine decisions behind long wires, 75 to 85% of their delay in routing, in the sequencer, in the top level between the register file, the sequencer and the chains, in the host port and in the receivers; the seed-to-seed spread is larger than the gain of any round (`runs/pnr-full-2026-12-21-routed.md`). |
 | CI time within the 20-minute aim | Not measured on the present tree: 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27, 38 and 42 minutes on `361ef9d`, `8fa74c0` and `5e54a3a` with other runs on the machine, so the time of the present tree alone is not measured; the top-level cases take most of it and run beside the other stages (`.ci/run`) |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
 | Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
@@ -121,15 +124,16 @@ model has not.
 
 ### Known issues
 
-- No clock but the receive clock meets its target on every seed. Three
-  rounds aimed at the failing paths missed: best figures `dp_clk` 72.18 MHz
-  of 75, `eth_clk` 133.60 of 125 on one seed and 108.46 at worst, `mem_clk`
-  106.85 of 100 on one seed and 83.21 at worst, link clocks 94.84 to 139.14
-  of 125. `dp_clk` is limited by the sequencer's decision logic, three to
-  nine levels behind wires that span its box, and by the spread of the
-  route from seed to seed (`runs/pnr-full-2026-12-21-routed.md`). The
-  sequencer's setting copies sit in the top level, outside its box, and on
-  one seed were placed beside the register file.
+- `dp_clk` meets its target on no seed, and `eth_clk` and the link clocks
+  only on some. Four rounds aimed at the failing paths missed: best figures
+  `dp_clk` 72.18 MHz of 75 (70.95 with the final floorplan), `eth_clk`
+  133.60 of 125 on one seed and 100.47 at worst, link clocks 94.84 to
+  142.51 of 125. They are limited by decision logic of three to nine levels
+  behind wires that cross a unit's area (the sequencer, the top level
+  between the register file, the sequencer and the chains, the host port and
+  the receivers) and by the spread of the route from seed to seed
+  (`runs/pnr-full-2026-12-21-routed.md`). Pipelining inside the sequencer
+  was not attempted.
 - The full-device route converges only when the placed design is written
   out and routed in a second run of nextpnr-ecp5; routed in the run that
   placed it, router2 diverged on every seed of the same floorplan. The

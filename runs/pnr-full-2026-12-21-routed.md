@@ -4,7 +4,7 @@
 design, route it in a second run; chains beside their links' pins; the
 receive clock after its DCCA constrained) and the netlist of the RTL of
 `be1fb57`, which the commits up to `644cb8c` leave unchanged; the last
-round below is on the RTL of `5e54a3a`. Every seed placed, routed,
+two rounds below are on the RTL of `5e54a3a`. Every seed placed, routed,
 packed with `ecppack` and passed the crossing check. These are the first
 full-device runs with every unit in and every clock on a global network, so
 they are also the first whose `dp_clk` figures include its clock tree.
@@ -160,21 +160,50 @@ rip-up, and fails on unmet timing.
 Info:     iter=160 wires=1358996 overused=17 overuse=17 tmgfail=39 archfail=NA
 ```
 
+## The setting copies in the sequencer's box
+
+`ab96013` puts the sequencer's setting copies, which live in the top level,
+into the sequencer's box. `make seeds` on the netlist of `5e54a3a`:
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `dp_clk` | 75 | 70.41 | 64.54 | 70.95 | 63.51 |
+| `eth_clk` | 125 | 100.47 | 121.09 | 101.26 | 120.74 |
+| `mem_clk` | 100 | 102.95 | 101.86 | 101.73 | 103.44 |
+| link clock 0 | 125 | 104.34 | 120.05 | 100.47 | 115.74 |
+| link clock 1 | 125 | 116.85 | 114.86 | 128.95 | 133.76 |
+| link clock 2 | 125 | 127.05 | 142.51 | 132.28 | 127.49 |
+| link clock 3 | 125 | 108.92 | 97.14 | 111.26 | 100.36 |
+| `eth_rx_clock` | 125 | 170.44 | 183.72 | 184.77 | 191.72 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| router2 iterations | | 101 | 88 | 128 | 99 |
+| crossing check (passed, failed) | | 96, 0 | 96, 0 | 96, 0 | 96, 0 |
+
+`mem_clk` meets 100 MHz on all four seeds. `dp_clk` is led on seed 1 by
+top-level paths (-0.87 ns, five to six levels) and the top-level paths into
+chain 0's buffer (-0.70 ns), and on seed 2 by the sequencer's own logic
+(-2.16 ns), the top-level paths into chain 1's receiver (-1.51 ns) and into
+the sequencer (-1.42 ns, six to nine levels). `eth_clk` fails inside the
+host port only (-1.95 ns on seed 1).
+
 ## Summary of the rounds
 
-| Clock (MHz) | Target | Chains by their pins (`522e81f`), seeds 1 to 4 | Boxes (`644cb8c`), seeds 1 to 3 | Copies (`5e54a3a`), seeds 1 to 4 |
-|---|---|---|---|---|
-| `dp_clk` | 75 | 61.19 to 65.64 | 64.26 to 69.18 | 60.44 to 72.18 |
-| `eth_clk` | 125 | 110.56 to 133.60 | 123.09 to 128.88 | 108.46 to 122.10 |
-| `mem_clk` | 100 | 83.21 to 97.11 | 96.54 to 106.48 | 84.11 to 106.85 |
-| link clocks | 125 | 94.95 to 127.24 | 106.48 to 139.14 | 94.84 to 127.80 |
-| `eth_rx_clock` | 125 | 153.23 to 183.39 | 175.47 to 178.92 | 158.63 to 177.49 |
+| Clock (MHz) | Target | Chains by their pins (`522e81f`), seeds 1 to 4 | Boxes (`644cb8c`), seeds 1 to 3 | Copies (`5e54a3a`), seeds 1 to 4 | Copies in the box (`ab96013`), seeds 1 to 4 |
+|---|---|---|---|---|---|
+| `dp_clk` | 75 | 61.19 to 65.64 | 64.26 to 69.18 | 60.44 to 72.18 | 63.51 to 70.95 |
+| `eth_clk` | 125 | 110.56 to 133.60 | 123.09 to 128.88 | 108.46 to 122.10 | 100.47 to 121.09 |
+| `mem_clk` | 100 | 83.21 to 97.11 | 96.54 to 106.48 | 84.11 to 106.85 | 101.73 to 103.44 |
+| link clocks | 125 | 94.95 to 127.24 | 106.48 to 139.14 | 94.84 to 127.80 | 97.14 to 142.51 |
+| `eth_rx_clock` | 125 | 153.23 to 183.39 | 175.47 to 178.92 | 158.63 to 177.49 | 170.44 to 191.72 |
 
-`dp_clk` misses 75 MHz on every seed of three rounds, each aimed at the
+`dp_clk` misses 75 MHz on every seed of the four rounds, each aimed at the
 paths that led the round before. Its best figure is 72.18 MHz (seed 2 of
-`5e54a3a`). What limits it is the sequencer's decision logic, which still
-spans its box with three to nine levels behind long wires, and the spread
-of the route from seed to seed.
+`5e54a3a`) and 70.95 with the final floorplan. What limits it is decision
+logic of three to nine levels behind wires that cross a unit's area, in the
+sequencer and in the top level between the register file, the sequencer and
+the chains, and the spread of the route from seed to seed, which is larger
+than the gain of any round. `eth_clk` and the link clocks, met on some
+seeds, are limited inside the host port and the receivers in the same way.
 
 ## Not done
 
@@ -184,10 +213,11 @@ device. The netlist smoke case, the full-size cases and the out-of-context
 runs were not repeated on the RTL of `5e54a3a`.
 
 The placement pictures are seed 1 of `522e81f`
-(`pnr-full-2026-12-21-routed-placement.png`) and seed 1 of `5e54a3a`, the
-final run (`pnr-full-2026-12-21-copies-placement.png`), row 0 at the top:
+(`pnr-full-2026-12-21-routed-placement.png`), seed 1 of `5e54a3a`
+(`pnr-full-2026-12-21-copies-placement.png`) and seed 1 of `ab96013`, the
+final run (`pnr-full-2026-12-21-final-placement.png`), row 0 at the top:
 chain 0 light blue (upper left), chain 1 red (lower left), chain 2 purple
 (upper right), chain 3 pink (lower right), detector dark mauve and capture
 mauve in the middle, host port dark blue at the top centre, sequencer
 yellow, spread between the left chains in the first and inside its box in
-the second.
+the others.
