@@ -386,8 +386,10 @@ Implementation runs
        framer CRC chunk. The figures of the runs before P-5 was fixed were
        taken with ``dp_clk`` unrouted. With every clock on a global, boxes
        for the alignment buffers and the sequencer, and local copies of the
-       engine selects and the sequencer settings, ``dp_clk`` reaches 60 to
-       72 MHz on four seeds, limited by the sequencer's own logic.
+       engine selects and the sequencer settings, ``mem_clk`` meets its
+       target on four seeds and ``dp_clk`` reaches 63.5 to 71 MHz, limited
+       by the sequencer's own logic and the top-level paths between the
+       register file, the sequencer and the chains.
      - ``make pnr`` with the release setting fails until every clock is
        met; CI packs the design only; ``make paths`` groups the failing
        paths (``runs/pnr-full-2026-12-21-routed.md``).
