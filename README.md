@@ -122,6 +122,20 @@ model has not.
 | Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
+Every clock of the four seeds of the final round (`make seeds TIMING=record`
+on the floorplan of `ab96013` and the RTL of `5e54a3a`), in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `dp_clk` | 75 | 70.41 | 64.54 | 70.95 | 63.51 |
+| `eth_clk` | 125 | 100.47 | 121.09 | 101.26 | 120.74 |
+| `mem_clk` | 100 | 102.95 | 101.86 | 101.73 | 103.44 |
+| link clock 0 | 125 | 104.34 | 120.05 | 100.47 | 115.74 |
+| link clock 1 | 125 | 116.85 | 114.86 | 128.95 | 133.76 |
+| link clock 2 | 125 | 127.05 | 142.51 | 132.28 | 127.49 |
+| link clock 3 | 125 | 108.92 | 97.14 | 111.26 | 100.36 |
+| `eth_rx_clock` | 125 | 170.44 | 183.72 | 184.77 | 191.72 |
+
 ### Known issues
 
 - `dp_clk` meets its target on no seed, and `eth_clk` and the link clocks
