@@ -70,13 +70,11 @@ seeds with every clock on a global network. `mem_clk` and the receive clock
 meet their targets on every seed; `dp_clk` reaches 63.5 to 71 MHz of 75, and
 `eth_clk` and the link clocks meet theirs on some seeds only.
 
-The CI figures come from a clean clone of commit `5e54a3a` (`.ci/run`,
-15 stages passed, 0 failed, 42 minutes with an empty home folder while
-coverage, four-state and four place-and-route runs shared the machine;
-`206b5ac` took 16 minutes with the machine to itself), and the line
-coverage and four-state figures from clean clones of the same commit. Later
-commits change the floorplan, the release route setting and documents, not
-the RTL or the CI stages. The full-size and netlist figures come from clean clones of
+The CI figures come from a clean clone of commit `838c330` (`.ci/run`,
+15 stages passed, 0 failed, 25 minutes with an empty home folder), and the
+line coverage and four-state figures from clean clones of `5e54a3a`, whose
+RTL is that of the present tree. Later commits change only documents and
+run records. The full-size and netlist figures come from clean clones of
 `8fa74c0`, whose RTL lacks only the engine's select copies and the
 sequencer's setting copies of `5e54a3a`. The full-device figures come from
 `make seeds TIMING=record` on the floorplan of `ab96013` and the netlist of
@@ -103,7 +101,7 @@ model has not.
 | Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
 | Four-state run after reset | 90,000 samples, no unknown control output (it failed once, before the reset copies were given their starting value, with 45,000 unknown samples) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
-| Packing for the device | packs; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `5e54a3a`) | `make packed` |
+| Packing for the device | packs; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `838c330`) | `make packed` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
 | Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 128 iterations) and packed with the floorplan of `ab96013`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` and `5e54a3a` routed four seeds and `644cb8c` three of four |
@@ -117,7 +115,7 @@ model has not.
 | Item | State and reason |
 |---|---|
 | Every clock met | Not met on any seed, after four rounds aimed at the failing paths (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings, those copies in the sequencer's box). Seeds 1 to 4 of `ab96013`: `dp_clk` 70.41, 64.54, 70.95, 63.51 MHz (75 needed); `eth_clk` 100.47, 121.09, 101.26, 120.74 (125); link clocks 97.14 to 142.51 (125), each of the four met on one to three seeds; `mem_clk` and `eth_rx_clock` met on all four. The failing paths are chains of three to nine decisions behind long wires, 75 to 85% of their delay in routing, in the sequencer, in the top level between the register file, the sequencer and the chains, in the host port and in the receivers; the seed-to-seed spread is larger than the gain of any round (`runs/pnr-full-2026-12-21-routed.md`). |
-| CI time within the 20-minute aim | Not measured on the present tree: 16 minutes on a clean clone of `206b5ac` with the machine to itself (aim 20); 27, 38 and 42 minutes on `361ef9d`, `8fa74c0` and `5e54a3a` with other runs on the machine, so the time of the present tree alone is not measured; the top-level cases take most of it and run beside the other stages (`.ci/run`) |
+| CI time within the 20-minute aim | Not met: 25 minutes on a clean clone of `838c330` (15 stages passed, 0 failed), with the machine to itself except two `make paths` runs in its first minutes. The top-level cases take 24.5 minutes and run beside the other stages; they took 16 minutes in all on `206b5ac`, before the flash, capture and PHY management cases were added. The limit of 180 minutes is met |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
 | Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
