@@ -62,10 +62,10 @@ common=(-q --85k --package CABGA554 --speed 7 --router router2 --seed "$seed")
 if [ -n "$lpf" ]; then common+=(--lpf "$lpf"); fi
 if [ -n "$freq" ]; then common+=(--freq "$freq"); fi
 # Timing-driven rip-up routes failing arcs again until none is left, and
-# router2 gives up at its 1,000th iteration, so it suits runs that must meet
-# timing and not runs that record a shortfall.
+# router2 gives up at its 1,000th iteration, so only trials use it; the
+# release and recorded runs do not.
 if [ "$timing_ripup" = 1 ]; then common+=(--tmg-ripup); fi
-# only the CI pack asks for this, and its report then says that timing was recorded, not met
+# TIMING=record asks for this, and its report then says that timing was recorded, not met
 if [ "$allow_fail" = 1 ]; then common+=(--timing-allow-fail); fi
 
 run_nextpnr() {
