@@ -162,6 +162,11 @@ on the floorplan of `ab96013` and the RTL of `5e54a3a`), in MHz:
   so it cannot be the release route while timing is missed.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
+- Not repeated on the RTL of `5e54a3a` (the engine's select copies and the
+  sequencer's setting copies): the netlist smoke case, the full-size cases
+  and the out-of-context runs, whose figures come from `8fa74c0` and the
+  run records. `make flash-image` was not run, because it routes with
+  timing enforced and timing is not met.
 - Review case R3-1 is open: a confirmed upgrade that later fails to load
   makes the golden image reload it at every configuration, without end, and
   an upgrade that hangs after loading returns at every power cycle.
