@@ -213,16 +213,17 @@ module host_port
   // transmit
   logic       result_request;
   logic       result_start;
-  logic       result_next;
+  logic       result_begin;
   logic [7:0] result_data;
   logic       result_last;
   logic       reply_request;
   logic       reply_start;
-  logic       reply_next;
+  logic       reply_begin;
   logic [7:0] reply_data;
   logic       reply_last;
   logic       frame_valid;
   logic       frame_accept;
+  logic       payload_begin;
   logic [7:0] payload_data;
   logic       payload_last;
   logic       payload_next;
@@ -233,7 +234,7 @@ module host_port
     .clk(eth_clk), .rst(local_framer_rst),
     .record_valid(record_fifo_valid), .record_data(record_fifo_data),
     .record_level, .record_ready(record_fifo_ready),
-    .request(result_request), .start(result_start), .next(result_next),
+    .request(result_request), .start(result_start), .stream_begin(result_begin),
     .data(result_data), .last(result_last)
   );
 
@@ -241,20 +242,20 @@ module host_port
     .clk(eth_clk), .rst(local_reply_rst), .send(reply_send), .status(reply_status), .seq(reply_seq),
     .address(reply_address), .count(reply_count), .values(reply_values), .busy(reply_busy),
     .value_write, .value_address, .value_data,
-    .request(reply_request), .start(reply_start), .next(reply_next),
+    .request(reply_request), .start(reply_start), .stream_begin(reply_begin),
     .data(reply_data), .last(reply_last)
   );
 
   host_tx_arbiter arbiter (
     .clk(eth_clk), .rst(local_arbiter_rst), .result_request, .reply_request,
     .frame_valid, .frame_accept, .result_start, .reply_start,
-    .result_data, .result_last, .result_next, .reply_data, .reply_last, .reply_next,
-    .payload_data, .payload_last, .payload_next
+    .payload_begin, .result_begin, .reply_begin,
+    .result_data, .result_last, .reply_data, .reply_last, .payload_data, .payload_last
   );
 
   host_mac_tx mac_tx (
     .clk(eth_clk), .rst(local_mac_rst), .own_mac, .destination_mac,
-    .frame_valid, .frame_accept, .payload_data, .payload_last, .payload_next,
+    .frame_valid, .frame_accept, .payload_begin, .payload_data, .payload_last, .payload_next,
     .tx_valid, .tx_data, .frame_sent
   );
 
@@ -262,4 +263,18 @@ module host_port
     .clk(eth_clk), .txc_clk(eth_txc_clk), .tx_valid, .tx_data,
     .eth_txc, .eth_tx_ctl, .eth_txd
   );
+
+`ifndef SYNTHESIS
+  // each source sends a byte exactly one cycle before the MAC takes it
+  logic result_sent, reply_sent;
+
+  always @(posedge eth_clk) begin
+    result_sent <= framer.sending;
+    reply_sent <= reply.sending;
+    if (!local_mac_rst && result_sent != (payload_next && arbiter.grant_result))
+      $error("host_port: result bytes out of step with the MAC");
+    if (!local_mac_rst && reply_sent != (payload_next && !arbiter.grant_result))
+      $error("host_port: reply bytes out of step with the MAC");
+  end
+`endif
 endmodule

@@ -9,6 +9,7 @@ module host_mac_tx
   output logic        frame_accept,
   input  logic [7:0]  payload_data,
   input  logic        payload_last,
+  output logic        payload_begin,
   output logic        payload_next,
   output logic        tx_valid,
   output logic [7:0]  tx_data,
@@ -37,6 +38,13 @@ module host_mac_tx
   assign frame_accept = state == IDLE && frame_valid;
   assign payload_next = state == PAYLOAD;
 
+  // The payload path holds a register in the arbiter and one in each source,
+  // so the source is told to start three cycles before the first payload
+  // cycle and streams one byte a cycle from then on, without a handshake.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) payload_begin <= 1'b0;
+    else payload_begin <= state == HEADER && count == 4'd10;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= IDLE;
@@ -56,12 +64,12 @@ module host_mac_tx
       frame_sent <= 1'b0;
 
       case (state)
-        IDLE:
-          if (frame_valid) begin
-            header <= {destination_mac, own_mac, ETHERTYPE};
-            count <= '0;
-            state <= PREAMBLE;
-          end
+        // the header is taken while idle, so the accept gates no wide enable
+        IDLE: begin
+          header <= {destination_mac, own_mac, ETHERTYPE};
+          count <= '0;
+          if (frame_valid) state <= PREAMBLE;
+        end
 
         PREAMBLE: begin
           byte_valid <= 1'b1;
@@ -137,4 +145,10 @@ module host_mac_tx
       if (byte_checked) crc <= crc32_byte(crc, byte_data);
       else if (!byte_fcs) crc <= '1;
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && payload_begin != (state == HEADER && count == 4'd11))
+      $error("host_mac_tx: payload_begin out of step with the header");
+`endif
 endmodule

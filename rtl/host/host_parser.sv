@@ -21,18 +21,21 @@ module host_parser
 );
   localparam logic [3:0] PAYLOAD = 4'd14;
 
-  // receive word, registered once off the FIFO
+  // receive word, registered once off the FIFO, with the frame start decoded
   logic       word_valid;
+  logic       word_first;
   logic [1:0] word_kind;
   logic [7:0] word_byte;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       word_valid <= 1'b0;
+      word_first <= 1'b0;
       word_kind <= '0;
       word_byte <= '0;
     end else begin
       word_valid <= fifo_valid;
+      word_first <= fifo_valid && fifo_data[9:8] == BYTE_FIRST;
       word_kind <= fifo_data[9:8];
       word_byte <= fifo_data[7:0];
     end
@@ -45,7 +48,7 @@ module host_parser
   logic [3:0] byte_position;
   logic [7:0] own_byte;
 
-  assign first_byte = word_valid && word_kind == BYTE_FIRST;
+  assign first_byte = word_first;
   assign take_byte = first_byte || (word_valid && word_kind == BYTE_NEXT && in_frame);
   assign byte_position = first_byte ? 4'd0 : position;
 
@@ -194,4 +197,10 @@ module host_parser
         end
       end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && word_first != (word_valid && word_kind == BYTE_FIRST))
+      $error("host_parser: word_first differs from the word kind");
+`endif
 endmodule

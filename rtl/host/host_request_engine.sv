@@ -68,6 +68,9 @@ module host_request_engine
   logic [8:0]  words;
   logic [8:0]  word_index;
   logic [31:0] word_address;
+  logic [31:0] address_next;
+  logic        address_load;
+  logic        address_first;
   logic        writing;
   logic [31:0] write_value;
   logic [7:0]  word_status;
@@ -117,7 +120,7 @@ module host_request_engine
       is_burst <= request_type == TYPE_BURST_WRITE || request_type == TYPE_BURST_READ;
     end
 
-  // own registers, decoded in FETCH and read in SETTLE
+  // own registers, decoded in SETTLE and LATCH for ACCESS
   logic        word_local;
   logic [2:0]  local_index;
   logic        local_listed;
@@ -149,6 +152,23 @@ module host_request_engine
   logic word_ok;
   logic last_word;
 
+  // Word address, loaded in DECODE and stepped in the FETCH that follows a
+  // good word, both times with a registered enable. A rejected request loads
+  // it too, which is harmless because only ACCESS reads it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      address_load <= 1'b0;
+      address_first <= 1'b0;
+    end else begin
+      address_load <= state == CHECK || (state == STEP && word_ok && !last_word);
+      address_first <= state == CHECK;
+    end
+
+  always_ff @(posedge clk) begin
+    address_next <= word_address + 32'd4;
+    if (address_load) word_address <= address_first ? request_address : address_next;
+  end
+
   // the FIFO handshakes are registered before they steer anything
   logic        pushed;
   logic        answered;
@@ -165,8 +185,14 @@ module host_request_engine
       answer <= response_data;
     end
 
-  // register bus
-  assign command_valid = state == ACCESS && !word_local && !dp_in_reset;
+  // register bus, with the access decided a cycle ahead
+  logic remote_access;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) remote_access <= 1'b0;
+    else remote_access <= state == LATCH && !word_local;
+
+  assign command_valid = remote_access && !dp_in_reset;
   assign command_data = {writing, word_address, write_value};
   assign response_ready = 1'b1;
 
@@ -198,7 +224,6 @@ module host_request_engine
       passing_address <= '0;
       words <= '0;
       word_index <= '0;
-      word_address <= '0;
       writing <= 1'b0;
       write_value <= '0;
       word_status <= '0;
@@ -242,7 +267,6 @@ module host_request_engine
             destination_mac <= request_source;
             words <= is_burst ? request_count[8:0] : 9'd1;
             word_index <= '0;
-            word_address <= request_address;
             writing <= request_type == TYPE_WRITE || request_type == TYPE_BURST_WRITE;
             buffer_address <= request_type == TYPE_WRITE ? 9'd2 : 9'd3;
             state <= is_resync ? FINISH : FETCH;
@@ -301,7 +325,6 @@ module host_request_engine
           if (word_ok) begin
             stored_count <= stored_count + 1'b1;
             word_index <= word_index + 1'b1;
-            word_address <= word_address + 32'd4;
             buffer_address <= buffer_address + 1'b1;
             state <= last_word ? FINISH : FETCH;
           end else begin
@@ -327,4 +350,16 @@ module host_request_engine
       if (frame_dropped) rx_dropped <= rx_dropped + 1'b1;
       if (frame_sent) tx_frames <= tx_frames + 1'b1;
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst) begin
+      if (remote_access != (state == ACCESS && !word_local))
+        $error("host_request_engine: remote_access differs from the state");
+      if (address_first != (state == DECODE) || (address_load && !address_first && state != FETCH))
+        $error("host_request_engine: address enable out of step with the state");
+      if (address_load && !address_first && address_next != word_address + 32'd4)
+        $error("host_request_engine: address_next is not the next word address");
+    end
+`endif
 endmodule

@@ -14,7 +14,7 @@ module host_result_framer
   output logic                  record_ready,
   output logic                  request,
   input  logic                  start,
-  input  logic                  next,
+  input  logic                  stream_begin,
   output logic [7:0]            data,
   output logic                  last
 );
@@ -35,6 +35,16 @@ module host_result_framer
   logic [3:0]  header_position;
   logic [2:0]  record_byte;
   logic [7:0]  records_left;
+
+  // The MAC takes a byte every cycle from stream_begin to the last byte, so
+  // sending paces the frame without a handshake. The byte counters are
+  // compared a cycle early into boundary (the byte shown ends the header or
+  // a record) and ending (the byte after it ends the frame).
+  logic        sending;
+  logic        boundary;
+  logic        ending;
+  logic        one_left;
+  logic        none_left;
 
   // one word held off the FIFO, and the block RAM output meets only a plain register
   logic [65:0] record_seen;
@@ -90,10 +100,15 @@ module host_result_framer
     end
 
   assign head_is_record = head_valid && head[65:64] == RESULT_RECORD;
-  assign load_record = state == STREAM && next && !last
-                       && (in_records ? record_byte == 3'd7 : header_position == 4'd11);
+  assign load_record = sending && !last && boundary;
   assign head_taken = (state == IDLE && head_valid) || (load_record && head_is_record);
   assign request = state == REQUEST;
+
+  // the record count changes at most once in eight streamed bytes
+  always_ff @(posedge clk) begin
+    one_left <= records_left == 8'd1;
+    none_left <= records_left == 8'd0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -106,14 +121,7 @@ module host_result_framer
       result_seq <= '0;
       event_seq <= '0;
       header <= '0;
-      shift <= '0;
-      in_records <= 1'b0;
-      header_position <= '0;
-      record_byte <= '0;
-      records_left <= '0;
       settle <= '0;
-      data <= '0;
-      last <= 1'b0;
     end else begin
       settle <= {settle[1:0], state == PREPARE};
 
@@ -148,47 +156,20 @@ module host_result_framer
           end
 
         REQUEST:
-          if (start) begin
-            data <= header[95:88];
-            shift <= header << 8;
-            in_records <= 1'b0;
-            header_position <= '0;
-            record_byte <= '0;
-            records_left <= frame_count;
-            last <= 1'b0;
-            state <= STREAM;
-          end
+          if (start) state <= STREAM;
 
+        // frame_count is the smaller of remaining and FRAME_RECORDS, so
+        // final_frame tells whether this frame ends the slot
         STREAM:
-          if (next) begin
-            if (last) begin
-              if (is_event) begin
-                event_seq <= event_seq + 1'b1;
-                state <= IDLE;
-              end else begin
-                result_seq <= result_seq + 1'b1;
-                remaining <= remaining - 16'(frame_count);
-                first_index <= first_index + 16'(frame_count);
-                state <= remaining == 16'(frame_count) ? IDLE : PREPARE;
-              end
-            end else if (load_record) begin
-              // a record missing after a reset of dp_clk is sent as zeros
-              data <= head_is_record ? head[63:56] : 8'h00;
-              shift[95:40] <= head_is_record ? head[55:0] : 56'h0;
-              if (in_records) records_left <= records_left - 1'b1;
-              in_records <= 1'b1;
-              record_byte <= '0;
-              last <= 1'b0;
+          if (sending && last) begin
+            if (is_event) begin
+              event_seq <= event_seq + 1'b1;
+              state <= IDLE;
             end else begin
-              data <= shift[95:88];
-              shift <= shift << 8;
-              if (in_records) begin
-                record_byte <= record_byte + 1'b1;
-                last <= record_byte == 3'd6 && records_left == 8'd1;
-              end else begin
-                header_position <= header_position + 1'b1;
-                last <= header_position == 4'd10 && frame_count == 8'd0;
-              end
+              result_seq <= result_seq + 1'b1;
+              remaining <= remaining - 16'(frame_count);
+              first_index <= first_index + 16'(frame_count);
+              state <= final_frame ? IDLE : PREPARE;
             end
           end
 
@@ -196,4 +177,73 @@ module host_result_framer
           state <= IDLE;
       endcase
     end
+
+  // byte path, loaded on start and moved on sending alone
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sending <= 1'b0;
+      data <= '0;
+      shift <= '0;
+      in_records <= 1'b0;
+      header_position <= '0;
+      record_byte <= '0;
+      records_left <= '0;
+      boundary <= 1'b0;
+      ending <= 1'b0;
+      last <= 1'b0;
+    end else begin
+      if (stream_begin) sending <= 1'b1;
+      else if (last) sending <= 1'b0;
+
+      if (start) begin
+        data <= header[95:88];
+        shift <= header << 8;
+        in_records <= 1'b0;
+        header_position <= '0;
+        record_byte <= '0;
+        records_left <= frame_count;
+        boundary <= 1'b0;
+        ending <= 1'b0;
+        last <= 1'b0;
+      end else if (sending && !last) begin
+        if (boundary) begin
+          // a record missing after a reset of dp_clk is sent as zeros
+          data <= head_is_record ? head[63:56] : 8'h00;
+          shift[95:40] <= head_is_record ? head[55:0] : 56'h0;
+          if (in_records) records_left <= records_left - 1'b1;
+          in_records <= 1'b1;
+          record_byte <= '0;
+          boundary <= 1'b0;
+          ending <= 1'b0;
+        end else begin
+          data <= shift[95:88];
+          shift <= shift << 8;
+          last <= ending;
+          if (in_records) begin
+            record_byte <= record_byte + 1'b1;
+            boundary <= record_byte == 3'd6;
+            ending <= record_byte == 3'd5 && one_left;
+          end else begin
+            header_position <= header_position + 1'b1;
+            boundary <= header_position == 4'd10;
+            ending <= header_position == 4'd9 && none_left;
+          end
+        end
+      end
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst) begin
+      if ((sending || start) && state != (start ? REQUEST : STREAM))
+        $error("host_result_framer: bytes moved outside REQUEST and STREAM");
+      if (state == STREAM && !is_event && final_frame != (remaining == 16'(frame_count)))
+        $error("host_result_framer: final_frame differs from the remaining count");
+      if (state == STREAM && boundary != (in_records ? record_byte == 3'd7 : header_position == 4'd11))
+        $error("host_result_framer: boundary flag differs from the byte counters");
+      if (state == STREAM && ending != (in_records ? record_byte == 3'd6 && records_left == 8'd1
+                                                   : header_position == 4'd10 && frame_count == 8'd0))
+        $error("host_result_framer: ending flag differs from the byte counters");
+    end
+`endif
 endmodule
