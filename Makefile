@@ -10,7 +10,6 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
-JOBS ?= 6
 UNITS := common ecp5 engine link sequencer detector host capture management flash
 CLOCKS := --clock dp_clk=75 --clock eth_clk=125 \
   --clock eth_rx_clock=125 --clock mem_clk=100 \
@@ -24,8 +23,9 @@ GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clo
   ooc clean
 
 # continuous integration: every check that fits the time of one landing
+# JOBS stages at once beside the top-level cases, which take the other cores
 ci:
-	$(PYTHON) flow/ci.py --jobs $(JOBS)
+	$(PYTHON) flow/ci.py $(if $(JOBS),--jobs $(JOBS))
 
 test: ci
 
@@ -45,11 +45,16 @@ unit: $(addprefix unit-,$(UNITS))
 unit-common unit-ecp5 unit-management unit-flash:
 	bash tb/unit/$(subst unit-,,$@)/run.sh
 
-unit-engine unit-link unit-sequencer unit-detector unit-host unit-capture:
+unit-engine unit-link unit-detector unit-host unit-capture:
 	$(MAKE) --no-print-directory -C tb/unit/$(subst unit-,,$@)
 
+# The lint and the checker bench run beside the sequencer bench. Verilator
+# drops its own -j under a job server, so the compile shares these eight jobs.
+unit-sequencer:
+	$(MAKE) --no-print-directory -j8 -C tb/unit/sequencer
+
 top:
-	$(PYTHON) tb/top/run.py
+	$(PYTHON) tb/top/run.py $(if $(TOP_JOBS),--jobs $(TOP_JOBS))
 
 # implementation
 

@@ -166,7 +166,9 @@ def verilator_build(name, sources, args, extra=(), jobs=None):
     obj.mkdir(parents=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-j", str(jobs or args.jobs), "--top-module", "tb_top",
-               "-Mdir", obj, "-o", "Vtb_top", f"-I{TB}", f"-I{generated}", "-CFLAGS", "-O1"]
+               "-Mdir", obj, "-o", "Vtb_top", f"-I{TB}", f"-I{generated}"]
+    # -O2 pays for its longer compile on the RTL cases, not on the one netlist case
+    command += ["-CFLAGS", "-O1" if name == "netlist" else "-O2"]
     command += list(extra)
     command += [f"+define+{define}" for define in args.define]
     # the netlist is synthesized with the full-size memory
@@ -359,6 +361,34 @@ def run_boot_case(binaries, case, variant, args):
             flash_file = dump
             next_base = loaded[2] if ended == "reconfig" else 0
     return passed, failed
+
+
+# wall seconds of each CI case with -O2, one case per core. The longest start
+# first, and a case not listed here counts as the longest.
+CASE_SECONDS = {
+    "top_ci_capture_wrap": 650, "top_ci_dr2_stale": 624, "top_ci_capture_read": 598,
+    "top_ci_capture_reset": 553, "top_ci_capture": 534, "top_ci_faults": 519,
+    "top_ci_dp_reset": 499, "top_ci_domain_resets": 476, "top_ci_link3_reset": 469,
+    "top_ci_resets": 433, "top_ci_dr7_bank": 287, "top_ci_slot_jump": 277,
+    "top_ci_traffic": 272, "top_ci_dr8_eth_reset": 264, "top_ci_dr3_no_noise": 263,
+    "top_ci_latency": 237, "top_ci_flash_install": 195, "top_smoke": 171,
+    "top_ci_flash_interrupted": 166, "top_ci_flash_resets": 102, "top_ci_mdio": 50,
+    "top_ci_flash_unconfirmed": 19, "top_ci_flash_refused": 19,
+}
+
+
+def longest_first(cases):
+    return sorted(cases, key=lambda case: -CASE_SECONDS.get(case, float("inf")))
+
+
+def timed(work, case, *arguments):
+    started = time.time()
+    try:
+        passed, failed = work(*arguments)
+    except Failure as error:
+        print(f"  [{case}] FAILED: {error}")
+        passed, failed = 0, 1
+    return passed, failed, time.time() - started
 
 
 def ci_cases(directory):
@@ -586,16 +616,18 @@ def main():
             for case in cases:
                 plusargs[case] = [f"+verilator+coverage+file+{BUILD / 'run' / case / variant / 'coverage.dat'}"] \
                     if args.coverage else []
+            seconds = {}
             with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-                futures = {case: pool.submit(run_boot_case, binaries, case, variant, args) if case in boot_cases
-                           else pool.submit(run_case, binary, case, variant, args, plusargs[case]) for case in cases}
-                for case, future in futures.items():
-                    try:
-                        p, f = future.result()
-                    except Failure as error:
-                        print(f"  [{case}] FAILED: {error}")
-                        p, f = 0, 1
+                futures = {case: pool.submit(timed, run_boot_case, case, binaries, case, variant, args)
+                           if case in boot_cases
+                           else pool.submit(timed, run_case, case, binary, case, variant, args, plusargs[case])
+                           for case in longest_first(cases)}
+                for case in cases:
+                    p, f, seconds[case] = futures[case].result()
                     passed, failed = passed + p, failed + f
+            print("case wall times:")
+            for case in sorted(cases, key=lambda case: -seconds[case]):
+                print(f"  {case:28s} {seconds[case]:6.0f} s")
             if args.coverage:
                 data = [str(BUILD / "run" / case / variant / "coverage.dat") for case in cases
                         if case not in boot_cases]

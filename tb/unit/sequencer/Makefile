@@ -19,7 +19,8 @@ RTL := $(SEQUENCER) $(ROOT)/rtl/register_file.sv
 CASE_NAMES := random_1 random_2 random_3 hopping_1 empty_1 spread_1 worst_1 crowded_1 narrow_1 narrow_2
 CASE_FILES := $(CASE_NAMES:%=$(CASES)/%.txt)
 
-VERILATOR_FLAGS := --binary --timing -Wall -Wno-fatal --assert -j 4 -O1 \
+# the bench verilates to ten large C++ files, so they compile eight at a time
+VERILATOR_FLAGS := --binary --timing -Wall -Wno-fatal --assert -j 8 -O1 \
 	-Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME
 
 .PHONY: all test lint checker sequencer selftest ooc clean
