@@ -126,13 +126,25 @@ module link_receiver #(
     .fifo_ready (fifo_ready)
   );
 
+  // The FIFO's write side takes its reset from a flop of its own, set with
+  // link_rst and released a cycle after it, so that the long reset net ends
+  // at one flop and not in the flush logic.
+  logic fifo_rst;
+
+  initial fifo_rst = 1'b1;
+
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) fifo_rst <= 1'b1;
+    else fifo_rst <= 1'b0;
+  end
+
   async_fifo #(
     .WIDTH        (36),
     .DEPTH_LOG2   (10),
     .WORDS_IN_HAND(3)
   ) crossing (
     .wr_clk  (link_clk),
-    .wr_rst  (link_rst),
+    .wr_rst  (fifo_rst),
     .wr_valid(fifo_valid),
     .wr_data (fifo_data),
     .wr_ready(fifo_ready),
@@ -170,4 +182,17 @@ module link_receiver #(
     .locked      (locked),
     .state       (state)
   );
+
+`ifndef SYNTHESIS
+  // the FIFO's reset covers link_rst and the cycle after it
+  logic link_rst_before;
+
+  initial link_rst_before = 1'b1;
+
+  always @(posedge link_clk) begin
+    link_rst_before <= link_rst;
+    if (fifo_rst != (link_rst || link_rst_before))
+      $error("link_receiver: fifo_rst differs from link_rst");
+  end
+`endif
 endmodule

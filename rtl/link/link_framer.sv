@@ -27,6 +27,7 @@ module link_framer #(
     F_DISCARD,
     F_IDLE,
     F_HEADER,
+    F_CHECK,
     F_PAYLOAD,
     F_CRC
   } frame_state_t;
@@ -97,7 +98,10 @@ module link_framer #(
     n_rb_local <= n_rb;
   end
 
-  assign header_ok = (sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK)) && (sw[49:44] == n_rb_local) && n_rb_set;
+  // The header check is registered and the frame is opened or refused at
+  // phase 1, so that sw, which fans out widely, ends at one flop here.
+  always_ff @(posedge link_clk)
+    header_ok <= (sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK)) && (sw[49:44] == n_rb_local) && n_rb_set;
 
   frame_state_t state;
   logic [11:0] remaining;
@@ -112,13 +116,13 @@ module link_framer #(
   logic crc_now;
   logic crc_late;
   logic [31:0] chunk_term;
-  logic crc_match;
+  logic [3:0] crc_parts;
   logic checking;
+  logic check_parts;
 
   // CRC over header and payload, 20 bits a cycle, each step one cycle after its
   // phase. The step is linear, so the data's share of it is computed and
   // registered with the chunk, and the loop through crc keeps only its own share.
-  assign crc_match = (sw[79:48] == ~crc);
   assign crc_now = (phase == 2'd0) ? (state == F_HEADER || state == F_PAYLOAD) : crc_on;
 
   // the chunk of the coming phase is picked a cycle ahead, so that the
@@ -145,6 +149,12 @@ module link_framer #(
     else if (crc_late) crc <= crc_step(crc, '0) ^ chunk_term;
   end
 
+  // received CRC against the computed one, a byte at a time and then whole
+  always_ff @(posedge link_clk) begin
+    for (int b = 0; b < 4; b++)
+      crc_parts[b] <= (sw[55 + 8 * b -: 8] == ~crc[7 + 8 * b -: 8]);
+  end
+
   // write sources, chosen one cycle ahead
   typedef enum logic [2:0] {
     SOURCE_01,
@@ -165,6 +175,8 @@ module link_framer #(
   logic fifo_room;
   logic blocked;
   logic end_sent;
+  frame_word_kind_t word_kind;
+  logic [31:0] word_data;
 
   always_comb begin
     case (source)
@@ -188,7 +200,7 @@ module link_framer #(
   end
 
   assign blocked = source != SOURCE_NONE && frame_open && !fifo_room;
-  assign end_sent = fifo_valid && fifo_data[35];
+  assign end_sent = fifo_valid && word_kind[1];
 
   always_ff @(posedge link_clk) begin
     if (phase == 2'd1 && source == SOURCE_01) held_half <= half[4];
@@ -198,20 +210,30 @@ module link_framer #(
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst) begin
       fifo_valid <= 1'b0;
-      fifo_data <= '0;
+      word_kind <= WORD_ELEMENT;
     end else begin
       fifo_valid <= 1'b0;
       if (source != SOURCE_NONE && frame_open && fifo_room) begin
         fifo_valid <= 1'b1;
-        if (source == SOURCE_END) fifo_data <= {end_good ? WORD_END_GOOD : WORD_END_BAD, 34'd0};
-        else if (source == SOURCE_HEADER) fifo_data <= {WORD_HEADER, 2'd0, source_data};
-        else fifo_data <= {WORD_ELEMENT, 2'd0, source_data};
+        if (source == SOURCE_END) word_kind <= end_good ? WORD_END_GOOD : WORD_END_BAD;
+        else if (source == SOURCE_HEADER) word_kind <= WORD_HEADER;
+        else word_kind <= WORD_ELEMENT;
       end else if (end_pending && !end_sent && fifo_room) begin
         fifo_valid <= 1'b1;
-        fifo_data <= {WORD_END_BAD, 34'd0};
+        word_kind <= WORD_END_BAD;
       end
     end
   end
+
+  // The data field is loaded every cycle and is zero unless an open frame has
+  // a header or element to send. It matters only with fifo_valid, so neither
+  // the room flag nor the end words steer its 32 flops.
+  always_ff @(posedge link_clk) begin
+    if (frame_open && source != SOURCE_NONE && source != SOURCE_END) word_data <= source_data;
+    else word_data <= '0;
+  end
+
+  assign fifo_data = {word_kind, 2'd0, word_data};
 
   // frame sequence
   always_ff @(posedge link_clk or posedge link_rst) begin
@@ -226,6 +248,7 @@ module link_framer #(
       end_pending <= 1'b0;
       end_good <= 1'b0;
       checking <= 1'b0;
+      check_parts <= 1'b0;
       crc_on <= 1'b0;
       source <= SOURCE_NONE;
       for (int k = 0; k < 2; k++) source_next[k] <= SOURCE_NONE;
@@ -238,10 +261,9 @@ module link_framer #(
         end_pending <= 1'b0;
       end
 
-      if (checking) begin
-        end_good <= crc_match;
-        checking <= 1'b0;
-      end
+      checking <= 1'b0;
+      check_parts <= checking;
+      if (check_parts) end_good <= &crc_parts;
 
       source <= source_next[0];
       source_next[0] <= source_next[1];
@@ -273,24 +295,11 @@ module link_framer #(
             if (start_majority) state <= F_HEADER;
           end
 
-          // a bad header is reported by a lone end word, and a frame that finds an
-          // end word still waiting is dropped whole
           F_HEADER: begin
             remaining <= header_halves;
             odd <= 1'b0;
             crc_on <= 1'b1;
-            if (end_pending) begin
-              discard_count <= '0;
-              state <= F_DISCARD;
-            end else if (header_ok) begin
-              source <= SOURCE_HEADER;
-              frame_open <= 1'b1;
-              state <= F_PAYLOAD;
-            end else begin
-              end_pending <= 1'b1;
-              discard_count <= '0;
-              state <= F_DISCARD;
-            end
+            state <= F_CHECK;
           end
 
           // five halves a super-word: two elements and a held half, or three elements
@@ -309,15 +318,48 @@ module link_framer #(
             end
           end
 
+          // the end word waits a cycle more for the two-step CRC check
           F_CRC: begin
-            source_next[0] <= SOURCE_END;
+            source_next[1] <= SOURCE_END;
             checking <= 1'b1;
             state <= F_IDLE;
           end
 
           default: state <= F_DISCARD;
         endcase
+
+      // a bad header is reported by a lone end word, and a frame that finds an
+      // end word still waiting is dropped whole
+      end else if (state == F_CHECK) begin
+        if (end_pending) begin
+          discard_count <= '0;
+          state <= F_DISCARD;
+        end else if (header_ok) begin
+          source <= SOURCE_HEADER;
+          frame_open <= 1'b1;
+          state <= F_PAYLOAD;
+        end else begin
+          end_pending <= 1'b1;
+          discard_count <= '0;
+          state <= F_DISCARD;
+        end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // both flags must match the checks made directly on sw
+  logic [5:0] n_rb_before;
+  logic n_rb_set_before;
+
+  always @(posedge link_clk) begin
+    n_rb_before <= n_rb_local;
+    n_rb_set_before <= n_rb_set;
+    if (state == F_CHECK && header_ok != ((sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK))
+                                          && (sw[49:44] == n_rb_before) && n_rb_set_before))
+      $error("link_framer: header_ok differs from the header in sw");
+    if (check_parts && (&crc_parts) != (sw[79:48] == ~crc))
+      $error("link_framer: CRC parts differ from the CRC in sw");
+  end
+`endif
 endmodule

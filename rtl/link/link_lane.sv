@@ -50,9 +50,9 @@ module link_lane #(
   end
 
   logic [1:0] lane_phase;
+  logic [1:0] lane_phase_next;
   logic [1:0] slips;
   logic strobe;
-  assign strobe = (phase == lane_phase);
 
   // expected word, rotated on every miss during the sweep
   // Both comparisons are made on the next window and registered, which keeps
@@ -96,7 +96,13 @@ module link_lane #(
   assign word = line_word[skew];
   assign word_sync = line_sync[skew];
   assign word_start = line_start[skew];
-  assign start_seen = line_start[0] && line_sync[1] && line_sync[2];
+
+  // start word after two sync words, taken from the values the line will hold
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) start_seen <= 1'b0;
+    else if (strobe) start_seen <= start_word && line_sync[0] && line_sync[1];
+    else start_seen <= line_start[0] && line_sync[1] && line_sync[2];
+  end
 
   // eye: longest run of good taps
   logic dirty;
@@ -106,7 +112,15 @@ module link_lane #(
   logic [6:0] target;
 
   assign clean = !dirty;
-  assign eye_ok = (best_taps >= 8'(MIN_EYE));
+
+  // The word strobe is a register, set for the phase that comes next, because
+  // it enables the whole delay line of the lane.
+  assign lane_phase_next = lane_phase + 2'((slip && !aligned && dirty && slips == 2'd3) ? 1 : 0);
+
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) strobe <= 1'b1;
+    else strobe <= (phase + 2'd1 == lane_phase_next);
+  end
 
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst) begin
@@ -114,6 +128,7 @@ module link_lane #(
       good <= 1'b0;
       run_taps <= '0;
       best_taps <= '0;
+      eye_ok <= 1'b0;
       best_end <= '0;
       target <= '0;
       delay_move <= 1'b0;
@@ -127,9 +142,11 @@ module link_lane #(
 
       if (window_end && !dirty) good <= 1'b1;
 
+      // best_taps only grows within a sweep, so eye_ok is set with it and kept
       if (sweep_start) begin
         run_taps <= '0;
         best_taps <= '0;
+        eye_ok <= 1'b0;
         good <= 1'b0;
         aligned <= 1'b0;
       end else if (tap_end) begin
@@ -139,6 +156,7 @@ module link_lane #(
           if (run_taps >= best_taps) begin
             best_taps <= run_taps + 1'b1;
             best_end <= tap;
+            if (run_taps >= 8'(MIN_EYE - 1)) eye_ok <= 1'b1;
           end
         end else begin
           run_taps <= '0;
@@ -150,15 +168,27 @@ module link_lane #(
 
       // one bit slip per miss, and a word phase step every four slips
       alignwd <= 1'b0;
+      lane_phase <= lane_phase_next;
       if (slip && !aligned) begin
         if (dirty) begin
           alignwd <= 1'b1;
           slips <= slips + 1'b1;
-          if (slips == 2'd3) lane_phase <= lane_phase + 1'b1;
         end else begin
           aligned <= 1'b1;
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the registered flags must equal their direct decodes
+  always @(posedge link_clk) begin
+    if (!link_rst && strobe != (phase == lane_phase))
+      $error("link_lane: strobe differs from the lane phase");
+    if (!link_rst && start_seen != (line_start[0] && line_sync[1] && line_sync[2]))
+      $error("link_lane: start_seen differs from the delay line");
+    if (!link_rst && eye_ok != (best_taps >= 8'(MIN_EYE)))
+      $error("link_lane: eye_ok differs from best_taps");
+  end
+`endif
 endmodule

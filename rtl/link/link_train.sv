@@ -65,11 +65,26 @@ module link_train #(
 
   // a window is a lock part, in which the expected word may still rotate, and a
   // check part, in which every miss marks the lane
-  assign window_start = (state == WINDOW || state == ROUND) && words == '0 && phase == 2'd0;
   assign check = (state == WINDOW) ? (words > 7'(LOCK_WORDS) && words < 7'(EYE_END))
                                    : (state == ROUND) && words != '0 && words < 7'(ALIGN_END);
-  assign window_end = (state == WINDOW) && words == 7'(EYE_END) && phase == 2'd0;
-  assign slip = (state == ROUND) && words == 7'(ALIGN_END) && phase == 2'd0;
+
+  // The window and slip steps go to every lane, so they are registered. Each
+  // is a pulse at phase 0, and the cycle before it is known from the state,
+  // the word count and the phase, because a window or round is entered at
+  // phase 3 only and left at phase 0 only.
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) begin
+      window_start <= 1'b0;
+      window_end <= 1'b0;
+      slip <= 1'b0;
+    end else begin
+      window_start <= phase == 2'd3
+                      && (((state == SETTLE_EYE || state == SETTLE_ALIGN) && wait_count == 4'(SETTLE))
+                          || ((state == WINDOW || state == ROUND) && words == '1));
+      window_end <= (state == WINDOW) && words == 7'(EYE_END - 1) && phase == 2'd3;
+      slip <= (state == ROUND) && words == 7'(ALIGN_END - 1) && phase == 2'd3;
+    end
+  end
 
   assign sweep_start = (state == LOAD) && wait_count == '0;
   assign sweep = (state == SETTLE_EYE) || (state == WINDOW) || (state == STEP) || (state == MOVE);
@@ -162,4 +177,16 @@ module link_train #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // the registered steps must equal their decodes
+  always @(posedge link_clk) begin
+    if (!link_rst && window_start != ((state == WINDOW || state == ROUND) && words == '0 && phase == 2'd0))
+      $error("link_train: window_start differs from its decode");
+    if (!link_rst && window_end != ((state == WINDOW) && words == 7'(EYE_END) && phase == 2'd0))
+      $error("link_train: window_end differs from its decode");
+    if (!link_rst && slip != ((state == ROUND) && words == 7'(ALIGN_END) && phase == 2'd0))
+      $error("link_train: slip differs from its decode");
+  end
+`endif
 endmodule
