@@ -80,18 +80,59 @@ module accumulator_bank #(
       end
     end
 
+  // Each half repeats the clear count on its own registers, and each block
+  // column has its own clear flag for the data, shared by the two halves, so
+  // that no single flop drives the inputs of every block. Every copy steps
+  // exactly as partial_clearing and clear_address do.
+  localparam int COLUMN_WIDTH = 36;
+  localparam int COLUMNS = 288 / COLUMN_WIDTH;
+
+  logic [COLUMNS-1:0] column_clearing;
+  logic [287:0] write_data;
+
+  always_ff @(posedge dp_clk or posedge dp_rst)
+    if (dp_rst)
+      column_clearing <= '1;
+    else
+      column_clearing <= column_clearing & {COLUMNS{clear_address != 9'd511}};
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
+    assign write_data[COLUMN_WIDTH*c +: COLUMN_WIDTH] =
+      column_clearing[c] ? '0 : partial_write_word[COLUMN_WIDTH*c +: COLUMN_WIDTH];
+  end
+
   for (genvar h = 0; h < 2; h++) begin : gen_half
     logic owned;
+    logic clearing;
+    logic [8:0] clearing_address;
+
     assign owned = engine_half == h[0];
+
+    always_ff @(posedge dp_clk or posedge dp_rst)
+      if (dp_rst) begin
+        clearing <= 1'b1;
+        clearing_address <= '0;
+      end else if (clearing) begin
+        clearing_address <= clearing_address + 9'd1;
+        if (clearing_address == 9'd511) clearing <= 1'b0;
+      end
 
     engine_block_ram #(.WIDTH(288), .DEPTH_LOG2(9)) half_memory (
       .clk(dp_clk),
-      .write_enable(partial_clearing || (partial_write_valid && owned)),
-      .write_address(partial_clearing ? clear_address : partial_write_address),
-      .write_data(partial_clearing ? 288'd0 : partial_write_word),
+      .write_enable(clearing || (partial_write_valid && owned)),
+      .write_address(clearing ? clearing_address : partial_write_address),
+      .write_data,
       .read_address(owned ? partial_read_address : partial_address),
       .read_data(half_q[h])
     );
+
+`ifndef SYNTHESIS
+    always_ff @(posedge dp_clk)
+      if (clearing != partial_clearing || column_clearing != {COLUMNS{partial_clearing}}
+          || clearing_address != clear_address)
+        $error("partial half %0d clear copy %b %b at %0d differs from %b at %0d", h, clearing,
+               column_clearing, clearing_address, partial_clearing, clear_address);
+`endif
   end
 
   always_ff @(posedge dp_clk) begin

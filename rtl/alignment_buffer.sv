@@ -96,18 +96,19 @@ module alignment_buffer (
   logic [3:0] next_symbol;
   logic [16:0] early_limit;
   logic [16:0] late_limit;
+  logic [15:0] step_since;
+  logic [15:0] skip_since;
   logic early;
   logic late;
 
-  // the limits come from settings, so they are registered
+  // frame limits
+  logic overrun;
+  logic elements_full;
+  logic accepting;
+
   always_ff @(posedge dp_clk) begin
     expected_elements <= {n_rb, 5'd0} + {1'b0, n_rb, 4'd0};
-    early_limit <= {1'b0, symbol_period} - {1'b0, watch_window};
-    late_limit <= {1'b0, symbol_period} + {1'b0, watch_window};
   end
-
-  assign early = watching && !early_limit[16] && ({1'b0, since_header} < early_limit);
-  assign late = watching && ({1'b0, since_header} > late_limit);
 
   // up to two events a cycle: one from the frame, one from the watchdog
   logic frame_push;
@@ -121,9 +122,10 @@ module alignment_buffer (
   assign lone_end = take && kind == WORD_END_BAD && state == IDLE && watching;
   assign header_now = take && kind == WORD_HEADER;
 
+  // an element is stored only while accepting, which excludes a cut
   logic cut;
-  assign cut = (state == FRAME) && !(take && kind != WORD_ELEMENT)
-               && (stall_count >= stall_limit || frame_count >= frame_timeout);
+  assign cut = overrun && !(take && kind != WORD_ELEMENT);
+  assign write_enable = take && kind == WORD_ELEMENT && accepting;
 
   always_comb begin
     frame_push = 1'b0;
@@ -131,7 +133,6 @@ module alignment_buffer (
     frame_push_slot = frame_slot;
     frame_push_symbol = frame_symbol;
     missing_push = 1'b0;
-    write_enable = 1'b0;
 
     if (cut) begin
       frame_push = 1'b1;
@@ -140,9 +141,7 @@ module alignment_buffer (
         WORD_HEADER: begin
           frame_push = (state == FRAME);
         end
-        WORD_ELEMENT: begin
-          write_enable = (state == FRAME) && (elements != 11'(SYMBOL_ELEMENTS));
-        end
+        WORD_ELEMENT: ;
         WORD_END_GOOD: begin
           frame_push = (state == FRAME);
           if (elements == expected_elements) frame_push_kind = FRAME_GOOD;
@@ -158,78 +157,191 @@ module alignment_buffer (
     missing_push = (late && !lone_end) || (header_now && early);
   end
 
+  // counts and state
+  state_t state_next;
+  logic [10:0] elements_next;
+  logic [15:0] stall_next;
+  logic [15:0] frame_count_next;
+  logic watching_next;
+  logic [15:0] since_header_next;
+  logic [15:0] stall_count_step;
+  logic [15:0] frame_count_step;
+
+  assign stall_count_step = stall_count + 1'b1;
+  assign frame_count_step = frame_count + 1'b1;
+
+  always_comb begin
+    state_next = state;
+    elements_next = elements;
+    stall_next = stall_count;
+    frame_count_next = frame_count;
+    watching_next = watching;
+    since_header_next = step_since;
+
+    if (state == FRAME) begin
+      stall_next = stall_count_step;
+      frame_count_next = frame_count_step;
+    end
+
+    if (write_enable) begin
+      elements_next = elements + 1'b1;
+      stall_next = '0;
+    end
+
+    if (cut) begin
+      state_next = DISCARD;
+    end else if (take) begin
+      case (kind)
+        WORD_HEADER: begin
+          if (early) begin
+            state_next = DISCARD;
+          end else begin
+            state_next = FRAME;
+            elements_next = '0;
+            stall_next = '0;
+            frame_count_next = '0;
+          end
+          if (link_locked) begin
+            watching_next = 1'b1;
+            since_header_next = 16'd1;
+          end
+        end
+        WORD_ELEMENT: ;
+        default: begin
+          state_next = IDLE;
+          if (lone_end) since_header_next = 16'd1;
+        end
+      endcase
+    end
+
+    if (missing_push && !header_now) since_header_next = skip_since;
+    if (!link_locked) watching_next = 1'b0;
+  end
+
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       state <= IDLE;
-      frame_slot <= '0;
-      frame_symbol <= '0;
-      write_slot <= 2'd2;
-      write_address <= '0;
       elements <= '0;
       stall_count <= '0;
       frame_count <= '0;
       watching <= 1'b0;
       since_header <= '0;
+    end else begin
+      state <= state_next;
+      elements <= elements_next;
+      stall_count <= stall_next;
+      frame_count <= frame_count_next;
+      watching <= watching_next;
+      since_header <= since_header_next;
+    end
+  end
+
+  // The limits are compared a cycle ahead, on every value the counts can take
+  // next, and the two values since_header can step to are held in step_since
+  // and skip_since, so that the decisions behind write_address and the store
+  // start from registers. A settings write therefore reaches these compares
+  // one cycle after it reaches the ports.
+  logic restart;
+  logic skip;
+  logic accept;
+  logic stay;
+
+  assign restart = (header_now && link_locked) || lone_end;
+  assign skip = missing_push && !header_now;
+  assign accept = header_now && !early;
+  assign stay = state == FRAME && !overrun && !(take && kind != WORD_ELEMENT);
+
+  always_ff @(posedge dp_clk) begin
+    early_limit <= {1'b0, symbol_period} - {1'b0, watch_window};
+    late_limit <= {1'b0, symbol_period} + {1'b0, watch_window};
+    skip_since <= since_header_next - (symbol_period - 16'd1);
+  end
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) step_since <= 16'd1;
+    else step_since <= (since_header_next != '1) ? since_header_next + 1'b1 : since_header_next;
+  end
+
+  logic early_next;
+  logic late_next;
+  logic overrun_next;
+  logic elements_full_next;
+
+  always_comb begin
+    if (restart) begin
+      early_next = 17'd1 < early_limit;
+      late_next = 17'd1 > late_limit;
+    end else if (skip) begin
+      early_next = {1'b0, skip_since} < early_limit;
+      late_next = {1'b0, skip_since} > late_limit;
+    end else begin
+      early_next = {1'b0, step_since} < early_limit;
+      late_next = {1'b0, step_since} > late_limit;
+    end
+    early_next = early_next && watching_next && !early_limit[16];
+    late_next = late_next && watching_next;
+
+    if (accept)
+      overrun_next = stall_limit == '0 || frame_timeout == '0;
+    else if (write_enable)
+      overrun_next = stall_limit == '0 || frame_count_step >= frame_timeout;
+    else
+      overrun_next = stay && (stall_count_step >= stall_limit || frame_count_step >= frame_timeout);
+
+    if (accept) elements_full_next = 1'b0;
+    else if (write_enable) elements_full_next = elements == 11'(SYMBOL_ELEMENTS - 1);
+    else elements_full_next = elements_full;
+  end
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      early <= 1'b0;
+      late <= 1'b0;
+      overrun <= 1'b0;
+      elements_full <= 1'b0;
+      accepting <= 1'b0;
+    end else begin
+      early <= early_next;
+      late <= late_next;
+      overrun <= overrun_next;
+      elements_full <= elements_full_next;
+      accepting <= state_next == FRAME && !overrun_next && !elements_full_next;
+    end
+  end
+
+  // Slots and addresses. The two successors are kept apart, because shared,
+  // synthesis puts the operand mux ahead of one incrementer.
+  (* keep *) logic [19:0] header_following;
+  (* keep *) logic [19:0] next_following;
+
+  assign header_following = following(header_slot, header_symbol);
+  assign next_following = following(next_slot, next_symbol);
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      frame_slot <= '0;
+      frame_symbol <= '0;
+      write_slot <= 2'd2;
+      write_address <= '0;
       next_slot <= '0;
       next_symbol <= '0;
     end else begin
-      if (state == FRAME) begin
-        stall_count <= stall_count + 1'b1;
-        frame_count <= frame_count + 1'b1;
-      end
-      if (since_header != '1) since_header <= since_header + 1'b1;
+      if (write_enable) write_address <= write_address + 1'b1;
 
-      if (write_enable) begin
-        write_address <= write_address + 1'b1;
-        elements <= elements + 1'b1;
-        stall_count <= '0;
-      end
-
-      if (cut) begin
-        state <= DISCARD;
-      end else if (take) begin
-        case (kind)
-          WORD_HEADER: begin
-            if (early) begin
-              state <= DISCARD;
-            end else begin
-              state <= FRAME;
-              frame_slot <= header_slot;
-              frame_symbol <= header_symbol;
-              write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 1'b1;
-              case (write_slot)
-                2'd0: write_address <= 13'(SYMBOL_ELEMENTS);
-                2'd1: write_address <= 13'(2 * SYMBOL_ELEMENTS);
-                default: write_address <= '0;
-              endcase
-              elements <= '0;
-              stall_count <= '0;
-              frame_count <= '0;
-            end
-            // an early header restarts the watchdog on its own time as well
-            if (link_locked) begin
-              watching <= 1'b1;
-              since_header <= 16'd1;
-              {next_slot, next_symbol} <= following(header_slot, header_symbol);
-            end
-          end
-          WORD_ELEMENT: ;
-          default: begin
-            state <= IDLE;
-            if (lone_end) begin
-              since_header <= 16'd1;
-              {next_slot, next_symbol} <= following(next_slot, next_symbol);
-            end
-          end
+      if (accept) begin
+        frame_slot <= header_slot;
+        frame_symbol <= header_symbol;
+        write_slot <= (write_slot == 2'd2) ? 2'd0 : write_slot + 1'b1;
+        case (write_slot)
+          2'd0: write_address <= 13'(SYMBOL_ELEMENTS);
+          2'd1: write_address <= 13'(2 * SYMBOL_ELEMENTS);
+          default: write_address <= '0;
         endcase
       end
 
-      if (missing_push && !header_now) begin
-        since_header <= since_header + 16'd1 - symbol_period;
-        {next_slot, next_symbol} <= following(next_slot, next_symbol);
-      end
-
-      if (!link_locked) watching <= 1'b0;
+      // an early header restarts the watchdog on its own time as well
+      if (header_now && link_locked) {next_slot, next_symbol} <= header_following;
+      if (lone_end || skip) {next_slot, next_symbol} <= next_following;
     end
   end
 
@@ -316,6 +428,42 @@ module alignment_buffer (
   end
 
 `ifndef SYNTHESIS
+  // the flags against the comparisons they replace, on limits one cycle older
+  logic [16:0] early_limit_copy;
+  logic [16:0] late_limit_copy;
+  logic [15:0] symbol_period_copy;
+  logic [15:0] stall_limit_copy;
+  logic [15:0] frame_timeout_copy;
+
+  always_ff @(posedge dp_clk) begin
+    early_limit_copy <= early_limit;
+    late_limit_copy <= late_limit;
+    symbol_period_copy <= symbol_period;
+    stall_limit_copy <= stall_limit;
+    frame_timeout_copy <= frame_timeout;
+  end
+
+  always @(posedge dp_clk) begin
+    if (frame_ready) begin
+      assert (early == (watching && !early_limit_copy[16] && ({1'b0, since_header} < early_limit_copy)))
+      else $error("alignment_buffer: early flag %0d, since_header %0d", early, since_header);
+      assert (late == (watching && ({1'b0, since_header} > late_limit_copy)))
+      else $error("alignment_buffer: late flag %0d, since_header %0d", late, since_header);
+      assert (step_since == ((since_header != '1) ? since_header + 1'b1 : since_header))
+      else $error("alignment_buffer: step_since %0d, since_header %0d", step_since, since_header);
+      assert (skip_since == since_header + 16'd1 - symbol_period_copy)
+      else $error("alignment_buffer: skip_since %0d, since_header %0d", skip_since, since_header);
+      assert (overrun == (state == FRAME
+                          && (stall_count >= stall_limit_copy || frame_count >= frame_timeout_copy)))
+      else $error("alignment_buffer: overrun flag %0d, stall %0d, frame %0d", overrun, stall_count,
+                  frame_count);
+      assert (elements_full == (elements == 11'(SYMBOL_ELEMENTS)))
+      else $error("alignment_buffer: elements_full flag %0d, elements %0d", elements_full, elements);
+      assert (accepting == (state == FRAME && !overrun && !elements_full))
+      else $error("alignment_buffer: accepting flag %0d, state %0d", accepting, state);
+    end
+  end
+
   always @(posedge dp_clk) begin
     if (frame_ready && state == FRAME && read_slot_valid)
       assert (read_slot != write_slot)
