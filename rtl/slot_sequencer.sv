@@ -322,11 +322,13 @@ module slot_sequencer
 
   logic pending_valid;
   logic [1:0] pending_page;
+  logic pending_bank;
   page_header_t pending_header;
   logic [10:0] pending_length;
 
   logic scan_valid;
   logic [1:0] scan_page;
+  logic scan_bank;
   page_header_t scan_header;
   logic [10:0] scan_length;
 
@@ -407,9 +409,9 @@ module slot_sequencer
   always_comb begin
     bank_in_use = '0;
     if (pending_valid)
-      bank_in_use[pending_header.bank] = 1'b1;
+      bank_in_use[pending_bank] = 1'b1;
     if (scan_valid)
-      bank_in_use[scan_header.bank] = 1'b1;
+      bank_in_use[scan_bank] = 1'b1;
     if (current_valid)
       bank_in_use[current_levels.bank] = 1'b1;
     if (detect_valid_page)
@@ -454,6 +456,11 @@ module slot_sequencer
   logic claim_now;
   logic [15:0] claim_slot;
   logic claim_use;
+  logic claim_taken;
+  logic [15:0] claim_taken_slot;
+  logic claim_taken_use;
+  logic claim_load;
+  logic claim_drop;
 
   logic late_event_pending;
   logic [15:0] late_event_slot;
@@ -503,11 +510,17 @@ module slot_sequencer
 
   logic commit_late;
   logic commit_accept;
+  logic commit_accepted;
+  logic commit_rejected_late;
   logic [2:0] final_reason;
   logic [7:0] final_status;
 
+  // a claim of the cycle before is still on its way into claimed_slot
   always_comb begin
-    commit_late = claimed_valid && !slot_before(claimed_slot, shadow.slot);
+    if (claim_taken)
+      commit_late = !slot_before(claim_taken_slot, shadow.slot);
+    else
+      commit_late = claimed_valid && !slot_before(claimed_slot, shadow.slot);
     final_reason = commit_reason;
     if (final_reason == 3'd0 && commit_late)
       final_reason = 3'd5;
@@ -527,6 +540,8 @@ module slot_sequencer
       commit_status_word <= '0;
       commit_id <= '0;
       allocated <= '0;
+      commit_accepted <= 1'b0;
+      commit_rejected_late <= 1'b0;
       last_accepted_valid <= 1'b0;
       last_accepted_slot <= '0;
       last_accepted_id <= '0;
@@ -536,6 +551,8 @@ module slot_sequencer
     end else begin
       commit_start <= 1'b0;
       commit_done <= 1'b0;
+      commit_accepted <= commit_accept;
+      commit_rejected_late <= commit_active && commit_finished && final_reason == 3'd5;
       if (late_event_taken)
         late_event_pending <= 1'b0;
 
@@ -563,16 +580,20 @@ module slot_sequencer
         commit_done <= 1'b1;
         commit_status <= final_status;
         commit_status_word <= {shadow.slot, commit_id[7:0], final_status};
-        if (final_reason == 3'd0) begin
-          last_accepted_valid <= 1'b1;
-          last_accepted_slot <= shadow.slot;
-          last_accepted_id <= commit_id;
-        end
-        if (final_reason == 3'd5) begin
-          late_event_pending <= 1'b1;
-          late_event_slot <= shadow.slot;
-          late_event_id <= commit_id;
-        end
+      end
+
+      // The wide copies follow the registered outcome. The shadow and commit_id
+      // still hold then: a shadow write accepted after the sort lands two cycles
+      // later, and the register file sends no commit before the response.
+      if (commit_accepted) begin
+        last_accepted_valid <= 1'b1;
+        last_accepted_slot <= shadow.slot;
+        last_accepted_id <= commit_id;
+      end
+      if (commit_rejected_late) begin
+        late_event_pending <= 1'b1;
+        late_event_slot <= shadow.slot;
+        late_event_id <= commit_id;
       end
     end
   end
@@ -597,7 +618,27 @@ module slot_sequencer
   logic [LINKS-1:0] locked;
   logic [16:0] silence_limit;
 
-  assign silence_limit = {symbol_period, 1'b0};
+  // Limits derived from the settings are registered and take effect a cycle
+  // after a host write. The settings change only through the register file.
+  logic [15:0] period_last;
+  logic [15:0] period_before_last;
+  logic period_single;
+  logic period_zero;
+  logic [15:0] wait_limit_q;
+  logic [15:0] wait_limit_last;
+  logic wait_limit_zero;
+
+  always_ff @(posedge clk) begin
+    silence_limit <= {symbol_period, 1'b0};
+    period_last <= symbol_period - 16'd1;
+    period_before_last <= symbol_period - 16'd2;
+    period_single <= symbol_period == 16'd1;
+    period_zero <= symbol_period == 16'd0;
+    wait_limit_q <= wait_limit;
+    wait_limit_last <= wait_limit - 16'd1;
+    wait_limit_zero <= wait_limit == 16'd0;
+  end
+
   assign target_next_slot = target_slot + 16'd1;
   assign target_after_next_slot = target_slot + 16'd2;
 
@@ -606,14 +647,16 @@ module slot_sequencer
   logic [LINKS-1:0][1:0] link_state_q;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       link_state_q <= '0;
-    else
+      locked <= '0;
+    end else begin
       link_state_q <= link_state;
+      for (int link = 0; link < LINKS; link++)
+        locked[link] <= link_state[link] == 2'd2;
+    end
 
   for (genvar link = 0; link < LINKS; link++) begin : links
-    assign locked[link] = link_state_q[link] == 2'd2;
-
     sequencer_link monitor (
       .clk,
       .rst,
@@ -663,6 +706,10 @@ module slot_sequencer
   logic first_seen;
   logic [15:0] wait_count;
   logic [15:0] since_start;
+  logic symbol_zero;
+  logic symbol_last;
+  logic wait_done;
+  logic period_passed;
 
   logic closing;
   close_t close_stage;
@@ -673,6 +720,7 @@ module slot_sequencer
 
   logic [15:0] timer_count;
   logic [3:0] timer_symbol;
+  logic timer_end;
   logic timer_tick;
 
   logic [LINKS-1:0] joiners;
@@ -683,8 +731,22 @@ module slot_sequencer
   logic has_page;
   logic link_go;
   logic go;
+  logic stop_condition;
+  logic stop_armed;
+  logic jump_armed;
   logic stop_slot;
   logic [15:0] previous_slot;
+  logic [15:0] following_slot;
+  logic restart_claim;
+  logic [15:0] expected_slot;
+  logic [15:0] expected_next_slot;
+  logic jump_found;
+  logic [15:0] jump_found_slot;
+  logic jump_found_next;
+  logic jump_seen;
+  logic [15:0] jump_slot;
+  logic jump_next;
+  logic jump_go;
   logic [1:0] idle_link;
   logic idle_found;
   logic [1:0] rejoin_link;
@@ -718,7 +780,7 @@ module slot_sequencer
   logic [LINKS-1:0] rejoin_event_taken;
 
   assign previous_slot = target_slot - 16'd1;
-  assign timer_tick = timer_symbol == 4'd13 && timer_count == symbol_period - 16'd1;
+  assign timer_tick = timer_symbol == 4'd13 && timer_end;
 
   // link conditions are registered; the hold after every symbol start covers the extra cycle
   logic link_go_q;
@@ -745,6 +807,8 @@ module slot_sequencer
       rejoin_found_q <= 1'b0;
       rejoin_slot_q <= '0;
       rejoin_ready <= '0;
+      stop_armed <= 1'b0;
+      jump_armed <= 1'b0;
     end else begin
       for (int link = 0; link < LINKS; link++)
         rejoin_ready[link] <= link_enable[link] && locked[link] && full_valid[link]
@@ -758,11 +822,14 @@ module slot_sequencer
       event_slot_q <= frame_event[idle_link].slot;
       rejoin_found_q <= rejoin_found;
       rejoin_slot_q <= rejoin_slot + 16'd1;
+      stop_armed <= stop_condition;
+      jump_armed <= symbol_zero && jump_seen && !closing && enable && !stop_condition;
     end
   end
 
-  // a claim waits while a commit decides, so the late check sees every claim
-  assign claim_block = commit_active && commit_finished;
+  // A claim waits while a commit decides, so the late check sees every claim.
+  // The sort finishes only for an active commit, so its done flag is enough.
+  assign claim_block = commit_finished;
 
   // The detector raises detect_busy a cycle after detect_start, and the flag
   // is registered here because the detector is placed apart, so three cycles
@@ -774,7 +841,7 @@ module slot_sequencer
   assign detector_free = !detect_busy_q && !detect_start && !detect_start_d && !detect_start_d2;
 
   always_comb begin
-    if (target_symbol != 4'd0)
+    if (!symbol_zero)
       candidates = active;
     else if (first_slot)
       candidates = link_enable & locked;
@@ -787,19 +854,20 @@ module slot_sequencer
     // only two frames later, so no engine reads a slot while it is written.
     for (int link = 0; link < LINKS; link++)
       now_slots[2*link +: 2] = now_valid[link] ? link_buffer[link] : link_written[link];
-    has_page = (target_symbol == 4'd0) ? scan_valid : current_valid;
+    has_page = symbol_zero ? scan_valid : current_valid;
 
     // symbol start rule, paced by the symbol period once no valid link is left in the slot
     if (valid_links != '0)
-      link_go = ((valid_links & ~completed) == '0) || (first_seen && wait_count >= wait_limit);
+      link_go = ((valid_links & ~completed) == '0) || (first_seen && wait_done);
     else
-      link_go = since_start >= symbol_period;
+      link_go = period_passed;
 
-    ready = !scan_pending && (!has_page || elements_idle)
-            && (target_symbol != 4'd0 || (!closing && enable && candidates != '0));
+    ready = !scan_pending && !claim_load && (!has_page || elements_idle)
+            && (!symbol_zero || (!closing && enable && candidates != '0));
     go = mode == RUN && hold == 2'd0 && link_go_q && ready_q && !claim_block;
-    stop_slot = mode == RUN && hold == 2'd0 && target_symbol == 4'd0 && !closing
-                && (candidates == '0 || !enable) && (detector_free || !enable || !started);
+    stop_condition = symbol_zero && !closing && (candidates == '0 || !enable)
+                     && (detector_free || !enable || !started);
+    stop_slot = mode == RUN && hold == 2'd0 && stop_armed;
 
     idle_found = 1'b0;
     idle_link = '0;
@@ -820,72 +888,58 @@ module slot_sequencer
     rejoin_slot = full_slot[rejoin_link];
   end
 
-  // slot jump: an active link announces symbol 0 of a slot past the one that comes next
-  logic [15:0] expected_slot;
-  logic jump_found;
-  logic [15:0] jump_found_slot;
-  logic jump_seen;
-  logic [15:0] jump_slot;
-  logic jump_go;
-
+  // Slot jump: an active link announces symbol 0 of a slot past the one that
+  // comes next. The slot expected next and the one after it are registers kept
+  // beside target_slot, so the link compares start at a flop.
   always_comb begin
-    expected_slot = (target_symbol == 4'd0) ? target_slot : target_next_slot;
     jump_found = 1'b0;
     jump_found_slot = frame_event[0].slot;
+    jump_found_next = 1'b0;
     for (int link = LINKS - 1; link >= 0; link--)
       if (frame_event[link].valid && frame_event[link].kind == FRAME_GOOD && frame_event[link].symbol == 4'd0
           && active[link] && slot_before(expected_slot, frame_event[link].slot)) begin
         jump_found = 1'b1;
         jump_found_slot = frame_event[link].slot;
+        jump_found_next = frame_event[link].slot == expected_next_slot;
       end
   end
 
   // The prepared symbol 0 is given up only after the slot before has closed,
-  // because the flush also empties the issue queues.
-  assign jump_go = mode == RUN && hold == 2'd0 && target_symbol == 4'd0 && jump_seen && !closing && enable
-                   && !claim_block && !go && !stop_slot;
+  // because the flush also empties the issue queues. A jump is never taken in
+  // the cycle of a symbol start or a stop.
+  assign jump_go = mode == RUN && hold == 2'd0 && jump_armed && !claim_block && !(link_go_q && ready_q);
 
-  // claim of a slot: its page goes to the scan and an older page is dropped
+  // Claim of a slot: its page goes to the scan and an older page is dropped.
+  // The claimed slot depends on registers only. In RUN a claim at symbol 0 is
+  // a jump and one at symbol 13 takes the slot after it.
   always_comb begin
     claim_now = 1'b0;
-    claim_slot = target_slot + 16'd1;
+    claim_slot = expected_slot;
     claim_use = 1'b1;
     case (mode)
       IDLE: begin
-        if (enable && idle_found_q && !claim_block) begin
-          claim_now = 1'b1;
-          claim_slot = event_slot_q;
-        end
+        claim_slot = event_slot_q;
+        claim_now = enable && idle_found_q && !claim_block;
       end
       RUN: begin
-        if (go && target_symbol == 4'd13) begin
-          claim_now = 1'b1;
-        end else if (jump_go) begin
-          claim_now = 1'b1;
+        if (symbol_zero) begin
           claim_slot = jump_slot;
           claim_use = 1'b0;
         end
+        claim_now = (go && symbol_last) || jump_go;
       end
       NO_LINK: begin
-        if (enable && !closing && !claim_block) begin
-          if (rejoin_found_q) begin
-            claim_now = 1'b1;
-            claim_slot = rejoin_slot_q;
-          end else if (timer_tick && detector_free) begin
-            claim_now = 1'b1;
-            claim_slot = slot_number + 16'd1;
-            claim_use = 1'b0;
-          end
+        if (!rejoin_found_q) begin
+          claim_slot = following_slot;
+          claim_use = 1'b0;
         end
+        claim_now = enable && !closing && !claim_block && (rejoin_found_q || (timer_tick && detector_free));
       end
       default: ;
     endcase
   end
 
   // the page of a claimed slot is looked up in the cycle after the claim
-  logic claim_taken;
-  logic [15:0] claim_taken_slot;
-  logic claim_taken_use;
   logic claim_takes;
   logic claim_drops;
   assign claim_takes = claim_taken && claim_taken_use && pending_valid && pending_header.slot == claim_taken_slot;
@@ -900,22 +954,33 @@ module slot_sequencer
       hold <= '0;
       first_seen <= 1'b0;
       wait_count <= '0;
+      wait_done <= 1'b0;
       since_start <= '0;
+      period_passed <= 1'b0;
       target_slot <= '0;
       target_symbol <= '0;
+      symbol_zero <= 1'b1;
+      symbol_last <= 1'b0;
+      expected_slot <= '0;
+      expected_next_slot <= 16'd1;
       slot_number <= '0;
+      following_slot <= 16'd1;
       active <= '0;
       claimed_valid <= 1'b0;
       claimed_slot <= '0;
       claim_taken <= 1'b0;
       claim_taken_slot <= '0;
       claim_taken_use <= 1'b0;
+      claim_load <= 1'b0;
+      claim_drop <= 1'b0;
       pending_valid <= 1'b0;
       pending_page <= '0;
+      pending_bank <= 1'b0;
       pending_header <= '0;
       pending_length <= '0;
       scan_valid <= 1'b0;
       scan_page <= '0;
+      scan_bank <= 1'b0;
       scan_header <= '0;
       scan_length <= '0;
       current_valid <= 1'b0;
@@ -932,6 +997,7 @@ module slot_sequencer
       done_seen <= '0;
       timer_count <= '0;
       timer_symbol <= '0;
+      timer_end <= 1'b0;
       started_slot <= 1'b0;
       started_request <= 1'b0;
       started_symbol <= '0;
@@ -961,6 +1027,7 @@ module slot_sequencer
       skip_event_id <= '0;
       jump_seen <= 1'b0;
       jump_slot <= '0;
+      jump_next <= 1'b0;
       lost_event_pending <= '0;
       rejoin_event_pending <= '0;
       link_losses <= '0;
@@ -974,15 +1041,21 @@ module slot_sequencer
 
       if (hold != 2'd0)
         hold <= hold - 2'd1;
+      timer_end <= timer_count == period_last;
+      // the limit flags are kept a cycle ahead of the counts, against registered limits
       if (since_start != '1)
         since_start <= since_start + 16'd1;
+      period_passed <= since_start == '1 || period_zero || since_start >= period_last;
 
       // wait limit counted from the first valid link that completed the symbol
+      wait_done <= wait_count >= wait_limit_q;
       if (hold == 2'd0) begin
         if (now_valid != '0)
           first_seen <= 1'b1;
-        if (first_seen && wait_count != '1)
+        if (first_seen && wait_count != '1) begin
           wait_count <= wait_count + 16'd1;
+          wait_done <= wait_limit_zero || wait_count >= wait_limit_last;
+        end
       end
 
       if (drop_event_taken)
@@ -993,11 +1066,14 @@ module slot_sequencer
       rejoin_event_pending <= rejoin_event_pending & ~rejoin_event_taken;
 
       // the first slot announced past the expected one, until it is taken or the links go on
-      if (mode != RUN || jump_go || (go && target_symbol == 4'd0)) begin
+      // jump_slot is used only while jump_seen, so it follows the links until then
+      if (mode != RUN || jump_go || (go && symbol_zero))
         jump_seen <= 1'b0;
-      end else if (jump_found && !jump_seen) begin
+      else if (jump_found)
         jump_seen <= 1'b1;
+      if (!jump_seen) begin
         jump_slot <= jump_found_slot;
+        jump_next <= jump_found_next;
       end
 
       for (int link = 0; link < LINKS; link++)
@@ -1007,9 +1083,13 @@ module slot_sequencer
           lost_event_pending[link] <= 1'b1;
         end
 
+      // page flags at once, the header a cycle later off the registered accept
       if (commit_accept) begin
         pending_valid <= 1'b1;
         pending_page <= allocated;
+        pending_bank <= shadow.bank;
+      end
+      if (commit_accepted) begin
         pending_header <= shadow;
         pending_header.page_id <= commit_id;
         pending_length <= commit_length;
@@ -1018,39 +1098,49 @@ module slot_sequencer
       claim_taken <= claim_now;
       claim_taken_slot <= claim_slot;
       claim_taken_use <= claim_use;
-      if (claim_now) begin
+      if (claim_taken) begin
         claimed_valid <= 1'b1;
-        claimed_slot <= claim_slot;
+        claimed_slot <= claim_taken_slot;
       end
+
+      // The flags of a claimed page change in the cycle after the claim and the
+      // header and scan request one cycle later. The hold after the claim keeps
+      // every symbol start, drop and jump out of that cycle.
+      claim_load <= claim_takes;
+      claim_drop <= claim_drops;
       if (claim_taken) begin
         scan_valid <= claim_takes;
         if (claim_takes) begin
           pending_valid <= 1'b0;
           scan_page <= pending_page;
-          scan_header <= pending_header;
-          scan_length <= pending_length;
-          scan_pending <= 1'b1;
-          scan_request_page <= pending_page;
-          scan_request_length <= pending_length;
-          scan_request_symbol <= 4'd0;
-          scan_request_entry <= pending_header.symbols[0];
-          scan_request_guard <= pending_header.guard;
-          scan_request_bank <= pending_header.bank;
+          scan_bank <= pending_bank;
         end
-        if (claim_drops) begin
+        if (claim_drops)
           pending_valid <= 1'b0;
-          drop_event_pending <= 1'b1;
-          drop_event_slot <= pending_header.slot;
-          drop_event_id <= pending_header.page_id;
-        end
+      end
+      if (claim_load) begin
+        scan_header <= pending_header;
+        scan_length <= pending_length;
+        scan_pending <= 1'b1;
+        scan_request_page <= pending_page;
+        scan_request_length <= pending_length;
+        scan_request_symbol <= 4'd0;
+        scan_request_entry <= pending_header.symbols[0];
+        scan_request_guard <= pending_header.guard;
+        scan_request_bank <= pending_header.bank;
+      end
+      if (claim_drop) begin
+        drop_event_pending <= 1'b1;
+        drop_event_slot <= pending_header.slot;
+        drop_event_id <= pending_header.page_id;
       end
 
-      if (scan_pending && !scanner_busy && !claim_takes)
+      if (scan_pending && !scanner_busy && !claim_load)
         scan_pending <= 1'b0;
 
       // the wide loads of a symbol start follow one cycle later, inside the hold
-      started_slot <= go && target_symbol == 4'd0;
-      started_request <= go && has_page && target_symbol != 4'd13;
+      started_slot <= go && symbol_zero;
+      started_request <= go && has_page && !symbol_last;
       started_symbol <= target_symbol + 4'd1;
       if (started_slot) begin
         current_valid <= scan_valid;
@@ -1107,10 +1197,15 @@ module slot_sequencer
             mode <= RUN;
             first_slot <= 1'b1;
             target_slot <= claim_slot;
+            expected_slot <= claim_slot;
+            expected_next_slot <= claim_slot + 16'd1;
             target_symbol <= 4'd0;
+            symbol_zero <= 1'b1;
+            symbol_last <= 1'b0;
             hold <= 2'd2;
             first_seen <= 1'b0;
             wait_count <= '0;
+            wait_done <= wait_limit_zero;
           end
         end
 
@@ -1120,9 +1215,11 @@ module slot_sequencer
             hold <= 2'd2;
             first_seen <= 1'b0;
             wait_count <= '0;
+            wait_done <= wait_limit_zero;
             since_start <= '0;
+            period_passed <= period_zero;
 
-            if (target_symbol == 4'd0) begin
+            if (symbol_zero) begin
               for (int link = 0; link < LINKS; link++)
                 if (candidates[link] && !active[link] && !first_slot) begin
                   rejoin_event_pending[link] <= 1'b1;
@@ -1131,20 +1228,27 @@ module slot_sequencer
                 end
               active <= candidates & ~lost;
               slot_number <= target_slot;
+              following_slot <= expected_next_slot;
+              expected_slot <= expected_next_slot;
+              expected_next_slot <= expected_next_slot + 16'd1;
               started <= 1'b1;
               first_slot <= 1'b0;
             end
 
-            if (target_symbol == 4'd13) begin
+            if (symbol_last) begin
               closing <= 1'b1;
               close_stage <= CLOSE_ISSUE;
               closing_slot <= target_slot;
               closing_mask <= now_valid;
               closing_page <= has_page;
-              target_slot <= target_slot + 16'd1;
+              target_slot <= claim_slot;
               target_symbol <= 4'd0;
+              symbol_zero <= 1'b1;
+              symbol_last <= 1'b0;
             end else begin
               target_symbol <= target_symbol + 4'd1;
+              symbol_zero <= 1'b0;
+              symbol_last <= target_symbol == 4'd12;
             end
           end else if (stop_slot) begin
             // the slot cannot start: report it without links, or stop while processing is disabled
@@ -1157,11 +1261,13 @@ module slot_sequencer
             scan_pending <= 1'b0;
             timer_count <= '0;
             timer_symbol <= '0;
+            timer_end <= period_single;
             if (!enable || !started) begin
               mode <= IDLE;
             end else begin
               mode <= NO_LINK;
               slot_number <= target_slot;
+              following_slot <= expected_next_slot;
               detect_start <= 1'b1;
               detect_slot <= target_slot;
               detect_valid <= '0;
@@ -1178,10 +1284,13 @@ module slot_sequencer
             end
             scan_valid <= 1'b0;
             scan_pending <= 1'b0;
-            target_slot <= jump_slot;
+            target_slot <= claim_slot;
+            expected_slot <= claim_slot;
+            expected_next_slot <= claim_slot + 16'd1;
             hold <= 2'd2;
             first_seen <= 1'b0;
             wait_count <= '0;
+            wait_done <= wait_limit_zero;
           end
         end
 
@@ -1189,22 +1298,30 @@ module slot_sequencer
           if (!enable) begin
             mode <= IDLE;
           end else if (!closing && !claim_block && !(timer_tick && !detector_free)) begin
-            if (timer_count == symbol_period - 16'd1) begin
+            if (timer_end) begin
               timer_count <= '0;
+              timer_end <= period_single;
               timer_symbol <= (timer_symbol == 4'd13) ? 4'd0 : timer_symbol + 4'd1;
             end else begin
               timer_count <= timer_count + 16'd1;
+              timer_end <= timer_count == period_before_last;
             end
             if (claim_now && claim_use) begin
               mode <= RUN;
               first_slot <= 1'b0;
               target_slot <= claim_slot;
+              expected_slot <= claim_slot;
+              expected_next_slot <= claim_slot + 16'd1;
               target_symbol <= 4'd0;
+              symbol_zero <= 1'b1;
+              symbol_last <= 1'b0;
               hold <= 2'd2;
               first_seen <= 1'b0;
               wait_count <= '0;
+              wait_done <= wait_limit_zero;
             end else if (claim_now) begin
               slot_number <= claim_slot;
+              following_slot <= following_slot + 16'd1;
               detect_start <= 1'b1;
               detect_slot <= claim_slot;
               detect_valid <= '0;
@@ -1220,11 +1337,15 @@ module slot_sequencer
     end
   end
 
-  assign link_advance = (go && target_symbol == 4'd13) || (jump_go && jump_slot == target_next_slot);
-  assign link_restart_slot = (claim_now && claim_use && mode != RUN) || (jump_go && jump_slot != target_next_slot);
+  // jump_next stands for jump_slot == target_next_slot at the jump, and the
+  // timer's claims are left out of the restart, because they never use a page
+  assign restart_claim = (mode == IDLE && enable && idle_found_q && !claim_block)
+                         || (mode == NO_LINK && enable && !closing && !claim_block && rejoin_found_q);
+  assign link_advance = (go && symbol_last) || (jump_go && jump_next);
+  assign link_restart_slot = restart_claim || (jump_go && !jump_next);
   assign mark_invalid = go ? (valid_links & ~completed) : '0;
   assign symbol_start_request = go && has_page;
-  assign slot_start_request = symbol_start_request && target_symbol == 4'd0;
+  assign slot_start_request = symbol_start_request && symbol_zero;
   assign slot_end_request = closing && closing_page && close_stage == CLOSE_ISSUE && drained;
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -1234,6 +1355,116 @@ module slot_sequencer
   end
   assign active_set = active;
   assign slot_valid = active & ~invalid;
+
+`ifndef SYNTHESIS
+  // registered copies against the values they stand for
+  logic [15:0] period_seen [2];
+  logic [15:0] wait_limit_seen [2];
+  page_header_t shadow_seen;
+  logic [15:0] commit_id_seen;
+  logic claimed_valid_seen;
+  logic [15:0] claimed_slot_seen;
+
+  always_ff @(posedge clk) begin
+    period_seen[0] <= symbol_period;
+    period_seen[1] <= period_seen[0];
+    wait_limit_seen[0] <= wait_limit;
+    wait_limit_seen[1] <= wait_limit_seen[0];
+    shadow_seen <= shadow;
+    commit_id_seen <= commit_id;
+  end
+
+  logic checking;
+  logic [15:0] claim_slot_reference;
+  logic claim_use_reference;
+
+  always_comb begin
+    claim_slot_reference = slot_number + 16'd1;
+    claim_use_reference = 1'b0;
+    case (mode)
+      IDLE: begin
+        claim_slot_reference = event_slot_q;
+        claim_use_reference = 1'b1;
+      end
+      RUN: begin
+        claim_slot_reference = jump_go ? jump_slot : target_slot + 16'd1;
+        claim_use_reference = !jump_go;
+      end
+      default: if (rejoin_found_q) begin
+        claim_slot_reference = rejoin_slot_q;
+        claim_use_reference = 1'b1;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      checking <= 1'b0;
+      claimed_valid_seen <= 1'b0;
+      claimed_slot_seen <= '0;
+    end else begin
+      checking <= 1'b1;
+      if (claim_now) begin
+        claimed_valid_seen <= 1'b1;
+        claimed_slot_seen <= claim_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (expected_slot == ((target_symbol == 4'd0) ? target_slot : target_next_slot))
+        else $error("expected_slot %0d for slot %0d symbol %0d", expected_slot, target_slot, target_symbol);
+      assert (expected_next_slot == expected_slot + 16'd1)
+        else $error("expected_next_slot %0d after %0d", expected_next_slot, expected_slot);
+      assert (following_slot == slot_number + 16'd1)
+        else $error("following_slot %0d after %0d", following_slot, slot_number);
+      assert (!jump_seen || jump_next == (jump_slot == expected_next_slot))
+        else $error("jump_next %b for jump to %0d", jump_next, jump_slot);
+      assert (!jump_go || jump_next == (jump_slot == target_next_slot))
+        else $error("jump_next %b at the jump to %0d", jump_next, jump_slot);
+      assert (restart_claim == (claim_now && claim_use && mode != RUN))
+        else $error("restart_claim %b", restart_claim);
+      assert (!(claim_now && mode == RUN && !jump_go) || claim_slot == target_next_slot)
+        else $error("claim of slot %0d in slot %0d", claim_slot, target_slot);
+      assert (symbol_zero == (target_symbol == 4'd0) && symbol_last == (target_symbol == 4'd13))
+        else $error("symbol flags %b %b at symbol %0d", symbol_zero, symbol_last, target_symbol);
+      for (int link = 0; link < LINKS; link++)
+        assert (locked[link] == (link_state_q[link] == 2'd2))
+          else $error("link %0d locked %b in state %0d", link, locked[link], link_state_q[link]);
+      if (wait_limit == wait_limit_seen[0] && wait_limit == wait_limit_seen[1])
+        assert (wait_done == (wait_count >= wait_limit))
+          else $error("wait_done %b at count %0d", wait_done, wait_count);
+      if (symbol_period == period_seen[0] && symbol_period == period_seen[1]) begin
+        assert (period_passed == (since_start >= symbol_period))
+          else $error("period_passed %b at %0d", period_passed, since_start);
+        assert (timer_end == (timer_count == symbol_period - 16'd1))
+          else $error("timer_end %b at count %0d", timer_end, timer_count);
+        assert (silence_limit == {symbol_period, 1'b0})
+          else $error("silence_limit %0d", silence_limit);
+      end
+      assert ((claim_taken || claimed_valid) == claimed_valid_seen
+              && (!claimed_valid_seen || (claim_taken ? claim_taken_slot : claimed_slot) == claimed_slot_seen))
+        else $error("claimed slot %0d, claim taken %b %0d", claimed_slot, claim_taken, claim_taken_slot);
+      assert (!commit_accepted && !commit_rejected_late || (shadow == shadow_seen && commit_id == commit_id_seen))
+        else $error("shadow or commit id changed after the commit decision");
+      assert (!commit_valid || !(commit_accepted || commit_rejected_late))
+        else $error("commit request before the accepted commit was recorded");
+      assert (!claim_now || (claim_slot == claim_slot_reference && claim_use == claim_use_reference))
+        else $error("claim of slot %0d use %b in mode %0d", claim_slot, claim_use, mode);
+      assert (!(go && stop_slot) && !(go && jump_go) && !(stop_slot && jump_go))
+        else $error("symbol start, stop and jump together");
+      assert (!stop_slot || detector_free || !enable || !started)
+        else $error("slot stop while the detector is busy");
+      assert (!commit_finished || commit_active)
+        else $error("commit sort finished without an active commit");
+      assert (!claim_load || !(go || stop_slot || jump_go))
+        else $error("symbol start, stop or jump while a claimed page loads");
+      assert (!claim_drop || !stop_slot)
+        else $error("slot stop while a claimed page is dropped");
+    end
+  end
+`endif
 
   // update list build and the engine streams
 
