@@ -55,9 +55,16 @@ module link_receiver_ooc #(
     .fifo_ready (fifo_ready)
   );
 
+  // write reset from a local flop, as in link_receiver
+  logic fifo_rst;
+
+  always_ff @(posedge link_clk or posedge link_rst)
+    if (link_rst) fifo_rst <= 1'b1;
+    else fifo_rst <= 1'b0;
+
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(10), .WORDS_IN_HAND(3)) crossing (
     .wr_clk  (link_clk),
-    .wr_rst  (link_rst),
+    .wr_rst  (fifo_rst),
     .wr_valid(fifo_valid),
     .wr_data (fifo_data),
     .wr_ready(fifo_ready),
