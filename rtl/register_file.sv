@@ -70,8 +70,22 @@ module register_file
   // the response to a dp_clk reset must be out of the response FIFO before the reset empties it
   localparam int RESET_DELAY = 64;
 
-  typedef enum logic [2:0] {
+  // word numbers (address[6:2]) of the writable control registers
+  localparam int CONTROL_WORD = 2;
+  localparam int N_RB_WORD = 3;
+  localparam int SYMBOL_PERIOD_WORD = 4;
+  localparam int WATCH_WINDOW_WORD = 5;
+  localparam int STALL_LIMIT_WORD = 6;
+  localparam int FRAME_TIMEOUT_WORD = 7;
+  localparam int WAIT_LIMIT_WORD = 8;
+  localparam int LINK_ENABLE_WORD = 9;
+  localparam int LOSS_COUNT_WORD = 10;
+  localparam int DOMAIN_RESET_WORD = 11;
+  localparam int COMMIT_WORD = 12;
+
+  typedef enum logic [3:0] {
     IDLE,
+    LOOKUP,
     DECODE,
     WAIT_TABLE,
     WAIT_COMMIT,
@@ -89,90 +103,126 @@ module register_file
   logic [31:0] rdata;
   logic [6:0] reset_count;
   logic [3:0] reset_domains;
-  logic [1:0] block;
   logic [LINKS-1:0] reset_links;
 
   // address decode
-  logic is_control;
-  logic is_table;
-  logic is_block;
-  logic [1:0] space;
-  logic [9:0] index;
-  logic [1:0] block_index;
+  logic address_is_control;
+  logic address_is_table;
+  logic address_is_block;
+  logic [1:0] address_space;
+  logic [9:0] address_index;
+  logic [1:0] address_block;
 
   // the blocks decode their own 64 KB, alignment included
   always_comb begin
-    is_block = address[31:16] >= 16'h0004 && address[31:16] < 16'(4 + BLOCKS);
-    block_index = 2'(address[31:16] - 16'h0004);
+    address_is_block = address[31:16] >= 16'h0004 && address[31:16] < 16'(4 + BLOCKS);
+    address_block = 2'(address[31:16] - 16'h0004);
   end
 
   always_comb begin
-    is_control = 1'b0;
-    is_table = 1'b0;
-    space = 2'd0;
-    index = '0;
+    address_is_control = 1'b0;
+    address_is_table = 1'b0;
+    address_space = 2'd0;
+    address_index = '0;
     if (address[1:0] == 2'b00) begin
       if (address[31:7] == '0 && address[6:2] <= 5'd27)
-        is_control = 1'b1;
+        address_is_control = 1'b1;
       if (address[31:12] == 20'h00010 && address[11:2] < 10'd25) begin
-        is_table = 1'b1;
-        space = 2'd0;
-        index = {5'd0, address[6:2]};
+        address_is_table = 1'b1;
+        address_space = 2'd0;
+        address_index = {5'd0, address[6:2]};
       end
       if (address[31:12] == 20'h00011) begin
-        is_table = 1'b1;
-        space = 2'd1;
-        index = address[11:2];
+        address_is_table = 1'b1;
+        address_space = 2'd1;
+        address_index = address[11:2];
       end
       if (address[31:13] == 19'h00010 && address[11:2] < 10'd384) begin
-        is_table = 1'b1;
-        space = 2'd2;
-        index = {address[12], address[10:2]};
+        address_is_table = 1'b1;
+        address_space = 2'd2;
+        address_index = {address[12], address[10:2]};
       end
       if (address[31:13] == 19'h00018 && address[11] == 1'b0) begin
-        is_table = 1'b1;
-        space = 2'd3;
-        index = {address[12], address[10:2]};
+        address_is_table = 1'b1;
+        address_space = 2'd3;
+        address_index = {address[12], address[10:2]};
       end
     end
   end
 
   // control register reads
-  logic [31:0] control_rdata;
-  logic control_readable;
-  logic control_writable;
+  logic [31:0] address_rdata;
+  logic address_readable;
+  logic address_writable;
 
   always_comb begin
     logic [1:0] link;
     logic [1:0] shown_state;
     link = address[3:2];
     shown_state = active_set[link] ? 2'd3 : link_state[link];
-    control_rdata = '0;
-    control_readable = 1'b1;
-    control_writable = 1'b0;
+    address_rdata = '0;
+    address_readable = 1'b1;
+    address_writable = 1'b0;
     case (address[6:2])
-      5'h00: control_rdata = ID_VALUE;
-      5'h01: control_rdata = VERSION_VALUE;
-      5'h02: begin control_rdata = {31'd0, enable}; control_writable = 1'b1; end
-      5'h03: begin control_rdata = {26'd0, n_rb}; control_writable = 1'b1; end
-      5'h04: begin control_rdata = {16'd0, symbol_period}; control_writable = 1'b1; end
-      5'h05: begin control_rdata = {16'd0, watch_window}; control_writable = 1'b1; end
-      5'h06: begin control_rdata = {16'd0, stall_limit}; control_writable = 1'b1; end
-      5'h07: begin control_rdata = {16'd0, frame_timeout}; control_writable = 1'b1; end
-      5'h08: begin control_rdata = {16'd0, wait_limit}; control_writable = 1'b1; end
-      5'h09: begin control_rdata = {28'd0, link_enable}; control_writable = 1'b1; end
-      5'h0A: begin control_rdata = {24'd0, loss_count}; control_writable = 1'b1; end
-      5'h0B: control_writable = 1'b1;
-      5'h0C: control_writable = 1'b1;
-      5'h0D: control_rdata = commit_status_word;
-      5'h0E: control_rdata = {8'd0, slot_valid, active_set, slot_number};
-      5'h0F: control_rdata = results_discarded;
+      5'h00: address_rdata = ID_VALUE;
+      5'h01: address_rdata = VERSION_VALUE;
+      5'h02: begin address_rdata = {31'd0, enable}; address_writable = 1'b1; end
+      5'h03: begin address_rdata = {26'd0, n_rb}; address_writable = 1'b1; end
+      5'h04: begin address_rdata = {16'd0, symbol_period}; address_writable = 1'b1; end
+      5'h05: begin address_rdata = {16'd0, watch_window}; address_writable = 1'b1; end
+      5'h06: begin address_rdata = {16'd0, stall_limit}; address_writable = 1'b1; end
+      5'h07: begin address_rdata = {16'd0, frame_timeout}; address_writable = 1'b1; end
+      5'h08: begin address_rdata = {16'd0, wait_limit}; address_writable = 1'b1; end
+      5'h09: begin address_rdata = {28'd0, link_enable}; address_writable = 1'b1; end
+      5'h0A: begin address_rdata = {24'd0, loss_count}; address_writable = 1'b1; end
+      5'h0B: address_writable = 1'b1;
+      5'h0C: address_writable = 1'b1;
+      5'h0D: address_rdata = commit_status_word;
+      5'h0E: address_rdata = {8'd0, slot_valid, active_set, slot_number};
+      5'h0F: address_rdata = results_discarded;
       5'h10, 5'h11, 5'h12, 5'h13:
-        control_rdata = {link_rejoins[link], link_losses[link], 6'd0, shown_state};
-      5'h14, 5'h15, 5'h16, 5'h17: control_rdata = link_bad[link];
-      5'h18, 5'h19, 5'h1A, 5'h1B: control_rdata = link_missing[link];
-      default: control_readable = 1'b0;
+        address_rdata = {link_rejoins[link], link_losses[link], 6'd0, shown_state};
+      5'h14, 5'h15, 5'h16, 5'h17: address_rdata = link_bad[link];
+      5'h18, 5'h19, 5'h1A, 5'h1B: address_rdata = link_missing[link];
+      default: address_readable = 1'b0;
     endcase
+  end
+
+  logic n_rb_invalid;
+
+  assign n_rb_invalid = enable || wdata[5:0] == 6'd0 || wdata[5:0] > 6'd40 || wdata[31:6] != '0;
+
+  // registered decode
+  // LOOKUP loads these from the held address, so that DECODE and the enables
+  // of the settings start from flops. The live status words are therefore
+  // sampled a cycle before DECODE.
+  logic is_control;
+  logic is_table;
+  logic is_block;
+  logic [1:0] space;
+  logic [9:0] index;
+  logic [1:0] block;
+  logic [31:0] control_rdata;
+  logic control_readable;
+  logic control_writable;
+  logic [COMMIT_WORD:CONTROL_WORD] write_select;
+  logic n_rb_refused;
+
+  always_ff @(posedge clk) begin
+    if (state == LOOKUP) begin
+      is_control <= address_is_control;
+      is_table <= address_is_table;
+      is_block <= address_is_block;
+      space <= address_space;
+      index <= address_index;
+      block <= address_block;
+      control_rdata <= address_rdata;
+      control_readable <= address_readable;
+      control_writable <= address_writable;
+      for (int word = CONTROL_WORD; word <= COMMIT_WORD; word++)
+        write_select[word] <= write && address_is_control && address[6:2] == 5'(word);
+      n_rb_refused <= n_rb_invalid;
+    end
   end
 
   assign req_ready = state == IDLE;
@@ -207,7 +257,6 @@ module register_file
       flash_rst_req <= 1'b0;
       link_rst_req <= '0;
       block_valid <= '0;
-      block <= '0;
       table_valid <= 1'b0;
       table_write <= 1'b0;
       table_space <= '0;
@@ -233,17 +282,18 @@ module register_file
             write <= req_write;
             address <= req_address;
             wdata <= req_wdata;
-            state <= DECODE;
+            state <= LOOKUP;
           end
         end
+
+        LOOKUP: state <= DECODE;
 
         DECODE: begin
           status <= STATUS_OK;
           rdata <= '0;
           state <= RESPOND;
           if (is_block) begin
-            block <= block_index;
-            block_valid[block_index] <= 1'b1;
+            block_valid[block] <= 1'b1;
             state <= FORWARD;
           end else if (is_table) begin
             table_valid <= 1'b1;
@@ -258,32 +308,27 @@ module register_file
             rdata <= control_rdata;
           end else if (!control_writable) begin
             status <= STATUS_ADDRESS;
-          end else begin
-            case (address[6:2])
-              5'h02: enable <= wdata[0];
-              5'h03: begin
-                if (enable || wdata[5:0] == 6'd0 || wdata[5:0] > 6'd40 || wdata[31:6] != '0)
-                  status <= STATUS_REFUSED;
-                else
-                  n_rb <= wdata[5:0];
-              end
-              5'h04: symbol_period <= wdata[15:0];
-              5'h05: watch_window <= wdata[15:0];
-              5'h06: stall_limit <= wdata[15:0];
-              5'h07: frame_timeout <= wdata[15:0];
-              5'h08: wait_limit <= wdata[15:0];
-              5'h09: link_enable <= wdata[3:0];
-              5'h0A: loss_count <= wdata[7:0];
-              5'h0B: begin
-                reset_domains <= wdata[3:0];
-                reset_links <= wdata[7:4];
-              end
-              default: begin
-                commit_valid <= 1'b1;
-                commit_page_id <= wdata[15:0];
-                state <= WAIT_COMMIT;
-              end
-            endcase
+          end else if (write_select[N_RB_WORD] && n_rb_refused) begin
+            status <= STATUS_REFUSED;
+          end else if (write_select[COMMIT_WORD]) begin
+            commit_valid <= 1'b1;
+            commit_page_id <= wdata[15:0];
+            state <= WAIT_COMMIT;
+          end
+
+          // a write select is set only for a legal write of its register
+          if (write_select[CONTROL_WORD]) enable <= wdata[0];
+          if (write_select[N_RB_WORD] && !n_rb_refused) n_rb <= wdata[5:0];
+          if (write_select[SYMBOL_PERIOD_WORD]) symbol_period <= wdata[15:0];
+          if (write_select[WATCH_WINDOW_WORD]) watch_window <= wdata[15:0];
+          if (write_select[STALL_LIMIT_WORD]) stall_limit <= wdata[15:0];
+          if (write_select[FRAME_TIMEOUT_WORD]) frame_timeout <= wdata[15:0];
+          if (write_select[WAIT_LIMIT_WORD]) wait_limit <= wdata[15:0];
+          if (write_select[LINK_ENABLE_WORD]) link_enable <= wdata[3:0];
+          if (write_select[LOSS_COUNT_WORD]) loss_count <= wdata[7:0];
+          if (write_select[DOMAIN_RESET_WORD]) begin
+            reset_domains <= wdata[3:0];
+            reset_links <= wdata[7:4];
           end
         end
 
@@ -328,7 +373,7 @@ module register_file
           rsp_status <= status;
           rsp_rdata <= rdata;
           state <= IDLE;
-          if (write && is_control && address[6:2] == 5'h0B && status == STATUS_OK) begin
+          if (write_select[DOMAIN_RESET_WORD] && status == STATUS_OK) begin
             eth_rst_req <= reset_domains[1];
             mem_rst_req <= reset_domains[2];
             flash_rst_req <= reset_domains[3];
@@ -353,5 +398,34 @@ module register_file
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // the registered decode against the decode of the held address
+  logic [COMMIT_WORD:CONTROL_WORD] write_select_check;
+
+  always_comb
+    for (int word = CONTROL_WORD; word <= COMMIT_WORD; word++)
+      write_select_check[word] = write && address_is_control && address[6:2] == 5'(word);
+
+  always @(posedge clk) begin
+    if (state != IDLE && state != LOOKUP) begin
+      assert (is_block == address_is_block && block == address_block && is_table == address_is_table
+              && space == address_space && index == address_index)
+      else $error("register_file: decode held for %h: block %b %0d, table %b %0d %0d", address,
+                  is_block, block, is_table, space, index);
+      assert (is_control == address_is_control && control_readable == address_readable
+              && control_writable == address_writable && write_select == write_select_check)
+      else $error("register_file: decode held for %h: control %b %b %b, write select %b", address,
+                  is_control, control_readable, control_writable, write_select);
+    end
+    if (state == DECODE) begin
+      assert (n_rb_refused == n_rb_invalid)
+      else $error("register_file: n_rb_refused %b for %h", n_rb_refused, wdata);
+      assert (address[6:2] > 5'h0C || control_rdata == address_rdata)
+      else $error("register_file: control_rdata %h for %h, expected %h", control_rdata, address,
+                  address_rdata);
+    end
+  end
+`endif
 
 endmodule

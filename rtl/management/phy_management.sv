@@ -42,21 +42,44 @@ module phy_management
     if (PHY_RESET_CYCLES < 1)
       $fatal(1, "phy_management needs PHY_RESET_CYCLES of at least 1");
 
-  // request decode
-  logic accept;
-  logic command_write;
-  logic control_write;
-  logic mdio_busy;
-  logic phy_in_reset;
-  logic [4:0] unused_wdata;
+  // request and its decode
+  // The request is taken into flops with its decode and acted on a cycle
+  // later, so that the commands and the response start from flops beside the
+  // block rather than from the register file's address.
+  logic        accept;
+  logic        request_valid;
+  logic        request_write;
+  logic [26:0] request_wdata;
+  logic        request_command;
+  logic        request_status;
+  logic        request_control;
+  logic        command_write;
+  logic        control_write;
+  logic        mdio_busy;
+  logic        phy_in_reset;
+  logic [4:0]  unused_wdata;
 
   assign unused_wdata = reg_wdata[31:27];
 
-  assign reg_ready = !dp_rst && !reg_response_valid;
+  assign reg_ready = !dp_rst && !request_valid && !reg_response_valid;
   assign accept = reg_valid && reg_ready;
-  assign command_write = accept && reg_write && reg_address == MDIO_COMMAND
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) request_valid <= 1'b0;
+    else request_valid <= accept;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    request_write <= reg_write;
+    request_wdata <= reg_wdata[26:0];
+    request_command <= reg_address == MDIO_COMMAND;
+    request_status <= reg_address == MDIO_STATUS;
+    request_control <= reg_address == PHY_CONTROL;
+  end
+
+  assign command_write = request_valid && request_write && request_command
                          && !mdio_busy && !phy_in_reset;
-  assign control_write = accept && reg_write && reg_address == PHY_CONTROL;
+  assign control_write = request_valid && request_write && request_control;
 
   // PHY reset, control bits and delay taps
   // These keep their state through a dp_clk reset and start from their
@@ -69,31 +92,35 @@ module phy_management
 
   initial begin
     reset_count = RESET_BITS'(PHY_RESET_CYCLES);
+    pulse_running = 1'b1;
     reset_pending = 1'b0;
     eth_phy_rst_n = 1'b0;
     rx_fpga_delay = 1'b0;
     rx_delay_taps = '0;
   end
 
-  assign pulse_running = reset_count != '0;
   assign phy_in_reset = pulse_running || reset_pending;
 
   // a pulse asked for during a frame waits for the frame to end
+  // pulse_running is a flop for a nonzero reset_count, which keeps the wide
+  // compare of the count out of the command decision.
   always_ff @(posedge dp_clk) begin
-    if (control_write && reg_wdata[0] && mdio_busy) begin
+    if (control_write && request_wdata[0] && mdio_busy) begin
       reset_pending <= 1'b1;
-    end else if (control_write && reg_wdata[0] || reset_pending && !mdio_busy) begin
+    end else if (control_write && request_wdata[0] || reset_pending && !mdio_busy) begin
       reset_pending <= 1'b0;
+      pulse_running <= 1'b1;
       reset_count <= RESET_BITS'(PHY_RESET_CYCLES);
       eth_phy_rst_n <= 1'b0;
     end else if (pulse_running) begin
       reset_count <= reset_count - 1'b1;
+      pulse_running <= reset_count != RESET_BITS'(1);
       if (reset_count == RESET_BITS'(1)) eth_phy_rst_n <= 1'b1;
     end
 
     if (control_write) begin
-      rx_fpga_delay <= reg_wdata[1];
-      rx_delay_taps <= reg_wdata[14:8];
+      rx_fpga_delay <= request_wdata[1];
+      rx_delay_taps <= request_wdata[14:8];
     end
   end
 
@@ -143,7 +170,7 @@ module phy_management
     endcase
 
     // a write that changes the taps starts over from tap zero
-    if (control_write && reg_wdata[14:8] != rx_delay_taps) begin
+    if (control_write && request_wdata[14:8] != rx_delay_taps) begin
       step_state <= STEP_LOAD;
       step_phase <= '0;
       rx_delay_loadn <= 1'b0;
@@ -202,9 +229,9 @@ module phy_management
       mdio_out <= 1'b1;
       phase <= START_PHASE;
       bit_index <= '0;
-      frame_write <= reg_wdata[26];
-      frame <= {2'b01, reg_wdata[26] ? 2'b01 : 2'b10, reg_wdata[25:16],
-                reg_wdata[26] ? 2'b10 : 2'b11, reg_wdata[15:0]};
+      frame_write <= request_wdata[26];
+      frame <= {2'b01, request_wdata[26] ? 2'b01 : 2'b10, request_wdata[25:16],
+                request_wdata[26] ? 2'b10 : 2'b11, request_wdata[15:0]};
       drop_result <= 1'b0;
     end else if (mdio_busy) begin
       phase <= phase + 1'b1;
@@ -248,22 +275,40 @@ module phy_management
       reg_status <= STATUS_OK;
       reg_rdata <= '0;
     end else begin
-      reg_response_valid <= accept;
-      if (accept) begin
+      reg_response_valid <= request_valid;
+      if (request_valid) begin
         reg_status <= STATUS_OK;
         reg_rdata <= '0;
-        case (reg_address)
-          MDIO_COMMAND:
-            if (reg_write && !command_write) reg_status <= STATUS_REFUSED;
-          MDIO_STATUS:
-            if (reg_write) reg_status <= STATUS_ADDRESS;
+        case ({request_command, request_status, request_control})
+          3'b100:
+            if (request_write && !command_write) reg_status <= STATUS_REFUSED;
+          3'b010:
+            if (request_write) reg_status <= STATUS_ADDRESS;
             else reg_rdata <= {14'd0, no_phy, mdio_busy, read_data};
-          PHY_CONTROL:
-            if (!reg_write) reg_rdata <= {17'd0, rx_delay_taps, 6'd0, rx_fpga_delay, phy_in_reset};
+          3'b001:
+            if (!request_write) reg_rdata <= {17'd0, rx_delay_taps, 6'd0, rx_fpga_delay, phy_in_reset};
           default:
             reg_status <= STATUS_ADDRESS;
         endcase
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // the registered decode and the pulse flag against what they stand for
+  // Icarus runs the unit bench and does not count $error, so a mismatch stops
+  // the run.
+  logic [15:0] request_address;
+
+  always @(posedge dp_clk) begin
+    request_address <= reg_address;
+    if (request_valid && (request_command != (request_address == MDIO_COMMAND)
+                          || request_status != (request_address == MDIO_STATUS)
+                          || request_control != (request_address == PHY_CONTROL)))
+      $fatal(1, "phy_management: decode %b%b%b of offset %h", request_command, request_status,
+             request_control, request_address);
+    if (pulse_running != (reset_count != '0))
+      $fatal(1, "phy_management: pulse_running %b with reset_count %0d", pulse_running, reset_count);
+  end
+`endif
 endmodule
