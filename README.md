@@ -108,7 +108,7 @@ model has not.
 | `mem_clk` at 100 MHz on the full device | 102.95, 101.86, 101.73, 103.44 MHz on seeds 1 to 4 (`ab96013`) | `runs/pnr-full-2026-12-21-routed.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
 | Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `ab96013`, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 120.2 to 136.7, sequencer 103.8 to 106.2, register file 146.4 to 160.6, detector 102.3 to 122.7, link receiver 169.0 to 182.4 (165 needed), host port 167.6 to 176.7 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 168.8 to 176.6 | `runs/ooc-*.md` |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 112.9 to 122.3, register file 168.2 to 183.7, detector 102.3 to 122.7, link receiver 177.4 to 196.4 (165 needed), host port 177.7 to 181.4 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the buffer, sequencer, register file, receiver, host port and PHY management figures are those of the present RTL (`runs/pnr-full-2026-12-21-pipelined.md`) |
 
 ### Open
 
@@ -215,8 +215,34 @@ on the floorplan of `ab96013` and the RTL of `5e54a3a`), in MHz:
   reads the buffer slot of its last ended frame, with a margin of about 60
   cycles in the worst combination of a cut-off frame, early headers and a
   3,198-cycle symbol.
-- The host port meets 165 MHz on `eth_clk` out of context by 0.09 ns on seed
-  1; its slowest path is now the record FIFO's read count.
+- The host port's slowest paths out of context are now the record and
+  receive FIFOs' read counts in `rtl/common/async_fifo.sv`, shared with the
+  receivers and the capture controller, and the request engine's time-out
+  compare. Yosys merges the port's identical reset copies (`local_*_rst`)
+  into one net, so the port has one reset copy after synthesis, not one per
+  submodule.
+- Several decisions moved by a cycle when they were taken from registers.
+  A settings write reaches the alignment buffer's and the sequencer's
+  compares one or two `dp_clk` cycles after it reaches their ports; the scan
+  of a claimed page, a slot stop or jump and the answer to a repeated commit
+  come one `dp_clk` cycle later; every register access takes one more
+  `dp_clk` cycle, and the PHY management unit holds one request at a time;
+  the receiver writes a header word to its FIFO one `link_clk` cycle later
+  and holds the FIFO's write side in reset one cycle longer. A header that
+  follows a pending end word right after it has gone out is now accepted
+  where it was dropped. No rule of the specification fixes those cycles. If
+  `SYMBOL_PERIOD` is written in the no-link state in the very cycle in which
+  the timer stands at the new period minus one, the tick is missed and the
+  timer wraps through 65,536, as the earlier RTL did whenever the period was
+  lowered below the count.
+- The old and new alignment buffers were compared side by side in random
+  simulation (20 seeds of 3 million cycles, no difference), not formally.
+  The bank's read side (block RAM, half select, register) still uses fabric
+  registers rather than the block's output register. Inside the sequencer
+  the commit sorter's write data, the event push data and the history
+  compare behind `completed` still have six to eight levels, and the flash
+  port and the capture registers still decode a request's address in the
+  cycle they take it.
 - The engine and bank pair does not finish out of context with the static
   placer (block RAM overlap stuck at 33%), so `make -C tb/unit/engine ooc`
   hangs; the engine and bank figures are older.
