@@ -142,11 +142,6 @@ module slot_sequencer
   logic [31:0] header_wdata;
 
   assign table_access = table_busy && table_checked && !table_stage && !table_refuse;
-
-  // the shadow slot as it will be after this cycle, for the commit flags
-  logic shadow_slot_load;
-  logic [15:0] shadow_slot_next;
-  assign shadow_slot_next = shadow_slot_load ? table_request_wdata[15:0] : shadow_slot;
   assign header_write = clearing || (table_access && table_request_space == SPACE_HEADER && table_is_write);
   assign header_address = table_request_index[4:0];
   assign header_wdata = table_request_wdata;
@@ -205,7 +200,6 @@ module slot_sequencer
       table_done <= 1'b0;
       table_refused <= 1'b0;
       shadow_write <= 1'b0;
-      shadow_slot_load <= 1'b0;
       table_rdata <= '0;
       table_is_write <= 1'b0;
       table_request_space <= '0;
@@ -226,7 +220,6 @@ module slot_sequencer
     end else begin
       table_done <= 1'b0;
       shadow_write <= 1'b0;
-      shadow_slot_load <= 1'b0;
       if (clearing) begin
         table_request_index <= table_request_index + 10'd1;
         if (table_request_index == '1)
@@ -250,8 +243,6 @@ module slot_sequencer
         table_refuse <= table_reject;
         // the header write strobe is registered here, off the shadow enables
         shadow_write <= table_request_space == SPACE_HEADER && table_is_write && !table_reject;
-        shadow_slot_load <= table_request_space == SPACE_HEADER && table_is_write && !table_reject
-                            && table_request_index[4:0] == 5'd0;
       end else if (!table_stage) begin
         table_stage <= 1'b1;
         table_refused <= table_refuse;
@@ -521,35 +512,15 @@ module slot_sequencer
   logic commit_accept;
   logic commit_accepted;
   logic commit_rejected_late;
-  logic commit_repeat;
-  logic repeat_slot;
   logic [2:0] final_reason;
   logic [7:0] final_status;
 
-  // The late flag and the slot half of the repeat compare are registers kept
-  // against the shadow slot and the claims of the next cycle, so the commit
-  // response starts at flops. A claim goes first into claim_taken_slot and a
-  // cycle later into claimed_slot.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      commit_late <= 1'b0;
-      repeat_slot <= 1'b0;
-    end else begin
-      if (claim_now)
-        commit_late <= !slot_before(claim_slot, shadow_slot_next);
-      else if (claim_taken)
-        commit_late <= !slot_before(claim_taken_slot, shadow_slot_next);
-      else
-        commit_late <= claimed_valid && !slot_before(claimed_slot, shadow_slot_next);
-
-      if (commit_accepted)
-        repeat_slot <= !shadow_slot_load || table_request_wdata[15:0] == shadow_slot;
-      else if (shadow_slot_load)
-        repeat_slot <= last_accepted_valid && table_request_wdata[15:0] == last_accepted_slot;
-    end
-  end
-
+  // a claim of the cycle before is still on its way into claimed_slot
   always_comb begin
+    if (claim_taken)
+      commit_late = !slot_before(claim_taken_slot, shadow.slot);
+    else
+      commit_late = claimed_valid && !slot_before(claimed_slot, shadow.slot);
     final_reason = commit_reason;
     if (final_reason == 3'd0 && commit_late)
       final_reason = 3'd5;
@@ -571,7 +542,6 @@ module slot_sequencer
       allocated <= '0;
       commit_accepted <= 1'b0;
       commit_rejected_late <= 1'b0;
-      commit_repeat <= 1'b0;
       last_accepted_valid <= 1'b0;
       last_accepted_slot <= '0;
       last_accepted_id <= '0;
@@ -581,7 +551,6 @@ module slot_sequencer
     end else begin
       commit_start <= 1'b0;
       commit_done <= 1'b0;
-      commit_repeat <= 1'b0;
       commit_accepted <= commit_accept;
       commit_rejected_late <= commit_active && commit_finished && final_reason == 3'd5;
       if (late_event_taken)
@@ -593,22 +562,16 @@ module slot_sequencer
         if (clearing) begin
           commit_done <= 1'b1;
           commit_status <= STATUS_REFUSED;
-        end else if (repeat_slot && commit_page_id == last_accepted_id) begin
-          commit_repeat <= 1'b1;
+        end else if (last_accepted_valid && shadow.slot == last_accepted_slot && commit_page_id == last_accepted_id) begin
+          commit_done <= 1'b1;
+          commit_status <= STATUS_OK;
+          commit_status_word <= {shadow.slot, commit_page_id[7:0], STATUS_OK};
         end else begin
           commit_active <= 1'b1;
           commit_start <= 1'b1;
           commit_write_enable <= !pending_valid && free_found;
           allocated <= free_page;
         end
-      end
-
-      // A repeat is answered a cycle after the request, off the registered
-      // compare. The register file sends nothing new before the response.
-      if (commit_repeat) begin
-        commit_done <= 1'b1;
-        commit_status <= STATUS_OK;
-        commit_status_word <= {shadow.slot, commit_id[7:0], STATUS_OK};
       end
 
       if (commit_active && commit_finished) begin
@@ -648,17 +611,7 @@ module slot_sequencer
   logic [LINKS-1:0][1:0] link_buffer;
   logic [LINKS-1:0][1:0] link_written;
   logic [15:0] target_next_slot;
-  logic target_load;
-  logic [15:0] claim_next_slot;
-  logic [15:0] claim_after_next_slot;
-  logic symbol_step;
-  logic symbol_clear;
-  logic [15:0] target_slot_update;
-  logic [15:0] target_next_slot_q;
-  logic [15:0] target_next_slot_update;
-  logic [15:0] target_after_next_slot_q;
-  logic [15:0] target_after_next_slot_update;
-  logic [3:0] target_symbol_update;
+  logic [15:0] target_after_next_slot;
   logic [LINKS-1:0] full_valid;
   logic [LINKS-1:0][15:0] full_slot;
   logic [LINKS-1:0] lost;
@@ -687,6 +640,7 @@ module slot_sequencer
   end
 
   assign target_next_slot = target_slot + 16'd1;
+  assign target_after_next_slot = target_slot + 16'd2;
 
   // the link states come from the chains' quarters of the device, so they are
   // registered here before any logic
@@ -711,14 +665,15 @@ module slot_sequencer
       .silence_limit,
       .loss_count,
       .active(active[link]),
-      .slot_update(target_slot_update),
-      .next_slot_update(target_next_slot_update),
-      .after_next_slot_update(target_after_next_slot_update),
-      .symbol_update(target_symbol_update),
+      .slot(target_slot),
+      .next_slot(target_next_slot),
+      .after_next_slot(target_after_next_slot),
       .advance(link_advance),
       .restart(link_restart_slot),
       .mark_invalid(mark_invalid[link]),
       .invalid(invalid[link]),
+      .target_slot,
+      .target_symbol,
       .completed(completed[link]),
       .buffer_slot(link_buffer[link]),
       .written_slot(link_written[link]),
@@ -758,7 +713,6 @@ module slot_sequencer
 
   logic closing;
   close_t close_stage;
-  logic close_detect;
   logic [15:0] closing_slot;
   logic [LINKS-1:0] closing_mask;
   logic closing_page;
@@ -766,7 +720,6 @@ module slot_sequencer
 
   logic [15:0] timer_count;
   logic [3:0] timer_symbol;
-  logic timer_last;
   logic timer_end;
   logic timer_tick;
 
@@ -826,7 +779,8 @@ module slot_sequencer
   logic [LINKS-1:0] lost_event_taken;
   logic [LINKS-1:0] rejoin_event_taken;
 
-  assign timer_tick = timer_last && timer_end;
+  assign previous_slot = target_slot - 16'd1;
+  assign timer_tick = timer_symbol == 4'd13 && timer_end;
 
   // link conditions are registered; the hold after every symbol start covers the extra cycle
   logic link_go_q;
@@ -883,9 +837,8 @@ module slot_sequencer
   logic detect_busy_q;
   logic detect_start_d;
   logic detect_start_d2;
-  logic detect_quiet;
   logic detector_free;
-  assign detector_free = !detect_busy_q && !detect_start && detect_quiet;
+  assign detector_free = !detect_busy_q && !detect_start && !detect_start_d && !detect_start_d2;
 
   always_comb begin
     if (!symbol_zero)
@@ -986,59 +939,6 @@ module slot_sequencer
     endcase
   end
 
-  // Every claim but one loads target_slot. A rejoin in NO_LINK while the
-  // detector holds back a timer tick restarts the links and stays in NO_LINK.
-  // The terms are written out per mode, off the claim multiplexer.
-  assign symbol_clear = (mode == IDLE && enable && idle_found_q && !claim_block) || (go && symbol_last)
-                        || (mode == NO_LINK && enable && !closing && !claim_block && rejoin_found_q
-                            && !(timer_tick && !detector_free));
-  assign target_load = symbol_clear || jump_go;
-  assign claim_next_slot = claim_slot + 16'd1;
-  assign claim_after_next_slot = claim_slot + 16'd2;
-  assign symbol_step = go && !symbol_last;
-
-  // The next slot and symbol go to the copies in the link monitors as values,
-  // which keeps the load decision on a few multiplexers here.
-  assign target_slot_update = target_load ? claim_slot : target_slot;
-  assign target_next_slot_update = target_load ? claim_next_slot : target_next_slot_q;
-  assign target_after_next_slot_update = target_load ? claim_after_next_slot : target_after_next_slot_q;
-  always_comb begin
-    target_symbol_update = target_symbol;
-    if (symbol_step)
-      target_symbol_update = target_symbol + 4'd1;
-    else if (symbol_clear)
-      target_symbol_update = 4'd0;
-  end
-
-  // slot and symbol
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      target_slot <= '0;
-      previous_slot <= '1;
-      target_next_slot_q <= 16'd1;
-      target_after_next_slot_q <= 16'd2;
-      target_symbol <= '0;
-      symbol_zero <= 1'b1;
-      symbol_last <= 1'b0;
-    end else begin
-      if (target_load) begin
-        target_slot <= claim_slot;
-        previous_slot <= claim_slot - 16'd1;
-        target_next_slot_q <= claim_next_slot;
-        target_after_next_slot_q <= claim_after_next_slot;
-      end
-      if (symbol_step) begin
-        target_symbol <= target_symbol + 4'd1;
-        symbol_zero <= 1'b0;
-        symbol_last <= target_symbol == 4'd12;
-      end else if (symbol_clear) begin
-        target_symbol <= 4'd0;
-        symbol_zero <= 1'b1;
-        symbol_last <= 1'b0;
-      end
-    end
-  end
-
   // the page of a claimed slot is looked up in the cycle after the claim
   logic claim_takes;
   logic claim_drops;
@@ -1057,6 +957,10 @@ module slot_sequencer
       wait_done <= 1'b0;
       since_start <= '0;
       period_passed <= 1'b0;
+      target_slot <= '0;
+      target_symbol <= '0;
+      symbol_zero <= 1'b1;
+      symbol_last <= 1'b0;
       expected_slot <= '0;
       expected_next_slot <= 16'd1;
       slot_number <= '0;
@@ -1087,14 +991,12 @@ module slot_sequencer
       detect_levels <= '0;
       closing <= 1'b0;
       close_stage <= CLOSE_ISSUE;
-      close_detect <= 1'b0;
       closing_slot <= '0;
       closing_mask <= '0;
       closing_page <= 1'b0;
       done_seen <= '0;
       timer_count <= '0;
       timer_symbol <= '0;
-      timer_last <= 1'b0;
       timer_end <= 1'b0;
       started_slot <= 1'b0;
       started_request <= 1'b0;
@@ -1110,7 +1012,6 @@ module slot_sequencer
       detect_start <= 1'b0;
       detect_start_d <= 1'b0;
       detect_start_d2 <= 1'b0;
-      detect_quiet <= 1'b1;
       detect_busy_q <= 1'b0;
       link_rejoined <= '0;
       detect_slot <= '0;
@@ -1135,7 +1036,6 @@ module slot_sequencer
       detect_start <= 1'b0;
       detect_start_d <= detect_start;
       detect_start_d2 <= detect_start_d;
-      detect_quiet <= !detect_start && !detect_start_d;
       detect_busy_q <= detect_busy;
       link_rejoined <= '0;
 
@@ -1262,40 +1162,33 @@ module slot_sequencer
       if (closing) begin
         case (close_stage)
           CLOSE_ISSUE: begin
-            if (!closing_page) begin
+            if (!closing_page)
               close_stage <= CLOSE_DETECT;
-              close_detect <= 1'b1;
-            end else if (drained) begin
+            else if (drained) begin
               close_stage <= CLOSE_ENGINES;
               done_seen <= '0;
             end
           end
           CLOSE_ENGINES: begin
             done_seen <= done_seen | slot_done;
-            if ((done_seen | slot_done) == '1) begin
+            if ((done_seen | slot_done) == '1)
               close_stage <= CLOSE_DETECT;
-              close_detect <= 1'b1;
-            end
           end
-          default: ;
+          default: if (detector_free) begin
+            closing <= 1'b0;
+            close_stage <= CLOSE_ISSUE;
+            detect_start <= 1'b1;
+            detect_slot <= closing_slot;
+            detect_valid <= closing_mask;
+            detect_no_page <= !closing_page;
+            detect_no_link <= 1'b0;
+            detect_page <= current_page;
+            detect_valid_page <= closing_page;
+            detect_buffer <= current_page;
+            detect_levels <= current_levels;
+            current_valid <= 1'b0;
+          end
         endcase
-      end
-
-      // detector start off the registered close stage
-      if (close_detect && detector_free) begin
-        closing <= 1'b0;
-        close_stage <= CLOSE_ISSUE;
-        close_detect <= 1'b0;
-        detect_start <= 1'b1;
-        detect_slot <= closing_slot;
-        detect_valid <= closing_mask;
-        detect_no_page <= !closing_page;
-        detect_no_link <= 1'b0;
-        detect_page <= current_page;
-        detect_valid_page <= closing_page;
-        detect_buffer <= current_page;
-        detect_levels <= current_levels;
-        current_valid <= 1'b0;
       end
 
       case (mode)
@@ -1303,8 +1196,12 @@ module slot_sequencer
           if (claim_now) begin
             mode <= RUN;
             first_slot <= 1'b1;
-            expected_slot <= event_slot_q;
-            expected_next_slot <= claim_next_slot;
+            target_slot <= claim_slot;
+            expected_slot <= claim_slot;
+            expected_next_slot <= claim_slot + 16'd1;
+            target_symbol <= 4'd0;
+            symbol_zero <= 1'b1;
+            symbol_last <= 1'b0;
             hold <= 2'd2;
             first_seen <= 1'b0;
             wait_count <= '0;
@@ -1341,10 +1238,17 @@ module slot_sequencer
             if (symbol_last) begin
               closing <= 1'b1;
               close_stage <= CLOSE_ISSUE;
-              close_detect <= 1'b0;
               closing_slot <= target_slot;
               closing_mask <= now_valid;
               closing_page <= has_page;
+              target_slot <= claim_slot;
+              target_symbol <= 4'd0;
+              symbol_zero <= 1'b1;
+              symbol_last <= 1'b0;
+            end else begin
+              target_symbol <= target_symbol + 4'd1;
+              symbol_zero <= 1'b0;
+              symbol_last <= target_symbol == 4'd12;
             end
           end else if (stop_slot) begin
             // the slot cannot start: report it without links, or stop while processing is disabled
@@ -1357,7 +1261,6 @@ module slot_sequencer
             scan_pending <= 1'b0;
             timer_count <= '0;
             timer_symbol <= '0;
-            timer_last <= 1'b0;
             timer_end <= period_single;
             if (!enable || !started) begin
               mode <= IDLE;
@@ -1381,8 +1284,9 @@ module slot_sequencer
             end
             scan_valid <= 1'b0;
             scan_pending <= 1'b0;
+            target_slot <= claim_slot;
             expected_slot <= claim_slot;
-            expected_next_slot <= claim_next_slot;
+            expected_next_slot <= claim_slot + 16'd1;
             hold <= 2'd2;
             first_seen <= 1'b0;
             wait_count <= '0;
@@ -1398,25 +1302,28 @@ module slot_sequencer
               timer_count <= '0;
               timer_end <= period_single;
               timer_symbol <= (timer_symbol == 4'd13) ? 4'd0 : timer_symbol + 4'd1;
-              timer_last <= timer_symbol == 4'd12;
             end else begin
               timer_count <= timer_count + 16'd1;
               timer_end <= timer_count == period_before_last;
             end
-            if (rejoin_found_q) begin
+            if (claim_now && claim_use) begin
               mode <= RUN;
               first_slot <= 1'b0;
-              expected_slot <= rejoin_slot_q;
-              expected_next_slot <= claim_next_slot;
+              target_slot <= claim_slot;
+              expected_slot <= claim_slot;
+              expected_next_slot <= claim_slot + 16'd1;
+              target_symbol <= 4'd0;
+              symbol_zero <= 1'b1;
+              symbol_last <= 1'b0;
               hold <= 2'd2;
               first_seen <= 1'b0;
               wait_count <= '0;
               wait_done <= wait_limit_zero;
-            end else if (timer_tick) begin
-              slot_number <= following_slot;
+            end else if (claim_now) begin
+              slot_number <= claim_slot;
               following_slot <= following_slot + 16'd1;
               detect_start <= 1'b1;
-              detect_slot <= following_slot;
+              detect_slot <= claim_slot;
               detect_valid <= '0;
               detect_no_page <= 1'b1;
               detect_no_link <= 1'b1;
@@ -1555,46 +1462,7 @@ module slot_sequencer
         else $error("symbol start, stop or jump while a claimed page loads");
       assert (!claim_drop || !stop_slot)
         else $error("slot stop while a claimed page is dropped");
-      assert (target_next_slot_q == target_slot + 16'd1 && target_after_next_slot_q == target_slot + 16'd2)
-        else $error("target_next_slot_q %0d, target_after_next_slot_q %0d for slot %0d", target_next_slot_q,
-                    target_after_next_slot_q, target_slot);
-      assert (target_load == (claim_now && (mode != NO_LINK || (claim_use && !(timer_tick && !detector_free))))
-              && symbol_clear == (target_load && !jump_go))
-        else $error("target_load %b symbol_clear %b in mode %0d", target_load, symbol_clear, mode);
-      if (mode == NO_LINK && enable && !closing && !claim_block && !(timer_tick && !detector_free))
-        assert ((claim_now && claim_use) == rejoin_found_q && (claim_now && !claim_use) == (!rejoin_found_q && timer_tick))
-          else $error("timer claim %b rejoin %b", claim_now, rejoin_found_q);
-      assert (previous_slot == target_slot - 16'd1)
-        else $error("previous_slot %0d before %0d", previous_slot, target_slot);
-      assert (close_detect == (closing && close_stage == CLOSE_DETECT) && close_stage != 2'd3)
-        else $error("close_detect %b in stage %0d", close_detect, close_stage);
-      assert (shadow_slot_load == (shadow_write && table_request_index[4:0] == 5'd0)
-              && (!shadow_write || (table_busy && table_checked && !table_stage)))
-        else $error("shadow_slot_load %b, shadow_write %b", shadow_slot_load, shadow_write);
-      assert (timer_last == (timer_symbol == 4'd13))
-        else $error("timer_last %b at symbol %0d", timer_last, timer_symbol);
-      assert (detect_quiet == (!detect_start_d && !detect_start_d2))
-        else $error("detect_quiet %b", detect_quiet);
-      assert (commit_late == (claim_taken ? !slot_before(claim_taken_slot, shadow.slot)
-                                          : claimed_valid && !slot_before(claimed_slot, shadow.slot)))
-        else $error("commit_late %b for shadow slot %0d", commit_late, shadow.slot);
-      assert (repeat_slot == (last_accepted_valid && shadow.slot == last_accepted_slot))
-        else $error("repeat_slot %b for shadow slot %0d", repeat_slot, shadow.slot);
-      assert (!commit_repeat || (!commit_active && !commit_valid))
-        else $error("commit request while a repeat is answered");
-      assert (!jump_go || symbol_zero)
-        else $error("jump at symbol %0d", target_symbol);
     end
-  end
-
-  for (genvar link = 0; link < LINKS; link++) begin : copies_seen
-    always_ff @(posedge clk)
-      if (checking)
-        assert (links[link].monitor.local_slot == target_slot && links[link].monitor.local_next_slot == target_slot + 16'd1
-                && links[link].monitor.local_after_next_slot == target_slot + 16'd2
-                && links[link].monitor.local_symbol == target_symbol)
-          else $error("link %0d copies slot %0d symbol %0d, sequencer slot %0d symbol %0d", link,
-                      links[link].monitor.local_slot, links[link].monitor.local_symbol, target_slot, target_symbol);
   end
 `endif
 
@@ -1672,81 +1540,58 @@ module slot_sequencer
 
   logic [63:0] event_push_data;
   logic event_push;
-  logic event_found;
   logic [4:0] event_space;
-  logic event_room;
+  logic [4:0] event_space_q;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
-      event_room <= 1'b0;
+      event_space_q <= '0;
     else
-      event_room <= event_space >= 5'd2;
+      event_space_q <= event_space;
   end
 
-  // Link events carry the slot of the moment they leave, which is their own
-  // slot unless the detector has left the queue full for a while. The data is
-  // chosen without the room check, because the queue takes it only on a push.
+  // link events carry the slot of the moment they leave, which is their own slot unless the detector
+  // has left the queue full for a while
   always_comb begin
-    event_found = 1'b0;
+    event_push = 1'b0;
     event_push_data = '0;
     late_event_taken = 1'b0;
     drop_event_taken = 1'b0;
     skip_event_taken = 1'b0;
     lost_event_taken = '0;
     rejoin_event_taken = '0;
-    if (late_event_pending) begin
-      event_found = 1'b1;
-      late_event_taken = 1'b1;
-      event_push_data = {8'd1, 8'd0, late_event_slot, 16'd0, late_event_id};
-    end else if (drop_event_pending) begin
-      event_found = 1'b1;
-      drop_event_taken = 1'b1;
-      event_push_data = {8'd1, 8'd0, drop_event_slot, 16'd0, drop_event_id};
-    end else if (skip_event_pending) begin
-      event_found = 1'b1;
-      skip_event_taken = 1'b1;
-      event_push_data = {8'd1, 8'd0, skip_event_slot, 16'd0, skip_event_id};
-    end else begin
-      for (int link = LINKS - 1; link >= 0; link--)
-        if (rejoin_event_pending[link]) begin
-          event_found = 1'b1;
-          event_push_data = {8'd3, 8'(link), slot_number, 32'd0};
-          rejoin_event_taken = '0;
-          rejoin_event_taken[link] = 1'b1;
-        end
-      for (int link = LINKS - 1; link >= 0; link--)
-        if (lost_event_pending[link]) begin
-          event_found = 1'b1;
-          event_push_data = {8'd2, 8'(link), target_slot, 32'd0};
-          rejoin_event_taken = '0;
-          lost_event_taken = '0;
-          lost_event_taken[link] = 1'b1;
-        end
+    if (event_space_q >= 5'd2) begin
+      if (late_event_pending) begin
+        event_push = 1'b1;
+        late_event_taken = 1'b1;
+        event_push_data = {8'd1, 8'd0, late_event_slot, 16'd0, late_event_id};
+      end else if (drop_event_pending) begin
+        event_push = 1'b1;
+        drop_event_taken = 1'b1;
+        event_push_data = {8'd1, 8'd0, drop_event_slot, 16'd0, drop_event_id};
+      end else if (skip_event_pending) begin
+        event_push = 1'b1;
+        skip_event_taken = 1'b1;
+        event_push_data = {8'd1, 8'd0, skip_event_slot, 16'd0, skip_event_id};
+      end else begin
+        for (int link = LINKS - 1; link >= 0; link--)
+          if (rejoin_event_pending[link]) begin
+            event_push = 1'b1;
+            event_push_data = {8'd3, 8'(link), slot_number, 32'd0};
+            rejoin_event_taken = '0;
+            rejoin_event_taken[link] = 1'b1;
+          end
+        for (int link = LINKS - 1; link >= 0; link--)
+          if (lost_event_pending[link]) begin
+            event_push = 1'b1;
+            event_push_data = {8'd2, 8'(link), target_slot, 32'd0};
+            rejoin_event_taken = '0;
+            lost_event_taken = '0;
+            lost_event_taken[link] = 1'b1;
+          end
+      end
     end
-    if (!event_room) begin
-      late_event_taken = 1'b0;
-      drop_event_taken = 1'b0;
-      skip_event_taken = 1'b0;
-      lost_event_taken = '0;
-      rejoin_event_taken = '0;
-    end
-    event_push = event_found && event_room;
   end
-
-`ifndef SYNTHESIS
-  logic [4:0] event_space_seen;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      event_space_seen <= '0;
-    else
-      event_space_seen <= event_space;
-
-  always_ff @(posedge clk)
-    if (checking)
-      assert (event_room == (event_space_seen >= 5'd2))
-        else $error("event_room %b with space %0d", event_room, event_space_seen);
-`endif
 
   sequencer_small_fifo #(.WIDTH(64), .DEPTH(16)) events (
     .clk,

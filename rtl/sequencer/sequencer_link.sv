@@ -11,18 +11,17 @@ module sequencer_link
   input  logic [7:0]   loss_count,
   input  logic         active,
 
-  // the sequencer's slot and symbol of the next cycle
-  input  logic [15:0]  slot_update,
-  input  logic [15:0]  next_slot_update,
-  input  logic [15:0]  after_next_slot_update,
-  input  logic [3:0]   symbol_update,
-
   // validity is kept for the sequencer's slot and the one after
+  input  logic [15:0]  slot,
+  input  logic [15:0]  next_slot,
+  input  logic [15:0]  after_next_slot,
   input  logic         advance,
   input  logic         restart,
   input  logic         mark_invalid,
   output logic         invalid,
 
+  input  logic [15:0]  target_slot,
+  input  logic [3:0]   target_symbol,
   output logic         completed,
   output logic [1:0]   buffer_slot,
   output logic [1:0]   written_slot,
@@ -35,28 +34,6 @@ module sequencer_link
 
   // as deep as the alignment buffer: an older frame has been overwritten there
   localparam int HISTORY = 3;
-
-  // Own copies of the sequencer's slot and symbol, placed beside the compares.
-  // They are kept apart from the sequencer's registers and from each other,
-  // and load every cycle, so no wide enable reaches them.
-  logic [15:0] local_slot;
-  logic [15:0] local_next_slot;
-  logic [15:0] local_after_next_slot;
-  logic [3:0]  local_symbol;
-
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      local_slot <= '0;
-      local_next_slot <= 16'd1;
-      local_after_next_slot <= 16'd2;
-      local_symbol <= '0;
-    end else begin
-      local_slot <= slot_update;
-      local_next_slot <= next_slot_update;
-      local_after_next_slot <= after_next_slot_update;
-      local_symbol <= symbol_update;
-    end
-  end
 
   logic [HISTORY-1:0]       history_valid;
   logic [HISTORY-1:0][15:0] history_slot;
@@ -82,9 +59,9 @@ module sequencer_link
 
   assign good = frame_event.valid && (frame_event.kind == FRAME_GOOD);
   assign bad = frame_event.valid && (frame_event.kind != FRAME_GOOD);
-  assign charged_now = bad && (frame_event.slot == local_slot);
-  assign charged_next = bad && (frame_event.slot == local_next_slot);
-  assign charged_after_next = bad && (frame_event.slot == local_after_next_slot);
+  assign charged_now = bad && (frame_event.slot == slot);
+  assign charged_next = bad && (frame_event.slot == next_slot);
+  assign charged_after_next = bad && (frame_event.slot == after_next_slot);
   assign extends_run = run_valid && (frame_event.slot == run_next_slot) && (frame_event.symbol == run_next_symbol);
 
   // loss
@@ -156,8 +133,8 @@ module sequencer_link
       completed <= 1'b0;
       buffer_slot <= 2'd0;
       for (int entry = HISTORY - 1; entry >= 0; entry--) begin
-        if (history_valid[entry] && history_slot[entry] == local_slot
-            && history_symbol[entry] == local_symbol) begin
+        if (history_valid[entry] && history_slot[entry] == target_slot
+            && history_symbol[entry] == target_symbol) begin
           completed <= 1'b1;
           buffer_slot <= history_buffer[entry];
         end
