@@ -130,3 +130,17 @@ Out of context the sequencer is still limited by block RAM clock-to-output
 paths on three of five seeds; on seed 1 its worst path is now the load of
 the monitors' copies (claim select, adder, copy bus), which was not
 shortened further.
+
+## Full device, `ec9e8b2`
+
+`make seeds TIMING=record` on the tree with both changes: 64,602 logic
+cells (77%). The placer's estimates of `dp_clk` were 74.44, 68.98, 71.79
+and 70.35 MHz on seeds 1 to 4, `eth_clk` 129.23 to 154.70, `mem_clk` 83.14
+to 87.26 and the link clocks 131.29 to 179.89. No seed routed. Every seed
+fell only to 2,844, 2,931, 3,414 and 3,612 overused wires, against 19 to 157
+for `b762da0`, and climbed past 7,000 by iteration 35 to 39, where the runs
+were stopped. The sequencer's copies are the larger of the two changes
+(about 200 registers kept apart in synthesis, with their copy buses, in the
+area where the heat map above puts the overuse), so `7ec4365` takes them
+back and keeps the register file and PHY management change, on the tree
+those two units were tested on.
