@@ -389,10 +389,16 @@ Implementation runs
        engine selects and the sequencer settings, ``mem_clk`` meets its
        target on four seeds and ``dp_clk`` reaches 63.5 to 71 MHz, limited
        by the sequencer's own logic and the top-level paths between the
-       register file, the sequencer and the chains.
+       register file, the sequencer and the chains. Taking those decisions
+       from registers in the sequencer, buffers, banks, host port,
+       receivers, register file and PHY management removed them from the
+       worst paths and met ``eth_clk`` on the one routed seed of its first
+       netlist, but the design now routes on fewer seeds and ``dp_clk`` is
+       limited by congestion below the middle row of block RAM.
      - ``make pnr`` with the release setting fails until every clock is
        met; CI packs the design only; ``make paths`` groups the failing
-       paths (``runs/pnr-full-2026-12-21-routed.md``).
+       paths (``runs/pnr-full-2026-12-21-routed.md``,
+       ``runs/pnr-full-2026-12-21-pipelined.md``).
    * - P-5
      - nextpnr-ecp5 lets 8 of its 16 globals feed clocks that reach block
        RAM or multiplier pins. The design promoted 9, then 11 clocks, and

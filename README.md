@@ -65,30 +65,35 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
-top level. The full device with every unit places, routes and packs on four
-seeds with every clock on a global network. `mem_clk` and the receive clock
-meet their targets on every seed; `dp_clk` reaches 63.5 to 71 MHz of 75, and
-`eth_clk` and the link clocks meet theirs on some seeds only.
+top level. With the RTL of `5e54a3a` the full device placed, routed and
+packed on four seeds with every clock on a global network, `mem_clk` and the
+receive clock met their targets on every seed, `dp_clk` reached 63.5 to 71
+MHz of 75, and `eth_clk` and the link clocks met theirs on some seeds only.
+The present RTL takes the failing decisions of the sequencer, buffers,
+banks, host port, receivers, register file and PHY management from
+registers. Out of context the lowest seed of the sequencer rose from 103.8
+to 113.2 MHz, of the register file from 146.4 to 168.2, of the buffer from
+120.2 to 142.0, of the host port from 167.6 to 177.7 and of the receiver
+from 169.0 to 177.4. On the full device the placer now estimates `dp_clk`
+above 75 MHz on every seed, but the route diverges: the present RTL (that
+of `7ec4365`) routed on none of four seeds, and the three netlists of this
+work on one of twelve (`runs/pnr-full-2026-12-21-pipelined.md`).
 
-The CI figures come from a clean clone of commit `838c330` (`.ci/run`,
-15 stages passed, 0 failed, 25 minutes with an empty home folder), and the
-line coverage and four-state figures from clean clones of `5e54a3a`, whose
-RTL is that of the present tree. Later commits change only documents and
-run records. The full-size and netlist figures come from clean clones of
-`8fa74c0`, whose RTL lacks only the engine's select copies and the
-sequencer's setting copies of `5e54a3a`. The full-device figures come from
-`make seeds TIMING=record` on the floorplan of `ab96013` and the netlist of
-`5e54a3a`, the RTL of the present tree; the earlier rounds are in
-`runs/pnr-full-2026-12-21-routed.md`. Out-of-context
-figures name their run record. The statistics and the protocol models come
-from the run records named in each row; the RTL has changed since, the
-model has not.
+The CI figures come from a clean clone of commit `6cf57d6`, whose RTL is the
+present one (`.ci/run`, 15 stages passed, 0 failed, 18.3 minutes with an
+empty home folder). The line coverage and four-state figures come from
+clean clones of `5e54a3a`, and the full-size and netlist
+figures from `8fa74c0`; the RTL has changed since both, and those checks
+were not repeated. The full-device figures name their commit and run
+record. Out-of-context figures name their run record. The statistics and
+the protocol models come from the run records named in each row; the RTL
+has changed since, the model has not.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Bit-exact model and flow tools, pytest | 108 passed (model, flow scripts, and a parse of every document) | `make model-test` |
+| Bit-exact model and flow tools, pytest | 116 passed (model, flow scripts, and a parse of every document; CI run of `6cf57d6`) | `make model-test` |
 | DTX false alarm at 1%, 16 and 12 antennas, with and without hopping, −45 to −25 dBFS | 0.947% to 1.051% (limit 0.7% to 1.3%) | `runs/stats-2026-12-20.md` |
 | Minimum noise count | Q_min = 216 per link per slot, worst case 1.208% at that count | `runs/stats-2026-12-20.md` |
 | One antenna 20 dB noisier | 1.024% and 1.006% | `runs/stats-2026-12-20.md` |
@@ -101,27 +106,30 @@ model has not.
 | Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
 | Four-state run after reset | 90,000 samples, no unknown control output (it failed once, before the reset copies were given their starting value, with 45,000 unknown samples) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
-| Packing for the device | packs; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `838c330`) | `make packed` |
+| Packing for the device | packs; 64,457 of 83,640 logic cells (77%), 54,695 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `6cf57d6`) | `make packed` |
+| CI within the 20-minute aim | 1,098 s (18.3 minutes) for `.ci/run` on a clean clone of `6cf57d6`, 15 stages passed, 0 failed, with four placements of `make seeds` running beside it. The top-level cases take the cores the other stages leave and start longest first (1,096 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Full device with every unit placed, routed and packed | seeds 1 to 4 all routed (router2, 88 to 128 iterations) and packed with the floorplan of `ab96013`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` and `5e54a3a` routed four seeds and `644cb8c` three of four |
-| `mem_clk` at 100 MHz on the full device | 102.95, 101.86, 101.73, 103.44 MHz on seeds 1 to 4 (`ab96013`) | `runs/pnr-full-2026-12-21-routed.md` |
+| Full device with every unit placed, routed and packed, RTL of `5e54a3a` | seeds 1 to 4 all routed (router2, 88 to 128 iterations) and packed with the floorplan of `ab96013`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` and `5e54a3a` routed four seeds and `644cb8c` three of four | `runs/pnr-full-2026-12-21-routed.md` |
+| `mem_clk` at 100 MHz on the full device, RTL of `5e54a3a` | 102.95, 101.86, 101.73, 103.44 MHz on seeds 1 to 4 (`ab96013`); not met on the present RTL | `runs/pnr-full-2026-12-21-routed.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
-| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `ab96013`, `mem_clk` included | `make pnr` (`flow/cdc_check.py`) |
+| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `ab96013`, `mem_clk` included, and on every seed of the present RTL that routed | `make pnr` (`flow/cdc_check.py`) |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 112.9 to 122.3, register file 168.2 to 183.7, detector 102.3 to 122.7, link receiver 177.4 to 196.4 (165 needed), host port 177.7 to 181.4 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the buffer, sequencer, register file, receiver, host port and PHY management figures are those of the present RTL (`runs/pnr-full-2026-12-21-pipelined.md`) |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met on any seed, after four rounds aimed at the failing paths (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings, those copies in the sequencer's box). Seeds 1 to 4 of `ab96013`: `dp_clk` 70.41, 64.54, 70.95, 63.51 MHz (75 needed); `eth_clk` 100.47, 121.09, 101.26, 120.74 (125); link clocks 97.14 to 142.51 (125), each of the four met on one to three seeds; `mem_clk` and `eth_rx_clock` met on all four. The failing paths are chains of three to nine decisions behind long wires, 75 to 85% of their delay in routing, in the sequencer, in the top level between the register file, the sequencer and the chains, in the host port and in the receivers; the seed-to-seed spread is larger than the gain of any round (`runs/pnr-full-2026-12-21-routed.md`). |
-| CI time within the 20-minute aim | Not met: 25 minutes on a clean clone of `838c330` (15 stages passed, 0 failed), with the machine to itself except two `make paths` runs in its first minutes. The top-level cases take 24.5 minutes and run beside the other stages; they took 16 minutes in all on `206b5ac`, before the flash, capture and PHY management cases were added. The limit of 180 minutes is met |
+| Every clock met | Not met on any seed. Four rounds aimed at the failing paths by placement (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings, those copies in the sequencer's box) gave, on seeds 1 to 4 of `ab96013`, `dp_clk` 70.41, 64.54, 70.95, 63.51 MHz (75 needed), `eth_clk` 100.47 to 121.09 (125), link clocks 97.14 to 142.51 (125), `mem_clk` and `eth_rx_clock` met on all four (`runs/pnr-full-2026-12-21-routed.md`). A fifth round took the failing decisions from registers (`runs/pnr-full-2026-12-21-pipelined.md`): on the one seed of `b762da0` that routed, `eth_clk` (134.35) and three of the four link clocks met their targets and the fourth missed by 0.07 ns, but `dp_clk` fell to 61.28 MHz behind a 12.5 ns detour around congestion and `mem_clk` to 78.07 in the capture's register read. With the register file and PHY management change as well (`7ec4365`, the present RTL) the placer estimates `dp_clk` at 77.73 to 82.49 MHz, but no seed routed: router2 came down to 1,202 to 1,699 overused wires and climbed again. The limit is now routing congestion below the middle row of block RAM, at 77% of the logic cells. |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
 | Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
-Every clock of the four seeds of the final round (`make seeds TIMING=record`
-on the floorplan of `ab96013` and the RTL of `5e54a3a`), in MHz:
+Every clock of the four seeds of the last round that routed on every seed
+(`make seeds TIMING=record` on the floorplan of `ab96013` and the RTL of
+`5e54a3a`), in MHz. The one routed seed of the present RTL's rounds (seed 3
+of `b762da0`) reached `dp_clk` 61.28, `eth_clk` 134.35, `mem_clk` 78.07,
+link clocks 126.02, 123.93, 134.01 and 143.18, and `eth_rx_clock` 184.33.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -137,22 +145,28 @@ on the floorplan of `ab96013` and the RTL of `5e54a3a`), in MHz:
 ### Known issues
 
 - `dp_clk` meets its target on no seed, and `eth_clk` and the link clocks
-  only on some. Four rounds aimed at the failing paths missed: best figures
-  `dp_clk` 72.18 MHz of 75 (70.95 with the final floorplan), `eth_clk`
-  133.60 of 125 on one seed and 100.47 at worst, link clocks 94.84 to
-  142.51 of 125. They are limited by decision logic of three to nine levels
-  behind wires that cross a unit's area (the sequencer, the top level
-  between the register file, the sequencer and the chains, the host port and
-  the receivers) and by the spread of the route from seed to seed
-  (`runs/pnr-full-2026-12-21-routed.md`). Pipelining inside the sequencer
-  was not attempted.
+  only on some. Four rounds of placement changes missed (best `dp_clk` 72.18
+  MHz of 75, 70.95 with their final floorplan), limited by decision logic of
+  three to nine levels behind wires that cross a unit's area. A fifth round
+  took those decisions from registers; it removed them from the worst paths
+  and met `eth_clk` and three link clocks on its one routed seed, but
+  `dp_clk` there fell to 61.28 MHz behind a single 12.5 ns detour around
+  congestion (`runs/pnr-full-2026-12-21-pipelined.md`). What limits
+  `dp_clk` now is the route: congestion below the middle row of block RAM,
+  where the sequencer, the register file, the PHY management unit and the
+  flash port meet, at 77% of the logic cells.
 - The full-device route converges only when the placed design is written
   out and routed in a second run of nextpnr-ecp5; routed in the run that
   placed it, router2 diverged on every seed of the same floorplan. The
   cause is not known, and the route still diverges on some seeds: with the
   boxes of `644cb8c`, seed 4 fell to 7 overused wires and then climbed.
   router2 without its timing weighting diverged too
-  (`runs/pnr-full-2026-12-21-congestion.md`).
+  (`runs/pnr-full-2026-12-21-congestion.md`). The present RTL routes on
+  fewer seeds than that of `5e54a3a`, which routed on all four: the netlist
+  of `b762da0` on one of four, that of `ec9e8b2`, with per-monitor slot
+  copies in the sequencer, on none, and the present one (`7ec4365`) on none. The placement of seed
+  1 of `b762da0`, routed again with a heat map, diverged as well, so the
+  outcome also depends on router2's own random choices.
 - The release flow no longer uses router2's timing-driven rip-up
   (`--tmg-ripup`). On earlier netlists it raised `dp_clk` by 5 to 11 MHz
   on one placement but did not always end
@@ -162,11 +176,11 @@ on the floorplan of `ab96013` and the RTL of `5e54a3a`), in MHz:
   so it cannot be the release route while timing is missed.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
-- Not repeated on the RTL of `5e54a3a` (the engine's select copies and the
-  sequencer's setting copies): the netlist smoke case, the full-size cases
-  and the out-of-context runs, whose figures come from `8fa74c0` and the
-  run records. `make flash-image` was not run, because it routes with
-  timing enforced and timing is not met.
+- Not repeated on the present RTL: the netlist smoke case and the
+  full-size cases (figures from `8fa74c0`), line coverage and the four-state
+  run (from `5e54a3a`), and the out-of-context runs of the engine, detector,
+  capture and flash port, whose RTL did not change. `make flash-image` was
+  not run, because it routes with timing enforced and timing is not met.
 - Review case R3-1 is open: a confirmed upgrade that later fails to load
   makes the golden image reload it at every configuration, without end, and
   an upgrade that hangs after loading returns at every power cycle.

@@ -144,3 +144,37 @@ were stopped. The sequencer's copies are the larger of the two changes
 area where the heat map above puts the overuse), so `7ec4365` takes them
 back and keeps the register file and PHY management change, on the tree
 those two units were tested on.
+
+## Full device, `7ec4365`
+
+The sequencer of `b762da0` with the register file and PHY management change:
+64,457 logic cells (77%), 54,695 flip-flops. For the first time the
+placer's estimate of `dp_clk` is above its target on every seed:
+
+| Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `dp_clk` | 75 | 79.04 | 81.07 | 77.73 | 82.49 |
+| `eth_clk` | 125 | 138.01 | 123.18 | 134.08 | 134.08 |
+| `mem_clk` | 100 | 88.91 | 83.63 | 93.02 | 93.81 |
+| link clocks | 125 | 120.32 to 143.31 | 131.39 to 146.31 | 133.78 to 154.30 | 128.98 to 147.93 |
+| `eth_rx_clock` | 125 | 149.19 | 157.88 | 149.50 | 155.79 |
+| lowest overused wires (iteration) | | 1,202 (30) | 1,478 (27) | 1,699 (26) | 1,551 (27) |
+
+No seed routed: each climbed again, to 4,010, 2,644, 3,229 and 2,949
+overused wires by iterations 40 to 45, where the runs were stopped. The
+three netlists of this record routed on one of twelve seeds in all (seed 3
+of `b762da0`; its seed 1 diverged twice), against four of four for
+`5e54a3a`.
+The decisions now come from registers and the placer sees `dp_clk` met,
+but the route no longer closes at 77% of the logic cells with the overuse
+below the middle row of block RAM.
+
+## Not done
+
+Seeds 5 and above were not tried. The heat map was taken on seed 1 of
+`b762da0` only. The netlist smoke case, the full-size cases, coverage and
+the four-state run were not repeated on this RTL. The placement picture is
+that of the routed seed 3 of `b762da0` (`pnr-full-2026-12-21-pipelined-placement.png`),
+row 0 at the top, with its legend: the sequencer yellow between the chains
+and below the middle row, the register file brown and the PHY management
+unit teal at the bottom centre.
