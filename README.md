@@ -166,7 +166,9 @@ link clocks 126.02, 123.93, 134.01 and 143.18, and `eth_rx_clock` 184.33.
   of `b762da0` on one of four, that of `ec9e8b2`, with per-monitor slot
   copies in the sequencer, on none, and the present one (`7ec4365`) on none. The placement of seed
   1 of `b762da0`, routed again with a heat map, diverged as well, so the
-  outcome also depends on router2's own random choices.
+  outcome also depends on router2's own random choices. No bitstream can be
+  built from the present RTL until it routes; the last RTL that routed on
+  every seed is that of `5e54a3a`.
 - The release flow no longer uses router2's timing-driven rip-up
   (`--tmg-ripup`). On earlier netlists it raised `dp_clk` by 5 to 11 MHz
   on one placement but did not always end
