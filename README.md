@@ -262,6 +262,9 @@ link clocks 126.02, 123.93, 134.01 and 143.18, and `eth_rx_clock` 184.33.
 - The engine and bank pair does not finish out of context with the static
   placer (block RAM overlap stuck at 33%), so `make -C tb/unit/engine ooc`
   hangs; the engine and bank figures are older.
+- `tb/top/run.py` starts the CI cases longest first from a table of their
+  measured times, which must be updated by hand when cases change; a case
+  missing from it starts first.
 - The top-level cases cannot place a request in the first cycle after a
   domain reset ends, because a request takes longer than the reset to come
   over Ethernet; the unit testbenches of the host port, capture controller,
