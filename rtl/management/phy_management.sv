@@ -64,6 +64,17 @@ module phy_management
   assign reg_ready = !dp_rst && !request_valid && !reg_response_valid;
   assign accept = reg_valid && reg_ready;
 
+  // The request flops start empty at configuration, as the device's flops
+  // do, so that no write is seen in the first cycle, before dp_rst has
+  // cleared request_valid; a request seen there would reach the PHY reset.
+  initial begin
+    request_valid = 1'b0;
+    request_write = 1'b0;
+    request_command = 1'b0;
+    request_status = 1'b0;
+    request_control = 1'b0;
+  end
+
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) request_valid <= 1'b0;
     else request_valid <= accept;
