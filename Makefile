@@ -84,7 +84,7 @@ PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins
-	$(STAGE) --stamp $(PNR_DIR).stamp --in flow/pnr.sh --in flow/floorplan.py --in $(LPF) \
+	$(STAGE) --stamp $(PNR_DIR).stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
 	  --in $(NETLIST) --tool 'nextpnr-ecp5 --version' --tool 'ecppack --version' \
 	  --out $(PNR_DIR)/report.json --out $(PNR_DIR)/$(TOP).bit -- \
 	  bash flow/pnr.sh --json $(NETLIST) --lpf $(LPF) --floorplan flow/floorplan.py \
@@ -143,7 +143,7 @@ flash-synth-%:
 	  yosys -q -l $(FLASH_DIR)/synth-$*/yosys.log -c flow/synth.tcl
 
 flash-pnr-%: flash-synth-% pins
-	$(STAGE) --stamp $(FLASH_DIR)/pnr-$*.stamp --in flow/pnr.sh --in flow/floorplan.py --in $(LPF) \
+	$(STAGE) --stamp $(FLASH_DIR)/pnr-$*.stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
 	  --in $(FLASH_DIR)/synth-$*/$(TOP).json --tool 'nextpnr-ecp5 --version' \
 	  --out $(FLASH_DIR)/pnr-$*/pnr.config -- \
 	  bash flow/pnr.sh --json $(FLASH_DIR)/synth-$*/$(TOP).json --lpf $(LPF) \

@@ -59,6 +59,7 @@ fi
 # router2 does not route a net from a DCCA of the netlist, so promotion stays
 # on and report.py --global checks that every clock reached a global.
 common=(-q --85k --package CABGA554 --speed 7 --router router2 --seed "$seed")
+route_settings=(router2/histCongWeight=2.0 router2/bbMargin/x=6 router2/bbMargin/y=6)
 if [ -n "$lpf" ]; then common+=(--lpf "$lpf"); fi
 if [ -n "$freq" ]; then common+=(--freq "$freq"); fi
 # Timing-driven rip-up routes failing arcs again until none is left, and
@@ -96,8 +97,17 @@ else
   args=(--placer static --json "$json" --no-route --write "$out/placed.json")
   if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
   run_nextpnr place "${args[@]}"
+
+  # router2 congestion settings
+  # With router2's own settings (history weight 1, a bounding box of 3
+  # tiles around each net) the route of the design with every unit fell to a
+  # few hundred overused wires and then climbed on every placement tried; a
+  # faster-growing history cost and a wider box let it converge
+  # (runs/pnr-full-2026-12-21-router.md).
+  python3 "$(dirname "$0")/route_settings.py" "$out/placed.json" "${route_settings[@]}"
   run_nextpnr nextpnr --json "$out/placed.json" --no-pack --no-place --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report --textcfg "$out/pnr.config"
+  python3 "$(dirname "$0")/route_settings.py" --check "$out/routed.json" "${route_settings[@]}"
   if ! grep -q "Running router2" "$out/nextpnr.log"; then
     echo "pnr.sh: the routing run did not use router2, see $out/nextpnr.log" >&2
     exit 1
