@@ -72,7 +72,7 @@ of ``mem_clk`` repeats this without the wait.
 
 Two antennas at the full rate are 26.9 M words/s, 26.9% of the memory cycles.
 When words arrive faster than the memory takes them, 98.3% of the cycles carry
-a word. Readout over the register port runs at about 5.8 M words/s.
+a word. Readout over the register port runs at about 4.2 M words/s.
 
 The SDRAM clock pin rises half a cycle after ``mem_clk``. Read
 data is taken by the input register CL + 1 cycles after the command leaves its

@@ -61,20 +61,25 @@ module capture_registers
 
   typedef enum logic [1:0] {
     P_TAKE,
+    P_DECODE,
     P_EXECUTE,
     P_RESPOND
   } phase_t;
 
   phase_t      phase;
+  logic        held;
   logic        tag;
   logic        write;
   logic [15:0] address;
   logic [25:0] wdata;
   logic [7:0]  status;
   logic [31:0] rdata;
+  logic [31:0] response_word;
   logic        restart_next;
 
-  assign request_ready = phase == P_TAKE;
+  // A flop of its own drives ready, because it gates the wide enables of the
+  // request FIFO's output stages.
+  assign request_ready = !held;
 
   // decode; every word of the data window reads the next captured word, so a
   // burst read of up to 256 words takes consecutive words
@@ -89,8 +94,70 @@ module capture_registers
   assign read_only = window || index == R_STATE || index == R_WRITE_POINTER || index == R_TRIGGER_POINTER ||
                      index == R_LAST_TAG || index == R_RECORDS || index == R_MISSING || index == R_DAMAGED;
 
+  logic register_write;
+  logic control_write;
+
+  assign register_write = write && known && !window;
+  assign control_write = register_write && index == R_CONTROL;
+
+  // registered decode
+  // P_DECODE loads these from the held request, so that P_EXECUTE and the
+  // register enables start from flops. At most one control or write flag is
+  // set, and none for a request with an address error.
+  logic address_error;
+  logic register_read;
+  logic read_window;
+  logic control_abort;
+  logic control_arm;
+  logic control_trigger;
+  logic write_setting;
+  logic write_antenna_a;
+  logic write_antenna_b;
+  logic write_trigger_match;
+  logic write_post_trigger;
+  logic write_read_address;
+
+  always_ff @(posedge mem_clk) begin
+    if (phase == P_DECODE) begin
+      address_error <= !known || (write && read_only);
+      register_read <= known && !write && !window;
+      read_window <= !write && window;
+      control_abort <= control_write && wdata[2];
+      control_arm <= control_write && !wdata[2] && wdata[0];
+      control_trigger <= control_write && !wdata[2] && !wdata[0] && wdata[1];
+      write_setting <= register_write && (index == R_ANTENNA_A || index == R_ANTENNA_B ||
+                       index == R_TRIGGER_MATCH || index == R_POST_TRIGGER || index == R_READ_ADDRESS);
+      write_antenna_a <= register_write && index == R_ANTENNA_A;
+      write_antenna_b <= register_write && index == R_ANTENNA_B;
+      write_trigger_match <= register_write && index == R_TRIGGER_MATCH;
+      write_post_trigger <= register_write && index == R_POST_TRIGGER;
+      write_read_address <= register_write && index == R_READ_ADDRESS;
+    end
+  end
+
   logic [31:0] state_word;
   assign state_word = {23'd0, memory_ready, 3'd0, wrapped, 2'd0, state};
+
+  // register reads, sampled the cycle after the request is taken
+  always_ff @(posedge mem_clk) begin
+    if (phase == P_DECODE) begin
+      case (index)
+        R_STATE:           rdata <= state_word;
+        R_ANTENNA_A:       rdata <= {26'd0, antenna_a[3:2], 2'b00, antenna_a[1:0]};
+        R_ANTENNA_B:       rdata <= {26'd0, antenna_b[3:2], 2'b00, antenna_b[1:0]};
+        R_TRIGGER_MATCH:   rdata <= {6'd0, trigger_match[21:20], 4'd0, trigger_match[19:0]};
+        R_POST_TRIGGER:    rdata <= 32'(post_count);
+        R_WRITE_POINTER:   rdata <= 32'(write_pointer);
+        R_TRIGGER_POINTER: rdata <= 32'(trigger_pointer);
+        R_LAST_TAG:        rdata <= 32'(last_tag_pointer);
+        R_READ_ADDRESS:    rdata <= 32'(read_address);
+        R_RECORDS:         rdata <= record_count;
+        R_MISSING:         rdata <= missing_count;
+        R_DAMAGED:         rdata <= damaged_count;
+        default:           rdata <= '0;
+      endcase
+    end
+  end
 
   always_ff @(posedge mem_clk) begin
     arm <= 1'b0;
@@ -103,6 +170,7 @@ module capture_registers
 
     if (mem_rst) begin
       phase <= P_TAKE;
+      held <= 1'b0;
       antenna_a <= 4'h0;
       antenna_b <= 4'h1;
       trigger_match <= '0;
@@ -117,83 +185,101 @@ module capture_registers
             write <= request_data[48];
             address <= request_data[47:32];
             wdata <= request_data[25:0];
-            phase <= P_EXECUTE;
+            phase <= P_DECODE;
+            held <= 1'b1;
           end
         end
 
-        P_EXECUTE: begin
+        P_DECODE: begin
           status <= STATUS_OK;
-          rdata <= '0;
+          phase <= P_EXECUTE;
+        end
+
+        P_EXECUTE: begin
           phase <= P_RESPOND;
-          if (!known || (write && read_only)) begin
+          response_word <= register_read ? rdata : '0;
+          if (address_error)
             status <= STATUS_ADDRESS;
-          end else if (write) begin
-            case (index)
-              R_CONTROL: begin
-                if (wdata[2]) begin
-                  abort <= 1'b1;
-                end else if (wdata[0]) begin
-                  if (live || !memory_ready)
-                    status <= STATUS_REFUSED;
-                  else if (!write_idle)
-                    phase <= P_EXECUTE;
-                  else
-                    arm <= 1'b1;
-                end else if (wdata[1]) begin
-                  trigger <= 1'b1;
-                end
-              end
-              R_ANTENNA_A:     if (live) status <= STATUS_REFUSED; else antenna_a <= {wdata[5:4], wdata[1:0]};
-              R_ANTENNA_B:     if (live) status <= STATUS_REFUSED; else antenna_b <= {wdata[5:4], wdata[1:0]};
-              R_TRIGGER_MATCH: if (live) status <= STATUS_REFUSED; else trigger_match <= {wdata[25:24], wdata[19:0]};
-              R_POST_TRIGGER:  if (live) status <= STATUS_REFUSED; else post_count <= wdata[PW-1:0];
-              R_READ_ADDRESS: begin
-                if (live) begin
-                  status <= STATUS_REFUSED;
-                end else begin
-                  read_address <= wdata[PW-1:0];
-                  restart_next <= 1'b1;
-                end
-              end
-              default: status <= STATUS_ADDRESS;
-            endcase
-          end else if (window) begin
-            // the response waits for the prefetch
+
+          // control
+          if (control_abort)
+            abort <= 1'b1;
+          if (control_trigger)
+            trigger <= 1'b1;
+          if (control_arm) begin
+            if (live || !memory_ready)
+              status <= STATUS_REFUSED;
+            else if (!write_idle)
+              phase <= P_EXECUTE;
+            else
+              arm <= 1'b1;
+          end
+
+          // settings, held while live
+          if (write_setting && live)
+            status <= STATUS_REFUSED;
+          if (!live) begin
+            if (write_antenna_a)
+              antenna_a <= {wdata[5:4], wdata[1:0]};
+            if (write_antenna_b)
+              antenna_b <= {wdata[5:4], wdata[1:0]};
+            if (write_trigger_match)
+              trigger_match <= {wdata[25:24], wdata[19:0]};
+            if (write_post_trigger)
+              post_count <= wdata[PW-1:0];
+            if (write_read_address) begin
+              read_address <= wdata[PW-1:0];
+              restart_next <= 1'b1;
+            end
+          end
+
+          // the response waits for the prefetch
+          if (read_window) begin
             if (live || !memory_ready) begin
               status <= STATUS_REFUSED;
             end else if (!readout_valid) begin
               phase <= P_EXECUTE;
             end else begin
-              rdata <= readout_data;
+              response_word <= readout_data;
               readout_ready <= 1'b1;
               read_address <= read_address + 1'b1;
             end
-          end else begin
-            case (index)
-              R_STATE:           rdata <= state_word;
-              R_ANTENNA_A:       rdata <= {26'd0, antenna_a[3:2], 2'b00, antenna_a[1:0]};
-              R_ANTENNA_B:       rdata <= {26'd0, antenna_b[3:2], 2'b00, antenna_b[1:0]};
-              R_TRIGGER_MATCH:   rdata <= {6'd0, trigger_match[21:20], 4'd0, trigger_match[19:0]};
-              R_POST_TRIGGER:    rdata <= 32'(post_count);
-              R_WRITE_POINTER:   rdata <= 32'(write_pointer);
-              R_TRIGGER_POINTER: rdata <= 32'(trigger_pointer);
-              R_LAST_TAG:        rdata <= 32'(last_tag_pointer);
-              R_READ_ADDRESS:    rdata <= 32'(read_address);
-              R_RECORDS:         rdata <= record_count;
-              R_MISSING:         rdata <= missing_count;
-              R_DAMAGED:         rdata <= damaged_count;
-              default:           rdata <= '0;
-            endcase
           end
         end
 
         default: begin
           response_valid <= 1'b1;
           phase <= P_TAKE;
+          held <= 1'b0;
         end
       endcase
     end
   end
 
-  assign response_data = {tag, status, rdata};
+  assign response_data = {tag, status, response_word};
+
+`ifndef SYNTHESIS
+  // the ready flop and the registered decode against what they stand for
+  always @(posedge mem_clk) begin
+    if (held != (phase != P_TAKE))
+      $error("capture_registers: held %b in phase %0d", held, phase);
+    if (phase == P_EXECUTE || phase == P_RESPOND) begin
+      if (address_error != (!known || (write && read_only)) || register_read != (known && !write && !window)
+          || read_window != (!write && window))
+        $error("capture_registers: decode %b%b%b of %h", address_error, register_read, read_window, address);
+      if (control_abort != (control_write && wdata[2]) || control_arm != (control_write && !wdata[2] && wdata[0])
+          || control_trigger != (control_write && !wdata[2] && !wdata[0] && wdata[1]))
+        $error("capture_registers: control %b%b%b for %h", control_abort, control_arm, control_trigger, wdata);
+      if (write_antenna_a != (register_write && index == R_ANTENNA_A)
+          || write_antenna_b != (register_write && index == R_ANTENNA_B)
+          || write_trigger_match != (register_write && index == R_TRIGGER_MATCH)
+          || write_post_trigger != (register_write && index == R_POST_TRIGGER)
+          || write_read_address != (register_write && index == R_READ_ADDRESS)
+          || write_setting != (write_antenna_a || write_antenna_b || write_trigger_match || write_post_trigger
+                               || write_read_address))
+        $error("capture_registers: setting write %b%b%b%b%b%b of %h", write_setting, write_antenna_a,
+               write_antenna_b, write_trigger_match, write_post_trigger, write_read_address, address);
+    end
+  end
+`endif
 endmodule

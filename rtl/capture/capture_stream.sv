@@ -244,16 +244,24 @@ module capture_stream #(
   logic [3:0] write_plan_count;
 
   always_ff @(posedge mem_clk) begin
-    if (mem_rst || request_ready || hold != '0) begin
+    if (mem_rst || request_ready || hold != '0)
       request_valid <= 1'b0;
-    end else if (live) begin
+    else if (live)
       request_valid <= synced && (enough || (flush_ready && some));
+    else
+      request_valid <= memory_ready && !read_flush && readout_room;
+  end
+
+  // The burst fields load in every cycle, so that request_ready and the hold
+  // count stay off their enables. They matter only while request_valid is
+  // high, and it never rises in a cycle they do not load.
+  always_ff @(posedge mem_clk) begin
+    if (live) begin
       request_write <= 1'b1;
       request_block <= plan_pointer[PW-1:3];
       request_mask <= write_mask;
       write_plan_count <= write_count;
     end else begin
-      request_valid <= memory_ready && !read_flush && readout_room;
       request_write <= 1'b0;
       request_block <= fetch_pointer[PW-1:3];
       request_mask <= 8'hFF << fetch_pointer[2:0];
@@ -299,4 +307,26 @@ module capture_stream #(
     .rd_ready(readout_ready),
     .level(readout_level)
   );
+
+`ifndef SYNTHESIS
+  // the burst fields against a copy loaded only when request_valid may load
+  logic                  shadow_write;
+  logic [BLOCK_BITS-1:0] shadow_block;
+  logic [7:0]            shadow_mask;
+  logic [3:0]            shadow_plan_count;
+
+  always @(posedge mem_clk) begin
+    if (!(mem_rst || request_ready || hold != '0)) begin
+      shadow_write <= live;
+      shadow_block <= live ? plan_pointer[PW-1:3] : fetch_pointer[PW-1:3];
+      shadow_mask <= live ? write_mask : 8'hFF << fetch_pointer[2:0];
+      if (live)
+        shadow_plan_count <= write_count;
+    end
+    if (request_valid && (request_write != shadow_write || request_block != shadow_block
+                          || request_mask != shadow_mask || (request_write && write_plan_count != shadow_plan_count)))
+      $error("capture_stream: burst %b %h %h %0d, expected %b %h %h %0d", request_write, request_block,
+             request_mask, write_plan_count, shadow_write, shadow_block, shadow_mask, shadow_plan_count);
+  end
+`endif
 endmodule

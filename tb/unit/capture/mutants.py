@@ -76,7 +76,9 @@ MUTANTS = [
      "assign window = address[15:10] == 6'd1 && address[1:0] == 2'b00;",
      "assign window = address[15:2] == 14'h100;"),
     ("selection written while recording", REGISTERS,
-     "R_ANTENNA_A:     if (live) status", "R_ANTENNA_A:     if (1'b0) status"),
+     "if (write_setting && live)\n", "if (write_setting && live && !write_antenna_a)\n"
+     "            status <= STATUS_REFUSED;\n          if (write_antenna_a)\n            antenna_a <= {wdata[5:4], wdata[1:0]};\n"
+     "          if (1'b0)\n"),
     ("answer awaited through a reset", BRIDGE,
      "          end else if (mem_in_reset) begin\n            state <= B_IDLE;\n            tag <= !tag;",
      "          end else if (1'b0) begin\n            state <= B_IDLE;\n            tag <= !tag;"),
