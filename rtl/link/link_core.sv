@@ -29,6 +29,8 @@ module link_core #(
   } state_t;
 
   state_t state;
+  logic active;
+  logic deskew_step;
   logic [1:0] phase;
   logic [3:0] beat;
 
@@ -134,6 +136,7 @@ module link_core #(
   logic [1:0] window_step;
   logic [4:0] arrived;
   logic [14:0] deskew_count;
+  logic deskew_limit;
   logic [4:0] arrived_now;
   logic framer_errors;
 
@@ -142,6 +145,7 @@ module link_core #(
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst) begin
       state <= TRAIN;
+      active <= 1'b0;
       window_open <= 1'b0;
       window_step <= '0;
       arrived <= '0;
@@ -155,7 +159,7 @@ module link_core #(
         end
 
         DESKEW: begin
-          if (phase == 2'd3) begin
+          if (deskew_step) begin
             deskew_count <= deskew_count + 1'b1;
             if (!window_open) begin
               if (|start_seen) begin
@@ -169,20 +173,43 @@ module link_core #(
               arrived <= arrived_now;
               for (int l = 0; l < 5; l++)
                 if (arrived[l]) skew[l] <= skew[l] + 1'b1;
-              if (!(&arrived_now) && window_step == 2'd2) window_open <= 1'b0;
+              if (!(&arrived_now) && window_step == 2'd2) begin
+                window_open <= 1'b0;
+                arrived <= '0;
+              end
             end
 
-            if ((!window_open && &start_seen) || (window_open && &arrived_now)) state <= LOCKED;
-            else if (deskew_count == 15'(DESKEW_LIMIT)) state <= LOST;
+            // arrived is clear while the window is closed, so one test serves both cases
+            if (&arrived_now) begin
+              state <= LOCKED;
+              active <= 1'b1;
+            end else if (deskew_limit) state <= LOST;
           end
         end
 
         LOCKED: begin
-          if (framer_errors) state <= LOST;
+          if (framer_errors) begin
+            state <= LOST;
+            active <= 1'b0;
+          end
         end
 
         default: ;
       endcase
+    end
+  end
+
+  // The deskew step is registered a cycle ahead, because it enables every
+  // deskew register. DESKEW is entered from TRAIN at any phase and left at
+  // phase 3 only. The count moves only on the step, so its limit test is
+  // registered too.
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) begin
+      deskew_step <= 1'b0;
+      deskew_limit <= 1'b0;
+    end else begin
+      deskew_step <= phase == 2'd2 && (state == DESKEW || (state == TRAIN && trained && !failed));
+      deskew_limit <= (deskew_count == 15'(DESKEW_LIMIT));
     end
   end
 
@@ -195,7 +222,7 @@ module link_core #(
     .link_clk  (link_clk),
     .link_rst  (link_rst),
     .phase     (phase),
-    .active    (state == LOCKED),
+    .active    (active),
     .n_rb      (n_rb),
     .lane_words(lane_words),
     .lane_sync (lane_sync),
@@ -205,4 +232,18 @@ module link_core #(
     .fifo_data (fifo_data),
     .fifo_ready(fifo_ready)
   );
+
+`ifndef SYNTHESIS
+  // the registered flags must equal their decodes
+  always @(posedge link_clk) begin
+    if (!link_rst && active != (state == LOCKED))
+      $error("link_core: active differs from the state");
+    if (!link_rst && deskew_step != (state == DESKEW && phase == 2'd3))
+      $error("link_core: deskew_step differs from the state and phase");
+    if (!link_rst && deskew_step && deskew_limit != (deskew_count == 15'(DESKEW_LIMIT)))
+      $error("link_core: deskew_limit differs from deskew_count");
+    if (!link_rst && !window_open && arrived != '0)
+      $error("link_core: arrived is set while the deskew window is closed");
+  end
+`endif
 endmodule

@@ -43,6 +43,31 @@ module link_framer #(
     return value;
   endfunction
 
+  // The step is kept as one XOR mask a bit, because the unrolled loop above
+  // synthesizes to chains of up to seven LUTs.
+  function automatic logic [31:0][31:0] state_masks();
+    logic [31:0][31:0] masks;
+    logic [31:0] column;
+    for (int k = 0; k < 32; k++) begin
+      column = crc_step(32'd1 << k, '0);
+      for (int j = 0; j < 32; j++) masks[j][k] = column[j];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [31:0][19:0] data_masks();
+    logic [31:0][19:0] masks;
+    logic [31:0] column;
+    for (int k = 0; k < 20; k++) begin
+      column = crc_step('0, 20'd1 << k);
+      for (int j = 0; j < 32; j++) masks[j][k] = column[j];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][31:0] STATE_MASK = state_masks();
+  localparam logic [31:0][19:0] DATA_MASK = data_masks();
+
   // super-word, taken at phase 3 and examined from phase 0
   logic [79:0] sw;
   logic [4:0] sw_sync;
@@ -80,7 +105,11 @@ module link_framer #(
     end
   end
 
-  assign sw_new = (phase == 2'd0);
+  // phase 0 as a register, because the frame sequence hangs off it
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) sw_new <= 1'b1;
+    else sw_new <= (phase == 2'd3);
+  end
 
   logic [15:0] half [5];
   always_comb
@@ -105,6 +134,8 @@ module link_framer #(
 
   frame_state_t state;
   logic [11:0] remaining;
+  logic [2:0] remaining_low;
+  logic discard_full;
   logic odd;
   logic [9:0] discard_count;
   logic [3:0] error_count [5];
@@ -123,7 +154,7 @@ module link_framer #(
   // CRC over header and payload, 20 bits a cycle, each step one cycle after its
   // phase. The step is linear, so the data's share of it is computed and
   // registered with the chunk, and the loop through crc keeps only its own share.
-  assign crc_now = (phase == 2'd0) ? (state == F_HEADER || state == F_PAYLOAD) : crc_on;
+  assign crc_now = sw_new ? (state == F_HEADER || state == F_PAYLOAD) : crc_on;
 
   // the chunk of the coming phase is picked a cycle ahead, so that the
   // data's share starts from a register and not from the chunk multiplexer
@@ -136,7 +167,7 @@ module link_framer #(
       2'd1: chunk <= sw[39:20];
       default: chunk <= sw[19:0];
     endcase
-    chunk_term <= crc_step('0, chunk);
+    for (int j = 0; j < 32; j++) chunk_term[j] <= ^(chunk & DATA_MASK[j]);
   end
 
   always_ff @(posedge link_clk or posedge link_rst) begin
@@ -146,7 +177,8 @@ module link_framer #(
 
   always_ff @(posedge link_clk) begin
     if (sw_new && state == F_IDLE) crc <= '1;
-    else if (crc_late) crc <= crc_step(crc, '0) ^ chunk_term;
+    else if (crc_late)
+      for (int j = 0; j < 32; j++) crc[j] <= ^(crc & STATE_MASK[j]) ^ chunk_term[j];
   end
 
   // received CRC against the computed one, a byte at a time and then whole
@@ -235,6 +267,19 @@ module link_framer #(
 
   assign fifo_data = {word_kind, 2'd0, word_data};
 
+  // The counts are written at phase 0, at the header check in phase 1 and
+  // while the link is not locked, never in phase 3 of a locked link. Their
+  // tests are therefore registered here and are current at the next phase 0.
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) begin
+      remaining_low <= '0;
+      discard_full <= 1'b0;
+    end else begin
+      remaining_low <= (remaining > 12'd6) ? 3'd6 : remaining[2:0];
+      discard_full <= (discard_count == 10'(DISCARD_LIMIT));
+    end
+  end
+
   // frame sequence
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst) begin
@@ -280,7 +325,7 @@ module link_framer #(
         case (state)
           F_DISCARD: begin
             discard_count <= discard_count + 1'b1;
-            if (all_sync || discard_count == 10'(DISCARD_LIMIT)) state <= F_IDLE;
+            if (all_sync || discard_full) state <= F_IDLE;
           end
 
           F_IDLE: begin
@@ -307,14 +352,14 @@ module link_framer #(
             crc_on <= 1'b1;
             odd <= !odd;
             remaining <= remaining - 12'd5;
-            if (remaining <= 12'd5) state <= F_CRC;
+            if (remaining_low <= 3'd5) state <= F_CRC;
             if (!odd) begin
-              if (remaining >= 12'd2) source <= SOURCE_01;
-              if (remaining >= 12'd4) source_next[0] <= SOURCE_23;
+              if (remaining_low >= 3'd2) source <= SOURCE_01;
+              if (remaining_low >= 3'd4) source_next[0] <= SOURCE_23;
             end else begin
               source <= SOURCE_HELD_0;
-              if (remaining >= 12'd3) source_next[0] <= SOURCE_12;
-              if (remaining >= 12'd5) source_next[1] <= SOURCE_34;
+              if (remaining_low >= 3'd3) source_next[0] <= SOURCE_12;
+              if (remaining_low >= 3'd5) source_next[1] <= SOURCE_34;
             end
           end
 
@@ -348,18 +393,36 @@ module link_framer #(
   end
 
 `ifndef SYNTHESIS
-  // both flags must match the checks made directly on sw
+  // the registered flags and the CRC masks must match their direct forms
   logic [5:0] n_rb_before;
   logic n_rb_set_before;
+  logic [19:0] chunk_before;
+  logic [31:0] crc_before;
+  logic [31:0] term_before;
+  logic step_before;
 
   always @(posedge link_clk) begin
     n_rb_before <= n_rb_local;
     n_rb_set_before <= n_rb_set;
+    chunk_before <= chunk;
+    crc_before <= crc;
+    term_before <= chunk_term;
+    step_before <= crc_late && !(sw_new && state == F_IDLE);
+    if (!link_rst && chunk_term != crc_step('0, chunk_before))
+      $error("link_framer: chunk_term differs from the CRC step");
+    if (!link_rst && step_before && crc != (crc_step(crc_before, '0) ^ term_before))
+      $error("link_framer: crc differs from the CRC step");
     if (state == F_CHECK && header_ok != ((sw[79:72] == 8'hA5) && (sw[71:70] == 2'(LINK))
                                           && (sw[49:44] == n_rb_before) && n_rb_set_before))
       $error("link_framer: header_ok differs from the header in sw");
     if (check_parts && (&crc_parts) != (sw[79:48] == ~crc))
       $error("link_framer: CRC parts differ from the CRC in sw");
+    if (!link_rst && sw_new != (phase == 2'd0))
+      $error("link_framer: sw_new differs from the phase");
+    if (!link_rst && sw_new && active && remaining_low != ((remaining > 12'd6) ? 3'd6 : remaining[2:0]))
+      $error("link_framer: remaining_low differs from remaining");
+    if (!link_rst && sw_new && active && discard_full != (discard_count == 10'(DISCARD_LIMIT)))
+      $error("link_framer: discard_full differs from discard_count");
   end
 `endif
 endmodule
