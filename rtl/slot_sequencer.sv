@@ -530,6 +530,29 @@ module slot_sequencer
     commit_accept = commit_active && commit_finished && final_reason == 3'd0;
   end
 
+  // commit request
+  // The request and its repeat check are registered where they enter, so
+  // that the page id from the register file, placed apart, does not run
+  // through the repeat compare into the commit decision in one cycle. The
+  // register file holds one request at a time, so nothing it sends changes
+  // the shadow or the last accepted commit in that cycle.
+  logic        commit_request;
+  logic [15:0] commit_request_id;
+  logic        commit_repeat;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      commit_request <= 1'b0;
+      commit_request_id <= '0;
+      commit_repeat <= 1'b0;
+    end else begin
+      commit_request <= commit_valid;
+      commit_request_id <= commit_page_id;
+      commit_repeat <= last_accepted_valid && shadow.slot == last_accepted_slot
+                       && commit_page_id == last_accepted_id;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       commit_active <= 1'b0;
@@ -557,15 +580,15 @@ module slot_sequencer
         late_event_pending <= 1'b0;
 
       // a repeat of the last accepted commit returns its status and does nothing else
-      if (!commit_active && commit_valid) begin
-        commit_id <= commit_page_id;
+      if (!commit_active && commit_request) begin
+        commit_id <= commit_request_id;
         if (clearing) begin
           commit_done <= 1'b1;
           commit_status <= STATUS_REFUSED;
-        end else if (last_accepted_valid && shadow.slot == last_accepted_slot && commit_page_id == last_accepted_id) begin
+        end else if (commit_repeat) begin
           commit_done <= 1'b1;
           commit_status <= STATUS_OK;
-          commit_status_word <= {shadow.slot, commit_page_id[7:0], STATUS_OK};
+          commit_status_word <= {shadow.slot, commit_request_id[7:0], STATUS_OK};
         end else begin
           commit_active <= 1'b1;
           commit_start <= 1'b1;
@@ -1448,8 +1471,11 @@ module slot_sequencer
         else $error("claimed slot %0d, claim taken %b %0d", claimed_slot, claim_taken, claim_taken_slot);
       assert (!commit_accepted && !commit_rejected_late || (shadow == shadow_seen && commit_id == commit_id_seen))
         else $error("shadow or commit id changed after the commit decision");
-      assert (!commit_valid || !(commit_accepted || commit_rejected_late))
+      assert (!commit_request || !(commit_accepted || commit_rejected_late))
         else $error("commit request before the accepted commit was recorded");
+      assert (!commit_request || commit_repeat == (last_accepted_valid && shadow.slot == last_accepted_slot
+                                                   && commit_request_id == last_accepted_id))
+        else $error("commit repeat %b for page id %0d", commit_repeat, commit_request_id);
       assert (!claim_now || (claim_slot == claim_slot_reference && claim_use == claim_use_reference))
         else $error("claim of slot %0d use %b in mode %0d", claim_slot, claim_use, mode);
       assert (!(go && stop_slot) && !(go && jump_go) && !(stop_slot && jump_go))
