@@ -46,21 +46,21 @@ module host_parser
   logic       first_byte;
   logic       take_byte;
   logic [3:0] byte_position;
+  logic [5:0] position_select;
   logic [7:0] own_byte;
 
   assign first_byte = word_first;
   assign take_byte = first_byte || (word_valid && word_kind == BYTE_NEXT && in_frame);
   assign byte_position = first_byte ? 4'd0 : position;
 
-  always_comb
-    case (byte_position[2:0])
-      3'd0: own_byte = own_mac[47:40];
-      3'd1: own_byte = own_mac[39:32];
-      3'd2: own_byte = own_mac[31:24];
-      3'd3: own_byte = own_mac[23:16];
-      3'd4: own_byte = own_mac[15:8];
-      default: own_byte = own_mac[7:0];
-    endcase
+  // The MAC byte is picked by a one-hot copy of position over the six
+  // destination bytes, and the frame start takes the first byte after the
+  // pick, so the compare needs no decode of the count.
+  always_comb begin
+    own_byte = '0;
+    for (int index = 0; index < 6; index++)
+      if (position_select[index]) own_byte = own_byte | own_mac[47 - 8 * index -: 8];
+  end
 
   logic       is_first;
   logic       is_destination;
@@ -78,6 +78,7 @@ module host_parser
     if (rst) begin
       in_frame <= 1'b0;
       position <= '0;
+      position_select <= 6'b000001;
       is_first <= 1'b0;
       is_destination <= 1'b0;
       is_source <= 1'b0;
@@ -100,11 +101,14 @@ module host_parser
       end_bad <= word_kind == END_BAD;
       end_complete <= position == PAYLOAD;
       data <= word_byte;
-      expected <= own_byte;
+      expected <= first_byte ? own_mac[47:40] : own_byte;
 
       if (first_byte) in_frame <= 1'b1;
       else if (word_valid && word_kind[1]) in_frame <= 1'b0;
-      if (take_byte && byte_position != PAYLOAD) position <= byte_position + 1'b1;
+      if (take_byte && byte_position != PAYLOAD) begin
+        position <= byte_position + 1'b1;
+        position_select <= first_byte ? 6'b000010 : position_select << 1;
+      end
     end
 
   // apply the classified byte
@@ -113,6 +117,7 @@ module host_parser
   logic        broadcast_match;
   logic        type_match;
   logic [10:0] payload_length;
+  logic        payload_full;
   logic [23:0] partial;
   logic [2:0]  header_word;
   logic        word_complete;
@@ -142,6 +147,7 @@ module host_parser
       broadcast_match <= 1'b0;
       type_match <= 1'b0;
       payload_length <= '0;
+      payload_full <= 1'b0;
       partial <= '0;
       header_word <= '0;
       request_valid <= 1'b0;
@@ -162,6 +168,7 @@ module host_parser
       if (is_first) begin
         storing <= !request_valid;
         payload_length <= '0;
+        payload_full <= 1'b0;
         header_word <= 3'b001;
       end
 
@@ -175,7 +182,10 @@ module host_parser
 
       if (is_payload) begin
         partial <= {partial[15:0], data};
-        if (payload_length != '1) payload_length <= payload_length + 1'b1;
+        if (!payload_full) begin
+          payload_length <= payload_length + 1'b1;
+          payload_full <= payload_length == 11'h7FE;
+        end
       end
       if (word_complete) begin
         header_word <= header_word << 1;
@@ -200,7 +210,13 @@ module host_parser
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && word_first != (word_valid && word_kind == BYTE_FIRST))
-      $error("host_parser: word_first differs from the word kind");
+    if (!rst) begin
+      if (word_first != (word_valid && word_kind == BYTE_FIRST))
+        $error("host_parser: word_first differs from the word kind");
+      if (position_select != (position < 4'd6 ? 6'd1 << position : 6'd0))
+        $error("host_parser: position_select differs from position");
+      if (payload_full != (payload_length == '1))
+        $error("host_parser: payload_full differs from the payload length");
+    end
 `endif
 endmodule

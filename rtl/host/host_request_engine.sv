@@ -75,49 +75,71 @@ module host_request_engine
   logic [31:0] write_value;
   logic [7:0]  word_status;
   logic [31:0] word_rdata;
-  logic [TIMEOUT_LOG2-1:0] timer;
 
   logic [31:0] rx_frames;
   logic [31:0] rx_dropped;
   logic [31:0] tx_frames;
 
-  // Request checks, registered in CHECK. The request is held from the cycle
-  // request_valid rises, so the burst checks can take a stage of their own in
-  // IDLE and the case over the type a second one in CHECK.
+  // Request checks in two registered stages. The request is held from the
+  // cycle request_valid rises, so the type and length decodes, the burst
+  // checks and the halves of the sequence compare take a stage of their own
+  // in IDLE, and CHECK combines them.
   logic burst_fits;
   logic burst_data_fits;
+  logic is_write;
+  logic is_read;
+  logic is_burst_write;
+  logic is_burst_read;
+  logic is_resync;
+  logic length_4;
+  logic length_8;
+  logic length_12;
+  logic seq_low_same;
+  logic seq_high_same;
   logic well_formed;
   logic repeated;
-  logic is_resync;
   logic is_burst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       burst_fits <= 1'b0;
       burst_data_fits <= 1'b0;
+      is_write <= 1'b0;
+      is_read <= 1'b0;
+      is_burst_write <= 1'b0;
+      is_burst_read <= 1'b0;
+      is_resync <= 1'b0;
+      length_4 <= 1'b0;
+      length_8 <= 1'b0;
+      length_12 <= 1'b0;
+      seq_low_same <= 1'b0;
+      seq_high_same <= 1'b0;
     end else begin
       burst_fits <= request_count != 16'd0 && request_count <= 16'(MAX_BURST);
       burst_data_fits <= request_length >= 11'd12 + {request_count[8:0], 2'b00};
+      is_write <= request_type == TYPE_WRITE;
+      is_read <= request_type == TYPE_READ;
+      is_burst_write <= request_type == TYPE_BURST_WRITE;
+      is_burst_read <= request_type == TYPE_BURST_READ;
+      is_resync <= request_type == TYPE_RESYNC;
+      length_4 <= request_length >= 11'd4;
+      length_8 <= request_length >= 11'd8;
+      length_12 <= request_length >= 11'd12;
+      seq_low_same <= request_seq[7:0] == stored_seq[7:0];
+      seq_high_same <= request_seq[15:8] == stored_seq[15:8];
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       well_formed <= 1'b0;
       repeated <= 1'b0;
-      is_resync <= 1'b0;
       is_burst <= 1'b0;
     end else begin
-      case (request_type)
-        TYPE_WRITE:       well_formed <= request_length >= 11'd12;
-        TYPE_READ:        well_formed <= request_length >= 11'd8;
-        TYPE_BURST_WRITE: well_formed <= burst_fits && burst_data_fits;
-        TYPE_BURST_READ:  well_formed <= burst_fits && request_length >= 11'd12;
-        TYPE_RESYNC:      well_formed <= request_length >= 11'd4;
-        default:          well_formed <= 1'b0;
-      endcase
-      repeated <= synced && request_seq == stored_seq;
-      is_resync <= request_type == TYPE_RESYNC;
-      is_burst <= request_type == TYPE_BURST_WRITE || request_type == TYPE_BURST_READ;
+      well_formed <= (is_write && length_12) || (is_read && length_8) ||
+                     (is_burst_write && burst_fits && burst_data_fits) ||
+                     (is_burst_read && burst_fits && length_12) || (is_resync && length_4);
+      repeated <= synced && seq_low_same && seq_high_same;
+      is_burst <= is_burst_write || is_burst_read;
     end
 
   // own registers, decoded in SETTLE and LATCH for ACCESS
@@ -151,6 +173,10 @@ module host_request_engine
   // outcome of the word, registered where it is known
   logic word_ok;
   logic last_word;
+  logic [8:0] index_next;
+
+  always_ff @(posedge clk)
+    index_next <= word_index + 1'b1;
 
   // Word address, loaded in DECODE and stepped in the FETCH that follows a
   // good word, both times with a registered enable. A rejected request loads
@@ -196,6 +222,16 @@ module host_request_engine
   assign command_data = {writing, word_address, write_value};
   assign response_ready = 1'b1;
 
+  // The answer timer starts from one in SENT, so its top bit rises in the
+  // WAIT cycle where a count from zero reaches all ones, and the timeout is
+  // read from a single flop.
+  logic [TIMEOUT_LOG2:0] timer;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) timer <= '0;
+    else if (state == SENT) timer <= {{TIMEOUT_LOG2{1'b0}}, 1'b1};
+    else if (state == WAIT) timer <= timer + 1'b1;
+
   assign request_done = state == FINISH;
   assign reply_send = state == FINISH;
 
@@ -230,7 +266,6 @@ module host_request_engine
       word_ok <= 1'b0;
       last_word <= 1'b0;
       word_rdata <= '0;
-      timer <= '0;
       buffer_address <= '0;
       own_mac <= DEFAULT_MAC;
       destination_mac <= '1;
@@ -261,14 +296,14 @@ module host_request_engine
             from_store <= 1'b1;
             stored_seq <= request_seq;
             stored_status <= STATUS_OK;
-            stored_address <= request_type == TYPE_RESYNC ? 32'h0 : request_address;
+            stored_address <= is_resync ? 32'h0 : request_address;
             stored_count <= '0;
-            stored_reads <= request_type == TYPE_READ || request_type == TYPE_BURST_READ;
+            stored_reads <= is_read || is_burst_read;
             destination_mac <= request_source;
             words <= is_burst ? request_count[8:0] : 9'd1;
             word_index <= '0;
-            writing <= request_type == TYPE_WRITE || request_type == TYPE_BURST_WRITE;
-            buffer_address <= request_type == TYPE_WRITE ? 9'd2 : 9'd3;
+            writing <= is_write || is_burst_write;
+            buffer_address <= is_write ? 9'd2 : 9'd3;
             state <= is_resync ? FINISH : FETCH;
           end
         end
@@ -285,7 +320,7 @@ module host_request_engine
         end
 
         ACCESS: begin
-          last_word <= word_index + 1'b1 == words;
+          last_word <= index_next == words;
           if (word_local) begin
             word_status <= local_ok ? STATUS_OK : STATUS_ADDRESS;
             word_ok <= local_ok;
@@ -299,10 +334,8 @@ module host_request_engine
         end
 
         SENT:
-          if (pushed) begin
-            timer <= '0;
-            state <= WAIT;
-          end else begin
+          if (pushed) state <= WAIT;
+          else begin
             word_status <= STATUS_REFUSED;
             word_ok <= 1'b0;
             state <= STEP;
@@ -315,11 +348,11 @@ module host_request_engine
             word_ok <= answer[39:32] == STATUS_OK;
             word_rdata <= answer[31:0];
             state <= STEP;
-          end else if (dp_in_reset || timer == '1) begin
+          end else if (dp_in_reset || timer[TIMEOUT_LOG2]) begin
             word_status <= STATUS_REFUSED;
             word_ok <= 1'b0;
             state <= STEP;
-          end else timer <= timer + 1'b1;
+          end
 
         STEP:
           if (word_ok) begin
@@ -352,8 +385,29 @@ module host_request_engine
     end
 
 `ifndef SYNTHESIS
+  // the count from zero that the timer replaces
+  logic [TIMEOUT_LOG2-1:0] reference_timer;
+
+  always @(posedge clk)
+    if (state == SENT) reference_timer <= '0;
+    else if (state == WAIT) reference_timer <= reference_timer + 1'b1;
+
   always @(posedge clk)
     if (!rst) begin
+      if (state == WAIT && (timer != {1'b0, reference_timer} + 1'b1 ||
+                            timer[TIMEOUT_LOG2] != (reference_timer == '1)))
+        $error("host_request_engine: timer out of step with the count in WAIT");
+      if ((state == CHECK || state == DECODE) &&
+          ({is_write, is_read, is_burst_write, is_burst_read, is_resync} !=
+           {request_type == TYPE_WRITE, request_type == TYPE_READ, request_type == TYPE_BURST_WRITE,
+            request_type == TYPE_BURST_READ, request_type == TYPE_RESYNC} ||
+           {length_4, length_8, length_12} !=
+           {request_length >= 11'd4, request_length >= 11'd8, request_length >= 11'd12}))
+        $error("host_request_engine: type or length decode differs from the request");
+      if (state == ACCESS && index_next != word_index + 1'b1)
+        $error("host_request_engine: index_next is not the next word index");
+      if (state == CHECK && (seq_low_same && seq_high_same) != (request_seq == stored_seq))
+        $error("host_request_engine: sequence compare differs from the request");
       if (remote_access != (state == ACCESS && !word_local))
         $error("host_request_engine: remote_access differs from the state");
       if (address_first != (state == DECODE) || (address_load && !address_first && state != FETCH))

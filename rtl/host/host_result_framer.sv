@@ -51,6 +51,9 @@ module host_result_framer
   logic        loading;
   logic        head_valid;
   logic [65:0] head;
+  logic        head_slot;
+  logic        head_record;
+  logic        head_event;
   logic        head_taken;
 
   assign record_ready = !head_valid && !loading;
@@ -63,19 +66,30 @@ module host_result_framer
       loading <= 1'b0;
       head_valid <= 1'b0;
       head <= '0;
+      head_slot <= 1'b0;
+      head_record <= 1'b0;
+      head_event <= 1'b0;
     end else begin
       loading <= record_valid && record_ready;
       if (loading) begin
         head_valid <= 1'b1;
         head <= record_seen;
+        head_slot <= record_seen[65:64] == RESULT_SLOT;
+        head_record <= record_seen[65:64] == RESULT_RECORD;
+        head_event <= record_seen[65:64] == RESULT_EVENT;
       end else if (head_taken) head_valid <= 1'b0;
     end
 
-  // the queued word count passes three registers, so it is trusted from the fourth cycle in PREPARE
+  // The queued word count passes three registers, so it is trusted from the
+  // fourth cycle in PREPARE. The frame's record count takes two registers and
+  // enough one more, so both hold by then as well.
+  logic                  remaining_over;
+  logic [7:0]            remaining_low;
   logic [7:0]            count_now;
   logic [LEVEL_BITS-1:0] level_seen;
   logic                  head_seen;
   logic [LEVEL_BITS-1:0] available;
+  logic [LEVEL_BITS:0]   margin;
   logic                  enough;
   logic                  final_frame;
   logic [2:0]            settle;
@@ -84,6 +98,8 @@ module host_result_framer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      remaining_over <= 1'b0;
+      remaining_low <= '0;
       count_now <= '0;
       level_seen <= '0;
       head_seen <= 1'b0;
@@ -91,15 +107,20 @@ module host_result_framer
       enough <= 1'b0;
       final_frame <= 1'b0;
     end else begin
-      count_now <= remaining > 16'(FRAME_RECORDS) ? 8'(FRAME_RECORDS) : remaining[7:0];
+      remaining_over <= remaining > 16'(FRAME_RECORDS);
+      remaining_low <= remaining[7:0];
+      count_now <= remaining_over ? 8'(FRAME_RECORDS) : remaining_low;
       level_seen <= record_level;
       head_seen <= head_valid || loading;
       available <= level_seen + LEVEL_BITS'(head_seen);
-      enough <= LEVEL_BITS'(count_now) <= available;
+      enough <= !margin[LEVEL_BITS];
       final_frame <= remaining <= 16'(FRAME_RECORDS);
     end
 
-  assign head_is_record = head_valid && head[65:64] == RESULT_RECORD;
+  // the sign of the difference comes straight off the carry chain
+  assign margin = {1'b0, available} - (LEVEL_BITS + 1)'(count_now);
+
+  assign head_is_record = head_valid && head_record;
   assign load_record = sending && !last && boundary;
   assign head_taken = (state == IDLE && head_valid) || (load_record && head_is_record);
   assign request = state == REQUEST;
@@ -128,23 +149,18 @@ module host_result_framer
       case (state)
         // a record outside a slot is dropped
         IDLE:
-          if (head_valid)
-            case (head[65:64])
-              RESULT_SLOT: begin
-                slot_fields <= head[63:33];
-                remaining <= head[31:16];
-                first_index <= '0;
-                is_event <= 1'b0;
-                state <= PREPARE;
-              end
-              RESULT_EVENT: begin
-                header <= {TYPE_EVENT, 8'h00, event_seq, head[63:0]};
-                frame_count <= '0;
-                is_event <= 1'b1;
-                state <= REQUEST;
-              end
-              default: ;
-            endcase
+          if (head_valid && head_slot) begin
+            slot_fields <= head[63:33];
+            remaining <= head[31:16];
+            first_index <= '0;
+            is_event <= 1'b0;
+            state <= PREPARE;
+          end else if (head_valid && head_event) begin
+            header <= {TYPE_EVENT, 8'h00, event_seq, head[63:0]};
+            frame_count <= '0;
+            is_event <= 1'b1;
+            state <= REQUEST;
+          end
 
         // the wire cannot wait, so every record of the frame is queued first
         PREPARE:
@@ -233,8 +249,22 @@ module host_result_framer
     end
 
 `ifndef SYNTHESIS
+  logic enough_expected;
+
+  always @(posedge clk or posedge rst)
+    if (rst) enough_expected <= 1'b0;
+    else enough_expected <= LEVEL_BITS'(count_now) <= available;
+
   always @(posedge clk)
     if (!rst) begin
+      if (state == PREPARE && settle[2] &&
+          count_now != (remaining > 16'(FRAME_RECORDS) ? 8'(FRAME_RECORDS) : remaining[7:0]))
+        $error("host_result_framer: count_now differs from the remaining count");
+      if (enough != enough_expected)
+        $error("host_result_framer: enough differs from the level compare");
+      if (head_valid && {head_slot, head_record, head_event} !=
+          {head[65:64] == RESULT_SLOT, head[65:64] == RESULT_RECORD, head[65:64] == RESULT_EVENT})
+        $error("host_result_framer: head kind flags differ from the head word");
       if ((sending || start) && state != (start ? REQUEST : STREAM))
         $error("host_result_framer: bytes moved outside REQUEST and STREAM");
       if (state == STREAM && !is_event && final_frame != (remaining == 16'(frame_count)))
