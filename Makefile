@@ -19,7 +19,7 @@ GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clo
   $(foreach k,0 1 2 3,--global chain[$(k)].receiver.link_clk)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins paths \
-  pnr pack packed flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
+  pnr pnr-netlist pack packed flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
   ooc clean
 
 # continuous integration: every check that fits the time of one landing
@@ -84,6 +84,11 @@ PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins
+	$(MAKE) --no-print-directory pnr-netlist
+
+# the seeds of make seeds share one synthesis, which runs before them, so
+# that no two of them rerun it into the same netlist
+pnr-netlist:
 	$(STAGE) --stamp $(PNR_DIR).stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
 	  --in $(NETLIST) --tool 'nextpnr-ecp5 --version' --tool 'ecppack --version' \
 	  --out $(PNR_DIR)/report.json --out $(PNR_DIR)/$(TOP).bit -- \
@@ -125,7 +130,7 @@ seeds:
 	$(MAKE) --no-print-directory -j4 $(addprefix seed-,$(SEEDS))
 
 seed-%:
-	$(MAKE) --no-print-directory pnr SEED=$*
+	$(MAKE) --no-print-directory pnr-netlist SEED=$*
 
 mutants:
 	$(PYTHON) flow/mutants.py run
