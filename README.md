@@ -65,110 +65,109 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
-top level. With the RTL of `5e54a3a` the full device placed, routed and
-packed on four seeds with every clock on a global network, `mem_clk` and the
-receive clock met their targets on every seed, `dp_clk` reached 63.5 to 71
-MHz of 75, and `eth_clk` and the link clocks met theirs on some seeds only.
-The present RTL takes the failing decisions of the sequencer, buffers,
-banks, host port, receivers, register file and PHY management from
-registers. Out of context the lowest seed of the sequencer rose from 103.8
-to 113.2 MHz, of the register file from 146.4 to 168.2, of the buffer from
-120.2 to 142.0, of the host port from 167.6 to 177.7 and of the receiver
-from 169.0 to 177.4. On the full device the placer now estimates `dp_clk`
-above 75 MHz on every seed, but the route diverges: the present RTL (that
-of `7ec4365`) routed on none of four seeds, and the three netlists of this
-work on one of twelve (`runs/pnr-full-2026-12-21-pipelined.md`).
+top level. The RTL of `a28221c`, the present one, takes the failing
+decisions of every unit from registers and keeps the deepest paths of the
+capture registers, the link receivers and the host port at four or five LUT
+levels. With router2's history weight raised to 2.0, its net box widened to
+6 tiles and the register file boxed in the middle of the device (`464aa3f`),
+the full device routes again: seeds 2 and 6 of eight routed, packed and
+passed the crossing check with no hold violation
+(`runs/pnr-full-2026-12-21-depth.md`). On seed 2 every clock but two meets
+its target: `dp_clk` reaches 73.81 MHz of 75 and link clock 1 123.90 of
+125. Seeds 1, 3, 4, 5, 7 and 8 diverged in router2, so the committed seed
+does not route and no two seeds meet every clock.
 
-The CI figures come from a clean clone of commit `6cf57d6`, whose RTL is the
-present one (`.ci/run`, 15 stages passed, 0 failed, 18.3 minutes with an
-empty home folder). The line coverage and four-state figures come from
-clean clones of `5e54a3a`, and the full-size and netlist
-figures from `8fa74c0`; the RTL has changed since both, and those checks
-were not repeated. The full-device figures name their commit and run
-record. Out-of-context figures name their run record. The statistics and
-the protocol models come from the run records named in each row; the RTL
-has changed since, the model has not.
+The CI figures come from a clean clone of commit `2fce720`, whose RTL is
+that of `a28221c`, the present one (`.ci/run`, 15 stages passed, 0 failed,
+18.8 minutes with an empty home folder). The four-state and netlist figures
+come from a clone of `2fce720` as well. The full-device figures name their
+commit and run record. Out-of-context figures name their run record. The
+statistics and the protocol models come from the run records named in each
+row; the RTL has changed since, the model has not.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Bit-exact model and flow tools, pytest | 116 passed (model, flow scripts, and a parse of every document; CI run of `6cf57d6`) | `make model-test` |
+| Bit-exact model and flow tools, pytest | 124 passed (model, flow scripts, and a parse of every document; CI run of `2fce720`) | `make model-test` |
 | DTX false alarm at 1%, 16 and 12 antennas, with and without hopping, −45 to −25 dBFS | 0.947% to 1.051% (limit 0.7% to 1.3%) | `runs/stats-2026-12-20.md` |
 | Minimum noise count | Q_min = 216 per link per slot, worst case 1.208% at that count | `runs/stats-2026-12-20.md` |
 | One antenna 20 dB noisier | 1.024% and 1.006% | `runs/stats-2026-12-20.md` |
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
-| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `6cf57d6`) | `make unit` |
-| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed | `make top` |
-| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.86, 75.82 and 86.77 µs (limit 150 µs) | `make full` |
+| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `2fce720`) | `make unit` |
+| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `2fce720`) | `make top` |
+| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.86, 75.82 and 86.77 µs (limit 150 µs), on `8fa74c0`, not yet repeated on the present RTL | `make full` |
 | Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
-| Line coverage of the RTL by the CI cases | 94.4% (4,755 of 5,035 lines; target 90%), 304 passed | `make coverage` |
-| Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
-| Four-state run after reset | 90,000 samples, no unknown control output (it failed once, before the reset copies were given their starting value, with 45,000 unknown samples) | `make fourstate` |
+| Line coverage of the RTL by the CI cases | 94.4% (4,755 of 5,035 lines; target 90%), 304 passed, on `5e54a3a`, not yet repeated on the present RTL | `make coverage` |
+| Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed, on a clone of `2fce720` (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
+| Four-state run after reset | 90,000 samples, no unknown control output, on a clone of `2fce720` (it failed on the RTL of `7ec4365` with 5,000 unknown samples of `eth_phy_rst_n`, see Known issues, and once before, before the reset copies were given their starting value) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
-| Packing for the device | packs; 64,457 of 83,640 logic cells (77%), 54,695 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `6cf57d6`) | `make packed` |
-| CI within the 20-minute aim | 1,098 s (18.3 minutes) for `.ci/run` on a clean clone of `6cf57d6`, 15 stages passed, 0 failed, with four placements of `make seeds` running beside it. The top-level cases take the cores the other stages leave and start longest first (1,096 s); the other stages run four at a time | `.ci/run` |
+| Packing for the device | packs; 64,259 of 83,640 logic cells (77%), 54,833 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (RTL of `a28221c`) | `make packed` |
+| CI within the 20-minute aim | 1,130 s (18.8 minutes) for `.ci/run` on a clean clone of `2fce720` with an empty home folder, 15 stages passed, 0 failed, with the coverage run (four jobs) beside it. The top-level cases take the cores the other stages leave and start longest first (1,128 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Full device with every unit placed, routed and packed, RTL of `5e54a3a` | seeds 1 to 4 all routed (router2, 88 to 128 iterations) and packed with the floorplan of `ab96013`; 63,557 of 83,640 logic cells (76%), 54,105 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Of the earlier rounds, `522e81f` and `5e54a3a` routed four seeds and `644cb8c` three of four | `runs/pnr-full-2026-12-21-routed.md` |
-| `mem_clk` at 100 MHz on the full device, RTL of `5e54a3a` | 102.95, 101.86, 101.73, 103.44 MHz on seeds 1 to 4 (`ab96013`); not met on the present RTL | `runs/pnr-full-2026-12-21-routed.md` |
+| Full device with every unit placed, routed and packed, RTL of `a28221c` | seeds 2 and 6 routed (router2, 133 and 76 iterations) and packed with the flow of `464aa3f`; 64,259 of 83,640 logic cells (77%), 54,833 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Seeds 1, 3, 4, 5, 7 and 8 did not route (see Open). The RTL of `5e54a3a` had routed on all four seeds of its round | `runs/pnr-full-2026-12-21-depth.md` |
+| `mem_clk` at 100 MHz on the full device, RTL of `a28221c` | 107.84 and 101.78 MHz on seeds 2 and 6, the two that routed | `runs/pnr-full-2026-12-21-depth.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
-| Crossing check on routed delays | 96 passed, 0 failed on each of the four seeds of `ab96013`, `mem_clk` included, and on every seed of the present RTL that routed | `make pnr` (`flow/cdc_check.py`) |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 112.9 to 122.3, register file 168.2 to 183.7, detector 102.3 to 122.7, link receiver 177.4 to 196.4 (165 needed), host port 177.7 to 181.4 on `eth_clk` (165 needed), capture 150.2 on `mem_clk`, flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the buffer, sequencer, register file, receiver, host port and PHY management figures are those of the present RTL (`runs/pnr-full-2026-12-21-pipelined.md`) |
+| Crossing check on routed delays | 96 passed, 0 failed on seeds 2 and 6 of `a28221c`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 112.9 to 122.3, register file 168.2 to 183.7, detector 102.3 to 122.7, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 133.5 to 150.2 on `mem_clk` (133 needed), flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the buffer, sequencer, register file and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver, host port and capture figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`) |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met on any seed. Four rounds aimed at the failing paths by placement (chains by their pins, boxes for the buffers and the sequencer, local copies of the engine selects and the sequencer settings, those copies in the sequencer's box) gave, on seeds 1 to 4 of `ab96013`, `dp_clk` 70.41, 64.54, 70.95, 63.51 MHz (75 needed), `eth_clk` 100.47 to 121.09 (125), link clocks 97.14 to 142.51 (125), `mem_clk` and `eth_rx_clock` met on all four (`runs/pnr-full-2026-12-21-routed.md`). A fifth round took the failing decisions from registers (`runs/pnr-full-2026-12-21-pipelined.md`): on the one seed of `b762da0` that routed, `eth_clk` (134.35) and three of the four link clocks met their targets and the fourth missed by 0.07 ns, but `dp_clk` fell to 61.28 MHz behind a 12.5 ns detour around congestion and `mem_clk` to 78.07 in the capture's register read. With the register file and PHY management change as well (`7ec4365`, the present RTL) the placer estimates `dp_clk` at 77.73 to 82.49 MHz, but no seed routed: router2 came down to 1,202 to 1,699 overused wires and climbed again. The limit is now routing congestion below the middle row of block RAM, at 77% of the logic cells. |
+| Every clock met | Not met on any seed. Best: seed 2 of `a28221c`, where `dp_clk` misses by 0.21 ns (73.81 MHz) and link clock 1 by 0.07 ns (123.90), and every other clock meets its target (`runs/pnr-full-2026-12-21-depth.md`). Earlier rounds: four of placement (best `dp_clk` 70.95 MHz on the RTL of `5e54a3a`, `runs/pnr-full-2026-12-21-routed.md`), one taking decisions from registers, after which the route diverged (`runs/pnr-full-2026-12-21-pipelined.md`), one of router settings and floorplan (`runs/pnr-full-2026-12-21-router.md`), and one of logic depth on the other clocks. The limits are the route, which converges on two of eight seeds at 77% of the logic cells, and long wires on single paths: the sequencer's table write decode, a bank block RAM output without its output register, and the match enables between a receiver's lanes. |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
 | Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
-Every clock of the four seeds of the last round that routed on every seed
-(`make seeds TIMING=record` on the floorplan of `ab96013` and the RTL of
-`5e54a3a`), in MHz. The one routed seed of the present RTL's rounds (seed 3
-of `b762da0`) reached `dp_clk` 61.28, `eth_clk` 134.35, `mem_clk` 78.07,
-link clocks 126.02, 123.93, 134.01 and 143.18, and `eth_rx_clock` 184.33.
+Every clock of the seeds of the present RTL that routed (`make seeds
+TIMING=record` and `make seeds SEEDS="5 6 7 8" TIMING=record` on `a28221c`
+with the flow of `464aa3f`), in MHz. Seed 1, the committed seed, and seeds
+3, 4, 5, 7 and 8 did not route: router2 came down to 35 to 482 overused
+wires and climbed again.
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| `dp_clk` | 75 | 70.41 | 64.54 | 70.95 | 63.51 |
-| `eth_clk` | 125 | 100.47 | 121.09 | 101.26 | 120.74 |
-| `mem_clk` | 100 | 102.95 | 101.86 | 101.73 | 103.44 |
-| link clock 0 | 125 | 104.34 | 120.05 | 100.47 | 115.74 |
-| link clock 1 | 125 | 116.85 | 114.86 | 128.95 | 133.76 |
-| link clock 2 | 125 | 127.05 | 142.51 | 132.28 | 127.49 |
-| link clock 3 | 125 | 108.92 | 97.14 | 111.26 | 100.36 |
-| `eth_rx_clock` | 125 | 170.44 | 183.72 | 184.77 | 191.72 |
+| Clock | Target | Seed 2 | Seed 6 |
+|---|---|---|---|
+| `dp_clk` | 75 | 73.81 | 67.45 |
+| `eth_clk` | 125 | 136.07 | 122.03 |
+| `mem_clk` | 100 | 107.84 | 101.78 |
+| link clock 0 | 125 | 125.50 | 106.67 |
+| link clock 1 | 125 | 123.90 | 137.48 |
+| link clock 2 | 125 | 127.29 | 138.85 |
+| link clock 3 | 125 | 143.35 | 152.30 |
+| `eth_rx_clock` | 125 | 163.83 | 143.25 |
+| hold violations | 0 | 0 | 0 |
+| crossing check (passed, failed) | | 96, 0 | 96, 0 |
+
+The last round that routed on all four seeds, on the RTL of `5e54a3a` and
+the floorplan of `ab96013`, reached `dp_clk` 70.41, 64.54, 70.95 and 63.51
+MHz, `eth_clk` 100.47 to 121.09, `mem_clk` 101.73 to 103.44, link clocks
+97.14 to 142.51 and `eth_rx_clock` 170.44 to 191.72
+(`runs/pnr-full-2026-12-21-routed.md`).
 
 ### Known issues
 
-- `dp_clk` meets its target on no seed, and `eth_clk` and the link clocks
-  only on some. Four rounds of placement changes missed (best `dp_clk` 72.18
-  MHz of 75, 70.95 with their final floorplan), limited by decision logic of
-  three to nine levels behind wires that cross a unit's area. A fifth round
-  took those decisions from registers; it removed them from the worst paths
-  and met `eth_clk` and three link clocks on its one routed seed, but
-  `dp_clk` there fell to 61.28 MHz behind a single 12.5 ns detour around
-  congestion (`runs/pnr-full-2026-12-21-pipelined.md`). What limits
-  `dp_clk` now is the route: congestion below the middle row of block RAM,
-  where the sequencer, the register file, the PHY management unit and the
-  flash port meet, at 77% of the logic cells.
-- The full-device route converges only when the placed design is written
-  out and routed in a second run of nextpnr-ecp5; routed in the run that
-  placed it, router2 diverged on every seed of the same floorplan. The
-  cause is not known, and the route still diverges on some seeds: with the
-  boxes of `644cb8c`, seed 4 fell to 7 overused wires and then climbed.
-  router2 without its timing weighting diverged too
-  (`runs/pnr-full-2026-12-21-congestion.md`). The present RTL routes on
-  fewer seeds than that of `5e54a3a`, which routed on all four: the netlist
-  of `b762da0` on one of four, that of `ec9e8b2`, with per-monitor slot
-  copies in the sequencer, on none, and the present one (`7ec4365`) on none. The placement of seed
-  1 of `b762da0`, routed again with a heat map, diverged as well, so the
-  outcome also depends on router2's own random choices. No bitstream can be
-  built from the present RTL until it routes; the last RTL that routed on
-  every seed is that of `5e54a3a`.
+- `dp_clk` meets its target on no seed. On seed 2 of `a28221c` it misses
+  by 0.21 ns on the sequencer's table write decode (a 5.8 ns wire from the
+  table request into four levels and a 3.4 ns wire into the shadow
+  header's enable), and link clock 1 by 0.07 ns on a lane's word match
+  enabling another lane's expected word. On seed 6 single long wires fail
+  three clocks: a bank block RAM output (4.85 ns clock to output, without
+  the block's output register) over a 9.6 ns detour, a lane's word into the
+  receiver's centre decision, and the host command FIFO's write pointer into
+  its distributed RAM (`runs/pnr-full-2026-12-21-depth.md`).
+- The full-device route converges on two of eight seeds of the present RTL
+  (seeds 2 and 6); the committed seed 1 diverges. router2 with its own
+  settings diverged on every placement of the netlist of `7ec4365`; a
+  history weight of 2.0 and a net box margin of 6 made it converge where
+  the placement left room, and boxing the register file in the middle made
+  such placements (`runs/pnr-full-2026-12-21-router.md`). Stronger settings
+  (history weight 4.0, or a box margin of 12) did not carry the diverging
+  placements. The route is still routed in a second run of nextpnr-ecp5
+  from the written placement, as routing in the placing run diverged on an
+  earlier netlist (`runs/pnr-full-2026-12-21-congestion.md`). Without a
+  timing-driven weighting router2 diverged too.
 - The release flow no longer uses router2's timing-driven rip-up
   (`--tmg-ripup`). On earlier netlists it raised `dp_clk` by 5 to 11 MHz
   on one placement but did not always end
@@ -178,11 +177,14 @@ link clocks 126.02, 123.93, 134.01 and 143.18, and `eth_rx_clock` 184.33.
   so it cannot be the release route while timing is missed.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
-- Not repeated on the present RTL: the netlist smoke case and the
-  full-size cases (figures from `8fa74c0`), line coverage and the four-state
-  run (from `5e54a3a`), and the out-of-context runs of the engine, detector,
-  capture and flash port, whose RTL did not change. `make flash-image` was
+- Not repeated on the present RTL: line coverage (from `5e54a3a`), the
+  full-size cases (from `8fa74c0`), and the out-of-context runs of the
+  engine, detector and flash port, whose RTL did not change. `make flash-image` was
   not run, because it routes with timing enforced and timing is not met.
+  The four-state run found `eth_phy_rst_n` unknown on the RTL of `7ec4365`
+  (5,000 of 90,000 samples): the PHY management unit's new request flops
+  had no starting value, and an unknown first-cycle write reached the PHY
+  reset counter. They now start empty (`c719244`).
 - Review case R3-1 is open: a confirmed upgrade that later fails to load
   makes the golden image reload it at every configuration, without end, and
   an upgrade that hangs after loading returns at every power cycle.
@@ -231,18 +233,22 @@ link clocks 126.02, 123.93, 134.01 and 143.18, and `eth_rx_clock` 184.33.
   reads the buffer slot of its last ended frame, with a margin of about 60
   cycles in the worst combination of a cut-off frame, early headers and a
   3,198-cycle symbol.
-- The host port's slowest paths out of context are now the record and
-  receive FIFOs' read counts in `rtl/common/async_fifo.sv`, shared with the
-  receivers and the capture controller, and the request engine's time-out
-  compare. Yosys merges the port's identical reset copies (`local_*_rst`)
+- The host port's slowest paths out of context are the record and receive
+  FIFOs' read side in `rtl/common/async_fifo.sv` (Gray to binary conversion
+  of the synchronized pointer, level and read flags, five to seven LUT
+  levels), which the receivers and the capture controller share; the FIFO
+  was not changed. The link receivers' deepest remaining paths are the same
+  FIFO's read pointer decode, the frame sequence logic (five to six levels)
+  and the training decisions into the lanes' enables. Yosys merges the port's identical reset copies (`local_*_rst`)
   into one net, so the port has one reset copy after synthesis, not one per
   submodule.
 - Several decisions moved by a cycle when they were taken from registers.
   A settings write reaches the alignment buffer's and the sequencer's
   compares one or two `dp_clk` cycles after it reaches their ports; the scan
-  of a claimed page, a slot stop or jump and the answer to a repeated commit
-  come one `dp_clk` cycle later; every register access takes one more
-  `dp_clk` cycle, and the PHY management unit holds one request at a time;
+  of a claimed page, a slot stop or jump and the answer to a commit come
+  one `dp_clk` cycle later (a repeated commit two); every register access
+  takes one more `dp_clk` cycle, a capture register access one more
+  `mem_clk` cycle, and the PHY management unit holds one request at a time;
   the receiver writes a header word to its FIFO one `link_clk` cycle later
   and holds the FIFO's write side in reset one cycle longer. A header that
   follows a pending end word right after it has gone out is now accepted
@@ -257,8 +263,14 @@ link clocks 126.02, 123.93, 134.01 and 143.18, and `eth_rx_clock` 184.33.
   registers rather than the block's output register. Inside the sequencer
   the commit sorter's write data, the event push data and the history
   compare behind `completed` still have six to eight levels, and the flash
-  port and the capture registers still decode a request's address in the
-  cycle they take it.
+  port still decodes a request's address in the cycle it takes it. The
+  capture controller's worst paths out of context are now the SDRAM
+  scheduler's activate decision and the stream's live flag (six levels);
+  it meets 133 MHz there with 0.5 MHz to spare on one seed, against 9 to
+  19 MHz before the register change (`runs/pnr-full-2026-12-21-depth.md`).
+  Each capture register access takes one more `mem_clk` cycle, and the link
+  testbench never closes a deskew window, so the receiver's clearing of its
+  arrival flags at that point is covered by reasoning only.
 - The engine and bank pair does not finish out of context with the static
   placer (block RAM overlap stuck at 33%), so `make -C tb/unit/engine ooc`
   hangs; the engine and bank figures are older.
