@@ -80,10 +80,10 @@ does not route and no two seeds meet every clock.
 The CI figures come from a clean clone of commit `2fce720`, whose RTL is
 that of `a28221c`, the present one (`.ci/run`, 15 stages passed, 0 failed,
 18.8 minutes with an empty home folder). The four-state, netlist and line
-coverage figures come from a clone of `2fce720` as well. The full-device figures name their
-commit and run record. Out-of-context figures name their run record. The
-statistics and the protocol models come from the run records named in each
-row; the RTL has changed since, the model has not.
+coverage figures come from a clone of `2fce720` as well. The full-device
+figures name their commit and run record. Out-of-context figures name their
+run record. The statistics and the protocol models come from the run
+records named in each row; the RTL has changed since, the model has not.
 
 ### Met
 
