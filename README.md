@@ -79,8 +79,8 @@ does not route and no two seeds meet every clock.
 
 The CI figures come from a clean clone of commit `2fce720`, whose RTL is
 that of `a28221c`, the present one (`.ci/run`, 15 stages passed, 0 failed,
-18.8 minutes with an empty home folder). The four-state, netlist and line
-coverage figures come from a clone of `2fce720` as well. The full-device
+18.8 minutes with an empty home folder). The four-state, netlist, line
+coverage and full-size figures come from a clone of `2fce720` as well. The full-device
 figures name their commit and run record. Out-of-context figures name their
 run record. The statistics and the protocol models come from the run
 records named in each row; the RTL has changed since, the model has not.
@@ -96,7 +96,7 @@ records named in each row; the RTL has changed since, the model has not.
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
 | Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `2fce720`) | `make unit` |
 | Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `2fce720`) | `make top` |
-| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 75.86, 75.82 and 86.77 µs (limit 150 µs), on `8fa74c0`, not yet repeated on the present RTL | `make full` |
+| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 76.26, 75.82 and 87.09 µs (limit 150 µs), on a clone of `2fce720` | `make full` |
 | Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
 | Line coverage of the RTL by the CI cases | 94.6% (5,210 of 5,508 lines; target 90%), 304 passed, on a clone of `2fce720` | `make coverage` |
 | Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed, on a clone of `2fce720` (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
@@ -177,8 +177,7 @@ MHz, `eth_clk` 100.47 to 121.09, `mem_clk` 101.73 to 103.44, link clocks
   so it cannot be the release route while timing is missed.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
-- Not repeated on the present RTL: the full-size cases (from `8fa74c0`),
-  and the out-of-context runs of the
+- Not repeated on the present RTL: the out-of-context runs of the
   engine, detector and flash port, whose RTL did not change. `make flash-image` was
   not run, because it routes with timing enforced and timing is not met.
   The four-state run found `eth_phy_rst_n` unknown on the RTL of `7ec4365`
