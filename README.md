@@ -177,8 +177,8 @@ MHz, `eth_clk` 100.47 to 121.09, `mem_clk` 101.73 to 103.44, link clocks
   so it cannot be the release route while timing is missed.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
-- Not repeated on the present RTL: the out-of-context runs of the
-  engine, detector and flash port, whose RTL did not change. `make flash-image` was
+- Not repeated on the present RTL: the out-of-context runs of the engine,
+  detector and flash port, whose RTL did not change. `make flash-image` was
   not run, because it routes with timing enforced and timing is not met.
   The four-state run found `eth_phy_rst_n` unknown on the RTL of `7ec4365`
   (5,000 of 90,000 samples): the PHY management unit's new request flops
