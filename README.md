@@ -45,7 +45,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`; the default `TIMING=enforce` fails on any unmet clock; `TIMING=record` packs with unmet timing and lists the shortfall; both route the same way, without timing-driven rip-up); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 2 by default; the default `TIMING=enforce` fails on any unmet clock; `TIMING=record` packs with unmet timing and lists the shortfall; both route the same way, without timing-driven rip-up); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
 | `make full` | the full-size top-level cases in Verilator |
@@ -74,8 +74,9 @@ the full device routes again: seeds 2 and 6 of eight routed, packed and
 passed the crossing check with no hold violation
 (`runs/pnr-full-2026-12-21-depth.md`). On seed 2 every clock but two meets
 its target: `dp_clk` reaches 73.81 MHz of 75 and link clock 1 123.90 of
-125. Seeds 1, 3, 4, 5, 7 and 8 diverged in router2, so the committed seed
-does not route and no two seeds meet every clock.
+125. Seeds 1, 3, 4, 5, 7 and 8 diverged in router2, so no two seeds meet
+every clock. Seed 2 is now the committed seed (`SEED` in the Makefile), and
+seeds 1, 3 and 4 are the three others that `make seeds` reports.
 
 The CI figures come from a clean clone of commit `2fce720`, whose RTL is
 that of `a28221c`, the present one (`.ci/run`, 15 stages passed, 0 failed,
@@ -123,7 +124,7 @@ records named in each row; the RTL has changed since, the model has not.
 
 Every clock of the seeds of the present RTL that routed (`make seeds
 TIMING=record` and `make seeds SEEDS="5 6 7 8" TIMING=record` on `a28221c`
-with the flow of `464aa3f`), in MHz. Seed 1, the committed seed, and seeds
+with the flow of `464aa3f`), in MHz. Seed 2 is the committed seed. Seeds 1,
 3, 4, 5, 7 and 8 did not route: router2 came down to 35 to 482 overused
 wires and climbed again.
 
@@ -158,7 +159,9 @@ MHz, `eth_clk` 100.47 to 121.09, `mem_clk` 101.73 to 103.44, link clocks
   receiver's centre decision, and the host command FIFO's write pointer into
   its distributed RAM (`runs/pnr-full-2026-12-21-depth.md`).
 - The full-device route converges on two of eight seeds of the present RTL
-  (seeds 2 and 6); the committed seed 1 diverges. router2 with its own
+  (seeds 2 and 6); seed 1, the committed seed until that round, diverges.
+  A further sequencer change (the header field enables registered a stage
+  earlier) made no seed of eight route and was kept out of the RTL. router2 with its own
   settings diverged on every placement of the netlist of `7ec4365`; a
   history weight of 2.0 and a net box margin of 6 made it converge where
   the placement left room, and boxing the register file in the middle made

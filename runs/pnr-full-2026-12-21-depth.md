@@ -84,6 +84,25 @@ Seed 6 misses three clocks, each on one long wire: a bank block RAM output
 a 4.77 ns wire (link clock 0); the host command FIFO's write pointer over
 7.66 ns into its distributed RAM (`eth_clk`).
 
+## A further change, tried and not adopted
+
+The worst path of seed 2 was taken on: the sequencer's header field
+enables were decoded from the table request index in the cycle of the
+write. A trial registered one write flag per field in the check stage
+before it, with an assertion against the old decode (seen to fire on a
+shifted copy; sequencer bench 459 passed). Its netlist was placed and
+routed on seeds 1 to 8 with the flow of `464aa3f`. The placer estimated
+`dp_clk` at 77.73 to 82.20 MHz, but no seed routed: the lowest overused
+wires were 281, 139, 504, 491, 511, 704, 538 and 31 on seeds 1 to 8, and
+each climbed again (seed 8 to 1,711 at iteration 159). A netlist change of
+this size moves the whole placement, so the routability of one seed does
+not carry over. The change was kept out of the RTL: with it no seed routed,
+against two of eight without it, so no bitstream could be built from it.
+
+After this round the committed seed of the Makefile (`SEED`) is 2, the
+seed that routed and came closest; seeds 1, 3 and 4 are the three others
+that `make seeds` reports.
+
 ## Not done
 
 The sequencer's table write decode, the bank's block RAM output register and
