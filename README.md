@@ -78,9 +78,9 @@ its target: `dp_clk` reaches 73.81 MHz of 75 and link clock 1 123.90 of
 every clock. Seed 2 is now the committed seed (`SEED` in the Makefile), and
 seeds 1, 3 and 4 are the three others that `make seeds` reports.
 
-The CI figures come from a clean clone of commit `2fce720`, whose RTL is
+The CI figures come from a clean clone of commit `6250e3b`, whose RTL is
 that of `a28221c`, the present one (`.ci/run`, 15 stages passed, 0 failed,
-18.8 minutes with an empty home folder). The four-state, netlist, line
+17.4 minutes with an empty home folder). The four-state, netlist, line
 coverage and full-size figures come from a clone of `2fce720` as well. The full-device
 figures name their commit and run record. Out-of-context figures name their
 run record. The statistics and the protocol models come from the run
@@ -90,13 +90,13 @@ records named in each row; the RTL has changed since, the model has not.
 
 | Item | Figure | Source |
 |---|---|---|
-| Bit-exact model and flow tools, pytest | 124 passed (model, flow scripts, and a parse of every document; CI run of `2fce720`) | `make model-test` |
+| Bit-exact model and flow tools, pytest | 124 passed (model, flow scripts, and a parse of every document; CI run of `6250e3b`) | `make model-test` |
 | DTX false alarm at 1%, 16 and 12 antennas, with and without hopping, −45 to −25 dBFS | 0.947% to 1.051% (limit 0.7% to 1.3%) | `runs/stats-2026-12-20.md` |
 | Minimum noise count | Q_min = 216 per link per slot, worst case 1.208% at that count | `runs/stats-2026-12-20.md` |
 | One antenna 20 dB noisier | 1.024% and 1.006% | `runs/stats-2026-12-20.md` |
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
-| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `2fce720`) | `make unit` |
-| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `2fce720`) | `make top` |
+| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `6250e3b`) | `make unit` |
+| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `6250e3b`) | `make top` |
 | Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 76.26, 75.82 and 87.09 µs (limit 150 µs), on a clone of `2fce720` | `make full` |
 | Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
 | Line coverage of the RTL by the CI cases | 94.6% (5,210 of 5,508 lines; target 90%), 304 passed, on a clone of `2fce720` | `make coverage` |
@@ -104,7 +104,7 @@ records named in each row; the RTL has changed since, the model has not.
 | Four-state run after reset | 90,000 samples, no unknown control output, on a clone of `2fce720` (it failed on the RTL of `7ec4365` with 5,000 unknown samples of `eth_phy_rst_n`, see Known issues, and once before, before the reset copies were given their starting value) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
 | Packing for the device | packs; 64,259 of 83,640 logic cells (77%), 54,833 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (RTL of `a28221c`) | `make packed` |
-| CI within the 20-minute aim | 1,130 s (18.8 minutes) for `.ci/run` on a clean clone of `2fce720` with an empty home folder, 15 stages passed, 0 failed, with the coverage run (four jobs) beside it. The top-level cases take the cores the other stages leave and start longest first (1,128 s); the other stages run four at a time | `.ci/run` |
+| CI within the 20-minute aim | 1,045 s (17.4 minutes) for `.ci/run` on a clean clone of `6250e3b` with an empty home folder, 15 stages passed, 0 failed, with nothing else running; a clone of `2fce720` took 1,130 s with the coverage run (four jobs) beside it. The top-level cases take the cores the other stages leave and start longest first (1,043 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
 | Full device with every unit placed, routed and packed, RTL of `a28221c` | seeds 2 and 6 routed (router2, 133 and 76 iterations) and packed with the flow of `464aa3f`; 64,259 of 83,640 logic cells (77%), 54,833 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Seeds 1, 3, 4, 5, 7 and 8 did not route (see Open). The RTL of `5e54a3a` had routed on all four seeds of its round | `runs/pnr-full-2026-12-21-depth.md` |
