@@ -119,7 +119,7 @@ records named in each row; the RTL has changed since, the model has not.
 |---|---|
 | Every clock met | Not met on any seed. Best: seed 2 of `a28221c`, where `dp_clk` misses by 0.21 ns (73.81 MHz) and link clock 1 by 0.07 ns (123.90), and every other clock meets its target (`runs/pnr-full-2026-12-21-depth.md`). Earlier rounds: four of placement (best `dp_clk` 70.95 MHz on the RTL of `5e54a3a`, `runs/pnr-full-2026-12-21-routed.md`), one taking decisions from registers, after which the route diverged (`runs/pnr-full-2026-12-21-pipelined.md`), one of router settings and floorplan (`runs/pnr-full-2026-12-21-router.md`), and one of logic depth on the other clocks. The limits are the route, which converges on two of eight seeds at 77% of the logic cells, and long wires on single paths: the sequencer's table write decode, a bank block RAM output without its output register, and the match enables between a receiver's lanes. |
 | Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
-| Size | 57,646 LUT equivalents (39,594 LUT4, 8,555 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 27% over the estimate, and 54,105 flip-flops at commit `5e54a3a` against the estimate of 45,500 LUTs; the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
+| Size | 58,268 LUT equivalents (39,818 LUT4, 8,754 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 28% over the estimate, and 54,833 flip-flops at commit `a28221c` against the estimate of 45,500 LUTs (57,646 and 54,105 at `5e54a3a`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
 Every clock of the seeds of the present RTL that routed (`make seeds
