@@ -135,10 +135,32 @@ module accumulator_bank #(
 `endif
   end
 
-  always_ff @(posedge dp_clk) begin
-    partial_read_word <= half_q[engine_half_q];
-    partial_data <= half_q[!engine_half_q];
+  // The half select reaches 576 output multiplexers spread along the bank's
+  // row of block RAMs, so every block column takes its own copy of it; a
+  // single select flop lost 12.6 ns of dp_clk to its wire on the full device.
+  // The synthesis script keeps the local_* copies apart.
+  logic [COLUMNS-1:0] local_read_half;
+
+  always_ff @(posedge dp_clk or posedge dp_rst)
+    if (dp_rst)
+      local_read_half <= '0;
+    else
+      local_read_half <= {COLUMNS{engine_half}};
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_read_column
+    always_ff @(posedge dp_clk) begin
+      partial_read_word[COLUMN_WIDTH*c +: COLUMN_WIDTH] <=
+        half_q[local_read_half[c]][COLUMN_WIDTH*c +: COLUMN_WIDTH];
+      partial_data[COLUMN_WIDTH*c +: COLUMN_WIDTH] <=
+        half_q[!local_read_half[c]][COLUMN_WIDTH*c +: COLUMN_WIDTH];
+    end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge dp_clk)
+    if (local_read_half != {COLUMNS{engine_half_q}})
+      $error("read half copies %b differ from the half select %b", local_read_half, engine_half_q);
+`endif
 
 `ifndef SYNTHESIS
   // each read for update must be written back before the address is read again

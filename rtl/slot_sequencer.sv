@@ -125,6 +125,12 @@ module slot_sequencer
   logic table_reject;
   logic [31:0] header_rdata;
 
+  // shadow header fields written by the next table stage: slot, count and
+  // q_min words, eight beta words, then one per symbol
+  localparam int SHADOW_FIELDS = 3 + 8 + SYMBOLS;
+  logic [SHADOW_FIELDS-1:0] shadow_field_write;
+  logic [SHADOW_FIELDS-1:0] shadow_field_select;
+
   logic sequence_host_enable;
   logic cover_host_enable;
   logic [31:0] sequence_host_rdata;
@@ -188,6 +194,15 @@ module slot_sequencer
     endcase
   end
 
+  // field select of a header word, as the write stage places it
+  always_comb begin
+    shadow_field_select = '0;
+    if (table_request_index[4:0] <= 5'd10)
+      shadow_field_select[table_request_index[4:0]] = 1'b1;
+    else if (4'(table_request_index[4:0] - 5'd11) < 4'(SYMBOLS))
+      shadow_field_select[5'd11 + 5'(4'(table_request_index[4:0] - 5'd11))] = 1'b1;
+  end
+
   assign sequence_host_enable = clearing || (table_access && table_request_space == SPACE_SEQUENCE);
   assign cover_host_enable = clearing || (table_access && table_request_space == SPACE_COVER);
 
@@ -200,6 +215,7 @@ module slot_sequencer
       table_done <= 1'b0;
       table_refused <= 1'b0;
       shadow_write <= 1'b0;
+      shadow_field_write <= '0;
       table_rdata <= '0;
       table_is_write <= 1'b0;
       table_request_space <= '0;
@@ -220,6 +236,7 @@ module slot_sequencer
     end else begin
       table_done <= 1'b0;
       shadow_write <= 1'b0;
+      shadow_field_write <= '0;
       if (clearing) begin
         table_request_index <= table_request_index + 10'd1;
         if (table_request_index == '1)
@@ -242,33 +259,32 @@ module slot_sequencer
         table_checked <= 1'b1;
         table_refuse <= table_reject;
         // the header write strobe is registered here, off the shadow enables
+        // so is the field it lands in, off the wide enables of the shadow header
         shadow_write <= table_request_space == SPACE_HEADER && table_is_write && !table_reject;
+        shadow_field_write <= (table_request_space == SPACE_HEADER && table_is_write && !table_reject)
+                              ? shadow_field_select : '0;
       end else if (!table_stage) begin
         table_stage <= 1'b1;
         table_refused <= table_refuse;
         header_rdata <= header_words[table_request_index[4:0]];
-        if (shadow_write) begin
-          case (table_request_index[4:0])
-            5'd0: begin
-              shadow_slot <= table_request_wdata[15:0];
-              shadow_page_id <= table_request_wdata[31:16];
-            end
-            5'd1: begin
-              shadow_count <= table_request_wdata[9:0];
-              shadow_bank <= table_request_wdata[16];
-              shadow_guard <= table_request_wdata[21:20];
-            end
-            5'd2: shadow_q_min <= table_request_wdata[15:0];
-            default: begin
-              if (table_request_index[4:0] <= 5'd10)
-                shadow_beta[3'(table_request_index[4:0] - 5'd3)] <= table_request_wdata[23:0];
-              else
-                shadow_symbols[4'(table_request_index[4:0] - 5'd11)] <= {table_request_wdata[20:16],
-                                                                         table_request_wdata[12:8],
-                                                                         table_request_wdata[3:0]};
-            end
-          endcase
+        if (shadow_field_write[0]) begin
+          shadow_slot <= table_request_wdata[15:0];
+          shadow_page_id <= table_request_wdata[31:16];
         end
+        if (shadow_field_write[1]) begin
+          shadow_count <= table_request_wdata[9:0];
+          shadow_bank <= table_request_wdata[16];
+          shadow_guard <= table_request_wdata[21:20];
+        end
+        if (shadow_field_write[2])
+          shadow_q_min <= table_request_wdata[15:0];
+        for (int word = 0; word < 8; word++)
+          if (shadow_field_write[3 + word])
+            shadow_beta[word] <= table_request_wdata[23:0];
+        for (int symbol = 0; symbol < SYMBOLS; symbol++)
+          if (shadow_field_write[11 + symbol])
+            shadow_symbols[symbol] <= {table_request_wdata[20:16], table_request_wdata[12:8],
+                                       table_request_wdata[3:0]};
       end else begin
         // the value of a write or a refused access is dropped by the register file
         table_busy <= 1'b0;
@@ -1471,6 +1487,9 @@ module slot_sequencer
         else $error("claimed slot %0d, claim taken %b %0d", claimed_slot, claim_taken, claim_taken_slot);
       assert (!commit_accepted && !commit_rejected_late || (shadow == shadow_seen && commit_id == commit_id_seen))
         else $error("shadow or commit id changed after the commit decision");
+      assert (!(table_busy && table_checked && !table_stage)
+              || shadow_field_write == (shadow_write ? shadow_field_select : '0))
+        else $error("shadow field write %b for header word %0d", shadow_field_write, table_request_index[4:0]);
       assert (!commit_request || !(commit_accepted || commit_rejected_late))
         else $error("commit request before the accepted commit was recorded");
       assert (!commit_request || commit_repeat == (last_accepted_valid && shadow.slot == last_accepted_slot
