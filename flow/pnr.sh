@@ -59,7 +59,7 @@ fi
 # router2 does not route a net from a DCCA of the netlist, so promotion stays
 # on and report.py --global checks that every clock reached a global.
 common=(-q --85k --package CABGA554 --speed 7 --router router2 --seed "$seed")
-route_settings=(router2/histCongWeight=2.0 router2/bbMargin/x=6 router2/bbMargin/y=6)
+route_settings=(router2/histCongWeight=2.0 router2/bbMargin/x=6 router2/bbMargin/y=6 router2/currCongWeightMult=1.3)
 if [ -n "$lpf" ]; then common+=(--lpf "$lpf"); fi
 if [ -n "$freq" ]; then common+=(--freq "$freq"); fi
 # Timing-driven rip-up routes failing arcs again until none is left, and
@@ -104,6 +104,12 @@ else
   # few hundred overused wires and then climbed on every placement tried; a
   # faster-growing history cost and a wider box let it converge
   # (runs/pnr-full-2026-12-21-router.md).
+  # router2 also doubles the weight of a wire shared with another net at
+  # every iteration, from 0.5 up to its ceiling of 1e9, which it reaches at
+  # iteration 32; from then on a shared wire outweighs any delay and history
+  # cost, and the routes of the last few hundred overused wires climbed
+  # again. Grown by 1.3 per iteration the weight reaches that ceiling at
+  # iteration 83 (runs/pnr-full-2026-12-22-present-cost.md).
   python3 "$(dirname "$0")/route_settings.py" "$out/placed.json" "${route_settings[@]}"
   run_nextpnr nextpnr --json "$out/placed.json" --no-pack --no-place --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report --textcfg "$out/pnr.config"

@@ -46,6 +46,16 @@ def test_check_fails_on_default_router_settings(tmp_path):
     assert "histCongWeight=1.000000" in result.stderr
 
 
+def test_check_fails_on_default_congestion_growth(tmp_path):
+    wanted = SETTINGS + ["router2/currCongWeightMult=1.3"]
+    design = placed(tmp_path / "routed.json",
+                    extra={"router2/histCongWeight": "2.000000", "router2/bbMargin/x": "6",
+                           "router2/currCongWeightMult": "2.000000"})
+    result = run("--check", design, *wanted)
+    assert result.returncode != 0
+    assert "currCongWeightMult=2.000000" in result.stderr
+
+
 def test_check_fails_when_setting_missing(tmp_path):
     design = placed(tmp_path / "routed.json")
     result = run("--check", design, *SETTINGS)
