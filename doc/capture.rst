@@ -68,7 +68,10 @@ activates its bank while the previous one transfers. Writes and reads are
 bursts of 8 with auto precharge at CAS latency 3. A refresh is issued within
 7.2 µs of the last one. After configuration the controller waits 200 µs, then
 precharges all banks, issues 8 refreshes and loads the mode register. A reset
-of ``mem_clk`` repeats this without the wait.
+of ``mem_clk`` repeats this without the wait. The SDRAM pins take the reset
+one ``mem_clk`` cycle after the controller, so a command or write beat already
+in the output stage still goes out; the reset and the precharge that follows
+it leave the memory idle long before the next command.
 
 Two antennas at the full rate are 26.9 M words/s, 26.9% of the memory cycles.
 When words arrive faster than the memory takes them, 98.3% of the cycles carry

@@ -275,7 +275,7 @@ module capture_controller
   logic                  burst_valid, burst_write, burst_ready;
   logic [BLOCK_BITS-1:0] burst_block;
   logic [7:0]            burst_mask;
-  logic                  beat_valid, beat_planned, beat_enable;
+  logic                  beat_planned, beat_enable;
   logic [31:0]           beat_data;
   logic                  read_flush, read_valid;
   logic [31:0]           read_data;
@@ -314,7 +314,6 @@ module capture_controller
     .request_block(burst_block),
     .request_mask(burst_mask),
     .request_ready(burst_ready),
-    .beat_valid,
     .beat_planned,
     .beat_enable,
     .beat_data,
@@ -342,7 +341,7 @@ module capture_controller
     .request_mask(burst_mask),
     .request_ready(burst_ready),
     .write_idle,
-    .beat_valid,
+    .beat_valid(),
     .beat_planned,
     .beat_enable,
     .beat_data,

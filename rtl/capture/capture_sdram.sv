@@ -457,7 +457,20 @@ module capture_sdram #(
   logic [31:0] io_dq_oe;
   logic [31:0] io_dq_in;
 
-  initial io_cmd = CMD_INHIBIT;
+  // The pins take their reset from a copy beside this logic, because mem_rst
+  // comes from far across the device and would otherwise fan out to every
+  // enable flop through one LUT. The pins thus see a reset one cycle later,
+  // so the command and beat already in the second stage still leave. Every
+  // reset holds the bus idle for far longer than any burst needs to finish.
+  logic local_sdram_rst;
+
+  initial begin
+    local_sdram_rst = 1'b1;
+    io_cmd = CMD_INHIBIT;
+  end
+
+  always_ff @(posedge mem_clk)
+    local_sdram_rst <= mem_rst;
 
   always_ff @(posedge mem_clk) begin
     io_cmd <= cmd_q2;
@@ -465,19 +478,19 @@ module capture_sdram #(
     io_addr <= addr_q2;
     io_dq_out <= data_q2;
     io_dq_in <= sdram_dq_in;
-    if (mem_rst)
+    if (local_sdram_rst)
       io_cmd <= CMD_INHIBIT;
   end
 
   // one flop per pin, kept apart so that each can go into its own I/O logic
   for (genvar i = 0; i < 4; i++) begin : mask_flop
     initial io_dqm[i] = 1'b1;
-    (* keep *) always_ff @(posedge mem_clk) io_dqm[i] <= mask_q2 || mem_rst;
+    (* keep *) always_ff @(posedge mem_clk) io_dqm[i] <= mask_q2 || local_sdram_rst;
   end
 
   for (genvar i = 0; i < 32; i++) begin : enable_flop
     initial io_dq_oe[i] = 1'b0;
-    (* keep *) always_ff @(posedge mem_clk) io_dq_oe[i] <= drive_q2 && !mem_rst;
+    (* keep *) always_ff @(posedge mem_clk) io_dq_oe[i] <= drive_q2 && !local_sdram_rst;
   end
 
   assign sdram_cke = cke;
@@ -493,4 +506,20 @@ module capture_sdram #(
     read_data <= io_dq_in;
     read_valid <= read_take_line[READ_DELAY-1] && !read_flush && !mem_rst;
   end
+
+`ifndef SYNTHESIS
+  // the pin reset against mem_rst of the cycle before, and the planned beats,
+  // which the stream takes as valid
+  logic reset_before;
+
+  initial reset_before = 1'b1;
+
+  always @(posedge mem_clk) begin
+    reset_before <= mem_rst;
+    if (local_sdram_rst != reset_before)
+      $error("capture_sdram: pin reset %b, mem_rst was %b", local_sdram_rst, reset_before);
+    if (beat_planned && !beat_valid)
+      $error("capture_sdram: beat planned outside a write burst");
+  end
+`endif
 endmodule

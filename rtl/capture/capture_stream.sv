@@ -44,7 +44,6 @@ module capture_stream #(
   output logic [BLOCK_BITS-1:0] request_block,
   output logic [7:0]            request_mask,
   input  logic                  request_ready,
-  input  logic                  beat_valid,
   input  logic                  beat_planned,
   output logic                  beat_enable,
   output logic [31:0]           beat_data,
@@ -73,13 +72,25 @@ module capture_stream #(
   logic          synced;
   logic          trigger_pending;
 
-  assign live = state == RECORDING || state == TRIGGERED;
   assign write_pointer = stream_pointer;
 
   // head word, registered behind the block RAM of the FIFO
   logic        head_valid;
   logic [34:0] head_data;
   logic        head_pop;
+
+  // tag statuses decoded as the head word loads, to keep them off the counter enables
+  logic        tag_missing;
+  logic        tag_damaged;
+
+  function automatic logic missing_of(logic tag, logic [1:0] status_a, logic [1:0] status_b);
+    return tag && (status_a == FRAME_MISSING || status_b == FRAME_MISSING);
+  endfunction
+
+  function automatic logic damaged_of(logic tag, logic [1:0] status_a, logic [1:0] status_b);
+    return tag && ((status_a != FRAME_GOOD && status_a != FRAME_MISSING) ||
+                   (status_b != FRAME_GOOD && status_b != FRAME_MISSING));
+  endfunction
 
   assign fifo_ready = !head_valid || head_pop;
 
@@ -89,6 +100,8 @@ module capture_stream #(
     end else if (fifo_ready) begin
       head_valid <= fifo_valid;
       head_data <= fifo_data;
+      tag_missing <= missing_of(fifo_data[33], fifo_data[5:4], fifo_data[3:2]);
+      tag_damaged <= damaged_of(fifo_data[33], fifo_data[5:4], fifo_data[3:2]);
     end
   end
 
@@ -99,7 +112,8 @@ module capture_stream #(
   assign word_tag = head_data[33];
   assign word_trigger = head_data[32];
 
-  assign beat_enable = beat_valid && beat_planned && head_valid && live;
+  // a planned beat is always a valid one
+  assign beat_enable = beat_planned && head_valid && live;
   assign beat_data = head_data[31:0];
   assign beat_pop = beat_enable;
   assign drain_pop = head_valid && (!live || (!synced && !word_start));
@@ -108,13 +122,11 @@ module capture_stream #(
   logic becomes_trigger;
   assign becomes_trigger = state == RECORDING && (word_trigger || trigger_pending);
 
-  logic [1:0] tag_status_a, tag_status_b;
-  assign tag_status_a = head_data[5:4];
-  assign tag_status_b = head_data[3:2];
-
   logic post_last;
   assign post_last = post_left == PW'(1);
 
+  // live is kept as a flop beside the state, because it gates the pops and
+  // every counter enable of the ring
   always_ff @(posedge mem_clk) begin
     if (mem_rst) begin
       state <= IDLE;
@@ -128,6 +140,7 @@ module capture_stream #(
       record_count <= '0;
       missing_count <= '0;
       damaged_count <= '0;
+      live <= 1'b0;
     end else if (arm) begin
       state <= RECORDING;
       stream_pointer <= '0;
@@ -140,10 +153,13 @@ module capture_stream #(
       record_count <= '0;
       missing_count <= '0;
       damaged_count <= '0;
+      live <= 1'b1;
     end else if (abort && live) begin
       state <= IDLE;
+      live <= 1'b0;
     end else if (dp_abort && live) begin
       state <= DONE;
+      live <= 1'b0;
     end else begin
       if (live && head_valid && word_start)
         synced <= 1'b1;
@@ -158,12 +174,11 @@ module capture_stream #(
         if (word_tag) begin
           last_tag_pointer <= stream_pointer;
           record_count <= record_count + 32'd1;
-          if (tag_status_a == FRAME_MISSING || tag_status_b == FRAME_MISSING)
-            missing_count <= missing_count + 32'd1;
-          if ((tag_status_a != FRAME_GOOD && tag_status_a != FRAME_MISSING) ||
-              (tag_status_b != FRAME_GOOD && tag_status_b != FRAME_MISSING))
-            damaged_count <= damaged_count + 32'd1;
         end
+        if (tag_missing)
+          missing_count <= missing_count + 32'd1;
+        if (tag_damaged)
+          damaged_count <= damaged_count + 32'd1;
 
         // the trigger word and post_count words after it are kept
         if (becomes_trigger) begin
@@ -171,10 +186,13 @@ module capture_stream #(
           trigger_pointer <= stream_pointer;
           post_left <= post_count;
           state <= (post_count == '0) ? DONE : TRIGGERED;
+          live <= post_count != '0;
         end else if (state == TRIGGERED) begin
           post_left <= post_left - 1'b1;
-          if (post_last)
+          if (post_last) begin
             state <= DONE;
+            live <= 1'b0;
+          end
         end
       end
     end
@@ -309,6 +327,15 @@ module capture_stream #(
   );
 
 `ifndef SYNTHESIS
+  // the flops that stand for decodes
+  always @(posedge mem_clk) begin
+    if (live != (state == RECORDING || state == TRIGGERED))
+      $error("capture_stream: live %b in state %0d", live, state);
+    if (tag_missing != missing_of(word_tag, head_data[5:4], head_data[3:2])
+        || tag_damaged != damaged_of(word_tag, head_data[5:4], head_data[3:2]))
+      $error("capture_stream: tag flags %b%b for head word %h", tag_missing, tag_damaged, head_data);
+  end
+
   // the burst fields against a copy loaded only when request_valid may load
   logic                  shadow_write;
   logic [BLOCK_BITS-1:0] shadow_block;
