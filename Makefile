@@ -6,9 +6,9 @@ LPF := constraints/pucch_top.lpf
 STAGE := $(PYTHON) flow/stage.py
 SYNTH_DIR := $(BUILD)/top/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).json
-# the committed seed: of the seeds tried on the present netlist, the one that
-# routed and came closest to every clock (runs/pnr-full-2026-12-21-depth.md)
-SEED ?= 2
+# the committed seed: of the seeds tried on the present netlist, the first
+# that meets every clock (runs/pnr-full-2026-12-22-present-cost.md)
+SEED ?= 1
 SEEDS ?= 1 2 3 4
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS

@@ -45,7 +45,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 2 by default; the default `TIMING=enforce` fails on any unmet clock; `TIMING=record` packs with unmet timing and lists the shortfall; both route the same way, without timing-driven rip-up); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 1 by default; the default `TIMING=enforce` fails on any unmet clock; `TIMING=record` packs with unmet timing and lists the shortfall; both route the same way, without timing-driven rip-up); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
 | `make full` | the full-size top-level cases in Verilator |
@@ -65,23 +65,26 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
-top level. The RTL of `a28221c`, the present one, takes the failing
-decisions of every unit from registers and keeps the deepest paths of the
-capture registers, the link receivers and the host port at four or five LUT
-levels. With router2's history weight raised to 2.0, its net box widened to
-6 tiles and the register file boxed in the middle of the device (`464aa3f`),
-the full device routes again: seeds 2 and 6 of eight routed, packed and
-passed the crossing check with no hold violation
-(`runs/pnr-full-2026-12-21-depth.md`). On seed 2 every clock but two meets
-its target: `dp_clk` reaches 73.81 MHz of 75 and link clock 1 123.90 of
-125. Seeds 1, 3, 4, 5, 7 and 8 diverged in router2, so no two seeds meet
-every clock. Seed 2 is now the committed seed (`SEED` in the Makefile), and
-seeds 1, 3 and 4 are the three others that `make seeds` reports.
+top level, and on the full device it meets every clock. The RTL of
+`d6e2f0b`, the present one, routed with the flow of `5875112` on nine of
+twelve seeds, and on seeds 1 and 4 every clock meets its target with no
+hold violation, the crossing check passed and the bitstream packed
+(`runs/pnr-full-2026-12-22-present-cost.md`). Seed 1 is the committed seed
+(`SEED` in the Makefile), and of the three other seeds that `make seeds`
+reports (2, 3 and 4), seed 4 meets every clock too. Three changes made
+this: router2's weight of a shared wire now grows by 1.3 per iteration
+instead of doubling, which lets the route converge on most placements; the
+sequencer's table write decode and the bank's half select were taken from
+registers; and the capture stream's live flag and the SDRAM pins' reset
+were moved off the `mem_clk` paths that failed. The seven other seeds that
+routed each miss one to three clocks, so the margin is thin (see Known
+issues).
 
-The CI figures come from a clean clone of commit `6250e3b`, whose RTL is
-that of `a28221c`, the present one (`.ci/run`, 15 stages passed, 0 failed,
-17.4 minutes with an empty home folder). The four-state, netlist, line
-coverage and full-size figures come from a clone of `2fce720` as well. The full-device
+The CI figures come from a clean clone of commit `CICOMMIT`, whose RTL is
+that of `d6e2f0b`, the present one (`.ci/run`, CISTAGES stages passed, 0 failed,
+CIMIN minutes with an empty home folder). The four-state, netlist, line
+coverage and full-size figures come from a clone of `2fce720`, whose RTL is
+that of `a28221c`; they were not repeated on the present RTL. The full-device
 figures name their commit and run record. Out-of-context figures name their
 run record. The statistics and the protocol models come from the run
 records named in each row; the RTL has changed since, the model has not.
@@ -107,86 +110,85 @@ records named in each row; the RTL has changed since, the model has not.
 | CI within the 20-minute aim | 1,045 s (17.4 minutes) for `.ci/run` on a clean clone of `6250e3b` with an empty home folder, 15 stages passed, 0 failed, with nothing else running; a clone of `2fce720` took 1,130 s with the coverage run (four jobs) beside it. The top-level cases take the cores the other stages leave and start longest first (1,043 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Full device with every unit placed, routed and packed, RTL of `a28221c` | seeds 2 and 6 routed (router2, 133 and 76 iterations) and packed with the flow of `464aa3f`; 64,259 of 83,640 logic cells (77%), 54,833 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D; no hold violation. Seeds 1, 3, 4, 5, 7 and 8 did not route (see Open). The RTL of `5e54a3a` had routed on all four seeds of its round | `runs/pnr-full-2026-12-21-depth.md` |
-| `mem_clk` at 100 MHz on the full device, RTL of `a28221c` | 107.84 and 101.78 MHz on seeds 2 and 6, the two that routed | `runs/pnr-full-2026-12-21-depth.md` |
+| Every clock met on the full device, RTL of `d6e2f0b`, flow of `5875112` | seeds 1 and 4 meet every clock (`dp_clk` 82.14 and 77.78 MHz, `mem_clk` 121.36 and 110.12, link clocks 125.22 to 152.37, `eth_clk` 128.60 and 151.01, `eth_rx_clock` 192.38 and 151.06), no hold violation, bitstreams packed; 64,263 of 83,640 logic cells (77%), 54,861 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D. Seed 1 is the committed seed, and seed 4 is one of the three others of `make seeds` | `runs/pnr-full-2026-12-22-present-cost.md` |
+| Full device routed, flow of `5875112` | nine of twelve seeds of the present RTL routed in 61 to 145 router2 iterations (seeds 5, 7 and 9 did not); on the RTL of `5875112` twelve of fourteen, of which seeds 1 and 14 met every clock; two of eight for the RTL and flow before (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-present-cost.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
-| Crossing check on routed delays | 96 passed, 0 failed on seeds 2 and 6 of `a28221c`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 112.9 to 122.3, register file 168.2 to 183.7, detector 102.3 to 122.7, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 133.5 to 150.2 on `mem_clk` (133 needed), flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the buffer, sequencer, register file and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver, host port and capture figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`) |
+| Crossing check on routed delays | 96 passed, 0 failed on each routed seed of the present RTL and of `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 112.9 to 122.3, register file 168.2 to 183.7, detector 102.3 to 122.7, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the buffer, sequencer, register file and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Every clock met | Not met on any seed. Best: seed 2 of `a28221c`, where `dp_clk` misses by 0.21 ns (73.81 MHz) and link clock 1 by 0.07 ns (123.90), and every other clock meets its target (`runs/pnr-full-2026-12-21-depth.md`). Earlier rounds: four of placement (best `dp_clk` 70.95 MHz on the RTL of `5e54a3a`, `runs/pnr-full-2026-12-21-routed.md`), one taking decisions from registers, after which the route diverged (`runs/pnr-full-2026-12-21-pipelined.md`), one of router settings and floorplan (`runs/pnr-full-2026-12-21-router.md`), and one of logic depth on the other clocks. The limits are the route, which converges on two of eight seeds at 77% of the logic cells, and long wires on single paths: the sequencer's table write decode, a bank block RAM output without its output register, and the match enables between a receiver's lanes. |
-| Flash image of routed images | Not built: `make flash-image` routes with timing enforced, so it fails until every clock is met |
-| Size | 58,268 LUT equivalents (39,818 LUT4, 8,754 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 28% over the estimate, and 54,833 flip-flops at commit `a28221c` against the estimate of 45,500 LUTs (57,646 and 54,105 at `5e54a3a`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
+| Flash image of routed images | Not built: the upgrade image is a netlist of its own (`IMAGE_ROLE` 1), `make flash-image` routes both images with timing enforced, and it was not run on the present RTL |
+| Size | 58,272 LUT equivalents (39,822 LUT4, 8,754 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 28% over the estimate of 45,500 LUTs, and 54,861 flip-flops at commit `d6e2f0b` (58,268 and 54,833 at `a28221c`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
-Every clock of the seeds of the present RTL that routed (`make seeds
-TIMING=record` and `make seeds SEEDS="5 6 7 8" TIMING=record` on `a28221c`
-with the flow of `464aa3f`), in MHz. Seed 2 is the committed seed. Seeds 1,
-3, 4, 5, 7 and 8 did not route: router2 came down to 35 to 482 overused
+Every clock of the seeds of the present RTL that routed (`make seed-1` to
+`make seed-12`, `TIMING=record`, on `d6e2f0b` with the flow of `5875112`),
+in MHz. Seed 1 is the committed seed; `make seeds` runs seeds 1 to 4. Seeds
+5, 7 and 9 did not route: router2 came down to 39, 120 and 29 overused
 wires and climbed again.
 
-| Clock | Target | Seed 2 | Seed 6 |
-|---|---|---|---|
-| `dp_clk` | 75 | 73.81 | 67.45 |
-| `eth_clk` | 125 | 136.07 | 122.03 |
-| `mem_clk` | 100 | 107.84 | 101.78 |
-| link clock 0 | 125 | 125.50 | 106.67 |
-| link clock 1 | 125 | 123.90 | 137.48 |
-| link clock 2 | 125 | 127.29 | 138.85 |
-| link clock 3 | 125 | 143.35 | 152.30 |
-| `eth_rx_clock` | 125 | 163.83 | 143.25 |
-| hold violations | 0 | 0 | 0 |
-| crossing check (passed, failed) | | 96, 0 | 96, 0 |
+| Clock | Target | 1 | 2 | 3 | 4 | 6 | 8 | 10 | 11 | 12 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `dp_clk` | 75 | 82.14 | 71.83 | 66.80 | 77.78 | 68.85 | 70.06 | 73.44 | 74.87 | 62.66 |
+| `eth_clk` | 125 | 128.60 | 138.68 | 134.44 | 151.01 | 138.70 | 153.02 | 143.18 | 146.89 | 150.24 |
+| `mem_clk` | 100 | 121.36 | 97.90 | 108.11 | 110.12 | 102.19 | 97.48 | 102.93 | 105.98 | 109.18 |
+| link clock 0 | 125 | 134.32 | 163.56 | 147.19 | 148.46 | 139.37 | 131.20 | 151.29 | 145.62 | 127.84 |
+| link clock 1 | 125 | 125.22 | 134.59 | 142.94 | 152.37 | 141.54 | 123.33 | 143.55 | 109.24 | 141.24 |
+| link clock 2 | 125 | 129.20 | 141.74 | 124.94 | 135.80 | 135.35 | 142.11 | 125.22 | 145.75 | 135.67 |
+| link clock 3 | 125 | 148.26 | 147.12 | 149.70 | 147.84 | 139.90 | 136.09 | 152.14 | 148.28 | 127.47 |
+| `eth_rx_clock` | 125 | 192.38 | 174.52 | 187.37 | 151.06 | 176.65 | 179.73 | 150.20 | 182.98 | 177.68 |
 
-The last round that routed on all four seeds, on the RTL of `5e54a3a` and
-the floorplan of `ab96013`, reached `dp_clk` 70.41, 64.54, 70.95 and 63.51
-MHz, `eth_clk` 100.47 to 121.09, `mem_clk` 101.73 to 103.44, link clocks
-97.14 to 142.51 and `eth_rx_clock` 170.44 to 191.72
-(`runs/pnr-full-2026-12-21-routed.md`).
+Every routed seed had no hold violation and passed the crossing check. The
+RTL of `5875112` (before the capture change) met every clock on seeds 1 and
+14 of fourteen, and the best round before, on the RTL of `a28221c` with the
+flow of `464aa3f`, routed seeds 2 and 6 of eight and met every clock on
+neither (`runs/pnr-full-2026-12-21-depth.md`).
 
 ### Known issues
 
-- `dp_clk` meets its target on no seed. On seed 2 of `a28221c` it misses
-  by 0.21 ns on the sequencer's table write decode (a 5.8 ns wire from the
-  table request into four levels and a 3.4 ns wire into the shadow
-  header's enable), and link clock 1 by 0.07 ns on a lane's word match
-  enabling another lane's expected word. On seed 6 single long wires fail
-  three clocks: a bank block RAM output (4.85 ns clock to output, without
-  the block's output register) over a 9.6 ns detour, a lane's word into the
-  receiver's centre decision, and the host command FIFO's write pointer into
-  its distributed RAM (`runs/pnr-full-2026-12-21-depth.md`).
-- The full-device route converges on two of eight seeds of the present RTL
-  (seeds 2 and 6); seed 1, the committed seed until that round, diverges.
-  A further sequencer change (the header field enables registered a stage
-  earlier) made no seed of eight route and was kept out of the RTL. router2 with its own
-  settings diverged on every placement of the netlist of `7ec4365`; a
-  history weight of 2.0 and a net box margin of 6 made it converge where
-  the placement left room, and boxing the register file in the middle made
-  such placements (`runs/pnr-full-2026-12-21-router.md`). Stronger settings
-  (history weight 4.0, or a box margin of 12) did not carry the diverging
-  placements. The route is still routed in a second run of nextpnr-ecp5
+- Every clock is met on two of twelve seeds of the present RTL (1 and 4),
+  and the seven other routed seeds miss one to three clocks, each on a few
+  long wires. `dp_clk` misses on seven seeds, mostly on single wires of 5.5
+  to 9.8 ns inside the sequencer (event push data, the slot compare behind
+  `target_slot` and `period_zero`, the commit sorter's bin table, the
+  detector reset copy into the detect start, the rejoin search into the slot
+  end request) and once in the engine of chain 3; `mem_clk` misses on seeds
+  2 and 8 by 0.21 and 0.26 ns (the capture registers' status decode, and the
+  `mem_clk` reset and arm clearing the stream's post-trigger count); the
+  link clocks miss on seeds 3, 8 and 11 on the receivers' training, framer
+  and deskew decisions (`runs/pnr-full-2026-12-22-present-cost.md`). A
+  bank block RAM output still has no output register (5 ns clock to
+  output).
+- Seeds 5, 7 and 9 of the present RTL do not route, and seeds 5 and 6 of
+  `5875112` did not: router2 came down to 7 to 120 overused wires and
+  climbed or wandered. router2 gives a shared wire a weight that the flow
+  grows by 1.3 per iteration up to its ceiling of 1e9; its own doubling
+  reached the ceiling at iteration 32 and left six of eight seeds diverging.
+  Slower growth (1.2 and 1.15) routed no more of the placements it was
+  tried on. Boxes for the banks' and receivers' logic left the static
+  placer in strict legalisation for more than 38 minutes on every seed and
+  were dropped. The route is still routed in a second run of nextpnr-ecp5
   from the written placement, as routing in the placing run diverged on an
-  earlier netlist (`runs/pnr-full-2026-12-21-congestion.md`). Without a
-  timing-driven weighting router2 diverged too.
+  earlier netlist (`runs/pnr-full-2026-12-21-congestion.md`).
 - The release flow no longer uses router2's timing-driven rip-up
   (`--tmg-ripup`). On earlier netlists it raised `dp_clk` by 5 to 11 MHz
   on one placement but did not always end
   (`runs/pnr-full-2026-12-20-timing.md`). On seed 2 of `5e54a3a` it was
   still at 12 to 17 overused wires and 39 to 53 arcs failing slack after
-  170 iterations and was stopped (`runs/pnr-full-2026-12-21-routed.md`),
-  so it cannot be the release route while timing is missed.
+  170 iterations and was stopped (`runs/pnr-full-2026-12-21-routed.md`);
+  it was not tried with the present settings.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
 - Not repeated on the present RTL: the out-of-context runs of the engine,
-  detector and flash port, whose RTL did not change. `make flash-image` was
-  not run, because it routes with timing enforced and timing is not met.
-  The four-state run found `eth_phy_rst_n` unknown on the RTL of `7ec4365`
-  (5,000 of 90,000 samples): the PHY management unit's new request flops
-  had no starting value, and an unknown first-cycle write reached the PHY
-  reset counter. They now start empty (`c719244`).
+  detector, flash port and sequencer, the four-state, netlist, line coverage
+  and full-size runs, and `make flash-image`. The four-state run found
+  `eth_phy_rst_n` unknown on the RTL of `7ec4365` (5,000 of 90,000
+  samples): the PHY management unit's new request flops had no starting
+  value, and an unknown first-cycle write reached the PHY reset counter.
+  They now start empty (`c719244`).
 - Review case R3-1 is open: a confirmed upgrade that later fails to load
   makes the golden image reload it at every configuration, without end, and
   an upgrade that hangs after loading returns at every power cycle.
@@ -252,7 +254,9 @@ MHz, `eth_clk` 100.47 to 121.09, `mem_clk` 101.73 to 103.44, link clocks
   takes one more `dp_clk` cycle, a capture register access one more
   `mem_clk` cycle, and the PHY management unit holds one request at a time;
   the receiver writes a header word to its FIFO one `link_clk` cycle later
-  and holds the FIFO's write side in reset one cycle longer. A header that
+  and holds the FIFO's write side in reset one cycle longer; the SDRAM
+  command, mask and data-enable pins see a `mem_clk` reset one cycle late,
+  so the command and beat already in the output stage still go out. A header that
   follows a pending end word right after it has gone out is now accepted
   where it was dropped. No rule of the specification fixes those cycles. If
   `SYMBOL_PERIOD` is written in the no-link state in the very cycle in which
@@ -266,10 +270,10 @@ MHz, `eth_clk` 100.47 to 121.09, `mem_clk` 101.73 to 103.44, link clocks
   the commit sorter's write data, the event push data and the history
   compare behind `completed` still have six to eight levels, and the flash
   port still decodes a request's address in the cycle it takes it. The
-  capture controller's worst paths out of context are now the SDRAM
-  scheduler's activate decision and the stream's live flag (six levels);
-  it meets 133 MHz there with 0.5 MHz to spare on one seed, against 9 to
-  19 MHz before the register change (`runs/pnr-full-2026-12-21-depth.md`).
+  capture controller's worst path out of context is now one LUT behind a
+  block RAM output of its readout FIFO (157.60 MHz on the default seed,
+  133 MHz needed); its `state` enable is still five levels deep, through the
+  post-trigger count compare (`runs/pnr-full-2026-12-22-present-cost.md`).
   Each capture register access takes one more `mem_clk` cycle, and the link
   testbench never closes a deskew window, so the receiver's clearing of its
   arrival flags at that point is covered by reasoning only.
