@@ -77,12 +77,17 @@ pins:
 	set -o pipefail; $(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $(BUILD)/top/ports.json | tee $(BUILD)/top/pins.txt
 
 # TIMING=record places, routes and packs even where timing is not met, and
-# the report lists the shortfall; TIMING=enforce is the release setting. Both
-# route without timing-driven rip-up, which ran to router2's iteration limit
-# on a design that misses timing, so the release route is the one recorded.
+# the report lists the shortfall; TIMING=enforce is the release setting:
+# flow/report.py fails it on any unmet clock or hold violation and removes
+# its bitstream. Both run nextpnr-ecp5 with --timing-allow-fail, because the
+# route depends on that setting although it only decides whether a miss is
+# an error: the same placement of seed 1 routed with it reached 82.14 MHz on
+# dp_clk and without it 74.39 MHz (runs/pnr-full-2026-12-22-enforced.md).
+# With it in both, the release route is the one recorded. Neither uses
+# timing-driven rip-up, which ran to router2's iteration limit on a design
+# that misses timing.
 TIMING ?= enforce
 PNR_DIR = $(BUILD)/top/pnr-$(TIMING)-$(SEED)
-PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins
@@ -95,11 +100,11 @@ pnr-netlist:
 	  --in $(NETLIST) --tool 'nextpnr-ecp5 --version' --tool 'ecppack --version' \
 	  --out $(PNR_DIR)/report.json --out $(PNR_DIR)/$(TOP).bit -- \
 	  bash flow/pnr.sh --json $(NETLIST) --lpf $(LPF) --floorplan flow/floorplan.py \
-	    --seed $(SEED) $(PNR_FLAGS) \
+	    --seed $(SEED) --allow-timing-fail \
 	    --out $(PNR_DIR) --bit $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) flow/report.py --report $(PNR_DIR)/report.json $(REPORT_FLAGS) \
 	  --log $(PNR_DIR)/nextpnr.log --stat $(SYNTH_DIR)/stat.json --top $(TOP) \
-	  $(CLOCKS) $(GLOBALS) --summary $(PNR_DIR)/summary.txt
+	  $(CLOCKS) $(GLOBALS) --summary $(PNR_DIR)/summary.txt || { rm -f $(PNR_DIR)/$(TOP).bit; exit 1; }
 	set -o pipefail; $(PYTHON) flow/cdc_check.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --spec doc/specification.rst --every-row | tee $(PNR_DIR)/cdc.txt
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend \
@@ -138,8 +143,13 @@ mutants:
 	$(PYTHON) flow/mutants.py run
 
 # flash image: the golden image (IMAGE_ROLE 0) and the upgrade (IMAGE_ROLE 1),
-# each routed with timing enforced, packed with its boot address into one file
+# each routed as the release run and failed by flow/report.py on any unmet
+# clock, packed with its boot address into one file. The golden image is the
+# netlist of make synth and takes SEED; the upgrade is a netlist of its own
+# and takes UPGRADE_SEED, the first seed on which it met every clock
+# (runs/pnr-full-2026-12-22-enforced.md).
 FLASH_DIR := $(BUILD)/top/flash
+UPGRADE_SEED ?= 11
 
 flash-synth-%:
 	mkdir -p $(FLASH_DIR)/synth-$*
@@ -152,9 +162,12 @@ flash-synth-%:
 flash-pnr-%: flash-synth-% pins
 	$(STAGE) --stamp $(FLASH_DIR)/pnr-$*.stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
 	  --in $(FLASH_DIR)/synth-$*/$(TOP).json --tool 'nextpnr-ecp5 --version' \
-	  --out $(FLASH_DIR)/pnr-$*/pnr.config -- \
+	  --out $(FLASH_DIR)/pnr-$*/report.json --out $(FLASH_DIR)/pnr-$*/pnr.config -- \
 	  bash flow/pnr.sh --json $(FLASH_DIR)/synth-$*/$(TOP).json --lpf $(LPF) \
-	    --floorplan flow/floorplan.py --seed $(SEED) --out $(FLASH_DIR)/pnr-$*
+	    --floorplan flow/floorplan.py --seed $(if $(filter 1,$*),$(UPGRADE_SEED),$(SEED)) \
+	    --allow-timing-fail --out $(FLASH_DIR)/pnr-$*
+	$(PYTHON) flow/report.py --report $(FLASH_DIR)/pnr-$*/report.json \
+	  --log $(FLASH_DIR)/pnr-$*/nextpnr.log $(CLOCKS) $(GLOBALS) --summary $(FLASH_DIR)/pnr-$*/summary.txt
 
 flash-image: flash-pnr-0 flash-pnr-1
 	bash flow/flash_image.sh --golden $(FLASH_DIR)/pnr-0/pnr.config \
