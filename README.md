@@ -45,12 +45,12 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 1 by default; the default `TIMING=enforce` fails on any unmet clock; `TIMING=record` packs with unmet timing and lists the shortfall; both route the same way, without timing-driven rip-up); `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 1 by default). Both settings run nextpnr-ecp5 with `--timing-allow-fail`, because its route changes with that setting alone, and without timing-driven rip-up; the default `TIMING=enforce` then fails in `flow/report.py` on any unmet clock or hold violation and removes the bitstream, and `TIMING=record` packs with unmet timing and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
 | `make full` | the full-size top-level cases in Verilator |
 | `make capture-full` | 623 slots of two antennas at the full rate into the full-size SDRAM model |
-| `make flash-image` | golden and upgrade images, routed and packed with their boot addresses into one flash file |
+| `make flash-image` | golden and upgrade images, each routed as the release run (the upgrade on `UPGRADE_SEED`) and failed on any unmet clock, packed with their boot addresses into one flash file |
 | `make coverage`, `make netlist`, `make fourstate` | line coverage, netlist smoke test, four-state run |
 | `make model` | Murphi models and their planted faults (needs the Debian package rumur) |
 | `make stats` | detection statistics of the model |
@@ -65,27 +65,36 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
-top level, and on the full device it meets every clock. The RTL of
-`d6e2f0b`, the present one, routed with the flow of `5875112` on nine of
-twelve seeds, and on seeds 1 and 4 every clock meets its target with no
-hold violation, the crossing check passed and the bitstream packed
-(`runs/pnr-full-2026-12-22-present-cost.md`). Seed 1 is the committed seed
-(`SEED` in the Makefile), and of the three other seeds that `make seeds`
-reports (2, 3 and 4), seed 4 meets every clock too. Three changes made
-this: router2's weight of a shared wire now grows by 1.3 per iteration
-instead of doubling, which lets the route converge on most placements; the
-sequencer's table write decode and the bank's half select were taken from
-registers; and the capture stream's live flag and the SDRAM pins' reset
-were moved off the `mem_clk` paths that failed. The seven other seeds that
-routed each miss one to three clocks, so the margin is thin (see Known
-issues).
+top level, and on the full device the release flow meets every clock on
+the committed seed and on one of the three other seeds of `make seeds`.
+The RTL of `d6e2f0b`, the present one, routed by the release run
+(`make seeds SEEDS="1 4"`, `TIMING=enforce`) with the flow of `f57577f`,
+meets every clock on seeds 1 and 4 with no hold violation, the crossing
+check passed and the bitstreams packed (`runs/pnr-full-2026-12-22-enforced.md`).
+Seed 1 is the committed seed (`SEED` in the Makefile); of the three other
+seeds that `make seeds` reports, seed 4 meets every clock, and seeds 2 and
+3 miss `dp_clk` (71.83 and 66.80 MHz) and one other clock each.
 
-The CI figures come from a clean clone of commit `CICOMMIT`, whose RTL is
-that of `d6e2f0b`, the present one (`.ci/run`, CISTAGES stages passed, 0 failed,
-CIMIN minutes with an empty home folder). The four-state, netlist, line
-coverage and full-size figures come from a clone of `2fce720`, whose RTL is
-that of `a28221c`; they were not repeated on the present RTL. The full-device
-figures name their commit and run record. Out-of-context figures name their
+Four changes made this. router2's weight of a shared wire now grows by 1.3
+per iteration instead of doubling, which lets the route converge on most
+placements; the sequencer's table write decode and the bank's half select
+were taken from registers; the capture stream's live flag and the SDRAM
+pins' reset were moved off the `mem_clk` paths that failed
+(`runs/pnr-full-2026-12-22-present-cost.md`). And the release run now
+routes as the recorded runs do: it used to leave out nextpnr-ecp5's
+`--timing-allow-fail`, and with that setting alone changed the same
+placement routed differently, so that seeds 1 and 4 missed `dp_clk` (74.39
+and 72.53 MHz) in the release run where the recorded run met. The seven
+other seeds of the present RTL that routed each miss one to three clocks,
+so the margin is thin (see Known issues).
+
+The CI figures come from a clean clone of commit `f57577f`, whose RTL is
+that of `d6e2f0b`, the present one (`.ci/run`, 15 stages passed, 0 failed,
+511 s with an empty home folder). The four-state, netlist, line
+coverage and full-size figures, and the out-of-context figures of the
+sequencer, detector and flash port, come from the RTL of `d6e2f0b`
+(`runs/pnr-full-2026-12-22-enforced.md`). The full-device figures name
+their commit and run record. The other out-of-context figures name their
 run record. The statistics and the protocol models come from the run
 records named in each row; the RTL has changed since, the model has not.
 
@@ -93,34 +102,34 @@ records named in each row; the RTL has changed since, the model has not.
 
 | Item | Figure | Source |
 |---|---|---|
-| Bit-exact model and flow tools, pytest | 124 passed (model, flow scripts, and a parse of every document; CI run of `6250e3b`) | `make model-test` |
+| Bit-exact model and flow tools, pytest | 128 passed (model, flow scripts, the flow's make commands, and a parse of every document; CI run of `f57577f`) | `make model-test` |
 | DTX false alarm at 1%, 16 and 12 antennas, with and without hopping, −45 to −25 dBFS | 0.947% to 1.051% (limit 0.7% to 1.3%) | `runs/stats-2026-12-20.md` |
 | Minimum noise count | Q_min = 216 per link per slot, worst case 1.208% at that count | `runs/stats-2026-12-20.md` |
 | One antenna 20 dB noisier | 1.024% and 1.006% | `runs/stats-2026-12-20.md` |
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
-| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `6250e3b`) | `make unit` |
-| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `6250e3b`) | `make top` |
-| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 76.26, 75.82 and 87.09 µs (limit 150 µs), on a clone of `2fce720` | `make full` |
+| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `f57577f`) | `make unit` |
+| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `f57577f`) | `make top` |
+| Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 76.26, 75.82 and 87.09 µs (limit 150 µs), RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`) | `make full` |
 | Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
-| Line coverage of the RTL by the CI cases | 94.6% (5,210 of 5,508 lines; target 90%), 304 passed, on a clone of `2fce720` | `make coverage` |
-| Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed, on a clone of `2fce720` (it first failed to build on the tristate buffer of the MDIO pin) | `make netlist` |
-| Four-state run after reset | 90,000 samples, no unknown control output, on a clone of `2fce720` (it failed on the RTL of `7ec4365` with 5,000 unknown samples of `eth_phy_rst_n`, see Known issues, and once before, before the reset copies were given their starting value) | `make fourstate` |
+| Line coverage of the RTL by the CI cases | 94.6% (5,251 of 5,551 lines; target 90%), 304 passed, RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`) | `make coverage` |
+| Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed, RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`; it first failed to build on the tristate buffer of the MDIO pin, on an earlier RTL) | `make netlist` |
+| Four-state run after reset | 90,000 samples, no unknown control output, RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`; it failed on the RTL of `7ec4365` with 5,000 unknown samples of `eth_phy_rst_n`, see Known issues, and once before, before the reset copies were given their starting value) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
-| Packing for the device | packs; 64,259 of 83,640 logic cells (77%), 54,833 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (RTL of `a28221c`) | `make packed` |
-| CI within the 20-minute aim | 1,045 s (17.4 minutes) for `.ci/run` on a clean clone of `6250e3b` with an empty home folder, 15 stages passed, 0 failed, with nothing else running; a clone of `2fce720` took 1,130 s with the coverage run (four jobs) beside it. The top-level cases take the cores the other stages leave and start longest first (1,043 s); the other stages run four at a time | `.ci/run` |
+| Packing for the device | packs; 64,263 of 83,640 logic cells (77%), 54,861 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `f57577f`, RTL of `d6e2f0b`) | `make packed` |
+| CI within the 20-minute aim | 511 s (8.5 minutes) for `.ci/run` on a clean clone of `f57577f` with an empty home folder, 15 stages passed, 0 failed, with nothing else running. The top-level cases take the cores the other stages leave and start longest first (510 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Every clock met on the full device, RTL of `d6e2f0b`, flow of `5875112` | seeds 1 and 4 meet every clock (`dp_clk` 82.14 and 77.78 MHz, `mem_clk` 121.36 and 110.12, link clocks 125.22 to 152.37, `eth_clk` 128.60 and 151.01, `eth_rx_clock` 192.38 and 151.06), no hold violation, bitstreams packed; 64,263 of 83,640 logic cells (77%), 54,861 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D. Seed 1 is the committed seed, and seed 4 is one of the three others of `make seeds` | `runs/pnr-full-2026-12-22-present-cost.md` |
+| Every clock met on the full device by the release run, RTL of `d6e2f0b`, flow of `f57577f` | `make seeds SEEDS="1 4"` with `TIMING=enforce`: seeds 1 and 4 meet every clock (`dp_clk` 82.14 and 77.78 MHz, `mem_clk` 121.36 and 110.12, link clocks 125.22 to 152.37, `eth_clk` 128.60 and 151.01, `eth_rx_clock` 192.38 and 151.06), no hold violation, bitstreams packed; 64,263 of 83,640 logic cells (77%), 54,861 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D. Seed 1 is the committed seed, and seed 4 is one of the three others of `make seeds` | `runs/pnr-full-2026-12-22-enforced.md` |
+| Flash image of routed images, RTL of `d6e2f0b`, flow of `f57577f` | `make flash-image`: the golden image on seed 1 and the upgrade image (`IMAGE_ROLE` 1) on seed 11 each meet every clock with no hold violation, and the 16 MB flash file holds them at 0 and 0x400000; the upgrade image met every clock on one of seeds 1 to 11 | `runs/pnr-full-2026-12-22-enforced.md` |
 | Full device routed, flow of `5875112` | nine of twelve seeds of the present RTL routed in 61 to 145 router2 iterations (seeds 5, 7 and 9 did not); on the RTL of `5875112` twelve of fourteen, of which seeds 1 and 14 met every clock; two of eight for the RTL and flow before (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-present-cost.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
 | Crossing check on routed delays | 96 passed, 0 failed on each routed seed of the present RTL and of `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 112.9 to 122.3, register file 168.2 to 183.7, detector 102.3 to 122.7, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 108.1 to 115.1 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the buffer, sequencer, register file and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 115.8 to 125.8, register file 168.2 to 183.7, detector 106.6 to 117.2, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 111.2 to 113.7 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the sequencer, register file, detector and flash port figures are those of the present RTL (`runs/pnr-full-2026-12-22-enforced.md`), the buffer and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Flash image of routed images | Not built: the upgrade image is a netlist of its own (`IMAGE_ROLE` 1), `make flash-image` routes both images with timing enforced, and it was not run on the present RTL |
 | Size | 58,272 LUT equivalents (39,822 LUT4, 8,754 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 28% over the estimate of 45,500 LUTs, and 54,861 flip-flops at commit `d6e2f0b` (58,268 and 54,833 at `a28221c`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
@@ -128,7 +137,11 @@ Every clock of the seeds of the present RTL that routed (`make seed-1` to
 `make seed-12`, `TIMING=record`, on `d6e2f0b` with the flow of `5875112`),
 in MHz. Seed 1 is the committed seed; `make seeds` runs seeds 1 to 4. Seeds
 5, 7 and 9 did not route: router2 came down to 39, 120 and 29 overused
-wires and climbed again.
+wires and climbed again. Since `f57577f` the release run routes as
+`TIMING=record` does. Seeds 1 to 8 were run again on this RTL (seeds 1 and
+4 in the release run of `f57577f`, seeds 1, 2, 3, 6 and 8 with
+`TIMING=record`) and gave the same figures to the hundredth, and seeds 5
+and 7 climbed again (`runs/pnr-full-2026-12-22-enforced.md`).
 
 | Clock | Target | 1 | 2 | 3 | 4 | 6 | 8 | 10 | 11 | 12 |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -162,6 +175,23 @@ neither (`runs/pnr-full-2026-12-21-depth.md`).
   and deskew decisions (`runs/pnr-full-2026-12-22-present-cost.md`). A
   bank block RAM output still has no output register (5 ns clock to
   output).
+- nextpnr-ecp5 routes the same placement differently when only the
+  `timing/allowFail` setting differs, although that setting only decides
+  whether a missed clock is an error: seed 1 reached 82.14 MHz on `dp_clk`
+  with it and 74.39 MHz without it. The flow now passes it in every full-device
+  run and decides the release result in `flow/report.py`, so the release
+  route is the recorded one; how the setting reaches the router was not
+  traced, and any other setting written into the placed design may move the
+  route the same way. The timing of a seed therefore holds only for the
+  exact netlist, settings and tool versions of its run
+  (`runs/pnr-full-2026-12-22-enforced.md`).
+- Copies of the three registers behind the worst paths of the failed
+  release runs (the engine's accumulate selects, the register file's block
+  port request, the framer's word source) moved the misses to other single
+  wires (the register file into the PHY management unit, the sequencer's
+  shadow decode, a bank block RAM output) and met every clock on one of
+  seeds 1 to 4 and routed four of eight; they were not kept
+  (`runs/pnr-full-2026-12-22-enforced.md`).
 - Seeds 5, 7 and 9 of the present RTL do not route, and seeds 5 and 6 of
   `5875112` did not: router2 came down to 7 to 120 overused wires and
   climbed or wandered. router2 gives a shared wire a weight that the flow
@@ -182,9 +212,8 @@ neither (`runs/pnr-full-2026-12-21-depth.md`).
   it was not tried with the present settings.
 - The bitstreams of the routed seeds were packed and never loaded into a
   device.
-- Not repeated on the present RTL: the out-of-context runs of the engine,
-  detector, flash port and sequencer, the four-state, netlist, line coverage
-  and full-size runs, and `make flash-image`. The four-state run found
+- Not repeated on the present RTL: the out-of-context run of the engine
+  (see below). The four-state run found
   `eth_phy_rst_n` unknown on the RTL of `7ec4365` (5,000 of 90,000
   samples): the PHY management unit's new request flops had no starting
   value, and an unknown first-cycle write reached the PHY reset counter.
