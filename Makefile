@@ -6,8 +6,9 @@ LPF := constraints/pucch_top.lpf
 STAGE := $(PYTHON) flow/stage.py
 SYNTH_DIR := $(BUILD)/top/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).json
-# the committed seed: of the seeds tried on the present netlist, the first
-# that meets every clock (runs/pnr-full-2026-12-22-present-cost.md)
+# the committed seed. No seed of the present netlist meets every clock in
+# the release flow; seed 1 misses dp_clk by 0.11 ns and one link clock by
+# 0.18 ns (runs/pnr-full-2026-12-22-enforced.md)
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 SYNTH_OPTS ?= -nowidelut
@@ -21,7 +22,7 @@ GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clo
   $(foreach k,0 1 2 3,--global chain[$(k)].receiver.link_clk)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins paths \
-  pnr pnr-netlist pack packed flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
+  pnr pnr-netlist pack packed flash-upgrade flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
   ooc clean
 
 # continuous integration: every check that fits the time of one landing
@@ -77,17 +78,17 @@ pins:
 	set -o pipefail; $(PYTHON) flow/check_pins.py --lpf $(LPF) --netlist $(BUILD)/top/ports.json | tee $(BUILD)/top/pins.txt
 
 # TIMING=record places, routes and packs even where timing is not met, and
-# the report lists the shortfall; TIMING=enforce is the release setting:
-# flow/report.py fails it on any unmet clock or hold violation and removes
-# its bitstream. Both run nextpnr-ecp5 with --timing-allow-fail, because the
-# route depends on that setting although it only decides whether a miss is
-# an error: the same placement of seed 1 routed with it reached 82.14 MHz on
-# dp_clk and without it 74.39 MHz (runs/pnr-full-2026-12-22-enforced.md).
-# With it in both, the release route is the one recorded. Neither uses
-# timing-driven rip-up, which ran to router2's iteration limit on a design
-# that misses timing.
+# the report lists the shortfall; TIMING=enforce is the release setting and
+# fails on any unmet clock or hold violation. Both run nextpnr-ecp5 with the
+# same arguments, without --timing-allow-fail, because nextpnr routed the
+# same placement differently with that setting alone changed
+# (runs/pnr-full-2026-12-22-enforced.md); flow/pnr.sh --allow-timing-fail
+# only lets a recorded run whose one fault is a missed clock go on to its
+# bitstream. Neither uses timing-driven rip-up, which ran to router2's
+# iteration limit on a design that misses timing.
 TIMING ?= enforce
 PNR_DIR = $(BUILD)/top/pnr-$(TIMING)-$(SEED)
+PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins
@@ -100,11 +101,11 @@ pnr-netlist:
 	  --in $(NETLIST) --tool 'nextpnr-ecp5 --version' --tool 'ecppack --version' \
 	  --out $(PNR_DIR)/report.json --out $(PNR_DIR)/$(TOP).bit -- \
 	  bash flow/pnr.sh --json $(NETLIST) --lpf $(LPF) --floorplan flow/floorplan.py \
-	    --seed $(SEED) --allow-timing-fail \
+	    --seed $(SEED) $(PNR_FLAGS) \
 	    --out $(PNR_DIR) --bit $(PNR_DIR)/$(TOP).bit
 	$(PYTHON) flow/report.py --report $(PNR_DIR)/report.json $(REPORT_FLAGS) \
 	  --log $(PNR_DIR)/nextpnr.log --stat $(SYNTH_DIR)/stat.json --top $(TOP) \
-	  $(CLOCKS) $(GLOBALS) --summary $(PNR_DIR)/summary.txt || { rm -f $(PNR_DIR)/$(TOP).bit; exit 1; }
+	  $(CLOCKS) $(GLOBALS) --summary $(PNR_DIR)/summary.txt
 	set -o pipefail; $(PYTHON) flow/cdc_check.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --spec doc/specification.rst --every-row | tee $(PNR_DIR)/cdc.txt
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend \
@@ -142,14 +143,17 @@ seed-%:
 mutants:
 	$(PYTHON) flow/mutants.py run
 
-# flash image: the golden image (IMAGE_ROLE 0) and the upgrade (IMAGE_ROLE 1),
-# each routed as the release run and failed by flow/report.py on any unmet
-# clock, packed with its boot address into one file. The golden image is the
-# netlist of make synth and takes SEED; the upgrade is a netlist of its own
-# and takes UPGRADE_SEED, the first seed on which it met every clock
-# (runs/pnr-full-2026-12-22-enforced.md).
+# flash image: the golden image (IMAGE_ROLE 0) is the netlist of make synth
+# as the release run of make pnr routes it on SEED, and the upgrade
+# (IMAGE_ROLE 1) is a netlist of its own, routed with timing enforced on
+# UPGRADE_SEED, the first seed on which it met every clock
+# (runs/pnr-full-2026-12-22-enforced.md); both are packed with their boot
+# addresses into one file. Each route is written to a folder named by its
+# seed, because nextpnr-ecp5's route also changes with the names of the
+# files it is given.
 FLASH_DIR := $(BUILD)/top/flash
-UPGRADE_SEED ?= 11
+UPGRADE_SEED ?= 4
+UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)
 
 flash-synth-%:
 	mkdir -p $(FLASH_DIR)/synth-$*
@@ -159,19 +163,20 @@ flash-synth-%:
 	  --out $(FLASH_DIR)/synth-$*/$(TOP).json -- \
 	  yosys -q -l $(FLASH_DIR)/synth-$*/yosys.log -c flow/synth.tcl
 
-flash-pnr-%: flash-synth-% pins
-	$(STAGE) --stamp $(FLASH_DIR)/pnr-$*.stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
-	  --in $(FLASH_DIR)/synth-$*/$(TOP).json --tool 'nextpnr-ecp5 --version' \
-	  --out $(FLASH_DIR)/pnr-$*/report.json --out $(FLASH_DIR)/pnr-$*/pnr.config -- \
-	  bash flow/pnr.sh --json $(FLASH_DIR)/synth-$*/$(TOP).json --lpf $(LPF) \
-	    --floorplan flow/floorplan.py --seed $(if $(filter 1,$*),$(UPGRADE_SEED),$(SEED)) \
-	    --allow-timing-fail --out $(FLASH_DIR)/pnr-$*
-	$(PYTHON) flow/report.py --report $(FLASH_DIR)/pnr-$*/report.json \
-	  --log $(FLASH_DIR)/pnr-$*/nextpnr.log $(CLOCKS) $(GLOBALS) --summary $(FLASH_DIR)/pnr-$*/summary.txt
+flash-upgrade: flash-synth-1 pins
+	$(STAGE) --stamp $(UPGRADE_DIR).stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
+	  --in $(FLASH_DIR)/synth-1/$(TOP).json --tool 'nextpnr-ecp5 --version' \
+	  --out $(UPGRADE_DIR)/report.json --out $(UPGRADE_DIR)/pnr.config -- \
+	  bash flow/pnr.sh --json $(FLASH_DIR)/synth-1/$(TOP).json --lpf $(LPF) \
+	    --floorplan flow/floorplan.py --seed $(UPGRADE_SEED) --out $(UPGRADE_DIR)
+	$(PYTHON) flow/report.py --report $(UPGRADE_DIR)/report.json \
+	  --log $(UPGRADE_DIR)/nextpnr.log $(CLOCKS) $(GLOBALS) --summary $(UPGRADE_DIR)/summary.txt
 
-flash-image: flash-pnr-0 flash-pnr-1
-	bash flow/flash_image.sh --golden $(FLASH_DIR)/pnr-0/pnr.config \
-	  --upgrade $(FLASH_DIR)/pnr-1/pnr.config --out $(FLASH_DIR)/$(TOP)_flash.bin
+flash-image:
+	$(MAKE) --no-print-directory pnr TIMING=enforce
+	$(MAKE) --no-print-directory flash-upgrade
+	bash flow/flash_image.sh --golden $(BUILD)/top/pnr-enforce-$(SEED)/pnr.config \
+	  --upgrade $(UPGRADE_DIR)/pnr.config --out $(FLASH_DIR)/$(TOP)_flash.bin
 
 # outside continuous integration
 

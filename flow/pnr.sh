@@ -66,14 +66,35 @@ if [ -n "$freq" ]; then common+=(--freq "$freq"); fi
 # router2 gives up at its 1,000th iteration, so only trials use it; the
 # release and recorded runs do not.
 if [ "$timing_ripup" = 1 ]; then common+=(--tmg-ripup); fi
-# TIMING=record asks for this, and its report then says that timing was recorded, not met
-if [ "$allow_fail" = 1 ]; then common+=(--timing-allow-fail); fi
+# nextpnr-ecp5 is never given --timing-allow-fail: with that setting alone
+# changed it routed the same placement differently (seed 1 met every clock
+# with it and missed dp_clk without it, runs/pnr-full-2026-12-22-enforced.md),
+# so a recorded run would not show the release route. Both run nextpnr
+# alike, and --allow-timing-fail of this script (TIMING=record) only lets a
+# routed run whose one fault is a missed clock go on to the bitstream; its
+# report then says that timing was recorded, not met.
+
+# nextpnr ends with status 1 when a clock misses its target and still writes
+# its outputs; accept that only where allowed and where every error of the
+# log is a missed clock
+timing_only_failure() {
+  # $1: nextpnr log
+  local log=$1
+  grep -q "^Info: Program finished normally" "$log" || return 1
+  grep -q "^ERROR: Max frequency for clock" "$log" || return 1
+  ! grep "^ERROR: " "$log" | grep -qv "^ERROR: Max frequency for clock"
+}
 
 run_nextpnr() {
-  # $1: log name; the rest: arguments after the common ones
-  local log=$1
-  shift
+  # $1: log name; $2: 1 where a missed clock may pass; the rest: arguments
+  # after the common ones
+  local log=$1 tolerate=$2
+  shift 2
   if ! nextpnr-ecp5 "${common[@]}" "$@" --log "$out/$log.log" > "$out/$log.stdout" 2>&1; then
+    if [ "$tolerate" = 1 ] && timing_only_failure "$out/$log.log"; then
+      echo "pnr.sh: $log: a clock misses its target, recorded" >&2
+      return 0
+    fi
     echo "pnr.sh: nextpnr-ecp5 failed, see $out/$log.log" >&2
     tail -n 5 "$out/$log.stdout" >&2
     exit 1
@@ -85,7 +106,7 @@ if [ "$ooc" = 1 ]; then
   args=(--placer static --json "$json" --write "$out/routed.json"
         --report "$out/report.json" --detailed-timing-report --out-of-context)
   if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
-  run_nextpnr nextpnr "${args[@]}"
+  run_nextpnr nextpnr "$allow_fail" "${args[@]}"
 else
   # A full-device run places, writes the placed design and routes it in a
   # second run. Routed in the same run as its placement, the design with
@@ -96,7 +117,9 @@ else
   # both runs get the same ones.
   args=(--placer static --json "$json" --no-route --write "$out/placed.json")
   if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
-  run_nextpnr place "${args[@]}"
+  # the placer's timing is an estimate before routing, so a clock it
+  # misses is not yet a fault; the routing run decides
+  run_nextpnr place 1 "${args[@]}"
 
   # router2 congestion settings
   # With router2's own settings (history weight 1, a bounding box of 3
@@ -111,7 +134,7 @@ else
   # again. Grown by 1.3 per iteration the weight reaches that ceiling at
   # iteration 83 (runs/pnr-full-2026-12-22-present-cost.md).
   python3 "$(dirname "$0")/route_settings.py" "$out/placed.json" "${route_settings[@]}"
-  run_nextpnr nextpnr --json "$out/placed.json" --no-pack --no-place --write "$out/routed.json" \
+  run_nextpnr nextpnr "$allow_fail" --json "$out/placed.json" --no-pack --no-place --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report --textcfg "$out/pnr.config"
   python3 "$(dirname "$0")/route_settings.py" --check "$out/routed.json" "${route_settings[@]}"
   if ! grep -q "Running router2" "$out/nextpnr.log"; then

@@ -1,73 +1,180 @@
+import os
 import re
 import shutil
 import subprocess
+import sys
 from pathlib import Path
 
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
+PNR = ROOT / "flow" / "pnr.sh"
+
+# Stands in for nextpnr-ecp5: records its arguments, writes the files it is
+# asked for and ends as FAKE_MODE says: "ok", "slow" (a clock misses its
+# target, status 1, outputs written, as nextpnr-ecp5 does), "slow-place"
+# (the same in the placing run only) or "broken" (another error).
+FAKE_NEXTPNR = r'''#!PYTHON
+import json, os, sys
+args = sys.argv[1:]
+with open(os.environ["FAKE_ARGS"], "a") as handle:
+    handle.write(" ".join(args) + "\n")
+def value(flag):
+    return args[args.index(flag) + 1] if flag in args else None
+mode = os.environ["FAKE_MODE"]
+routing = "--no-place" in args
+lines = []
+if routing:
+    lines.append("Info: Running router2...")
+failing = mode == "broken" or mode == "slow" or (mode == "slow-place" and not routing)
+if mode == "broken":
+    lines.append("ERROR: Unable to place cell 'x'")
+elif failing:
+    lines.append("ERROR: Max frequency for clock 'dp_clk': 70.00 MHz (FAIL at 75.00 MHz)")
+lines.append("Info: Program finished normally.")
+with open(value("--log"), "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+design = {"modules": {"top": {"settings": {"router": "router2"}, "cells": {}}}}
+if routing:
+    with open(value("--json")) as handle:
+        design = json.load(handle)
+for flag in ("--write", "--report", "--textcfg"):
+    if value(flag):
+        with open(value(flag), "w") as handle:
+            json.dump(design if flag == "--write" else {}, handle)
+sys.exit(1 if failing else 0)
+'''
 
 
-def make_dry_run(*arguments, makefile=None):
+def fake_tools(tmp_path):
+    bin_dir = tmp_path / "bin"
+    bin_dir.mkdir()
+    fake = bin_dir / "nextpnr-ecp5"
+    fake.write_text(FAKE_NEXTPNR.replace("PYTHON", sys.executable))
+    fake.chmod(0o755)
+    # pnr.sh calls python3 for the router settings
+    (bin_dir / "python3").symlink_to(sys.executable)
+    return bin_dir
+
+
+def run_pnr(tmp_path, mode, *extra):
+    bin_dir = tmp_path / "bin"
+    if not bin_dir.exists():
+        fake_tools(tmp_path)
+    arguments = tmp_path / f"args-{mode}-{len(extra)}.txt"
+    netlist = tmp_path / "netlist.json"
+    netlist.write_text("{}")
+    out = tmp_path / f"out-{mode}-{len(extra)}"
+    env = dict(os.environ, PATH=f"{bin_dir}:{os.environ.get('PATH', '')}",
+               FAKE_MODE=mode, FAKE_ARGS=str(arguments))
+    result = subprocess.run(["bash", str(PNR), "--json", str(netlist), "--lpf", "top.lpf", "--seed", "3",
+                             "--out", str(out), *extra], capture_output=True, text=True, timeout=60, env=env)
+    calls = arguments.read_text().splitlines() if arguments.exists() else []
+    # the run's own folder made neutral, so that two runs compare
+    calls = [call.replace(str(out), "OUT") for call in calls]
+    return result, calls
+
+
+def test_nextpnr_never_gets_timing_allow_fail(tmp_path):
+    release, release_calls = run_pnr(tmp_path, "ok")
+    recorded, recorded_calls = run_pnr(tmp_path, "ok", "--allow-timing-fail")
+    assert release.returncode == 0, release.stderr
+    assert recorded.returncode == 0, recorded.stderr
+    assert len(release_calls) == 2, release_calls
+    # nextpnr-ecp5 routes differently with that setting alone changed, so
+    # the recorded run must call it exactly as the release run does
+    assert release_calls == recorded_calls
+    assert not any("--timing-allow-fail" in call for call in release_calls)
+
+
+def test_release_run_fails_on_a_missed_clock(tmp_path):
+    result, calls = run_pnr(tmp_path, "slow")
+    assert result.returncode == 1
+    assert "nextpnr-ecp5 failed" in result.stderr
+    assert len(calls) == 2, "the placer's estimate alone must not stop the run"
+
+
+def test_recorded_run_goes_on_past_a_missed_clock(tmp_path):
+    result, calls = run_pnr(tmp_path, "slow", "--allow-timing-fail")
+    assert result.returncode == 0, result.stderr
+    assert "a clock misses its target, recorded" in result.stderr
+    assert len(calls) == 2
+
+
+def test_placer_estimate_does_not_decide(tmp_path):
+    result, calls = run_pnr(tmp_path, "slow-place")
+    assert result.returncode == 0, result.stderr
+    assert len(calls) == 2
+
+
+def test_other_errors_fail_both_runs(tmp_path):
+    release, _ = run_pnr(tmp_path, "broken")
+    recorded, _ = run_pnr(tmp_path, "broken", "--allow-timing-fail")
+    assert release.returncode == 1
+    assert recorded.returncode == 1
+
+
+def make_dry_run(*arguments):
     # the commands make would run, without running them
     if shutil.which("make") is None:
         pytest.fail("make is not on the path")
-    command = ["make", "--no-print-directory", "-n", "-B"]
-    if makefile is not None:
-        command += ["-f", str(makefile)]
-    result = subprocess.run(command + list(arguments), cwd=ROOT, capture_output=True, text=True, timeout=60)
+    result = subprocess.run(["make", "--no-print-directory", "-n", "-B", *arguments], cwd=ROOT,
+                            capture_output=True, text=True, timeout=60)
     assert result.returncode == 0, result.stderr
-    return result.stdout
+    return result.stdout.replace("\\\n", " ")
 
 
-def pnr_command(text):
-    lines = [line for line in text.replace("\\\n", " ").splitlines() if "flow/pnr.sh" in line]
+def command_line(text, script):
+    lines = [line for line in text.splitlines() if script in line]
     assert len(lines) == 1, text
-    # from the script on, with the run's own folder made neutral
-    command = lines[0][lines[0].index("bash flow/pnr.sh"):]
-    return " ".join(re.sub(r"pnr-(enforce|record)-", "pnr-MODE-", command).split())
+    return " ".join(lines[0].split())
 
 
-def report_command(text):
-    lines = [line for line in text.replace("\\\n", " ").splitlines() if "flow/report.py" in line]
-    assert len(lines) == 1, text
-    return lines[0]
+def test_release_setting_tolerates_no_missed_clock():
+    enforce = make_dry_run("pnr-netlist", "TIMING=enforce", "SEED=3")
+    record = make_dry_run("pnr-netlist", "TIMING=record", "SEED=3")
+    assert "--allow-timing-fail" not in command_line(enforce, "flow/pnr.sh")
+    assert "--timing-recorded" not in command_line(enforce, "flow/report.py")
+    assert "--allow-timing-fail" in command_line(record, "flow/pnr.sh")
+    assert "--timing-recorded" in command_line(record, "flow/report.py")
+    for text in (enforce, record):
+        assert "--seed 3" in command_line(text, "flow/pnr.sh")
 
 
-def check_release_route_is_the_recorded_one(makefile=None):
-    enforce = make_dry_run("pnr-netlist", "TIMING=enforce", "SEED=3", makefile=makefile)
-    record = make_dry_run("pnr-netlist", "TIMING=record", "SEED=3", makefile=makefile)
-    # nextpnr-ecp5 routes differently when only timing/allowFail differs, so
-    # the release run must call place and route exactly as the recorded run
-    assert pnr_command(enforce) == pnr_command(record)
-    assert "--seed 3" in pnr_command(enforce)
-    # and the release run alone fails on unmet timing
-    assert "--timing-recorded" in report_command(record)
-    assert "--timing-recorded" not in report_command(enforce)
-
-
-def test_release_route_is_the_recorded_one():
-    check_release_route_is_the_recorded_one()
-
-
-def test_flash_images_are_routed_as_recorded_and_checked():
-    text = make_dry_run("flash-pnr-1", "UPGRADE_SEED=5")
-    assert "--allow-timing-fail" in pnr_command(text)
-    assert "--seed 5" in pnr_command(text)
-    report = report_command(text)
+def test_flash_upgrade_is_routed_with_timing_enforced():
+    text = make_dry_run("flash-upgrade", "UPGRADE_SEED=5")
+    pnr = command_line(text, "flow/pnr.sh")
+    assert "--allow-timing-fail" not in pnr
+    assert "--seed 5" in pnr
+    # each seed has a folder of its own, as the route changes with file names
+    assert "--out build/top/flash/upgrade-5" in pnr
+    report = command_line(text, "flow/report.py")
     assert "--timing-recorded" not in report
     for clock in ("dp_clk=75", "mem_clk=100", "eth_clk=125", "chain[3].receiver.link_clk=125"):
         assert f"--clock {clock}" in report
 
 
-def test_route_check_fails_when_release_flags_differ(tmp_path):
-    # a Makefile whose release run leaves out --timing-allow-fail, as the flow
-    # once did, must fail the check above
-    text = (ROOT / "Makefile").read_text()
-    changed = text.replace("--seed $(SEED) --allow-timing-fail \\",
-                           "--seed $(SEED) $(if $(filter record,$(TIMING)),--allow-timing-fail,) \\")
-    assert changed != text, "the pnr-netlist recipe no longer has the line this test changes"
-    makefile = tmp_path / "Makefile"
-    makefile.write_text(changed)
-    with pytest.raises(AssertionError):
-        check_release_route_is_the_recorded_one(makefile)
+def test_flash_image_takes_the_release_run_as_golden_image():
+    text = make_dry_run("flash-image", "SEED=7", "UPGRADE_SEED=5")
+    assert "pnr TIMING=enforce" in text
+    image = command_line(text, "flow/flash_image.sh")
+    assert "--golden build/top/pnr-enforce-7/pnr.config" in image
+    assert "--upgrade build/top/flash/upgrade-5/pnr.config" in image
+
+
+def test_the_route_check_fails_on_the_earlier_script(tmp_path):
+    # pnr.sh as it was, passing --timing-allow-fail on to nextpnr-ecp5 for
+    # a recorded run, must fail the first check above
+    global PNR
+    text = PNR.read_text()
+    start = text.index("timing_only_failure() {")
+    earlier = text[:start] + 'if [ "$allow_fail" = 1 ]; then common+=(--timing-allow-fail); fi\n' + text[start:]
+    saved = PNR
+    PNR = tmp_path / "pnr.sh"
+    PNR.write_text(earlier)
+    (tmp_path / "route_settings.py").symlink_to(ROOT / "flow" / "route_settings.py")
+    try:
+        with pytest.raises(AssertionError):
+            test_nextpnr_never_gets_timing_allow_fail(tmp_path)
+    finally:
+        PNR = saved

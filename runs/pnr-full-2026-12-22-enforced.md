@@ -10,6 +10,13 @@ the flash image, the four-state, netlist, coverage and full-size runs and
 the out-of-context runs of the sequencer, detector and flash port on the
 same RTL.
 
+In short: the release run missed where the recorded run met, because
+nextpnr-ecp5 routes the same placement differently with the allow-fail
+setting or the file names changed. With the flow changed so that no run
+hands nextpnr-ecp5 that setting, none of sixteen seeds meets every clock
+in the release flow; the best miss `mem_clk` by 0.28 ns (seed 15) or
+`dp_clk` and one link clock by 0.11 and 0.18 ns (seed 1).
+
 ## The release run missed where the recorded run met
 
 | Clock (MHz) | Target | Seed 1, recorded | Seed 1, release | Seed 4, recorded | Seed 4, release |
@@ -65,21 +72,35 @@ Each step was repeated to find which one differs:
 So the placement does not depend on the setting, and the route does: the
 same placement of seed 1, loaded and routed with `timing/allowFail` among
 the stored settings, reaches 82.14 MHz on `dp_clk`, and without it 74.39
-MHz. The setting only decides whether a missed clock is an error; how it
-reaches the route was not traced in nextpnr's source. The release flow had
-therefore never routed the placements that the records reported.
+MHz. The setting only decides whether a missed clock is an error.
 
-## Fix
+The names of the files move the route too. The upgrade image's placement of
+seed 1 (identical site for site and in its settings in two runs) was routed
+four times with the same arguments but for its folder:
 
-| Part | Change |
-|---|---|
-| Flow | `make pnr` routes with `--timing-allow-fail` under both settings, so the release route is the recorded one; under `TIMING=enforce`, `flow/report.py` fails the run on any unmet clock or hold violation and the bitstream is removed |
-| Flow | the flash image's two routes do the same, and each is checked by `flow/report.py` with the clocks and globals of `make pnr` before the images are packed; the upgrade image takes `UPGRADE_SEED` |
-| Test | `tests/flow/test_make_flow.py` compares the place and route command of the two settings from `make -n` and fails on the Makefile of `cebb393` |
+| Folder of the routing run | router2 iteration 1 | Result |
+|---|---|---|
+| `build/top/flash/pnr-1` (first run) | 94,308 overused wires | link clock 1 102.24 MHz, `dp_clk` 74.27 |
+| `build/up/u-1` | 94,741 | `dp_clk` 73.25 MHz, `mem_clk` 99.68 |
+| `build/top/flash/pnr-1` (again) | 94,308 | the first run's iterations, line for line |
+| `build/up/v-1` | 94,741 | the iterations of `build/up/u-1`, line for line |
 
-## Release run with the fix
+A route repeats exactly for the same arguments, folder names included (the
+recorded seeds of the earlier round came back to the hundredth). Two
+folders whose names have the same length gave the same route here, and so
+did `build/top/pnr-enforce-1` and `build/top/flash/pnr-0` (seed 1 of the
+golden netlist, 74.39 MHz on `dp_clk` in both), whose names do not. How the
+names and the setting reach router2 was not traced in nextpnr's source; an
+order of nets that follows the memory layout would explain both. The
+release flow had therefore never routed as the records did, and a route
+holds only for its netlist, settings, tool versions and file names.
 
-`make seeds SEEDS="1 4"` (release setting) on the RTL of `d6e2f0b`:
+## First fix, replaced
+
+`f57577f` passed `--timing-allow-fail` to every full-device run, so that
+the release route was the recorded one, and failed `TIMING=enforce` in
+`flow/report.py`; the release run of seeds 1 and 4 then met every clock
+with the figures of the earlier round:
 
 | Clock (MHz) | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -91,58 +112,81 @@ therefore never routed the placements that the records reported.
 | link clock 2 | 125 | 129.20 | 141.74 | 124.94 | 135.80 |
 | link clock 3 | 125 | 148.26 | 147.12 | 149.70 | 147.84 |
 | `eth_rx_clock` | 125 | 192.38 | 174.52 | 187.37 | 151.06 |
-| result | | met | `dp_clk`, `mem_clk` missed | `dp_clk`, link 2 missed | met |
 
-Seeds 2 and 3 are the `TIMING=record` runs of this round, whose route is
-now the release route. Seeds 1 and 4:
+(seeds 2 and 3 from `TIMING=record` runs, which routed alike). With the
+upgrade image on seed 11 of eleven, `make flash-image` built. That release
+flow, though, hands nextpnr-ecp5 its allow-fail option, which the release
+run must not use, and the file names showed that the setting was only one
+of many things that move a route. So the flow was changed again.
 
-```
-TIMING: MET
-RESULT: PASS
-Hold (min delay) violations reported by nextpnr: 0
-96 passed, 0 failed          (crossing check, mem_clk included)
-```
+## Second fix
 
-Both bitstreams were packed. Seed 1 of the release run has the placement
-of seed 1 of the earlier round, site for site, so its picture is
-`pnr-full-2026-12-22-present-cost-placement.png` (row 0 at the top, one
-colour per unit, legend in the picture; the release run drew the same
-image, byte for byte).
+| Part | Change |
+|---|---|
+| Flow | no full-device run passes `--timing-allow-fail` to nextpnr-ecp5; the release and recorded runs call it with the same arguments |
+| Flow | `flow/pnr.sh --allow-timing-fail` (`TIMING=record`) only lets a routed run whose one error is a missed clock (nextpnr ends with status 1 and still writes its outputs) go on to the bitstream; any other error fails both settings |
+| Flow | the placer's timing is an estimate, so a clock it misses no longer stops the run; the routing run decides |
+| Flow | the golden image of `make flash-image` is the release run of `make pnr` on `SEED`, and the upgrade image is routed with timing enforced on `UPGRADE_SEED` into a folder named by its seed, checked by `flow/report.py` with the clocks and globals of `make pnr` |
+| Test | `tests/flow/test_make_flow.py` runs `flow/pnr.sh` against a stand-in for nextpnr-ecp5: both settings call it alike and never with `--timing-allow-fail`, a missed clock fails the release setting and not the recorded one, the placer's estimate decides nothing, any other error fails both; the check fails on the script of `f57577f`. It also reads the Makefile's commands from `make -n` |
 
-## Flash image
+## Release runs with the second fix
 
-The golden image is the netlist of `make synth` on `SEED` (1), so its route
-is that of seed 1 above and meets every clock. The upgrade image
-(`IMAGE_ROLE` 1, 17 LUT4 more than the golden image) was placed and routed
-on seeds 1 to 11 with the fixed flow (`flow/pnr.sh --allow-timing-fail`,
-checked by `flow/report.py` with the clocks of `make pnr`); every seed
-routed with no hold violation, and a missed clock is in bold:
+The release route is now the route of the first, failed release run: seeds
+1 and 4 miss `dp_clk` as they did. Seeds 2 to 16 were placed and routed
+with the committed flow; seeds 10 to 16 with `make pnr-netlist SEED=n`
+(the release run itself), seeds 2 to 9 with `TIMING=record`, whose route
+was checked against the release run's folder for seeds 2, 5, 6, 8 and 9
+(the first 32 to 75 router2 iterations of each were the same line for
+line; the release runs were then stopped). A missed clock is in bold; no
+seed had a hold violation.
 
-| Clock (MHz) | Target | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 10 | 11 |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| `dp_clk` | 75 | 75.77 | 76.30 | 79.00 | 76.31 | 78.11 | **67.49** | **68.04** | 76.94 | 76.35 | **71.09** | 75.54 |
-| `eth_clk` | 125 | 151.70 | **107.86** | 145.65 | **122.29** | 141.74 | **124.36** | 125.42 | 148.02 | 143.23 | **113.91** | 144.45 |
-| `mem_clk` | 100 | 102.41 | 108.19 | **93.43** | 106.26 | 107.32 | 111.51 | 109.53 | 100.36 | **90.63** | 115.54 | 104.59 |
-| link clock 0 | 125 | **109.69** | 149.01 | **112.20** | 156.32 | **121.74** | 135.43 | 143.29 | 138.35 | 152.32 | 126.68 | 135.50 |
-| link clock 1 | 125 | **124.84** | **123.37** | 136.89 | 126.86 | **111.09** | 139.20 | 137.59 | **124.72** | 133.87 | 140.71 | 143.00 |
-| link clock 2 | 125 | 126.65 | **108.28** | 135.10 | **119.83** | 133.00 | 129.97 | 125.34 | **121.60** | 130.60 | 134.61 | 128.92 |
-| link clock 3 | 125 | 138.29 | **116.17** | 149.75 | 129.32 | 144.38 | **119.86** | 143.35 | **115.93** | 145.24 | 150.63 | 141.50 |
-| `eth_rx_clock` | 125 | 193.61 | 181.32 | 186.01 | 178.41 | 175.84 | 162.89 | 159.03 | 170.30 | 163.64 | 179.63 | 149.32 |
+| Clock (MHz) | Target | 1 | 2 | 4 | 6 | 8 | 13 | 14 | 15 |
+|---|---|---|---|---|---|---|---|---|---|
+| `dp_clk` | 75 | **74.39** | **55.64** | **72.53** | **69.30** | **68.96** | **67.71** | **62.17** | 75.95 |
+| `eth_clk` | 125 | 155.88 | 155.21 | 141.40 | 151.22 | 159.24 | 137.70 | 155.76 | 150.47 |
+| `mem_clk` | 100 | 100.97 | 109.76 | 108.50 | 113.77 | **99.99** | 105.45 | **99.66** | **97.25** |
+| link clock 0 | 125 | 146.99 | 158.65 | 162.63 | 145.99 | 145.69 | 145.71 | 129.68 | 138.56 |
+| link clock 1 | 125 | **122.22** | 127.03 | 125.57 | 131.61 | **114.36** | 144.40 | 142.23 | 126.25 |
+| link clock 2 | 125 | 131.32 | **122.93** | 126.10 | 125.39 | 142.92 | 144.03 | **116.55** | 127.71 |
+| link clock 3 | 125 | 155.98 | 135.74 | 149.03 | 142.61 | 145.52 | 133.44 | 128.87 | 154.42 |
+| `eth_rx_clock` | 125 | 195.12 | 181.26 | 160.82 | 179.31 | 152.14 | 142.01 | 180.96 | 177.59 |
+| router2 iterations | | 70 | 94 | 178 | 119 | 86 | 74 | 207 | 175 |
 
-Seed 11 meets every clock and is the Makefile's `UPGRADE_SEED`. The misses
-of the other ten are on the link clocks on seven seeds, `dp_clk` on three,
-`mem_clk` on two and `eth_clk` on four, so the upgrade image has the
-golden image's thin margin.
+Seeds 3, 5, 7, 9, 10, 11, 12 and 16 did not route: they came down to 5,
+108, 190, 91, 52, 13, 15 and 7 overused wires and were stopped while
+climbing (1,779 to 5,041 overused wires at iterations 100 to 280). No seed
+of sixteen meets every clock in the release flow. The nearest are seed 15,
+which misses only `mem_clk` (97.25 MHz, 0.28 ns), and seed 1, which misses
+`dp_clk` by 0.11 ns and link clock 1 by 0.18 ns. The worst `dp_clk` paths
+are single long wires again: the engine's `u4` flops into the accumulate
+adders (seeds 1 and 8, 9.02 and 10.27 ns of wire), the register file's
+block port to and from the capture, flash and PHY management units
+(seeds 2, 4 and 6: 8.88 ns from the management unit's acceptance into the
+register file's read data, 5.84 and 7.76 ns of `block_address`).
 
-`make flash-image` with `UPGRADE_SEED` 11 then routed both images, each
-passing `flow/report.py` (`TIMING: MET`, `RESULT: PASS`, no hold
-violation), and `flow/flash_image.sh` wrote the 16 MB flash file: the
-golden image (1,811,469 bytes) at 0 and the upgrade (1,815,020 bytes) at
-0x400000, packed by `ecppack` with the boot addresses 0x400000 and 0 and
-joined by `ecpmulti`; the script's own checks passed (one preamble at the
-start of each region, the last sector of the golden region erased, the
-flash above 0x800000 erased). The flash file was not loaded into a device
-or a flash part.
+Seed 1 stays the committed seed, so `make pnr` and `make seeds` fail on
+the release setting. The upgrade image was routed with the release
+setting on seeds 2 to 4 (`make flash-upgrade UPGRADE_SEED=n`): seed 2
+missed link clock 2 (111.58 MHz) and `dp_clk` (72.63), seed 3 three link
+clocks and `mem_clk`, and seed 4 met every clock (`dp_clk` 76.59 MHz,
+`mem_clk` 108.28, link clocks 127.94 to 137.84, `eth_clk` 131.34,
+`eth_rx_clock` 184.77, no hold violation) and is the Makefile's
+`UPGRADE_SEED`. `make flash-image` still fails, at the golden image.
+
+## A register stage on the block ports, tried and not kept
+
+The block ports were given a register stage at both ends
+(`block_port_slice`: the request registered toward the block, its
+acceptance returned as a registered pulse, the response registered toward
+the register file), on top of the engine and framer copies below. The
+top-level cases then failed five checks in the capture cases (a capture
+register read answered status 21 where 0 was expected, and a capture
+reset case stopped); the cause was not traced, and the three `dp_clk`
+cycles that each block access gained are the likely one. The six seeds
+started were stopped early, after 5 to 18 router2 iterations (2,209 to
+22,008 overused wires), to free the machine, so they say nothing of the
+timing. Neither was pursued further within this round.
+
 
 ## A round of register copies, tried and not kept
 
