@@ -45,12 +45,12 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 1 by default). Both settings run nextpnr-ecp5 with `--timing-allow-fail`, because its route changes with that setting alone, and without timing-driven rip-up; the default `TIMING=enforce` then fails in `flow/report.py` on any unmet clock or hold violation and removes the bitstream, and `TIMING=record` packs with unmet timing and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 1 by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
 | `make seeds` | place and route on seeds 1 to 4 side by side |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
 | `make full` | the full-size top-level cases in Verilator |
 | `make capture-full` | 623 slots of two antennas at the full rate into the full-size SDRAM model |
-| `make flash-image` | golden and upgrade images, each routed as the release run (the upgrade on `UPGRADE_SEED`) and failed on any unmet clock, packed with their boot addresses into one flash file |
+| `make flash-image` | the golden image of the release run of `make pnr` and the upgrade image (`IMAGE_ROLE` 1, on `UPGRADE_SEED`, `make flash-upgrade`), each with timing enforced, packed with their boot addresses into one flash file |
 | `make coverage`, `make netlist`, `make fourstate` | line coverage, netlist smoke test, four-state run |
 | `make model` | Murphi models and their planted faults (needs the Debian package rumur) |
 | `make stats` | detection statistics of the model |
@@ -65,32 +65,36 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
-top level, and on the full device the release flow meets every clock on
-the committed seed and on one of the three other seeds of `make seeds`.
-The RTL of `d6e2f0b`, the present one, routed by the release run
-(`make seeds SEEDS="1 4"`, `TIMING=enforce`) with the flow of `f57577f`,
-meets every clock on seeds 1 and 4 with no hold violation, the crossing
-check passed and the bitstreams packed (`runs/pnr-full-2026-12-22-enforced.md`).
-Seed 1 is the committed seed (`SEED` in the Makefile); of the three other
-seeds that `make seeds` reports, seed 4 meets every clock, and seeds 2 and
-3 miss `dp_clk` (71.83 and 66.80 MHz) and one other clock each.
+top level, and routes on the full device, but the release flow does not
+meet every clock. On the RTL of `d6e2f0b`, the present one, with the flow
+of `604d86b`, none of sixteen seeds meets every clock: eight route, and the
+nearest miss `mem_clk` by 0.28 ns (seed 15) or `dp_clk` by 0.11 ns and link
+clock 1 by 0.18 ns (seed 1, the committed seed); the others miss `dp_clk`
+by up to 4.6 ns (`runs/pnr-full-2026-12-22-enforced.md`). Every routed
+seed had no hold violation. `make pnr`, `make seeds` and `make flash-image`
+therefore fail on the release setting; the upgrade image of the flash file
+meets every clock on its own seed (4).
 
-Four changes made this. router2's weight of a shared wire now grows by 1.3
-per iteration instead of doubling, which lets the route converge on most
-placements; the sequencer's table write decode and the bank's half select
-were taken from registers; the capture stream's live flag and the SDRAM
-pins' reset were moved off the `mem_clk` paths that failed
-(`runs/pnr-full-2026-12-22-present-cost.md`). And the release run now
-routes as the recorded runs do: it used to leave out nextpnr-ecp5's
-`--timing-allow-fail`, and with that setting alone changed the same
-placement routed differently, so that seeds 1 and 4 missed `dp_clk` (74.39
-and 72.53 MHz) in the release run where the recorded run met. The seven
-other seeds of the present RTL that routed each miss one to three clocks,
-so the margin is thin (see Known issues).
+The rounds before raised the design from two of eight seeds routing to
+half or more (router2's weight of a shared wire now grows by 1.3 per
+iteration instead of doubling) and took the sequencer's table write
+decode, the bank's half select, the capture stream's live flag and the
+SDRAM pins' reset off the paths that failed
+(`runs/pnr-full-2026-12-22-present-cost.md`). Those rounds were measured
+with `TIMING=record`, which then handed nextpnr-ecp5 its allow-fail
+option, and seeds 1 and 4 met every clock that way. nextpnr-ecp5, however,
+routes the same placement differently when only that setting or the names
+of its files change, and the release run, without the option, missed on
+both. `f57577f` passed the option to every run; `604d86b` passes it to
+none, so that the release run uses no allow-fail option and the recorded
+run routes as the release run does. The misses are single long wires that
+move between seeds: the engine's accumulate selects and the register
+file's ports to the capture, flash and PHY management units lead
+`dp_clk` (see Known issues).
 
-The CI figures come from a clean clone of commit `f57577f`, whose RTL is
+The CI figures come from a clean clone of commit `604d86b`, whose RTL is
 that of `d6e2f0b`, the present one (`.ci/run`, 15 stages passed, 0 failed,
-511 s with an empty home folder). The four-state, netlist, line
+552 s with an empty home folder). The four-state, netlist, line
 coverage and full-size figures, and the out-of-context figures of the
 sequencer, detector and flash port, come from the RTL of `d6e2f0b`
 (`runs/pnr-full-2026-12-22-enforced.md`). The full-device figures name
@@ -102,99 +106,101 @@ records named in each row; the RTL has changed since, the model has not.
 
 | Item | Figure | Source |
 |---|---|---|
-| Bit-exact model and flow tools, pytest | 128 passed (model, flow scripts, the flow's make commands, and a parse of every document; CI run of `f57577f`) | `make model-test` |
+| Bit-exact model and flow tools, pytest | 134 passed (model, flow scripts, `flow/pnr.sh` against a stand-in for nextpnr-ecp5, the flow's make commands, and a parse of every document; CI run of `604d86b`) | `make model-test` |
 | DTX false alarm at 1%, 16 and 12 antennas, with and without hopping, −45 to −25 dBFS | 0.947% to 1.051% (limit 0.7% to 1.3%) | `runs/stats-2026-12-20.md` |
 | Minimum noise count | Q_min = 216 per link per slot, worst case 1.208% at that count | `runs/stats-2026-12-20.md` |
 | One antenna 20 dB noisier | 1.024% and 1.006% | `runs/stats-2026-12-20.md` |
 | Host protocol and page pipeline models | no error; 8 of 8 planted faults found | `runs/murphi-2026-12-20.md` |
-| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `f57577f`) | `make unit` |
-| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `f57577f`) | `make top` |
+| Unit testbenches | engine 162,724, link 1,032,240, sequencer 459, detector 1,839, host 307, capture 280, flash 30,745, PHY management 2,108 checks; common 12 and ECP5 models 14 runs; 0 failed (CI run of `604d86b`) | `make unit` |
+| Top-level CI cases: traffic, stalls, CRC errors, link drop and rejoin, every domain reset alone, latency, DR-2, DR-3, DR-7, DR-8, capture (two antennas word by word, ring wrap, refused requests, `mem_clk` reset, results during readout), flash (install and confirm, unconfirmed trial, failed image check, power lost at each update step, golden region refused, `eth_clk` and flash port resets during writes), MDIO, slot jump (M-1) | 17 cases in 22 simulations (the flash cases boot several times), 303 passed, 0 failed (CI run of `604d86b`) | `make top` |
 | Full-size cases: 40 RBs, 256 users with two resources, with and without hopping, worst packing, a link silent in symbol 13 | records bit-exact, 31 passed; latency 76.26, 75.82 and 87.09 µs (limit 150 µs), RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`) | `make full` |
 | Full-size capture: 623 slots of two antennas at the full rate | 26.91% of the memory cycles, longest refresh gap 6.96 µs, first and last slots read back with no difference | `runs/capture-full-2026-12-21.md` |
 | Line coverage of the RTL by the CI cases | 94.6% (5,251 of 5,551 lines; target 90%), 304 passed, RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`) | `make coverage` |
 | Netlist smoke case | top-level smoke case on the synthesized netlist with the cell models, 8 passed, 0 failed, RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`; it first failed to build on the tristate buffer of the MDIO pin, on an earlier RTL) | `make netlist` |
 | Four-state run after reset | 90,000 samples, no unknown control output, RTL of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`; it failed on the RTL of `7ec4365` with 5,000 unknown samples of `eth_phy_rst_n`, see Known issues, and once before, before the reset copies were given their starting value) | `make fourstate` |
 | Pin and bank plan against the Trellis database | pass, 129 pins, including the SDRAM, flash and MDIO pins now driven | `make pins` |
-| Packing for the device | packs; 64,263 of 83,640 logic cells (77%), 54,861 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `f57577f`, RTL of `d6e2f0b`) | `make packed` |
-| CI within the 20-minute aim | 511 s (8.5 minutes) for `.ci/run` on a clean clone of `f57577f` with an empty home folder, 15 stages passed, 0 failed, with nothing else running. The top-level cases take the cores the other stages leave and start longest first (510 s); the other stages run four at a time | `.ci/run` |
+| Packing for the device | packs; 64,263 of 83,640 logic cells (77%), 54,861 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (CI run of `604d86b`, RTL of `d6e2f0b`) | `make packed` |
+| CI within the 20-minute aim | 552 s (9.2 minutes) for `.ci/run` on a clean clone of `604d86b` with an empty home folder, 15 stages passed, 0 failed, with nothing else running. The top-level cases take the cores the other stages leave and start longest first (551 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Every clock met on the full device by the release run, RTL of `d6e2f0b`, flow of `f57577f` | `make seeds SEEDS="1 4"` with `TIMING=enforce`: seeds 1 and 4 meet every clock (`dp_clk` 82.14 and 77.78 MHz, `mem_clk` 121.36 and 110.12, link clocks 125.22 to 152.37, `eth_clk` 128.60 and 151.01, `eth_rx_clock` 192.38 and 151.06), no hold violation, bitstreams packed; 64,263 of 83,640 logic cells (77%), 54,861 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D. Seed 1 is the committed seed, and seed 4 is one of the three others of `make seeds` | `runs/pnr-full-2026-12-22-enforced.md` |
-| Flash image of routed images, RTL of `d6e2f0b`, flow of `f57577f` | `make flash-image`: the golden image on seed 1 and the upgrade image (`IMAGE_ROLE` 1) on seed 11 each meet every clock with no hold violation, and the 16 MB flash file holds them at 0 and 0x400000; the upgrade image met every clock on one of seeds 1 to 11 | `runs/pnr-full-2026-12-22-enforced.md` |
-| Full device routed, flow of `5875112` | nine of twelve seeds of the present RTL routed in 61 to 145 router2 iterations (seeds 5, 7 and 9 did not); on the RTL of `5875112` twelve of fourteen, of which seeds 1 and 14 met every clock; two of eight for the RTL and flow before (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-present-cost.md` |
+| Full device routed | eight of sixteen seeds of the present RTL route in the release flow of `604d86b` (70 to 207 router2 iterations); with the routes of `TIMING=record` before `604d86b`, nine of twelve, and two of eight for the RTL and flow before `5875112` (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-enforced.md`, `runs/pnr-full-2026-12-22-present-cost.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
-| Crossing check on routed delays | 96 passed, 0 failed on each routed seed of the present RTL and of `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
+| Crossing check on routed delays | 96 passed, 0 failed on each seed that routed and packed with `TIMING=record` on the present RTL and on `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 115.8 to 125.8, register file 168.2 to 183.7, detector 106.6 to 117.2, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 111.2 to 113.7 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the sequencer, register file, detector and flash port figures are those of the present RTL (`runs/pnr-full-2026-12-22-enforced.md`), the buffer and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
+| Every clock met on the full device by the release flow | Not met. RTL of `d6e2f0b`, flow of `604d86b`: no seed of sixteen meets every clock; seed 15 misses only `mem_clk` (97.25 MHz), seed 1 `dp_clk` (74.39) and link clock 1 (122.22), and six more routed seeds miss `dp_clk` at 55.64 to 72.53 MHz; eight did not route. No hold violation on any routed seed. With the allow-fail option handed to nextpnr-ecp5, which changes the route, seeds 1 and 4 met every clock (`f57577f`); the release flow may not use it (`runs/pnr-full-2026-12-22-enforced.md`) |
+| Flash image of routed images | Fails at the golden image, which is the release run of `make pnr` on seed 1. The upgrade image (`IMAGE_ROLE` 1) meets every clock on seed 4 (`UPGRADE_SEED`) with no hold violation; with the flow of `f57577f` both images met and the 16 MB file was built (`runs/pnr-full-2026-12-22-enforced.md`) |
 | Size | 58,272 LUT equivalents (39,822 LUT4, 8,754 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 28% over the estimate of 45,500 LUTs, and 54,861 flip-flops at commit `d6e2f0b` (58,268 and 54,833 at `a28221c`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 
-Every clock of the seeds of the present RTL that routed (`make seed-1` to
-`make seed-12`, `TIMING=record`, on `d6e2f0b` with the flow of `5875112`),
-in MHz. Seed 1 is the committed seed; `make seeds` runs seeds 1 to 4. Seeds
-5, 7 and 9 did not route: router2 came down to 39, 120 and 29 overused
-wires and climbed again. Since `f57577f` the release run routes as
-`TIMING=record` does. Seeds 1 to 8 were run again on this RTL (seeds 1 and
-4 in the release run of `f57577f`, seeds 1, 2, 3, 6 and 8 with
-`TIMING=record`) and gave the same figures to the hundredth, and seeds 5
-and 7 climbed again (`runs/pnr-full-2026-12-22-enforced.md`).
+Every clock of the seeds of the present RTL that routed in the release
+flow of `604d86b`, in MHz, with a missed clock in bold. Seed 1 is the
+committed seed; `make seeds` runs seeds 1 to 4. Seeds 1, 4 and 13 to 15
+are release runs (`make pnr-netlist SEED=n`); seeds 2, 6 and 8 are
+`TIMING=record` runs, whose first 32 to 75 router2 iterations were checked
+line for line against release runs of the same seeds. Seeds 3, 5, 7, 9, 10,
+11, 12 and 16 did not route: router2 came down to 5 to 190 overused wires
+and climbed again.
 
-| Clock | Target | 1 | 2 | 3 | 4 | 6 | 8 | 10 | 11 | 12 |
-|---|---|---|---|---|---|---|---|---|---|---|
-| `dp_clk` | 75 | 82.14 | 71.83 | 66.80 | 77.78 | 68.85 | 70.06 | 73.44 | 74.87 | 62.66 |
-| `eth_clk` | 125 | 128.60 | 138.68 | 134.44 | 151.01 | 138.70 | 153.02 | 143.18 | 146.89 | 150.24 |
-| `mem_clk` | 100 | 121.36 | 97.90 | 108.11 | 110.12 | 102.19 | 97.48 | 102.93 | 105.98 | 109.18 |
-| link clock 0 | 125 | 134.32 | 163.56 | 147.19 | 148.46 | 139.37 | 131.20 | 151.29 | 145.62 | 127.84 |
-| link clock 1 | 125 | 125.22 | 134.59 | 142.94 | 152.37 | 141.54 | 123.33 | 143.55 | 109.24 | 141.24 |
-| link clock 2 | 125 | 129.20 | 141.74 | 124.94 | 135.80 | 135.35 | 142.11 | 125.22 | 145.75 | 135.67 |
-| link clock 3 | 125 | 148.26 | 147.12 | 149.70 | 147.84 | 139.90 | 136.09 | 152.14 | 148.28 | 127.47 |
-| `eth_rx_clock` | 125 | 192.38 | 174.52 | 187.37 | 151.06 | 176.65 | 179.73 | 150.20 | 182.98 | 177.68 |
+| Clock (MHz) | Target | 1 | 2 | 4 | 6 | 8 | 13 | 14 | 15 |
+|---|---|---|---|---|---|---|---|---|---|
+| `dp_clk` | 75 | **74.39** | **55.64** | **72.53** | **69.30** | **68.96** | **67.71** | **62.17** | 75.95 |
+| `eth_clk` | 125 | 155.88 | 155.21 | 141.40 | 151.22 | 159.24 | 137.70 | 155.76 | 150.47 |
+| `mem_clk` | 100 | 100.97 | 109.76 | 108.50 | 113.77 | **99.99** | 105.45 | **99.66** | **97.25** |
+| link clock 0 | 125 | 146.99 | 158.65 | 162.63 | 145.99 | 145.69 | 145.71 | 129.68 | 138.56 |
+| link clock 1 | 125 | **122.22** | 127.03 | 125.57 | 131.61 | **114.36** | 144.40 | 142.23 | 126.25 |
+| link clock 2 | 125 | 131.32 | **122.93** | 126.10 | 125.39 | 142.92 | 144.03 | **116.55** | 127.71 |
+| link clock 3 | 125 | 155.98 | 135.74 | 149.03 | 142.61 | 145.52 | 133.44 | 128.87 | 154.42 |
+| `eth_rx_clock` | 125 | 195.12 | 181.26 | 160.82 | 179.31 | 152.14 | 142.01 | 180.96 | 177.59 |
 
-Every routed seed had no hold violation and passed the crossing check. The
-RTL of `5875112` (before the capture change) met every clock on seeds 1 and
-14 of fourteen, and the best round before, on the RTL of `a28221c` with the
-flow of `464aa3f`, routed seeds 2 and 6 of eight and met every clock on
-neither (`runs/pnr-full-2026-12-21-depth.md`).
+Seeds 2, 6 and 8 were packed and passed the crossing check (96, 0); the
+release runs stop at nextpnr's error and pack nothing. The routes of
+`TIMING=record` before `604d86b`, which carried the allow-fail setting,
+are in `runs/pnr-full-2026-12-22-present-cost.md`: there seeds 1 and 4 of
+twelve met every clock.
 
 ### Known issues
 
-- Every clock is met on two of twelve seeds of the present RTL (1 and 4),
-  and the seven other routed seeds miss one to three clocks, each on a few
-  long wires. `dp_clk` misses on seven seeds, mostly on single wires of 5.5
-  to 9.8 ns inside the sequencer (event push data, the slot compare behind
-  `target_slot` and `period_zero`, the commit sorter's bin table, the
-  detector reset copy into the detect start, the rejoin search into the slot
-  end request) and once in the engine of chain 3; `mem_clk` misses on seeds
-  2 and 8 by 0.21 and 0.26 ns (the capture registers' status decode, and the
-  `mem_clk` reset and arm clearing the stream's post-trigger count); the
-  link clocks miss on seeds 3, 8 and 11 on the receivers' training, framer
-  and deskew decisions (`runs/pnr-full-2026-12-22-present-cost.md`). A
-  bank block RAM output still has no output register (5 ns clock to
-  output).
-- nextpnr-ecp5 routes the same placement differently when only the
-  `timing/allowFail` setting differs, although that setting only decides
-  whether a missed clock is an error: seed 1 reached 82.14 MHz on `dp_clk`
-  with it and 74.39 MHz without it. The flow now passes it in every full-device
-  run and decides the release result in `flow/report.py`, so the release
-  route is the recorded one; how the setting reaches the router was not
-  traced, and any other setting written into the placed design may move the
-  route the same way. The timing of a seed therefore holds only for the
-  exact netlist, settings and tool versions of its run
+- The release flow meets every clock on no seed of sixteen
+  (`runs/pnr-full-2026-12-22-enforced.md`). Each miss is one or a few
+  long wires that move between placements: on `dp_clk` the engine's `u4`
+  flops into the accumulate adders of all four antennas (9.0 and 10.3 ns
+  of wire on seeds 1 and 8), the register file's block port to and from
+  the capture, flash and PHY management units (5.8 to 8.9 ns on seeds 2, 4
+  and 6), and, with the routes recorded before, single wires of 5.5 to 9.8
+  ns inside the sequencer and a bank block RAM output, which still has no
+  output register (5 ns clock to output); on `mem_clk` the capture
+  registers' status decode; on the link clocks the receivers' training,
+  framer and deskew decisions (`runs/pnr-full-2026-12-22-present-cost.md`).
+  Three attempts did not close it: copies of the registers behind the worst
+  paths, a register stage on the block ports, and the search over sixteen
+  seeds; the best figures are above.
+- nextpnr-ecp5 routes the same placement differently when only a stored
+  setting or the names of its files differ: seed 1 reached 82.14 MHz on
+  `dp_clk` with `timing/allowFail` set and 74.39 MHz without it, and the
+  upgrade image's seed 1 gave two different routes in two folders, each
+  repeated exactly in a folder whose name had the same length. A route
+  repeats for the same arguments and names, so the release figures hold
+  only for the netlist, settings, tool versions and folder names of the
+  release run (`build/top/pnr-enforce-N`); a release run under other names
+  may route differently. How this reaches the router was not traced
   (`runs/pnr-full-2026-12-22-enforced.md`).
 - Copies of the three registers behind the worst paths of the failed
   release runs (the engine's accumulate selects, the register file's block
   port request, the framer's word source) moved the misses to other single
-  wires (the register file into the PHY management unit, the sequencer's
-  shadow decode, a bank block RAM output) and met every clock on one of
-  seeds 1 to 4 and routed four of eight; they were not kept
+  wires and, with the routes that carried the allow-fail setting, met every
+  clock on one of seeds 1 to 4 and routed four of eight; a register stage
+  on the block ports failed five capture checks of the top-level cases
+  (not traced; each block access took three cycles more). Neither was kept
   (`runs/pnr-full-2026-12-22-enforced.md`).
-- Seeds 5, 7 and 9 of the present RTL do not route, and seeds 5 and 6 of
-  `5875112` did not: router2 came down to 7 to 120 overused wires and
-  climbed or wandered. router2 gives a shared wire a weight that the flow
+- Half of the seeds do not route in the release flow (3, 5, 7, 9, 10, 11,
+  12 and 16 of sixteen), as seeds 5, 7 and 9 of twelve did not with the
+  recorded routes and seeds 5 and 6 of `5875112` did not: router2 came
+  down to 5 to 190 overused wires and climbed or wandered. router2 gives a shared wire a weight that the flow
   grows by 1.3 per iteration up to its ceiling of 1e9; its own doubling
   reached the ceiling at iteration 32 and left six of eight seeds diverging.
   Slower growth (1.2 and 1.15) routed no more of the placements it was
