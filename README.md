@@ -67,8 +67,8 @@ The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
 top level, and routes on the full device, but the release flow does not
 meet every clock. On the RTL of `d6e2f0b`, the present one, with the flow
-of `604d86b`, none of sixteen seeds meets every clock: eight route, and the
-nearest miss `mem_clk` by 0.28 ns (seed 15) or `dp_clk` by 0.11 ns and link
+of `604d86b`, none of twenty-four seeds meets every clock: nine route, and
+the nearest miss `mem_clk` by 0.28 ns (seed 15) or `dp_clk` by 0.11 ns and link
 clock 1 by 0.18 ns (seed 1, the committed seed); the others miss `dp_clk`
 by up to 4.6 ns (`runs/pnr-full-2026-12-22-enforced.md`). Every routed
 seed had no hold violation. `make pnr`, `make seeds` and `make flash-image`
@@ -123,7 +123,7 @@ records named in each row; the RTL has changed since, the model has not.
 | CI within the 20-minute aim | 552 s (9.2 minutes) for `.ci/run` on a clean clone of `604d86b` with an empty home folder, 15 stages passed, 0 failed, with nothing else running. The top-level cases take the cores the other stages leave and start longest first (551 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Full device routed | eight of sixteen seeds of the present RTL route in the release flow of `604d86b` (70 to 207 router2 iterations); with the routes of `TIMING=record` before `604d86b`, nine of twelve, and two of eight for the RTL and flow before `5875112` (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-enforced.md`, `runs/pnr-full-2026-12-22-present-cost.md` |
+| Full device routed | nine of twenty-four seeds of the present RTL route in the release flow of `604d86b` (70 to 207 router2 iterations); with the routes of `TIMING=record` before `604d86b`, nine of twelve, and two of eight for the RTL and flow before `5875112` (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-enforced.md`, `runs/pnr-full-2026-12-22-present-cost.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
 | Crossing check on routed delays | 96 passed, 0 failed on each seed that routed and packed with `TIMING=record` on the present RTL and on `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 115.8 to 125.8, register file 168.2 to 183.7, detector 106.6 to 117.2, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 111.2 to 113.7 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the sequencer, register file, detector and flash port figures are those of the present RTL (`runs/pnr-full-2026-12-22-enforced.md`), the buffer and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
@@ -132,7 +132,7 @@ records named in each row; the RTL has changed since, the model has not.
 
 | Item | State and reason |
 |---|---|
-| Every clock met on the full device by the release flow | Not met. RTL of `d6e2f0b`, flow of `604d86b`: no seed of sixteen meets every clock; seed 15 misses only `mem_clk` (97.25 MHz), seed 1 `dp_clk` (74.39) and link clock 1 (122.22), and six more routed seeds miss `dp_clk` at 55.64 to 72.53 MHz; eight did not route. No hold violation on any routed seed. With the allow-fail option handed to nextpnr-ecp5, which changes the route, seeds 1 and 4 met every clock (`f57577f`); the release flow may not use it (`runs/pnr-full-2026-12-22-enforced.md`) |
+| Every clock met on the full device by the release flow | Not met. RTL of `d6e2f0b`, flow of `604d86b`: no seed of twenty-four meets every clock; seed 15 misses only `mem_clk` (97.25 MHz), seed 1 `dp_clk` (74.39) and link clock 1 (122.22), and seven more routed seeds miss `dp_clk` at 55.64 to 72.53 MHz; fifteen did not route. No hold violation on any routed seed. With the allow-fail option handed to nextpnr-ecp5, which changes the route, seeds 1 and 4 met every clock (`f57577f`); the release flow may not use it (`runs/pnr-full-2026-12-22-enforced.md`) |
 | Flash image of routed images | Fails at the golden image, which is the release run of `make pnr` on seed 1. The upgrade image (`IMAGE_ROLE` 1) meets every clock on seed 4 (`UPGRADE_SEED`) with no hold violation; with the flow of `f57577f` both images met and the 16 MB file was built (`runs/pnr-full-2026-12-22-enforced.md`) |
 | Size | 58,272 LUT equivalents (39,822 LUT4, 8,754 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 28% over the estimate of 45,500 LUTs, and 54,861 flip-flops at commit `d6e2f0b` (58,268 and 54,833 at `a28221c`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
@@ -144,7 +144,8 @@ are release runs (`make pnr-netlist SEED=n`); seeds 2, 6 and 8 are
 `TIMING=record` runs, whose first 32 to 75 router2 iterations were checked
 line for line against release runs of the same seeds. Seeds 3, 5, 7, 9, 10,
 11, 12 and 16 did not route: router2 came down to 5 to 190 overused wires
-and climbed again.
+and climbed again. Seeds 17 to 24 were release runs too: seed 23 routed and
+missed `dp_clk` only (69.19 MHz), and the seven others did not route.
 
 | Clock (MHz) | Target | 1 | 2 | 4 | 6 | 8 | 13 | 14 | 15 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -165,7 +166,7 @@ twelve met every clock.
 
 ### Known issues
 
-- The release flow meets every clock on no seed of sixteen
+- The release flow meets every clock on no seed of twenty-four
   (`runs/pnr-full-2026-12-22-enforced.md`). Each miss is one or a few
   long wires that move between placements: on `dp_clk` the engine's `u4`
   flops into the accumulate adders of all four antennas (9.0 and 10.3 ns
@@ -177,8 +178,8 @@ twelve met every clock.
   registers' status decode; on the link clocks the receivers' training,
   framer and deskew decisions (`runs/pnr-full-2026-12-22-present-cost.md`).
   Three attempts did not close it: copies of the registers behind the worst
-  paths, a register stage on the block ports, and the search over sixteen
-  seeds; the best figures are above.
+  paths, a register stage on the block ports, and the search over
+  twenty-four seeds; the best figures are above.
 - nextpnr-ecp5 routes the same placement differently when only a stored
   setting or the names of its files differ: seed 1 reached 82.14 MHz on
   `dp_clk` with `timing/allowFail` set and 74.39 MHz without it, and the
@@ -197,10 +198,10 @@ twelve met every clock.
   on the block ports failed five capture checks of the top-level cases
   (not traced; each block access took three cycles more). Neither was kept
   (`runs/pnr-full-2026-12-22-enforced.md`).
-- Half of the seeds do not route in the release flow (3, 5, 7, 9, 10, 11,
-  12 and 16 of sixteen), as seeds 5, 7 and 9 of twelve did not with the
+- Most seeds do not route in the release flow (fifteen of twenty-four:
+  3, 5, 7, 9 to 12, 16 to 22 and 24), as seeds 5, 7 and 9 of twelve did not with the
   recorded routes and seeds 5 and 6 of `5875112` did not: router2 came
-  down to 5 to 190 overused wires and climbed or wandered. router2 gives a shared wire a weight that the flow
+  down to 5 to 198 overused wires and climbed or wandered. router2 gives a shared wire a weight that the flow
   grows by 1.3 per iteration up to its ceiling of 1e9; its own doubling
   reached the ceiling at iteration 32 and left six of eight seeds diverging.
   Slower growth (1.2 and 1.15) routed no more of the placements it was

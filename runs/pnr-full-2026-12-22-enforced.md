@@ -13,8 +13,8 @@ same RTL.
 In short: the release run missed where the recorded run met, because
 nextpnr-ecp5 routes the same placement differently with the allow-fail
 setting or the file names changed. With the flow changed so that no run
-hands nextpnr-ecp5 that setting, none of sixteen seeds meets every clock
-in the release flow; the best miss `mem_clk` by 0.28 ns (seed 15) or
+hands nextpnr-ecp5 that setting, none of twenty-four seeds meets every
+clock in the release flow; the best miss `mem_clk` by 0.28 ns (seed 15) or
 `dp_clk` and one link clock by 0.11 and 0.18 ns (seed 1).
 
 ## The release run missed where the recorded run met
@@ -155,7 +155,14 @@ seed had a hold violation.
 Seeds 3, 5, 7, 9, 10, 11, 12 and 16 did not route: they came down to 5,
 108, 190, 91, 52, 13, 15 and 7 overused wires and were stopped while
 climbing (1,779 to 5,041 overused wires at iterations 100 to 280). No seed
-of sixteen meets every clock in the release flow. The nearest are seed 15,
+of sixteen meets every clock in the release flow.
+
+Seeds 17 to 24 were then run as release runs too. Seed 23 routed (98
+iterations, no hold violation) and missed `dp_clk` only (69.19 MHz; link
+clocks 128.29 to 148.92, `mem_clk` 109.19, `eth_clk` 146.11,
+`eth_rx_clock` 159.67). The seven others came down to 11 to 198 overused
+wires and were stopped while climbing (6,068 to 9,391 at iterations 90 to
+274). Of twenty-four seeds, nine route and none meets every clock. The nearest are seed 15,
 which misses only `mem_clk` (97.25 MHz, 0.28 ns), and seed 1, which misses
 `dp_clk` by 0.11 ns and link clock 1 by 0.18 ns. The worst `dp_clk` paths
 are single long wires again: the engine's `u4` flops into the accumulate
