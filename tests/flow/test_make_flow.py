@@ -1,5 +1,4 @@
 import os
-import re
 import shutil
 import subprocess
 import sys
@@ -57,7 +56,7 @@ def fake_tools(tmp_path):
     return bin_dir
 
 
-def run_pnr(tmp_path, mode, *extra):
+def run_pnr(tmp_path, mode, *extra, script=PNR):
     bin_dir = tmp_path / "bin"
     if not bin_dir.exists():
         fake_tools(tmp_path)
@@ -67,7 +66,7 @@ def run_pnr(tmp_path, mode, *extra):
     out = tmp_path / f"out-{mode}-{len(extra)}"
     env = dict(os.environ, PATH=f"{bin_dir}:{os.environ.get('PATH', '')}",
                FAKE_MODE=mode, FAKE_ARGS=str(arguments))
-    result = subprocess.run(["bash", str(PNR), "--json", str(netlist), "--lpf", "top.lpf", "--seed", "3",
+    result = subprocess.run(["bash", str(script), "--json", str(netlist), "--lpf", "top.lpf", "--seed", "3",
                              "--out", str(out), *extra], capture_output=True, text=True, timeout=60, env=env)
     calls = arguments.read_text().splitlines() if arguments.exists() else []
     # the run's own folder made neutral, so that two runs compare
@@ -75,9 +74,9 @@ def run_pnr(tmp_path, mode, *extra):
     return result, calls
 
 
-def test_nextpnr_never_gets_timing_allow_fail(tmp_path):
-    release, release_calls = run_pnr(tmp_path, "ok")
-    recorded, recorded_calls = run_pnr(tmp_path, "ok", "--allow-timing-fail")
+def check_nextpnr_never_gets_timing_allow_fail(tmp_path, script=PNR):
+    release, release_calls = run_pnr(tmp_path, "ok", script=script)
+    recorded, recorded_calls = run_pnr(tmp_path, "ok", "--allow-timing-fail", script=script)
     assert release.returncode == 0, release.stderr
     assert recorded.returncode == 0, recorded.stderr
     assert len(release_calls) == 2, release_calls
@@ -85,6 +84,10 @@ def test_nextpnr_never_gets_timing_allow_fail(tmp_path):
     # the recorded run must call it exactly as the release run does
     assert release_calls == recorded_calls
     assert not any("--timing-allow-fail" in call for call in release_calls)
+
+
+def test_nextpnr_never_gets_timing_allow_fail(tmp_path):
+    check_nextpnr_never_gets_timing_allow_fail(tmp_path)
 
 
 def test_release_run_fails_on_a_missed_clock(tmp_path):
@@ -165,16 +168,11 @@ def test_flash_image_takes_the_release_run_as_golden_image():
 def test_the_route_check_fails_on_the_earlier_script(tmp_path):
     # pnr.sh as it was, passing --timing-allow-fail on to nextpnr-ecp5 for
     # a recorded run, must fail the first check above
-    global PNR
     text = PNR.read_text()
     start = text.index("timing_only_failure() {")
-    earlier = text[:start] + 'if [ "$allow_fail" = 1 ]; then common+=(--timing-allow-fail); fi\n' + text[start:]
-    saved = PNR
-    PNR = tmp_path / "pnr.sh"
-    PNR.write_text(earlier)
+    earlier = tmp_path / "pnr.sh"
+    earlier.write_text(text[:start] + 'if [ "$allow_fail" = 1 ]; then common+=(--timing-allow-fail); fi\n'
+                       + text[start:])
     (tmp_path / "route_settings.py").symlink_to(ROOT / "flow" / "route_settings.py")
-    try:
-        with pytest.raises(AssertionError):
-            test_nextpnr_never_gets_timing_allow_fail(tmp_path)
-    finally:
-        PNR = saved
+    with pytest.raises(AssertionError):
+        check_nextpnr_never_gets_timing_allow_fail(tmp_path, script=earlier)
