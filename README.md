@@ -198,6 +198,12 @@ twelve met every clock.
   on the block ports failed five capture checks of the top-level cases
   (not traced; each block access took three cycles more). Neither was kept
   (`runs/pnr-full-2026-12-22-enforced.md`).
+- The upgrade image's route (`make flash-upgrade`) gets the timing and
+  global checks of `flow/report.py` but not the crossing check of
+  `make pnr`; its recipe repeats that of `make pnr-netlist` with another
+  netlist and folder instead of calling it. `flow/pnr.sh` tells a missed
+  clock from other nextpnr errors by the log's `ERROR: Max frequency`
+  lines, as `flow/report.py` does in a rule of its own.
 - Most seeds do not route in the release flow (fifteen of twenty-four:
   3, 5, 7, 9 to 12, 16 to 22 and 24), as seeds 5, 7 and 9 of twelve did not with the
   recorded routes and seeds 5 and 6 of `5875112` did not: router2 came
