@@ -472,9 +472,13 @@ module detector
 
   // outcome tables by user, one for each resource type, with a valid bit that the
   // report pass clears behind itself
+  outcome_t   ack_read;
+  outcome_t   sr_read;
   outcome_t   ack_hold;
   outcome_t   sr_hold;
   logic [7:0] report_user;
+  logic [7:0] report_read;
+  logic [1:0] read_fresh;
   logic [7:0] clear_user;
   logic       decide_valid;
   logic [7:0] decide_user;
@@ -487,19 +491,23 @@ module detector
     table_clear = (phase == CLEAR) || decide_valid;
     table_write_user = (phase == CLEAR) ? clear_user : decide_valid ? decide_user : write_user;
     table_write_data = table_clear ? '0 : write_outcome;
-    table_read_user = (phase == REPORT) ? report_user : operand_meta.user;
+    table_read_user = (phase == REPORT) ? report_read : operand_meta.user;
   end
 
   // The tables are read through the block output registers. A lookup meets
   // the write of its own user only within the three resources that the recent
   // list below covers, so the undefined word of such a read is never used.
+  // The report addresses the user after the one it decides, so that the word
+  // passes a fabric register and still meets hold_user at the compare. While the
+  // report waits for credit the reads are of the next user, and the hold
+  // registers keep their word. The clear behind the report writes only users read.
   ebr_registered_ram #(.WIDTH($bits(outcome_t)), .DEPTH(USERS)) ack_table (
     .clk(dp_clk),
     .write_enable(table_clear || (write_valid && !write_is_sr)),
     .write_address(table_write_user),
     .write_data(table_write_data),
     .read_address(table_read_user),
-    .read_data(ack_hold)
+    .read_data(ack_read)
   );
 
   ebr_registered_ram #(.WIDTH($bits(outcome_t)), .DEPTH(USERS)) sr_table (
@@ -508,8 +516,15 @@ module detector
     .write_address(table_write_user),
     .write_data(table_write_data),
     .read_address(table_read_user),
-    .read_data(sr_hold)
+    .read_data(sr_read)
   );
+
+  always_ff @(posedge dp_clk) begin
+    if (read_fresh[1]) begin
+      ack_hold <= ack_read;
+      sr_hold <= sr_read;
+    end
+  end
 
   // distinct users of the page, from the tables and the three resources before,
   // whose writes are still in flight when the next lookup reads (the write comes 11
@@ -538,7 +553,7 @@ module detector
       user_count <= '0;
     end else if (lookup_hold) begin
       logic repeated;
-      repeated = ack_hold.valid || sr_hold.valid;
+      repeated = ack_read.valid || sr_read.valid;
       for (int i = 0; i < 3; i++)
         if (recent_valid[i] && recent_user[i] == lookup_hold_user) repeated = 1'b1;
       if (!repeated)
@@ -587,17 +602,7 @@ module detector
 
         IDLE: begin
           if (detect_start) begin
-            slot_number <= detect_slot;
-            valid_links <= detect_valid;
-            no_page <= detect_no_page;
-            no_link <= detect_no_link;
             page_select <= detect_page;
-            used_links <= fresh_start | held_start;
-            held_links <= held_start;
-            links_used <= count_links(fresh_start | held_start);
-            resource_count <= detect_no_page ? 10'd0
-                            : (page_resource_count > 10'(RESOURCES)) ? 10'(RESOURCES) : page_resource_count;
-            fresh_links <= fresh_start;
             weight_start <= (fresh_start != '0);
             weight_pending <= (fresh_start != '0);
             phase <= WEIGH;
@@ -610,13 +615,10 @@ module detector
         end
 
         ALIGN: begin
-          slot_exponent <= exponent_minimum;
-          scale_index <= '0;
           phase <= SCALE;
         end
 
         SCALE: begin
-          scale_index <= scale_index + 5'd1;
           product_index <= '0;
           product_phase <= '0;
           if (scale_index == 5'd16) begin
@@ -640,8 +642,6 @@ module detector
         end
 
         DRAIN: begin
-          report_started <= 1'b0;
-          report_user <= '0;
           if (!pipeline_busy)
             phase <= REPORT;
         end
@@ -650,13 +650,10 @@ module detector
           if (credit) begin
             if (!report_started) begin
               slot_push <= 1'b1;
-              report_started <= 1'b1;
               if (no_page)
                 phase <= IDLE;
-            end else begin
-              report_user <= report_user + 8'd1;
-              if (report_user == 8'hFF)
-                phase <= IDLE;
+            end else if (report_user == 8'hFF) begin
+              phase <= IDLE;
             end
           end
         end
@@ -664,6 +661,42 @@ module detector
         default: phase <= IDLE;
       endcase
     end
+  end
+
+  // The slot settings and the pass counters are loaded before any phase that
+  // reads them, so they take no reset and dp_rst reaches only the control.
+  always_ff @(posedge dp_clk) begin
+    if (phase == IDLE && detect_start) begin
+      slot_number <= detect_slot;
+      valid_links <= detect_valid;
+      no_page <= detect_no_page;
+      no_link <= detect_no_link;
+      used_links <= fresh_start | held_start;
+      held_links <= held_start;
+      links_used <= count_links(fresh_start | held_start);
+      resource_count <= detect_no_page ? 10'd0
+                      : (page_resource_count > 10'(RESOURCES)) ? 10'(RESOURCES) : page_resource_count;
+      fresh_links <= fresh_start;
+    end
+
+    if (phase == ALIGN) begin
+      slot_exponent <= exponent_minimum;
+      scale_index <= '0;
+    end else if (phase == SCALE) begin
+      scale_index <= scale_index + 5'd1;
+    end
+
+    if (phase == DRAIN) begin
+      report_started <= 1'b0;
+      report_user <= '0;
+      report_read <= '0;
+    end else if (report_take) begin
+      report_started <= 1'b1;
+      report_read <= report_read + 8'd1;
+      if (report_started)
+        report_user <= report_user + 8'd1;
+    end
+    read_fresh <= {read_fresh[0], report_take || !report_started};
   end
 
   // decision per user
@@ -683,14 +716,17 @@ module detector
     hold_user <= decide_user;
   end
 
-  // compare lambda_A L_B with lambda_B L_A, where L differs only by the hop count
-  logic        compare_valid;
-  logic [7:0]  compare_user;
-  logic        compare_ack_seen;
-  logic        compare_sr_seen;
-  logic        compare_sr_larger;
-  outcome_t    compare_ack;
-  outcome_t    compare_sr;
+  // compare lambda_A L_B with lambda_B L_A, where L differs only by the hop count,
+  // and D = lambda - L 2^X of both
+  logic               compare_valid;
+  logic [7:0]         compare_user;
+  logic               compare_ack_seen;
+  logic               compare_sr_seen;
+  logic               compare_sr_larger;
+  outcome_t           compare_ack;
+  outcome_t           compare_sr;
+  logic signed [46:0] compare_ack_excess;
+  logic signed [46:0] compare_sr_excess;
 
   always_ff @(posedge dp_clk) begin
     logic [45:0] ack_scaled;
@@ -703,9 +739,11 @@ module detector
     compare_sr_larger <= sr_scaled > ack_scaled;
     compare_ack <= ack_hold;
     compare_sr <= sr_hold;
+    compare_ack_excess <= $signed({2'b00, ack_hold.lambda}) - $signed({1'b0, noise_level[ack_hold.hopping]});
+    compare_sr_excess <= $signed({2'b00, sr_hold.lambda}) - $signed({1'b0, noise_level[sr_hold.hopping]});
   end
 
-  // choice, bits and D = lambda - L 2^X
+  // choice and bits
   logic               choose_valid;
   verdict_t           choose_verdict;
   logic signed [46:0] choose_excess;
@@ -717,7 +755,6 @@ module detector
     /* verilator lint_on UNUSEDSIGNAL */
     logic [1:0]         bits;
     logic [1:0]         state;
-    logic signed [46:0] excess;
 
     if (compare_ack_seen && compare_sr_seen)
       chosen_sr = (compare_ack.present != compare_sr.present) ? compare_sr.present : compare_sr_larger;
@@ -729,9 +766,8 @@ module detector
       state = 2'd2;
     else
       state = chosen.present ? 2'd1 : 2'd0;
-    excess = $signed({2'b00, chosen.lambda}) - $signed({1'b0, noise_level[chosen.hopping]});
 
-    choose_excess <= excess;
+    choose_excess <= chosen_sr ? compare_sr_excess : compare_ack_excess;
     choose_verdict.seen <= compare_ack_seen || compare_sr_seen;
     choose_verdict.user <= compare_user;
     choose_verdict.state <= state;
@@ -952,18 +988,12 @@ module detector
       if ((out_taken && out_drop && out_word.kind != RESULT_EVENT) || (eth_in_reset && !between_slots))
         drop_active <= 1'b1;
 
-      if (discard_send) begin
+      if (discard_send || event_take) begin
         out_valid <= 1'b1;
-        out_word <= {RESULT_EVENT, 8'd4, 8'd0, discard_slot, discard_pending};
-      end else if (event_take) begin
-        out_valid <= 1'b1;
-        out_word <= {RESULT_EVENT, event_data};
       end else if (fifo_pop) begin
         out_valid <= 1'b1;
-        out_word <= fifo_head;
         if (fifo_head.kind == RESULT_SLOT) begin
           records_remaining <= fifo_head.data[24:16];
-          out_slot <= fifo_head.data[63:48];
           drop_active <= 1'b0;
         end else begin
           records_remaining <= records_remaining - 9'd1;
@@ -976,16 +1006,38 @@ module detector
         discard_pending <= '0;
       else if (record_dropped)
         discard_pending <= discard_pending + 32'd1;
-      if (record_dropped) begin
+      if (record_dropped)
         results_discarded <= results_discarded + 32'd1;
-        discard_slot <= out_slot;
-      end
     end
   end
 
+  // out_word is read only under out_valid and discard_slot only once
+  // discard_pending is set, both cleared by the reset, so they load without it
+  always_ff @(posedge dp_clk) begin
+    if (discard_send) begin
+      out_word <= {RESULT_EVENT, 8'd4, 8'd0, discard_slot, discard_pending};
+    end else if (event_take) begin
+      out_word <= {RESULT_EVENT, event_data};
+    end else if (fifo_pop) begin
+      out_word <= fifo_head;
+      if (fifo_head.kind == RESULT_SLOT)
+        out_slot <= fifo_head.data[63:48];
+    end
+
+    if (record_dropped)
+      discard_slot <= out_slot;
+  end
+
 `ifndef SYNTHESIS
+  logic [1:0][7:0] read_user_delay;
+  logic [7:0]      held_word_user;
+
   always @(posedge dp_clk) begin
+    read_user_delay <= {read_user_delay[0], table_read_user};
+    if (read_fresh[1])
+      held_word_user <= read_user_delay[1];
     if (!dp_rst) begin
+      assert (!(hold_valid && held_word_user != hold_user)) else $error("table word read for another user");
       assert (!(slot_push && record_push)) else $error("slot word and record pushed together");
       assert (!(fifo_pop && fifo_empty)) else $error("output fifo underflow");
       assert (!(detect_start && phase != IDLE)) else $error("detect_start while busy");
