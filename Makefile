@@ -6,11 +6,10 @@ LPF := constraints/pucch_top.lpf
 STAGE := $(PYTHON) flow/stage.py
 SYNTH_DIR := $(BUILD)/top/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).json
-# the committed seed. No seed of the present netlist meets every clock in
-# the release flow; seed 1 misses dp_clk by 0.11 ns and one link clock by
-# 0.18 ns (runs/pnr-full-2026-12-22-enforced.md)
-SEED ?= 1
-SEEDS ?= 1 2 3 4
+# the committed seed, the first that met every clock in the release flow
+# (runs/pnr-full-2026-12-22-spread.md)
+SEED ?= 27
+SEEDS ?= 27 1 2 3
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 UNITS := common ecp5 engine link sequencer detector host capture management flash

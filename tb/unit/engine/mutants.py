@@ -19,7 +19,7 @@ MUTANTS = [
     ("rtl/correlation_engine.sv", "localparam int NOISE_DRAIN = 40;", "localparam int NOISE_DRAIN = 4;", "empty"),
     ("rtl/correlation_engine.sv", "slot_done <= partial_swap;", "slot_done <= 1'b0;", "empty"),
     ("rtl/correlation_engine.sv", "if (commit_antenna == 2'd0)", "if (1'b1)", "random"),
-    ("rtl/accumulator_bank.sv", "partial_data <= half_q[!engine_half_q];", "partial_data <= half_q[engine_half_q];",
+    ("rtl/accumulator_bank.sv", "half_q[!local_read_half[c]]", "half_q[local_read_half[c]]",
      "random"),
     ("rtl/accumulator_bank.sv", "if (partial_swap)\n        engine_half <= !engine_half;", "", "random"),
     ("rtl/accumulator_bank.sv", "if (clear_address == 9'd511)", "if (clear_address == 9'd255)", "empty"),
