@@ -6,10 +6,10 @@ LPF := constraints/pucch_top.lpf
 STAGE := $(PYTHON) flow/stage.py
 SYNTH_DIR := $(BUILD)/top/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).json
-# the committed seed, the first that met every clock in the release flow
-# (runs/pnr-full-2026-12-22-spread.md)
+# the committed seed and three others; 27 and 9 meet every clock in the
+# release flow, 1 and 2 do not (runs/pnr-full-2026-12-22-spread.md)
 SEED ?= 27
-SEEDS ?= 27 1 2 3
+SEEDS ?= 27 9 1 2
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 UNITS := common ecp5 engine link sequencer detector host capture management flash

@@ -171,9 +171,25 @@ training decisions, which took the receiver alone from 179 to 187 MHz and
 more) passed their unit benches and the top-level cases they touch, but
 were not placed and routed in this round and are not in this commit.
 
-Seeds 5 to 12 of the same netlist were started as release runs after
-these, next to the top-level cases and the upgrade image's run, and had
-only begun routing (iterations 2 to 10) when this record and the
-Makefile's seeds were written, so they are not part of it. The upgrade
-image of the flash file (`IMAGE_ROLE` 1, seed 4) of this RTL had not
-finished either.
+Seeds 5 to 12 of the same netlist were then run as release runs too. All
+eight routed (67 to 131 iterations) with no hold violation, and seed 9 met
+every clock (crossing check 96, 0):
+
+| Clock (MHz) | Target | 5 | 6 | 7 | 8 | 9 | 10 | 11 | 12 |
+|---|---|---|---|---|---|---|---|---|---|
+| `dp_clk` | 75 | 77.30 | 75.33 | 79.56 | 76.97 | 78.14 | **74.22** | 79.92 | **67.83** |
+| `eth_clk` | 125 | **113.44** | 128.95 | 135.39 | **104.46** | 128.16 | 131.13 | 137.42 | 126.01 |
+| `mem_clk` | 100 | 108.90 | 112.23 | **96.09** | 100.34 | 110.93 | 105.93 | 113.44 | **93.54** |
+| link clock 0 | 125 | 145.52 | 137.87 | **124.92** | **122.32** | 135.06 | 147.32 | **116.31** | 130.19 |
+| link clock 1 | 125 | **121.23** | 127.45 | 148.85 | 152.46 | 132.77 | 136.48 | 140.15 | 126.79 |
+| link clock 2 | 125 | 138.79 | **124.27** | 132.33 | 145.45 | 125.08 | 135.67 | 125.77 | 140.21 |
+| link clock 3 | 125 | 153.47 | 134.50 | 144.82 | 146.95 | 146.50 | 145.90 | 132.05 | 138.68 |
+| `eth_rx_clock` | 125 | 170.68 | 160.08 | 171.12 | 160.98 | 179.53 | 165.95 | 147.78 | 179.18 |
+
+So fourteen of fourteen seeds route and two meet every clock. `SEEDS` is
+now 27, 9, 1 and 2: the committed seed and three others, of which seed 9
+meets every clock and seeds 1 and 2 do not. The crossing check, run by
+hand on the routed netlists of seeds 1 and 2 (their release runs stop at
+nextpnr's error before it), passed with 96 crossings and 0 failed. The
+upgrade image of the flash file (`IMAGE_ROLE` 1, seed 4) of this RTL had
+not finished when this was written.
