@@ -66,7 +66,7 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 The whole design, with the capture controller, flash port and PHY management
 connected, is written and simulates bit-exactly against the model at the
 top level, and routes on the full device. With the detector's table reads
-and reset of this commit, the release flow (`make pnr-netlist`, the flow
+and reset of `8beb22b`, the release flow (`make pnr-netlist`, the flow
 of `604d86b`) meets every clock with no hold violation on seed 27, the
 committed seed, and on seed 9, one of the three others of `make seeds`
 (`runs/pnr-full-2026-12-22-spread.md`); seeds 1 and 2, the other two, miss
@@ -128,11 +128,11 @@ records named in each row; the RTL has changed since, the model has not.
 | CI within the 20-minute aim | 916 s (15.3 minutes) for `.ci/run` on a clean clone of `8beb22b` with an empty home folder, 15 stages passed, 0 failed, while eight place-and-route runs shared the machine; 552 s (9.2 minutes) for `604d86b` with nothing else running. The top-level cases take the cores the other stages leave and start longest first (551 s); the other stages run four at a time | `.ci/run` |
 | Planted faults in CI | 5 of 5 caught (two in the constraints), each check first passing on the unchanged tree | `make mutants` |
 | Lint | clean with the waivers of `rtl/lint.vlt` | `make lint` |
-| Every clock met on the full device by the release flow | RTL of `8beb22b`, flow of `604d86b`, no allow-fail option: seeds 27 (committed) and 9 meet every clock with no hold violation, each passing the crossing check (96, 0) and packing; seeds 1 and 2, the other two of `make seeds`, miss link clock 1 or 2 or `mem_clk` (table below); on the RTL of `d6e2f0b` no seed of thirty-four met every clock | `make seeds`, `runs/pnr-full-2026-12-22-spread.md` |
-| Full device routed | every seed started of the present RTL routes in the release flow of `604d86b` (seeds 1 to 4, 27 and 32, 74 to 106 router2 iterations), against fourteen of thirty-four on the RTL of `d6e2f0b`; with the routes of `TIMING=record` before `604d86b`, nine of twelve, and two of eight for the RTL and flow before `5875112` (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-enforced.md`, `runs/pnr-full-2026-12-22-present-cost.md` |
+| Every clock met on the full device by the release flow | RTL of `8beb22b`, flow of `604d86b`, no allow-fail option: seeds 27 (committed) and 9 meet every clock with no hold violation, each passing the crossing check (96, 0) and packing; seeds 1 and 2, the other two of `make seeds`, miss `mem_clk` and link clock 2 (table below); on the RTL of `d6e2f0b` no seed of thirty-four met every clock | `make seeds`, `runs/pnr-full-2026-12-22-spread.md` |
+| Full device routed | every seed started of the present RTL routes in the release flow of `604d86b` (seeds 1 to 12, 27 and 32, 67 to 131 router2 iterations, `runs/pnr-full-2026-12-22-spread.md`), against fourteen of thirty-four on the RTL of `d6e2f0b`; with the routes of `TIMING=record` before `604d86b`, nine of twelve, and two of eight for the RTL and flow before `5875112` (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-enforced.md`, `runs/pnr-full-2026-12-22-present-cost.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
-| Crossing check on routed delays | 96 passed, 0 failed on seed 27 of the present RTL in the release run, on each seed that routed and packed with `TIMING=record` on `d6e2f0b` and on `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
-| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 115.8 to 125.8, register file 168.2 to 183.7, detector 106.6 to 117.2, link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 111.2 to 113.7 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the sequencer, register file, detector and flash port figures are those of the present RTL (`runs/pnr-full-2026-12-22-enforced.md`), the buffer and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
+| Crossing check on routed delays | 96 passed, 0 failed on seeds 27 and 9 of the present RTL in their release runs and on seeds 1 and 2 run by hand on their routed netlists, on each seed that routed and packed with `TIMING=record` on `d6e2f0b` and on `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
+| Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 115.8 to 125.8, register file 168.2 to 183.7, detector 106.6 to 117.2 (115.8 on the default seed for `8beb22b`), link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 111.2 to 113.7 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the sequencer, register file, detector and flash port figures are those of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`), the detector's of `8beb22b` from `make -C tb/unit/detector ooc`, the buffer and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
 
 ### Open
 
@@ -187,6 +187,13 @@ figures of the RTL of `d6e2f0b` (thirty-four seeds) are in
   diverged on eight of eight seeds). Capture and link receiver fixes for
   the remaining misses passed their benches but were not routed in this
   round and are not committed.
+- `make flash-image` was not run on the present RTL: the upgrade image's
+  route on seed 4 had not finished when the round ended, so whether it
+  still meets every clock is not known.
+- The netlist smoke case, line coverage, full-size cases and the
+  out-of-context runs of the sequencer and flash port were not repeated on
+  the detector change of `8beb22b` for lack of machine time; their figures
+  are of `d6e2f0b`.
 - nextpnr-ecp5 routes the same placement differently when only a stored
   setting or the names of its files differ: seed 1 reached 82.14 MHz on
   `dp_clk` with `timing/allowFail` set and 74.39 MHz without it, and the

@@ -128,7 +128,9 @@ into the hop-count select and the 46-bit compare. The fix, in
   stage, and the choice stage only selects one.
 
 The detector testbench (1,839 checks, Verilator and Icarus), its ten-seed
-regression, its 25 planted faults and its model check (9,404) passed; the
+regression, its 25 planted faults and its model check (9,404) passed, and
+the detector alone reached 115.8 MHz out of context (`make -C tb/unit/detector
+ooc`, 100 needed); the
 recorded outputs, cycle numbers included, are the same as those of the
 RTL before on seeds 1 to 10. The top-level CI cases and the four-state run
 passed on the new RTL (see the README for the figures). The netlist has
