@@ -39,6 +39,8 @@ Port                    Dir   Clock      Use
 ``flash_rst``           in    flash_clk  flash side reset, asserted asynchronously and
                                          released on ``flash_clk``
 ``config_rst``          in    flash_clk  tied low in the device, see Simulation
+``host_seen``           in    dp_clk     pulsed for each register request the
+                                         register file takes from the host
 ``flash_cs_n``          out   flash_clk  flash chip select
 ``flash_mosi``          out   flash_clk  flash data in
 ``flash_miso``          in    flash_clk  flash data out, registered at the pin
@@ -70,62 +72,140 @@ Addresses              Contents               Written by the port
 0x000000 to 0x3FFFFF   golden image           never
 0x400000 to 0x7FFFFF   upgrade image          ERASE SECTOR and PROGRAM PAGE while
                                               an update is open
-0x800000 to 0xFEFFFF   unused                 never
-0xFF0000 to 0xFFFFFF   boot record sector     OPEN UPDATE, MARK INSTALLED,
-                                              CONFIRM and the boot decision
+0x800000 to 0xFDFFFF   unused                 never
+0xFE0000 to 0xFEFFFF   start log sector       OPEN UPDATE, the boot decision and
+                                              the alive mark
+0xFF0000 to 0xFFFFFF   boot record sector     OPEN UPDATE, MARK INSTALLED and
+                                              CONFIRM
 =====================  =====================  ====================================
 
 The golden image is packed with next boot address 0x400000 and the upgrade
 with next boot address 0, so a ``reconfig_n`` pulse from the golden image
 loads the upgrade and one from the upgrade loads the golden image. An
-uncompressed bitstream of the LFE5U-85F is 1,930,043 bytes, which fills 30 of
-the 64 sectors of its region.
+upgrade that fails its check during the load is replaced by the golden image
+at 0. An uncompressed bitstream of the LFE5U-85F is 1,930,043 bytes, which
+fills 30 of the 64 sectors of its region.
 
-Boot record
------------
+Boot record and start log
+-------------------------
 
-The record is the first 4 bytes of the last sector (0xFF0000). Byte 0 is the
-state and bytes 1 to 3 are the magic. Each step only clears bits, so it is
-written by a page program without an erase.
+The boot record says whether an upgrade is installed and whether it was
+accepted. The start log says how often the golden image started it and
+whether each start proved itself. Every mark only clears bits, so each is
+written by a page program without an erase, and a power loss after any
+program or erase leaves a state that the table below decides.
 
-=======  ==============  =============  =================
-Byte 0   Bytes 1 to 3    State          FLASH_STATUS[1:0]
-=======  ==============  =============  =================
-0xFF     0xFF 0xFF 0xFF  no upgrade     0
-0x7F     0x50 0x55 0x43  installed      1
-0x3F     0x50 0x55 0x43  trial started  2
-0x1F     0x50 0x55 0x43  confirmed      3
-=======  ==============  =============  =================
+The record is the first 4 bytes of the boot record sector (0xFF0000). Byte 0
+is the state and bytes 1 to 3 are the magic.
 
-Every other combination is invalid. An invalid record sets FLASH_STATUS[2],
-shows state 0 and is treated as no upgrade.
+=======  ==============  ==========
+Byte 0   Bytes 1 to 3    Record
+=======  ==============  ==========
+0xFF     0xFF 0xFF 0xFF  no upgrade
+0x7F     0x50 0x55 0x43  installed
+0x1F     0x50 0x55 0x43  confirmed
+=======  ==============  ==========
+
+Every other combination is invalid and is treated as no upgrade.
+
+The start log is the first page of the start log sector (0xFE0000). It holds
+128 slots of two bytes. Slot k has its start mark at 0xFE0000 + 2k and its
+alive mark at 0xFE0000 + 2k + 1. A mark is written as 0x00, and a byte that
+reads other than 0xFF counts as written, so a program cut by a power loss
+counts as done. The log count n is the number of slots, from slot 0 on,
+whose start mark is written, and it stops at the first slot whose start
+mark reads 0xFF. The last start is slot n − 1. It proved itself when its
+alive mark is written.
+
+A start mark is written by the golden image just before it pulses
+``reconfig_n`` to load the upgrade. An alive mark is written by the upgrade
+once the host has reached it, which shows that the image loaded, its clocks
+and resets came up and the host port, the register file and the flash port
+work. A start that fails its check during the load, an image that hangs, and
+a power loss between the start mark and the alive mark all leave a start
+without an alive mark, and the golden image never starts such an upgrade by
+itself again.
+
+The state shown in FLASH_STATUS[1:0] combines the two.
+
+=============  ========  =================
+Record         Log       FLASH_STATUS[1:0]
+=============  ========  =================
+no upgrade     any       0
+installed      n = 0     1
+installed      n > 0     2, trial started
+confirmed      any       3
+=============  ========  =================
 
 Boot decision
 -------------
 
 After every release of ``flash_rst`` the port reads the flash status until
-the write-in-progress bit is clear and then reads the record. In the golden
-role, and only at the first record read that completes after configuration,
-it then acts as the "Flash and fallback" section of the specification
-requires.
+the write-in-progress bit is clear, then reads the record and the start log.
+In the golden role, and only at the first such read that completes after
+configuration, it then takes the decision below. Later reads update
+FLASH_STATUS but never act.
 
-==============  ==============================================================
-Record          Golden image after configuration
-==============  ==============================================================
-no upgrade      stays
-invalid         stays
-installed       programs 0x3F, waits for the flash, reads the record back and
-                pulses ``reconfig_n`` if it now reads "trial started"
-trial started   stays and sets FLASH_STATUS[3]
-confirmed       pulses ``reconfig_n``
-==============  ==============================================================
+==============  ====================  ==========================================
+Record          Start log             Golden image after configuration
+==============  ====================  ==========================================
+no upgrade,     any                   stays
+invalid
+installed       n = 0                 starts the upgrade with slot 0 (its trial)
+installed       n > 0                 stays and sets FLASH_STATUS[3], failed
+                                      trial
+confirmed       n = 0, or the last    starts the upgrade with slot n, or with
+                start proved itself   slot 0 after erasing the start log sector
+                                      when n = 128
+confirmed       the last start has    stays and sets FLASH_STATUS[10], failed
+                no alive mark         start
+==============  ====================  ==========================================
 
-If the read-back record is not "trial started", the golden image stays and
-FLASH_STATUS shows the record as read back. A pulse holds ``reconfig_n`` low
-for ``PULSE_CYCLES`` (1.28 µs). The upgrade role only reads the record.
-FLASH_STATUS[8] is set when the decision is finished and the port is idle.
-Later resets of the port read the record again and update FLASH_STATUS[2:0]
-but never act. FLASH_STATUS[3] and [8] are kept until the next configuration.
+To start the upgrade with slot k, the port programs 0x00 at the start mark of
+slot k, waits for the flash and reads the start log again. It pulses
+``reconfig_n`` if the log count now reads k + 1, and otherwise stays and sets
+FLASH_STATUS[11]. A pulse holds ``reconfig_n`` low for ``PULSE_CYCLES``
+(1.28 µs). The log sector is erased only after a start that proved itself,
+so a power loss after that erase leaves a confirmed record with an empty log,
+which starts the upgrade again.
+
+At most one load of the upgrade follows each start that proved itself. A
+confirmed upgrade whose region is damaged later fails one load, and the
+golden image that the device loads in its place finds the start without an
+alive mark and stays. An upgrade that hangs is left at the next power cycle
+in the same way.
+
+Alive mark
+----------
+
+The port's input ``host_seen`` is pulsed for every register request that the
+register file takes from the host. In the upgrade role, after the first such
+pulse since configuration, the port writes the alive mark of the last start
+when the record is installed or confirmed, n > 0 and that mark still reads
+0xFF. The port writes it when it is idle after the record and log have been
+read, by a WRITE ENABLE and a PAGE PROGRAM of one byte, and a reset of the
+port before the write finishes lets the read after the reset start it again.
+The golden role never writes an alive mark. FLASH_STATUS[12] shows that the
+last start has its alive mark, as last read or written.
+
+A RECONFIGURE from the golden image starts the upgrade without a start mark.
+An upgrade loaded in this way that proves itself writes the alive mark of
+the last start, so after a failed start the host can bring a repaired or
+recovered upgrade back into the automatic starts by a RECONFIGURE, with the
+failed start still counted against it until the upgrade proves itself.
+
+Flash wear
+----------
+
+A boot into the upgrade programs two bytes of the start log, the start mark
+by the golden image and the alive mark by the upgrade, and erases the log
+sector once in 128 boots. A boot that stays in the golden image writes
+nothing. At a boot rate of 10 a day (assumed, for a unit that is power
+cycled several times a day) that is 7,300 programs and 28.5 erases of the log
+sector a year, against an endurance of 100,000 erase cycles per sector
+(typical of SPI NOR parts, assumed). The log page is programmed up to 256
+times between erases, which common SPI NOR parts allow (assumed, parts with
+ECC over the page do not). The boot record sector is erased once per update.
 
 Registers
 ---------
@@ -144,20 +224,26 @@ Offset        Name              Type  Reset  Contents
                                              n < 64
 ============  ================  ====  =====  =====================================
 
-=====  ============================================================
-Bit    FLASH_STATUS
-=====  ============================================================
-1:0    record state read at the last reset (or read back by the
-       boot decision)
-2      record invalid
-3      failed trial, the golden image found "trial started"
-4      image role
-5      busy, a command or the boot decision is running
-6      update open
-7      the last command was refused
-8      boot decision done
-9      the last wait for the flash timed out
-=====  ============================================================
+=======  ============================================================
+Bit      FLASH_STATUS
+=======  ============================================================
+1:0      state of the record and log at the last read (or after the
+         last write of the port), see Boot record and start log
+2        record invalid
+3        failed trial, the golden image found a trial started
+4        image role
+5        busy, a command, the boot decision or the alive mark is
+         running
+6        update open
+7        the last command was refused
+8        boot decision done
+9        the last wait for the flash timed out
+10       failed start, the golden image found a confirmed upgrade
+         whose last start has no alive mark
+11       the start mark did not read back, the golden image stayed
+12       the last start has its alive mark
+23:16    log count n, 0 to 128
+=======  ============================================================
 
 =====  ===============  ==========================================================
 Code   Command          Accepted when the port is idle and
@@ -167,20 +253,21 @@ Code   Command          Accepted when the port is idle and
                         region, erases sector FLASH_ADDRESS[23:16]
 3      PROGRAM PAGE     as ERASE SECTOR, programs the buffer into page
                         FLASH_ADDRESS[23:8]
-4      OPEN UPDATE      always, erases the boot record sector and opens the
-                        update
+4      OPEN UPDATE      always, erases the start log sector, then the boot
+                        record sector, and opens the update
 5      MARK INSTALLED   the update is open, programs the record to "installed"
                         and closes the update
-6      CONFIRM          the role is upgrade and the record is "trial started",
-                        programs 0x1F
+6      CONFIRM          the role is upgrade, the record is installed and
+                        n > 0, programs 0x1F at the record
 7      RECONFIGURE      always, pulses ``reconfig_n``
 =====  ===============  ==========================================================
 
 Any other code is refused. A refused command does nothing, gets status
 REFUSED and sets FLASH_STATUS[7]. An accepted command gets OK at once, clears
 FLASH_STATUS[7] and [9] and runs while FLASH_STATUS[5] is set. The record
-state that CONFIRM checks is the one last read or written by the port. A
-buffer access while busy is refused. FLASH_ADDRESS can be written while busy,
+and log count that CONFIRM checks are the ones last read or written by the
+port. A command written while the alive mark is being written is refused
+because the port is busy. A buffer access while busy is refused. FLASH_ADDRESS can be written while busy,
 because a command takes its address when it is accepted.
 
 Every erase and program is a WRITE ENABLE (0x06), the SECTOR ERASE (0xD8) or
@@ -199,10 +286,16 @@ The host updates the upgrade region from either image:
    FLASH_ADDRESS and PROGRAM PAGE. READ PAGE and buffer reads can check it.
 4. MARK INSTALLED.
 
-The new image runs on trial after the next power-up or RECONFIGURE of the
-golden image, and becomes permanent when the upgrade receives CONFIRM. An
-update that stops before MARK INSTALLED leaves the record erased, which means
-no upgrade.
+The new image runs on trial after the next power-up of the golden image,
+and becomes permanent when the upgrade receives CONFIRM. The host confirms
+after it has checked the upgrade. A trial that ends without CONFIRM, by a
+failed load, a hang, a RECONFIGURE or a power loss, leaves the golden image in
+control with FLASH_STATUS[3] set. The host can then install again, or load
+the upgrade by RECONFIGURE and confirm it there. An update that stops
+before MARK INSTALLED leaves the record erased, which means no upgrade.
+OPEN UPDATE erases the log before the record, so a power loss between the
+two leaves the old record with an empty log, and the old upgrade, whose
+region is not yet touched, is started as before.
 
 Timing
 ------
@@ -266,8 +359,9 @@ Simulation
 ----------
 
 ``config_rst`` stands for a new configuration of the device. It sets the
-decision as pending and clears FLASH_STATUS[3] and [8], the flags that
-otherwise only configuration sets. The top level ties it low, because the
+decision as pending, clears FLASH_STATUS[3], [8], [10] and [11] and forgets
+``host_seen`` and a written alive mark, the state that otherwise only
+configuration sets. The top level ties it low, because the
 initial values of these flops do the same at configuration. A testbench that
 loads an image again asserts it together with ``flash_rst``. ``TIMEOUT_BITS``
 can be lowered to reach the timeout in a short run.
@@ -283,4 +377,5 @@ behind 256 bytes of 0xFF, and sets each image's next boot address to the
 other. The script fills the rest of the 16 MB with 0xFF, so the boot record
 sector is erased, and checks that each region starts with a bitstream
 preamble and that the golden image leaves the last sector of its region
-free. ``make flash-image`` builds both images and the file.
+free and that the start log sector is erased. ``make flash-image`` builds
+both images and the file.

@@ -23,9 +23,27 @@ Port                     Dir  Use
 ``rx_delay_move``        out  MOVE of every receive DELAYF
 =======================  ===  ==========================================
 
-The parameter ``PHY_RESET_CYCLES`` (default 750,000, which is 10 ms at
-75 MHz) sets the length of the PHY reset pulse in ``dp_clk`` cycles. It must
-be at least 1.
+The parameters below are given in ``dp_clk`` cycles. The defaults are for
+75 MHz. The reset value of the receive setting comes from the routed design
+(see Receive delay).
+
+==========================  ==========  =============================================
+Parameter                   Default     Meaning
+==========================  ==========  =============================================
+``PHY_RESET_CYCLES``        750,000     PHY reset pulse (10 ms), at least 1
+``RX_DEFAULT_FPGA_DELAY``   0           reset value of ``PHY_CONTROL`` [1]
+``RX_DEFAULT_TAPS``         0           reset value of ``PHY_CONTROL`` [14:8]
+``RX_CONFIRM_CYCLES``       7,500,000   time in which a changed setting must be
+                                        confirmed (100 ms)
+``RX_SEARCH_CYCLES``        75,000,000  search window (1 s)
+``RX_SEARCH_FRAMES``        4           frames in a window that start the search
+==========================  ==========  =============================================
+
+The block also takes two toggles from the host port's receive side,
+``rx_frame_toggle`` for every frame that arrives and ``rx_good_toggle`` for
+every frame that passes its FCS check, on ``eth_rx_clk``. Each passes a
+two-flop synchronizer into ``dp_clk``. Frames are at least 84 byte times
+(672 ns) apart, so no toggle is missed.
 
 Registers
 ---------
@@ -39,8 +57,12 @@ Offset  Name              Type  Reset  Contents
 0x04    ``MDIO_STATUS``   RO    0      [15:0] data of the last read,
                                        [16] busy, [17] the last read saw
                                        no PHY
-0x08    ``PHY_CONTROL``   RW    0      [0] PHY reset, [1] receive delay in
-                                       the FPGA, [14:8] receive delay taps
+0x08    ``PHY_CONTROL``   RW    see    [0] PHY reset, [1] receive delay in
+                              below  the FPGA, [14:8] receive delay taps,
+                                     [16] setting waits for confirmation
+                                     (RO), [17] a setting fell back (RO),
+                                     [18] the search changed the setting
+                                     (RO), [23:20] search position (RO)
 ======  ================  ====  =====  =====================================
 
 A read of ``MDIO_COMMAND`` returns zero. A write to ``MDIO_STATUS`` and any
@@ -143,10 +165,71 @@ takes 511 cycles (6.8 µs) up to the last MOVE. A write with the same taps
 leaves the delay untouched. LOADN and MOVE leave flops on ``dp_clk`` and reach
 the DELAYF without a clock.
 
-Frames that arrive while [1] or [14:8] change may be lost. A setting at
-which the receiver cannot read frames cuts the host off. Because the bits
-survive ``dp_rst``, only a new configuration of the device brings back the
-default, so the default must suit the PHY as it comes out of reset.
+Frames that arrive while [1] or [14:8] change may be lost. The bits survive
+``dp_rst``, so a setting at which the receiver cannot read frames would cut
+the host off until the device is configured again. Three rules prevent
+that: the reset value is derived from the routed design, a changed setting
+falls back unless it is confirmed, and the block searches for a working
+setting by itself while frames arrive and none passes its FCS check.
+
+Reset value
+~~~~~~~~~~~
+
+The reset value of [1] and [14:8] is the pair of parameters
+``RX_DEFAULT_FPGA_DELAY`` and ``RX_DEFAULT_TAPS``, which the top level sets
+from ``rtl/rx_default.svh``. That file is written by ``flow/rx_setting.py``
+from Δ, read from the SDF of the release run (see Timing at the pins): the
+taps are the nearest to the middle of the window of setting 0 for that Δ. The
+flow recomputes Δ and the margin of the committed setting from the SDF of
+every routed run and fails when the margin is below the 0.3 ns that the
+budget in the pin and bank plan allows.
+
+Confirmation
+~~~~~~~~~~~~
+
+A write to ``PHY_CONTROL`` that changes [1] or [14:8] applies the new setting
+and keeps the old one. [16] reads 1 until the new setting is confirmed by a
+second write to ``PHY_CONTROL`` with the same [1] and [14:8]. That write can
+only arrive through the new setting, so it proves that the setting works.
+When no such write arrives within ``RX_CONFIRM_CYCLES`` (100 ms) of the
+change, the old setting is stepped back in and [17] is set. A write with a
+different setting during the wait applies it and restarts the wait, with the
+setting before the first change kept as the one to fall back to. [17] is
+cleared by the next write that changes the setting. Like the setting, the
+wait ignores ``dp_rst``.
+
+Search
+~~~~~~
+
+While no setting waits for confirmation, the block counts the frames that
+arrive and those that pass their FCS check, in windows of
+``RX_SEARCH_CYCLES`` (1 s). A window in which at least ``RX_SEARCH_FRAMES``
+frames arrived and none passed moves the setting to the next entry of the
+list below and sets [18]. A window with fewer frames, or with one good frame,
+leaves the setting alone, so an idle host or a working link is never
+disturbed. A write of the host that changes the setting clears [18] and
+starts the search again from that setting.
+
+========  ======  ==========  ==============================================
+Position  [1]     [14:8]      Suits
+========  ======  ==========  ==============================================
+0         reset   reset       the derived reset value
+1 to 6    0       0, 24, 48,  PHY that delays RXC, Δ from −0.3 to 3.3 ns, and
+                  72, 96,     edge-aligned RXC, Δ from 1.5 to 3.3 ns
+                  120
+7 to 9    1       72, 96,     edge-aligned RXC, Δ from −0.3 to 1.5 ns
+                  120
+========  ======  ==========  ==============================================
+
+After position 9 the search returns to position 0. [23:20] show the position
+last applied by the search, 0 after reset and after a write of the host. The
+entries of each setting are 24 taps (0.6 ns) apart, so for every Δ in the
+ranges above one entry lies within 0.3 ns of the middle of its window (see
+Timing at the pins), leaving at least 0.3 ns of margin. Each window starts
+after the setting is applied. A host that sends a request at least every
+250 ms while it has no answer regains access within 10 windows and a frame,
+at most 10.1 s from any setting, and within ``RX_CONFIRM_CYCLES`` and a
+frame (100.1 ms) after a changed setting that it does not confirm.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -193,7 +276,8 @@ The margin at the nominal tap is 0.6 ns with the internal PHY delay and
 instead, which needs d − Δ between −2.5 and −1.1 ns, that is Δ between 1.1
 and 2.5 ns at tap 0.
 
-Until Δ is known, the taps are found on the board. From a working setting
-the host steps the taps one way and reads ``RX_FRAMES`` and ``RX_DROPPED``
-after each step until the replies stop. After a new configuration it steps
-the other way, and the middle of the taps that worked is kept.
+Δ is taken from the routed design, which covers the device but not the PHY
+or the board. On the board the host can find the window by stepping the taps
+one way and confirming each step until a step gets no reply. That step falls
+back after ``RX_CONFIRM_CYCLES``, and the host then steps the other way from
+the start and keeps the middle of the taps that worked.
