@@ -98,15 +98,18 @@ program or erase leaves a state that the table below decides.
 The record is the first 4 bytes of the boot record sector (0xFF0000). Byte 0
 is the state and bytes 1 to 3 are the magic.
 
-=======  ==============  ==========
-Byte 0   Bytes 1 to 3    Record
-=======  ==============  ==========
-0xFF     0xFF 0xFF 0xFF  no upgrade
-0x7F     0x50 0x55 0x43  installed
-0x1F     0x50 0x55 0x43  confirmed
-=======  ==============  ==========
+==============  ==============  ==========
+Byte 0          Bytes 1 to 3    Record
+==============  ==============  ==========
+0xFF            0xFF 0xFF 0xFF  no upgrade
+0x7F            0x50 0x55 0x43  installed
+0x5F or 0x3F    0x50 0x55 0x43  installed
+0x1F            0x50 0x55 0x43  confirmed
+==============  ==============  ==========
 
-Every other combination is invalid and is treated as no upgrade.
+CONFIRM clears bits 5 and 6 of byte 0 in one program, and the two middle
+values are what a program cut by a power loss can leave. Every other
+combination is invalid and is treated as no upgrade.
 
 The start log is the first page of the start log sector (0xFE0000). It holds
 128 slots of two bytes. Slot k has its start mark at 0xFE0000 + 2k and its
@@ -142,9 +145,12 @@ Boot decision
 
 After every release of ``flash_rst`` the port reads the flash status until
 the write-in-progress bit is clear, then reads the record and the start log.
-In the golden role, and only at the first such read that completes after
-configuration, it then takes the decision below. Later reads update
-FLASH_STATUS but never act.
+In the golden role, and only at the first such read after configuration, it
+then takes the decision below. A first read that times out counts as the
+decision and leaves the golden image in control. Later reads update
+FLASH_STATUS but never act, and FLASH_STATUS[8] is set once the decision has
+ended, whatever its outcome. The decision takes about 0.4 ms, or up to the
+erase time of a sector more when the log is erased.
 
 ==============  ====================  ==========================================
 Record          Start log             Golden image after configuration
@@ -165,9 +171,16 @@ To start the upgrade with slot k, the port programs 0x00 at the start mark of
 slot k, waits for the flash and reads the start log again. It pulses
 ``reconfig_n`` if the log count now reads k + 1, and otherwise stays and sets
 FLASH_STATUS[11]. A pulse holds ``reconfig_n`` low for ``PULSE_CYCLES``
-(1.28 µs). The log sector is erased only after a start that proved itself,
-so a power loss after that erase leaves a confirmed record with an empty log,
-which starts the upgrade again.
+(1.28 µs). The decision erases the log sector only after a start that
+proved itself, so a power loss after that erase leaves a confirmed record
+with an empty log, which starts the upgrade again. Outside the decision the
+log sector is erased by OPEN UPDATE and by a RECONFIGURE of the host.
+
+A reset of the port ends a decision in progress. The golden image then
+stays, and a start mark already written counts as a start without an alive
+mark at the next decision. The decision runs within a few milliseconds of
+configuration, before the host can reach the port, so only a loss of lock
+of PLL A can cut it.
 
 At most one load of the upgrade follows each start that proved itself. A
 confirmed upgrade whose region is damaged later fails one load, and the
@@ -183,16 +196,26 @@ register file takes from the host. In the upgrade role, after the first such
 pulse since configuration, the port writes the alive mark of the last start
 when the record is installed or confirmed, n > 0 and that mark still reads
 0xFF. The port writes it when it is idle after the record and log have been
-read, by a WRITE ENABLE and a PAGE PROGRAM of one byte, and a reset of the
-port before the write finishes lets the read after the reset start it again.
+read, by a WRITE ENABLE and a PAGE PROGRAM of the one byte at the mark's
+address (marks do not use the page buffer), and a reset of the port before
+the write finishes lets the read after the reset start it again. The host
+waits for FLASH_STATUS[12] before it sends CONFIRM or RECONFIGURE to the
+upgrade, and CONFIRM is refused until then.
 The golden role never writes an alive mark. FLASH_STATUS[12] shows that the
 last start has its alive mark, as last read or written.
 
-A RECONFIGURE from the golden image starts the upgrade without a start mark.
-An upgrade loaded in this way that proves itself writes the alive mark of
-the last start, so after a failed start the host can bring a repaired or
-recovered upgrade back into the automatic starts by a RECONFIGURE, with the
-failed start still counted against it until the upgrade proves itself.
+A RECONFIGURE from the golden image with a record of installed or confirmed
+starts the upgrade in the same way as the decision, with a start mark in
+slot n (after erasing the log sector when n = 128), whatever the last start
+did. It is the host's way to try an upgrade again after a failed start or a
+failed trial: if the upgrade proves itself, the next power-up starts it as
+usual, and if it does not, the golden image stays again. With a record of no
+upgrade, RECONFIGURE from the golden image pulses ``reconfig_n`` at once.
+
+A RECONFIGURE from the upgrade loads the golden image, which takes its
+decision again as after any configuration. When the record is confirmed and
+the last start proved itself, it starts the upgrade again within about
+1 ms, so the host leaves a confirmed upgrade for good only by OPEN UPDATE.
 
 Flash wear
 ----------
@@ -200,7 +223,9 @@ Flash wear
 A boot into the upgrade programs two bytes of the start log, the start mark
 by the golden image and the alive mark by the upgrade, and erases the log
 sector once in 128 boots. A boot that stays in the golden image writes
-nothing. At a boot rate of 10 a day (assumed, for a unit that is power
+nothing, except a start mark that did not read back. The figures below
+count power-ups only. A host that reloads the device by RECONFIGURE adds a
+boot each time. At a boot rate of 10 a day (assumed, for a unit that is power
 cycled several times a day) that is 7,300 programs and 28.5 erases of the log
 sector a year, against an endurance of 100,000 erase cycles per sector
 (typical of SPI NOR parts, assumed). The log page is programmed up to 256
@@ -253,13 +278,17 @@ Code   Command          Accepted when the port is idle and
                         region, erases sector FLASH_ADDRESS[23:16]
 3      PROGRAM PAGE     as ERASE SECTOR, programs the buffer into page
                         FLASH_ADDRESS[23:8]
-4      OPEN UPDATE      always, erases the start log sector, then the boot
-                        record sector, and opens the update
+4      OPEN UPDATE      always, erases the boot record sector, then the start
+                        log sector, and opens the update once both are
+                        erased
 5      MARK INSTALLED   the update is open, programs the record to "installed"
                         and closes the update
-6      CONFIRM          the role is upgrade, the record is installed and
-                        n > 0, programs 0x1F at the record
-7      RECONFIGURE      always, pulses ``reconfig_n``
+6      CONFIRM          the role is upgrade, the record is installed, n > 0
+                        and the last start has its alive mark, programs 0x1F
+                        at the record
+7      RECONFIGURE      always, pulses ``reconfig_n``, in the golden role
+                        with a valid record after a start mark (see Alive
+                        mark)
 =====  ===============  ==========================================================
 
 Any other code is refused. A refused command does nothing, gets status
@@ -272,7 +301,9 @@ because a command takes its address when it is accepted.
 
 Every erase and program is a WRITE ENABLE (0x06), the SECTOR ERASE (0xD8) or
 PAGE PROGRAM (0x02), and then READ STATUS (0x05) until bit 0 is clear. Reads
-use READ (0x03). A page is always transferred whole from its first byte.
+use READ (0x03). READ PAGE and PROGRAM PAGE always transfer a whole page from
+its first byte. The record and the marks are read and programmed at their
+own addresses.
 
 Updating the upgrade image
 --------------------------
@@ -291,11 +322,14 @@ and becomes permanent when the upgrade receives CONFIRM. The host confirms
 after it has checked the upgrade. A trial that ends without CONFIRM, by a
 failed load, a hang, a RECONFIGURE or a power loss, leaves the golden image in
 control with FLASH_STATUS[3] set. The host can then install again, or load
-the upgrade by RECONFIGURE and confirm it there. An update that stops
+the upgrade by RECONFIGURE, which writes a new start mark, and confirm it
+there. An update that stops
 before MARK INSTALLED leaves the record erased, which means no upgrade.
-OPEN UPDATE erases the log before the record, so a power loss between the
-two leaves the old record with an empty log, and the old upgrade, whose
-region is not yet touched, is started as before.
+OPEN UPDATE erases the record before the log, so a power loss between the
+two leaves no upgrade with a stale log, which no decision reads, and the
+update is open only after both erases in one power cycle. The other order
+would turn a failed trial into a fresh one: a power loss after the log
+erase would leave an installed record with an empty log.
 
 Timing
 ------
