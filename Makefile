@@ -147,9 +147,7 @@ mutants:
 # (IMAGE_ROLE 1) is a netlist of its own, routed with timing enforced on
 # UPGRADE_SEED, the first seed on which it met every clock
 # (runs/pnr-full-2026-12-22-enforced.md); both are packed with their boot
-# addresses into one file. Each route is written to a folder named by its
-# seed, because nextpnr-ecp5's route also changes with the names of the
-# files it is given.
+# addresses into one file.
 FLASH_DIR := $(BUILD)/top/flash
 UPGRADE_SEED ?= 4
 UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)

@@ -40,6 +40,7 @@ if [ "$ooc" = 0 ] && [ -z "$lpf" ]; then
   exit 2
 fi
 mkdir -p "$out"
+folder=$out
 
 # pack only: the pins, I/O types and cell counts are checked, nothing is placed
 if [ "$pack_only" = 1 ]; then
@@ -60,7 +61,6 @@ fi
 # on and report.py --global checks that every clock reached a global.
 common=(-q --85k --package CABGA554 --speed 7 --router router2 --seed "$seed")
 route_settings=(router2/histCongWeight=2.0 router2/bbMargin/x=6 router2/bbMargin/y=6 router2/currCongWeightMult=1.3)
-if [ -n "$lpf" ]; then common+=(--lpf "$lpf"); fi
 if [ -n "$freq" ]; then common+=(--freq "$freq"); fi
 # Timing-driven rip-up routes failing arcs again until none is left, and
 # router2 gives up at its 1,000th iteration, so only trials use it; the
@@ -95,7 +95,7 @@ run_nextpnr() {
       echo "pnr.sh: $log: a clock misses its target, recorded" >&2
       return 0
     fi
-    echo "pnr.sh: nextpnr-ecp5 failed, see $out/$log.log" >&2
+    echo "pnr.sh: nextpnr-ecp5 failed, see $folder/$log.log" >&2
     tail -n 5 "$out/$log.stdout" >&2
     exit 1
   fi
@@ -103,11 +103,27 @@ run_nextpnr() {
 
 if [ "$ooc" = 1 ]; then
   # out-of-context runs give timing only, no configuration, in one run
+  if [ -n "$lpf" ]; then common+=(--lpf "$lpf"); fi
   args=(--placer static --json "$json" --write "$out/routed.json"
         --report "$out/report.json" --detailed-timing-report --out-of-context)
   if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
   run_nextpnr nextpnr "$allow_fail" "${args[@]}"
 else
+  # nextpnr-ecp5 routed one placement differently in folders whose names
+  # differed in length, so a full-device run works in its own folder on
+  # copies of its inputs under fixed names. Its route then depends on the
+  # contents of the committed files, the seed and the tools alone.
+  cp "$json" "$out/netlist.json"
+  cp "$lpf" "$out/pins.lpf"
+  if [ -n "$floorplan" ]; then cp "$floorplan" "$out/floorplan.py"; fi
+  script_dir=$(cd "$(dirname "$0")" && pwd)
+  if [ -n "$bit" ]; then bit=$(realpath -m "$bit"); fi
+  cd "$out"
+  out=.
+  json=netlist.json
+  common+=(--lpf pins.lpf)
+  if [ -n "$floorplan" ]; then floorplan=floorplan.py; fi
+
   # A full-device run places, writes the placed design and routes it in a
   # second run. Routed in the same run as its placement, the design with
   # every unit diverged in router2 on every seed tried; the same placement
@@ -133,10 +149,10 @@ else
   # cost, and the routes of the last few hundred overused wires climbed
   # again. Grown by 1.3 per iteration the weight reaches that ceiling at
   # iteration 83 (runs/pnr-full-2026-12-22-present-cost.md).
-  python3 "$(dirname "$0")/route_settings.py" "$out/placed.json" "${route_settings[@]}"
+  python3 "$script_dir/route_settings.py" "$out/placed.json" "${route_settings[@]}"
   run_nextpnr nextpnr "$allow_fail" --json "$out/placed.json" --no-pack --no-place --write "$out/routed.json" \
     --report "$out/report.json" --detailed-timing-report --textcfg "$out/pnr.config"
-  python3 "$(dirname "$0")/route_settings.py" --check "$out/routed.json" "${route_settings[@]}"
+  python3 "$script_dir/route_settings.py" --check "$out/routed.json" "${route_settings[@]}"
   if ! grep -q "Running router2" "$out/nextpnr.log"; then
     echo "pnr.sh: the routing run did not use router2, see $out/nextpnr.log" >&2
     exit 1

@@ -56,21 +56,21 @@ def fake_tools(tmp_path):
     return bin_dir
 
 
-def run_pnr(tmp_path, mode, *extra, script=PNR):
+def run_pnr(tmp_path, mode, *extra, script=PNR, folder=None):
     bin_dir = tmp_path / "bin"
     if not bin_dir.exists():
         fake_tools(tmp_path)
-    arguments = tmp_path / f"args-{mode}-{len(extra)}.txt"
+    arguments = tmp_path / f"args-{mode}-{len(extra)}-{str(folder).replace('/', '-')}.txt"
     netlist = tmp_path / "netlist.json"
     netlist.write_text("{}")
-    out = tmp_path / f"out-{mode}-{len(extra)}"
+    lpf = tmp_path / "top.lpf"
+    lpf.write_text("")
+    out = tmp_path / (folder or f"out-{mode}-{len(extra)}")
     env = dict(os.environ, PATH=f"{bin_dir}:{os.environ.get('PATH', '')}",
                FAKE_MODE=mode, FAKE_ARGS=str(arguments))
-    result = subprocess.run(["bash", str(script), "--json", str(netlist), "--lpf", "top.lpf", "--seed", "3",
+    result = subprocess.run(["bash", str(script), "--json", str(netlist), "--lpf", str(lpf), "--seed", "3",
                              "--out", str(out), *extra], capture_output=True, text=True, timeout=60, env=env)
     calls = arguments.read_text().splitlines() if arguments.exists() else []
-    # the run's own folder made neutral, so that two runs compare
-    calls = [call.replace(str(out), "OUT") for call in calls]
     return result, calls
 
 
@@ -88,6 +88,34 @@ def check_nextpnr_never_gets_timing_allow_fail(tmp_path, script=PNR):
 
 def test_nextpnr_never_gets_timing_allow_fail(tmp_path):
     check_nextpnr_never_gets_timing_allow_fail(tmp_path)
+
+
+def check_route_ignores_folder_names(tmp_path, script=PNR):
+    # nextpnr-ecp5 routed one placement differently under names of another
+    # length, so runs in two folders must call it with the same arguments
+    short, short_calls = run_pnr(tmp_path, "ok", script=script, folder="a")
+    long, long_calls = run_pnr(tmp_path, "ok", script=script, folder="a-much-longer-folder/seed-27")
+    assert short.returncode == 0, short.stderr
+    assert long.returncode == 0, long.stderr
+    assert len(short_calls) == 2
+    assert short_calls == long_calls
+
+
+def test_route_ignores_folder_names(tmp_path):
+    check_route_ignores_folder_names(tmp_path)
+
+
+def test_folder_check_fails_on_the_earlier_script(tmp_path):
+    # pnr.sh as it was, handing nextpnr-ecp5 the paths of its folder
+    text = PNR.read_text()
+    start = text.index("  cp \"$json\" \"$out/netlist.json\"")
+    end = text.index("  # A full-device run places")
+    earlier = tmp_path / "pnr.sh"
+    earlier.write_text(text[:start] + '  common+=(--lpf "$lpf")\n  script_dir=$(cd "$(dirname "$0")" && pwd)\n'
+                       + text[end:])
+    (tmp_path / "route_settings.py").symlink_to(ROOT / "flow" / "route_settings.py")
+    with pytest.raises(AssertionError):
+        check_route_ignores_folder_names(tmp_path, script=earlier)
 
 
 def test_release_run_fails_on_a_missed_clock(tmp_path):
@@ -149,7 +177,6 @@ def test_flash_upgrade_is_routed_with_timing_enforced():
     pnr = command_line(text, "flow/pnr.sh")
     assert "--allow-timing-fail" not in pnr
     assert "--seed 5" in pnr
-    # each seed has a folder of its own, as the route changes with file names
     assert "--out build/top/flash/upgrade-5" in pnr
     report = command_line(text, "flow/report.py")
     assert "--timing-recorded" not in report
