@@ -108,7 +108,8 @@ pnr-netlist:
 	set -o pipefail; $(PYTHON) flow/cdc_check.py --routed $(PNR_DIR)/routed.json \
 	  --report $(PNR_DIR)/report.json --spec doc/specification.rst --every-row | tee $(PNR_DIR)/cdc.txt
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend \
-	  --by unit > /dev/null
+	  --by unit --floorplan flow/floorplan.py > /dev/null
+	$(PYTHON) flow/utilization.py $(PNR_DIR)/routed.json > $(PNR_DIR)/utilization.md
 
 # the worst paths of every clock grouped by unit, from the routed delays
 paths: pnr

@@ -58,11 +58,11 @@ Offset  Name              Type  Reset  Contents
                                        [16] busy, [17] the last read saw
                                        no PHY
 0x08    ``PHY_CONTROL``   RW    see    [0] PHY reset, [1] receive delay in
-                              below  the FPGA, [14:8] receive delay taps,
-                                     [16] setting waits for confirmation
-                                     (RO), [17] a setting fell back (RO),
-                                     [18] the search changed the setting
-                                     (RO), [23:20] search position (RO)
+                                below  the FPGA, [14:8] receive delay taps,
+                                       [16] setting waits for confirmation
+                                       (RO), [17] a setting fell back (RO),
+                                       [18] the search changed the setting
+                                       (RO), [23:20] search position (RO)
 ======  ================  ====  =====  =====================================
 
 A read of ``MDIO_COMMAND`` returns zero. A write to ``MDIO_STATUS`` and any

@@ -342,41 +342,9 @@ disagrees with the sysCLOCK convention whenever the dividers differ.
 Resets
 ------
 
-``clock_reset`` keeps ``dp_rst``, ``eth_rst`` and ``mem_rst`` asserted from
-configuration until the PLL of the domain locks (PLL A for ``dp_clk`` and
-``eth_clk``, PLL B for ``mem_clk``). Each reset is asserted asynchronously
-and released on a rising edge of its own clock.
-
-==================  ===========================================================
-Event               Behaviour of the domain reset
-==================  ===========================================================
-PLL lock rises      release on the 18th or 19th edge after it, because LOCK
-                    changes on a reference edge where the outputs have an edge
-                    too
-PLL lock falls      asserted at once, then as above
-``*_rst_req`` high  asserted at once, however short the pulse, and released on
-                    the 19th rising edge of the own clock after the request
-                    falls
-==================  ===========================================================
-
-A request resets its own domain only. Its pulse may come from any domain,
-because it sets the reset synchronizer of the domain asynchronously.
-
-The flash port has a reset of its own, ``flash_rst`` on ``dp_clk``. It is
-asserted from configuration and while PLL A is out of lock, like ``dp_rst``,
-and by ``DOMAIN_RESET`` bit 3 alone. It is released 16 cycles after the
-synchronizer of its hold releases. A ``dp_clk`` reset does not assert it, so
-a flash command runs on through a reset of the data path.
-
-Inside ``pucch_top`` the units do not share one reset net. ``dp_rst`` passes
-through two register stages to each unit: a copy per chain and one for the
-centre, then a copy beside each unit (receiver, alignment buffer, engine and
-bank of every chain, sequencer, detector and the ``dp_clk`` side of the host
-port). Every unit therefore enters and leaves reset two ``dp_clk`` cycles
-after ``dp_rst``, in the same cycle as the others. The register file takes
-``dp_rst`` directly. The host port's ``eth_clk`` side takes one registered
-copy of ``eth_rst``. The copies are named ``local_*``, and the synthesis
-script keeps them from being merged.
+The domain resets, their sources and synchronizers, the reset copies that
+the units take and what each output holds during a reset are given in the
+Clock and reset plan.
 
 Clock crossings
 ---------------

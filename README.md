@@ -13,7 +13,9 @@ and SR, reports SINR and sends one 8-byte record per user over RGMII.
 |---|---|
 | `doc/specification.rst` | formats, fixed point, rules, sizes and budgets |
 | `doc/interface.rst` | registers, packets, outcomes where requests meet, unit buses |
-| `doc/pins.rst` | pin and bank plan, clock and reset plan |
+| `doc/pins.rst` | pin and bank plan, clock sources and constraints, PLL settings, crossing blocks and checks |
+| `doc/clocks.rst` | clock and reset plan: globals, the logic on each clock, domain resets, outputs during resets |
+| `doc/floorplan.rst` | fixed block RAM and multiplier sites, unit boxes, utilization by region, the two-run route |
 | `doc/verification.rst` | test cases, file formats, model bounds, statistics method |
 | `doc/design_review.rst` | review cases, fixes and the tests that cover them |
 | `doc/capture.rst` | the SDRAM capture controller, its registers and memory layout |
@@ -45,7 +47,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 27 by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist and fails when a clock is not on a global network |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 27 by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist, fails when a clock is not on a global network, and writes the placement picture and the utilization by region (`flow/utilization.py`) into the run folder |
 | `make seeds` | place and route on the committed seed and three others side by side (`SEEDS`, 27, 9, 1 and 2) |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
 | `make full` | the full-size top-level cases in Verilator |
