@@ -212,8 +212,10 @@ converged on all four seeds. Why the second run converges is not known.
 router2 draws its random numbers from a state that differs after a reload,
 and whether the placements of the two ways are identical was not checked.
 nextpnr-ecp5 also routes one placement differently when only the names of
-its files change, so the release figures hold for the folder names of the
-release run (``build/top/pnr-enforce-N``).
+its files change. Both runs therefore work in the run's own folder on copies
+of the netlist, the LPF and the pre-place script under fixed names
+(``netlist.json``, ``pins.lpf``, ``floorplan.py``), so that the route
+depends on the committed files, the seed and the tools alone.
 
 Placement picture
 -----------------
