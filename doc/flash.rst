@@ -118,7 +118,11 @@ reads other than 0xFF counts as written, so a program cut by a power loss
 counts as done. The log count n is the number of slots, from slot 0 on,
 whose start mark is written, and it stops at the first slot whose start
 mark reads 0xFF. The last start is slot n − 1. It proved itself when its
-alive mark is written.
+alive mark is written. Every byte after the start mark of slot n − 1 other
+than its alive mark reads 0xFF in a log written by the port. A log with any
+other byte written there is damaged, which only an erase of the log sector
+cut by a power loss leaves, because such an erase clears the bytes in no
+stated order.
 
 A start mark is written by the golden image just before it pulses
 ``reconfig_n`` to load the upgrade. An alive mark is written by the upgrade
@@ -165,7 +169,18 @@ confirmed       n = 0, or the last    starts the upgrade with slot n, or with
                                       when n = 128
 confirmed       the last start has    stays and sets FLASH_STATUS[10], failed
                 no alive mark         start
+confirmed       damaged               erases the start log sector and starts
+                                      the upgrade with slot 0, and sets
+                                      FLASH_STATUS[13]
 ==============  ====================  ==========================================
+
+The first four rows take n as counted, whether or not the log is damaged.
+An installed record ignores alive marks, so a damaged log can only make a
+trial look started. A confirmed record reaches a damaged log only through
+an erase of the log by the decision, which follows a start that proved
+itself, or by a RECONFIGURE of the host, so the erase is finished before
+the upgrade is started again. A stale alive mark left by the cut erase can
+never then be taken for the proof of a new start.
 
 To start the upgrade with slot k, the port programs 0x00 at the start mark of
 slot k, waits for the flash and reads the start log again. It pulses
@@ -206,8 +221,9 @@ last start has its alive mark, as last read or written.
 
 A RECONFIGURE from the golden image with a record of installed or confirmed
 starts the upgrade in the same way as the decision, with a start mark in
-slot n (after erasing the log sector when n = 128), whatever the last start
-did. It is the host's way to try an upgrade again after a failed start or a
+slot n, whatever the last start did. With n = 128 it erases the log sector
+first when the last start proved itself and is refused when it did not, so
+that a full log of failed starts is cleared only by a new update. It is the host's way to try an upgrade again after a failed start or a
 failed trial: if the upgrade proves itself, the next power-up starts it as
 usual, and if it does not, the golden image stays again. With a record of no
 upgrade, RECONFIGURE from the golden image pulses ``reconfig_n`` at once.
@@ -267,6 +283,7 @@ Bit      FLASH_STATUS
          whose last start has no alive mark
 11       the start mark did not read back, the golden image stayed
 12       the last start has its alive mark
+13       the decision found a damaged start log and erased it
 23:16    log count n, 0 to 128
 =======  ============================================================
 
@@ -286,9 +303,10 @@ Code   Command          Accepted when the port is idle and
 6      CONFIRM          the role is upgrade, the record is installed, n > 0
                         and the last start has its alive mark, programs 0x1F
                         at the record
-7      RECONFIGURE      always, pulses ``reconfig_n``, in the golden role
-                        with a valid record after a start mark (see Alive
-                        mark)
+7      RECONFIGURE      always, except in the golden role with a full log
+                        whose last start has no alive mark, pulses
+                        ``reconfig_n``, in the golden role with a valid
+                        record after a start mark (see Alive mark)
 =====  ===============  ==========================================================
 
 Any other code is refused. A refused command does nothing, gets status
@@ -393,7 +411,7 @@ Simulation
 ----------
 
 ``config_rst`` stands for a new configuration of the device. It sets the
-decision as pending, clears FLASH_STATUS[3], [8], [10] and [11] and forgets
+decision as pending, clears FLASH_STATUS[3], [8], [10], [11] and [13] and forgets
 ``host_seen`` and a written alive mark, the state that otherwise only
 configuration sets. The top level ties it low, because the
 initial values of these flops do the same at configuration. A testbench that
