@@ -5,10 +5,10 @@ Each case below is a concrete failing case worked through the plan and the
 requirements. The first set came before design work, a second set followed,
 a third covered the capture connection, the flash port and the PHY
 management once they were written, the model checking of the host request
-protocol and the page pipeline added two, and the full-device runs the
-implementation cases. Every case has the test or run that
-covers it, or says that it is not covered yet. The state of each test is in
-the README's status tables.
+protocol and the page pipeline added two and that of the boot record two
+more, and the full-device runs the implementation cases. Every case has the
+test or run that covers it, or says that it is not covered yet. The state of
+each test is in the README's status tables.
 
 First review
 ------------
@@ -326,6 +326,46 @@ Model checking
      - Page pipeline model (one detecting page at most); a sequencer RTL
        fault that ignores the detector's busy signal is caught by its unit
        testbench.
+   * - M-3
+     - OPEN UPDATE erases the start log before the boot record whatever the
+       log holds. Over an upgrade whose last start has no alive mark (a
+       failed trial or a failed start), a power loss between the two erases
+       leaves the record with an empty log, and the golden image starts the
+       failed upgrade again at the next power-up. An upgrade that hangs then
+       holds the device until the next power cycle.
+     - moderate
+     - Open. Proposed: OPEN UPDATE erases the boot record sector first when
+       n > 0 and the last start has no alive mark, and the log first
+       otherwise, so an upgrade that proved itself is still started after a
+       power loss between the erases. Erasing the record first in every case
+       also holds, without that start.
+     - Boot record model, which runs the proposed order; the order as
+       written is kept as a planted fault and is reported (the golden image
+       starts an upgrade again only after proof of life). Not covered in
+       the RTL.
+   * - M-4
+     - A power loss during an erase of the start log sector, by OPEN UPDATE
+       or by the golden image when the log is full, leaves the marks at
+       random. The golden image can then find a start without an alive mark
+       and stay, although the upgrade is confirmed and proved itself. It can
+       also find an alive mark in a slot that is not yet started, so that a
+       later failed start there reads as proved and the failed upgrade is
+       started again.
+     - moderate
+     - Open. Proposed: before each log erase of the golden image, and of
+       OPEN UPDATE when it erases the log first, the port programs an erase
+       mark into a sector of the unused area that is never erased, and an
+       end mark after the erase. The golden image finishes an erase whose
+       end mark is missing before it decides. At the boot rate assumed under
+       Flash wear in Flash port and boot logic, the log is erased 28.5 times
+       a year, so two bytes per erase fill a 64 KB sector in over 1,000
+       years. The marks cannot sit in the boot record sector,
+       because a cut erase of that sector can leave a begun mark without its
+       end mark while the log holds a failed start.
+     - Boot record model, which runs the proposed marks; the unmarked erase
+       as written is kept as a planted fault and is reported (a confirmed
+       upgrade whose last start proved itself is started). Not covered in
+       the RTL.
 
 Implementation runs
 -------------------

@@ -517,6 +517,114 @@ With elements at full scale aligned with the sequence, the largest accumulator
 component reached is 65,020 for N = 7, inside the 18-bit range as the
 specification states.
 
+Protocol models
+---------------
+
+``make model`` runs ``murphi/run.py``. Rumur translates each Murphi model into
+C, which is compiled with ``cc -O2 -mcx16`` and run on one thread with
+deadlock detection set to ``stuck``, so the first error found and its trace
+are the same in every run. A model passes when its run ends with "No error
+found" within 300 s. Each line of ``murphi/faults.txt`` replaces one text,
+which must occur exactly once in the model, and names the error that the
+changed model must report. The last line is ``N passed, M failed``. The
+models are not part of CI.
+
+=====================  =====================================================
+Model                  Contents
+=====================  =====================================================
+``host_protocol.m``    commits of two pages, sequence numbers modulo 4,
+                       lossy in-order channels of depth 2 each way, one-entry
+                       command and response FIFOs across to ``dp_clk``, up to
+                       two ``eth_clk`` resets
+``page_pipeline.m``    three page buffers, a shadow, two banks, slots 0 to 4,
+                       two symbols per slot, a sort of two steps and one jump
+                       of the slot number
+``boot_record.m``      boot record, start log, upgrade region, boot decision,
+                       alive mark, host commands and power loss of the flash
+                       port and boot logic document
+=====================  =====================================================
+
+Boot record model
+~~~~~~~~~~~~~~~~~
+
+The model holds the record (no upgrade, installed, confirmed or invalid), a
+start log of three slots, so that the log fills and is erased, and the
+upgrade region, which is erased, damaged or good. A good image either
+reaches the host at every load or hangs at every load. The golden region has
+no contents in the model. Every program and erase passes through one
+procedure, which fails when it is given the golden region.
+
+The device is powered up into the golden image, which reads the record and
+the log and either stays or starts the upgrade by the start mark, the read
+back and the pulse. An upgrade that fails its check is replaced by the golden
+image, which decides again as a new configuration. The upgrade writes the
+alive mark once the host has reached it. The host can act in either image
+once it has reached it: OPEN UPDATE with its two erases, ERASE SECTOR and
+PROGRAM PAGE at an address in any region (a region write leaves the upgrade
+region erased, damaged, good or good but hanging), MARK INSTALLED, CONFIRM
+and RECONFIGURE. A good region can also decay to damaged at any time. Power
+can be lost at every step, and the next step is then a power-up. A write cut
+by the power loss leaves the following.
+
+==============================  ===============================================
+Write cut                       Contents afterwards
+==============================  ===============================================
+start, alive or erase mark      written or not
+record by MARK INSTALLED or     unchanged, changed or invalid
+CONFIRM
+boot record sector erase        unchanged, no upgrade, invalid, or installed
+                                where it was confirmed
+start log sector erase          any combination of the six marks
+upgrade region                  damaged
+==============================  ===============================================
+
+A proof of life in the model is the host reaching the upgrade after a start,
+of which the alive mark is the record in the flash. The model checks the
+following.
+
+==============================================================  ===================================================
+Error reported                                                  Rule
+==============================================================  ===================================================
+the golden region is never written                              no program or erase reaches the golden region
+no endless reconfiguration                                      at most one pulse of the golden image since the
+                                                                host last reached the upgrade or since MARK
+                                                                INSTALLED, at every state
+the golden image starts an upgrade again only after proof of    at each pulse of the golden image, the start
+life                                                            before it was a RECONFIGURE by the host,
+                                                                reached the host or came before MARK
+                                                                INSTALLED
+a confirmed upgrade whose last start proved itself is started   when the golden image stays, the record is not
+                                                                confirmed, the region holds no good image
+                                                                that reaches the host, or no alive mark was
+                                                                written for the last start
+a confirmed upgrade has reached the host                        a confirmed record names an image that has
+                                                                reached the host since it was written to the
+                                                                region, at every state
+==============================================================  ===================================================
+
+Two constants choose between the document and the changes proposed in the
+design review (Model checking, M-3 and M-4). With both false, the setting in
+the repository, OPEN UPDATE erases the boot record sector first when the last
+start has no alive mark. The log erases of the golden image, and that of OPEN
+UPDATE when it erases the log first, are framed by marks in a sector that is
+never erased, so that the golden image finishes a cut erase before it
+decides. ``LOG_FIRST_ALWAYS`` and ``UNMARKED_LOG_ERASE`` set to true restore
+the rules as written. Each is a line of the planted faults and must be
+reported. The other planted faults
+are a golden image that ignores a missing alive mark, pulses with no start
+mark, erases a full log whose last start has no alive mark, or writes an
+alive mark itself, an upgrade that writes its alive mark before the host
+reaches it, CONFIRM with an empty log or in the golden role, ERASE SECTOR
+outside the upgrade region, a region write with no update open, a
+RECONFIGURE from the golden image that marks the last start alive, and a full
+log that keeps the golden image in control.
+
+The model leaves out the ``flash_rst`` reset of the port, the timeout of a
+wait for the flash, READ PAGE and the status bits, a flash that fails other
+than by a power loss (so the read-back of the start mark never fails with
+the proposed changes), an image that hangs on some loads only, and a host
+that acts before it has reached the image.
+
 Statistics
 ----------
 

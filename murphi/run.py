@@ -14,7 +14,7 @@ def check(source_text, name):
     model.write_text(source_text)
     c_file = build / f"{name}.c"
     binary = build / name
-    subprocess.run(["rumur", "--quiet", "--deadlock-detection", "stuck",
+    subprocess.run(["rumur", "--quiet", "--threads", "1", "--deadlock-detection", "stuck",
                     "--output", str(c_file), str(model)], check=True)
     subprocess.run(["cc", "-O2", "-mcx16", "-o", str(binary), str(c_file),
                     "-lpthread"], check=True)

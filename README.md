@@ -31,7 +31,7 @@ and SR, reports SINR and sends one 8-byte record per user over RGMII.
 | `sim/ecp5/` | behavioural models of the ECP5 primitives used, for simulation only |
 | `tb/models/` | SPI flash, configuration and PHY models shared by the testbenches |
 | `model/` | bit-exact Python model, case generator, checker and statistics |
-| `murphi/` | Murphi models of the host request protocol and the page pipeline |
+| `murphi/` | Murphi models of the host request protocol, the page pipeline and the boot record |
 | `tb/unit/`, `tb/top/` | unit testbenches and the top-level testbench |
 | `tests/` | pytest suites, case definitions (`tests/cases/`) and the planted-fault table |
 | `constraints/` | pin and clock constraints |
@@ -143,6 +143,7 @@ records named in each row; the RTL has changed since, the model has not.
 | Flash image of routed images | Not built on the present RTL. The golden image is the release run of `make pnr` on seed 27, which meets every clock; the upgrade image (`IMAGE_ROLE` 1) of the present RTL on `UPGRADE_SEED` 4 was not finished in this round. On the RTL of `d6e2f0b` the upgrade image met every clock on seed 4, and with the flow of `f57577f` both images met and the 16 MB file was built (`runs/pnr-full-2026-12-22-enforced.md`) |
 | Size | 58,479 LUT equivalents (39,967 LUT4, 8,785 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 29% over the estimate of 45,500 LUTs, and 54,979 flip-flops at commit `8beb22b` (58,272 and 54,861 at `d6e2f0b`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
+| Boot record rules of the flash document | The boot record model fails on two rules as written: OPEN UPDATE's erase order lets the golden image start a failed upgrade again after a power loss between its erases, and a power loss in a log erase leaves marks that keep a proved upgrade in the golden image or make a failed start read as proved (design review M-3, M-4, open). With the proposed changes the model finds no error (33,880 states) and 13 of 13 planted faults, the two rules as written among them (`runs/murphi-2026-12-23.md`). The RTL is not checked against either |
 
 Every clock of the seeds of the present RTL (`8beb22b`) in the release
 flow of `604d86b` (`make pnr-netlist SEED=n`), in MHz, with a missed clock
