@@ -21,7 +21,7 @@ GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clo
   $(foreach k,0 1 2 3,--global chain[$(k)].receiver.link_clk)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins paths \
-  pnr pnr-netlist pack packed flash-upgrade flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
+  pnr pnr-netlist pnr-sdf pack packed flash-upgrade flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
   ooc clean
 
 # continuous integration: every check that fits the time of one landing
@@ -95,7 +95,19 @@ pnr: synth pins
 
 # the seeds of make seeds share one synthesis, which runs before them, so
 # that no two of them rerun it into the same netlist
-pnr-netlist:
+# The SDF comes from a run that neither places nor routes, with allow-fail so
+# that a recorded run that missed a clock gets one too. Both I/O delay checks
+# run before either fails the target. pnr-sdf stops before them, so that
+# make paths works on a run that fails them.
+pnr-netlist: pnr-sdf
+	set -o pipefail; status=0; \
+	  $(PYTHON) flow/io_delays.py --sdf $(PNR_DIR)/routed.sdf --routed $(PNR_DIR)/routed.json \
+	    --budget doc/pins.rst | tee $(PNR_DIR)/io_delays.md || status=1; \
+	  $(PYTHON) flow/rx_setting.py --sdf $(PNR_DIR)/routed.sdf --budget doc/pins.rst \
+	    --check rtl/rx_default_pkg.sv | tee $(PNR_DIR)/rx_setting.txt || status=1; \
+	  exit $$status
+
+pnr-sdf:
 	$(STAGE) --stamp $(PNR_DIR).stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
 	  --in $(NETLIST) --tool 'nextpnr-ecp5 --version' --tool 'ecppack --version' \
 	  --out $(PNR_DIR)/report.json --out $(PNR_DIR)/$(TOP).bit -- \
@@ -110,12 +122,15 @@ pnr-netlist:
 	$(PYTHON) flow/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend \
 	  --by unit --floorplan flow/floorplan.py > /dev/null
 	$(PYTHON) flow/utilization.py $(PNR_DIR)/routed.json > $(PNR_DIR)/utilization.md
+	$(STAGE) --stamp $(PNR_DIR)/sdf.stamp --in $(PNR_DIR)/routed.json --in $(LPF) \
+	  --out $(PNR_DIR)/routed.sdf -- \
+	  nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --json $(PNR_DIR)/routed.json \
+	    --no-pack --no-place --no-route --lpf $(LPF) --timing-allow-fail \
+	    --sdf $(PNR_DIR)/routed.sdf --log $(PNR_DIR)/sdf.log
 
-# the worst paths of every clock grouped by unit, from the routed delays
-paths: pnr
-	nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --json $(PNR_DIR)/routed.json \
-	  --no-pack --no-place --no-route --lpf $(LPF) --timing-allow-fail \
-	  --sdf $(PNR_DIR)/routed.sdf --log $(PNR_DIR)/sdf.log > /dev/null
+# the worst paths of every clock grouped by unit, from the SDF of the routed run
+paths: synth pins
+	$(MAKE) --no-print-directory pnr-sdf
 	$(PYTHON) flow/paths.py --sdf $(PNR_DIR)/routed.sdf --routed $(PNR_DIR)/routed.json \
 	  --log $(PNR_DIR)/nextpnr.log --report $(PNR_DIR)/report.json $(CLOCKS) > $(PNR_DIR)/paths.md
 

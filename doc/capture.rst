@@ -122,11 +122,13 @@ nextpnr-ecp5 0.11 packs a flop into the tristate register of the I/O logic
 only when the flop drives the T input of an instantiated I/O buffer directly.
 For an inferred tristate it places a LUT inverter between the enable and T,
 so the enable flops stay in the fabric. The output enable turns on with the
-first write beat, which the device samples 9.5 ns after the launch edge. With
-tIS of 1.5 ns the pin must drive by 8.0 ns, so the enable path may take 3.5 ns
-more than the data's 4.5 ns through their I/O register and the trace. The
-top-level testbench delays the enable by exactly that much. nextpnr does not
-time this path, because the flow sets no output constraints.
+first write beat, which the device samples 9.5 ns after the launch edge.
+With tIS of 1.5 ns the pin must drive by 8.0 ns, which allows the enable
+path some time beyond the data's 4.5 ns through their I/O register and the
+trace. The allowance is given in the SDRAM timing budget of the pin and bank
+plan, and the top-level testbench delays the enable by exactly that much.
+nextpnr does not time this path, because the flow sets no output
+constraints, so the flow measures it on every routed run.
 
 ``CAPTURE_ROW_BITS`` of ``pucch_top`` (default 12) sets the row bits and so
 the ring of 2^(CAPTURE_ROW_BITS + 11) words. The top-level testbench builds

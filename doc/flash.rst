@@ -43,7 +43,7 @@ Port                    Dir   Clock      Use
                                          register file takes from the host
 ``flash_cs_n``          out   flash_clk  flash chip select
 ``flash_mosi``          out   flash_clk  flash data in
-``flash_miso``          in    flash_clk  flash data out, registered at the pin
+``flash_miso``          in    flash_clk  flash data out, sampled by a fabric flop every cycle
 ``reconfig_n``          out   flash_clk  to PROGRAMN, open drain in the LPF
 ======================  ====  =========  ============================================
 
@@ -363,12 +363,12 @@ by the flash 40 ns later. ``flash_miso`` is registered every cycle, and the
 bit is shifted in at the cycle that lowers the SPI clock, from the sample
 taken one cycle before, 66.7 ns after the flop that lowered the clock for
 the previous bit. The path from that flop through USRMCLK and the
-configuration clock pin, the output valid time of the flash (8 ns or less in
-common parts) and the way back through the data pin must stay below that,
-less the input flop's setup. Out of context the route to the USRMCLK site was
-5.1 to 5.6 ns when the port ran on ``ref_clk``, which leaves ample room for
-the pads and the board. The data from the flash changes no earlier than the
-next falling edge, 13.3 ns after the sample, plus the clock's path to the pin.
+configuration clock pin, the output valid time of the flash and the way back
+through the data pin must stay below that, less the input flop's setup. The
+data from the flash change no earlier than the next falling edge, 13.3 ns
+after the sample, plus the clock's path to the pin. The budget of this loop
+is given in the SPI flash timing of the pin and bank plan, and the flow
+checks its routed parts on every routed run.
 
 Resets and the handshake
 ------------------------

@@ -176,13 +176,13 @@ Reset value
 ~~~~~~~~~~~
 
 The reset value of [1] and [14:8] is the pair of parameters
-``RX_DEFAULT_FPGA_DELAY`` and ``RX_DEFAULT_TAPS``, which the top level sets
-from ``rtl/rx_default.svh``. That file is written by ``flow/rx_setting.py``
-from Δ, read from the SDF of the release run (see Timing at the pins): the
-taps are the nearest to the middle of the window of setting 0 for that Δ. The
-flow recomputes Δ and the margin of the committed setting from the SDF of
-every routed run and fails when the margin is below the 0.3 ns that the
-budget in the pin and bank plan allows.
+``RX_DEFAULT_FPGA_DELAY`` and ``RX_DEFAULT_TAPS``, which the top level takes
+from the package ``rx_default_pkg`` (``rtl/rx_default_pkg.sv``).
+``flow/rx_setting.py --write`` writes that file from Δ of a routed run,
+choosing setting 0 and the taps nearest to the middle of its window, and
+the flow checks the committed value against Δ of every routed run. The rule
+and the margin it must keep are given in the RGMII timing budget of the pin
+and bank plan.
 
 Confirmation
 ~~~~~~~~~~~~
@@ -225,8 +225,8 @@ After position 9 the search returns to position 0. [23:20] show the position
 last applied by the search, 0 after reset and after a write of the host. The
 entries of each setting are 24 taps (0.6 ns) apart, so for every Δ in the
 ranges above one entry lies within 0.3 ns of the middle of its window (see
-Timing at the pins), leaving at least 0.3 ns of margin. Each window starts
-after the setting is applied. A host that sends a request at least every
+the RGMII timing budget in the pin and bank plan), leaving at least 0.3 ns
+of margin. Each window starts after the setting is applied. A host that sends a request at least every
 250 ms while it has no answer regains access within 10 windows and a frame,
 at most 10.1 s from any setting, and within ``RX_CONFIRM_CYCLES`` and a
 frame (100.1 ms) after a changed setting that it does not confirm.
@@ -234,50 +234,12 @@ frame (100.1 ms) after a changed setting that it does not confirm.
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
-The windows below are taken at the FPGA pins and rest on assumed figures,
-marked (a), until the PHY and the board are fixed:
-
-* PHY with internal RXC delay: data valid from 1.2 ns before to 1.2 ns after
-  each RXC edge at the PHY pins (a).
-* Edge-aligned PHY: data change within 0.5 ns of the RXC edge that launches
-  them (a), and the shortest half period of RXC is 3.6 ns (45% duty cycle,
-  a).
-* Board skew between RXC and any data line: ±0.1 ns (a).
-* IDDRX1F setup and hold at the input cell: 0.5 ns each (a).
-* Δ, the delay of ``eth_rxc`` from its pin (PCLKT0_0) through the primary
-  clock network to the input cells, less the delay of a data pin to its
-  DELAYF at tap 0 (a, not known; the simulation models have Δ = 0).
-* Tap size 25 ps (a, uncalibrated and varying with voltage and temperature).
-
-With d the delay of the taps, the data seen at the input cell move by d − Δ
-relative to the sampling edge. Each mode has a window for d − Δ in which both
-setup and hold are met.
-
-=====================  ===============  ===============  ============
-Setting                Data window      d − Δ allowed    Taps for
-                       at the pins                       Δ = 0
-=====================  ===============  ===============  ============
-[1] = 0, RXC delayed   −1.1 to +1.1 ns  −0.6 to +0.6 ns  0 to 24,
-                                                         0 nominal
-[1] = 1, edge-aligned  −3.0 to −0.6 ns  +1.1 to +2.5 ns  44 to 100,
-                                                         72 nominal
-=====================  ===============  ===============  ============
-
-The data window is given relative to the sampling edge at the pins.
-For setting 1 the window is that of the nibble launched half a period before
-the sampling edge, from 0.6 ns after its launching edge to 0.6 ns before the
-next edge. Setup needs d − Δ ≤ 3.6 − 0.6 − 0.5 = 2.5 ns, and hold needs
-d − Δ ≥ 0.6 + 0.5 = 1.1 ns. For setting 0 both limits are 1.1 − 0.5 = 0.6 ns.
-The margin at the nominal tap is 0.6 ns with the internal PHY delay and
-0.7 ns with an edge-aligned PHY.
-
-Δ moves both windows up. Setting 1 runs out of taps once Δ exceeds
-3.175 − 1.1 = 2.1 ns. An edge-aligned RXC is then taken with setting 0
-instead, which needs d − Δ between −2.5 and −1.1 ns, that is Δ between 1.1
-and 2.5 ns at tap 0.
-
-Δ is taken from the routed design, which covers the device but not the PHY
-or the board. On the board the host can find the window by stepping the taps
-one way and confirming each step until a step gets no reply. That step falls
-back after ``RX_CONFIRM_CYCLES``, and the host then steps the other way from
-the start and keeps the middle of the taps that worked.
+The windows of both settings, the assumed figures of the PHY and the board,
+and the arcs from which Δ is taken are in the RGMII timing budget of the pin
+and bank plan. The routed Δ covers the device but not the PHY or the board,
+and not the delay of the global network, which nextpnr-ecp5 does not model.
+On the board the host can find the window
+by stepping the taps one way and confirming each step until a step gets no
+reply. That step falls back after ``RX_CONFIRM_CYCLES``, and the host then
+steps the other way from the start and keeps the middle of the taps that
+worked.

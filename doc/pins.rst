@@ -100,6 +100,69 @@ ECLKBRIDGECS also gives ECLK1, but only once per device, and two bridges on
 one side stop the static placer with ``Assertion failure:
 ctx->checkBelAvail(bel)``.
 
+Timing budget
+~~~~~~~~~~~~~
+
+A lane carries 500 Mb/s, a bit on each edge of the 250 MHz forwarded clock,
+so the unit interval (UI) is 2.0 ns. The receiver sweeps the DELAYF of every
+lane, sets it to the middle of the eye and deskews the lanes on the start
+word (Training and lock in the specification). Static skews are therefore
+trained out, and they enter the budget only through the range of the DELAYF
+and the depth of the deskew. The front end that drives the links and the
+board are not chosen, so their figures are assumed, marked (a).
+
+=============================================  ======================
+Figure                                         Value
+=============================================  ======================
+Unit interval                                  2.0 ns
+Front-end skew, clock to data                  ±0.3 ns (a)
+Front-end skew, pair to pair                   0.3 ns (a)
+Front-end jitter and duty-cycle distortion     0.4 ns peak to peak (a)
+Board skew, pair to pair                       0.2 ns (a)
+Board crosstalk and intersymbol interference   0.1 ns (a)
+IDDRX2F setup plus hold                        0.3 ns (a)
+DELAYF step                                    25 ps (a)
+Drift after training                           ±0.1 ns (a)
+=============================================  ======================
+
+The DELAYF step is not calibrated and moves with voltage and temperature,
+and the drift is that of the data path against the edge clock after the
+lane was trained.
+
+The eye at the input cell is 2.0 − 0.4 − 0.1 − 0.3 = 1.2 ns, or 48 steps. A
+step is good when the sync word is seen in every one of 64 words, and the
+delay is set to the end of the longest run of good steps less half its
+length. The ends of the run are each known to a step, so the setting lies
+within a step of the middle of the eye.
+
+The offset between the clock, which reaches the IDDRX2F through its PCLKT
+pin, the ECLKSYNCB and the edge clock, and the data, which pass the DELAYF,
+is unknown but static. Bit slip takes whole bits, so the eye one UI later
+serves as well as the first, and the sweep holds a whole eye at any offset
+when it spans a UI and an eye (3.2 ns). The 127 steps span 3.175 ns, one
+step less, so at worst the run found is a step short of the eye, which
+moves the setting by another half step. The eye left on each side after
+training is then 0.6 − 0.025 − 0.0125 − 0.1 = 0.46 ns.
+
+Bit slip aligns each lane to its own word boundary, and the deskew delays
+the early lanes by whole words, up to three lane words (48 UI, 96 ns). The
+skew between two lanes is at most 0.3 + 0.2 ns from the front end and the
+board plus 3.175 ns between their DELAYF settings, 3.675 ns or under two UI,
+which moves a start word by at most one word.
+
+===================================  ================  =========  ========
+Item                                 Needed            Available  Margin
+===================================  ================  =========  ========
+Eye at the input cell                0.2 ns (8 steps)  1.2 ns     1.0 ns
+Eye on each side of the setting      above 0           0.46 ns    0.46 ns
+Sweep span                           3.2 ns            3.175 ns   −25 ps
+Deskew depth                         3.675 ns          96 ns      92 ns
+===================================  ================  =========  ========
+
+Training fails a lane whose longest run is shorter than 8 steps
+(``MIN_EYE`` of ``link_lane``). These figures are not checked on the routed
+design, because the training measures the eye of every lane at every lock.
+
 Reference clock
 ---------------
 
@@ -129,12 +192,101 @@ Signal                 Bank  Pins                 Notes
 
 Transmit data leave through ODDRX1F on ``eth_clk``, and ``eth_txc`` is an
 ODDRX1F with D0 high and D1 low on ``eth_clk`` too, so the clock leaves
-edge-aligned with the data and the PHY must add its 2 ns transmit delay
-(RGMII with internal delay, an assumption on the PHY that the board must
-confirm or the host must set over MDIO). A separate 90° clock would need a
-ninth global clock, which the design does not have (see Clocks). Receive
-data are taken by IDDRX1F on ``eth_rxc``; where the receive delay comes from
-is the setting of ``PHY_CONTROL`` in ``doc/management.rst``.
+edge-aligned with the data and the PHY must delay it (RGMII with internal
+delay, set by the PHY's straps or by the host over MDIO). A separate 90°
+clock would need a ninth global clock, which the design does not have (see
+Clocks). Receive data pass a DELAYF each and are taken by IDDRX1F on
+``eth_rxc``, and the taps and the pairing of the nibbles are set in
+``PHY_CONTROL`` (Receive delay in the PHY management document).
+
+Timing budget
+~~~~~~~~~~~~~
+
+Both directions carry a nibble on each edge of a 125 MHz clock. The PHY and
+the board are not chosen, so their figures are assumed, marked (a). The
+output registers skew by the ±0.5 ns assumed for the SDRAM pins, and the
+DELAYF step is that of the link budget.
+
+==========================================  ===================================
+Figure                                      Value
+==========================================  ===================================
+Board skew between a clock and its data     ±0.1 ns (a)
+RXC shortest half period                    3.6 ns, 45% duty cycle (a)
+Receive data, PHY that delays RXC           valid from 1.2 ns before to 1.2 ns
+                                            after each RXC edge at the PHY
+                                            pins (a)
+Receive data, edge-aligned PHY              change within 0.5 ns of the RXC
+                                            edge that launches them (a)
+IDDRX1F setup and hold                      0.5 ns each (a)
+TXC shortest half period                    3.8 ns (a)
+PHY transmit delay of TXC                   2.0 ns (a)
+PHY setup and hold after that delay         1.0 ns each (a)
+==========================================  ===================================
+
+On transmit, the data at the PHY pins change within 0.6 ns of each TXC edge.
+The PHY takes them at the edge plus its delay, which leaves 2.0 − 0.6 =
+1.4 ns of setup and 3.8 − 0.6 − 2.0 = 1.2 ns of hold, margins of 0.4 and
+0.2 ns. The PHY's transmit delay must therefore lie between 1.6 and 2.2 ns.
+nextpnr-ecp5 times the fabric paths into the output registers on
+``eth_clk``, and the registers to the pins are the same cell for every pin.
+
+On receive, Δ is the delay of ``eth_rxc`` from its pin (PCLKT0_0) through
+the global network to the IDDRX1F, less the delay of a data pin through its
+DELAYF at tap 0 to the IDDRX1F. With d the delay of the taps, the data seen
+at the input cell move by d − Δ against the sampling edge. Each setting of
+``PHY_CONTROL`` [1] has a window for d − Δ in which both setup and hold are
+met.
+
+=====================  ===============  ===============  ============
+Setting                Data window      d − Δ allowed    Taps for
+                       at the pins                       Δ = 0
+=====================  ===============  ===============  ============
+[1] = 0, RXC delayed   −1.1 to +1.1 ns  −0.6 to +0.6 ns  0 to 24,
+                                                         0 nominal
+[1] = 1, edge-aligned  −3.0 to −0.6 ns  +1.1 to +2.5 ns  44 to 100,
+                                                         72 nominal
+=====================  ===============  ===============  ============
+
+The data window is given against the sampling edge at the pins, with the
+board skew taken off. For setting 1 it is the window of the nibble launched
+half a period before the sampling edge, from 0.6 ns after its launching edge
+to 0.6 ns before the next edge. Setup needs d − Δ ≤ 3.6 − 0.6 − 0.5 =
+2.5 ns, and hold needs d − Δ ≥ 0.6 + 0.5 = 1.1 ns. For setting 0 both limits
+are 1.1 − 0.5 = 0.6 ns. The margin at the nominal tap is 0.6 ns with the
+internal PHY delay and 0.7 ns with an edge-aligned PHY.
+
+Δ moves both windows up. Setting 1 runs out of taps once Δ exceeds
+3.175 − 1.1 = 2.1 ns. An edge-aligned RXC is then taken with setting 0
+instead, which needs d − Δ between −2.5 and −1.1 ns, that is Δ between 1.1
+and 2.5 ns at tap 0.
+
+The reset value of the setting is setting 0 with d = Δ + the middle of its
+window, rounded to the nearest tap (halves up) and limited to 0 to 127 taps.
+Δ is taken from the routed design for each of the five inputs, with the
+clock at its fastest against the data at their slowest and the reverse, and
+the middle of that span decides the taps. Every routed run is checked
+against two allowances.
+
+==========================================  ================
+Check                                       Allowance
+==========================================  ================
+Spread of Δ over the receive inputs         0.5 ns
+Margin of the reset setting                 0.3 ns at least
+==========================================  ================
+
+The five inputs share one setting, so a spread s of their Δ takes s/2 of the
+0.6 ns at the middle of the window, and the rounding half a step more. A
+spread of 0.5 ns leaves 0.34 ns. The committed setting must keep 0.3 ns for
+the Δ of every run, so it stays valid while later runs move Δ by up to
+about 0.3 ns.
+
+nextpnr-ecp5 gives the pin buffers, the DELAYF at tap 0, the global buffer
+and the global network no delay. The routed Δ is therefore the route from the
+``eth_rxc`` buffer to its DCCA less the routes into the I/O logic of a data
+pin, 0.1 ns on the runs so far. The delay of the real clock network is not
+in it and is not known here. On the board the search of the PHY management
+unit, or the host by the procedure given there, finds the setting that
+works.
 
 SDRAM
 -----
@@ -237,10 +389,11 @@ Data output enable    pin driven by 8.0                   3.5
 ====================  ==================================  ======  ======
 
 The output enable of a data pin must have the pin driven tIS before the edge
-at 9.5 ns that samples the first write beat. Its fabric flip-flop and route
-may therefore take 3.5 ns more than the 4.5 ns of the data path. nextpnr does
-not time this path, and the top-level testbench delays the enable by the
-full 3.5 ns.
+at 9.5 ns that samples the first write beat. Its setup in the table is what
+its fabric flip-flop, inverter and routes may take beyond the 4.5 ns of the
+data path, and it is the allowance of the enable in the I/O delay checks.
+nextpnr does not time this path, and the top-level testbench delays the
+enable by the whole allowance.
 
 The read window runs from 5 + 4 + 0.5 + 5.5 + 0.5 = 15.5 ns to 15 + 4 + 0.5 +
 2.5 + 0.5 = 22.5 ns. With the clock a quarter cycle later (270°), commands get
@@ -267,6 +420,89 @@ Signal           Bank  Pins                 Notes
 The flash clock is the configuration MCLK pin, driven through USRMCLK. The
 LPF sets ``SYSCONFIG CONFIG_IOVOLTAGE=3.3`` and leaves ``MASTER_SPI_PORT``
 off, because nextpnr-ecp5 warns that USRMCLK does not work with it enabled.
+
+SPI flash timing
+~~~~~~~~~~~~~~~~
+
+The flash port runs SPI mode 0 at 12.5 MHz (``dp_clk`` / 6), 80 ns a bit,
+with READ (0x03), which common parts accept up to 50 MHz (a). SCK, MOSI and
+the chip select leave from fabric flops on ``dp_clk``. MOSI and the chip
+select change at the edge that lowers SCK, and the bit from the flash is
+taken from the sample of MISO 66.7 ns after the flop lowered SCK for the bit
+before (Timing in the flash port document). The flash is not chosen, and its
+figures and those of the configuration pins are assumed, marked (a).
+
+=========================================  ===========
+Part of the read loop                      Budget (ns)
+=========================================  ===========
+SCK flop to USRMCLK                        20
+USRMCLK to the MCLK pin (a)                10
+Board to the flash (a)                     1.0
+Flash output valid after SCK falls (a)     8.0
+Board back (a)                             1.0
+MISO input buffer (a)                      1.0
+MISO pin to sample flop                    10
+Margin                                     15.7
+Total                                      66.7
+=========================================  ===========
+
+The routed parts of the loop, SCK flop to USRMCLK and MISO pin to sample
+flop (with the flop's setup), are held to their budgets by the I/O delay
+checks. The budget of the clock path also keeps the flash's hold on MOSI: a
+new MOSI bit leaves 40 ns after the flop raised SCK, and SCK reaches the
+flash at most 20 + 10 + 1.0 = 31 ns after its flop, which leaves 9 ns
+against the 5 ns of hold of common parts (a). The flash's setup on MOSI is
+40 ns less the MOSI path, against 2 ns (a). The bit from the flash changes
+no earlier than the next falling edge of SCK, 13.3 ns after the sample plus
+the clock path, so the sample flop's hold is met by a wide margin. The chip
+select falls 80 ns before the first rising edge of SCK, rises 26.7 ns after
+the last falling edge and stays high for at least 160 ns, against 5 ns of
+setup and hold and 50 ns of high time (a).
+
+MDIO timing
+~~~~~~~~~~~
+
+MDC and MDIO leave from fabric flops on ``dp_clk`` (MDIO in PHY management).
+The figures of the PHY are those of clause 22 of IEEE 802.3. The delay of
+each pin path, from the flop to the PHY pin or back, is assumed to be at
+most 15 ns (a), and the skew between MDC and MDIO at the PHY as large.
+
+=================================  ===============  ==================  ======
+Figure                             Clause 22 (ns)   Master (ns)         Margin
+=================================  ===============  ==================  ======
+MDC period                         400 minimum      427                 27
+MDC high and low time              160 minimum      213                 53
+MDIO setup to MDC rising           10 minimum       213 (first bit)     188
+MDIO hold after MDC rising         10 minimum       107                 82
+PHY data after MDC rising          300 maximum      taken at 427        96
+=================================  ===============  ==================  ======
+
+The setup and hold margins take off the 15 ns of skew. The read margin
+takes off 15 ns each way and 0.5 ns of setup of the input flop. In the
+turnaround of a read the master releases MDIO 107 ns after the rising edge
+of MDC that takes the last register address bit, and the PHY drives only
+after the next rising edge, 320 ns later, so the two never drive together.
+The PHY's release after its last data bit is not given by clause 22. The
+master drives MDIO again only with the next frame, which the host starts
+after it has read the busy bit clear.
+
+Untimed pins
+~~~~~~~~~~~~
+
+The design has no reset pin. Its resets come from configuration and PLL
+lock (see Resets). The pins below leave from fabric flops on ``dp_clk`` and
+carry levels or long pulses, so no delay of the device matters to them.
+They have no timing budget and no check.
+
+=================  ================================================
+Pin                Use
+=================  ================================================
+``eth_phy_rst_n``  PHY reset, low for 10 ms after configuration or
+                   a write of ``PHY_CONTROL`` [0]
+``led[3:0]``       status levels
+``reconfig_n``     to PROGRAMN, low for 1.28 µs, assumed longer than
+                   the pulse that PROGRAMN needs (a)
+=================  ================================================
 
 Clocks
 ------
@@ -510,3 +746,59 @@ report section, an unknown cell or clock, a report of another netlist, a domain
 pair that the specification does not list and a run that finds no crossing
 also fail. The return path of an ``async_fifo`` counts as listed by the row of
 its data.
+
+I/O delay checks
+~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 times no path that starts or ends at a pin, because the flow
+sets no I/O constraints. ``flow/io_delays.py`` therefore measures the paths
+of the budgets above that the routed design decides. It reads the SDF that
+nextpnr-ecp5 writes of the routed netlist and the netlist itself, follows
+the interconnects from a pin buffer (``TRELLIS_IO``) back to the flop that
+launches its signal or forward to the flop that samples it, through LUTs
+only. It takes the slowest corner of every arc, and the fastest of a clock
+route that gives the data more time. A path is timed from the output of the
+global buffer (DCCA) of its clock.
+
+===========================  ======================================================
+Check                        Delay held to the allowance
+===========================  ======================================================
+SDRAM output enable          clock to Q of the enable flop, the inverter and the
+                             routes to T of the pin buffer, less the route from
+                             the output register to the buffer, worst of the 32
+                             data pins
+SPI clock                    clock to Q of the SCK flop and its route to USRMCLK
+MISO sample                  route from the MISO buffer to the sample flop and its
+                             setup, less the clock's route to that flop
+RGMII receive                Δ of the five receive inputs, largest less smallest
+===========================  ======================================================
+
+Each allowance is read from the row of its budget table. A missing row or
+document, an SDF line that cannot be read, a pin, cell or arc that is not
+found, a path through a cell other than a LUT, a path launched from two
+clocks and a delay over its allowance fail the check. ``flow/rx_setting.py``
+takes Δ in the same way. With ``--write`` it writes the reset value of the
+receive setting into ``rtl/rx_default_pkg.sv``, and with ``--check`` it
+fails when the committed value keeps less than its allowed margin for the
+smallest or largest Δ of the run.
+
+Δ is built from these arcs. The clock side is the route from the ``eth_rxc``
+buffer to CLKI of its DCCA, the DCCA's arc and the route from CLKO to CLK of
+each input's I/O logic. The data side is the route from the input's buffer
+to PADDI of its I/O logic and the route from INDD to DI, the DELAYF output
+to the IDDRX1F. Those are all the arcs that nextpnr-ecp5 has on the two
+paths up to the input register. The DELAYF and the IDDRX1F are packed into
+one I/O logic cell, whose DELAYF has no arc, and each side passes one pin
+buffer without an arc.
+
+The SDF has no delay for the pin buffers, none for the global buffers and
+the global network, and no clock to output for the output registers of the
+I/O logic, whose input registers and setups take fixed figures (0.5 and
+0.1 ns). The checks thus cover the fabric and routing part of each path,
+and the assumed figures of the budgets cover the rest. The missing clock to
+output of the output register is taken as zero, which makes the enable
+check stricter by that delay.
+
+``make pnr-netlist`` writes the SDF of every routed run into its folder and
+runs both checks after the timing report, and ``make paths`` reads the same
+SDF.

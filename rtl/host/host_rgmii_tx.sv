@@ -7,7 +7,7 @@ module host_rgmii_tx (
   output logic       eth_tx_ctl,
   output logic [3:0] eth_txd
 );
-  // the 90 degree clock puts TXC edges in the middle of the data eye
+  // TXC is edge-aligned with the data, and the PHY adds its transmit delay
   ODDRX1F clock_ddr (.SCLK(txc_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(eth_txc));
 
   ODDRX1F control_ddr (.SCLK(clk), .RST(1'b0), .D0(tx_valid), .D1(tx_valid), .Q(eth_tx_ctl));

@@ -1,0 +1,395 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import budget
+
+ROOT = Path(__file__).resolve().parents[1]
+BUDGET = ROOT / "doc" / "pins.rst"
+
+# budget rows that hold each allowance, by label and column
+SDRAM_ENABLE = ("Data output enable", "Setup")
+SPI_CLOCK = ("SCK flop to USRMCLK", "Budget (ns)")
+SPI_MISO = ("MISO pin to sample flop", "Budget (ns)")
+RECEIVE_SPREAD = ("Spread of Δ over the receive inputs", "Allowance")
+
+RECEIVE_PINS = ["eth_rx_ctl", "eth_rxd[0]", "eth_rxd[1]", "eth_rxd[2]", "eth_rxd[3]"]
+RECEIVE_CLOCK = "eth_rxc"
+SDRAM_DATA = re.compile(r"sdram_dq\[(\d+)\]")
+MISO = "flash_miso"
+
+NUMBER = r"(-?[0-9.]+(?:e[+-]?[0-9]+)?)"
+TRIPLE = rf"\({NUMBER}:{NUMBER}:{NUMBER}\)"
+INTERCONNECT = re.compile(rf"^\(INTERCONNECT (\S+) (\S+) {TRIPLE} {TRIPLE}\)$")
+IOPATH = re.compile(rf"^\(IOPATH (\S+) (\S+) {TRIPLE} {TRIPLE}\)$")
+SETUPHOLD = re.compile(rf"^\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) {TRIPLE} {TRIPLE}\)$")
+HEADER = re.compile(r"^\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER) [^()]*\)$")
+TIMESCALE = re.compile(r"^\(TIMESCALE (\d+(?:\.\d+)?) ?(ps|ns)\)$")
+CELLTYPE = re.compile(r'^\(CELLTYPE "([^"]+)"\)$')
+INSTANCE = re.compile(r"^\(INSTANCE ?(\S*)\)$")
+OPENERS = {"(DELAYFILE", "(CELL", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK"}
+LOGIC_DEPTH = 4
+
+
+class DelayError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
+
+
+def pin(text):
+    cell, _, port = unescape(text).rpartition("/")
+    return cell, port
+
+
+def span(found, first):
+    # both edges, fastest and slowest corner
+    values = [float(found[index]) for index in (first, first + 2, first + 3, first + 5)]
+    return min(values), max(values)
+
+
+class Sdf:
+    """Interconnects, cell arcs and setup checks of nextpnr-ecp5's SDF, delays as (min, max) in ns."""
+
+    def __init__(self, path):
+        path = Path(path)
+        if not path.is_file():
+            raise DelayError(f"SDF file {path} is missing")
+        self.path = path
+        self.cells = {}
+        self.driver = {}
+        self.sinks = defaultdict(list)
+        self.arcs = defaultdict(list)
+        self.setups = defaultdict(dict)
+        scale = None
+        kind = instance = None
+        with path.open() as lines:
+            for number, line in enumerate(lines, 1):
+                text = line.strip()
+                if text.startswith("(INTERCONNECT"):
+                    found = INTERCONNECT.match(text)
+                    if found and instance == "":
+                        low, high = span(found, 3)
+                        source, sink = pin(found[1]), pin(found[2])
+                        if sink in self.driver:
+                            raise DelayError(f"{path}:{number}: {'/'.join(sink)} has two drivers")
+                        self.driver[sink] = (source, low * scale, high * scale)
+                        self.sinks[source].append((sink, low * scale, high * scale))
+                        continue
+                elif text.startswith("(IOPATH"):
+                    found = IOPATH.match(text)
+                    if found and instance:
+                        low, high = span(found, 3)
+                        self.arcs[instance].append((found[1], found[2], low * scale, high * scale))
+                        continue
+                elif text.startswith("(SETUPHOLD"):
+                    found = SETUPHOLD.match(text)
+                    if found and instance:
+                        if found[3] != "posedge":
+                            raise DelayError(f"{path}:{number}: a falling-edge check is not handled: {text}")
+                        setup = float(found[7]) * scale
+                        self.setups[instance][found[2]] = max(setup, self.setups[instance].get(found[2], setup))
+                        continue
+                elif text in OPENERS or re.fullmatch(r"\)*", text) or HEADER.match(text):
+                    if text == "(CELL":
+                        if scale is None:
+                            raise DelayError(f"{path}:{number}: a cell comes before the TIMESCALE")
+                        kind = instance = None
+                    continue
+                elif TIMESCALE.match(text):
+                    found = TIMESCALE.match(text)
+                    scale = float(found[1]) * (0.001 if found[2] == "ps" else 1.0)
+                    continue
+                elif CELLTYPE.match(text):
+                    kind = CELLTYPE.match(text)[1]
+                    continue
+                elif INSTANCE.match(text) and kind:
+                    instance = unescape(INSTANCE.match(text)[1])
+                    if instance:
+                        self.cells[instance] = kind
+                    continue
+                raise DelayError(f"{path}:{number}: cannot parse SDF line: {text[:200]}")
+        if scale is None or not self.cells:
+            raise DelayError(f"SDF file {path} has no TIMESCALE or no cells")
+
+    def kind(self, cell):
+        if cell not in self.cells:
+            raise DelayError(f"cell {cell} is not in the SDF")
+        return self.cells[cell]
+
+    def wire(self, sink):
+        if sink not in self.driver:
+            raise DelayError(f"{'/'.join(sink)} has no interconnect in the SDF")
+        return self.driver[sink]
+
+    def arc(self, cell, source, target):
+        found = [(low, high) for start, end, low, high in self.arcs[cell] if (start, end) == (source, target)]
+        if len(found) != 1:
+            raise DelayError(f"cell {cell} ({self.kind(cell)}) has no arc {source} to {target} in the SDF")
+        return found[0]
+
+    def buffer(self, cell):
+        """The pin buffer of a top-level port as nextpnr-ecp5 names it."""
+        name = f"{cell}$tr_io"
+        if self.kind(name) != "TRELLIS_IO":
+            raise DelayError(f"cell {name} is a {self.cells[name]}, not a TRELLIS_IO")
+        return name
+
+
+class Netlist:
+    def __init__(self, path):
+        path = Path(path)
+        if not path.is_file():
+            raise DelayError(f"routed netlist {path} is missing")
+        try:
+            data = json.loads(path.read_text())
+        except json.JSONDecodeError as error:
+            raise DelayError(f"routed netlist {path} is not valid JSON: {error}")
+        modules = data.get("modules", {}) if isinstance(data, dict) else {}
+        if len(modules) != 1:
+            raise DelayError(f"routed netlist {path} must hold exactly one module")
+        module = next(iter(modules.values()))
+        self.cells = module.get("cells", {})
+        self.names = {}
+        for name, net in module.get("netnames", {}).items():
+            bits = net.get("bits", [])
+            for index, bit in enumerate(bits):
+                self.names.setdefault(bit, name if len(bits) == 1 else f"{name}[{index}]")
+
+    def cell(self, name, kind):
+        if name not in self.cells:
+            raise DelayError(f"cell {name} of the SDF is not in the routed netlist")
+        if self.cells[name].get("type") != kind:
+            raise DelayError(f"cell {name} is a {self.cells[name].get('type')} in the routed netlist, "
+                             f"a {kind} in the SDF")
+        return self.cells[name]
+
+    def clock(self, name, kind, port):
+        cell = self.cell(name, kind)
+        parameters = cell.get("parameters", {})
+        if any(re.fullmatch(r"CLK\w*MUX", key) and value == "INV" for key, value in parameters.items()):
+            raise DelayError(f"cell {name} is clocked on the falling edge, which is not handled")
+        bits = cell.get("connections", {}).get(port, [])
+        if len(bits) != 1 or bits[0] not in self.names:
+            raise DelayError(f"clock port {name}.{port} has no named net in the routed netlist")
+        return self.names[bits[0]].replace("$glbnet$", "")
+
+    def location(self, name):
+        return self.cells.get(name, {}).get("attributes", {}).get("LOC", "?")
+
+
+def clock_arrival(sdf, netlist, cell, port="CLK"):
+    """Delay from the output of the global buffer to a clock pin, and the clock's net name."""
+    (source, source_port), low, high = sdf.wire((cell, port))
+    if sdf.kind(source) != "DCCA" or source_port != "CLKO":
+        raise DelayError(f"clock of {cell} comes from {source}/{source_port}, not from a global buffer")
+    return (low, high), netlist.clock(cell, sdf.kind(cell), port)
+
+
+def launch(sdf, netlist, sink, depth=0):
+    """Latest arrival at a pin from the clock edge at a global buffer: (ns, clock, path)."""
+    (cell, port), _, high = sdf.wire(sink)
+    kind = sdf.kind(cell)
+    if kind == "TRELLIS_FF" and port == "Q":
+        (_, clock_high), clock = clock_arrival(sdf, netlist, cell)
+        return clock_high + sdf.arc(cell, "CLK", "Q")[1] + high, clock, [cell]
+    if kind == "TRELLIS_COMB" and depth < LOGIC_DEPTH:
+        inputs = [start for start, end, *_ in sdf.arcs[cell] if end == port]
+        if not inputs:
+            raise DelayError(f"cell {cell} has no arc to {port}")
+        latest = None
+        for start in inputs:
+            time, clock, path = launch(sdf, netlist, (cell, start), depth + 1)
+            time += sdf.arc(cell, start, port)[1] + high
+            if latest and clock != latest[1]:
+                raise DelayError(f"{'/'.join(sink)} is launched from two clocks, {latest[1]} and {clock}")
+            if latest is None or time > latest[0]:
+                latest = (time, clock, path + [cell])
+        return latest
+    raise DelayError(f"{'/'.join(sink)} is driven by {cell}/{port} ({kind}), which the check does not follow")
+
+
+def capture(sdf, netlist, source, depth=0):
+    """Register inputs reached from a pin, each with its latest arrival: [(ns, cell, port)]."""
+    ends = []
+    for (cell, port), _, high in sdf.sinks.get(source, []):
+        kind = sdf.kind(cell)
+        if kind == "TRELLIS_FF" and port != "CLK":
+            ends.append((high, cell, port))
+        elif kind == "TRELLIS_COMB" and depth < LOGIC_DEPTH:
+            for start, end, _, arc_high in sdf.arcs[cell]:
+                if start == port:
+                    ends += [(time + high + arc_high, sink, sink_port)
+                             for time, sink, sink_port in capture(sdf, netlist, (cell, end), depth + 1)]
+        else:
+            raise DelayError(f"{'/'.join(source)} reaches {cell}/{port} ({kind}), which the check does not follow")
+    return ends
+
+
+def sdram_enables(sdf, netlist):
+    """Each data pin's enable at the buffer's T input less its data at the buffer, from mem_clk."""
+    rows = []
+    for name in sdf.cells:
+        found = re.fullmatch(rf"({SDRAM_DATA.pattern})\$tr_io", name)
+        if not found:
+            continue
+        buffer = sdf.buffer(found.group(1))
+        netlist.cell(buffer, "TRELLIS_IO")
+        enable, clock, path = launch(sdf, netlist, (buffer, "T"))
+        (register, register_port), _, route = sdf.wire((buffer, "IOLDO"))
+        if register_port != "IOLDO":
+            raise DelayError(f"data of {buffer} come from {register}/{register_port}, not an output register")
+        (_, register_clock), data_clock = clock_arrival(sdf, netlist, register)
+        if data_clock != clock:
+            raise DelayError(f"{buffer}: enable on {clock}, data on {data_clock}")
+        # nextpnr gives the output register no clock to output arc, so the data count from its clock
+        data = register_clock + route
+        rows.append((enable - data, found.group(1), path[0], enable, data, clock))
+    listed = [name for name, cell in netlist.cells.items()
+              if cell.get("type") == "TRELLIS_IO" and re.fullmatch(rf"{SDRAM_DATA.pattern}\$tr_io", name)]
+    if not rows or len(rows) != len(listed):
+        raise DelayError(f"the SDF has {len(rows)} sdram_dq pin buffers, the routed netlist {len(listed)}")
+    return sorted(rows, key=lambda row: -row[0])
+
+
+def spi_clock(sdf, netlist):
+    flash_clock = [name for name, kind in sdf.cells.items() if kind == "USRMCLK"]
+    if len(flash_clock) != 1:
+        raise DelayError(f"the SDF has {len(flash_clock)} USRMCLK cells, not one")
+    time, clock, path = launch(sdf, netlist, (flash_clock[0], "PADDO"))
+    netlist.cell(flash_clock[0], "USRMCLK")
+    return time, path[0], flash_clock[0], clock
+
+
+def miso_sample(sdf, netlist):
+    buffer = sdf.buffer(MISO)
+    netlist.cell(buffer, "TRELLIS_IO")
+    ends = capture(sdf, netlist, (buffer, "O"))
+    if not ends:
+        raise DelayError(f"{buffer} reaches no register")
+    worst = None
+    for time, cell, port in ends:
+        (clock_low, _), clock = clock_arrival(sdf, netlist, cell)
+        if port not in sdf.setups[cell]:
+            raise DelayError(f"register input {cell}/{port} has no setup check in the SDF")
+        # a later clock at the register gives the data more time
+        delay = time + sdf.setups[cell][port] - clock_low
+        if worst is None or delay > worst[0]:
+            worst = (delay, cell, port, clock)
+    return worst, len(ends)
+
+
+def receive_skew(sdf, netlist=None):
+    # Δ of each input at both corners. nextpnr-ecp5 has no arc through the
+    # pin buffers or the DELAYF, so the clock is buffer to DCCA to I/O logic
+    # and the data buffer to PADDI plus INDD to DI.
+    clock_buffer = sdf.buffer(RECEIVE_CLOCK)
+    (global_buffer, global_port), pin_low, pin_high = single_sink(sdf, (clock_buffer, "O"))
+    if sdf.kind(global_buffer) != "DCCA" or global_port != "CLKI":
+        raise DelayError(f"{clock_buffer} drives {global_buffer}/{global_port}, not a global buffer")
+    buffer_low, buffer_high = sdf.arc(global_buffer, "CLKI", "CLKO")
+    logic = {}
+    for (cell, port), low, high in sdf.sinks.get((global_buffer, "CLKO"), []):
+        if sdf.kind(cell) in ("IOLOGIC", "SIOLOGIC") and port == "CLK":
+            logic[cell] = (low, high)
+    rows = []
+    for name in RECEIVE_PINS:
+        buffer = sdf.buffer(name)
+        cell = f"{buffer}$IOL"
+        if cell not in logic:
+            raise DelayError(f"{cell} is not clocked from {global_buffer}")
+        (source, source_port), paddi_low, paddi_high = sdf.wire((cell, "PADDI"))
+        if (source, source_port) != (buffer, "O"):
+            raise DelayError(f"{cell}/PADDI comes from {source}/{source_port}, not from {buffer}")
+        (source, source_port), indd_low, indd_high = sdf.wire((cell, "DI"))
+        if (source, source_port) != (cell, "INDD"):
+            raise DelayError(f"{cell}/DI comes from {source}/{source_port}, not through its DELAYF")
+        if netlist:
+            netlist.clock(cell, sdf.kind(cell), "CLK")
+        clock = (pin_low + buffer_low + logic[cell][0], pin_high + buffer_high + logic[cell][1])
+        data = (paddi_low + indd_low, paddi_high + indd_high)
+        rows.append((name, clock, data, (clock[0] - data[1], clock[1] - data[0])))
+        del logic[cell]
+    if logic:
+        raise DelayError(f"{global_buffer} also clocks the I/O logic {', '.join(sorted(logic))}")
+    return rows
+
+
+def single_sink(sdf, source):
+    sinks = sdf.sinks.get(source, [])
+    if len(sinks) != 1:
+        raise DelayError(f"{'/'.join(source)} has {len(sinks)} sinks in the SDF, not one")
+    return sinks[0]
+
+
+def allowance(path, row):
+    return budget.nanoseconds(budget.figure(path, *row))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="routed delays of the I/O paths that nextpnr-ecp5 does not time, "
+                                     "against the allowances of the pin and bank plan")
+    parser.add_argument("--sdf", required=True, help="nextpnr-ecp5 --sdf of the routed design")
+    parser.add_argument("--routed", required=True, help="routed netlist written by nextpnr --write")
+    parser.add_argument("--budget", default=str(BUDGET), help="document holding the allowances")
+    args = parser.parse_args()
+
+    try:
+        limits = {row: allowance(args.budget, row) for row in (SDRAM_ENABLE, SPI_CLOCK, SPI_MISO, RECEIVE_SPREAD)}
+        sdf = Sdf(args.sdf)
+        netlist = Netlist(args.routed)
+        enables = sdram_enables(sdf, netlist)
+        clock_time, clock_register, flash_clock, flash_domain = spi_clock(sdf, netlist)
+        (miso_time, miso_register, miso_port, miso_domain), miso_ends = miso_sample(sdf, netlist)
+        receive = receive_skew(sdf, netlist)
+    except (DelayError, budget.BudgetError) as error:
+        print(f"io_delays: {error}", file=sys.stderr)
+        sys.exit(1)
+
+    low = min(row[3][0] for row in receive)
+    high = max(row[3][1] for row in receive)
+    worst_enable = enables[0]
+    checks = [
+        (f"SDRAM output enable after data, {len(enables)} pins, {worst_enable[5]}",
+         f"{worst_enable[2]} to {worst_enable[1]} T", worst_enable[0], limits[SDRAM_ENABLE]),
+        (f"SPI clock, {flash_domain}", f"{clock_register} to {flash_clock}", clock_time, limits[SPI_CLOCK]),
+        (f"MISO sample, {miso_domain}", f"{MISO} to {miso_register}/{miso_port}", miso_time, limits[SPI_MISO]),
+        ("RGMII receive, spread of Δ", f"{len(receive)} inputs against {RECEIVE_CLOCK}", high - low,
+         limits[RECEIVE_SPREAD]),
+    ]
+
+    print(f"# I/O delays of {args.sdf}")
+    print()
+    print("| check | worst path | routed (ns) | allowance (ns) | result |")
+    print("| --- | --- | ---: | ---: | --- |")
+    failed = []
+    for check, path, delay, limit in checks:
+        result = "pass" if delay <= limit else "FAIL"
+        if result == "FAIL":
+            failed.append(f"{check}: {delay:.3f} ns over {limit:.3f} ns")
+        print(f"| {check} | {path} | {delay:.3f} | {limit:.3f} | {result} |")
+    print()
+    print(f"SDRAM enables: latest {worst_enable[3]:.3f} ns at T against {worst_enable[4]:.3f} ns of data "
+          f"({worst_enable[1]}, {netlist.location(worst_enable[1] + '$tr_io')}), earliest difference "
+          f"{enables[-1][0]:.3f} ns ({enables[-1][1]})")
+    print(f"MISO reaches {miso_ends} register input(s)")
+    print()
+    print("| receive input | clock (ns) | data at tap 0 (ns) | Δ (ns) |")
+    print("| --- | ---: | ---: | ---: |")
+    for name, clock, data, delta in receive:
+        print(f"| {name} | {clock[0]:.3f} to {clock[1]:.3f} | {data[0]:.3f} to {data[1]:.3f} | "
+              f"{delta[0]:.3f} to {delta[1]:.3f} |")
+    print()
+    for problem in failed:
+        print(f"io_delays: {problem}", file=sys.stderr)
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

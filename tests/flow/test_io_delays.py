@@ -1,0 +1,440 @@
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+IO_DELAYS = ROOT / "flow" / "io_delays.py"
+RX_SETTING = ROOT / "flow" / "rx_setting.py"
+BUDGET = ROOT / "doc" / "pins.rst"
+PACKAGE = ROOT / "rtl" / "rx_default_pkg.sv"
+
+sys.path.insert(0, str(ROOT / "flow"))
+import budget  # noqa: E402
+import rx_setting  # noqa: E402
+
+RECEIVE = ["eth_rx_ctl", "eth_rxd[0]", "eth_rxd[1]", "eth_rxd[2]", "eth_rxd[3]"]
+
+
+def escape(name):
+    return re.sub(r"([$\\\[\]:])", r"\\\1", name)
+
+
+def delay(ns):
+    ps = round(ns * 1000)
+    return f"({ps}:{ps}:{ps}) ({ps}:{ps}:{ps})"
+
+
+class Design:
+    """The I/O paths of pucch_top as nextpnr-ecp5 writes them to SDF, with the routed netlist."""
+
+    def __init__(self):
+        self.cells = {}
+        self.wires = {}
+        self.netnames = {}
+        self.bit = 10
+
+        self.buffer("clock_reset.mem_clock_buffer", "mem_clk")
+        self.buffer("clock_reset.dp_clock_buffer", "dp_clk")
+        self.buffer("eth_rx_clock_buffer", "eth_rx_clock")
+
+        # SDRAM data pins: enable flop, inverter and T against the output register
+        for index, route in ((0, 1.0), (1, 2.0)):
+            pin = f"sdram_dq[{index}]$tr_io"
+            flop = f"data_pin[{index}].drive_TRELLIS_FF_Q"
+            self.cell(pin, "TRELLIS_IO")
+            self.cell(f"{pin}$IOL", "SIOLOGIC", arcs=[("CLK", "RXDATA0", 0.5)], clock="mem_clk")
+            self.cell(f"{pin}$invert_T", "TRELLIS_COMB", arcs=[("A", "F", 0.2)])
+            self.cell(flop, "TRELLIS_FF", arcs=[("CLK", "Q", 0.4)], setups=[("M", 0.0)], clock="mem_clk")
+            self.wire("clock_reset.mem_clock_buffer", "CLKO", flop, "CLK", 0.0)
+            self.wire("clock_reset.mem_clock_buffer", "CLKO", f"{pin}$IOL", "CLK", 0.0)
+            self.wire(flop, "Q", f"{pin}$invert_T", "A", 0.5)
+            self.wire(f"{pin}$invert_T", "F", pin, "T", route)
+            self.wire(f"{pin}$IOL", "IOLDO", pin, "IOLDO", 0.1)
+
+        # SPI clock through USRMCLK and the MISO sample
+        self.cell("flash.u_mclk", "USRMCLK")
+        self.cell("flash.u_spi.spi_clock_TRELLIS_FF_Q", "TRELLIS_FF", arcs=[("CLK", "Q", 0.4)], clock="dp_clk")
+        self.wire("clock_reset.dp_clock_buffer", "CLKO", "flash.u_spi.spi_clock_TRELLIS_FF_Q", "CLK", 0.0)
+        self.wire("flash.u_spi.spi_clock_TRELLIS_FF_Q", "Q", "flash.u_mclk", "PADDO", 2.6)
+        self.cell("flash_miso$tr_io", "TRELLIS_IO")
+        self.cell("flash.u_spi.miso_q_TRELLIS_FF_Q", "TRELLIS_FF", arcs=[("CLK", "Q", 0.4)], setups=[("M", 0.1)],
+                  clock="dp_clk")
+        self.wire("clock_reset.dp_clock_buffer", "CLKO", "flash.u_spi.miso_q_TRELLIS_FF_Q", "CLK", 0.0)
+        self.wire("flash_miso$tr_io", "O", "flash.u_spi.miso_q_TRELLIS_FF_Q", "M", 2.4)
+
+        # RGMII receive: eth_rxc through its DCCA, every input through its DELAYF
+        self.cell("eth_rxc$tr_io", "TRELLIS_IO")
+        self.wire("eth_rxc$tr_io", "O", "eth_rx_clock_buffer", "CLKI", 0.25)
+        for name in RECEIVE:
+            pin = f"{name}$tr_io"
+            self.cell(pin, "TRELLIS_IO")
+            self.cell(f"{pin}$IOL", "SIOLOGIC", arcs=[("CLK", "RXDATA0", 0.5), ("CLK", "INDD", 0.5)],
+                      setups=[("DI", 0.1)], clock="eth_rx_clock")
+            self.wire("eth_rx_clock_buffer", "CLKO", f"{pin}$IOL", "CLK", 0.0)
+            self.wire(pin, "O", f"{pin}$IOL", "PADDI", 0.05)
+            self.wire(f"{pin}$IOL", "INDD", f"{pin}$IOL", "DI", 0.1)
+
+    def buffer(self, name, net):
+        self.bit += 1
+        self.netnames[net] = {"bits": [self.bit], "hide_name": 0, "attributes": {}}
+        self.cell(name, "DCCA", arcs=[("CLKI", "CLKO", 0.0)], clock_out=net)
+
+    def cell(self, name, kind, arcs=(), setups=(), clock=None, clock_out=None):
+        self.cells[name] = {"type": kind, "arcs": list(arcs), "setups": list(setups), "clock": clock,
+                            "clock_out": clock_out}
+
+    def wire(self, driver, port, sink, sink_port, ns):
+        self.wires[(sink, sink_port)] = (driver, port, ns)
+
+    def sdf(self):
+        lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', '  (DESIGN "top")', '  (VENDOR "nextpnr")',
+                 '  (PROGRAM "nextpnr")', "  (DIVIDER /)", "  (TIMESCALE 1ps)",
+                 "  (CELL", '    (CELLTYPE "top")', "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
+        for (sink, sink_port), (driver, port, ns) in self.wires.items():
+            lines.append(f"        (INTERCONNECT {escape(driver + '/' + port)} {escape(sink + '/' + sink_port)} "
+                         f"{delay(ns)})")
+        lines += ["      )", "    )", "  )"]
+        for name, cell in self.cells.items():
+            lines += ["  (CELL", f'    (CELLTYPE "{cell["type"]}")', f"    (INSTANCE {escape(name)})"]
+            if cell["arcs"]:
+                lines += ["    (DELAY", "      (ABSOLUTE"]
+                lines += [f"        (IOPATH {source} {target} {delay(ns)})" for source, target, ns in cell["arcs"]]
+                lines += ["      )", "    )"]
+            if cell["setups"]:
+                lines.append("    (TIMINGCHECK")
+                for port, setup in cell["setups"]:
+                    ps = round(setup * 1000)
+                    for edge in ("posedge", "negedge"):
+                        lines.append(f"      (SETUPHOLD ({edge} {port}) (posedge CLK) ({ps}:{ps}:{ps}) (0:0:0))")
+                lines.append("    )")
+            lines.append("    )")
+        lines.append(")")
+        return "\n".join(lines) + "\n"
+
+    def netlist(self):
+        cells = {}
+        for name, cell in self.cells.items():
+            connections = {}
+            if cell["clock"]:
+                connections["CLK"] = self.netnames[cell["clock"]]["bits"]
+            if cell["clock_out"]:
+                connections["CLKO"] = self.netnames[cell["clock_out"]]["bits"]
+            attributes = {"LOC": "A5"} if cell["type"] == "TRELLIS_IO" else {}
+            cells[name] = {"type": cell["type"], "parameters": {"CLKMUX": "CLK"}, "attributes": attributes,
+                           "port_directions": {port: "input" for port in connections}, "connections": connections}
+        return {"creator": "test", "modules": {"top": {"ports": {}, "cells": cells, "netnames": self.netnames}}}
+
+    def write(self, directory):
+        (directory / "routed.sdf").write_text(self.sdf())
+        (directory / "routed.json").write_text(json.dumps(self.netlist()))
+        return directory
+
+
+def doctored_budget(directory, old, new):
+    text = BUDGET.read_text()
+    assert text.count(old) == 1, old
+    path = directory / "pins.rst"
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def io_delays(directory, budget_path=BUDGET, sdf=None):
+    result = subprocess.run(
+        [sys.executable, str(IO_DELAYS), "--sdf", str(sdf or directory / "routed.sdf"),
+         "--routed", str(directory / "routed.json"), "--budget", str(budget_path)],
+        capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def rows(output):
+    table = {}
+    for line in output.splitlines():
+        cells = [cell.strip() for cell in line.strip().strip("|").split("|")]
+        if len(cells) == 5 and cells[4] in ("pass", "FAIL"):
+            table[cells[0].split(",")[0]] = cells[1:]
+    return table
+
+
+def test_budget_rows_are_read_from_the_pin_plan():
+    # each allowance stands once in the budget, and the checks read it there
+    assert budget.nanoseconds(budget.figure(BUDGET, "Data output enable", "Setup")) == 3.5
+    assert budget.nanoseconds(budget.figure(BUDGET, "SCK flop to USRMCLK", "Budget (ns)")) == 20
+    assert budget.nanoseconds(budget.figure(BUDGET, "MISO pin to sample flop", "Budget (ns)")) == 10
+    assert budget.nanoseconds(budget.figure(BUDGET, "Spread of Δ over the receive inputs", "Allowance")) == 0.5
+    assert budget.nanoseconds(budget.figure(BUDGET, "Margin of the reset setting", "Allowance")) == 0.3
+    assert budget.nanoseconds(budget.figure(BUDGET, "DELAYF step", "Value")) == 0.025
+    assert budget.window(budget.figure(BUDGET, "[1] = 0, RXC delayed", "d − Δ allowed")) == (-0.6, 0.6)
+    assert budget.window(budget.figure(BUDGET, "[1] = 1, edge-aligned", "d − Δ allowed")) == (1.1, 2.5)
+
+
+def test_read_loop_of_the_flash_adds_up():
+    rows = {row[0]: row[1] for section, header, table in budget.read_tables(BUDGET)
+            if header == ["Part of the read loop", "Budget (ns)"] for row in table}
+    total = rows.pop("Total")
+    assert abs(sum(float(value) for value in rows.values()) - float(total)) < 1e-9
+
+
+def test_routed_delays_within_their_allowances(tmp_path):
+    code, output = io_delays(Design().write(tmp_path))
+    assert code == 0, output
+    table = rows(output)
+    # enable 0.0 + 0.4 + 0.5 + 0.2 + 2.0 against data 0.0 + 0.1
+    assert table["SDRAM output enable after data"] == ["data_pin[1].drive_TRELLIS_FF_Q to sdram_dq[1] T",
+                                                       "3.000", "3.500", "pass"]
+    assert table["SPI clock"][1:] == ["3.000", "20.000", "pass"]
+    assert table["MISO sample"][1:] == ["2.500", "10.000", "pass"]
+    assert table["RGMII receive"][1:] == ["0.000", "0.500", "pass"]
+    assert "| eth_rxd[3] | 0.250 to 0.250 | 0.150 to 0.150 | 0.100 to 0.100 |" in output
+    assert "32 pins" not in output and "2 pins" in output
+
+
+def test_late_output_enable_fails(tmp_path):
+    design = Design()
+    design.wire("sdram_dq[0]$tr_io$invert_T", "F", "sdram_dq[0]$tr_io", "T", 2.6)
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 1
+    assert rows(output)["SDRAM output enable after data"][1:] == ["3.600", "3.500", "FAIL"]
+    assert "io_delays: SDRAM output enable after data, 2 pins, mem_clk: 3.600 ns over 3.500 ns" in output
+
+
+def test_lowered_allowances_fail(tmp_path):
+    directory = Design().write(tmp_path)
+    cases = [
+        ("SCK flop to USRMCLK                        20", "SCK flop to USRMCLK                        2.9",
+         "SPI clock"),
+        ("MISO pin to sample flop                    10", "MISO pin to sample flop                    2.4",
+         "MISO sample"),
+        ("Data output enable    pin driven by 8.0                   3.5",
+         "Data output enable    pin driven by 8.0                   2.9", "SDRAM output enable after data"),
+    ]
+    for old, new, check in cases:
+        code, output = io_delays(directory, doctored_budget(tmp_path, old, new))
+        assert code == 1, check
+        assert rows(output)[check][3] == "FAIL", output
+        assert sum(row[3] == "FAIL" for row in rows(output).values()) == 1
+
+
+def test_slow_miso_route_fails(tmp_path):
+    design = Design()
+    design.wire("flash_miso$tr_io", "O", "flash.u_spi.miso_q_TRELLIS_FF_Q", "M", 10.0)
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 1
+    assert rows(output)["MISO sample"][1:] == ["10.100", "10.000", "FAIL"]
+
+
+def test_spread_of_receive_inputs_fails(tmp_path):
+    design = Design()
+    design.wire("eth_rxd[2]$tr_io", "O", "eth_rxd[2]$tr_io$IOL", "PADDI", 0.65)
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 1
+    assert rows(output)["RGMII receive"][1:] == ["0.600", "0.500", "FAIL"]
+
+
+def test_missing_budget_row_fails(tmp_path):
+    directory = Design().write(tmp_path)
+    path = doctored_budget(tmp_path, "Spread of Δ over the receive inputs", "Spread over the inputs")
+    code, output = io_delays(directory, path)
+    assert code == 1
+    assert "pins.rst has no table row 'Spread of Δ over the receive inputs'" in output
+
+
+def test_missing_pin_fails(tmp_path):
+    design = Design()
+    del design.cells["flash_miso$tr_io"]
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 1
+    assert "cell flash_miso$tr_io is not in the SDF" in output
+
+
+def test_data_pin_missing_from_the_sdf_fails(tmp_path):
+    design = Design()
+    directory = design.write(tmp_path)
+    del design.cells["sdram_dq[1]$tr_io"]
+    (directory / "routed.sdf").write_text(design.sdf())
+    code, output = io_delays(directory)
+    assert code == 1
+    assert "the SDF has 1 sdram_dq pin buffers, the routed netlist 2" in output
+
+
+def test_enable_through_an_unknown_cell_fails(tmp_path):
+    design = Design()
+    design.cell("sdram_dq[1]$tr_io$invert_T", "DP16KD", arcs=[("A", "F", 0.2)])
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 1
+    assert "is driven by sdram_dq[1]$tr_io$invert_T/F (DP16KD), which the check does not follow" in output
+
+
+def test_receive_input_without_its_delay_fails(tmp_path):
+    design = Design()
+    design.wire("eth_rxd[1]$tr_io$IOL", "PADDI", "eth_rxd[1]$tr_io$IOL", "DI", 0.0)
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 1
+    assert "eth_rxd[1]$tr_io$IOL/DI comes from eth_rxd[1]$tr_io$IOL/PADDI, not through its DELAYF" in output
+
+
+def test_unparsable_sdf_line_fails(tmp_path):
+    directory = Design().write(tmp_path)
+    sdf = directory / "routed.sdf"
+    lines = sdf.read_text().splitlines()
+    lines.insert(12, "        (INTERCONNECT a/Q b/M (1000:1000) (1000:1000))")
+    sdf.write_text("\n".join(lines) + "\n")
+    code, output = io_delays(directory)
+    assert code == 1
+    assert "routed.sdf:13: cannot parse SDF line" in output
+
+
+def test_missing_inputs_fail(tmp_path):
+    directory = Design().write(tmp_path)
+    code, output = io_delays(directory, sdf=tmp_path / "none.sdf")
+    assert code == 1 and "none.sdf is missing" in output
+    (directory / "routed.json").unlink()
+    code, output = io_delays(directory)
+    assert code == 1 and "routed.json is missing" in output
+    code, output = io_delays(Design().write(tmp_path), tmp_path / "none.rst")
+    assert code == 1 and "none.rst is missing" in output
+
+
+def rx_setting_run(directory, *arguments, budget_path=BUDGET):
+    result = subprocess.run(
+        [sys.executable, str(RX_SETTING), "--sdf", str(directory / "routed.sdf"), "--budget", str(budget_path),
+         *arguments], capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_write_takes_the_middle_of_setting_0(tmp_path):
+    directory = Design().write(tmp_path)
+    written = tmp_path / "rx_default_pkg.sv"
+    code, output = rx_setting_run(directory, "--write", str(written))
+    assert code == 0, output
+    assert "Δ 0.100 to 0.100 ns over 5 receive inputs" in output
+    assert written.read_text() == (
+        "// written by flow/rx_setting.py from the SDF of a routed run\n"
+        "package rx_default_pkg;\n"
+        "  localparam bit RX_DEFAULT_FPGA_DELAY = 1'b0;\n"
+        "  localparam int RX_DEFAULT_TAPS = 4;\n"
+        "endpackage\n")
+    code, output = rx_setting_run(directory, "--check", str(written))
+    assert code == 0, output
+    assert "committed setting 0 at 4 taps" in output and "margin 0.600 ns" in output
+
+
+def test_nearest_tap_is_written(tmp_path):
+    design = Design()
+    design.wire("eth_rxc$tr_io", "O", "eth_rx_clock_buffer", "CLKI", 0.263)
+    written = tmp_path / "rx_default_pkg.sv"
+    code, output = rx_setting_run(design.write(tmp_path), "--write", str(written))
+    assert code == 0, output
+    assert rx_setting.read_package(written) == (0, 5)
+
+
+def test_half_a_tap_rounds_up_and_ends_clamp():
+    window = {0: (-0.6, 0.6), 1: (1.1, 2.5)}
+    assert rx_setting.reset_taps(window, 0.025, (0.1125, 0.1125)) == 5
+    assert rx_setting.reset_taps(window, 0.025, (0.1, 0.1249)) == 4
+    assert rx_setting.reset_taps(window, 0.025, (-0.2, -0.1)) == 0
+    assert rx_setting.reset_taps(window, 0.025, (3.5, 3.6)) == 127
+
+
+def test_moved_delta_fails_the_committed_setting(tmp_path):
+    written = tmp_path / "rx_default_pkg.sv"
+    code, output = rx_setting_run(Design().write(tmp_path), "--write", str(written))
+    assert code == 0, output
+    design = Design()
+    design.wire("eth_rxc$tr_io", "O", "eth_rx_clock_buffer", "CLKI", 0.6)
+    code, output = rx_setting_run(design.write(tmp_path), "--check", str(written))
+    assert code == 1
+    assert "committed setting 0 at 4 taps" in output and "margin 0.250 ns" in output
+    assert "less than 0.300 ns" in output
+
+
+def test_committed_setting_1_is_judged_in_its_own_window(tmp_path):
+    committed = tmp_path / "rx_default_pkg.sv"
+    committed.write_text(rx_setting.TEXT.format(fpga_delay=1, taps=72))
+    code, output = rx_setting_run(Design().write(tmp_path), "--check", str(committed))
+    # 1.8 - 0.1 = 1.7 ns in the window 1.1 to 2.5 ns
+    assert code == 0, output
+    assert "margin 0.600 ns" in output
+    committed.write_text(rx_setting.TEXT.format(fpga_delay=1, taps=56))
+    code, output = rx_setting_run(Design().write(tmp_path), "--check", str(committed))
+    assert code == 1
+    assert "margin 0.200 ns" in output
+
+
+def test_raised_margin_fails(tmp_path):
+    written = tmp_path / "rx_default_pkg.sv"
+    directory = Design().write(tmp_path)
+    code, output = rx_setting_run(directory, "--write", str(written))
+    assert code == 0, output
+    path = doctored_budget(tmp_path, "Margin of the reset setting                 0.3 ns at least",
+                           "Margin of the reset setting                 0.7 ns at least")
+    code, output = rx_setting_run(directory, "--check", str(written), budget_path=path)
+    assert code == 1
+    assert "keeps 0.600 ns" in output and "less than 0.700 ns" in output
+
+
+def test_write_refuses_a_delta_that_setting_0_cannot_serve(tmp_path):
+    design = Design()
+    for name in RECEIVE:
+        design.wire(f"{name}$tr_io", "O", f"{name}$tr_io$IOL", "PADDI", 0.6)
+    written = tmp_path / "rx_default_pkg.sv"
+    code, output = rx_setting_run(design.write(tmp_path), "--write", str(written))
+    assert code == 1
+    assert "no tap of setting 0 keeps 0.300 ns" in output
+    assert not written.exists()
+
+
+def test_malformed_committed_file_fails(tmp_path):
+    committed = tmp_path / "rx_default_pkg.sv"
+    committed.write_text(rx_setting.TEXT.format(fpga_delay=0, taps=4).replace("= 4;", "= 4 + 0;"))
+    code, output = rx_setting_run(Design().write(tmp_path), "--check", str(committed))
+    assert code == 1
+    assert "is not in the form that flow/rx_setting.py writes" in output
+    code, output = rx_setting_run(Design().write(tmp_path), "--check", str(tmp_path / "none.sv"))
+    assert code == 1 and "none.sv is missing" in output
+
+
+def test_committed_file_is_in_the_written_form():
+    fpga_delay, taps = rx_setting.read_package(PACKAGE)
+    assert fpga_delay in (0, 1) and 0 <= taps <= 127
+
+
+def make_dry_run(*arguments):
+    if shutil.which("make") is None:
+        pytest.fail("make is not on the path")
+    result = subprocess.run(["make", "--no-print-directory", "-n", "-B", *arguments], cwd=ROOT,
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stderr
+    return [" ".join(line.split()) for line in result.stdout.replace("\\\n", " ").splitlines()]
+
+
+def find(lines, text):
+    found = [index for index, line in enumerate(lines) if text in line]
+    assert len(found) == 1, (text, lines)
+    return found[0]
+
+
+def test_routed_run_writes_the_sdf_and_runs_both_checks_after_the_report():
+    lines = make_dry_run("pnr-netlist", "SEED=3")
+    folder = "build/top/pnr-enforce-3"
+    report = find(lines, "flow/report.py")
+    sdf = find(lines, f"--sdf {folder}/routed.sdf --log {folder}/sdf.log")
+    assert f"--stamp {folder}/sdf.stamp --in {folder}/routed.json" in lines[sdf]
+    assert f"--out {folder}/routed.sdf" in lines[sdf]
+    delays = find(lines, "flow/io_delays.py")
+    setting = find(lines, "flow/rx_setting.py")
+    assert report < sdf < delays and sdf < setting
+    assert f"--sdf {folder}/routed.sdf --routed {folder}/routed.json" in lines[delays]
+    assert lines[delays].startswith("set -o pipefail;")
+    assert "--check rtl/rx_default_pkg.sv" in lines[setting] and lines[setting].startswith("set -o pipefail;")
+
+
+def test_paths_reuses_the_sdf_without_the_io_checks():
+    lines = make_dry_run("paths", "SEED=3")
+    assert not any("flow/io_delays.py" in line or "flow/rx_setting.py" in line for line in lines)
+    assert sum("nextpnr-ecp5" in line and "--sdf" in line for line in lines) == 1
+    assert "--sdf build/top/pnr-enforce-3/routed.sdf" in lines[find(lines, "flow/paths.py")]

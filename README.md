@@ -13,7 +13,7 @@ and SR, reports SINR and sends one 8-byte record per user over RGMII.
 |---|---|
 | `doc/specification.rst` | formats, fixed point, rules, sizes and budgets |
 | `doc/interface.rst` | registers, packets, outcomes where requests meet, unit buses |
-| `doc/pins.rst` | pin and bank plan, clock sources and constraints, PLL settings, crossing blocks and checks |
+| `doc/pins.rst` | pin and bank plan, clock sources and constraints, PLL settings, crossing blocks and checks, timing budgets of the external interfaces |
 | `doc/clocks.rst` | clock and reset plan: globals, the logic on each clock, domain resets, outputs during resets |
 | `doc/floorplan.rst` | fixed block RAM and multiplier sites, unit boxes, utilization by region, the two-run route |
 | `doc/verification.rst` | test cases, file formats, model bounds, statistics method |
@@ -47,9 +47,9 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 27 by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist, fails when a clock is not on a global network, and writes the placement picture and the utilization by region (`flow/utilization.py`) into the run folder |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, 27 by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist, fails when a clock is not on a global network, writes the SDF of the routed netlist and runs the I/O delay checks on it (`flow/io_delays.py`, and `flow/rx_setting.py --check` of the committed receive setting), and writes the placement picture and the utilization by region (`flow/utilization.py`) into the run folder |
 | `make seeds` | place and route on the committed seed and three others side by side (`SEEDS`, 27, 9, 1 and 2) |
-| `make paths` | the worst 600 endpoints of every clock of a routed seed, from nextpnr's SDF, grouped by launch and capture unit |
+| `make paths` | the worst 600 endpoints of every clock of a routed seed, from the SDF of the routed run, grouped by launch and capture unit; it stops before the I/O delay checks |
 | `make full` | the full-size top-level cases in Verilator |
 | `make capture-full` | 623 slots of two antennas at the full rate into the full-size SDRAM model |
 | `make flash-image` | the golden image of the release run of `make pnr` and the upgrade image (`IMAGE_ROLE` 1, on `UPGRADE_SEED`, `make flash-upgrade`), each with timing enforced, packed with their boot addresses into one flash file |
@@ -134,6 +134,7 @@ records named in each row; the RTL has changed since, the model has not.
 | Full device routed | every seed started of the present RTL routes in the release flow of `604d86b` (seeds 1 to 12, 27 and 32, 67 to 131 router2 iterations, `runs/pnr-full-2026-12-22-spread.md`), against fourteen of thirty-four on the RTL of `d6e2f0b`; with the routes of `TIMING=record` before `604d86b`, nine of twelve, and two of eight for the RTL and flow before `5875112` (`a28221c`, `464aa3f`) | `runs/pnr-full-2026-12-22-enforced.md`, `runs/pnr-full-2026-12-22-present-cost.md` |
 | Every clock on a global network | the eight logic clocks on globals 0 to 7 on every seed; `ref_clk` feeds only the PLLs since the flash port moved to `dp_clk` | `make pnr` (`flow/report.py --global`) |
 | Crossing check on routed delays | 96 passed, 0 failed on seeds 27 and 9 of the present RTL in their release runs and on seeds 1 and 2 run by hand on their routed netlists, on each seed that routed and packed with `TIMING=record` on `d6e2f0b` and on `5875112`, `mem_clk` included, and on every routed seed of the earlier rounds | `make pnr` (`flow/cdc_check.py`) |
+| I/O delay checks on routed delays | on the release runs of seeds 27, 9, 1 and 2 of `8beb22b`: SCK flop to USRMCLK 2.94 to 3.41 ns (20 ns allowed), MISO pin to sample flop 2.37 to 2.79 ns (10 ns allowed), spread of the RGMII receive Δ 0 (0.5 ns allowed), committed receive setting 0.600 ns of margin (0.3 ns required); the SDRAM output enable check fails (see Open) | `runs/io-delays-2026-12-23.md` (`flow/io_delays.py`, `flow/rx_setting.py`) |
 | Units out of context at a third above their clock | engine and bank 121.6 MHz or better, alignment buffer 142.0 to 143.1, sequencer 115.8 to 125.8, register file 168.2 to 183.7, detector 106.6 to 117.2 (115.8 on the default seed for `8beb22b`), link receiver 178.7 to 181.9 (165 needed), host port 177.43 on `eth_clk` (165 needed), capture 157.60 on `mem_clk` on its default seed (133 needed), flash port 111.2 to 113.7 on `dp_clk` (100 needed), PHY management 167.1 to 178.2 | `runs/ooc-*.md`; the sequencer, register file, detector and flash port figures are those of `d6e2f0b` (`runs/pnr-full-2026-12-22-enforced.md`), the detector's of `8beb22b` from `make -C tb/unit/detector ooc`, the buffer and PHY management figures are from `runs/pnr-full-2026-12-21-pipelined.md`, the receiver and host port figures are those of the present RTL (`runs/pnr-full-2026-12-21-depth.md`), the capture figure is from `runs/pnr-full-2026-12-22-present-cost.md` |
 
 ### Open
@@ -144,6 +145,8 @@ records named in each row; the RTL has changed since, the model has not.
 | Size | 58,479 LUT equivalents (39,967 LUT4, 8,785 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 29% over the estimate of 45,500 LUTs, and 54,979 flip-flops at commit `8beb22b` (58,272 and 54,861 at `d6e2f0b`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
 | Boot record rules of the flash document | The boot record model fails on two rules as written: OPEN UPDATE's erase order lets the golden image start a failed upgrade again after a power loss between its erases, and a power loss in a log erase leaves marks that keep a proved upgrade in the golden image or make a failed start read as proved (design review M-3, M-4, open). With the proposed changes the model finds no error (33,880 states) and 13 of 13 planted faults, the two rules as written among them (`runs/murphi-2026-12-23.md`). The RTL is not checked against either |
+| SDRAM output enable | Over its allowance of 3.5 ns beyond the data path on every seed measured: `sdram_dq[9]` at 5.660, 5.347, 5.257 and 4.641 ns on seeds 27, 9, 1 and 2, because its enable flop and inverter are placed at column 80 or 81 against the pin at column 15 (`sdram_dq[4]` and `[5]` are over by up to 0.25 ns on seeds 27, 1 and 2). `make pnr-netlist` therefore fails its I/O delay check on each of these seeds. Not fixed (`runs/io-delays-2026-12-23.md`) |
+| Receive setting reset value | `rtl/rx_default_pkg.sv` (setting 0, 4 taps, from Δ = 0.100 ns of seed 27) is written and checked but not yet imported by the RTL or listed in `rtl/files.f`. nextpnr-ecp5's SDF has no delay for the global network, so Δ leaves out the real clock network delay |
 
 Every clock of the seeds of the present RTL (`8beb22b`) in the release
 flow of `604d86b` (`make pnr-netlist SEED=n`), in MHz, with a missed clock
@@ -257,13 +260,15 @@ figures of the RTL of `d6e2f0b` (thirty-four seeds) are in
   delay taps cuts the host off and needs a reconfiguration. A bad
   `PHY_CONTROL` receive setting locks the host out until reconfiguration,
   because the setting survives a `dp_clk` reset.
-- TXC now leaves edge-aligned with the data, so the PHY must add its 2 ns
-  transmit delay; this is an assumption on the PHY, like the receive delay.
+- TXC now leaves edge-aligned with the data, so the PHY must add a transmit
+  delay of 1.6 to 2.2 ns (RGMII budget of the pin and bank plan); this is an
+  assumption on the PHY, like the receive delay.
   The SDRAM clock comes from an inverted `mem_clk` output register, so its
   phase can no longer be moved in steps.
 - The SDRAM data output enables are fabric flip-flops (nextpnr-ecp5 packs a
-  flop into the tristate register only for an instantiated `BB`), and their
-  3.5 ns allowance in the budget is not timed by nextpnr. The read latency
+  flop into the tristate register only for an instantiated `BB`). nextpnr
+  does not time them, and `flow/io_delays.py` finds `sdram_dq[9]` over its
+  allowance on every seed measured (see Open). The read latency
   (`CAPTURE_DELAY` of 4) rests on the IDDRX1F model of `sim/ecp5`.
 - The capture's refresh timer starts when the memory becomes ready, so with
   the interval at 680 cycles the longest gap is 7.07 µs against the
