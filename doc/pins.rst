@@ -313,10 +313,11 @@ Command, address, mask and write data leave through an ODDRX1F on
 ``mem_clk`` with both data inputs tied together, and read data enter through
 an IDDRX1F on ``mem_clk``, of which only the rising-edge output is used. They
 therefore leave and arrive with the same delay as the clock pin, which is an
-ODDRX1F too. The output enable of each data pin is a fabric flip-flop:
-nextpnr-ecp5 packs a flip-flop into the tristate register only when it drives
-the T input of an instantiated ``BB`` directly, and the inferred tristate
-puts an inverter between them.
+ODDRX1F too. The output enable of each data pin is the tristate register of
+the pin's I/O logic: a flip-flop with ``syn_useioff`` that drives the T
+input of an instantiated ``BB`` directly, which nextpnr-ecp5 packs there. An
+inferred tristate put an inverter between them, and the flip-flop then stayed
+in the fabric up to 65 columns from its pin.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -390,8 +391,9 @@ Data output enable    pin driven by 8.0                   3.5
 
 The output enable of a data pin must have the pin driven tIS before the edge
 at 9.5 ns that samples the first write beat. Its setup in the table is what
-its fabric flip-flop, inverter and routes may take beyond the 4.5 ns of the
-data path, and it is the allowance of the enable in the I/O delay checks.
+the enable may take beyond the 4.5 ns of the data path, and it is the
+allowance of the enable in the I/O delay checks. In the tristate register
+the enable leaves with the data.
 nextpnr does not time this path, and the top-level testbench delays the
 enable by the whole allowance.
 
@@ -763,10 +765,11 @@ global buffer (DCCA) of its clock.
 ===========================  ======================================================
 Check                        Delay held to the allowance
 ===========================  ======================================================
-SDRAM output enable          clock to Q of the enable flop, the inverter and the
-                             routes to T of the pin buffer, less the route from
-                             the output register to the buffer, worst of the 32
-                             data pins
+SDRAM output enable          route from the tristate register of the pin's I/O
+                             logic to the buffer (or, for an enable from the
+                             fabric, clock to Q, the LUTs and routes to T), less
+                             the route from the output register to the buffer,
+                             worst of the 32 data pins
 SPI clock                    clock to Q of the SCK flop and its route to USRMCLK
 MISO sample                  route from the MISO buffer to the sample flop and its
                              setup, less the clock's route to that flop

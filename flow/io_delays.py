@@ -156,6 +156,7 @@ class Netlist:
             raise DelayError(f"routed netlist {path} must hold exactly one module")
         module = next(iter(modules.values()))
         self.cells = module.get("cells", {})
+        self.ports = module.get("ports", {})
         self.names = {}
         for name, net in module.get("netnames", {}).items():
             bits = net.get("bits", [])
@@ -232,29 +233,48 @@ def capture(sdf, netlist, source, depth=0):
     return ends
 
 
-def sdram_enables(sdf, netlist):
-    """Each data pin's enable at the buffer's T input less its data at the buffer, from mem_clk."""
-    rows = []
-    for name in sdf.cells:
-        found = re.fullmatch(rf"({SDRAM_DATA.pattern})\$tr_io", name)
-        if not found:
+def sdram_buffers(netlist):
+    """The pin buffer of every SDRAM data pin, found by the top-level port on its pad."""
+    ports = {}
+    for name, port in netlist.ports.items():
+        for index, bit in enumerate(port.get("bits", [])):
+            ports[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+    buffers = {}
+    for name, cell in netlist.cells.items():
+        if cell.get("type") != "TRELLIS_IO":
             continue
-        buffer = sdf.buffer(found.group(1))
-        netlist.cell(buffer, "TRELLIS_IO")
-        enable, clock, path = launch(sdf, netlist, (buffer, "T"))
+        pad = [ports.get(bit) for bit in cell.get("connections", {}).get("B", [])]
+        if len(pad) == 1 and pad[0] and SDRAM_DATA.fullmatch(pad[0]):
+            buffers[pad[0]] = name
+    return buffers
+
+
+def sdram_enables(sdf, netlist):
+    """Each data pin's enable at the buffer less its data at the buffer, from mem_clk."""
+    rows = []
+    buffers = sdram_buffers(netlist)
+    for pad, buffer in buffers.items():
+        if sdf.kind(buffer) != "TRELLIS_IO":
+            raise DelayError(f"cell {buffer} of {pad} is a {sdf.kind(buffer)} in the SDF, not a TRELLIS_IO")
         (register, register_port), _, route = sdf.wire((buffer, "IOLDO"))
         if register_port != "IOLDO":
             raise DelayError(f"data of {buffer} come from {register}/{register_port}, not an output register")
         (_, register_clock), data_clock = clock_arrival(sdf, netlist, register)
+        # nextpnr gives the I/O registers no clock to output arc, so both count from their clock
+        data = register_clock + route
+        if (buffer, "IOLTO") in sdf.driver:
+            (source, source_port), _, enable_route = sdf.wire((buffer, "IOLTO"))
+            if source != register or source_port != "IOLTO":
+                raise DelayError(f"enable of {buffer} comes from {source}/{source_port}, not the tristate "
+                                 f"register of {register}")
+            enable, clock, path = register_clock + enable_route, data_clock, [f"{register} tristate register"]
+        else:
+            enable, clock, path = launch(sdf, netlist, (buffer, "T"))
         if data_clock != clock:
             raise DelayError(f"{buffer}: enable on {clock}, data on {data_clock}")
-        # nextpnr gives the output register no clock to output arc, so the data count from its clock
-        data = register_clock + route
-        rows.append((enable - data, found.group(1), path[0], enable, data, clock))
-    listed = [name for name, cell in netlist.cells.items()
-              if cell.get("type") == "TRELLIS_IO" and re.fullmatch(rf"{SDRAM_DATA.pattern}\$tr_io", name)]
-    if not rows or len(rows) != len(listed):
-        raise DelayError(f"the SDF has {len(rows)} sdram_dq pin buffers, the routed netlist {len(listed)}")
+        rows.append((enable - data, pad, path[0], enable, data, clock, buffer))
+    if not rows or len(rows) != 32:
+        raise DelayError(f"{len(rows)} sdram_dq pin buffers found in the routed netlist and the SDF, not 32")
     return sorted(rows, key=lambda row: -row[0])
 
 
@@ -357,7 +377,7 @@ def main():
     worst_enable = enables[0]
     checks = [
         (f"SDRAM output enable after data, {len(enables)} pins, {worst_enable[5]}",
-         f"{worst_enable[2]} to {worst_enable[1]} T", worst_enable[0], limits[SDRAM_ENABLE]),
+         f"{worst_enable[2]} to {worst_enable[1]}", worst_enable[0], limits[SDRAM_ENABLE]),
         (f"SPI clock, {flash_domain}", f"{clock_register} to {flash_clock}", clock_time, limits[SPI_CLOCK]),
         (f"MISO sample, {miso_domain}", f"{MISO} to {miso_register}/{miso_port}", miso_time, limits[SPI_MISO]),
         ("RGMII receive, spread of Δ", f"{len(receive)} inputs against {RECEIVE_CLOCK}", high - low,
@@ -376,7 +396,7 @@ def main():
         print(f"| {check} | {path} | {delay:.3f} | {limit:.3f} | {result} |")
     print()
     print(f"SDRAM enables: latest {worst_enable[3]:.3f} ns at T against {worst_enable[4]:.3f} ns of data "
-          f"({worst_enable[1]}, {netlist.location(worst_enable[1] + '$tr_io')}), earliest difference "
+          f"({worst_enable[1]}, {netlist.location(worst_enable[6])}), earliest difference "
           f"{enables[-1][0]:.3f} ns ({enables[-1][1]})")
     print(f"MISO reaches {miso_ends} register input(s)")
     print()

@@ -3,6 +3,7 @@ host/host_pkg.sv
 sequencer/sequencer_pkg.sv
 common/async_fifo.sv
 common/ebr_primitive.sv
+common/io_primitive.sv
 common/ebr_registered_ram.sv
 common/pulse_sync.sv
 common/reset_sync.sv

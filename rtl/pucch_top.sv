@@ -668,22 +668,23 @@ module pucch_top
     ODDRX1F output_ddr (.SCLK(mem_clk), .RST(1'b0), .D0(control_out[i]), .D1(control_out[i]), .Q(control_pin[i]));
   end
 
-  // nextpnr puts a LUT between an inferred tristate enable and the pin's T
-  // input, so the enable flop stays in the fabric beside the pin and is kept
-  // apart per pin
+  // The tristate flop drives the pad buffer's T input directly, which lets
+  // nextpnr pack it into the pin's IOLOGIC (syn_useioff). Inferred, the
+  // tristate went through an inverter LUT and the flop stayed in the fabric,
+  // where it was placed up to 65 columns from its pin.
   for (genvar i = 0; i < 32; i++) begin : data_pin
     logic data_out;
-    (* keep *) logic drive;
+    logic data_in;
+    (* syn_useioff *) logic tristate;
 
-    initial drive = 1'b0;
+    initial tristate = 1'b1;
 
     always_ff @(posedge mem_clk)
-      drive <= memory_dq_oe[i];
+      tristate <= !memory_dq_oe[i];
 
     ODDRX1F output_ddr (.SCLK(mem_clk), .RST(1'b0), .D0(memory_dq_out[i]), .D1(memory_dq_out[i]), .Q(data_out));
-    IDDRX1F input_ddr (.D(sdram_dq[i]), .SCLK(mem_clk), .RST(1'b0), .Q0(memory_dq_in[i]), .Q1());
-
-    assign sdram_dq[i] = drive ? data_out : 1'bz;
+    BB pad (.I(data_out), .T(tristate), .O(data_in), .B(sdram_dq[i]));
+    IDDRX1F input_ddr (.D(data_in), .SCLK(mem_clk), .RST(1'b0), .Q0(memory_dq_in[i]), .Q1());
   end
 
   // flash port and boot decision

@@ -47,7 +47,7 @@ module tb_top #(
 `ifdef NETLIST
   wire memory_drive = 1'b0;
 `else
-  wire memory_drive = dut.data_pin[0].drive;
+  wire memory_drive = !dut.data_pin[0].tristate;
 `endif
 
   capture_board #(.ROW_BITS(CAPTURE_ROW_BITS)) board (

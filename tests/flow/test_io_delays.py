@@ -42,19 +42,26 @@ class Design:
         self.buffer("clock_reset.dp_clock_buffer", "dp_clk")
         self.buffer("eth_rx_clock_buffer", "eth_rx_clock")
 
-        # SDRAM data pins: enable flop, inverter and T against the output register
-        for index, route in ((0, 1.0), (1, 2.0)):
-            pin = f"sdram_dq[{index}]$tr_io"
-            flop = f"data_pin[{index}].drive_TRELLIS_FF_Q"
+        # SDRAM data pins: pins 0 and 1 with a fabric enable flop, inverter and
+        # T, the others with the tristate register of their I/O logic, each
+        # against the output register
+        self.pads = {}
+        for index in range(32):
+            pin = f"sdram_dq[{index}]$tr_io" if index < 2 else f"data_pin[{index}].pad"
+            self.pad(pin, f"sdram_dq[{index}]")
             self.cell(pin, "TRELLIS_IO")
             self.cell(f"{pin}$IOL", "SIOLOGIC", arcs=[("CLK", "RXDATA0", 0.5)], clock="mem_clk")
+            self.wire("clock_reset.mem_clock_buffer", "CLKO", f"{pin}$IOL", "CLK", 0.0)
+            self.wire(f"{pin}$IOL", "IOLDO", pin, "IOLDO", 0.1)
+            if index >= 2:
+                self.wire(f"{pin}$IOL", "IOLTO", pin, "IOLTO", 0.05)
+                continue
+            flop = f"data_pin[{index}].drive_TRELLIS_FF_Q"
             self.cell(f"{pin}$invert_T", "TRELLIS_COMB", arcs=[("A", "F", 0.2)])
             self.cell(flop, "TRELLIS_FF", arcs=[("CLK", "Q", 0.4)], setups=[("M", 0.0)], clock="mem_clk")
             self.wire("clock_reset.mem_clock_buffer", "CLKO", flop, "CLK", 0.0)
-            self.wire("clock_reset.mem_clock_buffer", "CLKO", f"{pin}$IOL", "CLK", 0.0)
             self.wire(flop, "Q", f"{pin}$invert_T", "A", 0.5)
-            self.wire(f"{pin}$invert_T", "F", pin, "T", route)
-            self.wire(f"{pin}$IOL", "IOLDO", pin, "IOLDO", 0.1)
+            self.wire(f"{pin}$invert_T", "F", pin, "T", 1.0 + index)
 
         # SPI clock through USRMCLK and the MISO sample
         self.cell("flash.u_mclk", "USRMCLK")
@@ -78,6 +85,10 @@ class Design:
             self.wire("eth_rx_clock_buffer", "CLKO", f"{pin}$IOL", "CLK", 0.0)
             self.wire(pin, "O", f"{pin}$IOL", "PADDI", 0.05)
             self.wire(f"{pin}$IOL", "INDD", f"{pin}$IOL", "DI", 0.1)
+
+    def pad(self, cell, port):
+        self.bit += 1
+        self.pads[cell] = (port, self.bit)
 
     def buffer(self, name, net):
         self.bit += 1
@@ -124,10 +135,14 @@ class Design:
                 connections["CLK"] = self.netnames[cell["clock"]]["bits"]
             if cell["clock_out"]:
                 connections["CLKO"] = self.netnames[cell["clock_out"]]["bits"]
+            if name in getattr(self, "pads", {}):
+                connections["B"] = [self.pads[name][1]]
             attributes = {"LOC": "A5"} if cell["type"] == "TRELLIS_IO" else {}
             cells[name] = {"type": cell["type"], "parameters": {"CLKMUX": "CLK"}, "attributes": attributes,
                            "port_directions": {port: "input" for port in connections}, "connections": connections}
-        return {"creator": "test", "modules": {"top": {"ports": {}, "cells": cells, "netnames": self.netnames}}}
+        bits = [bit for port, bit in sorted(self.pads.values(), key=lambda pad: int(pad[0][9:-1]))]
+        ports = {"sdram_dq": {"direction": "inout", "bits": bits}}
+        return {"creator": "test", "modules": {"top": {"ports": ports, "cells": cells, "netnames": self.netnames}}}
 
     def write(self, directory):
         (directory / "routed.sdf").write_text(self.sdf())
@@ -184,13 +199,13 @@ def test_routed_delays_within_their_allowances(tmp_path):
     assert code == 0, output
     table = rows(output)
     # enable 0.0 + 0.4 + 0.5 + 0.2 + 2.0 against data 0.0 + 0.1
-    assert table["SDRAM output enable after data"] == ["data_pin[1].drive_TRELLIS_FF_Q to sdram_dq[1] T",
+    assert table["SDRAM output enable after data"] == ["data_pin[1].drive_TRELLIS_FF_Q to sdram_dq[1]",
                                                        "3.000", "3.500", "pass"]
     assert table["SPI clock"][1:] == ["3.000", "20.000", "pass"]
     assert table["MISO sample"][1:] == ["2.500", "10.000", "pass"]
     assert table["RGMII receive"][1:] == ["0.000", "0.500", "pass"]
     assert "| eth_rxd[3] | 0.250 to 0.250 | 0.150 to 0.150 | 0.100 to 0.100 |" in output
-    assert "32 pins" not in output and "2 pins" in output
+    assert "32 pins" in output
 
 
 def test_late_output_enable_fails(tmp_path):
@@ -199,7 +214,7 @@ def test_late_output_enable_fails(tmp_path):
     code, output = io_delays(design.write(tmp_path))
     assert code == 1
     assert rows(output)["SDRAM output enable after data"][1:] == ["3.600", "3.500", "FAIL"]
-    assert "io_delays: SDRAM output enable after data, 2 pins, mem_clk: 3.600 ns over 3.500 ns" in output
+    assert "io_delays: SDRAM output enable after data, 32 pins, mem_clk: 3.600 ns over 3.500 ns" in output
 
 
 def test_lowered_allowances_fail(tmp_path):
@@ -258,7 +273,7 @@ def test_data_pin_missing_from_the_sdf_fails(tmp_path):
     (directory / "routed.sdf").write_text(design.sdf())
     code, output = io_delays(directory)
     assert code == 1
-    assert "the SDF has 1 sdram_dq pin buffers, the routed netlist 2" in output
+    assert "cell sdram_dq[1]$tr_io is not in the SDF" in output
 
 
 def test_enable_through_an_unknown_cell_fails(tmp_path):
@@ -438,3 +453,24 @@ def test_paths_reuses_the_sdf_without_the_io_checks():
     assert not any("flow/io_delays.py" in line or "flow/rx_setting.py" in line for line in lines)
     assert sum("nextpnr-ecp5" in line and "--sdf" in line for line in lines) == 1
     assert "--sdf build/top/pnr-enforce-3/routed.sdf" in lines[find(lines, "flow/paths.py")]
+
+
+def test_tristate_register_in_the_io_logic_passes(tmp_path):
+    design = Design()
+    for index in (0, 1):
+        pin = f"sdram_dq[{index}]$tr_io"
+        del design.wires[(pin, "T")]
+        design.wire(f"{pin}$IOL", "IOLTO", pin, "IOLTO", 0.05)
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 0, output
+    path, routed, *_ = rows(output)["SDRAM output enable after data"]
+    assert "tristate register" in path
+    assert routed == "-0.050"
+
+
+def test_tristate_register_of_another_pin_fails(tmp_path):
+    design = Design()
+    design.wire("data_pin[5].pad$IOL", "IOLTO", "data_pin[4].pad", "IOLTO", 0.05)
+    code, output = io_delays(design.write(tmp_path))
+    assert code == 1
+    assert "enable of data_pin[4].pad comes from data_pin[5].pad$IOL/IOLTO" in output
