@@ -327,45 +327,86 @@ Model checking
        fault that ignores the detector's busy signal is caught by its unit
        testbench.
    * - M-3
-     - OPEN UPDATE erases the start log before the boot record whatever the
-       log holds. Over an upgrade whose last start has no alive mark (a
+     - OPEN UPDATE erased the start log before the boot record whatever the
+       log held. Over an upgrade whose last start had no alive mark (a
        failed trial or a failed start), a power loss between the two erases
-       leaves the record with an empty log, and the golden image starts the
+       left the record with an empty log, and the golden image started the
        failed upgrade again at the next power-up. An upgrade that hangs then
-       holds the device until the next power cycle.
+       held the device until the next power cycle.
      - moderate
-     - Open. Proposed: OPEN UPDATE erases the boot record sector first when
-       n > 0 and the last start has no alive mark, and the log first
-       otherwise, so an upgrade that proved itself is still started after a
-       power loss between the erases. Erasing the record first in every case
-       also holds, without that start.
-     - Boot record model, which runs the proposed order; the order as
-       written is kept as a planted fault and is reported (the golden image
-       starts an upgrade again only after proof of life). Not covered in
-       the RTL.
+     - OPEN UPDATE erases the boot record sector first and then the start
+       log sector, and the update is open only once both are erased. A power
+       loss between them leaves no upgrade, and no decision reads the stale
+       log.
+     - Boot record model. The earlier order is a planted fault (OPEN UPDATE
+       erasing the log before the record), reported as "the golden image
+       starts an upgrade again only after proof of life". The RTL of the
+       flash port has no start log yet, so no unit or top-level case covers
+       it.
    * - M-4
-     - A power loss during an erase of the start log sector, by OPEN UPDATE
-       or by the golden image when the log is full, leaves the marks at
-       random. The golden image can then find a start without an alive mark
-       and stay, although the upgrade is confirmed and proved itself. It can
-       also find an alive mark in a slot that is not yet started, so that a
-       later failed start there reads as proved and the failed upgrade is
-       started again.
+     - A power loss during an erase of the start log sector leaves its marks
+       at random. An alive mark left in a slot that is not yet started made
+       a later failed start there read as proved, so that the golden image
+       started the failed upgrade again. A start mark left without its
+       alive mark kept a confirmed upgrade that had proved itself in the
+       golden image (see M-5).
      - moderate
-     - Open. Proposed: before each log erase of the golden image, and of
-       OPEN UPDATE when it erases the log first, the port programs an erase
-       mark into a sector of the unused area that is never erased, and an
-       end mark after the erase. The golden image finishes an erase whose
-       end mark is missing before it decides. At the boot rate assumed under
-       Flash wear in Flash port and boot logic, the log is erased 28.5 times
-       a year, so two bytes per erase fill a 64 KB sector in over 1,000
-       years. The marks cannot sit in the boot record sector,
-       because a cut erase of that sector can leave a begun mark without its
-       end mark while the log holds a failed start.
-     - Boot record model, which runs the proposed marks; the unmarked erase
-       as written is kept as a planted fault and is reported (a confirmed
-       upgrade whose last start proved itself is started). Not covered in
-       the RTL.
+     - A log with any byte written after the start mark of slot n − 1,
+       other than that slot's alive mark, is damaged. With a confirmed
+       record the decision erases a damaged log again and starts the upgrade
+       with slot 0 (FLASH_STATUS[13]). OPEN UPDATE erases the log only after
+       the record (M-3), so its cut erase is read by no decision. The
+       proposed erase marks in a separate sector were not taken. M-5 and M-6
+       remain.
+     - Boot record model. The decision that counts n and the alive mark from
+       a damaged log is a planted fault, reported as "the golden image
+       starts an upgrade again only after proof of life" by a trace of 30
+       rules, against 39 for the shortest trace of that error in the
+       unchanged model (M-6). Not covered in the RTL.
+   * - M-5
+     - A power loss during the erase of a full start log, which the decision
+       takes after a start that proved itself, can leave start marks in the
+       first slots without their alive marks and nothing after them. Such a
+       log is not damaged, and the golden image finds a confirmed upgrade
+       whose last start has no alive mark and stays with FLASH_STATUS[10].
+       Shortest trace (24 rules): the host installs an upgrade and writes
+       the start marks of the model's three slots by RECONFIGURE (port
+       resets end the first two starts before their pulse), the third start
+       proves itself and is confirmed, a RECONFIGURE of the upgrade loads the
+       golden image, its decision erases the full log, the power is lost
+       with only the start mark of slot 0 left, and the golden image stays
+       at the next power-up.
+     - minor
+     - Open. The golden image keeps control and the host can start the
+       upgrade again by RECONFIGURE. The erase marks proposed earlier under
+       M-4 removed this case in the earlier model.
+     - Boot record model, which fails on it ("a confirmed upgrade whose last
+       start proved itself is started", 14 traces).
+   * - M-6
+     - A RECONFIGURE of the golden image writes its start mark into a damaged
+       log, because only the decision applies the damaged-log rule, and only
+       with a confirmed record. A stale alive mark left by a cut log erase
+       then counts as the proof of a start that failed. Shortest trace with
+       a confirmed record (32 rules): the decision's log erase is cut and
+       leaves only the alive mark of slot 0, a port reset at the next
+       power-up ends the decision before its erase, the host's RECONFIGURE
+       writes the start mark of slot 0, the region has decayed and the load
+       fails, and the decision then reads slot 0 as proved and starts the
+       upgrade without the host. With an installed record (39 rules), a
+       cut erase by a RECONFIGURE of the golden image leaves the start and
+       alive marks of the last slot. The decision counts n = 0 and starts a
+       trial, which fails on a decayed region. The host's next RECONFIGURE
+       writes slot 1 and fills the log (its read-back fails), the stale
+       alive mark makes the full log read as proved, a further RECONFIGURE
+       erases it, and the power is lost after the erase, so the failed trial
+       becomes a fresh one.
+     - minor
+     - Open. In a trial run of the model, RECONFIGURE refused in the golden
+       role while the log is damaged and the record installed or confirmed
+       removed every trace of both errors and left M-5 alone.
+     - Boot record model, which fails on it ("only the host starts the
+       upgrade again after a failed load", 136 traces, and "the golden
+       image starts an upgrade again only after proof of life", 64 traces).
 
 Implementation runs
 -------------------

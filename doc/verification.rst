@@ -522,12 +522,21 @@ Protocol models
 
 ``make model`` runs ``murphi/run.py``. Rumur translates each Murphi model into
 C, which is compiled with ``cc -O2 -mcx16`` and run on one thread with
-deadlock detection set to ``stuck``, so the first error found and its trace
-are the same in every run. A model passes when its run ends with "No error
-found" within 300 s. Each line of ``murphi/faults.txt`` replaces one text,
-which must occur exactly once in the model, and names the error that the
-changed model must report. The last line is ``N passed, M failed``. The
-models are not part of CI.
+deadlock detection set to ``stuck``. On one thread the search is breadth
+first, so the first trace of each error is its shortest and every run gives
+the same traces. The verifier goes on past errors until the whole state
+space is explored, and the run lists every error with its shortest trace in
+rules fired. A model passes when its run ends with "No error found" within
+300 s. A run that stops on the limit of 1,000,000 errors fails.
+
+Each line of ``murphi/faults.txt`` replaces one text, which must occur
+exactly once in the model, and names the error that the changed model must
+report. When the unchanged model has errors of its own, the named error
+must come by a shorter trace than the unchanged model's shortest trace of
+that error, so that a finding already in the model cannot count as a found
+fault. When the unchanged model passes, the changed model's run stops at its
+first error.
+The last line is ``N passed, M failed``. The models are not part of CI.
 
 =====================  =====================================================
 Model                  Contents
@@ -540,8 +549,8 @@ Model                  Contents
                        two symbols per slot, a sort of two steps and one jump
                        of the slot number
 ``boot_record.m``      boot record, start log, upgrade region, boot decision,
-                       alive mark, host commands and power loss of the flash
-                       port and boot logic document
+                       alive mark, host commands, port reset and power loss
+                       of the flash port and boot logic document
 =====================  =====================================================
 
 Boot record model
@@ -554,24 +563,39 @@ reaches the host at every load or hangs at every load. The golden region has
 no contents in the model. Every program and erase passes through one
 procedure, which fails when it is given the golden region.
 
-The device is powered up into the golden image, which reads the record and
-the log and either stays or starts the upgrade by the start mark, the read
-back and the pulse. An upgrade that fails its check is replaced by the golden
-image, which decides again as a new configuration. The upgrade writes the
-alive mark once the host has reached it. The host can act in either image
-once it has reached it: OPEN UPDATE with its two erases, ERASE SECTOR and
-PROGRAM PAGE at an address in any region (a region write leaves the upgrade
-region erased, damaged, good or good but hanging), MARK INSTALLED, CONFIRM
-and RECONFIGURE. A good region can also decay to damaged at any time. Power
-can be lost at every step, and the next step is then a power-up. A write cut
-by the power loss leaves the following.
+The device is powered up into the golden image, which takes the boot
+decision of the flash port and boot logic document, the row for a damaged
+log included, and either stays or starts the upgrade by the start mark, the
+read-back and the pulse. An upgrade that fails its check is replaced by the
+golden image, which decides again as a new configuration. The upgrade writes
+the alive mark once the host has reached it. The host can act in either
+image once it has reached it:
+
+* OPEN UPDATE, which erases the record, then the log, and opens the update.
+* ERASE SECTOR and PROGRAM PAGE at an address in any region. A region write
+  leaves the upgrade region erased, damaged, good or good but hanging.
+* MARK INSTALLED and CONFIRM, the latter only in the upgrade with the alive
+  mark of the last start written.
+* RECONFIGURE. From the upgrade it loads the golden image. In the golden
+  image it is refused on a full log whose last start has no alive mark.
+  Otherwise, with a valid record it writes a start mark in slot n, after
+  erasing the log when it is full, and with no valid record it pulses at
+  once.
+
+A good region can decay to damaged at any time. A port reset can come at any
+step. It ends a decision or a start by RECONFIGURE and leaves the golden
+image in control, stops OPEN UPDATE, closes the update and lets the upgrade
+check its alive mark again. A write that the flash has begun is finished,
+which the model covers by the write's own step before the reset. Power can be
+lost at every step, and the next step is then a power-up. A write cut by the
+power loss leaves the following.
 
 ==============================  ===============================================
 Write cut                       Contents afterwards
 ==============================  ===============================================
-start, alive or erase mark      written or not
-record by MARK INSTALLED or     unchanged, changed or invalid
-CONFIRM
+start or alive mark             written or not
+record by MARK INSTALLED        unchanged, installed or invalid
+record by CONFIRM               installed (0x7F, 0x5F or 0x3F) or confirmed
 boot record sector erase        unchanged, no upgrade, invalid, or installed
                                 where it was confirmed
 start log sector erase          any combination of the six marks
@@ -580,50 +604,86 @@ upgrade region                  damaged
 
 A proof of life in the model is the host reaching the upgrade after a start,
 of which the alive mark is the record in the flash. The model checks the
-following.
+following. A pulse of the decision is one that the golden image gives after
+configuration, not one that a RECONFIGURE asks for.
 
 ==============================================================  ===================================================
 Error reported                                                  Rule
 ==============================================================  ===================================================
 the golden region is never written                              no program or erase reaches the golden region
-no endless reconfiguration                                      at most one pulse of the golden image since the
-                                                                host last reached the upgrade or since MARK
+no endless reconfiguration                                      at most one pulse of the decision since the host
+                                                                last reached the upgrade or since MARK
                                                                 INSTALLED, at every state
-the golden image starts an upgrade again only after proof of    at each pulse of the golden image, the start
-life                                                            before it was a RECONFIGURE by the host,
-                                                                reached the host or came before MARK
-                                                                INSTALLED
-a confirmed upgrade whose last start proved itself is started   when the golden image stays, the record is not
+the golden image starts an upgrade again only after proof of    at each pulse of the decision, the start before
+life                                                            it was a RECONFIGURE by the host, reached the
+                                                                host or came before MARK INSTALLED
+only the host starts the upgrade again after a failed load      at each pulse of the decision, the last load of
+                                                                the upgrade, whether by the decision or by
+                                                                RECONFIGURE, reached the host or came before
+                                                                MARK INSTALLED
+a confirmed upgrade whose last start proved itself is started   when the decision stays, the record is not
                                                                 confirmed, the region holds no good image
                                                                 that reaches the host, or no alive mark was
                                                                 written for the last start
 a confirmed upgrade has reached the host                        a confirmed record names an image that has
                                                                 reached the host since it was written to the
                                                                 region, at every state
+a confirmed record follows the alive mark of its start          the record became confirmed, by a whole or a
+                                                                cut CONFIRM, while the last start had its alive
+                                                                mark, at every state
 ==============================================================  ===================================================
 
-Two constants choose between the document and the changes proposed in the
-design review (Model checking, M-3 and M-4). With both false, the setting in
-the repository, OPEN UPDATE erases the boot record sector first when the last
-start has no alive mark. The log erases of the golden image, and that of OPEN
-UPDATE when it erases the log first, are framed by marks in a sector that is
-never erased, so that the golden image finishes a cut erase before it
-decides. ``LOG_FIRST_ALWAYS`` and ``UNMARKED_LOG_ERASE`` set to true restore
-the rules as written. Each is a line of the planted faults and must be
-reported. The other planted faults
-are a golden image that ignores a missing alive mark, pulses with no start
-mark, erases a full log whose last start has no alive mark, or writes an
-alive mark itself, an upgrade that writes its alive mark before the host
-reaches it, CONFIRM with an empty log or in the golden role, ERASE SECTOR
-outside the upgrade region, a region write with no update open, a
-RECONFIGURE from the golden image that marks the last start alive, and a full
-log that keeps the golden image in control.
+A decision ended by a port reset is not checked by the rule on staying,
+because the document has the golden image stay in that case.
 
-The model leaves out the ``flash_rst`` reset of the port, the timeout of a
-wait for the flash, READ PAGE and the status bits, a flash that fails other
-than by a power loss (so the read-back of the start mark never fails with
-the proposed changes), an image that hangs on some loads only, and a host
-that acts before it has reached the image.
+Each planted fault below must be reported with the error named. The last
+five are rules of earlier versions of the flash document.
+
+========================================================  ===================================================
+Planted fault                                             Error reported
+========================================================  ===================================================
+decision ignores a missing alive mark                     the golden image starts an upgrade again only
+                                                          after proof of life
+decision pulses without a start mark                      no endless reconfiguration
+decision erases a full log whose last start has no        the golden image starts an upgrade again only
+alive mark                                                after proof of life
+golden image writes an alive mark                         the golden image starts an upgrade again only
+                                                          after proof of life
+upgrade writes its alive mark before the host reaches it  the golden image starts an upgrade again only
+                                                          after proof of life
+CONFIRM with an empty log                                 a confirmed upgrade has reached the host
+CONFIRM in the golden role                                the golden image starts an upgrade again only
+                                                          after proof of life
+ERASE SECTOR outside the upgrade region                   the golden region is never written
+region write with no update open                          a confirmed upgrade has reached the host
+RECONFIGURE from the golden image also writes the alive   the golden image starts an upgrade again only
+mark of the last start                                    after proof of life
+full log with a proved last start keeps the golden image  a confirmed upgrade whose last start proved itself
+                                                          is started
+OPEN UPDATE erases the log before the record              the golden image starts an upgrade again only
+                                                          after proof of life
+decision counts n and the alive mark from a damaged log   the golden image starts an upgrade again only
+                                                          after proof of life
+CONFIRM before the alive mark of the last start           a confirmed record follows the alive mark of its
+                                                          start
+RECONFIGURE from the golden image without a start mark    only the host starts the upgrade again after a
+                                                          failed load
+RECONFIGURE from the golden image erases a full log of    the golden image starts an upgrade again only
+failed starts                                             after proof of life
+========================================================  ===================================================
+
+The model fails on the document as it stands with three of the errors
+above, each reached only through a cut erase of the start log (design review, Model
+checking, M-5 and M-6). So that ``make model`` can still tell the planted
+faults, each of them must give its error by a shorter trace than the
+unchanged model (see Protocol models).
+
+The model leaves out the timeout of a wait for the flash, READ PAGE and the
+status bits, a flash that fails other than by a power loss (so the
+read-back of a start mark fails only on a damaged log), an image that hangs
+on some loads only, and a host that acts before it has reached the image.
+The RTL of the flash port still has the boot record without a start log and
+is not checked against the model.
 
 Statistics
 ----------

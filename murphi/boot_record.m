@@ -4,12 +4,6 @@ const
   LOG_SLOTS: 3;
   -- every combination of the six marks
   LOG_PATTERNS: 64;
-  -- Both false run the changes proposed in the design review (Model
-  -- checking, M-3 and M-4). True restores the rule of Flash port and boot
-  -- logic: OPEN UPDATE erases the log first whatever the log holds, and a
-  -- log erase leaves no mark behind.
-  LOG_FIRST_ALWAYS: false;
-  UNMARKED_LOG_ERASE: false;
 
 type
   slot_t: 0..LOG_SLOTS-1;
@@ -17,19 +11,16 @@ type
   record_t: enum { RECORD_NONE, RECORD_INSTALLED, RECORD_CONFIRMED, RECORD_INVALID };
   region_t: enum { REGION_ABSENT, REGION_DAMAGED, REGION_GOOD };
   content_t: enum { WRITE_ERASED, WRITE_DAMAGED, WRITE_GOOD, WRITE_HANGING };
-  area_t: enum { AREA_GOLDEN, AREA_UPGRADE, AREA_LOG, AREA_RECORD, AREA_MARKS };
+  area_t: enum { AREA_GOLDEN, AREA_UPGRADE, AREA_LOG, AREA_RECORD };
   image_t: enum { IMAGE_NONE, IMAGE_GOLDEN, IMAGE_UPGRADE };
-  golden_step_t: enum { STEP_DECIDE, STEP_BEGIN_ERASE, STEP_ERASE, STEP_END_ERASE,
-                        STEP_START_MARK, STEP_PULSE, STEP_STAY };
-  open_step_t: enum { OPEN_IDLE, OPEN_BEGIN_MARK, OPEN_ERASE_LOG, OPEN_END_MARK,
-                      OPEN_ERASE_RECORD };
+  golden_step_t: enum { STEP_DECIDE, STEP_ERASE, STEP_START_MARK, STEP_PULSE, STEP_STAY };
+  open_step_t: enum { OPEN_IDLE, OPEN_ERASE_RECORD, OPEN_ERASE_LOG };
 
 var
   -- flash
   boot_record: record_t;
   start_mark: array [slot_t] of boolean;
   alive_mark: array [slot_t] of boolean;
-  log_erase_open: boolean;
   region: region_t;
   hangs: boolean;
 
@@ -38,8 +29,8 @@ var
   image: image_t;
   golden_step: golden_step_t;
   slot: slot_t;
+  started_by_host: boolean;
   open_step: open_step_t;
-  open_log_first: boolean;
   update_open: boolean;
   host_reached: boolean;
   alive_checked: boolean;
@@ -48,9 +39,11 @@ var
   auto_pulses: 0..2;
   last_start_automatic: boolean;
   last_start_proved: boolean;
+  loaded_since_install: boolean;
   entitled: boolean;
   running_current: boolean;
   region_proved: boolean;
+  confirmed_after_alive: boolean;
 
 function log_count(): count_t;
 var n: count_t;
@@ -74,9 +67,27 @@ begin
   return alive_mark[n-1];
 end;
 
+-- a written byte after the start mark of slot n - 1, other than its alive mark
+function log_damaged(): boolean;
+var n: count_t;
+begin
+  n := log_count();
+  for s: slot_t do
+    if s >= n & (start_mark[s] | alive_mark[s]) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function valid_record(): boolean;
+begin
+  return boot_record = RECORD_INSTALLED | boot_record = RECORD_CONFIRMED;
+end;
+
 function port_idle(): boolean;
 begin
-  return open_step = OPEN_IDLE;
+  return open_step = OPEN_IDLE & (image != IMAGE_GOLDEN | golden_step = STEP_STAY);
 end;
 
 function host_can_act(): boolean;
@@ -92,7 +103,7 @@ end;
 function can_confirm(): boolean;
 begin
   return host_can_act() & image = IMAGE_UPGRADE & boot_record = RECORD_INSTALLED &
-    log_count() > 0;
+    log_count() > 0 & last_proved();
 end;
 
 -- every program and erase passes here
@@ -111,10 +122,26 @@ begin
   end;
 end;
 
+procedure install_record();
+begin
+  write_flash(AREA_RECORD);
+  boot_record := RECORD_INSTALLED;
+  auto_pulses := 0;
+  last_start_automatic := false;
+  loaded_since_install := false;
+  entitled := false;
+end;
+
+procedure confirm_record();
+begin
+  write_flash(AREA_RECORD);
+  boot_record := RECORD_CONFIRMED;
+  confirmed_after_alive := log_count() > 0 & last_proved();
+end;
+
 procedure reset_port();
 begin
   open_step := OPEN_IDLE;
-  open_log_first := false;
   update_open := false;
   host_reached := false;
   alive_checked := false;
@@ -125,6 +152,7 @@ begin
   image := IMAGE_GOLDEN;
   golden_step := STEP_DECIDE;
   slot := 0;
+  started_by_host := false;
   running_current := false;
   reset_port();
 end;
@@ -133,6 +161,7 @@ procedure configure_upgrade(automatic: boolean);
 begin
   last_start_automatic := automatic;
   last_start_proved := false;
+  loaded_since_install := true;
   if automatic then
     auto_pulses := (auto_pulses = 2) ? 2 : auto_pulses + 1;
   end;
@@ -142,6 +171,7 @@ begin
     image := IMAGE_UPGRADE;
     golden_step := STEP_STAY;
     slot := 0;
+    started_by_host := false;
     running_current := true;
     reset_port();
   else
@@ -155,6 +185,7 @@ begin
   image := IMAGE_NONE;
   golden_step := STEP_STAY;
   slot := 0;
+  started_by_host := false;
   running_current := false;
   reset_port();
 end;
@@ -175,26 +206,16 @@ begin
   golden_step := STEP_START_MARK;
 end;
 
-procedure begin_log_erase();
-begin
-  if UNMARKED_LOG_ERASE then
-    golden_step := STEP_ERASE;
-  else
-    golden_step := STEP_BEGIN_ERASE;
-  end;
-end;
-
 procedure decide();
 var n: count_t;
 begin
   n := log_count();
-  if !UNMARKED_LOG_ERASE & log_erase_open then
-    -- a log erase that was cut leaves any pattern of marks, so finish it
-    golden_step := STEP_ERASE;
-  elsif boot_record = RECORD_INSTALLED & n = 0 then
+  if boot_record = RECORD_INSTALLED & n = 0 then
     start_upgrade(0);
+  elsif boot_record = RECORD_CONFIRMED & log_damaged() then
+    golden_step := STEP_ERASE;
   elsif boot_record = RECORD_CONFIRMED & n = LOG_SLOTS & alive_mark[LOG_SLOTS-1] then
-    begin_log_erase();
+    golden_step := STEP_ERASE;
   elsif boot_record = RECORD_CONFIRMED & last_proved() then
     start_upgrade(n);
   else
@@ -209,35 +230,13 @@ begin
   decide();
 end;
 
-rule "golden image marks the start of a log erase"
-  powered & image = IMAGE_GOLDEN & golden_step = STEP_BEGIN_ERASE
-==>
-begin
-  write_flash(AREA_MARKS);
-  log_erase_open := true;
-  golden_step := STEP_ERASE;
-end;
-
 rule "golden image erases the log"
   powered & image = IMAGE_GOLDEN & golden_step = STEP_ERASE
 ==>
 begin
   write_flash(AREA_LOG);
   clear_log();
-  if UNMARKED_LOG_ERASE then
-    golden_step := STEP_DECIDE;
-  else
-    golden_step := STEP_END_ERASE;
-  end;
-end;
-
-rule "golden image marks the end of the log erase"
-  powered & image = IMAGE_GOLDEN & golden_step = STEP_END_ERASE
-==>
-begin
-  write_flash(AREA_MARKS);
-  log_erase_open := false;
-  golden_step := STEP_DECIDE;
+  start_upgrade(0);
 end;
 
 rule "golden image writes the start mark"
@@ -255,10 +254,15 @@ rule "golden image reads the log back and pulses"
 ==>
 begin
   if log_count() = slot + 1 then
-    if last_start_automatic & !last_start_proved then
-      error "the golden image starts an upgrade again only after proof of life";
+    if !started_by_host then
+      if last_start_automatic & !last_start_proved then
+        error "the golden image starts an upgrade again only after proof of life";
+      end;
+      if loaded_since_install & !last_start_proved then
+        error "only the host starts the upgrade again after a failed load";
+      end;
     end;
-    configure_upgrade(true);
+    configure_upgrade(!started_by_host);
   else
     -- start mark did not read back
     golden_step := STEP_STAY;
@@ -288,7 +292,7 @@ rule "upgrade writes the alive mark"
 var n: count_t;
 begin
   n := log_count();
-  if (boot_record = RECORD_INSTALLED | boot_record = RECORD_CONFIRMED) & n > 0 then
+  if valid_record() & n > 0 then
     if !alive_mark[n-1] then
       write_flash(AREA_LOG);
       alive_mark[n-1] := true;
@@ -304,14 +308,7 @@ rule "host opens an update"
   powered & host_can_act()
 ==>
 begin
-  open_log_first := LOG_FIRST_ALWAYS | last_proved();
-  if !open_log_first then
-    open_step := OPEN_ERASE_RECORD;
-  elsif UNMARKED_LOG_ERASE then
-    open_step := OPEN_ERASE_LOG;
-  else
-    open_step := OPEN_BEGIN_MARK;
-  end;
+  open_step := OPEN_ERASE_RECORD;
 end;
 
 rule "port runs a step of OPEN UPDATE"
@@ -319,34 +316,15 @@ rule "port runs a step of OPEN UPDATE"
 ==>
 begin
   switch open_step
-  case OPEN_BEGIN_MARK:
-    write_flash(AREA_MARKS);
-    log_erase_open := true;
+  case OPEN_ERASE_RECORD:
+    write_flash(AREA_RECORD);
+    boot_record := RECORD_NONE;
     open_step := OPEN_ERASE_LOG;
   case OPEN_ERASE_LOG:
     write_flash(AREA_LOG);
     clear_log();
-    if !open_log_first then
-      open_step := OPEN_IDLE;
-      update_open := true;
-    elsif UNMARKED_LOG_ERASE then
-      open_step := OPEN_ERASE_RECORD;
-    else
-      open_step := OPEN_END_MARK;
-    end;
-  case OPEN_END_MARK:
-    write_flash(AREA_MARKS);
-    log_erase_open := false;
-    open_step := OPEN_ERASE_RECORD;
-  case OPEN_ERASE_RECORD:
-    write_flash(AREA_RECORD);
-    boot_record := RECORD_NONE;
-    if open_log_first then
-      open_step := OPEN_IDLE;
-      update_open := true;
-    else
-      open_step := OPEN_ERASE_LOG;
-    end;
+    open_step := OPEN_IDLE;
+    update_open := true;
   end;
 end;
 
@@ -382,31 +360,49 @@ rule "host marks the upgrade installed"
   powered & can_mark_installed()
 ==>
 begin
-  write_flash(AREA_RECORD);
-  boot_record := RECORD_INSTALLED;
+  install_record();
   update_open := false;
-  auto_pulses := 0;
-  last_start_automatic := false;
-  entitled := false;
 end;
 
 rule "host confirms the upgrade"
   powered & can_confirm()
 ==>
 begin
-  write_flash(AREA_RECORD);
-  boot_record := RECORD_CONFIRMED;
+  confirm_record();
 end;
 
+-- refused in the golden image on a full log whose last start has no alive mark
 rule "host reconfigures the device"
-  powered & host_can_act()
+  powered & host_can_act() &
+  !(image = IMAGE_GOLDEN & log_count() = LOG_SLOTS & !last_proved())
 ==>
 begin
-  if image = IMAGE_GOLDEN then
-    configure_upgrade(false);
-  else
+  if image = IMAGE_UPGRADE then
     configure_golden();
+  elsif valid_record() then
+    started_by_host := true;
+    if log_count() = LOG_SLOTS then
+      golden_step := STEP_ERASE;
+    else
+      start_upgrade(log_count());
+    end;
+  else
+    configure_upgrade(false);
   end;
+end;
+
+-- the flash finishes a write it has started, which the model gets by firing
+-- that write's rule first
+rule "port is reset"
+  powered & image != IMAGE_NONE
+==>
+begin
+  if image = IMAGE_GOLDEN & golden_step != STEP_STAY then
+    golden_step := STEP_STAY;
+  end;
+  open_step := OPEN_IDLE;
+  update_open := false;
+  alive_checked := false;
 end;
 
 -- power
@@ -449,13 +445,25 @@ begin
 end;
 end;
 
+-- a cut CONFIRM leaves 0x7F, 0x5F or 0x3F, which read as installed, or 0x1F
+ruleset result: record_t do
 rule "power is lost in a program of the record"
-  powered & (can_mark_installed() | can_confirm())
+  powered &
+  ((can_mark_installed() &
+    (result = RECORD_NONE | result = RECORD_INVALID | result = RECORD_INSTALLED)) |
+   (can_confirm() & (result = RECORD_INSTALLED | result = RECORD_CONFIRMED)))
 ==>
 begin
-  write_flash(AREA_RECORD);
-  boot_record := RECORD_INVALID;
+  if result = RECORD_CONFIRMED then
+    confirm_record();
+  elsif result = RECORD_INSTALLED & can_mark_installed() then
+    install_record();
+  else
+    write_flash(AREA_RECORD);
+    boot_record := result;
+  end;
   power_off();
+end;
 end;
 
 rule "power returns"
@@ -481,7 +489,6 @@ startstate
 begin
   boot_record := RECORD_NONE;
   clear_log();
-  log_erase_open := false;
   region := REGION_ABSENT;
   hangs := false;
   switch content
@@ -498,8 +505,10 @@ begin
   auto_pulses := 0;
   last_start_automatic := false;
   last_start_proved := false;
+  loaded_since_install := false;
   entitled := false;
   region_proved := false;
+  confirmed_after_alive := false;
 end;
 end;
 
@@ -508,3 +517,6 @@ invariant "no endless reconfiguration"
 
 invariant "a confirmed upgrade has reached the host"
   boot_record = RECORD_CONFIRMED -> region_proved;
+
+invariant "a confirmed record follows the alive mark of its start"
+  boot_record = RECORD_CONFIRMED -> confirmed_after_alive;

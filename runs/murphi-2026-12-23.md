@@ -140,3 +140,138 @@ From the document alone, without a model, a `flash_rst` between the start
 mark and the pulse ends the decision, which is taken only at the first read
 after configuration. This leaves a start without an alive mark, so the
 golden image also stays at the next power-up.
+
+# Boot record model of the revised flash document
+
+`murphi/boot_record.m` now follows the flash port and boot logic document
+as revised in `1550b78` and `5fa6d3d`, and the two constants of the
+proposed changes are gone. OPEN UPDATE erases the record, then the log, and
+opens the update after both. The decision erases a damaged log under a
+confirmed record and starts slot 0. CONFIRM needs the alive mark of the
+last start. RECONFIGURE from the golden image with a valid record writes a
+start mark in slot n, erases a full log first when its last start proved
+itself and is refused when it did not. A cut CONFIRM reads as installed or
+confirmed, and a port reset (`flash_rst`) can end a decision, a start by
+RECONFIGURE or OPEN UPDATE at any step. The five properties of the first
+run are kept with their texts. Two were added: "a confirmed record follows
+the alive mark of its start", for the CONFIRM before the alive mark that the
+first run reached without a property, and "only the host starts the upgrade
+again after a failed load".
+
+The model fails on the revised document. With the first error only, as
+`run.py` ran before, five of the sixteen planted faults reported the
+unchanged model's error instead of their own. `run.py` now lets the
+verifier go on past errors and counts a planted fault only when it gives
+its error by a shorter trace than the unchanged model's shortest trace of
+that error. Four lines that change nothing, each naming one of the
+unchanged model's errors or an error it does not report, all failed that
+check, and an error limit of 10 failed the run as unfinished.
+
+`taskset -c 3,4 make model`, rumur v2025.02.02, 107 s in all:
+
+```
+FAIL boot_record.m: 115778 states, 1637873 rules fired in 3s. (2.8 s); 'a confirmed upgrade whose last start proved itself is started' 24 rules (14 traces); 'only the host starts the upgrade again after a failed load' 32 rules (136 traces); 'the golden image starts an upgrade again only after proof of life' 39 rules (64 traces)
+PASS host_protocol.m: 3194 states, 12645 rules fired in 0s. (0.0 s)
+PASS page_pipeline.m: 80480 states, 453248 rules fired in 2s. (1.9 s)
+PASS fault 21 in boot_record.m: found 'the golden image starts an upgrade again only after proof of life' in 30 rules, unchanged model 39 (2.9 s)
+26 passed, 1 failed
+```
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| `boot_record.m` | 115,778 | 1,637,873 | 2.8 s | 3 errors (below) |
+| `host_protocol.m` | 3,194 | 12,645 | under 0.1 s | no error |
+| `page_pipeline.m` | 80,480 | 453,248 | 1.9 s | no error |
+
+| | First run | This run |
+|---|---|---|
+| Document | `277380e` with the two proposed changes | `5fa6d3d`, as written |
+| States | 33,880 | 115,778 |
+| Properties | 5 | 7 |
+| Planted faults of the boot record model found | 13 of 13 | 16 of 16 |
+| Errors of the unchanged model | none | 3 |
+
+## Findings
+
+Every error trace passes through a cut erase of the start log. In a trial
+run in which a cut log erase leaves the log either erased or untouched, the
+model finds no error (13,240 states).
+
+**M-5, start marks left without their alive marks.** The decision erases a
+full log after a start that proved itself, and a cut erase can leave the
+start mark of slot 0 alone. That log is not damaged, so the golden image
+reads a confirmed upgrade whose last start failed and stays:
+
+```
+Rule "host confirms the upgrade" fired.
+boot_record:RECORD_CONFIRMED
+Rule "host reconfigures the device" fired.
+Rule "golden image reads the record and the log" fired.
+golden_step:STEP_ERASE
+Rule "power is lost in an erase of the log", pattern: 1 fired.
+start_mark[1]:false
+start_mark[2]:false
+alive_mark[2]:false
+Rule "power returns" fired.
+Rule "golden image reads the record and the log" fired.
+End of the error trace.
+```
+
+**M-6, a start mark written into a damaged log.** Only the decision applies
+the damaged-log rule, and only under a confirmed record. In the shortest
+trace (32 rules) the cut erase leaves the alive mark of slot 0, a port reset
+ends the next decision before its erase, the host's RECONFIGURE writes the
+start mark of slot 0 beside the stale alive mark, the load fails on a
+decayed region, and the decision reads slot 0 as proved and starts slot 1.
+Under an installed record (39 rules) the stale alive mark of slot 2 lets a
+RECONFIGURE erase a log whose last real start failed, and a power loss after
+that erase leaves an installed record with an empty log, which the decision
+starts as a new trial. In a trial run with RECONFIGURE refused in the golden
+role while the log is damaged and the record valid, both errors are gone and
+M-5 is the only one left (91,514 states). Without the port reset, all three
+errors remain (89,432 states, shortest traces 30, 44 and 45 rules).
+
+## Planted faults
+
+The number is the one that `run.py` prints. "Unchanged" is the shortest
+trace of the same error in the unchanged model.
+
+| Fault | Change | Error reported | Rules | Unchanged | Time |
+|---|---|---|---|---|---|
+| 9 | decision ignores a missing alive mark | proof of life | 21 | 39 | 2.9 s |
+| 10 | decision pulses without a start mark | no endless reconfiguration | 9 | none | 0.7 s |
+| 11 | full log erased although its last start has no alive mark | proof of life | 25 | 39 | 2.8 s |
+| 12 | golden image writes an alive mark | proof of life | 26 | 39 | 11.5 s |
+| 13 | alive mark before the host reaches the upgrade | proof of life | 23 | 39 | 4.4 s |
+| 14 | CONFIRM with an empty log | a confirmed upgrade has reached the host | 11 | none | 2.9 s |
+| 15 | CONFIRM in the golden role | proof of life | 35 | 39 | 3.1 s |
+| 16 | ERASE SECTOR outside the upgrade region | the golden region is never written | 7 | none | 2.9 s |
+| 17 | region write with no update open | a confirmed upgrade has reached the host | 14 | none | 5.8 s |
+| 18 | RECONFIGURE of the golden image marks the last start alive | proof of life | 26 | 39 | 2.8 s |
+| 19 | full log with a proved last start keeps the golden image | a confirmed upgrade whose last start proved itself is started | 21 | 24 | 2.7 s |
+| 20 | OPEN UPDATE erases the log before the record | proof of life | 19 | 39 | 1.0 s |
+| 21 | no damaged-log rule | proof of life | 30 | 39 | 2.9 s |
+| 22 | CONFIRM before the alive mark | a confirmed record follows the alive mark of its start | 12 | none | 2.8 s |
+| 23 | RECONFIGURE of the golden image without a start mark | only the host starts the upgrade again after a failed load | 11 | 32 | 2.1 s |
+| 24 | RECONFIGURE of the golden image erases a full log of failed starts | proof of life | 25 | 39 | 4.3 s |
+
+"Proof of life" stands for "the golden image starts an upgrade again only
+after proof of life". Faults 20 to 24 are rules of earlier versions of the
+document. Fault 20 also gives "only the host starts the upgrade again after
+a failed load" one rule sooner, because its shortest trace starts the trial
+by RECONFIGURE. Fault 15 is found through a stale alive mark: a CONFIRM in
+the golden image after a failed trial whose slot holds one. The eight faults
+of the other two models were found as before.
+
+## Not checked
+
+No planted fault touches the port reset, and none turns a cut CONFIRM into
+an invalid record, which no property tells from an installed record. Two
+points of the document were read one way. The sentence "the first four rows
+take n as counted" would, read literally, cover the row of a confirmed
+record whose last start proved itself, so the model takes the damaged-log
+row first for a confirmed record. The command table refuses RECONFIGURE in
+the golden role on a full log of failed starts whatever the record, while
+Alive mark gives the refusal for a valid record only. The model follows the
+table. The RTL of the flash port still has the boot record without a start
+log (`rtl/flash/flash_control.sv`) and was not checked against the model.
