@@ -174,7 +174,8 @@ confirmed       damaged               erases the start log sector and starts
                                       FLASH_STATUS[13]
 ==============  ====================  ==========================================
 
-The first four rows take n as counted, whether or not the log is damaged.
+For a confirmed record the row of a damaged log comes first. The other
+rows take n as counted, whether or not the log is damaged.
 An installed record ignores alive marks, so a damaged log can only make a
 trial look started. A confirmed record reaches a damaged log only through
 an erase of the log by the decision, which follows a start that proved
@@ -196,6 +197,14 @@ stays, and a start mark already written counts as a start without an alive
 mark at the next decision. The decision runs within a few milliseconds of
 configuration, before the host can reach the port, so only a loss of lock
 of PLL A can cut it.
+
+A power loss during the decision's erase of a full log can leave a log
+that is not damaged but reads as a start without an alive mark, for example
+with only the start mark of slot 0 left. The golden image then stays with
+FLASH_STATUS[10], as after a failed start, although the last start proved
+itself. This costs the upgrade its automatic start, never the golden image,
+and a RECONFIGURE of the host brings it back. Telling such a cut erase apart
+would need marks outside the log sector that no erase touches.
 
 At most one load of the upgrade follows each start that proved itself. A
 confirmed upgrade whose region is damaged later fails one load, and the
@@ -223,7 +232,10 @@ A RECONFIGURE from the golden image with a record of installed or confirmed
 starts the upgrade in the same way as the decision, with a start mark in
 slot n, whatever the last start did. With n = 128 it erases the log sector
 first when the last start proved itself and is refused when it did not, so
-that a full log of failed starts is cleared only by a new update. It is the host's way to try an upgrade again after a failed start or a
+that a full log of failed starts is cleared only by a new update. It is also
+refused when the log is damaged, because a start mark written next to a
+stale alive mark would read as proved. A confirmed record with a damaged log
+is repaired by the decision at the next power-up. It is the host's way to try an upgrade again after a failed start or a
 failed trial: if the upgrade proves itself, the next power-up starts it as
 usual, and if it does not, the golden image stays again. With a record of no
 upgrade, RECONFIGURE from the golden image pulses ``reconfig_n`` at once.
@@ -303,8 +315,9 @@ Code   Command          Accepted when the port is idle and
 6      CONFIRM          the role is upgrade, the record is installed, n > 0
                         and the last start has its alive mark, programs 0x1F
                         at the record
-7      RECONFIGURE      always, except in the golden role with a full log
-                        whose last start has no alive mark, pulses
+7      RECONFIGURE      always, except in the golden role with a valid record
+                        and a damaged log or a full log whose last start has
+                        no alive mark, pulses
                         ``reconfig_n``, in the golden role with a valid
                         record after a start mark (see Alive mark)
 =====  ===============  ==========================================================
