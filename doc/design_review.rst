@@ -357,12 +357,11 @@ Model checking
        with slot 0 (FLASH_STATUS[13]). OPEN UPDATE erases the log only after
        the record (M-3), so its cut erase is read by no decision. The
        proposed erase marks in a separate sector were not taken. M-5 and M-6
-       remain.
+       are the cases left by this fix.
      - Boot record model. The decision that counts n and the alive mark from
        a damaged log is a planted fault, reported as "the golden image
        starts an upgrade again only after proof of life" by a trace of 30
-       rules, against 39 for the shortest trace of that error in the
-       unchanged model (M-6). Not covered in the RTL.
+       rules. Not covered in the RTL.
    * - M-5
      - A power loss during the erase of a full start log, which the decision
        takes after a start that proved itself, can leave start marks in the
@@ -375,13 +374,22 @@ Model checking
        proves itself and is confirmed, a RECONFIGURE of the upgrade loads the
        golden image, its decision erases the full log, the power is lost
        with only the start mark of slot 0 left, and the golden image stays
-       at the next power-up.
+       at the next power-up. The model reaches the same outcome when the
+       decision's erase of a damaged log is cut (35 rules) and when a
+       RECONFIGURE's erase of a full log is cut after a port reset ended the
+       decision (26 rules). The flash document names only the first.
      - minor
-     - Open. The golden image keeps control and the host can start the
-       upgrade again by RECONFIGURE. The erase marks proposed earlier under
-       M-4 removed this case in the earlier model.
-     - Boot record model, which fails on it ("a confirmed upgrade whose last
-       start proved itself is started", 14 traces).
+     - None. The flash document states this outcome. It costs the upgrade
+       its automatic start but never the golden image, and a RECONFIGURE of
+       the host brings the upgrade back (except in the case of M-7). Telling
+       such a cut erase apart would need marks outside the log sector that
+       no erase touches.
+     - Boot record model, with the property "a confirmed upgrade whose last
+       start proved itself is started" checked only while no erase of the
+       log by the golden image has been cut by a power loss since the last
+       alive mark. Inside that condition the model checks that the host's
+       RECONFIGURE would be accepted (M-7). A planted fault that never
+       records the cut erase gives the trace above. Not covered in the RTL.
    * - M-6
      - A RECONFIGURE of the golden image writes its start mark into a damaged
        log, because only the decision applies the damaged-log rule, and only
@@ -401,12 +409,30 @@ Model checking
        erases it, and the power is lost after the erase, so the failed trial
        becomes a fresh one.
      - minor
-     - Open. In a trial run of the model, RECONFIGURE refused in the golden
-       role while the log is damaged and the record installed or confirmed
-       removed every trace of both errors and left M-5 alone.
-     - Boot record model, which fails on it ("only the host starts the
-       upgrade again after a failed load", 136 traces, and "the golden
-       image starts an upgrade again only after proof of life", 64 traces).
+     - RECONFIGURE from the golden image is refused when the record is
+       installed or confirmed and the log is damaged. A confirmed record
+       with a damaged log is repaired by the decision at the next power-up.
+     - Boot record model, which reports neither error. The earlier rule
+       (RECONFIGURE accepted on a damaged log) is a planted fault, reported
+       as "only the host starts the upgrade again after a failed load" in
+       32 rules. Not covered in the RTL.
+   * - M-7
+     - In the case of M-5, a cut erase of a full log can also leave the
+       start mark of every slot written and the alive mark of the last slot
+       erased. The log is then full and its last start has no alive mark, so
+       the golden image stays and refuses the host's RECONFIGURE as well.
+       Only a new update clears the log. Shortest trace (24 rules): as in
+       M-5, with the start marks of all three slots left and no alive mark.
+       In the flash with 128 slots the cut erase must leave every start mark
+       reading other than 0xFF and the alive mark of slot 127 erased.
+     - minor
+     - Open. The flash document says that a RECONFIGURE of the host brings
+       the upgrade back, which does not hold in this case.
+     - Boot record model, which fails on it ("the host can start a confirmed
+       upgrade that a cut log erase kept out", 8 traces). Accepting
+       RECONFIGURE on a full log of failed starts removes this error but is
+       a planted fault of its own ("the golden image starts an upgrade
+       again only after proof of life", 25 rules).
 
 Implementation runs
 -------------------

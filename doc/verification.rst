@@ -577,10 +577,10 @@ image once it has reached it:
 * MARK INSTALLED and CONFIRM, the latter only in the upgrade with the alive
   mark of the last start written.
 * RECONFIGURE. From the upgrade it loads the golden image. In the golden
-  image it is refused on a full log whose last start has no alive mark.
-  Otherwise, with a valid record it writes a start mark in slot n, after
-  erasing the log when it is full, and with no valid record it pulses at
-  once.
+  image with a valid record it is refused on a damaged log and on a full
+  log whose last start has no alive mark. Otherwise, with a valid record it
+  writes a start mark in slot n, after erasing the log when it is full, and
+  with no valid record it pulses at once.
 
 A good region can decay to damaged at any time. A port reset can come at any
 step. It ends a decision or a start by RECONFIGURE and leaves the golden
@@ -603,9 +603,11 @@ upgrade region                  damaged
 ==============================  ===============================================
 
 A proof of life in the model is the host reaching the upgrade after a start,
-of which the alive mark is the record in the flash. The model checks the
-following. A pulse of the decision is one that the golden image gives after
-configuration, not one that a RECONFIGURE asks for.
+of which the alive mark is the record in the flash. A ghost flag records that
+an erase of the log by the golden image, whether by the decision or by a
+RECONFIGURE, was cut by a power loss, and the next alive mark clears it. The
+model checks the following. A pulse of the decision is one that the golden
+image gives after configuration, not one that a RECONFIGURE asks for.
 
 ==============================================================  ===================================================
 Error reported                                                  Rule
@@ -623,8 +625,14 @@ only the host starts the upgrade again after a failed load      at each pulse of
                                                                 MARK INSTALLED
 a confirmed upgrade whose last start proved itself is started   when the decision stays, the record is not
                                                                 confirmed, the region holds no good image
-                                                                that reaches the host, or no alive mark was
-                                                                written for the last start
+                                                                that reaches the host, no alive mark was
+                                                                written for the last start, or the ghost
+                                                                flag of a cut erase is set
+the host can start a confirmed upgrade that a cut log erase     when the decision stays on a confirmed record,
+kept out                                                        a good image that reaches the host and an
+                                                                alive mark written for the last start, with
+                                                                the ghost flag set, a RECONFIGURE in the
+                                                                golden image would be accepted
 a confirmed upgrade has reached the host                        a confirmed record names an image that has
                                                                 reached the host since it was written to the
                                                                 region, at every state
@@ -637,7 +645,7 @@ A decision ended by a port reset is not checked by the rule on staying,
 because the document has the golden image stay in that case.
 
 Each planted fault below must be reported with the error named. The last
-five are rules of earlier versions of the flash document.
+six are rules of earlier versions of the flash document.
 
 ========================================================  ===================================================
 Planted fault                                             Error reported
@@ -660,6 +668,8 @@ RECONFIGURE from the golden image also writes the alive   the golden image start
 mark of the last start                                    after proof of life
 full log with a proved last start keeps the golden image  a confirmed upgrade whose last start proved itself
                                                           is started
+a cut erase of the log by the golden image is not         a confirmed upgrade whose last start proved itself
+recorded in the ghost flag                                is started
 OPEN UPDATE erases the log before the record              the golden image starts an upgrade again only
                                                           after proof of life
 decision counts n and the alive mark from a damaged log   the golden image starts an upgrade again only
@@ -670,13 +680,15 @@ RECONFIGURE from the golden image without a start mark    only the host starts t
                                                           failed load
 RECONFIGURE from the golden image erases a full log of    the golden image starts an upgrade again only
 failed starts                                             after proof of life
+RECONFIGURE from the golden image accepted on a damaged   only the host starts the upgrade again after a
+log                                                       failed load
 ========================================================  ===================================================
 
-The model fails on the document as it stands with three of the errors
-above, each reached only through a cut erase of the start log (design review, Model
-checking, M-5 and M-6). So that ``make model`` can still tell the planted
-faults, each of them must give its error by a shorter trace than the
-unchanged model (see Protocol models).
+The model fails on the document as it stands with one error, "the host can
+start a confirmed upgrade that a cut log erase kept out" (design review,
+Model checking, M-7). So that ``make model`` can still tell the planted
+faults, a fault that names an error of the unchanged model must give it by a
+shorter trace (see Protocol models).
 
 The model leaves out the timeout of a wait for the flash, READ PAGE and the
 status bits, a flash that fails other than by a power loss (so the

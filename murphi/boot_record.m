@@ -44,6 +44,7 @@ var
   running_current: boolean;
   region_proved: boolean;
   confirmed_after_alive: boolean;
+  log_erase_cut: boolean;
 
 function log_count(): count_t;
 var n: count_t;
@@ -98,6 +99,17 @@ end;
 function can_mark_installed(): boolean;
 begin
   return host_can_act() & update_open;
+end;
+
+function reconfigure_refused(): boolean;
+begin
+  if image != IMAGE_GOLDEN | !valid_record() then
+    return false;
+  end;
+  if log_damaged() then
+    return true;
+  end;
+  return log_count() = LOG_SLOTS & !last_proved();
 end;
 
 function can_confirm(): boolean;
@@ -193,10 +205,20 @@ end;
 -- golden image decision
 
 procedure stay();
+var proved_upgrade: boolean;
 begin
-  if boot_record = RECORD_CONFIRMED & region = REGION_GOOD & !hangs & entitled then
+  proved_upgrade := boot_record = RECORD_CONFIRMED & region = REGION_GOOD & !hangs & entitled;
+
+  -- holds only while no erase of the log by the golden image has been cut by a
+  -- power loss since the last alive mark was written
+  if proved_upgrade & !log_erase_cut then
     error "a confirmed upgrade whose last start proved itself is started";
   end;
+
+  if proved_upgrade & log_erase_cut & reconfigure_refused() then
+    error "the host can start a confirmed upgrade that a cut log erase kept out";
+  end;
+
   golden_step := STEP_STAY;
 end;
 
@@ -297,6 +319,7 @@ begin
       write_flash(AREA_LOG);
       alive_mark[n-1] := true;
       entitled := true;
+      log_erase_cut := false;
     end;
   end;
   alive_checked := true;
@@ -371,10 +394,8 @@ begin
   confirm_record();
 end;
 
--- refused in the golden image on a full log whose last start has no alive mark
 rule "host reconfigures the device"
-  powered & host_can_act() &
-  !(image = IMAGE_GOLDEN & log_count() = LOG_SLOTS & !last_proved())
+  powered & host_can_act() & !reconfigure_refused()
 ==>
 begin
   if image = IMAGE_UPGRADE then
@@ -420,6 +441,10 @@ rule "power is lost in an erase of the log"
 ==>
 var bits: 0..LOG_PATTERNS-1;
 begin
+  if image = IMAGE_GOLDEN & golden_step = STEP_ERASE then
+    log_erase_cut := true;
+  end;
+
   write_flash(AREA_LOG);
   bits := pattern;
   for s: slot_t do
@@ -509,6 +534,7 @@ begin
   entitled := false;
   region_proved := false;
   confirmed_after_alive := false;
+  log_erase_cut := false;
 end;
 end;
 

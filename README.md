@@ -144,7 +144,7 @@ records named in each row; the RTL has changed since, the model has not.
 | Flash image of routed images | Not built on the present RTL. The golden image is the release run of `make pnr` on seed 27, which meets every clock; the upgrade image (`IMAGE_ROLE` 1) of the present RTL on `UPGRADE_SEED` 4 was not finished in this round. On the RTL of `d6e2f0b` the upgrade image met every clock on seed 4, and with the flow of `f57577f` both images met and the 16 MB file was built (`runs/pnr-full-2026-12-22-enforced.md`) |
 | Size | 58,479 LUT equivalents (39,967 LUT4, 8,785 CCU2C and 471 distributed RAMs, each of the last two counted as two LUTs), 29% over the estimate of 45,500 LUTs, and 54,979 flip-flops at commit `8beb22b` (58,272 and 54,861 at `d6e2f0b`); the units above their estimates and the reasons are in `runs/size-2026-12-21.md` (the bank, the sequencer and the link receiver were estimated too low) |
 | Short-format upgrade | Not started |
-| Boot record rules of the flash document | The boot record model follows the revised document, with OPEN UPDATE erasing the record first (design review M-3) and a damaged log under a confirmed record erased before a start (M-4). It fails on two cases left by a cut erase of the start log: a confirmed upgrade that proved itself stays in the golden image (M-5), and a stale alive mark counts as the proof of a failed start made by RECONFIGURE (M-6), both open. 115,778 states, 16 of 16 planted faults found (`runs/murphi-2026-12-23.md`). The RTL of the flash port has no start log yet and is not checked against the model |
+| Boot record rules of the flash document | The boot record model follows the flash document of `5a64d44`: RECONFIGURE from the golden image is refused on a damaged log with a valid record (design review M-6, fixed), and a confirmed upgrade kept in the golden image by a cut erase of the log is a stated outcome (M-5), checked with that scope. It fails on one case: a cut erase of a full log that leaves every start mark and erases the last alive mark makes the golden image refuse the host's RECONFIGURE too, so only a new update brings the upgrade back (M-7, open). 173,914 states, 18 of 18 planted faults found (`runs/murphi-2026-12-23.md`). The RTL of the flash port has no start log yet and is not checked against the model |
 | SDRAM output enable | Over its allowance of 3.5 ns beyond the data path on every seed measured: `sdram_dq[9]` at 5.660, 5.347, 5.257 and 4.641 ns on seeds 27, 9, 1 and 2, because its enable flop and inverter are placed at column 80 or 81 against the pin at column 15 (`sdram_dq[4]` and `[5]` are over by up to 0.25 ns on seeds 27, 1 and 2). `make pnr-netlist` therefore fails its I/O delay check on each of these seeds. Not fixed (`runs/io-delays-2026-12-23.md`) |
 | Receive setting reset value | `rtl/rx_default_pkg.sv` (setting 0, 4 taps, from Δ = 0.100 ns of seed 27) is written and checked but not yet imported by the RTL or listed in `rtl/files.f`. nextpnr-ecp5's SDF has no delay for the global network, so Δ leaves out the real clock network delay |
 

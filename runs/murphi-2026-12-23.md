@@ -275,3 +275,142 @@ the golden role on a full log of failed starts whatever the record, while
 Alive mark gives the refusal for a valid record only. The model follows the
 table. The RTL of the flash port still has the boot record without a start
 log (`rtl/flash/flash_control.sv`) and was not checked against the model.
+
+# Boot record model of the flash document of `5a64d44`
+
+The flash document now refuses RECONFIGURE from the golden image when the
+record is valid and the log is damaged, puts the damaged-log row first for a
+confirmed record, and states the outcome of a cut erase of a full log (M-5)
+instead of changing it. The model follows it. Both refusals of RECONFIGURE
+now need a valid record, as the revised command table has it.
+
+For M-5 a ghost flag, `log_erase_cut`, is set when power is lost during an
+erase of the log by the golden image (the decision's erase or a
+RECONFIGURE's) and cleared when the upgrade writes its alive mark. The
+property "a confirmed upgrade whose last start proved itself is started" is
+checked only while the flag is clear. A second property, "the host can
+start a confirmed upgrade that a cut log erase kept out", is checked where
+the first one is not: when the decision stays on a confirmed upgrade that
+proved itself and the flag is set, a RECONFIGURE in the golden image must be
+accepted. The golden region check and the rules on automatic starts stay
+in force with the flag set.
+
+`taskset -c 3,4 make model`, rumur v2025.02.02, 139 s in all:
+
+```
+FAIL boot_record.m: 173914 states, 2332549 rules fired in 4s. (4.2 s); 'the host can start a confirmed upgrade that a cut log erase kept out' 24 rules (8 traces)
+PASS host_protocol.m: 3194 states, 12645 rules fired in 0s. (0.0 s)
+PASS page_pipeline.m: 80480 states, 453248 rules fired in 2s. (1.9 s)
+PASS fault 25 in boot_record.m: found 'only the host starts the upgrade again after a failed load' in 32 rules (5.4 s)
+PASS fault 26 in boot_record.m: found 'a confirmed upgrade whose last start proved itself is started' in 24 rules (2.2 s)
+28 passed, 1 failed
+```
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| `boot_record.m` | 173,914 | 2,332,549 | 4.2 s | 1 error (M-7, below) |
+| `host_protocol.m` | 3,194 | 12,645 | under 0.1 s | no error |
+| `page_pipeline.m` | 80,480 | 453,248 | 1.9 s | no error |
+
+| | Document of `5fa6d3d` | Document of `5a64d44` |
+|---|---|---|
+| States | 115,778 | 173,914 |
+| Properties | 7 | 8 |
+| Errors of the unchanged model | M-5 (24 rules), M-6 (32 and 39 rules) | M-7 (24 rules) |
+| Planted faults of the boot record model found | 16 of 16 | 18 of 18 |
+
+## Scope of the restricted property
+
+With the damaged-log refusal alone and no ghost flag, the model has one
+error left, M-5 (91,930 states, 24 rules, 14 traces). Trial runs with the
+flag set by fewer erases, without the second property, show that each of
+the three erases of the golden image is a way into M-5:
+
+| Flag set by a cut of | Result | States |
+|---|---|---|
+| any erase of the golden image (committed) | no error | 173,914 |
+| the decision's erases only | M-5 by a cut RECONFIGURE erase of a full log, 26 rules | 139,450 |
+| erases of a full log only | M-5 by a cut decision's erase of a damaged log, 35 rules | 177,388 |
+| every erase but the decision's erase of a full log | M-5 as before, 24 rules | 178,128 |
+| any erase of the log, OPEN UPDATE's included | no error | 106,410 |
+
+In the 26-rule trace a port reset ends the decision after a RECONFIGURE of
+the upgrade, the host reaches the golden image and its RECONFIGURE erases
+the full log, and the cut leaves only the start mark of slot 0. In the
+35-rule trace a cut RECONFIGURE erase under an installed record leaves the
+alive mark of slot 1, the trial in slot 0 proves itself and is confirmed,
+the next decision erases the damaged log, and that erase is cut with only
+the start mark of slot 0 left. The flash document names only the decision's
+erase of a full log. OPEN UPDATE's erase needs no flag, because the record
+is already erased when it runs.
+
+## Finding M-7
+
+The one error left is the second property. The decision erases a full log
+after a RECONFIGURE of the confirmed upgrade, as in the M-5 trace, and the
+cut leaves the start marks of all three slots and erases the alive mark of
+slot 2 (patterns 21, 23, 29 and 31). The full log then reads as a last start
+without an alive mark, so the golden image stays and refuses RECONFIGURE:
+
+```
+Rule "golden image reads the record and the log" fired.
+golden_step:STEP_ERASE
+Rule "power is lost in an erase of the log", pattern: 21 fired.
+alive_mark[2]:false
+powered:false
+log_erase_cut:true
+Rule "power returns" fired.
+Rule "golden image reads the record and the log" fired.
+End of the error trace.
+```
+
+The flash document says that the host's RECONFIGURE brings the upgrade back,
+and in this case only a new update clears the log. With 128 slots the cut
+must leave all 128 start marks reading other than 0xFF and the alive mark of
+slot 127 erased. Nothing was restricted for this case. Fault 24 (RECONFIGURE
+erases a full log of failed starts) has no trace of this error, but it
+breaks "the golden image starts an upgrade again only after proof of life"
+in 25 rules, so dropping the refusal is no fix.
+
+## Planted faults
+
+Faults 9 to 24 are those of the section before, with fault 24 now written
+against the new refusal function. No fault of the boot record model names
+the unchanged model's error, so every fault counts on its own shortest
+trace. Fault 19 also reports the M-7 error (26 rules). Fault 25 brings
+back both errors of M-6 with their earlier shortest traces (32 and 39
+rules), beside the M-7 error.
+
+| Fault | Change | Error reported | Rules | Time |
+|---|---|---|---|---|
+| 9 | decision ignores a missing alive mark | proof of life | 21 | 4.4 s |
+| 10 | decision pulses without a start mark | no endless reconfiguration | 9 | 0.7 s |
+| 11 | full log erased although its last start has no alive mark | proof of life | 25 | 4.6 s |
+| 12 | golden image writes an alive mark | proof of life | 26 | 13.1 s |
+| 13 | alive mark before the host reaches the upgrade | proof of life | 23 | 5.8 s |
+| 14 | CONFIRM with an empty log | a confirmed upgrade has reached the host | 11 | 4.1 s |
+| 15 | CONFIRM in the golden role | proof of life | 35 | 4.1 s |
+| 16 | ERASE SECTOR outside the upgrade region | the golden region is never written | 7 | 4.4 s |
+| 17 | region write with no update open | a confirmed upgrade has reached the host | 14 | 6.2 s |
+| 18 | RECONFIGURE of the golden image marks the last start alive | proof of life | 26 | 4.1 s |
+| 19 | full log with a proved last start keeps the golden image | a confirmed upgrade whose last start proved itself is started | 21 | 4.2 s |
+| 20 | OPEN UPDATE erases the log before the record | proof of life | 19 | 1.3 s |
+| 21 | no damaged-log rule | proof of life | 30 | 4.2 s |
+| 22 | CONFIRM before the alive mark | a confirmed record follows the alive mark of its start | 12 | 4.4 s |
+| 23 | RECONFIGURE of the golden image without a start mark | only the host starts the upgrade again after a failed load | 11 | 3.1 s |
+| 24 | RECONFIGURE of the golden image erases a full log of failed starts | proof of life | 25 | 5.1 s |
+| 25 | RECONFIGURE of the golden image accepted on a damaged log (the rule of `5fa6d3d`) | only the host starts the upgrade again after a failed load | 32 | 5.4 s |
+| 26 | a cut erase of the golden image not recorded in the flag | a confirmed upgrade whose last start proved itself is started | 24 | 2.2 s |
+
+Fault 26 gives back the M-5 trace of the section before, so the restriction
+removes a real trace. The eight faults of the other two models were found
+as before.
+
+## Not checked
+
+The model does not check that the RECONFIGURE accepted inside the flag's
+scope leads to an upgrade that proves itself, only that it is accepted. In
+the model a RECONFIGURE accepted with a valid record goes on to a start
+mark unless a port reset or a power loss ends it. FLASH_STATUS[10] is not
+modelled. The RTL of the flash port was not
+read and still has no start log.
