@@ -203,7 +203,9 @@ that is not damaged but reads as a start without an alive mark, for example
 with only the start mark of slot 0 left. The golden image then stays with
 FLASH_STATUS[10], as after a failed start, although the last start proved
 itself. This costs the upgrade its automatic start, never the golden image,
-and a RECONFIGURE of the host brings it back. Telling such a cut erase apart
+and a RECONFIGURE of the host brings it back. When the cut erase left every
+start mark and erased the last alive mark, the log reads as full with a
+failed last start, RECONFIGURE is refused, and only a new update clears it. Telling such a cut erase apart
 would need marks outside the log sector that no erase touches.
 
 At most one load of the upgrade follows each start that proved itself. A

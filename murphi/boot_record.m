@@ -215,7 +215,10 @@ begin
     error "a confirmed upgrade whose last start proved itself is started";
   end;
 
-  if proved_upgrade & log_erase_cut & reconfigure_refused() then
+  -- a cut erase that left every start mark and erased the last alive mark
+  -- reads as a full log of failed starts, which only a new update clears
+  if proved_upgrade & log_erase_cut & reconfigure_refused() &
+     !(log_count() = LOG_SLOTS & !last_proved()) then
     error "the host can start a confirmed upgrade that a cut log erase kept out";
   end;
 

@@ -96,7 +96,7 @@ for number, line in enumerate((here / "faults.txt").read_text().splitlines()):
         failed += 1
         print(f"FAIL fault {number} in {model_name}: the unchanged model did not finish")
         continue
-    max_errors = error_limit if unchanged[model_name] else 1
+    max_errors = error_limit
     text, elapsed = check(source.replace(old, new), f"fault{number}", max_errors)
     found = {error: steps for error, (steps, count) in errors(text).items() if expected in error}
     before = [steps for error, (steps, count) in unchanged[model_name].items() if expected in error]
