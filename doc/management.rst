@@ -21,6 +21,8 @@ Port                     Dir  Use
 ``rx_fpga_delay``        out  ``PHY_CONTROL`` [1] to the host port
 ``rx_delay_loadn``       out  LOADN of every receive DELAYF
 ``rx_delay_move``        out  MOVE of every receive DELAYF
+``rx_frame_toggle``      in   changes with every frame that arrives
+``rx_good_toggle``       in   changes with every good frame
 =======================  ===  ==========================================
 
 The parameters below are given in ``dp_clk`` cycles. The defaults are for
@@ -41,8 +43,11 @@ Parameter                   Default     Meaning
 
 The block also takes two toggles from the host port's receive side,
 ``rx_frame_toggle`` for every frame that arrives and ``rx_good_toggle`` for
-every frame that passes its FCS check, on ``eth_rx_clk``. Each passes a
-two-flop synchronizer into ``dp_clk``. Frames are at least 84 byte times
+every frame that passes its FCS check, on ``eth_rx_clk``. The MAC changes
+the first when RX_DV rises while it is idle, and the second when it ends a
+frame as good, that is with the FCS correct, at least 64 bytes and no
+RX_ER. Neither changes while the receive side is held in reset. Each passes
+a two-flop synchronizer into ``dp_clk``. Frames are at least 84 byte times
 (672 ns) apart, so no toggle is missed.
 
 Registers
@@ -110,10 +115,14 @@ Reset and configuration
 -----------------------
 
 After configuration ``eth_phy_rst_n`` is low for ``PHY_RESET_CYCLES``
-cycles, and ``PHY_CONTROL`` holds 0. These registers, the reset counter and
-the delay stepping take their values from the configuration only and ignore
-``dp_rst``. A reset of the register domain therefore neither pulses the PHY
-reset nor changes the receive setting, which would drop the host link.
+cycles, and ``PHY_CONTROL`` holds the reset value of the receive setting in
+[1] and [14:8] and 0 in its other bits. The DELAYF start at tap 0, so the
+block steps them to ``RX_DEFAULT_TAPS`` right after configuration as after a
+write. These registers, the reset counter, the delay stepping and the state
+of the confirmation and the search take their values from the configuration
+only and ignore ``dp_rst``. A reset of the register domain therefore neither
+pulses the PHY reset nor changes the receive setting, which would drop the
+host link.
 
 The MDIO frame engine and the MDC divider are also set by the configuration
 only, and ``dp_rst`` never cuts a frame. A clause 22 PHY cannot tell that a
@@ -208,7 +217,7 @@ frames arrived and none passed moves the setting to the next entry of the
 list below and sets [18]. A window with fewer frames, or with one good frame,
 leaves the setting alone, so an idle host or a working link is never
 disturbed. A write of the host that changes the setting clears [18] and
-starts the search again from that setting.
+starts the search again from that setting, whose next step is position 1.
 
 ========  ======  ==========  ==============================================
 Position  [1]     [14:8]      Suits
@@ -222,14 +231,17 @@ Position  [1]     [14:8]      Suits
 ========  ======  ==========  ==============================================
 
 After position 9 the search returns to position 0. [23:20] show the position
-last applied by the search, 0 after reset and after a write of the host. The
-entries of each setting are 24 taps (0.6 ns) apart, so for every Δ in the
-ranges above one entry lies within 0.3 ns of the middle of its window (see
-the RGMII timing budget in the pin and bank plan), leaving at least 0.3 ns
-of margin. Each window starts after the setting is applied. A host that sends a request at least every
-250 ms while it has no answer regains access within 10 windows and a frame,
-at most 10.1 s from any setting, and within ``RX_CONFIRM_CYCLES`` and a
-frame (100.1 ms) after a changed setting that it does not confirm.
+last applied by the search, 0 after reset and after a write of the host that
+changes the setting. A write with the same setting and a fallback leave [18]
+and [23:20] as they are. The entries of each setting are 24 taps (0.6 ns)
+apart, so for every Δ in the ranges above one entry lies within 0.3 ns of the
+middle of its window (see the RGMII timing budget in the pin and bank plan), leaving at least 0.3 ns of
+margin. Each window starts after the setting is applied and the DELAYF have
+been stepped to it, and a window also starts when the wait for confirmation
+ends. A host that sends a request at least every 250 ms while it has no
+answer regains access within 10 windows and a frame, at most 10.1 s from any
+setting, and within ``RX_CONFIRM_CYCLES`` and a frame (100.1 ms) after a
+changed setting that it does not confirm.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~

@@ -933,6 +933,8 @@ From                  To                Signals and method           Bound
 ``eth_clk``           ``dp_clk``        register requests and        8 ns
                                         responses, async FIFOs
 ``eth_rx_clk``        ``eth_clk``       received bytes, async FIFO   8 ns
+``eth_rx_clk``        ``dp_clk``        frame and good-frame         8 ns
+                                        toggles, 2 flops
 ``eth_clk``           ``eth_rx_clk``    receive reset, reset         none
                                         synchronizer
 ``dp_clk``            ``eth_rx_clk``    receive nibble pairing, 2    8 ns

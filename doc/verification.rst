@@ -934,8 +934,9 @@ Case                            Contents
                                 cycles), clause 22 write and read back, a read of a
                                 read-only register, a command REFUSED during a
                                 frame, a read and a write of absent address 7,
-                                ``PHY_CONTROL`` [14:8] written and read back with
-                                the host link still working
+                                ``PHY_CONTROL`` [14:8] changed, read back with
+                                [16] set, confirmed by a second write and read
+                                back again with the host link still working
 ``top_ci_flash_install``        upgrade of two pages installed over the host port
                                 (OPEN UPDATE, erase, program, READ PAGE check,
                                 MARK INSTALLED), then power-ups: the golden writes
@@ -1190,7 +1191,23 @@ because the model tells a released MDIO line from a driven one by the strength
 of the net, which a two-state simulator does not keep. The block runs with
 ``PHY_RESET_CYCLES`` = 300 and the PHY at address 13, once with a PHY that
 answers at the rising edge of MDC and once with one that answers 300 ns after
-it, the two limits of IEEE 802.3 clause 22.
+it, the two limits of IEEE 802.3 clause 22. The two runs also differ in the
+parameters of the receive setting, so that the search window is shorter than
+the wait for confirmation in one and longer in the other.
+
+=========================  ============  ============
+Parameter                  0 ns run      300 ns run
+=========================  ============  ============
+``RX_DEFAULT_FPGA_DELAY``  0             1
+``RX_DEFAULT_TAPS``        0             50
+``RX_CONFIRM_CYCLES``      4,000         2,500
+``RX_SEARCH_CYCLES``       3,000         5,000
+``RX_SEARCH_FRAMES``       4             4
+=========================  ============  ============
+
+The bench drives ``rx_frame_toggle`` and ``rx_good_toggle`` from a 125 MHz
+clock of its own, with frames at least 85 cycles apart and the good-frame
+toggle 72 cycles after the frame toggle.
 
 The model is a clause 22 slave with 32 registers, reset values and read-only
 bits. It answers only its own address, and it pulls MDIO low for a zero and
@@ -1227,7 +1244,9 @@ Case                   Contents
 =====================  =========================================================
 Power-up               ``eth_phy_rst_n`` low from configuration for 300 to 322
                        cycles (``dp_rst`` lasts 20), commands REFUSED until it
-                       rises, ``PHY_CONTROL`` at its reset value
+                       rises, ``PHY_CONTROL`` at the reset value of the run,
+                       the ``DELAYF`` model stepped to its taps with one
+                       ``LOADN`` from configuration
 Read and write         writes to eight registers checked in the model (PHY
                        address, register, data, read-only bits) and read back
                        through ``MDIO_STATUS``, MDC period of exactly 32 cycles
@@ -1236,9 +1255,10 @@ Absent PHY             reads of addresses 0, 22 and 31 set ``MDIO_STATUS[17]``,
                        address changes nothing
 Busy                   commands during a frame are REFUSED and send nothing,
                        ``PHY_CONTROL`` stays writable
-``PHY_CONTROL``        mode and taps read back, the ``DELAYF`` model reaches
-                       the tap count after ``LOADN``, ``MOVE`` pulses at least 4
-                       cycles apart
+``PHY_CONTROL``        mode and taps read back, [16] set by a change and
+                       cleared by the second write, the ``DELAYF`` model
+                       reaches the tap count after ``LOADN``, ``MOVE`` pulses
+                       at least 4 cycles apart
 Unlisted offsets       reads and writes of ten offsets, among them 0x02, 0x100,
                        0x108 and 0xFFFC, answer ADDRESS and change nothing
 PHY reset              ``PHY_CONTROL[0]`` gives a pulse of 300 cycles and reads
@@ -1246,6 +1266,29 @@ PHY reset              ``PHY_CONTROL[0]`` gives a pulse of 300 cycles and reads
                        registers return to their reset values
 PHY reset in a frame   ``PHY_CONTROL[0]`` written during a write frame, which
                        the PHY receives whole before the pulse starts
+Confirmed change       a confirmed setting kept past ``RX_CONFIRM_CYCLES``
+                       with no further ``LOADN``, and a change of [1] alone
+                       applied without steps
+Unconfirmed change     the setting still applied 40 cycles before
+                       ``RX_CONFIRM_CYCLES``, the old one stepped back in
+                       ``RX_CONFIRM_CYCLES`` to 2 more cycles after the write,
+                       [17] set, and cleared by the next change
+Second change          a change halfway through the wait restarts it, and the
+                       fallback returns the setting from before the first
+Search                 frames and none good: the ten positions in turn from a
+                       host setting, round to position 1 again, each step one
+                       window after the steps of the last (within the 6
+                       cycles of the poll), each setting read back and found
+                       in the ``DELAYF`` model
+Search held            no step in three windows with every frame good, or one
+                       in five, or ``RX_SEARCH_FRAMES`` − 1 frames per window,
+                       and a step once good frames stop and once at least
+                       ``RX_SEARCH_FRAMES`` frames arrive in every window
+Search and wait        no step while a change waits with frames arriving, and
+                       the first step one window after the confirmation
+Receive ``dp_clk``     a reset of 20 cycles during the wait leaves [16] set
+reset                  and the fallback on time, one of 50 cycles in a search
+                       window leaves the next step on time
 Idle ``dp_clk`` reset  MDC low and MDIO released in reset, ``MDIO_STATUS``
                        cleared, and a read of ``MDIO_STATUS``, a command and a
                        read of ``PHY_CONTROL`` in the first cycle after it

@@ -1,4 +1,5 @@
 pucch_pkg.sv
+rx_default_pkg.sv
 host/host_pkg.sv
 sequencer/sequencer_pkg.sv
 common/async_fifo.sv

@@ -18,6 +18,8 @@ module host_port
   input  logic         rx_fpga_delay,
   input  logic         rx_delay_loadn,
   input  logic         rx_delay_move,
+  output logic         rx_frame_toggle,
+  output logic         rx_good_toggle,
 
   output logic         reg_valid,
   input  logic         reg_ready,
@@ -115,7 +117,8 @@ module host_port
 
   host_mac_rx mac_rx (
     .clk(eth_rx_clk), .rst(eth_rx_rst), .rx_valid, .rx_error, .rx_data,
-    .fifo_valid(rx_word_valid), .fifo_data(rx_word), .fifo_ready(rx_word_ready)
+    .fifo_valid(rx_word_valid), .fifo_data(rx_word), .fifo_ready(rx_word_ready),
+    .frame_toggle(rx_frame_toggle), .good_toggle(rx_good_toggle)
   );
 
   async_fifo #(.WIDTH(10), .DEPTH_LOG2(RECEIVE_DEPTH_LOG2)) receive_fifo (

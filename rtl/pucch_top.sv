@@ -5,6 +5,10 @@ module pucch_top
   parameter int CAPTURE_ROW_BITS = 12,
   // 10 ms at 75 MHz; simulation may use a shorter pulse
   parameter int PHY_RESET_CYCLES = 750_000,
+  // receive setting confirmation (100 ms) and search window (1 s) at 75 MHz
+  parameter int RX_CONFIRM_CYCLES = 7_500_000,
+  parameter int RX_SEARCH_CYCLES = 75_000_000,
+  parameter int RX_SEARCH_FRAMES = 4,
   // 0 golden image, 1 upgrade image
   parameter int IMAGE_ROLE = 0
 ) (
@@ -557,6 +561,7 @@ module pucch_top
     local_host_eth_rst <= eth_rst;
 
   logic rx_fpga_delay, rx_delay_loadn, rx_delay_move;
+  logic rx_frame_toggle, rx_good_toggle;
 
   // The receive clock takes a global of its own. TXC leaves edge-aligned with
   // the data from an eth_clk output register, and the PHY adds the 2 ns.
@@ -579,6 +584,8 @@ module pucch_top
     .rx_fpga_delay,
     .rx_delay_loadn,
     .rx_delay_move,
+    .rx_frame_toggle,
+    .rx_good_toggle,
     .reg_valid,
     .reg_ready,
     .reg_write,
@@ -714,7 +721,12 @@ module pucch_top
   // PHY management
 
   phy_management #(
-    .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
+    .PHY_RESET_CYCLES      (PHY_RESET_CYCLES),
+    .RX_DEFAULT_FPGA_DELAY (rx_default_pkg::RX_DEFAULT_FPGA_DELAY),
+    .RX_DEFAULT_TAPS       (rx_default_pkg::RX_DEFAULT_TAPS),
+    .RX_CONFIRM_CYCLES     (RX_CONFIRM_CYCLES),
+    .RX_SEARCH_CYCLES      (RX_SEARCH_CYCLES),
+    .RX_SEARCH_FRAMES      (RX_SEARCH_FRAMES)
   ) management (
     .dp_clk,
     .dp_rst             (local_blocks_rst),
@@ -731,7 +743,9 @@ module pucch_top
     .eth_phy_rst_n,
     .rx_fpga_delay,
     .rx_delay_loadn,
-    .rx_delay_move
+    .rx_delay_move,
+    .rx_frame_toggle,
+    .rx_good_toggle
   );
 
   // status lights

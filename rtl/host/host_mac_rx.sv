@@ -8,7 +8,9 @@ module host_mac_rx
   input  logic [7:0] rx_data,
   output logic       fifo_valid,
   output logic [9:0] fifo_data,
-  input  logic       fifo_ready
+  input  logic       fifo_ready,
+  output logic       frame_toggle,
+  output logic       good_toggle
 );
   localparam int MIN_FRAME = 64;
 
@@ -98,4 +100,17 @@ module host_mac_rx
           state <= IDLE;
       endcase
     end
+
+  // frame and good-frame toggles for the receive delay search
+  // They are never reset, so that a reset makes no edge for the far side to
+  // count, and they start from their configuration value.
+  initial begin
+    frame_toggle = 1'b0;
+    good_toggle = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && state == IDLE && rx_valid) frame_toggle <= !frame_toggle;
+    if (!rst && state == CLOSE && frame_good) good_toggle <= !good_toggle;
+  end
 endmodule

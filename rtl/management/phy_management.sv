@@ -1,7 +1,12 @@
 module phy_management
   import pucch_pkg::*;
 #(
-  parameter int PHY_RESET_CYCLES = 750_000
+  parameter int PHY_RESET_CYCLES = 750_000,
+  parameter bit RX_DEFAULT_FPGA_DELAY = 1'b0,
+  parameter int RX_DEFAULT_TAPS = 0,
+  parameter int RX_CONFIRM_CYCLES = 7_500_000,
+  parameter int RX_SEARCH_CYCLES = 75_000_000,
+  parameter int RX_SEARCH_FRAMES = 4
 ) (
   input  logic        dp_clk,
   input  logic        dp_rst,
@@ -21,9 +26,17 @@ module phy_management
 
   output logic        rx_fpga_delay,
   output logic        rx_delay_loadn,
-  output logic        rx_delay_move
+  output logic        rx_delay_move,
+  input  logic        rx_frame_toggle,
+  input  logic        rx_good_toggle
 );
   localparam int RESET_BITS = $clog2(PHY_RESET_CYCLES + 1);
+  localparam int TIMER_BITS = $clog2((RX_CONFIRM_CYCLES > RX_SEARCH_CYCLES ? RX_CONFIRM_CYCLES
+                                                                           : RX_SEARCH_CYCLES) + 1) + 1;
+  localparam int SEEN_BITS = $clog2(RX_SEARCH_FRAMES + 1);
+  localparam logic [TIMER_BITS-1:0] CONFIRM_LOAD = TIMER_BITS'(RX_CONFIRM_CYCLES - 2);
+  localparam logic [TIMER_BITS-1:0] WINDOW_LOAD = TIMER_BITS'(RX_SEARCH_CYCLES - 2);
+  localparam logic [7:0] DEFAULT_SETTING = {RX_DEFAULT_FPGA_DELAY, 7'(RX_DEFAULT_TAPS)};
 
   localparam logic [15:0] MDIO_COMMAND = 16'h0000;
   localparam logic [15:0] MDIO_STATUS = 16'h0004;
@@ -38,9 +51,14 @@ module phy_management
   localparam logic [6:0] TURNAROUND_BIT = 7'd46;
   localparam logic [6:0] DATA_BIT = 7'd48;
 
-  initial
+  initial begin
     if (PHY_RESET_CYCLES < 1)
       $fatal(1, "phy_management needs PHY_RESET_CYCLES of at least 1");
+    if (RX_DEFAULT_TAPS < 0 || RX_DEFAULT_TAPS > 127)
+      $fatal(1, "phy_management: RX_DEFAULT_TAPS %0d is not 0 to 127", RX_DEFAULT_TAPS);
+    if (RX_CONFIRM_CYCLES < 1 || RX_SEARCH_CYCLES < 1 || RX_SEARCH_FRAMES < 1)
+      $fatal(1, "phy_management needs RX_CONFIRM_CYCLES, RX_SEARCH_CYCLES and RX_SEARCH_FRAMES of at least 1");
+  end
 
   // request and its decode
   // The request is taken into flops with its decode and acted on a cycle
@@ -92,22 +110,20 @@ module phy_management
                          && !mdio_busy && !phy_in_reset;
   assign control_write = request_valid && request_write && request_control;
 
-  // PHY reset, control bits and delay taps
-  // These keep their state through a dp_clk reset and start from their
-  // initial values at configuration only, so that the host link survives a
-  // reset of the register domain.
+  // PHY reset
+  // The pulse, the receive setting and the delay stepping keep their state
+  // through a dp_clk reset and start from their initial values at
+  // configuration only, so that the host link survives a reset of the
+  // register domain.
   logic [RESET_BITS-1:0] reset_count;
   logic                  reset_pending;
   logic                  pulse_running;
-  logic [6:0]            rx_delay_taps;
 
   initial begin
     reset_count = RESET_BITS'(PHY_RESET_CYCLES);
     pulse_running = 1'b1;
     reset_pending = 1'b0;
     eth_phy_rst_n = 1'b0;
-    rx_fpga_delay = 1'b0;
-    rx_delay_taps = '0;
   end
 
   assign phy_in_reset = pulse_running || reset_pending;
@@ -128,16 +144,152 @@ module phy_management
       pulse_running <= reset_count != RESET_BITS'(1);
       if (reset_count == RESET_BITS'(1)) eth_phy_rst_n <= 1'b1;
     end
+  end
 
-    if (control_write) begin
-      rx_fpga_delay <= request_wdata[1];
-      rx_delay_taps <= request_wdata[14:8];
+  // frame toggles from the receive side
+  logic [1:0] toggles;
+  logic [1:0] toggles_before;
+  logic       frame_arrived;
+  logic       good_arrived;
+
+  sync_bits #(.WIDTH(2)) toggle_sync (
+    .clk(dp_clk), .rst(1'b0), .d({rx_good_toggle, rx_frame_toggle}), .q(toggles)
+  );
+
+  always_ff @(posedge dp_clk)
+    toggles_before <= toggles;
+
+  assign frame_arrived = toggles[0] != toggles_before[0];
+  assign good_arrived = toggles[1] != toggles_before[1];
+
+  // receive setting, {PHY_CONTROL[1], PHY_CONTROL[14:8]}
+  logic [6:0] rx_delay_taps;
+  logic [7:0] setting;
+  logic [7:0] written_setting;
+  logic [7:0] fallback_setting;
+  logic [7:0] applied_setting;
+  logic       setting_write;
+  logic       confirm_write;
+  logic       confirm_waiting;
+  logic       fallback_due;
+  logic       fell_back;
+  logic       search_due;
+  logic       search_moved;
+  logic [3:0] search_position;
+  logic [3:0] next_position;
+  logic       apply;
+  logic       stepping;
+
+  // The timer counts down to -1, so that its sign bit ends a wait without a
+  // wide compare. It times the wait for confirmation and, outside it, the
+  // search windows back to back.
+  logic [TIMER_BITS-1:0] timer;
+  logic                  timer_done;
+  logic                  timer_load;
+  logic [SEEN_BITS-1:0]  frames_seen;
+  logic                  frames_enough;
+  logic                  good_seen;
+  logic                  window_end;
+
+  initial begin
+    rx_fpga_delay = RX_DEFAULT_FPGA_DELAY;
+    rx_delay_taps = 7'(RX_DEFAULT_TAPS);
+    fallback_setting = DEFAULT_SETTING;
+    confirm_waiting = 1'b0;
+    fell_back = 1'b0;
+    search_moved = 1'b0;
+    search_position = '0;
+    timer = WINDOW_LOAD;
+    frames_seen = '0;
+    good_seen = 1'b0;
+  end
+
+  function automatic logic [7:0] search_entry(logic [3:0] position);
+    case (position)
+      4'd1: return {1'b0, 7'd0};
+      4'd2: return {1'b0, 7'd24};
+      4'd3: return {1'b0, 7'd48};
+      4'd4: return {1'b0, 7'd72};
+      4'd5: return {1'b0, 7'd96};
+      4'd6: return {1'b0, 7'd120};
+      4'd7: return {1'b1, 7'd72};
+      4'd8: return {1'b1, 7'd96};
+      4'd9: return {1'b1, 7'd120};
+      default: return DEFAULT_SETTING;
+    endcase
+  endfunction
+
+  assign setting = {rx_fpga_delay, rx_delay_taps};
+  assign written_setting = {request_wdata[1], request_wdata[14:8]};
+  assign setting_write = control_write && written_setting != setting;
+  assign confirm_write = control_write && !setting_write && confirm_waiting;
+  assign timer_done = timer[TIMER_BITS-1];
+  assign fallback_due = confirm_waiting && timer_done && !control_write;
+  assign frames_enough = frames_seen == SEEN_BITS'(RX_SEARCH_FRAMES);
+  assign window_end = !confirm_waiting && !stepping && timer_done;
+  assign search_due = window_end && frames_enough && !good_seen && !setting_write;
+  assign next_position = search_position == 4'd9 ? 4'd0 : search_position + 1'b1;
+  assign apply = setting_write || fallback_due || search_due;
+
+  always_comb begin
+    applied_setting = written_setting;
+    if (fallback_due) applied_setting = fallback_setting;
+    else if (search_due) applied_setting = search_entry(next_position);
+  end
+
+  always_ff @(posedge dp_clk) begin
+    if (apply) begin
+      rx_fpga_delay <= applied_setting[7];
+      rx_delay_taps <= applied_setting[6:0];
+    end
+
+    // a change keeps the setting from before the first unconfirmed one
+    if (setting_write) begin
+      if (!confirm_waiting) fallback_setting <= setting;
+      confirm_waiting <= 1'b1;
+      fell_back <= 1'b0;
+      search_moved <= 1'b0;
+      search_position <= '0;
+    end else if (confirm_write) begin
+      confirm_waiting <= 1'b0;
+    end else if (fallback_due) begin
+      confirm_waiting <= 1'b0;
+      fell_back <= 1'b1;
+    end else if (search_due) begin
+      search_moved <= 1'b1;
+      search_position <= next_position;
+    end
+  end
+
+  // wait and windows
+  // A window is held at its start while the delay is stepped, so that it
+  // counts only frames taken with the setting applied.
+  always_comb begin
+    if (setting_write) timer_load = 1'b1;
+    else if (confirm_waiting) timer_load = confirm_write || fallback_due;
+    else timer_load = stepping || timer_done;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    if (setting_write) timer <= CONFIRM_LOAD;
+    else if (timer_load) timer <= WINDOW_LOAD;
+    else timer <= timer - 1'b1;
+
+    if (timer_load) begin
+      frames_seen <= '0;
+      good_seen <= 1'b0;
+    end else begin
+      if (frame_arrived && !frames_enough) frames_seen <= frames_seen + 1'b1;
+      if (good_arrived) good_seen <= 1'b1;
     end
   end
 
   // delay stepping
   // MOVE and LOADN reach the DELAYF without a clock, so both leave flops to
-  // avoid a glitch stepping the delay.
+  // avoid a glitch stepping the delay. The DELAYF start at tap 0 after
+  // configuration, so the reset value is stepped in from there as after a
+  // write. The first window waits for these steps, by which time the toggle
+  // synchronizer has filled.
   typedef enum logic [1:0] {
     STEP_IDLE,
     STEP_LOAD,
@@ -149,12 +301,14 @@ module phy_management
   logic [6:0]  steps_left;
 
   initial begin
-    step_state = STEP_IDLE;
+    step_state = STEP_LOAD;
     step_phase = '0;
     steps_left = '0;
-    rx_delay_loadn = 1'b1;
+    rx_delay_loadn = 1'b0;
     rx_delay_move = 1'b0;
   end
+
+  assign stepping = step_state != STEP_IDLE;
 
   always_ff @(posedge dp_clk) begin
     step_phase <= step_phase + 1'b1;
@@ -180,8 +334,8 @@ module phy_management
       default: ;
     endcase
 
-    // a write that changes the taps starts over from tap zero
-    if (control_write && request_wdata[14:8] != rx_delay_taps) begin
+    // a setting with other taps starts over from tap zero
+    if (apply && applied_setting[6:0] != rx_delay_taps) begin
       step_state <= STEP_LOAD;
       step_phase <= '0;
       rx_delay_loadn <= 1'b0;
@@ -297,7 +451,9 @@ module phy_management
             if (request_write) reg_status <= STATUS_ADDRESS;
             else reg_rdata <= {14'd0, no_phy, mdio_busy, read_data};
           3'b001:
-            if (!request_write) reg_rdata <= {17'd0, rx_delay_taps, 6'd0, rx_fpga_delay, phy_in_reset};
+            if (!request_write)
+              reg_rdata <= {8'd0, search_position, 1'b0, search_moved, fell_back, confirm_waiting,
+                            1'b0, rx_delay_taps, 6'd0, rx_fpga_delay, phy_in_reset};
           default:
             reg_status <= STATUS_ADDRESS;
         endcase

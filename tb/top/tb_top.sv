@@ -1,7 +1,10 @@
 module tb_top #(
   parameter int CAPTURE_ROW_BITS = 12,
   parameter int IMAGE_ROLE = 0,
-  parameter int PHY_RESET_CYCLES = 1500
+  parameter int PHY_RESET_CYCLES = 1500,
+  parameter int RX_CONFIRM_CYCLES = 7_500_000,
+  parameter int RX_SEARCH_CYCLES = 75_000_000,
+  parameter int RX_SEARCH_FRAMES = 4
 );
   import tb_top_pkg::*;
   timeunit 1ns;
@@ -36,7 +39,9 @@ module tb_top #(
 `ifdef NETLIST
   pucch_top dut (.*);
 `else
-  pucch_top #(.CAPTURE_ROW_BITS(CAPTURE_ROW_BITS), .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .IMAGE_ROLE(IMAGE_ROLE))
+  pucch_top #(.CAPTURE_ROW_BITS(CAPTURE_ROW_BITS), .PHY_RESET_CYCLES(PHY_RESET_CYCLES), .IMAGE_ROLE(IMAGE_ROLE),
+              .RX_CONFIRM_CYCLES(RX_CONFIRM_CYCLES), .RX_SEARCH_CYCLES(RX_SEARCH_CYCLES),
+              .RX_SEARCH_FRAMES(RX_SEARCH_FRAMES))
     dut (.*);
 `endif
 

@@ -380,3 +380,53 @@ def test_unreadable_report_entry_fails(tmp_path):
     code, output = run(routed, report, write_spec(tmp_path / "spec.rst"))
     assert code == 1
     assert "cannot be read" in output
+
+
+PROJECT_SPEC = ROOT / "doc" / "specification.rst"
+
+
+def receive_toggle_design():
+    design = Design()
+    design.clock["eth_rx_clk"] = design.buffer(design.pad("eth_rxc"), "eth_rx_clock")
+    toggles = [design.flop(f"host_port.mac_rx.{kind}_toggle", "eth_rx_clk",
+                           design.lut(f"host_port.mac_rx.{kind}_next", design.idle))
+               for kind in ("frame", "good")]
+    design.synchronizer("management.toggle_sync", "eth_rx_clk", "dp_clk", toggles)
+    return design
+
+
+def without_pair(text, source, target):
+    """the specification with the Clock crossings rows of one domain pair left out"""
+    lines = text.splitlines(keepends=True)
+    kept = []
+    dropping = False
+    for line in lines:
+        if line.startswith(f"``{source}``") and line.split()[1] == f"``{target}``":
+            dropping = True
+            continue
+        if dropping and line.startswith(" ") and line.strip():
+            continue
+        dropping = False
+        kept.append(line)
+    return "".join(kept)
+
+
+def test_receive_toggles_are_listed_in_the_specification(tmp_path):
+    routed, report = receive_toggle_design().write(tmp_path)
+    code, output = run(routed, report, PROJECT_SPEC)
+    assert code == 0, output
+    line = rows(output)["management.toggle_sync"]
+    assert line.split()[:4] == ["eth_rx_clk", "dp_clk", "management.toggle_sync", "2"]
+    assert "2 flops" in line and line.split()[-2:] == ["8.000", "pass"]
+    assert "listed  eth_rx_clk -> dp_clk" in output
+
+
+def test_receive_toggles_without_their_row_fail(tmp_path):
+    text = PROJECT_SPEC.read_text()
+    spec = tmp_path / "spec.rst"
+    spec.write_text(without_pair(text, "eth_rx_clk", "dp_clk"))
+    assert len(spec.read_text().splitlines()) == len(text.splitlines()) - 2
+    routed, report = receive_toggle_design().write(tmp_path)
+    code, output = run(routed, report, spec)
+    assert code == 1
+    assert "FAIL    eth_rx_clk -> dp_clk  not in the specification: management.toggle_sync" in output

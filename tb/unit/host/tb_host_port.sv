@@ -66,11 +66,14 @@ module tb_host_port;
   result_word_t record_word = '0;
   wire          record_ready;
   wire          eth_in_reset;
+  wire          rx_frame_toggle;
+  wire          rx_good_toggle;
 
   host_port dut (
     .eth_clk, .eth_rst, .eth_txc_clk, .dp_clk, .dp_rst,
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd,
     .rx_fpga_delay(1'b0), .rx_delay_loadn(1'b1), .rx_delay_move(1'b0),
+    .rx_frame_toggle, .rx_good_toggle,
     .reg_valid, .reg_ready, .reg_write, .reg_address, .reg_wdata,
     .reg_response_valid, .reg_response_status, .reg_response_rdata,
     .record_valid, .record_word, .record_ready, .eth_in_reset
@@ -286,6 +289,19 @@ module tb_host_port;
       @(posedge eth_clk);
     end
   endtask
+
+  // frame and good-frame toggles for the receive delay search
+  int   frame_toggles = 0;
+  int   good_toggles = 0;
+  logic frame_toggle_before = 1'b0;
+  logic good_toggle_before = 1'b0;
+
+  always @(posedge eth_rxc) begin
+    if (rx_frame_toggle !== frame_toggle_before) frame_toggles++;
+    if (rx_good_toggle !== good_toggle_before) good_toggles++;
+    frame_toggle_before = rx_frame_toggle;
+    good_toggle_before = rx_good_toggle;
+  end
 
   // requests
   int seq = 1000;
@@ -723,6 +739,8 @@ module tb_host_port;
     bit got;
     bytes_t reply;
     int number;
+    int frames_before = frame_toggles;
+    int good_before = good_toggles;
 
     frame = ethernet(read_request(next_seq(), 32'h100), dut_mac, HOST_MAC, ETHERTYPE);
     last = frame.size() - 1;
@@ -769,6 +787,10 @@ module tb_host_port;
     next_reply(got, reply);
     expect_reply(got, reply, number, OK, 1, "frame with a short preamble");
 
+    // eleven frames, four of them failing the FCS, length or RX_ER check
+    check(frame_toggles == frames_before + 11 && good_toggles == good_before + 7,
+          $sformatf("frame toggle changed %0d times and good-frame toggle %0d times for 11 frames, 7 good",
+                    frame_toggles - frames_before, good_toggles - good_before));
     check_counters("counters after bad frames");
   endtask
 

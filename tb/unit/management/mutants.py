@@ -17,7 +17,7 @@ RTL = "rtl/management/phy_management.sv"
 MODEL = "tb/models/mdio_phy.sv"
 MODEL_BENCH = "tb/unit/management/tb_mdio_phy.sv"
 BENCH = "tb/unit/management/tb_management.sv"
-SOURCES = ["rtl/pucch_pkg.sv", "sim/ecp5/delayf.sv", MODEL, MODEL_BENCH, BENCH]
+SOURCES = ["rtl/pucch_pkg.sv", "rtl/common/sync_bits.sv", "sim/ecp5/delayf.sv", MODEL, MODEL_BENCH, BENCH]
 
 # (name, file, text, replacement), or lists of texts and replacements
 MUTANTS = [
@@ -47,7 +47,8 @@ MUTANTS = [
      "      reset_count <= RESET_BITS'(PHY_RESET_CYCLES);\n    end else if"),
     ("busy never cleared", RTL, "          mdio_busy <= 1'b0;\n          if (drop_result || dp_rst) begin",
      "          if (drop_result || dp_rst) begin"),
-    ("receive delay mode from bit 2", RTL, "rx_fpga_delay <= request_wdata[1];", "rx_fpga_delay <= request_wdata[2];"),
+    ("receive delay mode from bit 2", RTL, "{request_wdata[1], request_wdata[14:8]}",
+     "{request_wdata[2], request_wdata[14:8]}"),
     ("reset bit not self-clearing", RTL, "rx_fpga_delay, phy_in_reset};", "rx_fpga_delay, 1'b1};"),
     ("PHY reset pulsed by a dp_clk reset", RTL,
      "    end else if (control_write && request_wdata[0] || reset_pending && !mdio_busy) begin",
@@ -73,13 +74,13 @@ MUTANTS = [
     ("status of a cut write kept", RTL, "if (drop_result || dp_rst) begin",
      "if ((drop_result || dp_rst) && !frame_write) begin"),
     ("control cleared by a dp_clk reset", RTL,
-     "    if (control_write) begin\n      rx_fpga_delay <= request_wdata[1];",
+     "    if (apply) begin\n      rx_fpga_delay <= applied_setting[7];",
      "    if (dp_rst) begin\n      rx_fpga_delay <= 1'b0;\n      rx_delay_taps <= '0;\n"
-     "    end else if (control_write) begin\n      rx_fpga_delay <= request_wdata[1];"),
+     "    end else if (apply) begin\n      rx_fpga_delay <= applied_setting[7];"),
     # registers and delay steps
     ("unlisted offsets reach the command", RTL, "request_write && request_command\n",
      "request_write && !request_status && !request_control\n"),
-    ("taps not read back", RTL, "{17'd0, rx_delay_taps, 6'd0,", "{17'd0, 7'd0, 6'd0,"),
+    ("taps not read back", RTL, "1'b0, rx_delay_taps, 6'd0,", "1'b0, 7'd0, 6'd0,"),
     ("no response to PHY_CONTROL writes", RTL, "reg_response_valid <= request_valid;",
      "reg_response_valid <= request_valid && !control_write;"),
     ("MOVE twice per step", RTL, "step_phase == 2'd1 || step_phase == 2'd2;",
@@ -93,10 +94,57 @@ MUTANTS = [
     ("MDIO driven after a write", RTL, "(frame_write ? FRAME_BITS : TURNAROUND_BIT)",
      "(frame_write ? FRAME_BITS + 7'd1 : TURNAROUND_BIT)"),
     ("no power-up pulse", RTL, "    eth_phy_rst_n = 1'b0;\n", "    eth_phy_rst_n = 1'b1;\n"),
-    ("delay in the FPGA at power-up", RTL, "    rx_fpga_delay = 1'b0;\n", "    rx_fpga_delay = 1'b1;\n"),
+    ("delay in the FPGA at power-up", RTL, "    rx_fpga_delay = RX_DEFAULT_FPGA_DELAY;\n",
+     "    rx_fpga_delay = !RX_DEFAULT_FPGA_DELAY;\n"),
     ("unlisted offsets answered", RTL, "          default:\n            reg_status <= STATUS_ADDRESS;", "          default: ;"),
     ("PHY reset by every control write", RTL, "end else if (control_write && request_wdata[0] || reset_pending",
      "end else if (control_write || reset_pending"),
+    # receive setting: reset value, confirmation and search
+    ("reset value of the taps ignored", RTL, "    rx_delay_taps = 7'(RX_DEFAULT_TAPS);\n",
+     "    rx_delay_taps = '0;\n"),
+    ("no steps at configuration", RTL, ["    step_state = STEP_LOAD;", "    rx_delay_loadn = 1'b0;\n    rx_delay_move"],
+     ["    step_state = STEP_IDLE;", "    rx_delay_loadn = 1'b1;\n    rx_delay_move"]),
+    ("pairing alone not a change", RTL, "control_write && written_setting != setting;",
+     "control_write && written_setting[6:0] != setting[6:0];"),
+    ("no fallback", RTL, "assign fallback_due = confirm_waiting && timer_done && !control_write;",
+     "assign fallback_due = 1'b0;"),
+    ("second write not confirming", RTL, "assign confirm_write = control_write && !setting_write && confirm_waiting;",
+     "assign confirm_write = 1'b0;"),
+    ("fallback to the setting of the first change", RTL, "      if (!confirm_waiting) fallback_setting <= setting;",
+     "      fallback_setting <= setting;"),
+    ("wait as long as a search window", RTL, "    if (setting_write) timer <= CONFIRM_LOAD;",
+     "    if (setting_write) timer <= WINDOW_LOAD;"),
+    ("fallback flag not set", RTL, "      fell_back <= 1'b1;", "      fell_back <= 1'b0;"),
+    ("fallback flag kept by a change", RTL, "      fell_back <= 1'b0;\n      search_moved <= 1'b0;",
+     "      search_moved <= 1'b0;"),
+    ("search past a good frame", RTL, "frames_enough && !good_seen && !setting_write;",
+     "frames_enough && !setting_write;"),
+    ("search on one frame fewer", RTL, "frames_seen == SEEN_BITS'(RX_SEARCH_FRAMES);",
+     "frames_seen == SEEN_BITS'(RX_SEARCH_FRAMES - 1);"),
+    ("good frames counted as frames", RTL, "assign frame_arrived = toggles[0] != toggles_before[0];",
+     "assign frame_arrived = toggles[1] != toggles_before[1];"),
+    ("search entry 2 at 25 taps", RTL, "4'd2: return {1'b0, 7'd24};", "4'd2: return {1'b0, 7'd25};"),
+    ("search entry 8 without the FPGA delay", RTL, "4'd8: return {1'b1, 7'd96};", "4'd8: return {1'b0, 7'd96};"),
+    ("search past position 9", RTL, "search_position == 4'd9 ? 4'd0", "search_position == 4'd10 ? 4'd0"),
+    ("search counts frames of the wait", RTL, "else if (confirm_waiting) timer_load = confirm_write || fallback_due;",
+     "else if (confirm_waiting) timer_load = fallback_due;"),
+    ("window not held during the steps", RTL, "else timer_load = stepping || timer_done;",
+     "else timer_load = timer_done;"),
+    ("search step without the delay steps", RTL, "if (apply && applied_setting[6:0] != rx_delay_taps) begin",
+     "if (!search_due && apply && applied_setting[6:0] != rx_delay_taps) begin"),
+    ("search position kept by a host change", RTL, "      search_moved <= 1'b0;\n      search_position <= '0;\n",
+     "      search_moved <= 1'b0;\n"),
+    ("wait ended by a dp_clk reset", RTL, "    end else if (confirm_write) begin\n      confirm_waiting <= 1'b0;",
+     "    end else if (confirm_write || dp_rst) begin\n      confirm_waiting <= 1'b0;"),
+    ("search cleared by a dp_clk reset", RTL, "    end else if (search_due) begin\n      search_moved <= 1'b1;",
+     "    end else if (dp_rst) begin\n      search_moved <= 1'b0;\n      search_position <= '0;\n"
+     "    end else if (search_due) begin\n      search_moved <= 1'b1;"),
+    ("search window restarted by a dp_clk reset", RTL, "else timer_load = stepping || timer_done;",
+     "else timer_load = stepping || timer_done || dp_rst;"),
+    ("search position not read back", RTL, "{8'd0, search_position, 1'b0,", "{8'd0, 4'd0, 1'b0,"),
+    ("search and fallback flags swapped", RTL, "search_moved, fell_back, confirm_waiting,",
+     "fell_back, search_moved, confirm_waiting,"),
+    ("waiting flag not read back", RTL, "search_moved, fell_back, confirm_waiting,", "search_moved, fell_back, 1'b0,"),
     # the model's own checks
     ("model takes 31 ones", MODEL, "end else if (ones < 32) begin", "end else if (ones < 31) begin"),
     ("model takes 16 ones", MODEL, "end else if (ones < 32) begin", "end else if (ones < 16) begin"),
@@ -164,6 +212,7 @@ def main():
     parser.add_argument("work")
     parser.add_argument("names", nargs="*", help="run only the copies whose names contain one of these")
     parser.add_argument("--source", default=str(ROOT), help="tree to copy the sources from")
+    parser.add_argument("--jobs", type=int, default=4, help="copies run at once")
     arguments = parser.parse_intermixed_args()
     work = Path(arguments.work).resolve()
     source = Path(arguments.source).resolve()
@@ -171,7 +220,7 @@ def main():
     chosen = [(index, item) for index, item in enumerate(MUTANTS)
               if not arguments.names or any(part in item[0] for part in arguments.names)]
 
-    with ThreadPoolExecutor(max_workers=4) as pool:
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(lambda pair: mutant(work, source, pair[0], *pair[1]), chosen))
     passed = failed = 0
     for ok, name, tripped in results:

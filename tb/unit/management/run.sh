@@ -11,18 +11,19 @@ failed=0
 
 here=$source/tb/unit/management
 model=$source/tb/models/mdio_phy.sv
-rtl="$source/rtl/pucch_pkg.sv $source/rtl/management/*.sv $source/sim/ecp5/delayf.sv"
+rtl="$source/rtl/pucch_pkg.sv $source/rtl/common/sync_bits.sv $source/rtl/management/*.sv $source/sim/ecp5/delayf.sv"
 
-# run NAME TOP DELAY SOURCES...
+# run NAME TOP PARAMETERS SOURCES...
 run() {
   name=$1
   top=$2
-  delay=$3
+  parameters=$3
   shift 3
   dir=$build/$name
   log=$dir/simulation.log
   mkdir -p "$dir"
-  if iverilog -g2012 -P"$top.OUTPUT_DELAY_NS=$delay" -s "$top" -o "$dir/sim.vvp" "$@" \
+  # shellcheck disable=SC2086
+  if iverilog -g2012 $parameters -s "$top" -o "$dir/sim.vvp" "$@" \
        > "$dir/build.log" 2>&1; then
     timeout 600 vvp -n "$dir/sim.vvp" > "$log" 2>&1
     status=$?
@@ -53,13 +54,21 @@ run() {
 }
 
 # the model against a master driven by the bench
-run model tb_mdio_phy 300.0 "$model" "$here/tb_mdio_phy.sv"
+run model tb_mdio_phy -Ptb_mdio_phy.OUTPUT_DELAY_NS=300.0 "$model" "$here/tb_mdio_phy.sv"
 
-# the block with a PHY that answers at once and one that answers 300 ns late
-for delay in 0.0 300.0; do
-  # shellcheck disable=SC2086
-  run "management-${delay%.0}ns" tb_management "$delay" $rtl "$model" "$here/tb_management.sv"
-done
+# The block with a PHY that answers at once and one that answers 300 ns
+# late. The first has the receive setting's reset value at zero and a search
+# window shorter than the wait for confirmation, the second a reset value of
+# its own and the window longer.
+bench=tb_management
+# shellcheck disable=SC2086
+run management-0ns $bench "-P$bench.OUTPUT_DELAY_NS=0.0 -P$bench.RX_DEFAULT_FPGA_DELAY=0 \
+  -P$bench.RX_DEFAULT_TAPS=0 -P$bench.RX_CONFIRM_CYCLES=4000 -P$bench.RX_SEARCH_CYCLES=3000" \
+  $rtl "$model" "$here/tb_management.sv"
+# shellcheck disable=SC2086
+run management-300ns $bench "-P$bench.OUTPUT_DELAY_NS=300.0 -P$bench.RX_DEFAULT_FPGA_DELAY=1 \
+  -P$bench.RX_DEFAULT_TAPS=50 -P$bench.RX_CONFIRM_CYCLES=2500 -P$bench.RX_SEARCH_CYCLES=5000" \
+  $rtl "$model" "$here/tb_management.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

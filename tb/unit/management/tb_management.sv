@@ -1,5 +1,10 @@
 module tb_management #(
-  parameter real OUTPUT_DELAY_NS = 300.0
+  parameter real OUTPUT_DELAY_NS = 300.0,
+  parameter bit RX_DEFAULT_FPGA_DELAY = 1'b0,
+  parameter int RX_DEFAULT_TAPS = 0,
+  parameter int RX_CONFIRM_CYCLES = 4000,
+  parameter int RX_SEARCH_CYCLES = 3000,
+  parameter int RX_SEARCH_FRAMES = 4
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -66,11 +71,18 @@ module tb_management #(
   logic rx_fpga_delay;
   logic rx_delay_loadn;
   logic rx_delay_move;
+  logic rx_frame_toggle = 1'b0;
+  logic rx_good_toggle = 1'b0;
 
   pullup (eth_mdio);
 
   phy_management #(
-    .PHY_RESET_CYCLES(RESET_CYCLES)
+    .PHY_RESET_CYCLES(RESET_CYCLES),
+    .RX_DEFAULT_FPGA_DELAY(RX_DEFAULT_FPGA_DELAY),
+    .RX_DEFAULT_TAPS(RX_DEFAULT_TAPS),
+    .RX_CONFIRM_CYCLES(RX_CONFIRM_CYCLES),
+    .RX_SEARCH_CYCLES(RX_SEARCH_CYCLES),
+    .RX_SEARCH_FRAMES(RX_SEARCH_FRAMES)
   ) dut (
     .dp_clk,
     .dp_rst,
@@ -87,7 +99,9 @@ module tb_management #(
     .eth_phy_rst_n,
     .rx_fpga_delay,
     .rx_delay_loadn,
-    .rx_delay_move
+    .rx_delay_move,
+    .rx_frame_toggle,
+    .rx_good_toggle
   );
 
   mdio_phy #(
@@ -181,6 +195,7 @@ module tb_management #(
   longint last_move = -100;
   int     moves = 0;
   int     loads = 0;
+  longint last_load = 0;
   int     move_errors = 0;
   logic   move_before = 1'b0;
   logic   load_before = 1'b1;
@@ -194,7 +209,10 @@ module tb_management #(
       end
       last_move = cycles;
     end
-    if (rx_delay_loadn === 1'b0 && load_before !== 1'b0) loads++;
+    if (rx_delay_loadn === 1'b0 && load_before !== 1'b0) begin
+      loads++;
+      last_load = cycles;
+    end
     move_before = rx_delay_move;
     load_before = rx_delay_loadn;
   end
@@ -202,7 +220,8 @@ module tb_management #(
   // register access
   // Inputs change at the falling edge of dp_clk, so a request whose ready
   // is high there is taken at the next rising edge.
-  bit taken_first;
+  bit     taken_first;
+  longint taken_at;
 
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
                         output logic [7:0] status, output logic [31:0] value,
@@ -222,6 +241,7 @@ module tb_management #(
     end
     taken_first = waited == 0;
     @(posedge dp_clk);
+    taken_at = cycles;
     @(negedge dp_clk);
     reg_valid = 1'b0;
     waited = 0;
@@ -349,7 +369,9 @@ module tb_management #(
     read_register(MDIO_STATUS, word, "status during the power-up reset");
     check(word == 32'd0, $sformatf("MDIO_STATUS %h during the power-up reset", word));
     read_register(PHY_CONTROL, word, "control during the power-up reset");
-    check(word[14:8] == 7'd0 && !word[1], $sformatf("PHY_CONTROL %h at power-up", word));
+    check(word == {16'd0, 1'b0, 7'(RX_DEFAULT_TAPS), 6'd0, RX_DEFAULT_FPGA_DELAY, 1'b1},
+          $sformatf("PHY_CONTROL %h at power-up", word));
+    check(rx_fpga_delay === RX_DEFAULT_FPGA_DELAY, $sformatf("receive delay mode %b at power-up", rx_fpga_delay));
     check(eth_phy_rst_n === 1'b0, "PHY still in reset after the first accesses");
 
     start = cycles;
@@ -363,7 +385,11 @@ module tb_management #(
     $display("power-up pulse: %0d dp_clk cycles, %0.1f ns at the PHY", last_pulse, phy.last_reset_ns);
 
     read_register(PHY_CONTROL, word, "control after the power-up reset");
-    check(word[0] == 1'b0, $sformatf("PHY_CONTROL %h after the power-up reset", word));
+    check(word == {16'd0, 1'b0, 7'(RX_DEFAULT_TAPS), 6'd0, RX_DEFAULT_FPGA_DELAY, 1'b0},
+          $sformatf("PHY_CONTROL %h after the power-up reset", word));
+    check(delay.tap == RX_DEFAULT_TAPS && loads == 1 && moves == RX_DEFAULT_TAPS,
+          $sformatf("DELAYF at tap %0d after %0d LOADN and %0d MOVE pulses from configuration, %0d expected",
+                    delay.tap, loads, moves, RX_DEFAULT_TAPS));
     read_own(5'd2, "first read after the power-up reset");
   endtask
 
@@ -432,13 +458,21 @@ module tb_management #(
     read_own(5'd20, "read after the refused commands");
   endtask
 
-  // PHY_CONTROL fields and the delay taps
+  // PHY_CONTROL fields and the delay taps, each change confirmed
   task automatic set_control(logic [31:0] value, string what);
+    logic [31:0] previous;
     logic [31:0] word;
+    bit          changed;
+    read_register(PHY_CONTROL, previous, what);
+    changed = {previous[1], previous[14:8]} != {value[1], value[14:8]};
     write_register(PHY_CONTROL, value, STATUS_OK, what);
     read_register(PHY_CONTROL, word, what);
-    check(word[14:8] == value[14:8] && word[1] == value[1],
+    check(word[14:8] == value[14:8] && word[1] == value[1] && word[16] == changed,
           $sformatf("%s: PHY_CONTROL reads %h after a write of %h", what, word, value));
+    write_register(PHY_CONTROL, value, STATUS_OK, what);
+    read_register(PHY_CONTROL, word, what);
+    check(word[14:8] == value[14:8] && word[1] == value[1] && !word[16],
+          $sformatf("%s: PHY_CONTROL reads %h after the confirming write", what, word));
     check(rx_fpga_delay === value[1], $sformatf("%s: receive delay mode %b", what, rx_fpga_delay));
     wait_steps();
     check(delay.tap == int'(value[14:8]), $sformatf("%s: DELAYF at tap %0d, %0d expected", what, delay.tap,
@@ -575,6 +609,357 @@ module tb_management #(
     check(!word[0] && word[14:0] == (control[14:0] & 15'h7F02),
           $sformatf("%s: PHY_CONTROL %h after the pulse, %h before", what, word, control));
     read_own(5'd20, "read after the PHY reset during a write");
+  endtask
+
+  // receive side
+  // The toggles come from a 125 MHz clock of their own. A frame toggles
+  // rx_frame_toggle at its start and, 72 cycles later, rx_good_toggle if it
+  // passed its FCS check. Frames start at least 85 cycles apart.
+  logic eth_rx_clk = 1'b0;
+  bit   traffic = 1'b0;
+  int   traffic_gap = 200;
+  int   good_every = 0;
+  int   frames_sent = 0;
+
+  initial forever #4.0 eth_rx_clk = !eth_rx_clk;
+
+  task automatic receive_frame(bit good);
+    @(posedge eth_rx_clk);
+    rx_frame_toggle <= !rx_frame_toggle;
+    frames_sent++;
+    repeat (72) @(posedge eth_rx_clk);
+    if (good) rx_good_toggle <= !rx_good_toggle;
+    repeat (12) @(posedge eth_rx_clk);
+  endtask
+
+  initial forever begin
+    @(posedge eth_rx_clk);
+    if (traffic) begin
+      receive_frame(good_every > 0 && frames_sent % good_every == 0);
+      repeat (traffic_gap) @(posedge eth_rx_clk);
+    end
+  end
+
+  // frames spaced by about this many dp_clk cycles
+  function automatic int gap_for(int spacing);
+    return int'(real'(spacing) * DP_PERIOD / 8.0) - 85;
+  endfunction
+
+  // settings as {PHY_CONTROL[1], PHY_CONTROL[14:8]}
+  localparam logic [7:0] DEFAULT_SETTING = {RX_DEFAULT_FPGA_DELAY, 7'(RX_DEFAULT_TAPS)};
+
+  function automatic logic [7:0] search_setting(int position);
+    if (position == 0) return DEFAULT_SETTING;
+    if (position <= 6) return {1'b0, 7'(24 * (position - 1))};
+    return {1'b1, 7'(72 + 24 * (position - 7))};
+  endfunction
+
+  function automatic logic [31:0] setting_word(logic [7:0] setting);
+    return {17'd0, setting[6:0], 6'd0, setting[7], 1'b0};
+  endfunction
+
+  // cycles from a change of setting to the end of its steps
+  function automatic int step_cycles(logic [7:0] from, logic [7:0] to);
+    if (from[6:0] == to[6:0]) return 0;
+    return 4 + 4 * int'(to[6:0]);
+  endfunction
+
+  task automatic expect_control(logic [7:0] setting, bit waiting, bit fell_back, bit moved, int position,
+                                string what);
+    logic [31:0] word;
+    logic [31:0] expected;
+    expected = setting_word(setting) | {8'd0, 4'(position), 1'b0, moved, fell_back, waiting, 16'd0};
+    read_register(PHY_CONTROL, word, what);
+    check(word == expected, $sformatf("%s: PHY_CONTROL %h, %h expected", what, word, expected));
+    check(rx_fpga_delay === setting[7], $sformatf("%s: receive delay mode %b", what, rx_fpga_delay));
+  endtask
+
+  task automatic expect_taps(logic [7:0] setting, string what);
+    wait_steps();
+    check(delay.tap == int'(setting[6:0]), $sformatf("%s: DELAYF at tap %0d, %0d expected", what, delay.tap,
+                                                    setting[6:0]));
+  endtask
+
+  task automatic change_setting(logic [7:0] setting, bit confirm, string what);
+    write_register(PHY_CONTROL, setting_word(setting), STATUS_OK, what);
+    if (confirm) write_register(PHY_CONTROL, setting_word(setting), STATUS_OK, what);
+  endtask
+
+  // search state as the bench expects it
+  logic [7:0] search_from;
+  int         search_position;
+  longint     search_at;
+  int         search_steps;
+  bit         search_fell_back;
+
+  task automatic search_starts(logic [7:0] setting, longint at, int steps, bit fell_back);
+    search_from = setting;
+    search_position = 0;
+    search_at = at;
+    search_steps = steps;
+    search_fell_back = fell_back;
+  endtask
+
+  // PHY_CONTROL polled until [23:20] leaves the position or the limit
+  // passes. The tap and the mode are taken before each read, so those of
+  // the last read with the old position belong to the old setting.
+  task automatic poll_search(longint limit, output int found, output longint found_at, output int tap_before,
+                             output logic fpga_before);
+    logic [31:0] word;
+    int          tap;
+    logic        fpga;
+    tap_before = -1;
+    fpga_before = 1'bx;
+    forever begin
+      tap = delay.tap;
+      fpga = rx_fpga_delay;
+      read_register(PHY_CONTROL, word, "search poll");
+      if (int'(word[23:20]) != search_position || cycles >= limit) break;
+      tap_before = tap;
+      fpga_before = fpga;
+    end
+    found = int'(word[23:20]);
+    found_at = cycles;
+  endtask
+
+  // The next step comes one window after the steps of the last one, or
+  // within two windows when the frames changed in between. The poll sees
+  // each step up to 6 cycles late.
+  task automatic expect_step(bit exact, string what);
+    int         found;
+    longint     found_at;
+    int         tap_before;
+    logic       fpga_before;
+    int         expected;
+    longint     due;
+    logic [7:0] reached;
+
+    expected = search_position == 9 ? 0 : search_position + 1;
+    due = search_at + search_steps + RX_SEARCH_CYCLES;
+    poll_search(due + RX_SEARCH_CYCLES, found, found_at, tap_before, fpga_before);
+    check(found == expected, $sformatf("%s: search at position %0d after %0d, %0d expected", what, found,
+                                       search_position, expected));
+    check(tap_before == int'(search_from[6:0]) && fpga_before === search_from[7],
+          $sformatf("%s: DELAYF at tap %0d, mode %b before the step to %0d, setting %h expected", what,
+                    tap_before, fpga_before, found, search_from));
+    if (exact)
+      check(found_at >= due - 6 && found_at <= due + 8,
+            $sformatf("%s: step to %0d seen %0d cycles after the last, %0d expected", what, found,
+                      found_at - search_at, search_steps + RX_SEARCH_CYCLES));
+    else
+      check(found_at > search_at && found_at <= due + RX_SEARCH_CYCLES + 8,
+            $sformatf("%s: step to %0d seen %0d cycles after cycle %0d, at most %0d expected", what, found,
+                      found_at - search_at, search_at, search_steps + 2 * RX_SEARCH_CYCLES));
+    reached = search_setting(found);
+    search_steps = step_cycles(search_from, reached);
+    search_from = reached;
+    search_position = found;
+    search_at = found_at;
+    expect_control(reached, 1'b0, search_fell_back, 1'b1, found, $sformatf("%s: position %0d", what, found));
+  endtask
+
+  // no step until the limit
+  task automatic expect_no_step(longint limit, string what);
+    int     found;
+    longint found_at;
+    int     tap_before;
+    logic   fpga_before;
+    poll_search(limit, found, found_at, tap_before, fpga_before);
+    check(found == search_position && found_at >= limit,
+          $sformatf("%s: search moved to %0d at cycle %0d", what, found, found_at));
+    check(tap_before == int'(search_from[6:0]) && fpga_before === search_from[7],
+          $sformatf("%s: DELAYF at tap %0d, mode %b, setting %h expected", what, tap_before, fpga_before,
+                    search_from));
+    search_at = found_at;
+    search_steps = 0;
+  endtask
+
+  // a confirmed change stays
+  task automatic test_confirmed();
+    logic [7:0] first = {1'b0, 7'd40};
+    logic [7:0] paired = {1'b1, 7'd40};
+    int         loads_before;
+
+    change_setting(first, 1'b0, "changed setting");
+    expect_control(first, 1'b1, 1'b0, 1'b0, 0, "changed setting");
+    expect_taps(first, "changed setting");
+    change_setting(first, 1'b0, "confirming write");
+    expect_control(first, 1'b0, 1'b0, 1'b0, 0, "confirmed setting");
+    loads_before = loads;
+    repeat (RX_CONFIRM_CYCLES + 200) @(posedge dp_clk);
+    expect_control(first, 1'b0, 1'b0, 1'b0, 0, "confirmed setting after the wait");
+    check(delay.tap == 40 && loads == loads_before,
+          $sformatf("confirmed setting: DELAYF at tap %0d, %0d LOADN pulses after the wait", delay.tap,
+                    loads - loads_before));
+
+    // the pairing alone changes without new steps
+    change_setting(paired, 1'b0, "pairing changed");
+    expect_control(paired, 1'b1, 1'b0, 1'b0, 0, "pairing changed");
+    change_setting(paired, 1'b0, "pairing confirmed");
+    expect_control(paired, 1'b0, 1'b0, 1'b0, 0, "pairing confirmed");
+    check(delay.tap == 40 && loads == loads_before,
+          $sformatf("pairing changed: DELAYF at tap %0d, %0d LOADN pulses", delay.tap, loads - loads_before));
+  endtask
+
+  // a change with no second write falls back
+  task automatic test_unconfirmed();
+    logic [7:0] kept = {1'b1, 7'd40};
+    logic [7:0] tried = {1'b0, 7'd90};
+    logic [7:0] next = {1'b0, 7'd10};
+    longint     written;
+
+    write_register(PHY_CONTROL, setting_word(tried) | 32'hFF0F_8000, STATUS_OK, "unconfirmed setting");
+    written = taken_at;
+    expect_control(tried, 1'b1, 1'b0, 1'b0, 0, "unconfirmed setting");
+    expect_taps(tried, "unconfirmed setting");
+    while (cycles < written + RX_CONFIRM_CYCLES - 40) @(posedge dp_clk);
+    expect_control(tried, 1'b1, 1'b0, 1'b0, 0, "unconfirmed setting just before the fallback");
+    while (cycles < written + RX_CONFIRM_CYCLES + 20) @(posedge dp_clk);
+    check(last_load >= written + RX_CONFIRM_CYCLES && last_load <= written + RX_CONFIRM_CYCLES + 2,
+          $sformatf("fallback %0d cycles after the write, %0d expected", last_load - written, RX_CONFIRM_CYCLES));
+    expect_control(kept, 1'b0, 1'b1, 1'b0, 0, "fallback");
+    expect_taps(kept, "fallback");
+
+    change_setting(next, 1'b0, "change after a fallback");
+    expect_control(next, 1'b1, 1'b0, 1'b0, 0, "change after a fallback");
+    change_setting(next, 1'b0, "change after a fallback");
+    expect_control(next, 1'b0, 1'b0, 1'b0, 0, "change after a fallback confirmed");
+    expect_taps(next, "change after a fallback");
+  endtask
+
+  // a second change during the wait restarts it and keeps the first fallback
+  task automatic test_second_write();
+    logic [7:0] kept = {1'b0, 7'd10};
+    logic [7:0] first = {1'b1, 7'd30};
+    logic [7:0] second = {1'b0, 7'd66};
+    longint     written;
+    longint     rewritten;
+
+    change_setting(first, 1'b0, "first of two changes");
+    written = taken_at;
+    expect_control(first, 1'b1, 1'b0, 1'b0, 0, "first of two changes");
+    while (cycles < written + RX_CONFIRM_CYCLES / 2) @(posedge dp_clk);
+    change_setting(second, 1'b0, "second of two changes");
+    rewritten = taken_at;
+    expect_control(second, 1'b1, 1'b0, 1'b0, 0, "second of two changes");
+    while (cycles < written + RX_CONFIRM_CYCLES + 40) @(posedge dp_clk);
+    expect_control(second, 1'b1, 1'b0, 1'b0, 0, "second change after the wait of the first");
+    check(delay.tap == 66, $sformatf("second change: DELAYF at tap %0d", delay.tap));
+    while (cycles < rewritten + RX_CONFIRM_CYCLES + 20) @(posedge dp_clk);
+    check(last_load >= rewritten + RX_CONFIRM_CYCLES && last_load <= rewritten + RX_CONFIRM_CYCLES + 2,
+          $sformatf("fallback %0d cycles after the second change, %0d expected", last_load - rewritten,
+                    RX_CONFIRM_CYCLES));
+    expect_control(kept, 1'b0, 1'b1, 1'b0, 0, "fallback past two changes");
+    expect_taps(kept, "fallback past two changes");
+  endtask
+
+  // frames and none good: every position in turn, then round again
+  task automatic test_search_all();
+    logic [7:0] start = {1'b1, 7'd20};
+    longint     written;
+
+    good_every = 0;
+    traffic_gap = 200;
+    traffic = 1'b1;
+    change_setting(start, 1'b0, "search start");
+    written = taken_at;
+    change_setting(start, 1'b0, "search start confirmed");
+    search_starts(start, written, step_cycles({1'b0, 7'd10}, start), 1'b0);
+    expect_step(1'b1, "search from a host setting");
+    for (int i = 0; i < 10; i++) expect_step(1'b1, "search");
+    check(search_position == 1, "search went round once");
+    check(move_errors == 0, "MOVE pulses of the search at least 4 cycles apart");
+    traffic = 1'b0;
+    wait_steps();
+  endtask
+
+  // good frames hold the search, fewer frames than RX_SEARCH_FRAMES too
+  task automatic test_search_held();
+    int sparse;
+
+    good_every = 1;
+    traffic_gap = 200;
+    traffic = 1'b1;
+    expect_no_step(cycles + 3 * RX_SEARCH_CYCLES, "every frame good");
+
+    good_every = 5;
+    expect_no_step(cycles + 3 * RX_SEARCH_CYCLES, "one good frame in five");
+    good_every = 0;
+    expect_step(1'b0, "good frames stopped");
+
+    // The window after the step ends with a frame or two of the last ones,
+    // before the sparse frames start.
+    traffic = 1'b0;
+    repeat (RX_SEARCH_CYCLES + 600) @(posedge dp_clk);
+    sparse = RX_SEARCH_CYCLES / (RX_SEARCH_FRAMES - 1) + 100;
+    traffic_gap = gap_for(sparse);
+    traffic = 1'b1;
+    expect_no_step(cycles + 3 * RX_SEARCH_CYCLES, $sformatf("%0d frames per window", RX_SEARCH_FRAMES - 1));
+    traffic_gap = gap_for(RX_SEARCH_CYCLES / (RX_SEARCH_FRAMES + 1) - 50);
+    search_at = cycles + sparse;
+    expect_step(1'b0, $sformatf("%0d frames per window", RX_SEARCH_FRAMES));
+    traffic = 1'b0;
+    wait_steps();
+  endtask
+
+  // no search while a change waits for confirmation
+  task automatic test_search_waits();
+    logic [7:0] tried = {1'b0, 7'd12};
+    longint     written;
+
+    good_every = 0;
+    traffic_gap = 200;
+    traffic = 1'b1;
+    change_setting(tried, 1'b0, "change during the search");
+    written = taken_at;
+    expect_control(tried, 1'b1, 1'b0, 1'b0, 0, "change during the search");
+    search_starts(tried, written, 0, 1'b0);
+    expect_no_step(written + RX_CONFIRM_CYCLES - 100, "search while waiting for confirmation");
+    expect_control(tried, 1'b1, 1'b0, 1'b0, 0, "still waiting during frames");
+    change_setting(tried, 1'b0, "confirmation during the search");
+    search_starts(tried, taken_at, 0, 1'b0);
+    expect_step(1'b1, "search after the confirmation");
+    traffic = 1'b0;
+    wait_steps();
+  endtask
+
+  // dp_rst during the wait and during a search window
+  task automatic test_receive_reset();
+    logic [7:0] kept;
+    logic [7:0] tried = {1'b1, 7'd33};
+    longint     written;
+
+    kept = search_from;
+    change_setting(tried, 1'b0, "change before a dp_clk reset");
+    written = taken_at;
+    while (cycles < written + RX_CONFIRM_CYCLES / 2) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    repeat (20) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b0;
+    expect_control(tried, 1'b1, 1'b0, 1'b0, 0, "change waiting after a dp_clk reset");
+    while (cycles < written + RX_CONFIRM_CYCLES + 20) @(posedge dp_clk);
+    check(last_load >= written + RX_CONFIRM_CYCLES && last_load <= written + RX_CONFIRM_CYCLES + 2,
+          $sformatf("fallback %0d cycles after a write with a dp_clk reset in the wait", last_load - written));
+    expect_control(kept, 1'b0, 1'b1, 1'b0, 0, "fallback after a dp_clk reset");
+    expect_taps(kept, "fallback after a dp_clk reset");
+
+    good_every = 0;
+    traffic_gap = 200;
+    traffic = 1'b1;
+    search_starts(kept, cycles, 0, 1'b1);
+    expect_step(1'b0, "search before a dp_clk reset");
+    repeat (RX_SEARCH_CYCLES / 2) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b1;
+    repeat (50) @(posedge dp_clk);
+    @(negedge dp_clk);
+    dp_rst = 1'b0;
+    expect_step(1'b1, "search across a dp_clk reset");
+    traffic = 1'b0;
+    wait_steps();
+    expect_control(search_from, 1'b0, 1'b1, 1'b1, search_position, "search after a dp_clk reset");
   endtask
 
   // dp_clk reset in the middle of a frame
@@ -778,6 +1163,13 @@ module tb_management #(
     test_unlisted();
     test_phy_reset();
     test_phy_reset_in_frame();
+    test_confirmed();
+    test_unconfirmed();
+    test_second_write();
+    test_search_all();
+    test_search_held();
+    test_search_waits();
+    test_receive_reset();
     test_dp_reset();
 
     repeat (100) @(posedge dp_clk);
