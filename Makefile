@@ -215,9 +215,16 @@ netlist: synth
 fourstate:
 	$(PYTHON) tb/top/run.py --icarus
 
+# every unit alone, each against a clock a third faster than its own
 ooc:
 	$(MAKE) --no-print-directory -C tb/unit/engine ooc
 	$(MAKE) --no-print-directory -C tb/unit/link timing
+	$(MAKE) --no-print-directory -C tb/unit/sequencer ooc
+	$(MAKE) --no-print-directory -C tb/unit/detector ooc
+	$(MAKE) --no-print-directory -C tb/unit/capture ooc
+	$(MAKE) --no-print-directory -C tb/unit/host ooc
+	bash flow/ooc_flash.sh $(BUILD)/ooc/flash
+	bash flow/ooc_management.sh $(BUILD)/ooc/management
 
 release: ci seeds full capture-full flash-image coverage netlist fourstate model stats ooc
 

@@ -1,5 +1,7 @@
 #!/bin/sh
 # ooc.sh <output directory> <MHz> <seed>...
+# The static placer never legalised the pair's block RAMs (overlap stuck at
+# 33%), so the heap placer is the default.
 set -u
 out=$1
 frequency=$2
@@ -14,7 +16,7 @@ yosys -q -l "$out/synth.log" -p "read_slang $rtl --top engine_pair; synth_ecp5 -
   || { echo "synthesis failed, see $out/synth.log"; exit 1; }
 
 for seed in "$@"; do
-  (nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+  (nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer "${PLACER:-heap}" \
      --freq "$frequency" --seed "$seed" --json "$out/engine_pair.json" > "$out/pnr-$seed.log" 2>&1
    echo $? > "$out/pnr-$seed.status") &
 done

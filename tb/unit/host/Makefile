@@ -31,9 +31,9 @@ test: $(OUT)/sim/Vtb_host_port
 	tail -1 $(OUT)/test.log | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
 # out-of-context timing: the DDR cells are replaced by fabric registers,
-# eth_clk and eth_rxc at 165 MHz and dp_clk at 100 MHz
+# eth_clk and eth_rxc at 167 MHz, a third above their 125 MHz, and dp_clk at 100 MHz
 PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-       --freq 165 --pre-pack $(abspath ooc_clocks.py)
+       --freq 167 --pre-pack $(abspath ooc_clocks.py)
 
 ooc: $(OUT)/ooc/host_port.json
 	cd $(OUT)/ooc && $(PNR) --json host_port.json --report report.json > pnr.log 2>&1; \

@@ -1,3 +1,3 @@
-ctx.addClock("eth_clk", 165)
-ctx.addClock("eth_rxc", 165)
+ctx.addClock("eth_clk", 167)
+ctx.addClock("eth_rxc", 167)
 ctx.addClock("dp_clk", 100)
