@@ -226,8 +226,9 @@ read, by a WRITE ENABLE and a PAGE PROGRAM of the one byte at the mark's
 address (marks do not use the page buffer), and a reset of the port before
 the write finishes lets the read after the reset start it again. The host
 waits for FLASH_STATUS[12] before it sends CONFIRM or RECONFIGURE to the
-upgrade, and CONFIRM is refused until then.
-The golden role never writes an alive mark. FLASH_STATUS[12] shows that the
+upgrade, and CONFIRM is refused until then. After it has written one alive
+mark, the port writes no other until the next configuration. The golden
+role never writes an alive mark. FLASH_STATUS[12] shows that the
 last start has its alive mark, as last read or written.
 
 A RECONFIGURE from the golden image with a record of installed or confirmed
@@ -237,8 +238,8 @@ first when the last start proved itself and is refused when it did not, so
 that a full log of failed starts is cleared only by a new update. It is also
 refused when the log is damaged, because a start mark written next to a
 stale alive mark would read as proved. A confirmed record with a damaged log
-is repaired by the decision at the next power-up. It is the host's way to try an upgrade again after a failed start or a
-failed trial: if the upgrade proves itself, the next power-up starts it as
+is repaired by the decision at the next power-up. RECONFIGURE is the host's
+way to try an upgrade again after a failed start or a failed trial: if the upgrade proves itself, the next power-up starts it as
 usual, and if it does not, the golden image stays again. With a record of no
 upgrade, RECONFIGURE from the golden image pulses ``reconfig_n`` at once.
 
@@ -397,7 +398,10 @@ the data leave at least a cycle before their toggle. In the device both sides
 run on ``dp_clk``, so these flops are a pipeline and not a clock crossing,
 and the handshake stays because the two sides have separate resets and are
 placed apart (the flash side near the configuration pins). ``flash_rst``
-reaches the register side through ``u_flash_reset_sync``. The unit testbench
+reaches the register side through ``u_flash_reset_sync``. The first
+``host_seen`` pulse sets a flag on the register side, which only
+``config_rst`` clears (through ``u_config_reset_sync``), and the flag
+reaches the flash side through ``u_host_seen_sync``. The unit testbench
 also runs the flash side on a clock of its own, so the same RTL stays correct
 across a true crossing.
 

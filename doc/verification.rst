@@ -1337,8 +1337,9 @@ simulations define ``SYNC_JITTER``. ``tb_flash`` is the device configuration:
 parameters. ``tb_flash_separate`` builds the same bench with
 ``SEPARATE_FLASH_CLOCK``, which gives the flash side a 25 MHz clock of its own
 that drifts against ``dp_clk`` by 50 ppm, with ``SCK_HALF_CYCLES`` = 1,
-``PULSE_CYCLES`` = 32 and ``GAP_CYCLES`` = 4, so the handshake is also run
-across a true crossing.
+``PULSE_CYCLES`` = 32, ``GAP_CYCLES`` = 4 and ``TIMEOUT_BITS`` = 12 (a wait
+for the flash ends after 164 µs), so the handshake is also run across a true
+crossing and the time-out is reached.
 
 The bench ``tb_flash.sv`` holds two ``flash_port`` instances, one with
 ``IMAGE_ROLE`` = 0 (golden) and one with ``IMAGE_ROLE`` = 1 (upgrade), which
@@ -1350,7 +1351,9 @@ image's resets are released at a ``flash_clk`` edge, ``dp_rst`` two
 ``dp_clk`` edges later. A ``DOMAIN_RESET`` of the flash port is modelled as
 ``flash_rst`` alone for 16 ``flash_clk`` cycles, or longer where a case needs
 more accesses inside it. The SPI clock is taken from the ``USRMCLK`` model of the live
-image.
+image. ``host_seen`` of each port is pulsed by every request that the port
+takes, as the register file would pulse it, except where a case cuts that
+link and pulses ``host_seen`` alone at a chosen time.
 
 Configuration model
 ~~~~~~~~~~~~~~~~~~~
@@ -1400,6 +1403,11 @@ write enable latch is cleared when an erase or a program ends. An erase or a
 program executes at the rising edge of CS_N, and a transfer that ends inside
 a byte is dropped. ``load`` and ``dump`` read and write a region as a
 ``$readmemh`` file, and ``peek`` and ``poke`` give the bench direct access.
+The bench can protect a range of bytes (``protect_base``, ``protect_size``),
+as the block protect bits of a real part do. An erase or a program that
+touches the range is ignored and counted, clears the write enable latch and
+leaves the flash idle. An erase or a program started while ``slow_ns`` is
+set takes that long.
 
 ==============  ==========  =================================================
 Parameter       Bench       Meaning
@@ -1435,8 +1443,8 @@ Cases
 ~~~~~
 
 ``tb_flash_models.sv`` checks the models alone: the status bits, busy
-times, erase and program, bit clearing, address wrap, each error above once,
-a transfer cut inside a byte, power lost during an erase, load and dump, and
+times, erase and program, bit clearing, address wrap, writes into and beside
+a protected range, a slow program, each error above once, a transfer cut inside a byte, power lost during an erase, load and dump, and
 the configuration model with a valid golden image, an erased, a corrupted and
 a wrong-role upgrade, fallback, power loss and a bad golden image. The cases
 of ``tb_flash.sv`` are:
@@ -1444,31 +1452,34 @@ of ``tb_flash.sv`` are:
 ===========================  ==================================================
 Case                         Contents
 ===========================  ==================================================
-Install and confirm          OPEN UPDATE, 64 sector erases, the upgrade
-                             programmed and read back and MARK INSTALLED, then
-                             a power cycle after which the golden writes 0x3F
-                             and pulses and the upgrade is in trial, CONFIRM,
-                             and a power cycle after which the golden pulses
-                             within 50 µs without writing, then RECONFIGURE in
-                             the upgrade, which leads through the golden back
-                             to the upgrade
+Install and confirm          OPEN UPDATE, which erases the start log sector and
+                             then the boot record sector, 64 sector erases,
+                             the upgrade programmed and read back and MARK
+                             INSTALLED, then a power cycle after which the
+                             golden writes the start mark of slot 0 and pulses,
+                             and the upgrade is in trial and writes its alive
+                             mark, CONFIRM, a power cycle after which the
+                             golden starts slot 1, then RECONFIGURE in the
+                             upgrade, which leads through the golden (slot 2)
+                             back to the upgrade
 Unconfirmed upgrade          no CONFIRM and two power cycles, after which the
-                             golden stays and shows the failed trial, and
-                             CONFIRM is REFUSED in the golden role
+                             golden stays, shows the failed trial and writes
+                             nothing, and CONFIRM is REFUSED in the golden role
 Upgrade failing its check    one body bit changed, so the device falls back to
-                             the golden, which shows the failed trial, also
-                             after a power cycle
+                             the golden, which shows the failed trial and the
+                             start without an alive mark, also after a power
+                             cycle
 Interrupted update           power lost after OPEN UPDATE, in an erase, in a
                              program and before MARK INSTALLED, over an earlier
-                             failed upgrade, after which the golden stays and
-                             shows no upgrade and the upgrade region is never
-                             loaded
+                             failed trial, after which the golden stays and
+                             shows no upgrade and an empty log and the upgrade
+                             region is never loaded
 Writes outside the region    PROGRAM PAGE and ERASE SECTOR at 13 addresses in
-                             the golden region, the boot sector and above the
-                             upgrade region, REFUSED with the update open, no
-                             erase or program at the flash and every sector
-                             unchanged, commands 2, 3 and 5 REFUSED with the
-                             update closed, the first and last page and
+                             the golden region, the log and boot sectors and
+                             above the upgrade region, REFUSED with the update
+                             open, no erase or program at the flash and every
+                             sector unchanged, commands 2, 3 and 5 REFUSED with
+                             the update closed, the first and last page and
                              sector of the region accepted
 ``flash_rst`` in a write     ``flash_rst`` for 8 µs from the third SCK rise of
                              an erase and of a program command, which must
@@ -1480,23 +1491,75 @@ Access after ``flash_rst``   a read of ``FLASH_STATUS`` or a write of
                              ``FLASH_ADDRESS`` presented 0 to 5 ``dp_clk``
                              cycles after the release, answered REFUSED, or
                              OK with the written value kept
-``DOMAIN_RESET``             record set to installed, confirmed and trial
-                             started, then a reset: the golden shows the state
-                             and neither writes nor pulses
+``DOMAIN_RESET``             seven records and logs, among them an unmarked
+                             start and a full log, then a reset: the golden
+                             shows the state and the log count and neither
+                             writes nor pulses
 Busy                         a command during the power-up decision, codes 0
                              to 15 during READ PAGE and 1 to 7 during an
                              erase, and buffer reads and writes, all REFUSED,
                              with the buffer unchanged and ``FLASH_STATUS[7]``
                              kept until the next accepted command
-CONFIRM                      REFUSED in the golden role and in the upgrade
-                             with the record installed, erased, invalid or
-                             confirmed, accepted in trial
+CONFIRM                      REFUSED in the golden role, in the upgrade with
+                             the record installed and an empty log, with no
+                             upgrade, an invalid record, the old trial value
+                             0x3F and a confirmed record, accepted with the
+                             record installed and a start. The upgrade writes
+                             no alive mark with an empty log or no upgrade, one
+                             for the confirmed record, and no second one in the
+                             same configuration
 Register bus                 every register REFUSED in reset, ten unlisted
                              offsets answered ADDRESS, ``FLASH_ADDRESS`` and
                              the buffer read back, READ PAGE in the boot
                              sector and of the last page
-Invalid record               five invalid records, with which the golden
-                             shows invalid, stays and writes nothing
+Invalid record               six invalid records, 0x3F with the magic among
+                             them, over an empty log and a log of three proved
+                             starts, with which the golden shows invalid,
+                             stays and writes nothing
+Boot decision                every row of the decision table at power-up:
+                             nine in which the golden stays (no upgrade and
+                             invalid with and without starts, installed with a
+                             proved and an unmarked start, confirmed with an
+                             unmarked start and with a full log whose last
+                             start is unmarked), each with the flag it shows
+                             and, for a failed trial or start, the flag clear
+                             in the next configuration, and six in which it
+                             starts the upgrade (installed and confirmed with
+                             an empty log, confirmed at slots 1, 5 and 127,
+                             and a full log, erased before slot 0), each with
+                             the exact writes, the log page and the upgrade's
+                             status, and marks of 0x5A and 0x7E counted as
+                             written
+Start mark not read back     a start over a blank slot with a started slot
+                             behind it, a start mark and a log erase ignored
+                             by a protected flash, each with FLASH_STATUS[11]
+                             and no pulse, then the flag cleared by the next
+                             configuration
+OPEN UPDATE cut              power lost after the log erase of OPEN UPDATE,
+                             after which the old confirmed record with an
+                             empty log is started
+Alive mark                   none before ``host_seen``, then exactly one, and
+                             none after more requests and a reset, the host
+                             forgotten by a new configuration, ``host_seen``
+                             during the boot read, a command and a buffer
+                             write REFUSED while the mark is written, a reset
+                             that cuts the program, after which the mark is
+                             written again, and a reset after the flash took
+                             the program, after which it is not
+Failed start recovered       the golden stays with a failed start, also after
+                             a reset, RECONFIGURE loads the upgrade, which
+                             writes the alive mark, and the next power-up
+                             starts the upgrade again
+Alive mark and the buffer    ``host_seen`` 0 to 11 ``dp_clk`` cycles after a
+                             buffer write is taken, each time in a new
+                             configuration, with the data read back and the
+                             mark written, and at least one offset at which
+                             the mark waits for the access
+Time-out                     ``tb_flash_separate`` only: a start mark and an
+                             alive mark that the flash takes three time-outs
+                             to program, after which the golden stays with
+                             FLASH_STATUS[9], and the upgrade shows it, is idle
+                             and does not try the mark again
 Timing                       register read, buffer write and read, every SPI
                              byte and READ PAGE timed against bounds derived
                              from the RTL, exact cycle counts in the device
@@ -1506,12 +1569,15 @@ Timing                       register read, buffer write and read, every SPI
 The device configuration gives a register read of 13 ``dp_clk`` cycles
 (173.3 ns), a buffer write of 17 and a buffer read of 18, an SPI byte of 52
 cycles (693.4 ns) and a READ PAGE of 13,529 cycles (180.4 µs) from the
-command's response to the end of busy.
+command's response to the end of busy. A start of the upgrade by the golden
+image must pulse within 546 SPI bytes and 11 transfers of the release of
+``flash_rst`` (381.8 µs in the device configuration, 442.9 µs with the
+separate clock).
 
 Every accepted request must get exactly one response of one cycle. An
 unlisted offset in reset may answer REFUSED or ADDRESS, because the interface
 gives both rules.
 
-``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 24
+``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 54
 broken copies of the port and of the models, two at a time on two cores
 each, and every copy must fail.

@@ -1,18 +1,21 @@
 #!/usr/bin/env bash
-# usage: flow/ooc_flash.sh OUT_DIR [SEED]
+# usage: flow/ooc_flash.sh OUT_DIR [SEED] [IMAGE_ROLE]
 set -euo pipefail
 
-out=${1:?"usage: flow/ooc_flash.sh OUT_DIR [SEED]"}
+out=${1:?"usage: flow/ooc_flash.sh OUT_DIR [SEED] [IMAGE_ROLE]"}
 seed=${2:-1}
+role=${3:-0}
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
-# both sides on one clock, as in the device
-cat > "$out/flash_port_ooc.sv" <<'EOF'
+# both sides on one clock, as in the device; the golden image has no alive
+# mark and the upgrade no decision, so each role is timed on its own
+cat > "$out/flash_port_ooc.sv" <<EOF
 module flash_port_ooc (
   input  logic        dp_clk,
   input  logic        dp_rst,
   input  logic        flash_rst,
+  input  logic        host_seen,
   input  logic        reg_valid,
   output logic        reg_ready,
   input  logic        reg_write,
@@ -26,7 +29,7 @@ module flash_port_ooc (
   input  logic        flash_miso,
   output logic        reconfig_n
 );
-  flash_port port (
+  flash_port #(.IMAGE_ROLE($role)) port (
     .flash_clk(dp_clk),
     .config_rst(1'b0),
     .*

@@ -696,6 +696,14 @@ module pucch_top
 
   // flash port and boot decision
 
+  // The register file takes a request in IDLE when not in reset. Its
+  // ready stays high through dp_rst, so the reset is masked here.
+  logic host_seen;
+  initial host_seen = 1'b0;
+
+  always_ff @(posedge dp_clk)
+    host_seen <= reg_valid && reg_ready && !dp_rst;
+
   flash_port #(
     .IMAGE_ROLE (IMAGE_ROLE)
   ) flash (
@@ -712,6 +720,7 @@ module pucch_top
     .flash_clk          (dp_clk),
     .flash_rst,
     .config_rst         (1'b0),
+    .host_seen,
     .flash_cs_n,
     .flash_mosi,
     .flash_miso,

@@ -9,6 +9,7 @@ module flash_control #(
   input  logic        clk,
   input  logic        rst,
   input  logic        config_rst,
+  input  logic        host_seen,
 
   // register requests, held until the response
   input  logic        request_valid,
@@ -43,19 +44,19 @@ module flash_control #(
   localparam logic [23:0] RECORD_ADDRESS = 24'hFF0000;
   localparam logic [23:0] RECORD_MAGIC = 24'h505543;
   localparam logic [7:0] RECORD_INSTALLED = 8'h7F;
-  localparam logic [7:0] RECORD_TRIAL = 8'h3F;
   localparam logic [7:0] RECORD_CONFIRMED = 8'h1F;
+  localparam logic [23:0] LOG_ADDRESS = 24'hFE0000;
 
   localparam logic [1:0] STATE_NONE = 2'd0;
   localparam logic [1:0] STATE_INSTALLED = 2'd1;
   localparam logic [1:0] STATE_TRIAL = 2'd2;
   localparam logic [1:0] STATE_CONFIRMED = 2'd3;
 
-
   typedef enum logic [2:0] {
     IDLE,
     POLL,
     READ,
+    READ_LOG,
     WRITE_ENABLE,
     WRITE,
     DECIDE,
@@ -64,12 +65,15 @@ module flash_control #(
 
   typedef enum logic [3:0] {
     OP_BOOT,
-    OP_TRIAL,
+    OP_CLEAR_LOG,
+    OP_START,
     OP_VERIFY,
+    OP_ALIVE,
     OP_READ_PAGE,
     OP_ERASE,
     OP_PROGRAM,
-    OP_OPEN,
+    OP_OPEN_LOG,
+    OP_OPEN_RECORD,
     OP_MARK,
     OP_CONFIRM,
     OP_RECONFIGURE
@@ -90,10 +94,11 @@ module flash_control #(
     SOURCE_PATTERN
   } source_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SINK_NONE,
     SINK_STATUS,
     SINK_RECORD,
+    SINK_LOG,
     SINK_BUFFER
   } sink_t;
 
@@ -105,7 +110,6 @@ module flash_control #(
       return {1'b1, STATE_NONE};
     case (record[31:24])
       RECORD_INSTALLED: return {1'b0, STATE_INSTALLED};
-      RECORD_TRIAL: return {1'b0, STATE_TRIAL};
       RECORD_CONFIRMED: return {1'b0, STATE_CONFIRMED};
       default: return {1'b1, STATE_NONE};
     endcase
@@ -119,10 +123,6 @@ module flash_control #(
   logic update_open;
   logic command_refused;
   logic timed_out;
-  logic [1:0] shown_state;
-  logic shown_invalid;
-  logic [1:0] current_state;
-  logic current_invalid;
   logic [31:0] record;
   logic write_in_progress;
   logic [TIMEOUT_BITS:0] wait_count;
@@ -130,19 +130,42 @@ module flash_control #(
   logic busy;
   logic [2:0] decoded;
 
+  // record and log as last read or written
+  logic [1:0] record_state;
+  logic record_invalid;
+  logic [7:0] log_count;
+  logic log_alive;
+  logic [1:0] shown_state;
+
+  // the log as it streams in: slots counted so far, whether the count still
+  // runs and whether the last slot counted has its alive mark
+  logic [7:0] read_count;
+  logic read_counting;
+  logic read_alive;
+
+  // byte offset in the log page of the mark being written
+  logic [7:0] mark_offset;
+
   // kept from configuration, not cleared by rst
   logic decision_pending;
   logic failed_trial;
+  logic failed_start;
+  logic mark_lost;
   logic decision_done;
+  logic alive_written;
 
   initial begin
     decision_pending = 1'b1;
     failed_trial = 1'b0;
+    failed_start = 1'b0;
+    mark_lost = 1'b0;
     decision_done = 1'b0;
+    alive_written = 1'b0;
   end
 
   assign busy = state != IDLE;
   assign decoded = decode_record(record);
+  assign shown_state = record_state == STATE_INSTALLED && log_count != '0 ? STATE_TRIAL : record_state;
 
   // transfer parameters of the current step
   logic [7:0] step_opcode;
@@ -172,6 +195,13 @@ module flash_control #(
           step_sink = SINK_RECORD;
         end
       end
+      READ_LOG: begin
+        step_opcode = OPCODE_READ;
+        step_addressed = 1'b1;
+        step_address = LOG_ADDRESS;
+        step_length = 9'd256;
+        step_sink = SINK_LOG;
+      end
       WRITE_ENABLE: begin
         step_opcode = OPCODE_WRITE_ENABLE;
         step_length = 9'd0;
@@ -186,7 +216,12 @@ module flash_control #(
             step_address = {command_page[15:8], 16'h0000};
             step_length = 9'd0;
           end
-          OP_OPEN: begin
+          OP_OPEN_LOG, OP_CLEAR_LOG: begin
+            step_opcode = OPCODE_SECTOR_ERASE;
+            step_address = LOG_ADDRESS;
+            step_length = 9'd0;
+          end
+          OP_OPEN_RECORD: begin
             step_opcode = OPCODE_SECTOR_ERASE;
             step_length = 9'd0;
           end
@@ -201,8 +236,15 @@ module flash_control #(
             step_length = 9'd4;
             step_source = SOURCE_PATTERN;
           end
+          OP_CONFIRM: begin
+            step_opcode = OPCODE_PAGE_PROGRAM;
+            step_length = 9'd1;
+            step_source = SOURCE_PATTERN;
+          end
+          // start and alive marks
           default: begin
             step_opcode = OPCODE_PAGE_PROGRAM;
+            step_address = {LOG_ADDRESS[23:8], mark_offset};
             step_length = 9'd1;
             step_source = SOURCE_PATTERN;
           end
@@ -226,6 +268,8 @@ module flash_control #(
   logic [3:0] gap_count;
   logic [7:0] buffer_rdata;
   logic in_data;
+  logic [7:0] load_byte;
+  logic load_from_buffer;
 
   assign in_data = position >= 9'(header_bytes);
 
@@ -244,9 +288,14 @@ module flash_control #(
       gap_count <= '0;
       pattern <= '0;
       record <= '0;
+      read_count <= '0;
+      read_counting <= 1'b0;
+      read_alive <= 1'b0;
       write_in_progress <= 1'b0;
       spi_send <= 1'b0;
       spi_byte <= '0;
+      load_byte <= '0;
+      load_from_buffer <= 1'b0;
     end else begin
       transfer_done <= 1'b0;
       spi_send <= 1'b0;
@@ -263,8 +312,13 @@ module flash_control #(
             case (operation)
               OP_MARK: pattern <= {RECORD_INSTALLED, RECORD_MAGIC};
               OP_CONFIRM: pattern <= {RECORD_CONFIRMED, 24'hFFFFFF};
-              default: pattern <= {RECORD_TRIAL, 24'hFFFFFF};
+              default: pattern <= 32'h00FF_FFFF;
             endcase
+            if (step_sink == SINK_LOG) begin
+              read_count <= '0;
+              read_counting <= 1'b1;
+              read_alive <= 1'b0;
+            end
             transfer <= T_SELECT;
           end
         end
@@ -274,23 +328,29 @@ module flash_control #(
           transfer <= T_LOAD;
         end
 
-        // one cycle for the buffer read
-        T_LOAD: transfer <= T_SEND;
+        // One cycle for the buffer read. The byte is chosen here, so that
+        // the block RAM output, which has no register, meets only the last
+        // select on its way to spi_byte.
+        T_LOAD: begin
+          load_from_buffer <= in_data && source == SOURCE_BUFFER;
+          if (position == '0)
+            load_byte <= step_opcode;
+          else if (!in_data)
+            load_byte <= address_shift[23:16];
+          else if (source == SOURCE_PATTERN)
+            load_byte <= pattern[31:24];
+          else
+            load_byte <= 8'h00;
+          transfer <= T_SEND;
+        end
 
         T_SEND: begin
           spi_send <= 1'b1;
-          if (position == '0)
-            spi_byte <= step_opcode;
-          else if (!in_data) begin
-            spi_byte <= address_shift[23:16];
+          spi_byte <= load_from_buffer ? buffer_rdata : load_byte;
+          if (position != '0 && !in_data)
             address_shift <= {address_shift[15:0], 8'h00};
-          end else if (source == SOURCE_BUFFER)
-            spi_byte <= buffer_rdata;
-          else if (source == SOURCE_PATTERN) begin
-            spi_byte <= pattern[31:24];
+          if (in_data && source == SOURCE_PATTERN)
             pattern <= {pattern[23:0], 8'hFF};
-          end else
-            spi_byte <= 8'h00;
           transfer <= T_WAIT;
         end
 
@@ -302,6 +362,18 @@ module flash_control #(
                 write_in_progress <= spi_received[0];
               if (sink == SINK_RECORD)
                 record <= {record[23:0], spi_received};
+
+              // even bytes are start marks, odd bytes alive marks
+              if (sink == SINK_LOG && read_counting) begin
+                if (!data_index[0]) begin
+                  if (spi_received == 8'hFF)
+                    read_counting <= 1'b0;
+                  else
+                    read_count <= read_count + 8'd1;
+                end else begin
+                  read_alive <= spi_received != 8'hFF;
+                end
+              end
             end
             position <= position + 9'd1;
             if (position == last_position)
@@ -376,7 +448,8 @@ module flash_control #(
       4'd1, 4'd4, 4'd7: command_allowed = 1'b1;
       4'd2, 4'd3: command_allowed = upgrade_region && update_open;
       4'd5: command_allowed = update_open;
-      4'd6: command_allowed = IMAGE_ROLE == 1 && !current_invalid && current_state == STATE_TRIAL;
+      4'd6: command_allowed = IMAGE_ROLE == 1 && !record_invalid && record_state == STATE_INSTALLED &&
+                              log_count != '0;
       default: command_allowed = 1'b0;
     endcase
     if (busy)
@@ -387,38 +460,55 @@ module flash_control #(
                          command_allowed;
 
   // register side
+
+  // A buffer access answers from buffer_word, which the block RAM output
+  // reaches through one LUT. lane_load and buffer_clear are set a cycle
+  // ahead of the access step that they stand for.
   logic [31:0] status_word;
   logic [1:0] read_lane;
+  logic [31:0] register_word;
+  logic [31:0] buffer_word;
+  logic [3:0] lane_load;
+  logic buffer_clear;
+  logic buffer_answer;
 
   assign read_lane = access_step[1:0] - 2'd1;
+  assign response_rdata = buffer_answer ? buffer_word : register_word;
 
-  assign status_word = {22'd0, timed_out, decision_done, command_refused, update_open, busy,
-                        IMAGE_ROLE == 1, failed_trial, shown_invalid, shown_state};
+  assign status_word = {8'd0, log_count, 3'd0, log_alive, mark_lost, failed_start, timed_out, decision_done,
+                        command_refused, update_open, busy, IMAGE_ROLE == 1, failed_trial, record_invalid,
+                        shown_state};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       response_done <= 1'b0;
       response_refused <= 1'b0;
-      response_rdata <= '0;
+      register_word <= '0;
+      buffer_answer <= 1'b0;
+      buffer_clear <= 1'b0;
+      lane_load <= '0;
       access_active <= 1'b0;
       access_step <= '0;
       address <= '0;
       command_refused <= 1'b0;
     end else begin
       response_done <= 1'b0;
+      buffer_clear <= 1'b0;
+      lane_load <= '0;
       if (request_valid) begin
         response_refused <= 1'b0;
-        response_rdata <= '0;
+        register_word <= '0;
+        buffer_answer <= 1'b0;
         case (request_select)
           SELECT_STATUS: begin
-            response_rdata <= status_word;
+            register_word <= status_word;
             response_done <= 1'b1;
           end
           SELECT_ADDRESS: begin
             if (request_write)
               address <= request_wdata[23:0];
             else
-              response_rdata <= {8'd0, address};
+              register_word <= {8'd0, address};
             response_done <= 1'b1;
           end
           SELECT_COMMAND: begin
@@ -435,20 +525,38 @@ module flash_control #(
             end else begin
               access_active <= 1'b1;
               access_step <= '0;
+              buffer_answer <= 1'b1;
+              buffer_clear <= 1'b1;
             end
           end
         endcase
       end else if (access_active) begin
         access_step <= access_step + 3'd1;
-        if (access_step != '0)
-          response_rdata[8 * read_lane +: 8] <= buffer_rdata;
         if (access_step == 3'd4 || (request_write && access_step == 3'd3)) begin
           access_active <= 1'b0;
           response_done <= 1'b1;
+        end else begin
+          lane_load[access_step[1:0]] <= 1'b1;
         end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (buffer_clear)
+      buffer_word <= '0;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_load[lane])
+        buffer_word[8 * lane +: 8] <= buffer_rdata;
+  end
+
+  // The upgrade writes the alive mark once the host has reached it, when no
+  // buffer access is under way, because the buffer address follows busy.
+  logic alive_due;
+
+  assign alive_due = IMAGE_ROLE == 1 && host_seen && !alive_written && !record_invalid &&
+                     record_state != STATE_NONE && log_count != '0 && !log_alive &&
+                     !request_valid && !access_active;
 
   // sequencer
   always_ff @(posedge clk or posedge rst) begin
@@ -456,12 +564,13 @@ module flash_control #(
       state <= POLL;
       operation <= OP_BOOT;
       command_page <= '0;
+      mark_offset <= '0;
       update_open <= 1'b0;
       timed_out <= 1'b0;
-      shown_state <= STATE_NONE;
-      shown_invalid <= 1'b0;
-      current_state <= STATE_NONE;
-      current_invalid <= 1'b0;
+      record_state <= STATE_NONE;
+      record_invalid <= 1'b0;
+      log_count <= '0;
+      log_alive <= 1'b0;
       wait_count <= '0;
       pulse_count <= '0;
       transfer_start <= 1'b0;
@@ -480,15 +589,19 @@ module flash_control #(
               4'd1: begin operation <= OP_READ_PAGE; state <= READ; end
               4'd2: begin operation <= OP_ERASE; state <= WRITE_ENABLE; end
               4'd3: begin operation <= OP_PROGRAM; state <= WRITE_ENABLE; end
-              4'd4: begin operation <= OP_OPEN; state <= WRITE_ENABLE; end
+              4'd4: begin operation <= OP_OPEN_LOG; state <= WRITE_ENABLE; end
               4'd5: begin operation <= OP_MARK; state <= WRITE_ENABLE; end
               4'd6: begin operation <= OP_CONFIRM; state <= WRITE_ENABLE; end
               default: begin operation <= OP_RECONFIGURE; state <= PULSE; end
             endcase
+          end else if (alive_due) begin
+            operation <= OP_ALIVE;
+            mark_offset <= {log_count[6:0] - 7'd1, 1'b1};
+            state <= WRITE_ENABLE;
           end
         end
 
-        POLL, READ, WRITE_ENABLE, WRITE: begin
+        POLL, READ, READ_LOG, WRITE_ENABLE, WRITE: begin
           if (transfer == T_IDLE && !transfer_start && !transfer_done)
             transfer_start <= 1'b1;
           if (transfer_done) begin
@@ -503,18 +616,31 @@ module flash_control #(
                   state <= IDLE;
                   case (operation)
                     OP_BOOT: state <= READ;
-                    OP_TRIAL: begin operation <= OP_VERIFY; state <= READ; end
-                    OP_OPEN: begin
+                    OP_CLEAR_LOG: begin
+                      log_count <= '0;
+                      log_alive <= 1'b0;
+                      operation <= OP_START;
+                      state <= WRITE_ENABLE;
+                    end
+                    OP_START: begin operation <= OP_VERIFY; state <= READ_LOG; end
+                    OP_ALIVE: log_alive <= 1'b1;
+                    OP_OPEN_LOG: begin
+                      log_count <= '0;
+                      log_alive <= 1'b0;
+                      operation <= OP_OPEN_RECORD;
+                      state <= WRITE_ENABLE;
+                    end
+                    OP_OPEN_RECORD: begin
                       update_open <= 1'b1;
-                      current_state <= STATE_NONE;
-                      current_invalid <= 1'b0;
+                      record_state <= STATE_NONE;
+                      record_invalid <= 1'b0;
                     end
                     OP_MARK: begin
                       update_open <= 1'b0;
-                      current_state <= STATE_INSTALLED;
-                      current_invalid <= 1'b0;
+                      record_state <= STATE_INSTALLED;
+                      record_invalid <= 1'b0;
                     end
-                    OP_CONFIRM: current_state <= STATE_CONFIRMED;
+                    OP_CONFIRM: record_state <= STATE_CONFIRMED;
                     default: ;
                   endcase
                 end
@@ -523,29 +649,32 @@ module flash_control #(
                 if (operation == OP_READ_PAGE)
                   state <= IDLE;
                 else
-                  state <= DECIDE;
+                  state <= READ_LOG;
               end
+              READ_LOG: state <= DECIDE;
               WRITE_ENABLE: state <= WRITE;
               default: state <= POLL;
             endcase
           end
         end
 
+        // A confirmed upgrade with a full log has its log erased and is
+        // started with slot 0, which read_count[6:0] gives for 128.
         DECIDE: begin
-          shown_state <= decoded[1:0];
-          shown_invalid <= decoded[2];
-          current_state <= decoded[1:0];
-          current_invalid <= decoded[2];
+          record_state <= decoded[1:0];
+          record_invalid <= decoded[2];
+          log_count <= read_count;
+          log_alive <= read_alive;
           state <= IDLE;
           if (operation == OP_BOOT && decision_pending && IMAGE_ROLE == 0 && !decoded[2]) begin
-            if (decoded[1:0] == STATE_INSTALLED) begin
-              operation <= OP_TRIAL;
+            if ((decoded[1:0] == STATE_INSTALLED && read_count == '0) ||
+                (decoded[1:0] == STATE_CONFIRMED && (read_count == '0 || read_alive))) begin
+              operation <= read_count[7] ? OP_CLEAR_LOG : OP_START;
+              mark_offset <= {read_count[6:0], 1'b0};
               state <= WRITE_ENABLE;
             end
-            if (decoded[1:0] == STATE_CONFIRMED)
-              state <= PULSE;
           end
-          if (operation == OP_VERIFY && !decoded[2] && decoded[1:0] == STATE_TRIAL)
+          if (operation == OP_VERIFY && read_count == {1'b0, mark_offset[7:1]} + 8'd1)
             state <= PULSE;
         end
 
@@ -560,22 +689,54 @@ module flash_control #(
     end
   end
 
-  // power-up decision, once per configuration
+  // power-up decision and alive mark, once per configuration
   always_ff @(posedge clk) begin
     if (config_rst) begin
       decision_pending <= 1'b1;
       failed_trial <= 1'b0;
+      failed_start <= 1'b0;
+      mark_lost <= 1'b0;
       decision_done <= 1'b0;
+      alive_written <= 1'b0;
     end else if (!rst) begin
       if (state == DECIDE && operation == OP_BOOT)
         decision_pending <= 1'b0;
       if (state == POLL && operation == OP_BOOT && transfer_done && write_in_progress && wait_count[TIMEOUT_BITS])
         decision_pending <= 1'b0;
-      if (state == DECIDE && operation == OP_BOOT && decision_pending && IMAGE_ROLE == 0 &&
-          !decoded[2] && decoded[1:0] == STATE_TRIAL)
-        failed_trial <= 1'b1;
+      if (state == DECIDE && operation == OP_BOOT && decision_pending && IMAGE_ROLE == 0 && !decoded[2]) begin
+        if (decoded[1:0] == STATE_INSTALLED && read_count != '0)
+          failed_trial <= 1'b1;
+        if (decoded[1:0] == STATE_CONFIRMED && read_count != '0 && !read_alive)
+          failed_start <= 1'b1;
+      end
+      if (state == DECIDE && operation == OP_VERIFY && read_count != {1'b0, mark_offset[7:1]} + 8'd1)
+        mark_lost <= 1'b1;
+      // a mark that timed out is not tried again, so that a flash stuck
+      // busy does not hold the port busy for good
+      if (state == POLL && operation == OP_ALIVE && transfer_done && (!write_in_progress || wait_count[TIMEOUT_BITS]))
+        alive_written <= 1'b1;
       if (state == IDLE && !decision_pending)
         decision_done <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // the registered selects against the expressions they stand for
+  always @(posedge clk) begin
+    if (!rst && transfer == T_SEND) begin
+      assert (load_from_buffer == (in_data && source == SOURCE_BUFFER))
+      else $error("flash_control: load_from_buffer %b at byte %0d", load_from_buffer, position);
+      assert (load_from_buffer || load_byte == (position == '0 ? step_opcode : !in_data ? address_shift[23:16] :
+                                                source == SOURCE_PATTERN ? pattern[31:24] : 8'h00))
+      else $error("flash_control: load_byte %h at byte %0d", load_byte, position);
+    end
+    if (!rst) begin
+      assert (buffer_clear == (access_active && access_step == '0))
+      else $error("flash_control: buffer_clear %b at access step %0d", buffer_clear, access_step);
+      for (int lane = 0; lane < 4; lane++)
+        assert (lane_load[lane] == (access_active && !request_valid && access_step != '0 && read_lane == 2'(lane)))
+        else $error("flash_control: lane_load %b at access step %0d", lane_load, access_step);
+    end
+  end
+`endif
 endmodule

@@ -27,6 +27,9 @@ module flash_port
   input  logic        flash_rst,
   input  logic        config_rst,
 
+  // a register request taken from the host, on dp_clk
+  input  logic        host_seen,
+
   output logic        flash_cs_n,
   output logic        flash_mosi,
   input  logic        flash_miso,
@@ -77,6 +80,25 @@ module flash_port
     .d(acknowledge_toggle),
     .q(acknowledge_dp)
   );
+
+  // host reached since configuration, kept through both resets
+  logic config_rst_dp;
+  logic host_reached;
+  initial host_reached = 1'b0;
+
+  sync_bits u_config_reset_sync (
+    .clk(dp_clk),
+    .rst(1'b0),
+    .d(config_rst),
+    .q(config_rst_dp)
+  );
+
+  always_ff @(posedge dp_clk) begin
+    if (config_rst_dp)
+      host_reached <= 1'b0;
+    else if (host_seen)
+      host_reached <= 1'b1;
+  end
 
   // address decode
   always_comb begin
@@ -172,6 +194,7 @@ module flash_port
   logic [31:0] control_rdata;
   logic response_refused;
   logic [31:0] response_rdata;
+  logic host_reached_flash;
 
   initial begin
     flash_state = F_IDLE;
@@ -192,6 +215,13 @@ module flash_port
     .rst(1'b0),
     .d({request_write, request_select, request_index, request_wdata}),
     .q(request_data_flash)
+  );
+
+  sync_bits u_host_seen_sync (
+    .clk(flash_clk),
+    .rst(1'b0),
+    .d(host_reached),
+    .q(host_reached_flash)
   );
 
   sync_bits #(.WIDTH(RESPONSE_BITS)) u_response_sync (
@@ -256,6 +286,7 @@ module flash_port
     .clk(flash_clk),
     .rst(flash_rst),
     .config_rst,
+    .host_seen(host_reached_flash),
     .request_valid(control_valid),
     .request_write(request_data_flash[40]),
     .request_select(request_data_flash[39:38]),

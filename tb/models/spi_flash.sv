@@ -38,6 +38,16 @@ module spi_flash #(
   int programs = 0;
   int aborted = 0;
   int interrupted = 0;
+  int ignored = 0;
+
+  // Bytes protect_base to protect_base + protect_size - 1 are protected, as
+  // by the block protect bits of a real part. An erase or a program that
+  // touches them is ignored and clears the write enable latch.
+  int protect_base = 0;
+  int protect_size = 0;
+
+  // an erase or a program started while slow_ns is set takes that long
+  real slow_ns = 0.0;
 
   bit write_enable = 1'b0;
   bit busy = 1'b0;
@@ -131,13 +141,17 @@ module spi_flash #(
     busy = 1'b0;
   endfunction
 
+  function automatic bit is_protected(int base, int length);
+    return protect_size > 0 && base < protect_base + protect_size && protect_base < base + length;
+  endfunction
+
   function automatic void start(logic [7:0] kind, int base, real delay);
     operation++;
     operation_command = kind;
     operation_base = base;
     busy = 1'b1;
     fork
-      complete_later(operation, delay);
+      complete_later(operation, slow_ns > 0.0 ? slow_ns : delay);
     join_none
   endfunction
 
@@ -253,7 +267,10 @@ module spi_flash #(
             else
               error("write enable followed by more bytes");
           SECTOR_ERASE:
-            if (bits == 32) begin
+            if (bits == 32 && is_protected((int'(address) / SECTOR) * SECTOR, SECTOR)) begin
+              ignored++;
+              write_enable = 1'b0;
+            end else if (bits == 32) begin
               erases++;
               start(SECTOR_ERASE, (int'(address) / SECTOR) * SECTOR, ERASE_NS);
             end else begin
@@ -264,6 +281,9 @@ module spi_flash #(
               error($sformatf("page program with %0d bytes", bits / 8));
             end else if (data_bytes == 0) begin
               error("page program without data");
+            end else if (is_protected((int'(address) / PAGE) * PAGE, PAGE)) begin
+              ignored++;
+              write_enable = 1'b0;
             end else begin
               programs++;
               for (int i = 0; i < PAGE; i++) begin

@@ -29,6 +29,9 @@ module tb_flash;
   localparam int OPEN = 6;
   localparam int REFUSED = 7;
   localparam int DONE = 8;
+  localparam int FAILED_START = 10;
+  localparam int MARK_LOST = 11;
+  localparam int ALIVE = 12;
 
   localparam int NO_UPGRADE = 0;
   localparam int INSTALLED = 1;
@@ -38,6 +41,7 @@ module tb_flash;
   localparam int GOLDEN = 0;
   localparam int UPGRADE = 1;
   localparam int RECORD = 32'hFF0000;
+  localparam int LOG = 32'hFE0000;
   localparam int SECTOR = 65536;
   localparam int PAGE = 256;
 
@@ -83,11 +87,14 @@ module tb_flash;
 `ifdef SEPARATE_FLASH_CLOCK
   // The flash side runs on 25 MHz of its own. Three dp_clk periods are 2 ps
   // longer than one flash_clk period, so the phase between them drifts and
-  // the handshake is taken across a real crossing.
+  // the handshake is taken across a real crossing. A wait for the flash ends
+  // after 4,096 cycles (164 us), well above an erase, so that a case can
+  // reach the time-out.
   localparam real FLASH_NS = 40.0;
   localparam int SCK_HALF_CYCLES = 1;
   localparam int PULSE_CYCLES = 32;
   localparam int GAP_CYCLES = 4;
+  localparam int TIMEOUT_BITS = 12;
   logic flash_clk = 1'b0;
 
   initial forever #(FLASH_NS / 2.0) flash_clk = !flash_clk;
@@ -102,7 +109,8 @@ module tb_flash;
 
   // the device build leaves the port's timing parameters at their defaults
 `ifdef SEPARATE_FLASH_CLOCK
-  `define FLASH_TIMING .SCK_HALF_CYCLES(SCK_HALF_CYCLES), .PULSE_CYCLES(PULSE_CYCLES), .GAP_CYCLES(GAP_CYCLES),
+  `define FLASH_TIMING .SCK_HALF_CYCLES(SCK_HALF_CYCLES), .PULSE_CYCLES(PULSE_CYCLES), .GAP_CYCLES(GAP_CYCLES), \
+    .TIMEOUT_BITS(TIMEOUT_BITS),
 `else
   `define FLASH_TIMING
 `endif
@@ -110,6 +118,16 @@ module tb_flash;
   function automatic int flash_cycles(real ns);
     return int'($ceil(ns / FLASH_NS));
   endfunction
+
+  // A byte: 16 half periods of flash_spi, its done flag, T_WAIT, T_LOAD and
+  // T_SEND, so P = 16 * SCK_HALF_CYCLES + 4 from one byte to the next.
+  localparam int BYTE_CYCLES = 16 * SCK_HALF_CYCLES + 4;
+
+  // From the release of the golden to its pulse when it starts the upgrade:
+  // status, record, log, write enable, start mark, up to five status reads
+  // while the flash programs and the log again are 546 bytes, each of the
+  // 11 transfers adds at most GAP_CYCLES + 8 and the sequencer 20 more.
+  localparam real START_LIMIT_NS = (546 * BYTE_CYCLES + 11 * (GAP_CYCLES + 8) + 20) * FLASH_NS;
 
   // board
   logic power = 1'b0;
@@ -149,6 +167,12 @@ module tb_flash;
   logic        sck [2];
   logic        reconfig_n [2];
 
+  // host requests reach host_seen as the register file's would, unless the
+  // link is cut, and host_extra pulses it alone
+  logic        host_link [2];
+  logic        host_extra [2];
+  logic        host_seen [2];
+
   assign held[GOLDEN] = golden_held;
   assign held[UPGRADE] = upgrade_held;
 
@@ -159,9 +183,12 @@ module tb_flash;
       reg_write[i] = 1'b0;
       reg_address[i] = '0;
       reg_wdata[i] = '0;
+      host_link[i] = 1'b1;
+      host_extra[i] = 1'b0;
     end
 
     assign flash_rst[i] = held[i] | domain_reset[i];
+    assign host_seen[i] = host_extra[i] || (host_link[i] && reg_valid[i] && reg_ready[i]);
 
     logic [1:0] dp_rst_sync;
     always @(posedge dp_clk or posedge held[i])
@@ -189,6 +216,7 @@ module tb_flash;
     .flash_clk,
     .flash_rst(flash_rst[GOLDEN]),
     .config_rst(held[GOLDEN]),
+    .host_seen(host_seen[GOLDEN]),
     .flash_cs_n(cs_n[GOLDEN]),
     .flash_mosi(mosi[GOLDEN]),
     .flash_miso,
@@ -212,6 +240,7 @@ module tb_flash;
     .flash_clk,
     .flash_rst(flash_rst[UPGRADE]),
     .config_rst(held[UPGRADE]),
+    .host_seen(host_seen[UPGRADE]),
     .flash_cs_n(cs_n[UPGRADE]),
     .flash_mosi(mosi[UPGRADE]),
     .flash_miso,
@@ -477,6 +506,60 @@ module tb_flash;
       flash.poke(RECORD + i, word[31-8*i -: 8]);
   endfunction
 
+  // start log page with slots 0 to count - 1 started, each alive but the
+  // last, which is alive when last_alive is set
+  function automatic bytes_t log_page(int count, bit last_alive);
+    bytes_t page = {};
+    for (int i = 0; i < PAGE; i++)
+      page.push_back(8'hFF);
+    for (int k = 0; k < count; k++) begin
+      page[2 * k] = 8'h00;
+      if (k < count - 1 || last_alive)
+        page[2 * k + 1] = 8'h00;
+    end
+    return page;
+  endfunction
+
+  function automatic void set_log(int count, bit last_alive);
+    place(LOG, log_page(count, last_alive));
+  endfunction
+
+  function automatic bit log_is(int count, bit last_alive);
+    bytes_t expected = log_page(count, last_alive);
+    for (int i = 0; i < PAGE; i++)
+      if (flash.peek(LOG + i) !== expected[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every erase and program that the flash starts, by sector or page
+  string writes [$];
+
+  always @(posedge flash.busy)
+    if (flash.operation_command == 8'hD8)
+      writes.push_back($sformatf(" erase %06h", flash.operation_base));
+    else
+      writes.push_back($sformatf(" program %06h", flash.operation_base));
+
+  function automatic string writes_since(int first);
+    string text = "";
+    for (int i = first; i < writes.size(); i++)
+      text = {text, writes[i]};
+    return text == "" ? " none" : text;
+  endfunction
+
+  task automatic check_writes(int first, string expected, string what);
+    check(writes_since(first) == expected,
+          $sformatf("%s: flash writes%s, expected%s", what, writes_since(first), expected));
+  endtask
+
+  task automatic host_pulse(int role);
+    @(negedge dp_clk);
+    host_extra[role] = 1'b1;
+    @(negedge dp_clk);
+    host_extra[role] = 1'b0;
+  endtask
+
   function automatic logic [31:0] region_sum(int address, int count);
     logic [31:0] sum = 32'h1234_5678;
     for (int i = 0; i < count; i++)
@@ -536,6 +619,12 @@ module tb_flash;
                $realtime - start < limit_ns);
     check(status == STATUS_OK && (word[DONE] || !need_done) && !word[BUSY],
           $sformatf("no boot decision within %0.0f us, FLASH_STATUS %03h", limit_ns / 1000.0, word));
+
+    // the host's access can start the alive mark just after the read
+    if (!held[live]) begin
+      #2000;
+      wait_idle(1.0e6, word);
+    end
   endtask
 
   task automatic power_off();
@@ -579,10 +668,14 @@ module tb_flash;
   task automatic install(bytes_t image, bit whole_region);
     logic [31:0] word;
     int sectors = whole_region ? 64 : (image.size() + SECTOR - 1) / SECTOR;
+    int first = writes.size();
     command(OPEN_UPDATE, STATUS_OK, "OPEN UPDATE");
+    check_writes(first, $sformatf(" erase %06h erase %06h", LOG, RECORD), "OPEN UPDATE");
     read_status(word);
-    check(word[OPEN], "update not open after OPEN UPDATE");
+    check(word[OPEN] && word[1:0] == NO_UPGRADE && !word[INVALID] && word[23:16] == 0 && !word[ALIVE],
+          $sformatf("FLASH_STATUS %06h after OPEN UPDATE", word));
     check(record_word() == 32'hFFFFFFFF && erased(RECORD, SECTOR), "boot-record sector not erased by OPEN UPDATE");
+    check(erased(LOG, SECTOR), "start log sector not erased by OPEN UPDATE");
     for (int s = 0; s < sectors; s++)
       erase_sector(UPGRADE_BASE + s * SECTOR);
     check(erased(UPGRADE_BASE, sectors * SECTOR), "upgrade sectors not erased");
@@ -590,7 +683,8 @@ module tb_flash;
     check(same_bytes(flash_bytes(UPGRADE_BASE, image.size()), image), "upgrade image differs in the flash");
     command(MARK_INSTALLED, STATUS_OK, "MARK INSTALLED");
     read_status(word);
-    check(!word[OPEN], "update open after MARK INSTALLED");
+    check(!word[OPEN] && word[1:0] == INSTALLED && word[23:16] == 0,
+          $sformatf("FLASH_STATUS %06h after MARK INSTALLED", word));
     check(record_word() == 32'h7F505543, $sformatf("record %08h after MARK INSTALLED", record_word()));
   endtask
 
@@ -599,15 +693,15 @@ module tb_flash;
   task automatic case_install_confirm();
     logic [31:0] word;
     bytes_t page = {};
-    int programs;
+    int first;
     int loads;
     int errors = flash.errors;
     begin_case("install and confirm");
 
     fresh_flash();
     boot_golden(word);
-    check(word[1:0] == NO_UPGRADE && !word[INVALID] && !word[FAILED_TRIAL] && !word[OPEN] && !word[REFUSED],
-          $sformatf("golden status %03h with no upgrade", word));
+    check(word[1:0] == NO_UPGRADE && !word[INVALID] && !word[FAILED_TRIAL] && !word[OPEN] && !word[REFUSED] &&
+          word[23:16] == 0 && !word[ALIVE], $sformatf("golden status %06h with no upgrade", word));
     expect_stays(GOLDEN, 50000.0);
 
     install(upgrade_image, 1'b1);
@@ -618,49 +712,65 @@ module tb_flash;
     read_buffer(page);
     check(same_bytes(page, slice(upgrade_image, PAGE, PAGE)), "READ PAGE of the second upgrade page");
 
-    // power cycle: trial
+    // power cycle: the trial starts with slot 0
     power_off();
-    programs = flash.programs;
+    first = writes.size();
     power_on();
     wait_loaded(GOLDEN, 2.0e6);
     wait_loaded(UPGRADE, 3.0e6);
-    check(record_word() == 32'h3F505543, $sformatf("record %08h after the trial start", record_word()));
-    check(flash.programs == programs + 1, $sformatf("%0d programs for the trial start", flash.programs - programs));
+    check(record_word() == 32'h7F505543, $sformatf("record %08h after the trial start", record_word()));
+    check_writes(first, $sformatf(" program %06h", LOG), "trial start");
+    check(log_is(1, 1'b0), "start log after the trial start");
+    $display("TIME %-24s %10.1f ns, bound %0.1f ns", "release to pulse", pulsed_at - released_at[GOLDEN],
+             START_LIMIT_NS);
+    check(pulsed_at - released_at[GOLDEN] < START_LIMIT_NS,
+          $sformatf("golden pulsed %0.1f us after its release", (pulsed_at - released_at[GOLDEN]) / 1000.0));
     check(config_model.pulse_ns > PULSE_NS - 1.0 && config_model.pulse_ns < PULSE_NS + 1.0,
           $sformatf("reconfig_n low for %0.1f ns", config_model.pulse_ns));
     check(config_model.live_address == UPGRADE_BASE, "upgrade loaded from the wrong address");
+
+    // the host reaches the upgrade, which writes its alive mark
     wait_decision(1.0e6, word);
-    check(word[ROLE] && word[1:0] == TRIAL_STARTED && !word[INVALID] && !word[FAILED_TRIAL],
-          $sformatf("upgrade status %03h in its trial", word));
+    check(word[ROLE] && word[1:0] == TRIAL_STARTED && !word[INVALID] && !word[FAILED_TRIAL] && word[23:16] == 1 &&
+          word[ALIVE], $sformatf("upgrade status %06h in its trial", word));
+    check_writes(first, $sformatf(" program %06h program %06h", LOG, LOG), "trial start and alive mark");
+    check(log_is(1, 1'b1), "start log after the alive mark");
     expect_stays(UPGRADE, 50000.0);
 
     // host confirms
     command(CONFIRM, STATUS_OK, "CONFIRM");
     check(record_word() == 32'h1F505543, $sformatf("record %08h after CONFIRM", record_word()));
+    read_status(word);
+    check(word[1:0] == CONFIRMED && word[23:16] == 1 && word[ALIVE], $sformatf("status %06h after CONFIRM", word));
 
-    // power cycle: golden loads the upgrade at once
+    // power cycle: the golden starts slot 1
     power_off();
-    programs = flash.programs;
+    first = writes.size();
     power_on();
     wait_loaded(GOLDEN, 2.0e6);
     wait_loaded(UPGRADE, 3.0e6);
-    check(pulsed_at - released_at[GOLDEN] < 50000.0,
+    check(pulsed_at - released_at[GOLDEN] < START_LIMIT_NS,
           $sformatf("golden pulsed %0.1f us after its release", (pulsed_at - released_at[GOLDEN]) / 1000.0));
-    check(flash.programs == programs && record_word() == 32'h1F505543, "flash written on a confirmed boot");
+    check_writes(first, $sformatf(" program %06h", LOG), "start of slot 1");
+    check(log_is(2, 1'b0) && record_word() == 32'h1F505543, "start log or record after the start of slot 1");
     check(config_model.pulse_ns > PULSE_NS - 1.0 && config_model.pulse_ns < PULSE_NS + 1.0,
           $sformatf("reconfig_n low for %0.1f ns", config_model.pulse_ns));
     wait_decision(1.0e6, word);
-    check(word[ROLE] && word[1:0] == CONFIRMED && !word[INVALID], $sformatf("upgrade status %03h confirmed", word));
+    check(word[ROLE] && word[1:0] == CONFIRMED && !word[INVALID] && word[23:16] == 2 && word[ALIVE],
+          $sformatf("upgrade status %06h confirmed", word));
+    check(log_is(2, 1'b1), "alive mark of slot 1");
     expect_stays(UPGRADE, 50000.0);
 
-    // RECONFIGURE in the upgrade loads the golden, which decides again
+    // RECONFIGURE in the upgrade loads the golden, which starts slot 2
     loads = config_model.loads;
     write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE in the upgrade");
     wait_loaded(GOLDEN, 2.0e6);
     wait_loaded(UPGRADE, 3.0e6);
     check(config_model.loads == loads + 2, $sformatf("%0d loads after RECONFIGURE", config_model.loads - loads));
     wait_decision(1.0e6, word);
-    check(word[1:0] == CONFIRMED, $sformatf("upgrade status %03h after RECONFIGURE", word));
+    check(word[1:0] == CONFIRMED && word[23:16] == 3 && word[ALIVE],
+          $sformatf("upgrade status %06h after RECONFIGURE", word));
+    check(log_is(3, 1'b1), "start log after RECONFIGURE");
     check_flash_errors(errors);
   endtask
 
@@ -668,6 +778,7 @@ module tb_flash;
     logic [31:0] word;
     bytes_t broken = {};
     int fallbacks;
+    int first;
     int errors = flash.errors;
     begin_case("unconfirmed upgrade");
 
@@ -679,19 +790,22 @@ module tb_flash;
     wait_loaded(GOLDEN, 2.0e6);
     wait_loaded(UPGRADE, 3.0e6);
     wait_decision(1.0e6, word);
-    check(word[1:0] == TRIAL_STARTED, $sformatf("upgrade status %03h", word));
+    check(word[1:0] == TRIAL_STARTED && word[23:16] == 1, $sformatf("upgrade status %06h", word));
 
     // no CONFIRM, power cycle twice
     repeat (2) begin
       power_off();
+      first = writes.size();
       boot_golden(word);
-      check(word[1:0] == TRIAL_STARTED && word[FAILED_TRIAL] && !word[INVALID],
-            $sformatf("golden status %03h after an unconfirmed trial", word));
+      check(word[1:0] == TRIAL_STARTED && word[FAILED_TRIAL] && !word[FAILED_START] && !word[MARK_LOST] &&
+            !word[INVALID] && word[23:16] == 1 && word[ALIVE],
+            $sformatf("golden status %06h after an unconfirmed trial", word));
       expect_stays(GOLDEN, 100000.0);
-      check(record_word() == 32'h3F505543, $sformatf("record %08h after an unconfirmed trial", record_word()));
+      check_writes(first, " none", "golden after an unconfirmed trial");
+      check(record_word() == 32'h7F505543, $sformatf("record %08h after an unconfirmed trial", record_word()));
     end
     command(CONFIRM, STATUS_REFUSED, "CONFIRM in the golden role in trial");
-    check(record_word() == 32'h3F505543, "record changed by CONFIRM in the golden role");
+    check(record_word() == 32'h7F505543, "record changed by CONFIRM in the golden role");
     check_flash_errors(errors);
 
     // an image that fails its check falls back to the golden, which reports the trial
@@ -699,6 +813,8 @@ module tb_flash;
     errors = flash.errors;
     fresh_flash();
     boot_golden(word);
+    check(!word[FAILED_TRIAL] && word[1:0] == NO_UPGRADE,
+          $sformatf("golden status %06h in the configuration after a failed trial", word));
     broken = upgrade_image;
     broken[HEADER + 200] = broken[HEADER + 200] ^ 8'h01;
     install(broken, 1'b0);
@@ -711,11 +827,14 @@ module tb_flash;
     check(config_model.fallbacks == fallbacks + 1, "no fallback from the broken upgrade");
     wait_loaded(GOLDEN, 2.0e6);
     wait_decision(1.0e6, word);
-    check(word[1:0] == TRIAL_STARTED && word[FAILED_TRIAL], $sformatf("golden status %03h after the fallback", word));
+    check(word[1:0] == TRIAL_STARTED && word[FAILED_TRIAL] && word[23:16] == 1 && !word[ALIVE],
+          $sformatf("golden status %06h after the fallback", word));
+    check(log_is(1, 1'b0), "start log after the fallback");
     expect_stays(GOLDEN, 100000.0);
     power_off();
     boot_golden(word);
-    check(word[1:0] == TRIAL_STARTED && word[FAILED_TRIAL], $sformatf("golden status %03h after a power cycle", word));
+    check(word[1:0] == TRIAL_STARTED && word[FAILED_TRIAL] && word[23:16] == 1 && !word[ALIVE],
+          $sformatf("golden status %06h after a power cycle", word));
     expect_stays(GOLDEN, 100000.0);
     check_flash_errors(errors);
   endtask
@@ -731,7 +850,8 @@ module tb_flash;
     // an earlier upgrade that failed its trial is in place
     fresh_flash();
     place(UPGRADE_BASE, old_image);
-    set_record(32'h3F505543);
+    set_record(32'h7F505543);
+    set_log(1, 1'b0);
     boot_golden(word);
     check(word[FAILED_TRIAL], "earlier trial not reported");
 
@@ -770,8 +890,8 @@ module tb_flash;
     power_off();
     check(record_word() != 32'h7F505543, "record installed by an interrupted update");
     boot_golden(word);
-    check(word[1:0] == NO_UPGRADE && !word[FAILED_TRIAL] && !word[OPEN],
-          $sformatf("golden status %03h after the interruption", word));
+    check(word[1:0] == NO_UPGRADE && !word[FAILED_TRIAL] && !word[OPEN] && word[23:16] == 0,
+          $sformatf("golden status %06h after the interruption", word));
     expect_stays(GOLDEN, 100000.0);
     check(config_model.loads == loads + 1 && config_model.live_address == GOLDEN_BASE,
           "upgrade region loaded after an interrupted update");
@@ -798,7 +918,8 @@ module tb_flash;
     begin_case("writes outside the upgrade region");
 
     fresh_flash();
-    set_record(32'h3F505543);
+    set_record(32'h7F505543);
+    set_log(1, 1'b0);
     for (int i = 32'h800000; i < 32'h800000 + 2 * PAGE; i++)
       flash.poke(i, 8'(i * 7));
     flash.poke(UPGRADE_BASE, 8'h00);
@@ -809,13 +930,15 @@ module tb_flash;
     command(ERASE_SECTOR, STATUS_REFUSED, "ERASE SECTOR with the update closed");
     command(PROGRAM_PAGE, STATUS_REFUSED, "PROGRAM PAGE with the update closed");
     command(MARK_INSTALLED, STATUS_REFUSED, "MARK INSTALLED with the update closed");
-    check(record_word() == 32'h3F505543 && flash.peek(UPGRADE_BASE) == 8'h00, "flash changed by refused commands");
+    check(record_word() == 32'h7F505543 && flash.peek(UPGRADE_BASE) == 8'h00, "flash changed by refused commands");
 
-    // The boot sector is erased by OPEN UPDATE, so a pattern is put behind
-    // the record afterwards to make an erase of it visible.
+    // The boot and log sectors are erased by OPEN UPDATE, so a pattern is
+    // put behind the record and the log afterwards to make an erase visible.
     command(OPEN_UPDATE, STATUS_OK, "OPEN UPDATE");
-    for (int i = RECORD + PAGE; i < RECORD + 2 * PAGE; i++)
-      flash.poke(i, 8'(i));
+    for (int i = PAGE; i < 2 * PAGE; i++) begin
+      flash.poke(RECORD + i, 8'(i));
+      flash.poke(LOG + i, 8'(i + 1));
+    end
     foreach (targets[i])
       sums.push_back(region_sum(targets[i] & 32'hFF0000, SECTOR));
     for (int i = 0; i < PAGE; i++)
@@ -980,13 +1103,16 @@ module tb_flash;
     expect_stays(GOLDEN, 20000.0);
   endtask
 
-  // a DOMAIN_RESET re-reads the record but never acts on it
+  // a DOMAIN_RESET reads the record and log again but never acts on them
   task automatic case_domain_reset();
     logic [31:0] word;
-    logic [31:0] records [$] = '{32'h7F505543, 32'h1F505543, 32'h3F505543};
-    int states [$] = '{INSTALLED, CONFIRMED, TRIAL_STARTED};
+    logic [31:0] records [$] = '{32'h7F505543, 32'h7F505543, 32'h1F505543, 32'h1F505543, 32'h1F505543,
+                                 32'h1F505543, 32'hFFFFFFFF};
+    int counts [$] = '{0, 1, 2, 3, 128, 0, 2};
+    bit alive [$] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0};
+    int states [$] = '{INSTALLED, TRIAL_STARTED, CONFIRMED, CONFIRMED, CONFIRMED, CONFIRMED, NO_UPGRADE};
     int errors = flash.errors;
-    int programs;
+    int first;
     begin_case("DOMAIN_RESET of the golden");
 
     fresh_flash();
@@ -994,14 +1120,17 @@ module tb_flash;
     boot_golden(word);
     foreach (records[i]) begin
       set_record(records[i]);
-      programs = flash.programs;
+      set_log(counts[i], alive[i]);
+      first = writes.size();
       reset_and_settle(16);
       wait_decision(1.0e6, word, 1'b0);
-      check(word[1:0] == states[i] && !word[INVALID] && !word[ROLE],
-            $sformatf("status %03h after a reset with record %08h", word, records[i]));
+      check(word[1:0] == states[i] && !word[INVALID] && !word[ROLE] && word[23:16] == counts[i] &&
+            word[ALIVE] == (counts[i] > 0 && alive[i]) && !word[FAILED_TRIAL] && !word[FAILED_START] &&
+            !word[MARK_LOST], $sformatf("status %06h after a reset with record %08h and %0d starts", word,
+                                        records[i], counts[i]));
       expect_stays(GOLDEN, 50000.0);
-      check(flash.programs == programs && record_word() == records[i],
-            $sformatf("record %08h written after a reset", records[i]));
+      check_writes(first, " none", $sformatf("reset with record %08h and %0d starts", records[i], counts[i]));
+      check(record_word() == records[i] && log_is(counts[i], alive[i]), "record or log changed by a reset");
     end
     check_flash_errors(errors);
   endtask
@@ -1012,6 +1141,9 @@ module tb_flash;
     logic [7:0] status;
     bytes_t page = {};
     int errors = flash.errors;
+    int first;
+    logic [31:0] records [$] = '{32'hFFFFFFFF, 32'h3F505544, 32'h3F505543, 32'h1F505543};
+    int states [$] = '{NO_UPGRADE, NO_UPGRADE, NO_UPGRADE, CONFIRMED};
     begin_case("busy");
 
     // the power-up decision counts as busy
@@ -1072,43 +1204,55 @@ module tb_flash;
     command(CONFIRM, STATUS_REFUSED, "CONFIRM in the golden role, installed");
     check(record_word() == 32'h7F505543, "record changed by a refused CONFIRM");
 
-    // the upgrade with the record installed, reached by RECONFIGURE
+    // the upgrade with the record installed and an empty log, reached by
+    // RECONFIGURE, neither confirms nor marks
     place(UPGRADE_BASE, upgrade_image);
+    first = writes.size();
     write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE");
     wait_loaded(UPGRADE, 2.0e6);
     wait_decision(1.0e6, word);
-    check(word[ROLE] && word[1:0] == INSTALLED, $sformatf("upgrade status %03h with the record installed", word));
+    check(word[ROLE] && word[1:0] == INSTALLED && word[23:16] == 0 && !word[ALIVE],
+          $sformatf("upgrade status %06h with the record installed and an empty log", word));
     expect_stays(UPGRADE, 50000.0);
-    command(CONFIRM, STATUS_REFUSED, "CONFIRM with the record installed");
-    check(record_word() == 32'h7F505543, "record changed by CONFIRM while installed");
+    command(CONFIRM, STATUS_REFUSED, "CONFIRM with the record installed and an empty log");
+    check(record_word() == 32'h7F505543, "record changed by CONFIRM with an empty log");
+    check_writes(first, " none", "upgrade with an empty log");
 
-    // no upgrade, invalid, confirmed
-    set_record(32'hFFFFFFFF);
+    // a start without its alive mark under no upgrade, an invalid record,
+    // the old trial value and a confirmed record; only the last is marked
+    foreach (records[i]) begin
+      set_record(records[i]);
+      set_log(2, 1'b0);
+      first = writes.size();
+      reset_and_settle(16);
+      wait_decision(1.0e6, word, 1'b0);
+      check(word[1:0] == states[i] && word[INVALID] == (i == 1 || i == 2) && word[23:16] == 2 &&
+            word[ALIVE] == (i == 3), $sformatf("upgrade status %06h with record %08h", word, records[i]));
+      command(CONFIRM, STATUS_REFUSED, $sformatf("CONFIRM with record %08h", records[i]));
+      check(record_word() == records[i], $sformatf("record %08h changed by CONFIRM", records[i]));
+      if (i == 3) begin
+        check_writes(first, $sformatf(" program %06h", LOG), "alive mark with the record confirmed");
+        check(log_is(2, 1'b1), "alive mark of slot 1 with the record confirmed");
+      end else begin
+        check_writes(first, " none", $sformatf("upgrade with record %08h", records[i]));
+      end
+    end
+
+    // installed with a start: CONFIRM is taken, and no second alive mark is
+    // written in one configuration
+    set_record(32'h7F505543);
+    set_log(1, 1'b0);
+    first = writes.size();
     reset_and_settle(16);
     wait_decision(1.0e6, word, 1'b0);
-    check(word[1:0] == NO_UPGRADE && !word[INVALID], $sformatf("upgrade status %03h with no upgrade", word));
-    command(CONFIRM, STATUS_REFUSED, "CONFIRM with no upgrade");
-    check(record_word() == 32'hFFFFFFFF, "record changed by CONFIRM with no upgrade");
-
-    set_record(32'h3F505544);
-    reset_and_settle(16);
-    wait_decision(1.0e6, word, 1'b0);
-    check(word[INVALID], $sformatf("upgrade status %03h with a bad magic", word));
-    command(CONFIRM, STATUS_REFUSED, "CONFIRM with a bad magic");
-    check(record_word() == 32'h3F505544, "record changed by CONFIRM with a bad magic");
-
-    set_record(32'h1F505543);
-    reset_and_settle(16);
-    wait_decision(1.0e6, word, 1'b0);
-    check(word[1:0] == CONFIRMED, $sformatf("upgrade status %03h confirmed", word));
-    command(CONFIRM, STATUS_REFUSED, "CONFIRM when confirmed");
-
-    set_record(32'h3F505543);
-    reset_and_settle(16);
-    wait_decision(1.0e6, word, 1'b0);
-    check(word[1:0] == TRIAL_STARTED, $sformatf("upgrade status %03h in trial", word));
+    check(word[1:0] == TRIAL_STARTED && word[23:16] == 1 && !word[ALIVE], $sformatf("upgrade status %06h in trial", word));
+    expect_stays(UPGRADE, 20000.0);
+    check_writes(first, " none", "second alive mark in one configuration");
     command(CONFIRM, STATUS_OK, "CONFIRM in trial");
     check(record_word() == 32'h1F505543, $sformatf("record %08h after CONFIRM", record_word()));
+    read_status(word);
+    check(word[1:0] == CONFIRMED && word[23:16] == 1, $sformatf("status %06h after CONFIRM", word));
+    check_writes(first, $sformatf(" program %06h", RECORD), "CONFIRM");
     check_flash_errors(errors);
   endtask
 
@@ -1186,30 +1330,514 @@ module tb_flash;
     expect_stays(GOLDEN, 20000.0);
   endtask
 
-  // records the golden must not act on
+  // records the golden must not act on, over an empty log and a log whose
+  // last start proved itself
   task automatic case_invalid_records();
     logic [31:0] word;
-    logic [31:0] records [$] = '{32'h5F505543, 32'h00505543, 32'h7F505544, 32'h3F000000, 32'h1FFFFFFF};
+    logic [31:0] records [$] = '{32'h5F505543, 32'h00505543, 32'h7F505544, 32'h3F000000, 32'h1FFFFFFF,
+                                 32'h3F505543};
     int errors = flash.errors;
+    int first;
+    int count;
     begin_case("invalid record");
 
     foreach (records[i]) begin
+      count = i % 2 == 0 ? 0 : 3;
       fresh_flash();
       place(UPGRADE_BASE, upgrade_image);
       set_record(records[i]);
+      set_log(count, 1'b1);
+      first = writes.size();
       boot_golden(word);
-      check(word[INVALID] && !word[FAILED_TRIAL], $sformatf("golden status %03h with record %08h", word, records[i]));
+      check(word[INVALID] && word[1:0] == NO_UPGRADE && !word[FAILED_TRIAL] && !word[FAILED_START] &&
+            word[23:16] == count, $sformatf("golden status %06h with record %08h", word, records[i]));
       expect_stays(GOLDEN, 50000.0);
       check(record_word() == records[i], $sformatf("record %08h written", records[i]));
+      check_writes(first, " none", $sformatf("golden with record %08h", records[i]));
     end
     check_flash_errors(errors);
   endtask
 
+  // boot decision
+
+  task automatic place_state(logic [31:0] record, int count, bit last_alive);
+    fresh_flash();
+    place(UPGRADE_BASE, upgrade_image);
+    set_record(record);
+    set_log(count, last_alive);
+  endtask
+
+  // a row in which the golden stays and shows flag (0 for none); a flag
+  // that configuration clears is then checked clear after a power cycle
+  task automatic golden_stays(string what, logic [31:0] record, int count, bit last_alive, int state, int flag);
+    logic [31:0] word;
+    int first;
+    int errors = flash.errors;
+    begin_case({"decision, ", what});
+
+    place_state(record, count, last_alive);
+    first = writes.size();
+    boot_golden(word);
+    check(word[1:0] == state && word[23:16] == count && word[ALIVE] == (count > 0 && last_alive) &&
+          word[INVALID] == (flag == INVALID) && word[FAILED_TRIAL] == (flag == FAILED_TRIAL) &&
+          word[FAILED_START] == (flag == FAILED_START) && !word[MARK_LOST],
+          $sformatf("golden status %06h", word));
+    expect_stays(GOLDEN, 100000.0);
+    check_writes(first, " none", what);
+    check(record_word() == record && log_is(count, last_alive), "record or log changed");
+
+    if (flag == FAILED_TRIAL || flag == FAILED_START) begin
+      power_off();
+      set_record(32'hFFFFFFFF);
+      boot_golden(word);
+      check(word[1:0] == NO_UPGRADE && !word[FAILED_TRIAL] && !word[FAILED_START],
+            $sformatf("golden status %06h in the next configuration", word));
+    end
+    check_flash_errors(errors);
+  endtask
+
+  // a row in which the golden starts the upgrade with slot, after erasing a
+  // full log
+  task automatic golden_starts(string what, logic [31:0] record, int count, int slot);
+    logic [31:0] word;
+    int first;
+    int loads;
+    int errors = flash.errors;
+    begin_case({"decision, ", what});
+
+    place_state(record, count, 1'b1);
+    first = writes.size();
+    loads = config_model.loads;
+    power_on();
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_loaded(UPGRADE, 3.0e6);
+    check(config_model.loads == loads + 2 && config_model.live_address == UPGRADE_BASE,
+          "upgrade not loaded after the golden");
+    check_writes(first, count == 128 ? $sformatf(" erase %06h program %06h", LOG, LOG) : $sformatf(" program %06h", LOG),
+                 what);
+    check(log_is(slot + 1, 1'b0), $sformatf("start log after the start of slot %0d", slot));
+    check(record_word() == record, "record changed by the start");
+    wait_decision(1.0e6, word);
+    check(word[ROLE] && word[1:0] == (record == 32'h1F505543 ? CONFIRMED : TRIAL_STARTED) &&
+          word[23:16] == slot + 1 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    check(log_is(slot + 1, 1'b1), $sformatf("alive mark of slot %0d", slot));
+    check_flash_errors(errors);
+  endtask
+
+  task automatic case_decision();
+    logic [31:0] word;
+    int first;
+    int errors;
+
+    golden_stays("no upgrade, empty log", 32'hFFFFFFFF, 0, 1'b0, NO_UPGRADE, 0);
+    golden_stays("no upgrade, proved start", 32'hFFFFFFFF, 3, 1'b1, NO_UPGRADE, 0);
+    golden_stays("no upgrade, unmarked start", 32'hFFFFFFFF, 2, 1'b0, NO_UPGRADE, 0);
+    golden_stays("invalid, empty log", 32'h7F505544, 0, 1'b0, NO_UPGRADE, INVALID);
+    golden_stays("invalid, proved start", 32'h1F505542, 4, 1'b1, NO_UPGRADE, INVALID);
+    golden_stays("installed, proved start", 32'h7F505543, 1, 1'b1, TRIAL_STARTED, FAILED_TRIAL);
+    golden_stays("installed, unmarked start", 32'h7F505543, 3, 1'b0, TRIAL_STARTED, FAILED_TRIAL);
+    golden_stays("confirmed, unmarked start", 32'h1F505543, 4, 1'b0, CONFIRMED, FAILED_START);
+    golden_stays("confirmed, full log, unmarked", 32'h1F505543, 128, 1'b0, CONFIRMED, FAILED_START);
+
+    golden_starts("installed, empty log", 32'h7F505543, 0, 0);
+    golden_starts("confirmed, empty log", 32'h1F505543, 0, 0);
+    golden_starts("confirmed, slot 1", 32'h1F505543, 1, 1);
+    golden_starts("confirmed, slot 5", 32'h1F505543, 5, 5);
+    golden_starts("confirmed, slot 127", 32'h1F505543, 127, 127);
+    golden_starts("confirmed, full log", 32'h1F505543, 128, 0);
+
+    // marks cut by a power loss count as written
+    begin_case("decision, partly written marks");
+    errors = flash.errors;
+    place_state(32'h1F505543, 0, 1'b0);
+    flash.poke(LOG, 8'h5A);
+    flash.poke(LOG + 1, 8'h00);
+    flash.poke(LOG + 2, 8'h00);
+    flash.poke(LOG + 3, 8'h7E);
+    first = writes.size();
+    power_on();
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_loaded(UPGRADE, 3.0e6);
+    check_writes(first, $sformatf(" program %06h", LOG), "start over partly written marks");
+    check(flash.peek(LOG + 4) == 8'h00 && flash.peek(LOG + 5) == 8'hFF && flash.peek(LOG + 6) == 8'hFF,
+          "start mark of slot 2");
+    wait_decision(1.0e6, word);
+    check(word[23:16] == 3 && word[ALIVE] && flash.peek(LOG + 5) == 8'h00,
+          $sformatf("upgrade status %06h over partly written marks", word));
+    check_flash_errors(errors);
+  endtask
+
+  // the start mark does not read back, so the golden stays
+  task automatic case_mark_lost();
+    logic [31:0] word;
+    int first;
+    int ignored;
+    int errors = flash.errors;
+    begin_case("decision, start mark over a gap");
+
+    // slots 0 to 2 proved, slot 3 blank, slot 4 started
+    place_state(32'h1F505543, 3, 1'b1);
+    flash.poke(LOG + 8, 8'h00);
+    first = writes.size();
+    boot_golden(word);
+    check(word[MARK_LOST] && word[1:0] == CONFIRMED && word[23:16] == 5 && !word[ALIVE] && !word[FAILED_START],
+          $sformatf("golden status %06h after a start over a gap", word));
+    expect_stays(GOLDEN, 100000.0);
+    check_writes(first, $sformatf(" program %06h", LOG), "start over a gap");
+    check(flash.peek(LOG + 6) == 8'h00 && flash.peek(LOG + 7) == 8'hFF, "start mark of slot 3");
+
+    // the next configuration has forgotten the flag and finds slot 4 unmarked
+    power_off();
+    first = writes.size();
+    boot_golden(word);
+    check(!word[MARK_LOST] && word[FAILED_START] && word[23:16] == 5,
+          $sformatf("golden status %06h in the next configuration", word));
+    expect_stays(GOLDEN, 100000.0);
+    check_writes(first, " none", "golden with slot 4 unmarked");
+    check_flash_errors(errors);
+
+    begin_case("decision, start mark refused");
+    errors = flash.errors;
+    place_state(32'h7F505543, 0, 1'b0);
+    flash.protect_base = LOG;
+    flash.protect_size = PAGE;
+    ignored = flash.ignored;
+    first = writes.size();
+    boot_golden(word);
+    check(word[MARK_LOST] && word[1:0] == INSTALLED && word[23:16] == 0 && !word[FAILED_TRIAL],
+          $sformatf("golden status %06h after a refused start mark", word));
+    check(flash.ignored == ignored + 1, $sformatf("%0d writes ignored by the flash", flash.ignored - ignored));
+    expect_stays(GOLDEN, 100000.0);
+    check_writes(first, " none", "refused start mark");
+
+    // a full log under protection: neither the erase nor the mark is taken
+    place_state(32'h1F505543, 128, 1'b1);
+    ignored = flash.ignored;
+    boot_golden(word);
+    check(word[MARK_LOST] && word[1:0] == CONFIRMED && word[23:16] == 128 && word[ALIVE],
+          $sformatf("golden status %06h after a refused erase", word));
+    check(flash.ignored == ignored + 2, $sformatf("%0d writes ignored by the flash", flash.ignored - ignored));
+    expect_stays(GOLDEN, 100000.0);
+    flash.protect_size = 0;
+
+    // writable again, the trial starts, and the golden that RECONFIGURE
+    // loads from it shows the failed trial and no lost mark
+    place_state(32'h7F505543, 0, 1'b0);
+    first = writes.size();
+    power_on();
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_loaded(UPGRADE, 3.0e6);
+    check_writes(first, $sformatf(" program %06h", LOG), "trial start");
+    wait_decision(1.0e6, word);
+    check(word[1:0] == TRIAL_STARTED && word[23:16] == 1 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE in the upgrade");
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_decision(2.0e6, word);
+    check(!word[MARK_LOST] && word[FAILED_TRIAL] && word[1:0] == TRIAL_STARTED && word[23:16] == 1 && word[ALIVE],
+          $sformatf("golden status %06h after RECONFIGURE", word));
+    expect_stays(GOLDEN, 100000.0);
+    check_flash_errors(errors);
+  endtask
+
+  // power lost between the two erases of OPEN UPDATE leaves the old record
+  // with an empty log, and the old upgrade is started as before
+  task automatic case_open_cut();
+    logic [31:0] word;
+    int first;
+    real start;
+    int errors = flash.errors;
+    begin_case("OPEN UPDATE cut between its erases");
+
+    place_state(32'h1F505543, 3, 1'b0);
+    boot_golden(word);
+    check(word[FAILED_START] && word[23:16] == 3, $sformatf("golden status %06h", word));
+    first = writes.size();
+    write_register(FLASH_COMMAND, OPEN_UPDATE, STATUS_OK, "OPEN UPDATE");
+    start = $realtime;
+    while (writes.size() == first && $realtime - start < 1.0e6)
+      #100;
+    while (flash.busy && $realtime - start < 1.0e6)
+      #100;
+    check_writes(first, $sformatf(" erase %06h", LOG), "OPEN UPDATE up to the cut");
+    power_off();
+    check(record_word() == 32'h1F505543 && erased(LOG, SECTOR), "record or log after the cut");
+
+    first = writes.size();
+    power_on();
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_loaded(UPGRADE, 3.0e6);
+    check_writes(first, $sformatf(" program %06h", LOG), "start after the cut");
+    wait_decision(1.0e6, word);
+    check(word[1:0] == CONFIRMED && word[23:16] == 1 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    check_flash_errors(errors);
+  endtask
+
+  // alive mark
+
+  // the golden starts the next slot of a confirmed upgrade, whose port
+  // sees no host request until host_pulse
+  task automatic start_upgrade_quiet(output logic [31:0] word);
+    host_link[UPGRADE] = 1'b0;
+    power_off();
+    power_on();
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_loaded(UPGRADE, 3.0e6);
+    wait_decision(1.0e6, word);
+  endtask
+
+  task automatic case_alive();
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [7:0] status;
+    int first;
+    int aborted;
+    real start;
+    int errors = flash.errors;
+    begin_case("alive mark after the host");
+
+    place_state(32'h1F505543, 2, 1'b1);
+    first = writes.size();
+    start_upgrade_quiet(word);
+    check(word[ROLE] && word[1:0] == CONFIRMED && word[23:16] == 3 && !word[ALIVE],
+          $sformatf("upgrade status %06h before the host", word));
+    expect_stays(UPGRADE, 100000.0);
+    check_writes(first, $sformatf(" program %06h", LOG), "upgrade before the host");
+    host_pulse(UPGRADE);
+    #2000;
+    wait_idle(1.0e6, word);
+    check(word[ALIVE] && word[23:16] == 3 && word[1:0] == CONFIRMED, $sformatf("upgrade status %06h", word));
+    check_writes(first, $sformatf(" program %06h program %06h", LOG, LOG), "alive mark");
+    check(log_is(3, 1'b1), "alive mark of slot 2");
+
+    // more requests and a port reset write nothing more
+    host_link[UPGRADE] = 1'b1;
+    repeat (4)
+      read_status(word);
+    reset_and_settle(16);
+    wait_decision(1.0e6, word, 1'b0);
+    expect_stays(UPGRADE, 50000.0);
+    check(word[ALIVE] && word[23:16] == 3, $sformatf("upgrade status %06h after a reset", word));
+    check_writes(first, $sformatf(" program %06h program %06h", LOG, LOG), "alive mark again");
+    check_flash_errors(errors);
+
+    // a new configuration forgets the host, which then comes during the boot read
+    begin_case("alive mark, host during the boot read");
+    errors = flash.errors;
+    host_link[UPGRADE] = 1'b0;
+    power_off();
+    first = writes.size();
+    power_on();
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_loaded(UPGRADE, 3.0e6);
+    #20000;
+    check(upgrade.u_control.busy, "upgrade no longer reading at the host request");
+    check_writes(first, $sformatf(" program %06h", LOG), "start of slot 3");
+    host_pulse(UPGRADE);
+    wait_decision(1.0e6, word);
+    check(word[ALIVE] && word[23:16] == 4, $sformatf("upgrade status %06h", word));
+    check_writes(first, $sformatf(" program %06h program %06h", LOG, LOG), "alive mark after the read");
+    check(log_is(4, 1'b1), "alive mark of slot 3");
+    check_flash_errors(errors);
+
+    begin_case("alive mark, requests while it is written");
+    errors = flash.errors;
+    start_upgrade_quiet(word);
+    check(!word[ALIVE] && word[23:16] == 5, $sformatf("upgrade status %06h before the host", word));
+    host_pulse(UPGRADE);
+    for (int tries = 0; tries < 50 && !word[BUSY]; tries++)
+      read_status(word);
+    check(word[BUSY] && !word[ALIVE], $sformatf("FLASH_STATUS %06h while the mark is written", word));
+    write_register(FLASH_COMMAND, READ_PAGE, STATUS_REFUSED, "READ PAGE during the alive mark");
+    access(live, 1'b1, FLASH_BUFFER, 32'h01020304, status, value);
+    check(status == STATUS_REFUSED, $sformatf("buffer write during the alive mark status %0d", status));
+    wait_idle(1.0e6, word);
+    check(word[ALIVE] && word[REFUSED], $sformatf("FLASH_STATUS %06h after the alive mark", word));
+    check(log_is(5, 1'b1), "alive mark of slot 4");
+    check_flash_errors(errors);
+
+    // the reset cuts the program inside its first byte
+    begin_case("flash_rst during the alive mark");
+    errors = flash.errors;
+    start_upgrade_quiet(word);
+    first = writes.size();
+    aborted = flash.aborted;
+    host_pulse(UPGRADE);
+    start = $realtime;
+    while (!flash.write_enable && $realtime - start < 100000.0)
+      #10;
+    check(flash.write_enable, "no write enable for the alive mark");
+    @(negedge cs_n[live]);
+    repeat (3) @(posedge sck[live]);
+    reset_and_settle(16);
+    check(flash.aborted == aborted + 1 && flash.peek(LOG + 11) == 8'hFF, "the reset did not cut the alive mark");
+    wait_decision(1.0e6, word, 1'b0);
+    check(word[ALIVE] && word[23:16] == 6, $sformatf("upgrade status %06h after the reset", word));
+    check_writes(first, $sformatf(" program %06h", LOG), "alive mark after the reset");
+    check(log_is(6, 1'b1), "alive mark of slot 5");
+    check_flash_errors(errors);
+
+    // once the flash has taken the program, the read after the reset finds it
+    begin_case("flash_rst after the alive mark is taken");
+    errors = flash.errors;
+    start_upgrade_quiet(word);
+    first = writes.size();
+    host_pulse(UPGRADE);
+    start = $realtime;
+    while (writes.size() == first && $realtime - start < 100000.0)
+      #10;
+    reset_and_settle(16);
+    wait_decision(1.0e6, word, 1'b0);
+    expect_stays(UPGRADE, 50000.0);
+    check(word[ALIVE] && word[23:16] == 7, $sformatf("upgrade status %06h after the reset", word));
+    check_writes(first, $sformatf(" program %06h", LOG), "alive mark taken before the reset");
+    check(log_is(7, 1'b1), "alive mark of slot 6");
+    host_link[UPGRADE] = 1'b1;
+    check_flash_errors(errors);
+  endtask
+
+  // A failed start is left to the host, which loads the upgrade by
+  // RECONFIGURE; its alive mark brings it back into the automatic starts.
+  task automatic case_recovery();
+    logic [31:0] word;
+    int first;
+    int errors = flash.errors;
+    begin_case("failed start recovered by RECONFIGURE");
+
+    place_state(32'h1F505543, 3, 1'b0);
+    first = writes.size();
+    boot_golden(word);
+    check(word[FAILED_START] && word[1:0] == CONFIRMED && word[23:16] == 3 && !word[ALIVE],
+          $sformatf("golden status %06h", word));
+    expect_stays(GOLDEN, 100000.0);
+
+    // the flag stays through a port reset
+    reset_and_settle(16);
+    wait_decision(1.0e6, word, 1'b0);
+    check(word[FAILED_START] && word[DONE], $sformatf("golden status %06h after a reset", word));
+    check_writes(first, " none", "golden after a failed start");
+
+    write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE in the golden");
+    wait_loaded(UPGRADE, 2.0e6);
+    wait_decision(1.0e6, word);
+    check(word[ROLE] && word[23:16] == 3 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    check_writes(first, $sformatf(" program %06h", LOG), "alive mark after RECONFIGURE");
+    check(log_is(3, 1'b1), "alive mark of slot 2");
+
+    power_off();
+    first = writes.size();
+    power_on();
+    wait_loaded(GOLDEN, 2.0e6);
+    wait_loaded(UPGRADE, 3.0e6);
+    check_writes(first, $sformatf(" program %06h", LOG), "start after the recovery");
+    wait_decision(1.0e6, word);
+    check(word[23:16] == 4 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    check_flash_errors(errors);
+  endtask
+
+  // The mark is held back while a buffer access runs, because the buffer
+  // address follows busy. host_seen is placed 0 to 11 dp_clk cycles after
+  // the access is taken, in a new configuration each time.
+  int alive_held = 0;
+
+  always @(posedge flash_clk)
+    if (upgrade.u_control.host_seen && upgrade.u_control.access_active && !upgrade.u_control.busy &&
+        !upgrade.u_control.alive_written && !upgrade.u_control.log_alive && upgrade.u_control.log_count != 0)
+      alive_held++;
+
+  task automatic case_alive_buffer();
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [7:0] status;
+    int held_before;
+    int overlaps = 0;
+    int errors = flash.errors;
+    begin_case("alive mark beside a buffer access");
+
+    place_state(32'h1F505543, 0, 1'b0);
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [31:0] data = 32'hC0DE_0000 + 32'(offset);
+      held_before = alive_held;
+      start_upgrade_quiet(word);
+      check(!word[ALIVE] && word[23:16] == offset + 1, $sformatf("upgrade status %06h before the host", word));
+      fork
+        access(live, 1'b1, FLASH_BUFFER + 16'(4 * offset), data, status, value);
+        begin
+          int taken = accepted[live];
+          do begin
+            @(posedge dp_clk);
+            #1;
+          end while (accepted[live] == taken);
+          repeat (offset) @(posedge dp_clk);
+          host_pulse(UPGRADE);
+        end
+      join
+      #2000;
+      wait_idle(1.0e6, word);
+      check(word[ALIVE], $sformatf("no alive mark with the host %0d cycles after a buffer write", offset));
+      if (status == STATUS_OK) begin
+        read_register(FLASH_BUFFER + 16'(4 * offset), value);
+        check(value == data, $sformatf("buffer word %08h, written %08h, host %0d cycles after", value, data, offset));
+      end else begin
+        check(status == STATUS_REFUSED, $sformatf("buffer write status %0d", status));
+      end
+      if (alive_held > held_before)
+        overlaps++;
+    end
+    $display("alive mark held back by a buffer access at %0d of 12 offsets", overlaps);
+    check(overlaps > 0, "no offset placed the host inside a buffer access");
+    host_link[UPGRADE] = 1'b1;
+    check_flash_errors(errors);
+  endtask
+
+`ifdef SEPARATE_FLASH_CLOCK
+  // A program that outlasts the time-out: the golden stays with its start
+  // mark unconfirmed, and the upgrade does not try its alive mark again.
+  localparam real TIMEOUT_NS = 4096.0 * FLASH_NS;
+
+  task automatic case_timeout();
+    logic [31:0] word;
+    int first;
+    int errors = flash.errors;
+    begin_case("start mark timed out");
+
+    place_state(32'h7F505543, 0, 1'b0);
+    flash.slow_ns = 3.0 * TIMEOUT_NS;
+    first = writes.size();
+    boot_golden(word);
+    check(word[9] && word[1:0] == INSTALLED && word[23:16] == 0 && !word[MARK_LOST] && !word[FAILED_TRIAL],
+          $sformatf("golden status %06h after the time-out", word));
+    expect_stays(GOLDEN, 3.0 * TIMEOUT_NS);
+    check_writes(first, $sformatf(" program %06h", LOG), "start mark that timed out");
+    check(log_is(1, 1'b0), "start mark not finished by the flash");
+    flash.slow_ns = 0.0;
+    check_flash_errors(errors);
+
+    begin_case("alive mark timed out");
+    errors = flash.errors;
+    place_state(32'h1F505543, 1, 1'b1);
+    start_upgrade_quiet(word);
+    check(word[23:16] == 2 && !word[ALIVE], $sformatf("upgrade status %06h before the host", word));
+    flash.slow_ns = 3.0 * TIMEOUT_NS;
+    first = writes.size();
+    host_pulse(UPGRADE);
+    #(TIMEOUT_NS + 20000.0);
+    wait_idle(1.0e6, word);
+    check(word[9] && !word[ALIVE] && word[23:16] == 2, $sformatf("upgrade status %06h after the time-out", word));
+    expect_stays(UPGRADE, 4.0 * TIMEOUT_NS);
+    read_status(word);
+    check(!word[BUSY], $sformatf("upgrade busy again after the time-out, FLASH_STATUS %06h", word));
+    check_writes(first, $sformatf(" program %06h", LOG), "alive mark that timed out");
+    check(log_is(2, 1'b1), "alive mark not finished by the flash");
+    flash.slow_ns = 0.0;
+    host_link[UPGRADE] = 1'b1;
+    check_flash_errors(errors);
+  endtask
+`endif
+
   // byte, page and access times
 
-  // Bounds from the RTL, in flash_clk cycles unless marked.
-  // A byte: 16 half periods of flash_spi, its done flag, T_WAIT, T_LOAD and
-  // T_SEND, so P = 16 * SCK_HALF_CYCLES + 4 from one byte to the next.
+  // Bounds from the RTL, in flash_clk cycles unless marked, with P the byte
+  // of BYTE_CYCLES.
   // READ PAGE: taken by the control at v, first T_SEND at v + 5, the last of
   // 260 bytes at v + 5 + 259 * P, T_DESELECT 16 * SCK_HALF_CYCLES + 2 later,
   // and busy clear one cycle after a deselect of G cycles. The OK toggle
@@ -1220,7 +1848,6 @@ module tb_flash;
   // W is the wait for a synchronizer's first stage, a cycle on one clock and
   // up to two of the receiving clock across the crossing.
   // G is GAP_CYCLES.
-  localparam int BYTE_CYCLES = 16 * SCK_HALF_CYCLES + 4;
   localparam int PAGE_CYCLES = 6 + 259 * BYTE_CYCLES + 16 * SCK_HALF_CYCLES;
 
   function automatic real access_low(int extra);
@@ -1355,6 +1982,15 @@ module tb_flash;
     case_busy();
     case_registers();
     case_invalid_records();
+    case_decision();
+    case_mark_lost();
+    case_open_cut();
+    case_alive();
+    case_recovery();
+    case_alive_buffer();
+`ifdef SEPARATE_FLASH_CLOCK
+    case_timeout();
+`endif
     case_timing();
 
     begin_case("whole run");

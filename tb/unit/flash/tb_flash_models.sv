@@ -250,6 +250,34 @@ module tb_flash_models;
     command(8'h9F);
     check(scratch.errors == errors + 1, "unknown command");
 
+    // writes that touch a protected range are ignored
+    errors = scratch.errors;
+    scratch.protect_base = 32'h001100;
+    scratch.protect_size = 256;
+    page_program(32'h001100, '{8'h00, 8'h00});
+    read_status(value);
+    check(value == 8'h00 && scratch.peek(32'h001100) == 8'hFF && scratch.ignored == 1,
+          $sformatf("program into a protected page, status %02h", value));
+    page_program(32'h001000, '{8'h00});
+    wait_idle(waited);
+    check(scratch.peek(32'h001000) == 8'h00 && scratch.ignored == 1, "program beside a protected page");
+    scratch.poke(32'h001200, 8'h00);
+    erase(32'h000000);
+    read_status(value);
+    check(value == 8'h00 && scratch.peek(32'h001200) == 8'h00 && scratch.ignored == 2,
+          $sformatf("erase of a sector with a protected page, status %02h", value));
+    check(scratch.errors == errors, "protected writes counted as errors");
+    scratch.protect_size = 0;
+
+    // a slow program, seen through status reads of 1,400 ns each
+    scratch.slow_ns = 3.0 * PROGRAM_NS;
+    page_program(32'h001010, '{8'h00});
+    wait_idle(waited);
+    check(waited > 3.0 * PROGRAM_NS && waited < 3.0 * PROGRAM_NS + 2100.0,
+          $sformatf("slow program busy for %0.0f ns", waited));
+    check(scratch.peek(32'h001010) == 8'h00, "slow program not done");
+    scratch.slow_ns = 0.0;
+
     // clocks with CS_N high
     errors = scratch.errors;
     repeat (8) begin
