@@ -109,7 +109,8 @@ module flash_control #(
     if (record[23:0] != RECORD_MAGIC)
       return {1'b1, STATE_NONE};
     case (record[31:24])
-      RECORD_INSTALLED: return {1'b0, STATE_INSTALLED};
+      // a CONFIRM cut by a power loss leaves 0x5F or 0x3F
+      RECORD_INSTALLED, 8'h5F, 8'h3F: return {1'b0, STATE_INSTALLED};
       RECORD_CONFIRMED: return {1'b0, STATE_CONFIRMED};
       default: return {1'b1, STATE_NONE};
     endcase
@@ -135,6 +136,7 @@ module flash_control #(
   logic record_invalid;
   logic [7:0] log_count;
   logic log_alive;
+  logic log_damaged;
   logic [1:0] shown_state;
 
   // the log as it streams in: slots counted so far, whether the count still
@@ -142,6 +144,7 @@ module flash_control #(
   logic [7:0] read_count;
   logic read_counting;
   logic read_alive;
+  logic read_damaged;
 
   // byte offset in the log page of the mark being written
   logic [7:0] mark_offset;
@@ -151,6 +154,7 @@ module flash_control #(
   logic failed_trial;
   logic failed_start;
   logic mark_lost;
+  logic log_repaired;
   logic decision_done;
   logic alive_written;
 
@@ -159,6 +163,7 @@ module flash_control #(
     failed_trial = 1'b0;
     failed_start = 1'b0;
     mark_lost = 1'b0;
+    log_repaired = 1'b0;
     decision_done = 1'b0;
     alive_written = 1'b0;
   end
@@ -291,6 +296,7 @@ module flash_control #(
       read_count <= '0;
       read_counting <= 1'b0;
       read_alive <= 1'b0;
+      read_damaged <= 1'b0;
       write_in_progress <= 1'b0;
       spi_send <= 1'b0;
       spi_byte <= '0;
@@ -318,6 +324,7 @@ module flash_control #(
               read_count <= '0;
               read_counting <= 1'b1;
               read_alive <= 1'b0;
+              read_damaged <= 1'b0;
             end
             transfer <= T_SELECT;
           end
@@ -374,6 +381,10 @@ module flash_control #(
                   read_alive <= spi_received != 8'hFF;
                 end
               end
+
+              // only a cut erase leaves a byte written after the last start
+              if (sink == SINK_LOG && !read_counting && spi_received != 8'hFF)
+                read_damaged <= 1'b1;
             end
             position <= position + 9'd1;
             if (position == last_position)
@@ -440,16 +451,21 @@ module flash_control #(
   logic command_start;
   logic upgrade_region;
 
+  // RECONFIGURE from the golden image with a valid record writes a start mark
+  logic golden_start;
+
+  assign golden_start = IMAGE_ROLE == 0 && !record_invalid && record_state != STATE_NONE;
   assign command_code = request_wdata[3:0];
   assign upgrade_region = address[23:22] == 2'b01;
 
   always_comb begin
     case (command_code)
-      4'd1, 4'd4, 4'd7: command_allowed = 1'b1;
+      4'd1, 4'd4: command_allowed = 1'b1;
+      4'd7: command_allowed = !(golden_start && (log_damaged || (log_count[7] && !log_alive)));
       4'd2, 4'd3: command_allowed = upgrade_region && update_open;
       4'd5: command_allowed = update_open;
       4'd6: command_allowed = IMAGE_ROLE == 1 && !record_invalid && record_state == STATE_INSTALLED &&
-                              log_count != '0;
+                              log_count != '0 && log_alive;
       default: command_allowed = 1'b0;
     endcase
     if (busy)
@@ -475,7 +491,7 @@ module flash_control #(
   assign read_lane = access_step[1:0] - 2'd1;
   assign response_rdata = buffer_answer ? buffer_word : register_word;
 
-  assign status_word = {8'd0, log_count, 3'd0, log_alive, mark_lost, failed_start, timed_out, decision_done,
+  assign status_word = {8'd0, log_count, 2'd0, log_repaired, log_alive, mark_lost, failed_start, timed_out, decision_done,
                         command_refused, update_open, busy, IMAGE_ROLE == 1, failed_trial, record_invalid,
                         shown_state};
 
@@ -571,6 +587,7 @@ module flash_control #(
       record_invalid <= 1'b0;
       log_count <= '0;
       log_alive <= 1'b0;
+      log_damaged <= 1'b0;
       wait_count <= '0;
       pulse_count <= '0;
       transfer_start <= 1'b0;
@@ -589,10 +606,18 @@ module flash_control #(
               4'd1: begin operation <= OP_READ_PAGE; state <= READ; end
               4'd2: begin operation <= OP_ERASE; state <= WRITE_ENABLE; end
               4'd3: begin operation <= OP_PROGRAM; state <= WRITE_ENABLE; end
-              4'd4: begin operation <= OP_OPEN_LOG; state <= WRITE_ENABLE; end
+              4'd4: begin operation <= OP_OPEN_RECORD; state <= WRITE_ENABLE; end
               4'd5: begin operation <= OP_MARK; state <= WRITE_ENABLE; end
               4'd6: begin operation <= OP_CONFIRM; state <= WRITE_ENABLE; end
-              default: begin operation <= OP_RECONFIGURE; state <= PULSE; end
+              default: begin
+                operation <= OP_RECONFIGURE;
+                state <= PULSE;
+                if (golden_start) begin
+                  operation <= log_count[7] ? OP_CLEAR_LOG : OP_START;
+                  mark_offset <= {log_count[6:0], 1'b0};
+                  state <= WRITE_ENABLE;
+                end
+              end
             endcase
           end else if (alive_due) begin
             operation <= OP_ALIVE;
@@ -619,21 +644,23 @@ module flash_control #(
                     OP_CLEAR_LOG: begin
                       log_count <= '0;
                       log_alive <= 1'b0;
+                      log_damaged <= 1'b0;
                       operation <= OP_START;
                       state <= WRITE_ENABLE;
                     end
                     OP_START: begin operation <= OP_VERIFY; state <= READ_LOG; end
                     OP_ALIVE: log_alive <= 1'b1;
+                    OP_OPEN_RECORD: begin
+                      record_state <= STATE_NONE;
+                      record_invalid <= 1'b0;
+                      operation <= OP_OPEN_LOG;
+                      state <= WRITE_ENABLE;
+                    end
                     OP_OPEN_LOG: begin
                       log_count <= '0;
                       log_alive <= 1'b0;
-                      operation <= OP_OPEN_RECORD;
-                      state <= WRITE_ENABLE;
-                    end
-                    OP_OPEN_RECORD: begin
+                      log_damaged <= 1'b0;
                       update_open <= 1'b1;
-                      record_state <= STATE_NONE;
-                      record_invalid <= 1'b0;
                     end
                     OP_MARK: begin
                       update_open <= 1'b0;
@@ -658,17 +685,25 @@ module flash_control #(
           end
         end
 
-        // A confirmed upgrade with a full log has its log erased and is
-        // started with slot 0, which read_count[6:0] gives for 128.
+        // A confirmed upgrade with a full or damaged log has its log erased
+        // and is started with slot 0. The verify read after a start keeps
+        // the record as the port last read or wrote it.
         DECIDE: begin
-          record_state <= decoded[1:0];
-          record_invalid <= decoded[2];
+          if (operation != OP_VERIFY) begin
+            record_state <= decoded[1:0];
+            record_invalid <= decoded[2];
+          end
           log_count <= read_count;
           log_alive <= read_alive;
+          log_damaged <= read_damaged;
           state <= IDLE;
           if (operation == OP_BOOT && decision_pending && IMAGE_ROLE == 0 && !decoded[2]) begin
-            if ((decoded[1:0] == STATE_INSTALLED && read_count == '0) ||
-                (decoded[1:0] == STATE_CONFIRMED && (read_count == '0 || read_alive))) begin
+            if (decoded[1:0] == STATE_CONFIRMED && read_damaged) begin
+              operation <= OP_CLEAR_LOG;
+              mark_offset <= '0;
+              state <= WRITE_ENABLE;
+            end else if ((decoded[1:0] == STATE_INSTALLED && read_count == '0) ||
+                         (decoded[1:0] == STATE_CONFIRMED && (read_count == '0 || read_alive))) begin
               operation <= read_count[7] ? OP_CLEAR_LOG : OP_START;
               mark_offset <= {read_count[6:0], 1'b0};
               state <= WRITE_ENABLE;
@@ -696,6 +731,7 @@ module flash_control #(
       failed_trial <= 1'b0;
       failed_start <= 1'b0;
       mark_lost <= 1'b0;
+      log_repaired <= 1'b0;
       decision_done <= 1'b0;
       alive_written <= 1'b0;
     end else if (!rst) begin
@@ -706,8 +742,10 @@ module flash_control #(
       if (state == DECIDE && operation == OP_BOOT && decision_pending && IMAGE_ROLE == 0 && !decoded[2]) begin
         if (decoded[1:0] == STATE_INSTALLED && read_count != '0)
           failed_trial <= 1'b1;
-        if (decoded[1:0] == STATE_CONFIRMED && read_count != '0 && !read_alive)
+        if (decoded[1:0] == STATE_CONFIRMED && read_count != '0 && !read_alive && !read_damaged)
           failed_start <= 1'b1;
+        if (decoded[1:0] == STATE_CONFIRMED && read_damaged)
+          log_repaired <= 1'b1;
       end
       if (state == DECIDE && operation == OP_VERIFY && read_count != {1'b0, mark_offset[7:1]} + 8'd1)
         mark_lost <= 1'b1;
