@@ -222,10 +222,19 @@ in the same way as the plan.
        golden image, which pulses again, without end. An upgrade that hangs
        after loading likewise returns at every power cycle.
      - serious
-     - Open. Proposed: launch and alive marks in the boot record sector, the
-       golden image clearing a launch mark before each pulse and staying in
-       control when the previous launch has no alive mark.
-     - Not covered; listed in the README's known issues.
+     - Fixed. A start log beside the boot record: the golden image writes a
+       start mark before each pulse, the upgrade writes the alive mark of
+       that start once the host has reached it, and the golden image never
+       starts the upgrade by itself after a start without an alive mark
+       (flash document, Boot record and start log, Boot decision).
+     - Boot record model (``murphi/boot_record.m``) and its planted
+       faults; flash unit testbench; top-level cases
+       ``top_ci_flash_damaged`` (a confirmed upgrade damaged later: one
+       failed load, then the golden image stays), ``top_ci_flash_hang`` (an
+       upgrade that hangs, left at the next power cycle),
+       ``top_ci_flash_power_marks`` (power lost at every write of the marks)
+       and ``top_ci_flash_healthy`` (a confirmed upgrade over several power
+       cycles).
    * - R3-2
      - A ``dp_clk`` reset cuts an MDIO write of 0x1140 to PHY register 0
        after its first data bit. The PHY takes the ones of the next
@@ -243,20 +252,31 @@ in the same way as the plan.
        the input registers, relative to the data, is within ±0.6 ns. Beyond
        that no request passes its FCS check, in the golden image too.
      - serious
-     - Open. Proposed: take the delay from the routed design, make the
-       reset value of ``PHY_CONTROL`` a build parameter checked by the flow,
-       and step through a fixed list of settings when no frame has passed
-       its FCS check for a second.
-     - Not covered; listed in the README's known issues.
+     - Fixed. The reset value comes from ``rtl/rx_default_pkg.sv``, which
+       ``flow/rx_setting.py`` writes from Δ of the routed design and checks
+       against every routed run, and the port steps through a fixed list of
+       ten settings when frames arrive in a 1 s window and none passes its
+       FCS check (PHY management, Receive delay). nextpnr-ecp5's SDF has no
+       delay for the global clock network, so Δ from the routed design
+       leaves that delay out.
+     - ``flow/rx_setting.py --check`` in ``make pnr``, with its failing
+       cases in ``tests/flow/test_io_delays.py``; PHY management unit
+       testbench (search over every position, idle host, good frame);
+       top-level cases ``top_ci_rx_delayed`` and ``top_ci_rx_aligned``
+       (the PHY model's clock-to-data skew across the budget's range).
    * - R3-4
      - A search for the receive delay taps cuts the host off when it leaves
        the working window, and the setting survives a ``dp_clk`` reset, so
        each search needs a reconfiguration; in an unconfirmed upgrade this
        records a failed trial.
      - moderate
-     - Open. Proposed: a changed setting falls back after 100 ms unless a
-       second write arrives through it.
-     - Not covered; listed in the README's known issues.
+     - Fixed. A changed setting falls back after 100 ms unless a second
+       write with the same setting arrives through it (PHY management,
+       Confirmation).
+     - PHY management unit testbench (confirmed and unconfirmed changes, a
+       second change during the wait, ``dp_rst`` during the wait); top-level
+       case ``top_ci_rx_unconfirmed`` (a bad setting written by the host,
+       access regained within the stated time).
    * - R3-5
      - With one chosen link down at arming, the rule that unpartnered frames
        are dropped until the first pair drops every frame of the other
@@ -293,6 +313,104 @@ in the same way as the plan.
        domain.
      - Capture unit testbench and ``top_ci_capture_reset`` (registers at
        their reset values after the reset).
+
+Review of the boot record and start log
+---------------------------------------
+
+The revised flash document was reviewed from itself and the requirements
+alone, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - An upgrade that loads and hangs, its host port never up, is left only
+       at the next power cycle.
+     - serious
+     - None. The next power cycle finds the start without an alive mark and
+       the golden image stays. A watchdog in the upgrade would run on the
+       logic it guards and would also drop a healthy upgrade whose host is
+       late.
+     - ``top_ci_flash_hang``; boot record model (hanging image).
+   * - R4-2
+     - OPEN UPDATE erased the log before the record. A power loss between
+       the two erases left an installed record with an empty log, and the
+       golden image started a failed trial again.
+     - serious
+     - Fixed. The record is erased first, and the update opens only after
+       both erases.
+     - Boot record model, planted fault of the earlier order (M-3); flash
+       unit testbench, OPEN UPDATE cut between its erases;
+       ``top_ci_flash_power_marks``.
+   * - R4-3
+     - A power loss or a host outage before the first request of a confirmed
+       upgrade drops it from the automatic starts.
+     - serious
+     - None. A start that did not prove itself is never repeated by the
+       golden image, which is the rule of the fallback; the host brings the
+       upgrade back by RECONFIGURE from the golden image, which writes a new
+       start mark.
+     - ``top_ci_flash_recover``; boot record model.
+   * - R4-4
+     - A port reset during the boot decision ends it, and the start mark
+       already written counts as a failed start at the next decision.
+     - moderate
+     - None. The outcome is stated; the decision runs within milliseconds of
+       configuration, before the host can reach the port.
+     - Boot record model (port reset at any step).
+   * - R4-5
+     - CONFIRM could be taken before the alive mark, and a power loss then
+       left a confirmed record with an unproven start.
+     - moderate
+     - Fixed. CONFIRM is refused until the alive mark of the last start is
+       written.
+     - Boot record model, planted fault; flash unit testbench;
+       ``top_ci_flash_confirm_refused``.
+   * - R4-6
+     - RECONFIGURE from the golden image loaded the upgrade without a start
+       mark, so a trial could not be confirmed and a hang needed two power
+       cycles.
+     - moderate
+     - Fixed. RECONFIGURE from the golden image with a valid record writes
+       a start mark first.
+     - Boot record model, planted fault; ``top_ci_flash_recover``.
+   * - R4-7
+     - RECONFIGURE from a confirmed upgrade returns to the upgrade within
+       about 1 ms, and reloads by the host add log erases.
+     - moderate
+     - None. The outcome is stated, the host leaves a confirmed upgrade by
+       OPEN UPDATE, and the wear figures count power-ups only.
+     - Not covered by a test.
+   * - R4-8
+     - A boot read that timed out and a later completed read disagreed on
+       which read takes the decision.
+     - moderate
+     - Fixed in the document. One decision per configuration, and a read
+       that times out counts as the decision.
+     - Flash unit testbench, flash busy at power-up.
+   * - R4-9
+     - FLASH_STATUS after a write shows the state written, not read back.
+     - minor
+     - None. A read after a reset shows the flash.
+     - Not covered by a test.
+   * - R4-10
+     - A CONFIRM cut by a power loss left 0x5F or 0x3F, which read as
+       invalid.
+     - minor
+     - Fixed. Both read as installed.
+     - Flash unit testbench.
+   * - R4-11
+     - The text contradicted itself on the length of a mark's program, on
+       writes when the golden image stays and on the length of the decision.
+     - minor
+     - Fixed in the document.
+     - Not applicable.
 
 Model checking
 --------------
