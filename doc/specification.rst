@@ -854,38 +854,39 @@ Flash and fallback
 ------------------
 
 The SPI flash holds the golden image at address 0, the upgrade image at
-0x400000 and a boot record in the last sector. The device always loads the
-golden image at power-up, because it is the image at address 0. The golden
-image is packed with the upgrade's address as its next boot address, and the
-upgrade with address 0.
+0x400000, a start log in the sector below the last and a boot record in the
+last sector. The device always loads the golden image at power-up, because
+it is the image at address 0. The golden image is packed with the upgrade's
+address as its next boot address, and the upgrade with address 0. The
+golden image writes a start mark into the log before each load of the
+upgrade, and the upgrade writes the alive mark of that start once the host
+has reached it.
 
 =========================  ===================================================
-Boot record                Golden image at power-up
+Boot record and log        Golden image at power-up
 =========================  ===================================================
 no upgrade                 stays in control
-upgrade installed          writes "trial started", then pulses
-                           ``reconfig_n`` to load the upgrade
-trial started              the upgrade failed or was never confirmed: stays in
+installed, log empty       writes a start mark, then pulses ``reconfig_n``
+                           to load the upgrade on trial
+installed, a start         the trial failed or was never confirmed: stays in
                            control and reports the failed trial to the host
-confirmed                  pulses ``reconfig_n`` to load the upgrade
+confirmed, the last start  writes the next start mark, then pulses
+proved itself              ``reconfig_n``
+confirmed, the last start  stays in control and reports the failed start
+has no alive mark
 =========================  ===================================================
 
-The upgrade writes "confirmed" when the host confirms it. Because the golden
-image alone decides at every power-up, a loaded upgrade whose own timers or
-flash writer are broken is left at the next power cycle or reconfiguration
-request from the controller. An upgrade that fails to load falls back to the
-image at address 0. The flash port never writes the golden region. An update
-erases the upgrade region and the boot record, writes the image, and marks it
-installed last, so an interrupted update is never tried.
-
-The flash port (``rtl/flash/flash_port.sv``, described in ``doc/flash.rst``)
-carries out these rules. It erases and programs the upgrade region only while
-an update is open, and it writes the boot record only to open an update, to
-mark it installed, to start a trial and to confirm it. The golden image reads
-"trial started" back before it pulses ``reconfig_n``, so a record that cannot
-be written never starts an unmarked trial. The decision is taken once per
-configuration. A later reset of the flash port reads the record again for its
-status but never acts on it.
+The upgrade writes "confirmed" when the host confirms it after its alive
+mark. Because the golden image alone decides at every power-up, and never
+starts the upgrade by itself again after a start without an alive mark, an
+upgrade that fails to load costs one load, and one that hangs is left at the
+next power cycle. The flash port never writes the golden region. An update
+erases the boot record and then the log, writes the image, and marks it
+installed last, so an interrupted update is never tried. The marks, the
+decision and the outcome of a power loss after every write are given in
+``doc/flash.rst``. The decision is taken once per configuration. A later
+reset of the flash port reads the record and the log again for its status
+but never acts on them.
 
 Clock domains and resets
 ------------------------
