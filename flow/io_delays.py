@@ -156,7 +156,6 @@ class Netlist:
             raise DelayError(f"routed netlist {path} must hold exactly one module")
         module = next(iter(modules.values()))
         self.cells = module.get("cells", {})
-        self.ports = module.get("ports", {})
         self.names = {}
         for name, net in module.get("netnames", {}).items():
             bits = net.get("bits", [])
@@ -234,16 +233,12 @@ def capture(sdf, netlist, source, depth=0):
 
 
 def sdram_buffers(netlist):
-    """The pin buffer of every SDRAM data pin, found by the top-level port on its pad."""
-    ports = {}
-    for name, port in netlist.ports.items():
-        for index, bit in enumerate(port.get("bits", [])):
-            ports[bit] = name if len(port["bits"]) == 1 else f"{name}[{index}]"
+    """The pin buffer of every SDRAM data pin, found by the net on its pad."""
     buffers = {}
     for name, cell in netlist.cells.items():
         if cell.get("type") != "TRELLIS_IO":
             continue
-        pad = [ports.get(bit) for bit in cell.get("connections", {}).get("B", [])]
+        pad = [netlist.names.get(bit) for bit in cell.get("connections", {}).get("B", [])]
         if len(pad) == 1 and pad[0] and SDRAM_DATA.fullmatch(pad[0]):
             buffers[pad[0]] = name
     return buffers

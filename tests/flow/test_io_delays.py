@@ -140,9 +140,11 @@ class Design:
             attributes = {"LOC": "A5"} if cell["type"] == "TRELLIS_IO" else {}
             cells[name] = {"type": cell["type"], "parameters": {"CLKMUX": "CLK"}, "attributes": attributes,
                            "port_directions": {port: "input" for port in connections}, "connections": connections}
-        bits = [bit for port, bit in sorted(self.pads.values(), key=lambda pad: int(pad[0][9:-1]))]
-        ports = {"sdram_dq": {"direction": "inout", "bits": bits}}
-        return {"creator": "test", "modules": {"top": {"ports": ports, "cells": cells, "netnames": self.netnames}}}
+        # nextpnr-ecp5 writes no ports, only the nets on the pads
+        netnames = dict(self.netnames)
+        for port, bit in self.pads.values():
+            netnames[port] = {"bits": [bit], "hide_name": 0, "attributes": {}}
+        return {"creator": "test", "modules": {"top": {"ports": {}, "cells": cells, "netnames": netnames}}}
 
     def write(self, directory):
         (directory / "routed.sdf").write_text(self.sdf())
