@@ -253,7 +253,9 @@ Command                          Action
 ``W addr value [status]``        register write, expected status (decimal,
                                  default 0)
 ``R addr value [status]``        register read; ``*`` in place of the value
-                                 accepts any value
+                                 accepts any value, and ``v/m`` accepts a value
+                                 whose bits under the mask ``m`` equal ``v``,
+                                 ``a|b`` either of two such values
 ``B addr count v1 v2 ...``       burst write of ``count`` (decimal, at most
                                  256) words, expected status 0
 ``C page_id status``             write of the page id to ``COMMIT``, expected
@@ -271,6 +273,12 @@ Command                          Action
                                  ``addr`` (default ``ID``)
 ``FLASHBUSY us``                 waits until the flash model has begun an
                                  erase or a program, for at most ``us``
+``FLASHWRITTEN us``              waits until the flash model has ended the
+                                 erase or program that runs or begins next,
+                                 for at most ``us``
+``REGAIN every limit``           reads ``ID`` every ``every`` µs until it is
+                                 answered, at most ``limit`` µs after the
+                                 request before it was sent (both decimal)
 ``POWEROFF``                     cuts the power of the flash and ends the run
 ===============================  =============================================
 
@@ -800,13 +808,37 @@ latest of these times.
 Host agent
 ~~~~~~~~~~
 
-The agent transmits with its own 125 MHz clock (−35 ppm), the clock 2 ns
-after the data, and samples ``eth_txd`` on both edges of ``eth_txc``. It
-first sends ``RESYNC`` until the port answers, because the port starts as
-after a reset of ``eth_clk``. Each request waits for its response for 300 µs
-(``+response_timeout_us``), and a missing response is an error. Every commit
-and every fifth other request is sent a second time with the same sequence
-number, and the second response must equal the first byte for byte.
+The agent transmits with its own 125 MHz clock (−35 ppm) and samples
+``eth_txd`` on both edges of ``eth_txc``. By default each edge of ``eth_rxc``
+comes 2 ns after the data, as from a PHY that delays RXC. Three plusargs set
+the receive timing in ps:
+
+===================  ==========================================================
+Plusarg              Meaning
+===================  ==========================================================
+``+rx_skew_ps``      each RXC edge after the nominal change of its nibble
+                     (2,000)
+``+rx_spread_ps``    within this distance of each nominal change every line
+                     carries the complement of its next value (0)
+``+rx_high_ps``      RXC high time (half the period)
+===================  ==========================================================
+
+The spread stands for the PHY's output window, the board skew and the input
+cell's setup and hold together. A sample taken inside it is wrong on every
+line, so a setting passes every frame when both edges of RXC lie outside the
+spread and none when either lies inside. The DELAYF model in ``sim/ecp5`` delays its input by 25 ps
+per tap, so the taps move the data against these edges, and the windows of
+the simulation are those of "Timing at the pins" in the PHY management
+document.
+
+The agent first sends ``RESYNC`` every 10 µs until the port answers, because
+the port starts as after a reset of ``eth_clk``. The answer must come within
+2 ms of the start. ``+resync_every_us`` and ``+resync_limit_us`` change the
+two, and ``+skip_resync`` sends nothing before the script does. Each request
+waits for its response for 300 µs (``+response_timeout_us``), and a missing
+response is an error. Every commit and every fifth other request is sent a
+second time with the same sequence number (``+duplicate_every``), and the
+second response must equal the first byte for byte.
 
 ``GO`` waits until every link enabled in ``LINK_ENABLE`` reports training,
 and until 550 µs after the start (``+train_us``), then releases the frames
@@ -872,7 +904,6 @@ output is sampled every 4 ns from 40 µs to 60 µs after the start and must be
 Test cases of the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==============================  ===================================================
 Case                            Contents
 ==============================  ===================================================
 ``top_smoke``                   one paged slot, also the netlist smoke case
@@ -967,9 +998,170 @@ Case                            Contents
 ``top_full_*``                  full size (40 RBs, 256 users with two resources),
                                 run outside CI
 ==============================  ===================================================
+=======
+================================  ===================================================
+Case                              Contents
+================================  ===================================================
+``top_smoke``                     one paged slot, also the netlist smoke case
+``top_ci_traffic``                hopping and non-hopping resources, shifts 2 and 10
+                                  with one user present and one DTX, nonzero n_cs,
+                                  alternating banks, links skewed and offset in ppm,
+                                  slots across the wrap at 65,536
+``top_ci_faults``                 CRC errors, a frame not sent, two CRC errors in a
+                                  row, a link cut off and rejoined
+``top_ci_resets``                 ``mem_clk``, ``eth_clk`` and ``link_clk[1]`` reset
+                                  in mid-traffic
+``top_ci_latency``                a link whose clock stops during symbol 13, one link
+                                  lagging, latency limit 150 µs
+``top_ci_dr2_stale``              a first page of 512 resources in 2 RBs, so every
+                                  accumulator address is written, then pages of 6 to
+                                  24 resources that differ from slot to slot
+``top_ci_dr3_no_noise``           shifts 0, 3, 6 and 9 of length 14 in every RB
+                                  (guard 1, no noise tap) in the first slot, whose
+                                  records are undecided, and again after two slots
+                                  with noise taps, where the records carry the held
+                                  flag
+``top_ci_dr7_bank``               banks 0, 0, 0, 1, 1, 1 by page, writes to the banks
+                                  in use (REFUSED) and to the other bank (accepted),
+                                  which the next page uses
+``top_ci_dr8_eth_reset``          ``eth_clk`` reset right after a commit, which is
+                                  repeated after the resynchronize and must return
+                                  its first status
+``top_ci_dp_reset``               ``dp_clk`` reset in mid-traffic, configuration
+                                  again, 12 slots without pages, then a page with no
+                                  noise tap, whose records must be undecided
+``top_ci_capture``                capture of link 1 antenna 2 and link 3 antenna 0
+                                  (links 1.3 µs apart), register trigger, readout of
+                                  3,072 words, every word compared with the link
+                                  frames
+``top_ci_capture_wrap``           ring wrap, tag trigger on slot 802 symbol 5, setup,
+                                  arm and readout while recording (REFUSED, nothing
+                                  changed), the whole ring read back and compared
+``top_ci_capture_reset``          ``mem_clk`` reset alone in mid-capture, a capture
+                                  read right behind it, every register back at its
+                                  reset value, then a new capture read back
+``top_ci_capture_read``           readout of 1,024 words in four bursts, two per slot
+                                  after its commit, so that the results of the slot
+                                  leave during a burst; 12 users in 4 RBs, 16 µs
+                                  symbols, latency limit 150 µs
+``top_ci_domain_resets``          ``link_clk[0]`` and ``link_clk[2]`` reset alone in
+                                  mid-traffic, each link back within 14 slots, and
+                                  the flash port reset alone with a read of
+                                  ``FLASH_STATUS`` behind it
+``top_ci_link3_reset``            ``link_clk[3]`` reset alone in mid-traffic, with
+                                  link 3 starting 750 ns after link 0
+``top_ci_slot_jump``              links announcing slot 1204 after 1202 while the
+                                  page for 1204 is pending: the page dropped with one
+                                  event (code 1, its page id), slot 1204 reported
+                                  without records, slot 1203 at most as a header
+                                  without records, slots 1205 and 1206 compared with
+                                  the model
+``top_ci_mdio``                   PHY model at address 1: power-up pulse of
+                                  ``eth_phy_rst_n`` (``PHY_RESET_CYCLES`` to 32 more
+                                  cycles), clause 22 write and read back, a read of a
+                                  read-only register, a command REFUSED during a
+                                  frame, a read and a write of absent address 7,
+                                  ``PHY_CONTROL`` [14:8] written, read back waiting
+                                  for confirmation ([16]), confirmed by a second
+                                  write and read back with the host link still
+                                  working
+``top_ci_flash_install``          upgrade of two pages installed over the host port
+                                  (OPEN UPDATE, erase, program, READ PAGE check, MARK
+                                  INSTALLED), then power-ups: the golden writes the
+                                  start mark of slot 0 and pulses, the upgrade writes
+                                  its alive mark and is confirmed, the golden writes
+                                  the start mark of slot 1 and pulses within 800 µs,
+                                  and the upgrade writes its alive mark and shows
+                                  "confirmed"
+``top_ci_flash_unconfirmed``      an installed upgrade never confirmed, after which
+                                  the golden stays, shows the failed trial and
+                                  refuses CONFIRM, an upgrade with one body bit
+                                  changed, from which the device falls back to the
+                                  golden, which stays at that and the next power-up,
+                                  a record left by a cut CONFIRM (0x5F), which reads
+                                  as a failed trial and is brought back by
+                                  RECONFIGURE and CONFIRM, and one left by a cut MARK
+                                  INSTALLED, which is invalid
+``top_ci_flash_interrupted``      power lost after OPEN UPDATE, during an erase,
+                                  during a program and before MARK INSTALLED, over an
+                                  earlier upgrade with a failed trial, then a
+                                  power-up in which the golden shows no upgrade and
+                                  an empty log and stays
+``top_ci_flash_refused``          ERASE SECTOR and PROGRAM PAGE in the golden region,
+                                  the start log and boot record sectors and above the
+                                  upgrade region REFUSED with the update open,
+                                  commands 2, 3 and 5 REFUSED with it closed, two
+                                  erases (the OPEN UPDATE) and no program at the
+                                  flash
+``top_ci_flash_resets``           ``eth_clk`` reset during PROGRAM PAGE, after which
+                                  the host resynchronizes, finds the port busy and
+                                  reads the page back, and a flash port reset during
+                                  an erase, which the flash finishes, with the update
+                                  closed, ``FLASH_ADDRESS`` at 0 and PROGRAM PAGE
+                                  REFUSED after it
+``top_ci_flash_damaged``          a confirmed upgrade whose region fails its check:
+                                  one start and one failed load, after which the
+                                  golden stays without a write and shows the failed
+                                  start (FLASH_STATUS[10]) at that and two later
+                                  power-ups
+``top_ci_flash_hang``             a confirmed upgrade and a trial that get no request
+                                  after their load and lose power 600 µs later
+                                  without an alive mark, after which the golden stays
+                                  at every power-up and shows the failed start or the
+                                  failed trial
+``top_ci_flash_power_marks``      power lost after the start mark is written and
+                                  before the pulse, and during and after the alive
+                                  mark, each followed by the power-ups that the start
+                                  log decides
+``top_ci_flash_power_erases``     power lost after and during the erase of a full
+                                  log, each followed by a power-up that erases the
+                                  log if needed and starts the upgrade with slot 0,
+                                  and between the two erases of an OPEN UPDATE sent
+                                  to the upgrade, after which the golden finds no
+                                  upgrade and a stale log and the next OPEN UPDATE
+                                  erases both sectors
+``top_ci_flash_healthy``          a confirmed upgrade over four power cycles and a
+                                  RECONFIGURE from the upgrade: each golden boot
+                                  writes one start mark and pulses, each upgrade boot
+                                  writes its alive mark, and the log count grows from
+                                  3 to 8
+``top_ci_flash_full_log``         a full log of 128 starts whose last proved itself:
+                                  the golden erases the log sector once and starts
+                                  with slot 0, then with slot 1, and a full log whose
+                                  last start has no alive mark, where the golden
+                                  stays, shows 128 starts and refuses RECONFIGURE
+``top_ci_flash_recover``          a failed start, RECONFIGURE from the golden, which
+                                  writes a start mark, the alive mark of that start
+                                  in the upgrade, and a power-up that starts the
+                                  upgrade again with the next slot
+``top_ci_flash_confirm_refused``  CONFIRM REFUSED in the golden role, with a failed
+                                  start and without an upgrade, in an upgrade that
+                                  has installed a new image and so has an empty log,
+                                  and in the trial of that image before its alive
+                                  mark, where it is accepted after the mark
+``top_ci_rx_delayed``             a PHY that delays RXC, Δ of −0.3, 0.9, 2.1 and 3.3
+                                  ns (RXC 1.7 to 5.3 ns after the data, spread 1.4
+                                  ns): the first answer after power-up within the
+                                  search bound, ``PHY_CONTROL`` at its reset value or
+                                  at the first entry of the list that works, and a
+                                  burst through the setting
+``top_ci_rx_aligned``             an edge-aligned RXC (spread 1.1 ns, high time 3.6
+                                  ns), Δ of −0.3, 0.6, 1.5, 2.4 and 3.3 ns, checked
+                                  in the same way
+``top_ci_rx_unconfirmed``         good settings changed and confirmed, a change to 72
+                                  taps and one to setting 1 that cut the host off and
+                                  are not confirmed, each answered within the
+                                  confirmation bound with the old setting back and
+                                  [17] set, a second change during the wait that
+                                  falls back to the setting before the first, a wait
+                                  across a ``dp_clk`` reset, and a write of the
+                                  setting in use, which changes nothing
+``top_full_*``                    full size (40 RBs, 256 users with two resources),
+                                  run outside CI
+================================  ===================================================
 
-The ``top_ci_flash_*`` and ``top_ci_mdio`` cases are boot cases, generated
-by ``python3 -m model.boot``. Each boot is one run of ``tb_top`` that starts
+The ``top_ci_flash_*``, ``top_ci_rx_*`` and ``top_ci_mdio`` cases are boot
+cases, generated by ``python3 -m model.boot``. Each boot is one run of ``tb_top`` that starts
 from a flash file and ends with a dump of the flash, when the host script
 ends (a power cycle), when the script cuts the power (``POWEROFF``) or when
 ``reconfig_n`` rises after a pulse. The runner plays the configuration logic:
@@ -977,9 +1169,39 @@ a power-up loads the image at address 0, a pulse loads the image at the next
 boot address of the live image, and an image that fails its check is
 replaced by the one at 0. It runs the build of the loaded image's role
 (``IMAGE_ROLE`` 0 or 1) and checks the role, the way the run ended, the boot
-record, the upgrade region, the erases and programs seen by the flash model,
-and that nothing outside the upgrade region and the boot record changed. The
-flash model (``tb/models/spi_flash.sv``) takes its clock from the
+record, the start log, the upgrade region, the erases and programs seen by
+the flash model, and that nothing changed outside the upgrade region, the
+4 bytes of the record and the log page. The rest of the start log sector may
+only be erased, except in a boot that cuts an erase of that sector. The
+start log must hold the expected
+count of starts, the alive mark of the last start must be written or erased
+as expected, the earlier slots must be as they were before the boot, and the
+rest of the page must be erased. A case preloads the log as a count of starts, each
+proved but the last, which may be.
+
+The expected erases and programs of each boot follow "Flash wear" in the
+flash port document, on top of those of the host's own commands:
+
+==================================  ======================================
+Boot                                Writes of the port
+==================================  ======================================
+golden image that starts the        one program (the start mark), and one
+upgrade, at power-up or by          erase when the log is full
+RECONFIGURE
+upgrade whose host sends a request  one program (the alive mark)
+golden image that stays             none
+==================================  ======================================
+
+The flash model leaves random bits in a program or an erase cut by a power
+loss, so a cut mark reads as written with a probability of 255 in 256. The
+chain of ``top_ci_flash_power_marks`` that cuts the alive mark assumes that
+it does and checks it in the dump of that boot. A cut erase of a full log
+leaves a damaged log or, when all 128 start marks read as written, a full
+one, and either makes the next golden boot erase the log and start with
+slot 0 unless the last alive mark reads erased (1 in 256). A boot marked ``silent`` runs with
+``+skip_resync``, so the upgrade sees no request at all.
+
+The flash model (``tb/models/spi_flash.sv``) takes its clock from the
 ``USRMCLK`` model of the device, and every protocol error it counts, a
 ``reconfig_n`` pulse other than 1.28 µs (96 ``dp_clk`` cycles) and SCK
 edges closer than 40 ns fail the run, except a falling edge while the
@@ -989,6 +1211,38 @@ reset case failed once on a phase of 26.7 ns. The PHY model (``tb/models/mdio_ph
 the unit model with the line resolved in the testbench from the drive
 enables of the master and the PHY and the pull-up, because Verilator keeps
 no signal strengths. Both models are present in every RTL run.
+
+The ``top_ci_rx_*`` cases shorten the receive setting's times. Each gives
+``rx_confirm_cycles``, ``rx_search_cycles`` and ``rx_search_frames``, and the
+runner builds the golden role once for each such set, with ``RX_SETTING``
+defined so that ``tb_top`` passes them to ``pucch_top`` as
+``RX_CONFIRM_CYCLES``, ``RX_SEARCH_CYCLES`` and ``RX_SEARCH_FRAMES``. The
+other builds keep the device's times, in which no search window ends within a
+run. The cases use 1,500 cycles (20 µs), 3,000 cycles (40 µs) and 4 frames,
+and the host sends its request every 8 µs while it has no answer, so every
+window holds at least 4 of them, as 250 ms does for 1 s. The bounds are
+those of "Search" in the PHY management document with the shortened times.
+The tap setting after each change (511 cycles, taken as 512) and the host's
+interval are added, because neither shrinks with the shortened times:
+
+=====================================  =====================================
+First answer                           Bound
+=====================================  =====================================
+after power-up, from the start         30 µs for the start of the device,
+                                       10 × (window + 512 cycles), 8 µs and
+                                       10 µs for a request and its answer,
+                                       517 µs in all
+after a change that is not confirmed,  ``RX_CONFIRM_CYCLES`` + 512 cycles,
+from the send of the write             8 µs and 10 µs, 45 µs in all
+=====================================  =====================================
+
+``model.boot`` finds which entries of the search list work for the case's
+PHY from the same windows as the document, with ``+rx_spread_ps`` as the
+unsettled time around each change. The read of ``PHY_CONTROL`` after the first answer
+accepts either no search at all, because the reset value comes from the
+routed design and is not known to the case, or a search that stopped at the
+first entry from position 1 on that works. An entry within 100 ps of the edge
+of its window may stop the search or not, and both are accepted.
 
 A request cannot reach a domain in the first cycle after its reset at the
 top level. The host port holds one request and drops a frame that arrives

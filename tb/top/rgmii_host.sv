@@ -2,7 +2,6 @@ module rgmii_host
   import tb_top_pkg::*;
 #(
   parameter real CLOCK_PPM = 0.0,
-  parameter real RXC_DELAY_NS = 2.0,
   parameter logic [47:0] HOST_MAC = 48'h02_00_00_00_00_10,
   parameter logic [47:0] DEVICE_MAC = 48'h02_00_00_00_00_01
 ) (
@@ -50,36 +49,77 @@ module rgmii_host
   bit tx_valid[$];
   event tx_empty;
 
+  // Receive timing at the pins, in ps (+rx_skew_ps, +rx_spread_ps,
+  // +rx_high_ps): each RXC edge comes rx_skew_ps after the nominal change of
+  // the nibble it belongs to, and within rx_spread_ps of every nominal change
+  // each line carries the complement of its next value. The spread stands for
+  // the PHY's output window, the board skew and the input cell's setup and
+  // hold, so a sample taken inside it is wrong on every line and a frame
+  // passes only when both edges lie outside. The defaults are a PHY that
+  // delays RXC by 2 ns with sharp edges.
+  real rx_skew_ns = 2.0;
+  real rx_spread_ns = 0.0;
+  real rx_high_ns = -1.0;
+
+  task automatic drive_nibble(real at, logic [4:0] value);
+    if (rx_spread_ns > 0.0) begin
+      if (at - rx_spread_ns > $realtime)
+        #(at - rx_spread_ns - $realtime);
+      {eth_rx_ctl, eth_rxd} = ~value;
+    end
+    if (at + rx_spread_ns > $realtime)
+      #(at + rx_spread_ns - $realtime);
+    {eth_rx_ctl, eth_rxd} = value;
+  endtask
+
+  longint rxc_cycle;
+
   initial begin
     automatic real period = 8.0 / (1.0 + CLOCK_PPM * 1.0e-6);
-    automatic longint cycle = 0;
-    real start;
+    int setting;
+    if ($value$plusargs("rx_skew_ps=%d", setting))
+      rx_skew_ns = real'(setting) / 1000.0;
+    if ($value$plusargs("rx_spread_ps=%d", setting))
+      rx_spread_ns = real'(setting) / 1000.0;
+    if ($value$plusargs("rx_high_ps=%d", setting))
+      rx_high_ns = real'(setting) / 1000.0;
+    if (rx_high_ns < 0.0)
+      rx_high_ns = period / 2.0;
+    if (rx_spread_ns < 0.0 || 2.0 * rx_spread_ns >= rx_high_ns || 2.0 * rx_spread_ns >= period - rx_high_ns)
+      $fatal(1, "host: receive spread of %0.3f ns does not fit half periods of %0.3f and %0.3f ns", rx_spread_ns,
+             rx_high_ns, period - rx_high_ns);
+    if (rx_skew_ns != 2.0 || rx_spread_ns != 0.0 || rx_high_ns != period / 2.0)
+      $display("host: RXC %0.3f ns after the data, unsettled within %0.3f ns of each change, high for %0.3f ns",
+               rx_skew_ns, rx_spread_ns, rx_high_ns);
     eth_rxc = 1'b0;
     eth_rx_ctl = 1'b0;
     eth_rxd = '0;
-    forever begin
+    fork
+      forever begin
+        automatic real rise = real'(rxc_cycle) * period + rx_skew_ns;
+        if (rise > $realtime)
+          #(rise - $realtime);
+        eth_rxc = 1'b1;
+        if (rise + rx_high_ns > $realtime)
+          #(rise + rx_high_ns - $realtime);
+        eth_rxc = 1'b0;
+        rxc_cycle++;
+      end
+    join_none
+    for (longint index = 0; ; index++) begin
+      automatic real start = real'(index) * period;
       automatic byte unsigned data = 8'h00;
       automatic bit valid = 1'b0;
+      if (start - rx_spread_ns > $realtime)
+        #(start - rx_spread_ns - $realtime);
       if (tx_data.size() > 0) begin
         data = tx_data.pop_front();
         valid = tx_valid.pop_front();
         if (tx_data.size() == 0)
           -> tx_empty;
       end
-      start = real'(cycle) * period;
-      if (start > $realtime)
-        #(start - $realtime);
-      eth_rxd = data[3:0];
-      eth_rx_ctl = valid;
-      #(RXC_DELAY_NS);
-      eth_rxc = 1'b1;
-      start = start + period / 2.0;
-      if (start > $realtime)
-        #(start - $realtime);
-      eth_rxd = data[7:4];
-      #(RXC_DELAY_NS);
-      eth_rxc = 1'b0;
-      cycle++;
+      drive_nibble(start, {valid, data[3:0]});
+      drive_nibble(start + rx_high_ns, {valid, data[7:4]});
     end
   end
 
@@ -345,6 +385,8 @@ module rgmii_host
     int status;
     bit check_value;
     logic [31:0] value;
+    logic [31:0] accepted[$];
+    logic [31:0] accepted_mask[$];
     bit listed;
     bit duplicate;
     int retries;
@@ -358,6 +400,8 @@ module rgmii_host
   real response_timeout_ns = 300_000.0;
   real poll_ns = 2_000.0;
   int link_enable = 15;
+  int stale_seq = -1;
+  real last_sent;
   string script_path;
   int script_line;
 
@@ -398,6 +442,8 @@ module rgmii_host
           arrived = 1'b1;
           break;
         end
+        if (int'(get16(body, 2)) == stale_seq)
+          continue;
         fail($sformatf("host: response with sequence %0d while waiting for %0d", get16(body, 2),
                        request_seq));
       end
@@ -411,6 +457,7 @@ module rgmii_host
     byte unsigned repeated[$];
     bit repeat_arrived;
 
+    last_sent = $realtime;
     forever begin
       send_frame(request.packet);
       await_response(request.seq, request.timeout_ns, arrived, response);
@@ -483,7 +530,48 @@ module rgmii_host
     else if (request.check_value && get32(response, 12) != request.value)
       fail($sformatf("host: line %0d, read %08x, expected %08x", request.line, get32(response, 12),
                      request.value));
+    else if (request.accepted.size() > 0) begin
+      automatic bit matched = 1'b0;
+      text = "";
+      foreach (request.accepted[i]) begin
+        matched |= (get32(response, 12) & request.accepted_mask[i]) == request.accepted[i];
+        text = {text, i > 0 ? " or " : "", $sformatf("%08x under mask %08x", request.accepted[i],
+                                                     request.accepted_mask[i])};
+      end
+      if (!matched)
+        fail($sformatf("host: line %0d, read %08x, expected %s", request.line, get32(response, 12), text));
+    end
   endfunction
+
+  // A request that the device may not receive is sent again every every_ns
+  // with the same sequence number until it is answered, and the answer must
+  // come within limit_ns of since. Late answers to the copies are dropped.
+  task automatic until_answered(request_t request, real every_ns, real since, real limit_ns, string what,
+                                output byte unsigned response[$], output bit arrived);
+    automatic real next = $realtime;
+    automatic int sent = 0;
+    arrived = 1'b0;
+    while (!arrived) begin
+      send_frame(request.packet);
+      sent++;
+      next += every_ns;
+      await_response(request.seq, next - $realtime, arrived, response);
+      if (!arrived && $realtime - since > limit_ns + every_ns)
+        break;
+    end
+    stale_seq = request.seq;
+    if (!arrived) begin
+      fail($sformatf("host: line %0d, %s not answered within %0.1f us (%0d copies sent)", request.line, what,
+                     ($realtime - since) / 1000.0, sent));
+      return;
+    end
+    $display("host: line %0d, %s answered %0.1f us after %0.1f us, copy %0d, limit %0.1f us", request.line, what,
+             ($realtime - since) / 1000.0, since / 1000.0, sent, limit_ns / 1000.0);
+    if ($realtime - since > limit_ns)
+      fail($sformatf("host: line %0d, %s answered after %0.1f us, limit %0.1f us", request.line, what,
+                     ($realtime - since) / 1000.0, limit_ns / 1000.0));
+    check_response(request, response);
+  endtask
 
   // script parsing
   function automatic void split(string line, ref string words[$]);
@@ -518,6 +606,35 @@ module rgmii_host
     return value;
   endfunction
 
+  // a read value, or alternatives v1|v2 of which each may carry a mask (v/mask)
+  function automatic void expect_values(string text, ref request_t request);
+    string part = "";
+    string value_text;
+    int slash;
+    if (text.len() > 0)
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i < text.len() && text[i] != "|") begin
+          part = {part, string'(text[i])};
+          continue;
+        end
+        slash = -1;
+        for (int j = 0; j < part.len(); j++)
+          if (part[j] == "/")
+            slash = j;
+        value_text = slash < 0 ? part : part.substr(0, slash - 1);
+        request.accepted.push_back(32'(number(value_text, 16)));
+        request.accepted_mask.push_back(slash < 0 ? 32'hffffffff
+                                                  : 32'(number(part.substr(slash + 1, part.len() - 1), 16)));
+        part = "";
+      end
+    if (request.accepted.size() == 1 && request.accepted_mask[0] == 32'hffffffff) begin
+      request.check_value = 1'b1;
+      request.value = request.accepted[0];
+      request.accepted.delete();
+      request.accepted_mask.delete();
+    end
+  endfunction
+
   function automatic void fields(const ref string words[$], input int least, input int most);
     if (words.size() < least || words.size() > most)
       $fatal(1, "%s:%0d: %s takes %0d to %0d fields", script_path, script_line, words[0], least - 1, most - 1);
@@ -549,10 +666,8 @@ module rgmii_host
     end else if (name == "R") begin
       fields(words, 3, 4);
       request = new_request(name, TYPE_READ, 32'(number(words[1], 16)));
-      if (words[2] != "*") begin
-        request.check_value = 1'b1;
-        request.value = 32'(number(words[2], 16));
-      end
+      if (words[2] != "*")
+        expect_values(words[2], request);
       if (words.size() > 3) request.status = int'(number(words[3], 10));
       request.listed = 1'b1;
       request.duplicate = pick_duplicate();
@@ -637,6 +752,31 @@ module rgmii_host
         fail($sformatf("host: line %0d, the flash did not start a write", script_line));
       else
         $display("host: line %0d, flash busy at %0.3f us", script_line, $realtime / 1000.0);
+    end else if (name == "FLASHWRITTEN") begin
+      // waits until the flash has ended the erase or program that runs or
+      // begins next, so that a POWEROFF behind it finds the write complete
+      automatic real limit;
+      fields(words, 2, 2);
+      limit = $realtime + 1000.0 * real'(number(words[1], 10));
+      while (!flash_busy && $realtime < limit)
+        #10;
+      while (flash_busy && $realtime < limit)
+        #10;
+      if (flash_busy || $realtime >= limit)
+        fail($sformatf("host: line %0d, the flash ended no write", script_line));
+      else
+        $display("host: line %0d, flash write ended at %0.3f us", script_line, $realtime / 1000.0);
+    end else if (name == "REGAIN") begin
+      // reads ID every every_us until it is answered, at most limit_us after
+      // the request before this line was sent
+      automatic real since = last_sent;
+      fields(words, 3, 3);
+      request = new_request("REGAIN", TYPE_READ, ADDRESS_ID);
+      request.check_value = 1'b1;
+      request.value = ID_VALUE;
+      request.listed = 1'b1;
+      until_answered(request, 1000.0 * real'(number(words[1], 10)), since, 1000.0 * real'(number(words[2], 10)),
+                     "read of ID", response, arrived);
     end else if (name == "POWEROFF") begin
       fields(words, 1, 1);
       $display("host: power off at %0.3f us", $realtime / 1000.0);
@@ -848,15 +988,20 @@ module rgmii_host
     if (fd == 0)
       $fatal(1, "host: cannot open %s", script_path);
 
-    // the port answers RESET until it is resynchronized after its own reset
+    // The port answers RESET until it is resynchronized after its own reset.
+    // +resync_every_us and +resync_limit_us set the interval of the copies
+    // and the latest answer from the start; +skip_resync leaves the device
+    // without any request until the script sends one.
     script_line = 0;
-    begin
+    if (!$test$plusargs("skip_resync")) begin
       automatic request_t request = new_request("RESYNC", TYPE_RESYNC, '0);
+      automatic int every_us = 10;
+      automatic int limit_us = 2000;
       byte unsigned response[$];
       bit arrived;
-      request.retries = 200;
-      request.timeout_ns = 10_000.0;
-      execute(request, response, arrived);
+      void'($value$plusargs("resync_every_us=%d", every_us));
+      void'($value$plusargs("resync_limit_us=%d", limit_us));
+      until_answered(request, 1000.0 * real'(every_us), 0.0, 1000.0 * real'(limit_us), "RESYNC", response, arrived);
     end
 
     while ($fgets(line, fd) > 0) begin

@@ -281,6 +281,20 @@ def is_boot_case(case, args):
         return False
 
 
+RX_PARAMETERS = ("rx_confirm_cycles", "rx_search_cycles", "rx_search_frames")
+
+
+def rx_parameters(case, args):
+    """the receive setting's times that a boot case shortens, or None"""
+    given = json.loads((args.cases_dir / f"{case}.json").read_text())
+    values = tuple(given.get(key) for key in RX_PARAMETERS)
+    if values == (None, None, None):
+        return None
+    if None in values or not all(isinstance(v, int) and v > 0 for v in values):
+        raise Failure(f"case {case}: {', '.join(RX_PARAMETERS)} must all be given as positive numbers")
+    return values
+
+
 def boot_model(args):
     if str(args.model_root) not in sys.path:
         sys.path.insert(0, str(args.model_root))
@@ -291,7 +305,8 @@ def boot_model(args):
 def run_boot_case(binaries, case, variant, args):
     """Each boot is one run from a flash file to a flash dump. The runner plays the configuration
     logic: power-up loads the image at 0, a reconfig_n pulse the next boot address of the live
-    image, and an image that fails its check is replaced by the one at 0."""
+    image, and an image that fails its check is replaced by the one at 0. binaries maps each
+    role to its simulation, or to the Failure of its build."""
     boot = boot_model(args)
     source = args.cases_dir / f"{case}.json"
     target = CASE_BUILD / case
@@ -322,9 +337,15 @@ def run_boot_case(binaries, case, variant, args):
             for stale in (observed, dump, report_path):
                 if stale.exists():
                     stale.unlink()
-            command = [binaries[loaded[1]], f"+case_dir={entry['directory']}", f"+observed={observed}",
+            binary = binaries.get(loaded[1], Failure(f"no build of role {loaded[1]} for this case"))
+            if isinstance(binary, Failure):
+                print(f"  [{case}] {label}: FAILED, {binary}")
+                failed += 1
+                break
+            command = [binary, f"+case_dir={entry['directory']}", f"+observed={observed}",
                        f"+timeout_us={expected['timeout_us']}", f"+flash_load={flash_file}",
-                       f"+flash_dump={dump}", f"+boot_report={report_path}", "+drain_us=0"] + list(args.plusarg)
+                       f"+flash_dump={dump}", f"+boot_report={report_path}", "+drain_us=0"]
+            command += entry.get("plusargs", []) + list(args.plusarg)
             if args.coverage:
                 command.append(f"+verilator+coverage+file+{run_dir / 'coverage.dat'}")
             result = run(command, log=run_dir / "sim.log", cwd=run_dir, timeout=args.wall_timeout)
@@ -367,13 +388,16 @@ def run_boot_case(binaries, case, variant, args):
 # first, and a case not listed here counts as the longest.
 CASE_SECONDS = {
     "top_ci_capture_wrap": 650, "top_ci_dr2_stale": 624, "top_ci_capture_read": 598,
-    "top_ci_capture_reset": 553, "top_ci_capture": 534, "top_ci_faults": 519,
-    "top_ci_dp_reset": 499, "top_ci_domain_resets": 476, "top_ci_link3_reset": 469,
-    "top_ci_resets": 433, "top_ci_dr7_bank": 287, "top_ci_slot_jump": 277,
-    "top_ci_traffic": 272, "top_ci_dr8_eth_reset": 264, "top_ci_dr3_no_noise": 263,
-    "top_ci_latency": 237, "top_ci_flash_install": 195, "top_smoke": 171,
-    "top_ci_flash_interrupted": 166, "top_ci_flash_resets": 102, "top_ci_mdio": 50,
-    "top_ci_flash_unconfirmed": 19, "top_ci_flash_refused": 19,
+    "top_ci_capture_reset": 553, "top_ci_capture": 534, "top_ci_faults": 519, "top_ci_dp_reset": 499,
+    "top_ci_domain_resets": 476, "top_ci_link3_reset": 469, "top_ci_resets": 433,
+    "top_ci_flash_healthy": 306, "top_ci_flash_power_marks": 294, "top_ci_dr7_bank": 287,
+    "top_ci_flash_unconfirmed": 287, "top_ci_slot_jump": 277, "top_ci_flash_install": 277,
+    "top_ci_traffic": 272, "top_ci_flash_interrupted": 271, "top_ci_dr8_eth_reset": 264,
+    "top_ci_dr3_no_noise": 263, "top_ci_flash_power_erases": 261, "top_ci_flash_hang": 258,
+    "top_ci_latency": 237, "top_ci_flash_confirm_refused": 215, "top_ci_rx_aligned": 203,
+    "top_ci_flash_full_log": 148, "top_ci_rx_delayed": 133, "top_smoke": 132,
+    "top_ci_flash_resets": 127, "top_ci_flash_recover": 121, "top_ci_flash_damaged": 100,
+    "top_ci_flash_refused": 36, "top_ci_rx_unconfirmed": 29, "top_ci_mdio": 28,
 }
 
 
@@ -597,17 +621,45 @@ def main():
             extra = ["--coverage-line"] if args.coverage else []
             port_includes(ports, BUILD / f"gen_{variant}")
             boot_cases = [case for case in cases if is_boot_case(case, args)]
-            builds = {0: (variant, [])}
+            # one build per role, and the cases that shorten the receive setting's times get
+            # builds of their own (golden role) with those parameters
+            builds = {(0, None): (variant, [])}
             if boot_cases:
-                builds[1] = (f"{variant}_upgrade", ["-GIMAGE_ROLE=1"])
-                port_includes(ports, BUILD / f"gen_{variant}_upgrade")
+                builds[(1, None)] = (f"{variant}_upgrade", ["-GIMAGE_ROLE=1"])
+            shortened = {}
+            for case in boot_cases:
+                try:
+                    shortened[case] = rx_parameters(case, args)
+                except (Failure, OSError, ValueError) as error:
+                    shortened[case] = Failure(str(error))
+            for values in sorted({v for v in shortened.values() if isinstance(v, tuple)}):
+                builds[(0, values)] = (f"{variant}_rx_{'_'.join(str(v) for v in values)}",
+                                       ["+define+RX_SETTING"] + [f"-G{name.upper()}={value}"
+                                                                 for name, value in zip(RX_PARAMETERS, values)])
+            for name, _ in builds.values():
+                port_includes(ports, BUILD / f"gen_{name}")
             jobs = max(1, args.jobs // len(builds))
             with concurrent.futures.ThreadPoolExecutor(max_workers=len(builds)) as pool:
-                started = {role: pool.submit(verilator_build, name, rtl_files + primitive_models(), args,
-                                             extra + ["+define+SYNC_JITTER"] + more, jobs)
-                           for role, (name, more) in builds.items()}
-                binaries = {role: future.result() for role, future in started.items()}
-            binary = binaries[0]
+                started = {key: pool.submit(verilator_build, name, rtl_files + primitive_models(), args,
+                                            extra + ["+define+SYNC_JITTER"] + more, jobs)
+                           for key, (name, more) in builds.items()}
+                built = {}
+                for key, future in started.items():
+                    try:
+                        built[key] = future.result()
+                    except Failure as error:
+                        if key[1] is None:
+                            raise
+                        print(f"FAILED: {error}")
+                        built[key] = Failure(f"the build with {', '.join(RX_PARAMETERS)} {key[1]} failed")
+            binary = built[(0, None)]
+
+            def role_binaries(case):
+                values = shortened.get(case)
+                if isinstance(values, Failure):
+                    return {0: values, 1: values}
+                return {role: built[(role, values)] for role in (0, 1) if (role, values) in built}
+
             if hazard_check_compiled(variant):
                 passed += 1
             else:
@@ -618,7 +670,7 @@ def main():
                     if args.coverage else []
             seconds = {}
             with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-                futures = {case: pool.submit(timed, run_boot_case, case, binaries, case, variant, args)
+                futures = {case: pool.submit(timed, run_boot_case, case, role_binaries(case), case, variant, args)
                            if case in boot_cases
                            else pool.submit(timed, run_case, case, binary, case, variant, args, plusargs[case])
                            for case in longest_first(cases)}
