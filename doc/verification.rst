@@ -904,101 +904,6 @@ output is sampled every 4 ns from 40 µs to 60 µs after the start and must be
 Test cases of the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Case                            Contents
-==============================  ===================================================
-``top_smoke``                   one paged slot, also the netlist smoke case
-``top_ci_traffic``              hopping and non-hopping resources, shifts 2 and 10
-                                with one user present and one DTX, nonzero n_cs,
-                                alternating banks, links skewed and offset in
-                                ppm, slots across the wrap at 65,536
-``top_ci_faults``               CRC errors, a frame not sent, two CRC errors in a
-                                row, a link cut off and rejoined
-``top_ci_resets``               ``mem_clk``, ``eth_clk`` and ``link_clk[1]`` reset
-                                in mid-traffic
-``top_ci_latency``              a link whose clock stops during symbol 13, one
-                                link lagging, latency limit 150 µs
-``top_ci_dr2_stale``            a first page of 512 resources in 2 RBs, so every
-                                accumulator address is written, then pages of 6
-                                to 24 resources that differ from slot to slot
-``top_ci_dr3_no_noise``         shifts 0, 3, 6 and 9 of length 14 in every RB
-                                (guard 1, no noise tap) in the first slot, whose
-                                records are undecided, and again after two slots
-                                with noise taps, where the records carry the held
-                                flag
-``top_ci_dr7_bank``             banks 0, 0, 0, 1, 1, 1 by page, writes to the
-                                banks in use (REFUSED) and to the other bank
-                                (accepted), which the next page uses
-``top_ci_dr8_eth_reset``        ``eth_clk`` reset right after a commit, which is
-                                repeated after the resynchronize and must return
-                                its first status
-``top_ci_dp_reset``             ``dp_clk`` reset in mid-traffic, configuration
-                                again, 12 slots without pages, then a page with no
-                                noise tap, whose records must be undecided
-``top_ci_capture``              capture of link 1 antenna 2 and link 3 antenna 0
-                                (links 1.3 µs apart), register trigger, readout of
-                                3,072 words, every word compared with the link
-                                frames
-``top_ci_capture_wrap``         ring wrap, tag trigger on slot 802 symbol 5, setup,
-                                arm and readout while recording (REFUSED, nothing
-                                changed), the whole ring read back and compared
-``top_ci_capture_reset``        ``mem_clk`` reset alone in mid-capture, a capture
-                                read right behind it, every register back at its
-                                reset value, then a new capture read back
-``top_ci_capture_read``         readout of 1,024 words in four bursts, two per
-                                slot after its commit, so that the results of the
-                                slot leave during a burst; 12 users in 4 RBs,
-                                16 µs symbols, latency limit 150 µs
-``top_ci_domain_resets``        ``link_clk[0]`` and ``link_clk[2]`` reset alone in
-                                mid-traffic, each link back within 14 slots, and
-                                the flash port reset alone with a read of
-                                ``FLASH_STATUS`` behind it
-``top_ci_link3_reset``          ``link_clk[3]`` reset alone in mid-traffic, with
-                                link 3 starting 750 ns after link 0
-``top_ci_slot_jump``            links announcing slot 1204 after 1202 while the
-                                page for 1204 is pending: the page dropped with one
-                                event (code 1, its page id), slot 1204 reported
-                                without records, slot 1203 at most as a header
-                                without records, slots 1205 and 1206 compared with
-                                the model
-``top_ci_mdio``                 PHY model at address 1: power-up pulse of
-                                ``eth_phy_rst_n`` (``PHY_RESET_CYCLES`` to 32 more
-                                cycles), clause 22 write and read back, a read of a
-                                read-only register, a command REFUSED during a
-                                frame, a read and a write of absent address 7,
-                                ``PHY_CONTROL`` [14:8] changed, read back with
-                                [16] set, confirmed by a second write and read
-                                back again with the host link still working
-``top_ci_flash_install``        upgrade of two pages installed over the host port
-                                (OPEN UPDATE, erase, program, READ PAGE check,
-                                MARK INSTALLED), then power-ups: the golden writes
-                                "trial started" and pulses, the upgrade is
-                                confirmed, the golden pulses within 50 µs without
-                                a write, the upgrade shows "confirmed"
-``top_ci_flash_unconfirmed``    an installed upgrade never confirmed, after which
-                                the golden stays, shows the failed trial and
-                                refuses CONFIRM, and an upgrade with one body bit
-                                changed, from which the device falls back to the
-                                golden
-``top_ci_flash_interrupted``    power lost after OPEN UPDATE, during an erase,
-                                during a program and before MARK INSTALLED, over an
-                                earlier upgrade with a failed trial, then a
-                                power-up in which the golden shows no upgrade and
-                                stays
-``top_ci_flash_refused``        ERASE SECTOR and PROGRAM PAGE in the golden region,
-                                the boot record sector and above the upgrade
-                                region REFUSED with the update open, commands 2, 3
-                                and 5 REFUSED with it closed, one erase (the OPEN
-                                UPDATE) and no program at the flash
-``top_ci_flash_resets``         ``eth_clk`` reset during PROGRAM PAGE, after which
-                                the host resynchronizes, finds the port busy and
-                                reads the page back, and a flash port reset during
-                                an erase, which the flash finishes, with the update
-                                closed, ``FLASH_ADDRESS`` at 0 and PROGRAM PAGE
-                                REFUSED after it
-``top_full_*``                  full size (40 RBs, 256 users with two resources),
-                                run outside CI
-==============================  ===================================================
-=======
 ================================  ===================================================
 Case                              Contents
 ================================  ===================================================
