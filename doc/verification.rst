@@ -1611,8 +1611,8 @@ of ``tb_flash.sv`` are:
 ===========================  ==================================================
 Case                         Contents
 ===========================  ==================================================
-Install and confirm          OPEN UPDATE, which erases the start log sector and
-                             then the boot record sector, 64 sector erases,
+Install and confirm          OPEN UPDATE, which erases the boot record sector
+                             and then the start log sector, 64 sector erases,
                              the upgrade programmed and read back and MARK
                              INSTALLED, then a power cycle after which the
                              golden writes the start mark of slot 0 and pulses,
@@ -1659,44 +1659,75 @@ Busy                         a command during the power-up decision, codes 0
                              erase, and buffer reads and writes, all REFUSED,
                              with the buffer unchanged and ``FLASH_STATUS[7]``
                              kept until the next accepted command
-CONFIRM                      REFUSED in the golden role, in the upgrade with
-                             the record installed and an empty log, with no
-                             upgrade, an invalid record, the old trial value
-                             0x3F and a confirmed record, accepted with the
-                             record installed and a start. The upgrade writes
-                             no alive mark with an empty log or no upgrade, one
+CONFIRM                      REFUSED in the golden role, then in the upgrade
+                             that RECONFIGURE of the golden loaded with the
+                             start mark of slot 0 before the host has reached
+                             it, with the record installed and an empty log,
+                             with no upgrade, the invalid records 0x3F505544
+                             and 0x0F505543, a confirmed record, and with the
+                             record installed and a start whose alive mark is
+                             not written. The upgrade writes no alive mark with
+                             an empty log, no upgrade or an invalid record, one
                              for the confirmed record, and no second one in the
                              same configuration
 Register bus                 every register REFUSED in reset, ten unlisted
                              offsets answered ADDRESS, ``FLASH_ADDRESS`` and
                              the buffer read back, READ PAGE in the boot
                              sector and of the last page
-Invalid record               six invalid records, 0x3F with the magic among
-                             them, over an empty log and a log of three proved
-                             starts, with which the golden shows invalid,
-                             stays and writes nothing
+Invalid record               six invalid records, 0x5E and 0x0F with the
+                             magic among them, over an empty log and a log of
+                             three proved starts, with which the golden shows
+                             invalid, stays and writes nothing
 Boot decision                every row of the decision table at power-up:
-                             nine in which the golden stays (no upgrade and
+                             ten in which the golden stays (no upgrade and
                              invalid with and without starts, installed with a
-                             proved and an unmarked start, confirmed with an
+                             proved and an unmarked start, the cut CONFIRM
+                             value 0x3F with a proved start, confirmed with an
                              unmarked start and with a full log whose last
                              start is unmarked), each with the flag it shows
                              and, for a failed trial or start, the flag clear
-                             in the next configuration, and six in which it
-                             starts the upgrade (installed and confirmed with
-                             an empty log, confirmed at slots 1, 5 and 127,
-                             and a full log, erased before slot 0), each with
-                             the exact writes, the log page and the upgrade's
-                             status, and marks of 0x5A and 0x7E counted as
-                             written
-Start mark not read back     a start over a blank slot with a started slot
-                             behind it, a start mark and a log erase ignored
+                             in the next configuration, and seven in which it
+                             starts the upgrade (installed, the cut CONFIRM
+                             value 0x5F and confirmed with an empty log,
+                             confirmed at slots 1, 5 and 127, and a full log,
+                             erased before slot 0), each with the exact
+                             writes, the log page and the upgrade's status,
+                             and marks of 0x5A and 0x7E counted as written
+Start mark not read back     an installed record over a log whose only
+                             written byte is the start mark of slot 1, a
+                             damaged log that the installed record ignores, so
+                             that the start of slot 0 reads back as two
+                             starts, then a start mark and a log erase ignored
                              by a protected flash, each with FLASH_STATUS[11]
                              and no pulse, then the flag cleared by the next
                              configuration
-OPEN UPDATE cut              power lost after the log erase of OPEN UPDATE,
-                             after which the old confirmed record with an
-                             empty log is started
+OPEN UPDATE cut              power lost, and in a second run the port reset,
+                             after the record erase of OPEN UPDATE over a
+                             confirmed record with a failed start, after which
+                             the golden shows no upgrade over the old log,
+                             stays and writes nothing, and the next OPEN
+                             UPDATE erases both sectors and shows the update
+                             open only once the log erase has ended
+Damaged log                  a confirmed record over a log holding only the
+                             alive mark of slot 0, over three proved starts
+                             with a start behind a blank slot, and over a log
+                             that RECONFIGURE refused, after which the golden
+                             erases the log, shows FLASH_STATUS[13] while busy,
+                             starts slot 0 and the upgrade writes its alive
+                             mark
+RECONFIGURE of the golden    a pulse and no write with no upgrade. With an
+                             installed record whose trial proved itself, the
+                             start mark of slot 1 before the pulse, the alive
+                             mark and an accepted CONFIRM. With a confirmed
+                             full log whose last start proved itself, an erase
+                             and slot 0. REFUSED, with no write and no pulse,
+                             on a confirmed full log of failed starts and on a
+                             damaged log under an installed and a confirmed
+                             record
+CONFIRM and the alive mark   the cut CONFIRM value 0x5F over an empty log,
+                             started by the golden as a trial, CONFIRM REFUSED
+                             in the upgrade until ``host_seen``, then accepted
+                             after the alive mark, leaving 0x1F
 Alive mark                   none before ``host_seen``, then exactly one, and
                              none after more requests and a reset, the host
                              forgotten by a new configuration, ``host_seen``
@@ -1706,9 +1737,10 @@ Alive mark                   none before ``host_seen``, then exactly one, and
                              written again, and a reset after the flash took
                              the program, after which it is not
 Failed start recovered       the golden stays with a failed start, also after
-                             a reset, RECONFIGURE loads the upgrade, which
-                             writes the alive mark, and the next power-up
-                             starts the upgrade again
+                             a reset, RECONFIGURE writes the start mark of the
+                             next slot and loads the upgrade, which writes its
+                             alive mark, and the next power-up starts the
+                             upgrade again
 Alive mark and the buffer    ``host_seen`` 0 to 11 ``dp_clk`` cycles after a
                              buffer write is taken, each time in a new
                              configuration, with the data read back and the
@@ -1737,6 +1769,6 @@ Every accepted request must get exactly one response of one cycle. An
 unlisted offset in reset may answer REFUSED or ADDRESS, because the interface
 gives both rules.
 
-``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 54
+``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 68
 broken copies of the port and of the models, two at a time on two cores
 each, and every copy must fail.

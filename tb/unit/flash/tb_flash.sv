@@ -32,6 +32,7 @@ module tb_flash;
   localparam int FAILED_START = 10;
   localparam int MARK_LOST = 11;
   localparam int ALIVE = 12;
+  localparam int LOG_REPAIRED = 13;
 
   localparam int NO_UPGRADE = 0;
   localparam int INSTALLED = 1;
@@ -670,7 +671,7 @@ module tb_flash;
     int sectors = whole_region ? 64 : (image.size() + SECTOR - 1) / SECTOR;
     int first = writes.size();
     command(OPEN_UPDATE, STATUS_OK, "OPEN UPDATE");
-    check_writes(first, $sformatf(" erase %06h erase %06h", LOG, RECORD), "OPEN UPDATE");
+    check_writes(first, $sformatf(" erase %06h erase %06h", RECORD, LOG), "OPEN UPDATE");
     read_status(word);
     check(word[OPEN] && word[1:0] == NO_UPGRADE && !word[INVALID] && word[23:16] == 0 && !word[ALIVE],
           $sformatf("FLASH_STATUS %06h after OPEN UPDATE", word));
@@ -1142,7 +1143,7 @@ module tb_flash;
     bytes_t page = {};
     int errors = flash.errors;
     int first;
-    logic [31:0] records [$] = '{32'hFFFFFFFF, 32'h3F505544, 32'h3F505543, 32'h1F505543};
+    logic [31:0] records [$] = '{32'hFFFFFFFF, 32'h3F505544, 32'h0F505543, 32'h1F505543};
     int states [$] = '{NO_UPGRADE, NO_UPGRADE, NO_UPGRADE, CONFIRMED};
     begin_case("busy");
 
@@ -1204,22 +1205,34 @@ module tb_flash;
     command(CONFIRM, STATUS_REFUSED, "CONFIRM in the golden role, installed");
     check(record_word() == 32'h7F505543, "record changed by a refused CONFIRM");
 
-    // the upgrade with the record installed and an empty log, reached by
-    // RECONFIGURE, neither confirms nor marks
+    // RECONFIGURE of the golden starts the trial with slot 0, and the
+    // upgrade refuses CONFIRM until the host has reached it
     place(UPGRADE_BASE, upgrade_image);
+    host_link[UPGRADE] = 1'b0;
     first = writes.size();
     write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE");
     wait_loaded(UPGRADE, 2.0e6);
     wait_decision(1.0e6, word);
+    check(word[ROLE] && word[1:0] == TRIAL_STARTED && word[23:16] == 1 && !word[ALIVE],
+          $sformatf("upgrade status %06h after RECONFIGURE of the golden", word));
+    check_writes(first, $sformatf(" program %06h", LOG), "RECONFIGURE of the golden with the record installed");
+    command(CONFIRM, STATUS_REFUSED, "CONFIRM before the alive mark");
+    check(record_word() == 32'h7F505543 && log_is(1, 1'b0), "record or log changed before the host");
+
+    // the record installed over an empty log is neither confirmed nor marked
+    set_log(0, 1'b0);
+    reset_and_settle(16);
+    host_pulse(UPGRADE);
+    wait_decision(1.0e6, word, 1'b0);
     check(word[ROLE] && word[1:0] == INSTALLED && word[23:16] == 0 && !word[ALIVE],
           $sformatf("upgrade status %06h with the record installed and an empty log", word));
     expect_stays(UPGRADE, 50000.0);
     command(CONFIRM, STATUS_REFUSED, "CONFIRM with the record installed and an empty log");
     check(record_word() == 32'h7F505543, "record changed by CONFIRM with an empty log");
-    check_writes(first, " none", "upgrade with an empty log");
+    check_writes(first, $sformatf(" program %06h", LOG), "upgrade with an empty log");
 
-    // a start without its alive mark under no upgrade, an invalid record,
-    // the old trial value and a confirmed record; only the last is marked
+    // a start without its alive mark under no upgrade, two invalid records
+    // and a confirmed record, of which only the last is marked
     foreach (records[i]) begin
       set_record(records[i]);
       set_log(2, 1'b0);
@@ -1238,8 +1251,8 @@ module tb_flash;
       end
     end
 
-    // installed with a start: CONFIRM is taken, and no second alive mark is
-    // written in one configuration
+    // installed with a start after the one alive mark of this configuration:
+    // no second mark is written, so CONFIRM stays refused
     set_record(32'h7F505543);
     set_log(1, 1'b0);
     first = writes.size();
@@ -1248,11 +1261,41 @@ module tb_flash;
     check(word[1:0] == TRIAL_STARTED && word[23:16] == 1 && !word[ALIVE], $sformatf("upgrade status %06h in trial", word));
     expect_stays(UPGRADE, 20000.0);
     check_writes(first, " none", "second alive mark in one configuration");
-    command(CONFIRM, STATUS_OK, "CONFIRM in trial");
+    command(CONFIRM, STATUS_REFUSED, "CONFIRM in trial without the alive mark");
+    check(record_word() == 32'h7F505543, $sformatf("record %08h after a refused CONFIRM", record_word()));
+    check_writes(first, " none", "refused CONFIRM in trial");
+    host_link[UPGRADE] = 1'b1;
+    check_flash_errors(errors);
+  endtask
+
+  // a CONFIRM cut by a power loss leaves 0x5F, which reads as installed: the
+  // upgrade refuses CONFIRM until its alive mark is written, then takes it
+  task automatic case_confirm_alive();
+    logic [31:0] word;
+    int first;
+    int errors = flash.errors;
+    begin_case("CONFIRM after the alive mark");
+
+    place_state(32'h5F505543, 0, 1'b0);
+    first = writes.size();
+    start_upgrade_quiet(word);
+    check(word[ROLE] && word[1:0] == TRIAL_STARTED && !word[INVALID] && word[23:16] == 1 && !word[ALIVE],
+          $sformatf("upgrade status %06h before the host", word));
+    command(CONFIRM, STATUS_REFUSED, "CONFIRM before the alive mark");
+    check(record_word() == 32'h5F505543, $sformatf("record %08h after a refused CONFIRM", record_word()));
+    check_writes(first, $sformatf(" program %06h", LOG), "trial start over a cut CONFIRM");
+
+    host_pulse(UPGRADE);
+    #2000;
+    wait_idle(1.0e6, word);
+    check(word[ALIVE] && log_is(1, 1'b1), $sformatf("upgrade status %06h after the host", word));
+    command(CONFIRM, STATUS_OK, "CONFIRM after the alive mark");
     check(record_word() == 32'h1F505543, $sformatf("record %08h after CONFIRM", record_word()));
     read_status(word);
-    check(word[1:0] == CONFIRMED && word[23:16] == 1, $sformatf("status %06h after CONFIRM", word));
-    check_writes(first, $sformatf(" program %06h", RECORD), "CONFIRM");
+    check(word[1:0] == CONFIRMED && word[23:16] == 1 && word[ALIVE], $sformatf("status %06h after CONFIRM", word));
+    check_writes(first, $sformatf(" program %06h program %06h program %06h", LOG, LOG, RECORD),
+                 "alive mark and CONFIRM");
+    host_link[UPGRADE] = 1'b1;
     check_flash_errors(errors);
   endtask
 
@@ -1334,8 +1377,8 @@ module tb_flash;
   // last start proved itself
   task automatic case_invalid_records();
     logic [31:0] word;
-    logic [31:0] records [$] = '{32'h5F505543, 32'h00505543, 32'h7F505544, 32'h3F000000, 32'h1FFFFFFF,
-                                 32'h3F505543};
+    logic [31:0] records [$] = '{32'h00505543, 32'h7F505544, 32'h3F000000, 32'h1FFFFFFF, 32'h5E505543,
+                                 32'h0F505543};
     int errors = flash.errors;
     int first;
     int count;
@@ -1380,7 +1423,7 @@ module tb_flash;
     boot_golden(word);
     check(word[1:0] == state && word[23:16] == count && word[ALIVE] == (count > 0 && last_alive) &&
           word[INVALID] == (flag == INVALID) && word[FAILED_TRIAL] == (flag == FAILED_TRIAL) &&
-          word[FAILED_START] == (flag == FAILED_START) && !word[MARK_LOST],
+          word[FAILED_START] == (flag == FAILED_START) && !word[MARK_LOST] && !word[LOG_REPAIRED],
           $sformatf("golden status %06h", word));
     expect_stays(GOLDEN, 100000.0);
     check_writes(first, " none", what);
@@ -1438,6 +1481,7 @@ module tb_flash;
     golden_stays("installed, unmarked start", 32'h7F505543, 3, 1'b0, TRIAL_STARTED, FAILED_TRIAL);
     golden_stays("confirmed, unmarked start", 32'h1F505543, 4, 1'b0, CONFIRMED, FAILED_START);
     golden_stays("confirmed, full log, unmarked", 32'h1F505543, 128, 1'b0, CONFIRMED, FAILED_START);
+    golden_stays("cut CONFIRM 0x3F, proved start", 32'h3F505543, 3, 1'b1, TRIAL_STARTED, FAILED_TRIAL);
 
     golden_starts("installed, empty log", 32'h7F505543, 0, 0);
     golden_starts("confirmed, empty log", 32'h1F505543, 0, 0);
@@ -1445,6 +1489,7 @@ module tb_flash;
     golden_starts("confirmed, slot 5", 32'h1F505543, 5, 5);
     golden_starts("confirmed, slot 127", 32'h1F505543, 127, 127);
     golden_starts("confirmed, full log", 32'h1F505543, 128, 0);
+    golden_starts("cut CONFIRM 0x5F, empty log", 32'h5F505543, 0, 0);
 
     // marks cut by a power loss count as written
     begin_case("decision, partly written marks");
@@ -1475,25 +1520,28 @@ module tb_flash;
     int errors = flash.errors;
     begin_case("decision, start mark over a gap");
 
-    // slots 0 to 2 proved, slot 3 blank, slot 4 started
-    place_state(32'h1F505543, 3, 1'b1);
-    flash.poke(LOG + 8, 8'h00);
+    // An installed record over an empty log with slot 1 started: the log is
+    // damaged, which an installed record ignores, and after the start of
+    // slot 0 it reads as two starts.
+    place_state(32'h7F505543, 0, 1'b0);
+    flash.poke(LOG + 2, 8'h00);
     first = writes.size();
     boot_golden(word);
-    check(word[MARK_LOST] && word[1:0] == CONFIRMED && word[23:16] == 5 && !word[ALIVE] && !word[FAILED_START],
-          $sformatf("golden status %06h after a start over a gap", word));
+    check(word[MARK_LOST] && word[1:0] == TRIAL_STARTED && word[23:16] == 2 && !word[ALIVE] && !word[FAILED_TRIAL] &&
+          !word[LOG_REPAIRED], $sformatf("golden status %06h after a start over a gap", word));
     expect_stays(GOLDEN, 100000.0);
     check_writes(first, $sformatf(" program %06h", LOG), "start over a gap");
-    check(flash.peek(LOG + 6) == 8'h00 && flash.peek(LOG + 7) == 8'hFF, "start mark of slot 3");
+    check(flash.peek(LOG) == 8'h00 && flash.peek(LOG + 1) == 8'hFF && flash.peek(LOG + 2) == 8'h00,
+          "start mark of slot 0");
 
-    // the next configuration has forgotten the flag and finds slot 4 unmarked
+    // the next configuration has forgotten the flag and finds a trial started
     power_off();
     first = writes.size();
     boot_golden(word);
-    check(!word[MARK_LOST] && word[FAILED_START] && word[23:16] == 5,
+    check(!word[MARK_LOST] && word[FAILED_TRIAL] && word[23:16] == 2,
           $sformatf("golden status %06h in the next configuration", word));
     expect_stays(GOLDEN, 100000.0);
-    check_writes(first, " none", "golden with slot 4 unmarked");
+    check_writes(first, " none", "golden after a start over a gap");
     check_flash_errors(errors);
 
     begin_case("decision, start mark refused");
@@ -1539,14 +1587,14 @@ module tb_flash;
     check_flash_errors(errors);
   endtask
 
-  // power lost between the two erases of OPEN UPDATE leaves the old record
-  // with an empty log, and the old upgrade is started as before
-  task automatic case_open_cut();
+  // OPEN UPDATE cut between its erases by a power loss or a port reset
+  // leaves no upgrade over the old log, which no decision reads
+  task automatic open_cut(bit power_loss);
     logic [31:0] word;
     int first;
     real start;
     int errors = flash.errors;
-    begin_case("OPEN UPDATE cut between its erases");
+    begin_case({"OPEN UPDATE cut between its erases, ", power_loss ? "power" : "port reset"});
 
     place_state(32'h1F505543, 3, 1'b0);
     boot_golden(word);
@@ -1558,18 +1606,195 @@ module tb_flash;
       #100;
     while (flash.busy && $realtime - start < 1.0e6)
       #100;
-    check_writes(first, $sformatf(" erase %06h", LOG), "OPEN UPDATE up to the cut");
-    power_off();
-    check(record_word() == 32'h1F505543 && erased(LOG, SECTOR), "record or log after the cut");
+    check_writes(first, $sformatf(" erase %06h", RECORD), "OPEN UPDATE up to the cut");
+    if (power_loss) begin
+      power_off();
+    end else begin
+      reset_and_settle(16);
+      wait_decision(1.0e6, word, 1'b0);
+      check(!word[OPEN] && word[1:0] == NO_UPGRADE && !word[INVALID] && word[23:16] == 3,
+            $sformatf("status %06h after the reset", word));
+      set_address(UPGRADE_BASE);
+      command(ERASE_SECTOR, STATUS_REFUSED, "ERASE SECTOR after the cut");
+      power_off();
+    end
+    check_writes(first, $sformatf(" erase %06h", RECORD), "OPEN UPDATE cut");
+    check(erased(RECORD, SECTOR) && log_is(3, 1'b0), "record or log after the cut");
+
+    first = writes.size();
+    boot_golden(word);
+    check(word[1:0] == NO_UPGRADE && !word[INVALID] && !word[FAILED_START] && !word[OPEN] && word[23:16] == 3,
+          $sformatf("golden status %06h after the cut", word));
+    expect_stays(GOLDEN, 100000.0);
+    check_writes(first, " none", "golden after the cut");
+
+    // the update opens only after the second erase
+    write_register(FLASH_COMMAND, OPEN_UPDATE, STATUS_OK, "OPEN UPDATE after the cut");
+    start = $realtime;
+    while (writes.size() < first + 2 && $realtime - start < 1.0e6)
+      #100;
+    read_status(word);
+    check(word[BUSY] && !word[OPEN] && flash.busy, $sformatf("status %06h during the log erase", word));
+    wait_idle(1.0e6, word);
+    check_writes(first, $sformatf(" erase %06h erase %06h", RECORD, LOG), "OPEN UPDATE after the cut");
+    check(word[OPEN] && word[23:16] == 0 && erased(LOG, SECTOR), $sformatf("status %06h after OPEN UPDATE", word));
+    check_flash_errors(errors);
+  endtask
+
+  task automatic case_open_cut();
+    open_cut(1'b1);
+    open_cut(1'b0);
+  endtask
+
+  // the golden's FLASH_STATUS read over and over while it decides, up to its
+  // pulse; the first word with FLASH_STATUS[13] set, or else the last read
+  task automatic watch_golden(real limit_ns, output logic [31:0] seen);
+    logic [7:0] status;
+    logic [31:0] word;
+    real start = $realtime;
+    seen = '0;
+    while (!held[GOLDEN] && config_model.live_role == GOLDEN && $realtime - start < limit_ns) begin
+      access(GOLDEN, 1'b0, FLASH_STATUS, 32'd0, status, word);
+      if (status == STATUS_OK && !seen[LOG_REPAIRED])
+        seen = word;
+    end
+  endtask
+
+  // a confirmed record over a damaged log: the golden erases the log, starts
+  // slot 0 and shows FLASH_STATUS[13] until it pulses
+  task automatic golden_repairs(string what);
+    logic [31:0] word;
+    int first;
+    int errors = flash.errors;
+    begin_case({"decision, damaged log, ", what});
 
     first = writes.size();
     power_on();
     wait_loaded(GOLDEN, 2.0e6);
+    watch_golden(2.0e6, word);
+    check(word[LOG_REPAIRED] && word[BUSY] && word[1:0] == CONFIRMED && !word[FAILED_START] && !word[MARK_LOST],
+          $sformatf("golden status %06h while it repairs the log", word));
     wait_loaded(UPGRADE, 3.0e6);
-    check_writes(first, $sformatf(" program %06h", LOG), "start after the cut");
+    check_writes(first, $sformatf(" erase %06h program %06h", LOG, LOG), {"repair of ", what});
+    check(log_is(1, 1'b0), "start log after the repair");
     wait_decision(1.0e6, word);
-    check(word[1:0] == CONFIRMED && word[23:16] == 1 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    check(word[ROLE] && word[1:0] == CONFIRMED && word[23:16] == 1 && word[ALIVE] && !word[LOG_REPAIRED],
+          $sformatf("upgrade status %06h after the repair", word));
+    check(log_is(1, 1'b1), "alive mark of slot 0 after the repair");
     check_flash_errors(errors);
+  endtask
+
+  task automatic case_damaged_log();
+    // a stale alive mark of slot 0 is all that is left
+    place_state(32'h1F505543, 0, 1'b0);
+    flash.poke(LOG + 1, 8'h00);
+    golden_repairs("stale alive mark");
+
+    // slots 0 to 2 proved, slot 3 blank, slot 4 started
+    place_state(32'h1F505543, 3, 1'b1);
+    flash.poke(LOG + 8, 8'h00);
+    golden_repairs("start behind a gap");
+  endtask
+
+  // RECONFIGURE of the golden with a valid record starts the upgrade with a
+  // start mark, and is refused on a damaged log or a full log of failed starts
+  task automatic case_reconfigure();
+    logic [31:0] word;
+    int first;
+    int errors = flash.errors;
+    begin_case("RECONFIGURE of the golden, no upgrade");
+
+    place_state(32'hFFFFFFFF, 2, 1'b0);
+    first = writes.size();
+    boot_golden(word);
+    write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE with no upgrade");
+    wait_loaded(UPGRADE, 2.0e6);
+    wait_decision(1.0e6, word);
+    check(word[ROLE] && word[1:0] == NO_UPGRADE && word[23:16] == 2 && !word[ALIVE],
+          $sformatf("upgrade status %06h with no upgrade", word));
+    check_writes(first, " none", "RECONFIGURE with no upgrade");
+    check_flash_errors(errors);
+
+    // a trial that proved itself but was never confirmed
+    begin_case("RECONFIGURE of the golden, installed");
+    errors = flash.errors;
+    place_state(32'h7F505543, 1, 1'b1);
+    first = writes.size();
+    boot_golden(word);
+    check(word[FAILED_TRIAL] && word[1:0] == TRIAL_STARTED && word[23:16] == 1 && word[ALIVE],
+          $sformatf("golden status %06h", word));
+    write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE with the record installed");
+    wait_loaded(UPGRADE, 2.0e6);
+    check_writes(first, $sformatf(" program %06h", LOG), "start mark of slot 1");
+    check(log_is(2, 1'b0), "start log after the start of slot 1");
+    wait_decision(1.0e6, word);
+    check(word[ROLE] && word[1:0] == TRIAL_STARTED && word[23:16] == 2 && word[ALIVE],
+          $sformatf("upgrade status %06h", word));
+    check(log_is(2, 1'b1), "alive mark of slot 1");
+    command(CONFIRM, STATUS_OK, "CONFIRM after RECONFIGURE");
+    check(record_word() == 32'h1F505543, $sformatf("record %08h after CONFIRM", record_word()));
+    check_writes(first, $sformatf(" program %06h program %06h program %06h", LOG, LOG, RECORD),
+                 "start, alive mark and CONFIRM");
+    check_flash_errors(errors);
+
+    // a confirmed full log whose last start proved itself, read after a reset
+    begin_case("RECONFIGURE of the golden, full log");
+    errors = flash.errors;
+    place_state(32'hFFFFFFFF, 0, 1'b0);
+    boot_golden(word);
+    set_record(32'h1F505543);
+    set_log(128, 1'b1);
+    first = writes.size();
+    reset_and_settle(16);
+    wait_decision(1.0e6, word, 1'b0);
+    check(word[1:0] == CONFIRMED && word[23:16] == 128 && word[ALIVE], $sformatf("golden status %06h", word));
+    write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE with a full log");
+    wait_loaded(UPGRADE, 2.0e6);
+    check_writes(first, $sformatf(" erase %06h program %06h", LOG, LOG), "RECONFIGURE with a full log");
+    check(log_is(1, 1'b0), "start log after the erase");
+    wait_decision(1.0e6, word);
+    check(word[ROLE] && word[1:0] == CONFIRMED && word[23:16] == 1 && word[ALIVE],
+          $sformatf("upgrade status %06h", word));
+    check(log_is(1, 1'b1), "alive mark of slot 0");
+    check_flash_errors(errors);
+
+    begin_case("RECONFIGURE of the golden refused");
+    errors = flash.errors;
+    place_state(32'h1F505543, 128, 1'b0);
+    first = writes.size();
+    boot_golden(word);
+    check(word[FAILED_START] && word[23:16] == 128 && !word[ALIVE], $sformatf("golden status %06h", word));
+    command(RECONFIGURE, STATUS_REFUSED, "RECONFIGURE with a full log of failed starts");
+    expect_stays(GOLDEN, 100000.0);
+    check_writes(first, " none", "refused RECONFIGURE with a full log");
+    check(record_word() == 32'h1F505543 && log_is(128, 1'b0), "record or log changed by a refused RECONFIGURE");
+
+    // a damaged log under an installed record, which the decision leaves
+    place_state(32'h7F505543, 1, 1'b0);
+    flash.poke(LOG + 9, 8'h00);
+    first = writes.size();
+    boot_golden(word);
+    check(word[FAILED_TRIAL] && word[1:0] == TRIAL_STARTED && word[23:16] == 1 && !word[ALIVE] &&
+          !word[LOG_REPAIRED], $sformatf("golden status %06h over a damaged log", word));
+    command(RECONFIGURE, STATUS_REFUSED, "RECONFIGURE with a damaged log, installed");
+    expect_stays(GOLDEN, 100000.0);
+
+    // the same log under a confirmed record, read after a reset
+    set_record(32'h1F505543);
+    reset_and_settle(16);
+    wait_decision(1.0e6, word, 1'b0);
+    check(word[1:0] == CONFIRMED && word[23:16] == 1 && !word[ALIVE] && !word[LOG_REPAIRED] && !word[FAILED_START],
+          $sformatf("golden status %06h over a damaged log", word));
+    command(RECONFIGURE, STATUS_REFUSED, "RECONFIGURE with a damaged log, confirmed");
+    expect_stays(GOLDEN, 100000.0);
+    check_writes(first, " none", "refused RECONFIGURE with a damaged log");
+    check(flash.peek(LOG) == 8'h00 && flash.peek(LOG + 2) == 8'hFF && flash.peek(LOG + 9) == 8'h00,
+          "damaged log changed by a refused RECONFIGURE");
+    check_flash_errors(errors);
+
+    // the next power-up repairs it
+    power_off();
+    golden_repairs("after a refused RECONFIGURE");
   endtask
 
   // alive mark
@@ -1696,7 +1921,8 @@ module tb_flash;
   endtask
 
   // A failed start is left to the host, which loads the upgrade by
-  // RECONFIGURE; its alive mark brings it back into the automatic starts.
+  // RECONFIGURE with a new start mark. Its alive mark brings it back into
+  // the automatic starts.
   task automatic case_recovery();
     logic [31:0] word;
     int first;
@@ -1719,9 +1945,10 @@ module tb_flash;
     write_register(FLASH_COMMAND, RECONFIGURE, STATUS_OK, "RECONFIGURE in the golden");
     wait_loaded(UPGRADE, 2.0e6);
     wait_decision(1.0e6, word);
-    check(word[ROLE] && word[23:16] == 3 && word[ALIVE], $sformatf("upgrade status %06h", word));
-    check_writes(first, $sformatf(" program %06h", LOG), "alive mark after RECONFIGURE");
-    check(log_is(3, 1'b1), "alive mark of slot 2");
+    check(word[ROLE] && word[23:16] == 4 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    check_writes(first, $sformatf(" program %06h program %06h", LOG, LOG), "start and alive mark after RECONFIGURE");
+    check(flash.peek(LOG + 5) == 8'hFF && flash.peek(LOG + 6) == 8'h00 && flash.peek(LOG + 7) == 8'h00 &&
+          flash.peek(LOG + 8) == 8'hFF, "start and alive mark of slot 3 beside the failed start of slot 2");
 
     power_off();
     first = writes.size();
@@ -1730,7 +1957,7 @@ module tb_flash;
     wait_loaded(UPGRADE, 3.0e6);
     check_writes(first, $sformatf(" program %06h", LOG), "start after the recovery");
     wait_decision(1.0e6, word);
-    check(word[23:16] == 4 && word[ALIVE], $sformatf("upgrade status %06h", word));
+    check(word[23:16] == 5 && word[ALIVE], $sformatf("upgrade status %06h", word));
     check_flash_errors(errors);
   endtask
 
@@ -1985,6 +2212,9 @@ module tb_flash;
     case_decision();
     case_mark_lost();
     case_open_cut();
+    case_damaged_log();
+    case_reconfigure();
+    case_confirm_alive();
     case_alive();
     case_recovery();
     case_alive_buffer();
