@@ -702,8 +702,9 @@ The model leaves out the timeout of a wait for the flash, READ PAGE and the
 status bits, a flash that fails other than by a power loss (so the
 read-back of a start mark fails only on a damaged log), an image that hangs
 on some loads only, and a host that acts before it has reached the image.
-The RTL of the flash port still has the boot record without a start log and
-is not checked against the model.
+The RTL of the flash port is not checked against the model itself. The
+flash unit testbench and the top-level flash cases take their cases from
+the same document.
 
 Statistics
 ----------
