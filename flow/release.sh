@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: flow/release.sh
+# usage: flow/release.sh [STAGE...]
+# With stages given, only those run, in their lanes.
 # Runs every release stage and lists its result and time in
 # build/release/summary.md. The stages run in three lanes side by side:
 # those of tb/top/run.py, which share its build folders, one after another;
@@ -12,10 +13,15 @@ out=build/release
 mkdir -p "$out"
 rm -f "$out"/*.row
 
+only=" $* "
+
 run_lane() {
   local lane=$1 stage start result minutes
   shift
   for stage in "$@"; do
+    if [ "$only" != "  " ] && [[ $only != *" $stage "* ]]; then
+      continue
+    fi
     start=$(date +%s)
     if make --no-print-directory "$stage" > "$out/$stage.log" 2>&1; then
       result=pass
@@ -41,6 +47,8 @@ summary=$out/summary.md
   for stage in ci full coverage netlist fourstate seeds flash-image capture-full model stats ooc; do
     if [ -f "$out/$stage.row" ]; then
       cat "$out/$stage.row"
+    elif [ "$only" != "  " ] && [[ $only != *" $stage "* ]]; then
+      echo "| make $stage | | not run | | |"
     else
       echo "| make $stage | | FAIL (no result) | | |"
     fi
