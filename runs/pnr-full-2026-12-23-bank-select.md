@@ -27,6 +27,5 @@ fourteen converged in 67 to 131 iterations, and converging runs had 300 to
 430 overused wires at iteration 30. The cause was not traced: the two LUTs
 sit beside the block RAM outputs of every bank, in rows that hold the
 banks' own logic, and the placer put more logic there. The change is not
-kept. The unit benches of the change (engine, detector) and the top-level
-cases were run in its own tree; its out-of-context figures and the
-placement pictures were not kept, and no seed was routed to its end.
+kept. Its bench results and out-of-context figures are not recorded here,
+no placement picture was kept, and no seed was routed to its end.
