@@ -7,8 +7,8 @@ STAGE := $(PYTHON) flow/stage.py
 SYNTH_DIR := $(BUILD)/top/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).json
 # the committed seed and three others
-SEED ?= 27
-SEEDS ?= $(SEED) 9 1 2
+SEED ?= 24
+SEEDS ?= $(SEED) 7 21 23
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 UNITS := common ecp5 engine link sequencer detector host capture management flash

@@ -220,22 +220,22 @@ depends on the committed files, the seed and the tools alone.
 Placement picture
 -----------------
 
-The picture is the placement of the release run of seed 27 (RTL of
-``8beb22b``, flow of ``604d86b``), which meets every clock. It will be
-replaced by the picture of the run that is released.
+The picture is the placement of the release run of seed 24, the committed
+seed of release 1.0 (RTL of ``6c1ec3f``), which meets every clock. The
+utilization table above is of the earlier release run of seed 27.
 
-.. image:: ../runs/floorplan-2026-12-23-placement.png
-   :alt: placement of seed 27 by unit, with the boxes outlined
+.. image:: ../runs/pnr-full-2026-12-23-release-placement.png
+   :alt: placement of seed 24 by unit, with the boxes outlined
 
 It was drawn by:
 
 .. code-block:: sh
 
-   python3 flow/placement_png.py build/top/pnr-enforce-27/routed.json \
-       runs/floorplan-2026-12-23-placement.png --by unit --legend \
-       --floorplan flow/floorplan.py --scale 5
+   python3 flow/placement_png.py build/top/pnr-enforce-24/routed.json \
+       runs/pnr-full-2026-12-23-release-placement.png --by unit --legend \
+       --floorplan flow/floorplan.py
 
-Each tile is a square of 5 pixels in the colour of the unit with the most
+Each tile is a square in the colour of the unit with the most
 cells in it. Row 0 is at the top and column 0 at the left. The dark rows
 with dots are the block RAM and multiplier rows, whose tiles hold no logic.
 White outlines are the boxes. The legend beside the device gives:
