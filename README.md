@@ -98,7 +98,7 @@ attempts (best 0.262 ns).
 | CI | `.ci/run` on a clean clone of `bb36a70` with an empty home folder: 15 of 15 stages passed in 26.7 minutes while twelve place-and-route runs shared the machine (the 20-minute aim was not shown under that load); pytest 246 passed; unit benches: engine 162,724, link 5 runs, sequencer 459, detector 1,839, host, capture 280, flash 138,883, PHY management 2,448, common 12, ECP5 models 14 checks, 0 failed; top-level 367 checks passed, 0 failed; planted faults 9 passed | `runs/release-1.0-2026-12-23.md` |
 | Full-size cases | 40 RBs, 256 users with two resources, with and without hopping, worst packing: 31 passed, latency up to 76.14, 75.82 and 86.92 µs (limit 150 µs) | `make full` in the release record |
 | Four-state run after reset | 90,000 samples, no unknown control output | `make fourstate` in the release record |
-| Units out of context, changed units | flash port 124.8 to 132.1 MHz (100 needed) before its last change, PHY management 154.0 to 163.4 (100), host port 175.4 to 184.5 on `eth_clk`, 201.5 to 204.8 on `eth_rxc` (166.7) | `runs/ooc-flash-2026-12-23.md`, `runs/ooc-management-2026-12-23.md` |
+| Units out of context, changed units | flash port 119.55 and 128.09 MHz (100 needed, golden role, seeds 1 and 2), PHY management 154.0 to 163.4 (100), host port 175.4 to 184.5 on `eth_clk`, 201.5 to 204.8 on `eth_rxc` (166.7) | `runs/ooc-flash-2026-12-23.md`, `runs/ooc-management-2026-12-23.md` |
 | Pin and bank plan against the Trellis database | pass, 129 pins | `make pins` |
 | Packing for the device | 64,604 of 83,640 logic cells (77%), 55,088 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (seed 24) | `runs/release-1.0-2026-12-23.md` |
 | Detection statistics | DTX false alarm 0.947% to 1.051% (limit 0.7% to 1.3%), Q_min = 216; the model is unchanged since the record | `runs/stats-2026-12-20.md`; `make stats` passed again in the release run |

@@ -69,3 +69,11 @@ was 4.88 to 5.59 ns on the final RTL, against 5.10 to 5.34 ns before.
 The before figures of the upgrade role were taken with a copy of the
 earlier script that set `IMAGE_ROLE` to 1. Only seeds 1 to 3 were run, and
 the port was not placed and routed inside the full design.
+
+## After the last revision of the flash document
+
+With OPEN UPDATE erasing the record first, CONFIRM after the alive mark,
+RECONFIGURE start marks and the damaged-log rule (RTL of `6c1ec3f`),
+`flow/ooc_flash.sh` in the golden role gave 128.09 MHz on seed 1 and
+119.55 MHz on seed 2 (100 needed). The upgrade role and seed 3 were not run
+again.
