@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # usage: flow/release.sh [STAGE...]
-# With stages given, only those run, in their lanes.
-# Runs every release stage and lists its result and time in
-# build/release/summary.md. The stages run in three lanes side by side:
+# Runs every release stage, or only the stages given, and lists each result
+# and time in build/release/summary.md. The stages run in three lanes side by side:
 # those of tb/top/run.py, which share its build folders, one after another;
 # the place and route runs, since flash-image routes the committed seed
 # again after make seeds; and the rest. A failed stage does not stop the
@@ -34,17 +33,28 @@ run_lane() {
   done
 }
 
+simulation=(ci full coverage netlist fourstate)
+implementation=(seeds flash-image)
+other=(capture-full model stats ooc)
+
+for stage in "$@"; do
+  if [[ " ${simulation[*]} ${implementation[*]} ${other[*]} " != *" $stage "* ]]; then
+    echo "release: $stage is not a release stage" >&2
+    exit 1
+  fi
+done
+
 start=$(date +%s)
-run_lane simulation ci full coverage netlist fourstate &
-run_lane implementation seeds flash-image &
-run_lane other capture-full model stats ooc &
+run_lane simulation "${simulation[@]}" &
+run_lane implementation "${implementation[@]}" &
+run_lane other "${other[@]}" &
 wait
 
 summary=$out/summary.md
 {
   echo "| Stage | Lane | Result | Minutes | Log |"
   echo "|---|---|---|---:|---|"
-  for stage in ci full coverage netlist fourstate seeds flash-image capture-full model stats ooc; do
+  for stage in "${simulation[@]}" "${implementation[@]}" "${other[@]}"; do
     if [ -f "$out/$stage.row" ]; then
       cat "$out/$stage.row"
     elif [ "$only" != "  " ] && [[ $only != *" $stage "* ]]; then
