@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import re
 import sys
-from collections import defaultdict
 from pathlib import Path
 
 import budget
+from sdf import Netlist, Sdf, SdfError, span
 
 ROOT = Path(__file__).resolve().parents[1]
 BUDGET = ROOT / "doc" / "pins.rst"
@@ -22,16 +21,6 @@ RECEIVE_CLOCK = "eth_rxc"
 SDRAM_DATA = re.compile(r"sdram_dq\[(\d+)\]")
 MISO = "flash_miso"
 
-NUMBER = r"(-?[0-9.]+(?:e[+-]?[0-9]+)?)"
-TRIPLE = rf"\({NUMBER}:{NUMBER}:{NUMBER}\)"
-INTERCONNECT = re.compile(rf"^\(INTERCONNECT (\S+) (\S+) {TRIPLE} {TRIPLE}\)$")
-IOPATH = re.compile(rf"^\(IOPATH (\S+) (\S+) {TRIPLE} {TRIPLE}\)$")
-SETUPHOLD = re.compile(rf"^\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) {TRIPLE} {TRIPLE}\)$")
-HEADER = re.compile(r"^\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER) [^()]*\)$")
-TIMESCALE = re.compile(r"^\(TIMESCALE (\d+(?:\.\d+)?) ?(ps|ns)\)$")
-CELLTYPE = re.compile(r'^\(CELLTYPE "([^"]+)"\)$')
-INSTANCE = re.compile(r"^\(INSTANCE ?(\S*)\)$")
-OPENERS = {"(DELAYFILE", "(CELL", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK"}
 LOGIC_DEPTH = 4
 
 
@@ -39,174 +28,30 @@ class DelayError(Exception):
     pass
 
 
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
-
-
-def pin(text):
-    cell, _, port = unescape(text).rpartition("/")
-    return cell, port
-
-
-def span(found, first):
-    # both edges, fastest and slowest corner
-    values = [float(found[index]) for index in (first, first + 2, first + 3, first + 5)]
-    return min(values), max(values)
-
-
-class Sdf:
-    """Interconnects, cell arcs and setup checks of nextpnr-ecp5's SDF, delays as (min, max) in ns."""
-
-    def __init__(self, path):
-        path = Path(path)
-        if not path.is_file():
-            raise DelayError(f"SDF file {path} is missing")
-        self.path = path
-        self.cells = {}
-        self.driver = {}
-        self.sinks = defaultdict(list)
-        self.arcs = defaultdict(list)
-        self.setups = defaultdict(dict)
-        scale = None
-        kind = instance = None
-        with path.open() as lines:
-            for number, line in enumerate(lines, 1):
-                text = line.strip()
-                if text.startswith("(INTERCONNECT"):
-                    found = INTERCONNECT.match(text)
-                    if found and instance == "":
-                        low, high = span(found, 3)
-                        source, sink = pin(found[1]), pin(found[2])
-                        if sink in self.driver:
-                            raise DelayError(f"{path}:{number}: {'/'.join(sink)} has two drivers")
-                        self.driver[sink] = (source, low * scale, high * scale)
-                        self.sinks[source].append((sink, low * scale, high * scale))
-                        continue
-                elif text.startswith("(IOPATH"):
-                    found = IOPATH.match(text)
-                    if found and instance:
-                        low, high = span(found, 3)
-                        self.arcs[instance].append((found[1], found[2], low * scale, high * scale))
-                        continue
-                elif text.startswith("(SETUPHOLD"):
-                    found = SETUPHOLD.match(text)
-                    if found and instance:
-                        if found[3] != "posedge":
-                            raise DelayError(f"{path}:{number}: a falling-edge check is not handled: {text}")
-                        setup = float(found[7]) * scale
-                        self.setups[instance][found[2]] = max(setup, self.setups[instance].get(found[2], setup))
-                        continue
-                elif text in OPENERS or re.fullmatch(r"\)*", text) or HEADER.match(text):
-                    if text == "(CELL":
-                        if scale is None:
-                            raise DelayError(f"{path}:{number}: a cell comes before the TIMESCALE")
-                        kind = instance = None
-                    continue
-                elif TIMESCALE.match(text):
-                    found = TIMESCALE.match(text)
-                    scale = float(found[1]) * (0.001 if found[2] == "ps" else 1.0)
-                    continue
-                elif CELLTYPE.match(text):
-                    kind = CELLTYPE.match(text)[1]
-                    continue
-                elif INSTANCE.match(text) and kind:
-                    instance = unescape(INSTANCE.match(text)[1])
-                    if instance:
-                        self.cells[instance] = kind
-                    continue
-                raise DelayError(f"{path}:{number}: cannot parse SDF line: {text[:200]}")
-        if scale is None or not self.cells:
-            raise DelayError(f"SDF file {path} has no TIMESCALE or no cells")
-
-    def kind(self, cell):
-        if cell not in self.cells:
-            raise DelayError(f"cell {cell} is not in the SDF")
-        return self.cells[cell]
-
-    def wire(self, sink):
-        if sink not in self.driver:
-            raise DelayError(f"{'/'.join(sink)} has no interconnect in the SDF")
-        return self.driver[sink]
-
-    def arc(self, cell, source, target):
-        found = [(low, high) for start, end, low, high in self.arcs[cell] if (start, end) == (source, target)]
-        if len(found) != 1:
-            raise DelayError(f"cell {cell} ({self.kind(cell)}) has no arc {source} to {target} in the SDF")
-        return found[0]
-
-    def buffer(self, cell):
-        """The pin buffer of a top-level port as nextpnr-ecp5 names it."""
-        name = f"{cell}$tr_io"
-        if self.kind(name) != "TRELLIS_IO":
-            raise DelayError(f"cell {name} is a {self.cells[name]}, not a TRELLIS_IO")
-        return name
-
-
-class Netlist:
-    def __init__(self, path):
-        path = Path(path)
-        if not path.is_file():
-            raise DelayError(f"routed netlist {path} is missing")
-        try:
-            data = json.loads(path.read_text())
-        except json.JSONDecodeError as error:
-            raise DelayError(f"routed netlist {path} is not valid JSON: {error}")
-        modules = data.get("modules", {}) if isinstance(data, dict) else {}
-        if len(modules) != 1:
-            raise DelayError(f"routed netlist {path} must hold exactly one module")
-        module = next(iter(modules.values()))
-        self.cells = module.get("cells", {})
-        self.names = {}
-        for name, net in module.get("netnames", {}).items():
-            bits = net.get("bits", [])
-            for index, bit in enumerate(bits):
-                self.names.setdefault(bit, name if len(bits) == 1 else f"{name}[{index}]")
-
-    def cell(self, name, kind):
-        if name not in self.cells:
-            raise DelayError(f"cell {name} of the SDF is not in the routed netlist")
-        if self.cells[name].get("type") != kind:
-            raise DelayError(f"cell {name} is a {self.cells[name].get('type')} in the routed netlist, "
-                             f"a {kind} in the SDF")
-        return self.cells[name]
-
-    def clock(self, name, kind, port):
-        cell = self.cell(name, kind)
-        parameters = cell.get("parameters", {})
-        if any(re.fullmatch(r"CLK\w*MUX", key) and value == "INV" for key, value in parameters.items()):
-            raise DelayError(f"cell {name} is clocked on the falling edge, which is not handled")
-        bits = cell.get("connections", {}).get(port, [])
-        if len(bits) != 1 or bits[0] not in self.names:
-            raise DelayError(f"clock port {name}.{port} has no named net in the routed netlist")
-        return self.names[bits[0]].replace("$glbnet$", "")
-
-    def location(self, name):
-        return self.cells.get(name, {}).get("attributes", {}).get("LOC", "?")
-
-
 def clock_arrival(sdf, netlist, cell, port="CLK"):
     """Delay from the output of the global buffer to a clock pin, and the clock's net name."""
-    (source, source_port), low, high = sdf.wire((cell, port))
+    (source, source_port), delay = sdf.wire((cell, port))
     if sdf.kind(source) != "DCCA" or source_port != "CLKO":
         raise DelayError(f"clock of {cell} comes from {source}/{source_port}, not from a global buffer")
-    return (low, high), netlist.clock(cell, sdf.kind(cell), port)
+    return span(delay), netlist.clock(cell, port, sdf.kind(cell))
 
 
 def launch(sdf, netlist, sink, depth=0):
     """Latest arrival at a pin from the clock edge at a global buffer: (ns, clock, path)."""
-    (cell, port), _, high = sdf.wire(sink)
+    (cell, port), delay = sdf.wire(sink)
+    high = max(delay)
     kind = sdf.kind(cell)
     if kind == "TRELLIS_FF" and port == "Q":
         (_, clock_high), clock = clock_arrival(sdf, netlist, cell)
-        return clock_high + sdf.arc(cell, "CLK", "Q")[1] + high, clock, [cell]
+        return clock_high + max(sdf.arc(cell, "CLK", "Q")) + high, clock, [cell]
     if kind == "TRELLIS_COMB" and depth < LOGIC_DEPTH:
-        inputs = [start for start, end, *_ in sdf.arcs[cell] if end == port]
+        inputs = [start for start, end, _ in sdf.cell_arcs[cell] if end == port]
         if not inputs:
             raise DelayError(f"cell {cell} has no arc to {port}")
         latest = None
         for start in inputs:
             time, clock, path = launch(sdf, netlist, (cell, start), depth + 1)
-            time += sdf.arc(cell, start, port)[1] + high
+            time += max(sdf.arc(cell, start, port)) + high
             if latest and clock != latest[1]:
                 raise DelayError(f"{'/'.join(sink)} is launched from two clocks, {latest[1]} and {clock}")
             if latest is None or time > latest[0]:
@@ -218,14 +63,15 @@ def launch(sdf, netlist, sink, depth=0):
 def capture(sdf, netlist, source, depth=0):
     """Register inputs reached from a pin, each with its latest arrival: [(ns, cell, port)]."""
     ends = []
-    for (cell, port), _, high in sdf.sinks.get(source, []):
+    for (cell, port), delay in sdf.sinks.get(source, []):
+        high = max(delay)
         kind = sdf.kind(cell)
         if kind == "TRELLIS_FF" and port != "CLK":
             ends.append((high, cell, port))
         elif kind == "TRELLIS_COMB" and depth < LOGIC_DEPTH:
-            for start, end, _, arc_high in sdf.arcs[cell]:
+            for start, end, arc_delay in sdf.cell_arcs[cell]:
                 if start == port:
-                    ends += [(time + high + arc_high, sink, sink_port)
+                    ends += [(time + high + max(arc_delay), sink, sink_port)
                              for time, sink, sink_port in capture(sdf, netlist, (cell, end), depth + 1)]
         else:
             raise DelayError(f"{'/'.join(source)} reaches {cell}/{port} ({kind}), which the check does not follow")
@@ -251,18 +97,18 @@ def sdram_enables(sdf, netlist):
     for pad, buffer in buffers.items():
         if sdf.kind(buffer) != "TRELLIS_IO":
             raise DelayError(f"cell {buffer} of {pad} is a {sdf.kind(buffer)} in the SDF, not a TRELLIS_IO")
-        (register, register_port), _, route = sdf.wire((buffer, "IOLDO"))
+        (register, register_port), route = sdf.wire((buffer, "IOLDO"))
         if register_port != "IOLDO":
             raise DelayError(f"data of {buffer} come from {register}/{register_port}, not an output register")
         (_, register_clock), data_clock = clock_arrival(sdf, netlist, register)
         # nextpnr gives the I/O registers no clock to output arc, so both count from their clock
-        data = register_clock + route
+        data = register_clock + max(route)
         if (buffer, "IOLTO") in sdf.driver:
-            (source, source_port), _, enable_route = sdf.wire((buffer, "IOLTO"))
+            (source, source_port), enable_route = sdf.wire((buffer, "IOLTO"))
             if source != register or source_port != "IOLTO":
                 raise DelayError(f"enable of {buffer} comes from {source}/{source_port}, not the tristate "
                                  f"register of {register}")
-            enable, clock, path = register_clock + enable_route, data_clock, [f"{register} tristate register"]
+            enable, clock, path = register_clock + max(enable_route), data_clock, [f"{register} tristate register"]
         else:
             enable, clock, path = launch(sdf, netlist, (buffer, "T"))
         if data_clock != clock:
@@ -291,10 +137,11 @@ def miso_sample(sdf, netlist):
     worst = None
     for time, cell, port in ends:
         (clock_low, _), clock = clock_arrival(sdf, netlist, cell)
-        if port not in sdf.setups[cell]:
+        setups = [setup for name, data, _, setup in sdf.checks if (name, data) == (cell, port)]
+        if not setups:
             raise DelayError(f"register input {cell}/{port} has no setup check in the SDF")
         # a later clock at the register gives the data more time
-        delay = time + sdf.setups[cell][port] - clock_low
+        delay = time + max(setups) - clock_low
         if worst is None or delay > worst[0]:
             worst = (delay, cell, port, clock)
     return worst, len(ends)
@@ -305,28 +152,31 @@ def receive_skew(sdf, netlist=None):
     # pin buffers or the DELAYF, so the clock is buffer to DCCA to I/O logic
     # and the data buffer to PADDI plus INDD to DI.
     clock_buffer = sdf.buffer(RECEIVE_CLOCK)
-    (global_buffer, global_port), pin_low, pin_high = single_sink(sdf, (clock_buffer, "O"))
+    (global_buffer, global_port), pin_delay = single_sink(sdf, (clock_buffer, "O"))
     if sdf.kind(global_buffer) != "DCCA" or global_port != "CLKI":
         raise DelayError(f"{clock_buffer} drives {global_buffer}/{global_port}, not a global buffer")
-    buffer_low, buffer_high = sdf.arc(global_buffer, "CLKI", "CLKO")
+    pin_low, pin_high = span(pin_delay)
+    buffer_low, buffer_high = span(sdf.arc(global_buffer, "CLKI", "CLKO"))
     logic = {}
-    for (cell, port), low, high in sdf.sinks.get((global_buffer, "CLKO"), []):
+    for (cell, port), delay in sdf.sinks.get((global_buffer, "CLKO"), []):
         if sdf.kind(cell) in ("IOLOGIC", "SIOLOGIC") and port == "CLK":
-            logic[cell] = (low, high)
+            logic[cell] = span(delay)
     rows = []
     for name in RECEIVE_PINS:
         buffer = sdf.buffer(name)
         cell = f"{buffer}$IOL"
         if cell not in logic:
             raise DelayError(f"{cell} is not clocked from {global_buffer}")
-        (source, source_port), paddi_low, paddi_high = sdf.wire((cell, "PADDI"))
+        (source, source_port), paddi = sdf.wire((cell, "PADDI"))
         if (source, source_port) != (buffer, "O"):
             raise DelayError(f"{cell}/PADDI comes from {source}/{source_port}, not from {buffer}")
-        (source, source_port), indd_low, indd_high = sdf.wire((cell, "DI"))
+        (source, source_port), indd = sdf.wire((cell, "DI"))
         if (source, source_port) != (cell, "INDD"):
             raise DelayError(f"{cell}/DI comes from {source}/{source_port}, not through its DELAYF")
         if netlist:
-            netlist.clock(cell, sdf.kind(cell), "CLK")
+            netlist.clock(cell, "CLK", sdf.kind(cell))
+        paddi_low, paddi_high = span(paddi)
+        indd_low, indd_high = span(indd)
         clock = (pin_low + buffer_low + logic[cell][0], pin_high + buffer_high + logic[cell][1])
         data = (paddi_low + indd_low, paddi_high + indd_high)
         rows.append((name, clock, data, (clock[0] - data[1], clock[1] - data[0])))
@@ -363,7 +213,7 @@ def main():
         clock_time, clock_register, flash_clock, flash_domain = spi_clock(sdf, netlist)
         (miso_time, miso_register, miso_port, miso_domain), miso_ends = miso_sample(sdf, netlist)
         receive = receive_skew(sdf, netlist)
-    except (DelayError, budget.BudgetError) as error:
+    except (DelayError, SdfError, budget.BudgetError) as error:
         print(f"io_delays: {error}", file=sys.stderr)
         sys.exit(1)
 

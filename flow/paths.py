@@ -6,6 +6,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from sdf import Netlist, Sdf, SdfError, slowest
+
 # clock ports of the cells that are timed, the rest of their ports carry data
 CLOCK_PORTS = {
     "TRELLIS_FF": {"CLK"},
@@ -21,16 +23,6 @@ CLOCK_PORTS = {
 # constraints and no data path runs through the clock tree
 UNTIMED = {"TRELLIS_IO", "DCCA", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "TRELLIS_ECLKBUF", "USRMCLK"}
 
-HEADER = re.compile(r"^\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER) [^()]*\)$")
-TIMESCALE = re.compile(r"^\(TIMESCALE (\d+(?:\.\d+)?) ?(ps|ns)\)$")
-CELLTYPE = re.compile(r'^\(CELLTYPE "([^"]+)"\)$')
-INSTANCE = re.compile(r"^\(INSTANCE ?(\S*)\)$")
-NUMBER = r"(-?[0-9.]+(?:e[+-]?[0-9]+)?)"
-TRIPLE = rf"\({NUMBER}:{NUMBER}:{NUMBER}\)"
-INTERCONNECT = re.compile(rf"^\(INTERCONNECT (\S+) (\S+) {TRIPLE} {TRIPLE}\)$")
-IOPATH = re.compile(rf"^\(IOPATH (\S+) (\S+) {TRIPLE} {TRIPLE}\)$")
-SETUPHOLD = re.compile(rf"^\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) {TRIPLE} {TRIPLE}\)$")
-OPENERS = {"(DELAYFILE", "(CELL", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK"}
 MAX_FREQUENCY = re.compile(r"Max frequency for clock\s+'(.+?)': ([0-9.]+) MHz")
 CHAIN = re.compile(r"^chain\[\d+\]$")
 
@@ -41,90 +33,6 @@ class PathError(Exception):
 
 def clock_name(net):
     return net.replace("$glbnet$", "")
-
-
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
-
-
-def pin(text):
-    cell, _, port = text.rpartition("/")
-    return unescape(cell), unescape(port)
-
-
-def read_sdf(path):
-    path = Path(path)
-    if not path.is_file():
-        raise PathError(f"SDF file {path} is missing")
-    cells = {}
-    nets = []
-    arcs = []
-    checks = []
-    scale = None
-    kind = None
-    instance = None
-    with path.open() as lines:
-        for number, line in enumerate(lines, 1):
-            text = line.strip()
-            if text.startswith("(INTERCONNECT"):
-                found = INTERCONNECT.match(text)
-                if found and instance == "":
-                    nets.append((pin(found[1]), pin(found[2]), max(float(found[5]), float(found[8])) * scale))
-                    continue
-            elif text.startswith("(IOPATH"):
-                found = IOPATH.match(text)
-                if found and instance:
-                    arcs.append((instance, found[1], found[2], max(float(found[5]), float(found[8])) * scale))
-                    continue
-            elif text.startswith("(SETUPHOLD"):
-                found = SETUPHOLD.match(text)
-                if found and instance:
-                    if found[2] != "posedge":
-                        raise PathError(f"{path}:{number}: a falling-edge setup check is not handled: {text}")
-                    checks.append((instance, found[1], found[3], float(found[6]) * scale))
-                    continue
-            elif text in OPENERS or re.fullmatch(r"\)*", text) or HEADER.match(text):
-                if text == "(CELL":
-                    if scale is None:
-                        raise PathError(f"{path}:{number}: a cell comes before the TIMESCALE")
-                    kind = instance = None
-                continue
-            elif TIMESCALE.match(text):
-                found = TIMESCALE.match(text)
-                scale = float(found[1]) * (0.001 if found[2] == "ps" else 1.0)
-                continue
-            elif CELLTYPE.match(text):
-                kind = CELLTYPE.match(text)[1]
-                continue
-            elif INSTANCE.match(text) and kind:
-                instance = unescape(INSTANCE.match(text)[1])
-                if instance:
-                    cells[instance] = kind
-                continue
-            raise PathError(f"{path}:{number}: cannot parse SDF line: {text[:200]}")
-    if scale is None or not cells:
-        raise PathError(f"SDF file {path} has no TIMESCALE or no cells")
-    return cells, nets, arcs, checks
-
-
-def read_netlist(path):
-    path = Path(path)
-    if not path.is_file():
-        raise PathError(f"routed netlist {path} is missing")
-    try:
-        data = json.loads(path.read_text())
-    except json.JSONDecodeError as error:
-        raise PathError(f"routed netlist {path} is not valid JSON: {error}")
-    modules = data.get("modules", {}) if isinstance(data, dict) else {}
-    if len(modules) != 1:
-        raise PathError(f"routed netlist {path} must hold exactly one module")
-    module = next(iter(modules.values()))
-    names = {}
-    for name, net in module.get("netnames", {}).items():
-        bits = net.get("bits", [])
-        for index, bit in enumerate(bits):
-            names[bit] = name if len(bits) == 1 else f"{name}[{index}]"
-    return module.get("cells", {}), names
 
 
 def read_periods(report, options):
@@ -172,45 +80,36 @@ def unit(cell):
     return re.sub(r"\[\d+\]$", "", hierarchy[0])
 
 
-def build_graph(cells, nets, arcs, checks, netlist, names):
-    def clock_of(cell, port):
-        if cell not in netlist:
-            raise PathError(f"cell {cell} of the SDF is not in the routed netlist")
-        parameters = netlist[cell].get("parameters", {})
-        if any(re.fullmatch(r"(CLK|WCK)\w*MUX", key) and value == "INV" for key, value in parameters.items()):
-            raise PathError(f"cell {cell} is clocked on the falling edge, which is not handled")
-        bits = netlist[cell].get("connections", {}).get(port, [])
-        if len(bits) != 1 or bits[0] not in names:
-            raise PathError(f"clock port {cell}.{port} has no named net in the routed netlist")
-        return clock_name(names[bits[0]])
-
-    for cell, kind in cells.items():
+def build_graph(sdf, netlist):
+    for cell, kind in sdf.cells.items():
         if kind not in CLOCK_PORTS and kind not in UNTIMED:
             raise PathError(f"cell {cell} has type {kind}, which the tool does not know how to time")
 
     fanout = defaultdict(list)
     launches = []
-    for driver, sink, delay in nets:
-        fanout[driver].append((sink, delay, delay, 0))
-    for cell, source, target, delay in arcs:
-        kind = cells[cell]
+    for driver, sinks in sdf.sinks.items():
+        for sink, delay in sinks:
+            worst = slowest(delay)
+            fanout[driver].append((sink, worst, worst, 0))
+    for cell, source, target, delay in sdf.arcs:
+        kind = sdf.cells[cell]
         if kind in UNTIMED:
             continue
         if source in CLOCK_PORTS[kind]:
-            launches.append((clock_of(cell, source), (cell, target), delay))
+            launches.append((netlist.clock(cell, source), (cell, target), slowest(delay)))
         else:
             # a carry chain counts as one logic level
-            fanout[(cell, source)].append(((cell, target), delay, 0.0, 0 if source == "FCI" else 1))
+            fanout[(cell, source)].append(((cell, target), slowest(delay), 0.0, 0 if source == "FCI" else 1))
 
     # nextpnr writes one check for each edge of the data, so the larger setup is kept
     setups = {}
-    for cell, port, clock_port, setup in checks:
-        kind = cells[cell]
+    for cell, port, clock_port, setup in sdf.checks:
+        kind = sdf.cells[cell]
         if kind in UNTIMED:
             continue
         if clock_port not in CLOCK_PORTS[kind]:
             raise PathError(f"setup check of {cell}.{port} against {clock_port}, not a clock port of {kind}")
-        key = (clock_of(cell, clock_port), (cell, port))
+        key = (netlist.clock(cell, clock_port), (cell, port))
         setups[key] = max(setup, setups.get(key, setup))
     endpoints = [(clock, node, setup) for (clock, node), setup in setups.items()]
     return fanout, launches, endpoints
@@ -316,16 +215,16 @@ def main():
     try:
         periods = read_periods(args.report, args.clock)
         figures = read_log(args.log)
-        cells, nets, arcs, checks = read_sdf(args.sdf)
-        netlist, names = read_netlist(args.routed)
-        fanout, launches, endpoints = build_graph(cells, nets, arcs, checks, netlist, names)
+        sdf = Sdf(args.sdf)
+        netlist = Netlist(args.routed)
+        fanout, launches, endpoints = build_graph(sdf, netlist)
         order = topological_order(fanout)
         results = {clock: analyse(clock, period, order, fanout, launches, endpoints)
                    for clock, period in sorted(periods.items())}
         missing = [clock for clock in results if clock not in figures]
         if missing:
             raise PathError(f"nextpnr log has no Max frequency line for {', '.join(missing)}")
-    except PathError as error:
+    except (PathError, SdfError) as error:
         print(f"paths: {error}", file=sys.stderr)
         sys.exit(1)
 

@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 import budget
-from io_delays import BUDGET, DelayError, Sdf, receive_skew
+from io_delays import BUDGET, DelayError, receive_skew
+from sdf import Sdf, SdfError
 
 ROOT = Path(__file__).resolve().parents[1]
 PACKAGE = ROOT / "rtl" / "rx_default_pkg.sv"
@@ -73,7 +74,7 @@ def main():
         required = budget.nanoseconds(budget.figure(args.budget, *MARGIN))
         committed = read_package(args.check) if args.check else None
         rows = receive_skew(Sdf(args.sdf))
-    except (DelayError, budget.BudgetError) as error:
+    except (DelayError, SdfError, budget.BudgetError) as error:
         print(f"rx_setting: {error}", file=sys.stderr)
         sys.exit(1)
 
