@@ -12,6 +12,8 @@ SEEDS ?= $(SEED) 7 21 23
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 UNITS := common ecp5 engine link sequencer detector host capture management flash
+OOC_UNITS := engine link sequencer detector capture host flash management
+MUTANT_UNITS := flash management capture detector engine
 CLOCKS := --clock dp_clk=75 --clock eth_clk=125 \
   --clock eth_rx_clock=125 --clock mem_clk=100 \
   $(foreach k,0 1 2 3,--clock chain[$(k)].receiver.link_clk=125)
@@ -20,8 +22,8 @@ GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clo
   $(foreach k,0 1 2 3,--global chain[$(k)].receiver.link_clk)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins paths \
-  pnr pnr-netlist pnr-sdf pack packed flash-upgrade flash-image capture-full mutants model stats full coverage netlist fourstate seeds release \
-  ooc clean
+  pnr pnr-netlist pnr-sdf pack packed flash-upgrade flash-image capture-full mutants $(addprefix mutants-,$(MUTANT_UNITS)) model stats full coverage netlist fourstate seeds release \
+  ooc $(addprefix ooc-,$(OOC_UNITS)) clean
 
 # continuous integration: every check that fits the time of one landing
 # JOBS stages at once beside the top-level cases, which take the other cores
@@ -168,12 +170,21 @@ seed-%:
 mutants:
 	$(PYTHON) flow/mutants.py run
 
+# the unit benches on their planted faults, each copy of which must fail
+FLASH_MUTANT_WORKERS ?= 4
+mutants-flash:
+	FLASH_MUTANT_WORKERS=$(FLASH_MUTANT_WORKERS) $(PYTHON) tb/unit/flash/mutants.py $(BUILD)/flash-mutants
+
+mutants-management:
+	$(PYTHON) tb/unit/management/mutants.py $(BUILD)/management-mutants
+
+mutants-capture mutants-detector mutants-engine:
+	$(MAKE) --no-print-directory -C tb/unit/$(subst mutants-,,$@) mutants
+
 # flash image: the golden image (IMAGE_ROLE 0) is the netlist of make synth
 # as the release run of make pnr routes it on SEED, and the upgrade
 # (IMAGE_ROLE 1) is a netlist of its own, routed with timing enforced on
-# UPGRADE_SEED, the first seed on which it met every clock
-# (runs/pnr-full-2026-12-22-enforced.md); both are packed with their boot
-# addresses into one file.
+# UPGRADE_SEED; both are packed with their boot addresses into one file.
 FLASH_DIR := $(BUILD)/top/flash
 UPGRADE_SEED ?= 4
 UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)
@@ -186,14 +197,11 @@ flash-synth-%:
 	  --out $(FLASH_DIR)/synth-$*/$(TOP).json -- \
 	  yosys -q -l $(FLASH_DIR)/synth-$*/yosys.log -c flow/synth.tcl
 
+# the upgrade goes through the same recipe and checks as the golden image
+# (report, crossing check, placement picture, SDF, I/O delays and receive
+# setting), with its own netlist and folder
 flash-upgrade: flash-synth-1 pins
-	$(STAGE) --stamp $(UPGRADE_DIR).stamp --in flow/pnr.sh --in flow/route_settings.py --in flow/floorplan.py --in $(LPF) \
-	  --in $(FLASH_DIR)/synth-1/$(TOP).json --tool 'nextpnr-ecp5 --version' \
-	  --out $(UPGRADE_DIR)/report.json --out $(UPGRADE_DIR)/pnr.config -- \
-	  bash flow/pnr.sh --json $(FLASH_DIR)/synth-1/$(TOP).json --lpf $(LPF) \
-	    --floorplan flow/floorplan.py --seed $(UPGRADE_SEED) --out $(UPGRADE_DIR)
-	$(PYTHON) flow/report.py --report $(UPGRADE_DIR)/report.json \
-	  --log $(UPGRADE_DIR)/nextpnr.log $(CLOCKS) $(GLOBALS) --summary $(UPGRADE_DIR)/summary.txt
+	$(MAKE) --no-print-directory pnr-netlist SYNTH_DIR=$(FLASH_DIR)/synth-1 PNR_DIR=$(UPGRADE_DIR) SEED=$(UPGRADE_SEED)
 
 flash-image:
 	$(MAKE) --no-print-directory pnr TIMING=enforce
@@ -225,16 +233,20 @@ netlist: synth
 fourstate:
 	$(PYTHON) tb/top/run.py --icarus
 
-# every unit alone, each against a clock a third faster than its own
+# every unit alone, each against a clock a third faster than its own; the
+# units run side by side (nextpnr uses one core), each in its own folder,
+# and every one runs to its end before the target fails
 ooc:
-	$(MAKE) --no-print-directory -C tb/unit/engine ooc
+	$(MAKE) --no-print-directory -k -j8 $(addprefix ooc-,$(OOC_UNITS))
+
+ooc-engine ooc-sequencer ooc-detector ooc-capture ooc-host:
+	$(MAKE) --no-print-directory -C tb/unit/$(subst ooc-,,$@) ooc
+
+ooc-link:
 	$(MAKE) --no-print-directory -C tb/unit/link timing
-	$(MAKE) --no-print-directory -C tb/unit/sequencer ooc
-	$(MAKE) --no-print-directory -C tb/unit/detector ooc
-	$(MAKE) --no-print-directory -C tb/unit/capture ooc
-	$(MAKE) --no-print-directory -C tb/unit/host ooc
-	bash flow/ooc_flash.sh $(BUILD)/ooc/flash
-	bash flow/ooc_management.sh $(BUILD)/ooc/management
+
+ooc-flash ooc-management:
+	bash flow/ooc_$(subst ooc-,,$@).sh $(BUILD)/ooc/$(subst ooc-,,$@)
 
 # every stage in turn, each with its result and time in build/release/summary.md
 release:

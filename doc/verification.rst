@@ -1771,5 +1771,27 @@ unlisted offset in reset may answer REFUSED or ADDRESS, because the interface
 gives both rules.
 
 ``python3 tb/unit/flash/mutants.py <work directory>`` runs the benches on 68
-broken copies of the port and of the models, two at a time on two cores
-each, and every copy must fail.
+broken copies of the port and of the models, every one of which must fail.
+``FLASH_MUTANT_WORKERS`` copies are built at a time (two by default, four
+under ``make mutants-flash``), each compiling on two cores.
+
+Planted faults in the unit benches
+----------------------------------
+
+Each unit bench below is run on broken copies of its unit, and every copy
+must make the bench fail. A copy whose text is no longer found in its file
+counts as a failure, so a stale list cannot pass. The release run runs every
+set (``make release``, lane of the planted faults).
+
+========================  ======  ====================================================
+Target                    Copies  Bench
+========================  ======  ====================================================
+``mutants-flash``             68  ``tb_flash``, ``tb_flash_models``, ``tb_flash_separate``
+``mutants-management``        80  PHY management benches under Icarus
+``mutants-capture``           77  capture controller bench
+``mutants-detector``          20  detector bench
+``mutants-engine``            11  engine pair bench, one generated case each
+========================  ======  ====================================================
+
+The planted faults of the whole design (``make mutants``, in the CI) are
+listed in ``tests/mutants.tsv``.

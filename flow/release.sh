@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # usage: flow/release.sh [STAGE...]
 # Runs every release stage, or only the stages given, and lists each result
-# and time in build/release/summary.md. The stages run in three lanes side by side:
-# those of tb/top/run.py, which share its build folders, one after another;
-# the place and route runs, since flash-image routes the committed seed
-# again after make seeds; and the rest. A failed stage does not stop the
-# others, and the script fails if any stage failed.
+# and time in build/release/summary.md. The stages run in four lanes side by
+# side: those of tb/top/run.py, which share its build folders, one after
+# another; the place and route runs, since flash-image routes the committed
+# seed again after make seeds; the unit benches on their planted faults; and
+# the rest. A failed stage does not stop the others, and the script fails if
+# any stage failed.
 set -uo pipefail
 
 out=build/release
@@ -36,9 +37,10 @@ run_lane() {
 simulation=(ci full coverage netlist fourstate)
 implementation=(seeds flash-image)
 other=(capture-full model stats ooc)
+faults=(mutants-flash mutants-management mutants-capture mutants-detector mutants-engine)
 
 for stage in "$@"; do
-  if [[ " ${simulation[*]} ${implementation[*]} ${other[*]} " != *" $stage "* ]]; then
+  if [[ " ${simulation[*]} ${implementation[*]} ${other[*]} ${faults[*]} " != *" $stage "* ]]; then
     echo "release: $stage is not a release stage" >&2
     exit 1
   fi
@@ -48,13 +50,14 @@ start=$(date +%s)
 run_lane simulation "${simulation[@]}" &
 run_lane implementation "${implementation[@]}" &
 run_lane other "${other[@]}" &
+run_lane faults "${faults[@]}" &
 wait
 
 summary=$out/summary.md
 {
   echo "| Stage | Lane | Result | Minutes | Log |"
   echo "|---|---|---|---:|---|"
-  for stage in "${simulation[@]}" "${implementation[@]}" "${other[@]}"; do
+  for stage in "${simulation[@]}" "${implementation[@]}" "${other[@]}" "${faults[@]}"; do
     if [ -f "$out/$stage.row" ]; then
       cat "$out/$stage.row"
     elif [ "$only" != "  " ] && [[ $only != *" $stage "* ]]; then

@@ -184,6 +184,15 @@ def test_flash_upgrade_is_routed_with_timing_enforced():
         assert f"--clock {clock}" in report
 
 
+def test_flash_upgrade_gets_the_checks_of_the_golden_image():
+    text = make_dry_run("flash-upgrade", "UPGRADE_SEED=5")
+    assert "--json build/top/flash/synth-1/pucch_top.json" in command_line(text, "flow/pnr.sh")
+    assert "--stat build/top/flash/synth-1/stat.json" in command_line(text, "flow/report.py")
+    assert "--routed build/top/flash/upgrade-5/routed.json" in command_line(text, "flow/cdc_check.py")
+    assert "--sdf build/top/flash/upgrade-5/routed.sdf" in command_line(text, "flow/io_delays.py")
+    assert "--check rtl/rx_default_pkg.sv" in command_line(text, "flow/rx_setting.py")
+
+
 def test_flash_image_takes_the_release_run_as_golden_image():
     text = make_dry_run("flash-image", "SEED=7", "UPGRADE_SEED=5")
     assert "pnr TIMING=enforce" in text

@@ -218,8 +218,11 @@ def main():
     chosen = [(i, m) for i, m in enumerate(MUTANTS) if not wanted or m[0] in wanted]
     killed = 0
     missed = 0
-    # two builds at a time, each compiling on two cores
-    with ThreadPoolExecutor(max_workers=2) as pool:
+    # FLASH_MUTANT_WORKERS builds at a time (two unless given), each compiling on two cores
+    workers = int(os.environ.get("FLASH_MUTANT_WORKERS", "2"))
+    if workers < 1:
+        raise SystemExit("FLASH_MUTANT_WORKERS must be at least 1")
+    with ThreadPoolExecutor(max_workers=workers) as pool:
         for name, failed, detail in pool.map(lambda item: run(build, *item), chosen):
             if failed:
                 killed += 1
