@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fcntl
 import hashlib
 import json
 import os
@@ -77,6 +78,14 @@ def main():
     if not args.outputs:
         fail("a stage needs at least one --out")
 
+    # two make runs that share a stage (the CI's packing and the seeds, both
+    # after synthesis) would otherwise run it at once into the same outputs;
+    # the second waits here and then finds the stamp of the first
+    stamp = Path(args.stamp)
+    stamp.parent.mkdir(parents=True, exist_ok=True)
+    lock = open(stamp.with_name(stamp.name + ".lock"), "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
+
     inputs = list(args.inputs)
     for filelist in args.in_filelist:
         if not Path(filelist).is_file():
@@ -100,7 +109,6 @@ def main():
         record["tools"][shlex.join(query)] = tool_version(query)
 
     digest = hashlib.sha256(json.dumps(record, sort_keys=True).encode()).hexdigest()
-    stamp = Path(args.stamp)
 
     if stamp.is_file() and not args.force:
         try:
@@ -128,7 +136,6 @@ def main():
 
     record["digest"] = digest
     record["outputs"] = {path: file_hash(path) for path in args.outputs}
-    stamp.parent.mkdir(parents=True, exist_ok=True)
     stamp.write_text(json.dumps(record, indent=1, sort_keys=True) + "\n")
     return 0
 

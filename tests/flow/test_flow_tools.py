@@ -45,6 +45,21 @@ def test_stage_runs_skips_and_reruns(tmp_path):
     assert "running" in stage(tmp_path, "--env", "STAGE_TEST_VALUE").stdout
 
 
+def test_stage_shared_by_two_runs_runs_once(tmp_path):
+    (tmp_path / "in.txt").write_text("abc")
+    runs = tmp_path / "runs.txt"
+    command = [sys.executable, "-c",
+               "import sys, time; open(sys.argv[1], 'a').write('run\\n'); time.sleep(2); "
+               "open(sys.argv[2], 'w').write('done')", str(runs), str(tmp_path / "out.txt")]
+    arguments = [sys.executable, str(STAGE), "--stamp", str(tmp_path / "stamps" / "x.stamp"),
+                 "--in", str(tmp_path / "in.txt"), "--out", str(tmp_path / "out.txt"), "--", *command]
+    processes = [subprocess.Popen(arguments, stdout=subprocess.PIPE, text=True) for _ in range(2)]
+    outputs = [process.communicate(timeout=60)[0] for process in processes]
+    assert all(process.returncode == 0 for process in processes)
+    assert runs.read_text() == "run\n", outputs
+    assert sum("up to date, skipped" in output for output in outputs) == 1
+
+
 def test_stage_failure_leaves_no_stamp(tmp_path):
     (tmp_path / "in.txt").write_text("abc")
     result = stage(tmp_path, command=[sys.executable, "-c", "raise SystemExit(3)"])
