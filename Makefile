@@ -185,8 +185,10 @@ mutants-capture mutants-detector mutants-engine:
 # as the release run of make pnr routes it on SEED, and the upgrade
 # (IMAGE_ROLE 1) is a netlist of its own, routed with timing enforced on
 # UPGRADE_SEED; both are packed with their boot addresses into one file.
+# No upgrade seed of 1 to 18 met every clock; 3 is the one closest, with
+# dp_clk 0.31 ns short (runs/release-1.0-2026-12-23.md).
 FLASH_DIR := $(BUILD)/top/flash
-UPGRADE_SEED ?= 4
+UPGRADE_SEED ?= 3
 UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)
 
 flash-synth-%:

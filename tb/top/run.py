@@ -518,12 +518,14 @@ def netlist_build(rtl_files, args):
         raise Failure(f"no ECP5 cell models at {cells}")
     # The block RAM in cells_sim.v is an empty black box, so the own model is
     # read first and the later declaration must be the one Verilator drops.
-    models = [TB / "dp16kd.sv", TB / "mult18x18d.sv", TB / "tbuf.sv"]
+    models = [TB / "dp16kd.sv", TB / "mult18x18d.sv", TB / "trellis_io.sv", TB / "tbuf.sv"]
     binary = verilator_build("netlist", [netlist] + models + [cells] + primitive_models(), args,
                              extra=[f"-I{Path(datdir) / 'ecp5'}", "+define+NETLIST"])
     log = (BUILD / "build_netlist.log").read_text()
-    if "DP16KD" in netlist.read_text() and not re.search(r"cells_sim\.v:\d+:\d+: Duplicate declaration of module: 'DP16KD'", log):
-        raise Failure("the DP16KD model did not replace the black box of cells_sim.v")
+    text = netlist.read_text()
+    for cell in ("DP16KD", "TRELLIS_IO"):
+        if cell in text and not re.search(rf"\.vh?:\d+:\d+: Duplicate declaration of module: '{cell}'", log):
+            raise Failure(f"the {cell} model did not replace the one of cells_sim.v")
     return binary
 
 
