@@ -57,7 +57,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | `make model` | Murphi models and their planted faults (needs the Debian package rumur) |
 | `make stats` | detection statistics of the model |
 | `make ooc` | every unit placed and routed alone against a clock a third faster than its own |
-| `make release` | every result above, in three lanes side by side, each stage's result and time in `build/release/summary.md` (`flow/release.sh`) |
+| `make release` | every result above, in four lanes side by side, each stage's result and time in `build/release/summary.md` (`flow/release.sh`) |
 
 CI does not place or route: a full-device run takes longer than a landing
 allows, so the routed timing, the crossing check on routed delays and the
