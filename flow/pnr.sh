@@ -42,9 +42,15 @@ fi
 mkdir -p "$out"
 folder=$out
 
+# nextpnr-ecp5 runs with an empty environment. With the same placed design
+# and arguments, router2 gave one route in every run from one environment and
+# another route from a different one (a clean clone under make release), so
+# a route made in a shell would not be the route of the release run.
+nextpnr=$(command -v nextpnr-ecp5) || { echo "pnr.sh: nextpnr-ecp5 is not on the path" >&2; exit 1; }
+
 # pack only: the pins, I/O types and cell counts are checked, nothing is placed
 if [ "$pack_only" = 1 ]; then
-  if ! nextpnr-ecp5 -q --85k --package CABGA554 --speed 7 --json "$json" --lpf "$lpf" --pack-only \
+  if ! env -i "$nextpnr" -q --85k --package CABGA554 --speed 7 --json "$json" --lpf "$lpf" --pack-only \
       --report "$out/report.json" --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1; then
     echo "pnr.sh: nextpnr-ecp5 failed to pack, see $out/nextpnr.log" >&2
     tail -n 5 "$out/nextpnr.stdout" >&2
@@ -90,7 +96,7 @@ run_nextpnr() {
   # after the common ones
   local log=$1 tolerate=$2
   shift 2
-  if ! nextpnr-ecp5 "${common[@]}" "$@" --log "$out/$log.log" > "$out/$log.stdout" 2>&1; then
+  if ! env -i "$nextpnr" "${common[@]}" "$@" --log "$out/$log.log" > "$out/$log.stdout" 2>&1; then
     if [ "$tolerate" = 1 ] && timing_only_failure "$out/$log.log"; then
       echo "pnr.sh: $log: a clock misses its target, recorded" >&2
       return 0
@@ -111,8 +117,9 @@ if [ "$ooc" = 1 ]; then
 else
   # nextpnr-ecp5 routed one placement differently in folders whose names
   # differed in length, so a full-device run works in its own folder on
-  # copies of its inputs under fixed names. Its route then depends on the
-  # contents of the committed files, the seed and the tools alone.
+  # copies of its inputs under fixed names. With the empty environment its
+  # route then depends on the contents of the committed files, the seed and
+  # the tools alone.
   cp "$json" "$out/netlist.json"
   cp "$lpf" "$out/pins.lpf"
   if [ -n "$floorplan" ]; then cp "$floorplan" "$out/floorplan.py"; fi

@@ -1,3 +1,4 @@
+import json
 import os
 import shutil
 import subprocess
@@ -16,11 +17,17 @@ PNR = ROOT / "flow" / "pnr.sh"
 FAKE_NEXTPNR = r'''#!PYTHON
 import json, os, sys
 args = sys.argv[1:]
-with open(os.environ["FAKE_ARGS"], "a") as handle:
+# pnr.sh runs nextpnr-ecp5 with an empty environment, so the mode and the
+# record file come from a file beside this script
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "fake.json")) as handle:
+    fake = json.load(handle)
+with open(fake["args"], "a") as handle:
     handle.write(" ".join(args) + "\n")
+with open(fake["args"] + ".environment", "a") as handle:
+    handle.write(json.dumps(sorted(os.environ)) + "\n")
 def value(flag):
     return args[args.index(flag) + 1] if flag in args else None
-mode = os.environ["FAKE_MODE"]
+mode = fake["mode"]
 routing = "--no-place" in args
 lines = []
 if routing:
@@ -66,12 +73,23 @@ def run_pnr(tmp_path, mode, *extra, script=PNR, folder=None):
     lpf = tmp_path / "top.lpf"
     lpf.write_text("")
     out = tmp_path / (folder or f"out-{mode}-{len(extra)}")
-    env = dict(os.environ, PATH=f"{bin_dir}:{os.environ.get('PATH', '')}",
-               FAKE_MODE=mode, FAKE_ARGS=str(arguments))
+    (bin_dir / "fake.json").write_text(json.dumps({"mode": mode, "args": str(arguments)}))
+    env = dict(os.environ, PATH=f"{bin_dir}:{os.environ.get('PATH', '')}")
     result = subprocess.run(["bash", str(script), "--json", str(netlist), "--lpf", str(lpf), "--seed", "3",
                              "--out", str(out), *extra], capture_output=True, text=True, timeout=60, env=env)
     calls = arguments.read_text().splitlines() if arguments.exists() else []
     return result, calls
+
+
+def test_nextpnr_runs_with_an_empty_environment(tmp_path):
+    result, calls = run_pnr(tmp_path, "ok", folder="environment")
+    assert result.returncode == 0, result.stderr
+    record = tmp_path / "args-ok-0-environment.txt.environment"
+    environments = [json.loads(line) for line in record.read_text().splitlines()]
+    assert len(environments) == len(calls) == 2
+    # Python sets LC_CTYPE in its own environment when it starts in the C
+    # locale (locale coercion), so that one name is the fake's own
+    assert [[name for name in names if name != "LC_CTYPE"] for names in environments] == [[], []], environments
 
 
 def check_nextpnr_never_gets_timing_allow_fail(tmp_path, script=PNR):
