@@ -191,11 +191,17 @@ def mutant(work, index, name, path, text, replacement):
             ["make", "-C", str(HERE), "test", f"BUILD={directory}/build", f"SOURCE={directory}"],
             stdout=handle, stderr=subprocess.STDOUT, timeout=3600).returncode
     text_log = log.read_text()
+    # the compiled benches of 77 copies fill tens of gigabytes; the logs stay
+    for obj in (directory / "build").glob("*/obj"):
+        shutil.rmtree(obj)
     tripped = sorted(set(re.findall(r"^(?:full|wrap): (?:FAIL [0-9]+: |ERROR sdram [0-9]+: )(.{1,50})",
                                     text_log, re.M)))
     built = "no summary line" not in text_log and re.search(r"^(full|wrap): [0-9]+ passed", text_log, re.M)
+    stopped = re.search(r"^\[[0-9]+\] %Error: (\S+: Assertion failed in .*)$", text_log, re.M)
     if status == 0:
         return False, name, ["ran clean"]
+    if stopped:
+        return True, name, ["stopped by " + stopped.group(1)[:120]] + tripped
     if not built:
         return False, name, ["did not build or run, see " + str(log)]
     return True, name, tripped
@@ -227,6 +233,15 @@ def main():
     messages = [m.group(2) for m in re.finditer(r'check\((.*?),\s*(?:\$sformatf\()?"([^"]*)"', bench, re.S)]
     rules = re.search(r"string rule_name \[RULE_COUNT\] = '\{(.*?)\};", (ROOT / MODEL).read_text(), re.S)
     for message in messages:
+        # the full-size checks run only in make capture-full, which the copies do not build
+        if message.startswith("full size:"):
+            print(f"not run: check \"{message}\"")
+            continue
+        # the copy that keeps the capture through a mem_clk reset is stopped first by the
+        # stream's assertion that a live capture is recording, so this check never fails there
+        if message == "capture aborted by the reset":
+            print(f"waived: check \"{message}\", the stream's assertion stops that copy first")
+            continue
         pattern = ".*?".join(re.escape(part) for part in re.split(r"%[0-9.]*[a-z]", message))
         if re.search("^FAIL.*" + pattern, failures, re.M):
             passed += 1

@@ -208,6 +208,9 @@ def run(build, index, mutant):
                                  "BUILD": str(work / "build"), "JOBS": "2"},
                             capture_output=True, text=True, timeout=3600)
     lines = [line for line in result.stdout.splitlines() if line.startswith(("FAIL", "ERROR"))]
+    # the compiled benches of 68 copies fill several gigabytes; the logs stay
+    for obj in (work / "build").glob("*/obj"):
+        shutil.rmtree(obj)
     return name, result.returncode != 0, lines[:3]
 
 
