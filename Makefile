@@ -6,9 +6,11 @@ LPF := constraints/pucch_top.lpf
 STAGE := $(PYTHON) flow/stage.py
 SYNTH_DIR := $(BUILD)/top/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).json
-# the committed seed and three others
-SEED ?= 24
-SEEDS ?= $(SEED) 7 21 23
+# the committed seed and three others: 11 met every clock with the most
+# slack of the seeds routed with the empty environment, and 1, 2 and 5 are
+# the three lowest of the others that routed (runs/pnr-environment-2026-12-23.md)
+SEED ?= 11
+SEEDS ?= $(SEED) 1 2 5
 SYNTH_OPTS ?= -nowidelut
 export SYNTH_OPTS
 UNITS := common ecp5 engine link sequencer detector host capture management flash
@@ -185,10 +187,10 @@ mutants-capture mutants-detector mutants-engine:
 # as the release run of make pnr routes it on SEED, and the upgrade
 # (IMAGE_ROLE 1) is a netlist of its own, routed with timing enforced on
 # UPGRADE_SEED; both are packed with their boot addresses into one file.
-# No upgrade seed of 1 to 18 met every clock; 3 is the one closest, with
-# dp_clk 0.31 ns short (runs/release-1.0-2026-12-23.md).
+# 23 is the one upgrade seed routed with the empty environment that met
+# every clock (runs/pnr-environment-2026-12-23.md).
 FLASH_DIR := $(BUILD)/top/flash
-UPGRADE_SEED ?= 3
+UPGRADE_SEED ?= 23
 UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)
 
 flash-synth-%:
