@@ -212,27 +212,30 @@ converged on all four seeds. Why the second run converges is not known.
 router2 draws its random numbers from a state that differs after a reload,
 and whether the placements of the two ways are identical was not checked.
 nextpnr-ecp5 also routes one placement differently when only the names of
-its files change. Both runs therefore work in the run's own folder on copies
-of the netlist, the LPF and the pre-place script under fixed names
-(``netlist.json``, ``pins.lpf``, ``floorplan.py``), so that the route
-depends on the committed files, the seed and the tools alone.
+its files change, or the environment it is started from. Both runs
+therefore work in the run's own folder on copies of the netlist, the LPF and
+the pre-place script under fixed names (``netlist.json``, ``pins.lpf``,
+``floorplan.py``) and are started with an empty environment (``env -i``),
+so that the route depends on the committed files, the seed and the tools
+alone.
 
 Placement picture
 -----------------
 
-The picture is the placement of the release run of seed 24, the committed
-seed of release 1.0 (RTL of ``6c1ec3f``), which meets every clock. The
-utilization table above is of the earlier release run of seed 27.
+The picture is the placement of the release run of seed 11, the committed
+seed of release 1.0, which meets every clock. The utilization tables above
+are of the earlier release run of seed 27; seed 11 fills every quarter of
+the device to 77% of its logic sites.
 
-.. image:: ../runs/pnr-full-2026-12-23-release-placement.png
-   :alt: placement of seed 24 by unit, with the boxes outlined
+.. image:: ../runs/release-1.0-2026-12-23-seed-11-placement.png
+   :alt: placement of seed 11 by unit, with the boxes outlined
 
 It was drawn by:
 
 .. code-block:: sh
 
-   python3 flow/placement_png.py build/top/pnr-enforce-24/routed.json \
-       runs/pnr-full-2026-12-23-release-placement.png --by unit --legend \
+   python3 flow/placement_png.py build/top/pnr-enforce-11/routed.json \
+       runs/release-1.0-2026-12-23-seed-11-placement.png --by unit --legend \
        --floorplan flow/floorplan.py
 
 Each tile is a square in the colour of the unit with the most

@@ -47,7 +47,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, the committed seed by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist, fails when a clock is not on a global network, writes the SDF of the routed netlist and runs the I/O delay checks on it (`flow/io_delays.py`, and `flow/rx_setting.py --check` of the committed receive setting), and writes the placement picture and the utilization by region (`flow/utilization.py`) into the run folder |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, the committed seed by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; nextpnr-ecp5 runs with an empty environment, on which its route depends; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist, fails when a clock is not on a global network, writes the SDF of the routed netlist and runs the I/O delay checks on it (`flow/io_delays.py`, and `flow/rx_setting.py --check` of the committed receive setting), and writes the placement picture and the utilization by region (`flow/utilization.py`) into the run folder |
 | `make seeds` | place and route on the committed seed and three others side by side (`SEED`, `SEEDS`), and check the release bar: the committed seed and at least one other pass every check of `make pnr` |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from the SDF of the routed run, grouped by launch and capture unit; it stops before the I/O delay checks |
 | `make full` | the full-size top-level cases in Verilator |
@@ -56,7 +56,8 @@ generated file; a stage reruns when the content of its inputs changes.
 | `make coverage`, `make netlist`, `make fourstate` | line coverage, netlist smoke test, four-state run |
 | `make model` | Murphi models and their planted faults (needs the Debian package rumur) |
 | `make stats` | detection statistics of the model |
-| `make ooc` | every unit placed and routed alone against a clock a third faster than its own |
+| `make ooc` | every unit placed and routed alone against a clock a third faster than its own, side by side |
+| `make mutants-flash`, `-management`, `-capture`, `-detector`, `-engine` | each unit bench on its planted faults, every copy of which must fail |
 | `make release` | every result above, in four lanes side by side, each stage's result and time in `build/release/summary.md` (`flow/release.sh`) |
 
 CI does not place or route: a full-device run takes longer than a landing
@@ -66,101 +67,76 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 ## Status
 
-Release 1.0 is commit `0910b34`. Its RTL is that of `6c1ec3f`; the
-commits after it change tests, documents, flow checks and run records
-only. Every figure below comes from runs of that RTL with the tests and
-flow named in the row. The release run record, with each stage's result and
-time, is `runs/release-1.0-2026-12-23.md`.
+Release 1.0 is commit `f72dcee`; its RTL is that of `6c1ec3f`, and the
+commits after it change records and documents only. Every figure below
+comes from `make release` on a clean clone of `f72dcee` at another path,
+started with an empty environment, in which every stage passed
+(`runs/release-1.0-make-release-2026-12-23.md`).
 
-The release bar holds: in the release flow (`make pnr-netlist`,
-`TIMING=enforce`, no allow-fail option) the committed seed 24 and seed 7,
-one of the three others of `make seeds` (24, 7, 21, 23), meet every clock
-with no hold violation and pass every check; 21 and 23 miss. Two of 30
-seeds met. Still open: no upgrade image (`IMAGE_ROLE` 1) of six seeds meets
-every clock, so `make flash-image` fails; the netlist smoke case fails to
-build; line coverage and the out-of-context runs did not finish on the
-release RTL; and the headroom aim (0.3 ns on every clock of the committed
-seed, half of eight seeds meeting every clock) is missed after three
-attempts (best 0.262 ns).
+The release bar holds: the committed seed 11 and seed 2, one of the three
+others of `make seeds` (11, 1, 2, 5), meet every clock with no hold
+violation and pass every check; 1 and 5 miss. The upgrade image on seed 23
+meets every clock too, so `make flash-image` builds the flash file. Still
+open: only 3 of 14 routed golden seeds meet every clock (headroom aim: half
+of eight), and the size is over its estimate.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Golden fallback that cannot loop | start log with start and alive marks; the golden image never starts the upgrade by itself after a start without an alive mark. Boot record model: no error, 115,778 to 173,914 states, 19 of 19 planted faults of the boot record found (30 of 30 with the other two models) | `make model` in `runs/release-1.0-2026-12-23.md`; `runs/murphi-2026-12-23.md` |
-| Fallback cases at the top level | a confirmed upgrade damaged later (one failed load, then the golden image stays and reports it), an upgrade that hangs (left at the next power cycle), power lost at every write of the marks and at every erase, a healthy confirmed upgrade over four power cycles and a reload, a full log, recovery by RECONFIGURE, refused CONFIRM: every boot passes, with its flash writes checked against the flash document's wear figures (one start mark per start, one alive mark per boot into the upgrade, one log erase per 128 boots) | `make ci` (top-level stage), CI rehearsal in the release record |
-| Receive setting that cannot lock the host out | reset value derived from the routed design (setting 0, 4 taps, 0.600 ns of margin against 0.3 ns), a changed setting falls back unless confirmed, and a search when frames arrive and none passes its FCS check; the host regains access in every case of `top_ci_rx_delayed`, `top_ci_rx_aligned` (Δ from −0.3 to 3.3 ns) and `top_ci_rx_unconfirmed`, within the bounds of the PHY management document scaled to the cases' times | CI rehearsal; `flow/rx_setting.py --check` on seeds 24 and 7 |
-| Timing budget of every external interface | links, RGMII receive and transmit, SDRAM, SPI flash, MDIO, and the untimed pins, each assumed figure marked (pin and bank plan) | `doc/pins.rst` |
-| Untimed I/O paths from the routed delays, seed 24 | SDRAM output enable −0.050 ns after the data (3.5 ns allowed; the enable is now the pin's tristate register), SCK flop to USRMCLK 3.262 ns (20), MISO pin to sample flop 2.310 ns (10), spread of the receive Δ 0 (0.5); seed 7 passes as well | `runs/release-1.0-2026-12-23.md` |
-| Release bar: every clock met on the committed seed and one of three others | seed 24: `dp_clk` 79.90, `mem_clk` 112.83, `eth_clk` 146.20, `eth_rx_clock` 163.19, link clocks 143.68, 148.24, 129.23 and 153.14 MHz; seed 7: 79.40, 111.91, 150.17, 163.88, 149.57, 126.47, 143.31 and 148.04 MHz; no hold violation, every clock on a global, crossing check 97 passed and 0 failed, bitstream packed, on both | `runs/release-1.0-2026-12-23.md` |
-| Route independent of the checkout path | full-device runs work on copies of their inputs under fixed names; one netlist routed in two folders of different name length gave identical routed netlists and configurations | `runs/pnr-repro-2026-12-23.md` |
-| Hand-off documents | pin and bank plan with budgets, clock and reset plan, floorplan with fixed sites, boxes, utilization per region and the placement picture, and the interface document with every register, packet and meeting point | `doc/pins.rst`, `doc/clocks.rst`, `doc/floorplan.rst`, `doc/interface.rst` |
-| CI | `.ci/run` on a clean clone of `bb36a70` with an empty home folder: 15 of 15 stages passed in 26.7 minutes while twelve place-and-route runs shared the machine (the 20-minute aim was not shown under that load); pytest 246 passed; unit benches: engine 162,724, link 5 runs, sequencer 459, detector 1,839, host, capture 280, flash 138,883, PHY management 2,448, common 12, ECP5 models 14 checks, 0 failed; top-level 367 checks passed, 0 failed; planted faults 9 passed | `runs/release-1.0-2026-12-23.md` |
-| Full-size cases | 40 RBs, 256 users with two resources, with and without hopping, worst packing: 31 passed, latency up to 76.14, 75.82 and 86.92 µs (limit 150 µs) | `make full` in the release record |
-| Four-state run after reset | 90,000 samples, no unknown control output | `make fourstate` in the release record |
-| Units out of context, changed units | flash port 119.55 and 128.09 MHz (100 needed, golden role, seeds 1 and 2), PHY management 154.0 to 163.4 (100), host port 175.4 to 184.5 on `eth_clk`, 201.5 to 204.8 on `eth_rxc` (166.7) | `runs/ooc-flash-2026-12-23.md`, `runs/ooc-management-2026-12-23.md` |
-| Pin and bank plan against the Trellis database | pass, 129 pins | `make pins` |
-| Packing for the device | 64,604 of 83,640 logic cells (77%), 55,088 flip-flops, 180 of 208 DP16KD, 128 of 156 MULT18X18D (seed 24) | `runs/release-1.0-2026-12-23.md` |
-| Detection statistics | DTX false alarm 0.947% to 1.051% (limit 0.7% to 1.3%), Q_min = 216; the model is unchanged since the record | `runs/stats-2026-12-20.md`; `make stats` passed again in the release run |
-| Full-size capture | 623 slots of two antennas at the full rate, read back with no difference | `make capture-full` in the release record |
+| Release bar | seed 11: `dp_clk` 78.02, `eth_clk` 139.98, `mem_clk` 119.46, link clocks 159.26, 137.95, 135.81, 163.37, `eth_rx_clock` 157.01 MHz; seed 2: 78.70, 143.55, 105.37, 147.06, 127.52, 131.08, 146.24, 166.72; no hold violation, every clock on a global, crossing check 97 passed, bitstream packed | release record |
+| Slack of the committed seed | 0.516 ns on its closest clock (`dp_clk`), against 0.3 ns aimed at; hold: no violation (no margin reported) | release record |
+| Flash image | golden seed 11 and upgrade seed 23 (`dp_clk` 76.04 MHz, 0.182 ns) meet every clock, with the crossing and I/O checks; 16 MB file | `make flash-image` in the release record |
+| Route from committed files alone | nextpnr-ecp5 with an empty environment and fixed file names: seed 11 routed byte-identically in two folders from two parent environments | `runs/pnr-environment-2026-12-23.md` |
+| Golden fallback that cannot loop | start log with start and alive marks; boot record model without error, 30 of 30 planted faults of the three models found | `make model` |
+| Fallback and receive-setting cases | damaged, hanging and healthy upgrades, power lost at every mark and erase, full log, recovery, refused CONFIRM, receive skew across the budget, unconfirmed setting | `make ci` |
+| Untimed I/O paths, seed 11 | SDRAM output enable −0.050 ns after the data (3.5 allowed), SCK to USRMCLK 2.967 ns (20), MISO 2.517 ns (10), receive Δ spread 0 (0.5), receive setting margin 0.600 ns (0.3) | release record |
+| Timing budget of every external interface | assumed figures marked | `doc/pins.rst` |
+| CI | 15 of 15 stages in 25.6 minutes beside the other lanes of the release run; top-level 367 checks, unit benches 0 failed, planted faults 9 | release record |
+| Full-size cases | 31 passed, latency up to 76.14 and 86.92 µs (limit 150 µs) | `make full` |
+| Line coverage | 94.6% (5,439 of 5,752, target 90%) | `make coverage` |
+| Netlist smoke case | 8 passed | `make netlist` |
+| Four-state run | 90,000 samples, no unknown control output | `make fourstate` |
+| Every unit out of context | each meets a clock a third faster than its own (figures in the release record) | `make ooc` |
+| Unit planted faults | flash 68, PHY management 80, capture 77, detector 20, engine 11: every copy caught | `make mutants-*` |
+| Detection statistics | every row within its limit | `make stats`, `runs/stats-2026-12-23.md` |
+| Full-size capture | 623 slots of two antennas, read back with no difference | `make capture-full` |
+| Pins and packing | 129 pins pass; 64,604 of 83,640 logic cells (77%), 180 of 208 DP16KD, 128 of 156 MULT18X18D | release record |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Flash image with both images meeting every clock | no upgrade seed of six meets every clock (best: seed 3, `dp_clk` 73.30 MHz); `make flash-image` fails |
-| Timing headroom | seed 24 has 0.262 ns of slack on link clock 2 (seed 7 0.093 ns on link clock 1), against the 0.3 ns aimed at; 2 of 20 routed seeds meet every clock against half aimed at |
-| Size | 58,625 LUT equivalents (40,075 LUT4, 8,804 CCU2C and 471 distributed RAMs, the last two counted as two LUTs) and 55,120 flip-flops, 29% over the estimate of 45,500 LUTs; the units above their estimates are in `runs/size-2026-12-21.md` |
+| Timing headroom | 3 of 14 routed golden seeds (of 19 tried) meet every clock against half aimed at; three attempts recorded (`runs/pnr-full-2026-12-23-capture-link.md`, `runs/pnr-full-2026-12-23-bank-select.md`, `runs/release-1.0-2026-12-23.md`) |
+| Size | 58,625 LUT equivalents and 55,120 flip-flops, 29% over the estimate of 45,500 LUTs (`runs/size-2026-12-21.md`) |
 | Short-format upgrade | not started |
-| Netlist smoke case | fails to build in Verilator ("Unsupported: tristate in top-level IO: 'T'") since the SDRAM data pins drive their pad buffers' T input from the tristate register |
-| Line coverage, every unit out of context | not finished on the release RTL before landing (coverage 94.6% of `d6e2f0b` is the last figure; the engine pair with the heap placer was still placing after an hour); the unchanged units' figures are in their records |
-| Flash unit planted faults | run in part; the 68 faults of the list were not all run |
-
-Every clock of the four seeds of `make seeds` in the release flow, RTL of
-`6c1ec3f`, in MHz, a missed clock in bold; all 30 seeds and the upgrade
-seeds are in the release record.
-
-| Seed | `dp_clk` | `eth_clk` | `mem_clk` | link 0 | link 1 | link 2 | link 3 | `eth_rx_clock` |
-|---|---|---|---|---|---|---|---|---|
-| 24 (committed) | 79.90 | 146.20 | 112.83 | 143.68 | 148.24 | 129.23 | 153.14 | 163.19 |
-| 7 | 79.40 | 150.17 | 111.91 | 149.57 | 126.47 | 143.31 | 148.04 | 163.88 |
-| 21 | 75.22 | 142.63 | **99.59** | 152.25 | 129.18 | 145.26 | 133.98 | 141.36 |
-| 23 | 77.30 | 128.78 | 100.04 | 135.26 | **100.10** | 133.23 | 155.71 | 153.16 |
+| CI on an idle machine | not repeated for this commit; 25.6 minutes beside the release lanes |
 
 ### Known issues
 
-- Two seeds of 30 meet every clock, with 0.262 ns (seed 24) and 0.093 ns
-  (seed 7) to spare. The device is full (77% of its logic cells), and each
-  miss is a few paths whose routing moves from seed to seed; on the release
-  RTL `dp_clk` fails on most seeds through the register file's read
-  multiplexer (`address` into `control_rdata`, 13 ns of routing on seed 9)
-  and the sequencer's event FIFO space. Three attempts at headroom missed
-  the aim: the capture and link receiver fixes (1 of 9 seeds routed, none
-  met, `runs/pnr-full-2026-12-23-capture-link.md`), the component selection
-  inside the banks (router2 diverged on 8 of 8,
-  `runs/pnr-full-2026-12-23-bank-select.md`) and the release RTL with the
-  SDRAM enables in the I/O cells (2 of 30 seeds met,
-  `runs/release-1.0-2026-12-23.md`).
+- The device is full (77% of its logic cells) and each miss is a few single
+  long wires that move from seed to seed: the register file's read
+  multiplexer and the sequencer's event FIFO space on `dp_clk`, the engine
+  fan-out and the bank block RAM outputs. A new seed or any RTL change
+  needs a seed search again.
+- nextpnr-ecp5's router2 gives a different route for the same placement
+  from a different environment. `flow/pnr.sh` removes the environment; the
+  unit out-of-context runs do not, so their figures hold for the
+  environment of `make release`.
 - A power loss during the golden image's erase of a full start log can leave
-  a log that reads as a failed start. The golden image then stays, and the
-  host brings the upgrade back by RECONFIGURE, or by a new update when the
-  cut erase left a full log (design review M-5, M-7).
-- An upgrade that hangs with its host port down is left only at the next
-  power cycle, and a power loss or host outage before the first request of
-  a confirmed upgrade drops it from the automatic starts until the host
-  starts it by RECONFIGURE (design review R4-1, R4-3). This is the rule the
-  fallback keeps: no start is repeated without proof of life.
+  a log that reads as a failed start; the host brings the upgrade back by
+  RECONFIGURE or a new update (design review M-5, M-7).
+- A hanging upgrade with its host port down is left only at the next power
+  cycle, and a power loss before the first request of a confirmed upgrade
+  drops it from the automatic starts until RECONFIGURE (R4-1, R4-3).
 - With an installed record and a stale alive mark left by a cut log erase,
-  the upgrade on trial reads its start as proved and takes CONFIRM without
-  writing a mark of its own; not covered by a test.
-- The receive delay Δ from nextpnr-ecp5's SDF leaves out the global clock
-  network, which the SDF does not model, so the derived reset value rests on
-  an incomplete delay; the search recovers a setting that is off.
+  the upgrade on trial takes CONFIRM without a mark of its own; not covered
+  by a test.
+- The receive delay Δ from the SDF leaves out the global clock network, so
+  the derived reset value rests on an incomplete delay; the search recovers
+  a setting that is off.
 - The links, RGMII transmit and MDIO have budgets but no routed-delay check.
-  `make flash-upgrade` does not run the I/O delay checks.
-- No upgrade image meets every clock, so a flash file with both images
-  routed for timing cannot yet be built (`make flash-image` fails).
-- The netlist smoke case does not build since the SDRAM enables moved into
-  the I/O cells (see Open).
-- The CI did not show its 20-minute aim on this commit: 26.7 minutes with
-  the machine loaded by twelve place-and-route runs.
+- The capture planted faults waive one check (capture aborted by the reset),
+  which the stream's assertion preempts, and do not cover the full-size
+  checks, which only `make capture-full` runs.
+- Hold margin is not measured; nextpnr reports violations only.

@@ -64,9 +64,9 @@ Golden image (`IMAGE_ROLE` 0):
 | 14 | 116 | 77.40 | 152.11 | 112.26 | 127.28 | 147.06 | 133.40 | 149.90 | 172.89 | every clock met | 0.143 |
 | 15 | 110 | **74.04** | 135.74 | 110.85 | 148.72 | **121.17** | 140.04 | 155.55 | 155.28 | missed | -0.253 |
 | 16 | log cut | 80.15 | 150.63 | 104.12 | 140.31 | **121.76** | 149.97 | 137.25 | 165.37 | missed | -0.213 |
-| 17 | still routing when the release run began, iteration 200, 1 overused | | | | | | | | | not finished | |
+| 17 | 224 | **63.84** | 126.41 | **94.36** | 140.35 | 135.46 | 138.64 | 125.14 | 158.15 | missed | -2.330 |
 | 18 | 125 | **69.17** | 145.88 | **94.38** | 147.23 | 139.51 | **123.03** | 148.77 | 159.69 | missed | -1.125 |
-| 19 | still routing when the release run began, iteration 74, 1 overused | | | | | | | | | not finished | |
+| 19 | 91 | **72.62** | 149.63 | 105.52 | 159.44 | 140.55 | **122.19** | 132.77 | 141.74 | missed | -0.438 |
 | 20 | stopped at 29 (522 overused) | | | | | | | | | not routed | |
 | 21 | stopped at 19 (1828 overused) | | | | | | | | | not routed | |
 | 22 | stopped at 12 (5766 overused) | | | | | | | | | not routed | |
@@ -93,8 +93,8 @@ Upgrade image (`IMAGE_ROLE` 1):
 | 8 | stopped at 179 (1740 overused) | | | | | | | | | not routed | |
 | 9 | 86 | **60.49** | 140.25 | **97.11** | 154.51 | 133.05 | 128.73 | 136.43 | 202.02 | missed | -3.198 |
 | 10 | stopped at 179 (1653 overused) | | | | | | | | | not routed | |
-| 11 | still routing when the release run began, iteration 187, 92 overused | | | | | | | | | not finished | |
-| 12 | still routing when the release run began, iteration 167, 0 overused | | | | | | | | | not finished | |
+| 11 | still routing when the release run began (log cut at iteration 187, 92 overused) | | | | | | | | | not finished | |
+| 12 | log cut | **68.62** | | | | **122.09** | | | | missed (report cut, the two misses from nextpnr's output) | |
 | 13 | stopped at 73 (1672 overused) | | | | | | | | | not routed | |
 | 14 | stopped at 125 (1706 overused) | | | | | | | | | not routed | |
 | 15 | stopped at 125 (474 overused) | | | | | | | | | not routed | |
@@ -108,12 +108,12 @@ Upgrade image (`IMAGE_ROLE` 1):
 | 23 | log cut | 76.04 | 153.68 | 107.28 | 141.18 | 136.28 | 134.05 | 139.66 | 169.38 | every clock met | 0.182 |
 | 24 | log cut | **70.60** | 141.78 | 103.63 | 129.89 | 132.45 | 139.59 | 148.65 | 171.56 | missed | -0.832 |
 
-Of golden seeds 1 to 19, 12 routed, 5 were stopped diverging and 2 were
-still routing when the release run began; 2, 11 and 14 met every clock.
+Of golden seeds 1 to 19, 14 routed and 5 were stopped diverging; 2, 11
+and 14 met every clock.
 Seed 11 has 0.516 ns on its closest clock (`dp_clk`, 78.02 MHz), 2 has
 0.158 ns (link clock 1) and 14 has 0.143 ns (link clock 0). Seeds 20 to 30
 were stopped to free the machine for the release run. Of the upgrade seeds,
-10 routed and 23 met every clock (0.182 ns, `dp_clk` 76.04 MHz). The misses
+11 routed and 23 met every clock (0.182 ns, `dp_clk` 76.04 MHz). The misses
 are the single long wires of the earlier records.
 
 `SEED` is now 11, and `SEEDS` 11, 1, 2 and 5, the committed seed and the

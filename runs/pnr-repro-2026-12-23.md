@@ -47,3 +47,9 @@ earlier records do not carry over.
 
 Not checked: a different machine or tool build. The tools are the same
 binaries in both runs.
+
+Later finding: the two runs above were started from the same shell, and the
+route also depends on the environment nextpnr-ecp5 is started from; a clean
+clone under `make release` routed the recorded seeds differently until
+`flow/pnr.sh` ran nextpnr with an empty environment
+(`runs/pnr-environment-2026-12-23.md`).

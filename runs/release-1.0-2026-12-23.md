@@ -138,3 +138,7 @@ Line coverage, the out-of-context runs and `make seeds` and
 `make flash-image` as make targets in a clean clone were not finished
 before the release was landed; the netlist smoke case fails to build.
 The flash unit testbench's planted faults were run in part.
+
+Later finding: these routes were made from a shell environment that a clean
+clone does not repeat, and do not hold for release 1.0, whose seeds and
+figures are in `runs/release-1.0-make-release-2026-12-23.md`.
