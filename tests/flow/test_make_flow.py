@@ -84,7 +84,8 @@ def run_pnr(tmp_path, mode, *extra, script=PNR, folder=None):
 def test_nextpnr_runs_with_an_empty_environment(tmp_path):
     result, calls = run_pnr(tmp_path, "ok", folder="environment")
     assert result.returncode == 0, result.stderr
-    record = tmp_path / "args-ok-0-environment.txt.environment"
+    fake = json.loads((tmp_path / "bin" / "fake.json").read_text())
+    record = Path(fake["args"] + ".environment")
     environments = [json.loads(line) for line in record.read_text().splitlines()]
     assert len(environments) == len(calls) == 2
     # Python sets LC_CTYPE in its own environment when it starts in the C
