@@ -68,7 +68,8 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 ## Status
 
 Release 1.0 is commit `f72dcee`; its RTL is that of `6c1ec3f`, and the
-commits after it change records and documents only. Every figure below
+commits after it change records, documents and one flow test's file lookup
+only. Every figure below
 comes from `make release` on a clean clone of `f72dcee` at another path,
 started with an empty environment, in which every stage passed
 (`runs/release-1.0-make-release-2026-12-23.md`).
