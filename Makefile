@@ -24,7 +24,7 @@ GLOBALS := --global dp_clk --global eth_clk --global mem_clk --global eth_rx_clo
   $(foreach k,0 1 2 3,--global chain[$(k)].receiver.link_clk)
 
 .PHONY: ci test lint model-test unit $(addprefix unit-,$(UNITS)) top synth pins paths \
-  pnr pnr-netlist pnr-sdf pack packed flash-upgrade flash-image golden golden-role capture-full mutants $(addprefix mutants-,$(MUTANT_UNITS)) model stats full coverage netlist fourstate seeds release \
+  pnr pnr-netlist pnr-sdf pack packed flash-upgrade upgrade-seeds flash-image golden golden-role capture-full mutants $(addprefix mutants-,$(MUTANT_UNITS)) model stats full coverage netlist fourstate seeds release \
   ooc $(addprefix ooc-,$(OOC_UNITS)) sizes clean
 
 # continuous integration: every check that fits the time of one landing
@@ -210,6 +210,7 @@ golden-role:
 # clock and passed every check, and 7 has the most slack (dp_clk 81.39 MHz).
 FLASH_DIR := $(BUILD)/top/flash
 UPGRADE_SEED ?= 7
+UPGRADE_SEEDS ?= $(UPGRADE_SEED) 1 2 3
 UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)
 
 flash-synth-%:
@@ -225,6 +226,24 @@ flash-synth-%:
 # setting), with its own netlist and folder
 flash-upgrade: flash-synth-1 pins
 	$(MAKE) --no-print-directory pnr-netlist SYNTH_DIR=$(FLASH_DIR)/synth-1 PNR_DIR=$(UPGRADE_DIR) SEED=$(UPGRADE_SEED)
+
+# The release bar for the upgrade image, as make seeds sets it for the
+# golden role: the committed upgrade seed (the first of UPGRADE_SEEDS) and at
+# least one of the others pass every check of flash-upgrade.
+upgrade-seeds:
+	$(MAKE) --no-print-directory flash-synth-1 pins
+	-$(MAKE) --no-print-directory -k -j4 $(addprefix upgrade-seed-,$(UPGRADE_SEEDS))
+	@first=$(firstword $(UPGRADE_SEEDS)); others=0; \
+	for n in $(UPGRADE_SEEDS); do echo "upgrade seed $$n: $$(cat $(FLASH_DIR)/upgrade-$$n.result 2>/dev/null || echo none)"; \
+	  if [ $$n != $$first ] && [ "$$(cat $(FLASH_DIR)/upgrade-$$n.result 2>/dev/null)" = pass ]; then others=$$((others + 1)); fi; done; \
+	test "$$(cat $(FLASH_DIR)/upgrade-$$first.result 2>/dev/null)" = pass || { echo "upgrade-seeds: committed seed $$first fails"; exit 1; }; \
+	test $$others -ge 1 || { echo "upgrade-seeds: none of the other seeds passes"; exit 1; }; \
+	echo "upgrade-seeds: committed seed $$first and $$others of the others pass"
+
+upgrade-seed-%:
+	@rm -f $(FLASH_DIR)/upgrade-$*.result
+	$(MAKE) --no-print-directory flash-upgrade UPGRADE_SEED=$* && echo pass > $(FLASH_DIR)/upgrade-$*.result \
+	  || { echo fail > $(FLASH_DIR)/upgrade-$*.result; exit 1; }
 
 # The golden configuration is packed again as make pack packs it and must
 # give the release bitstream, so that a folder left by an earlier run is

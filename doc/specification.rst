@@ -116,6 +116,10 @@ one link see different noise.
 
 Every multiplier operand is at most 18 bits, so each real product is one
 MULT18X18D, except the detector's 24 × 17 products, which take two each.
+Each product is registered in the block that forms it, so the multipliers
+take no fabric flip-flops for their products. The engine's products use the
+block's output register alone, one cycle from operands to product. The
+detector's use its operand, pipeline and output registers, three cycles.
 
 ===========================================  =====  ======  ========
 Use                                          Count  Each    MULT18

@@ -902,8 +902,8 @@ File                   Contents
 ``rgmii_host.sv``      RGMII host agent
 ``tb_top_pkg.sv``      state shared by the agents, CRC and FCS functions
 ``tb_xcheck.sv``       four-state check of the outputs in Icarus
-``dp16kd.sv``,         models of the block RAM and multiplier for the
-``mult18x18d.sv``      netlist, which the installed cell library leaves out
+``dp16kd.sv``          model of the block RAM for the netlist, which the
+                       installed cell library leaves out
 ``capture_board.sv``   the SDRAM model behind the board delays of the budget
 ``spi_flash.sv``       SPI flash model (``tb/models``), loaded from and dumped
                        to a flash file for each boot
@@ -1020,11 +1020,14 @@ error. The netlist run leaves it out, because the netlist has no such names.
 
 The netlist run synthesizes ``pucch_top`` with ``synth_ecp5``, writes it out
 with ``write_verilog`` and simulates ``top_smoke`` on it with the installed
-``cells_sim.v``, the ``sim/ecp5`` models and ``tb/top/dp16kd.sv`` and
-``tb/top/mult18x18d.sv``, because the installed library has no behaviour for
-the block RAM and the multiplier. Before that, ``tb_cell_models.sv``
-synthesizes memories and products in the forms the design uses and compares
-the netlist with its RTL for 100,000 cycles, which must show no mismatch.
+``cells_sim.v``, the ``sim/ecp5`` models and ``tb/top/dp16kd.sv``, because
+the installed library has no behaviour for the block RAM and the multiplier.
+``sim/ecp5/mult18x18d.sv`` models the multiplier's operand, pipeline and
+output registers on its first clock, enable and reset, and stops the run on
+any other register setting. Before that, ``tb_cell_models.sv`` synthesizes
+memories and products in the forms the design uses, ``dsp_multiply`` in both
+of its settings among them, and compares the netlist with its RTL for
+100,000 cycles, which must show no mismatch.
 
 The four-state run reads the RTL through ``read_slang`` and writes it out as
 plain Verilog for Icarus, because Icarus cannot read named assignment

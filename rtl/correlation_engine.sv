@@ -109,7 +109,9 @@ module correlation_engine
 
   // sequence multiply
   logic signed [15:0] y_i, y_q, r_i, r_q;
-  logic signed [31:0] product_ii, product_qq, product_qi, product_iq;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] product_ii, product_qq, product_qi, product_iq;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [18:0] correlated_i, correlated_q;
 
   always_ff @(posedge dp_clk) begin
@@ -117,12 +119,14 @@ module correlation_engine
     y_q <= buffer_data[15:0];
     r_i <= sequence_i[4];
     r_q <= sequence_q[4];
+  end
 
-    product_ii <= y_i * r_i;
-    product_qq <= y_q * r_q;
-    product_qi <= y_q * r_i;
-    product_iq <= y_i * r_q;
+  dsp_multiply multiply_ii (.clk(dp_clk), .a(18'(y_i)), .b(18'(r_i)), .p(product_ii));
+  dsp_multiply multiply_qq (.clk(dp_clk), .a(18'(y_q)), .b(18'(r_q)), .p(product_qq));
+  dsp_multiply multiply_qi (.clk(dp_clk), .a(18'(y_q)), .b(18'(r_i)), .p(product_qi));
+  dsp_multiply multiply_iq (.clk(dp_clk), .a(18'(y_i)), .b(18'(r_q)), .p(product_iq));
 
+  always_ff @(posedge dp_clk) begin
     correlated_i <= 19'((33'(product_ii) + 33'(product_qq)) >>> 14);
     correlated_q <= 19'((33'(product_qi) - 33'(product_iq)) >>> 14);
   end
@@ -215,14 +219,15 @@ module correlation_engine
   logic signed [35:0] root_full_i, root_full_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign root_full_i = root_operand_i * SQRT3;
-  assign root_full_q = root_operand_q * SQRT3;
+  dsp_multiply multiply_root_i (.clk(dp_clk), .a(root_operand_i), .b(SQRT3), .p(root_full_i));
+  dsp_multiply multiply_root_q (.clk(dp_clk), .a(root_operand_q), .b(SQRT3), .p(root_full_q));
+
+  assign root_product_i = root_full_i[34:15];
+  assign root_product_q = root_full_q[34:15];
 
   always_ff @(posedge dp_clk) begin
     root_operand_i <= difference_i[root_operand_group];
     root_operand_q <= difference_q[root_operand_group];
-    root_product_i <= root_full_i[34:15];
-    root_product_q <= root_full_q[34:15];
     root_i <= 19'(root_product_i[19:1] + 19'(root_product_i[0]));
     root_q <= 19'(root_product_q[19:1] + 19'(root_product_q[0]));
   end
@@ -379,11 +384,12 @@ module correlation_engine
   logic [47:0]        noise_bank [2][4];
   logic [15:0]        noise_bank_count [2];
 
+  dsp_multiply multiply_energy_i (.clk(dp_clk), .a(energy_tap_i), .b(energy_tap_i), .p(energy_square_i));
+  dsp_multiply multiply_energy_q (.clk(dp_clk), .a(energy_tap_q), .b(energy_tap_q), .p(energy_square_q));
+
   always_ff @(posedge dp_clk) begin
     energy_tap_i <= tap_i;
     energy_tap_q <= tap_q;
-    energy_square_i <= 36'(energy_tap_i * energy_tap_i);
-    energy_square_q <= 36'(energy_tap_q * energy_tap_q);
     energy <= energy_square_i + energy_square_q;
 
     energy_antenna[0] <= x_antenna;
@@ -569,14 +575,15 @@ module correlation_engine
         operand_b[4*a+3] <= fold_d_q[a];
       end
 
-    for (int m = 0; m < 16; m++)
-      product[m] <= operand_a[m] * operand_b[m];
-
     for (int a = 0; a < 4; a++) begin
       sum_a[a] <= 37'(product[4*a]) + 37'(product[4*a+1]);
       sum_b[a] <= mode_product == MODE_SQUARES ? 37'(product[4*a+2]) + 37'(product[4*a+3])
                                                : 37'(product[4*a+2]) - 37'(product[4*a+3]);
     end
+  end
+
+  for (genvar m = 0; m < 16; m++) begin : gen_product
+    dsp_multiply multiply (.clk(dp_clk), .a(operand_a[m]), .b(operand_b[m]), .p(product[m]));
   end
 
   multiply_mode_t mode_operand;

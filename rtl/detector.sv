@@ -448,14 +448,11 @@ module detector
   end
 
   // products, 13 x 18 signed, one MULT18X18D each
-  logic [16:0]        mantissa_high [ANTENNAS];
-  logic [16:0]        mantissa_low [ANTENNAS];
-  logic signed [12:0] factor_high [ANTENNAS];
-  logic signed [12:0] factor_low [ANTENNAS];
-  logic signed [30:0] product_high [ANTENNAS];
-  logic signed [30:0] product_low [ANTENNAS];
-  logic signed [30:0] registered_high [ANTENNAS];
-  logic signed [30:0] registered_low [ANTENNAS];
+  logic [16:0]        mantissa_previous [ANTENNAS];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] product_high [ANTENNAS];
+  logic signed [35:0] product_low [ANTENNAS];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [31:0] sum1_high [8];
   logic signed [31:0] sum1_low [8];
   logic signed [32:0] sum2_high [4];
@@ -470,23 +467,22 @@ module detector
   logic [PRODUCT_STAGES-1:0][1:0] stage_phase;
   meta_t [PRODUCT_STAGES-1:0]     stage_meta;
 
+  // Each multiplier registers its operands, its raw product and its output
+  // in the block, because the routing in and out of it is slow. The low half
+  // multiplies by the mantissa of the cycle before.
+  for (genvar a = 0; a < ANTENNAS; a++) begin : gen_product
+    dsp_multiply #(.INPUT_REGISTERS(1'b1)) multiply_high (
+      .clk(dp_clk), .a(18'(operand_high[a])), .b({1'b0, mantissa[a]}), .p(product_high[a]));
+    dsp_multiply #(.INPUT_REGISTERS(1'b1)) multiply_low (
+      .clk(dp_clk), .a(18'(operand_low[a])), .b({1'b0, mantissa_previous[a]}), .p(product_low[a]));
+  end
+
   always_ff @(posedge dp_clk) begin
-    // every multiplier has registers of its own on both sides, which the placer keeps
-    // next to the block, because the routing in and out of it is slow; the two mantissa
-    // copies are chained so that synthesis does not merge them
-    for (int a = 0; a < ANTENNAS; a++) begin
-      mantissa_high[a] <= mantissa[a];
-      mantissa_low[a] <= mantissa_high[a];
-      factor_high[a] <= operand_high[a];
-      factor_low[a] <= operand_low[a];
-      product_high[a] <= factor_high[a] * $signed({1'b0, mantissa_high[a]});
-      product_low[a] <= factor_low[a] * $signed({1'b0, mantissa_low[a]});
-      registered_high[a] <= product_high[a];
-      registered_low[a] <= product_low[a];
-    end
+    for (int a = 0; a < ANTENNAS; a++)
+      mantissa_previous[a] <= mantissa[a];
     for (int i = 0; i < 8; i++) begin
-      sum1_high[i] <= 32'(registered_high[2*i]) + 32'(registered_high[2*i+1]);
-      sum1_low[i] <= 32'(registered_low[2*i]) + 32'(registered_low[2*i+1]);
+      sum1_high[i] <= 32'(product_high[2*i]) + 32'(product_high[2*i+1]);
+      sum1_low[i] <= 32'(product_low[2*i]) + 32'(product_low[2*i+1]);
     end
     for (int i = 0; i < 4; i++) begin
       sum2_high[i] <= 33'(sum1_high[2*i]) + 33'(sum1_high[2*i+1]);

@@ -4,6 +4,7 @@ host/host_pkg.sv
 sequencer/sequencer_pkg.sv
 common/async_fifo.sv
 common/ebr_primitive.sv
+common/dsp_multiply.sv
 common/io_primitive.sv
 common/ebr_registered_ram.sv
 common/pulse_sync.sv

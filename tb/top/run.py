@@ -472,7 +472,10 @@ def cell_model_check(args):
     directory.mkdir(parents=True, exist_ok=True)
     netlist = directory / "cell_models_netlist.v"
     source = TB / "tb_cell_models.sv"
-    script = (f"read_slang {source} --top cell_models; synth_ecp5 -top cell_models; "
+    datdir = Path(run(["yosys-config", "--datdir"]).stdout.strip()) / "ecp5"
+    multiply = ROOT / "rtl" / "common" / "dsp_multiply.sv"
+    script = (f"read_slang --empty-blackboxes -v {datdir / 'cells_bb.v'} {multiply} {source} --top cell_models; "
+              f"synth_ecp5 -top cell_models; "
               f"rename cell_models cell_models_netlist; write_verilog -noattr {netlist}")
     result = run(["yosys", "-q", "-l", directory / "yosys.log", "-p", script], log=directory / "yosys.out")
     require(result, "yosys synthesis of the cell model test", directory / "yosys.log")
@@ -480,13 +483,15 @@ def cell_model_check(args):
     for cell in ("DP16KD", "MULT18X18D"):
         if cell not in text:
             raise Failure(f"the cell model test maps to no {cell}")
-    datdir = Path(run(["yosys-config", "--datdir"]).stdout.strip()) / "ecp5"
+    if "REG_OUTPUT_CLK" not in text:
+        raise Failure("the cell model test has no multiplier with its output register")
     obj = directory / "obj"
     if obj.exists():
         shutil.rmtree(obj)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "-j", str(args.jobs), "--top-module", "tb_cell_models", "-Mdir", obj, "-o", "Vtb_cell_models",
-               f"-I{datdir}", TB / "dp16kd.sv", TB / "mult18x18d.sv", datdir / "cells_sim.v", netlist, source]
+               f"-I{datdir}", TB / "dp16kd.sv", ROOT / "sim" / "ecp5" / "mult18x18d.sv", datdir / "cells_sim.v",
+               netlist, multiply, source]
     require(run(command, log=directory / "build.log"), "Verilator build of the cell model test",
             directory / "build.log")
     result = run([obj / "Vtb_cell_models"], log=directory / "sim.log", cwd=directory)
@@ -518,7 +523,7 @@ def netlist_build(rtl_files, args):
         raise Failure(f"no ECP5 cell models at {cells}")
     # The block RAM in cells_sim.v is an empty black box, so the own model is
     # read first and the later declaration must be the one Verilator drops.
-    models = [TB / "dp16kd.sv", TB / "mult18x18d.sv", TB / "trellis_io.sv", TB / "tbuf.sv"]
+    models = [TB / "dp16kd.sv", TB / "trellis_io.sv", TB / "tbuf.sv"]
     binary = verilator_build("netlist", [netlist] + models + [cells] + primitive_models(), args,
                              extra=[f"-I{Path(datdir) / 'ecp5'}", "+define+NETLIST"])
     log = (BUILD / "build_netlist.log").read_text()

@@ -20,7 +20,9 @@ module cell_models (
   output logic signed [35:0] product,
   input  logic [15:0]        count_a,
   input  logic [16:0]        count_b,
-  output logic [32:0]        count_product
+  output logic [32:0]        count_product,
+  output logic signed [35:0] block_product,
+  output logic signed [35:0] staged_product
 );
   // three symbols of one link, read through an output register
   logic [31:0] store [5760];
@@ -62,6 +64,10 @@ module cell_models (
     count_b_q <= count_b;
     count_product <= count_a_q * count_b_q;
   end
+
+  // the design's multiplier forms, registered in the block
+  dsp_multiply block (.clk, .a(factor_a), .b(factor_b), .p(block_product));
+  dsp_multiply #(.INPUT_REGISTERS(1'b1)) staged (.clk, .a(factor_a), .b(factor_b), .p(staged_product));
 endmodule
 
 module tb_cell_models;
@@ -86,20 +92,23 @@ module tb_cell_models;
   logic [71:0] wide_read_data [2];
   logic signed [35:0] product [2];
   logic [32:0] count_product [2];
+  logic signed [35:0] block_product [2], staged_product [2];
 
   cell_models reference (.clk, .rst, .store_write, .store_write_address, .store_write_data, .store_read_address,
                          .store_read_data(store_read_data[0]), .table_write, .table_address, .table_write_data,
                          .table_read_data(table_read_data[0]), .wide_write, .wide_write_address,
                          .wide_write_data, .wide_read_address, .wide_read_data(wide_read_data[0]), .factor_a,
                          .factor_b, .product(product[0]), .count_a, .count_b,
-                         .count_product(count_product[0]));
+                         .count_product(count_product[0]), .block_product(block_product[0]),
+                         .staged_product(staged_product[0]));
 
   cell_models_netlist netlist (.clk, .rst, .store_write, .store_write_address, .store_write_data,
                                .store_read_address, .store_read_data(store_read_data[1]), .table_write,
                                .table_address, .table_write_data, .table_read_data(table_read_data[1]),
                                .wide_write, .wide_write_address, .wide_write_data, .wide_read_address,
                                .wide_read_data(wide_read_data[1]), .factor_a, .factor_b, .product(product[1]),
-                               .count_a, .count_b, .count_product(count_product[1]));
+                               .count_a, .count_b, .count_product(count_product[1]),
+                               .block_product(block_product[1]), .staged_product(staged_product[1]));
 
   initial forever #5 clk = !clk;
 
@@ -137,13 +146,14 @@ module tb_cell_models;
       compared++;
       if (store_read_data[0] !== store_read_data[1] || table_read_data[0] !== table_read_data[1]
           || wide_read_data[0] !== wide_read_data[1] || product[0] !== product[1]
-          || count_product[0] !== count_product[1]) begin
+          || count_product[0] !== count_product[1] || block_product[0] !== block_product[1]
+          || staged_product[0] !== staged_product[1]) begin
         mismatches++;
         if (mismatches <= 10)
-          $display("ERROR cycle %0d: store %h/%h table %h/%h wide %h/%h product %h/%h count %h/%h", cycle,
-                   store_read_data[0], store_read_data[1], table_read_data[0], table_read_data[1],
+          $display("ERROR cycle %0d: store %h/%h table %h/%h wide %h/%h product %h/%h count %h/%h block %h/%h staged %h/%h",
+                   cycle, store_read_data[0], store_read_data[1], table_read_data[0], table_read_data[1],
                    wide_read_data[0], wide_read_data[1], product[0], product[1], count_product[0],
-                   count_product[1]);
+                   count_product[1], block_product[0], block_product[1], staged_product[0], staged_product[1]);
       end
     end
     $display("cell models: %0d cycles compared, %0d mismatches", compared, mismatches);

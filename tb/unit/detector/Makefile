@@ -4,7 +4,10 @@ BUILD := $(ROOT)/build/detector
 # RTL_ROOT names another tree that holds rtl/, for a copy of the design under test
 RTL_ROOT := $(ROOT)
 RTL := $(RTL_ROOT)/rtl/pucch_pkg.sv $(RTL_ROOT)/rtl/common/ebr_primitive.sv $(RTL_ROOT)/rtl/common/ebr_registered_ram.sv \
+       $(RTL_ROOT)/rtl/common/dsp_multiply.sv \
        $(RTL_ROOT)/rtl/detector/detector_pkg.sv $(RTL_ROOT)/rtl/detector/detector_weight.sv $(RTL_ROOT)/rtl/detector.sv
+# the multiplier primitive comes from the installed yosys as a black box
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 SEED ?= 1
 FREQ ?= 100
 CASE := $(BUILD)/case-$(SEED)
@@ -36,7 +39,7 @@ regress:
 
 lint:
 	verilator --lint-only -Wall $(HERE)/lint.vlt $(RTL) --top-module detector
-	yosys -q -p "read_slang $(RTL) --top detector"
+	yosys -q -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL) --top detector"
 
 $(SIM): $(RTL) $(HERE)/tb_detector.sv $(HERE)/lint.vlt
 	mkdir -p $(BUILD)
@@ -52,7 +55,7 @@ model:
 
 ooc:
 	mkdir -p $(BUILD)/ooc
-	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_slang $(RTL) --top detector; \
+	yosys -q -l $(BUILD)/ooc/yosys.log -p "read_slang --empty-blackboxes -v $(CELLS_BB) $(RTL) --top detector; \
 	  synth_ecp5 -top detector -json $(BUILD)/ooc/detector.json; tee -q -o $(BUILD)/ooc/stat.txt stat"
 	bash $(ROOT)/flow/nextpnr.sh --85k --package CABGA554 --speed 7 --out-of-context --placer static \
 	  --freq $(FREQ) --json $(BUILD)/ooc/detector.json --report $(BUILD)/ooc/report.json -l $(BUILD)/ooc/nextpnr.log

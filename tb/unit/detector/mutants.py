@@ -234,7 +234,7 @@ def draw(arguments):
 
 
 RTL = ["rtl/pucch_pkg.sv", "rtl/common/ebr_primitive.sv", "rtl/common/ebr_registered_ram.sv",
-       "rtl/detector/detector_pkg.sv", "rtl/detector/detector_weight.sv", "rtl/detector.sv"]
+       "rtl/common/dsp_multiply.sv", "rtl/detector/detector_pkg.sv", "rtl/detector/detector_weight.sv", "rtl/detector.sv"]
 
 
 def run(command, log):

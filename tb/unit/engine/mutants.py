@@ -6,8 +6,9 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-RTL = ["rtl/pucch_pkg.sv", "rtl/engine/engine_block_ram.sv", "rtl/engine/engine_lut_ram.sv",
-       "rtl/engine/engine_hazard_check.sv", "rtl/accumulator_bank.sv", "rtl/correlation_engine.sv"]
+RTL = ["rtl/pucch_pkg.sv", "rtl/common/dsp_multiply.sv", "rtl/engine/engine_block_ram.sv",
+       "rtl/engine/engine_lut_ram.sv", "rtl/engine/engine_hazard_check.sv", "rtl/accumulator_bank.sv",
+       "rtl/correlation_engine.sv"]
 
 # file, original text, broken text, case that must catch it
 MUTANTS = [

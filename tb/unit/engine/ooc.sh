@@ -10,9 +10,11 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 mkdir -p "$out"
 
-rtl="$root/rtl/pucch_pkg.sv $root/rtl/engine/engine_block_ram.sv $root/rtl/engine/engine_lut_ram.sv \
+rtl="$root/rtl/pucch_pkg.sv $root/rtl/common/dsp_multiply.sv \
+$root/rtl/engine/engine_block_ram.sv $root/rtl/engine/engine_lut_ram.sv \
 $root/rtl/accumulator_bank.sv $root/rtl/correlation_engine.sv $here/engine_pair.sv"
-yosys -q -l "$out/synth.log" -p "read_slang $rtl --top engine_pair; synth_ecp5 -top engine_pair -json $out/engine_pair.json" \
+cells_bb="$(yosys-config --datdir)/ecp5/cells_bb.v"
+yosys -q -l "$out/synth.log" -p "read_slang --empty-blackboxes -v $cells_bb $rtl --top engine_pair; synth_ecp5 -top engine_pair -json $out/engine_pair.json" \
   || { echo "synthesis failed, see $out/synth.log"; exit 1; }
 
 for seed in "$@"; do

@@ -265,27 +265,56 @@ module MULT18X18D #(
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Only the combinational multiply is modelled, which is what synth_ecp5
-  // emits. The registers stay in the fabric, so any register option here
-  // means the netlist came from another flow.
+  // The registers are modelled on CLK0, CE0 and RST0 with a synchronous
+  // reset, which is how the RTL sets them; any other choice stops the run.
   initial
-    if (REG_INPUTA_CLK != "NONE" ||
-        REG_INPUTB_CLK != "NONE" ||
+    if ((REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") ||
+        (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0") ||
+        (REG_PIPELINE_CLK != "NONE" && REG_PIPELINE_CLK != "CLK0") ||
+        (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") ||
         REG_INPUTC_CLK != "NONE" ||
-        REG_PIPELINE_CLK != "NONE" ||
-        REG_OUTPUT_CLK != "NONE" ||
-        MULT_BYPASS != "DISABLED")
-      $fatal(1, "MULT18X18D model: only unregistered multiplies are modelled");
+        REG_INPUTA_CE != "CE0" || REG_INPUTB_CE != "CE0" || REG_PIPELINE_CE != "CE0" || REG_OUTPUT_CE != "CE0" ||
+        REG_INPUTA_RST != "RST0" || REG_INPUTB_RST != "RST0" || REG_PIPELINE_RST != "RST0" ||
+        REG_OUTPUT_RST != "RST0" || RESETMODE != "SYNC" || MULT_BYPASS != "DISABLED")
+      $fatal(1, "MULT18X18D model: only registers on CLK0, CE0 and RST0 with a synchronous reset are modelled");
 
-  wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
-  wire signed [18:0] a_wide = {SIGNEDA & a[17], a};
-  wire signed [18:0] b_wide = {SIGNEDB & b[17], b};
-  wire signed [37:0] product = a_wide * b_wide;
+  wire [17:0] a_pin = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  wire [17:0] b_pin = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  reg  [17:0] a_stage, b_stage;
+  reg         signed_a_stage, signed_b_stage;
+  reg  [35:0] pipeline_stage, output_stage;
+
+  wire [17:0] a = REG_INPUTA_CLK == "CLK0" ? a_stage : a_pin;
+  wire [17:0] b = REG_INPUTB_CLK == "CLK0" ? b_stage : b_pin;
+  wire signed_a = REG_INPUTA_CLK == "CLK0" ? signed_a_stage : SIGNEDA;
+  wire signed_b = REG_INPUTB_CLK == "CLK0" ? signed_b_stage : SIGNEDB;
+  wire signed [18:0] a_wide = {signed_a & a[17], a};
+  wire signed [18:0] b_wide = {signed_b & b[17], b};
+  wire signed [37:0] full_product = a_wide * b_wide;
+  wire [35:0] product = full_product[35:0];
+  wire [35:0] pipelined = REG_PIPELINE_CLK == "CLK0" ? pipeline_stage : product;
+  wire [35:0] result = REG_OUTPUT_CLK == "CLK0" ? output_stage : pipelined;
+
+  always @(posedge CLK0)
+    if (RST0) begin
+      a_stage <= 18'd0;
+      b_stage <= 18'd0;
+      signed_a_stage <= 1'b0;
+      signed_b_stage <= 1'b0;
+      pipeline_stage <= 36'd0;
+      output_stage <= 36'd0;
+    end else if (CE0) begin
+      a_stage <= a_pin;
+      b_stage <= b_pin;
+      signed_a_stage <= SIGNEDA;
+      signed_b_stage <= SIGNEDB;
+      pipeline_stage <= product;
+      output_stage <= pipelined;
+    end
 
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16,
-          P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
-  assign SIGNEDP = SIGNEDA | SIGNEDB;
+          P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = result;
+  assign SIGNEDP = signed_a | signed_b;
   assign {ROA17, ROA16, ROA15, ROA14, ROA13, ROA12, ROA11, ROA10, ROA9, ROA8, ROA7, ROA6, ROA5, ROA4, ROA3,
           ROA2, ROA1, ROA0} = a;
   assign {ROB17, ROB16, ROB15, ROB14, ROB13, ROB12, ROB11, ROB10, ROB9, ROB8, ROB7, ROB6, ROB5, ROB4, ROB3,
