@@ -86,11 +86,14 @@ pins:
 # same placement differently with that setting alone changed
 # (runs/pnr-full-2026-12-22-enforced.md); flow/pnr.sh --allow-timing-fail
 # only lets a recorded run whose one fault is a missed clock go on to its
-# bitstream. Neither uses timing-driven rip-up, which ran to router2's
-# iteration limit on a design that misses timing.
+# bitstream. Both route with timing-driven rip-up (TIMING_RIPUP=1): on the
+# upgrade image of the short format it turned two routed seeds that missed
+# dp_clk and the link clocks into seeds that meet every clock
+# (runs/pnr-upgrade-2026-12-23-dsp.md).
 TIMING ?= enforce
+TIMING_RIPUP ?= 1
 PNR_DIR = $(BUILD)/top/pnr-$(TIMING)-$(SEED)
-PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,)
+PNR_FLAGS = $(if $(filter record,$(TIMING)),--allow-timing-fail,) $(if $(filter 1,$(TIMING_RIPUP)),--timing-ripup,)
 REPORT_FLAGS = $(if $(filter record,$(TIMING)),--timing-recorded,)
 
 pnr: synth pins

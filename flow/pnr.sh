@@ -87,10 +87,11 @@ fi
 common=("${device[@]}" --router router2 --seed "$seed")
 route_settings=(router2/histCongWeight=2.0 router2/bbMargin/x=6 router2/bbMargin/y=6 router2/currCongWeightMult=1.3)
 if [ -n "$freq" ]; then common+=(--freq "$freq"); fi
-# Timing-driven rip-up routes failing arcs again until none is left, and
-# router2 gives up at its 1,000th iteration, so only trials use it; the
-# release and recorded runs do not.
-if [ "$timing_ripup" = 1 ]; then common+=(--tmg-ripup); fi
+# Timing-driven rip-up routes the failing arcs again once the route is
+# legal. It goes to the routing run only, so that the placement stays that of
+# a run without it.
+route_flags=()
+if [ "$timing_ripup" = 1 ]; then route_flags+=(--tmg-ripup); fi
 # nextpnr-ecp5 is never given --timing-allow-fail: with that setting alone
 # changed it routed the same placement differently (seed 1 met every clock
 # with it and missed dp_clk without it, runs/pnr-full-2026-12-22-enforced.md),
@@ -105,7 +106,7 @@ if [ "$ooc" = 1 ]; then
   args=(--placer static --json "$json" --write "$out/routed.json"
         --report "$out/report.json" --detailed-timing-report --out-of-context)
   if [ -n "$floorplan" ]; then args+=(--pre-place "$floorplan"); fi
-  run_nextpnr nextpnr "$allow_fail" "${common[@]}" "${args[@]}"
+  run_nextpnr nextpnr "$allow_fail" "${common[@]}" "${route_flags[@]}" "${args[@]}"
 else
   # nextpnr-ecp5 routed one placement differently in folders whose names
   # differed in length, so a full-device run works in its own folder on
@@ -148,7 +149,7 @@ else
   # again. Grown by 1.3 per iteration the weight reaches that ceiling at
   # iteration 83 (runs/pnr-full-2026-12-22-present-cost.md).
   python3 "$script_dir/route_settings.py" "$out/placed.json" "${route_settings[@]}"
-  run_nextpnr nextpnr "$allow_fail" "${common[@]}" --json "$out/placed.json" --no-pack --no-place \
+  run_nextpnr nextpnr "$allow_fail" "${common[@]}" "${route_flags[@]}" --json "$out/placed.json" --no-pack --no-place \
     --write "$out/routed.json" --report "$out/report.json" --detailed-timing-report --textcfg "$out/pnr.config"
   python3 "$script_dir/route_settings.py" --check "$out/routed.json" "${route_settings[@]}"
   if ! grep -q "Running router2" "$out/nextpnr.log"; then

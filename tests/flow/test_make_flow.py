@@ -265,3 +265,29 @@ def test_the_route_check_fails_on_the_earlier_script(tmp_path):
     earlier = earlier_script(tmp_path, text[:start] + passed_on + text[start:])
     with pytest.raises(AssertionError):
         check_nextpnr_never_gets_timing_allow_fail(tmp_path, script=earlier)
+
+
+def check_ripup_in_routing_run_only(tmp_path, script=PNR):
+    plain, plain_calls = run_pnr(tmp_path, "ok", script=script, folder="plain")
+    ripup, ripup_calls = run_pnr(tmp_path, "ok", "--timing-ripup", script=script, folder="ripup")
+    assert plain.returncode == 0, plain.stderr
+    assert ripup.returncode == 0, ripup.stderr
+    assert len(plain_calls) == len(ripup_calls) == 2
+    # the placement run must be that of a run without rip-up
+    assert ripup_calls[0] == plain_calls[0]
+    assert "--tmg-ripup" not in ripup_calls[0]
+    assert "--tmg-ripup" in ripup_calls[1] and "--no-place" in ripup_calls[1]
+    assert ripup_calls[1].replace(" --tmg-ripup", "") == plain_calls[1]
+
+
+def test_ripup_goes_to_the_routing_run_only(tmp_path):
+    check_ripup_in_routing_run_only(tmp_path)
+
+
+def test_ripup_check_fails_on_a_script_that_places_with_it(tmp_path):
+    text = PNR.read_text()
+    old = 'route_flags+=(--tmg-ripup)'
+    assert text.count(old) == 1
+    earlier = earlier_script(tmp_path, text.replace(old, 'route_flags+=(--tmg-ripup); common+=(--tmg-ripup)'))
+    with pytest.raises(AssertionError):
+        check_ripup_in_routing_run_only(tmp_path, script=earlier)
