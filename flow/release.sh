@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # usage: flow/release.sh [STAGE...]
 # Runs every release stage, or only the stages given, and lists each result
-# and time in build/release/summary.md. The stages run in four lanes side by
+# and time in build/release/summary.md. The stages run in five lanes side by
 # side: those of tb/top/run.py, which share its build folders, one after
-# another; the place and route runs, since flash-image routes the committed
-# seed again after make seeds; the unit benches on their planted faults; and
-# the rest. A failed stage does not stop the others, and the script fails if
-# any stage failed.
+# another; the upgrade image's seeds and then the flash image, which takes
+# the committed seed's route from them; the golden image of the release
+# before, which the flash image waits for; the unit benches on their planted
+# faults; and the rest. A failed stage does not stop the others, and the
+# script fails if any stage failed.
 set -uo pipefail
 
 out=build/release
@@ -35,20 +36,30 @@ run_lane() {
 }
 
 simulation=(ci full coverage netlist fourstate)
-implementation=(seeds flash-image)
+implementation=(upgrade-seeds flash-image)
+golden=(golden)
 other=(golden-role sizes capture-full model stats ooc)
 faults=(mutants-flash mutants-management mutants-capture mutants-detector mutants-engine)
 
 for stage in "$@"; do
-  if [[ " ${simulation[*]} ${implementation[*]} ${other[*]} ${faults[*]} " != *" $stage "* ]]; then
+  if [[ " ${simulation[*]} ${implementation[*]} ${golden[*]} ${other[*]} ${faults[*]} " != *" $stage "* ]]; then
     echo "release: $stage is not a release stage" >&2
     exit 1
   fi
 done
 
+# flash-image rebuilds the golden image itself when it finds none, so it
+# starts only after the golden lane has left its result
+wait_for_golden() {
+  if [ "$only" = "  " ] || [[ $only == *" golden "* ]]; then
+    while [ ! -f "$out/golden.row" ]; do sleep 20; done
+  fi
+}
+
 start=$(date +%s)
 run_lane simulation "${simulation[@]}" &
-run_lane implementation "${implementation[@]}" &
+(run_lane implementation upgrade-seeds; wait_for_golden; run_lane implementation flash-image) &
+run_lane golden "${golden[@]}" &
 run_lane other "${other[@]}" &
 run_lane faults "${faults[@]}" &
 wait
@@ -57,7 +68,7 @@ summary=$out/summary.md
 {
   echo "| Stage | Lane | Result | Minutes | Log |"
   echo "|---|---|---|---:|---|"
-  for stage in "${simulation[@]}" "${implementation[@]}" "${other[@]}" "${faults[@]}"; do
+  for stage in "${simulation[@]}" "${implementation[@]}" "${golden[@]}" "${other[@]}" "${faults[@]}"; do
     if [ -f "$out/$stage.row" ]; then
       cat "$out/$stage.row"
     elif [ "$only" != "  " ] && [[ $only != *" $stage "* ]]; then
