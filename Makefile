@@ -207,13 +207,14 @@ golden-role:
 
 # flash image: the release's golden image and the upgrade (IMAGE_ROLE 1) of
 # the present sources, routed with timing enforced on UPGRADE_SEED; both are
-# packed with their boot addresses into one file. Seed 23, the upgrade seed
-# of the release, missed eth_clk (121.15 MHz) on the RTL with the upgrade's
-# own alive mark; of seeds 3, 5, 7 and 9 routed on that RTL, 3 and 7 met every
-# clock and passed every check, and 7 has the most slack (dp_clk 81.39 MHz).
+# packed with their boot addresses into one file. Of 30 upgrade seeds of the
+# short-format RTL with the multipliers' own registers, routed with rip-up,
+# 19 and 14 pass every check, 19 with the most slack (0.106 ns); 17 and 9
+# routed and missed link clock 2 by less than 0.02 ns
+# (runs/pnr-upgrade-2026-12-23-dsp.md).
 FLASH_DIR := $(BUILD)/top/flash
-UPGRADE_SEED ?= 7
-UPGRADE_SEEDS ?= $(UPGRADE_SEED) 1 2 3
+UPGRADE_SEED ?= 19
+UPGRADE_SEEDS ?= $(UPGRADE_SEED) 14 17 9
 UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)
 
 flash-synth-%:

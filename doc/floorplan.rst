@@ -202,7 +202,9 @@ nextpnr-ecp5:
    the same ones.
 #. A second run loads ``placed.json`` without packing or placing
    (``--no-pack --no-place``), routes it with router2, and writes the routed
-   design, the timing report and the configuration. The script then checks
+   design, the timing report and the configuration. With ``TIMING_RIPUP=1``,
+   the default, this run alone gets ``--tmg-ripup``, so that router2 routes
+   the failing arcs again once the route is legal. The script then checks
    that the routed design holds the settings and that the log shows router2.
 
 Routed in the same run as its placement, the design with every unit diverged

@@ -51,8 +51,9 @@ generated file; a stage reruns when the content of its inputs changes.
 | Target | What it runs |
 |---|---|
 | `make ci` | lint, model and flow tests (pytest, including a parse of every document), unit testbenches, top-level CI cases, synthesis, pin check, packing for the device (`nextpnr-ecp5 --pack-only`, `make packed`), planted faults |
-| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, the committed seed by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail` and without timing-driven rip-up; nextpnr-ecp5 runs with an empty environment, on which its route depends; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist, fails when a clock is not on a global network, writes the SDF of the routed netlist and runs the I/O delay checks on it (`flow/io_delays.py`, and `flow/rx_setting.py --check` of the committed receive setting), and writes the placement picture and the utilization by region (`flow/utilization.py`) into the run folder |
-| `make seeds` | place and route on the committed seed and three others side by side (`SEED`, `SEEDS`), and check the release bar: the committed seed and at least one other pass every check of `make pnr` |
+| `make synth`, `make pnr`, `make pack` | one implementation stage (`SEED=n`, the committed seed by default). Both settings call nextpnr-ecp5 with the same arguments, never with `--timing-allow-fail`, and route with timing-driven rip-up (`TIMING_RIPUP=1`, routing run only); nextpnr-ecp5 runs with an empty environment, on which its route depends; the default `TIMING=enforce` fails on any unmet clock or hold violation (nextpnr's own error and `flow/report.py`), and `TIMING=record` lets a run whose one error is a missed clock pack its bitstream and lists the shortfall; `make pnr` also runs the crossing check on the routed netlist, fails when a clock is not on a global network, writes the SDF of the routed netlist and runs the I/O delay checks on it (`flow/io_delays.py`, and `flow/rx_setting.py --check` of the committed receive setting), and writes the placement picture and the utilization by region (`flow/utilization.py`) into the run folder |
+| `make seeds` | place and route the golden role of the present sources on the committed seed and three others side by side (`SEED`, `SEEDS`), and check the release bar: the committed seed and at least one other pass every check of `make pnr` |
+| `make upgrade-seeds` | the same for the upgrade image (`IMAGE_ROLE` 1) on `UPGRADE_SEEDS`, the first of them the committed upgrade seed |
 | `make paths` | the worst 600 endpoints of every clock of a routed seed, from the SDF of the routed run, grouped by launch and capture unit; it stops before the I/O delay checks |
 | `make full` | the full-size top-level cases in Verilator |
 | `make capture-full` | 623 slots of two antennas at the full rate into the full-size SDRAM model |
@@ -65,7 +66,7 @@ generated file; a stage reruns when the content of its inputs changes.
 | `make stats` | detection statistics of the model |
 | `make ooc` | every unit placed and routed alone against a clock a third faster than its own, side by side |
 | `make mutants-flash`, `-management`, `-capture`, `-detector`, `-engine` | each unit bench on its planted faults, every copy of which must fail |
-| `make release` | every result above, in four lanes side by side, each stage's result and time in `build/release/summary.md` (`flow/release.sh`) |
+| `make release` | the release stages in five lanes side by side, each stage's result and time in `build/release/summary.md` (`flow/release.sh`); since release 1.1 the golden image is release 1.0's (`make golden`) and `make upgrade-seeds` replaces `make seeds` |
 
 CI does not place or route: a full-device run takes longer than a landing
 allows, so the routed timing, the crossing check on routed delays and the
