@@ -75,58 +75,82 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 ## Status
 
-Release 1.0 is commit `f72dcee`, the golden image of every unit in the
-field, which is never rewritten. Its figures come from `make release` on a
-clean clone (`runs/release-1.0-make-release-2026-12-23.md`): seeds 11 and 2
-meet every clock with no hold violation, 1 and 5 miss, and every other stage
-passed. A clean checkout of `f72dcee` gave its netlist and bitstream again
-bit for bit (`runs/golden-1.0-rebuild-2026-12-23.md`), and `make golden`
-repeats that check.
+Release 1.1 is commit `c995a04`. Its flash file pairs release 1.0's golden
+image (`f72dcee`, seed 11, rebuilt by `make golden` and checked against its
+SHA-256) with the upgrade image of the present sources on upgrade seed 19,
+which adds the short format. Release 1.0 stays the golden image of every
+unit in the field. The figures below come from `make release` on a clean
+clone of `c995a04` (`runs/release-1.1-make-release-2026-12-24.md`) unless
+the table names another run.
 
-The main branch after it carries the short-format upgrade toward release
-1.1. Its specification was reviewed before the RTL (design review, Review of
-the short format), and the model, the RTL, the unit benches and the
-top-level cases of the short format have landed. The upgrade image is not
-closed: with the short format it routed on none of six seeds in two trials, so `make
-flash-image` and release 1.1 are open. The figures below name the commit or
-record that made them.
+Changes from release 1.0:
+
+- The short format (specification, model, RTL, benches and top-level
+  cases), reviewed before the RTL (design review, Review of the short
+  format). Records of short-format users set byte 6 bit 0. `VERSION` reads
+  0x00010100.
+- The upgrade role takes CONFIRM only after its own alive mark (design
+  review M-8). The golden role is unchanged, which `make golden-role`
+  proves.
+- Every multiplier keeps its product in its own registers
+  (`rtl/common/dsp_multiply.sv`), 5,920 fewer fabric flip-flops, with the
+  same arithmetic and latency.
+- Full-device routes use timing-driven rip-up in the routing run, and every
+  nextpnr-ecp5 call starts with an empty environment.
+- `make upgrade-seeds` holds the upgrade image to the release bar, and the
+  release lanes build release 1.0's golden image instead of the golden role
+  of the present sources.
 
 ### Met
 
-| Item | Figure | Commit and run |
+| Item | Figure | Run |
 |---|---|---|
-| Golden image | release 1.0 rebuilt from `git archive f72dcee`: bitstream SHA-256 b5372907…a43a9 and netlist f9e955eb…eecd, as recorded | `make golden` on `cc874a7`; `runs/golden-1.0-rebuild-2026-12-23.md` |
-| Golden role unchanged | flash port's golden role equivalent to release 1.0's: 2,839 of 2,839 equivalences, 12 initial values equal; fails on a planted golden-role change | `make golden-role` on `cc874a7` |
-| Stale alive mark | the upgrade takes CONFIRM only after its own alive mark (FLASH_STATUS[14] shows a stale one); boot record model 31 of 31, release 1.0's rule reported as a fault in 30 rules; flash bench 143,770 passed, 16 checks fail on release 1.0's RTL | `make model`, `make unit-flash` on `cc874a7`; design review M-8 |
-| Field upgrade at the top level | install from the golden image, start, alive mark, CONFIRM, kept over power cycles; a failed check and a hang leave the golden image in control | `top_ci_flash_field_upgrade`, `top_ci_flash_field_failures`, `top_ci_flash_stale_alive` in CI |
-| Size of the detector and the tables | detector +4.9% LUT (5,143 → 5,393), +4.6% FF, RAM and multipliers unchanged; tables (slot sequencer) +3.8% LUT (4,715 → 4,895), +2.4% FF, RAM unchanged; engine +2 LUT4 for the one-symbol fold, register file +1 LUT4 (`VERSION`) and flash port +1 LUT4 (CONFIRM rule), every other unit unchanged | `make sizes` on `169e200`, 11 of 11 units pass |
-| Short-format statistics | DTX false alarm within 0.7% to 1.3% in all 120 rows (−45 to −25 dBFS, 16 and 12 antennas, one and two symbols, hopping, every class); minimum noise count 216, as for format 1; HARQ-ACK error and missed SR against SNR listed | `make stats` on `6007b94`, repeated on `e7f357c` with identical figures in 5.5 minutes; `runs/stats-short-2026-12-23.md` |
-| Short-format detector path | 4,166 checks, 0 failed, Verilator and Icarus, 10 seeds; model comparison 12,529 checks including 4,678 short-format records; 16 drawn planted faults | `make unit-detector` on `bfbd39b` and `ac8d50a` |
-| Commit rules of the short format | 734 sequencer checks; 18 planted faults of the new rules caught | `make unit-sequencer`, `make -C tb/unit/sequencer mutants` on `ac8d50a` |
-| Format 1 unchanged | every release 1.0 top-level case passes (367 checks); format 1 cases of the generator byte-identical by digest | `make top` on `ac8d50a`; `tests/model/test_case_digests.py` |
-| Full-size format 1 cases | 31 passed, worst latency 86.92 µs, as at release 1.0 | `make full` (`top_full_nohop`, `top_full_hop`, `top_full_worst`) on `169e200` |
-| Full-size mixed case | 128 format 1 and 128 short-format users, 494 resources, full rate, links up to 35 µs apart: 11 passed, worst latency 69.69 µs (limit 150 µs) | `top_full_mixed` (`make full`) on `169e200` |
-| Changed units out of context | detector 112.08 MHz, slot sequencer 116.2 to 128.7 MHz, register file 175.7 to 197.0 MHz, engine pair 122.96 to 126.52 MHz, flash port 126.55 MHz, each against 100 MHz, a third faster than `dp_clk`; the other units as in the environment record | `make ooc-*` on `bfbd39b` (detector, engine), `ac8d50a` (sequencer, register file) and `169e200` (flash port); `runs/ooc-2026-12-23-environment.md` |
-| CI on an idle machine | 15 of 15 stages in 18 min 33 s from a clean clone with an empty environment and no other build running; top-level 472 checks, unit benches 0 failed, planted faults 9 | `ac8d50a`; `runs/ci-2026-12-23-idle.md` |
-| One environment for nextpnr | every nextpnr-ecp5 call goes through `flow/nextpnr.sh` (`env -i`); a test finds any call outside it | `make ci` |
+| Golden image | release 1.0 rebuilt from `git archive f72dcee` on seed 11: bitstream SHA-256 b5372907…a43a9, netlist f9e955eb…eecd, as released | `make golden` |
+| Golden role unchanged | the flash port's golden role proved equivalent to release 1.0's, 12 initial values equal | `make golden-role` |
+| Upgrade image | committed upgrade seed 19 and seed 14 meet every clock with no hold violation, crossing check 97 passed and 0 failed, I/O delay and receive-setting checks passed; 17 and 9 miss link clock 2 (124.91 and 124.81 MHz). Seed 19: `dp_clk` 75.60, `eth_clk` 147.60, `mem_clk` 121.45, links 127.26, 143.35, 142.63 and 128.52, `eth_rx_clock` 166.81 MHz, smallest setup slack 0.106 ns | `make upgrade-seeds` |
+| Flash file | release 1.0's golden image, its SHA-256 checked again, and the upgrade image of seed 19 at its boot address | `make flash-image` |
+| Full-size cases | format 1 without and with hopping and the worst case, and 128 format 1 with 128 short-format users, at the full rate: 41 passed; worst latency 86.92 µs (format 1) and 69.69 µs (mixed), limit 150 µs | `make full` |
+| Line coverage | 5,560 of 5,874 RTL lines, 94.7% (target 90%) over the top-level cases | `make coverage` |
+| Netlist smoke case | the synthesized netlist with the multipliers' registers, 8 passed; cell model test 99,996 cycles, no mismatch | `make netlist` |
+| Four-state run | 90,000 samples of every output from 40 µs to 60 µs, 0 unknown | `make fourstate` |
+| CI | 15 of 15 stages, top-level 472 checks, 34.8 minutes beside the other lanes of the release run, and 15 minutes 40 seconds alone on an idle machine from a clean clone | `make ci`; `runs/ci-2026-12-24-idle.md` |
+| Units out of context | every unit meets a clock a third faster than its own; engine pair 126.84 to 130.06 MHz and detector 120.64 MHz against 100 MHz with the multipliers' own registers | `make ooc` |
+| Statistics | format 1 and short format, DTX false alarm within the limits in every row, minimum noise count 216 (short format 1.198% against 1.2%) | `make stats` (`runs/stats-short-2026-12-23.md`, the same figures) |
+| Murphi models | host protocol, page pipeline and boot record: 31 of 31 planted faults found, no property violated | `make model` |
+| Capture at full rate | 623 slots of two antennas into the full-size SDRAM model, 24 checks passed | `make capture-full` |
+| Planted faults | every copy caught: flash port 72, PHY management 80, capture 180 (one check waived, see known issues), detector 56, engine 12 | `make mutants-*`, and 9 in `make ci` |
+| Pins | pin and bank check passed (105 port bits, 129 pins) | `make upgrade-seeds` (`make pins`) |
+| Sizes against release 1.0 | detector +5.6% LUT (5,143 → 5,430), −31.5% FF (7,341 → 5,026); tables +3.8% LUT (4,715 → 4,895), +2.4% FF; block RAM and multipliers unchanged; engine −13.2% FF, other changes named in `flow/unit_size_allow.txt` | `make sizes`, 11 of 11 units pass |
 
 ### Open
 
 | Item | State and reason |
 |---|---|
-| Upgrade image with the short format | routed on none of seeds 7, 3, 23, 11, 2 and 5, neither of `cc874a7` nor of `ac8d50a`; router2 diverged on all twelve runs (`runs/pnr-upgrade-2026-12-23-short.md`). `make flash-image` fails until a seed routes and meets every clock |
-| Release 1.1 | not made: needs the upgrade image closed, then `make release` from a clean clone |
-| Timing headroom | release 1.0: 3 of 14 routed golden seeds meet every clock, against half aimed at. A registered read select in the register file routed on none of four seeds (`runs/pnr-full-2026-12-23-register-read.md`) and was not kept. The sequencer's event FIFO space, the flip-flop demand and router2's divergence were not attacked |
+| Timing headroom | aim: 0.3 ns of setup slack on every clock of the committed upgrade seed and half of eight seeds meeting every clock. Best: seed 19 with 0.106 ns; seeds 1 to 8 routed 2 and met none (both missed by under 0.07 ns), and 2 of 30 seeds met every clock. Three attempts recorded: a registered read select in the register file (0 of 4 routed, not kept, `runs/pnr-full-2026-12-23-register-read.md`), the multipliers' own registers (3 of 8 routed against 1 of 9, none met, kept), timing-driven rip-up (2 of 3 routed placements met in trials, 0 of 8 in the flow, kept) (`runs/pnr-upgrade-2026-12-23-dsp.md`). The misses are single paths that move from seed to seed, mostly detours that the congestion forces on nets inside the receivers and the sequencer; the device is 78% full in every quarter |
 | Receive delay Δ with the global network | an assumed 3.0 ns would move the receive setting's reset value from 4 to 124 taps, and `top_ci_capture_read` and `top_ci_mdio` then fail (a commit deadline with less than a cycle of margin, and a setting change that cuts the host off); not taken |
 | Size | 58,625 LUT equivalents at release 1.0, 29% over the estimate of 45,500 LUTs (`runs/size-2026-12-21.md`) |
 
 ### Known issues
 
-- The device is full (77% of its logic cells at release 1.0), and every
-  netlist change so far has moved routing from converging to diverging on
-  the seeds tried. Each miss is a few single long wires that move from
-  seed to seed (the register file's read multiplexer, the sequencer's
-  event FIFO space, the engine fan-out, the bank block RAM outputs).
+- The device is full (78% of its logic cells in every quarter for the
+  upgrade image), and router2 converges on about a third of the seeds. Of
+  30 upgrade seeds, 8 routed and 2 met every clock; the misses are single
+  paths that move from seed to seed, many of them detours between cells of
+  one tile in the link receivers at the device edges. Any RTL change needs
+  a seed search again.
+- nextpnr-ecp5 routed the same placement differently when its file
+  arguments were written another way, so two of three trial routes that
+  met every clock did not carry into the flow (`runs/pnr-upgrade-2026-12-23-dsp.md`).
+  Only routes made by `flow/pnr.sh` count.
+- Timing-driven rip-up ended within the plain route's iterations on the
+  seeds tried, but router2 can go on to its limit of 1,000 iterations on a
+  design that cannot meet timing, and the flow sets no time limit.
+- The multiplier model of `sim/ecp5` gives the operand, pipeline and output
+  registers one cycle each, as the primitive's register settings name
+  them. The netlist and cell model tests compare it with the RTL, not with
+  the device.
+- The golden role of the present sources (`make seeds`) was not routed for
+  release 1.1, because the golden image is release 1.0's.
 - Short format: the host must keep the hop ends in one RB and symbol to 86
   or fewer, which the commit does not check. Four worst-case symbols in a
   row (a page of hopping two-symbol resources at symbols 12 and 13, then 0
