@@ -161,12 +161,7 @@ packed: synth pins
 seeds:
 	$(MAKE) --no-print-directory synth pins
 	-$(MAKE) --no-print-directory -k -j4 $(addprefix seed-,$(SEEDS))
-	@first=$(firstword $(SEEDS)); others=0; \
-	for n in $(SEEDS); do echo "seed $$n: $$(cat $(BUILD)/top/seed-$$n.result 2>/dev/null || echo none)"; \
-	  if [ $$n != $$first ] && [ "$$(cat $(BUILD)/top/seed-$$n.result 2>/dev/null)" = pass ]; then others=$$((others + 1)); fi; done; \
-	test "$$(cat $(BUILD)/top/seed-$$first.result 2>/dev/null)" = pass || { echo "seeds: committed seed $$first fails"; exit 1; }; \
-	test $$others -ge 1 || { echo "seeds: none of the other seeds passes"; exit 1; }; \
-	echo "seeds: committed seed $$first and $$others of the others pass"
+	@bash flow/release_bar.sh seeds seed $(BUILD)/top/seed- $(SEEDS)
 
 seed-%:
 	@rm -f $(BUILD)/top/seed-$*.result
@@ -237,12 +232,7 @@ flash-upgrade: flash-synth-1 pins
 upgrade-seeds:
 	$(MAKE) --no-print-directory flash-synth-1 pins
 	-$(MAKE) --no-print-directory -k -j4 $(addprefix upgrade-seed-,$(UPGRADE_SEEDS))
-	@first=$(firstword $(UPGRADE_SEEDS)); others=0; \
-	for n in $(UPGRADE_SEEDS); do echo "upgrade seed $$n: $$(cat $(FLASH_DIR)/upgrade-$$n.result 2>/dev/null || echo none)"; \
-	  if [ $$n != $$first ] && [ "$$(cat $(FLASH_DIR)/upgrade-$$n.result 2>/dev/null)" = pass ]; then others=$$((others + 1)); fi; done; \
-	test "$$(cat $(FLASH_DIR)/upgrade-$$first.result 2>/dev/null)" = pass || { echo "upgrade-seeds: committed seed $$first fails"; exit 1; }; \
-	test $$others -ge 1 || { echo "upgrade-seeds: none of the other seeds passes"; exit 1; }; \
-	echo "upgrade-seeds: committed seed $$first and $$others of the others pass"
+	@bash flow/release_bar.sh upgrade-seeds 'upgrade seed' $(FLASH_DIR)/upgrade- $(UPGRADE_SEEDS)
 
 upgrade-seed-%:
 	@rm -f $(FLASH_DIR)/upgrade-$*.result

@@ -291,3 +291,29 @@ def test_ripup_check_fails_on_a_script_that_places_with_it(tmp_path):
     earlier = earlier_script(tmp_path, text.replace(old, 'route_flags+=(--tmg-ripup); common+=(--tmg-ripup)'))
     with pytest.raises(AssertionError):
         check_ripup_in_routing_run_only(tmp_path, script=earlier)
+
+
+def release_bar(tmp_path, results, seeds):
+    for seed, result in results.items():
+        (tmp_path / f"seed-{seed}.result").write_text(result + "\n")
+    return subprocess.run(["bash", str(ROOT / "flow" / "release_bar.sh"), "seeds", "seed", str(tmp_path / "seed-"),
+                           *seeds], capture_output=True, text=True, timeout=60)
+
+
+def test_release_bar_passes_with_the_committed_seed_and_one_other(tmp_path):
+    result = release_bar(tmp_path, {"19": "pass", "14": "pass", "17": "fail"}, ["19", "14", "17", "9"])
+    assert result.returncode == 0, result.stdout
+    assert "seed 9: none" in result.stdout
+    assert result.stdout.rstrip().endswith("seeds: committed seed 19 and 1 of the others pass")
+
+
+def test_release_bar_fails_on_the_committed_seed(tmp_path):
+    result = release_bar(tmp_path, {"19": "fail", "14": "pass", "17": "pass"}, ["19", "14", "17"])
+    assert result.returncode == 1
+    assert "seeds: committed seed 19 fails" in result.stdout
+
+
+def test_release_bar_fails_without_another_seed(tmp_path):
+    result = release_bar(tmp_path, {"19": "pass", "14": "fail"}, ["19", "14", "17"])
+    assert result.returncode == 1
+    assert "seeds: none of the other seeds passes" in result.stdout
