@@ -180,7 +180,10 @@ module detector
   logic [2:0]  links_used;
   logic [9:0]  resource_count;
 
-  assign detect_busy = (phase != IDLE);
+  // The detector stays busy until the last record of its slot has left the
+  // decision stages, which read the slot settings that detect_start loads.
+  logic decision_busy;
+  assign detect_busy = (phase != IDLE) || decision_busy;
 
   // the page entry is sampled with the first partial word of its resource, while the
   // address is still held for the two later products
@@ -992,7 +995,12 @@ module detector
       ratio_valid <= 1'b0;
       scale_valid <= 1'b0;
       code_valid <= 1'b0;
+      decision_busy <= 1'b0;
     end else begin
+      // high in every cycle in which a record is in decide_valid to code_valid
+      decision_busy <= (report_take && report_started) || decide_valid || hold_valid || compare_valid
+                       || choose_valid || leading_valid || window_valid || fraction_valid || ratio_valid
+                       || scale_valid;
       compare_valid <= hold_valid;
       choose_valid <= compare_valid;
       leading_valid <= choose_valid;
@@ -1163,7 +1171,10 @@ module detector
       assert (!(hold_valid && held_word_user != hold_user)) else $error("table word read for another user");
       assert (!(slot_push && record_push)) else $error("slot word and record pushed together");
       assert (!(fifo_pop && fifo_empty)) else $error("output fifo underflow");
-      assert (!(detect_start && phase != IDLE)) else $error("detect_start while busy");
+      assert (!(detect_start && detect_busy)) else $error("detect_start while busy");
+      assert (decision_busy == (decide_valid || hold_valid || compare_valid || choose_valid || leading_valid
+                                || window_valid || fraction_valid || ratio_valid || scale_valid || code_valid))
+        else $error("decision_busy %b against the decision stages", decision_busy);
     end
   end
 `endif

@@ -1042,7 +1042,9 @@ module slot_sequencer
         claim_now = (go && symbol_last) || jump_go;
       end
       NO_LINK: begin
-        if (!rejoin_found_q) begin
+        if (rejoin_found_q) begin
+          claim_slot = rejoin_slot_q;
+        end else begin
           claim_slot = following_slot;
           claim_use = 1'b0;
         end
@@ -1380,7 +1382,10 @@ module slot_sequencer
             if (!enable || !started) begin
               mode <= IDLE;
             end else begin
+              // no link is in the active set while the sequencer runs on its
+              // own timer; a link allowed again rejoins by the normal rule
               mode <= NO_LINK;
+              active <= '0;
               slot_number <= target_slot;
               following_slot <= expected_next_slot;
               detect_start <= 1'b1;
