@@ -27,16 +27,18 @@ Bits     Tag word
 1:0      zero
 =======  ======================================================
 
-The status is 0 good, 1 failed (CRC failed or frame cut off by the receiver),
-2 incomplete (words lost by the capture, or a frame shorter or longer than its
-header says) or 3 missing. Elements that did not arrive are written as zero.
+The status is 0 good, 1 failed (CRC failed or frame cut off by the receiver at
+a loss of lock), 2 incomplete (words lost by the capture, a frame shorter or
+longer than its header says, or a frame cut off by a restart of its link) or 3
+missing. Elements that did not arrive are written as zero.
 
 The frames of the two links are paired by slot and symbol. A frame whose
 partner has not begun after 2,900 ``dp_clk`` cycles (1.08 symbol periods), or
 whose lane is nearly full, is recorded alone with its partner missing. Each
 lane holds 1,024 words, more than two frames of one antenna at 40 RBs, so
 frames pair for any link skew up to the 2,900-cycle limit, which covers the
-one symbol of skew that the links may have.
+one symbol of skew that the links may have. The limit is fixed in cycles, so
+the pairing rule assumes frames at the default ``SYMBOL_PERIOD``.
 
 Until the first pair after arming, a frame without a partner that began
 within 2,900 ``dp_clk`` cycles after arming took effect can be dropped,
@@ -53,10 +55,11 @@ Arming starts the ring at word 0 with the first complete record. The trigger
 is a write to ``CAPTURE_CONTROL`` or, when enabled in ``TRIGGER_MATCH``, a tag
 whose slot and symbol match, or a tag with an antenna that is not good. The
 trigger word is the next word written after a register trigger, or the tag
-itself. The capture writes ``POST_TRIGGER`` more words and stops. The host
-finds the last tag in ``LAST_TAG`` and walks back through the records with the
-n_rb of each tag. The oldest word is at ``WRITE_POINTER`` once the ring has
-wrapped, and at 0 before.
+itself. After a register trigger the state reads recording until the trigger
+word is written. The capture writes ``POST_TRIGGER`` more words and stops. The
+host finds the last tag in ``LAST_TAG`` and walks back through the records
+with the n_rb of each tag. The oldest word is at ``WRITE_POINTER`` once the
+ring has wrapped, and at 0 before.
 
 Memory
 ~~~~~~
@@ -75,7 +78,9 @@ it leave the memory idle long before the next command.
 
 Two antennas at the full rate are 26.9 M words/s, 26.9% of the memory cycles.
 When words arrive faster than the memory takes them, 98.3% of the cycles carry
-a word. Readout over the register port runs at about 4.2 M words/s.
+a word. The host reads about 2 M words/s: a burst read of 256 words of
+``READ_DATA`` is answered about 132 µs after its request, because the host
+port executes a burst one word at a time through the clock crossings.
 
 The SDRAM clock pin rises half a cycle after ``mem_clk``. Read
 data is taken by the input register CL + 1 cycles after the command leaves its

@@ -104,12 +104,15 @@ Address     Name                    Type  Reset       Contents
 0x00060+4k  ``LINK_MISSING[k]``     RO    0           frames missing
 ==========  ======================  ====  ==========  ==============================================
 
-Counters wrap. ``DOMAIN_RESET`` asserts the named resets, and each is
-released on the 19th rising edge of its own clock after the request (Clock
-and reset plan, Domain resets). A link bit restarts the link as a loss of
-lock does. Bit 3 resets only the flash port, whose reset ``flash_rst`` runs on
-``dp_clk`` apart from ``dp_rst``. A write that resets ``dp_clk`` gets its
-response before the reset starts.
+Counters wrap. A link taken out of ``LINK_ENABLE`` is not lost. Allowed
+again, it rejoins with event 3.
+
+``DOMAIN_RESET`` asserts the named resets, and each is released on the 19th
+rising edge of its own clock after the request (Clock and reset plan, Domain
+resets). A link bit restarts the link as a loss of lock does. Bit 3 resets
+only the flash port, whose reset ``flash_rst`` runs on ``dp_clk`` apart from
+``dp_rst``. A write that resets ``dp_clk`` gets its response before the reset
+starts.
 
 Tables
 ~~~~~~
@@ -126,7 +129,8 @@ Address                     Type  Contents
                                   entries 0 to 31 hold the short-format β
 ==========================  ====  =============================================
 
-Word formats are in the PUCCH detector specification, section Tables.
+Word formats are in the PUCCH detector specification, section Tables. Every
+table word reads back as it was written, bits outside the fields included.
 
 Blocks
 ~~~~~~
@@ -188,19 +192,22 @@ testbench checks every frame that the port sends against the fourth and fifth
   FCS, is at least 64 bytes long with its FCS, is addressed to the port's own
   address (``MAC_HIGH``, ``MAC_LOW``) or to broadcast, carries EtherType
   0x88B5, and starts while the port holds no request.
-* A frame with a bad FCS, a frame shorter than 64 bytes, a frame that overflows
-  the receive FIFO, and a frame that starts while the port holds a request are
-  dropped and counted in ``RX_DROPPED``. The port holds a request from the end
+* A frame with a bad FCS, a frame with RX_ER asserted in it, a frame shorter
+  than 64 bytes, a frame that overflows the receive FIFO, and a frame that
+  starts while the port holds a request are dropped and counted in
+  ``RX_DROPPED``. The port holds a request from the end
   of its frame until its response is queued. Frames for another address or
   EtherType are ignored and counted nowhere.
 * A request shorter than its type needs (write 12 bytes of payload, read 8,
   burst write 12 + 4 × count, burst read 12, resynchronize 4), a burst count
   of 0 or above 256, or an unknown type gets FORMAT, or RESET while the port
   is not synchronized.
-* Every frame sent has 7 preamble bytes and the SFD, the source address of the
-  last request executed since the last ``eth_clk`` reset as destination
-  (broadcast before), the port's own address as source, EtherType 0x88B5, zero
-  padding to 60 bytes before the FCS, and at least 12 idle bytes before it.
+* Every frame sent has 7 preamble bytes and the SFD, the port's own address
+  as source, EtherType 0x88B5, zero padding to 60 bytes before the FCS, and at
+  least 12 idle bytes before it. Its destination is the source address of the
+  last request executed since the last ``eth_clk`` reset (broadcast before).
+  A resynchronize counts as executed, so its answer and later frames go to its
+  source.
 * A response echoes the request's address (0 for a resynchronize). Its count
   is the number of values read, or of words written for a write, which carries
   no values. For a burst stopped at a word that is not OK it counts the words

@@ -116,7 +116,8 @@ Reset and configuration
 
 After configuration ``eth_phy_rst_n`` is low for ``PHY_RESET_CYCLES``
 cycles, and ``PHY_CONTROL`` holds the reset value of the receive setting in
-[1] and [14:8] and 0 in its other bits. The DELAYF start at tap 0, so the
+[1] and [14:8], 1 in [0] until that pulse ends, as after a write, and 0 in its
+other bits. The DELAYF start at tap 0, so the
 block steps them to ``RX_DEFAULT_TAPS`` right after configuration as after a
 write. These registers, the reset counter, the delay stepping and the state
 of the confirmation and the search take their values from the configuration

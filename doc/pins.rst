@@ -653,7 +653,9 @@ Block           Use
 ==============  ==============================================================
 ``sync_bits``   level signals and Gray counters, two or more flops per bit
 ``reset_sync``  asynchronous assertion, release after three flops
-``pulse_sync``  one pulse at a time, toggle and acknowledge
+``pulse_sync``  one pulse at a time, toggle and acknowledge. The toggles are not
+                reset, and a pulse that reaches the destination during its
+                reset is dropped.
 ``async_fifo``  data, Gray pointers, first word fall through, DP16KD memory
 ==============  ==============================================================
 

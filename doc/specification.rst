@@ -237,7 +237,9 @@ FIFO of 36-bit words:
 =========  ==============================================================
 
 The frame counter and magic are checked in the link receiver. A header with a
-wrong magic, link number or n_rb ends the frame as a failed one. The FIFO
+wrong magic, link number or n_rb ends the frame as a failed one. The lane
+words after it are discarded up to the next sync word on every lane, and they
+are not lane errors. The FIFO
 holds 1,024 words. The alignment buffer always accepts, so a full FIFO can
 only mean a fault, and the receiver then cuts the frame off.
 
@@ -351,6 +353,10 @@ sequencer is about to start, the links have skipped slots. Once the slot
 before has closed, the sequencer gives up the symbol 0 it prepared, takes the
 announced slot and starts it by the same rule. The page of the skipped slot
 and a pending page for the announced slot are dropped (`Commit`_).
+
+While no link is active, the sequencer runs slots of 14 ``SYMBOL_PERIOD`` on
+its own timer, numbered on from the last slot, and sends each slot's result
+header at its start.
 
 Symbol processing
 ~~~~~~~~~~~~~~~~~
@@ -581,9 +587,10 @@ noise estimate:
 * Otherwise the link has no usable estimate, and it is left out of the slot
   as if invalid.
 
-A link is fresh only when Q_k ≥ max(Q_min, 1). Held weights are the (M, X)
-pairs of the link's last fresh slot. A link that is invalid for a slot
-neither uses nor updates them, and a rejoin clears them.
+A link is fresh only when Q_k ≥ max(Q_min, 1), and only a slot with a page
+gives weights. Held weights are the (M, X) pairs of the link's last fresh
+slot, each antenna's mantissa at its own exponent X_a. A link that is invalid
+for a slot neither uses nor updates them, and a rejoin clears them.
 
 The weights are held in block floating point with one exponent for the slot.
 For each antenna a of a link with fresh weights, S'_a = max(S_a, Q_k), which
@@ -658,7 +665,8 @@ SINR
 ~~~~
 
 For the chosen resource (for a DTX user, the one with the larger normalized
-statistic), D = Λ_r − L × 2^X. When D ≤ 0 the code is −128. Otherwise the
+statistic, compared as above, and the HARQ-ACK resource on a tie),
+D = Λ_r − L × 2^X. When D ≤ 0 the code is −128. Otherwise the
 estimate ρ = D / (L 2^X) is reported as a code close to round(40 log10 ρ), in
 steps of 0.25 dB. The steps below define the code, which can differ from the
 rounded logarithm by one:
@@ -1127,8 +1135,9 @@ after slot n), because symbol 0 was prepared for slot n + 1. Slot numbers are
 compared modulo 65,536 over half the range. Before the first slot after a
 reset of ``dp_clk`` has started, no page is late.
 
-The commit register stores only accepted commits. A rejected commit changes
-no state, so repeating it executes it again, and it may then be accepted, for
+``COMMIT_STATUS`` shows the last commit, accepted or rejected, but the repeat
+check keeps only the last accepted commit. A rejected commit changes no other
+state, so repeating it executes it again, and it may then be accepted, for
 example once a pending page has been taken into use.
 
 While a commit sorts, writes to the shadow page are refused. A commit that
@@ -1208,9 +1217,12 @@ Domain reset       Effect
                    are refused until the reset ends.
 ``link_clk[k]``    Behaves as a loss of link k: the link is retrained and
                    rejoins by the normal rule.
-``eth_clk``        Packets in flight are dropped, the port needs a
-                   resynchronize, records produced meanwhile are counted and
-                   dropped.
+``eth_clk``        Packets in flight are dropped, though a frame already on
+                   the wire when the reset is requested may end first. The
+                   port needs a resynchronize. Records already handed to the
+                   host port are dropped uncounted, and
+                   ``RESULTS_DISCARDED`` counts the records produced from the
+                   reset on and the rest of that slot, which are dropped.
 ``mem_clk``        A capture is aborted.
 flash port         The flash port (on ``dp_clk`` with a reset of its own,
                    ``flash_rst``) stops its command, though
