@@ -724,6 +724,7 @@ module slot_sequencer
   logic [15:0] target_after_next_slot;
   logic [LINKS-1:0] full_valid;
   logic [LINKS-1:0][15:0] full_slot;
+  logic [LINKS-1:0][15:0] full_next_slot;
   logic [LINKS-1:0] lost;
   logic [LINKS-1:0] locked;
   logic [16:0] silence_limit;
@@ -792,6 +793,7 @@ module slot_sequencer
       .written_slot(link_written[link]),
       .full_valid(full_valid[link]),
       .full_slot(full_slot[link]),
+      .full_next_slot(full_next_slot[link]),
       .lost(lost[link])
     );
   end
@@ -934,7 +936,7 @@ module slot_sequencer
       idle_found_q <= idle_found;
       event_slot_q <= frame_event[idle_link].slot;
       rejoin_found_q <= rejoin_found;
-      rejoin_slot_q <= rejoin_slot + 16'd1;
+      rejoin_slot_q <= rejoin_slot;
       stop_armed <= stop_condition;
       jump_armed <= symbol_zero && jump_seen && !closing && enable && !stop_condition;
     end
@@ -998,7 +1000,7 @@ module slot_sequencer
         rejoin_found = 1'b1;
         rejoin_link = 2'(link);
       end
-    rejoin_slot = full_slot[rejoin_link];
+    rejoin_slot = full_next_slot[rejoin_link];
   end
 
   // Slot jump: an active link announces symbol 0 of a slot past the one that

@@ -31,6 +31,7 @@ module sequencer_link
 
   output logic         full_valid,
   output logic [15:0]  full_slot,
+  output logic [15:0]  full_next_slot,
 
   output logic         lost
 );
@@ -180,6 +181,9 @@ module sequencer_link
   end
 
   // unbroken run of good frames from a symbol 0, for the rejoin rule
+  // While full_valid, the run goes on in the slot after full_slot.
+  assign full_next_slot = run_next_slot;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       run_valid <= 1'b0;
@@ -215,5 +219,12 @@ module sequencer_link
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && full_valid)
+      assert (full_next_slot == full_slot + 16'd1)
+        else $error("full_next_slot %0d after full slot %0d", full_next_slot, full_slot);
+`endif
 
 endmodule
