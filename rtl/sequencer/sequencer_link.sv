@@ -222,7 +222,7 @@ module sequencer_link
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && full_valid)
+    if (full_valid)
       assert (full_next_slot == full_slot + 16'd1)
         else $error("full_next_slot %0d after full slot %0d", full_next_slot, full_slot);
 `endif
