@@ -133,7 +133,9 @@ Field                  Default         Meaning
                                        share of light users with an SR
                                        resource), ``shifts`` (order of m0),
                                        ``lengths`` (lengths of the light
-                                       resources in turn);
+                                       resources in turn), ``first_user``
+                                       (0, the number of the first light
+                                       user);
                                        a list of these is used in turn, one
                                        per page
 ``resources``          none            explicit resources instead of a
@@ -172,10 +174,20 @@ Field                  Default         Meaning
                                        written right after the commit of the
                                        page for that slot
 ``unpaged_slots``      none            case slots that get no page
+``early_pages``        none            slots whose page is written ahead
+                                       (`Host script`_)
 ``latency_limit_ns``   none            limit for every ``LAT`` line
 ``rejoin_slots``       10              slots in which a lost link must rejoin
 ``link_enable``        15              ``LINK_ENABLE``
+``enable_writes``      none            list of ``{after_slot, value,
+                                       delay_ns}``, a write of
+                                       ``LINK_ENABLE`` after ``WAITSLOT`` of
+                                       that slot and ``delay_ns`` later
 ``loss_count``         4               ``LOSS_COUNT``
+``registers``          derived         ``{name: value}`` in place of the
+                                       derived ``SYMBOL_PERIOD``,
+                                       ``WATCH_WINDOW``, ``STALL_LIMIT``,
+                                       ``FRAME_TIMEOUT`` or ``WAIT_LIMIT``
 =====================  ==============  ===========================================
 
 An explicit resource is ``{rb0, rb1, hopping, l0, length, m0, cover, user,
@@ -226,6 +238,14 @@ slot before the reset and every slot from the reset up to the one before the
 next page may be reported or not, because the sequencer sends the header of
 an unpaged slot once processing is enabled again; when such a slot is
 reported it must carry the no-page flag and no records.
+
+A write of ``LINK_ENABLE`` takes effect at the next slot, because the slot in
+progress ends with the old value. A slot that starts with no link allowed
+runs without a link. It is reported with no valid or used link and flag bits
+1 and 2, and its page, which the host still writes and commits, is dropped
+with an event (code 1, its page id). A link allowed again during slot n
+rejoins at slot n + 1, where it must be valid, and gives one rejoin event in
+that slot. A link that a write leaves out is invalid until it rejoins.
 
 The status of a bank write follows from the pages. It is REFUSED when the
 page just committed or the sequencing page names the bank, and OK when
@@ -367,8 +387,11 @@ writes both sequence and cover banks, and enables processing. It then writes
 and commits the page of the first case slot, gives ``GO``, and waits until the
 links have sent the lead slots. For each later page it waits for the slot
 before it (``WAITSLOT n − 1``), so the page of slot n is written during slot
-n − 1. The testbench waits for every enabled link to lock before it acts on
-``GO``.
+n − 1. A page named in ``early_pages`` is written into the shadow page right
+after the commit of the page before it, and only its commit waits for
+``WAITSLOT n − 1``. A page of a few hundred resources takes longer to write
+than a slot of short symbols and would otherwise be late. The testbench waits
+for every enabled link to lock before it acts on ``GO``.
 
 Link files
 ~~~~~~~~~~
@@ -426,10 +449,14 @@ Key             Contents
 ``required``    the slot must be present even near an ``eth_clk`` reset
 ``overflow``    true when a symbol of the slot is overwritten in an alignment
                 buffer, ``"either"`` when it may be (absent: false)
+``no_link``     the slot runs without an active link after a write of
+                ``LINK_ENABLE``
 ==============  ===========================================================
 
 The file also lists the ``eth_clk`` and ``dp_clk`` resets by slot and the
-bank writes with their words, values and expected status. When the banks
+bank writes with their words, values and expected status, the pages that
+must be dropped with an event (``drop_events``) and the rejoin events that
+the writes of ``LINK_ENABLE`` give (``rejoin_events``). When the banks
 after a ``dp_clk`` reset differ from those at the start, ``reset_banks`` holds
 them, one pair per reset.
 
@@ -526,21 +553,26 @@ the held noise state follows the run. For each case slot it checks:
 * a paged slot has the model's used links, held flag (bit 3), record count
   and records, bit for bit;
 * a slot without a page has the no-page flag (bit 1) and no records;
+* a slot marked ``no_link`` has no valid or used link and the no-link flag
+  (bit 2);
 * the overflow flag (bit 4) is set exactly when the slot's ``overflow`` entry
   asks for it. A slot that shows the flag where the entry allows it must
   carry byte 6 bit 1 in every record, and its records are compared without
   bytes 1 and 2, because the elements of the overwritten symbol are not
   known;
 * a paged slot with no valid link may instead be reported with no records and
-  the no-page flag, as a dropped page.
+  the no-page flag, as a dropped page, which then needs its drop event. A
+  slot in which a link rejoined must not be reported so, because the
+  rejoin starts it with its page.
 
 Bit 0 of the flags (last frame) is not compared. Lead and trail slots are
 checked only when present. Four more checks cover the whole run: the stream
 (every line parsed, ``END`` present, slots outside the case without records),
 the events (loss and rejoin only before the first case slot or on links
-with a fault, results discarded only with an ``eth_clk`` reset, nothing
-else), the responses (status and read values as the script expects) and,
-when the case sets a limit, the latency.
+with a fault, exactly one event for each page dropped and for each rejoin
+that a write of ``LINK_ENABLE`` gives, results discarded only with an
+``eth_clk`` reset, nothing else), the responses (status and read values as
+the script expects) and, when the case sets a limit, the latency.
 
 A rejoin event clears the held weights of its link from the slot it names.
 A ``dp_clk`` reset clears the held weights of every link and restores the
@@ -568,7 +600,10 @@ case through the generator and the checker. The main properties are also
 run on a broken input to show that the assertion can fail: the tap taken with
 the wrong sign, the first flags ignored, per-link instead of per-antenna
 noise, a corrupted record, a missing slot, a forbidden valid mask, an
-unexpected event and a wrong response status.
+unexpected event and a wrong response status. The writes of ``LINK_ENABLE``
+are run the same way: a slot without a link that shows a link or lacks byte 7
+bit 2, a missing or repeated drop or rejoin event, a page dropped in a slot
+in which a link rejoined and a masked read that does not match.
 
 Error bounds
 ~~~~~~~~~~~~
@@ -1348,6 +1383,46 @@ Case                              Contents
                                   ``SLOT_STATUS`` [24] must read 0 before the reset,
                                   during the rejoin of all links, before and after
                                   the rejoin of link 3, and at the end
+``top_ci_enable_rejoin``          500-cycle symbols with ``WAIT_LIMIT`` 524 and
+                                  ``WATCH_WINDOW`` 20 and a page for every slot. 15
+                                  µs after ``WAITSLOT 7401`` the host writes 0 to
+                                  ``LINK_ENABLE``, so that 7402 to 7404 run without
+                                  a link (byte 6 zero, byte 7 bit 2) and each of
+                                  their pages is dropped with one event. 10 µs after
+                                  ``WAITSLOT 7404`` (symbol 1 or 2 of the links)
+                                  ``LINK_ENABLE`` is written 0xF and the page of
+                                  7405 is committed behind it (status 0). Every link
+                                  rejoins at 7405 with one event, and 7405 runs with
+                                  its page, every link valid and a record for each
+                                  user
+``top_ci_links_reset_rejoin``     the same timing and pages, with a reset of every
+                                  ``link_clk`` 40 µs after ``WAITSLOT 7701`` in
+                                  place of the writes: 7702 to 7711 run without a
+                                  link, the links rejoin by themselves within 10
+                                  slots, and 7712, the first slot with links, runs
+                                  with its page and records
+``top_ci_enable_records``         a page of 250 users (6 to 255, 299 resources) in 6
+                                  RBs at 1,000-cycle symbols, written ahead
+                                  (``early_pages``) and committed in slot 7500. 40
+                                  µs after ``WAITSLOT 7501`` (symbol 3), in the slot
+                                  of that page, the host writes 0 to
+                                  ``LINK_ENABLE``. Every record of 7501 must carry
+                                  slot 7501, its links and the decisions of the
+                                  model. The detector reports users up to 255 last,
+                                  so the page holds them
+``top_ci_links_reset_records``    a reset of every ``link_clk`` 50 µs after
+                                  ``WAITSLOT 7801`` at 700-cycle symbols, with users
+                                  248 to 255 in every page: the undecided records of
+                                  7801 must carry slot 7801, and 7802 runs without a
+                                  link
+``top_ci_enable_status``          ``SLOT_STATUS`` and every ``LINK_STATUS`` read in
+                                  the two slots without a link after ``LINK_ENABLE``
+                                  is written 0 in slot 7600: ``SLOT_STATUS`` [23:16]
+                                  zero and every link in state 2 (locked). Each link
+                                  reads state 3 with no rejoin before the write, and
+                                  after ``LINK_ENABLE`` 0xF in slot 7602 it rejoins
+                                  at 7603 with one event, reads state 3 and counts
+                                  one rejoin in [31:16], and [23:16] reads 0xFF
 ``top_full_*``                    full size (40 RBs, the full rate), run outside CI
                                   by ``make full``: ``top_full_nohop``,
                                   ``top_full_hop`` and ``top_full_worst`` with 256

@@ -9,7 +9,7 @@ from types import SimpleNamespace
 import numpy as np
 
 from . import capture, channel, frames, threshold
-from .fixed import Engine, DetectorState, detect, FLAG_OVERFLOW
+from .fixed import Engine, DetectorState, detect, FLAG_NO_LINK, FLAG_NO_PAGE, FLAG_OVERFLOW
 from .page import HARQ, SR, LINKS, LINK_ANTENNAS, ANTENNAS, SYMBOLS, Page, Resource, overruns, symbol_plan, validate
 from .sequences import Bank, base_sequences, default_bank, swept_bank, with_beta
 
@@ -31,7 +31,8 @@ DEFAULTS = {
     "channel": {"taps": 4, "tap_spacing_ns": 300.0, "doppler_hz": 50.0, "timing_ns": 0.0},
     "page": {"guard": 1, "q_min": Q_MIN, "bank": 0, "false_alarm": 0.01, "ncs": "random",
              "group_hopping": True},
-    "users": {"pattern": "light", "count": 8, "hopping": False, "sr": 0.5, "shifts": None, "lengths": None},
+    "users": {"pattern": "light", "count": 8, "hopping": False, "sr": 0.5, "shifts": None, "lengths": None,
+              "first_user": 0},
     "resources": None,
     "short_users": None,
     "traffic": {"ack_dtx": 0.1, "sr_positive": 0.3, "short_sweep": False},
@@ -45,15 +46,25 @@ DEFAULTS = {
     "bank_writes": [],
     "beta_banks": None,
     "unpaged_slots": [],
+    "early_pages": [],
     "overflow_slots": [],
     "slot_jumps": [],
     "latency_limit_ns": None,
     "rejoin_slots": 10,
     "link_enable": 15,
+    "enable_writes": [],
     "loss_count": 4,
+    "registers": None,
     "capture": None,
 }
 
+
+# watchdog and wait settings that a case may set apart from the derived values
+TIMING_REGISTERS = {
+    "SYMBOL_PERIOD": frames.REG_SYMBOL_PERIOD, "WATCH_WINDOW": frames.REG_WATCH_WINDOW,
+    "STALL_LIMIT": frames.REG_STALL_LIMIT, "FRAME_TIMEOUT": frames.REG_FRAME_TIMEOUT,
+    "WAIT_LIMIT": frames.REG_WAIT_LIMIT,
+}
 
 SHORT_DEFAULTS = {"count": 4, "configs": ["1"], "length": 1, "hopping": False, "rbs": None, "symbols": None}
 SHORT_CONFIGS = {"sr": (0, True), "1": (1, False), "1+sr": (1, True), "2": (2, False), "2+sr": (2, True)}
@@ -172,6 +183,9 @@ def pattern_resources(config, rng, users=None):
     resources = []
     if name in ("light", "full"):
         count = 256 if name == "full" else int(users.get("count", 8))
+        first = int(users.get("first_user", 0))
+        if first + count > 256:
+            raise CaseError(f"users {first} to {first + count - 1}, above 255")
         with_sr = [True] * count if name == "full" else list(rng.random(count) < users.get("sr", 0.5))
         position = 0
         for user in range(count):
@@ -181,7 +195,7 @@ def pattern_resources(config, rng, users=None):
                 resource = place(position, n_rb, length, hopping, shifts, covers_first=name == "full")
                 if resource.l0 is None:
                     resource.l0 = int(rng.integers(0, 14 - length + 1))
-                resource.user = user
+                resource.user = first + user
                 resource.kind = kind
                 resource.bits = 1 + user % 2 if kind == HARQ else 0
                 resources.append(resource)
@@ -559,6 +573,35 @@ def link_rules(config, slots, flags):
     return ["".join(r) for r in rules], loss_links
 
 
+def register_settings(config, period_ns):
+    registers = frames.registers(config["n_rb"], period_ns, config["link_enable"], config["loss_count"])
+    given = config["registers"] or {}
+    unknown = set(given) - set(TIMING_REGISTERS)
+    if unknown:
+        raise CaseError(f"registers: {sorted(unknown)} cannot be set, only {sorted(TIMING_REGISTERS)}")
+    values = {TIMING_REGISTERS[name]: int(value) for name, value in given.items()}
+    return [(address, values.get(address, value)) for address, value in registers]
+
+
+def enable_masks(config, slots, case_slots):
+    """LINK_ENABLE as the sequencer takes it at the start of each slot. A write during slot n
+    takes effect at n + 1, so the slot in progress ends with the old value."""
+    written = {}
+    for write in config["enable_writes"]:
+        after = write["after_slot"] % 65536
+        if after not in case_slots:
+            raise CaseError(f"LINK_ENABLE written after slot {after}, which is not a case slot")
+        if after in written:
+            raise CaseError(f"two LINK_ENABLE writes during slot {after}")
+        written[after] = (int(str(write["value"]), 0) & 0xF, write.get("delay_ns", 0))
+    masks = []
+    mask = config["link_enable"]
+    for slot in slots:
+        masks.append(mask)
+        mask = written.get(slot, (mask, 0))[0]
+    return masks, written
+
+
 # bank writes
 
 def plan_bank_writes(config, slots, pages, banks):
@@ -687,7 +730,15 @@ def reset_mask(reset):
     return int(str(reset["mask"]), 0)
 
 
-def host_script(config, registers, configured, slots, pages, period_ns, timing, bank_writes, capture_steps=None):
+def page_bursts(page):
+    lines = bursts(frames.PAGE_HEADER, page.header_words())
+    if page.resources:
+        lines += bursts(frames.PAGE_RESOURCES, page.resource_words())
+    return lines
+
+
+def host_script(config, registers, configured, slots, pages, period_ns, timing, bank_writes, capture_steps=None,
+                enables=None):
     lines = ["# configuration"] + configuration(config, registers, *configured[0])
     dp_resets = 0
 
@@ -698,12 +749,12 @@ def host_script(config, registers, configured, slots, pages, period_ns, timing, 
     probes = {r["after_slot"] % 65536: int(str(r["probe"]), 0) for r in config["resets"] if "probe" in r}
     delays = {r["after_slot"] % 65536: r["delay_ns"] for r in config["resets"] if "delay_ns" in r}
     commit_resets = {(r["after_slot"] + 1) % 65536: reset_mask(r) for r in config["resets"] if r.get("commit")}
+    early = {s % 65536 for s in config["early_pages"]}
     started = False
     for order, (index, page) in enumerate(paged):
         lines.append(f"# slot {slots[index]}")
-        lines += bursts(frames.PAGE_HEADER, page.header_words())
-        if page.resources:
-            lines += bursts(frames.PAGE_RESOURCES, page.resource_words())
+        if slots[index] not in early:
+            lines += page_bursts(page)
         lines.append(f"C {page.page_id:x} 0")
         for write in bank_writes:
             if write["after_commit"] != slots[index]:
@@ -721,6 +772,10 @@ def host_script(config, registers, configured, slots, pages, period_ns, timing, 
             lines.append(f"C {page.page_id:x} 1")
             lines.append("RESYNC")
             lines.append(f"C {page.page_id:x} 0")
+        if order + 1 < len(paged) and slots[paged[order + 1][0]] in early:
+            # a large page takes longer to write than a slot, so it goes into the shadow page ahead
+            lines.append(f"# slot {slots[paged[order + 1][0]]}, written ahead")
+            lines += page_bursts(paged[order + 1][1])
         if not started:
             lines.append("GO")
             wait = max(t[0] for t in timing) + (lead - 0.5) * slot_ns
@@ -745,6 +800,11 @@ def host_script(config, registers, configured, slots, pages, period_ns, timing, 
                     lines.append(f"W {frames.REG_CONTROL:x} 0")
                     dp_resets += 1
                     lines += configuration(config, registers, *configuration_after(configured, dp_resets))
+            if enables and slots[i] in enables:
+                value, delay = enables[slots[i]]
+                if delay:
+                    lines.append(f"WAITNS {math.ceil(delay)}")
+                lines.append(f"W {frames.REG_LINK_ENABLE:x} {value:x}")
     if not started:
         lines.append("GO")
     last = len(slots) - config["trail_slots"]
@@ -830,6 +890,11 @@ def generate(config, out_dir):
             base = bases[(page_id - 1) % len(bases)]
             pages[i] = make_page(config, slot, page_id, base, rng, betas, int(bank))
 
+    for slot in config["early_pages"]:
+        index = slots.index(slot % 65536) if slot % 65536 in slots else None
+        if index is None or pages[index] is None or all(page is None for page in pages[:index]):
+            raise CaseError(f"early page for slot {slot}, which has no page or no page before it")
+
     # A page for n + 2 is committed during slot n and is pending at the jump, so it is
     # dropped with an event, because symbol 0 was prepared for slot n + 1.
     dropped = {}
@@ -838,16 +903,28 @@ def generate(config, out_dir):
         if pages[index] is not None:
             dropped[slots[index]] = pages[index].page_id
 
+    # A slot that starts with no link allowed runs without a link, and its page is dropped with an
+    # event. A link allowed again during slot n rejoins at n + 1, with an event.
+    masks, enables = enable_masks(config, slots, case_slots)
+    no_link = {slot for slot, mask in zip(slots, masks) if mask == 0}
+    for index, slot in enumerate(slots):
+        if slot in no_link and pages[index] is not None:
+            dropped[slot] = pages[index].page_id
+    rejoins = [{"slot": slots[i], "link": k} for i in range(1, len(slots)) for k in range(LINKS)
+               if masks[i] >> k & 1 and not masks[i - 1] >> k & 1]
+
     period_ns = symbol_period(config, [p for p in pages if p is not None])
     writes = plan_bank_writes(config, slots, pages, banks)
     timing = link_timing(config)
     flags, stops = fault_flags(config, slots, timing, period_ns)
     rules, loss_links = link_rules(config, slots, flags)
+    rules = ["".join("I" if not mask >> k & 1 else rule for k, rule in enumerate(letters))
+             for letters, mask in zip(rules, masks)]
     # the sequencer may start the slot after a jump late, so its links may be invalid
     for jump in jumps:
         index = slots.index((jump + 2) % 65536)
         rules[index] = "".join("E" if rule == "V" else rule for rule in rules[index])
-    registers = frames.registers(n_rb, period_ns, config["link_enable"], config["loss_count"])
+    registers = register_settings(config, period_ns)
 
     dp_resets = [r["after_slot"] % 65536 for r in config["resets"] if reset_mask(r) & 0x1]
     silent = set()
@@ -881,6 +958,9 @@ def generate(config, out_dir):
         for write in writes:
             if write["before_slot"] == slot and write["status"] == 0:
                 model_banks[write["bank"]] = written_bank(model_banks[write["bank"]], write)
+        for rejoin in rejoins:
+            if rejoin["slot"] == slot:
+                state.clear_link(rejoin["link"])
         sent = draw_traffic(config, page, slot, rng) if page is not None else {}
         y_i, y_q = scene.slot(i, page, sent)
         for link in range(LINKS):
@@ -895,7 +975,7 @@ def generate(config, out_dir):
             entry["dropped_page"] = dropped[slot]
             page = None
         for key, members in (("absent", silent), ("optional", optional), ("required", required),
-                             ("overflow", overflowed)):
+                             ("overflow", overflowed), ("no_link", no_link)):
             if slot in members:
                 entry[key] = True
         if page is not None:
@@ -911,6 +991,8 @@ def generate(config, out_dir):
                 "sent": {str(u): {"resource": r, "bits": b} for u, (r, b) in sent.items()},
                 "nominal": {"valid": valid, "used": result.used, "flags": result.flags,
                             "records": [f"{w:016x}" for w in result.records]}})
+        elif slot in no_link:
+            entry["nominal"] = {"valid": 0, "used": 0, "flags": FLAG_NO_PAGE | FLAG_NO_LINK, "records": []}
         else:
             entry["nominal"] = {"valid": valid, "used": 0, "flags": 0x2 | (FLAG_OVERFLOW if slot in overflowed else 0),
                                 "records": []}
@@ -921,7 +1003,8 @@ def generate(config, out_dir):
         frames.write_link(os.path.join(out_dir, f"link{link}.txt"), link, start, period_ns, ppm,
                           link_frames[link], stops[link])
     with open(os.path.join(out_dir, "host.txt"), "w") as handle:
-        handle.write(host_script(config, registers, configured, slots, pages, period_ns, timing, writes, capture_steps))
+        handle.write(host_script(config, registers, configured, slots, pages, period_ns, timing, writes, capture_steps,
+                                 enables))
 
     expected = {
         "format": 1,
@@ -941,6 +1024,8 @@ def generate(config, out_dir):
         "skipped_slots": sorted((j + 1) % 65536 for j in jumps),
         "slots": slot_entries,
     }
+    if rejoins:
+        expected["rejoin_events"] = rejoins
     if capture_config is not None:
         expected["capture"] = capture_config
     with open(os.path.join(out_dir, "expected.json"), "w") as handle:

@@ -88,6 +88,29 @@ def parse_observed(path):
             "latencies": latencies, "ring": ring, "errors": errors}
 
 
+def read_value(text):
+    """A read's expected value: an integer, or for v/m and a|b the (value, mask) pairs accepted."""
+    if "/" not in text and "|" not in text:
+        return int(text, 16)
+    accepted = []
+    for part in text.split("|"):
+        value, _, mask = part.partition("/")
+        accepted.append((int(value, 16), int(mask, 16) if mask else 0xFFFFFFFF))
+    return accepted
+
+
+def read_matches(got, value):
+    if isinstance(value, list):
+        return any(got & mask == want for want, mask in value)
+    return got == value
+
+
+def shown_value(value):
+    if isinstance(value, list):
+        return " or ".join(f"{want:x} under {mask:x}" for want, mask in value)
+    return f"{value:x}"
+
+
 def script_expectations(path):
     """Expected (command, status, value) per request of the host script, in order."""
     expected = []
@@ -101,7 +124,7 @@ def script_expectations(path):
                 expected.append(("W", int(fields[3]) if len(fields) > 3 else 0, None, number))
             elif key == "R":
                 expected.append(("R", int(fields[3]) if len(fields) > 3 else 0,
-                                 None if fields[2] == "*" else int(fields[2], 16), number))
+                                 None if fields[2] == "*" else read_value(fields[2]), number))
             elif key == "B":
                 expected.append(("B", 0, None, number))
             elif key == "RB":
@@ -180,6 +203,7 @@ class Checker:
         for event in observed["events"]:
             if event["code"] == EVENT_REJOINED and event["link"] < LINKS:
                 rejoins.setdefault(event["slot"], set()).add(event["link"])
+        skipped = {}
 
         engine = Engine()
         state = DetectorState()
@@ -244,6 +268,9 @@ class Checker:
 
             if seen["flags"] & FLAG_NO_LINK and seen["valid"]:
                 problems.append("no-link flag set while links are valid")
+            if entry.get("no_link") and (not seen["flags"] & FLAG_NO_LINK or seen["valid"] or seen["used"]):
+                problems.append(f"valid {seen['valid']:x}, used {seen['used']:x}, flags {seen['flags']:x}: "
+                                f"expected a slot without an active link (byte 6 zero, byte 7 bit 2)")
 
             # a case names the slots of an overwritten symbol; every other slot must not be flagged
             overflow = entry.get("overflow", False)
@@ -268,6 +295,10 @@ class Checker:
                                    overflow=overwritten)
             if seen["valid"] == 0 and seen["count"] == 0 and seen["flags"] & FLAG_NO_PAGE:
                 self.messages.append(f"note: {name} skipped with no valid link, page dropped")
+                skipped[slot] = page.page_id
+                # a link that rejoins in a slot makes the slot run with its page
+                if rejoins.get(slot):
+                    problems.append(f"page dropped although links {sorted(rejoins[slot])} rejoined in the slot")
                 self.result(name, problems)
                 continue
             if seen["flags"] & FLAG_NO_PAGE:
@@ -314,12 +345,17 @@ class Checker:
         loss_links = expected.get("loss_links", 0)
         first_case = next(e["slot"] for e in entries if e["kind"] == "case")
         drops = {(d["slot"], d["page_id"]): 0 for d in expected.get("drop_events", [])}
+        # the page of a slot that ran without a link is dropped with an event as well
+        drops.update({(slot, page_id): 0 for slot, page_id in skipped.items()})
+        allowed = {(r["slot"], r["link"]): 0 for r in expected.get("rejoin_events", [])}
         for event in observed["events"]:
             code = event["code"]
             startup = not ahead(event["slot"], (first_case - 1) % 65536)
             # a run that goes on after the links have sent their last frame sees them lost
             silent = code == EVENT_LOST and ahead(event["slot"], last)
-            if code in (EVENT_LOST, EVENT_REJOINED):
+            if code == EVENT_REJOINED and (event["slot"], event["link"]) in allowed:
+                allowed[(event["slot"], event["link"])] += 1
+            elif code in (EVENT_LOST, EVENT_REJOINED):
                 if event["link"] >= LINKS or not (startup or silent or loss_links >> event["link"] & 1):
                     problems.append(f"line {event['line']}: link {event['link']} lost or rejoined without a fault")
             elif code == EVENT_DISCARDED:
@@ -333,6 +369,9 @@ class Checker:
         for (slot, page_id), count in drops.items():
             if count != 1:
                 problems.append(f"{count} drop events for page {page_id:x} of slot {slot}, expected one")
+        for (slot, link), count in allowed.items():
+            if count != 1:
+                problems.append(f"{count} rejoin events for link {link} in slot {slot}, expected one")
         self.result("events", problems)
 
         problems = []
@@ -345,9 +384,9 @@ class Checker:
                 continue
             if got["status"] != status:
                 problems.append(f"host.txt:{number} {command}: status {got['status']}, expected {status}")
-            elif value is not None and (not got["values"] or got["values"][0] != value):
+            elif value is not None and (not got["values"] or not read_matches(got["values"][0], value)):
                 shown = f"{got['values'][0]:x}" if got["values"] else "nothing"
-                problems.append(f"host.txt:{number} R: read {shown}, expected {value:x}")
+                problems.append(f"host.txt:{number} R: read {shown}, expected {shown_value(value)}")
         self.result("responses", problems)
 
         if expected.get("capture"):

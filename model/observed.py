@@ -21,7 +21,13 @@ def synthesize(case_dir):
         lines += [f"REC {word}" for word in nominal["records"]]
         if entry["paged"] and expected.get("latency_limit_ns"):
             lines.append(f"LAT {entry['slot']} {int(expected['latency_limit_ns']) // 2}")
+    for drop in expected.get("drop_events", []):
+        lines.append(f"EVENT {1 << 56 | drop['slot'] << 32 | drop['page_id']:016x}")
+    for rejoin in expected.get("rejoin_events", []):
+        lines.append(f"EVENT {3 << 56 | rejoin['link'] << 48 | rejoin['slot'] << 32:016x}")
     for seq, (command, status, value, _) in enumerate(script_expectations(os.path.join(case_dir, "host.txt")), 1):
+        if isinstance(value, list):
+            value = value[0][0]
         shown = f" {value:x}" if value is not None else ""
         lines.append(f"RESP {seq} {status}{shown}")
     lines.append("END")

@@ -425,6 +425,8 @@ CASE_SECONDS = {
     "top_ci_flash_full_log": 148, "top_ci_rx_delayed": 133, "top_smoke": 132,
     "top_ci_flash_resets": 127, "top_ci_flash_recover": 121, "top_ci_flash_damaged": 100,
     "top_ci_flash_refused": 36, "top_ci_rx_unconfirmed": 29, "top_ci_mdio": 28,
+    "top_ci_links_reset_rejoin": 305, "top_ci_enable_records": 286, "top_ci_links_reset_records": 229,
+    "top_ci_enable_rejoin": 227, "top_ci_enable_status": 219,
 }
 
 

@@ -152,3 +152,117 @@ def test_dp_reset(tmp_path):
     config["unpaged_slots"] = [63, 64]
     with pytest.raises(case.CaseError):
         generate(tmp_path, config, "paged_after_reset")
+
+
+def test_link_enable_writes(tmp_path):
+    config = {"n_rb": 1, "slots": 5, "first_slot": 80, "lead_slots": 1, "trail_slots": 1, "seed": 8,
+              "users": LIGHT, "page": {"q_min": 40},
+              "enable_writes": [{"after_slot": 80, "value": "0x0", "delay_ns": 15000},
+                                {"after_slot": 82, "value": "0xF", "delay_ns": 10000}]}
+    out, expected = generate(tmp_path, config, "enable")
+    entries = {s["slot"]: s for s in expected["slots"]}
+    assert [s for s in entries if entries[s].get("no_link")] == [81, 82]
+    assert entries[81]["rules"] == "IIII" and entries[83]["rules"] == "VVVV"
+    assert not entries[81]["paged"] and entries[83]["paged"]
+    assert [(d["slot"], d["page_id"]) for d in expected["drop_events"]] == [(81, 2), (82, 3)]
+    assert expected["rejoin_events"] == [{"slot": 83, "link": k} for k in range(4)]
+    script = (out / "host.txt").read_text().splitlines()
+    first = script.index("WAITSLOT 80")
+    assert script[first + 1:first + 3] == ["WAITNS 15000", "W 24 0"]
+    again = script.index("WAITSLOT 82")
+    assert script[again + 1:again + 3] == ["WAITNS 10000", "W 24 f"]
+    assert again + 3 < script.index("C 4 0")
+    text = (out / "observed.txt").read_text()
+    assert run_check(out, text).failed == 0
+
+    # a slot without a link carries byte 6 zero and byte 7 bit 2
+    assert "SLOT 81 0 0 7 0" in text
+    checker = run_check(out, text.replace("SLOT 81 0 0 7 0", "SLOT 81 0 0 3 0"))
+    assert checker.failed == 1 and any("without an active link" in m for m in checker.messages)
+    checker = run_check(out, text.replace("SLOT 82 0 0 7 0", "SLOT 82 f f 3 0"))
+    assert checker.failed == 1 and any("must be invalid" in m for m in checker.messages)
+
+    # each dropped page gives one event, and each link allowed again one rejoin event
+    drop = f"EVENT {1 << 56 | 82 << 32 | 3:016x}\n"
+    assert drop in text
+    checker = run_check(out, text.replace(drop, ""))
+    assert checker.failed == 1 and any("0 drop events" in m for m in checker.messages)
+    rejoin = f"EVENT {3 << 56 | 2 << 48 | 83 << 32:016x}\n"
+    assert rejoin in text
+    checker = run_check(out, text.replace(rejoin, ""))
+    assert checker.failed == 1 and any("0 rejoin events for link 2" in m for m in checker.messages)
+    checker = run_check(out, text.replace(rejoin, rejoin + rejoin))
+    assert checker.failed == 1 and any("2 rejoin events" in m for m in checker.messages)
+
+    config["enable_writes"].append({"after_slot": 82, "value": 3})
+    with pytest.raises(case.CaseError):
+        generate(tmp_path, config, "twice")
+
+
+def test_page_dropped_without_a_link(tmp_path):
+    config = {"n_rb": 1, "slots": 4, "first_slot": 90, "lead_slots": 1, "trail_slots": 1, "seed": 9,
+              "users": LIGHT, "page": {"q_min": 40}, "resets": [{"after_slot": 91, "mask": "0xF0"}]}
+    out, expected = generate(tmp_path, config, "skipped")
+    text = (out / "observed.txt").read_text()
+    events = ""
+    for slot in (91, 92):
+        page = Page.from_words(paged(expected)[slot]["header"], paged(expected)[slot]["resources"])
+        text = drop_slot(text, slot).replace("END\n", f"SLOT {slot} 0 0 7 0\nEND\n")
+        events += f"EVENT {1 << 56 | slot << 32 | page.page_id:016x}\n"
+    checker = run_check(out, text)
+    assert checker.failed == 1 and any("0 drop events for page 3 of slot 92" in m for m in checker.messages)
+    dropped = text.replace("END\n", events + "END\n")
+    assert run_check(out, dropped).failed == 0
+
+    # a slot in which a link rejoined runs with its page
+    rejoined = dropped.replace("END\n", f"EVENT {3 << 56 | 92 << 32:016x}\nEND\n")
+    checker = run_check(out, rejoined)
+    assert checker.failed == 1 and any("rejoined in the slot" in m for m in checker.messages)
+
+
+def test_masked_reads(tmp_path):
+    out, _ = generate(tmp_path, {"n_rb": 1, "slots": 1, "lead_slots": 1, "trail_slots": 1, "users": LIGHT,
+                                 "page": {"q_min": 40}}, "masked")
+    script = (out / "host.txt").read_text().replace("WAITSLOT", "R 38 0/ff0000\nR 40 2/3|3/3\nWAITSLOT", 1)
+    (out / "host.txt").write_text(script)
+    text = observed.synthesize(str(out))
+    lines = text.splitlines()
+    status = [i for i, line in enumerate(lines) if line.startswith("RESP")]
+    number = len(check.script_expectations(str(out / "host.txt")))
+    first = next(n for n, want in enumerate(check.script_expectations(str(out / "host.txt"))) if want[0] == "R"
+                 and isinstance(want[2], list))
+    assert len(status) == number
+
+    def answered(slot_status, link_status):
+        edited = list(lines)
+        edited[status[first]] = f"RESP {first + 1} 0 {slot_status:x}"
+        edited[status[first + 1]] = f"RESP {first + 2} 0 {link_status:x}"
+        return "\n".join(edited) + "\n"
+
+    assert run_check(out, answered(0x1234, 0x10002)).failed == 0
+    assert run_check(out, answered(0x1234, 0x3)).failed == 0
+    checker = run_check(out, answered(0xFF1234, 0x2))
+    assert checker.failed == 1 and any("expected 0 under ff0000" in m for m in checker.messages)
+    checker = run_check(out, answered(0x1234, 0x1))
+    assert checker.failed == 1 and any("expected 2 under 3 or 3 under 3" in m for m in checker.messages)
+
+
+def test_settings_users_and_early_pages(tmp_path):
+    config = {"n_rb": 1, "slots": 3, "first_slot": 95, "lead_slots": 1, "trail_slots": 1, "seed": 10,
+              "page": {"q_min": 40}, "users": {"pattern": "light", "count": 4, "first_user": 252},
+              "registers": {"WAIT_LIMIT": 524, "WATCH_WINDOW": 20}, "early_pages": [96]}
+    out, expected = generate(tmp_path, config, "settings")
+    registers = dict(expected["registers"])
+    assert registers[0x20] == 524 and registers[0x14] == 20 and registers[0x10] == 6000 * 75 // 1000
+    first = paged(expected)[95]
+    assert sorted({int(w) >> 0 & 0xFF for w in first["resources"][1::2]}) == [252, 253, 254, 255]
+    script = (out / "host.txt").read_text().splitlines()
+    # the page of 96 goes into the shadow right after the commit for 95, before GO
+    assert script.index("C 1 0") < script.index("# slot 96, written ahead") < script.index("GO")
+    assert all(not line.startswith("B ") for line in script[script.index("# slot 96"):script.index("C 2 0")])
+    assert run_check(out, (out / "observed.txt").read_text()).failed == 0
+
+    for change in ({"registers": {"N_RB": 3}}, {"users": {"pattern": "light", "count": 5, "first_user": 252}},
+                   {"early_pages": [95]}):
+        with pytest.raises(case.CaseError):
+            generate(tmp_path, {**config, **change}, "refused")
