@@ -183,17 +183,5 @@ record. Words of the record that was cut by the reset can lie after
 through a two-flop synchronizer, and the lanes take no frames until it has
 stopped the capture.
 
-Rows for the clock crossings table in specification.rst:
-
-====================  ================  ===========================  ==========
-``dp_clk``            ``mem_clk``       capture register requests    10 ns
-                                        and responses, async FIFOs
-``dp_clk``            ``mem_clk``       capture abort on dp_clk      10 ns
-                                        reset, 2 flops
-``mem_clk``           ``dp_clk``        recording flag and reset,    10 ns
-                                        2 flops
-``mem_clk``           ``dp_clk``        antenna selection and        10 ns
-                                        trigger match, steady while
-                                        recording, taken after the
-                                        synchronized flag
-====================  ================  ===========================  ==========
+The capture's clock crossings are rows of the Clock crossings table of the
+PUCCH detector specification.

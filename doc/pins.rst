@@ -795,18 +795,46 @@ Method          Accepted when
 reset sync      the asynchronous set of a ``reset_sync`` stage, through any logic
 FIFO memory     LUT RAM or DP16KD of an ``async_fifo``, read by its own read
                 register
-held            gear reset and STOP of a link, capture selection, a flop that
-                drives only pins
+held            gear reset and STOP of a link, capture selection, the receive
+                delay taps, a flop that drives only pins
 ==============  ===============================================================
 
 Any other crossing fails. The delay of a synchronizer is the arrival time at
 its first stage in the report (clock to output plus routing), and the skew is
 the latest arrival of its bits minus the earliest. Both must stay below the
-shorter period of the two domains, except from ``ref_clk``. A missing input or
-report section, an unknown cell or clock, a report of another netlist, a domain
-pair that the specification does not list and a run that finds no crossing
-also fail. The return path of an ``async_fifo`` counts as listed by the row of
-its data.
+shorter period of the two domains, except from ``ref_clk``.
+
+Every crossing must also be listed in the specification. A crossing is listed
+by the row of the Clock crossings table that names it in its last column, when
+the row has the same domains and a method that agrees. The name is that of
+the ``async_fifo`` instance for the FIFO's memory and its pointer and flag
+synchronizers, that of the ``sync_bits`` or ``reset_sync`` instance for any
+other synchronizer, and that of the held signal for a held crossing (the
+flop itself where it drives only pins). The method is the last phrase of the
+row's Signals and method.
+
+=======================================  =====================================
+Last phrase                              Crossings it can list
+=======================================  =====================================
+async FIFO, async FIFOs, FIFO            FIFO memory, and 2 flops or Gray
+                                         inside an ``async_fifo``
+2 flops, 2 flops per bit                 2 flops or Gray outside a FIFO
+reset synchronizer, async reset          reset sync
+held, alone or before lower-case words   held
+=======================================  =====================================
+
+In a name, k stands for the link of the row's domains, so a row from
+``dp_clk`` to ``link_clk[k]`` that names ``chain[k].receiver.n_rb_sync`` lists
+the synchronizer of link 2 only where it crosses into ``link_clk[2]``. The
+return path of an ``async_fifo`` is listed by the row of its data. A crossing
+fails when no row names it, or when the rows that name it have other domains,
+another link or another method, even if another row joins the same two
+domains. With ``--every-row``, as ``make pnr`` runs the check, a row or a name
+of the table that lists no crossing of the design fails as well.
+
+A row or cell of the table that cannot be read fails the check, as do a
+missing input or report section, an unknown cell or clock, a report of
+another netlist and a run that finds no crossing.
 
 I/O delay checks
 ~~~~~~~~~~~~~~~~

@@ -1223,44 +1223,78 @@ flash port         The flash port (on ``dp_clk`` with a reset of its own,
 Clock crossings
 ---------------
 
-====================  ================  ===========================  ==========
-From                  To                Signals and method           Bound
-====================  ================  ===========================  ==========
-``link_clk[k]``       ``dp_clk``        frame words, async FIFO      8 ns
-``link_clk[k]``       ``dp_clk``        lock, counters, 2 flops      8 ns
-``dp_clk``            ``link_clk[k]``   restart, async reset         8 ns
-``dp_clk``            ``link_eclk[k]``  edge clock stop during a     none
-                                        restart, held static
-``dp_clk``            ``eth_clk``       records, async FIFO          8 ns
-``eth_clk``           ``dp_clk``        register requests and        8 ns
-                                        responses, async FIFOs
-``eth_rx_clk``        ``eth_clk``       received bytes, async FIFO   8 ns
-``eth_rx_clk``        ``dp_clk``        frame and good-frame         8 ns
-                                        toggles, 2 flops
-``eth_clk``           ``eth_rx_clk``    receive reset, reset         none
-                                        synchronizer
-``dp_clk``            ``eth_rx_clk``    receive nibble pairing, 2    8 ns
-                                        flops; delay taps, held
-``dp_clk``            ``mem_clk``       capture elements, FIFO       10 ns
-``dp_clk``            ``mem_clk``       capture register requests    10 ns
-                                        and responses, async FIFOs
-``dp_clk``            ``mem_clk``       capture abort on ``dp_clk``  10 ns
-                                        reset, 2 flops
-``mem_clk``           ``dp_clk``        recording flag and reset,    10 ns
-                                        2 flops
-``mem_clk``           ``dp_clk``        antenna selection and        10 ns
-                                        trigger match, steady while
-                                        recording, taken after the
-                                        synchronized flag
-``ref_clk``           all               resets, reset synchronizers  none
-====================  ================  ===========================  ==========
+================  ================  ==============================  =====  ======================================
+From              To                Signals and method              Bound  Synchronizer or signal
+================  ================  ==============================  =====  ======================================
+``link_clk[k]``   ``dp_clk``        frame words, async FIFO         8 ns   ``chain[k].receiver.crossing``
+``link_clk[k]``   ``dp_clk``        lock, loss and heartbeat,       8 ns   ``chain[k].receiver.status_sync``
+                                    2 flops
+``dp_clk``        ``link_clk[k]``   restart, async reset            8 ns   ``chain[k].receiver.link_reset``
+``dp_clk``        ``link_clk[k]``   ``n_rb``, quasi-static,         8 ns   ``chain[k].receiver.n_rb_sync``
+                                    2 flops per bit
+``dp_clk``        ``link_clk[k]``   CLKDIVF and IDDRX2F reset       8 ns   ``chain[k].receiver.gear_rst``
+                                    during a restart, held
+``dp_clk``        ``link_eclk[k]``  edge clock stop during a        none   ``chain[k].receiver.eclk_stop``
+                                    restart, held static
+``dp_clk``        ``eth_clk``       records, async FIFO             8 ns   ``host_port.record_fifo``
+``dp_clk``        ``eth_clk``       ``dp_clk`` in reset, reset      8 ns   ``host_port.dp_reset_seen``
+                                    synchronizer
+``dp_clk``        ``eth_clk``       ``DOMAIN_RESET`` [1] request,   8 ns   ``clock_reset.domain[1].u_hold_sync``
+                                    reset synchronizer
+``eth_clk``       ``dp_clk``        register requests and           8 ns   ``host_port.command_fifo``,
+                                    responses, async FIFOs                 ``host_port.response_fifo``
+``eth_clk``       ``dp_clk``        ``eth_clk`` in reset, reset     8 ns   ``host_port.eth_reset_seen``
+                                    synchronizer
+``eth_rx_clk``    ``eth_clk``       received bytes, async FIFO      8 ns   ``host_port.receive_fifo``
+``eth_rx_clk``    ``dp_clk``        frame and good-frame toggles,   8 ns   ``management.toggle_sync``
+                                    2 flops
+``eth_clk``       ``eth_rx_clk``    receive reset, reset            none   ``host_port.receive_reset``
+                                    synchronizer
+``dp_clk``        ``eth_rx_clk``    receive nibble pairing,         8 ns   ``host_port.rgmii_rx.fpga_delay_sync``
+                                    2 flops
+``dp_clk``        ``eth_rx_clk``    delay taps, held                8 ns   ``rx_delay_loadn``,
+                                                                           ``rx_delay_move``
+``dp_clk``        ``mem_clk``       capture elements, FIFO          10 ns  ``capture.u_word_fifo``
+``dp_clk``        ``mem_clk``       capture register requests and   10 ns  ``capture.u_bridge.u_request_fifo``,
+                                    responses, async FIFOs                 ``capture.u_bridge.u_response_fifo``
+``dp_clk``        ``mem_clk``       capture abort on ``dp_clk``     10 ns  ``capture.u_abort_sync``
+                                    reset, 2 flops
+``dp_clk``        ``mem_clk``       ``DOMAIN_RESET`` [2] request,   10 ns  ``clock_reset.domain[2].u_hold_sync``
+                                    reset synchronizer
+``mem_clk``       ``dp_clk``        recording flag and reset,       10 ns  ``capture.u_live_sync``,
+                                    2 flops                                ``capture.u_bridge.u_mem_reset_sync``
+``mem_clk``       ``dp_clk``        antenna selection and trigger   10 ns  ``capture.antenna_a_mem``,
+                                    match, taken after the                 ``capture.antenna_b_mem``,
+                                    synchronized flag, held while          ``capture.trigger_match_mem``
+                                    recording
+``ref_clk``       all               resets, reset synchronizers     none   ``clock_reset.domain[0].u_hold_sync``,
+                                                                           ``clock_reset.domain[1].u_hold_sync``,
+                                                                           ``clock_reset.domain[2].u_hold_sync``,
+                                                                           ``clock_reset.u_flash_hold_sync``
+``ref_clk``       ``dp_clk``        PLL lock on the status LEDs,    none   ``led``
+                                    held
+================  ================  ==============================  =====  ======================================
+
+The last column gives the instance of each synchronizer or asynchronous FIFO,
+or the held signal, by its hierarchical name in the netlist, with k for the
+link. A FIFO row covers the FIFO's return path as well. The method is the last
+phrase of Signals and method. Every crossing of the routed design must be
+named in a row of its own domains and method (Pins, clocks and resets,
+section Crossing check).
 
 The bound is the shorter of the two clock periods. It limits the routed delay
 from the launching register of every bit of a Gray-coded bus or synchronized
 group to the first synchronizer flop, and the skew between the bits. A row
-with no bound is a reset synchronizer, or the edge clock stop, which the
-restart sequence holds for many cycles of ``dp_clk`` before and after the
-edge clock changes.
+with no bound is a reset synchronizer, the edge clock stop, which the restart
+sequence holds for many cycles of ``dp_clk`` before and after the edge clock
+changes, or PLL lock on the status LEDs, which drive pins only.
+
+``n_rb`` is synchronized bit by bit, and after a change a link can see a mixed
+value for one ``link_clk`` cycle. It is quasi-static. The register file
+answers REFUSED to a write of ``N_RB`` while ``CONTROL`` [0] is set and leaves
+``N_RB`` unchanged, so ``N_RB`` changes only by a write while ``CONTROL`` [0]
+is clear, or by a ``dp_clk`` reset, which clears ``CONTROL`` [0] and sets
+``N_RB`` to 40 at once.
 
 Latency
 -------

@@ -516,6 +516,8 @@ class Row:
         self.skew = None
         self.reasons = []
         self.listed = None
+        self.signals = None
+        self.entry = None
 
     @property
     def width(self):
@@ -666,6 +668,7 @@ class Checker:
         if held:
             names = sorted({strip_index(self.source_name(source)) for source in origins})
             row = self.row(source_domain, domain, ", ".join(names), held, False)
+            row.signals = names
             row.bits.add((cell_name, port))
             row.origins.update(origins)
             return
@@ -776,8 +779,38 @@ class Checker:
                 row.fault(f"skew {row.skew:.3f} ns reaches the bound")
 
 
+SPEC_COLUMNS = ["From", "To", "Signals and method", "Bound", "Synchronizer or signal"]
+
+# the last phrase of Signals and method gives the method
+SPEC_METHODS = [
+    (r"(async )?FIFOs?", "FIFO"),
+    (r"2 flops( per bit)?", "2 flops"),
+    (r"async reset|reset synchronizers?", "reset"),
+    (r"held( [a-z]+)*", "held"),
+]
+
+NAME = r"[A-Za-z_]\w*(\[(\d+|k)\])*(\.[A-Za-z_]\w*(\[(\d+|k)\])*)*"
+
+
+class Entry:
+    """One row of the Clock crossings table."""
+
+    def __init__(self, number, source, target, text, kind, bound, names):
+        self.number = number
+        self.source = source
+        self.target = target
+        self.text = text
+        self.kind = kind
+        self.bound = bound
+        self.names = names
+        self.used = set()
+
+    def label(self):
+        return f"{self.source} -> {self.target}  ({self.text})"
+
+
 def read_spec(path):
-    """Rows of the Clock crossings table: (from, to, method, bound)."""
+    """Rows of the Clock crossings table."""
     path = Path(path)
     if not path.is_file():
         raise CheckError(f"specification {path} is missing")
@@ -798,6 +831,10 @@ def read_spec(path):
         end = columns[index + 1][0] if index + 1 < len(columns) else len(line)
         return line[begin:end].strip()
 
+    header = [cell(lines[rules[0] + 1], index) for index in range(len(columns))]
+    if rules[1] != rules[0] + 2 or header != SPEC_COLUMNS:
+        raise CheckError(f"Clock crossings table has the columns {header}, expected {SPEC_COLUMNS}")
+
     rows = []
     for line in lines[rules[1] + 1:rules[2]]:
         if not line.strip():
@@ -805,66 +842,160 @@ def read_spec(path):
         fields = [cell(line, index) for index in range(len(columns))]
         if fields[0]:
             rows.append(fields)
-        elif rows:
-            rows[-1][2] = f"{rows[-1][2]} {fields[2]}".strip()
+        elif rows and not fields[1] and not fields[3]:
+            for index in (2, 4):
+                rows[-1][index] = f"{rows[-1][index]} {fields[index]}".strip()
         else:
             raise CheckError(f"cannot read Clock crossings row: {line.strip()}")
+    if not rows:
+        raise CheckError("Clock crossings table is empty")
+
     table = []
-    for source, target, method, bound in (fields[:4] for fields in rows):
-        names = []
-        for text in (source, target):
-            found = re.fullmatch(r"``([\w\[\]]+)``|(all)", text)
+    for number, (source, target, text, bound, names) in enumerate(rows, start=1):
+        where = f"row {number} of the Clock crossings table"
+        domains = []
+        for domain in (source, target):
+            found = re.fullmatch(r"``([\w\[\]]+)``|(all)", domain)
             if not found:
-                raise CheckError(f"cannot read clock domain '{text}' in the Clock crossings table")
-            names.append(found.group(1) or found.group(2))
+                raise CheckError(f"cannot read clock domain '{domain}' in {where}")
+            domains.append(found.group(1) or found.group(2))
         if bound == "none":
             value = None
         else:
             found = re.fullmatch(r"([\d.]+) ns", bound)
             if not found:
-                raise CheckError(f"cannot read bound '{bound}' in the Clock crossings table")
+                raise CheckError(f"cannot read bound '{bound}' in {where}")
             value = float(found.group(1))
-        table.append((names[0], names[1], method, value))
-    if not table:
-        raise CheckError("Clock crossings table is empty")
+        phrase = text.rsplit(", ", 1)[-1]
+        kinds = [kind for pattern, kind in SPEC_METHODS if re.fullmatch(pattern, phrase)]
+        if ", " not in text or len(kinds) != 1:
+            raise CheckError(f"cannot read the method of {where} from '{text}' "
+                             "(signals, then one of FIFO, 2 flops, reset synchronizer, async reset, held)")
+        if not names:
+            raise CheckError(f"{where} names no synchronizer or signal")
+        if not re.fullmatch(rf"``{NAME}``(, ``{NAME}``)*", names):
+            raise CheckError(f"cannot read the synchronizer or signal cell '{names}' in {where}")
+        patterns = re.findall(r"``([^`]+)``", names)
+        if any("[k]" in name for name in patterns) and not any("[k]" in domain for domain in domains):
+            raise CheckError(f"{where} names a link k, but neither of its domains has one")
+        table.append(Entry(number, domains[0], domains[1], text, kinds[0], value, patterns))
     return table
 
 
-def spec_domain_matches(pattern, domain):
+def domain_link(pattern, domain):
+    """(matches, link index) of a table domain against a design domain."""
     if pattern == "all":
-        return True
-    return re.fullmatch(re.escape(pattern).replace(r"\[k\]", r"\[\d+\]"), domain) is not None
+        return True, None
+    found = re.fullmatch(re.escape(pattern).replace(r"\[k\]", r"\[(\d+)\]"), domain)
+    if not found:
+        return False, None
+    return True, found.group(1) if found.groups() else None
+
+
+def domains_match(entry, source, target):
+    """(matches, link index) of an entry for the crossing source -> target."""
+    source_match, source_link = domain_link(entry.source, source)
+    target_match, target_link = domain_link(entry.target, target)
+    if not (source_match and target_match):
+        return False, None
+    if source_link is not None and target_link is not None and source_link != target_link:
+        return False, None
+    return True, source_link if source_link is not None else target_link
+
+
+def name_matches(pattern, name, link):
+    """A table name against a design name; k is the link of the crossing, or any link when link is None."""
+    parts = [re.escape(part) for part in pattern.split("[k]")]
+    found = re.fullmatch(r"\[(\d+)\]".join(parts), name)
+    if not found:
+        return False
+    return link is None or all(index == link for index in found.groups())
+
+
+def crossing_kind(row):
+    if row.method.startswith("FIFO memory"):
+        return "FIFO"
+    if row.method in ("Gray, 2 flops", "2 flops"):
+        return "FIFO" if row.fifo else "2 flops"
+    if row.method == "reset sync":
+        return "reset"
+    if row.method.startswith("held"):
+        return "held"
+    return None
+
+
+def crossing_names(row):
+    """Names under which the table lists a crossing: its FIFO, synchronizer or held signals."""
+    if crossing_kind(row) == "FIFO":
+        return [row.fifo]
+    return row.signals or [str(row.name)]
+
+
+def list_row(row, table):
+    """The entry that lists row, or the reason why none does."""
+    kind = crossing_kind(row)
+    names = crossing_names(row)
+
+    def named(entry, link):
+        return all(any(name_matches(pattern, name, link) for pattern in entry.names) for name in names)
+
+    candidates = []
+    other_link = []
+    elsewhere = []
+    for entry in table:
+        matches, link = domains_match(entry, row.source, row.target)
+        # the return path of a FIFO runs against the direction of its row
+        if not matches and entry.kind == "FIFO":
+            matches, link = domains_match(entry, row.target, row.source)
+        if matches and named(entry, link):
+            candidates.append((entry, link))
+        elif named(entry, None):
+            (other_link if matches else elsewhere).append(entry)
+
+    for entry, link in candidates:
+        if entry.kind == kind:
+            entry.used.update(pattern for pattern in entry.names
+                              if any(name_matches(pattern, name, link) for name in names))
+            return entry, None
+    shown = ", ".join(names)
+    if candidates:
+        entry = candidates[0][0]
+        return None, f"row {entry.number} lists {shown} as {entry.kind}, but it crosses as {kind}"
+    if other_link:
+        entry = other_link[0]
+        return None, f"row {entry.number} names {shown} for another link than {row.source} -> {row.target}"
+    if elsewhere:
+        entry = elsewhere[0]
+        return None, f"row {entry.number} names {shown} for {entry.source} -> {entry.target} only"
+    return None, f"no row of the Clock crossings table names {shown}"
 
 
 def compare_spec(rows, table, checker):
     problems = []
-    for source, target, method, bound in table:
-        if source == "all" or bound is None:
+    for entry in table:
+        if entry.source == "all" or entry.bound is None:
             continue
-        concrete = [re.sub(r"\[k\]", "[0]", name) for name in (source, target)]
+        concrete = [re.sub(r"\[k\]", "[0]", name) for name in (entry.source, entry.target)]
         try:
             expected = min(period_of(concrete[0]), period_of(concrete[1]))
         except CheckError as error:
             problems.append(str(error))
             continue
-        if abs(expected - bound) > 0.01:
-            problems.append(f"specification bound {bound} ns for {source} -> {target} "
+        if abs(expected - entry.bound) > 0.01:
+            problems.append(f"specification bound {entry.bound} ns for {entry.source} -> {entry.target} "
                             f"is not the shorter period {expected:.2f} ns")
 
-    used = set()
     for row in rows:
         row.listed = False
-        for number, (source, target, method, _) in enumerate(table):
-            forward = spec_domain_matches(source, row.source) and spec_domain_matches(target, row.target)
-            backward = (row.fifo is not None and "FIFO" in method
-                        and spec_domain_matches(source, row.target) and spec_domain_matches(target, row.source))
-            if forward or backward:
-                row.listed = True
-                used.add(number)
-        if not row.listed:
-            row.fault("domain pair not in the specification")
-    unused = [table[number] for number in range(len(table)) if number not in used]
-    return problems, unused
+        if crossing_kind(row) is None:
+            continue
+        row.entry, reason = list_row(row, table)
+        row.listed = row.entry is not None
+        if reason:
+            row.fault(reason)
+    unused = [entry for entry in table if not entry.used]
+    stale = [(entry, name) for entry in table if entry.used for name in entry.names if name not in entry.used]
+    return problems, unused, stale
 
 
 def format_delay(value):
@@ -892,7 +1023,7 @@ def main():
     parser.add_argument("--report", required=True, help="nextpnr --report with --detailed-timing-report")
     parser.add_argument("--spec", default=str(SPEC), help="specification with the Clock crossings table")
     parser.add_argument("--every-row", action="store_true",
-                        help="fail on a row of the table that matches no crossing of the design")
+                        help="fail on a row or name of the table that matches no crossing of the design")
     args = parser.parse_args()
 
     try:
@@ -903,7 +1034,7 @@ def main():
         clock_problems = timing.check_clocks()
         checker = Checker(netlist, timing)
         rows = checker.run()
-        spec_problems, unused = compare_spec(rows, table, checker)
+        spec_problems, unused, stale = compare_spec(rows, table, checker)
     except CheckError as error:
         fail(error)
 
@@ -936,11 +1067,15 @@ def main():
         if unlisted:
             print(f"  FAIL    {source} -> {target}  not in the specification: {', '.join(unlisted)}")
         else:
-            print(f"  listed  {source} -> {target}")
-    # for the whole design a row that matches no crossing is stale or the search missed it
+            numbers = sorted({row.entry.number for row in members})
+            print(f"  listed  {source} -> {target}  {'row' if len(numbers) == 1 else 'rows'} "
+                  f"{', '.join(str(number) for number in numbers)}")
+    # for the whole design a row or name that matches no crossing is stale or the search missed it
     verdict = "FAIL   " if args.every_row else "warning"
-    for source, target, method, _ in unused:
-        print(f"  {verdict} {source} -> {target}  ({method}) is listed but was not found")
+    for entry in unused:
+        print(f"  {verdict} {entry.label()} is listed but was not found")
+    for entry, name in stale:
+        print(f"  {verdict} {entry.label()} names {name}, which no crossing uses")
     for problem in spec_problems + clock_problems:
         print(f"  FAIL    {problem}")
 
@@ -950,7 +1085,7 @@ def main():
     passed = sum(1 for row in rows if row.passed)
     failed = len(rows) - passed + len(spec_problems) + len(clock_problems)
     if args.every_row:
-        failed += len(unused)
+        failed += len(unused) + len(stale)
     if not rows:
         print("no clock domain crossing found, so the check has not run")
         failed += 1

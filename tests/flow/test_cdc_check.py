@@ -1,25 +1,31 @@
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 CHECKER = ROOT / "flow" / "cdc_check.py"
 
 SPEC_ROWS = [
-    ("``link_clk[k]``", "``dp_clk``", "frame words, async FIFO", "8 ns"),
-    ("``eth_clk``", "``dp_clk``", "register requests, async FIFO", "8 ns"),
-    ("``dp_clk``", "``eth_clk``", "records, async FIFO", "8 ns"),
-    ("``ref_clk``", "all", "resets, reset synchronizers", "none"),
+    ("``link_clk[k]``", "``dp_clk``", "frame words, async FIFO", "8 ns", "``chain[k].receiver.crossing``"),
+    ("``eth_clk``", "``dp_clk``", "register requests, async FIFO", "8 ns", "``fifo``"),
+    ("``eth_clk``", "``dp_clk``", "level and Gray count, 2 flops", "8 ns",
+     "``rx.level_sync``, ``fifo.u_wr_ptr_sync``"),
+    ("``dp_clk``", "``eth_clk``", "records, async FIFO", "8 ns", "``host.record_fifo``"),
+    ("``dp_clk``", "``eth_clk``", "reset seen, reset synchronizer", "8 ns", "``seen``"),
+    ("``ref_clk``", "all", "resets, reset synchronizers", "none", "``hold_sync``"),
 ]
+COLUMNS = ["From", "To", "Signals and method", "Bound", "Synchronizer or signal"]
 
 
-def write_spec(path, rows=SPEC_ROWS):
-    widths = [20, 16, 30, 8]
+def write_spec(path, rows=SPEC_ROWS, columns=COLUMNS):
+    widths = [20, 16, 30, 8, 44][:len(columns)]
     rule = "  ".join("=" * width for width in widths)
     lines = ["Design", "======", "", "Clock crossings", "---------------", "", rule,
-             "  ".join(text.ljust(width) for text, width in
-                       zip(["From", "To", "Signals and method", "Bound"], widths)).rstrip(),
+             "  ".join(text.ljust(width) for text, width in zip(columns, widths)).rstrip(),
              rule]
     for row in rows:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
@@ -68,6 +74,14 @@ class Design:
         out = self.net(f"$glbnet${name}")
         self.cell(f"$gbuf${name}", "DCCA", {"CLKI": bit}, {"CLKO": out})
         return out
+
+    def link_clock(self, link):
+        receiver = f"chain[{link}].receiver"
+        edge = self.net(f"{receiver}.link_eclk")
+        self.cell(f"{receiver}.edge_sync", "ECLKSYNCB", {"ECLKI": self.pad(f"link{link}_clk_p")}, {"ECLKO": edge})
+        divided = self.net(f"{receiver}.link_divided")
+        self.cell(f"{receiver}.divider", "CLKDIVF", {"CLKI": edge}, {"CDIVX": divided})
+        self.clock[f"link_clk[{link}]"] = self.buffer(divided, f"{receiver}.link_clk")
 
     def flop(self, q_name, domain, data, port="M", reset=None, asynchronous=False, **attributes):
         q = self.net(q_name, **attributes)
@@ -260,7 +274,7 @@ def test_unlisted_pair_fails_and_unused_row_warns(tmp_path):
 
 def test_unused_row_fails_with_every_row(tmp_path):
     routed, report = clean_design().write(tmp_path)
-    extra = SPEC_ROWS + [("``mem_clk``", "``eth_clk``", "capture readout, FIFO", "8 ns")]
+    extra = SPEC_ROWS + [("``mem_clk``", "``eth_clk``", "capture readout, FIFO", "8 ns", "``readout_fifo``")]
     code, output = run(routed, report, write_spec(tmp_path / "spec.rst", extra))
     assert code == 0, output
     code, output = run(routed, report, write_spec(tmp_path / "spec.rst", extra), "--every-row")
@@ -270,7 +284,8 @@ def test_unused_row_fails_with_every_row(tmp_path):
 
 def test_wrong_bound_in_spec_fails(tmp_path):
     routed, report = clean_design().write(tmp_path)
-    wrong = [(a, b, c, "10 ns" if b == "``dp_clk``" and a == "``eth_clk``" else d) for a, b, c, d in SPEC_ROWS]
+    wrong = [(a, b, c, "10 ns" if b == "``dp_clk``" and a == "``eth_clk``" else d, e)
+             for a, b, c, d, e in SPEC_ROWS]
     code, output = run(routed, report, write_spec(tmp_path / "spec.rst", wrong))
     assert code == 1
     assert "specification bound 10.0 ns for eth_clk -> dp_clk is not the shorter period 8.00 ns" in output
@@ -430,3 +445,183 @@ def test_receive_toggles_without_their_row_fail(tmp_path):
     code, output = run(routed, report, spec)
     assert code == 1
     assert "FAIL    eth_rx_clk -> dp_clk  not in the specification: management.toggle_sync" in output
+
+
+def link_design(buses, link=0):
+    """dp_clk buses into link_clk[link], each a (synchronizer instance, source register) pair"""
+    design = Design()
+    design.link_clock(link)
+    for instance, source in buses:
+        bits = [design.flop(f"{source}[{index}]", "dp_clk", design.idle) for index in range(6)]
+        design.synchronizer(instance, "dp_clk", f"link_clk[{link}]", bits)
+    return design
+
+
+N_RB = ("chain[0].receiver.n_rb_sync", "chain[0].local_n_rb")
+
+
+def without_row(text, name):
+    """the specification without the Clock crossings row that names name, and the count of lines left out"""
+    kept = []
+    removed = 0
+    dropping = False
+    for line in text.splitlines(keepends=True):
+        if not line.startswith(" ") and f"``{name}``" in line:
+            dropping = True
+            removed += 1
+            continue
+        if dropping and line.startswith(" ") and line.strip():
+            removed += 1
+            continue
+        dropping = False
+        kept.append(line)
+    return "".join(kept), removed
+
+
+def test_n_rb_is_listed_in_the_specification(tmp_path):
+    routed, report = link_design([N_RB]).write(tmp_path)
+    code, output = run(routed, report, PROJECT_SPEC)
+    assert code == 0, output
+    line = rows(output)["chain[0].receiver.n_rb_sync"]
+    assert line.split()[:4] == ["dp_clk", "link_clk[0]", "chain[0].receiver.n_rb_sync", "6"]
+    assert "2 flops" in line and line.split()[-2:] == ["8.000", "pass"]
+    assert "listed  dp_clk -> link_clk[0]" in output
+
+
+def test_n_rb_without_its_row_fails(tmp_path):
+    text, removed = without_row(PROJECT_SPEC.read_text(), "chain[k].receiver.n_rb_sync")
+    assert removed == 2
+    # the restart row still joins the two domains
+    assert "restart, async reset" in text
+    spec = tmp_path / "spec.rst"
+    spec.write_text(text)
+    routed, report = link_design([N_RB]).write(tmp_path)
+    code, output = run(routed, report, spec)
+    assert code == 1
+    assert ("FAIL  dp_clk -> link_clk[0]  chain[0].receiver.n_rb_sync: no row of the Clock crossings table "
+            "names chain[0].receiver.n_rb_sync") in output
+    assert "FAIL    dp_clk -> link_clk[0]  not in the specification: chain[0].receiver.n_rb_sync" in output
+    assert "0 passed, 1 failed" in output
+
+
+def test_new_bus_between_listed_domains_fails(tmp_path):
+    design = link_design([N_RB, ("chain[0].receiver.mode_sync", "chain[0].local_mode")])
+    routed, report = design.write(tmp_path)
+    code, output = run(routed, report, PROJECT_SPEC)
+    assert code == 1
+    table = rows(output)
+    assert table["chain[0].receiver.n_rb_sync"].split()[-1] == "pass"
+    assert table["chain[0].receiver.mode_sync"].split()[-1] == "FAIL"
+    assert ("chain[0].receiver.mode_sync: no row of the Clock crossings table "
+            "names chain[0].receiver.mode_sync") in output
+    assert "1 passed, 1 failed" in output
+
+
+def test_synchronizer_of_another_link_fails(tmp_path):
+    routed, report = link_design([("chain[1].receiver.n_rb_sync", "chain[1].local_n_rb")]).write(tmp_path)
+    code, output = run(routed, report, PROJECT_SPEC)
+    assert code == 1
+    assert re.search(r"chain\[1\]\.receiver\.n_rb_sync: row \d+ names chain\[1\]\.receiver\.n_rb_sync "
+                     r"for another link than dp_clk -> link_clk\[0\]", output), output
+
+
+@pytest.mark.parametrize("cell, message", [
+    ("rx.level_sync", "cannot read the synchronizer or signal cell 'rx.level_sync'"),
+    ("``rx.level_sync`` and the rest", "cannot read the synchronizer or signal cell"),
+    ("``rx.level_sync``; ``rx.other``", "cannot read the synchronizer or signal cell"),
+    ("``rx level``", "cannot read the synchronizer or signal cell"),
+    ("", "row 3 of the Clock crossings table names no synchronizer or signal"),
+    ("``chain[k].rx.level_sync``", "row 3 of the Clock crossings table names a link k"),
+])
+def test_unreadable_name_cell_fails(tmp_path, cell, message):
+    routed, report = clean_design().write(tmp_path)
+    broken = [row[:4] + (cell,) if row[2].startswith("level") else row for row in SPEC_ROWS]
+    code, output = run(routed, report, write_spec(tmp_path / "spec.rst", broken))
+    assert code == 1
+    assert message in output
+
+
+@pytest.mark.parametrize("text", ["level and Gray count", "level, two flip-flops", "level, held, 2 flops x"])
+def test_unreadable_method_fails(tmp_path, text):
+    routed, report = clean_design().write(tmp_path)
+    broken = [(a, b, text if c.startswith("level") else c, d, e) for a, b, c, d, e in SPEC_ROWS]
+    code, output = run(routed, report, write_spec(tmp_path / "spec.rst", broken))
+    assert code == 1
+    assert "cannot read the method of row 3 of the Clock crossings table" in output
+
+
+def test_table_without_name_column_fails(tmp_path):
+    routed, report = clean_design().write(tmp_path)
+    spec = write_spec(tmp_path / "spec.rst", [row[:4] for row in SPEC_ROWS], COLUMNS[:4])
+    code, output = run(routed, report, spec)
+    assert code == 1
+    assert "Clock crossings table has the columns" in output
+
+
+def fifo_design():
+    design = Design()
+    write_gray = design.flop("fifo.wr_gray[0]", "eth_clk", design.idle)
+    read_gray = design.flop("fifo.rd_gray[0]", "dp_clk", design.idle)
+    design.synchronizer("fifo.u_wr_ptr_sync", "eth_clk", "dp_clk", [write_gray])
+    design.synchronizer("fifo.u_rd_ptr_sync", "dp_clk", "eth_clk", [read_gray])
+    word = design.net("fifo.memory.0.0_DO[0]")
+    design.cell("fifo.memory.0.0$DPRAM_COMB0", "TRELLIS_COMB",
+                {"A": read_gray, "WD": design.flop("fifo.wr_data[0]", "eth_clk", design.idle),
+                 "WAD0": write_gray, "WCK": design.clock["eth_clk"]},
+                {"F": word}, {"MODE": "DPRAM"})
+    design.flop("fifo.rd_data[0]", "dp_clk", word, port="DI")
+    return design
+
+
+def reset_design():
+    design = Design()
+    reset = design.flop("eth_rst", "eth_clk", design.idle)
+    design.flop("seen.release_q[0]", "dp_clk", design.idle, reset=reset, asynchronous=True, async_reg="true")
+    design.arrive("seen.release_q[0]", "LSR", 1.4, 1.5)
+    return design
+
+
+def pin_design():
+    design = Design()
+    state = design.flop("tx.state", "eth_clk", design.idle)
+    led = design.flop("status_led", "dp_clk", state)
+    design.cell("status_led$tr_io", "TRELLIS_IO", {"I": led}, {})
+    design.arrive("status_led", "M", 0.9, 1.0)
+    return design
+
+
+@pytest.mark.parametrize("build, name, kind, right, wrong, other", [
+    (clean_design, "rx.level_sync", "2 flops", "level, 2 flops", "level, async FIFO", "FIFO"),
+    (fifo_design, "fifo", "FIFO", "words, async FIFO", "words, 2 flops", "2 flops"),
+    (reset_design, "seen", "reset", "reset seen, reset synchronizer", "reset seen, 2 flops", "2 flops"),
+    (pin_design, "status_led", "held", "status LED, held", "status LED, reset synchronizer", "reset"),
+])
+def test_method_must_agree(tmp_path, build, name, kind, right, wrong, other):
+    routed, report = build().write(tmp_path)
+    for text, code_expected in ((right, 0), (wrong, 1)):
+        spec = write_spec(tmp_path / "spec.rst", [("``eth_clk``", "``dp_clk``", text, "8 ns", f"``{name}``")])
+        code, output = run(routed, report, spec)
+        assert code == code_expected, output
+    assert f"row 1 lists {name} as {other}, but it crosses as {kind}" in output
+
+
+def test_row_of_other_domains_fails(tmp_path):
+    routed, report = clean_design().write(tmp_path)
+    spec = write_spec(tmp_path / "spec.rst", [("``dp_clk``", "``eth_clk``", "level, 2 flops", "8 ns",
+                                               "``rx.level_sync``")])
+    code, output = run(routed, report, spec)
+    assert code == 1
+    assert "rx.level_sync: row 1 names rx.level_sync for dp_clk -> eth_clk only" in output
+
+
+def test_unused_name_fails_with_every_row(tmp_path):
+    routed, report = clean_design().write(tmp_path)
+    spec = write_spec(tmp_path / "spec.rst", [("``eth_clk``", "``dp_clk``", "level, 2 flops", "8 ns",
+                                               "``rx.level_sync``, ``rx.other_sync``")])
+    code, output = run(routed, report, spec)
+    assert code == 0, output
+    assert "warning eth_clk -> dp_clk  (level, 2 flops) names rx.other_sync, which no crossing uses" in output
+    code, output = run(routed, report, spec, "--every-row")
+    assert code == 1
+    assert "FAIL    eth_clk -> dp_clk  (level, 2 flops) names rx.other_sync, which no crossing uses" in output
+    assert "1 passed, 1 failed" in output
