@@ -47,9 +47,7 @@ Row    Kind        Left half                   Right half                  Centr
 =====  ==========  ==========================  ==========================  ================================
 
 Of the 182 planned DP16KD sites, 180 are used, and all 128 planned multiplier
-sites. A unit's memories take its sites in the order of their names, except
-the commit's hop-end counts, which take the sequencer's last site, right of
-the centre beside the shadow words that the commit reads.
+sites. A unit's memories take its sites in the order of their names.
 
 Placement of the units
 ----------------------

@@ -89,18 +89,10 @@ for name, cell in ctx.cells:
     if cell.type in sites:
         kinds[name] = cell.type
 
-# The commit's hop-end counts take the last sequencer site, right of the
-# centre beside the shadow words that the commit reads. Sorted by name among
-# the others, they moved a sequence bank across the centre, away from the
-# issue logic that reads it, and router2 diverged on 19 of 20 seeds, its
-# congestion right of the centre near row 46.
-LAST = ("sequencer.commit.",)
-
 claimed = set()
 placed = 0
 for prefix, kind, bels in plan:
-    cells = sorted((name for name in kinds if kinds[name] == kind and name.startswith(prefix)),
-                   key=lambda name: (name.startswith(LAST), name))
+    cells = sorted(name for name in kinds if kinds[name] == kind and name.startswith(prefix))
     if len(cells) > len(bels):
         raise RuntimeError(f"floorplan: {len(cells)} {kind} cells under {prefix} for {len(bels)} sites")
     for name, bel in zip(cells, bels):
