@@ -34,10 +34,10 @@ Row    Kind        Left half                   Right half                  Centr
                                                                            each half
 34     MULT18X18D                                                          detector, sites 11 to 26 of
                                                                            each half
-46     DP16KD      chain 0 receiver FIFO 1     chain 2 receiver FIFO 1     sequencer, left 15 to 24 and
-                   and 2, buffer 3 to 14       and 2, buffer 3 to 14       right 21 to 24; detector, 25 and
-                                                                           26 of each half; capture, right
-                                                                           15 to 20
+46     DP16KD      chain 0 receiver FIFO 1     chain 2 receiver FIFO 1     sequencer, left 15 to 26 and
+                   and 2, buffer 3 to 14       and 2, buffer 3 to 14       right 25 and 26; detector, right
+                                                                           21 to 24; capture, right 15 to
+                                                                           20
 58     MULT18X18D  chain 1 engine, 1 to 24     chain 3 engine, 1 to 24
 70     DP16KD      chain 1 bank, 3 to 26       chain 3 bank, 3 to 26
 82     DP16KD      chain 1 receiver FIFO 1     chain 3 receiver FIFO 1
@@ -130,6 +130,9 @@ These floorplans were tried and not kept:
   even out the logic of the two halves. The route got worse on every seed.
 * A smaller sequencer box (columns 24 to 86, rows 38 to 66), to give the lower
   left chain its area back. router2 diverged on five of five seeds.
+* Four of the sequencer's fourteen memories right of the detector's, in name
+  order (routed on 1 of 26 seeds), or with the commit's hop-end counts on the
+  last of them (none of nine came below 1,400 overused wires).
 * Boxes for the banks' and receivers' logic. The static placer stayed in
   strict legalisation for more than 38 minutes on every seed.
 
@@ -138,7 +141,8 @@ chains; Full device: route congestion after the clocks reached the globals;
 Full device with every unit, routed on four seeds; Full device: router2
 settings and the register file's place; Full device: router2's
 present-congestion growth, and the sequencer, bank and capture paths; and
-Full device: paths of ten more seeds, and the fixes that followed.
+Full device: paths of ten more seeds, and the fixes that followed; and
+Upgrade image seed search of the present sources.
 
 Utilization
 -----------
