@@ -34,10 +34,10 @@ Row    Kind        Left half                   Right half                  Centr
                                                                            each half
 34     MULT18X18D                                                          detector, sites 11 to 26 of
                                                                            each half
-46     DP16KD      chain 0 receiver FIFO 1     chain 2 receiver FIFO 1     sequencer, left 15 to 26 and
-                   and 2, buffer 3 to 14       and 2, buffer 3 to 14       right 25 and 26; detector, right
-                                                                           21 to 24; capture, right 15 to
-                                                                           20
+46     DP16KD      chain 0 receiver FIFO 1     chain 2 receiver FIFO 1     sequencer, left 15 to 24 and
+                   and 2, buffer 3 to 14       and 2, buffer 3 to 14       right 21 to 24; detector, 25 and
+                                                                           26 of each half; capture, right
+                                                                           15 to 20
 58     MULT18X18D  chain 1 engine, 1 to 24     chain 3 engine, 1 to 24
 70     DP16KD      chain 1 bank, 3 to 26       chain 3 bank, 3 to 26
 82     DP16KD      chain 1 receiver FIFO 1     chain 3 receiver FIFO 1
@@ -130,9 +130,11 @@ These floorplans were tried and not kept:
   even out the logic of the two halves. The route got worse on every seed.
 * A smaller sequencer box (columns 24 to 86, rows 38 to 66), to give the lower
   left chain its area back. router2 diverged on five of five seeds.
-* Four of the sequencer's fourteen memories right of the detector's, in name
-  order (routed on 1 of 26 seeds), or with the commit's hop-end counts on the
-  last of them (none of nine came below 1,400 overused wires).
+* The sequencer's fourteenth memory, the commit's hop-end counts, on the
+  last sequencer site instead of in name order (none of nine seeds came below
+  1,400 overused wires), and all fourteen sequencer memories from the left
+  up to the centre with the detector's right of them (none of eight came
+  below 2,100). In name order, 1 of 33 seeds routed.
 * Boxes for the banks' and receivers' logic. The static placer stayed in
   strict legalisation for more than 38 minutes on every seed.
 

@@ -10,12 +10,9 @@
 # got below about 1,200 overused wires. The
 # detector's multipliers sit in the middle of row 34, and the capture,
 # sequencer and detector memories in the middle of row 46, between the four
-# chains, the sequencer's from the left up to the centre, then the
-# detector's and the capture's. Moving the sequencer's right to even out the
-# logic of the two halves made the route worse, not better, and so did its
-# fourteenth memory on a site right of the detector's: router2 congested
-# right of the centre, where the register file, the detector and the
-# sequencer meet. The flash port's page buffer
+# chains, the sequencer's mostly left of the centre and the capture's right
+# of it. Moving the sequencer's right to even out the logic of the two
+# halves made the route worse, not better. The flash port's page buffer
 # takes two free sites of row 82 on the left, near the configuration pins.
 #
 # The logic is placed freely around these sites, except the alignment
@@ -79,8 +76,8 @@ for chain, which, lower in ((0, "left", False), (1, "left", True), (2, "right", 
 middle = centre("DP16KD", 46, 12)
 plan += [
     ("host_port.", "DP16KD", centre("DP16KD", 22, 2)),
-    ("sequencer.", "DP16KD", middle[0:14]),
-    ("detector.", "DP16KD", middle[14:18]),
+    ("detector.", "DP16KD", middle[10:14]),
+    ("sequencer.", "DP16KD", middle[0:10] + middle[14:18]),
     ("capture.", "DP16KD", middle[18:24]),
     ("flash.", "DP16KD", side("DP16KD", 82, "left")[14:16]),
     ("detector.", "MULT18X18D", centre("MULT18X18D", 34, 16)),
