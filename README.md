@@ -75,9 +75,14 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 ## Status
 
-Release 1.2 is not made yet. Its work has landed on main (below), but its
-upgrade image has not been placed and routed, and its `make release` has not
-run. Release 1.1 stays the shipping release: its figures follow.
+Release 1.2 is not made yet. Its work and the mends of slots without a link
+have landed on main (below), but the upgrade image of main has no seed on
+the release bar: of 47 seeds placed and routed (`c07b1f3`, whose netlist is
+that of the present sources), one routed and it missed `dp_clk` and link
+clock 2, so `make upgrade-seeds` and `make flash-image` fail on the present
+sources, and `make release` has not run. Release 1.1 stays the shipping
+release: its figures follow. The figures of main name their runs; the RTL
+and flow they describe are those of `8e634c4`.
 
 Since release 1.1, on main and not yet released:
 
@@ -110,6 +115,20 @@ Since release 1.1, on main and not yet released:
 - A route that runs past 300 router2 iterations is cut and its seed fails.
 - The changed sections were reviewed before the RTL (design review, Review
   of release 1.2).
+- Slots without an active link: a link that rejoins after them claims the
+  slot after the one it completed, with that slot's page; the last records
+  of a slot before them keep their own slot number, links and overflow flag
+  (the detector stays busy until its decision stages have drained); and
+  `SLOT_STATUS` and `LINK_STATUS` show no active link during them
+  (`runs/slots-without-link-2026-12-25.md`).
+- The crossing check lists a routed crossing only under the row of the
+  specification's Clock crossings table that names its synchronizer, FIFO
+  or held signal, with the same domains and method; the table gained a row
+  for `n_rb` into the link clocks and five rows for crossings that had been
+  listed by their domains alone (`runs/crossing-rows-2026-12-25.md`).
+- The sequencer's fourteen block RAMs take the sites from the left up to the
+  centre of row 46, and the detector's the next four right of them
+  (`runs/pnr-upgrade-2026-12-25-search.md`).
 
 Figures of the work since release 1.1, from the runs named (on main unless
 the run says otherwise):
@@ -121,7 +140,10 @@ the run says otherwise):
 | Symbol cost | sequencer unit bench 936 passed, 0 failed (cases written from the specification); `top_ci_hop_end_limit` passes; longest commit 5,698 cycles | `make -C tb/unit/sequencer test`, `runs/symbol-cost-2026-12-24.md` |
 | Overflow report | `top_ci_overflow_clear` passes (no flag after a `dp_clk` reset or a rejoin); `top_ci_overflow` fails in 3 of 20 checks (known issues) | `runs/overflow-case-2026-12-24.md` |
 | Short-format DTX | false alarm 0.900% to 1.147% in every row, was 0.704% to 1.127%; format 1 statistics and case digests unchanged | `runs/stats-short-2026-12-24.md` |
-| Sizes against release 1.0 | 11 of 11 units pass; tables 4,715 → 5,128 LUT (+8.8%), 4,053 → 4,340 FF (+7.1%), 13 → 14 block RAM; detector +5.1% LUT; engine, register file, alignment buffer and flash port changes named in `flow/unit_size_allow.txt` | `make sizes` |
+| Slots without a link | `top_ci_enable_rejoin`, `top_ci_links_reset_rejoin`, `top_ci_enable_records`, `top_ci_links_reset_records` and `top_ci_enable_status` fail on the RTL before the mends (claim assertion, lost rejoin page, records of the next slot, status 0x00FF and state 3) and pass after them (52 checks); detector bench 4,166 passed, sequencer bench 952 passed | `runs/slots-without-link-2026-12-25.md` |
+| Crossing check | 97 passed, 0 failed, every row and name of the table used, on seed 29 of the search (routed, not a release seed); the same without the `n_rb` row fails on the four `n_rb_sync` instances; flow tests 230 passed | `runs/crossing-rows-2026-12-25.md` |
+| Sizes against release 1.0 | 11 of 11 units pass on `c07b1f3`; tables 4,715 → 5,153 LUT (+9.3%), 4,053 → 4,356 FF (+7.5%), 13 → 14 block RAM; detector 5,143 → 5,416 LUT (+5.3%); engine, register file, alignment buffer and flash port changes named in `flow/unit_size_allow.txt` | `make sizes` |
+| Units out of context | sequencer 114.34 to 125.85 MHz (five seeds) and detector 121.08 MHz against 100 MHz | `make ooc-sequencer`, `make ooc-detector` |
 | Planted faults | engine 16 of 16; sequencer 26 of 36 (the 10 others in known issues) | `make mutants-engine`, `make -C tb/unit/sequencer mutants` |
 | CI | 15 of 15 stages, top-level 521 checks, 19 minutes 32 seconds on a clean clone of `ebe5aa0` | `runs/ci-2026-12-24-symbol-cost.md` |
 
@@ -177,7 +199,8 @@ Changes from release 1.0:
 | Item | State and reason |
 |---|---|
 | Timing headroom | aim: 0.3 ns of setup slack on every clock of the committed upgrade seed and half of eight seeds meeting every clock. Best: seed 19 with 0.106 ns; seeds 1 to 8 routed 2 and met none (both missed by under 0.07 ns), and 2 of 30 seeds met every clock. Three attempts recorded: a registered read select in the register file (0 of 4 routed, not kept, `runs/pnr-full-2026-12-23-register-read.md`), the multipliers' own registers (3 of 8 routed against 1 of 9, none met, kept), timing-driven rip-up (2 of 3 routed placements met in trials, 0 of 8 in the flow, kept) (`runs/pnr-upgrade-2026-12-23-dsp.md`). The misses are single paths that move from seed to seed, mostly detours that the congestion forces on nets inside the receivers and the sequencer; the device is 78% full in every quarter |
-| Release 1.2 | not made: the upgrade image of the present sources has no seed on the release bar yet (`UPGRADE_SEED` 19 and `UPGRADE_SEEDS` are release 1.1's), so `make upgrade-seeds`, `make flash-image` and `make release` from a clean clone have not passed on them; the floorplan document's picture and utilization are still release 1.0's; the fault of design review R5-13 is open; two seed searches placed nothing (a missing floorplan site, then the route bound cutting the placer), both mended, and the search was not run again (`runs/pnr-upgrade-2026-12-24-seeds.md`) |
+| Upgrade image of main | not laid out: `make upgrade-seeds` and `make flash-image` fail on the present sources. 1 of 33 seeds routed with the floorplan in name order (seed 29: `dp_clk` 74.22 MHz, link clock 2 124.53 MHz), against 8 of 30 for release 1.1's netlist; router2 came down to 24 to 946 overused wires and climbed again on the others. Neither a slower present-cost growth nor routing without timing-driven rip-up changed that on the same placements, and two floorplans of the sequencer's memories made it worse (`runs/pnr-upgrade-2026-12-25-search.md`). `UPGRADE_SEED` 19 and `UPGRADE_SEEDS` are still release 1.1's. The golden image, release 1.0, is unchanged and keeps the faults of slots without a link (known issues) |
+| Release 1.2 | not made: no upgrade seed (row above), so no `make release` from a clean clone; the floorplan document's picture and utilization are still release 1.0's; the fault of design review R5-13 is open |
 | Size | 58,625 LUT equivalents at release 1.0, 29% over the estimate of 45,500 LUTs (`runs/size-2026-12-21.md`) |
 
 ### Known issues
@@ -187,7 +210,8 @@ Changes from release 1.0:
   30 upgrade seeds, 8 routed and 2 met every clock; the misses are single
   paths that move from seed to seed, many of them detours between cells of
   one tile in the link receivers at the device edges. Any RTL change needs
-  a seed search again.
+  a seed search again. These figures are release 1.1's; main's netlist
+  routed on 1 of 33 seeds (Open).
 - nextpnr-ecp5 routed the same placement differently when its file
   arguments were written another way, so two of three trial routes that
   met every clock did not carry into the flow (`runs/pnr-upgrade-2026-12-23-dsp.md`).
@@ -241,6 +265,28 @@ Changes from release 1.0:
   CI set with that reason until the RTL is mended; a prototype that keeps a
   completion time with each frame of the link history passed it but grew
   the tables by 281 LUTs, over their limit.
+- Release 1.0 (the golden image) and release 1.1, after every link has left
+  the active set (`LINK_ENABLE` written 0, or a `DOMAIN_RESET` of all four
+  links): a link that rejoins makes the sequencer claim the first slot
+  without a link again, take symbol 0 of the rejoin slot for a slot jump and
+  run that slot without its page, so its header reads links valid 0xF and
+  used 0 and none of the page's users gets a record; up to ten of the last
+  records of the slot in which the links left carry the number, links (none)
+  and overflow flag of the slot after it, and their decision can turn
+  undecided; and
+  in the slots without a link `SLOT_STATUS` [23:16] reads 0xFF and every
+  locked link's `LINK_STATUS` reads state 3. The upgrade image of main
+  mends all three; the golden image keeps them.
+- While processing is disabled, `LINK_STATUS` keeps state 3 and
+  `SLOT_STATUS` the active set of the last slot; only the stop into the
+  state without a link clears the active set.
+- `N_RB` is refused only while `CONTROL` [0] is set. Written after it is
+  cleared but before the slot in progress has ended, it reaches the link
+  receivers while frames of that slot still arrive, and those frames can
+  fail the header check (found by reading the RTL, not simulated).
+- The Clock crossings table gives the receive reset into `eth_rx_clk` no
+  bound, while the crossing check bounds it at 8 ns like every crossing not
+  from `ref_clk`.
 - The overflow watch has been exercised by `top_ci_overflow` and
   `top_ci_overflow_clear` only; the sequencer unit bench does not drive
   frame starts, so the planted faults of the watch are not caught there.
