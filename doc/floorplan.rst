@@ -134,7 +134,7 @@ These floorplans were tried and not kept:
   last sequencer site instead of in name order (none of nine seeds came below
   1,400 overused wires), and all fourteen sequencer memories from the left
   up to the centre with the detector's right of them (none of eight came
-  below 2,100). In name order, 1 of 33 seeds routed.
+  below 2,100). In name order, 1 of 47 seeds routed.
 * Boxes for the banks' and receivers' logic. The static placer stayed in
   strict legalisation for more than 38 minutes on every seed.
 

@@ -199,7 +199,7 @@ Changes from release 1.0:
 | Item | State and reason |
 |---|---|
 | Timing headroom | aim: 0.3 ns of setup slack on every clock of the committed upgrade seed and half of eight seeds meeting every clock. Best: seed 19 with 0.106 ns; seeds 1 to 8 routed 2 and met none (both missed by under 0.07 ns), and 2 of 30 seeds met every clock. Three attempts recorded: a registered read select in the register file (0 of 4 routed, not kept, `runs/pnr-full-2026-12-23-register-read.md`), the multipliers' own registers (3 of 8 routed against 1 of 9, none met, kept), timing-driven rip-up (2 of 3 routed placements met in trials, 0 of 8 in the flow, kept) (`runs/pnr-upgrade-2026-12-23-dsp.md`). The misses are single paths that move from seed to seed, mostly detours that the congestion forces on nets inside the receivers and the sequencer; the device is 78% full in every quarter |
-| Upgrade image of main | not laid out: `make upgrade-seeds` and `make flash-image` fail on the present sources. 1 of 33 seeds routed with the floorplan in name order (seed 29: `dp_clk` 74.22 MHz, link clock 2 124.53 MHz), against 8 of 30 for release 1.1's netlist; router2 came down to 24 to 946 overused wires and climbed again on the others. Neither a slower present-cost growth nor routing without timing-driven rip-up changed that on the same placements, and two floorplans of the sequencer's memories made it worse (`runs/pnr-upgrade-2026-12-25-search.md`). `UPGRADE_SEED` 19 and `UPGRADE_SEEDS` are still release 1.1's. The golden image, release 1.0, is unchanged and keeps the faults of slots without a link (known issues) |
+| Upgrade image of main | not laid out: `make upgrade-seeds` and `make flash-image` fail on the present sources. 1 of 47 seeds routed with the floorplan in name order (seed 29: `dp_clk` 74.22 MHz, link clock 2 124.53 MHz), against 8 of 30 for release 1.1's netlist; router2 came down to 24 to 946 overused wires and climbed again on the others. Neither a slower present-cost growth nor routing without timing-driven rip-up changed that on the same placements, and two floorplans of the sequencer's memories made it worse (`runs/pnr-upgrade-2026-12-25-search.md`). `UPGRADE_SEED` 19 and `UPGRADE_SEEDS` are still release 1.1's. The golden image, release 1.0, is unchanged and keeps the faults of slots without a link (known issues) |
 | Release 1.2 | not made: no upgrade seed (row above), so no `make release` from a clean clone; the floorplan document's picture and utilization are still release 1.0's; the fault of design review R5-13 is open |
 | Size | 58,625 LUT equivalents at release 1.0, 29% over the estimate of 45,500 LUTs (`runs/size-2026-12-21.md`) |
 
@@ -211,7 +211,7 @@ Changes from release 1.0:
   paths that move from seed to seed, many of them detours between cells of
   one tile in the link receivers at the device edges. Any RTL change needs
   a seed search again. These figures are release 1.1's; main's netlist
-  routed on 1 of 33 seeds (Open).
+  routed on 1 of 47 seeds (Open).
 - nextpnr-ecp5 routed the same placement differently when its file
   arguments were written another way, so two of three trial routes that
   met every clock did not carry into the flow (`runs/pnr-upgrade-2026-12-23-dsp.md`).

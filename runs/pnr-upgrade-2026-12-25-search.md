@@ -10,13 +10,14 @@ below routed one netlist.
 
 ## Sources of `c07b1f3`, floorplan in name order
 
-33 seeds. One routed, none met every clock:
+47 seeds (9, 14, 17, 19, 21, 22, 24 to 64). One routed, none met every
+clock:
 
 | Seeds | Lowest overused (iteration) | Last seen | Result |
 |---|---|---|---|
 | 29 | 0 (205) | | routed; `dp_clk` 74.22 MHz, link clock 2 124.53 MHz |
-| 24, 28, 36, 38, 42, 46, 49 | 24 to 227 (48 to 161) | 788 to 12,134 | climbed, stopped |
-| 9, 14, 17, 21, 22, 26, 30, 35, 39, 40, 44, 48, 50 | 104 to 492 (39 to 67) | 3,284 to 11,047 | climbed, stopped |
+| 24, 28, 36, 38, 42, 46, 49, 51, 52, 54, 57, 58, 61 | 24 to 227 (47 to 161) | 788 to 12,134 | climbed, stopped |
+| 9, 14, 17, 21, 22, 26, 30, 35, 39, 40, 44, 48, 50, 53, 55, 56, 59, 60, 62, 63, 64 | 104 to 493 (39 to 67) | 3,284 to 11,868 | climbed, stopped |
 | 19, 25, 27, 31, 32, 33, 34, 37, 41, 43, 45, 47 | 396 to 946 (34 to 57) | 4,633 to 9,074 | climbed, stopped |
 
 ![placement of seed 29](pnr-upgrade-2026-12-25-search-placement.png)
@@ -58,6 +59,6 @@ put right of the centre, each on the same netlist in a clean clone:
 
 Both were worse than the name order from the first iterations, so the name
 order stays (`c3937b2`, `8e634c4`). What made the release 1.1 netlist
-route on 8 of 30 seeds and this one on 1 of 33 was not found; the tables
+route on 8 of 30 seeds and this one on 1 of 47 was not found; the tables
 grew by 258 LUTs and one block RAM between them, and the device is 78% full
 in every quarter.
