@@ -81,8 +81,8 @@ the release bar: of 47 seeds placed and routed (`c07b1f3`, whose netlist is
 that of the present sources), one routed and it missed `dp_clk` and link
 clock 2, so `make upgrade-seeds` and `make flash-image` fail on the present
 sources, and `make release` has not run. Release 1.1 stays the shipping
-release: its figures follow. The figures of main name their runs; the RTL
-and flow they describe are those of `8e634c4`.
+release: its figures follow. Each figure of main names the commit of its
+run; the RTL, the netlist and the flow have not changed since `8e634c4`.
 
 Since release 1.1, on main and not yet released:
 
@@ -126,9 +126,6 @@ Since release 1.1, on main and not yet released:
   or held signal, with the same domains and method; the table gained a row
   for `n_rb` into the link clocks and five rows for crossings that had been
   listed by their domains alone (`runs/crossing-rows-2026-12-25.md`).
-- The sequencer's fourteen block RAMs take the sites from the left up to the
-  centre of row 46, and the detector's the next four right of them
-  (`runs/pnr-upgrade-2026-12-25-search.md`).
 
 Figures of the work since release 1.1, from the runs named (on main unless
 the run says otherwise):
