@@ -103,7 +103,7 @@ def links(name):
         net = port.net
         if net is None:
             continue
-        users = [user.cell.name for user in net.users]
+        users = [user.cell.name for user in list(net.users)]
         if net.driver.cell is not None:
             users.append(net.driver.cell.name)
         if len(users) <= 200:
