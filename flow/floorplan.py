@@ -12,12 +12,7 @@
 # sequencer and detector memories in the middle of row 46, between the four
 # chains, the sequencer's mostly left of the centre and the capture's right
 # of it. Moving the sequencer's right to even out the logic of the two
-# halves made the route worse, not better. The sequencer's sites are taken
-# from the detector's memories outwards, its most-connected memories first:
-# in name order the sequence bank and the shadow words, with about 2,600
-# links to the sequencer's logic left of the centre, took the four sites
-# right of the detector's memories, and the nets of the two units crossed
-# where router2 stopped converging. The flash port's page buffer
+# halves made the route worse, not better. The flash port's page buffer
 # takes two free sites of row 82 on the left, near the configuration pins.
 #
 # The logic is placed freely around these sites, except the alignment
@@ -82,7 +77,7 @@ middle = centre("DP16KD", 46, 12)
 plan += [
     ("host_port.", "DP16KD", centre("DP16KD", 22, 2)),
     ("detector.", "DP16KD", middle[10:14]),
-    ("sequencer.", "DP16KD", middle[9::-1] + middle[14:18]),
+    ("sequencer.", "DP16KD", middle[0:10] + middle[14:18]),
     ("capture.", "DP16KD", middle[18:24]),
     ("flash.", "DP16KD", side("DP16KD", 82, "left")[14:16]),
     ("detector.", "MULT18X18D", centre("MULT18X18D", 34, 16)),
@@ -94,35 +89,10 @@ for name, cell in ctx.cells:
     if cell.type in sites:
         kinds[name] = cell.type
 
-
-def links(name):
-    # other cells on the memory's nets, leaving out clocks, resets and
-    # constants (nets of more than 200 cells)
-    others = set()
-    for _, port in ctx.cells[name].ports:
-        net = port.net
-        if net is None:
-            continue
-        users = [user.cell.name for user in list(net.users)]
-        if net.driver.cell is not None:
-            users.append(net.driver.cell.name)
-        if len(users) <= 200:
-            others.update(user for user in users if user != name)
-    return len(others)
-
-
-# the sequencer's sites are listed from the detector's memories outwards, and
-# its memories take them most-connected first
-ordered = {"sequencer."}
-
 claimed = set()
 placed = 0
 for prefix, kind, bels in plan:
     cells = sorted(name for name in kinds if kinds[name] == kind and name.startswith(prefix))
-    if prefix in ordered:
-        cells.sort(key=lambda name: -links(name))
-        print("floorplan: " + prefix + " memories by links: "
-              + ", ".join(f"{name} {links(name)}" for name in cells))
     if len(cells) > len(bels):
         raise RuntimeError(f"floorplan: {len(cells)} {kind} cells under {prefix} for {len(bels)} sites")
     for name, bel in zip(cells, bels):
