@@ -25,7 +25,11 @@
 # The register file has a box in the middle, between the host port above and
 # the units it sets. Left free, it settled at the bottom edge beside the PHY
 # management and flash pins and drew the lower part of the sequencer after
-# it, and router2 did not converge in the area where they met.
+# it, and router2 did not converge in the area where they met. The box
+# reaches column 90 and row 60. With its corner at column 82 and row 50 the
+# placer drew the register file into that corner, where the logic filled 96
+# to 97% of the sites of the 8 by 8 tiles inside it, and router2 climbed
+# there on 46 of 47 seeds.
 
 EBR_ROWS = (22, 46, 70, 82)
 MULT_ROWS = (10, 34, 58)
@@ -115,7 +119,7 @@ boxes = {
     "chain[1].buffer": ((0, 74, 60, 94), ("chain[1].buffer.",)),
     "chain[3].buffer": ((66, 74, 125, 94), ("chain[3].buffer.",)),
     "sequencer": ((18, 38, 80, 78), ("sequencer.", "local_sequencer_")),
-    "register_file": ((44, 20, 82, 50), ("register_file.",)),
+    "register_file": ((44, 20, 90, 60), ("register_file.",)),
 }
 boxed = {prefix: 0 for _, prefixes in boxes.values() for prefix in prefixes}
 for region, ((x0, y0, x1, y1), _) in boxes.items():
