@@ -583,8 +583,9 @@ def test_routed_run_writes_the_sdf_and_runs_the_checks_after_the_report():
 
 
 def test_every_routed_run_reports_hold():
-    for target, folder in (("flash-upgrade", "build/top/flash/upgrade-19"), ("pnr", "build/top/pnr-enforce-11")):
-        lines = make_dry_run(target)
+    for target, setting, folder in (("flash-upgrade", "UPGRADE_SEED=19", "build/top/flash/upgrade-19"),
+                                    ("pnr", "SEED=11", "build/top/pnr-enforce-11")):
+        lines = make_dry_run(target, setting)
         command = lines[find(lines, "flow/hold.py")]
         assert f"--summary {folder}/summary.txt | tee {folder}/hold.md" in command
         assert "flow/io_delays.py" in command
