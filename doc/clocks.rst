@@ -70,11 +70,14 @@ against the slow hold time, which is stricter than any one corner.
 ``make pnr-netlist`` writes the smallest slack and the path of each clock
 into ``hold.md`` of the run folder and a line into its ``summary.txt``. The
 stage fails on any negative slack and on a global clock without a timed
-path. The full design takes about 17 s. On the upgrade seeds 19 and 14, for
-which nextpnr-ecp5 reported no hold violation, the smallest slack is
-0.394 ns and 0.289 ns. The first is a flip-flop driving the M input of
-another through the shortest route (0.379 + 0.283 − 0.268 ns), and the
-second a LUT RAM write address on ``dp_clk``.
+path. The full design takes about 17 s. On release 1.1's upgrade seeds 19
+and 14, for which nextpnr-ecp5 reported no hold violation, the smallest
+slack is 0.394 ns and 0.289 ns. The first is a flip-flop driving the M input
+of another through the shortest route (0.379 + 0.283 − 0.268 ns), and the
+second a LUT RAM write address on ``dp_clk``. On the upgrade seeds of the
+present sources, 25, 30 and 29, it is 0.228, 0.363 and 0.363 ns, all on
+``dp_clk``; on seed 25 a flip-flop of the capture drives a data input of a
+block RAM.
 
 The figure leaves out:
 

@@ -106,7 +106,7 @@ Box                     Columns     Rows      Cells
 ``chain[3].buffer``     66 to 125   74 to 94  alignment buffer of chain 3
 ``sequencer``           18 to 80    38 to 78  slot sequencer and its setting copies in
                                               ``pucch_top`` (``local_sequencer_*``)
-``register_file``       44 to 82    20 to 50  register file
+``register_file``       44 to 90    20 to 60  register file
 ======================  ==========  ========  ==================================================
 
 Without the boxes, the buffers of the upper chains settled in the bottom
@@ -119,7 +119,14 @@ share its box, because placed beside the register file they led ``dp_clk``.
 Left free, the register file settled at the bottom edge beside the PHY
 management and flash pins and drew the lower part of the sequencer after it,
 and router2 did not converge where they met. Its box keeps it in the middle,
-between the host port above and the units it sets.
+between the host port above and the units it sets. The box reached column
+82 and row 50 until the upgrade image of release 1.2's sources: the placer
+then drew the register file into the box's lower right corner, where the
+logic filled 96 to 97% of the sites of the 8 by 8 tiles inside the corner,
+and router2 came down to tens or hundreds of overused wires there and
+climbed again on 46 of 47 seeds. With the box to column 90 and row 60 the
+register file settles in rows 43 to 60 and all 17 seeds tried routed, in 56
+to 127 iterations.
 
 These floorplans were tried and not kept:
 
@@ -134,7 +141,11 @@ These floorplans were tried and not kept:
   last sequencer site instead of in name order (none of nine seeds came below
   1,400 overused wires), and all fourteen sequencer memories from the left
   up to the centre with the detector's right of them (none of eight came
-  below 2,100). In name order, 1 of 47 seeds routed.
+  below 2,100), and the sequencer's memories most-connected first from the
+  detector's sites outwards, which put the sequence bank and the shadow
+  words left of the detector's memories (none of twelve came below 1,070).
+  All three ran with the register file's earlier box; in name order with
+  that box, 1 of 47 seeds routed.
 * Boxes for the banks' and receivers' logic. The static placer stayed in
   strict legalisation for more than 38 minutes on every seed.
 
@@ -143,8 +154,9 @@ chains; Full device: route congestion after the clocks reached the globals;
 Full device with every unit, routed on four seeds; Full device: router2
 settings and the register file's place; Full device: router2's
 present-congestion growth, and the sequencer, bank and capture paths; and
-Full device: paths of ten more seeds, and the fixes that followed; and
-Upgrade image seed search of the present sources.
+Full device: paths of ten more seeds, and the fixes that followed;
+Upgrade image seed search of the present sources; and Upgrade image: the
+register file's box and the sequencer's memory order.
 
 Utilization
 -----------

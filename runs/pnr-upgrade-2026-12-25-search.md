@@ -62,3 +62,6 @@ order stays (`c3937b2`, `8e634c4`). What made the release 1.1 netlist
 route on 8 of 30 seeds and this one on 1 of 47 was not found; the tables
 grew by 258 LUTs and one block RAM between them, and the device is 78% full
 in every quarter.
+
+The cause, the register file's box, and the fix are in
+`pnr-upgrade-2026-12-25-register-box.md`.
