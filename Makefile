@@ -205,14 +205,14 @@ golden-role:
 
 # flash image: the release's golden image and the upgrade (IMAGE_ROLE 1) of
 # the present sources, routed with timing enforced on UPGRADE_SEED; both are
-# packed with their boot addresses into one file. Of 17 upgrade seeds of the
-# present sources with the register file's box to column 90 and row 60, all
-# routed and 25, 30 and 29 pass every check, 25 with the most slack
-# (0.132 ns); the others missed a clock by 0.03 to 0.33 ns
-# (runs/pnr-upgrade-2026-12-25-register-box.md).
+# packed with their boot addresses into one file. Of 12 upgrade seeds of the
+# present sources with the SDRAM controller's box, all routed and 7 pass
+# every check, 25 with the most slack (0.233 ns) and 19 and 17 next; the
+# others missed a clock by 0.06 ns or less
+# (runs/pnr-upgrade-2026-12-25-sdram-box.md).
 FLASH_DIR := $(BUILD)/top/flash
 UPGRADE_SEED ?= 25
-UPGRADE_SEEDS ?= $(UPGRADE_SEED) 30 29
+UPGRADE_SEEDS ?= $(UPGRADE_SEED) 19 17
 UPGRADE_DIR = $(FLASH_DIR)/upgrade-$(UPGRADE_SEED)
 
 flash-synth-%:

@@ -30,6 +30,13 @@
 # placer drew the register file into that corner, where the logic filled 96
 # to 97% of the sites of the 8 by 8 tiles inside it, and router2 climbed
 # there on 46 of 47 seeds.
+#
+# The capture's SDRAM controller has a box beside the capture's stream, the
+# unit it exchanges most nets with. Left free, it lay in a strip at the
+# right edge from its pins in row 0 down to row 55, and its paths between
+# the two ends missed mem_clk on 9 of 17 seeds. In the box it met mem_clk
+# on 11 of 12; its pins take and give data through registers in their I/O
+# cells (ODDRX1F, IDDRX1F).
 
 EBR_ROWS = (22, 46, 70, 82)
 MULT_ROWS = (10, 34, 58)
@@ -120,6 +127,7 @@ boxes = {
     "chain[3].buffer": ((66, 74, 125, 94), ("chain[3].buffer.",)),
     "sequencer": ((18, 38, 80, 78), ("sequencer.", "local_sequencer_")),
     "register_file": ((44, 20, 90, 60), ("register_file.",)),
+    "sdram": ((100, 24, 125, 52), ("capture.u_sdram.",)),
 }
 boxed = {prefix: 0 for _, prefixes in boxes.values() for prefix in prefixes}
 for region, ((x0, y0, x1, y1), _) in boxes.items():
