@@ -75,9 +75,9 @@ and 14, for which nextpnr-ecp5 reported no hold violation, the smallest
 slack is 0.394 ns and 0.289 ns. The first is a flip-flop driving the M input
 of another through the shortest route (0.379 + 0.283 − 0.268 ns), and the
 second a LUT RAM write address on ``dp_clk``. On the upgrade seeds of the
-present sources, 25, 30 and 29, it is 0.228, 0.363 and 0.363 ns, all on
-``dp_clk``; on seed 25 a flip-flop of the capture drives a data input of a
-block RAM.
+present sources, 25, 19 and 17, it is 0.228, 0.363 and 0.363 ns, all on
+``dp_clk``; on seed 25 a flip-flop of the sequencer drives a data input of
+a block RAM.
 
 The figure leaves out:
 

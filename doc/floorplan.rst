@@ -7,7 +7,8 @@ Design
 The floorplan is the pre-place script ``flow/floorplan.py``, which
 nextpnr-ecp5 runs after packing and before the static placer. It fixes the
 site of every block RAM and multiplier and gives the four alignment buffers,
-the slot sequencer and the register file a box each. All other logic is
+the slot sequencer, the register file and the capture's SDRAM controller a
+box each. All other logic is
 placed freely. The script fails the run when a block RAM or multiplier has no
 planned site, when a group has more cells than sites, or when a box holds no
 cell.
@@ -107,6 +108,8 @@ Box                     Columns     Rows      Cells
 ``sequencer``           18 to 80    38 to 78  slot sequencer and its setting copies in
                                               ``pucch_top`` (``local_sequencer_*``)
 ``register_file``       44 to 90    20 to 60  register file
+``sdram``               100 to 125  24 to 52  the capture's SDRAM controller
+                                              (``capture.u_sdram``)
 ======================  ==========  ========  ==================================================
 
 Without the boxes, the buffers of the upper chains settled in the bottom
@@ -127,6 +130,14 @@ and router2 came down to tens or hundreds of overused wires there and
 climbed again on 46 of 47 seeds. With the box to column 90 and row 60 the
 register file settles in rows 43 to 60 and all 17 seeds tried routed, in 56
 to 127 iterations.
+
+The capture's SDRAM controller exchanges most of its nets with the
+capture's stream, beside the capture's memories in row 46, and a few with
+the registers of its pins' I/O cells in row 0. Left free, it lay in a strip
+at the right edge from row 0 to row 55, and its paths between the two ends
+missed ``mem_clk`` on 9 of 17 seeds. Its box lies beside the stream; with
+it, ``mem_clk`` met on 11 of 12 seeds and 7 of 12 met every clock, against
+3 of 17 without it.
 
 These floorplans were tried and not kept:
 
@@ -155,8 +166,9 @@ Full device with every unit, routed on four seeds; Full device: router2
 settings and the register file's place; Full device: router2's
 present-congestion growth, and the sequencer, bank and capture paths; and
 Full device: paths of ten more seeds, and the fixes that followed;
-Upgrade image seed search of the present sources; and Upgrade image: the
-register file's box and the sequencer's memory order.
+Upgrade image seed search of the present sources; Upgrade image: the
+register file's box and the sequencer's memory order; and Upgrade image: a
+box for the capture's SDRAM controller.
 
 Utilization
 -----------

@@ -77,13 +77,13 @@ bitstream are release checks (`make pnr`, `make seeds`, `make pack`,
 
 Release 1.2 is not made yet. Its work and the mends of slots without a link
 have landed on main (below), and the upgrade image of main is on the release
-bar: `make upgrade-seeds` (committed upgrade seed 25, with 30 and 29) and
+bar: `make upgrade-seeds` (committed upgrade seed 25, with 19 and 17) and
 `make flash-image` with release 1.0's checked golden image passed on a clean
-clone of `97146b2` (`runs/upgrade-bar-2026-12-25.md`). `make release` has
+clone of `ba3398b` (`runs/upgrade-bar-2026-12-25.md`). `make release` has
 not run, so release 1.1 stays the shipping release: its figures follow.
 Each figure of main names the commit of its run; the RTL and the netlist
 have not changed since `8e634c4`, and the flow's inputs to place and route
-not since `6dacef9`.
+not since `ba3398b`.
 
 Since release 1.1, on main and not yet released:
 
@@ -132,6 +132,11 @@ Since release 1.1, on main and not yet released:
   the logic filled 96 to 97% of the sites and router2 climbed on 46 of 47
   seeds of main's netlist; with the new box all 17 seeds tried routed and 3
   passed every check (`runs/pnr-upgrade-2026-12-25-register-box.md`).
+- The capture's SDRAM controller has a box beside the capture's stream.
+  Left free, it lay in a strip from its pins in row 0 to row 55 and its
+  paths missed `mem_clk` on 9 of those 17 seeds; with the box all 12 seeds
+  tried routed, `mem_clk` met on 11 and 7 passed every check
+  (`runs/pnr-upgrade-2026-12-25-sdram-box.md`).
 
 Figures of the work since release 1.1, from the runs named (on main unless
 the run says otherwise):
@@ -144,8 +149,8 @@ the run says otherwise):
 | Overflow report | `top_ci_overflow_clear` passes (no flag after a `dp_clk` reset or a rejoin); `top_ci_overflow` fails in 3 of 20 checks (known issues) | `runs/overflow-case-2026-12-24.md` |
 | Short-format DTX | false alarm 0.900% to 1.147% in every row, was 0.704% to 1.127%; format 1 statistics and case digests unchanged | `runs/stats-short-2026-12-24.md` |
 | Slots without a link | `top_ci_enable_rejoin`, `top_ci_links_reset_rejoin`, `top_ci_enable_records`, `top_ci_links_reset_records` and `top_ci_enable_status` fail on the RTL before the mends (claim assertion, lost rejoin page, records of the next slot, status 0x00FF and state 3) and pass after them (52 checks); detector bench 4,166 passed, sequencer bench 952 passed | `runs/slots-without-link-2026-12-25.md` |
-| Upgrade image of main | committed upgrade seed 25, and seeds 30 and 29, meet every clock with no hold violation, crossing check 97 passed and 0 failed, I/O delay and receive-setting checks passed. Seed 25: `dp_clk` 75.75, `eth_clk` 150.17, `mem_clk` 103.96, links 127.80, 133.03, 127.18 and 147.93, `eth_rx_clock` 174.19 MHz, smallest setup slack 0.132 ns, smallest hold slack 0.228 ns. Flash file of release 1.0's golden image (SHA-256 checked) and seed 25 | `make upgrade-seeds`, `make flash-image` on `97146b2`, `runs/upgrade-bar-2026-12-25.md` |
-| Seed search | 17 of 17 seeds routed (first legal route at iterations 56 to 127) and 3 passed every check; the others missed `mem_clk` (9 seeds, 96.83 to 99.71 MHz), `dp_clk` (3, 74.38 to 74.86 MHz), link clock 3 or `eth_clk` (one each, 0.05 ns short), and one ended at the route bound with 20 to 25 arcs failing in timing-driven rip-up | `runs/pnr-upgrade-2026-12-25-register-box.md` |
+| Upgrade image of main | committed upgrade seed 25, and seeds 19 and 17, meet every clock with no hold violation, crossing check 97 passed and 0 failed, I/O delay and receive-setting checks passed. Seed 25: `dp_clk` 78.57, `eth_clk` 146.69, `mem_clk` 110.06, links 142.69, 151.35, 128.75 and 143.37, `eth_rx_clock` 148.13 MHz, smallest setup slack 0.233 ns (link clock 2), smallest hold slack 0.228 ns. Flash file of release 1.0's golden image (SHA-256 checked) and seed 25 | `make upgrade-seeds`, `make flash-image` on `ba3398b`, `runs/upgrade-bar-2026-12-25.md` |
+| Seed search | with both boxes, 12 of 12 seeds routed (first legal route at iterations 51 to 105) and 7 passed every check; the other five missed one or two clocks by 0.06 ns or less. With the register file's box alone, 17 of 17 routed and 3 passed, 9 missing `mem_clk` | `runs/pnr-upgrade-2026-12-25-sdram-box.md`, `runs/pnr-upgrade-2026-12-25-register-box.md` |
 | Crossing check | 97 passed, 0 failed, every row and name of the table used, on the committed upgrade seed; the same without the `n_rb` row fails on the four `n_rb_sync` instances (on seed 29 of the earlier search); flow tests 230 passed | `runs/crossing-rows-2026-12-25.md`, `runs/upgrade-bar-2026-12-25.md` |
 | Sizes against release 1.0 | 11 of 11 units pass on `c07b1f3`; tables 4,715 → 5,153 LUT (+9.3%), 4,053 → 4,356 FF (+7.5%), 13 → 14 block RAM; detector 5,143 → 5,416 LUT (+5.3%); engine, register file, alignment buffer and flash port changes named in `flow/unit_size_allow.txt` | `make sizes` |
 | Units out of context | sequencer 114.34 to 125.85 MHz (five seeds) and detector 121.08 MHz against 100 MHz | `make ooc-sequencer`, `make ooc-detector` |
@@ -203,21 +208,20 @@ Changes from release 1.0:
 
 | Item | State and reason |
 |---|---|
-| Timing headroom | aim: 0.3 ns of setup slack on every clock of the committed upgrade seed and half of eight seeds meeting every clock. Best on main: seed 25 with 0.132 ns, and 3 of 17 seeds met every clock; most misses are in `mem_clk`, where the capture's SDRAM controller lies between its pins in the top rows and the capture's memories in row 46 (`runs/pnr-upgrade-2026-12-25-register-box.md`). Release 1.1: seed 19 with 0.106 ns; seeds 1 to 8 routed 2 and met none (both missed by under 0.07 ns), and 2 of 30 seeds met every clock. Three attempts recorded: a registered read select in the register file (0 of 4 routed, not kept, `runs/pnr-full-2026-12-23-register-read.md`), the multipliers' own registers (3 of 8 routed against 1 of 9, none met, kept), timing-driven rip-up (2 of 3 routed placements met in trials, 0 of 8 in the flow, kept) (`runs/pnr-upgrade-2026-12-23-dsp.md`). The misses are single paths that move from seed to seed, mostly detours that the congestion forces on nets inside the receivers and the sequencer; the device is 78% full in every quarter |
+| Timing headroom | aim: 0.3 ns of setup slack on every clock of the committed upgrade seed and half of eight seeds meeting every clock. On main the second part is met and the first is not: 7 of 12 seeds meet every clock, and the committed seed 25 has 0.233 ns (link clock 2); two more floorplan changes toward it are recorded, the register file's box (3 of 17 met, best 0.132 ns) and the SDRAM controller's box (`runs/pnr-upgrade-2026-12-25-register-box.md`, `runs/pnr-upgrade-2026-12-25-sdram-box.md`). Release 1.1: seed 19 with 0.106 ns; seeds 1 to 8 routed 2 and met none (both missed by under 0.07 ns), and 2 of 30 seeds met every clock. Three attempts recorded: a registered read select in the register file (0 of 4 routed, not kept, `runs/pnr-full-2026-12-23-register-read.md`), the multipliers' own registers (3 of 8 routed against 1 of 9, none met, kept), timing-driven rip-up (2 of 3 routed placements met in trials, 0 of 8 in the flow, kept) (`runs/pnr-upgrade-2026-12-23-dsp.md`); release 1.1's misses were single paths that moved from seed to seed, mostly detours that the congestion forced on nets inside the receivers and the sequencer. The device is 78% full in every quarter |
 | Release 1.2 | not made: no `make release` from a clean clone, no CI of a release commit on an idle machine, and the README is not yet a release document; the floorplan document's picture and utilization are still release 1.0's; the fault of design review R5-13 is open |
 | Size | 58,625 LUT equivalents at release 1.0, 29% over the estimate of 45,500 LUTs (`runs/size-2026-12-21.md`) |
 
 ### Known issues
 
 - The device is full (78% of its logic cells in every quarter for the
-  upgrade image). Main's netlist routed on 17 of 17 seeds with the register
-  file's present box and 3 met every clock; most misses are in `mem_clk`
-  (the capture's SDRAM controller spread between its pins and its
-  memories), the others single paths that move from seed to seed. Release
-  1.1's netlist routed on 8 of 30 seeds and 2 met every clock. The route
-  depends on where single units settle: with the box's corner at column 82
-  and row 50, main's netlist routed on 1 of 47 seeds. Any RTL change needs
-  a seed search again.
+  upgrade image). Main's netlist routed on 12 of 12 seeds with the present
+  floorplan and 7 met every clock; the misses are single paths that move
+  from seed to seed, 0.06 ns or less. Release 1.1's netlist routed on 8 of
+  30 seeds and 2 met every clock. The route depends on where single units
+  settle: with the register file's box ending at column 82 and row 50,
+  main's netlist routed on 1 of 47 seeds. Any RTL change needs a seed
+  search again.
 - nextpnr-ecp5 routed the same placement differently when its file
   arguments were written another way, so two of three trial routes that
   met every clock did not carry into the flow (`runs/pnr-upgrade-2026-12-23-dsp.md`).

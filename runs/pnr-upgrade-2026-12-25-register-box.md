@@ -95,5 +95,7 @@ more seeds of trial 2. No figure.
 
 ## What followed
 
-`UPGRADE_SEED` 25, `UPGRADE_SEEDS` 25 30 29 (`97146b2`). The release bar on
-a clean clone follows in `upgrade-bar-2026-12-25.md`.
+`UPGRADE_SEED` 25, `UPGRADE_SEEDS` 25 30 29 (`97146b2`), which passed the
+release bar on a clean clone (`upgrade-bar-2026-12-25.md`). The `mem_clk`
+misses led to a box for the SDRAM controller
+(`pnr-upgrade-2026-12-25-sdram-box.md`), which replaced these seeds.
