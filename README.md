@@ -155,7 +155,7 @@ the run says otherwise):
 | Sizes against release 1.0 | 11 of 11 units pass on `c07b1f3`; tables 4,715 → 5,153 LUT (+9.3%), 4,053 → 4,356 FF (+7.5%), 13 → 14 block RAM; detector 5,143 → 5,416 LUT (+5.3%); engine, register file, alignment buffer and flash port changes named in `flow/unit_size_allow.txt` | `make sizes` |
 | Units out of context | sequencer 114.34 to 125.85 MHz (five seeds) and detector 121.08 MHz against 100 MHz | `make ooc-sequencer`, `make ooc-detector` |
 | Planted faults | engine 16 of 16; sequencer 26 of 36 (the 10 others in known issues) | `make mutants-engine`, `make -C tb/unit/sequencer mutants` |
-| CI | 15 of 15 stages, top-level 573 checks, 19 minutes 32 seconds on a clean clone of `3292a8a` on an idle machine; 21 minutes 58 seconds for the same cases on `4c676f9` | `runs/ci-2026-12-25-upgrade-bar.md`, `runs/ci-2026-12-25-slots.md` |
+| CI | 15 of 15 stages, top-level 573 checks, 17 minutes 8 seconds on a clean clone of `ed77714` on an idle machine; 19 minutes 32 seconds on `3292a8a` and 21 minutes 58 seconds on `4c676f9` for the same cases | `runs/ci-2026-12-25-upgrade-bar.md`, `runs/ci-2026-12-25-slots.md` |
 
 Release 1.1 is commit `c995a04`. Its flash file pairs release 1.0's golden
 image (`f72dcee`, seed 11, rebuilt by `make golden` and checked against its
@@ -321,9 +321,9 @@ Changes from release 1.0:
 - The capture planted faults waive one check (capture aborted by the reset),
   which the stream's assertion preempts, and do not cover the full-size
   checks, which only `make capture-full` runs.
-- CI sits at its aim of 20 minutes with no margin: two idle runs of the
-  same 573 top-level checks took 21 minutes 58 seconds and 19 minutes 32
-  seconds (`runs/ci-2026-12-25-slots.md`, `runs/ci-2026-12-25-upgrade-bar.md`);
-  the top-level stage sets the time.
+- CI sits at its aim of 20 minutes with no steady margin: three idle runs
+  of the same 573 top-level checks took 21 minutes 58 seconds, 19 minutes
+  32 seconds and 17 minutes 8 seconds (`runs/ci-2026-12-25-slots.md`,
+  `runs/ci-2026-12-25-upgrade-bar.md`); the top-level stage sets the time.
 - `make sizes` checks a fixed list of eleven units; the nextpnr call test
   finds calls that name the tool as a command.

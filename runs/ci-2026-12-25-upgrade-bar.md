@@ -17,3 +17,12 @@ the upgrade seeds, one flow test and documents. The top-level stage took
 1,171 s of wall time here against 1,317 s there for the same 573 checks,
 so the two runs bracket the aim of 20 minutes and neither shows a margin
 under it.
+
+## Again on `ed77714`
+
+`.ci/run` on a clean clone of `ed77714` (the SDRAM controller's box, upgrade
+seeds 25, 19 and 17, records and documents), the same way, on an idle
+machine: 15 of 15 stages passed in 17 minutes 8 seconds, top-level 573
+checks; the top-level stage took 1,027 s of wall time. Three idle runs of
+the same checks now lie between 17 minutes 8 seconds and 21 minutes 58
+seconds.
