@@ -122,14 +122,13 @@ share its box, because placed beside the register file they led ``dp_clk``.
 Left free, the register file settled at the bottom edge beside the PHY
 management and flash pins and drew the lower part of the sequencer after it,
 and router2 did not converge where they met. Its box keeps it in the middle,
-between the host port above and the units it sets. The box reached column
-82 and row 50 until the upgrade image of release 1.2's sources: the placer
-then drew the register file into the box's lower right corner, where the
-logic filled 96 to 97% of the sites of the 8 by 8 tiles inside the corner,
-and router2 came down to tens or hundreds of overused wires there and
-climbed again on 46 of 47 seeds. With the box to column 90 and row 60 the
-register file settles in rows 43 to 60 and all 17 seeds tried routed, in 56
-to 127 iterations.
+between the host port above and the units it sets. The box reaches column
+90 and row 60 because with its corner at column 82 and row 50 the placer
+drew the register file into that corner, where the logic filled 96 to 97%
+of the sites of the 8 by 8 tiles inside it, and router2 climbed there on 46
+of 47 seeds of the upgrade image. In the present box the register file
+settles in about rows 42 to 60, and all 17 seeds tried routed, in 56 to 127
+iterations.
 
 The capture's SDRAM controller exchanges most of its nets with the
 capture's stream, beside the capture's memories in row 46, and a few with

@@ -194,8 +194,8 @@ setting 0 and the taps nearest to the middle of its window, and the flow
 checks the committed value against the same sum for every routed run. The
 committed value is setting 0 at 124 taps, from Δ = 0.1 + 3.0 ns on upgrade
 seed 19 of release 1.1; the routed Δ is 0.1 ns again on upgrade seed 25 of
-the present sources. The rule, the insertion and the margin the value must keep are given
-in the RGMII timing budget of the pin and bank plan.
+the present sources. The rule, the insertion and the margin the value must
+keep are given in the RGMII timing budget of the pin and bank plan.
 
 Confirmation
 ~~~~~~~~~~~~
